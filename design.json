@@ -1,0 +1,129 @@
+{
+  "top": "bitonto_rrb",
+  "files": [
+    "rtl/rrb_pkg.sv",
+    "rtl/rrb_sram_256x256.sv",
+    "rtl/rrb_sram_256x32.sv",
+    "rtl/rrb_clock_gate.sv",
+    "rtl/rrb_clock_mux.sv",
+    "rtl/rrb_sync.sv",
+    "rtl/rrb_reset_sync.sv",
+    "rtl/rrb_cdc_fifo.sv",
+    "rtl/rrb_port_clock.sv",
+    "rtl/rrb_port_csr.sv",
+    "rtl/rrb_port_rx.sv",
+    "rtl/rrb_port_probe.sv",
+    "rtl/rrb_port_desc.sv",
+    "rtl/rrb_port_ingress.sv",
+    "rtl/rrb_port_retry.sv",
+    "rtl/rrb_port_replay.sv",
+    "rtl/rrb_port_egress.sv",
+    "rtl/rrb_port.sv",
+    "rtl/rrb_clock_root.sv",
+    "rtl/rrb_bank.sv",
+    "rtl/rrb_bank_pair.sv",
+    "rtl/rrb_pool_bus.sv",
+    "rtl/rrb_axi_lite.sv",
+    "rtl/rrb_csr.sv",
+    "rtl/bitonto_rrb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.88889,
+      "target_ns": 0.88889
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 1.06656,
+      "target_ns": 1.06656
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 1.06656,
+      "target_ns": 1.06656
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 1.06656,
+      "target_ns": 1.06656
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 1.06656,
+      "target_ns": 1.06656
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rrb_tb",
+    "files": [
+      "tb/rrb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/rrb_ref_model.sv",
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/bitonto_rrb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_rate_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
