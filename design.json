@@ -109,7 +109,8 @@
   "model": "tb/rrb_ref_model.sv",
   "macros": [
     "fakeram7_256x256",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "rrb_port"
   ],
   "platform": "asap7",
   "flow": {

@@ -183,8 +183,10 @@ Ready therefore stays low on a first beat until all three hold. Inside an
 admitted frame ready falls only for egress back pressure, for write credits
 toward the pool and for the rate limit below.
 
-The port accepts at most 25 beats in any 36 consecutive core cycles, which
-is its line rate of 781.25 M lines/s (200 Gb/s). Beats offered faster wait.
+In live mode (below) ingress moves at the pace of the egress, since each
+beat is forwarded as it moves. During a replay the port accepts at most 25
+beats in any 36 consecutive core cycles, which is its line rate of 781.25 M
+lines/s (200 Gb/s). Beats offered faster wait.
 
 Each admitted frame gets the next sequence number, counting modulo 4096
 from the value set by link start.
@@ -201,6 +203,10 @@ The egress stream carries three kinds of beat:
   ``egrN_probe_ts`` set to the probe timer and ``egrN_data`` zero except
   bit 0, which is set in a link-start probe,
 * nothing, with ``egrN_valid`` low.
+
+The MAC must take beats at no more than the line rate: ``egrN_ready`` is
+high in at most 25 of any 36 consecutive cycles. Because cut-through beats
+arrive at that rate, a faster sink would see gaps inside frames.
 
 Probe beats are sent only between frames. Once a frame's first beat has
 moved, ``egrN_valid`` stays high in every cycle up to and including the

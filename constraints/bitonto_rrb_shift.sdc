@@ -1,0 +1,37 @@
+# Retry buffer top, scan shift mode
+
+# Scan clock. The clock root sends it to every register and to the partitions' clock pins.
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 27 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The pool macro has a typical view only, so it takes a 10% derate at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
+
+# Hold the test pins in shift mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk rx_clk* scan_clk}]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival scan_clk]
+
+# Every data pin is timed on scan_clk with the tester's 5 ns each way
+set data_in [get_ports -filter "direction == input" {ing*_* egr*_* rx0_* rx1_* rx2_* rx3_* axi_* cfg_sync core_rst_n cfg_rst_n rx_rst_n* scan_in*}]
+set_input_delay {*}$scan_outside -max 5000 $data_in
+set_input_delay {*}$scan_outside -min 0 $data_in
+set data_out [get_ports -filter "direction == output" {ing*_* egr*_* axi_* scan_out*}]
+set_output_delay {*}$scan_outside -max 5000 $data_out
+set_output_delay {*}$scan_outside -min 0 $data_out

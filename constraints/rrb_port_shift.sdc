@@ -1,0 +1,38 @@
+# Port partition, scan shift mode
+
+# Scan clock. The top's clock root sends scan_clk to both clock pins in this mode.
+create_clock -name scan_clk -period 10000 [get_ports {core_clk rx_clk}]
+set_clock_uncertainty -setup 27 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The descriptor macro has a typical view only, so it takes a 10% derate at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+
+# Hold the test pins in shift mode
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk rx_clk}]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival scan_clk]
+
+# Every data pin is timed on scan_clk. The top's 5 ns at its west pins plus up to 500 ps of
+# wire to the farthest partition gives 5.5 ns each way.
+set data_in [get_ports -filter "direction == input" {ing_* egr_* rx_valid rx_data* rx_rst_n pw_* pr_* csr_* port_enable core_rst_n scan_in*}]
+set_input_delay {*}$scan_outside -max 5500 $data_in
+set_input_delay {*}$scan_outside -min 0 $data_in
+set data_out [get_ports -filter "direction == output" {ing_* egr_* pw_* pr_* csr_* scan_out*}]
+set_output_delay {*}$scan_outside -max 5500 $data_out
+set_output_delay {*}$scan_outside -min 0 $data_out

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan of Bitonto-RRB was reviewed against the requirements before any
+design work. Concrete cases were worked through it by hand (area and pin
+counts against the floorplan, timing budgets across the levels and
+corners, the clock and power plans, and the replay hazards), and only
+faults with a failing case were kept. The table gives each fault with the
+fix now in the Specification and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Port 0 replays line S in bank 3 and S+1 in bank 4. S waits a cycle
+       behind port 1 while S+1 finds bank 4 idle, so both are granted in
+       one cycle and OR their data on port 0's return bus.
+     - High
+     - Fixed read slots (bank b serves port (t - b) mod 4 in cycle t), one
+       read a cycle per port timed to its slot, no write in a read slot
+     - Return-bus assertion in ``rrb_pool_bus`` in ``workload`` and
+       ``two_port_replay``, protocol models
+   * - R2
+     - An aged write could beat a rewind's first read, or a stale read of
+       the earlier replay could sit ahead of it. The first replayed beat
+       then came at 14 to 17 cycles against 13.
+     - High
+     - Read slots bound the first read's wait to 3 cycles, and reads issued
+       before a rewind are discarded on return
+     - ``nak_storm``, ``nak_replay_cycles`` at most 13
+   * - R3
+     - A replay reaches a frame arriving at line rate while three other
+       ports replay. Its second line waits about 7 cycles to commit and
+       reaches egress inside the frame, 8 cycles late.
+     - High
+     - A caught frame starts at egress only with a lead of
+       ``CATCH_LEAD`` = 8 committed lines or when complete, its length
+       taken from the live ingress state
+     - ``catch_up`` with a no-underrun assertion, protocol models
+   * - R4
+     - A bank pair's enable flop starts at 0, its gate passes no edge
+       during reset, and random queue bits return a done pulse over an
+       unwritten line.
+     - High
+     - Every regional and synthesis gate is forced on during its domain's
+       reset, which lasts the reset pipeline plus two edges
+     - Four-state reset simulation, gate-level simulation of sign-off
+   * - R5
+     - One 14-line frame ends in pair 2, then the port is idle. The pair's
+       gate follows only arriving requests, so the last write never reaches
+       the macro and a later replay of that frame stalls.
+     - High
+     - The pair's gate is on while a request arrives, an entry is held or
+       any later stage is valid
+     - ``short_frame``
+   * - R6
+     - The ``csr_`` bus was timed on cfg_clk in a partition that has no
+       cfg_clk. A clear-on-read counter clears twice, and a one-cycle
+       answer can fall between cfg edges and hang the read.
+     - High
+     - ``rrb_csr`` and the ``csr_`` bus run on core_clk, and the AXI4-Lite
+       slave hands each access over on the aligned core edge
+     - ``csr_access``, ``reset_cfg``, ``reset_core``
+   * - R7
+     - A 16 um channel gives a bank pair 1,344 um² for about 1,380 um² of
+       cells. Moving the entries into the band puts about 2,990 nets on
+       about 2,900 tracks at the pair's edge.
+     - High
+     - Channel of 32 um, so a pair is 98.5 um wide at about half density
+     - Floorplan check, global route at the top
+   * - R8
+     - A pair draws 16 mW over 82.5 x 84 um, about 2.3 W/mm². With
+       sources every 50 um the pool drops about 1.9%, over a top share of
+       1.5%.
+     - Medium
+     - Sources every 25 um over the macro row, wider M8 and M9 there, and
+       a split of 1.6% at the top and 0.4% in a partition
+     - Static IR run on the top's floorplan grid, then sign-off IR at both
+       levels
+   * - R9
+     - The ingress budget of 400 ps was given to both levels. About 130 ps
+       of top wiring between die pin and partition pin leaves the top about
+       108 ps short on ``ing_ready``.
+     - Medium
+     - The partition's budgets are the top's less the top wiring
+       (``ing_*`` about 550 ps each way)
+     - Flat timing script at SS and FF, sign-off port budgets at the top
+
+Second review
+-------------
+
+The revised plan was reviewed again in the same way. Four more faults were
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - The window was the round trip alone. On a 300 ns link it is 234
+       lines, less than one 9600-byte frame, so ingress hangs, and a long
+       link loses line rate while the last frame waits for its ACK.
+     - High
+     - Window of the round trip plus two MTUs, and enable refused when the
+       region holds fewer than two MTUs
+     - ``long_link``
+   * - R11
+     - After a core reset alone the port restarts its sequence numbers
+       while the far end keeps its own, and nothing realigns them.
+     - High
+     - Link start after every enable, so after every core reset
+     - ``link_start``
+   * - R12
+     - The top's IR check counted no current for the four partitions and
+       read low.
+     - Medium
+     - Each ``rrb_port``'s full-load power is counted in the top's IR
+       check and in the floorplan grid check
+     - Static IR run on the top's floorplan grid, sign-off IR at the top
+   * - R13
+     - A core reset during a register access left the AXI4-Lite master
+       waiting for a response that never came.
+     - High
+     - Accesses accepted before or during a core reset end with SLVERR,
+       and a cfg reset cancels an access handed to the core
+     - ``reset_core``, ``csr_access``
+
+Cases that held
+---------------
+
+These cases were worked through the plan and found sound:
+
+* line rate and bank load (69% at 8 banks, 93% at 6),
+* region size against round trip,
+* descriptor count and sequence width,
+* receive clock period at +100 ppm and the drain rate of the crossing,
+* a one-sided receive reset of the crossing (``reset_rx``),
+* a late ACK during a replay and a timeout racing an ACK (``lossy_link``),
+* the window compare of out-of-window ACKs and NAKs (``lossy_link``),
+* shift mode with synchronous resets,
+* outline and partition fill,
+* pin counts per edge,
+* insertion estimates and gate-enable slack,
+* crossing the pool in one cycle.
