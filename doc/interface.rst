@@ -152,7 +152,9 @@ Top-level pins
 
 ``cfg_clk`` is not a pin. It is ``core_clk`` divided by two inside the block;
 its rising edge follows the core edge that samples ``cfg_sync`` high, then
-every second core edge. Drive the AXI4-Lite pins from a clock in that phase.
+every second core edge. The divider has no reset, so that a core reset
+alone does not move the phase, and its phase is undefined until
+``cfg_sync`` has been high once after power-up. Drive the AXI4-Lite pins from a clock in that phase.
 
 Frame streams
 -------------
@@ -275,7 +277,7 @@ the port is disabled, without counting.
 Round trip, window and timeout
 ------------------------------
 
-The probe timer counts core cycles modulo 65536 from the end of reset. A
+The probe timer counts core cycles modulo 65536 while the port is enabled. A
 probe is sent every ``PROBE_INTERVAL`` core cycles, at the next frame
 boundary, and a link-start probe when link start begins. An echo whose
 timestamp is T gives the sample ``(timer - T) mod 65536`` cycles, read on
@@ -469,6 +471,8 @@ and a read address are both waiting, the write goes first. Responses:
    * - Access accepted before or during a core reset
      - SLVERR, reads return 0, a write may or may not have taken effect
 
+When more than one case applies, SLVERR wins over DECERR.
+
 A clear-on-read counter is cleared exactly once for each read that returns
 OKAY. An access takes at most 16 ``cfg_clk`` cycles from address to
 response while the core is out of reset.
@@ -514,7 +518,10 @@ Timing at the pins
   third ``core_clk`` rising edge after R1 (C3). For a NAK, the egress
   register holds the first replayed beat, with ``egrN_valid`` high, no
   later than the 13th core edge after C3, when ``egrN_ready`` has been high
-  since the NAK. The pipeline takes 10 edges and the read slot up to 3. The
+  since the NAK and the lines of the named frame were written into the pool
+  (every NAK that the far end sends after receiving the frame qualifies,
+  since the pool write takes about 20 cycles and the link far longer). A
+  NAK of a frame whose lines are still being written waits for them. The pipeline takes 10 edges and the read slot up to 3. The
   testbench reports the worst count as ``nak_replay_cycles``.
 * The block moves a line per port and direction every 1.44 core cycles
   when all four ports write and replay at once; the testbench reports the
@@ -619,10 +626,14 @@ The port may present one read a cycle, to bank B only in a cycle where
 ``pr_rvalid`` and the line's data arrive exactly five cycles after the
 request and no two reads of one port return in the same cycle. A write
 never takes a read slot. The port reads only lines whose ``pw_done`` it has
-seen and that still belong to an unacknowledged frame.
+seen and that still belong to an unacknowledged frame or to one that the
+replay has not yet passed.
 
 The top drives ``pr_slot`` of port N in cycle t as ``(t + 2 - N) mod 4``,
-where bank B serves reads of port ``(t - B) mod 4`` in cycle t.
+where bank B serves reads of port ``(t - B) mod 4`` in cycle t. Note that
+``pr_slot`` belongs to the cycle in which the request is on the pin, so a
+port that loads its request register in cycle t must match the slot of
+cycle t + 1, which is ``pr_slot + 1``.
 
 Where requests meet
 -------------------

@@ -1,0 +1,150 @@
+// Receive clock crossing FIFO
+module rrb_cdc_fifo #(
+  parameter int WIDTH = 64,
+  parameter int ADDR_W = 3
+) (
+  input  logic             write_clk,
+  input  logic             write_rst_n,
+  input  logic             write_valid,
+  input  logic [WIDTH-1:0] write_data,
+  output logic             write_dropped,
+
+  input  logic             read_clk,
+  input  logic             read_sync_clk,
+  input  logic             read_rst_n,
+  input  logic             read_pop,
+  output logic             read_valid,
+  output logic [WIDTH-1:0] read_data,
+  output logic             read_pending
+);
+
+  localparam int DEPTH = 1 << ADDR_W;
+  localparam int PTR_W = ADDR_W + 1;
+
+  logic [WIDTH-1:0] storage [DEPTH];
+
+  logic [PTR_W-1:0] write_bin;
+  logic [PTR_W-1:0] write_gray;
+  logic [PTR_W-1:0] read_bin;
+  logic [PTR_W-1:0] read_gray;
+  logic [PTR_W-1:0] write_gray_sync;
+  logic [PTR_W-1:0] read_gray_sync;
+
+  logic write_request;
+  logic write_ack;
+  logic read_request;
+  logic read_ack;
+  logic write_request_sync;
+  logic read_request_sync;
+  logic write_ack_sync;
+  logic read_ack_sync;
+  logic write_hold;
+  logic read_hold;
+
+  // Exchange reset requests and acknowledges between the two sides
+  rrb_sync #(.WIDTH(1)) u_write_request_sync (
+    .clk(read_sync_clk),
+    .d  (write_request),
+    .q  (write_request_sync)
+  );
+
+  rrb_sync #(.WIDTH(1)) u_write_ack_sync (
+    .clk(write_clk),
+    .d  (write_ack),
+    .q  (write_ack_sync)
+  );
+
+  rrb_sync #(.WIDTH(1)) u_read_request_sync (
+    .clk(write_clk),
+    .d  (read_request),
+    .q  (read_request_sync)
+  );
+
+  rrb_sync #(.WIDTH(1)) u_read_ack_sync (
+    .clk(read_sync_clk),
+    .d  (read_ack),
+    .q  (read_ack_sync)
+  );
+
+  // Hold a side at zero until the other side has seen its reset and let go
+  assign write_hold = write_request | write_ack_sync | read_request_sync;
+  assign read_hold = read_request | read_ack_sync | write_request_sync;
+
+  // Write side handshake
+  always_ff @(posedge write_clk) begin
+    if (!write_rst_n) begin
+      write_request <= 1'b1;
+      read_ack <= 1'b0;
+    end else begin
+      write_request <= write_request & ~write_ack_sync;
+      read_ack <= read_request_sync;
+    end
+  end
+
+  // Read side handshake
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n) begin
+      read_request <= 1'b1;
+      write_ack <= 1'b0;
+    end else begin
+      read_request <= read_request & ~read_ack_sync;
+      write_ack <= write_request_sync;
+    end
+  end
+
+  // Pointers across the crossing
+  rrb_sync #(.WIDTH(PTR_W)) u_write_pointer_sync (
+    .clk(read_sync_clk),
+    .d  (write_gray),
+    .q  (write_gray_sync)
+  );
+
+  rrb_sync #(.WIDTH(PTR_W)) u_read_pointer_sync (
+    .clk(write_clk),
+    .d  (read_gray),
+    .q  (read_gray_sync)
+  );
+
+  // Write side
+  logic             full;
+  logic             write_accept;
+  logic [PTR_W-1:0] write_bin_next;
+
+  assign full = (write_gray == {~read_gray_sync[PTR_W-1:PTR_W-2], read_gray_sync[PTR_W-3:0]});
+  assign write_accept = write_valid & ~write_hold & ~full;
+  assign write_dropped = write_valid & (write_hold | full);
+  assign write_bin_next = write_bin + 1'b1;
+
+  always_ff @(posedge write_clk) begin
+    if (!write_rst_n || write_hold) begin
+      write_bin <= '0;
+      write_gray <= '0;
+    end else if (write_accept) begin
+      write_bin <= write_bin_next;
+      write_gray <= write_bin_next ^ (write_bin_next >> 1);
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_accept) storage[write_bin[ADDR_W-1:0]] <= write_data;
+  end
+
+  // Read side
+  logic [PTR_W-1:0] read_bin_next;
+
+  assign read_valid = ~read_hold & (read_gray != write_gray_sync);
+  assign read_data = storage[read_bin[ADDR_W-1:0]];
+  assign read_bin_next = read_bin + 1'b1;
+  assign read_pending = read_valid | read_hold;
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n || read_hold) begin
+      read_bin <= '0;
+      read_gray <= '0;
+    end else if (read_pop && read_valid) begin
+      read_bin <= read_bin_next;
+      read_gray <= read_bin_next ^ (read_bin_next >> 1);
+    end
+  end
+
+endmodule

@@ -1,0 +1,330 @@
+// Egress path and replay return buffer
+module rrb_port_egress
+  import rrb_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  output logic                 egr_valid,
+  input  logic                 egr_ready,
+  output logic [LINE_W-1:0]    egr_data,
+  output logic                 egr_sof,
+  output logic                 egr_eof,
+  output logic [BYTES_W-1:0]   egr_bytes,
+  output logic [SEQ_W-1:0]     egr_seq,
+  output logic                 egr_abort,
+  output logic                 egr_probe,
+  output logic [TS_W-1:0]      egr_probe_ts,
+
+  input  logic                 live_valid,
+  output logic                 live_ready,
+  input  logic [LINE_W-1:0]    live_data,
+  input  logic                 live_sof,
+  input  logic                 live_eof,
+  input  logic [BYTES_W-1:0]   live_bytes,
+  input  logic [SEQ_W-1:0]     live_seq,
+
+  input  logic                 issue,
+  input  logic                 tag_valid,
+  input  logic                 tag_sof,
+  input  logic                 tag_eof,
+  input  logic [BYTES_W-1:0]   tag_bytes,
+  input  logic [SEQ_W-1:0]     tag_seq,
+
+  input  logic                 pr_rvalid,
+  input  logic [LINE_W-1:0]    pr_rdata,
+
+  input  logic                 flush,
+  input  logic                 replay_active,
+  output logic                 space_ok,
+  output logic                 pipe_empty,
+
+  input  logic                 probe_request,
+  input  logic                 probe_start,
+  input  logic [TS_W-1:0]      probe_ts,
+  output logic                 probe_taken,
+
+  output logic                 replay_sent,
+  output logic                 return_error,
+  output logic                 busy
+);
+
+  // Deep enough to cover a missed read slot plus the read latency at line rate
+  localparam int DEPTH = 16;
+  localparam int RETURN_DELAY = 6;
+
+  typedef struct packed {
+    logic [LINE_W-1:0]  data;
+    logic               sof;
+    logic               eof;
+    logic [BYTES_W-1:0] bytes;
+    logic [SEQ_W-1:0]   seq;
+    logic               cut;
+    logic               probe;
+    logic [TS_W-1:0]    ts;
+    logic               replay;
+  } beat_t;
+
+  typedef struct packed {
+    logic               sof;
+    logic               eof;
+    logic [BYTES_W-1:0] bytes;
+    logic [SEQ_W-1:0]   seq;
+  } tag_t;
+
+  // Tags of reads in flight, lined up with the return register
+  logic                 stage_read [RETURN_DELAY];
+  logic                 stage_keep [RETURN_DELAY];
+  tag_t                 stage_tag  [RETURN_DELAY];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int i = 0; i < RETURN_DELAY; i++) begin
+        stage_read[i] <= 1'b0;
+        stage_keep[i] <= 1'b0;
+      end
+    end else begin
+      stage_read[0] <= tag_valid;
+      stage_keep[0] <= tag_valid & ~flush;
+      for (int i = 1; i < RETURN_DELAY; i++) begin
+        stage_read[i] <= stage_read[i-1];
+        stage_keep[i] <= stage_keep[i-1] & ~flush;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_tag[0] <= '{sof: tag_sof, eof: tag_eof, bytes: tag_bytes, seq: tag_seq};
+    for (int i = 1; i < RETURN_DELAY; i++) begin
+      stage_tag[i] <= stage_tag[i-1];
+    end
+  end
+
+  // Partition input register for read data
+  logic              return_valid;
+  logic [LINE_W-1:0] return_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) return_valid <= 1'b0;
+    else return_valid <= pr_rvalid;
+  end
+
+  always_ff @(posedge clk) begin
+    return_data <= pr_rdata;
+  end
+
+  assign return_error = return_valid != stage_read[RETURN_DELAY-1];
+
+  // Replay FIFO with bypass
+  logic              incoming;
+  beat_t             incoming_beat;
+  beat_t             fifo [DEPTH];
+  logic [3:0]        fifo_write;
+  logic [3:0]        fifo_read;
+  logic [4:0]        fifo_count;
+  logic              head_valid;
+  beat_t             head_beat;
+  logic              head_push;
+  logic              bypass;
+
+  assign incoming = return_valid & stage_keep[RETURN_DELAY-1];
+
+  always_comb begin
+    incoming_beat = '0;
+    incoming_beat.data = return_data;
+    incoming_beat.sof = stage_tag[RETURN_DELAY-1].sof;
+    incoming_beat.eof = stage_tag[RETURN_DELAY-1].eof;
+    incoming_beat.bytes = stage_tag[RETURN_DELAY-1].bytes;
+    incoming_beat.seq = stage_tag[RETURN_DELAY-1].seq;
+    incoming_beat.replay = 1'b1;
+  end
+
+  assign head_valid = (fifo_count != 5'd0) | incoming;
+  assign head_beat = (fifo_count != 5'd0) ? fifo[fifo_read] : incoming_beat;
+  assign bypass = (fifo_count == 5'd0) & head_push;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (incoming && !bypass) fifo_write <= fifo_write + 1'b1;
+      if (head_push && fifo_count != 5'd0) fifo_read <= fifo_read + 1'b1;
+      fifo_count <= fifo_count + {4'd0, incoming & ~bypass} - {4'd0, head_push & (fifo_count != 5'd0)};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (incoming && !bypass) fifo[fifo_write] <= incoming_beat;
+  end
+
+  // Space for reads: returns held plus reads in flight
+  logic [4:0] used;
+  logic [4:0] used_next;
+
+  assign used_next = used + {4'd0, issue} - {4'd0, head_push};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+      space_ok <= 1'b0;
+    end else begin
+      used <= flush ? 5'd0 : used_next;
+      space_ok <= flush | (used_next < 5'(DEPTH));
+    end
+  end
+
+  assign pipe_empty = (used == 5'd0);
+
+  // Choose the beat pushed toward the pins
+  beat_t out_beat;
+  beat_t skid_beat;
+  logic  out_valid;
+  logic  skid_valid;
+  logic  push_ready;
+  logic  push_open;
+  logic  probe_go;
+  logic  live_go;
+  logic  push;
+  beat_t push_beat;
+
+  // Keep probes out from a rewind until its first beat has been pushed
+  logic rewinding;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) rewinding <= 1'b0;
+    else if (flush) rewinding <= 1'b1;
+    else if (head_push || !replay_active) rewinding <= 1'b0;
+  end
+
+  assign push_ready = ~skid_valid;
+  assign probe_go = probe_request & ~push_open & ~head_valid & ~rewinding & push_ready;
+  assign live_ready = push_ready & pipe_empty & ~(probe_request & ~push_open);
+  assign live_go = live_valid & live_ready;
+  assign head_push = head_valid & push_ready;
+  assign push = head_push | probe_go | live_go;
+  assign probe_taken = probe_go;
+
+  always_comb begin
+    push_beat = '0;
+    if (head_valid) begin
+      push_beat = head_beat;
+    end else if (probe_go) begin
+      push_beat.data = {{(LINE_W-1){1'b0}}, probe_start};
+      push_beat.probe = 1'b1;
+      push_beat.ts = probe_ts;
+    end else begin
+      push_beat.data = live_data;
+      push_beat.sof = live_sof;
+      push_beat.eof = live_eof;
+      push_beat.bytes = live_bytes;
+      push_beat.seq = live_seq;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) push_open <= 1'b0;
+    else if (push && !push_beat.probe) push_open <= ~push_beat.eof;
+  end
+
+  // Output register and skid register
+  logic       move;
+  logic       out_free;
+  logic       open;
+  logic       open_after;
+  logic [SEQ_W-1:0] open_seq;
+  beat_t      out_next;
+  logic       out_valid_next;
+  beat_t      skid_next;
+  logic       skid_valid_next;
+
+  assign move = out_valid & egr_ready;
+  assign out_free = ~out_valid | move;
+  assign open_after = move ? (out_beat.probe ? open : (out_beat.sof | open) & ~out_beat.eof) : open;
+
+  always_comb begin
+    out_next = out_beat;
+    out_valid_next = out_valid;
+    skid_next = skid_beat;
+    skid_valid_next = skid_valid;
+
+    // Advance the two registers
+    if (out_free) begin
+      out_next = skid_valid ? skid_beat : push_beat;
+      out_valid_next = skid_valid | push;
+      skid_valid_next = 1'b0;
+    end else if (push) begin
+      skid_next = push_beat;
+      skid_valid_next = 1'b1;
+    end
+
+    // Close an open frame at once on a rewind or a stop
+    if (flush) begin
+      skid_valid_next = 1'b0;
+      if (out_valid_next && !out_next.probe) begin
+        out_next.eof = 1'b1;
+        out_next.cut = 1'b1;
+      end else if (!out_valid_next && open_after) begin
+        out_next = '0;
+        out_next.sof = 1'b0;
+        out_next.eof = 1'b1;
+        out_next.cut = 1'b1;
+        out_next.seq = open_seq;
+        out_valid_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      out_beat.sof <= 1'b0;
+      out_beat.eof <= 1'b0;
+      out_beat.cut <= 1'b0;
+      out_beat.probe <= 1'b0;
+      out_beat.replay <= 1'b0;
+    end else begin
+      out_valid <= out_valid_next;
+      skid_valid <= skid_valid_next;
+      out_beat.sof <= out_next.sof;
+      out_beat.eof <= out_next.eof;
+      out_beat.cut <= out_next.cut;
+      out_beat.probe <= out_next.probe;
+      out_beat.replay <= out_next.replay;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_beat.data <= out_next.data;
+    out_beat.bytes <= out_next.bytes;
+    out_beat.seq <= out_next.seq;
+    out_beat.ts <= out_next.ts;
+    skid_beat <= skid_next;
+  end
+
+  // Frame open at the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) open <= 1'b0;
+    else open <= open_after;
+  end
+
+  always_ff @(posedge clk) begin
+    if (move && out_beat.sof) open_seq <= out_beat.seq;
+  end
+
+  assign egr_valid = out_valid;
+  assign egr_data = out_beat.data;
+  assign egr_sof = out_beat.sof;
+  assign egr_eof = out_beat.eof;
+  assign egr_bytes = out_beat.bytes;
+  assign egr_seq = out_beat.seq;
+  assign egr_abort = out_beat.cut;
+  assign egr_probe = out_beat.probe;
+  assign egr_probe_ts = out_beat.ts;
+
+  assign replay_sent = move & out_beat.sof & out_beat.replay;
+  assign busy = out_valid | skid_valid | ~pipe_empty | return_valid | open;
+
+endmodule

@@ -1,0 +1,256 @@
+// Link state, acknowledges and freeing
+module rrb_port_retry
+  import rrb_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic                  word_valid,
+  input  logic                  word_ack,
+  input  logic                  word_nak,
+  input  logic                  word_bad,
+  input  logic [SEQ_W-1:0]      word_seq,
+
+  input  logic                  run_request,
+  input  logic                  link_up,
+  input  logic [SEQ_W-1:0]      link_up_seq,
+
+  input  logic [SEQ_W-1:0]      next_seq,
+  input  logic [SEQ_W-1:0]      last_seq,
+  input  logic                  latest_valid,
+  input  logic [SEQ_W-1:0]      latest_seq,
+  input  logic                  latest_closed,
+  input  logic                  accept_beat,
+  input  logic                  accept_sof,
+  input  logic                  in_frame,
+  input  logic                  ingress_quiet,
+  input  logic                  replay_active,
+  input  logic [SEQ_W-1:0]      replay_seq,
+  input  logic                  pipe_empty,
+
+  output logic                  timeout_request,
+  output logic [DESC_IDX_W-1:0] timeout_index,
+  input  logic                  timeout_accept,
+  input  logic                  timeout_perform,
+  output logic                  walker_request,
+  output logic [DESC_IDX_W-1:0] walker_index,
+  input  logic                  walker_accept,
+  input  logic                  walker_done,
+  input  logic [LEN_W-1:0]      walker_count,
+
+  input  logic [16:0]           timeout_cycles,
+  input  logic [11:0]           window,
+  input  logic [LEN_W:0]        mtu_lines,
+  input  logic [11:0]           region_size,
+
+  output logic [1:0]            port_state,
+  output logic                  link_start,
+  output logic                  seq_load,
+  output logic                  accept_first,
+  output logic                  rewind,
+  output logic                  rewind_from_request,
+  output logic                  stop,
+  output logic                  admit_le,
+  output logic                  admit_lt,
+  output logic                  desc_le,
+  output logic                  desc_lt,
+  output logic [SEQ_W-1:0]      oldest,
+  output logic                  nak_event,
+  output logic                  timeout_event,
+  output logic                  rx_error_event,
+  output logic                  window_error,
+  output logic                  busy
+);
+
+  localparam logic [1:0] DISABLED = 2'd0;
+  localparam logic [1:0] START = 2'd1;
+  localparam logic [1:0] UP = 2'd2;
+  localparam logic [1:0] STOPPING = 2'd3;
+
+  // Port state
+  logic [1:0] state;
+  logic [1:0] state_n;
+  logic       up;
+
+  assign up = (state == UP) | (state == STOPPING);
+  assign link_start = (state == DISABLED) & run_request & ingress_quiet & pipe_empty & ~replay_active;
+  assign seq_load = (state == START) & link_up;
+  assign stop = ((state == STOPPING) & ~in_frame & ~accept_beat) | ((state == START) & ~run_request);
+
+  always_comb begin
+    state_n = state;
+    case (state)
+      DISABLED: if (link_start) state_n = START;
+      START: begin
+        if (!run_request) state_n = DISABLED;
+        else if (link_up) state_n = UP;
+      end
+      UP: if (!run_request) state_n = STOPPING;
+      default: if (stop) state_n = DISABLED;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= DISABLED;
+      accept_first <= 1'b0;
+    end else begin
+      state <= state_n;
+      accept_first <= (state_n == UP) & run_request;
+    end
+  end
+
+  assign port_state = state;
+
+  // Window checks of an ACK or NAK (cycle 0)
+  logic [SEQ_W-1:0] from_oldest;
+  logic [SEQ_W-1:0] to_newest;
+  logic [SEQ_W-1:0] to_next;
+  logic             ack_fits;
+  logic             nak_fits;
+  logic             ack_take;
+  logic             nak_take;
+  logic             timeout_take;
+  logic             timeout_armed;
+
+  assign from_oldest = word_seq - oldest;
+  assign to_newest = last_seq - word_seq;
+  assign to_next = next_seq - word_seq;
+  assign ack_fits = ~from_oldest[SEQ_W-1] & ~to_newest[SEQ_W-1];
+  assign nak_fits = ~from_oldest[SEQ_W-1] & ~to_next[SEQ_W-1];
+  assign ack_take = word_valid & word_ack & up & ack_fits;
+  assign nak_take = word_valid & word_nak & up & nak_fits;
+  assign timeout_take = timeout_perform & timeout_armed & up & ~ack_take & ~nak_take;
+
+  assign rewind = nak_take | timeout_take;
+  assign rewind_from_request = ~nak_take;
+
+  assign nak_event = nak_take;
+  assign timeout_event = timeout_take;
+  assign rx_error_event = word_valid & (word_bad | (up & ((word_ack & ~ack_fits) | (word_nak & ~nak_fits))));
+
+  // Oldest unacknowledged frame
+  always_ff @(posedge clk) begin
+    if (!rst_n) oldest <= '0;
+    else if (seq_load) oldest <= link_up_seq;
+    else if (stop) oldest <= next_seq;
+    else if (ack_take) oldest <= word_seq + 1'b1;
+    else if (nak_take) oldest <= word_seq;
+  end
+
+  // Replay timeout
+  logic [16:0] timeout_count;
+  logic        unacked;
+  logic        restart;
+
+  assign unacked = (oldest != next_seq);
+  assign restart = ~up | ~unacked | ack_take | nak_take | timeout_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) timeout_count <= '1;
+    else if (restart) timeout_count <= timeout_cycles;
+    else if (timeout_count != '0) timeout_count <= timeout_count - 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_request <= 1'b0;
+      timeout_armed <= 1'b0;
+    end else if (restart) begin
+      timeout_request <= 1'b0;
+      timeout_armed <= 1'b0;
+    end else if (timeout_count == '0 && !timeout_armed) begin
+      timeout_request <= 1'b1;
+      timeout_armed <= 1'b1;
+    end else if (timeout_accept) begin
+      timeout_request <= 1'b0;
+    end
+  end
+
+  assign timeout_index = oldest[DESC_IDX_W-1:0];
+
+  // Free the lines of acknowledged frames once the replay has passed them
+  logic [SEQ_W-1:0] free_seq;
+  logic             walker_wait;
+  logic             walker_ignore;
+  logic             walker_want;
+  logic             freed;
+  logic [LEN_W:0]   freed_lines;
+
+  assign walker_want = (free_seq != oldest)
+                     & ~(replay_active & (free_seq == replay_seq))
+                     & ~(latest_valid & (free_seq == latest_seq) & ~latest_closed);
+  assign freed = walker_done & ~walker_ignore;
+  assign freed_lines = {1'b0, walker_count} + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_seq <= '0;
+      walker_request <= 1'b0;
+      walker_wait <= 1'b0;
+      walker_ignore <= 1'b0;
+    end else begin
+      if (walker_request && walker_accept) walker_wait <= 1'b1;
+      if (walker_done) begin
+        walker_wait <= 1'b0;
+        walker_ignore <= 1'b0;
+      end
+      if (walker_request && walker_accept) walker_request <= 1'b0;
+      else if (walker_want && !walker_request && !walker_wait && !stop) walker_request <= 1'b1;
+      if (freed) free_seq <= free_seq + 1'b1;
+      if (seq_load) free_seq <= link_up_seq;
+      if (stop) begin
+        free_seq <= next_seq;
+        walker_request <= 1'b0;
+        walker_ignore <= walker_wait | (walker_request & walker_accept);
+      end
+    end
+  end
+
+  assign walker_index = free_seq[DESC_IDX_W-1:0];
+
+  // Lines and frames held, and admission for the next cycle
+  logic [11:0] used;
+  logic [9:0]  held;
+  logic [12:0] limit;
+  logic [12:0] limit_less;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stop || link_start) begin
+      used <= '0;
+      held <= '0;
+    end else begin
+      used <= used + {11'd0, accept_beat} - (freed ? {2'd0, freed_lines} : 12'd0);
+      held <= held + {9'd0, accept_sof} - {9'd0, freed};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    limit <= {1'b0, window} - {3'd0, mtu_lines};
+    limit_less <= {1'b0, window} - {3'd0, mtu_lines} - 13'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    logic fits_le;
+    logic fits_lt;
+    logic fits_lt_less;
+    fits_le = ~limit[12] & ({1'b0, used} <= limit);
+    fits_lt = ~limit[12] & ({1'b0, used} < limit);
+    fits_lt_less = ~limit_less[12] & ({1'b0, used} < limit_less);
+    if (!rst_n) begin
+      admit_le <= 1'b0;
+      admit_lt <= 1'b0;
+      desc_le <= 1'b0;
+      desc_lt <= 1'b0;
+    end else begin
+      admit_le <= accept_beat ? fits_lt : fits_le;
+      admit_lt <= accept_beat ? fits_lt_less : fits_lt;
+      desc_le <= accept_sof ? (held < 10'd511) : (held <= 10'd511);
+      desc_lt <= accept_sof ? (held < 10'd510) : (held < 10'd511);
+    end
+  end
+
+  assign window_error = (used > region_size) & (state != DISABLED);
+  assign busy = (state != DISABLED) | walker_request | walker_wait | (free_seq != oldest);
+
+endmodule
