@@ -179,7 +179,10 @@ A frame is admitted on its first beat only while
 
 * the port is enabled and the link is up,
 * a descriptor is free (at most 512 frames are unacknowledged),
-* the unacknowledged lines plus ``mtu_lines`` do not exceed the window.
+* the lines held in the pool plus ``mtu_lines`` do not exceed the window.
+
+A line is held from its write until its frame is acknowledged and any
+replay has passed it.
 
 Ready therefore stays low on a first beat until all three hold. Inside an
 admitted frame ready falls only for egress back pressure, for write credits
@@ -234,7 +237,7 @@ admitted frame is then forwarded again.
 
 A replay can reach a frame that is still arriving. That frame starts at
 egress only when its committed lines lead the replay by ``CATCH_LEAD`` (8)
-lines or its last beat has been written, so that the frame never underruns
+lines or all of its lines are committed, so that the frame never underruns
 at egress.
 
 Receive words
@@ -271,7 +274,8 @@ A receive word moves on each rising edge of ``rx_clkN`` with
 An ACK or NAK counts only if S lies in the window of sent frames: S from
 the oldest unacknowledged frame to the newest admitted frame for an ACK,
 and to one past it for a NAK. Any other ACK or NAK is discarded and counted
-in ``RX_ERRORS``. ACKs and NAKs are discarded during link start and while
+in ``RX_ERRORS``; this includes a repeated ACK of the last acknowledged
+frame. ACKs and NAKs are discarded during link start and while
 the port is disabled, without counting.
 
 Round trip, window and timeout
@@ -279,7 +283,7 @@ Round trip, window and timeout
 
 The probe timer counts core cycles modulo 65536 while the port is enabled. A
 probe is sent every ``PROBE_INTERVAL`` core cycles, at the next frame
-boundary, and a link-start probe when link start begins. An echo whose
+boundary. An echo whose
 timestamp is T gives the sample ``(timer - T) mod 65536`` cycles, read on
 the cycle the echo leaves the receive crossing. The filtered round trip
 ``rtt`` takes the first sample after link start as it is; after that a
@@ -302,9 +306,17 @@ Link start
 The sequence numbers of the two ends must agree before any frame is sent.
 After the port is enabled, and so after every reset of the core, the port
 runs link start: ingress is held off, ACKs and NAKs are discarded, and a
-link-start probe is sent every ``PROBE_INTERVAL`` cycles. The first echo
-with the start flag whose timestamp equals that of the last link-start
-probe ends link start. Its field 43:32 becomes the next sequence number to
+link-start probe is sent every ``PROBE_INTERVAL`` cycles, the first one
+``PROBE_INTERVAL`` cycles after link start begins. The first echo with the
+start flag whose timestamp equals that of the last link-start probe ends
+link start; echoes that arrive before the first probe is sent are
+discarded.
+
+The probe timer restarts at every reset, so the first link-start probe
+after a reset can carry the same timestamp as one sent before it. Set
+``PROBE_INTERVAL`` longer than the longest round trip of the link, so that
+every echo of an earlier probe has arrived, and been discarded, before the
+new probe leaves. Its field 43:32 becomes the next sequence number to
 send and the oldest unacknowledged one, its round-trip sample sets ``rtt``,
 and the link is up. Because the receive link keeps order, an ACK sent by
 the far end before it saw the new probe arrives before the echo and is
@@ -504,6 +516,14 @@ the others running.
        and ``RX_DROPPED``
      - Receive words ignored; the core side empties the crossing and keeps
        running, so ACKs stop and a replay timeout follows if frames wait
+
+Hold each reset pin low for at least 16 cycles of its clock (for
+``cfg_rst_n``, of ``cfg_clk``). At power-up, pulse ``cfg_sync`` while
+``core_rst_n`` is low, so that ``cfg_clk`` runs before ``cfg_rst_n`` is
+released. The control outputs (``ready``, ``valid``, ``sof``, ``eof``,
+``abort``, ``probe``, the AXI handshakes and ``scan_out``) are 0 or 1 in
+every cycle after the reset ends; data outputs are don't care while their
+``valid`` is low.
 
 Each reset is synchronized inside the block and lasts at least four cycles
 of its clock after the pin is released. The first access or beat in the
