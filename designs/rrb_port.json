@@ -55,13 +55,25 @@
       "rtl/rrb_axi_lite.sv",
       "rtl/rrb_csr.sv",
       "rtl/bitonto_rrb.sv",
+      "tb/rrb_ref_model.sv",
       "tb/rrb_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=nak_storm +seed=2",
+      "+test=catch_up +seed=3",
+      "+test=short_frame +seed=4",
+      "+test=csr_access +seed=5",
+      "+test=two_port_replay +seed=6",
+      "+test=reset_core +seed=7",
+      "+test=reset_cfg +seed=8",
+      "+test=reset_rx +seed=9",
+      "+test=link_start +seed=10",
+      "+test=long_link +seed=11",
+      "+test=lossy_link +seed=12"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_port0"

@@ -219,10 +219,15 @@ cycle in which its last beat moves; the block never underruns inside a
 frame. A replayed beat equals the beat that was written, byte for byte,
 with the same ``bytes`` and ``seq``.
 
+A beat presented with ``egrN_valid`` high stays unchanged until it moves,
+with one exception below.
+
 When a NAK or a replay timeout arrives while a frame is open at egress,
 that frame is closed at once: the next beat to move has ``eof`` and
-``abort`` high (its data and ``bytes`` are don't care). The aborted frame
-is sent again, whole, by the replay.
+``abort`` high (its data and ``bytes`` are don't care). If the frame's
+first beat is presented but has not moved yet, that beat is turned into an
+aborted one-beat frame, with ``sof``, ``eof`` and ``abort`` high. The
+aborted frame is sent again, whole, by the replay.
 
 Modes of the egress
 ~~~~~~~~~~~~~~~~~~~
@@ -281,9 +286,13 @@ the port is disabled, without counting.
 Round trip, window and timeout
 ------------------------------
 
-The probe timer counts core cycles modulo 65536 while the port is enabled. A
+The probe timer counts core cycles modulo 65536. It is cleared by the core
+reset and runs while the port is enabled; while the port is disabled it may
+stop, so only the difference between two timestamps sent while the port
+stays enabled is defined, and it equals the core cycles between them. A
 probe is sent every ``PROBE_INTERVAL`` core cycles, at the next frame
-boundary. An echo whose
+boundary, during a replay too (but never ahead of the first replayed beat
+after a rewind). A disabled port sends no probes. An echo whose
 timestamp is T gives the sample ``(timer - T) mod 65536`` cycles, read on
 the cycle the echo leaves the receive crossing. The filtered round trip
 ``rtt`` takes the first sample after link start as it is; after that a
@@ -318,7 +327,8 @@ after a reset can carry the same timestamp as one sent before it. Set
 every echo of an earlier probe has arrived, and been discarded, before the
 new probe leaves. Its field 43:32 becomes the next sequence number to
 send and the oldest unacknowledged one, its round-trip sample sets ``rtt``,
-and the link is up. Because the receive link keeps order, an ACK sent by
+and the link is up. The first admitted frame is written from
+``REGION_BASE``. Because the receive link keeps order, an ACK sent by
 the far end before it saw the new probe arrives before the echo and is
 discarded.
 
@@ -437,7 +447,7 @@ Port registers
      - ``REPLAYS``
      - RC
      - 0
-     - Frames sent again, cleared on read
+     - Frames whose first beat a replay sent again, cleared on read
    * - 0x38
      - ``RX_ERRORS``
      - RC
@@ -486,7 +496,8 @@ and a read address are both waiting, the write goes first. Responses:
 When more than one case applies, SLVERR wins over DECERR.
 
 A clear-on-read counter is cleared exactly once for each read that returns
-OKAY. An access takes at most 16 ``cfg_clk`` cycles from address to
+OKAY. A read cancelled by ``cfg_rst_n`` may or may not have cleared its
+counter. An access takes at most 16 ``cfg_clk`` cycles from address to
 response while the core is out of reset.
 
 Resets
@@ -514,8 +525,10 @@ the others running.
    * - ``rx_rst_nN``
      - Port N's receive input register, its side of the receive crossing
        and ``RX_DROPPED``
-     - Receive words ignored; the core side empties the crossing and keeps
-       running, so ACKs stop and a replay timeout follows if frames wait
+     - Receive words ignored, and words in the first 16 ``rx_clkN`` cycles
+       after the release may be dropped and counted in ``RX_DROPPED``; the
+       core side empties the crossing and keeps running, so ACKs stop and a
+       replay timeout follows if frames wait
 
 Hold each reset pin low for at least 16 cycles of its clock (for
 ``cfg_rst_n``, of ``cfg_clk``). At power-up, pulse ``cfg_sync`` while

@@ -18,6 +18,10 @@ sdc = ["constraints/rrb_port_shift.sdc"]
 [[macro]]
 name = "fakeram7_256x32"
 
+# The partition is tested where it stands, so the bench builds the pool too
+[[macro]]
+name = "fakeram7_256x256"
+
 # Partition budgets, derived from the top's in the two SDC files
 [[timing.port]]
 name = ["ing_*"]

@@ -1,0 +1,1379 @@
+// Retry buffer reference model
+package rrb_ref_pkg;
+
+  localparam int NUM_PORTS = 4;
+  localparam int LINE_BYTES = 32;
+  localparam int SEQ_MOD = 4096;
+  localparam int DESCRIPTORS = 512;
+  localparam int RATE_BEATS = 25;
+  localparam int RATE_CYCLES = 36;
+  localparam int NAK_REPLAY_LIMIT = 13;
+  localparam int POOL_LINES = 2048;
+
+  // Receive word types
+  localparam bit [3:0] RX_ACK = 4'd1;
+  localparam bit [3:0] RX_NAK = 4'd2;
+  localparam bit [3:0] RX_ECHO = 4'd3;
+
+  // Cycles allowed between a counted event and its register update
+  localparam int EVENT_LATENCY = 6;
+
+  typedef enum int {
+    LINK_OFF,
+    LINK_START,
+    LINK_UP
+  } link_state_t;
+
+  // Bench time and verdict
+  longint core_cycle = 0;
+  int unsigned error_count = 0;
+  bit verbose = 0;
+  int shown[string];
+
+  // Print the first few failures of each kind
+  function automatic void fail(int port, string text);
+    string kind;
+    error_count++;
+    kind = "";
+    foreach (text[i]) if (!(text[i] inside {["0":"9"]})) kind = {kind, text.substr(i, i)};
+    if (!shown.exists(kind)) shown[kind] = 0;
+    shown[kind]++;
+    if (shown[kind] <= 3) begin
+      if (port < 0) $display("BENCH FAIL cycle %0d: %s", core_cycle, text);
+      else $display("BENCH FAIL cycle %0d port %0d: %s", core_cycle, port, text);
+    end
+  endfunction
+
+  function automatic logic [255:0] random_line();
+    logic [255:0] line;
+    for (int i = 0; i < 8; i++) line[32*i +: 32] = $urandom;
+    return line;
+  endfunction
+
+  function automatic int mtu_lines_of(int mtu);
+    return (mtu + LINE_BYTES - 1) / LINE_BYTES;
+  endfunction
+
+  function automatic int window_of(int rtt, int region_size, int mtu);
+    int lines;
+    lines = ((rtt * 711) >> 10) + 2 * mtu_lines_of(mtu);
+    return (region_size < lines) ? region_size : lines;
+  endfunction
+
+  function automatic int rtt_filter(int old_rtt, int sample);
+    if (sample > old_rtt) return sample;
+    return old_rtt - ((old_rtt - sample) >> 3);
+  endfunction
+
+  // One frame as admitted at ingress
+  class rrb_frame;
+    longint index;
+    bit [11:0] seq;
+    logic [255:0] beats[$];
+    longint beat_cycle[$];
+    bit [4:0] last_bytes;
+    bit complete;
+    longint sof_cycle;
+    longint eof_cycle;
+    int sends;
+    bit first_sent_stored;
+    int start_line;
+  endclass
+
+  // Event counter whose register update time is known within a window
+  class rrb_event_counter;
+    string name;
+    int port;
+    longint event_lo[$];
+    longint event_hi[$];
+    longint retired;
+
+    function new(string name, int port);
+      this.name = name;
+      this.port = port;
+      retired = 0;
+    endfunction
+
+    function void clear();
+      event_lo.delete();
+      event_hi.delete();
+      retired = 0;
+    endfunction
+
+    function void add(longint lo, longint hi);
+      event_lo.push_back(lo);
+      event_hi.push_back(hi);
+    endfunction
+
+    // Check a value captured between the address and the response
+    function void check_read(longint t_address, longint t_response, longint unsigned value,
+                             bit clears, int width);
+      longint unsigned must;
+      longint unsigned may;
+      longint unsigned mask;
+      longint unsigned taken;
+      mask = (width >= 64) ? '1 : ((64'd1 << width) - 1);
+      must = retired;
+      may = retired;
+      foreach (event_lo[i]) begin
+        if (event_hi[i] < t_address) must++;
+        if (event_lo[i] <= t_response) may++;
+      end
+      if (clears) begin
+        if (value < must || value > may)
+          fail(port, $sformatf("%s read %0d, expected %0d to %0d", name, value, must, may));
+        taken = (value > may) ? may : value;
+        if (taken < must) taken = must;
+        for (longint unsigned i = 0; i < taken; i++) begin
+          void'(event_lo.pop_front());
+          void'(event_hi.pop_front());
+        end
+      end else begin
+        if (((value - must) & mask) > ((may - must) & mask))
+          fail(port, $sformatf("%s read %0d, expected %0d to %0d", name, value, must & mask,
+                               may & mask));
+        // Retire old events to keep the lists short
+        while (event_hi.size() > 0 && event_hi[0] < t_address - 64) begin
+          void'(event_lo.pop_front());
+          void'(event_hi.pop_front());
+          retired++;
+        end
+      end
+    endfunction
+  endclass
+
+  // Value history for registers that follow the port state
+  class rrb_history;
+    longint when[$];
+    longint unsigned value[$];
+
+    function void clear(longint unsigned initial_value);
+      when.delete();
+      value.delete();
+      when.push_back(core_cycle);
+      value.push_back(initial_value);
+    endfunction
+
+    function void set(longint unsigned new_value);
+      if (value.size() > 0 && value[$] == new_value) return;
+      when.push_back(core_cycle);
+      value.push_back(new_value);
+      while (when.size() > 2 && when[1] < core_cycle - 4000) begin
+        void'(when.pop_front());
+        void'(value.pop_front());
+      end
+    endfunction
+
+    // True when the value held at some time in the window
+    function bit held(longint t_lo, longint t_hi, longint unsigned seen, longint unsigned mask);
+      for (int i = 0; i < when.size(); i++) begin
+        longint start;
+        longint stop;
+        start = when[i];
+        stop = (i + 1 < when.size()) ? when[i + 1] : core_cycle + 1;
+        if (stop > t_lo && start <= t_hi && ((value[i] ^ seen) & mask) == 0) return 1;
+      end
+      return 0;
+    endfunction
+
+    function longint unsigned current();
+      return value[$];
+    endfunction
+  endclass
+
+  // Far end of one link
+  class rrb_far_end;
+    int port;
+    bit [11:0] expected;
+    bit nak_sent;
+    longint ack_delay_ps;
+    longint echo_delay_ps;
+    longint now_ps;
+    bit [63:0] word_queue[$];
+    longint release_queue[$];
+    bit is_ack_queue[$];
+    bit answer_probes;
+    bit answer_frames;
+    bit answer_start_probes;
+    int lose_permille;
+    int drop_nak_permille;
+    int drop_ack_permille;
+    int junk_permille;
+    bit [11:0] lose_seq[$];
+    int lose_bank;
+    bit hold_naks;
+    bit hold_all;
+    bit nak_issued;
+    bit [11:0] held_naks[$];
+    int frames_accepted;
+    int frames_discarded;
+    int naks_sent;
+    int echoes_sent;
+
+    function new(int port);
+      this.port = port;
+      expected = 12'($urandom_range(0, 4095));
+      nak_sent = 0;
+      ack_delay_ps = 40000;
+      echo_delay_ps = 40000;
+      answer_probes = 1;
+      answer_frames = 1;
+      answer_start_probes = 1;
+      lose_permille = 0;
+      drop_nak_permille = 0;
+      drop_ack_permille = 0;
+      junk_permille = 0;
+      lose_bank = -1;
+      hold_naks = 0;
+      hold_all = 0;
+      nak_issued = 0;
+      frames_accepted = 0;
+      frames_discarded = 0;
+      naks_sent = 0;
+      echoes_sent = 0;
+    endfunction
+
+    function bit [63:0] junk_bits();
+      return {$urandom, $urandom};
+    endfunction
+
+    // Queue a word in release order
+    function void send(bit [63:0] word, longint delay_ps, bit is_ack);
+      longint release_time;
+      int position;
+      release_time = now_ps + delay_ps;
+      position = word_queue.size();
+      while (position > 0 && release_queue[position - 1] > release_time) position--;
+      word_queue.insert(position, word);
+      release_queue.insert(position, release_time);
+      is_ack_queue.insert(position, is_ack);
+    endfunction
+
+    function void send_ack(bit [11:0] seq);
+      bit [63:0] word;
+      if (drop_ack_permille > 0 && $urandom_range(0, 999) < drop_ack_permille) return;
+      // Fold into the last queued acknowledgement
+      if (word_queue.size() > 0 && is_ack_queue[$] && release_queue[$] > now_ps) begin
+        word_queue[$][11:0] = seq;
+        return;
+      end
+      word = junk_bits();
+      word[63:60] = RX_ACK;
+      word[11:0] = seq;
+      send(word, ack_delay_ps, 1);
+    endfunction
+
+    function void send_nak(bit [11:0] seq);
+      bit [63:0] word;
+      naks_sent++;
+      nak_issued = 1;
+      if (hold_naks) begin
+        held_naks.push_back(seq);
+        return;
+      end
+      if (drop_nak_permille > 0 && $urandom_range(0, 999) < drop_nak_permille) return;
+      word = junk_bits();
+      word[63:60] = RX_NAK;
+      word[11:0] = seq;
+      send(word, ack_delay_ps, 0);
+    endfunction
+
+    function void release_naks();
+      hold_naks = 0;
+      while (held_naks.size() > 0) send_nak(held_naks.pop_front());
+    endfunction
+
+    // Put a word ahead of everything queued
+    function void send_now(bit [63:0] word);
+      word_queue.push_front(word);
+      release_queue.push_front(0);
+      is_ack_queue.push_front(0);
+    endfunction
+
+    function void probe(bit [15:0] timestamp, bit start);
+      bit [63:0] word;
+      if (start ? !answer_start_probes : !answer_probes) return;
+      word = junk_bits();
+      word[63:60] = RX_ECHO;
+      word[43:32] = expected;
+      word[16] = start;
+      word[15:0] = timestamp;
+      echoes_sent++;
+      send(word, echo_delay_ps, 0);
+    endfunction
+
+    function bit lose(bit [11:0] seq);
+      foreach (lose_seq[i]) begin
+        if (lose_seq[i] == seq) begin
+          lose_seq.delete(i);
+          return 1;
+        end
+      end
+      return lose_permille > 0 && $urandom_range(0, 999) < lose_permille;
+    endfunction
+
+    // A frame has ended at egress
+    function void frame_done(bit [11:0] seq, bit aborted, int start_line);
+      bit lost;
+      if (aborted || !answer_frames) return;
+      if (seq != expected) begin
+        frames_discarded++;
+        // Acknowledge a duplicate again, since the first ACK may have been lost
+        if (!nak_sent && 12'(expected - seq) < 12'd2048) send_ack(expected - 12'd1);
+        return;
+      end
+      lost = lose(seq);
+      if (!nak_sent && lose_bank >= 0 && start_line % 8 == lose_bank) begin
+        lost = 1;
+        lose_bank = -1;
+      end
+      if (lost) begin
+        if (!nak_sent) send_nak(expected);
+        nak_sent = 1;
+        frames_discarded++;
+        return;
+      end
+      nak_sent = 0;
+      frames_accepted++;
+      send_ack(seq);
+      expected = seq + 12'd1;
+    endfunction
+
+    // Next word to drive on the receive stream
+    function bit next_word(output bit [63:0] word);
+      if (hold_all) return 0;
+      if (junk_permille > 0 && $urandom_range(0, 999) < junk_permille) begin
+        word = junk_bits();
+        word[63:60] = 4'(($urandom_range(0, 12) + 4) & 4'hF);
+        if (word[63:60] inside {RX_ACK, RX_NAK, RX_ECHO}) word[63:60] = 4'd0;
+        return 1;
+      end
+      if (word_queue.size() == 0 || release_queue[0] > now_ps) return 0;
+      word = word_queue.pop_front();
+      void'(release_queue.pop_front());
+      void'(is_ack_queue.pop_front());
+      return 1;
+    endfunction
+
+    function void flush();
+      word_queue.delete();
+      release_queue.delete();
+      is_ack_queue.delete();
+    endfunction
+  endclass
+
+  // Ingress source of one port
+  class rrb_source;
+    int port;
+    bit enabled;
+    bit stop;
+    int gap_max;
+    int min_lines;
+    int max_lines;
+    int mtu;
+    int directed_lines[$];
+    logic [255:0] beats[$];
+    int lines;
+    bit [4:0] last_bytes;
+    int beat;
+    bit in_frame;
+    int gap;
+    int frames_started;
+
+    // Pin values for the next cycle
+    bit valid;
+    logic [255:0] data;
+    bit sof;
+    bit eof;
+    bit [4:0] bytes;
+
+    function new(int port);
+      this.port = port;
+      enabled = 0;
+      stop = 0;
+      gap_max = 0;
+      min_lines = 1;
+      max_lines = 8;
+      mtu = 256;
+      in_frame = 0;
+      gap = 0;
+      frames_started = 0;
+      idle_pins();
+    endfunction
+
+    function void idle_pins();
+      valid = 0;
+      data = random_line();
+      sof = 1'($urandom);
+      eof = 1'($urandom);
+      bytes = 5'($urandom);
+    endfunction
+
+    function void new_frame();
+      int limit;
+      int tail;
+      limit = mtu_lines_of(mtu);
+      if (directed_lines.size() > 0) lines = directed_lines.pop_front();
+      else lines = $urandom_range(min_lines, (max_lines < limit) ? max_lines : limit);
+      if (lines > limit) lines = limit;
+      if (lines < 1) lines = 1;
+      tail = mtu - LINE_BYTES * (lines - 1);
+      if (tail > LINE_BYTES) tail = LINE_BYTES;
+      last_bytes = 5'($urandom_range(1, tail));
+      beats.delete();
+      for (int i = 0; i < lines; i++) beats.push_back(random_line());
+      beat = 0;
+      in_frame = 1;
+      frames_started++;
+    endfunction
+
+    // The port was reset under a frame: start again with a new one
+    function void drop_frame();
+      in_frame = 0;
+      gap = 0;
+    endfunction
+
+    function void present();
+      valid = 1;
+      data = beats[beat];
+      sof = (beat == 0);
+      eof = (beat == lines - 1);
+      bytes = eof ? last_bytes : 5'($urandom);
+    endfunction
+
+    // Advance after the edge; moved tells whether the presented beat moved
+    function void update(bit moved);
+      if (in_frame && moved) begin
+        beat++;
+        if (beat == lines) begin
+          in_frame = 0;
+          gap = (gap_max > 0) ? $urandom_range(0, gap_max) : 0;
+        end
+      end
+      if (!in_frame) begin
+        if (gap > 0) gap--;
+        else if (enabled && !stop && (directed_lines.size() > 0 || gap_max >= 0)) new_frame();
+      end
+      if (in_frame) present();
+      else idle_pins();
+    endfunction
+  endclass
+
+  // Expected behaviour of one port at the pins
+  class rrb_port_model;
+    int port;
+    rrb_far_end far_end;
+
+    // Settings
+    int region_base;
+    int region_size;
+    int mtu;
+    int probe_interval;
+    int timeout_extra;
+    bit ctrl_enable;
+    bit enable_refused;
+    bit global_enable;
+
+    // Link and reset
+    link_state_t link;
+    bit in_reset;
+    longint reset_release_cycle;
+    longint link_change_cycle;
+    longint link_up_cycle;
+    longint stop_cycle;
+    bit stop_pending;
+    longint stop_request_cycle;
+    longint stop_deadline;
+    bit write_pending;
+    bit rx_in_reset;
+
+    // Admitted frames, indexed from link up
+    rrb_frame frames[longint];
+    longint first_index;
+    int write_line;
+    longint reset_assert_cycle;
+    bit hold_ready_on_nak;
+    longint hold_since;
+    longint next_index;
+    longint ack_index;
+    bit [11:0] start_seq;
+    int unacked_lines;
+    rrb_frame ingress_frame;
+    bit ingress_open;
+    int ingress_rate[$];
+    int ingress_rate_count;
+
+    // Egress state
+    longint eg_next;
+    bit eg_open;
+    rrb_frame eg_frame;
+    int eg_beat;
+    bit eg_open_stored;
+    bit eg_check_underrun;
+    bit rw_pending;
+    longint rw_index;
+    longint rw_deadline;
+    bit rw_prev_valid;
+    longint rw_prev_index;
+    longint rw_prev_deadline;
+    bit abort_pending;
+    longint abort_target;
+
+    // NAK to first replayed beat
+    bit meas_active;
+    longint meas_c3;
+    bit [11:0] meas_seq;
+    bit meas_ready_ok;
+    int nak_replay_worst;
+    int nak_replay_samples;
+
+    // Timeout
+    longint t_ref_lo;
+    longint t_ref_hi;
+    longint t_unacked_since;
+    int timeouts_seen;
+
+    // Round trip and probe timer
+    int rtt_lo;
+    int rtt_hi;
+    bit rtt_valid;
+    longint last_echo_c3;
+    longint delta_min;
+    longint delta_max;
+    bit delta_valid;
+    bit [15:0] last_start_ts;
+    bit last_start_valid;
+    longint last_probe_cycle;
+    bit [15:0] last_probe_ts;
+    bit last_probe_valid;
+    bit [15:0] shown_probe_ts;
+    bit shown_probe;
+    longint shown_probe_first;
+    int probes_seen;
+    int probe_slack;
+
+    // Egress ready pattern
+    int ready_mode;
+    int ready_num;
+    int ready_den;
+    int ready_phase;
+    int ready_permille;
+    bit ready_pin;
+    bit ready_hold_high;
+
+    // Counters
+    rrb_event_counter naks;
+    rrb_event_counter rx_errors;
+    rrb_event_counter timeouts;
+    rrb_event_counter frames_counter;
+    longint replay_reads;
+    longint resent_frames;
+    longint stored_first_sends;
+    int rewinds;
+    rrb_history seq_history;
+    rrb_history rtt_history;
+    rrb_history status_history;
+
+    // Line-rate window
+    bit rate_window;
+    longint rate_in_moves;
+    longint rate_out_moves;
+    longint rate_out_offered;
+    longint rate_cycles;
+
+    // Activity totals
+    longint ingress_beats;
+    longint egress_beats;
+    longint egress_frames;
+    longint aborts;
+    longint empty_aborts;
+    longint last_sof_lag;
+    longint admit_stall;
+
+    function new(int port, rrb_far_end far_end);
+      this.port = port;
+      this.far_end = far_end;
+      naks = new("NAKS", port);
+      rx_errors = new("RX_ERRORS", port);
+      timeouts = new("TIMEOUTS", port);
+      frames_counter = new("FRAMES", port);
+      seq_history = new();
+      rtt_history = new();
+      status_history = new();
+      ready_mode = 0;
+      ready_num = RATE_BEATS;
+      ready_den = RATE_CYCLES;
+      ready_phase = 0;
+      ready_permille = 1000;
+      ready_pin = 1;
+      ready_hold_high = 0;
+      hold_ready_on_nak = 0;
+      hold_since = 0;
+      probe_slack = 400;
+      nak_replay_worst = 0;
+      nak_replay_samples = 0;
+      ingress_beats = 0;
+      egress_beats = 0;
+      egress_frames = 0;
+      aborts = 0;
+      empty_aborts = 0;
+      last_sof_lag = 0;
+      rx_in_reset = 0;
+      core_reset();
+      in_reset = 0;
+    endfunction
+
+    function bit [11:0] seq_of(longint index);
+      return 12'(start_seq + index);
+    endfunction
+
+    function int mtu_lines();
+      return mtu_lines_of(mtu);
+    endfunction
+
+    // Core reset: every setting and the link return to their reset values
+    function void core_reset();
+      in_reset = 1;
+      reset_assert_cycle = core_cycle;
+      write_pending = 0;
+      stop_deadline = 0;
+      write_line = 0;
+      region_base = 0;
+      region_size = 0;
+      mtu = 9600;
+      probe_interval = 4096;
+      timeout_extra = 512;
+      ctrl_enable = 0;
+      enable_refused = 0;
+      global_enable = 0;
+      link = LINK_OFF;
+      link_change_cycle = core_cycle;
+      link_up_cycle = -1;
+      stop_pending = 0;
+      stop_cycle = core_cycle;
+      frames.delete();
+      first_index = 0;
+      next_index = 0;
+      ack_index = 0;
+      start_seq = 0;
+      unacked_lines = 0;
+      ingress_frame = null;
+      ingress_open = 0;
+      ingress_rate.delete();
+      ingress_rate_count = 0;
+      eg_next = 0;
+      eg_open = 0;
+      eg_frame = null;
+      rw_pending = 0;
+      rw_prev_valid = 0;
+      abort_pending = 0;
+      meas_active = 0;
+      rtt_valid = 0;
+      rtt_lo = 0;
+      rtt_hi = 0;
+      delta_valid = 0;
+      last_start_valid = 0;
+      last_probe_valid = 0;
+      shown_probe = 0;
+      probes_seen = 0;
+      t_ref_lo = core_cycle;
+      t_ref_hi = core_cycle;
+      t_unacked_since = core_cycle;
+      naks.clear();
+      rx_errors.clear();
+      timeouts.clear();
+      frames_counter.clear();
+      replay_reads = 0;
+      resent_frames = 0;
+      stored_first_sends = 0;
+      rewinds = 0;
+      seq_history.clear(0);
+      rtt_history.clear(0);
+      status_history.clear(status_value());
+      last_echo_c3 = -1000;
+      admit_stall = 0;
+    endfunction
+
+    function void core_release();
+      in_reset = 0;
+      reset_release_cycle = core_cycle;
+      seq_history.clear(0);
+      status_history.clear(status_value());
+    endfunction
+
+    function longint unsigned status_value();
+      longint unsigned value;
+      value = 0;
+      value[0] = ctrl_enable && global_enable;
+      value[1] = (link == LINK_UP);
+      value[3] = enable_refused;
+      value[4] = rx_in_reset;
+      return value;
+    endfunction
+
+    function void note_status();
+      status_history.set(status_value());
+    endfunction
+
+    function void note_seq();
+      longint unsigned value;
+      value = {36'd0, 4'd0, seq_of(ack_index), 4'd0, seq_of(next_index)};
+      seq_history.set(value);
+    endfunction
+
+    // Port starts or stops running
+    function void run_changed(longint t_request, longint t_done);
+      bit running;
+      running = ctrl_enable && global_enable;
+      if (running && link == LINK_OFF) begin
+        begin_link_start(t_done);
+      end else if (!running && link != LINK_OFF && !stop_pending) begin
+        if (verbose) $display("cycle %0d port %0d: stop requested at %0d, answered %0d", core_cycle,
+                              port, t_request, t_done);
+        stop_pending = 1;
+        stop_request_cycle = t_request;
+        stop_deadline = t_done + 3;
+      end
+      note_status();
+    endfunction
+
+    function void begin_link_start(longint t_start);
+      begin
+        link = LINK_START;
+        link_change_cycle = t_start;
+        last_start_valid = 0;
+        last_probe_valid = 0;
+        probes_seen = 0;
+        stop_pending = 0;
+        frames.delete();
+        first_index = 0;
+        next_index = 0;
+        ack_index = 0;
+        unacked_lines = 0;
+        eg_next = 0;
+        eg_open = 0;
+        rw_pending = 0;
+        rw_prev_valid = 0;
+        abort_pending = 0;
+        meas_active = 0;
+      end
+      note_status();
+    endfunction
+
+    // Stop at the first ingress frame boundary once the request has taken effect
+    function void tick();
+      if (stop_pending && !ingress_open && core_cycle >= stop_deadline) stop_now();
+    endfunction
+
+    // The port has reached the frame boundary after a stop request
+    function void stop_now();
+      if (verbose) $display("cycle %0d port %0d: port stops, frame open %0d, deadline %0d", core_cycle, port, ingress_open, stop_deadline);
+      stop_pending = 0;
+      link = LINK_OFF;
+      link_change_cycle = core_cycle;
+      stop_cycle = core_cycle;
+      ack_index = next_index;
+      unacked_lines = 0;
+      rw_pending = 0;
+      rw_prev_valid = 0;
+      meas_active = 0;
+      if (eg_open) begin
+        abort_pending = 1;
+        abort_target = -1;
+      end
+      note_status();
+    endfunction
+
+    // Release frames that can no longer be sent
+    function void trim();
+      longint limit;
+      limit = ack_index;
+      if (eg_next < limit) limit = eg_next;
+      if (eg_open && eg_frame.index < limit) limit = eg_frame.index;
+      if (rw_pending && rw_index < limit) limit = rw_index;
+      if (rw_prev_valid && rw_prev_index < limit) limit = rw_prev_index;
+      while (first_index < limit) begin
+        if (frames.exists(first_index)) frames.delete(first_index);
+        first_index++;
+      end
+    endfunction
+
+    //------------------------------------------------------------------
+    // Ingress
+
+    function int window_hi();
+      return window_of(rtt_hi + 2, region_size, mtu);
+    endfunction
+
+    function int window_lo();
+      return window_of((rtt_lo > 2) ? rtt_lo - 2 : 0, region_size, mtu);
+    endfunction
+
+    function void ingress_cycle(bit valid, bit ready, logic [255:0] data, bit sof, bit eof,
+                                bit [4:0] bytes, bit judging);
+      bit moved;
+      moved = valid && ready;
+
+      // Rate limit over the last 36 cycles
+      ingress_rate.push_back(moved);
+      ingress_rate_count += moved;
+      if (ingress_rate.size() > RATE_CYCLES) ingress_rate_count -= ingress_rate.pop_front();
+      if (judging && ingress_rate_count > RATE_BEATS)
+        fail(port, $sformatf("ingress took %0d beats in 36 cycles", ingress_rate_count));
+
+      // Ready low while not running
+      if (judging && ready) begin
+        if (in_reset) begin
+          if (core_cycle > reset_assert_cycle + 3) fail(port, "ingress ready high in core reset");
+        end
+        else if (link == LINK_OFF && !stop_pending && core_cycle > stop_cycle + 4)
+          fail(port, "ingress ready high while disabled");
+        else if (link == LINK_START && core_cycle > link_change_cycle + 2)
+          fail(port, "ingress ready high during link start");
+      end
+
+      // Admission liveness
+      if (judging && valid && sof && !ready && link == LINK_UP && !stop_pending &&
+          !ingress_open && core_cycle > link_up_cycle + 16 &&
+          next_index - ack_index < DESCRIPTORS - 1 &&
+          ready_mode != 3 && unacked_lines + mtu_lines() + 4 <= window_lo()) begin
+        admit_stall++;
+        if (admit_stall == 400) fail(port, "first beat not admitted although the window is open");
+      end else begin
+        admit_stall = 0;
+      end
+
+      if (!moved || in_reset) return;
+      if (verbose)
+        $display("cycle %0d port %0d: ingress beat sof %0d eof %0d, frame open %0d", core_cycle, port,
+                 sof, eof, ingress_open);
+      ingress_beats++;
+      if (rate_window) rate_in_moves++;
+      if (!ingress_open) begin
+        if (!sof) begin
+          fail(port, "bench source presented a frame without sof");
+          return;
+        end
+        admit(data, eof, bytes, judging);
+      end else begin
+        ingress_frame.beats.push_back(data);
+        ingress_frame.beat_cycle.push_back(core_cycle);
+        if (eof) finish_ingress(bytes);
+      end
+    endfunction
+
+    function void admit(logic [255:0] data, bit eof, bit [4:0] bytes, bit judging);
+      rrb_frame frame;
+      if (judging) begin
+        if (link != LINK_UP) fail(port, "frame admitted while the link is not up");
+        else if (core_cycle <= link_up_cycle) fail(port, "frame admitted before the start echo left the crossing");
+        if (stop_pending && core_cycle > stop_deadline)
+          fail(port, "frame admitted after the port was disabled");
+        if (next_index - ack_index >= DESCRIPTORS)
+          fail(port, $sformatf("frame admitted with %0d frames unacknowledged", next_index - ack_index));
+        if (unacked_lines + mtu_lines() > window_hi())
+          fail(port, $sformatf("frame admitted with %0d lines unacknowledged, MTU %0d lines, window %0d",
+                               unacked_lines, mtu_lines(), window_hi()));
+      end
+      frame = new();
+      frame.index = next_index;
+      frame.seq = seq_of(next_index);
+      frame.beats.push_back(data);
+      frame.beat_cycle.push_back(core_cycle);
+      frame.complete = 0;
+      frame.sof_cycle = core_cycle;
+      frame.sends = 0;
+      frame.first_sent_stored = 0;
+      frame.start_line = region_base + write_line;
+      frames[next_index] = frame;
+      if (ack_index == next_index) t_unacked_since = core_cycle;
+      next_index++;
+      ingress_frame = frame;
+      ingress_open = 1;
+      frames_counter.add(core_cycle - 1, core_cycle + EVENT_LATENCY);
+      note_seq();
+      if (eof) finish_ingress(bytes);
+    endfunction
+
+    function void finish_ingress(bit [4:0] bytes);
+      ingress_frame.complete = 1;
+      ingress_frame.last_bytes = bytes;
+      ingress_frame.eof_cycle = core_cycle;
+      write_line = (write_line + ingress_frame.beats.size()) % ((region_size > 0) ? region_size : 1);
+      if (ingress_frame.index >= ack_index) unacked_lines += ingress_frame.beats.size();
+      ingress_frame = null;
+      ingress_open = 0;
+      tick();
+    endfunction
+
+    //------------------------------------------------------------------
+    // Receive words, as they leave the crossing
+
+    function void rx_word(bit [63:0] word);
+      bit [11:0] s;
+      longint distance;
+      longint span;
+      if (verbose)
+        $display("cycle %0d port %0d: receive word type %0d field 0x%0h, link %0d, last start probe %0d",
+                 core_cycle, port, word[63:60], word[43:0], link, last_start_ts);
+      if (in_reset) return;
+      s = word[11:0];
+      case (word[63:60])
+        RX_ACK, RX_NAK: begin
+          if (link != LINK_UP || stop_pending) return;
+          distance = longint'(12'(s - seq_of(ack_index)));
+          span = next_index - ack_index;
+          if (word[63:60] == RX_ACK ? (distance >= span) : (distance > span)) begin
+            rx_errors.add(core_cycle, core_cycle + EVENT_LATENCY);
+            return;
+          end
+          if (word[63:60] == RX_ACK) acknowledge(ack_index + distance + 1);
+          else begin
+            acknowledge(ack_index + distance);
+            naks.add(core_cycle, core_cycle + EVENT_LATENCY);
+            rewind(ack_index, 1);
+          end
+          t_ref_lo = core_cycle;
+          t_ref_hi = core_cycle + 2;
+        end
+        RX_ECHO: echo(word);
+        default: rx_errors.add(core_cycle, core_cycle + EVENT_LATENCY);
+      endcase
+    endfunction
+
+    function void acknowledge(longint upto);
+      while (ack_index < upto) begin
+        if (frames.exists(ack_index) && frames[ack_index].complete)
+          unacked_lines -= frames[ack_index].beats.size();
+        else if (frames.exists(ack_index) && !frames[ack_index].complete)
+          fail(port, "bench far end acknowledged a frame still arriving");
+        ack_index++;
+      end
+      if (ack_index == next_index) t_unacked_since = core_cycle;
+      note_seq();
+      trim();
+    endfunction
+
+    function void echo(bit [63:0] word);
+      bit [15:0] ts;
+      int sample_lo;
+      int sample_hi;
+      ts = word[15:0];
+      if (!delta_valid) return;
+      sample_lo = int'(16'(core_cycle - delta_max - ts));
+      sample_hi = int'(16'(core_cycle - delta_min - ts + 1));
+      if (sample_hi < sample_lo) sample_hi = sample_lo + 1;
+      if (link == LINK_START) begin
+        if (word[16] && last_start_valid && ts == last_start_ts) begin
+          link = LINK_UP;
+          link_change_cycle = core_cycle;
+          link_up_cycle = core_cycle;
+          start_seq = word[43:32];
+          frames.delete();
+          first_index = 0;
+          next_index = 0;
+          ack_index = 0;
+          eg_next = 0;
+          unacked_lines = 0;
+          write_line = 0;
+          rtt_lo = sample_lo;
+          rtt_hi = sample_hi;
+          rtt_valid = 1;
+          t_ref_lo = core_cycle;
+          t_ref_hi = core_cycle + 2;
+          t_unacked_since = core_cycle;
+          last_echo_c3 = core_cycle;
+          rtt_history.set(rtt_lo);
+          note_seq();
+          note_status();
+          $display("cycle %0d port %0d: link up, sequence %0d, round trip %0d to %0d cycles",
+                   core_cycle, port, start_seq, rtt_lo, rtt_hi);
+        end
+      end else if (link == LINK_UP) begin
+        rtt_lo = rtt_filter(rtt_lo, sample_lo);
+        rtt_hi = rtt_filter(rtt_hi, sample_hi);
+        last_echo_c3 = core_cycle;
+        rtt_history.set(rtt_lo);
+      end
+    endfunction
+
+    //------------------------------------------------------------------
+    // Rewinds and timeouts
+
+    function void rewind(longint index, bit from_nak);
+      if (rw_pending) begin
+        rw_prev_valid = 1;
+        rw_prev_index = rw_index;
+        rw_prev_deadline = core_cycle + NAK_REPLAY_LIMIT;
+      end
+      rw_pending = 1;
+      rw_index = index;
+      rw_deadline = core_cycle + NAK_REPLAY_LIMIT;
+      rewinds++;
+      if (from_nak) begin
+        meas_active = 1;
+        meas_c3 = core_cycle;
+        meas_seq = seq_of(index);
+        meas_ready_ok = 1;
+      end
+    endfunction
+
+    function int timeout_lo();
+      return 2 * rtt_lo + timeout_extra;
+    endfunction
+
+    function int timeout_hi();
+      return 2 * rtt_hi + timeout_extra;
+    endfunction
+
+    function bit timeout_possible();
+      if (link != LINK_UP || ack_index >= next_index) return 0;
+      return core_cycle >= t_ref_lo + timeout_lo();
+    endfunction
+
+    function longint timeout_due();
+      longint start;
+      start = (t_ref_hi > t_unacked_since) ? t_ref_hi : t_unacked_since;
+      return start + timeout_hi() + 4;
+    endfunction
+
+    function void timeout_seen(longint fire_hi);
+      longint fire_lo;
+      fire_lo = t_ref_lo + timeout_lo();
+      if (fire_lo < fire_hi - 2 * NAK_REPLAY_LIMIT) fire_lo = fire_hi - 2 * NAK_REPLAY_LIMIT;
+      timeouts.add(fire_lo, fire_hi + EVENT_LATENCY);
+      timeouts_seen++;
+      t_ref_lo = fire_lo;
+      t_ref_hi = fire_hi;
+      rewinds++;
+    endfunction
+
+    //------------------------------------------------------------------
+    // Egress
+
+    function bit ready_next(longint cycle);
+      case (ready_mode)
+        0: return 1;
+        1: return ((cycle + ready_phase) * ready_num) % ready_den < ready_num;
+        2: return $urandom_range(0, 999) < ready_permille;
+        default: return 0;
+      endcase
+    endfunction
+
+    // True when the ready pattern is no faster than line rate
+    function bit ready_at_line_rate();
+      if (ready_hold_high) return 0;
+      return ready_mode == 3 ||
+             (ready_mode == 1 && ready_num * RATE_CYCLES <= RATE_BEATS * ready_den);
+    endfunction
+
+    function void egress_cycle(bit valid, bit ready, logic [255:0] data, bit sof, bit eof,
+                               bit [4:0] bytes, bit [11:0] seq, bit abort_flag, bit probe,
+                               bit [15:0] ts, bit judging);
+      bit moved;
+      moved = valid && ready;
+      if (!judging) return;
+
+      // Nothing while in reset or stopped
+      if (valid && in_reset && core_cycle > reset_assert_cycle + 3) fail(port, "egress valid in core reset");
+      if (in_reset) return;
+      if (valid && !in_reset && link == LINK_OFF && !stop_pending && !abort_pending && !write_pending &&
+          core_cycle > stop_cycle + 24)
+        fail(port, "egress valid while the port is disabled");
+
+      // No underrun inside a frame
+      if (eg_open && !valid && eg_check_underrun && !abort_pending)
+        fail(port, $sformatf("egress underrun inside frame %0d at beat %0d of %0d (ingress cycles %0d to %0d, sent %0d times, egress started %0d cycles after ingress)",
+                             eg_frame.seq, eg_beat, eg_frame.beats.size(), eg_frame.sof_cycle,
+                             eg_frame.complete ? eg_frame.eof_cycle : -1, eg_frame.sends, last_sof_lag));
+
+      // First replayed beat after a NAK
+      if (meas_active && valid && sof && !probe && seq == meas_seq) begin
+        int count;
+        count = int'(core_cycle - 1 - meas_c3);
+        if (meas_ready_ok) begin
+          nak_replay_samples++;
+          if (count > nak_replay_worst) nak_replay_worst = count;
+          if (count > NAK_REPLAY_LIMIT)
+            fail(port, $sformatf("first replayed beat %0d cycles after the NAK", count));
+        end
+        meas_active = 0;
+      end
+      if (meas_active && !ready) meas_ready_ok = 0;
+
+      // Probe beat on show
+      if (valid && probe) begin
+        if (!shown_probe || shown_probe_ts != ts) shown_probe_first = core_cycle;
+        shown_probe = 1;
+        shown_probe_ts = ts;
+      end else begin
+        shown_probe = 0;
+      end
+
+      // Aborts and rewinds overdue
+      if (rw_pending && eg_open && moved && !abort_flag && core_cycle > rw_deadline)
+        fail(port, "open frame not aborted after a NAK");
+      if (abort_pending && eg_open && moved && !abort_flag && core_cycle > stop_cycle + 16)
+        fail(port, "open frame not aborted when the port stopped");
+
+      if (!moved) begin
+        check_overdue_timeout();
+        return;
+      end
+      egress_beats++;
+      if (probe) egress_probe(data, sof, eof, abort_flag, ts);
+      else egress_frame_beat(data, sof, eof, bytes, seq, abort_flag);
+      check_overdue_timeout();
+    endfunction
+
+    function void egress_probe(logic [255:0] data, bit sof, bit eof, bit abort_flag, bit [15:0] ts);
+      longint delta;
+      bit start;
+      if (eg_open) fail(port, "probe beat inside a frame");
+      if (sof || eof || abort_flag) fail(port, "probe beat with sof, eof or abort");
+      if (data[255:1] != 0) fail(port, "probe beat data not zero");
+      start = data[0];
+      if (link == LINK_OFF && write_pending && start) begin_link_start(core_cycle);
+      if (link == LINK_OFF && !stop_pending && !write_pending && core_cycle > stop_cycle + 16)
+        fail(port, "probe from a disabled port");
+      if (start && link == LINK_UP && core_cycle > link_up_cycle + 16)
+        fail(port, "link-start probe while the link is up");
+      if (!start && link == LINK_START) fail(port, "probe without start flag during link start");
+      if (link == LINK_START && !last_probe_valid && core_cycle > link_change_cycle + 64 + probe_slack)
+        fail(port, "first link-start probe late");
+
+      // Timestamp against the bench's cycle count
+      delta = longint'(16'(shown_probe_first - 1 - ts));
+      if (!delta_valid) begin
+        longint expected_delta;
+        expected_delta = longint'(16'(reset_release_cycle));
+        if (longint'(16'(delta - expected_delta)) > 16)
+          fail(port, $sformatf("probe timer does not count from the end of reset (offset %0d)",
+                               longint'(16'(delta - expected_delta))));
+        delta_min = delta;
+        delta_max = delta;
+        delta_valid = 1;
+      end else begin
+        if (delta < delta_min) delta_min = delta;
+        if (delta > delta_max) delta_max = delta;
+        if (delta_max - delta_min > 2)
+          fail(port, $sformatf("probe timestamp %0d off the probe timer by %0d cycles", ts,
+                               delta_max - delta_min));
+      end
+
+      // Interval between probes
+      if (last_probe_valid && probes_seen > 1) begin
+        int spacing;
+        spacing = int'(16'(ts - last_probe_ts));
+        if (spacing < probe_interval - probe_slack || spacing > probe_interval + probe_slack)
+          fail(port, $sformatf("probes %0d cycles apart, interval %0d", spacing, probe_interval));
+      end
+      last_probe_valid = 1;
+      last_probe_ts = ts;
+      last_probe_cycle = core_cycle;
+      probes_seen++;
+      if (start) begin
+        last_start_ts = ts;
+        last_start_valid = 1;
+      end
+      if (start && link == LINK_UP) probes_seen = 0;
+      far_end.probe(ts, start);
+    endfunction
+
+    function void egress_frame_beat(logic [255:0] data, bit sof, bit eof, bit [4:0] bytes,
+                                    bit [11:0] seq, bit abort_flag);
+      rrb_frame frame;
+      if (!eg_open) begin
+        if (!sof) begin
+          fail(port, "egress beat outside a frame without sof");
+          return;
+        end
+        // A first beat turned into an abort closes an empty frame
+        if (abort_flag) begin
+          if (!eof) fail(port, "abort without eof");
+          if (rw_pending || abort_pending || stop_pending) begin
+            aborts++;
+            empty_aborts++;
+            return;
+          end
+          if (timeout_possible()) begin
+            timeout_seen(core_cycle);
+            rw_pending = 1;
+            rw_index = ack_index;
+            rw_deadline = core_cycle;
+            aborts++;
+            empty_aborts++;
+            return;
+          end
+          fail(port, "abort without NAK, timeout or disable");
+          return;
+        end
+        frame = pick_frame(seq);
+        if (frame == null) return;
+        eg_open = 1;
+        eg_frame = frame;
+        eg_beat = 0;
+        eg_open_stored = frame.complete;
+        eg_check_underrun = frame.complete || ready_at_line_rate();
+        if (frame.sends > 0) resent_frames++;
+        else if (core_cycle > frame.sof_cycle + 24) stored_first_sends++;
+        frame.sends++;
+        egress_frames++;
+        last_sof_lag = core_cycle - frame.sof_cycle;
+        eg_next = frame.index + 1;
+      end else if (sof) begin
+        fail(port, "sof inside an open frame");
+      end
+      frame = eg_frame;
+
+      // Abort closes the frame
+      if (abort_flag) begin
+        if (!eof) fail(port, "abort without eof");
+        if (!rw_pending && !abort_pending && !stop_pending) begin
+          if (timeout_possible()) begin
+            timeout_seen(core_cycle);
+            rw_pending = 1;
+            rw_index = ack_index;
+            rw_deadline = core_cycle;
+          end else begin
+            fail(port, "abort without NAK, timeout or disable");
+          end
+        end
+        aborts++;
+        eg_open = 0;
+        abort_pending = 0;
+        far_end.frame_done(frame.seq, 1, frame.start_line);
+        trim();
+        return;
+      end
+
+      // Beat against the ingress copy
+      if (seq != frame.seq) fail(port, $sformatf("seq %0d inside frame %0d", seq, frame.seq));
+      if (eg_beat >= frame.beats.size() || frame.beat_cycle[eg_beat] >= core_cycle) begin
+        fail(port, $sformatf("frame %0d beat %0d at egress before ingress", frame.seq, eg_beat));
+        eg_open = 0;
+        return;
+      end
+      if (data !== frame.beats[eg_beat])
+        fail(port, $sformatf("frame %0d beat %0d data differs", frame.seq, eg_beat));
+      if (eof != (frame.complete && eg_beat == frame.beats.size() - 1))
+        fail(port, $sformatf("frame %0d eof %0d at beat %0d of %0d", frame.seq, eof, eg_beat,
+                             frame.beats.size()));
+      if (eof && bytes != frame.last_bytes)
+        fail(port, $sformatf("frame %0d bytes %0d, expected %0d", frame.seq, bytes, frame.last_bytes));
+      eg_beat++;
+      if (eof) begin
+        eg_open = 0;
+        far_end.frame_done(frame.seq, 0, frame.start_line);
+        trim();
+      end
+    endfunction
+
+    // Frame that a first beat with this seq may start
+    function rrb_frame pick_frame(bit [11:0] seq);
+      longint index;
+      index = -1;
+      if (link != LINK_UP && !stop_pending && !(link == LINK_OFF && core_cycle <= stop_cycle + 8)) begin
+        fail(port, "frame at egress while the link is not up");
+        return null;
+      end
+      if (rw_pending && seq == seq_of(rw_index)) begin
+        index = rw_index;
+        rw_pending = 0;
+        rw_prev_valid = 0;
+      end else if (rw_pending && seq == seq_of(eg_next) && core_cycle <= rw_deadline) begin
+        index = eg_next;
+      end else if (rw_prev_valid && seq == seq_of(rw_prev_index) && core_cycle <= rw_prev_deadline) begin
+        index = rw_prev_index;
+      end else if (!rw_pending && seq == seq_of(eg_next) && eg_next < next_index) begin
+        index = eg_next;
+      end else if (!rw_pending && timeout_possible() && seq == seq_of(ack_index)) begin
+        timeout_seen(core_cycle);
+        index = ack_index;
+      end
+      if (index < 0 || index >= next_index || !frames.exists(index)) begin
+        fail(port, $sformatf("frame %0d at egress, expected %0d%s", seq, seq_of(eg_next),
+                             rw_pending ? $sformatf(" or replay of %0d", seq_of(rw_index)) : ""));
+        return null;
+      end
+      return frames[index];
+    endfunction
+
+    function void check_overdue_timeout();
+      if (link != LINK_UP || stop_pending || ack_index >= next_index || rw_pending) return;
+      if (core_cycle <= timeout_due() + 2 * NAK_REPLAY_LIMIT + 24) return;
+      if (!eg_open && eg_next == ack_index) begin
+        // The replay would start where the egress already stands
+        timeout_seen(core_cycle);
+        return;
+      end
+      fail(port, $sformatf("no replay timeout %0d cycles after the last ACK",
+                           core_cycle - t_ref_hi));
+      t_ref_lo = core_cycle;
+      t_ref_hi = core_cycle;
+    endfunction
+
+    //------------------------------------------------------------------
+    // Registers
+
+    function void check_status(longint t_lo, longint t_hi, bit [31:0] value);
+      if (!status_history.held(t_lo - EVENT_LATENCY, t_hi, value, 64'h1B))
+        fail(port, $sformatf("STATUS read 0x%0h, expected 0x%0h", value, status_history.current()));
+      if (value[31:5] != 0) fail(port, "STATUS unused bits set");
+      if (value[2] && link != LINK_UP && core_cycle > stop_cycle + 64)
+        fail(port, "STATUS replaying while the link is down");
+    endfunction
+
+    function void check_seq(longint t_lo, longint t_hi, bit [31:0] value);
+      if (!seq_history.held(t_lo - EVENT_LATENCY, t_hi, value, 64'h0FFF_0FFF) || value[15:12] != 0 ||
+          value[31:28] != 0)
+        fail(port, $sformatf("SEQ read 0x%0h, expected 0x%0h", value, seq_history.current()));
+    endfunction
+
+    function void check_rtt(longint t_lo, longint t_hi, bit [31:0] value);
+      int lo;
+      int hi;
+      lo = rtt_lo;
+      hi = rtt_hi;
+      for (int i = 0; i < rtt_history.when.size(); i++) begin
+        if (rtt_history.when[i] >= t_lo - 64 && int'(rtt_history.value[i]) < lo)
+          lo = int'(rtt_history.value[i]);
+      end
+      if (!rtt_valid) begin
+        if (value != 0 && link != LINK_UP)
+          fail(port, $sformatf("RTT read %0d before the first echo", value));
+        return;
+      end
+      if (value[31:16] != 0 || int'(value) < lo - 1 || int'(value) > hi + 1)
+        fail(port, $sformatf("RTT read %0d, expected %0d to %0d", value, lo, hi));
+    endfunction
+
+    function void check_window(bit [31:0] value, int rtt_read, bit exact);
+      int expect_lo;
+      int expect_hi;
+      if (!rtt_valid) begin
+        if (value != 0 && link != LINK_UP) fail(port, $sformatf("WINDOW read %0d before link up", value));
+        return;
+      end
+      if (exact) begin
+        expect_lo = window_of(rtt_read, region_size, mtu);
+        expect_hi = expect_lo;
+      end else begin
+        expect_lo = window_lo();
+        expect_hi = window_hi();
+      end
+      if (value < expect_lo || value > expect_hi)
+        fail(port, $sformatf("WINDOW read %0d, expected %0d to %0d", value, expect_lo, expect_hi));
+    endfunction
+
+    // Bounds of the replay count since the last core reset
+    function longint replay_low();
+      return resent_frames;
+    endfunction
+
+    function longint replay_high();
+      return resent_frames + stored_first_sends + 32 * rewinds;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,1790 @@
+// Retry buffer top-level testbench
+module rrb_tb;
+  import rrb_ref_pkg::*;
+
+  localparam bit [1:0] OKAY = 2'b00;
+  localparam bit [1:0] SLVERR = 2'b10;
+  localparam bit [1:0] DECERR = 2'b11;
+
+  // Register offsets
+  localparam int ID = 12'h000;
+  localparam int CONFIG = 12'h004;
+  localparam int GLOBAL_CTRL = 12'h008;
+  localparam int CTRL = 8'h00;
+  localparam int STATUS = 8'h04;
+  localparam int REGION_BASE = 8'h08;
+  localparam int REGION_SIZE = 8'h0C;
+  localparam int MTU = 8'h10;
+  localparam int PROBE_INTERVAL = 8'h14;
+  localparam int TIMEOUT_EXTRA = 8'h18;
+  localparam int RTT = 8'h1C;
+  localparam int WINDOW = 8'h20;
+  localparam int SEQ = 8'h24;
+  localparam int FRAMES = 8'h28;
+  localparam int NAKS = 8'h2C;
+  localparam int TIMEOUTS = 8'h30;
+  localparam int REPLAYS = 8'h34;
+  localparam int RX_ERRORS = 8'h38;
+  localparam int RX_DROPPED = 8'h3C;
+
+  //--------------------------------------------------------------------
+  // Pins
+
+  logic core_clk = 0;
+  logic core_rst_n = 0;
+  logic cfg_sync = 0;
+  logic cfg_rst_n = 0;
+  logic [3:0] rx_clk = 0;
+  logic [3:0] rx_rst_n = 0;
+  logic scan_clk = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [19:0] scan_in = 0;
+  logic [19:0] scan_out;
+
+  logic ing_valid[4];
+  logic ing_ready[4];
+  logic [255:0] ing_data[4];
+  logic ing_sof[4];
+  logic ing_eof[4];
+  logic [4:0] ing_bytes[4];
+  logic egr_valid[4];
+  logic egr_ready[4];
+  logic [255:0] egr_data[4];
+  logic egr_sof[4];
+  logic egr_eof[4];
+  logic [4:0] egr_bytes[4];
+  logic [11:0] egr_seq[4];
+  logic egr_abort[4];
+  logic egr_probe[4];
+  logic [15:0] egr_probe_ts[4];
+  logic rx_valid[4];
+  logic [63:0] rx_data[4];
+
+  logic axi_awvalid = 0;
+  logic axi_awready;
+  logic [11:0] axi_awaddr = 0;
+  logic axi_wvalid = 0;
+  logic axi_wready;
+  logic [31:0] axi_wdata = 0;
+  logic [3:0] axi_wstrb = 0;
+  logic axi_bvalid;
+  logic axi_bready = 0;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid = 0;
+  logic axi_arready;
+  logic [11:0] axi_araddr = 0;
+  logic axi_rvalid;
+  logic axi_rready = 0;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+
+  bitonto_rrb dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .cfg_sync     (cfg_sync),
+    .cfg_rst_n    (cfg_rst_n),
+    .ing0_valid   (ing_valid[0]),
+    .ing0_ready   (ing_ready[0]),
+    .ing0_data    (ing_data[0]),
+    .ing0_sof     (ing_sof[0]),
+    .ing0_eof     (ing_eof[0]),
+    .ing0_bytes   (ing_bytes[0]),
+    .ing1_valid   (ing_valid[1]),
+    .ing1_ready   (ing_ready[1]),
+    .ing1_data    (ing_data[1]),
+    .ing1_sof     (ing_sof[1]),
+    .ing1_eof     (ing_eof[1]),
+    .ing1_bytes   (ing_bytes[1]),
+    .ing2_valid   (ing_valid[2]),
+    .ing2_ready   (ing_ready[2]),
+    .ing2_data    (ing_data[2]),
+    .ing2_sof     (ing_sof[2]),
+    .ing2_eof     (ing_eof[2]),
+    .ing2_bytes   (ing_bytes[2]),
+    .ing3_valid   (ing_valid[3]),
+    .ing3_ready   (ing_ready[3]),
+    .ing3_data    (ing_data[3]),
+    .ing3_sof     (ing_sof[3]),
+    .ing3_eof     (ing_eof[3]),
+    .ing3_bytes   (ing_bytes[3]),
+    .egr0_valid   (egr_valid[0]),
+    .egr0_ready   (egr_ready[0]),
+    .egr0_data    (egr_data[0]),
+    .egr0_sof     (egr_sof[0]),
+    .egr0_eof     (egr_eof[0]),
+    .egr0_bytes   (egr_bytes[0]),
+    .egr0_seq     (egr_seq[0]),
+    .egr0_abort   (egr_abort[0]),
+    .egr0_probe   (egr_probe[0]),
+    .egr0_probe_ts(egr_probe_ts[0]),
+    .egr1_valid   (egr_valid[1]),
+    .egr1_ready   (egr_ready[1]),
+    .egr1_data    (egr_data[1]),
+    .egr1_sof     (egr_sof[1]),
+    .egr1_eof     (egr_eof[1]),
+    .egr1_bytes   (egr_bytes[1]),
+    .egr1_seq     (egr_seq[1]),
+    .egr1_abort   (egr_abort[1]),
+    .egr1_probe   (egr_probe[1]),
+    .egr1_probe_ts(egr_probe_ts[1]),
+    .egr2_valid   (egr_valid[2]),
+    .egr2_ready   (egr_ready[2]),
+    .egr2_data    (egr_data[2]),
+    .egr2_sof     (egr_sof[2]),
+    .egr2_eof     (egr_eof[2]),
+    .egr2_bytes   (egr_bytes[2]),
+    .egr2_seq     (egr_seq[2]),
+    .egr2_abort   (egr_abort[2]),
+    .egr2_probe   (egr_probe[2]),
+    .egr2_probe_ts(egr_probe_ts[2]),
+    .egr3_valid   (egr_valid[3]),
+    .egr3_ready   (egr_ready[3]),
+    .egr3_data    (egr_data[3]),
+    .egr3_sof     (egr_sof[3]),
+    .egr3_eof     (egr_eof[3]),
+    .egr3_bytes   (egr_bytes[3]),
+    .egr3_seq     (egr_seq[3]),
+    .egr3_abort   (egr_abort[3]),
+    .egr3_probe   (egr_probe[3]),
+    .egr3_probe_ts(egr_probe_ts[3]),
+    .rx_clk0      (rx_clk[0]),
+    .rx_rst_n0    (rx_rst_n[0]),
+    .rx0_valid    (rx_valid[0]),
+    .rx0_data     (rx_data[0]),
+    .rx_clk1      (rx_clk[1]),
+    .rx_rst_n1    (rx_rst_n[1]),
+    .rx1_valid    (rx_valid[1]),
+    .rx1_data     (rx_data[1]),
+    .rx_clk2      (rx_clk[2]),
+    .rx_rst_n2    (rx_rst_n[2]),
+    .rx2_valid    (rx_valid[2]),
+    .rx2_data     (rx_data[2]),
+    .rx_clk3      (rx_clk[3]),
+    .rx_rst_n3    (rx_rst_n[3]),
+    .rx3_valid    (rx_valid[3]),
+    .rx3_data     (rx_data[3]),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_awaddr   (axi_awaddr),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_bresp    (axi_bresp),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_araddr   (axi_araddr),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .scan_clk     (scan_clk),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  //--------------------------------------------------------------------
+  // Bench state
+
+  string test_name;
+  int seed;
+  real period_ns;
+  real rx_period_ns[4];
+  bit clocks_running = 0;
+  bit judging = 0;
+  longint watchdog_cycles = 200000;
+
+  rrb_port_model model[4];
+  rrb_far_end far_end[4];
+  rrb_source source[4];
+
+  // Receive words on their way through the crossing
+  bit [63:0] flight_word[4][$];
+  int flight_stage[4][$];
+  int flight_edges[4][$];
+  longint flight_r1[4][$];
+  bit flight_ignored[4][$];
+  bit flight_maybe[4][$];
+
+  // Core reset times in picoseconds and cycles
+  longint core_reset_assert_ps = -1;
+  longint core_reset_release_ps = -1;
+  longint core_reset_assert_cycle = -1;
+  longint core_reset_release_cycle = -1;
+  longint cfg_reset_assert_cycle = -1;
+  longint cfg_reset_release_cycle = -1;
+  longint rx_reset_assert_ps[4];
+  longint rx_reset_release_ps[4];
+  int dropped_must[4];
+  int dropped_may[4];
+  bit rx_send_in_reset[4];
+
+  // Divided clock phase
+  bit cfg_synced = 0;
+  longint cfg_sync_cycle = 0;
+
+  // AXI bookkeeping
+  int axi_writes_open = 0;
+  int axi_reads_open = 0;
+  int axi_aw_count = 0;
+  int axi_w_count = 0;
+  bit axi_b_was_valid = 0;
+  bit [1:0] axi_b_held;
+  bit axi_r_was_valid = 0;
+  bit [1:0] axi_r_resp_held;
+  bit [31:0] axi_r_data_held;
+  bit global_enable = 0;
+  bit axi_cancel = 0;
+
+  // Figures
+  bit rate_window_done = 0;
+  int line_rate_permille = -1;
+
+  // Time in picoseconds; $realtime is read in the process itself because a
+  // function body sees it rounded to whole nanoseconds.
+  real real_now;
+
+  function automatic bit is_cfg_edge(longint cycle);
+    return cfg_synced && cycle > cfg_sync_cycle && ((cycle - cfg_sync_cycle) % 2) == 1;
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Clocks
+
+  // Core edges fall on even picoseconds and receive edges on odd ones, so
+  // the bench can count crossing edges without ties.
+  initial begin
+    real half;
+    wait (clocks_running);
+    half = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(half) core_clk = ~core_clk;
+    end
+  end
+
+  always @(negedge core_clk) core_cycle = core_cycle + 1;
+
+  for (genvar p = 0; p < 4; p++) begin : g_rx_clock
+    initial begin
+      longint k;
+      longint rise;
+      longint now_ps;
+      real now;
+      real start_ns;
+      wait (clocks_running);
+      start_ns = 0.3 + 0.217 * p;
+      k = 0;
+      forever begin
+        rise = longint'((start_ns + k * rx_period_ns[p]) * 1000.0);
+        if (rise % 2 == 0) rise++;
+        now = $realtime;
+        now_ps = longint'(now * 1000.0);
+        #((rise - now_ps) / 1000.0) rx_clk[p] = 1;
+        #(0.5) rx_clk[p] = 0;
+        k++;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------
+  // Receive streams, one far end per port
+
+  for (genvar p = 0; p < 4; p++) begin : g_rx
+    always @(posedge rx_clk[p]) begin
+      bit [63:0] word;
+      bit send;
+      longint t;
+      real now;
+      now = $realtime;
+      t = longint'(now * 1000.0);
+      far_end[p].now_ps = t;
+
+      // Advance words already driven: R0, then R1
+      for (int i = 0; i < flight_stage[p].size(); i++) begin
+        if (flight_stage[p][i] < 2) begin
+          flight_stage[p][i]++;
+          if (flight_stage[p][i] == 1) begin
+            if (!rx_rst_n[p] || (rx_reset_release_ps[p] >= 0 &&
+                                 t < rx_reset_release_ps[p] + longint'(0.5 * rx_period_ns[p] * 1000.0)))
+              flight_ignored[p][i] = 1;
+            else if (rx_reset_release_ps[p] >= 0 &&
+                     t < rx_reset_release_ps[p] + longint'(16.5 * rx_period_ns[p] * 1000.0))
+              flight_maybe[p][i] = 1;
+            count_drop(p, t);
+          end
+          if (flight_stage[p][i] == 2) flight_r1[p][i] = t;
+        end
+      end
+
+      // Drive the next word
+      send = 0;
+      if (rx_rst_n[p] || rx_send_in_reset[p]) send = far_end[p].next_word(word);
+      if (send) begin
+        rx_valid[p] <= 1;
+        rx_data[p] <= word;
+        flight_word[p].push_back(word);
+        flight_stage[p].push_back(0);
+        flight_edges[p].push_back(0);
+        flight_r1[p].push_back(0);
+        flight_ignored[p].push_back(!rx_rst_n[p]);
+        flight_maybe[p].push_back(0);
+      end else begin
+        rx_valid[p] <= 0;
+        rx_data[p] <= {$urandom, $urandom};
+      end
+    end
+  end
+
+  // Words sampled while the core is in reset are dropped and counted
+  function automatic void count_drop(int p, longint t);
+    if (core_reset_assert_ps < 0) return;
+    if (!core_rst_n && t > core_reset_assert_ps + 6000) dropped_must[p]++;
+    if (t > core_reset_assert_ps - 2000 &&
+        (!core_rst_n || (core_reset_release_ps >= 0 && t < core_reset_release_ps + 40000)))
+      dropped_may[p]++;
+  endfunction
+
+  // Deliver words on the third core edge after R1
+  function automatic void crossing_edge(int p);
+    for (int i = 0; i < flight_stage[p].size(); i++)
+      if (flight_stage[p][i] == 2) flight_edges[p][i]++;
+    while (flight_stage[p].size() > 0 && flight_edges[p][0] == 3) begin
+      // A word just after a receive reset may be dropped and counted instead
+      if (flight_maybe[p][0] && !flight_ignored[p][0]) begin
+        if (flight_word[p][0][63:60] inside {RX_ACK, RX_NAK, RX_ECHO})
+          fail(p, "bench sent a receive word while the receive reset may still act");
+        dropped_may[p]++;
+        model[p].rx_errors.add(core_cycle, longint'(64'h7FFF_FFFF_FFFF_FFFF));
+      end else if (!flight_ignored[p][0]) begin
+        model[p].rx_word(flight_word[p][0]);
+      end
+      void'(flight_word[p].pop_front());
+      void'(flight_stage[p].pop_front());
+      void'(flight_edges[p].pop_front());
+      void'(flight_r1[p].pop_front());
+      void'(flight_ignored[p].pop_front());
+      void'(flight_maybe[p].pop_front());
+    end
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Core edge: check both streams, then drive the next cycle
+
+  always @(posedge core_clk) begin
+    if (clocks_running) begin
+      for (int p = 0; p < 4; p++) begin
+        if (judging && !model[p].in_reset) begin
+          if ($isunknown(ing_ready[p]) || $isunknown(egr_valid[p]))
+            fail(p, "unknown ingress ready or egress valid");
+          if (egr_valid[p] && $isunknown({egr_sof[p], egr_eof[p], egr_abort[p], egr_probe[p]}))
+            fail(p, "unknown egress control bit");
+        end
+        model[p].ingress_cycle(ing_valid[p], ing_ready[p], ing_data[p], ing_sof[p], ing_eof[p],
+                               ing_bytes[p], judging);
+        model[p].egress_cycle(egr_valid[p], egr_ready[p], egr_data[p], egr_sof[p], egr_eof[p],
+                              egr_bytes[p], egr_seq[p], egr_abort[p], egr_probe[p],
+                              egr_probe_ts[p], judging);
+        if (model[p].rate_window) begin
+          model[p].rate_cycles++;
+          if (egr_ready[p]) begin
+            model[p].rate_out_offered++;
+            if (egr_valid[p]) model[p].rate_out_moves++;
+          end
+        end
+        crossing_edge(p);
+        model[p].tick();
+
+        // Drive the next cycle
+        source[p].update(ing_valid[p] && ing_ready[p]);
+        ing_valid[p] <= source[p].valid;
+        ing_data[p] <= source[p].data;
+        ing_sof[p] <= source[p].sof;
+        ing_eof[p] <= source[p].eof;
+        ing_bytes[p] <= source[p].bytes;
+        if (far_end[p].nak_issued) begin
+          far_end[p].nak_issued = 0;
+          if (model[p].hold_ready_on_nak) begin
+            model[p].ready_hold_high = 1;
+            model[p].hold_since = core_cycle;
+          end
+        end
+        if (model[p].ready_hold_high &&
+            ((!model[p].meas_active && model[p].meas_c3 > model[p].hold_since) ||
+             core_cycle > model[p].hold_since + 600))
+          model[p].ready_hold_high = 0;
+        egr_ready[p] <= model[p].ready_hold_high || model[p].ready_next(core_cycle + 1);
+      end
+      if (core_cycle > watchdog_cycles) begin
+        fail(-1, $sformatf("watchdog after %0d cycles", core_cycle));
+        finish_run();
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------
+  // AXI4-Lite checks on every cfg_clk edge
+
+  always @(posedge core_clk) begin
+    if (judging && is_cfg_edge(core_cycle)) begin
+      bit in_cfg_reset;
+      bit in_core_reset;
+      in_cfg_reset = (!cfg_rst_n && core_cycle > cfg_reset_assert_cycle + 8) ||
+                     (cfg_reset_release_cycle >= 0 && cfg_rst_n &&
+                      core_cycle <= cfg_reset_release_cycle + 8 && core_cycle > cfg_reset_assert_cycle + 8);
+      in_core_reset = (!core_rst_n && core_cycle > core_reset_assert_cycle + 6);
+      if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
+        fail(-1, "unknown AXI handshake output");
+      if (in_cfg_reset && (axi_awready || axi_wready || axi_bvalid || axi_arready || axi_rvalid))
+        fail(-1, "AXI output high in cfg reset");
+      if (in_core_reset && (axi_awready || axi_arready))
+        fail(-1, "AXI address ready high in core reset");
+
+      // Responses only for open accesses, held until taken
+      if (axi_bvalid && axi_writes_open <= 0 && !in_cfg_reset) fail(-1, "write response without a write");
+      if (axi_rvalid && axi_reads_open <= 0 && !in_cfg_reset) fail(-1, "read response without a read");
+      if (axi_b_was_valid && cfg_rst_n && (!axi_bvalid || axi_bresp != axi_b_held))
+        fail(-1, "write response changed before it was taken");
+      if (axi_r_was_valid && cfg_rst_n &&
+          (!axi_rvalid || axi_rresp != axi_r_resp_held || axi_rdata != axi_r_data_held))
+        fail(-1, "read response changed before it was taken");
+      axi_b_was_valid = axi_bvalid && !axi_bready;
+      axi_b_held = axi_bresp;
+      axi_r_was_valid = axi_rvalid && !axi_rready;
+      axi_r_resp_held = axi_rresp;
+      axi_r_data_held = axi_rdata;
+
+      // Count accesses open at the slave
+      if (axi_awvalid && axi_awready) axi_aw_count++;
+      if (axi_wvalid && axi_wready) axi_w_count++;
+      if (axi_bvalid && axi_bready) begin
+        axi_aw_count--;
+        axi_w_count--;
+      end
+      axi_writes_open = (axi_aw_count < axi_w_count) ? axi_aw_count : axi_w_count;
+      if (axi_arvalid && axi_arready) axi_reads_open++;
+      if (axi_rvalid && axi_rready) axi_reads_open--;
+      if (!cfg_rst_n) begin
+        axi_aw_count = 0;
+        axi_w_count = 0;
+        axi_writes_open = 0;
+        axi_reads_open = 0;
+        axi_b_was_valid = 0;
+        axi_r_was_valid = 0;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------
+  // AXI4-Lite master, driven in the cfg_clk phase
+
+  task automatic cfg_wait(int count = 1);
+    repeat (count) begin
+      do @(posedge core_clk); while (!is_cfg_edge(core_cycle));
+    end
+  endtask
+
+  task automatic core_wait(int count = 1);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic axi_idle_pins();
+    axi_idle_write_pins();
+    axi_arvalid = 0;
+    axi_araddr = 12'($urandom);
+  endtask
+
+  task automatic axi_idle_write_pins();
+    axi_awvalid = 0;
+    axi_awaddr = 12'($urandom);
+    axi_wvalid = 0;
+    axi_wdata = $urandom;
+    axi_wstrb = 4'($urandom);
+  endtask
+
+  // Expected response of an access without a core reset
+  function automatic bit [1:0] decode_response(int address, bit write, bit [3:0] strobe);
+    int offset;
+    if (address >= 12'h500) return DECERR;
+    if (address < 12'h100) begin
+      if ((address & 12'hFFC) > GLOBAL_CTRL) return DECERR;
+    end else begin
+      offset = address & 8'hFC;
+      if (offset > RX_DROPPED) return DECERR;
+    end
+    if (write && strobe != 4'hF) return SLVERR;
+    return OKAY;
+  endfunction
+
+  function automatic bit core_reset_overlap(longint t_address, longint t_response);
+    if (core_reset_assert_cycle < 0) return 0;
+    if (core_reset_assert_cycle <= t_response + 1 &&
+        (core_reset_release_cycle < core_reset_assert_cycle || core_reset_release_cycle + 4 >= t_address))
+      return 1;
+    return 0;
+  endfunction
+
+  task automatic axi_write(input int address, input bit [31:0] data, input bit [3:0] strobe,
+                           input int aw_delay, input int w_delay, input int b_delay,
+                           output bit [1:0] resp, output longint t_address, output longint t_response);
+    bit aw_done;
+    bit w_done;
+    int count;
+    int b_wait;
+    aw_done = 0;
+    w_done = 0;
+    count = 0;
+    t_address = -1;
+    forever begin
+      #(0.1);
+      if (!aw_done && count >= aw_delay) begin
+        axi_awvalid = 1;
+        axi_awaddr = 12'(address);
+      end else begin
+        axi_awvalid = 0;
+        axi_awaddr = 12'($urandom);
+      end
+      if (!w_done && count >= w_delay) begin
+        axi_wvalid = 1;
+        axi_wdata = data;
+        axi_wstrb = strobe;
+      end else begin
+        axi_wvalid = 0;
+        axi_wdata = $urandom;
+        axi_wstrb = 4'($urandom);
+      end
+      axi_bready = 1'($urandom);
+      cfg_wait();
+      if (axi_awvalid && axi_awready) begin
+        aw_done = 1;
+        t_address = core_cycle;
+        axi_address_taken++;
+      end
+      if (axi_wvalid && axi_wready) w_done = 1;
+      count++;
+      if (aw_done && w_done) break;
+      if (axi_cancel) begin
+        resp = 2'bxx;
+        t_response = core_cycle;
+        #(0.1);
+        axi_idle_write_pins();
+        return;
+      end
+      if (count > 64) begin
+        fail(-1, $sformatf("AXI write to 0x%0h not accepted", address));
+        break;
+      end
+    end
+    #(0.1);
+    axi_idle_write_pins();
+
+    // Response, with bready held back for a while
+    b_wait = 0;
+    axi_bready = (b_delay == 0);
+    forever begin
+      cfg_wait();
+      if (axi_cancel) begin
+        resp = 2'bxx;
+        t_response = core_cycle;
+        break;
+      end
+      if (axi_bvalid && axi_bready) begin
+        resp = axi_bresp;
+        t_response = core_cycle;
+        break;
+      end
+      if (axi_bvalid) b_wait++;
+      #(0.1);
+      axi_bready = (b_wait >= b_delay);
+      if (core_rst_n && (core_cycle - t_address) / 2 > 16 + b_delay + 2 &&
+          !core_reset_overlap(t_address, core_cycle)) begin
+        fail(-1, $sformatf("AXI write to 0x%0h not answered in 16 cfg cycles", address));
+        resp = 2'bxx;
+        t_response = core_cycle;
+        break;
+      end
+    end
+    #(0.1);
+    axi_bready = 0;
+  endtask
+
+  task automatic axi_read(input int address, input int r_delay, output bit [1:0] resp,
+                          output bit [31:0] data, output longint t_address, output longint t_response);
+    int count;
+    int r_wait;
+    count = 0;
+    #(0.1);
+    axi_arvalid = 1;
+    axi_araddr = 12'(address);
+    axi_rready = 0;
+    forever begin
+      cfg_wait();
+      count++;
+      if (axi_arvalid && axi_arready) begin
+        t_address = core_cycle;
+        axi_address_taken++;
+        break;
+      end
+      if (axi_cancel) begin
+        t_address = core_cycle;
+        break;
+      end
+      if (count > 64) begin
+        fail(-1, $sformatf("AXI read of 0x%0h not accepted", address));
+        t_address = core_cycle;
+        break;
+      end
+    end
+    #(0.1);
+    axi_arvalid = 0;
+    axi_araddr = 12'($urandom);
+    r_wait = 0;
+    axi_rready = (r_delay == 0);
+    forever begin
+      cfg_wait();
+      if (axi_cancel) begin
+        resp = 2'bxx;
+        data = 0;
+        t_response = core_cycle;
+        break;
+      end
+      if (axi_rvalid && axi_rready) begin
+        resp = axi_rresp;
+        data = axi_rdata;
+        t_response = core_cycle;
+        break;
+      end
+      if (axi_rvalid) r_wait++;
+      #(0.1);
+      axi_rready = (r_wait >= r_delay);
+      if (core_rst_n && (core_cycle - t_address) / 2 > 16 + r_delay + 2 &&
+          !core_reset_overlap(t_address, core_cycle)) begin
+        fail(-1, $sformatf("AXI read of 0x%0h not answered in 16 cfg cycles", address));
+        resp = 2'bxx;
+        data = 0;
+        t_response = core_cycle;
+        break;
+      end
+    end
+    #(0.1);
+    axi_rready = 0;
+  endtask
+
+  //--------------------------------------------------------------------
+  // Register layer: every access is checked against the model
+
+  function automatic bit region_valid(rrb_port_model m);
+    if (m.region_size == 0) return 0;
+    if (m.region_size % 8 != 0 || m.region_base % 8 != 0) return 0;
+    if (m.region_base + m.region_size > POOL_LINES) return 0;
+    if (m.region_size < 2 * m.mtu_lines()) return 0;
+    return 1;
+  endfunction
+
+  function automatic void check_read(int address, bit [1:0] resp, bit [31:0] data,
+                                     longint t_address, longint t_response);
+    bit [1:0] expect_resp;
+    int p;
+    int offset;
+    rrb_port_model m;
+    expect_resp = decode_response(address, 0, 4'hF);
+    if (core_reset_overlap(t_address, t_response)) begin
+      if (resp == SLVERR) begin
+        if (data != 0) fail(-1, "SLVERR read returned data");
+        return;
+      end
+      if (core_reset_assert_cycle + 6 < t_response && core_reset_assert_cycle > t_address)
+        fail(-1, $sformatf("read of 0x%0h across a core reset answered %0d", address, resp));
+      return;
+    end
+    if (resp != expect_resp) begin
+      fail(-1, $sformatf("read of 0x%0h answered %0d, expected %0d", address, resp, expect_resp));
+      return;
+    end
+    if (resp != OKAY) begin
+      if (data != 0) fail(-1, $sformatf("read of 0x%0h answered %0d with data 0x%0h", address, resp, data));
+      return;
+    end
+    if (address < 12'h100) begin
+      case (address & 12'hFFC)
+        ID: if (data != 32'h52524201) fail(-1, $sformatf("ID read 0x%0h", data));
+        CONFIG: if (data != 32'h00000408) fail(-1, $sformatf("CONFIG read 0x%0h", data));
+        GLOBAL_CTRL: if (data != {31'd0, global_enable}) fail(-1, $sformatf("GLOBAL_CTRL read 0x%0h", data));
+        default: ;
+      endcase
+      return;
+    end
+    p = address / 12'h100 - 1;
+    offset = address & 8'hFC;
+    m = model[p];
+    case (offset)
+      CTRL: if (data != {31'd0, m.ctrl_enable}) fail(p, $sformatf("CTRL read 0x%0h", data));
+      STATUS: m.check_status(t_address, t_response, data);
+      REGION_BASE: if (data != m.region_base) fail(p, $sformatf("REGION_BASE read 0x%0h, expected 0x%0h", data, m.region_base));
+      REGION_SIZE: if (data != m.region_size) fail(p, $sformatf("REGION_SIZE read 0x%0h, expected 0x%0h", data, m.region_size));
+      MTU: if (data != m.mtu) fail(p, $sformatf("MTU read %0d, expected %0d", data, m.mtu));
+      PROBE_INTERVAL: if (data != m.probe_interval) fail(p, $sformatf("PROBE_INTERVAL read %0d, expected %0d", data, m.probe_interval));
+      TIMEOUT_EXTRA: if (data != m.timeout_extra) fail(p, $sformatf("TIMEOUT_EXTRA read %0d, expected %0d", data, m.timeout_extra));
+      RTT: m.check_rtt(t_address, t_response, data);
+      WINDOW: m.check_window(data, 0, 0);
+      SEQ: m.check_seq(t_address, t_response, data);
+      FRAMES: m.frames_counter.check_read(t_address, t_response, data, 0, 32);
+      NAKS: m.naks.check_read(t_address, t_response, data, 1, 32);
+      TIMEOUTS: m.timeouts.check_read(t_address, t_response, data, 1, 32);
+      REPLAYS: m.replay_reads += data;
+      RX_ERRORS: m.rx_errors.check_read(t_address, t_response, data, 1, 32);
+      RX_DROPPED: begin
+        if (data[31:16] != 0 || 16'(data - dropped_must[p]) > 16'(dropped_may[p] - dropped_must[p]))
+          fail(p, $sformatf("RX_DROPPED read %0d, expected %0d to %0d", data, dropped_must[p], dropped_may[p]));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void note_write(int address, bit [31:0] data, bit [1:0] resp,
+                                     longint t_address, longint t_response);
+    bit [1:0] expect_resp;
+    int p;
+    int offset;
+    rrb_port_model m;
+    expect_resp = decode_response(address, 1, 4'hF);
+    if (core_reset_overlap(t_address, t_response)) begin
+      if (resp != SLVERR && resp != OKAY) fail(-1, $sformatf("write to 0x%0h across a core reset answered %0d", address, resp));
+      return;
+    end
+    if (resp != expect_resp) begin
+      fail(-1, $sformatf("write to 0x%0h answered %0d, expected %0d", address, resp, expect_resp));
+      return;
+    end
+    if (resp != OKAY) return;
+    if (address < 12'h100) begin
+      if ((address & 12'hFFC) == GLOBAL_CTRL) begin
+        global_enable = data[0];
+        for (int i = 0; i < 4; i++) begin
+          model[i].global_enable = data[0];
+          model[i].run_changed(t_address, t_response);
+        end
+      end
+      return;
+    end
+    p = address / 12'h100 - 1;
+    offset = address & 8'hFC;
+    m = model[p];
+    case (offset)
+      CTRL: begin
+        m.enable_refused = 0;
+        if (data[0] && !m.ctrl_enable && !region_valid(m)) begin
+          m.enable_refused = 1;
+        end else begin
+          m.ctrl_enable = data[0];
+        end
+        m.run_changed(t_address, t_response);
+      end
+      REGION_BASE: if (!m.ctrl_enable) m.region_base = data[10:0];
+      REGION_SIZE: if (!m.ctrl_enable) m.region_size = data[11:0];
+      MTU: if (!m.ctrl_enable) m.mtu = data[13:0];
+      PROBE_INTERVAL: m.probe_interval = data[15:0];
+      TIMEOUT_EXTRA: m.timeout_extra = data[15:0];
+      default: ;
+    endcase
+    m.note_status();
+  endfunction
+
+  function automatic void note_write_with_strobe(int address, bit [31:0] data, bit [3:0] strobe,
+                                                 bit [1:0] resp, longint t_address, longint t_response);
+    bit [1:0] expect_resp;
+    expect_resp = decode_response(address, 1, strobe);
+    if (expect_resp == SLVERR && !core_reset_overlap(t_address, t_response)) begin
+      if (resp != SLVERR) fail(-1, $sformatf("write to 0x%0h with strobe 0x%0h answered %0d", address, strobe, resp));
+      return;
+    end
+    note_write(address, data, resp, t_address, t_response);
+  endfunction
+
+  // Requests to the AXI4-Lite master process
+  typedef struct {
+    int kind;
+    int address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+    int address_delay;
+    int data_delay;
+    int response_delay;
+    int read_address;
+  } axi_request_t;
+
+  axi_request_t axi_queue[$];
+  int axi_issued = 0;
+  int axi_done = 0;
+  int axi_address_taken = 0;
+  bit [31:0] axi_result_data;
+  bit [1:0] axi_result_resp;
+
+  task automatic reg_access(int kind, int address, bit [31:0] data, bit [3:0] strobe,
+                            int address_delay, int data_delay, int response_delay, int read_address);
+    axi_request_t request;
+    int id;
+    request.kind = kind;
+    request.address = address;
+    request.data = data;
+    request.strobe = strobe;
+    request.address_delay = address_delay;
+    request.data_delay = data_delay;
+    request.response_delay = response_delay;
+    request.read_address = read_address;
+    axi_queue.push_back(request);
+    axi_issued++;
+    id = axi_issued;
+    while (axi_done < id) @(posedge core_clk);
+  endtask
+
+  task automatic reg_write(int address, bit [31:0] data, bit [3:0] strobe = 4'hF, int aw_delay = 0,
+                           int w_delay = 0, int b_delay = 0);
+    reg_access(1, address, data, strobe, aw_delay, w_delay, b_delay, 0);
+  endtask
+
+  task automatic reg_read(int address, output bit [31:0] data, input int r_delay = 0);
+    reg_access(0, address, 0, 4'hF, 0, 0, r_delay, 0);
+    data = axi_result_data;
+  endtask
+
+  // Serve one access at a time and check each against the model
+  initial begin
+    axi_request_t request;
+    bit [1:0] resp;
+    bit [1:0] read_resp;
+    bit [31:0] data;
+    longint t_address;
+    longint t_response;
+    longint t_read_address;
+    longint t_read_response;
+    bit cancelled;
+    forever begin
+      while (axi_queue.size() == 0) @(posedge core_clk);
+      request = axi_queue.pop_front();
+      case (request.kind)
+        0: begin
+          axi_read(request.address, request.response_delay, resp, data, t_address, t_response);
+          cancelled = axi_cancel || (cfg_reset_assert_cycle >= t_address - 2);
+          if (!cancelled) check_read(request.address, resp, data, t_address, t_response);
+          axi_result_resp = resp;
+          axi_result_data = data;
+        end
+        1: begin
+          for (int i = 0; i < 4; i++)
+            if (request.address / 12'h100 - 1 == i || request.address == GLOBAL_CTRL)
+              model[i].write_pending = 1;
+          axi_write(request.address, request.data, request.strobe, request.address_delay,
+                    request.data_delay, request.response_delay, resp, t_address, t_response);
+          cancelled = axi_cancel || (cfg_reset_assert_cycle >= t_address - 2);
+          if (!cancelled)
+            note_write_with_strobe(request.address, request.data, request.strobe, resp, t_address,
+                                   t_response);
+          for (int i = 0; i < 4; i++) model[i].write_pending = 0;
+          axi_result_resp = resp;
+        end
+        default: begin
+          // Write and read presented together
+          fork
+            axi_write(request.address, request.data, request.strobe, 0, 0, 0, resp, t_address,
+                      t_response);
+            axi_read(request.read_address, 0, read_resp, data, t_read_address, t_read_response);
+          join
+          note_write_with_strobe(request.address, request.data, request.strobe, resp, t_address,
+                                 t_response);
+          if (t_read_address < t_address || t_read_response < t_response)
+            fail(-1, "read served before a waiting write");
+          check_read(request.read_address, read_resp, data, t_read_address, t_read_response);
+          axi_result_resp = resp;
+          axi_result_data = data;
+        end
+      endcase
+      axi_done++;
+    end
+  end
+
+  function automatic int port_reg(int p, int offset);
+    return 12'h100 * (p + 1) + offset;
+  endfunction
+
+  //--------------------------------------------------------------------
+  // Resets
+
+  task automatic core_reset_pulse(int cycles);
+    @(posedge core_clk);
+    #(0.1);
+    core_rst_n = 0;
+    real_now = $realtime;
+    core_reset_assert_ps = longint'(real_now * 1000.0);
+    core_reset_assert_cycle = core_cycle;
+    $display("cycle %0d: core reset asserted", core_cycle);
+    for (int p = 0; p < 4; p++) begin
+      model[p].core_reset();
+      source[p].drop_frame();
+    end
+    global_enable = 0;
+    core_wait(cycles);
+    #(0.13);
+    core_rst_n = 1;
+    real_now = $realtime;
+    core_reset_release_ps = longint'(real_now * 1000.0);
+    core_reset_release_cycle = core_cycle + 1;
+    @(posedge core_clk);
+    for (int p = 0; p < 4; p++) begin
+      model[p].core_release();
+      source[p].drop_frame();
+    end
+    $display("cycle %0d: core reset released", core_cycle);
+  endtask
+
+  task automatic cfg_reset_pulse(int cycles);
+    @(posedge core_clk);
+    #(0.1);
+    cfg_rst_n = 0;
+    cfg_reset_assert_cycle = core_cycle;
+    axi_cancel = 1;
+    axi_idle_pins();
+    axi_bready = 0;
+    axi_rready = 0;
+    $display("cycle %0d: cfg reset asserted", core_cycle);
+    cfg_wait(cycles);
+    #(0.13);
+    cfg_rst_n = 1;
+    axi_cancel = 0;
+    cfg_reset_release_cycle = core_cycle + 1;
+    $display("cycle %0d: cfg reset released", core_cycle);
+  endtask
+
+  task automatic rx_reset_assert(int p);
+    @(posedge rx_clk[p]);
+    #(0.1);
+    rx_rst_n[p] = 0;
+    real_now = $realtime;
+    rx_reset_assert_ps[p] = longint'(real_now * 1000.0);
+    model[p].rx_in_reset = 1;
+    model[p].note_status();
+    $display("cycle %0d: receive reset %0d asserted", core_cycle, p);
+  endtask
+
+  task automatic rx_reset_release(int p);
+    @(posedge rx_clk[p]);
+    #(0.2);
+    rx_rst_n[p] = 1;
+    real_now = $realtime;
+    rx_reset_release_ps[p] = longint'(real_now * 1000.0);
+    dropped_must[p] = 0;
+    dropped_may[p] = 0;
+    $display("cycle %0d: receive reset %0d released", core_cycle, p);
+  endtask
+
+  //--------------------------------------------------------------------
+  // Common steps
+
+  task automatic finish_run();
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: %0d beats in, %0d beats out, %0d frames out, %0d aborts, %0d frames accepted by the far end",
+               p, model[p].ingress_beats, model[p].egress_beats, model[p].egress_frames,
+               model[p].aborts, far_end[p].frames_accepted);
+    end
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  task automatic configure_port(int p, int base, int size, int mtu, int interval, int extra);
+    reg_write(port_reg(p, REGION_BASE), base);
+    reg_write(port_reg(p, REGION_SIZE), size);
+    reg_write(port_reg(p, MTU), mtu);
+    reg_write(port_reg(p, PROBE_INTERVAL), interval);
+    reg_write(port_reg(p, TIMEOUT_EXTRA), extra);
+    source[p].mtu = mtu;
+  endtask
+
+  task automatic enable_port(int p);
+    reg_write(port_reg(p, CTRL), 1);
+  endtask
+
+  task automatic wait_link(int mask, int limit = 20000);
+    longint start;
+    bit all_up;
+    start = core_cycle;
+    do begin
+      core_wait(8);
+      all_up = 1;
+      for (int p = 0; p < 4; p++) if (mask[p] && model[p].link != LINK_UP) all_up = 0;
+    end while (!all_up && core_cycle < start + limit);
+    if (!all_up) fail(-1, $sformatf("link start of ports 0x%0h not finished in %0d cycles", mask, limit));
+  endtask
+
+  // Bring ports up with equal regions
+  task automatic bring_up(int mask, int size, int mtu, int interval, int extra);
+    int base;
+    reg_write(GLOBAL_CTRL, 1);
+    base = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p]) begin
+        configure_port(p, base, size, mtu, interval, extra);
+        base += size;
+      end
+    end
+    for (int p = 0; p < 4; p++) if (mask[p]) enable_port(p);
+    wait_link(mask);
+  endtask
+
+  task automatic start_sources(int mask, int min_lines, int max_lines, int gap_max);
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p]) begin
+        source[p].min_lines = min_lines;
+        source[p].max_lines = max_lines;
+        source[p].gap_max = gap_max;
+        source[p].stop = 0;
+        source[p].enabled = 1;
+      end
+    end
+  endtask
+
+  task automatic stop_sources();
+    longint start;
+    start = core_cycle;
+    for (int p = 0; p < 4; p++) source[p].stop = 1;
+    for (int p = 0; p < 4; p++) begin
+      while (source[p].in_frame && core_cycle < start + 20000) core_wait(1);
+      if (source[p].in_frame) fail(p, "ingress frame not taken");
+    end
+  endtask
+
+  // Wait until every admitted frame has been accepted by the far end
+  task automatic drain(int limit = 20000);
+    longint start;
+    bit busy;
+    start = core_cycle;
+    do begin
+      core_wait(16);
+      busy = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (model[p].link == LINK_UP &&
+            (model[p].ack_index < model[p].next_index || source[p].in_frame))
+          busy = 1;
+      end
+    end while (busy && core_cycle < start + limit);
+    if (busy) begin
+      for (int p = 0; p < 4; p++)
+        if (model[p].ack_index < model[p].next_index)
+          fail(p, $sformatf("%0d frames still unacknowledged after %0d cycles",
+                            model[p].next_index - model[p].ack_index, limit));
+    end
+    core_wait(32);
+  endtask
+
+  // Read every counter of the enabled ports and check the replay total
+  task automatic read_counters(int mask);
+    bit [31:0] data;
+    for (int p = 0; p < 4; p++) begin
+      if (!mask[p]) continue;
+      reg_read(port_reg(p, STATUS), data);
+      reg_read(port_reg(p, SEQ), data);
+      reg_read(port_reg(p, FRAMES), data);
+      reg_read(port_reg(p, NAKS), data);
+      reg_read(port_reg(p, TIMEOUTS), data);
+      reg_read(port_reg(p, REPLAYS), data);
+      reg_read(port_reg(p, RX_ERRORS), data);
+      reg_read(port_reg(p, RX_DROPPED), data);
+      check_rtt_window(p);
+    end
+  endtask
+
+  // Window against the round trip read around it
+  task automatic check_rtt_window(int p);
+    bit [31:0] rtt_first;
+    bit [31:0] window;
+    bit [31:0] rtt_second;
+    longint echo_before;
+    echo_before = model[p].last_echo_c3;
+    reg_read(port_reg(p, RTT), rtt_first);
+    reg_read(port_reg(p, WINDOW), window);
+    reg_read(port_reg(p, RTT), rtt_second);
+    if (rtt_first == rtt_second && model[p].last_echo_c3 == echo_before && model[p].rtt_valid)
+      model[p].check_window(window, rtt_first, 1);
+  endtask
+
+  task automatic check_replay_total(int p);
+    if (model[p].replay_reads < model[p].replay_low() || model[p].replay_reads > model[p].replay_high())
+      fail(p, $sformatf("REPLAYS total %0d, expected %0d to %0d", model[p].replay_reads,
+                        model[p].replay_low(), model[p].replay_high()));
+  endtask
+
+  task automatic report_nak_figure();
+    int worst;
+    int samples;
+    worst = 0;
+    samples = 0;
+    for (int p = 0; p < 4; p++) begin
+      samples += model[p].nak_replay_samples;
+      if (model[p].nak_replay_worst > worst) worst = model[p].nak_replay_worst;
+    end
+    if (samples == 0) fail(-1, "no NAK was measured");
+    $display("FIGURE nak_replay_cycles %0d", worst);
+    $display("NAK to first replayed beat: %0d samples, worst %0d cycles", samples, worst);
+  endtask
+
+  //--------------------------------------------------------------------
+  // Runs
+
+  // All four ports write and replay at line rate at once
+  task automatic test_workload();
+    int lowest;
+    int permille;
+    int window_cycles;
+    longint offered_in;
+    bit all_replaying;
+    longint start;
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 50000;
+      far_end[p].echo_delay_ps = 200000;
+      model[p].ready_mode = 1;
+      model[p].ready_phase = 7 * p;
+      model[p].hold_ready_on_nak = 1;
+    end
+    bring_up(4'hF, 512, 1024, 1024, 512);
+    start_sources(4'hF, 1, 32, 0);
+    core_wait(1500);
+
+    // One lost frame per port starts a replay that lasts
+    for (int p = 0; p < 4; p++) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd4);
+    start = core_cycle;
+    do begin
+      core_wait(8);
+      all_replaying = 1;
+      for (int p = 0; p < 4; p++) if (model[p].nak_replay_samples == 0) all_replaying = 0;
+    end while (!all_replaying && core_cycle < start + 2000);
+    if (!all_replaying) fail(-1, "replays did not start on every port");
+    core_wait(144);
+
+    // Line-rate window
+    window_cycles = 36 * 100;
+    for (int p = 0; p < 4; p++) begin
+      model[p].rate_in_moves = 0;
+      model[p].rate_out_moves = 0;
+      model[p].rate_out_offered = 0;
+      model[p].rate_cycles = 0;
+      model[p].rate_window = 1;
+    end
+    core_wait(window_cycles);
+    for (int p = 0; p < 4; p++) model[p].rate_window = 0;
+    lowest = 100000;
+    offered_in = window_cycles * RATE_BEATS / RATE_CYCLES;
+    for (int p = 0; p < 4; p++) begin
+      if (model[p].rewinds == 0 || model[p].last_sof_lag < 24)
+        fail(p, $sformatf("port was not replaying through the line-rate window (last frame %0d cycles behind ingress)",
+                          model[p].last_sof_lag));
+      permille = int'((model[p].rate_in_moves * 1000 + offered_in / 2) / offered_in);
+      $display("port %0d: ingress %0d lines of %0d offered (%0d permille)", p,
+               model[p].rate_in_moves, offered_in, permille);
+      if (permille < lowest) lowest = permille;
+      if (model[p].rate_out_offered == 0) permille = 0;
+      else permille = int'((model[p].rate_out_moves * 1000 + model[p].rate_out_offered / 2) /
+                           model[p].rate_out_offered);
+      $display("port %0d: replay %0d lines of %0d offered (%0d permille)", p,
+               model[p].rate_out_moves, model[p].rate_out_offered, permille);
+      if (permille < lowest) lowest = permille;
+    end
+    for (int p = 0; p < 4; p++) begin
+      bit [31:0] data;
+      reg_read(port_reg(p, STATUS), data);
+      if (!data[2]) fail(p, "STATUS does not show the replay after the line-rate window");
+    end
+    line_rate_permille = lowest;
+    $display("FIGURE line_rate_permille %0d", lowest);
+    if (lowest < 1000) fail(-1, $sformatf("line rate %0d permille", lowest));
+
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+    for (int p = 0; p < 4; p++) check_replay_total(p);
+    report_nak_figure();
+  endtask
+
+  // All four ports rewind at once to frames that start in one bank
+  task automatic test_nak_storm();
+    longint start;
+    bit armed;
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 20000;
+      far_end[p].echo_delay_ps = 400000;
+      model[p].ready_mode = 0;
+    end
+    bring_up(4'hF, 512, 512, 1024, 512);
+    start_sources(4'hF, 1, 16, 0);
+    for (int round = 0; round < 3; round++) begin
+      core_wait(600);
+
+      // Hold back the NAKs until every port has lost a frame starting in bank 3
+      for (int p = 0; p < 4; p++) begin
+        far_end[p].hold_naks = 1;
+        far_end[p].lose_bank = 3 + round;
+      end
+      start = core_cycle;
+      do begin
+        core_wait(1);
+        armed = 1;
+        for (int p = 0; p < 4; p++) if (far_end[p].lose_bank >= 0) armed = 0;
+      end while (!armed && core_cycle < start + 2000);
+      if (!armed) fail(-1, "no frame started in the chosen bank");
+      $display("cycle %0d: four NAKs released together, round %0d", core_cycle, round);
+      for (int p = 0; p < 4; p++) far_end[p].release_naks();
+
+      // A second NAK during the replay
+      core_wait(30);
+      for (int p = 0; p < 4; p++) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd2);
+    end
+    core_wait(600);
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+    for (int p = 0; p < 4; p++) check_replay_total(p);
+    report_nak_figure();
+  endtask
+
+  // Port 0's replay catches frames still arriving at line rate
+  task automatic test_catch_up();
+    bit [31:0] data;
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 20000;
+      far_end[p].echo_delay_ps = 150000;
+      model[p].ready_mode = (p == 0) ? 1 : 0;
+    end
+    bring_up(4'hF, 512, 2048, 2048, 512);
+    start_sources(4'hF, 1, 16, 0);
+    source[0].min_lines = 24;
+    source[0].max_lines = 64;
+    source[0].gap_max = 90;
+    for (int round = 0; round < 12; round++) begin
+      core_wait(500);
+      for (int p = 0; p < 4; p++) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd1);
+      if (round % 4 == 3) reg_read(port_reg(0, STATUS), data);
+    end
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+    for (int p = 0; p < 4; p++) check_replay_total(p);
+  endtask
+
+  // A short frame ends in one bank pair, the pool goes idle, then a NAK
+  task automatic test_short_frame();
+    bit [31:0] data;
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 400000;
+      far_end[p].echo_delay_ps = 60000;
+      model[p].ready_mode = 0;
+    end
+    bring_up(4'hF, 512, 512, 2048, 2000);
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        int lines;
+        int pair;
+        pair = (round + p) % 4;
+        lines = 3;
+        while (((model[p].region_base + model[p].write_line + lines - 1) % 8) / 2 != pair) lines++;
+        lines += 8 * (round % 2);
+        source[p].directed_lines.push_back(lines);
+        far_end[p].lose_seq.push_back(far_end[p].expected);
+        source[p].gap_max = -1;
+        source[p].enabled = 1;
+      end
+      core_wait(900);
+      for (int p = 0; p < 4; p++) begin
+        if (model[p].rewinds != round + 1) fail(p, $sformatf("replay %0d of the short frame missing", round));
+        if (far_end[p].frames_accepted != round + 1) fail(p, "short frame not delivered after its replay");
+      end
+    end
+    read_counters(4'hF);
+    for (int p = 0; p < 4; p++) check_replay_total(p);
+  endtask
+
+  // Register access, refusal and error responses
+  task automatic test_csr_access();
+    bit [31:0] data;
+    int p;
+
+    // Reset values
+    reg_read(ID, data);
+    reg_read(CONFIG, data);
+    reg_read(GLOBAL_CTRL, data);
+    for (p = 0; p < 4; p++) for (int offset = 0; offset <= RX_DROPPED; offset += 4) reg_read(port_reg(p, offset), data);
+
+    // Low address bits are ignored, unused addresses decode to DECERR
+    reg_read(ID + 1, data);
+    reg_read(CONFIG + 3, data);
+    reg_read(12'h00C, data);
+    reg_read(12'h0FC, data);
+    reg_read(port_reg(2, 8'h40), data);
+    reg_read(port_reg(3, 8'hFC), data);
+    reg_read(12'h500, data);
+    reg_read(12'hFFC, data);
+    reg_write(12'h040, 32'hFFFF_FFFF);
+    reg_write(port_reg(1, 8'h80), 32'h1);
+    reg_write(12'h7F0, 32'h1);
+
+    // Field widths of the settings
+    for (p = 0; p < 4; p++) begin
+      for (int offset = REGION_BASE; offset <= TIMEOUT_EXTRA; offset += 4) begin
+        reg_write(port_reg(p, offset), 32'hFFFF_FFFF);
+        reg_read(port_reg(p, offset), data);
+      end
+      reg_write(port_reg(p, RTT), 32'hFFFF_FFFF);
+      reg_write(port_reg(p, STATUS), 32'hFFFF_FFFF);
+      reg_read(port_reg(p, RTT), data);
+    end
+    reg_write(ID, 32'h0);
+    reg_read(ID, data);
+
+    // Writes with a strobe low have no effect
+    reg_write(port_reg(0, MTU), 32'd1000, 4'h7);
+    reg_write(port_reg(1, REGION_BASE), 32'd16, 4'h1);
+    reg_write(GLOBAL_CTRL, 32'd1, 4'hE);
+    reg_read(port_reg(0, MTU), data);
+    reg_read(GLOBAL_CTRL, data);
+
+    // Enable refused for each bad region
+    configure_port(0, 0, 0, 512, 1024, 512);
+    enable_port(0);
+    reg_read(port_reg(0, STATUS), data);
+    reg_read(port_reg(0, CTRL), data);
+    reg_write(port_reg(0, REGION_SIZE), 36);
+    enable_port(0);
+    reg_read(port_reg(0, STATUS), data);
+    reg_write(port_reg(0, REGION_SIZE), 64);
+    reg_write(port_reg(0, REGION_BASE), 4);
+    enable_port(0);
+    reg_read(port_reg(0, STATUS), data);
+    reg_write(port_reg(0, REGION_BASE), 2040);
+    reg_write(port_reg(0, REGION_SIZE), 16);
+    enable_port(0);
+    reg_read(port_reg(0, STATUS), data);
+    reg_write(port_reg(0, REGION_BASE), 0);
+    reg_write(port_reg(0, REGION_SIZE), 24);
+    enable_port(0);
+    reg_read(port_reg(0, STATUS), data);
+    reg_write(port_reg(0, CTRL), 0);
+    reg_read(port_reg(0, STATUS), data);
+
+    // Write and read waiting together: the write goes first
+    reg_access(2, port_reg(2, PROBE_INTERVAL), 32'd777, 4'hF, 0, 0, 0, port_reg(2, PROBE_INTERVAL));
+    if (axi_result_data != 777) fail(-1, $sformatf("read after the waiting write returned %0d", axi_result_data));
+
+    // Address and data apart, responses held back
+    reg_write(port_reg(3, TIMEOUT_EXTRA), 32'd300, 4'hF, 3, 0, 2);
+    reg_write(port_reg(3, PROBE_INTERVAL), 32'd900, 4'hF, 0, 4, 0);
+    reg_read(port_reg(3, TIMEOUT_EXTRA), data, 3);
+    reg_read(port_reg(3, PROBE_INTERVAL), data, 1);
+
+    // Traffic with losses, junk words and refused ACKs drives the counters
+    for (p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 20000;
+      far_end[p].echo_delay_ps = 80000;
+      far_end[p].lose_permille = 40;
+      far_end[p].junk_permille = 3;
+      model[p].ready_mode = 1;
+    end
+    bring_up(4'hF, 512, 512, 1024, 400);
+    reg_write(port_reg(1, REGION_BASE), 8);
+    reg_write(port_reg(1, MTU), 64);
+    reg_read(port_reg(1, REGION_BASE), data);
+    reg_read(port_reg(1, MTU), data);
+    start_sources(4'hF, 1, 16, 4);
+    for (int round = 0; round < 6; round++) begin
+      for (p = 0; p < 4; p++) begin
+        reg_read(port_reg(p, NAKS), data);
+        reg_read(port_reg(p, RX_ERRORS), data);
+        reg_read(port_reg(p, NAKS), data);
+        reg_read(port_reg(p, REPLAYS), data);
+        reg_read(port_reg(p, FRAMES), data);
+        reg_read(port_reg(p, SEQ), data);
+        far_end[p].send_ack(far_end[p].expected + 12'd900);
+      end
+    end
+
+    // Disable a port mid-traffic, then bring it back
+    reg_write(port_reg(2, CTRL), 0);
+    core_wait(200);
+    reg_read(port_reg(2, STATUS), data);
+    enable_port(2);
+    wait_link(4'h4);
+    core_wait(400);
+
+    // Global enable off and on again
+    reg_write(GLOBAL_CTRL, 0);
+    core_wait(100);
+    reg_write(GLOBAL_CTRL, 1);
+    wait_link(4'hF);
+    core_wait(300);
+    for (p = 0; p < 4; p++) far_end[p].lose_permille = 0;
+    for (p = 0; p < 4; p++) far_end[p].junk_permille = 0;
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+  endtask
+
+  // Two ports replay long runs of lines at once
+  task automatic test_two_port_replay();
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 150000;
+      far_end[p].echo_delay_ps = 150000;
+      model[p].ready_mode = 0;
+    end
+    bring_up(4'hF, 512, 1024, 1024, 512);
+    start_sources(4'hF, 1, 32, 0);
+    for (int round = 0; round < 6; round++) begin
+      core_wait(400);
+      far_end[round % 2 == 0 ? 0 : 2].lose_seq.push_back(far_end[round % 2 == 0 ? 0 : 2].expected);
+      far_end[round % 2 == 0 ? 1 : 3].lose_seq.push_back(far_end[round % 2 == 0 ? 1 : 3].expected);
+    end
+    core_wait(400);
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+    for (int p = 0; p < 4; p++) check_replay_total(p);
+  endtask
+
+  // Core reset alone in mid-traffic, with an access across it
+  task automatic test_reset_core();
+    bit [31:0] data;
+    int taken;
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 30000;
+      far_end[p].echo_delay_ps = 60000;
+      model[p].ready_mode = 1;
+    end
+    bring_up(4'hF, 512, 512, 1024, 512);
+    start_sources(4'hF, 1, 16, 2);
+    core_wait(800);
+
+    // Read across the reset
+    taken = axi_address_taken;
+    fork
+      reg_read(port_reg(1, NAKS), data);
+      begin
+        while (axi_address_taken <= taken) @(posedge core_clk);
+        core_reset_pulse(20);
+      end
+    join
+    if (axi_result_resp != SLVERR || data != 0)
+      fail(-1, $sformatf("read across a core reset answered %0d with 0x%0h", axi_result_resp, data));
+
+    // First access after the reset
+    core_wait(4);
+    reg_read(port_reg(1, MTU), data);
+    reg_read(port_reg(3, CTRL), data);
+    for (int p = 0; p < 4; p++) reg_read(port_reg(p, RX_DROPPED), data);
+    read_counters(4'hF);
+    bring_up(4'hF, 512, 512, 1024, 512);
+    core_wait(800);
+
+    // Write across a second reset
+    taken = axi_address_taken;
+    fork
+      reg_write(port_reg(0, PROBE_INTERVAL), 32'd2000);
+      begin
+        while (axi_address_taken <= taken) @(posedge core_clk);
+        core_reset_pulse(8);
+      end
+    join
+    if (axi_result_resp != SLVERR) fail(-1, $sformatf("write across a core reset answered %0d", axi_result_resp));
+    core_wait(4);
+    reg_read(port_reg(0, PROBE_INTERVAL), data);
+    bring_up(4'hF, 512, 512, 1024, 512);
+    core_wait(600);
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+  endtask
+
+  // Cfg reset alone in mid-traffic
+  task automatic test_reset_cfg();
+    bit [31:0] data;
+    int taken;
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 30000;
+      far_end[p].echo_delay_ps = 60000;
+      far_end[p].lose_permille = 20;
+      model[p].ready_mode = 1;
+    end
+    bring_up(4'hF, 512, 512, 1024, 512);
+    start_sources(4'hF, 1, 16, 2);
+    core_wait(600);
+    for (int round = 0; round < 3; round++) begin
+      taken = axi_address_taken;
+      fork
+        reg_read(port_reg(round, SEQ), data);
+        begin
+          while (axi_address_taken <= taken) @(posedge core_clk);
+          cfg_reset_pulse(4 + round);
+        end
+      join
+      #(0.1);
+      axi_rready = 0;
+      axi_idle_pins();
+
+      // First access in the first cycle after the reset ends
+      cfg_wait(4);
+      reg_write(port_reg(round, TIMEOUT_EXTRA), 32'd600 + round);
+      reg_read(port_reg(round, TIMEOUT_EXTRA), data);
+      core_wait(500);
+    end
+    for (int p = 0; p < 4; p++) far_end[p].lose_permille = 0;
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+    for (int p = 0; p < 4; p++) check_replay_total(p);
+  endtask
+
+  // Each receive reset alone in mid-traffic
+  task automatic test_reset_rx();
+    bit [31:0] data;
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 30000;
+      far_end[p].echo_delay_ps = 60000;
+      model[p].ready_mode = 1;
+    end
+    bring_up(4'hF, 512, 512, 1024, 200);
+    start_sources(4'hF, 1, 16, 2);
+    core_wait(600);
+    for (int p = 0; p < 4; p++) begin
+      // Keep the crossing quiet around the edges of the reset
+      far_end[p].hold_all = 1;
+      core_wait(16);
+      rx_send_in_reset[p] = 1;
+      rx_reset_assert(p);
+      core_wait(8);
+      far_end[p].hold_all = 0;
+      far_end[p].ack_delay_ps = 0;
+      core_wait(20);
+      reg_read(port_reg(p, STATUS), data);
+      repeat ((p == 1) ? 900 : 40) @(posedge rx_clk[p]);
+      far_end[p].hold_all = 1;
+      repeat (3) @(posedge rx_clk[p]);
+      rx_reset_release(p);
+      rx_send_in_reset[p] = 0;
+      far_end[p].flush();
+
+      // First word in the first cycle after the reset ends
+      repeat (3) @(posedge rx_clk[p]);
+      @(negedge rx_clk[p]);
+      far_end[p].hold_all = 0;
+      far_end[p].ack_delay_ps = 30000;
+      far_end[p].send_now({4'd0, 60'd0});
+      repeat (17) @(posedge rx_clk[p]);
+      far_end[p].send_now({4'(RX_ACK), 48'd0, 12'(far_end[p].expected - 12'd1)});
+      core_wait(12);
+      model[p].rx_in_reset = 0;
+      model[p].note_status();
+      core_wait(30);
+      reg_read(port_reg(p, STATUS), data);
+      reg_read(port_reg(p, RX_DROPPED), data);
+      reg_read(port_reg(p, SEQ), data);
+      core_wait(400);
+    end
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+    for (int p = 0; p < 4; p++) check_replay_total(p);
+  endtask
+
+  // Core reset while the far end keeps its sequence and ACKs are in flight
+  task automatic test_link_start();
+    bit [31:0] data;
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 120000;
+      far_end[p].echo_delay_ps = 150000;
+      model[p].ready_mode = 1;
+    end
+
+    // The first link-start probe of port 3 goes unanswered
+    far_end[3].answer_start_probes = 0;
+    fork
+      begin
+        core_wait(700);
+        far_end[3].answer_start_probes = 1;
+      end
+    join_none
+    bring_up(4'hF, 512, 512, 600, 512);
+    for (int p = 0; p < 4; p++) reg_read(port_reg(p, SEQ), data);
+    start_sources(4'hF, 1, 16, 0);
+    for (int round = 0; round < 2; round++) begin
+      core_wait(700);
+      core_reset_pulse(6);
+      reg_read(port_reg(0, SEQ), data);
+      bring_up(4'hF, 512, 512, 600, 512);
+      for (int p = 0; p < 4; p++) reg_read(port_reg(p, SEQ), data);
+      for (int p = 0; p < 4; p++) reg_read(port_reg(p, RX_ERRORS), data);
+    end
+    core_wait(600);
+
+    // Disable and enable realign the link as well
+    reg_write(port_reg(1, CTRL), 0);
+    core_wait(300);
+    enable_port(1);
+    wait_link(4'h2);
+    core_wait(500);
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+  endtask
+
+  // Long round trip with a 9600-byte MTU
+  task automatic test_long_link();
+    bit [31:0] data;
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 420000;
+      far_end[p].echo_delay_ps = 420000;
+      model[p].ready_mode = 1;
+      model[p].probe_slack = 1200;
+    end
+    bring_up(4'h3, 1024, 9600, 2048, 2000);
+    start_sources(4'h3, 1, 300, 0);
+    core_wait(4000);
+    for (int p = 0; p < 2; p++) check_rtt_window(p);
+
+    // Descriptors run out before the window with one-line frames and no ACKs
+    for (int p = 0; p < 2; p++) begin
+      reg_write(port_reg(p, TIMEOUT_EXTRA), 16'hFFFF);
+      source[p].min_lines = 1;
+      source[p].max_lines = 1;
+    end
+    core_wait(400);
+    far_end[0].answer_frames = 0;
+    core_wait(1200);
+    reg_read(port_reg(0, SEQ), data);
+    if (model[0].next_index - model[0].ack_index != DESCRIPTORS)
+      fail(0, $sformatf("%0d frames unacknowledged, expected the descriptor limit of %0d",
+                        model[0].next_index - model[0].ack_index, DESCRIPTORS));
+    far_end[0].answer_frames = 1;
+    far_end[0].send_nak(far_end[0].expected);
+    model[0].ready_mode = 0;
+    core_wait(2000);
+    stop_sources();
+    drain(30000);
+    read_counters(4'h3);
+  endtask
+
+  // Losses, corrupted words, dropped NAKs and timeouts
+  task automatic test_lossy_link();
+    rx_period_ns[0] = 1.066560;
+    rx_period_ns[1] = 1.066773;
+    rx_period_ns[2] = 1.066600;
+    rx_period_ns[3] = 1.066700;
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 25000 + 10000 * p;
+      far_end[p].echo_delay_ps = 50000 + 20000 * p;
+      far_end[p].lose_permille = 60;
+      far_end[p].drop_nak_permille = 400;
+      far_end[p].drop_ack_permille = 100;
+      far_end[p].junk_permille = 2;
+      model[p].ready_mode = (p % 2 == 0) ? 1 : 2;
+      model[p].ready_permille = 800;
+      model[p].probe_slack = 600;
+    end
+    bring_up(4'hF, 512, 512, 512, 100);
+    start_sources(4'hF, 1, 16, 6);
+    for (int round = 0; round < 8; round++) begin
+      core_wait(700);
+      for (int p = 0; p < 4; p++) begin
+        bit [31:0] data;
+        reg_read(port_reg(p, TIMEOUTS), data);
+        reg_read(port_reg(p, NAKS), data);
+        if (round % 3 == 0) reg_read(port_reg(p, RX_ERRORS), data);
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].lose_permille = 0;
+      far_end[p].drop_nak_permille = 0;
+      far_end[p].drop_ack_permille = 0;
+      far_end[p].junk_permille = 0;
+    end
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+    for (int p = 0; p < 4; p++) begin
+      check_replay_total(p);
+      if (model[p].timeouts_seen == 0) fail(p, "no replay timeout was seen");
+    end
+  endtask
+
+  //--------------------------------------------------------------------
+  // Main sequence
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.88889;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    for (int p = 0; p < 4; p++) begin
+      rx_period_ns[p] = 1.06656;
+      far_end[p] = new(p);
+      model[p] = new(p, far_end[p]);
+      source[p] = new(p);
+      ing_valid[p] = 0;
+      ing_data[p] = 0;
+      ing_sof[p] = 0;
+      ing_eof[p] = 0;
+      ing_bytes[p] = 0;
+      egr_ready[p] = 0;
+      rx_valid[p] = 0;
+      rx_data[p] = 0;
+      rx_reset_assert_ps[p] = -1;
+      rx_reset_release_ps[p] = -1;
+      dropped_must[p] = 0;
+      dropped_may[p] = 0;
+      rx_send_in_reset[p] = 0;
+      model[p].in_reset = 1;
+    end
+    $display("test %s, seed %0d, core period %0.5f ns", test_name, seed, period_ns);
+    clocks_running = 1;
+
+    // Reset every domain, then set the cfg_clk phase
+    core_wait(12);
+    #(0.13);
+    rx_rst_n = 4'hF;
+    cfg_rst_n = 1;
+    core_rst_n = 1;
+    core_reset_release_cycle = core_cycle + 1;
+    @(posedge core_clk);
+    for (int p = 0; p < 4; p++) model[p].core_release();
+    core_wait(5);
+    judging = 1;
+    #(0.1);
+    cfg_sync = 1;
+    @(posedge core_clk);
+    cfg_sync_cycle = core_cycle;
+    #(0.1);
+    cfg_sync = 0;
+    cfg_synced = 1;
+    #(0.1);
+    axi_idle_pins();
+    cfg_wait(2);
+    $display("cycle %0d: resets released, cfg_clk in phase", core_cycle);
+
+    case (test_name)
+      "workload": test_workload();
+      "nak_storm": test_nak_storm();
+      "catch_up": test_catch_up();
+      "short_frame": test_short_frame();
+      "csr_access": test_csr_access();
+      "two_port_replay": test_two_port_replay();
+      "reset_core": test_reset_core();
+      "reset_cfg": test_reset_cfg();
+      "reset_rx": test_reset_rx();
+      "link_start": test_link_start();
+      "long_link": test_long_link();
+      "lossy_link": test_lossy_link();
+      default: fail(-1, $sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
