@@ -277,17 +277,22 @@ Frames still arriving
 A replay can reach a frame that is still arriving. Its descriptor is not
 yet written, so the replay takes its line count and last-beat byte count
 from the live ingress state. The frame is started at egress only when the
-committed lines lead the replay by ``CATCH_LEAD`` = 8 lines or the frame's
-last beat has been written. A NAK that names the frame still arriving
-takes its start line from the ingress state in the same way.
+committed lines lead the replay by ``CATCH_LEAD`` = 12 lines or all of its
+lines are committed. Counting the last ingress beat instead is not enough,
+because that beat's line can still wait in a bank. A NAK that names the
+frame still arriving takes its start line from the ingress state in the
+same way.
 
-The lead follows from the worst write wait. A line of the caught frame can
-be committed up to 8 cycles later than the line before it would suggest (7
-cycles in the entry and one more after a rewind). The egress takes at most
-one beat a cycle, so it can use at most 8 lines in that time. Beyond such a
-span egress and ingress both move at line rate, and the lead does not
-shrink. At line rate the 8-cycle wait costs only 8 / 1.44 = 5.6 lines,
-which leaves about 2.4 lines for the phases of the two rate patterns.
+The lead covers the span between a line's expected and latest arrival at
+egress. A line of the caught frame can be committed up to 8 cycles later
+than the line before it would suggest (7 cycles in the entry and one more
+after a rewind), and its read can then wait up to 3 cycles for its slot,
+so the span is 11 cycles. The MAC can take a burst of up to 25 beats at
+one beat a cycle, so it can use 11 lines in that span, and one more line
+covers the phase of the ingress pattern: 12 lines. Beyond such a span
+egress and ingress both move at line rate, and the lead does not shrink.
+The protocol model first showed that a lead sized for the write wait alone
+underruns once the read slot is counted (see Protocol models).
 
 Note that the MAC must take egress beats no faster than its line rate (at
 most 25 beats in any 36 cycles, the same limit as ingress). A cut-through

@@ -196,8 +196,9 @@ end;
 -- Link start
 
 -- Hold the first probe until every message sent before the reset has left
--- both links. Its timestamp is the same after every reset, so an echo of a
--- probe from before the reset would otherwise end link start early.
+-- both links, which is what a wait of PROBE_INTERVAL cycles longer than the
+-- round trip gives. Its timestamp is the same after every reset, so an echo
+-- of a probe from before the reset would otherwise end link start early.
 rule "send link start probe"
   !sender.up & forward.count < LINK_DEPTH
   & (sender.probe_sent | forward.count = 0 & reverse.count = 0)

@@ -3,11 +3,28 @@
 const
   SLOTS: 4;
   BANKS: 4;
-  REGION: 8;
-  MTU_LINES: 3;
+
+  -- Keep the region a multiple of BANKS, because rotate() moves lines and
+  -- banks together
+  REGION: 4;
+  WINDOW: 4;
+  MTU_LINES: 2;
   WRITE_ENTRIES: 2;
-  FIFO_DEPTH: 3;
+
+  -- Give the other port one write entry per bank. Round robin lets at most
+  -- one of its writes pass each of ours, and the entry refills before the
+  -- bank's next free slot, so a second entry adds no wait to this port.
+  OTHER_ENTRIES: 1;
+
+  -- Size the egress FIFO, reads in flight included, to cover a missed read
+  -- slot plus the read latency at the MAC's rate (7 cycles, 5 beats). With
+  -- 3 entries a replay of three 2-line frames in a row underruns.
+  FIFO_DEPTH: 5;
+
+  -- Rules under check, changed by the failing variants
   CATCH_LEAD: 2;
+  ADMIT_HELD: 1;
+  COMPLETE_AT_COMMIT: 1;
 
 type
   line_t: 0..REGION - 1;
@@ -51,7 +68,7 @@ type
   bank_state_t: record
     count: entry_count_t;
     entry: array [0..WRITE_ENTRIES - 1] of write_t;
-    other_count: entry_count_t;
+    other_count: 0..OTHER_ENTRIES;
     other_first: boolean;
     done: boolean;
     output: read_t;
@@ -60,9 +77,9 @@ type
 var
   phase: phase_t;
   lines: array [line_t] of line_state_t;
+  write_pointer: line_t;
   banks: array [bank_t] of bank_state_t;
 
-  write_pointer: line_t;
   uncommitted: span_t;
   unacked: span_t;
   unread: span_t;
@@ -79,6 +96,7 @@ var
   ingress_open: boolean;
   ingress_lines: 0..MTU_LINES;
   ingress_recent: array [0..1] of boolean;
+  other_recent: boolean;
   mac_recent: array [0..1] of boolean;
 
 function back(distance: span_t): line_t;
@@ -92,6 +110,15 @@ begin
     return unacked;
   end;
   return unread;
+end;
+
+-- Count the lines held against the window
+function admitted(): span_t;
+begin
+  if ADMIT_HELD = 1 then
+    return held();
+  end;
+  return unacked;
 end;
 
 function in_flight(): 0..3;
@@ -112,18 +139,20 @@ begin
   return count;
 end;
 
--- Acknowledge the oldest frame once it has been sent whole
-function can_ack(distance: span_t): boolean;
+-- Find the last line of the oldest frame, if the frame has been sent whole
+function ack_distance(): span_t;
+var found: span_t;
 begin
-  if distance < 1 | distance > unacked then
-    return false;
-  end;
+  found := 0;
   for d: 1..REGION do
-    if d > distance & d <= unacked & lines[back(d)].last then
-      return false;
+    if d <= unacked & lines[back(d)].last then
+      found := d;
     end;
   end;
-  return lines[back(distance)].last & lines[back(distance)].sent;
+  if found > 0 & lines[back(found)].sent then
+    return found;
+  end;
+  return 0;
 end;
 
 function can_nak(distance: span_t): boolean;
@@ -174,9 +203,62 @@ begin
   free_lines();
 end;
 
+-- Renumber every line one lower, and every bank and slot with it, so that
+-- the write pointer is at line 0 between cycles. Bank and slot follow the line number
+-- modulo 4, so the rotated state behaves exactly as the original, and
+-- states that differ only in the position of the write pointer merge.
+procedure rotate();
+var saved_line: line_state_t;
+var saved_bank: bank_state_t;
+var saved_credit: entry_count_t;
+begin
+  saved_line := lines[0];
+  for l: 0..REGION - 2 do
+    lines[l] := lines[l + 1];
+  end;
+  lines[REGION - 1] := saved_line;
+
+  saved_bank := banks[0];
+  saved_credit := credit[0];
+  for bk: 0..BANKS - 2 do
+    banks[bk] := banks[bk + 1];
+    credit[bk] := credit[bk + 1];
+  end;
+  banks[BANKS - 1] := saved_bank;
+  credit[BANKS - 1] := saved_credit;
+
+  for bk: bank_t do
+    for i: 0..WRITE_ENTRIES - 1 do
+      if i < banks[bk].count then
+        banks[bk].entry[i].line := (banks[bk].entry[i].line + REGION - 1) % REGION;
+      end;
+    end;
+    if banks[bk].output.valid then
+      banks[bk].output.line := (banks[bk].output.line + REGION - 1) % REGION;
+    end;
+  end;
+  if write_request.valid then
+    write_request.data.line := (write_request.data.line + REGION - 1) % REGION;
+  end;
+  if read_request.valid then
+    read_request.line := (read_request.line + REGION - 1) % REGION;
+  end;
+  if read_return.valid then
+    read_return.line := (read_return.line + REGION - 1) % REGION;
+  end;
+  for i: 0..FIFO_DEPTH - 1 do
+    if i < fifo_count then
+      fifo[i].line := (fifo[i].line + REGION - 1) % REGION;
+    end;
+  end;
+  phase := (phase + SLOTS - 1) % SLOTS;
+  write_pointer := (write_pointer + REGION - 1) % REGION;
+end;
+
 startstate "reset"
 begin
   phase := 0;
+  write_pointer := 0;
   for l: line_t do
     lines[l].issued := false;
     lines[l].stored := false;
@@ -194,7 +276,6 @@ begin
     clear_read(banks[b].output);
     credit[b] := WRITE_ENTRIES;
   end;
-  write_pointer := 0;
   uncommitted := 0;
   unacked := 0;
   unread := 0;
@@ -212,25 +293,29 @@ begin
   ingress_recent[1] := false;
   mac_recent[0] := false;
   mac_recent[1] := false;
+  other_recent := false;
 end;
 
 -- One core cycle. The parameters are the inputs of the cycle: a first
 -- ingress beat offered, the end of the frame on the beat that moves, a
--- write of the other port (BANKS for none), and a receive word (0 none,
--- 1 to REGION an ACK, REGION + 1 and up a NAK). The other port replays at
+-- write of the other port (BANKS for none, and never in two cycles in a
+-- row), and a receive word (0 none,
+-- 1 an ACK of the oldest frame, 2 and up a NAK of the frame that starts
+-- receive - 1 lines behind the write pointer). The other port replays at
 -- full rate, so it reads in every one of its slots, and the MAC takes a
 -- beat whenever its line rate allows, which is the worst case for egress.
 -- Slots 2 and 3 belong to ports that are not modelled and are free for
 -- writes.
 ruleset start: boolean; finish: boolean;
-        other_write: 0..BANKS; receive: 0..2 * REGION do
+        other_write: 0..BANKS; receive: 0..REGION + 1 do
 rule "cycle"
   (!start | !ingress_open)
   & (!finish | start | ingress_open)
-  & (other_write = BANKS | banks[other_write].other_count < WRITE_ENTRIES)
+  & (other_write = BANKS
+     | banks[other_write].other_count < OTHER_ENTRIES & !other_recent)
   & (receive = 0
-     | receive <= REGION & can_ack(receive)
-     | receive > REGION & can_nak(receive - REGION))
+     | receive = 1 & ack_distance() > 0
+     | receive > 1 & can_nak(receive - 1))
 ==>
 var bank_busy: array [bank_t] of boolean;
 var returns: 0..BANKS;
@@ -249,7 +334,9 @@ var first: boolean;
 var last: boolean;
 var issue: boolean;
 var frame_end: span_t;
+var acked: span_t;
 begin
+  acked := ack_distance();
   mac_ready := !(mac_recent[0] & mac_recent[1]);
 
   -- Check the read returns of this port
@@ -284,6 +371,7 @@ begin
       "replay read an unwritten or overwritten line";
     bank_busy[b] := true;
     next_output[b] := read_request;
+    undefine next_output[b].tag;
   end;
   for bk: bank_t do
     if (phase + SLOTS - bk % SLOTS) % SLOTS = 1 then
@@ -303,6 +391,8 @@ begin
       end;
     end;
     if winner = 0 then
+      assert lines[banks[bk].entry[0].line].stored != banks[bk].entry[0].tag
+        "two writes of one line held at once";
       lines[banks[bk].entry[0].line].stored := banks[bk].entry[0].tag;
       for i: 0..WRITE_ENTRIES - 2 do
         if i + 1 < banks[bk].count then
@@ -385,7 +475,7 @@ begin
   ingress_move := (ingress_open | start)
     & credit[b] > 0
     & !(ingress_recent[0] & ingress_recent[1])
-    & (ingress_open | held() + MTU_LINES <= REGION)
+    & (ingress_open | admitted() + MTU_LINES <= WINDOW)
     & (replaying | mac_ready);
   if !replaying & mac_ready & egress_open then
     assert ingress_move "egress underrun in a live frame";
@@ -400,7 +490,11 @@ begin
     lines[write_pointer].done := false;
     lines[write_pointer].first := first;
     lines[write_pointer].last := last;
-    lines[write_pointer].sent := !replaying;
+    if first | last then
+      lines[write_pointer].sent := !replaying;
+    else
+      undefine lines[write_pointer].sent;
+    end;
     write_request.valid := true;
     write_request.data.line := write_pointer;
     write_request.data.tag := lines[write_pointer].issued;
@@ -440,7 +534,8 @@ begin
     if issue & lines[line].first then
       frame_end := 0;
       for d: 1..REGION do
-        if d <= unread & d > uncommitted & lines[back(d)].last then
+        if d <= unread & (d > uncommitted | COMPLETE_AT_COMMIT = 0)
+           & lines[back(d)].last then
           frame_end := d;
         end;
       end;
@@ -463,13 +558,12 @@ begin
   end;
   read_return := next_return;
 
-  -- Receive word
-  -- Receive word, decided on the state at the start of the cycle
-  if receive >= 1 & receive <= REGION then
-    unacked := receive - 1 + (ingress_move ? 1 : 0);
+  -- Apply the receive word, decided on the state at the start of the cycle
+  if receive = 1 then
+    unacked := acked - 1 + (ingress_move ? 1 : 0);
     free_lines();
-  elsif receive > REGION then
-    rewind(receive - REGION + (ingress_move ? 1 : 0));
+  elsif receive > 1 then
+    rewind(receive - 1 + (ingress_move ? 1 : 0));
   end;
 
   -- Return to live mode
@@ -478,12 +572,30 @@ begin
     replaying := false;
   end;
 
+  -- Clear the parity of settled lines
+  -- A line whose last write has landed and that no read is about to check
+  -- keeps only the equality of its two parity bits, so both are cleared to
+  -- merge states that differ in them alone.
+  for l: line_t do
+    if lines[l].issued = lines[l].stored
+       & !(read_request.valid & read_request.line = l) then
+      lines[l].issued := false;
+      lines[l].stored := false;
+    end;
+  end;
+
   -- Advance rate histories and the slot phase
   ingress_recent[1] := ingress_recent[0];
   ingress_recent[0] := ingress_move;
   mac_recent[1] := mac_recent[0];
   mac_recent[0] := egress_move;
+  other_recent := other_write < BANKS;
   phase := (phase + 1) % SLOTS;
+
+  -- Return the write pointer to line 0
+  if write_pointer != 0 then
+    rotate();
+  end;
 end;
 end;
 

@@ -24,7 +24,7 @@ package rrb_pkg;
   localparam int WRITE_ENTRIES = 2;
 
   // Committed lines that must lead a replay into a frame still arriving
-  localparam int CATCH_LEAD = 8;
+  localparam int CATCH_LEAD = 12;
 
   // Receive words
   localparam int RX_W = 64;
