@@ -1,0 +1,57 @@
+# Top settings
+
+# Synthesis
+set top bitonto_rrb
+set kept_modules {rrb_clock_root* rrb_bank* rrb_pool_bus* rrb_axi_lite* rrb_csr*}
+# Map without SLVT to keep it under a quarter of the instances, repair may still use it
+set map_vt_tags {L R}
+set blackbox_modules {rrb_port}
+
+# Views of hardened blocks, CORNER is replaced by slow, typical or fast
+set extra_lefs {build/rrb_port/rrb_port.lef}
+set extra_libs {build/rrb_port/rrb_port_CORNER.lib}
+
+# Floorplan, partition origins on a 1.728 um grid to keep their pins on the top's tracks
+set partition_master rrb_port
+set partition_channel 10.368
+set partition_gap_south 8.64
+set side_margin 12.096
+set band_height 60.0
+set pair_channel 32.0
+set core_margin 1.08
+set macro_halo 2.0
+set pair_channel_density 50
+
+# Pins: per column on the north and south edges, the rest west and at the north centre
+set column_north_pins {{ingN_*}}
+set column_south_pins {{rxN_* rx_clkN rx_rst_nN} {egrN_*}}
+set centre_north_pins {cfg_sync core_clk core_rst_n}
+set west_pins {{axi_* cfg_rst_n} {scan_clk scan_en test_mode scan_in* scan_out*}}
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set layer_adjustment 0.25
+
+# Power grid
+set supply_pin_layer M9
+
+# Placement
+set place_density 0.60
+
+# Place by wire length, because the virtual repair of timing-driven placement took over
+# 15 minutes a pass on the pool buses, and repair follows in the placement stage anyway
+set timing_driven 0
+set setup_margin 0.0
+set derate 0.05
+
+# Floorplan and scan check
+set pin_sides [list \
+  north [concat {ing*_*} $centre_north_pins] \
+  south {egr*_* rx*_* rx_clk* rx_rst_n*} \
+  west [join $west_pins]]
+set utilization_limit 0.70
+set unscanned_limit 16
