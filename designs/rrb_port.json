@@ -2,10 +2,8 @@
   "top": "rrb_port",
   "files": [
     "rtl/rrb_pkg.sv",
-    "rtl/rrb_sram_256x256.sv",
     "rtl/rrb_sram_256x32.sv",
     "rtl/rrb_clock_gate.sv",
-    "rtl/rrb_clock_mux.sv",
     "rtl/rrb_sync.sv",
     "rtl/rrb_reset_sync.sv",
     "rtl/rrb_cdc_fifo.sv",
@@ -48,6 +46,8 @@
   "bench": {
     "top": "rrb_tb",
     "files": [
+      "rtl/rrb_sram_256x256.sv",
+      "rtl/rrb_clock_mux.sv",
       "rtl/rrb_clock_root.sv",
       "rtl/rrb_bank.sv",
       "rtl/rrb_bank_pair.sv",

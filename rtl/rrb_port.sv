@@ -174,7 +174,9 @@ module rrb_port
   logic [LEN_W:0]        latest_lines;
   logic                  latest_closed;
   logic [BYTES_W-1:0]    latest_bytes;
+  logic [LINE_ADDR_W:0]  latest_end;
   logic                  accept_beat;
+  logic                  pin_accept;
   logic                  in_frame;
   logic                  ingress_quiet;
   logic [SEQ_W-1:0]      replay_seq;
@@ -192,10 +194,8 @@ module rrb_port
   logic                  rewind;
   logic                  rewind_from_request;
   logic                  stop;
-  logic                  admit_le;
-  logic                  admit_lt;
-  logic                  desc_le;
-  logic                  desc_lt;
+  logic [2:0]            admit;
+  logic [2:0]            desc_free;
   logic                  window_error;
   logic                  retry_busy;
 
@@ -242,10 +242,9 @@ module rrb_port
     .rewind             (rewind),
     .rewind_from_request(rewind_from_request),
     .stop               (stop),
-    .admit_le           (admit_le),
-    .admit_lt           (admit_lt),
-    .desc_le            (desc_le),
-    .desc_lt            (desc_lt),
+    .ingress_ready      (ing_ready),
+    .admit              (admit),
+    .desc_free          (desc_free),
     .oldest             (oldest),
     .nak_event          (nak_event),
     .timeout_event      (timeout_event),
@@ -262,6 +261,7 @@ module rrb_port
 
   rrb_port_probe u_probe (
     .clk           (clk),
+    .timer_clk     (core_clk),
     .rst_n         (core_rst_n),
     .port_state    (port_state),
     .link_start    (link_start),
@@ -317,10 +317,8 @@ module rrb_port
     .accept_first (accept_first),
     .live         (live),
     .rewind       (rewind | stop),
-    .admit_le     (admit_le),
-    .admit_lt     (admit_lt),
-    .desc_le      (desc_le),
-    .desc_lt      (desc_lt),
+    .admit        (admit),
+    .desc_free    (desc_free),
     .desc_room    (desc_room),
     .link_start   (link_start),
     .seq_load     (seq_load),
@@ -338,6 +336,7 @@ module rrb_port
     .pw_line      (pw_line),
     .pw_data      (pw_data),
     .pw_done      (pw_done),
+    .pin_accept   (pin_accept),
     .accept_beat  (accept_beat),
     .accept_sof   (accept_sof),
     .in_frame     (in_frame),
@@ -349,6 +348,7 @@ module rrb_port
     .latest_lines (latest_lines),
     .latest_closed(latest_closed),
     .latest_bytes (latest_bytes),
+    .latest_end   (latest_end),
     .catch_ok     (catch_ok),
     .settled_seq  (settled_seq),
     .settled_lead (settled_lead),
@@ -412,11 +412,13 @@ module rrb_port
     .latest_lines       (latest_lines),
     .latest_closed      (latest_closed),
     .latest_bytes       (latest_bytes),
+    .latest_end         (latest_end),
     .catch_ok           (catch_ok),
     .settled_seq        (settled_seq),
     .settled_lead       (settled_lead),
     .next_seq           (next_seq),
     .accept_sof         (accept_sof),
+    .pin_accept         (pin_accept),
     .commit_last        (commit_last),
     .region_base        (region_base),
     .region_last        (region_last),
@@ -467,6 +469,8 @@ module rrb_port
     .pr_rvalid    (pr_rvalid),
     .pr_rdata     (pr_rdata),
     .flush        (rewind | stop),
+    .seq_load     (seq_load),
+    .seq_value    (link_up_seq),
     .replay_active(replay_active),
     .space_ok     (space_ok),
     .pipe_empty   (pipe_empty),

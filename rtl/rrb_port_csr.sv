@@ -147,6 +147,14 @@ module rrb_port_csr
   assign read_replays = request & ~request_write & (offset == 6'h0D);
   assign read_rx_errors = request & ~request_write & (offset == 6'h0E);
 
+  // Register the events first, since some of them come late in the cycle
+  logic [4:0] events;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) events <= '0;
+    else events <= {frame_event, nak_event, timeout_event, replay_event, rx_error_event};
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frames <= '0;
@@ -155,11 +163,11 @@ module rrb_port_csr
       replays <= '0;
       rx_errors <= '0;
     end else begin
-      frames <= frames + {31'd0, frame_event};
-      naks <= (read_naks ? 32'd0 : naks) + {31'd0, nak_event};
-      timeouts <= (read_timeouts ? 32'd0 : timeouts) + {31'd0, timeout_event};
-      replays <= (read_replays ? 32'd0 : replays) + {31'd0, replay_event};
-      rx_errors <= (read_rx_errors ? 32'd0 : rx_errors) + {31'd0, rx_error_event};
+      frames <= frames + {31'd0, events[4]};
+      naks <= (read_naks ? 32'd0 : naks) + {31'd0, events[3]};
+      timeouts <= (read_timeouts ? 32'd0 : timeouts) + {31'd0, events[2]};
+      replays <= (read_replays ? 32'd0 : replays) + {31'd0, events[1]};
+      rx_errors <= (read_rx_errors ? 32'd0 : rx_errors) + {31'd0, events[0]};
     end
   end
 
@@ -213,6 +221,6 @@ module rrb_port_csr
     else if (settle != '0) settle <= settle - 1'b1;
   end
 
-  assign busy = csr_req | request | csr_ack | (settle != '0) | enable;
+  assign busy = csr_req | request | csr_ack | (settle != '0) | enable | (|events);
 
 endmodule

@@ -35,6 +35,8 @@ module rrb_port_egress
   input  logic [LINE_W-1:0]    pr_rdata,
 
   input  logic                 flush,
+  input  logic                 seq_load,
+  input  logic [SEQ_W-1:0]     seq_value,
   input  logic                 replay_active,
   output logic                 space_ok,
   output logic                 pipe_empty,
@@ -198,28 +200,37 @@ module rrb_port_egress
     else if (head_push || !replay_active) rewinding <= 1'b0;
   end
 
+  // A probe goes at the next frame boundary, ahead of replayed and live beats alike
   assign push_ready = ~skid_valid;
-  assign probe_go = probe_request & ~push_open & ~head_valid & ~rewinding & push_ready;
+  assign probe_go = probe_request & ~push_open & ~rewinding & push_ready;
   assign live_ready = push_ready & pipe_empty & ~(probe_request & ~push_open);
   assign live_go = live_valid & live_ready;
-  assign head_push = head_valid & push_ready;
+  assign head_push = head_valid & push_ready & ~probe_go;
   assign push = head_push | probe_go | live_go;
   assign probe_taken = probe_go;
 
+  // Clear the control fields when nothing is pushed, since the buffers behind them have no reset
   always_comb begin
     push_beat = '0;
-    if (head_valid) begin
-      push_beat = head_beat;
-    end else if (probe_go) begin
+    if (probe_go) begin
       push_beat.data = {{(LINE_W-1){1'b0}}, probe_start};
       push_beat.probe = 1'b1;
       push_beat.ts = probe_ts;
+    end else if (head_valid) begin
+      push_beat = head_beat;
     end else begin
       push_beat.data = live_data;
       push_beat.sof = live_sof;
       push_beat.eof = live_eof;
       push_beat.bytes = live_bytes;
       push_beat.seq = live_seq;
+    end
+    if (!push) begin
+      push_beat.sof = 1'b0;
+      push_beat.eof = 1'b0;
+      push_beat.cut = 1'b0;
+      push_beat.probe = 1'b0;
+      push_beat.replay = 1'b0;
     end
   end
 
@@ -228,86 +239,102 @@ module rrb_port_egress
     else if (push && !push_beat.probe) push_open <= ~push_beat.eof;
   end
 
-  // Output register and skid register
-  logic       move;
-  logic       out_free;
-  logic       open;
-  logic       open_after;
+  // Frame open at the pins, after this cycle
+  logic             open;
+  logic             open_moved;
+  logic             open_free;
   logic [SEQ_W-1:0] open_seq;
-  beat_t      out_next;
-  logic       out_valid_next;
-  beat_t      skid_next;
-  logic       skid_valid_next;
 
-  assign move = out_valid & egr_ready;
-  assign out_free = ~out_valid | move;
-  assign open_after = move ? (out_beat.probe ? open : (out_beat.sof | open) & ~out_beat.eof) : open;
+  assign open_moved = out_beat.probe ? open : (out_beat.sof | open) & ~out_beat.eof;
+  assign open_free = out_valid ? open_moved : open;
+
+  // Next contents when the output register is free (empty or moving) and when it holds
+  beat_t free_beat;
+  logic  free_valid;
+  logic  hold_eof;
+  logic  hold_cut;
+  logic  hold_skid_valid;
 
   always_comb begin
-    out_next = out_beat;
-    out_valid_next = out_valid;
-    skid_next = skid_beat;
-    skid_valid_next = skid_valid;
+    free_beat = skid_valid ? skid_beat : push_beat;
+    free_valid = skid_valid | push;
 
-    // Advance the two registers
-    if (out_free) begin
-      out_next = skid_valid ? skid_beat : push_beat;
-      out_valid_next = skid_valid | push;
-      skid_valid_next = 1'b0;
-    end else if (push) begin
-      skid_next = push_beat;
-      skid_valid_next = 1'b1;
-    end
+    // Stamp a probe again as it leaves the skid register, since it carries the time it is shown
+    if (skid_valid && skid_beat.probe) free_beat.ts = probe_ts;
+    hold_eof = out_beat.eof;
+    hold_cut = out_beat.cut;
+    hold_skid_valid = skid_valid | push;
 
     // Close an open frame at once on a rewind or a stop
     if (flush) begin
-      skid_valid_next = 1'b0;
-      if (out_valid_next && !out_next.probe) begin
-        out_next.eof = 1'b1;
-        out_next.cut = 1'b1;
-      end else if (!out_valid_next && open_after) begin
-        out_next = '0;
-        out_next.sof = 1'b0;
-        out_next.eof = 1'b1;
-        out_next.cut = 1'b1;
-        out_next.seq = open_seq;
-        out_valid_next = 1'b1;
+      hold_skid_valid = 1'b0;
+      if (!out_beat.probe) begin
+        hold_eof = 1'b1;
+        hold_cut = 1'b1;
+      end
+      if (free_valid && !free_beat.probe) begin
+        free_beat.eof = 1'b1;
+        free_beat.cut = 1'b1;
+      end else if (!free_valid && open_free) begin
+        free_beat = '0;
+        free_beat.eof = 1'b1;
+        free_beat.cut = 1'b1;
+        free_beat.seq = open_seq;
+        free_valid = 1'b1;
       end
     end
   end
+
+  // Output register and skid register. egr_ready only selects between the two prepared
+  // contents, so that the pin sees two gates before the registers.
+  logic move;
+  logic stall;
+
+  assign move = out_valid & egr_ready;
+  assign stall = out_valid & ~egr_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
+      open <= 1'b0;
+    end else begin
+      out_valid <= stall | free_valid;
+      skid_valid <= stall & hold_skid_valid;
+      open <= move ? open_moved : open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       out_beat.sof <= 1'b0;
       out_beat.eof <= 1'b0;
       out_beat.cut <= 1'b0;
       out_beat.probe <= 1'b0;
       out_beat.replay <= 1'b0;
+    end else if (stall) begin
+      out_beat.eof <= hold_eof;
+      out_beat.cut <= hold_cut;
     end else begin
-      out_valid <= out_valid_next;
-      skid_valid <= skid_valid_next;
-      out_beat.sof <= out_next.sof;
-      out_beat.eof <= out_next.eof;
-      out_beat.cut <= out_next.cut;
-      out_beat.probe <= out_next.probe;
-      out_beat.replay <= out_next.replay;
+      out_beat.sof <= free_valid & free_beat.sof;
+      out_beat.eof <= free_valid & free_beat.eof;
+      out_beat.cut <= free_valid & free_beat.cut;
+      out_beat.probe <= free_valid & free_beat.probe;
+      out_beat.replay <= free_valid & free_beat.replay;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_beat.data <= out_next.data;
-    out_beat.bytes <= out_next.bytes;
-    out_beat.seq <= out_next.seq;
-    out_beat.ts <= out_next.ts;
-    skid_beat <= skid_next;
+    if (!stall) begin
+      out_beat.data <= free_beat.data;
+      out_beat.bytes <= free_beat.bytes;
+      out_beat.seq <= free_beat.seq;
+      out_beat.ts <= free_beat.ts;
+    end
   end
 
-  // Frame open at the pins
   always_ff @(posedge clk) begin
-    if (!rst_n) open <= 1'b0;
-    else open <= open_after;
+    if (stall && !skid_valid && push) skid_beat <= push_beat;
   end
 
   always_ff @(posedge clk) begin
@@ -324,7 +351,19 @@ module rrb_port_egress
   assign egr_probe = out_beat.probe;
   assign egr_probe_ts = out_beat.ts;
 
-  assign replay_sent = move & out_beat.sof & out_beat.replay;
+  // Count a replayed first beat only when the frame has started at the pins before
+  logic [SEQ_W-1:0] fresh_seq;
+  logic             fresh;
+
+  assign fresh = (out_beat.seq == fresh_seq);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) fresh_seq <= '0;
+    else if (seq_load) fresh_seq <= seq_value;
+    else if (move && out_beat.sof && fresh) fresh_seq <= fresh_seq + 1'b1;
+  end
+
+  assign replay_sent = move & out_beat.sof & out_beat.replay & ~out_beat.cut & ~fresh;
   assign busy = out_valid | skid_valid | ~pipe_empty | return_valid | open;
 
 endmodule

@@ -15,10 +15,8 @@ module rrb_port_ingress
   input  logic                   accept_first,
   input  logic                   live,
   input  logic                   rewind,
-  input  logic                   admit_le,
-  input  logic                   admit_lt,
-  input  logic                   desc_le,
-  input  logic                   desc_lt,
+  input  logic [2:0]             admit,
+  input  logic [2:0]             desc_free,
   input  logic [1:0]             desc_room,
   input  logic                   link_start,
   input  logic                   seq_load,
@@ -39,6 +37,7 @@ module rrb_port_ingress
   output logic [LINE_W-1:0]      pw_data,
   input  logic [NUM_BANKS-1:0]   pw_done,
 
+  output logic                   pin_accept,
   output logic                   accept_beat,
   output logic                   accept_sof,
   output logic                   in_frame,
@@ -50,6 +49,7 @@ module rrb_port_ingress
   output logic [LEN_W:0]         latest_lines,
   output logic                   latest_closed,
   output logic [BYTES_W-1:0]     latest_bytes,
+  output logic [LINE_ADDR_W:0]   latest_end,
   output logic                   catch_ok,
   output logic [SEQ_W-1:0]       settled_seq,
   output logic                   settled_lead,
@@ -71,9 +71,32 @@ module rrb_port_ingress
     return {pointer[LINE_ADDR_W], pointer[LINE_ADDR_W-1:0] + 1'b1};
   endfunction
 
-  // Beat accepted on this edge
-  assign accept_beat = ing_valid & ing_ready;
-  assign accept_sof = accept_beat & ing_sof;
+  // Input register behind the pins
+  logic               beat_valid;
+  logic [LINE_W-1:0]  beat_data;
+  logic               beat_sof;
+  logic               beat_eof;
+  logic [BYTES_W-1:0] beat_bytes;
+
+  assign pin_accept = ing_valid & ing_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_start) beat_valid <= 1'b0;
+    else beat_valid <= pin_accept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ing_valid) begin
+      beat_data <= ing_data;
+      beat_sof <= ing_sof;
+      beat_eof <= ing_eof;
+      beat_bytes <= ing_bytes;
+    end
+  end
+
+  // Beat taken from the input register in this cycle
+  assign accept_beat = beat_valid;
+  assign accept_sof = beat_valid & beat_sof;
 
   // Accept-side frame state
   logic [LINE_ADDR_W:0] accept_line;
@@ -104,9 +127,9 @@ module rrb_port_ingress
       if (rewind) frame_forward <= 1'b0;
       if (accept_beat) begin
         accept_line <= step(accept_line, region_base, region_last);
-        in_frame <= ~ing_eof;
-        latest_closed <= ing_eof;
-        if (ing_sof) begin
+        in_frame <= ~beat_eof;
+        latest_closed <= beat_eof;
+        if (beat_sof) begin
           frame_forward <= live & ~rewind;
           next_seq <= next_seq + 1'b1;
           last_seq <= next_seq;
@@ -124,7 +147,10 @@ module rrb_port_ingress
       latest_seq <= next_seq;
       latest_start <= accept_line;
     end
-    if (accept_beat && ing_eof) latest_bytes <= ing_bytes;
+    if (accept_beat && beat_eof) begin
+      latest_bytes <= beat_bytes;
+      latest_end <= accept_line;
+    end
   end
 
   // Descriptor of a frame whose last beat is accepted
@@ -132,19 +158,19 @@ module rrb_port_ingress
   logic [LEN_W-1:0]     frame_count;
   logic [DESC_IDX_W-1:0] frame_index;
 
-  assign frame_start = ing_sof ? accept_line : latest_start;
-  assign frame_count = ing_sof ? '0 : latest_lines[LEN_W-1:0];
-  assign frame_index = ing_sof ? next_seq[DESC_IDX_W-1:0] : latest_seq[DESC_IDX_W-1:0];
+  assign frame_start = beat_sof ? accept_line : latest_start;
+  assign frame_count = beat_sof ? '0 : latest_lines[LEN_W-1:0];
+  assign frame_index = beat_sof ? next_seq[DESC_IDX_W-1:0] : latest_seq[DESC_IDX_W-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) desc_write <= 1'b0;
-    else desc_write <= accept_beat & ing_eof;
+    else desc_write <= accept_beat & beat_eof;
   end
 
   always_ff @(posedge clk) begin
-    if (accept_beat && ing_eof) begin
+    if (accept_beat && beat_eof) begin
       desc_index <= frame_index;
-      desc_data <= {5'd0, 1'b1, ing_bytes, frame_count, frame_start};
+      desc_data <= {5'd0, 1'b1, beat_bytes, frame_count, frame_start};
     end
   end
 
@@ -201,11 +227,11 @@ module rrb_port_ingress
 
   always_ff @(posedge clk) begin
     if (accept_beat) begin
-      buffer_data[write_slot] <= ing_data;
-      buffer_sof[write_slot] <= ing_sof;
-      buffer_eof[write_slot] <= ing_eof;
-      buffer_bytes[write_slot] <= ing_bytes;
-      buffer_seq[write_slot] <= ing_sof ? next_seq : latest_seq;
+      buffer_data[write_slot] <= beat_data;
+      buffer_sof[write_slot] <= beat_sof;
+      buffer_eof[write_slot] <= beat_eof;
+      buffer_bytes[write_slot] <= beat_bytes;
+      buffer_seq[write_slot] <= beat_sof ? next_seq : latest_seq;
       buffer_line[write_slot] <= accept_line[LINE_ADDR_W-1:0];
     end
   end
@@ -213,42 +239,71 @@ module rrb_port_ingress
   always_ff @(posedge clk) begin
     for (int i = 0; i < BUFFER; i++) begin
       if (!rst_n || rewind) buffer_fwd[i] <= 1'b0;
-      else if (accept_beat && write_slot == i[1:0]) buffer_fwd[i] <= ing_sof ? (live & ~rewind) : frame_forward;
+      else if (accept_beat && write_slot == i[1:0]) buffer_fwd[i] <= beat_sof ? (live & ~rewind) : frame_forward;
     end
   end
 
-  // Rate limit of 25 beats in any 36 cycles during a replay, since in live mode the egress sets the pace
-  logic [33:0] rate_history;
+  // Rate limit of 25 beats in any 36 cycles during a replay. In live mode the egress sets the
+  // pace, and the limit is raised by the four beats that can wait between the pins, so that it
+  // only holds back a sink faster than line rate and never starves one at line rate. The history
+  // holds the input register's beats, which lag the pin by one cycle.
+  logic [32:0] rate_history;
   logic [5:0]  rate_count;
-  logic        rate_ok;
+  logic [5:0]  rate_recent;
+  logic        rate_idle;
+  logic        rate_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rate_history <= '0;
       rate_count <= '0;
     end else begin
-      rate_history <= {rate_history[32:0], accept_beat};
-      rate_count <= rate_count + {5'd0, accept_beat} - {5'd0, rate_history[33]};
+      rate_history <= {rate_history[31:0], beat_valid};
+      rate_count <= rate_count + {5'd0, beat_valid} - {5'd0, rate_history[32]};
     end
   end
 
-  assign rate_ok = live | (accept_beat ? (rate_count <= 6'd23) : (rate_count <= 6'd24));
+  assign rate_recent = rate_count + {5'd0, beat_valid};
+  assign rate_idle = (rate_recent <= (live ? 6'd28 : 6'd24));
+  assign rate_taken = (rate_recent <= (live ? 6'd27 : 6'd23));
 
-  // Ready for the next cycle
-  logic [2:0] count_next;
-  logic       in_frame_next;
-  logic       first_ok;
+  // Ready for the next cycle. Every term but the pin's own handshake and eof comes from
+  // registers, so that ing_valid and ing_eof pass two or three gates before ing_ready.
+  logic [2:0] held_beats;
+  logic       space_idle;
+  logic       space_taken;
+  logic       frame_after;
+  logic       parity;
+  logic       first_idle;
+  logic       first_taken;
+  logic       ready_idle;
+  logic       ready_inside;
+  logic       ready_after;
 
-  assign count_next = buffer_count + {2'd0, accept_beat} - {2'd0, pop};
-  assign in_frame_next = accept_beat ? ~ing_eof : in_frame;
-  assign first_ok = accept_first
-                  & (accept_beat ? admit_lt : admit_le)
-                  & (accept_sof ? desc_lt : desc_le)
-                  & desc_room[accept_sof ? ~next_seq[0] : next_seq[0]];
+  assign held_beats = buffer_count - {2'd0, pop} + {2'd0, beat_valid};
+  assign space_idle = (held_beats <= 3'(BUFFER - 1));
+  assign space_taken = (held_beats <= 3'(BUFFER - 2));
+  assign frame_after = beat_valid ? ~beat_eof : in_frame;
+  assign parity = next_seq[0] ^ accept_sof;
+
+  // A beat taken at the pin counts one line more and, on the safe side, one frame more
+  assign first_idle = accept_first
+                    & (beat_valid ? admit[1] : admit[0])
+                    & (accept_sof ? desc_free[1] : desc_free[0])
+                    & desc_room[parity];
+  assign first_taken = accept_first
+                     & (beat_valid ? admit[2] : admit[1])
+                     & (accept_sof ? desc_free[2] : desc_free[1])
+                     & (&desc_room);
+
+  assign ready_idle = space_idle & rate_idle & (frame_after | first_idle);
+  assign ready_inside = space_taken & rate_taken;
+  assign ready_after = space_taken & rate_taken & first_taken;
 
   always_ff @(posedge clk) begin
     if (!rst_n || link_start) ing_ready <= 1'b0;
-    else ing_ready <= (count_next <= 3'd2) & rate_ok & (in_frame_next | first_ok);
+    else if (pin_accept) ing_ready <= ing_eof ? ready_after : ready_inside;
+    else ing_ready <= ready_idle;
   end
 
   // Pool write register
@@ -339,7 +394,7 @@ module rrb_port_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (accept_beat) last_marks[mark_write] <= ing_eof;
+    if (accept_beat) last_marks[mark_write] <= beat_eof;
   end
 
   always_ff @(posedge clk) begin
@@ -381,7 +436,7 @@ module rrb_port_ingress
       if (credit[b] != 2'(WRITE_ENTRIES) || done_pending[b] != 2'd0) full_credit = 1'b0;
     end
     if (!rst_n) quiet <= 1'b0;
-    else quiet <= full_credit & (buffer_count == 3'd0) & (uncommitted == '0) & ~pw_valid & (done == '0);
+    else quiet <= full_credit & ~beat_valid & (buffer_count == 3'd0) & (uncommitted == '0) & ~pw_valid & (done == '0);
   end
 
 endmodule

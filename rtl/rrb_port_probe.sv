@@ -3,6 +3,7 @@ module rrb_port_probe
   import rrb_pkg::*;
 (
   input  logic              clk,
+  input  logic              timer_clk,
   input  logic              rst_n,
 
   input  logic [1:0]        port_state,
@@ -38,14 +39,15 @@ module rrb_port_probe
 
   assign running = (port_state == START) | (port_state == UP) | (port_state == STOPPING);
 
-  // Free-running timer
+  // Free-running timer on the ungated clock, so that it counts from the end of reset even
+  // while the partition gate is closed
   logic [TS_W-1:0] timer;
   logic [TS_W-1:0] timer_next;
 
   assign timer_next = timer + 1'b1;
   assign probe_ts = timer_next;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge timer_clk) begin
     if (!rst_n) timer <= '0;
     else timer <= timer_next;
   end
@@ -62,7 +64,7 @@ module rrb_port_probe
       start_sent <= 1'b0;
     end else if (link_start) begin
       interval_count <= probe_interval - 1'b1;
-      probe_request <= 1'b1;
+      probe_request <= 1'b0;
       start_sent <= 1'b0;
     end else if (!running) begin
       probe_request <= 1'b0;

@@ -24,11 +24,13 @@ module rrb_port_replay
   input  logic [LEN_W:0]         latest_lines,
   input  logic                   latest_closed,
   input  logic [BYTES_W-1:0]     latest_bytes,
+  input  logic [LINE_ADDR_W:0]   latest_end,
   input  logic                   catch_ok,
   input  logic [SEQ_W-1:0]       settled_seq,
   input  logic                   settled_lead,
   input  logic [SEQ_W-1:0]       next_seq,
   input  logic                   accept_sof,
+  input  logic                   pin_accept,
   input  logic [LINE_ADDR_W:0]   commit_last,
   input  logic [LINE_ADDR_W-1:0] region_base,
   input  logic [LINE_ADDR_W-1:0] region_last,
@@ -169,6 +171,10 @@ module rrb_port_replay
   logic [25:0]          desc;
   logic                 live_closed_now;
 
+  // A frame still arriving closes while it is being read: take its length from ingress
+  logic latch_now;
+
+  assign latch_now = ~cur_known & cur_have & latest_closed & (latest_seq == cur_seq);
   assign desc = rewind_request ? request_data : nak_data;
   assign live_closed_now = latest_closed & (latest_seq == rewind_hold_seq);
 
@@ -194,10 +200,10 @@ module rrb_port_replay
       end
     end else begin
       f_have = cur_have;
-      f_known = cur_known;
-      f_left = cur_left;
+      f_known = cur_known | latch_now;
+      f_left = latch_now ? latest_lines - cur_done - 1'b1 : cur_left;
       f_done = cur_done;
-      f_bytes = cur_bytes;
+      f_bytes = latch_now ? latest_bytes : cur_bytes;
       f_first = cur_first;
       f_settled = cur_settled;
       f_seq = cur_seq;
@@ -212,16 +218,17 @@ module rrb_port_replay
   logic                 committed;
   logic                 go;
   logic                 slot_match;
-  logic                 latch_now;
   logic                 last_read;
 
   assign line = f_at_start ? f_start : step(last_line, region_base, region_last);
   assign committed = f_at_start | (last_line != commit_last);
   assign go = ~f_first | f_settled | catch_ok;
   assign slot_match = (f_at_start ? f_start[1:0] : last_line[1:0] + 2'd1) == next_slot;
-  assign latch_now = ~loading & cur_have & ~cur_known & latest_closed & (latest_seq == cur_seq);
-  assign issue = active & ~rewind & ~stop & f_have & committed & go & slot_match & space_ok & ~latch_now;
-  assign last_read = f_known & (f_left == '0);
+  assign issue = active & ~rewind & ~stop & f_have & committed & go & slot_match & space_ok;
+
+  // The last line of a frame that closes in this cycle is found by its line number, which is
+  // shorter than the length subtraction
+  assign last_read = latch_now ? (line == latest_end) : f_known & (f_left == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) pr_valid <= 1'b0;
@@ -257,6 +264,11 @@ module rrb_port_replay
   logic                 ahead_pop;
   logic                 ahead_skip;
   logic [SEQ_W-1:0]     ahead_skip_seq;
+  logic                 ending;
+
+  // The replay ends once every admitted frame is sent, unless a first beat is taken at the
+  // pin in the same cycle. That beat joins the replay, as the pin saw the replay still running.
+  assign ending = active & ~loading & ~cur_have & (cur_seq == next_seq) & ~accept_sof & ~rewind & ~stop;
 
   always_comb begin
     active_n = active;
@@ -281,13 +293,6 @@ module rrb_port_replay
     if (loading) begin
       cur_settled_n = rewind_settled;
       nx_fresh_n = 1'b0;
-    end
-
-    // Learn the length of a frame that was still arriving
-    if (latch_now) begin
-      cur_known_n = 1'b1;
-      cur_left_n = latest_lines - cur_done - 1'b1;
-      cur_bytes_n = latest_bytes;
     end
 
     if (issue) begin
@@ -430,7 +435,7 @@ module rrb_port_replay
       cur_have <= 1'b0;
       nx_fresh <= 1'b0;
     end else begin
-      active <= active_n;
+      active <= active_n | (ending & pin_accept);
       loading <= rewind & ~stop;
       cur_have <= cur_have_n;
       nx_fresh <= nx_fresh_n;

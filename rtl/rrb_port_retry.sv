@@ -50,10 +50,9 @@ module rrb_port_retry
   output logic                  rewind,
   output logic                  rewind_from_request,
   output logic                  stop,
-  output logic                  admit_le,
-  output logic                  admit_lt,
-  output logic                  desc_le,
-  output logic                  desc_lt,
+  input  logic                  ingress_ready,
+  output logic [2:0]            admit,
+  output logic [2:0]            desc_free,
   output logic [SEQ_W-1:0]      oldest,
   output logic                  nak_event,
   output logic                  timeout_event,
@@ -75,7 +74,8 @@ module rrb_port_retry
   assign up = (state == UP) | (state == STOPPING);
   assign link_start = (state == DISABLED) & run_request & ingress_quiet & pipe_empty & ~replay_active;
   assign seq_load = (state == START) & link_up;
-  assign stop = ((state == STOPPING) & ~in_frame & ~accept_beat) | ((state == START) & ~run_request);
+  assign stop = ((state == STOPPING) & ~in_frame & ~accept_beat & ~ingress_ready)
+              | ((state == START) & ~run_request);
 
   always_comb begin
     state_n = state;
@@ -212,8 +212,6 @@ module rrb_port_retry
   // Lines and frames held, and admission for the next cycle
   logic [11:0] used;
   logic [9:0]  held;
-  logic [12:0] limit;
-  logic [12:0] limit_less;
 
   always_ff @(posedge clk) begin
     if (!rst_n || stop || link_start) begin
@@ -225,28 +223,29 @@ module rrb_port_retry
     end
   end
 
+  // Room for an MTU frame with 0, 1 or 2 more lines, and a free descriptor with 0, 1 or 2
+  // more frames, as the ingress counts beats and frames still in its input register
+  logic [12:0] limit [4];
+
   always_ff @(posedge clk) begin
-    limit <= {1'b0, window} - {3'd0, mtu_lines};
-    limit_less <= {1'b0, window} - {3'd0, mtu_lines} - 13'd1;
+    for (int k = 0; k < 4; k++) begin
+      limit[k] <= {1'b0, window} - {3'd0, mtu_lines} - 13'(k);
+    end
   end
 
   always_ff @(posedge clk) begin
-    logic fits_le;
-    logic fits_lt;
-    logic fits_lt_less;
-    fits_le = ~limit[12] & ({1'b0, used} <= limit);
-    fits_lt = ~limit[12] & ({1'b0, used} < limit);
-    fits_lt_less = ~limit_less[12] & ({1'b0, used} < limit_less);
+    logic fits [4];
+    for (int k = 0; k < 4; k++) begin
+      fits[k] = ~limit[k][12] & ({1'b0, used} <= limit[k]);
+    end
     if (!rst_n) begin
-      admit_le <= 1'b0;
-      admit_lt <= 1'b0;
-      desc_le <= 1'b0;
-      desc_lt <= 1'b0;
+      admit <= '0;
+      desc_free <= '0;
     end else begin
-      admit_le <= accept_beat ? fits_lt : fits_le;
-      admit_lt <= accept_beat ? fits_lt_less : fits_lt;
-      desc_le <= accept_sof ? (held < 10'd511) : (held <= 10'd511);
-      desc_lt <= accept_sof ? (held < 10'd510) : (held < 10'd511);
+      for (int k = 0; k < 3; k++) begin
+        admit[k] <= accept_beat ? fits[k+1] : fits[k];
+        desc_free[k] <= ({1'b0, held} + {10'd0, accept_sof} + 11'(k)) < 11'd512;
+      end
     end
   end
 
