@@ -447,7 +447,8 @@ Port registers
      - ``REPLAYS``
      - RC
      - 0
-     - Frames whose first beat a replay sent again, cleared on read
+     - Frames that a replay started again after they had started at
+       egress before, cleared on read
    * - 0x38
      - ``RX_ERRORS``
      - RC
@@ -493,7 +494,8 @@ and a read address are both waiting, the write goes first. Responses:
    * - Access accepted before or during a core reset
      - SLVERR, reads return 0, a write may or may not have taken effect
 
-When more than one case applies, SLVERR wins over DECERR.
+When more than one case applies, SLVERR wins over DECERR. A write takes
+effect in the port before its response is sent.
 
 A clear-on-read counter is cleared exactly once for each read that returns
 OKAY. A read cancelled by ``cfg_rst_n`` may or may not have cleared its
