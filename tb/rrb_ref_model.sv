@@ -9,6 +9,10 @@ package rrb_ref_pkg;
   localparam int RATE_CYCLES = 36;
   localparam int NAK_REPLAY_LIMIT = 13;
   localparam int POOL_LINES = 2048;
+  localparam int CATCH_LEAD = 12;
+
+  // Egress beats a live frame may trail its ingress beats by
+  localparam int LIVE_SKID = 4;
 
   // Receive word types
   localparam bit [3:0] RX_ACK = 4'd1;
@@ -76,8 +80,11 @@ package rrb_ref_pkg;
     longint sof_cycle;
     longint eof_cycle;
     int sends;
-    bit first_sent_stored;
     int start_line;
+    bit in_replay;
+    bit mode_known;
+    bit first_moved;
+    bit abort_moved;
   endclass
 
   // Event counter whose register update time is known within a window
@@ -87,6 +94,7 @@ package rrb_ref_pkg;
     longint event_lo[$];
     longint event_hi[$];
     longint retired;
+    bit loose;
 
     function new(string name, int port);
       this.name = name;
@@ -98,6 +106,7 @@ package rrb_ref_pkg;
       event_lo.delete();
       event_hi.delete();
       retired = 0;
+      loose = 0;
     endfunction
 
     function void add(longint lo, longint hi);
@@ -119,7 +128,18 @@ package rrb_ref_pkg;
         if (event_hi[i] < t_address) must++;
         if (event_lo[i] <= t_response) may++;
       end
-      if (clears) begin
+      if (clears && loose) begin
+        bit ambiguous;
+        if (value > may)
+          fail(port, $sformatf("%s read %0d, expected at most %0d", name, value, may));
+        ambiguous = 0;
+        while (event_hi.size() > 0 && event_hi[0] < t_address) begin
+          void'(event_lo.pop_front());
+          void'(event_hi.pop_front());
+        end
+        foreach (event_lo[i]) if (event_lo[i] <= t_response) ambiguous = 1;
+        loose = ambiguous;
+      end else if (clears) begin
         if (value < must || value > may)
           fail(port, $sformatf("%s read %0d, expected %0d to %0d", name, value, must, may));
         taken = (value > may) ? may : value;
@@ -202,8 +222,13 @@ package rrb_ref_pkg;
     bit [11:0] lose_seq[$];
     int lose_bank;
     bit hold_naks;
+    bit hold_acks;
+    bit hold_acting;
+    bit [11:0] held_ack;
+    bit held_ack_valid;
+    int nak_on_start;
+    longint nak_start_delay_ps;
     bit hold_all;
-    bit nak_issued;
     bit [11:0] held_naks[$];
     int frames_accepted;
     int frames_discarded;
@@ -225,8 +250,12 @@ package rrb_ref_pkg;
       junk_permille = 0;
       lose_bank = -1;
       hold_naks = 0;
+      hold_acks = 0;
+      hold_acting = 0;
+      held_ack_valid = 0;
+      nak_on_start = 0;
+      nak_start_delay_ps = 4000;
       hold_all = 0;
-      nak_issued = 0;
       frames_accepted = 0;
       frames_discarded = 0;
       naks_sent = 0;
@@ -252,6 +281,11 @@ package rrb_ref_pkg;
     function void send_ack(bit [11:0] seq);
       bit [63:0] word;
       if (drop_ack_permille > 0 && $urandom_range(0, 999) < drop_ack_permille) return;
+      if (hold_acks) begin
+        held_ack = seq;
+        held_ack_valid = 1;
+        return;
+      end
       // Fold into the last queued acknowledgement
       if (word_queue.size() > 0 && is_ack_queue[$] && release_queue[$] > now_ps) begin
         word_queue[$][11:0] = seq;
@@ -266,7 +300,6 @@ package rrb_ref_pkg;
     function void send_nak(bit [11:0] seq);
       bit [63:0] word;
       naks_sent++;
-      nak_issued = 1;
       if (hold_naks) begin
         held_naks.push_back(seq);
         return;
@@ -276,6 +309,31 @@ package rrb_ref_pkg;
       word[63:60] = RX_NAK;
       word[11:0] = seq;
       send(word, ack_delay_ps, 0);
+    endfunction
+
+    // Send the held ACK ahead of everything queued
+    function void release_acks();
+      bit [63:0] word;
+      hold_acks = 0;
+      if (!held_ack_valid) return;
+      held_ack_valid = 0;
+      word = junk_bits();
+      word[63:60] = RX_ACK;
+      word[11:0] = held_ack;
+      send_now(word);
+    endfunction
+
+    // NAK a frame as soon as its first beat is seen, while it still arrives
+    function void frame_start(bit [11:0] seq);
+      bit [63:0] word;
+      if (nak_on_start == 0 || nak_sent || seq != expected || !answer_frames) return;
+      nak_on_start--;
+      naks_sent++;
+      nak_sent = 1;
+      word = junk_bits();
+      word[63:60] = RX_NAK;
+      word[11:0] = seq;
+      send(word, nak_start_delay_ps, 0);
     endfunction
 
     function void release_naks();
@@ -315,6 +373,8 @@ package rrb_ref_pkg;
     // A frame has ended at egress
     function void frame_done(bit [11:0] seq, bit aborted, int start_line);
       bit lost;
+      if (verbose)
+        $display("port %0d: far end got frame %0d, aborted %0d, expected %0d", port, seq, aborted, expected);
       if (aborted || !answer_frames) return;
       if (seq != expected) begin
         frames_discarded++;
@@ -342,6 +402,13 @@ package rrb_ref_pkg;
     // Next word to drive on the receive stream
     function bit next_word(output bit [63:0] word);
       if (hold_all) return 0;
+      if (hold_acting) begin
+        if (word_queue.size() == 0 || word_queue[0][63:60] inside {RX_ACK, RX_NAK, RX_ECHO}) return 0;
+        word = word_queue.pop_front();
+        void'(release_queue.pop_front());
+        void'(is_ack_queue.pop_front());
+        return 1;
+      end
       if (junk_permille > 0 && $urandom_range(0, 999) < junk_permille) begin
         word = junk_bits();
         word[63:60] = 4'(($urandom_range(0, 12) + 4) & 4'hF);
@@ -493,7 +560,6 @@ package rrb_ref_pkg;
     int write_line;
     longint reset_assert_cycle;
     bit hold_ready_on_nak;
-    longint hold_since;
     longint next_index;
     longint ack_index;
     bit [11:0] start_seq;
@@ -508,8 +574,6 @@ package rrb_ref_pkg;
     bit eg_open;
     rrb_frame eg_frame;
     int eg_beat;
-    bit eg_open_stored;
-    bit eg_check_underrun;
     bit rw_pending;
     longint rw_index;
     longint rw_deadline;
@@ -530,6 +594,8 @@ package rrb_ref_pkg;
     // Timeout
     longint t_ref_lo;
     longint t_ref_hi;
+    int ref_rtt_lo;
+    int ref_rtt_hi;
     longint t_unacked_since;
     int timeouts_seen;
 
@@ -543,6 +609,8 @@ package rrb_ref_pkg;
     bit delta_valid;
     bit [15:0] last_start_ts;
     bit last_start_valid;
+    bit [15:0] first_start_ts;
+    int first_start_count;
     longint last_probe_cycle;
     bit [15:0] last_probe_ts;
     bit last_probe_valid;
@@ -551,6 +619,31 @@ package rrb_ref_pkg;
     longint shown_probe_first;
     int probes_seen;
     int probe_slack;
+    bit skip_spacing;
+    longint start_lo;
+    longint start_hi;
+    bit start_window_known;
+    bit start_late_reported;
+
+    // Replay mode as far as the pins show it
+    bit replay_active;
+    bit replay_maybe_over;
+    longint rewind_cycle;
+    longint replay_end_cycle;
+    int replay_run;
+    rrb_history replay_history;
+
+    // Presented egress beat
+    bit pres_valid;
+    longint sof_shown_cycle;
+    logic [255:0] pres_data;
+    bit pres_sof;
+    bit pres_eof;
+    bit [4:0] pres_bytes;
+    bit [11:0] pres_seq;
+    bit pres_abort;
+    bit pres_probe;
+    bit [15:0] pres_ts;
 
     // Egress ready pattern
     int ready_mode;
@@ -559,16 +652,17 @@ package rrb_ref_pkg;
     int ready_phase;
     int ready_permille;
     bit ready_pin;
-    bit ready_hold_high;
 
     // Counters
     rrb_event_counter naks;
     rrb_event_counter rx_errors;
     rrb_event_counter timeouts;
     rrb_event_counter frames_counter;
+    rrb_event_counter replays_sure;
+    rrb_event_counter replays_maybe;
     longint replay_reads;
+    bit replays_loose;
     longint resent_frames;
-    longint stored_first_sends;
     int rewinds;
     rrb_history seq_history;
     rrb_history rtt_history;
@@ -587,6 +681,7 @@ package rrb_ref_pkg;
     longint egress_frames;
     longint aborts;
     longint empty_aborts;
+    longint caught_frames;
     longint last_sof_lag;
     longint admit_stall;
 
@@ -597,6 +692,9 @@ package rrb_ref_pkg;
       rx_errors = new("RX_ERRORS", port);
       timeouts = new("TIMEOUTS", port);
       frames_counter = new("FRAMES", port);
+      replays_sure = new("REPLAYS", port);
+      replays_maybe = new("REPLAYS", port);
+      replay_history = new();
       seq_history = new();
       rtt_history = new();
       status_history = new();
@@ -606,10 +704,8 @@ package rrb_ref_pkg;
       ready_phase = 0;
       ready_permille = 1000;
       ready_pin = 1;
-      ready_hold_high = 0;
       hold_ready_on_nak = 0;
-      hold_since = 0;
-      probe_slack = 400;
+      probe_slack = 0;
       nak_replay_worst = 0;
       nak_replay_samples = 0;
       ingress_beats = 0;
@@ -617,6 +713,7 @@ package rrb_ref_pkg;
       egress_frames = 0;
       aborts = 0;
       empty_aborts = 0;
+      caught_frames = 0;
       last_sof_lag = 0;
       rx_in_reset = 0;
       core_reset();
@@ -656,6 +753,7 @@ package rrb_ref_pkg;
       next_index = 0;
       ack_index = 0;
       start_seq = 0;
+      first_start_count = 0;
       unacked_lines = 0;
       ingress_frame = null;
       ingress_open = 0;
@@ -678,14 +776,27 @@ package rrb_ref_pkg;
       probes_seen = 0;
       t_ref_lo = core_cycle;
       t_ref_hi = core_cycle;
+      ref_rtt_lo = rtt_lo;
+      ref_rtt_hi = rtt_hi;
       t_unacked_since = core_cycle;
       naks.clear();
       rx_errors.clear();
       timeouts.clear();
       frames_counter.clear();
+      replays_sure.clear();
+      replays_maybe.clear();
+      replays_loose = 0;
+      replay_active = 0;
+      replay_run = 0;
+      replay_end_cycle = core_cycle;
+      rewind_cycle = -1000;
+      replay_history.clear(0);
+      pres_valid = 0;
+      skip_spacing = 0;
+      start_window_known = 0;
+      start_late_reported = 0;
       replay_reads = 0;
       resent_frames = 0;
-      stored_first_sends = 0;
       rewinds = 0;
       seq_history.clear(0);
       rtt_history.clear(0);
@@ -726,7 +837,7 @@ package rrb_ref_pkg;
       bit running;
       running = ctrl_enable && global_enable;
       if (running && link == LINK_OFF) begin
-        begin_link_start(t_done);
+        begin_link_start(t_request, t_done);
       end else if (!running && link != LINK_OFF && !stop_pending) begin
         if (verbose) $display("cycle %0d port %0d: stop requested at %0d, answered %0d", core_cycle,
                               port, t_request, t_done);
@@ -737,12 +848,19 @@ package rrb_ref_pkg;
       note_status();
     endfunction
 
-    function void begin_link_start(longint t_start);
+    function void begin_link_start(longint t_request, longint t_start);
       begin
         link = LINK_START;
         link_change_cycle = t_start;
+        start_lo = t_request;
+        start_hi = t_start;
+        start_window_known = 1;
+        start_late_reported = 0;
         last_start_valid = 0;
         last_probe_valid = 0;
+        delta_valid = 0;
+        skip_spacing = 0;
+        replay_active = 0;
         probes_seen = 0;
         stop_pending = 0;
         frames.delete();
@@ -762,7 +880,56 @@ package rrb_ref_pkg;
 
     // Stop at the first ingress frame boundary once the request has taken effect
     function void tick();
+      int state;
       if (stop_pending && !ingress_open && core_cycle >= stop_deadline) stop_now();
+
+      // The replay may return to live once it has read every admitted line
+      if (replay_active && !replay_maybe_over && !ingress_open && !rw_pending && pending_lines(28) <= 28)
+        replay_maybe_over = 1;
+
+      // Follow the replay mode for the rate limit and STATUS
+      state = 2;
+      if (replay_certain()) state = 1;
+      else if (live_certain()) state = 0;
+      replay_history.set(state);
+      replay_run = (state == 1) ? replay_run + 1 : 0;
+
+      // Check the first link-start probe is not overdue
+      if (link == LINK_START && start_window_known && !last_probe_valid && !start_late_reported &&
+          core_cycle > start_hi + probe_interval + 32) begin
+        fail(port, $sformatf("no link-start probe %0d cycles after link start", core_cycle - start_lo));
+        start_late_reported = 1;
+      end
+    endfunction
+
+    // Lines still to be sent from the rewind point or the egress position
+    function int pending_lines(int cap);
+      int total;
+      longint first;
+      total = 0;
+      if (eg_open && !rw_pending) total += eg_frame.beats.size() - eg_beat;
+      first = rw_pending ? rw_index : eg_next;
+      for (longint i = first; i < next_index && total <= cap; i++)
+        if (frames.exists(i)) total += frames[i].beats.size();
+      return total;
+    endfunction
+
+    function bit replay_certain();
+      return replay_active && link == LINK_UP && !stop_pending && core_cycle > rewind_cycle + 4 &&
+             (!replay_maybe_over || pending_lines(40) > 40);
+    endfunction
+
+    function bit live_certain();
+      if (link != LINK_UP) return core_cycle > link_change_cycle + 32;
+      if (replay_active || stop_pending || core_cycle <= replay_end_cycle + 32) return 0;
+      if (ack_index < next_index && core_cycle + 16 >= t_ref_lo + timeout_lo()) return 0;
+      return 1;
+    endfunction
+
+    function void end_replay();
+      if (!replay_active) return;
+      replay_active = 0;
+      replay_end_cycle = core_cycle;
     endfunction
 
     // The port has reached the frame boundary after a stop request
@@ -772,6 +939,7 @@ package rrb_ref_pkg;
       link = LINK_OFF;
       link_change_cycle = core_cycle;
       stop_cycle = core_cycle;
+      end_replay();
       ack_index = next_index;
       unacked_lines = 0;
       rw_pending = 0;
@@ -805,6 +973,22 @@ package rrb_ref_pkg;
       return window_of(rtt_hi + 2, region_size, mtu);
     endfunction
 
+    // Most lines the pool can hold: unacknowledged or not yet passed by the egress
+    function int held_high();
+      longint first;
+      int total;
+      first = ack_index;
+      if (replay_active || rw_pending) begin
+        if (rw_pending && rw_index < first) first = rw_index;
+        if (eg_open && eg_frame.index < first) first = eg_frame.index;
+        if (eg_next < first) first = eg_next;
+      end
+      total = 0;
+      for (longint i = first; i < next_index; i++)
+        if (frames.exists(i)) total += frames[i].beats.size();
+      return total;
+    endfunction
+
     function int window_lo();
       return window_of((rtt_lo > 2) ? rtt_lo - 2 : 0, region_size, mtu);
     endfunction
@@ -818,7 +1002,9 @@ package rrb_ref_pkg;
       ingress_rate.push_back(moved);
       ingress_rate_count += moved;
       if (ingress_rate.size() > RATE_CYCLES) ingress_rate_count -= ingress_rate.pop_front();
-      if (judging && ingress_rate_count > RATE_BEATS)
+      if (judging && replay_run >= RATE_CYCLES && ingress_rate_count > RATE_BEATS)
+        fail(port, $sformatf("ingress took %0d beats in 36 cycles during a replay", ingress_rate_count));
+      if (judging && ingress_rate_count > RATE_BEATS + LIVE_SKID)
         fail(port, $sformatf("ingress took %0d beats in 36 cycles", ingress_rate_count));
 
       // Ready low while not running
@@ -836,7 +1022,7 @@ package rrb_ref_pkg;
       if (judging && valid && sof && !ready && link == LINK_UP && !stop_pending &&
           !ingress_open && core_cycle > link_up_cycle + 16 &&
           next_index - ack_index < DESCRIPTORS - 1 &&
-          ready_mode != 3 && unacked_lines + mtu_lines() + 4 <= window_lo()) begin
+          ready_mode != 3 && held_high() + mtu_lines() + 4 <= window_lo()) begin
         admit_stall++;
         if (admit_stall == 400) fail(port, "first beat not admitted although the window is open");
       end else begin
@@ -875,6 +1061,9 @@ package rrb_ref_pkg;
           fail(port, $sformatf("frame admitted with %0d lines unacknowledged, MTU %0d lines, window %0d",
                                unacked_lines, mtu_lines(), window_hi()));
       end
+      if (verbose)
+        $display("cycle %0d port %0d: admit frame %0d, %0d lines unacknowledged, window %0d to %0d, MTU %0d lines",
+                 core_cycle, port, seq_of(next_index), unacked_lines, window_lo(), window_hi(), mtu_lines());
       frame = new();
       frame.index = next_index;
       frame.seq = seq_of(next_index);
@@ -883,8 +1072,13 @@ package rrb_ref_pkg;
       frame.complete = 0;
       frame.sof_cycle = core_cycle;
       frame.sends = 0;
-      frame.first_sent_stored = 0;
+      frame.first_moved = 0;
+      frame.abort_moved = 0;
       frame.start_line = region_base + write_line;
+      frame.in_replay = replay_active;
+      frame.mode_known = !(replay_active && (replay_maybe_over || core_cycle <= rewind_cycle + 4)) &&
+                         !(!replay_active && core_cycle <= replay_end_cycle + 8) &&
+                         !(!replay_active && timeout_possible());
       frames[next_index] = frame;
       if (ack_index == next_index) t_unacked_since = core_cycle;
       next_index++;
@@ -935,6 +1129,8 @@ package rrb_ref_pkg;
           end
           t_ref_lo = core_cycle;
           t_ref_hi = core_cycle + 2;
+          ref_rtt_lo = rtt_lo;
+          ref_rtt_hi = rtt_hi;
         end
         RX_ECHO: echo(word);
         default: rx_errors.add(core_cycle, core_cycle + EVENT_LATENCY);
@@ -981,6 +1177,8 @@ package rrb_ref_pkg;
           rtt_valid = 1;
           t_ref_lo = core_cycle;
           t_ref_hi = core_cycle + 2;
+          ref_rtt_lo = rtt_lo;
+          ref_rtt_hi = rtt_hi;
           t_unacked_since = core_cycle;
           last_echo_c3 = core_cycle;
           rtt_history.set(rtt_lo);
@@ -1010,20 +1208,27 @@ package rrb_ref_pkg;
       rw_index = index;
       rw_deadline = core_cycle + NAK_REPLAY_LIMIT;
       rewinds++;
-      if (from_nak) begin
+      replay_active = 1;
+      replay_maybe_over = 0;
+      rewind_cycle = core_cycle;
+
+      // The 13-cycle bound holds only for a frame already in the pool
+      meas_active = 0;
+      if (from_nak && frames.exists(index)) begin
         meas_active = 1;
         meas_c3 = core_cycle;
         meas_seq = seq_of(index);
-        meas_ready_ok = 1;
+        meas_ready_ok = frames[index].complete && core_cycle > frames[index].eof_cycle + 40;
       end
     endfunction
 
+    // The round trip can move while the timeout runs, so take its range since the last ACK
     function int timeout_lo();
-      return 2 * rtt_lo + timeout_extra;
+      return 2 * ((rtt_lo < ref_rtt_lo) ? rtt_lo : ref_rtt_lo) + timeout_extra;
     endfunction
 
     function int timeout_hi();
-      return 2 * rtt_hi + timeout_extra;
+      return 2 * ((rtt_hi > ref_rtt_hi) ? rtt_hi : ref_rtt_hi) + timeout_extra;
     endfunction
 
     function bit timeout_possible();
@@ -1045,7 +1250,12 @@ package rrb_ref_pkg;
       timeouts_seen++;
       t_ref_lo = fire_lo;
       t_ref_hi = fire_hi;
+      ref_rtt_lo = rtt_lo;
+      ref_rtt_hi = rtt_hi;
       rewinds++;
+      replay_active = 1;
+      replay_maybe_over = 0;
+      rewind_cycle = fire_lo;
     endfunction
 
     //------------------------------------------------------------------
@@ -1058,13 +1268,6 @@ package rrb_ref_pkg;
         2: return $urandom_range(0, 999) < ready_permille;
         default: return 0;
       endcase
-    endfunction
-
-    // True when the ready pattern is no faster than line rate
-    function bit ready_at_line_rate();
-      if (ready_hold_high) return 0;
-      return ready_mode == 3 ||
-             (ready_mode == 1 && ready_num * RATE_CYCLES <= RATE_BEATS * ready_den);
     endfunction
 
     function void egress_cycle(bit valid, bit ready, logic [255:0] data, bit sof, bit eof,
@@ -1081,8 +1284,31 @@ package rrb_ref_pkg;
           core_cycle > stop_cycle + 24)
         fail(port, "egress valid while the port is disabled");
 
+      // Presented beat held until it moves, unless it turns into an abort
+      if (pres_valid) begin
+        if (!valid) begin
+          fail(port, "egress valid fell before the beat moved");
+        end else if (pres_abort || abort_flag) begin
+          if (probe || pres_probe || sof != pres_sof || !eof || seq != pres_seq)
+            fail(port, "presented egress beat changed into something other than an abort");
+        end else if (data !== pres_data || sof != pres_sof || eof != pres_eof || probe != pres_probe ||
+                     seq != pres_seq || (probe && ts != pres_ts) || (eof && bytes != pres_bytes)) begin
+          fail(port, "presented egress beat changed before it moved");
+        end
+      end
+      if (valid && sof && !probe && !(pres_valid && pres_sof && !pres_probe)) sof_shown_cycle = core_cycle;
+      pres_valid = valid && !ready;
+      pres_data = data;
+      pres_sof = sof;
+      pres_eof = eof;
+      pres_bytes = bytes;
+      pres_seq = seq;
+      pres_abort = abort_flag;
+      pres_probe = probe;
+      pres_ts = ts;
+
       // No underrun inside a frame
-      if (eg_open && !valid && eg_check_underrun && !abort_pending)
+      if (eg_open && !valid && !abort_pending)
         fail(port, $sformatf("egress underrun inside frame %0d at beat %0d of %0d (ingress cycles %0d to %0d, sent %0d times, egress started %0d cycles after ingress)",
                              eg_frame.seq, eg_beat, eg_frame.beats.size(), eg_frame.sof_cycle,
                              eg_frame.complete ? eg_frame.eof_cycle : -1, eg_frame.sends, last_sof_lag));
@@ -1133,23 +1359,29 @@ package rrb_ref_pkg;
       if (sof || eof || abort_flag) fail(port, "probe beat with sof, eof or abort");
       if (data[255:1] != 0) fail(port, "probe beat data not zero");
       start = data[0];
-      if (link == LINK_OFF && write_pending && start) begin_link_start(core_cycle);
+      if (link == LINK_OFF && write_pending && start) begin
+        begin_link_start(core_cycle, core_cycle);
+        start_window_known = 0;
+      end
       if (link == LINK_OFF && !stop_pending && !write_pending && core_cycle > stop_cycle + 16)
         fail(port, "probe from a disabled port");
       if (start && link == LINK_UP && core_cycle > link_up_cycle + 16)
         fail(port, "link-start probe while the link is up");
       if (!start && link == LINK_START) fail(port, "probe without start flag during link start");
-      if (link == LINK_START && !last_probe_valid && core_cycle > link_change_cycle + 64 + probe_slack)
-        fail(port, "first link-start probe late");
+      if (start && link == LINK_START && !last_probe_valid && start_window_known &&
+          (shown_probe_first < start_lo + probe_interval - 2 ||
+           shown_probe_first > start_hi + probe_interval + 12))
+        fail(port, $sformatf("first link-start probe %0d cycles after the enable, interval %0d",
+                             shown_probe_first - start_lo, probe_interval));
+      if (rw_pending && shown_probe_first > rewind_cycle + 1)
+        fail(port, "probe ahead of the first replayed beat");
 
-      // Timestamp against the bench's cycle count
+      // Timestamps follow the core cycles while the port stays enabled
       delta = longint'(16'(shown_probe_first - 1 - ts));
+      if (verbose)
+        $display("cycle %0d port %0d: probe ts %0d start %0d shown at %0d, offset %0d", core_cycle, port, ts,
+                 start, shown_probe_first, delta);
       if (!delta_valid) begin
-        longint expected_delta;
-        expected_delta = longint'(16'(reset_release_cycle));
-        if (longint'(16'(delta - expected_delta)) > 16)
-          fail(port, $sformatf("probe timer does not count from the end of reset (offset %0d)",
-                               longint'(16'(delta - expected_delta))));
         delta_min = delta;
         delta_max = delta;
         delta_valid = 1;
@@ -1162,22 +1394,36 @@ package rrb_ref_pkg;
       end
 
       // Interval between probes
-      if (last_probe_valid && probes_seen > 1) begin
+      if (last_probe_valid && probes_seen > 1 && !skip_spacing) begin
         int spacing;
+        int slack;
         spacing = int'(16'(ts - last_probe_ts));
-        if (spacing < probe_interval - probe_slack || spacing > probe_interval + probe_slack)
+        slack = probe_spacing_slack();
+        if (spacing < probe_interval - slack || spacing > probe_interval + slack)
           fail(port, $sformatf("probes %0d cycles apart, interval %0d", spacing, probe_interval));
       end
+      skip_spacing = 0;
       last_probe_valid = 1;
       last_probe_ts = ts;
       last_probe_cycle = core_cycle;
       probes_seen++;
       if (start) begin
+        if (!last_start_valid) begin
+          first_start_ts = ts;
+          first_start_count++;
+        end
         last_start_ts = ts;
         last_start_valid = 1;
       end
       if (start && link == LINK_UP) probes_seen = 0;
       far_end.probe(ts, start);
+    endfunction
+
+    // A probe waits for the frame boundary, and the ready pattern can hold it
+    function int probe_spacing_slack();
+      int slack;
+      slack = 64 + 3 * mtu_lines() * RATE_CYCLES / RATE_BEATS;
+      return (probe_slack > slack) ? probe_slack : slack;
     endfunction
 
     function void egress_frame_beat(logic [255:0] data, bit sof, bit eof, bit [4:0] bytes,
@@ -1191,7 +1437,8 @@ package rrb_ref_pkg;
         // A first beat turned into an abort closes an empty frame
         if (abort_flag) begin
           if (!eof) fail(port, "abort without eof");
-          if (rw_pending || abort_pending || stop_pending) begin
+          note_empty_abort(seq);
+          if (rw_pending || abort_pending || stop_pending || just_stopped()) begin
             aborts++;
             empty_aborts++;
             return;
@@ -1213,11 +1460,36 @@ package rrb_ref_pkg;
         eg_open = 1;
         eg_frame = frame;
         eg_beat = 0;
-        eg_open_stored = frame.complete;
-        eg_check_underrun = frame.complete || ready_at_line_rate();
-        if (frame.sends > 0) resent_frames++;
-        else if (core_cycle > frame.sof_cycle + 24) stored_first_sends++;
+
+        // A frame started with few lines in can only be live
+        if (frame.sends == 0 && !frame.abort_moved && !frame.mode_known && !frame.complete &&
+            ingress_beats_before(frame, sof_shown_cycle) < CATCH_LEAD) begin
+          frame.mode_known = 1;
+          frame.in_replay = 0;
+          end_replay();
+        end
+
+        // A replay starts a frame still arriving only with its lead committed
+        if ((frame.sends > 0 || frame.abort_moved || (frame.mode_known && frame.in_replay)) &&
+            !(frame.complete && frame.eof_cycle < sof_shown_cycle)) begin
+          caught_frames++;
+          if (ingress_beats_before(frame, sof_shown_cycle) < CATCH_LEAD)
+            fail(port, $sformatf("frame %0d started by the replay with %0d lines in", frame.seq,
+                                 ingress_beats_before(frame, sof_shown_cycle)));
+        end
+
+        // Count a first beat sent again, after a whole or an aborted first send
+        if (frame.first_moved || frame.abort_moved) begin
+          resent_frames++;
+          replays_sure.add(sof_shown_cycle - 8, core_cycle + EVENT_LATENCY);
+        end
+        if (verbose)
+          $display("cycle %0d port %0d: frame %0d starts at egress, sent %0d times, %0d lines in, live %0d known %0d",
+                   core_cycle, port, frame.seq, frame.sends, ingress_beats_before(frame, sof_shown_cycle),
+                   !frame.in_replay, frame.mode_known);
+        frame.first_moved = 1;
         frame.sends++;
+        far_end.frame_start(frame.seq);
         egress_frames++;
         last_sof_lag = core_cycle - frame.sof_cycle;
         eg_next = frame.index + 1;
@@ -1229,7 +1501,7 @@ package rrb_ref_pkg;
       // Abort closes the frame
       if (abort_flag) begin
         if (!eof) fail(port, "abort without eof");
-        if (!rw_pending && !abort_pending && !stop_pending) begin
+        if (!rw_pending && !abort_pending && !stop_pending && !just_stopped()) begin
           if (timeout_possible()) begin
             timeout_seen(core_cycle);
             rw_pending = 1;
@@ -1244,6 +1516,7 @@ package rrb_ref_pkg;
         abort_pending = 0;
         far_end.frame_done(frame.seq, 1, frame.start_line);
         trim();
+        check_replay_end();
         return;
       end
 
@@ -1266,6 +1539,73 @@ package rrb_ref_pkg;
         eg_open = 0;
         far_end.frame_done(frame.seq, 0, frame.start_line);
         trim();
+        check_replay_end();
+      end
+    endfunction
+
+    // An open frame is aborted when the port stops, which can come before the
+    // write response that the model waits for
+    function bit just_stopped();
+      return write_pending || (link == LINK_OFF && core_cycle <= stop_cycle + 32);
+    endfunction
+
+    function void check_replay_end();
+      if (replay_active && !rw_pending && eg_next >= next_index && !ingress_open) end_replay();
+    endfunction
+
+    function int ingress_beats_before(rrb_frame frame, longint cycle);
+      int count;
+      count = 0;
+      foreach (frame.beat_cycle[i]) if (frame.beat_cycle[i] < cycle) count++;
+      return count;
+    endfunction
+
+    // A first beat turned into an aborted one-beat frame
+    function void note_empty_abort(bit [11:0] seq);
+      longint index;
+      index = ack_index + longint'(12'(seq - seq_of(ack_index)));
+      if (index < next_index && frames.exists(index)) frames[index].abort_moved = 1;
+    endfunction
+
+    // REPLAYS counts the first beats sent again, each in the read that meets it or the next
+    function void check_replays(longint t_address, longint t_response, longint unsigned value);
+      longint unsigned must;
+      longint unsigned may;
+      longint unsigned sure_seen;
+      longint unsigned maybe_seen;
+      must = 0;
+      sure_seen = 0;
+      maybe_seen = 0;
+      foreach (replays_sure.event_lo[i]) begin
+        if (replays_sure.event_hi[i] < t_address) must++;
+        if (replays_sure.event_lo[i] <= t_response) sure_seen++;
+      end
+      foreach (replays_maybe.event_lo[i]) if (replays_maybe.event_lo[i] <= t_response) maybe_seen++;
+      may = sure_seen + maybe_seen;
+      if (verbose)
+        $display("cycle %0d port %0d: REPLAYS read %0d between %0d and %0d, %0d sure, %0d to %0d events", core_cycle,
+                 port, value, t_address, t_response, must, sure_seen, may);
+      if (replays_loose) must = 0;
+      replays_loose = 0;
+      if (value < must || value > may)
+        fail(port, $sformatf("REPLAYS read %0d, expected %0d to %0d", value, must, may));
+      replay_reads += value;
+
+      // Drop the events that were before the read; those that met it may
+      // have been taken by this read or the next one
+      for (int i = replays_sure.event_lo.size() - 1; i >= 0; i--) begin
+        if (replays_sure.event_hi[i] >= t_address && replays_sure.event_lo[i] <= t_response)
+          replays_maybe.add(replays_sure.event_lo[i], replays_sure.event_hi[i]);
+        if (replays_sure.event_lo[i] <= t_response) begin
+          replays_sure.event_lo.delete(i);
+          replays_sure.event_hi.delete(i);
+        end
+      end
+      for (int i = replays_maybe.event_lo.size() - 1; i >= 0; i--) begin
+        if (replays_maybe.event_hi[i] < t_address) begin
+          replays_maybe.event_lo.delete(i);
+          replays_maybe.event_hi.delete(i);
+        end
       end
     endfunction
 
@@ -1311,6 +1651,8 @@ package rrb_ref_pkg;
                            core_cycle - t_ref_hi));
       t_ref_lo = core_cycle;
       t_ref_hi = core_cycle;
+      ref_rtt_lo = rtt_lo;
+      ref_rtt_hi = rtt_hi;
     endfunction
 
     //------------------------------------------------------------------
@@ -1320,8 +1662,9 @@ package rrb_ref_pkg;
       if (!status_history.held(t_lo - EVENT_LATENCY, t_hi, value, 64'h1B))
         fail(port, $sformatf("STATUS read 0x%0h, expected 0x%0h", value, status_history.current()));
       if (value[31:5] != 0) fail(port, "STATUS unused bits set");
-      if (value[2] && link != LINK_UP && core_cycle > stop_cycle + 64)
-        fail(port, "STATUS replaying while the link is down");
+      if (!replay_history.held(t_lo - EVENT_LATENCY, t_hi, value[2], 3) &&
+          !replay_history.held(t_lo - EVENT_LATENCY, t_hi, 2, 3))
+        fail(port, $sformatf("STATUS replaying bit %0d against the replay state", value[2]));
     endfunction
 
     function void check_seq(longint t_lo, longint t_hi, bit [31:0] value);
@@ -1335,9 +1678,15 @@ package rrb_ref_pkg;
       int hi;
       lo = rtt_lo;
       hi = rtt_hi;
+
+      // Any value in effect while the read was on its way
       for (int i = 0; i < rtt_history.when.size(); i++) begin
-        if (rtt_history.when[i] >= t_lo - 64 && int'(rtt_history.value[i]) < lo)
-          lo = int'(rtt_history.value[i]);
+        longint stop;
+        stop = (i + 1 < rtt_history.when.size()) ? rtt_history.when[i + 1] : core_cycle + 1;
+        if (stop > t_lo - EVENT_LATENCY && rtt_history.when[i] <= t_hi) begin
+          if (int'(rtt_history.value[i]) < lo) lo = int'(rtt_history.value[i]);
+          if (int'(rtt_history.value[i]) + rtt_hi - rtt_lo > hi) hi = int'(rtt_history.value[i]) + rtt_hi - rtt_lo;
+        end
       end
       if (!rtt_valid) begin
         if (value != 0 && link != LINK_UP)
@@ -1364,15 +1713,6 @@ package rrb_ref_pkg;
       end
       if (value < expect_lo || value > expect_hi)
         fail(port, $sformatf("WINDOW read %0d, expected %0d to %0d", value, expect_lo, expect_hi));
-    endfunction
-
-    // Bounds of the replay count since the last core reset
-    function longint replay_low();
-      return resent_frames;
-    endfunction
-
-    function longint replay_high();
-      return resent_frames + stored_first_sends + 32 * rewinds;
     endfunction
   endclass
 

@@ -340,6 +340,34 @@ module rrb_tb;
     end
   end
 
+  // Egress ready, never high in more than 25 of 36 cycles
+  bit ready_history[4][$];
+  int ready_count[4];
+
+  function automatic bit nak_coming(int p);
+    longint horizon;
+    horizon = longint'(real_now * 1000.0) + longint'(40.0 * period_ns * 1000.0);
+    foreach (flight_word[p][i])
+      if (flight_word[p][i][63:60] == RX_NAK && !flight_ignored[p][i]) return 1;
+    foreach (far_end[p].word_queue[i])
+      if (far_end[p].word_queue[i][63:60] == RX_NAK && far_end[p].release_queue[i] <= horizon) return 1;
+    return 0;
+  endfunction
+
+  // Keep ready low before a NAK and high after it, so that the NAK-to-beat
+  // count is measured with a sink that never stalls the first replayed beat
+  function automatic bit next_ready(int p);
+    bit want;
+    if (model[p].hold_ready_on_nak && model[p].meas_active) want = 1;
+    else if (model[p].hold_ready_on_nak && nak_coming(p)) want = 0;
+    else want = model[p].ready_next(core_cycle + 1);
+    if (ready_count[p] >= RATE_BEATS) want = 0;
+    ready_history[p].push_back(want);
+    ready_count[p] += want;
+    if (ready_history[p].size() > RATE_CYCLES - 1) ready_count[p] -= ready_history[p].pop_front();
+    return want;
+  endfunction
+
   // Words sampled while the core is in reset are dropped and counted
   function automatic void count_drop(int p, longint t);
     if (core_reset_assert_ps < 0) return;
@@ -377,12 +405,12 @@ module rrb_tb;
 
   always @(posedge core_clk) begin
     if (clocks_running) begin
+      real_now = $realtime;
+      if (judging && core_rst_n && $isunknown(scan_out)) fail(-1, "unknown scan output");
       for (int p = 0; p < 4; p++) begin
         if (judging && !model[p].in_reset) begin
-          if ($isunknown(ing_ready[p]) || $isunknown(egr_valid[p]))
-            fail(p, "unknown ingress ready or egress valid");
-          if (egr_valid[p] && $isunknown({egr_sof[p], egr_eof[p], egr_abort[p], egr_probe[p]}))
-            fail(p, "unknown egress control bit");
+          if ($isunknown({ing_ready[p], egr_valid[p], egr_sof[p], egr_eof[p], egr_abort[p], egr_probe[p]}))
+            fail(p, "unknown ingress ready or egress control bit");
         end
         model[p].ingress_cycle(ing_valid[p], ing_ready[p], ing_data[p], ing_sof[p], ing_eof[p],
                                ing_bytes[p], judging);
@@ -406,18 +434,7 @@ module rrb_tb;
         ing_sof[p] <= source[p].sof;
         ing_eof[p] <= source[p].eof;
         ing_bytes[p] <= source[p].bytes;
-        if (far_end[p].nak_issued) begin
-          far_end[p].nak_issued = 0;
-          if (model[p].hold_ready_on_nak) begin
-            model[p].ready_hold_high = 1;
-            model[p].hold_since = core_cycle;
-          end
-        end
-        if (model[p].ready_hold_high &&
-            ((!model[p].meas_active && model[p].meas_c3 > model[p].hold_since) ||
-             core_cycle > model[p].hold_since + 600))
-          model[p].ready_hold_high = 0;
-        egr_ready[p] <= model[p].ready_hold_high || model[p].ready_next(core_cycle + 1);
+        egr_ready[p] <= next_ready(p);
       end
       if (core_cycle > watchdog_cycles) begin
         fail(-1, $sformatf("watchdog after %0d cycles", core_cycle));
@@ -509,6 +526,7 @@ module rrb_tb;
   // Expected response of an access without a core reset
   function automatic bit [1:0] decode_response(int address, bit write, bit [3:0] strobe);
     int offset;
+    if (write && strobe != 4'hF) return SLVERR;
     if (address >= 12'h500) return DECERR;
     if (address < 12'h100) begin
       if ((address & 12'hFFC) > GLOBAL_CTRL) return DECERR;
@@ -516,7 +534,6 @@ module rrb_tb;
       offset = address & 8'hFC;
       if (offset > RX_DROPPED) return DECERR;
     end
-    if (write && strobe != 4'hF) return SLVERR;
     return OKAY;
   endfunction
 
@@ -735,12 +752,26 @@ module rrb_tb;
       FRAMES: m.frames_counter.check_read(t_address, t_response, data, 0, 32);
       NAKS: m.naks.check_read(t_address, t_response, data, 1, 32);
       TIMEOUTS: m.timeouts.check_read(t_address, t_response, data, 1, 32);
-      REPLAYS: m.replay_reads += data;
+      REPLAYS: m.check_replays(t_address, t_response, data);
       RX_ERRORS: m.rx_errors.check_read(t_address, t_response, data, 1, 32);
       RX_DROPPED: begin
         if (data[31:16] != 0 || 16'(data - dropped_must[p]) > 16'(dropped_may[p] - dropped_must[p]))
           fail(p, $sformatf("RX_DROPPED read %0d, expected %0d to %0d", data, dropped_must[p], dropped_may[p]));
       end
+      default: ;
+    endcase
+  endfunction
+
+  // A read cut short by cfg_rst_n may or may not have cleared its counter
+  function automatic void note_cancelled_read(int address);
+    int p;
+    if (address < 12'h100 || address >= 12'h500) return;
+    p = address / 12'h100 - 1;
+    case (address & 8'hFC)
+      NAKS: model[p].naks.loose = 1;
+      TIMEOUTS: model[p].timeouts.loose = 1;
+      RX_ERRORS: model[p].rx_errors.loose = 1;
+      REPLAYS: model[p].replays_loose = 1;
       default: ;
     endcase
   endfunction
@@ -787,7 +818,10 @@ module rrb_tb;
       REGION_BASE: if (!m.ctrl_enable) m.region_base = data[10:0];
       REGION_SIZE: if (!m.ctrl_enable) m.region_size = data[11:0];
       MTU: if (!m.ctrl_enable) m.mtu = data[13:0];
-      PROBE_INTERVAL: m.probe_interval = data[15:0];
+      PROBE_INTERVAL: begin
+        m.probe_interval = data[15:0];
+        m.skip_spacing = 1;
+      end
       TIMEOUT_EXTRA: m.timeout_extra = data[15:0];
       default: ;
     endcase
@@ -871,6 +905,7 @@ module rrb_tb;
           axi_read(request.address, request.response_delay, resp, data, t_address, t_response);
           cancelled = axi_cancel || (cfg_reset_assert_cycle >= t_address - 2);
           if (!cancelled) check_read(request.address, resp, data, t_address, t_response);
+          else note_cancelled_read(request.address);
           axi_result_resp = resp;
           axi_result_data = data;
         end
@@ -928,6 +963,9 @@ module rrb_tb;
     end
     global_enable = 0;
     core_wait(cycles);
+
+    // Release in a fixed cfg_clk phase, so that a repeated bring-up keeps its cycle offsets
+    cfg_wait();
     #(0.13);
     core_rst_n = 1;
     real_now = $realtime;
@@ -1112,9 +1150,11 @@ module rrb_tb;
   endtask
 
   task automatic check_replay_total(int p);
-    if (model[p].replay_reads < model[p].replay_low() || model[p].replay_reads > model[p].replay_high())
-      fail(p, $sformatf("REPLAYS total %0d, expected %0d to %0d", model[p].replay_reads,
-                        model[p].replay_low(), model[p].replay_high()));
+    bit [31:0] data;
+    reg_read(port_reg(p, REPLAYS), data);
+    if (model[p].replay_reads < model[p].resent_frames)
+      fail(p, $sformatf("REPLAYS total %0d, fewer than the %0d replayed frames", model[p].replay_reads,
+                        model[p].resent_frames));
   endtask
 
   task automatic report_nak_figure();
@@ -1201,6 +1241,12 @@ module rrb_tb;
     $display("FIGURE line_rate_permille %0d", lowest);
     if (lowest < 1000) fail(-1, $sformatf("line rate %0d permille", lowest));
 
+    // Replay again the frames whose lines and descriptors were written under load
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < 4; p++) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd2);
+      core_wait(400);
+    end
+
     stop_sources();
     drain();
     read_counters(4'hF);
@@ -1216,6 +1262,7 @@ module rrb_tb;
       far_end[p].ack_delay_ps = 20000;
       far_end[p].echo_delay_ps = 400000;
       model[p].ready_mode = 0;
+      model[p].hold_ready_on_nak = 1;
     end
     bring_up(4'hF, 512, 512, 1024, 512);
     start_sources(4'hF, 1, 16, 0);
@@ -1264,9 +1311,26 @@ module rrb_tb;
     source[0].gap_max = 90;
     for (int round = 0; round < 12; round++) begin
       core_wait(500);
-      for (int p = 0; p < 4; p++) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd1);
+      for (int p = 1; p < 4; p++) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd1);
+
+      // Every other round port 0's NAK names a frame whose first beat has just
+      // left, so the replay catches it while the other ports' writes hold the banks
+      if (round % 2 == 1) far_end[0].nak_on_start = 1;
+      else far_end[0].lose_seq.push_back(far_end[0].expected + 12'd1);
+
+      // NAK a frame of another port at a random point of its egress
+      far_end[1 + round % 3].nak_start_delay_ps = $urandom_range(0, 30000);
+      far_end[1 + round % 3].nak_on_start = 1;
       if (round % 4 == 3) reg_read(port_reg(0, STATUS), data);
     end
+    begin
+      longint start;
+      start = core_cycle;
+      while (far_end[0].nak_on_start != 0 && core_cycle < start + 2000) core_wait(1);
+    end
+    if (far_end[0].nak_on_start != 0) fail(0, "no NAK was sent on a first beat");
+    if (model[0].caught_frames == 0) fail(0, "the replay caught no frame still arriving");
+    $display("port 0: %0d frames caught by the replay while arriving", model[0].caught_frames);
     stop_sources();
     drain();
     read_counters(4'hF);
@@ -1405,6 +1469,10 @@ module rrb_tb;
         reg_read(port_reg(p, FRAMES), data);
         reg_read(port_reg(p, SEQ), data);
         far_end[p].send_ack(far_end[p].expected + 12'd900);
+
+        // NAKs past the newest frame and behind the oldest are discarded and counted
+        if (round % 2 == 0) far_end[p].send_nak(far_end[p].expected + 12'd700);
+        else far_end[p].send_nak(far_end[p].expected - 12'd1500);
       end
     end
 
@@ -1448,6 +1516,38 @@ module rrb_tb;
     drain();
     read_counters(4'hF);
     for (int p = 0; p < 4; p++) check_replay_total(p);
+
+    // Port 3 again with a region of two frames, so a freed line is reused at once
+    reg_write(port_reg(3, CTRL), 0);
+    core_wait(40);
+    configure_port(3, 1536, 64, 1024, 400, 64);
+    enable_port(3);
+    wait_link(4'h8);
+    start_sources(4'h8, 4, 32, 0);
+    for (int round = 0; round < 3; round++) begin
+      int seen;
+      longint start;
+      core_wait(300);
+
+      // Hold the ACKs until a timeout replay starts, then acknowledge every
+      // frame that the replay has still to send
+      seen = model[3].timeouts_seen;
+      far_end[3].hold_acks = 1;
+      start = core_cycle;
+      while (model[3].timeouts_seen == seen && core_cycle < start + 3000) core_wait(1);
+      if (model[3].timeouts_seen == seen) fail(3, "no timeout while the ACKs were held");
+      $display("cycle %0d: timeout replay of port 3 seen, held ACK released", core_cycle);
+      far_end[3].release_acks();
+      seen = int'(model[3].ack_index);
+      start = core_cycle;
+      while (model[3].ack_index == seen && core_cycle < start + 200) core_wait(1);
+      if (model[3].eg_next >= model[3].ack_index)
+        fail(3, "the ACK covered no frame that the replay had still to send");
+    end
+    core_wait(400);
+    stop_sources();
+    drain();
+    read_counters(4'h8);
   endtask
 
   // Core reset alone in mid-traffic, with an access across it
@@ -1469,7 +1569,7 @@ module rrb_tb;
       reg_read(port_reg(1, NAKS), data);
       begin
         while (axi_address_taken <= taken) @(posedge core_clk);
-        core_reset_pulse(20);
+        core_reset_pulse(24);
       end
     join
     if (axi_result_resp != SLVERR || data != 0)
@@ -1490,12 +1590,27 @@ module rrb_tb;
       reg_write(port_reg(0, PROBE_INTERVAL), 32'd2000);
       begin
         while (axi_address_taken <= taken) @(posedge core_clk);
-        core_reset_pulse(8);
+        core_reset_pulse(16);
       end
     join
     if (axi_result_resp != SLVERR) fail(-1, $sformatf("write across a core reset answered %0d", axi_result_resp));
+    // A write across a reset may or may not have taken effect, so read another register
     core_wait(4);
-    reg_read(port_reg(0, PROBE_INTERVAL), data);
+    reg_read(port_reg(0, CTRL), data);
+
+    // Write whose address is taken before a reset and its data after it
+    taken = axi_address_taken;
+    fork
+      reg_write(port_reg(2, TIMEOUT_EXTRA), 32'd1234, 4'hF, 0, 12, 0);
+      begin
+        while (axi_address_taken <= taken) @(posedge core_clk);
+        core_reset_pulse(16);
+      end
+    join
+    if (axi_result_resp != SLVERR)
+      fail(-1, $sformatf("write with its address taken before a core reset answered %0d", axi_result_resp));
+    core_wait(4);
+    reg_read(port_reg(2, MTU), data);
     bring_up(4'hF, 512, 512, 1024, 512);
     core_wait(600);
     stop_sources();
@@ -1522,7 +1637,7 @@ module rrb_tb;
         reg_read(port_reg(round, SEQ), data);
         begin
           while (axi_address_taken <= taken) @(posedge core_clk);
-          cfg_reset_pulse(4 + round);
+          cfg_reset_pulse(16 + round);
         end
       join
       #(0.1);
@@ -1571,13 +1686,16 @@ module rrb_tb;
       rx_send_in_reset[p] = 0;
       far_end[p].flush();
 
-      // First word in the first cycle after the reset ends
+      // Send a junk word in the first cycle after the reset ends. Words that act
+      // wait until the 16 cycles in which a word may be dropped have passed.
       repeat (3) @(posedge rx_clk[p]);
       @(negedge rx_clk[p]);
+      far_end[p].hold_acting = 1;
       far_end[p].hold_all = 0;
       far_end[p].ack_delay_ps = 30000;
       far_end[p].send_now({4'd0, 60'd0});
       repeat (17) @(posedge rx_clk[p]);
+      far_end[p].hold_acting = 0;
       far_end[p].send_now({4'(RX_ACK), 48'd0, 12'(far_end[p].expected - 12'd1)});
       core_wait(12);
       model[p].rx_in_reset = 0;
@@ -1592,6 +1710,28 @@ module rrb_tb;
     drain();
     read_counters(4'hF);
     for (int p = 0; p < 4; p++) check_replay_total(p);
+  endtask
+
+  bit stale_echo_sent[4];
+
+  task automatic stale_start_echo(int p, bit [15:0] timestamp);
+    bit [63:0] word;
+    bit [31:0] data;
+    stale_echo_sent[p] = 0;
+    while (model[p].link != LINK_START) core_wait(1);
+    core_wait(model[p].probe_interval / 2);
+    if (model[p].link != LINK_START || model[p].first_start_count != 0) return;
+    word = far_end[p].junk_bits();
+    word[63:60] = RX_ECHO;
+    word[43:32] = far_end[p].expected - 12'd37;
+    word[16] = 1;
+    word[15:0] = timestamp;
+    far_end[p].send_now(word);
+    stale_echo_sent[p] = 1;
+    $display("cycle %0d port %0d: stale start echo with timestamp %0d sent", core_cycle, p, timestamp);
+    core_wait(40);
+    if (model[p].link != LINK_START) fail(p, "model left link start on a stale echo");
+    reg_read(port_reg(p, STATUS), data);
   endtask
 
   // Core reset while the far end keeps its sequence and ACKs are in flight
@@ -1615,12 +1755,34 @@ module rrb_tb;
     for (int p = 0; p < 4; p++) reg_read(port_reg(p, SEQ), data);
     start_sources(4'hF, 1, 16, 0);
     for (int round = 0; round < 2; round++) begin
+      bit [15:0] earlier_ts[4];
       core_wait(700);
-      core_reset_pulse(6);
+      for (int p = 0; p < 4; p++) earlier_ts[p] = model[p].first_start_ts;
+      core_reset_pulse(16);
+
+      // The second bring-up repeats the cycle offsets of the first, so the first
+      // link-start probe repeats its timestamp. A stale start echo of the earlier
+      // probe then arrives before the new probe leaves and must be discarded.
+      if (round == 1) begin
+        for (int p = 0; p < 4; p++) begin
+          fork
+            automatic int q = p;
+            stale_start_echo(q, earlier_ts[q]);
+          join_none
+        end
+      end
       reg_read(port_reg(0, SEQ), data);
       bring_up(4'hF, 512, 512, 600, 512);
       for (int p = 0; p < 4; p++) reg_read(port_reg(p, SEQ), data);
       for (int p = 0; p < 4; p++) reg_read(port_reg(p, RX_ERRORS), data);
+      if (round == 1) begin
+        for (int p = 0; p < 4; p++) begin
+          if (model[p].first_start_ts != earlier_ts[p])
+            fail(p, $sformatf("first link-start probe timestamp %0d did not repeat %0d", model[p].first_start_ts,
+                              earlier_ts[p]));
+          if (!stale_echo_sent[p]) fail(p, "stale start echo not sent before the first link-start probe");
+        end
+      end
     end
     core_wait(600);
 
@@ -1746,17 +1908,8 @@ module rrb_tb;
     $display("test %s, seed %0d, core period %0.5f ns", test_name, seed, period_ns);
     clocks_running = 1;
 
-    // Reset every domain, then set the cfg_clk phase
-    core_wait(12);
-    #(0.13);
-    rx_rst_n = 4'hF;
-    cfg_rst_n = 1;
-    core_rst_n = 1;
-    core_reset_release_cycle = core_cycle + 1;
-    @(posedge core_clk);
-    for (int p = 0; p < 4; p++) model[p].core_release();
-    core_wait(5);
-    judging = 1;
+    // Set the cfg_clk phase while every domain is in reset
+    core_wait(4);
     #(0.1);
     cfg_sync = 1;
     @(posedge core_clk);
@@ -1764,8 +1917,22 @@ module rrb_tb;
     #(0.1);
     cfg_sync = 0;
     cfg_synced = 1;
-    #(0.1);
     axi_idle_pins();
+
+    // Hold the resets for 16 cycles of their clocks, cfg_rst_n last
+    core_wait(24);
+    #(0.13);
+    rx_rst_n = 4'hF;
+    core_rst_n = 1;
+    core_reset_release_cycle = core_cycle + 1;
+    @(posedge core_clk);
+    for (int p = 0; p < 4; p++) model[p].core_release();
+    core_wait(5);
+    judging = 1;
+    cfg_wait(12);
+    #(0.13);
+    cfg_rst_n = 1;
+    cfg_reset_release_cycle = core_cycle + 1;
     cfg_wait(2);
     $display("cycle %0d: resets released, cfg_clk in phase", core_cycle);
 
