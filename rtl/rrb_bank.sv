@@ -20,6 +20,11 @@ module rrb_bank
 );
 
   localparam int PORT_W = $clog2(NUM_PORTS);
+  localparam int ENTRY_W = (WRITE_ENTRIES > 1) ? $clog2(WRITE_ENTRIES) : 1;
+
+  function automatic logic [ENTRY_W-1:0] next_entry(input logic [ENTRY_W-1:0] entry);
+    next_entry = (entry == ENTRY_W'(WRITE_ENTRIES - 1)) ? '0 : entry + 1'b1;
+  endfunction
 
   logic [NUM_PORTS-1:0] slot_port;
   logic [NUM_PORTS-1:0] read_grant;
@@ -32,6 +37,10 @@ module rrb_bank
   logic [NUM_PORTS-1:0][WRITE_ENTRIES-1:0] kept_valid;
   logic [NUM_PORTS-1:0][WRITE_ENTRIES-1:0] push_here;
   logic [NUM_PORTS-1:0] overflow;
+  logic [NUM_PORTS-1:0][ENTRY_W-1:0] head_q;
+  logic [NUM_PORTS-1:0][ENTRY_W-1:0] head_next;
+  logic [NUM_PORTS-1:0][ENTRY_W-1:0] tail_q;
+  logic [NUM_PORTS-1:0][WRITE_ENTRIES-1:0] access_entry_q;
   logic [NUM_PORTS-1:0] eligible;
   logic [NUM_PORTS-1:0][ROW_W-1:0] head_row;
   logic [PORT_W-1:0] last_q;
@@ -72,42 +81,41 @@ module rrb_bank
   // Retire the head entry that the macro writes in this cycle
   assign pop = access_port_q & {NUM_PORTS{macro_we_q}};
 
-  // Shift the entries on a pop and append on a push
+  // Keep the entries in place and walk them with a head and a tail pointer
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int i = 0; i < WRITE_ENTRIES; i++) begin
-        if (i == WRITE_ENTRIES - 1) begin
-          kept_valid[p][i] = entry_valid_q[p][i] & ~pop[p];
-        end else begin
-          kept_valid[p][i] = pop[p] ? entry_valid_q[p][i+1] : entry_valid_q[p][i];
-        end
-        if (i == 0) begin
-          push_here[p][i] = write_request[p] & ~kept_valid[p][i];
-        end else begin
-          push_here[p][i] = write_request[p] & ~kept_valid[p][i] & kept_valid[p][i-1];
-        end
+        kept_valid[p][i] = entry_valid_q[p][i] & ~(pop[p] & (head_q[p] == ENTRY_W'(i)));
+        push_here[p][i] = write_request[p] & (tail_q[p] == ENTRY_W'(i));
       end
-      overflow[p] = write_request[p] & kept_valid[p][WRITE_ENTRIES-1];
+      overflow[p] = write_request[p] & kept_valid[p][tail_q[p]];
+      head_next[p] = pop[p] ? next_entry(head_q[p]) : head_q[p];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid_q <= '0;
+      head_q <= '0;
+      tail_q <= '0;
     end else begin
       entry_valid_q <= kept_valid | push_here;
+      head_q <= head_next;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (write_request[p]) begin
+          tail_q[p] <= next_entry(tail_q[p]);
+        end
+      end
     end
   end
 
+  // Load an entry only when its line arrives, so that it needs no hold mux
   always_ff @(posedge clk) begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       for (int i = 0; i < WRITE_ENTRIES; i++) begin
         if (push_here[p][i]) begin
           entry_row_q[p][i] <= write_row[p];
           entry_data_q[p][i] <= write_data[p];
-        end else if (pop[p] && i < WRITE_ENTRIES - 1) begin
-          entry_row_q[p][i] <= entry_row_q[p][(i+1)%WRITE_ENTRIES];
-          entry_data_q[p][i] <= entry_data_q[p][(i+1)%WRITE_ENTRIES];
         end
       end
     end
@@ -116,8 +124,8 @@ module rrb_bank
   // Offer each port's next write, skipping the one leaving now
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      eligible[p] = kept_valid[p][0];
-      head_row[p] = pop[p] ? entry_row_q[p][1%WRITE_ENTRIES] : entry_row_q[p][0];
+      eligible[p] = kept_valid[p][head_next[p]];
+      head_row[p] = entry_row_q[p][head_next[p]];
     end
   end
 
@@ -153,11 +161,17 @@ module rrb_bank
       macro_ce_q <= 1'b0;
       macro_we_q <= 1'b0;
       access_port_q <= '0;
+      access_entry_q <= '0;
       last_q <= PORT_W'(NUM_PORTS - 1);
     end else begin
       macro_ce_q <= read_hit | write_any;
       macro_we_q <= ~read_hit & write_any;
       access_port_q <= read_hit ? read_grant : write_grant;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        for (int i = 0; i < WRITE_ENTRIES; i++) begin
+          access_entry_q[p][i] <= ~read_hit & write_grant[p] & (head_next[p] == ENTRY_W'(i));
+        end
+      end
       if (!read_hit) begin
         last_q <= last_d;
       end
@@ -168,11 +182,13 @@ module rrb_bank
     macro_addr_q <= read_hit ? read_row_selected : write_row_selected;
   end
 
-  // Select the head entry of the granted port
+  // Select the granted entry
   always_comb begin
     macro_wdata = '0;
     for (int p = 0; p < NUM_PORTS; p++) begin
-      macro_wdata = macro_wdata | (entry_data_q[p][0] & {LINE_W{access_port_q[p]}});
+      for (int i = 0; i < WRITE_ENTRIES; i++) begin
+        macro_wdata = macro_wdata | (entry_data_q[p][i] & {LINE_W{access_entry_q[p][i]}});
+      end
     end
   end
 
