@@ -1,0 +1,71 @@
+# Partition back end, from the placed database to GDS
+
+port_dir := $(BUILD)/rrb_port
+port_sdc := $(call sdc_file,rrb_port)
+
+.PHONY: stitch-rrb_port cts-rrb_port route-rrb_port final-rrb_port clock-report-rrb_port \
+	abstract-final-rrb_port scan-shift-rrb_port scan-shift-fails-rrb_port
+
+$(port_dir)/8_scan_stitch.inputs: $(port_dir)/7_place.odb FORCE
+	$(call record_inputs,$(port_dir)/7_place.inputs flow/scan_stitch.tcl flow/rrb_port.tcl $(common_flow))
+
+$(port_dir)/8_scan_stitch.odb: $(port_dir)/8_scan_stitch.inputs
+	$(call run_openroad,rrb_port,8_scan_stitch,scan_stitch.tcl)
+
+$(port_dir)/9_cts.inputs: $(port_dir)/8_scan_stitch.odb FORCE
+	$(call record_inputs,$(port_dir)/8_scan_stitch.inputs flow/cts.tcl flow/timing_setup.tcl $(common_flow) $(port_sdc))
+
+$(port_dir)/9_cts.odb: $(port_dir)/9_cts.inputs
+	$(call run_openroad,rrb_port,9_cts,cts.tcl)
+	@grep -E "^(Corner|worst slack)" $(port_dir)/reports/9_cts.rpt
+
+$(port_dir)/10_route.inputs: $(port_dir)/9_cts.odb FORCE
+	$(call record_inputs,$(port_dir)/9_cts.inputs flow/route.tcl $(common_flow))
+
+$(port_dir)/10_route.odb: $(port_dir)/10_route.inputs
+	$(call run_openroad,rrb_port,10_route,route.tcl)
+	@cat $(port_dir)/reports/10_route.rpt
+
+$(port_dir)/final.inputs: $(port_dir)/10_route.odb FORCE
+	$(call record_inputs,$(port_dir)/10_route.inputs flow/final.tcl $(common_flow))
+
+$(port_dir)/final.odb: $(port_dir)/final.inputs
+	$(call run_openroad,rrb_port,final,final.tcl)
+
+# Clock arrivals, one corner a session
+CLOCK_STAGE := 9_cts
+
+clock-report-rrb_port: $(port_dir)/$(CLOCK_STAGE).odb
+	@for corner in slow fast; do \
+	  echo "Reporting the clock tree of $(CLOCK_STAGE) at $$corner"; \
+	  LEVEL=rrb_port BUILD_DIR=$(port_dir) SDC_FILE=$(port_sdc) CORNER=$$corner \
+	    CLOCK_DB=$(port_dir)/$(CLOCK_STAGE).odb CLOCK_REPORT=$(port_dir)/reports/clock_$(CLOCK_STAGE)_$$corner.rpt \
+	    timeout 30m $(OPENROAD) scripts/clock_report.tcl \
+	    || exit 1; \
+	done
+
+# Views of the routed partition
+abstract-final-rrb_port: $(port_dir)/final.odb
+	$(MAKE) abstract-rrb_port ABSTRACT_SOURCE=final
+
+# Scan shift on the final netlist, and once on a cut chain
+scan-shift-rrb_port: $(port_dir)/final.odb
+	timeout 60m scripts/scan_shift.sh $(port_dir)/final.v $(port_dir)/reports/scan_chains.rpt $(port_dir)/scan_shift
+
+scan-shift-fails-rrb_port: $(port_dir)/final.odb
+	@mkdir -p $(port_dir)/scan_cut
+	LEVEL=rrb_port BUILD_DIR=$(port_dir) OUT_DIR=$(port_dir)/scan_cut \
+	  timeout 20m $(OPENROAD) tests/cases/scan_cut/cut_chain.tcl
+	@if timeout 60m scripts/scan_shift.sh $(port_dir)/scan_cut/final.v $(port_dir)/reports/scan_chains.rpt \
+	    $(port_dir)/scan_cut/shift | tee $(port_dir)/scan_cut/shift.txt; then \
+	  echo "FAIL: the scan shift passed a cut chain"; exit 1; \
+	elif ! grep -q "^FAIL chain" $(port_dir)/scan_cut/shift.txt; then \
+	  echo "FAIL: the scan shift failed, but not on a chain"; exit 1; \
+	else \
+	  echo "PASS: the scan shift rejected a cut chain"; \
+	fi
+
+stitch-rrb_port: $(port_dir)/8_scan_stitch.odb
+cts-rrb_port: $(port_dir)/9_cts.odb
+route-rrb_port: $(port_dir)/10_route.odb
+final-rrb_port: $(port_dir)/final.odb

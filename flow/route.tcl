@@ -1,0 +1,63 @@
+# Global and detailed routing
+
+source flow/platform.tcl
+source flow/util.tcl
+source flow/$::env(LEVEL).tcl
+set_thread_count 4
+set ::clock_tree_built 1
+open_stage 9_cts
+source flow/timing_setup.tcl
+set_propagated_clock [all_clocks]
+set report_dir $::env(BUILD_DIR)/reports
+set report $report_dir/10_route.rpt
+
+# Route globally and stop on any overflow
+set congestion $report_dir/congestion.rpt
+file delete $congestion
+global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $congestion -verbose
+set overflow 0
+if {[file exists $congestion]} {
+  set handle [open $congestion]
+  set overflow [regexp -all {<item>} [read $handle]]
+  close $handle
+}
+set handle [open $report w]
+puts $handle "Global route overflow markers: $overflow"
+close $handle
+puts "Global route overflow markers: $overflow"
+if {$overflow > 0} {
+  save_stage 10_global_route
+  error "global route left $overflow congested areas, see $congestion"
+}
+
+# Report timing on global-route parasitics
+estimate_parasitics -global_routing
+tee -quiet -append -file $report report_worst_slack -max
+tee -quiet -append -file $report report_worst_slack -min
+tee -quiet -append -file $report report_tns
+save_stage 10_global_route
+
+# Route in detail on the level's layers
+set drc_report $report_dir/route_drc.rpt
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $drc_report -droute_end_iter 64 -verbose 1
+set markers 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+set handle [open $report a]
+puts $handle "Detailed route violations: $markers"
+close $handle
+puts "Detailed route violations: $markers"
+
+# Check antennas by the technology rules
+check_antennas -report_file $report_dir/antenna.rpt
+
+# Fill the empty sites
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+save_stage 10_route

@@ -1,0 +1,268 @@
+# Scan chain stitching
+
+source flow/platform.tcl
+source flow/util.tcl
+source flow/$::env(LEVEL).tcl
+set_thread_count 4
+open_stage 7_place
+set block [ord::get_db_block]
+set report_dir $::env(BUILD_DIR)/reports
+file mkdir $report_dir
+
+# Follow a clock pin back through buffers, inverters and clock gates to its port
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Sort the flops of one domain by clock source
+set domains [dict create]
+set unscanned {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^([A-Z0-9]+x[0-9])_ASAP7} $master -> function] && $function in $unscanned_flops} {
+    lappend unscanned [list [$inst getName] $master]
+    continue
+  }
+  if {![string match SDF* $master]} {
+    continue
+  }
+  set source [clock_source [$inst findITerm CLK]]
+  if {$source eq ""} {
+    error "no clock port found behind [$inst getName]"
+  }
+  dict lappend domains $source $inst
+}
+dict for {source flops} $domains {
+  puts [format "Scan flops on %s: %d" $source [llength $flops]]
+}
+if {[lsort [dict keys $domains]] ne {core_clk rx_clk}} {
+  error "expected scan flops on core_clk and rx_clk only, found [dict keys $domains]"
+}
+
+# Give rx_clk one chain and share the others among core_clk flops
+set scan_ins [ports_matching {scan_in*}]
+set scan_outs [ports_matching {scan_out*}]
+set chain_count [llength $scan_ins]
+if {$chain_count != [llength $scan_outs] || $chain_count < 2} {
+  error "scan ports do not pair up: $scan_ins / $scan_outs"
+}
+set core_chains [expr {$chain_count - 1}]
+
+# Order a group of flops as a U, down the west half and up the east half, in bands
+proc serpentine {flops downward} {
+  set band 5.0
+  set keyed {}
+  foreach inst $flops {
+    lassign [location $inst] x y
+    set row [expr {int(floor($y / $band))}]
+    set rank [expr {$downward ? -$row : $row}]
+    set along [expr {($row % 2) ? -$x : $x}]
+    lappend keyed [list $rank $along $inst]
+  }
+  set ordered {}
+  foreach item [lsort -command compare_band $keyed] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc compare_band {a b} {
+  set rank [expr {[lindex $a 0] - [lindex $b 0]}]
+  if {$rank != 0} {
+    return $rank
+  }
+  return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : ([lindex $a 1] > [lindex $b 1] ? 1 : 0)}]
+}
+
+proc by_x {flops} {
+  set keyed {}
+  foreach inst $flops {
+    lappend keyed [list [lindex [location $inst] 0] $inst]
+  }
+  set sorted {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  return $sorted
+}
+
+proc u_order {flops} {
+  set sorted [by_x $flops]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [serpentine [lrange $sorted 0 [expr {$half - 1}]] 1] \
+                 [serpentine [lrange $sorted $half end] 0]]
+}
+
+# Split core_clk flops into stripes of equal count, west to east
+set chains {}
+set domain_of {}
+lappend chains [u_order [dict get $domains rx_clk]]
+lappend domain_of rx_clk
+set core_sorted [by_x [dict get $domains core_clk]]
+set total [llength $core_sorted]
+for {set index 0} {$index < $core_chains} {incr index} {
+  set first [expr {$index * $total / $core_chains}]
+  set last [expr {($index + 1) * $total / $core_chains - 1}]
+  lappend chains [u_order [lrange $core_sorted $first $last]]
+  lappend domain_of core_clk
+}
+
+# Move a synchronizer's first stage away from the end of a chain, since the
+# scan output would then leave the chip straight from a metastable flop.
+proc first_stage {inst} {
+  return [string match {*stage1*} [$inst getName]]
+}
+set fixed {}
+foreach chain $chains {
+  set end [expr {[llength $chain] - 1}]
+  set index $end
+  while {$index >= 0 && [first_stage [lindex $chain $index]]} {
+    incr index -1
+  }
+  if {$index < 0} {
+    error "a chain holds only synchronizer first stages"
+  }
+  if {$index != $end} {
+    set moved [lindex $chain $index]
+    set chain [concat [lreplace $chain $index $index] [list $moved]]
+  }
+  lappend fixed $chain
+}
+set chains $fixed
+
+# Give the westmost scan ports to the westmost chain
+proc chain_x {chain} {
+  set sum 0.0
+  foreach inst $chain {
+    set sum [expr {$sum + [lindex [location $inst] 0]}]
+  }
+  return [expr {$sum / [llength $chain]}]
+}
+set keyed {}
+foreach chain $chains domain $domain_of {
+  lappend keyed [list [chain_x $chain] $domain $chain]
+}
+set keyed [lsort -real -index 0 $keyed]
+
+# Remove the ties on scan_out, keeping the port buffers
+set tie_insts {}
+foreach name $scan_outs {
+  set net [[$block findBTerm $name] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "$name has no port buffer"
+  }
+  set input [$driver findITerm A]
+  set tie_net [$input getNet]
+  foreach iterm [$tie_net getITerms] {
+    if {[string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      lappend tie_insts [$iterm getInst]
+    }
+  }
+  $input disconnect
+  dict set port_buffer $name $driver
+}
+foreach tie [lsort -unique $tie_insts] {
+  set output [$tie findITerm L]
+  set tie_net [$output getNet]
+  if {[llength [$tie_net getITerms]] == 1} {
+    puts "Removing tie [$tie getName]"
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+}
+
+# Stitch each chain from scan_in to scan_out
+set handle [open $report_dir/scan_chains.rpt w]
+puts $handle [format "%-6s %-10s %-9s %-8s %-12s %s" chain clock flops length_um scan_in scan_out]
+set orders {}
+foreach item $keyed scan_in $scan_ins scan_out $scan_outs {
+  lassign $item x domain chain
+  set previous [[$block findBTerm $scan_in] getNet]
+  set previous_xy [lindex [[$block findBTerm $scan_in] getFirstPinLocation] 1]
+  set length 0.0
+  set last_xy {}
+  foreach inst $chain {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    set xy [location $inst]
+    if {$last_xy ne ""} {
+      set length [expr {$length + abs([lindex $xy 0] - [lindex $last_xy 0]) + abs([lindex $xy 1] - [lindex $last_xy 1])}]
+    }
+    set last_xy $xy
+  }
+  set buffer [dict get $port_buffer $scan_out]
+  [$buffer findITerm A] connect $previous
+  puts $handle [format "%-6d %-10s %-9d %-8.0f %-12s %s" [llength $orders] $domain [llength $chain] $length $scan_in $scan_out]
+  set names {}
+  foreach inst $chain {
+    lappend names [$inst getName]
+  }
+  lappend orders [list $scan_in $scan_out $domain $names]
+  puts [format "Chain %s to %s: %d flops on %s, %.0f um" $scan_in $scan_out [llength $chain] $domain $length]
+}
+
+# List what stays off the chains
+puts $handle ""
+puts $handle "Unscanned flops (asynchronous reset, no scan twin):"
+foreach item $unscanned {
+  puts $handle "  [lindex $item 0] [lindex $item 1]"
+}
+puts "Unscanned flops: [llength $unscanned]"
+
+# Write the order of each chain, scan_in first
+foreach order $orders {
+  lassign $order scan_in scan_out domain names
+  puts $handle ""
+  puts $handle "Chain $scan_in to $scan_out on $domain, [llength $names] flops:"
+  foreach name $names {
+    puts $handle "  $name"
+  }
+}
+close $handle
+
+global_connect
+save_stage 8_scan_stitch

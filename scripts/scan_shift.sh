@@ -1,0 +1,106 @@
+#!/usr/bin/env bash
+# Scan shift through every chain of the partition netlist
+set -euo pipefail
+
+netlist=$1
+chains=$2
+out_dir=$3
+top=rrb_port
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+mkdir -p "$out_dir"
+
+# Read chain lengths from the stitching report
+echo "Reading chain lengths from $chains"
+plusargs=()
+count=0
+while read -r index clock flops length scan_in scan_out; do
+  bit=${scan_in//[^0-9]/}
+  plusargs+=("+length$bit=$flops")
+  echo "  $scan_in to $scan_out: $flops flops on $clock"
+  count=$((count + 1))
+done < <(grep -E '^[0-9]+ +[a-z_]+ +[0-9]+ ' "$chains")
+if [ "$count" -eq 0 ]; then
+  echo "FAIL no chains found in $chains"
+  exit 1
+fi
+
+# Generate cell models from the kit's Liberty functions, for the cells that the netlist uses
+echo "Writing cell models into $out_dir/cells.v"
+"${PYTHON_EXE:-python3}" - "$netlist" "$out_dir/cells.v" "$lib_dir" <<'PYTHON'
+import glob, gzip, re, sys
+
+netlist, output, lib_dir = sys.argv[1:4]
+used = set(re.findall(r'^\s*([A-Za-z][A-Za-z0-9_]*ASAP7_75t_[A-Z]+|fakeram7_\w+)\s+\S+\s*\(', open(netlist).read(), re.M))
+print(f"  {len(used)} cell types in the netlist")
+
+cells = {}
+for path in sorted(glob.glob(f"{lib_dir}/asap7sc7p5t_*_TT_nldm_*.lib*")):
+    text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
+    starts = [(m.start(), m.group(1)) for m in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text)]
+    for (start, name), following in zip(starts, starts[1:] + [(len(text), None)]):
+        if name not in used or name in cells:
+            continue
+        body = text[start:following[0]]
+        pins = []
+        for pin in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{', body):
+            rest = body[pin.end():pin.end() + 4000]
+            rest = rest[:re.search(r'\bpin\s*\(|$', rest).start()] if re.search(r'\bpin\s*\(', rest) else rest
+            direction = re.search(r'direction\s*:\s*"?(\w+)', rest).group(1)
+            function = re.search(r'\bfunction\s*:\s*"([^"]+)"', rest)
+            pins.append((pin.group(1), direction, function.group(1) if function else None))
+        cells[name] = pins
+
+def verilog(expression):
+    expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+    return re.sub(r'\)\s*\(', ') & (', expression)
+
+lines = ["`timescale 1ns/1ps", ""]
+for name in sorted(used):
+    if name.startswith("fakeram"):
+        # Macros hold no scan flops, so their read data is held at zero
+        lines += [f"module {name} (input clk, input ce_in, input we_in, input [7:0] addr_in,",
+                  "  input [31:0] wd_in, output [31:0] rd_out);", "  assign rd_out = 32'b0;", "endmodule", ""]
+        continue
+    if name not in cells:
+        sys.exit(f"FAIL no Liberty cell for {name}")
+    pins = cells[name]
+    ports = ", ".join(f"{'input' if d == 'input' else 'output'} {p}" for p, d, f in pins)
+    lines.append(f"module {name} ({ports});")
+    if name.startswith("SDFH") or name.startswith("SDFL"):
+        edge = "posedge" if name.startswith("SDFH") else "negedge"
+        lines += ["  reg state;", f"  always @({edge} CLK) state <= #0.05 SE ? SI : D;", "  assign QN = ~state;"]
+    elif name.startswith("DFFH") or name.startswith("DFFL"):
+        edge = "posedge" if name.startswith("DFFH") else "negedge"
+        lines += ["  reg state;", f"  always @({edge} CLK) state <= #0.05 D;", "  assign QN = ~state;"]
+    elif name.startswith("DFFASRHQN"):
+        lines += ["  reg state;",
+                  "  always @(posedge CLK or negedge RESETN or negedge SETN)",
+                  "    if (!RESETN) state <= #0.05 1'b0;",
+                  "    else if (!SETN) state <= #0.05 1'b1;",
+                  "    else state <= #0.05 D;",
+                  "  assign QN = ~state;"]
+    elif name.startswith("ICG"):
+        lines += ["  reg open;", "  always @(CLK or ENA or SE) if (!CLK) open = ENA | SE;", "  assign GCLK = CLK & open;"]
+    else:
+        for pin, direction, function in pins:
+            if direction == "output":
+                if function is None:
+                    sys.exit(f"FAIL {name}/{pin} has no function")
+                lines.append(f"  assign {pin} = {verilog(function)};")
+    lines += ["endmodule", ""]
+open(output, "w").write("\n".join(lines))
+PYTHON
+
+# Compile and run the shift
+echo "Compiling $netlist"
+iverilog -g2012 -o "$out_dir/shift.vvp" -s scan_shift_tb -DDUT=$top \
+  "$out_dir/cells.v" "$netlist" tb/scan_shift_tb.sv 2> "$out_dir/compile.log" \
+  || { tail -n 20 "$out_dir/compile.log"; echo "FAIL compile"; exit 1; }
+echo "Shifting"
+vvp -n "$out_dir/shift.vvp" "${plusargs[@]}" | tee "$out_dir/shift.log"
+passed=$(grep -c '^PASS chain' "$out_dir/shift.log" || true)
+if grep -q '^FAIL' "$out_dir/shift.log" || [ "$passed" -ne "$count" ]; then
+  echo "FAIL scan shift: $passed of $count chains passed"
+  exit 1
+fi
+echo "PASS scan shift: $count chains"

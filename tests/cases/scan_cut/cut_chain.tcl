@@ -1,0 +1,48 @@
+# Cut one scan chain
+
+source flow/platform.tcl
+source flow/util.tcl
+source flow/$::env(LEVEL).tcl
+read_views slow
+set source_db [expr {[info exists ::env(CUT_DB)] ? $::env(CUT_DB) : "$::env(BUILD_DIR)/final.odb"}]
+read_db $source_db
+set block [ord::get_db_block]
+
+# Find the next scan input along a net, through hold buffers
+proc next_scan_input {net} {
+  set pending [list $net]
+  for {set depth 0} {$depth < 8 && [llength $pending] > 0} {incr depth} {
+    set following {}
+    foreach candidate $pending {
+      foreach iterm [$candidate getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return $iterm
+        }
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend following [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set pending $following
+  }
+  error "no scan input found after [$net getName]"
+}
+
+# Walk 100 flops down chain 1 and leave the next scan input undriven
+set net [[$block findBTerm {scan_in[1]}] getNet]
+for {set step 0} {$step < 100} {incr step} {
+  set scan_input [next_scan_input $net]
+  set net [[[$scan_input getInst] findITerm QN] getNet]
+}
+set scan_input [next_scan_input $net]
+puts "Cutting the chain at [[$scan_input getInst] getName]/SI"
+$scan_input disconnect
+$scan_input connect [odb::dbNet_create $block scan_cut]
+
+file mkdir $::env(OUT_DIR)
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(OUT_DIR)/final.v
+puts "Wrote $::env(OUT_DIR)/final.v"
