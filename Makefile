@@ -150,3 +150,11 @@ ci-flow: $(BUILD)/rrb_port/6_global_place.odb
 	$(MAKE) check-floorplan-fails
 
 FORCE:
+
+# Continuous integration: the checks that every change must pass
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# Back-end stages of the partition
+-include flow/backend.mk

@@ -31,8 +31,8 @@ step() {
 step lock signoff lock
 
 # Design, testbench and mutants at both levels
-step port-function signoff run signoff/rrb_port.toml --only lock,design,bench --out build/ci/signoff_port
-step top-function signoff run signoff/bitonto_rrb.toml --only lock,design,bench --out build/ci/signoff_top
+step port-function signoff run signoff/rrb_port.toml --only lock,design,bench,mutants --out build/ci/signoff_port
+step top-function signoff run signoff/bitonto_rrb.toml --only lock,design,bench,mutants --out build/ci/signoff_top
 
 # Partition through global placement, with the floorplan and scan check
 step port-flow make ci-flow
