@@ -14,3 +14,5 @@ ports in ASAP7. These pages describe the block.
   and how each is covered.
 * `Integration <integration.rst>`_ tells you how to place, clock, reset,
   power and configure the block.
+* `Verification <verification.rst>`_ gives the testbench runs, their
+  figures, the mutant survivors and the project's own checks.
