@@ -8,7 +8,7 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 # Configuration clock. The divider in the clock root enables its gate on every second core
 # cycle, so the gate passes the high half of that cycle (edges 1, 2 and 5 of core_clk).
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges {1 2 5} \
-  [get_pins u_clock_root.u_cfg_gate.u_icg/GCLK]
+  [get_pins u_clock_root/u_cfg_gate.u_icg/GCLK]
 set_clock_uncertainty -setup 53 [get_clocks cfg_clk]
 set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
 
@@ -78,6 +78,10 @@ set_output_delay {*}$cfg_outside -min 0 $axi_out
 set_input_delay {*}$core_outside -max 444 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 
+# Scan outputs follow the last register of each chain, also at half a core period
+set_output_delay {*}$core_outside -max 444 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
 # Core and configuration resets. The pins are asynchronous and reach only the reset
 # synchronizers in the clock root, so their wires are bounded to one core period and their
 # removal checks are dropped.
@@ -85,6 +89,10 @@ set_max_delay 888.889 -ignore_clock_latency -from [get_ports {core_rst_n cfg_rst
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # Receive resets. Each pin passes straight to its partition's receive reset synchronizer and
-# is bounded as above.
+# is bounded as above. It is launched on its own receive clock, because the partition checks
+# it against that clock.
+foreach port {0 1 2 3} {
+  set_input_delay {*}[at_mean_arrival rx_clk$port] 0 [get_ports rx_rst_n$port]
+}
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rx_rst_n*]
 set_false_path -hold -from [get_ports rx_rst_n*]

@@ -70,6 +70,12 @@ set_output_delay {*}$core_outside -min 0 $top_out
 set_input_delay {*}$core_outside -max 444 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 
+# Scan outputs carry the last flop of each chain once the chains are stitched. The top
+# registers nothing from them in this mode, so they get the same inner budget, which also
+# gives the abstract an arc for the top's own scan_out ports.
+set_output_delay {*}$core_outside -max 444 [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+
 # Receive reset. The pin is asynchronous and reaches only the receive reset synchronizer, so
 # its wire is bounded to one core period and its removal check is dropped.
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rx_rst_n]

@@ -17,10 +17,13 @@ set partition_channel 10.368
 set partition_gap_south 8.64
 set side_margin 12.096
 set band_height 60.0
-set pair_channel 32.0
 set core_margin 1.08
 set macro_halo 2.0
-set pair_channel_density 50
+
+# A pair's 2,136 um2 of cells fill 50.9 um beside the 84 um banks at half density, and the
+# channel adds both halos. The floorplan stops if the netlist outgrows it.
+set pair_channel 55.296
+set pair_channel_density 0.50
 
 # Pins: per column on the north and south edges, the rest west and at the north centre
 set column_north_pins {{ingN_*}}

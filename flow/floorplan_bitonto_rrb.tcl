@@ -54,6 +54,28 @@ foreach name $partitions index {0 1 2 3} {
   lappend column_centres [expr {$x + $partition_width / 2}]
 }
 
+# Check the pair channel against the largest pair's standard cells
+set pair_area 0.0
+foreach pair {0 1 2 3} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match "u_pair$pair/*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      set area [expr {$area + [master_area $inst]}]
+    }
+  }
+  set pair_area [expr {max($pair_area, $area)}]
+}
+set channel_density [expr {$pair_area / (($pair_channel - 2 * $macro_halo) * $bank_height)}]
+set pair_gap [expr {$column_pitch - 2 * $bank_width - $pair_channel}]
+puts [format "Pair cells %.0f um2, channel %.3f um at density %.2f, gap between pairs %.3f um" \
+  $pair_area $pair_channel $channel_density $pair_gap]
+if {$channel_density > $pair_channel_density + 0.02} {
+  error "the pair channel of $pair_channel um is too narrow for $pair_area um2 of cells"
+}
+if {$pair_gap < 2 * $macro_halo} {
+  error "pair channels of $pair_channel um leave no room between the pairs"
+}
+
 # Place each bank pair along the north edge over its column, pins toward the pair's channel
 set core_top [expr {$die_height - $core_margin}]
 set bank_y [expr {floor(($core_top - $bank_height) / 0.432) * 0.432}]
@@ -62,17 +84,24 @@ foreach {west east} $banks centre $column_centres {
   set east_x [snap [expr {$centre + $pair_channel / 2}] 0.432]
   place_macro -macro_name $west -location [list $west_x $bank_y] -orientation MY
   place_macro -macro_name $east -location [list $east_x $bank_y] -orientation R0
-
-  # Hold the pair's channel to about half density
-  set channel_x0 [expr {$west_x + $bank_width + $macro_halo}]
-  set channel_x1 [expr {$east_x - $macro_halo}]
-  create_blockage -region [list $channel_x0 $bank_y $channel_x1 $core_top] -max_density $pair_channel_density
 }
 set band [expr {$bank_y - $partition_gap_south - $partition_height}]
 puts [format "Band between banks and partitions %.2f um" $band]
 
 # Cut rows under the partitions, the banks and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Block placement over every macro and its halo, so that global placement leaves no cell
+# there for legalization to move
+set core [$block getCoreArea]
+foreach name [concat $partitions $banks] {
+  set box [[$block findInst $name] getBBox]
+  create_blockage -region [list \
+    [expr {max([microns [$box xMin]] - $macro_halo, [microns [$core xMin]])}] \
+    [expr {max([microns [$box yMin]] - $macro_halo, [microns [$core yMin]])}] \
+    [expr {min([microns [$box xMax]] + $macro_halo, [microns [$core xMax]])}] \
+    [expr {min([microns [$box yMax]] + $macro_halo, [microns [$core yMax]])}]]
+}
 
 # Place pins, column interfaces above and below their column
 set die [$block getDieArea]

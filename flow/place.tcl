@@ -16,6 +16,9 @@ repair_design
 # Legalize, then repair setup at the slow corner
 detailed_placement
 estimate_parasitics -placement
+puts "Before setup repair"
+report_worst_slack -max
+report_tns
 repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement
 optimize_mirroring
