@@ -34,8 +34,11 @@ modes = ["func"]
 input_ns = [0.0, 0.444]
 driver = "BUFx2_ASAP7_75t_R"
 
+# Scan outputs in functional mode carry the last flop of a chain, which nothing samples
 [[timing.port]]
 name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.444]
 load_ff = 10
 
 # In shift mode every data pin is timed on scan_clk

@@ -63,6 +63,8 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.444]
 load_ff = 10
 
 # In shift mode every data pin is timed on scan_clk
