@@ -76,6 +76,12 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 444 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
+# The receive chain ends on an rx_clk flop, and the stitch order decides which scan_out it
+# drives. Bound every scan output's path to one core period from either clock, and drop
+# hold, because in this mode the pin carries no data that anyone samples.
+set_max_delay 888.889 -ignore_clock_latency -to [get_ports scan_out*]
+set_false_path -hold -to [get_ports scan_out*]
+
 # Receive reset. The pin is asynchronous and reaches only the receive reset synchronizer, so
 # its wire is bounded to one core period and its removal check is dropped.
 set_max_delay 888.889 -ignore_clock_latency -from [get_ports rx_rst_n]

@@ -98,6 +98,10 @@ foreach item $macro_clocks {
   puts [format "Macro %s clocked from %s, driver %.1f um away" [$inst getName] [$best getName] [microns $best_distance]]
 }
 
+# Stitch the chains again along the leaves of the tree
+set restitch 1
+source flow/scan_stitch.tcl
+
 # Read the constraints again with the tree built, so port budgets count from
 # the registers' mean arrival.
 set ::clock_tree_built 1
@@ -112,6 +116,10 @@ unset_case_analysis [get_ports scan_en]
 # functional mode. That path exists only in shift, on scan_clk, so drop it here to
 # keep repair off a core_clk to rx_clk window that never occurs.
 set_false_path -from [get_ports scan_in*] -to [get_clocks rx_clk]
+
+# The same holds at the other end, where the rx_clk chain leaves by a scan_out port
+# that the SDC times on core_clk.
+set_false_path -from [get_clocks rx_clk] -to [get_ports scan_out*]
 
 # Keep the tree before repair, so a failed repair can restart from it
 estimate_parasitics -placement
@@ -141,7 +149,7 @@ foreach corner {slow fast} {
   puts $handle "Corner $corner"
   close $handle
   report_checks -path_delay max -corner $corner -format end >> $report
-  tee -quiet -append -file $report report_clock_skew -corner $corner
+  report_clock_skew -corner $corner >> $report
   report_checks -path_delay min -corner $corner -group_path_count 3 >> $report
 }
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded >> $report

@@ -32,15 +32,14 @@ if {$overflow > 0} {
 
 # Report timing on global-route parasitics
 estimate_parasitics -global_routing
-tee -quiet -append -file $report report_worst_slack -max
-tee -quiet -append -file $report report_worst_slack -min
-tee -quiet -append -file $report report_tns
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
 save_stage 10_global_route
 
-# Route in detail on the level's layers
+# Route in detail on the layers that set_routing_layers gave
 set drc_report $report_dir/route_drc.rpt
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $drc_report -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
 set markers 0
 if {[file exists $drc_report]} {
   set handle [open $drc_report]

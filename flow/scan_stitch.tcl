@@ -1,10 +1,14 @@
 # Scan chain stitching
 
-source flow/platform.tcl
-source flow/util.tcl
-source flow/$::env(LEVEL).tcl
-set_thread_count 4
-open_stage 7_place
+# The clock tree script sources this file again once the tree is built, with
+# restitch set, so that the chains follow the new leaves.
+if {![info exists restitch]} {
+  source flow/platform.tcl
+  source flow/util.tcl
+  source flow/$::env(LEVEL).tcl
+  set_thread_count 4
+  open_stage 7_place
+}
 set block [ord::get_db_block]
 set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
@@ -84,62 +88,81 @@ if {$chain_count != [llength $scan_outs] || $chain_count < 2} {
 }
 set core_chains [expr {$chain_count - 1}]
 
-# Order a group of flops as a U, down the west half and up the east half, in bands
-proc serpentine {flops downward} {
-  set band 5.0
-  set keyed {}
-  foreach inst $flops {
-    lassign [location $inst] x y
+# Order {x y item} triples along bands of a given height, alternating direction
+proc serpentine {keyed band} {
+  set ranked {}
+  foreach entry $keyed {
+    lassign $entry x y item
     set row [expr {int(floor($y / $band))}]
-    set rank [expr {$downward ? -$row : $row}]
     set along [expr {($row % 2) ? -$x : $x}]
-    lappend keyed [list $rank $along $inst]
+    lappend ranked [list $row $along $item]
   }
   set ordered {}
-  foreach item [lsort -command compare_band $keyed] {
-    lappend ordered [lindex $item 2]
+  foreach entry [lsort -real -index 1 $ranked] {
+    lappend ordered $entry
   }
+  set result {}
+  foreach entry [lsort -integer -index 0 $ordered] {
+    lappend result [lindex $entry 2]
+  }
+  return $result
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Keep the flops of one clock leaf together, since a hop between leaves adds
+# their skew to the hold check of the scan input. Leaves are visited along
+# bands by their centre, and each leaf is entered from the end nearer the
+# previous flop.
+proc leaf_order {flops} {
+  set leaves [dict create]
+  foreach inst $flops {
+    set net [[$inst findITerm CLK] getNet]
+    dict lappend leaves [$net getName] $inst
+  }
+  set keyed {}
+  dict for {name members} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [location $inst] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $members]
+    lappend keyed [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $members]
+  }
+  set ordered {}
+  set last {}
+  foreach members [serpentine $keyed 12.0] {
+    set placed {}
+    foreach inst $members {
+      lappend placed [concat [location $inst] [list $inst]]
+    }
+    set group [serpentine $placed 4.0]
+    if {$last ne "" && [distance $last [location [lindex $group end]]] < [distance $last [location [lindex $group 0]]]} {
+      set group [lreverse $group]
+    }
+    set ordered [concat $ordered $group]
+    set last [location [lindex $group end]]
+  }
+  puts [format "Ordered %d flops over %d clock leaves" [llength $flops] [dict size $leaves]]
   return $ordered
 }
 
-proc compare_band {a b} {
-  set rank [expr {[lindex $a 0] - [lindex $b 0]}]
-  if {$rank != 0} {
-    return $rank
-  }
-  return [expr {[lindex $a 1] < [lindex $b 1] ? -1 : ([lindex $a 1] > [lindex $b 1] ? 1 : 0)}]
-}
-
-proc by_x {flops} {
-  set keyed {}
-  foreach inst $flops {
-    lappend keyed [list [lindex [location $inst] 0] $inst]
-  }
-  set sorted {}
-  foreach item [lsort -real -index 0 $keyed] {
-    lappend sorted [lindex $item 1]
-  }
-  return $sorted
-}
-
-proc u_order {flops} {
-  set sorted [by_x $flops]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [serpentine [lrange $sorted 0 [expr {$half - 1}]] 1] \
-                 [serpentine [lrange $sorted $half end] 0]]
-}
-
-# Split core_clk flops into stripes of equal count, west to east
+# Cut the core_clk order into chains of equal length
 set chains {}
 set domain_of {}
-lappend chains [u_order [dict get $domains rx_clk]]
+lappend chains [leaf_order [dict get $domains rx_clk]]
 lappend domain_of rx_clk
-set core_sorted [by_x [dict get $domains core_clk]]
-set total [llength $core_sorted]
+set core_order [leaf_order [dict get $domains core_clk]]
+set total [llength $core_order]
 for {set index 0} {$index < $core_chains} {incr index} {
   set first [expr {$index * $total / $core_chains}]
   set last [expr {($index + 1) * $total / $core_chains - 1}]
-  lappend chains [u_order [lrange $core_sorted $first $last]]
+  lappend chains [lrange $core_order $first $last]
   lappend domain_of core_clk
 }
 
@@ -264,5 +287,7 @@ foreach order $orders {
 }
 close $handle
 
-global_connect
-save_stage 8_scan_stitch
+if {![info exists restitch]} {
+  global_connect
+  save_stage 8_scan_stitch
+}
