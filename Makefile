@@ -102,8 +102,10 @@ $(foreach level,rrb_port bitonto_rrb,$(eval $(call level_rules,$(level))))
 
 $(BUILD)/bitonto_rrb/2_floorplan.inputs: $(BUILD)/rrb_port/rrb_port.lef
 
-# Abstract of the partition, one corner per session, from the latest stage that exists
-ABSTRACT_SOURCE := 7_place
+# Abstract of the partition, one corner per session. Write it from the clock-tree database,
+# because a placed database has no tree and its model then carries the delay of the
+# unbuffered gated clock net (4.6 ns at SS) as the block's clock latency.
+ABSTRACT_SOURCE := 9_cts
 
 $(BUILD)/rrb_port/abstract.inputs: $(BUILD)/rrb_port/$(ABSTRACT_SOURCE).odb FORCE
 	$(call record_inputs,$(BUILD)/rrb_port/$(ABSTRACT_SOURCE).inputs flow/abstract.tcl $(common_flow) $(call sdc_file,rrb_port))
@@ -158,3 +160,9 @@ ci:
 
 # Back-end stages of the partition
 -include flow/backend.mk
+
+# Reduced layout pictures for runs/, made from each level's placement picture
+.PHONY: runs-pictures
+runs-pictures: $(BUILD)/rrb_port/layout.png $(BUILD)/bitonto_rrb/layout.png
+	convert $(BUILD)/rrb_port/layout.png -resize 480x -colors 64 -strip runs/rrb_port_place.png
+	convert $(BUILD)/bitonto_rrb/layout.png -resize 640x -colors 64 -strip runs/bitonto_rrb_place.png

@@ -78,6 +78,11 @@ set_output_delay {*}$cfg_outside -min 0 $axi_out
 set_input_delay {*}$core_outside -max 444 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 
+# The partitions' timing views keep an arc from scan_in to their chains' first flops, but
+# inside them scan_en holds every scan mux on its functional input in this mode, so no data
+# moves from a scan_in pin into a partition. Cut only those arcs.
+set_false_path -from [get_ports scan_in*] -to [get_pins u_port*/scan_in*]
+
 # Scan outputs follow the last register of each chain, also at half a core period
 set_output_delay {*}$core_outside -max 444 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
