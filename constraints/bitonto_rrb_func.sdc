@@ -83,9 +83,24 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 # moves from a scan_in pin into a partition. Cut only those arcs.
 set_false_path -from [get_ports scan_in*] -to [get_pins u_port*/scan_in*]
 
-# Scan outputs follow the last register of each chain, also at half a core period
-set_output_delay {*}$core_outside -max 444 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Scan outputs follow the last register of each chain, also at half a core period. The
+# first chain of each partition is its receive chain, so the top's scan_out[4N+4] is timed
+# on rx_clkN.
+set receive_chain_outs {}
+foreach port {0 1 2 3} {
+  set receive_chain_out [get_ports "scan_out\[[expr {4 * $port + 4}]\]"]
+  lappend receive_chain_outs [get_full_name $receive_chain_out]
+  set_output_delay {*}[at_mean_arrival rx_clk$port] -max 444 $receive_chain_out
+  set_output_delay {*}[at_mean_arrival rx_clk$port] -min 0 $receive_chain_out
+}
+set core_chain_outs {}
+foreach scan_out [get_ports scan_out*] {
+  if {[get_full_name $scan_out] ni $receive_chain_outs} {
+    lappend core_chain_outs $scan_out
+  }
+}
+set_output_delay {*}$core_outside -max 444 $core_chain_outs
+set_output_delay {*}$core_outside -min 0 $core_chain_outs
 
 # Core and configuration resets. The pins are asynchronous and reach only the reset
 # synchronizers in the clock root, so their wires are bounded to one core period and their

@@ -72,15 +72,13 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 
 # Scan outputs carry the last flop of each chain once the chains are stitched. The top
 # registers nothing from them in this mode, so they get the same inner budget, which also
-# gives the abstract an arc for the top's own scan_out ports.
-set_output_delay {*}$core_outside -max 444 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
-
-# The receive chain ends on an rx_clk flop, and the stitch order decides which scan_out it
-# drives. Bound every scan output's path to one core period from either clock, and drop
-# hold, because in this mode the pin carries no data that anyone samples.
-set_max_delay 888.889 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -to [get_ports scan_out*]
+# gives the abstract an arc for the top's own scan_out ports. The receive chain ends at
+# scan_out[0] (flow/scan_stitch.tcl), so that pin is timed on rx_clk.
+set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core_outside -max 444 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_output_delay {*}$rx_outside -max 444 [get_ports {scan_out[0]}]
+set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[0]}]
 
 # Receive reset. The pin is asynchronous and reaches only the receive reset synchronizer, so
 # its wire is bounded to one core period and its removal check is dropped.

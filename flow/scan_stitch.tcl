@@ -189,7 +189,8 @@ foreach chain $chains {
 }
 set chains $fixed
 
-# Give the westmost scan ports to the westmost chain
+# Give scan_in[0] and scan_out[0] to the receive chain, which the constraints
+# time on rx_clk, and the other ports to the core chains from west to east
 proc chain_x {chain} {
   set sum 0.0
   foreach inst $chain {
@@ -197,11 +198,12 @@ proc chain_x {chain} {
   }
   return [expr {$sum / [llength $chain]}]
 }
-set keyed {}
-foreach chain $chains domain $domain_of {
-  lappend keyed [list [chain_x $chain] $domain $chain]
+set core_keyed {}
+foreach chain [lrange $chains 1 end] domain [lrange $domain_of 1 end] {
+  lappend core_keyed [list [chain_x $chain] $domain $chain]
 }
-set keyed [lsort -real -index 0 $keyed]
+set keyed [concat [list [list 0.0 [lindex $domain_of 0] [lindex $chains 0]]] \
+  [lsort -real -index 0 $core_keyed]]
 
 # Remove the ties on scan_out, keeping the port buffers
 set tie_insts {}
