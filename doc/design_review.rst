@@ -136,6 +136,19 @@ found.
        and a cfg reset cancels an access handed to the core
      - ``reset_core``, ``csr_access``
 
+Status of the coverage
+----------------------
+
+The testbench runs named above all pass on the current RTL, and the
+return-bus assertion of R1 held in every run. The protocol models cover R1
+and R3 at a reduced size (see Protocol models). The four-state reset check
+covers R4 on the RTL; the gate-level runs of sign-off need the final
+netlist and have not run. For R7 the channels are sized at half density
+and the top's placement finishes, but the cells of the outer pairs sit
+near the die centre, and the top has not been routed. The static IR runs
+of R8 and R12 and the flat timing of R9 are not built yet. Each open item
+is listed with the sign-off items.
+
 Cases that held
 ---------------
 
