@@ -527,9 +527,9 @@ pins thus line up.
 The sizes rest on the macro outlines and on cell counts before synthesis
 (estimate).
 
-The first synthesis moved them. A partition synthesizes to 34,412 cells,
-about 4,500 um2 once each flop is counted at its scan twin's area, so its
-core at 52% is 121.8 x 99.9 um. A bank pair's channel logic is about
+The first synthesis moved them. A partition synthesizes to 34,412 cells.
+With each flop counted at its scan twin's area, cells and macros come to
+about 6,330 um2, so its core at 52% is 121.8 x 99.9 um. A bank pair's channel logic is about
 2,136 um2, which at half density beside the 84 um macros needs
 2,136 / 0.5 / 84 = 50.9 um, plus 2 um of halo on each side: 55.3 um on
 the 0.864 um placement grid. A pair is then 2 x 33.25 + 55.3 = 121.8 um
