@@ -21,8 +21,10 @@ routing, the top's clock tree and routing, the GDS and the whole
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless a row names another run. Placed
-timing is at SS (0.63 V, 100 C) with 5% derates, 27 ps of setup
+The RTL has not changed since commit `d61318f`, and every figure below
+comes from runs on that RTL, recorded in `runs/` under the run named in
+each row; the testbench and mutant figures come from `make ci` on commit
+`83e4520`. Placed timing is at SS (0.63 V, 100 C) with 5% derates, 27 ps of setup
 uncertainty, ideal clocks and estimated wire parasitics, so it is not a
 sign-off figure.
 
@@ -86,7 +88,7 @@ fakeram macros are used where they lie under `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, testbench and mutants at both levels, the partition's flow through global placement with the floorplan check, `signoff --early` at both levels, and the project's own checks. `.ci/run` calls it. |
+| `make ci` | The test command: lock, design, testbench and mutants at both levels, the partition's flow through global placement with the floorplan check, `signoff --early` at both levels, and the project's own checks, in about 28 minutes. `.ci/run` calls it. |
 | `make place-rrb_port` | Synthesis, floorplan, grid, taps, scan swap and placement of the partition |
 | `make abstract-rrb_port` | The partition's LEF and Liberty, one corner per session |
 | `make place-bitonto_rrb` | The top, with the partition's abstract |
