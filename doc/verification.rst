@@ -57,7 +57,7 @@ overflow.
 Results
 -------
 
-The figures below come from ``signoff run --only design,bench,mutants``
+The figures below come from ``signoff run --only design,bench,coverage,mutants``
 at both levels on the RTL of the commit that the README names.
 
 .. list-table::
@@ -72,6 +72,12 @@ at both levels on the RTL of the commit that the README names.
    * - ``nak_replay_cycles``
      - 13 or less
      - 12
+   * - Line and branch coverage, ``bitonto_rrb``
+     - 90% each
+     - 98.6%, 97.5%
+   * - Line and branch coverage, ``rrb_port``
+     - 90% each
+     - 99.1%, 98.2%
    * - Mutants, ``bitonto_rrb``
      - 26 of 30, 14 of 20 in control
      - 27 of 30, 18 of 20

@@ -30,9 +30,9 @@ step() {
 # Locked limits
 step lock signoff lock
 
-# Design, testbench and mutants at both levels
-step port-function signoff run signoff/rrb_port.toml --only lock,design,bench,mutants --out build/ci/signoff_port
-step top-function signoff run signoff/bitonto_rrb.toml --only lock,design,bench,mutants --out build/ci/signoff_top
+# Design, testbench, coverage and mutants at both levels
+step port-function signoff run signoff/rrb_port.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_port
+step top-function signoff run signoff/bitonto_rrb.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
 # Partition through global placement, with the floorplan and scan check
 step port-flow make ci-flow

@@ -39,6 +39,8 @@ sign-off figure.
 | Cells, bitonto_rrb | 34,000 planned in the limits, 51,000 allowed | 48,564 after synthesis | T2 |
 | SLVT share | 25% of instances or less | 19.1% (rrb_port, placed) | P3 |
 | Starting utilization, rrb_port | 52% | 52% | P3 |
+| Line and branch coverage, bitonto_rrb | 90% each | 98.6% lines, 97.5% branches | bench |
+| Line and branch coverage, rrb_port | 90% each | 99.1% lines, 98.2% branches | bench |
 | Mutants caught, bitonto_rrb | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench |
 | Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | passed (2 and 6 survivors listed) | bench |
 | core_clk insertion, rrb_port | 595 ps or less | 334 to 388 ps at SS (tree, placement wires) | P4 |
@@ -53,7 +55,7 @@ sign-off figure.
 Closed: the specification and interface, the design review table, both
 Murphi models (`make model`), the full RTL of both levels, the testbench
 and its reference model (twelve runs, all passing, mutants caught above
-the bars at both levels), constraints for the `func` and `shift` modes at
+the bars at both levels, coverage above 97% and in CI), constraints for the `func` and `shift` modes at
 both levels, the flow through placement of both levels with the floorplan
 check, and the four-state reset and SLVT share checks.
 
@@ -74,7 +76,6 @@ Open, each listed in `signoff/pending`:
 - The protocol model of the replay pipeline passes only at a reduced size
   where the caught-frame lead is a whole frame, so it does not confirm the
   lead of 12 lines; the testbench's `catch_up` run measures it.
-- Coverage is not yet in CI.
 
 ## Tools
 
@@ -88,7 +89,7 @@ fakeram macros are used where they lie under `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lock, design, testbench and mutants at both levels, the partition's flow through global placement with the floorplan check, `signoff --early` at both levels, and the project's own checks, in about 28 minutes. `.ci/run` calls it. |
+| `make ci` | The test command: lock, design, testbench, coverage and mutants at both levels, the partition's flow through global placement with the floorplan check, `signoff --early` at both levels, and the project's own checks, in about 28 minutes. `.ci/run` calls it. |
 | `make place-rrb_port` | Synthesis, floorplan, grid, taps, scan swap and placement of the partition |
 | `make abstract-rrb_port` | The partition's LEF and Liberty, one corner per session |
 | `make place-bitonto_rrb` | The top, with the partition's abstract |
