@@ -79,10 +79,10 @@ $(BUILD)/$(1)/5_scan.odb: $(BUILD)/$(1)/5_scan.inputs
 	$$(call run_openroad,$(1),5_scan,scan.tcl)
 
 $(BUILD)/$(1)/6_global_place.inputs: $(BUILD)/$(1)/5_scan.odb FORCE
-	$$(call record_inputs,$(BUILD)/$(1)/5_scan.inputs flow/global_place.tcl flow/timing_setup.tcl flow/$(1).tcl $(common_flow) $$(call sdc_file,$(1)))
+	$$(call record_inputs,$(BUILD)/$(1)/5_scan.inputs flow/global_place.tcl flow/timing_setup.tcl flow/$(1).tcl $(common_flow) $$(call sdc_file,$(1)) $(global_place_inputs_$(1)))
 
 $(BUILD)/$(1)/6_global_place.odb: $(BUILD)/$(1)/6_global_place.inputs
-	$$(call run_openroad,$(1),6_global_place,global_place.tcl)
+	$$(call run_openroad,$(1),6_global_place,$(or $(global_place_script_$(1)),global_place.tcl))
 
 $(BUILD)/$(1)/7_place.inputs: $(BUILD)/$(1)/6_global_place.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/6_global_place.inputs flow/place.tcl flow/timing_setup.tcl flow/$(1).tcl $(common_flow))
@@ -97,6 +97,10 @@ $(BUILD)/$(1)/layout.png: $(BUILD)/$(1)/7_place.odb flow/image.tcl
 endef
 
 floorplan_inputs_bitonto_rrb := $(BUILD)/rrb_port/abstract.inputs
+
+# The top moves each bank pair's cells into its channel after global placement
+global_place_script_bitonto_rrb := global_place_bitonto_rrb.tcl
+global_place_inputs_bitonto_rrb := flow/global_place_bitonto_rrb.tcl flow/pair_channels.tcl
 
 $(foreach level,rrb_port bitonto_rrb,$(eval $(call level_rules,$(level))))
 
@@ -158,8 +162,11 @@ FORCE:
 ci:
 	scripts/ci.sh
 
-# Back-end stages of the partition
--include flow/backend.mk
+# Back-end stages, scan at the top, and the project's checks on the final databases
+include flow/backend.mk
+include flow/scan_top.mk
+-include flow/checks_flat.mk
+-include flow/checks_power.mk
 
 # Reduced layout pictures for runs/, made from each level's placement picture
 .PHONY: runs-pictures

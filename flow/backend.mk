@@ -3,7 +3,7 @@
 port_dir := $(BUILD)/rrb_port
 port_sdc := $(call sdc_file,rrb_port)
 
-.PHONY: stitch-rrb_port cts-rrb_port route-rrb_port final-rrb_port clock-report-rrb_port \
+.PHONY: stitch-rrb_port cts-rrb_port route-rrb_port final-rrb_port cts-bitonto_rrb route-bitonto_rrb final-bitonto_rrb clock-report-rrb_port \
 	abstract-final-rrb_port scan-shift-rrb_port scan-shift-fails-rrb_port
 
 $(port_dir)/8_scan_stitch.inputs: $(port_dir)/7_place.odb FORCE
@@ -12,25 +12,46 @@ $(port_dir)/8_scan_stitch.inputs: $(port_dir)/7_place.odb FORCE
 $(port_dir)/8_scan_stitch.odb: $(port_dir)/8_scan_stitch.inputs
 	$(call run_openroad,rrb_port,8_scan_stitch,scan_stitch.tcl)
 
-$(port_dir)/9_cts.inputs: $(port_dir)/8_scan_stitch.odb FORCE
-	$(call record_inputs,$(port_dir)/8_scan_stitch.inputs flow/cts.tcl flow/timing_setup.tcl $(common_flow) $(port_sdc))
+# Clock tree, routing and final views of one level
+define backend_rules
 
-$(port_dir)/9_cts.odb: $(port_dir)/9_cts.inputs
-	$(call run_openroad,rrb_port,9_cts,cts.tcl)
-	@grep -E "^(Corner|worst slack)" $(port_dir)/reports/9_cts.rpt
+$(BUILD)/$(1)/9_cts.inputs: $(BUILD)/$(1)/8_scan_stitch.odb $(cts_inputs_$(1)) FORCE
+	$$(call record_inputs,$(BUILD)/$(1)/8_scan_stitch.inputs flow/cts.tcl flow/timing_setup.tcl $(common_flow) $$(call sdc_file,$(1)) $(cts_inputs_$(1)))
 
-$(port_dir)/10_route.inputs: $(port_dir)/9_cts.odb FORCE
-	$(call record_inputs,$(port_dir)/9_cts.inputs flow/route.tcl $(common_flow))
+$(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/9_cts.inputs
+	$$(call run_openroad,$(1),9_cts,cts.tcl)
+	@grep -E "^(Corner|worst slack)" $(BUILD)/$(1)/reports/9_cts.rpt
 
-$(port_dir)/10_route.odb: $(port_dir)/10_route.inputs
-	$(call run_openroad,rrb_port,10_route,route.tcl)
-	@cat $(port_dir)/reports/10_route.rpt
+$(BUILD)/$(1)/10_route.inputs: $(BUILD)/$(1)/9_cts.odb FORCE
+	$$(call record_inputs,$(BUILD)/$(1)/9_cts.inputs flow/$(or $(route_script_$(1)),route.tcl) $(common_flow))
 
-$(port_dir)/final.inputs: $(port_dir)/10_route.odb FORCE
-	$(call record_inputs,$(port_dir)/10_route.inputs flow/final.tcl $(common_flow))
+$(BUILD)/$(1)/10_route.odb: $(BUILD)/$(1)/10_route.inputs
+	$$(call run_openroad,$(1),10_route,$(or $(route_script_$(1)),route.tcl))
+	@cat $(BUILD)/$(1)/reports/10_route.rpt
 
-$(port_dir)/final.odb: $(port_dir)/final.inputs
-	$(call run_openroad,rrb_port,final,final.tcl)
+$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/10_route.odb $(final_inputs_$(1)) FORCE
+	$$(call record_inputs,$(BUILD)/$(1)/10_route.inputs flow/final.tcl $(common_flow) $(final_inputs_$(1)))
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.inputs
+	$$(call run_openroad,$(1),final,final.tcl)
+
+cts-$(1): $(BUILD)/$(1)/9_cts.odb
+route-$(1): $(BUILD)/$(1)/10_route.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+
+endef
+
+# The top's trunk is balanced to the partition's own clock latency, and its GDS holds the partition's
+cts_inputs_bitonto_rrb := flow/clock_trunk.tcl flow/clock_balance.tcl $(port_dir)/reports/clock_9_cts_slow.rpt
+final_inputs_bitonto_rrb := $(port_dir)/final.gds
+route_script_bitonto_rrb := route_bitonto_rrb.tcl
+
+$(foreach level,rrb_port bitonto_rrb,$(eval $(call backend_rules,$(level))))
+
+$(port_dir)/final.gds: $(port_dir)/final.odb
+
+$(port_dir)/reports/clock_9_cts_slow.rpt: $(port_dir)/9_cts.odb
+	$(MAKE) clock-report-rrb_port CLOCK_STAGE=9_cts
 
 # Clock arrivals, one corner a session
 CLOCK_STAGE := 9_cts
@@ -66,6 +87,3 @@ scan-shift-fails-rrb_port: $(port_dir)/final.odb
 	fi
 
 stitch-rrb_port: $(port_dir)/8_scan_stitch.odb
-cts-rrb_port: $(port_dir)/9_cts.odb
-route-rrb_port: $(port_dir)/10_route.odb
-final-rrb_port: $(port_dir)/final.odb

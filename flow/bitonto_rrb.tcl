@@ -7,9 +7,14 @@ set kept_modules {rrb_clock_root* rrb_bank* rrb_pool_bus* rrb_axi_lite* rrb_csr*
 set map_vt_tags {L R}
 set blackbox_modules {rrb_port}
 
-# Views of hardened blocks, CORNER is replaced by slow, typical or fast
-set extra_lefs {build/rrb_port/rrb_port.lef}
-set extra_libs {build/rrb_port/rrb_port_CORNER.lib}
+# Views of hardened blocks, CORNER is replaced by slow, typical or fast. A test
+# can point PARTITION_VIEW_DIR at copies of them.
+set partition_view_dir build/rrb_port
+if {[info exists ::env(PARTITION_VIEW_DIR)]} {
+  set partition_view_dir $::env(PARTITION_VIEW_DIR)
+}
+set extra_lefs [list $partition_view_dir/rrb_port.lef]
+set extra_libs [list $partition_view_dir/rrb_port_CORNER.lib]
 
 # Floorplan, partition origins on a 1.728 um grid to keep their pins on the top's tracks
 set partition_master rrb_port
@@ -58,3 +63,16 @@ set pin_sides [list \
   west [join $west_pins]]
 set utilization_limit 0.70
 set unscanned_limit 16
+
+# Clock tree, with the trunk placed by script and balanced to the partition's own latency
+set clock_trunk 1
+set trunk_buffer BUFx24_ASAP7_75t_L
+set delay_buffer BUFx4f_ASAP7_75t_L
+set partition_clock_report build/rrb_port/reports/clock_9_cts_slow.rpt
+
+# Layout of the hardened partition, merged into the top's GDS
+set extra_gds {build/rrb_port/final.gds}
+
+# Routing passes
+set congestion_iterations 10
+set droute_end_iter 3

@@ -3,7 +3,7 @@
 source flow/platform.tcl
 source flow/util.tcl
 source flow/$::env(LEVEL).tcl
-set_thread_count 4
+set_thread_count 8
 set report_dir $::env(BUILD_DIR)/reports
 
 # Load both corners, so that repair sees setup at SS and hold at FF
@@ -11,11 +11,11 @@ suppress_message STA 1212
 suppress_message ODB 227
 define_corners slow fast
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $sram_lefs] {
+foreach lef [concat $cell_lefs $sram_lefs $extra_lefs] {
   read_lef $lef
 }
 foreach corner {slow fast} {
-  foreach lib [concat [cell_libs $corner] $sram_libs] {
+  foreach lib [concat [cell_libs $corner] $sram_libs [string map [list CORNER $corner] $extra_libs]] {
     read_liberty -corner $corner $lib
   }
 }
@@ -27,7 +27,7 @@ source flow/timing_setup.tcl
 # give them a branch of their own ahead of the registers.
 set macro_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] in $sram_masters} {
     set pin [$inst findITerm clk]
     lappend macro_clocks [list $inst [$pin getNet]]
     $pin disconnect
@@ -35,9 +35,16 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins held back: [llength $macro_clocks]"
 
-# Build the trees below the regional gate and from rx_clk
+# Place the planned trunk, where the level has one, and build trees only below it
+set tree_options {}
+if {[info exists clock_trunk]} {
+  source flow/clock_trunk.tcl
+  set tree_options [list -clk_nets $tree_nets]
+}
+
+# Build the trees below the regional gates and from the rx clocks
 set clock_buffer BUFx12f_ASAP7_75t_L
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable {*}$tree_options
 repair_clock_nets
 
 # Find the leaf nets of the tree that starts at a net
@@ -114,12 +121,17 @@ unset_case_analysis [get_ports scan_en]
 
 # The rx_clk chain starts at scan_in[0], whose delay the SDC gives on core_clk for
 # functional mode. That path exists only in shift, on scan_clk, so drop it here to
-# keep repair off a core_clk to rx_clk window that never occurs.
-set_false_path -from [get_ports scan_in*] -to [get_clocks rx_clk]
+# keep repair off a core_clk to rx_clk window that never occurs. The same holds at
+# the other end, where the chain leaves by a scan_out port.
+if {$top eq "rrb_port"} {
+  set_false_path -from [get_ports scan_in*] -to [get_clocks rx_clk]
+  set_false_path -from [get_clocks rx_clk] -to [get_ports scan_out*]
+}
 
-# The same holds at the other end, where the rx_clk chain leaves by a scan_out port
-# that the SDC times on core_clk.
-set_false_path -from [get_clocks rx_clk] -to [get_ports scan_out*]
+# Delay the top's gates and local trees to the partitions' latencies
+if {[info exists clock_trunk]} {
+  source flow/clock_balance.tcl
+}
 
 # Keep the tree before repair, so a failed repair can restart from it
 estimate_parasitics -placement

@@ -3,7 +3,7 @@
 source flow/platform.tcl
 source flow/util.tcl
 source flow/$::env(LEVEL).tcl
-set_thread_count 4
+set_thread_count 8
 open_stage 10_route
 set out_dir $::env(BUILD_DIR)
 
@@ -25,7 +25,7 @@ set handle [open $platform_dir/KLayout/asap7.lyt]
 set technology [read $handle]
 close $handle
 set lef_entries ""
-foreach lef [concat [list $tech_lef] $cell_lefs $sram_lefs] {
+foreach lef [concat [list $tech_lef] $cell_lefs $sram_lefs $extra_lefs] {
   append lef_entries "<lef-files>[file normalize $lef]</lef-files>"
 }
 regsub {<lef-files>[^<]*</lef-files>} $technology $lef_entries technology
@@ -34,11 +34,14 @@ set handle [open $lyt w]
 puts -nonewline $handle $technology
 close $handle
 
-# Merge the cell GDS into the routed layout. The kit ships no GDS for the
-# fakeram macros, so their cells stay empty as in the stock flow.
+# Merge the cell and partition GDS into the routed layout. The kit ships no GDS
+# for the fakeram macros, so their cells stay empty as in the stock flow.
 set gds_files {}
 foreach tag $vt_tags {
   lappend gds_files $platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds
+}
+if {[info exists extra_gds]} {
+  set gds_files [concat $gds_files $extra_gds]
 }
 set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 set ::env(QT_QPA_PLATFORM) offscreen

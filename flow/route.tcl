@@ -3,7 +3,7 @@
 source flow/platform.tcl
 source flow/util.tcl
 source flow/$::env(LEVEL).tcl
-set_thread_count 4
+set_thread_count 8
 set ::clock_tree_built 1
 open_stage 9_cts
 source flow/timing_setup.tcl

@@ -32,7 +32,7 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # Routing
-set min_routing_layer M1
+set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
 set layer_adjustment 0.25

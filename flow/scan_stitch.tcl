@@ -13,8 +13,14 @@ set block [ord::get_db_block]
 set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
 
-# Follow a clock pin back through buffers, inverters and clock gates to its port
+# Clock gates whose output is a generated clock of its own, as the functional
+# constraints define it. Flops behind them form a domain of that name.
+set generated_clock_gates [dict create u_clock_root/u_cfg_gate.u_icg cfg_clk]
+
+# Follow a clock pin back through buffers, inverters, clock gates and clock
+# muxes to its port, or to the gate of a generated clock
 proc clock_source {iterm} {
+  global generated_clock_gates
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
@@ -37,8 +43,13 @@ proc clock_source {iterm} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
+    if {[string match ICG* $master] && [dict exists $generated_clock_gates [$inst getName]]} {
+      return [dict get $generated_clock_gates [$inst getName]]
+    } elseif {[string match ICG* $master]} {
       set iterm [$inst findITerm CLK]
+    } elseif {[string match AO22* $master] && [regexp {u_mux$} [$inst getName]]} {
+      # Take the functional clock, which the mux wrapper puts on B1
+      set iterm [$inst findITerm B1]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set iterm [$inst findITerm A]
     } else {
@@ -56,6 +67,7 @@ proc location {inst} {
 
 # Sort the flops of one domain by clock source
 set domains [dict create]
+set flop_domain [dict create]
 set unscanned {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -71,21 +83,67 @@ foreach inst [$block getInsts] {
     error "no clock port found behind [$inst getName]"
   }
   dict lappend domains $source $inst
+  dict set flop_domain $inst $source
 }
 dict for {source flops} $domains {
   puts [format "Scan flops on %s: %d" $source [llength $flops]]
 }
-if {[lsort [dict keys $domains]] ne {core_clk rx_clk}} {
+set partition_level [expr {$::env(LEVEL) eq "rrb_port"}]
+if {$partition_level && [lsort [dict keys $domains]] ne {core_clk rx_clk}} {
   error "expected scan flops on core_clk and rx_clk only, found [dict keys $domains]"
 }
+if {!$partition_level && ![dict exists $domains core_clk]} {
+  error "no scan flops on core_clk, found [dict keys $domains]"
+}
 
-# Give rx_clk one chain and share the others among core_clk flops
-set scan_ins [ports_matching {scan_in*}]
-set scan_outs [ports_matching {scan_out*}]
+# Follow a port's net through buffers, forward from an input or back from an
+# output, and tell whether it reaches a partition
+proc reaches_partition {net direction} {
+  global partition_master
+  if {![info exists partition_master]} {
+    return 0
+  }
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq $partition_master} {
+        return 1
+      }
+      if {![string match BUF* $master]} {
+        continue
+      }
+      if {$direction eq "INPUT" && [$iterm isInputSignal]} {
+        set next [[$inst findITerm Y] getNet]
+      } elseif {$direction eq "OUTPUT" && [$iterm isOutputSignal]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+# Keep the scan ports that belong to this level, and leave those that pass
+# straight to a partition's own chains
+set scan_ins {}
+foreach name [ports_matching {scan_in*}] {
+  if {![reaches_partition [[$block findBTerm $name] getNet] INPUT]} {
+    lappend scan_ins $name
+  }
+}
+set scan_outs {}
+foreach name [ports_matching {scan_out*}] {
+  if {![reaches_partition [[$block findBTerm $name] getNet] OUTPUT]} {
+    lappend scan_outs $name
+  }
+}
 set chain_count [llength $scan_ins]
 if {$chain_count != [llength $scan_outs] || $chain_count < 2} {
   error "scan ports do not pair up: $scan_ins / $scan_outs"
 }
+puts "Scan ports of this level: $scan_ins / $scan_outs"
 set core_chains [expr {$chain_count - 1}]
 
 # Order {x y item} triples along bands of a given height, alternating direction
@@ -152,18 +210,41 @@ proc leaf_order {flops} {
   return $ordered
 }
 
-# Cut the core_clk order into chains of equal length
+# Cut the core_clk order into chains of equal length. The partition gives rx_clk
+# a chain of its own, because its constraints time scan_out[0] on rx_clk. The top
+# joins the smaller domains ahead of core_clk through lockup latches and cuts the
+# whole order, since cfg_clk holds too few flops for a chain of its own.
 set chains {}
 set domain_of {}
-lappend chains [leaf_order [dict get $domains rx_clk]]
-lappend domain_of rx_clk
-set core_order [leaf_order [dict get $domains core_clk]]
-set total [llength $core_order]
-for {set index 0} {$index < $core_chains} {incr index} {
-  set first [expr {$index * $total / $core_chains}]
-  set last [expr {($index + 1) * $total / $core_chains - 1}]
-  lappend chains [lrange $core_order $first $last]
-  lappend domain_of core_clk
+if {$partition_level} {
+  lappend chains [leaf_order [dict get $domains rx_clk]]
+  lappend domain_of rx_clk
+  set core_order [leaf_order [dict get $domains core_clk]]
+  set total [llength $core_order]
+  for {set index 0} {$index < $core_chains} {incr index} {
+    set first [expr {$index * $total / $core_chains}]
+    set last [expr {($index + 1) * $total / $core_chains - 1}]
+    lappend chains [lrange $core_order $first $last]
+    lappend domain_of core_clk
+  }
+} else {
+  set sizes {}
+  dict for {source flops} $domains {
+    if {$source ne "core_clk"} {
+      lappend sizes [list $source [llength $flops]]
+    }
+  }
+  set joined_order {}
+  foreach entry [lsort -integer -index 1 $sizes] {
+    set joined_order [concat $joined_order [leaf_order [dict get $domains [lindex $entry 0]]]]
+  }
+  set joined_order [concat $joined_order [leaf_order [dict get $domains core_clk]]]
+  set total [llength $joined_order]
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set first [expr {$index * $total / $chain_count}]
+    set last [expr {($index + 1) * $total / $chain_count - 1}]
+    lappend chains [lrange $joined_order $first $last]
+  }
 }
 
 # Move a synchronizer's first stage away from the end of a chain, since the
@@ -190,7 +271,8 @@ foreach chain $chains {
 set chains $fixed
 
 # Give scan_in[0] and scan_out[0] to the receive chain, which the constraints
-# time on rx_clk, and the other ports to the core chains from west to east
+# time on rx_clk, and the other ports to the core chains from west to east.
+# The top's chains take the ports in order, each named by its last flop's domain.
 proc chain_x {chain} {
   set sum 0.0
   foreach inst $chain {
@@ -198,12 +280,19 @@ proc chain_x {chain} {
   }
   return [expr {$sum / [llength $chain]}]
 }
-set core_keyed {}
-foreach chain [lrange $chains 1 end] domain [lrange $domain_of 1 end] {
-  lappend core_keyed [list [chain_x $chain] $domain $chain]
+if {$partition_level} {
+  set core_keyed {}
+  foreach chain [lrange $chains 1 end] domain [lrange $domain_of 1 end] {
+    lappend core_keyed [list [chain_x $chain] $domain $chain]
+  }
+  set keyed [concat [list [list 0.0 [lindex $domain_of 0] [lindex $chains 0]]] \
+    [lsort -real -index 0 $core_keyed]]
+} else {
+  set keyed {}
+  foreach chain $chains {
+    lappend keyed [list [chain_x $chain] [dict get $flop_domain [lindex $chain end]] $chain]
+  }
 }
-set keyed [concat [list [list 0.0 [lindex $domain_of 0] [lindex $chains 0]]] \
-  [lsort -real -index 0 $core_keyed]]
 
 # Remove the ties on scan_out, keeping the port buffers
 set tie_insts {}
@@ -238,6 +327,49 @@ foreach tie [lsort -unique $tie_insts] {
   }
 }
 
+# Remove the lockup latches of an earlier stitch, since the chains may now
+# cross between domains at other flops
+set lockup_prefix scan_lockup
+set stale {}
+foreach inst [$block getInsts] {
+  if {[string match ${lockup_prefix}* [$inst getName]] && [string match DLL* [[$inst getMaster] getName]]} {
+    lappend stale $inst
+  }
+}
+foreach inst $stale {
+  set output_net [[$inst findITerm Q] getNet]
+  puts "Removing lockup latch [$inst getName]"
+  odb::dbInst_destroy $inst
+  if {$output_net ne "NULL"} {
+    odb::dbNet_destroy $output_net
+  }
+}
+
+# Hold the scan data behind a domain crossing with a latch that is clocked by
+# the launching flop and transparent while its clock is low. The capturing flop
+# then sees the old value until the launching clock falls, so the skew between
+# the two domains can reach half a scan_clk period without a hold failure.
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_[lindex $vt_tags 0]]
+if {$lockup_master eq "NULL"} {
+  error "no lockup latch master DLLx1_ASAP7_75t_[lindex $vt_tags 0]"
+}
+set lockup_count 0
+proc insert_lockup {launch data_net} {
+  global lockup_master lockup_prefix lockup_count
+  set block [ord::get_db_block]
+  set name $lockup_prefix$lockup_count
+  incr lockup_count
+  set latch [odb::dbInst_create $block $lockup_master $name]
+  set output_net [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+  [$latch findITerm D] connect $data_net
+  [$latch findITerm Q] connect $output_net
+  set box [$launch getBBox]
+  $latch setLocation [$box xMin] [$box yMin]
+  $latch setPlacementStatus PLACED
+  return $output_net
+}
+
 # Stitch each chain from scan_in to scan_out
 set handle [open $report_dir/scan_chains.rpt w]
 puts $handle [format "%-6s %-10s %-9s %-8s %-12s %s" chain clock flops length_um scan_in scan_out]
@@ -248,7 +380,20 @@ foreach item $keyed scan_in $scan_ins scan_out $scan_outs {
   set previous_xy [lindex [[$block findBTerm $scan_in] getFirstPinLocation] 1]
   set length 0.0
   set last_xy {}
+  set launch ""
+  set names {}
+  set crossed [list [dict get $flop_domain [lindex $chain 0]]]
+  set latches 0
   foreach inst $chain {
+    set source [dict get $flop_domain $inst]
+    if {$launch ne "" && $source ne [dict get $flop_domain $launch]} {
+      set previous [insert_lockup $launch $previous]
+      lappend names "${lockup_prefix}[expr {$lockup_count - 1}] lockup latch on [dict get $flop_domain $launch]"
+      lappend crossed $source
+      incr latches
+    }
+    set launch $inst
+    lappend names [$inst getName]
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
     $scan_input connect $previous
@@ -262,12 +407,14 @@ foreach item $keyed scan_in $scan_ins scan_out $scan_outs {
   set buffer [dict get $port_buffer $scan_out]
   [$buffer findITerm A] connect $previous
   puts $handle [format "%-6d %-10s %-9d %-8.0f %-12s %s" [llength $orders] $domain [llength $chain] $length $scan_in $scan_out]
-  set names {}
-  foreach inst $chain {
-    lappend names [$inst getName]
+  if {$latches == 0} {
+    set title "Chain $scan_in to $scan_out on $domain, [llength $chain] flops:"
+  } else {
+    set latch_word [expr {$latches == 1 ? "latch" : "latches"}]
+    set title "Chain $scan_in to $scan_out on [join $crossed { and }], [llength $chain] flops and $latches lockup $latch_word:"
   }
-  lappend orders [list $scan_in $scan_out $domain $names]
-  puts [format "Chain %s to %s: %d flops on %s, %.0f um" $scan_in $scan_out [llength $chain] $domain $length]
+  lappend orders [list $title $names]
+  puts [format "Chain %s to %s: %d flops on %s, %.0f um" $scan_in $scan_out [llength $chain] [join $crossed { and }] $length]
 }
 
 # List what stays off the chains
@@ -280,16 +427,24 @@ puts "Unscanned flops: [llength $unscanned]"
 
 # Write the order of each chain, scan_in first
 foreach order $orders {
-  lassign $order scan_in scan_out domain names
+  lassign $order title names
   puts $handle ""
-  puts $handle "Chain $scan_in to $scan_out on $domain, [llength $names] flops:"
+  puts $handle $title
   foreach name $names {
     puts $handle "  $name"
   }
 }
 close $handle
 
+puts "Lockup latches: $lockup_count"
+
+# Legalize the new latches. After the tree, the clock tree script legalizes
+# them with its own repairs.
 if {![info exists restitch]} {
+  if {$lockup_count > 0} {
+    detailed_placement
+    check_placement -verbose
+  }
   global_connect
   save_stage 8_scan_stitch
 }

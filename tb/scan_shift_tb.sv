@@ -1,8 +1,9 @@
 // Scan shift testbench
 `timescale 1ns/1ps
-module scan_shift_tb;
+module scan_shift_tb #(
+  parameter int CHAINS = 4
+);
 
-  localparam int CHAINS = 4;
   localparam int MARGIN = 64;
   localparam int MAX_CYCLES = 8192;
 
@@ -10,6 +11,29 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
+`ifdef TOP_LEVEL
+  // Shift mode at the top, where the clock root selects scan_clk and the
+  // functional clocks stay low
+  bitonto_rrb dut (
+    .core_clk  (1'b0),
+    .core_rst_n(1'b1),
+    .cfg_sync  (1'b0),
+    .cfg_rst_n (1'b1),
+    .rx_clk0   (1'b0),
+    .rx_rst_n0 (1'b1),
+    .rx_clk1   (1'b0),
+    .rx_rst_n1 (1'b1),
+    .rx_clk2   (1'b0),
+    .rx_rst_n2 (1'b1),
+    .rx_clk3   (1'b0),
+    .rx_rst_n3 (1'b1),
+    .scan_clk  (scan_clk),
+    .scan_en   (1'b1),
+    .test_mode (1'b1),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+`else
   // Shift mode, scan_clk on both clock pins
   `DUT dut (
     .core_clk  (scan_clk),
@@ -21,6 +45,7 @@ module scan_shift_tb;
     .scan_in   (scan_in),
     .scan_out  (scan_out)
   );
+`endif
 
   int lengths [CHAINS];
   int cycles;

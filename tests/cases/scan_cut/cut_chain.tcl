@@ -8,7 +8,7 @@ set source_db [expr {[info exists ::env(CUT_DB)] ? $::env(CUT_DB) : "$::env(BUIL
 read_db $source_db
 set block [ord::get_db_block]
 
-# Find the next scan input along a net, through hold buffers
+# Find the next scan input along a net, through hold buffers and lockup latches
 proc next_scan_input {net} {
   set pending [list $net]
   for {set depth 0} {$depth < 8 && [llength $pending] > 0} {incr depth} {
@@ -22,8 +22,11 @@ proc next_scan_input {net} {
         if {[[$iterm getMTerm] getName] eq "SI"} {
           return $iterm
         }
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
           lappend following [[$inst findITerm Y] getNet]
+        } elseif {[string match DLL* $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend following [[$inst findITerm Q] getNet]
         }
       }
     }
@@ -32,9 +35,16 @@ proc next_scan_input {net} {
   error "no scan input found after [$net getName]"
 }
 
-# Walk 100 flops down chain 1 and leave the next scan input undriven
-set net [[$block findBTerm {scan_in[1]}] getNet]
-for {set step 0} {$step < 100} {incr step} {
+# Walk a number of flops down one chain and leave the next scan input undriven
+set cut_port [expr {[info exists ::env(CUT_PORT)] ? $::env(CUT_PORT) : "scan_in\[1\]"}]
+set cut_after [expr {[info exists ::env(CUT_AFTER)] ? $::env(CUT_AFTER) : 100}]
+set port [$block findBTerm $cut_port]
+if {$port eq "NULL"} {
+  error "no port $cut_port"
+}
+puts "Walking $cut_after flops from $cut_port"
+set net [$port getNet]
+for {set step 0} {$step < $cut_after} {incr step} {
   set scan_input [next_scan_input $net]
   set net [[[$scan_input getInst] findITerm QN] getNet]
 }
