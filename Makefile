@@ -162,11 +162,16 @@ FORCE:
 ci:
 	scripts/ci.sh
 
+# Sign-off: both levels from a clean build to GDS, the sign-off command and the project's checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
+
 # Back-end stages, scan at the top, and the project's checks on the final databases
 include flow/backend.mk
 include flow/scan_top.mk
--include flow/checks_flat.mk
--include flow/checks_power.mk
+include flow/checks_flat.mk
+include flow/checks_power.mk
 
 # Reduced layout pictures for runs/, made from each level's placement picture
 .PHONY: runs-pictures

@@ -19,14 +19,14 @@ $(BUILD)/$(1)/9_cts.inputs: $(BUILD)/$(1)/8_scan_stitch.odb $(cts_inputs_$(1)) F
 	$$(call record_inputs,$(BUILD)/$(1)/8_scan_stitch.inputs flow/cts.tcl flow/timing_setup.tcl $(common_flow) $$(call sdc_file,$(1)) $(cts_inputs_$(1)))
 
 $(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/9_cts.inputs
-	$$(call run_openroad,$(1),9_cts,cts.tcl)
+	$$(call run_openroad,$(1),9_cts,$(or $(cts_script_$(1)),cts.tcl))
 	@grep -E "^(Corner|worst slack)" $(BUILD)/$(1)/reports/9_cts.rpt
 
 $(BUILD)/$(1)/10_route.inputs: $(BUILD)/$(1)/9_cts.odb FORCE
-	$$(call record_inputs,$(BUILD)/$(1)/9_cts.inputs flow/$(or $(route_script_$(1)),route.tcl) $(common_flow))
+	$$(call record_inputs,$(BUILD)/$(1)/9_cts.inputs flow/route.tcl $(common_flow))
 
 $(BUILD)/$(1)/10_route.odb: $(BUILD)/$(1)/10_route.inputs
-	$$(call run_openroad,$(1),10_route,$(or $(route_script_$(1)),route.tcl))
+	$$(call run_openroad,$(1),10_route,route.tcl)
 	@cat $(BUILD)/$(1)/reports/10_route.rpt
 
 $(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/10_route.odb $(final_inputs_$(1)) FORCE
@@ -42,9 +42,10 @@ final-$(1): $(BUILD)/$(1)/final.odb
 endef
 
 # The top's trunk is balanced to the partition's own clock latency, and its GDS holds the partition's
-cts_inputs_bitonto_rrb := flow/clock_trunk.tcl flow/clock_balance.tcl $(port_dir)/reports/clock_9_cts_slow.rpt
+cts_script_bitonto_rrb := cts_bitonto_rrb.tcl
+cts_inputs_bitonto_rrb := flow/cts_bitonto_rrb.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
+  $(port_dir)/reports/clock_9_cts_slow.rpt
 final_inputs_bitonto_rrb := $(port_dir)/final.gds
-route_script_bitonto_rrb := route_bitonto_rrb.tcl
 
 $(foreach level,rrb_port bitonto_rrb,$(eval $(call backend_rules,$(level))))
 
@@ -65,9 +66,27 @@ clock-report-rrb_port: $(port_dir)/$(CLOCK_STAGE).odb
 	    || exit 1; \
 	done
 
-# Views of the routed partition
-abstract-final-rrb_port: $(port_dir)/final.odb
-	$(MAKE) abstract-rrb_port ABSTRACT_SOURCE=final
+# Views of the routed partition for the top's sign-off, one corner a session. The top is
+# placed and its tree balanced on the clock-tree views, so that it can start before the
+# partition is routed.
+final_views := $(port_dir)/final_views
+
+$(final_views)/abstract.inputs: $(port_dir)/final.odb FORCE
+	$(call record_inputs,$(port_dir)/final.inputs flow/abstract.tcl $(common_flow) $(call sdc_file,rrb_port))
+
+$(final_views)/rrb_port.lef: $(final_views)/abstract.inputs
+	@ln -sfn ../final.odb $(final_views)/final.odb
+	@ln -sfn ../final.spef $(final_views)/final.spef
+	@mkdir -p $(port_dir)/logs
+	@for corner in slow typical fast; do \
+	  echo "Writing the routed $$corner view of rrb_port"; \
+	  LEVEL=rrb_port BUILD_DIR=$(final_views) SDC_FILE=$(call sdc_file,rrb_port) CORNER=$$corner \
+	    ABSTRACT_SOURCE=final \
+	    timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/abstract.tcl > $(port_dir)/logs/final_views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(port_dir)/logs/final_views_$$corner.log; exit 1; }; \
+	done
+
+abstract-final-rrb_port: $(final_views)/rrb_port.lef
 
 # Scan shift on the final netlist, and once on a cut chain
 scan-shift-rrb_port: $(port_dir)/final.odb

@@ -73,6 +73,8 @@ set partition_clock_report build/rrb_port/reports/clock_9_cts_slow.rpt
 # Layout of the hardened partition, merged into the top's GDS
 set extra_gds {build/rrb_port/final.gds}
 
-# Routing passes
-set congestion_iterations 10
-set droute_end_iter 3
+# Routing passes. The crossbar band still overflows at global route, so the top is routed
+# with its overflow and a bounded detailed route to show every class of violation.
+set congestion_iterations 3
+set route_with_overflow 1
+set droute_end_iter 1

@@ -11,21 +11,25 @@ set_propagated_clock [all_clocks]
 set report_dir $::env(BUILD_DIR)/reports
 set report $report_dir/10_route.rpt
 
-# Route globally and stop on any overflow
+# Route globally and stop on any overflow, unless the level routes with it
+if {![info exists congestion_iterations]} {
+  set congestion_iterations 50
+}
 set congestion $report_dir/congestion.rpt
 file delete $congestion
-global_route -allow_congestion -congestion_iterations 50 -congestion_report_file $congestion -verbose
+global_route -allow_congestion -congestion_iterations $congestion_iterations \
+  -congestion_report_file $congestion -verbose
 set overflow 0
 if {[file exists $congestion]} {
   set handle [open $congestion]
-  set overflow [regexp -all {<item>} [read $handle]]
+  set overflow [regexp -all -line {^violation type} [read $handle]]
   close $handle
 }
 set handle [open $report w]
 puts $handle "Global route overflow markers: $overflow"
 close $handle
 puts "Global route overflow markers: $overflow"
-if {$overflow > 0} {
+if {$overflow > 0 && ![info exists route_with_overflow]} {
   save_stage 10_global_route
   error "global route left $overflow congested areas, see $congestion"
 }
@@ -39,7 +43,11 @@ save_stage 10_global_route
 
 # Route in detail on the layers that set_routing_layers gave
 set drc_report $report_dir/route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+if {![info exists droute_end_iter]} {
+  set droute_end_iter 64
+}
+detailed_route -output_drc $drc_report -droute_end_iter $droute_end_iter -verbose 1
+save_stage 10_detail_route
 set markers 0
 if {[file exists $drc_report]} {
   set handle [open $drc_report]
@@ -54,8 +62,12 @@ puts "Detailed route violations: $markers"
 # Check antennas by the technology rules
 check_antennas -report_file $report_dir/antenna.rpt
 
-# Fill the empty sites
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill the empty sites, each row in the threshold flavour of its cells
+set fillers {}
+foreach tag $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 

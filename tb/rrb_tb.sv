@@ -245,6 +245,12 @@ module rrb_tb;
   bit rate_window_done = 0;
   int line_rate_permille = -1;
 
+  // Power windows of the workload, equal in length, idle first
+  int power_cycles;
+  bit power_idle = 0;
+  bit power_full = 0;
+  int idle_probes[4];
+
   // Time in picoseconds; $realtime is read in the process itself because a
   // function body sees it rounded to whole nanoseconds.
   real real_now;
@@ -439,6 +445,16 @@ module rrb_tb;
       if (core_cycle > watchdog_cycles) begin
         fail(-1, $sformatf("watchdog after %0d cycles", core_cycle));
         finish_run();
+      end
+    end
+  end
+
+  // Check that the idle window has no ingress and keeps probing
+  always @(posedge core_clk) begin
+    if (power_idle) begin
+      for (int p = 0; p < 4; p++) begin
+        if (ing_valid[p]) fail(p, "ingress valid in the idle power window");
+        if (egr_valid[p] && egr_ready[p] && egr_probe[p]) idle_probes[p]++;
       end
     end
   end
@@ -1190,6 +1206,15 @@ module rrb_tb;
       model[p].hold_ready_on_nak = 1;
     end
     bring_up(4'hF, 512, 1024, 1024, 512);
+
+    // Links up with no ingress, the idle power window
+    for (int p = 0; p < 4; p++) idle_probes[p] = 0;
+    power_idle = 1;
+    core_wait(power_cycles);
+    power_idle = 0;
+    for (int p = 0; p < 4; p++)
+      if (idle_probes[p] == 0) fail(p, "no probe sent in the idle power window");
+
     start_sources(4'hF, 1, 32, 0);
     core_wait(1500);
 
@@ -1206,6 +1231,8 @@ module rrb_tb;
 
     // Line-rate window
     window_cycles = 36 * 100;
+    if (power_cycles > window_cycles)
+      fail(-1, $sformatf("power window of %0d cycles is longer than the line-rate window", power_cycles));
     for (int p = 0; p < 4; p++) begin
       model[p].rate_in_moves = 0;
       model[p].rate_out_moves = 0;
@@ -1213,7 +1240,12 @@ module rrb_tb;
       model[p].rate_cycles = 0;
       model[p].rate_window = 1;
     end
-    core_wait(window_cycles);
+
+    // The full-load power window opens with the line-rate window
+    power_full = 1;
+    core_wait(power_cycles);
+    power_full = 0;
+    core_wait(window_cycles - power_cycles);
     for (int p = 0; p < 4; p++) model[p].rate_window = 0;
     lowest = 100000;
     offered_in = window_cycles * RATE_BEATS / RATE_CYCLES;
@@ -1883,6 +1915,7 @@ module rrb_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.88889;
+    if (!$value$plusargs("power_cycles=%d", power_cycles)) power_cycles = 2048;
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     for (int p = 0; p < 4; p++) begin
