@@ -421,6 +421,19 @@ is held, or while any later stage (macro access, output register, done
 pulse) is valid. A partition's gate follows its port state and
 ``ing_valid``. Synthesis adds ICGs for register groups beside these gates.
 
+In the layout the trunk is built by ``flow/clock_trunk.tcl`` before the
+tree builder runs. The core clock mux sits at the pin, and a root buffer
+drives down the centre gap to a buffer on the band's centre line, which
+drives one buffer for each half and one tap for each column. A partition's
+clock pin lies at the west end of its north edge, so each tap stands where
+the pin and the pair gate at the foot of the channel are equally far
+(about 61 um). Each tap also drives a local tree for the top's own
+registers nearest to it, and the west tap feeds the cfg_clk gate. The tree
+builder then builds only the trees below these nets.
+``flow/clock_balance.tcl`` delays each pair gate to the partition gate's
+arrival and each local tree to the partition registers' mean arrival, both
+read from the partition's own clock report, with chains of delay buffers.
+
 Each enable is computed a cycle ahead and registered in a flop beside its
 gate, clocked from an ungated leaf. The flop's clock arrives late, near the
 595 ps cap, while the gate sits near the root about 300 ps earlier, so the
