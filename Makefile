@@ -9,6 +9,8 @@ BUILD := build
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 YOSYS := yosys
 STAGE_TIMEOUT := 2h
+# The top's route runs its overflowing crossbar through detailed routing
+stage_timeout_bitonto_rrb := 5h
 
 design_json_rrb_port := designs/rrb_port.json
 design_json_bitonto_rrb := design.json
@@ -37,7 +39,7 @@ define run_openroad
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "Running $(2) for $(1)"
 	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
-	  timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  timeout $(or $(stage_timeout_$(1)),$(STAGE_TIMEOUT)) $(OPENROAD) flow/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 

@@ -418,8 +418,18 @@ and the core_clk registers of both levels within 100 ps.
 
 A bank pair's gate is on while a request is arriving, while any write entry
 is held, or while any later stage (macro access, output register, done
-pulse) is valid. A partition's gate follows its port state and
-``ing_valid``. Synthesis adds ICGs for register groups beside these gates.
+pulse) is valid. A partition's gate is on while ``ing_valid``, an rx word,
+a register request, a probe request, a pool write or read in flight, a
+frame inside ingress, an unacknowledged frame, a replay or a change of port
+state needs it, and for 15 edges after the last of these, which covers the
+round-trip filter, window and admission registers. It is off on a port that
+is up and idle. The enable is registered, so the gate passes the edge after
+the one on which a request arrives. The registers that must take a request
+on that first edge run on the ungated clock: the ingress input register and
+``ing_ready``, the register bus input register, the probe timer and probe
+interval, and the rx status. Synthesis adds ICGs for register groups beside
+these gates, also for the pool's column registers, which load only while a
+request, read return or write done pulse passes.
 
 In the layout the trunk is built by ``flow/clock_trunk.tcl`` before the
 tree builder runs. The core clock mux sits at the pin, and a root buffer

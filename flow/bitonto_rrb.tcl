@@ -42,7 +42,9 @@ set pin_layer_vertical M5
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-set layer_adjustment 0.25
+# The crossbar band overflowed half as much at 0.05 as at 0.25 in the global route study,
+# and placement is not routability driven here, so only routing reads it
+set layer_adjustment 0.05
 
 # Power grid
 set supply_pin_layer M9

@@ -59,13 +59,16 @@ module rrb_pool_bus
   end
 
   // Column registers toward the banks
+  // Load a port's requests only while one enters or leaves, so that synthesis gates their clock.
+  // The reset is part of the enable, to keep those gates open for the reset edges.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_request_q <= '0;
-      read_request_q <= '0;
-    end else begin
-      write_request_q <= write_bank;
-      read_request_q <= read_bank;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!rst_n || pw_valid[p] || write_request_q[p] != '0) begin
+        write_request_q[p] <= rst_n ? write_bank[p] : '0;
+      end
+      if (!rst_n || pr_valid[p] || read_request_q[p] != '0) begin
+        read_request_q[p] <= rst_n ? read_bank[p] : '0;
+      end
     end
   end
 
@@ -136,23 +139,30 @@ module rrb_pool_bus
     end
   end
 
-  // Column registers toward the ports
+  // Column registers toward the ports, loaded like those toward the banks
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pr_rvalid_q <= '0;
-      pw_done_q <= '0;
-    end else begin
-      pr_rvalid_q <= return_valid;
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        for (int b = 0; b < NUM_BANKS; b++) begin
-          pw_done_q[p][b] <= bank_done[b][p];
-        end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [NUM_BANKS-1:0] done;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        done[b] = bank_done[b][p];
+      end
+      if (!rst_n || return_valid[p] || pr_rvalid_q[p]) begin
+        pr_rvalid_q[p] <= rst_n & return_valid[p];
+      end
+      if (!rst_n || done != '0 || pw_done_q[p] != '0) begin
+        pw_done_q[p] <= rst_n ? done : '0;
       end
     end
   end
 
+  // Load read data with its valid and once after it, which clears it back to zero. The bus
+  // is zero in reset as the banks' output registers are reset, so the reset needs no mux here.
   always_ff @(posedge clk) begin
-    pr_rdata_q <= return_data;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!rst_n || return_valid[p] || pr_rvalid_q[p]) begin
+        pr_rdata_q[p] <= return_data[p];
+      end
+    end
   end
 
   assign pr_rvalid = pr_rvalid_q;

@@ -58,6 +58,7 @@ module rrb_port
 
   // Clocks and receive reset
   logic clk;
+  logic gate_open;
   logic rx_rst_sync_n;
   logic busy;
 
@@ -68,6 +69,7 @@ module rrb_port
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .gated_clk    (clk),
+    .gate_open    (gate_open),
     .rx_clk       (rx_clk),
     .rx_rst_n     (rx_rst_n),
     .rx_rst_sync_n(rx_rst_sync_n)
@@ -262,6 +264,7 @@ module rrb_port
   rrb_port_probe u_probe (
     .clk           (clk),
     .timer_clk     (core_clk),
+    .gate_open     (gate_open),
     .rst_n         (core_rst_n),
     .port_state    (port_state),
     .link_start    (link_start),
@@ -302,11 +305,13 @@ module rrb_port
   logic [DESC_IDX_W-1:0] desc_index;
   logic [DESC_W-1:0]     desc_data;
   logic                  credit_error;
+  logic                  ingress_busy;
 
   assign live = ~replay_active;
 
   rrb_port_ingress u_ingress (
     .clk          (clk),
+    .pin_clk      (core_clk),
     .rst_n        (core_rst_n),
     .ing_valid    (ing_valid),
     .ing_ready    (ing_ready),
@@ -354,6 +359,7 @@ module rrb_port
     .settled_lead (settled_lead),
     .commit_last  (commit_last),
     .quiet        (ingress_quiet),
+    .busy         (ingress_busy),
     .desc_write   (desc_write),
     .desc_index   (desc_index),
     .desc_data    (desc_data),
@@ -484,8 +490,8 @@ module rrb_port
   );
 
   // Gate enable for the next cycle
-  assign busy = retry_busy | csr_busy | ~ingress_quiet | ing_valid | egress_busy | desc_busy | rx_busy
-              | replay_active | (|pw_done) | pr_rvalid;
+  assign busy = retry_busy | csr_busy | ingress_busy | ing_valid | egress_busy | desc_busy | rx_busy
+              | replay_active | (|pw_done) | pr_rvalid | probe_request;
 
   // Pool access rules
   a_read_in_slot: assert property (@(posedge clk) disable iff (!core_rst_n)

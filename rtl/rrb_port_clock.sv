@@ -6,19 +6,33 @@ module rrb_port_clock (
   input  logic scan_en,
   input  logic test_mode,
   output logic gated_clk,
+  output logic gate_open,
 
   input  logic rx_clk,
   input  logic rx_rst_n,
   output logic rx_rst_sync_n
 );
 
-  // Enable flop beside the gate, on while the core is in reset
+  // Count idle edges after the last busy cycle
+  logic [3:0] settle_count;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || busy) settle_count <= '1;
+    else if (settle_count != '0) settle_count <= settle_count - 1'b1;
+  end
+
+  // Enable flop beside the gate, on while the core is in reset. The gate stays open for 15
+  // edges after the last busy cycle, because the round-trip filter, the window and the
+  // admission registers settle up to ten edges after the word or register write that moved them.
   logic gate_enable;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) gate_enable <= 1'b1;
-    else gate_enable <= busy;
+    else gate_enable <= busy | (settle_count != '0);
   end
+
+  // Flag the edges that reach the gated registers
+  assign gate_open = gate_enable | scan_en | test_mode;
 
   rrb_clock_gate u_gate (
     .clk_in     (core_clk),

@@ -56,9 +56,11 @@ module rrb_port_csr
   end
 
   always_ff @(posedge raw_clk) begin
-    request_write <= csr_write;
-    request_addr <= csr_addr;
-    request_data <= csr_wdata;
+    if (csr_req) begin
+      request_write <= csr_write;
+      request_addr <= csr_addr;
+      request_data <= csr_wdata;
+    end
   end
 
   // Settings
@@ -221,6 +223,6 @@ module rrb_port_csr
     else if (settle != '0) settle <= settle - 1'b1;
   end
 
-  assign busy = csr_req | request | csr_ack | (settle != '0) | enable | (|events);
+  assign busy = csr_req | request | csr_ack | (settle != '0) | (|events);
 
 endmodule

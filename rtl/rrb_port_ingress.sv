@@ -3,6 +3,7 @@ module rrb_port_ingress
   import rrb_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   pin_clk,
   input  logic                   rst_n,
 
   input  logic                   ing_valid,
@@ -55,6 +56,7 @@ module rrb_port_ingress
   output logic                   settled_lead,
   output logic [LINE_ADDR_W:0]   commit_last,
   output logic                   quiet,
+  output logic                   busy,
 
   output logic                   desc_write,
   output logic [DESC_IDX_W-1:0]  desc_index,
@@ -71,7 +73,8 @@ module rrb_port_ingress
     return {pointer[LINE_ADDR_W], pointer[LINE_ADDR_W-1:0] + 1'b1};
   endfunction
 
-  // Input register behind the pins
+  // Input register behind the pins. It and ing_ready run on the ungated clock, because a beat
+  // can move on the edge on which ing_valid first opens the partition gate.
   logic               beat_valid;
   logic [LINE_W-1:0]  beat_data;
   logic               beat_sof;
@@ -80,12 +83,12 @@ module rrb_port_ingress
 
   assign pin_accept = ing_valid & ing_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pin_clk) begin
     if (!rst_n || link_start) beat_valid <= 1'b0;
     else beat_valid <= pin_accept;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pin_clk) begin
     if (ing_valid) begin
       beat_data <= ing_data;
       beat_sof <= ing_sof;
@@ -300,7 +303,7 @@ module rrb_port_ingress
   assign ready_inside = space_taken & rate_taken;
   assign ready_after = space_taken & rate_taken & first_taken;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pin_clk) begin
     if (!rst_n || link_start) ing_ready <= 1'b0;
     else if (pin_accept) ing_ready <= ing_eof ? ready_after : ready_inside;
     else ing_ready <= ready_idle;
@@ -438,5 +441,8 @@ module rrb_port_ingress
     if (!rst_n) quiet <= 1'b0;
     else quiet <= full_credit & ~beat_valid & (buffer_count == 3'd0) & (uncommitted == '0) & ~pw_valid & (done == '0);
   end
+
+  // Keep the gate open inside a frame and until the rate history is empty
+  assign busy = ~quiet | beat_valid | in_frame | (rate_count != '0);
 
 endmodule

@@ -4,6 +4,7 @@ module rrb_port_probe
 (
   input  logic              clk,
   input  logic              timer_clk,
+  input  logic              gate_open,
   input  logic              rst_n,
 
   input  logic [1:0]        port_state,
@@ -57,24 +58,28 @@ module rrb_port_probe
   logic [TS_W-1:0] start_ts;
   logic            start_sent;
 
-  always_ff @(posedge clk) begin
+  // Count the interval on the ungated clock too, so that an idle port keeps probing with its
+  // gate closed. Its gated inputs act only on edges that the gated registers also see.
+  always_ff @(posedge timer_clk) begin
     if (!rst_n) begin
       interval_count <= '0;
       probe_request <= 1'b0;
-      start_sent <= 1'b0;
-    end else if (link_start) begin
+    end else if (link_start && gate_open) begin
       interval_count <= probe_interval - 1'b1;
       probe_request <= 1'b0;
-      start_sent <= 1'b0;
     end else if (!running) begin
       probe_request <= 1'b0;
     end else begin
       if (interval_count == '0) interval_count <= probe_interval - 1'b1;
       else interval_count <= interval_count - 1'b1;
       if (interval_count == '0) probe_request <= 1'b1;
-      else if (probe_taken) probe_request <= 1'b0;
-      if (probe_taken && probe_start) start_sent <= 1'b1;
+      else if (probe_taken && gate_open) probe_request <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_start) start_sent <= 1'b0;
+    else if (running && probe_taken && probe_start) start_sent <= 1'b1;
   end
 
   assign probe_start = (port_state == START);

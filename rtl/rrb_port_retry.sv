@@ -250,6 +250,8 @@ module rrb_port_retry
   end
 
   assign window_error = (used > region_size) & (state != DISABLED);
-  assign busy = (state != DISABLED) | walker_request | walker_wait | (free_seq != oldest);
+  // Close the gate in a settled state, up with every frame acknowledged
+  assign busy = (state == START) | (state == STOPPING) | (state_n != state) | (up & unacked)
+              | walker_request | walker_wait | (free_seq != oldest);
 
 endmodule

@@ -109,7 +109,8 @@ module rrb_port_rx
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Register the status on the ungated clock, so that a read finds it current after the gate was closed
+  always_ff @(posedge sync_clk) begin
     if (!rst_n) begin
       rx_dropped <= '0;
       rx_in_reset <= 1'b0;
