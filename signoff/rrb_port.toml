@@ -87,13 +87,13 @@ driver = "BUFx2_ASAP7_75t_R"
 # Receive FIFO
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_fifo.write_gray", "*u_fifo.read_gray"]
-reason = "Gray pointers of the receive FIFO"
+from = ["*u_fifo.u_write_pointer_sync.d[*", "*u_fifo.read_gray[*", "*u_fifo.read_bin[3]_reg"]
+reason = "Gray pointers of the receive FIFO. Synthesis names the write pointer after the synchronizer's input, and merges the read pointer's top Gray bit with the equal binary bit"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_fifo.write_request", "*u_fifo.write_ack", "*u_fifo.read_request", "*u_fifo.read_ack"]
-reason = "reset handshake of the receive FIFO, levels held until the other side answers"
+from = ["*u_fifo.u_write_request_sync.d_reg", "*u_fifo.u_write_ack_sync.d_reg", "*u_fifo.read_request_reg", "*u_fifo.read_ack_reg"]
+reason = "reset handshake of the receive FIFO, levels held until the other side answers. Synthesis names the write side's registers after the synchronizers' inputs"
 
 [[crossing]]
 scheme = "qualified"
@@ -103,12 +103,12 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 # Receive status toward the registers
 [[crossing]]
 scheme = "synchroniser"
-from = ["*drop_gray"]
-reason = "RX_DROPPED count, Gray coded in the receive domain"
+from = ["*drop_gray[*", "*drop_count[15]_reg"]
+reason = "RX_DROPPED count, Gray coded in the receive domain. Synthesis merges the top Gray bit with the equal binary bit"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*reset_flag"]
+from = ["*reset_flag_reg"]
 reason = "receive side in reset, a level held for the whole reset"
 
 # Resets
@@ -123,6 +123,22 @@ scheme = "other"
 from = ["rx_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers and the tester holds the reset during shift"
+
+# Input bits that carry nothing for the partition
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "register accesses are whole words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the partition's writable registers are 16 bits wide at most, and the upper bits are ignored on write"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_data[17]", "rx_data[18]", "rx_data[19]", "rx_data[20]", "rx_data[21]", "rx_data[22]", "rx_data[23]", "rx_data[24]", "rx_data[25]", "rx_data[26]", "rx_data[27]", "rx_data[28]", "rx_data[29]", "rx_data[30]", "rx_data[31]", "rx_data[44]", "rx_data[45]", "rx_data[46]", "rx_data[47]", "rx_data[48]", "rx_data[49]", "rx_data[50]", "rx_data[51]", "rx_data[52]", "rx_data[53]", "rx_data[54]", "rx_data[55]", "rx_data[56]", "rx_data[57]", "rx_data[58]", "rx_data[59]"]
+reason = "bits of a receive word that no word type defines (the receive word table of the interface document)"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
