@@ -180,3 +180,14 @@ include flow/checks_power.mk
 runs-pictures: $(BUILD)/rrb_port/layout.png $(BUILD)/bitonto_rrb/layout.png
 	convert $(BUILD)/rrb_port/layout.png -resize 480x -colors 64 -strip runs/rrb_port_place.png
 	convert $(BUILD)/bitonto_rrb/layout.png -resize 640x -colors 64 -strip runs/bitonto_rrb_place.png
+
+# Pictures of the routed levels, drawn from the final databases as they stand
+.PHONY: final-pictures
+final-pictures: export QT_QPA_PLATFORM := offscreen
+final-pictures:
+	for level in rrb_port bitonto_rrb; do \
+	  LEVEL=$$level BUILD_DIR=$(BUILD)/$$level IMAGE_STAGE=final timeout 30m $(OPENROAD) flow/image.tcl \
+	    > $(BUILD)/$$level/logs/image_final.log 2>&1 || exit 1; \
+	done
+	convert $(BUILD)/rrb_port/layout_final.png -resize 480x -colors 64 -strip runs/rrb_port_final.png
+	convert $(BUILD)/bitonto_rrb/layout_final.png -resize 640x -colors 64 -strip runs/bitonto_rrb_final.png

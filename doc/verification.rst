@@ -97,11 +97,21 @@ changing the design.
 * ``rrb_port_egress``: the abort branch taken when a frame is open and no
   next beat is buffered. A NAK swept over every phase of a sparse ready
   pattern would reach it.
-* ``rrb_port_retry``, ``rrb_port``, ``rrb_port_clock``: terms of the
-  regional clock gate's enable (``busy``, the reset term of the enable
-  flop). They only keep the clock running longer or shorter while the
-  port is idle, which the pins show only in a gate-level run with the gate
-  closed at the wrong moment.
+* ``rrb_port_retry``, ``rrb_port``, ``rrb_port_clock``,
+  ``rrb_port_ingress``: terms of the regional clock gate's enable
+  (``busy`` stuck at 1, ``quiet`` stuck at 0 in the ingress term, the reset
+  term of the enable flop). They only keep the clock running longer or
+  shorter while the port is idle, which the pins show only in a gate-level
+  run with the gate closed at the wrong moment. A gate that never closes
+  is caught by the idle power check (27.2% of full load on the synthesized
+  netlists before the gate followed activity), which is not part of the
+  mutant run.
+* The assertions inside ``rrb_port`` (read slots, committed reads, one
+  return, credits, entries) are enabled by the core reset input, which
+  the testbench holds from time zero. In a run that starts from random
+  state without that reset they could fire on the first edges, as the
+  pool's assertions did before they were made to wait for the first
+  reset.
 * ``rrb_port_probe``: one bit of the probe interval counter, which changes
   the probe spacing by 64 cycles, inside the testbench's tolerance.
 * ``rrb_csr``: a state decode that matters only if an access overlaps a
@@ -135,8 +145,21 @@ Project checks
    * - Scan shift
      - ``scripts/scan_shift.sh``
      - a broken or short chain
-   * - Clock tree
+   * - Clock tree of one level
      - ``scripts/clock_report.tcl``
      - gate arrival, insertion or skew over its limit
+   * - Regional gate arrivals, insertion and skew across both levels
+     - ``make clock-arrivals``
+     - gates more than 40 ps apart, or insertion or skew over its limit
+   * - Flat timing of both levels
+     - ``make flat-timing``
+     - negative setup or hold slack, or unannotated partition drivers
+   * - Idle to full-load standard-cell power
+     - ``make idle-power``
+     - an idle window over 18% of full load
+   * - Static IR drop on the top's floorplan grid
+     - ``make top-ir-floorplan``
+     - a drop over 1.6% of the supply
 
-Each is seen to fail on an input under ``tests/cases``.
+Each is seen to fail on an input under ``tests/cases``, in a ``-fails``
+target of the Makefile or a step of CI.

@@ -233,11 +233,18 @@ module rrb_bank
   assign busy = (|entry_valid_q) | macro_ce_q | read_issued_q | out_valid_q | (|done_q);
 
 `ifndef SYNTHESIS
+  // Hold off the checks until a reset has arrived, because the registered reset powers up at random
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // Check the port's credits and read slots
-  assert property (@(posedge clk) disable iff (!rst_n) overflow == '0)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) overflow == '0)
     else $error("bank %0d write entries overflow, ports %b", INDEX, overflow);
 
-  assert property (@(posedge clk) disable iff (!rst_n) (read_request & ~slot_port) == '0)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (read_request & ~slot_port) == '0)
     else $error("bank %0d read outside its slot, ports %b", INDEX, read_request);
 `endif
 

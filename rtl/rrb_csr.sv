@@ -187,6 +187,13 @@ module rrb_csr
   assign csr_wdata = csr_wdata_q;
 
 `ifndef SYNTHESIS
+  // Hold off the checks until a reset has arrived, because the registered reset powers up at random
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // Check that only the addressed port answers, within eight cycles
   int wait_cycles;
 
@@ -198,10 +205,10 @@ module rrb_csr
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (csr_ack & ~port_select_q) == '0 || state_q != PORT)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (csr_ack & ~port_select_q) == '0 || state_q != PORT)
     else $error("register answer from port %b while port %b was addressed", csr_ack, port_select_q);
 
-  assert property (@(posedge clk) disable iff (!rst_n) state_q != PORT || wait_cycles <= 8)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) state_q != PORT || wait_cycles <= 8)
     else $error("no register answer from port %b in 8 cycles", port_select_q);
 `endif
 

@@ -170,6 +170,14 @@ module rrb_pool_bus
   assign pw_done = pw_done_q;
 
 `ifndef SYNTHESIS
+  // Hold off the checks until a reset has arrived. The registered reset from the clock root
+  // powers up at random, so it can read as released before any register here was reset.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // Check that one bank at most drives each return bus
   for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_return_check
     logic [NUM_BANKS-1:0] drivers;
@@ -178,7 +186,7 @@ module rrb_pool_bus
       assign drivers[b] = bank_drive[b][p];
     end
 
-    assert property (@(posedge clk) disable iff (!rst_n) $onehot0(drivers))
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(drivers))
       else $error("port %0d return bus driven by banks %b", p, drivers);
   end
 `endif
