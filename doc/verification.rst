@@ -74,51 +74,76 @@ at both levels on the RTL of the commit that the README names.
      - 12
    * - Line and branch coverage, ``bitonto_rrb``
      - 90% each
-     - 98.6%, 97.5%
+     - 98.5%, 97.4%
    * - Line and branch coverage, ``rrb_port``
      - 90% each
-     - 99.1%, 98.2%
+     - 99.0%, 98.0%
    * - Mutants, ``bitonto_rrb``
      - 26 of 30, 14 of 20 in control
-     - 27 of 30, 18 of 20
+     - 26 of 30, 18 of 20
    * - Mutants, ``rrb_port``
      - 26 of 30, 14 of 20 in control
-     - passed, 2 and 6 survivors
+     - 29 of 30, 16 of 20
 
 Survivors and known weaknesses
 ------------------------------
 
 Each survivor below still needs a better test. None was removed by
-changing the design.
+changing the design. The mutant run draws its mutants from the RTL, so the
+set changes with the RTL; these are the survivors of the commit that the
+README names.
 
-* ``rrb_port_desc``: a stuck bit of the last-beat byte count in a
-  descriptor write that waited behind a NAK read. A second NAK that
-  reaches back over frames admitted during a long replay would show it.
-* ``rrb_port_egress``: the abort branch taken when a frame is open and no
-  next beat is buffered. A NAK swept over every phase of a sparse ready
-  pattern would reach it.
-* ``rrb_port_retry``, ``rrb_port``, ``rrb_port_clock``,
-  ``rrb_port_ingress``: terms of the regional clock gate's enable
-  (``busy`` stuck at 1, ``quiet`` stuck at 0 in the ingress term, the reset
-  term of the enable flop). They only keep the clock running longer or
-  shorter while the port is idle, which the pins show only in a gate-level
-  run with the gate closed at the wrong moment. A gate that never closes
-  is caught by the idle power check (27.2% of full load on the synthesized
-  netlists before the gate followed activity), which is not part of the
-  mutant run.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mutant
+     - What a test must show
+   * - ``rrb_port``
+     - ``busy`` stuck at 1 (``rrb_port.sv``), ``quiet`` stuck at 0 in the
+       ingress gate term
+     - The gate never closes. Only power shows it: the idle power check
+       read 27.2% of full load on the synthesized netlists while the gate
+       stayed open, and it is not part of the mutant run.
+   * - ``rrb_port``
+     - ``nak_hit[0]`` stuck at 0 in ``keep_op`` (``rrb_port_desc.sv``)
+     - A NAK that lands on a descriptor operation waiting in the first
+       slot of the queue
+   * - ``rrb_port``
+     - ``~latest_closed`` inverted in ``walker_want`` (``rrb_port_retry.sv``)
+     - A freeing walk that starts while the newest frame is still open
+   * - ``rrb_port``
+     - a constant bit of ``op_write`` inverted in ``take_write``
+       (``rrb_port_desc.sv``)
+     - A descriptor write and a read that meet in one cycle
+   * - ``bitonto_rrb``
+     - bit 24 of ``queue_data`` stuck at 0 (``rrb_port_desc.sv``, port 3)
+     - A descriptor whose bit 24 is set, read back through the queue of
+       port 3
+   * - ``bitonto_rrb``
+     - ``state_q[1]`` inverted in the accept condition of ``rrb_csr``
+     - A register write accepted while the register file is in its second
+       state
+   * - ``bitonto_rrb``
+     - the first stage of port 1's receive reset synchronizer never reset
+     - The receive reset shortened by one cycle, inside the 16-cycle
+       tolerance at the pins
+   * - ``bitonto_rrb``
+     - ``!free_valid`` inverted in ``free_beat`` (``rrb_port_egress.sv``,
+       port 1)
+     - An egress beat freed while no free beat is buffered
+   * - ``bitonto_rrb``
+     - the reset value of ``settle`` in ``rrb_port_csr`` inverted
+     - The gate stays open one more cycle after reset. Only power shows it.
+
+Other known weaknesses:
+
 * The assertions inside ``rrb_port`` (read slots, committed reads, one
   return, credits, entries) are enabled by the core reset input, which
   the testbench holds from time zero. In a run that starts from random
   state without that reset they could fire on the first edges, as the
   pool's assertions did before they were made to wait for the first
   reset.
-* ``rrb_port_probe``: one bit of the probe interval counter, which changes
-  the probe spacing by 64 cycles, inside the testbench's tolerance.
-* ``rrb_csr``: a state decode that matters only if an access overlaps a
-  busy one, which the register file never allows.
-* ``rrb_reset_sync``: the first stage of the receive reset synchronizer
-  without its reset, which shortens the reset by one cycle inside the
-  16-cycle tolerance at the pins.
 * The testbench never toggles ``scan_clk`` or ``scan_en``. Shift mode is
   checked by the scan shift simulation of the netlist instead.
 * The caught-frame case forces a held bank only with high probability,

@@ -78,5 +78,6 @@ set extra_gds {build/rrb_port/final.gds}
 # Routing passes. The crossbar band still overflows at global route, so the top is routed
 # with its overflow and a bounded detailed route to show every class of violation.
 set congestion_iterations 3
+set clock_ndr_at_route 0
 set route_with_overflow 1
 set droute_end_iter 1

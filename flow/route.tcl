@@ -11,6 +11,19 @@ set_propagated_clock [all_clocks]
 set report_dir $::env(BUILD_DIR)/reports
 set report $report_dir/10_route.rpt
 
+# Take the tree's non-default rules off where the level asks. Global route lifts them one net
+# at a time while overflow remains, and reruns its congestion passes after each one.
+if {[info exists clock_ndr_at_route] && !$clock_ndr_at_route} {
+  set lifted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr lifted
+    }
+  }
+  puts "Non-default rules taken off $lifted clock nets"
+}
+
 # Route globally and stop on any overflow, unless the level routes with it
 if {![info exists congestion_iterations]} {
   set congestion_iterations 50
