@@ -550,14 +550,15 @@ pins thus line up.
 The sizes rest on the macro outlines and on cell counts before synthesis
 (estimate).
 
-The first synthesis moved them. A partition synthesizes to 34,412 cells.
+The first synthesis moved them. A partition synthesizes to 34,491 cells.
 With each flop counted at its scan twin's area, cells and macros come to
-about 6,330 um2, so its core at 52% is 121.8 x 99.9 um. A bank pair's channel logic is about
+about 6,350 um2, so its core at 52% is 122.3 x 99.9 um and its outline
+124.4 x 102.1 um. A bank pair's channel logic is about
 2,136 um2, which at half density beside the 84 um macros needs
 2,136 / 0.5 / 84 = 50.9 um, plus 2 um of halo on each side: 55.3 um on
 the 0.864 um placement grid. A pair is then 2 x 33.25 + 55.3 = 121.8 um
-wide, the same as a partition column. With channels of 10.4 um between
-partitions the die is 542.6 x 253.8 um, a ratio of 2.14. These are the
+wide, within a partition column. With channels of 10.4 um between
+partitions the die is 553.0 x 256.0 um, a ratio of 2.16. These are the
 outlines that the flow builds.
 
 Partitions
