@@ -10,8 +10,8 @@ registers themselves are given in Interface.
 Outline and pins
 ----------------
 
-The outline is a rectangle of about 490 x 245 um (estimate until the first
-layout fixes it, the LEF is exact). Port N's partition lies in column N,
+The outline is a rectangle of 552.96 x 255.96 um, as the floorplan of the
+first routed top builds it. The final DEF and GDS give it exactly. Port N's partition lies in column N,
 counted from the west, with its bank pair at the north edge above it.
 
 .. list-table::

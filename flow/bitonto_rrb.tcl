@@ -76,8 +76,9 @@ set partition_clock_report build/rrb_port/reports/clock_9_cts_slow.rpt
 set extra_gds {build/rrb_port/final.gds}
 
 # Routing passes. The crossbar band still overflows at global route, so the top is routed
-# with its overflow and a bounded detailed route to show every class of violation.
+# with its overflow and one pass of detailed routing to show every class of violation. That
+# pass takes over an hour and 30 GB on the overflowing band, and each further one as long.
 set congestion_iterations 3
 set clock_ndr_at_route 0
 set route_with_overflow 1
-set droute_end_iter 1
+set droute_end_iter 0

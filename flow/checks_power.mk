@@ -43,7 +43,8 @@ IR_DB := $(BUILD)/bitonto_rrb/3_pdn.odb
 IR_DIR := $(POWER_DIR)/top_ir_floorplan
 IR_TIMEOUT := 45m
 IR_OPENROAD := openroad -no_init -no_splash -threads 2 -exit
-IR_PARTITION_MW := 20.0
+# Each partition draws its power on the workload from its own sign-off run (P6)
+IR_PARTITION_MW := 25.4
 
 top-ir-floorplan:
 	IR_DB=$(IR_DB) IR_OUT=$(IR_DIR) IR_PARTITION_MW=$(IR_PARTITION_MW) timeout $(IR_TIMEOUT) $(IR_OPENROAD) scripts/top_ir_floorplan.tcl

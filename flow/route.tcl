@@ -5,54 +5,64 @@ source flow/util.tcl
 source flow/$::env(LEVEL).tcl
 set_thread_count 8
 set ::clock_tree_built 1
-open_stage 9_cts
+
+# Start from the global route that a stopped run saved, when ROUTE_RESUME=detail asks
+set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME) eq "detail"}]
+if {$resume} {
+  open_stage 10_global_route
+} else {
+  open_stage 9_cts
+}
 source flow/timing_setup.tcl
 set_propagated_clock [all_clocks]
 set report_dir $::env(BUILD_DIR)/reports
 set report $report_dir/10_route.rpt
 
-# Take the tree's non-default rules off where the level asks. Global route lifts them one net
-# at a time while overflow remains, and reruns its congestion passes after each one.
-if {[info exists clock_ndr_at_route] && !$clock_ndr_at_route} {
-  set lifted 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
-      incr lifted
+if {!$resume} {
+
+  # Take the tree's non-default rules off where the level asks. Global route lifts them one net
+  # at a time while overflow remains, and reruns its congestion passes after each one.
+  if {[info exists clock_ndr_at_route] && !$clock_ndr_at_route} {
+    set lifted 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr lifted
+      }
     }
+    puts "Non-default rules taken off $lifted clock nets"
   }
-  puts "Non-default rules taken off $lifted clock nets"
-}
 
-# Route globally and stop on any overflow, unless the level routes with it
-if {![info exists congestion_iterations]} {
-  set congestion_iterations 50
-}
-set congestion $report_dir/congestion.rpt
-file delete $congestion
-global_route -allow_congestion -congestion_iterations $congestion_iterations \
-  -congestion_report_file $congestion -verbose
-set overflow 0
-if {[file exists $congestion]} {
-  set handle [open $congestion]
-  set overflow [regexp -all -line {^violation type} [read $handle]]
+  # Route globally and stop on any overflow, unless the level routes with it
+  if {![info exists congestion_iterations]} {
+    set congestion_iterations 50
+  }
+  set congestion $report_dir/congestion.rpt
+  file delete $congestion
+  global_route -allow_congestion -congestion_iterations $congestion_iterations \
+    -congestion_report_file $congestion -verbose
+  set overflow 0
+  if {[file exists $congestion]} {
+    set handle [open $congestion]
+    set overflow [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+  }
+  set handle [open $report w]
+  puts $handle "Global route overflow markers: $overflow"
   close $handle
-}
-set handle [open $report w]
-puts $handle "Global route overflow markers: $overflow"
-close $handle
-puts "Global route overflow markers: $overflow"
-if {$overflow > 0 && ![info exists route_with_overflow]} {
-  save_stage 10_global_route
-  error "global route left $overflow congested areas, see $congestion"
-}
+  puts "Global route overflow markers: $overflow"
+  if {$overflow > 0 && ![info exists route_with_overflow]} {
+    save_stage 10_global_route
+    error "global route left $overflow congested areas, see $congestion"
+  }
 
-# Report timing on global-route parasitics
-estimate_parasitics -global_routing
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_tns >> $report
-save_stage 10_global_route
+  # Report timing on global-route parasitics
+  estimate_parasitics -global_routing
+  report_worst_slack -max >> $report
+  report_worst_slack -min >> $report
+  report_tns >> $report
+  save_stage 10_global_route
+}
 
 # Route in detail on the layers that set_routing_layers gave
 set drc_report $report_dir/route_drc.rpt
