@@ -136,18 +136,72 @@ found.
        and a cfg reset cancels an access handed to the core
      - ``reset_core``, ``csr_access``
 
-Status of the coverage
-----------------------
+Results
+-------
 
-The testbench runs named above all pass on the current RTL, and the
-return-bus assertion of R1 held in every run. The protocol models cover R1
-and R3 at a reduced size (see Protocol models). The four-state reset check
-covers R4 on the RTL; the gate-level runs of sign-off need the final
-netlist and have not run. For R7 the channels are sized at half density
-and the top's placement finishes, but the cells of the outer pairs sit
-near the die centre, and the top has not been routed. The static IR runs
-of R8 and R12 and the flat timing of R9 are not built yet. Each open item
-is listed with the sign-off items.
+Each finding is now covered by a test or a run. The testbench figures come
+from ``signoff run --only design,bench,coverage,mutants`` at both levels,
+the layout figures from the runs recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 60
+
+   * - ID
+     - Test or run
+     - Result
+   * - R1
+     - Return-bus assertion in ``workload`` and ``two_port_replay``;
+       sign-off gate-level runs (run P6)
+     - Holds in every run at both levels. The gate-level runs of the
+       partition pass from random, all-ones and seeded starts once the
+       assertion waits for the first reset.
+   * - R2
+     - ``nak_storm``, ``nak_replay_cycles``
+     - Passes; 12 cycles against 13
+   * - R3
+     - ``catch_up`` with its no-underrun assertion
+     - Passes
+   * - R4
+     - Four-state reset simulation (``scripts/reset_xcheck.sh``, in CI);
+       sign-off gate-level runs from random starts (run P6)
+     - No control output unknown after reset. The partition's 24
+       gate-level runs pass; the top's fail from random starts on the partition's own assertion ``a_one_return`` at 1 ns, before the reset has passed the clock root (a testbench fault, open)
+   * - R5
+     - ``short_frame``
+     - Passes
+   * - R6
+     - ``csr_access``, ``reset_cfg``, ``reset_core``
+     - Passes
+   * - R7
+     - Floorplan check (in CI); global route of the top (runs T3, T4)
+     - The floorplan check passes. The top's global route overflows by
+       32,771 (M4 18,476 and M6 11,568), at the die centre where the pool
+       bus gathers the bank data and the write broadcasts, not in the
+       pair channels. Open.
+   * - R8
+     - Static IR on the top's floorplan grid with the plan's bumps
+       (``make top-ir-floorplan``, run IR1); sign-off IR of the partition
+       (run P6)
+     - 1.244% of 0.63 V at the top against its 1.6% share, and 0.19% in
+       the partition against 0.4%. The top's sign-off IR had not finished in run T4 when this was written.
+   * - R9
+     - Flat timing of both final netlists with their parasitics
+       (``make flat-timing``, run T4); sign-off port budgets
+     - Setup -413.3 ps and hold -115.7 ps at SS in ``func`` (worst boundary setup -371.2 ps into the partitions, -177.6 ps out of them), and hold -852.3 ps at SS in ``shift``. Open.
+   * - R10
+     - ``long_link``
+     - Passes
+   * - R11
+     - ``link_start``
+     - Passes
+   * - R12
+     - Static IR on the top's floorplan grid, with each partition drawing
+       its 25.4 mW from sign-off (runs IR1, P6)
+     - 1.244%, passes
+   * - R13
+     - ``reset_core``, ``csr_access``
+     - Passes
 
 Cases that held
 ---------------

@@ -7,16 +7,19 @@ the build folder and are rebuilt by ``make``; the excerpts below are copied
 from the reports that the runs wrote. The pictures are
 generated files: ``flow/image.tcl`` draws each level at the end of
 placement, and ``make runs-pictures`` reduces them with ImageMagick. The
-picture of ``rrb_port`` comes from run P3 and that of ``bitonto_rrb`` from
-run T2.
+placement pictures of ``rrb_port`` and ``bitonto_rrb`` come from runs P3
+and T2, and ``make final-pictures`` draws the routed levels of runs P6 and
+T4.
 
 Table of runs
 -------------
 
 Slack figures are at the SS corner (0.63 V, 100 C) with 5% derates and
-27 ps of setup uncertainty, on placed databases with ideal clocks and
-estimated wire parasitics. Hold, overflow and DRC are reported once the
-clock tree and routing exist.
+27 ps of setup uncertainty. Up to run T2 they are read on placed databases
+with ideal clocks and estimated wire parasitics; from run P5 on they are
+``signoff``'s, on extracted parasitics, with the worst hold of any mode
+and corner. Hold, overflow and DRC are reported once the clock tree and
+routing exist.
 
 .. list-table::
    :header-rows: 1
@@ -91,6 +94,66 @@ clock tree and routing exist.
      - not run
      - 84,125 (placed, macros included)
      - `t2_top_place <t2_top_place.rst>`_
+   * - T3
+     - bitonto_rrb
+     - global route study
+     - not read
+     - not read
+     - not read
+     - 16,871 to 140,575
+     - not run
+     - 84,125 (placed, macros included)
+     - `t3_top_global_route <t3_top_global_route.rst>`_
+   * - P5
+     - rrb_port
+     - GDS and whole sign-off
+     - -637.5 (sign-off)
+     - -4,414
+     - -209.2 (shift)
+     - 0
+     - 0
+     - 6,430 (cells)
+     - `p5_port_first_signoff <p5_port_first_signoff.rst>`_
+   * - I1
+     - both
+     - idle power, synthesized netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - `p6_port_idle_gate <p6_port_idle_gate.rst>`_
+   * - P6
+     - rrb_port
+     - GDS and whole sign-off
+     - -641.8 (sign-off)
+     - -7,002
+     - -227.4 (shift)
+     - 0
+     - 0
+     - 6,509 (cells)
+     - `p6_port_idle_gate <p6_port_idle_gate.rst>`_
+   * - IR1
+     - bitonto_rrb
+     - static IR on the floorplan grid
+     -
+     -
+     -
+     -
+     -
+     -
+     - `t4_top_first_signoff <t4_top_first_signoff.rst>`_
+   * - T4
+     - bitonto_rrb
+     - GDS and whole sign-off
+     - -413.3 (flat)
+     - -455,215
+     - -852.3 (shift, flat)
+     - 32,771
+     - 66,495
+     - not read
+     - `t4_top_first_signoff <t4_top_first_signoff.rst>`_
    * - M1
      - protocol models
      - model check

@@ -309,10 +309,13 @@ set direction_name(in) "top to partition"
 set path_lists {}
 set path_options {-format full_clock_expanded -fields {slew cap input_pins} -digits 1}
 sta::parse_report_path_options flat_timing path_options full 1
+# The search meets the receive crossings between core_clk and each rx clock, whose periods have no
+# common multiple (warning 1010). Each of those paths is bounded by the maximum delays set above.
+set crossing_warning {{^Warning 1010: No common period was found between clocks (core_clk and rx_clk[0-3]|rx_clk[0-3] and core_clk)\.$}}
 foreach direction {out in} {
   foreach side {max min} check {setup hold} {
     set ends [run_quietly "boundary $check paths" {find_timing_paths -through $boundary($direction) \
-      -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack}]
+      -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack} $crossing_warning]
     if {[llength $ends] == 0} {
       stop "no $check path from $direction_name($direction)"
     }

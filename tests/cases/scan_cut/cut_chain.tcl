@@ -8,10 +8,11 @@ set source_db [expr {[info exists ::env(CUT_DB)] ? $::env(CUT_DB) : "$::env(BUIL
 read_db $source_db
 set block [ord::get_db_block]
 
-# Find the next scan input along a net, through hold buffers and lockup latches
+# Find the next scan input along a net, through hold buffers and lockup latches. The top's
+# routed chains carry more than eight hold buffers between some flops.
 proc next_scan_input {net} {
   set pending [list $net]
-  for {set depth 0} {$depth < 8 && [llength $pending] > 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $pending] > 0} {incr depth} {
     set following {}
     foreach candidate $pending {
       foreach iterm [$candidate getITerms] {
