@@ -83,6 +83,11 @@ at 8 threads and left 66,495 markers, most of them spacing and bend rules
 on M4 to M6 at the die centre. The final stage wrote the GDS, netlist and
 SPEF in two minutes.
 
+.. image:: bitonto_rrb_final.png
+
+The picture shows the routed top: the partitions along the south edge, the
+banks along the north, and the dense wiring of the crossbar between them.
+
 Sign-off
 --------
 
