@@ -116,6 +116,8 @@ Checks across both levels on the final netlists and SPEF:
      - hold -852.3 ps
    * - SLVT share of the top's final netlist
      - 1.5% of 86,056 cells
+   * - Idle to full-load standard-cell power (``make idle-power``)
+     - 12.6% (idle 19.6 mW, full load 155.9 mW of cells), under 18%
 
 The flat timing of ``func`` mode first stopped on OpenSTA's warning 1010
 for core_clk and the receive clocks, whose periods have no common
@@ -132,4 +134,10 @@ mode, now entered as a crossing of scheme other. Gate-level simulation
 fails from random starts on the partition's own assertion ``a_one_return``
 at 1 ns, before the reset has passed the clock root. LVS finds 2,093
 shorts and DRC 23 failing rules (11,383 M4 bend markers, 9,350 M4
-spacing markers), all from the unfinished detailed route.
+spacing markers), all from the unfinished detailed route. The sign-off
+timing reads setup -413.2 ps at SS from the pool bus's write registers
+into the bank entries and hold -97.5 ps from the partitions' write data
+into the pool bus. Slew reaches 5.742 ns on the bank-pair gate enables.
+The macros check finds the partition's routed LEF different from the
+clock-tree LEF that the top was placed with, in 12 obstructions.
+Parasitics and corners pass.
