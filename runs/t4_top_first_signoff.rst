@@ -114,6 +114,8 @@ Checks across both levels on the final netlists and SPEF:
      - setup -413.3 ps, hold -115.7 ps
    * - Flat timing at SS, ``shift``
      - hold -852.3 ps
+   * - Flat timing at FF
+     - ``func``: setup -51.0 ps, hold -89.6 ps; ``shift``: hold -604.8 ps
    * - SLVT share of the top's final netlist
      - 1.5% of 86,056 cells
    * - Idle to full-load standard-cell power (``make idle-power``)
