@@ -184,7 +184,7 @@ the layout figures from the runs recorded in ``runs/``.
        (``make top-ir-floorplan``, run IR1); sign-off IR of the partition
        (run P6)
      - 1.244% of 0.63 V at the top against its 1.6% share, and 0.19% in
-       the partition against 0.4%. The top's sign-off IR had not finished in run T4 when this was written.
+       the partition against 0.4%. The top's sign-off IR reads 0.90% (6.3 mV) in run T4 and passes.
    * - R9
      - Flat timing of both final netlists with their parasitics
        (``make flat-timing``, run T4); sign-off port budgets

@@ -142,4 +142,4 @@ into the bank entries and hold -97.5 ps from the partitions' write data
 into the pool bus. Slew reaches 5.742 ns on the bank-pair gate enables.
 The macros check finds the partition's routed LEF different from the
 clock-tree LEF that the top was placed with, in 12 obstructions.
-Parasitics and corners pass.
+Parasitics, corners and IR drop pass.

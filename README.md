@@ -57,7 +57,7 @@ with extracted parasitics.
 | Regional gate arrivals (eight within 40 ps) | 40 ps | outputs at 504.3 to 635.7 ps at SS, 131.4 ps apart (flat) | T4 |
 | Global route overflow | 0 | 0 (rrb_port); 32,771 (bitonto_rrb) | P6, T4 |
 | Detailed route violations | 0 | 0 (rrb_port); 66,495 (bitonto_rrb) | P6, T4 |
-| Static IR drop | 1.6% at the top | 1.244% on the top's floorplan grid with the plan's bumps; 0.19% in rrb_port | IR1, P6 |
+| Static IR drop | 1.6% at the top | 1.244% on the top's floorplan grid with the plan's bumps; 0.90% in the top's sign-off; 0.19% in rrb_port | IR1, T4, P6 |
 | Idle to full-load standard-cell power | 18% | 7.6% on the synthesized netlists without parasitics; 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW) | I1, T4 |
 | Flat timing across both levels | met at SS and FF | `func`: setup -413.3 ps at SS and -51.0 ps at FF, hold -115.7 ps at SS and -89.6 ps at FF; `shift`: hold -852.3 ps at SS and -604.8 ps at FF | T4 |
 
