@@ -127,8 +127,10 @@ multiple. The paths it listed were the receive crossings, which the script
 bounds by maximum delays, so the warning is now allowed in the boundary
 search with that reason.
 
-The whole ``signoff run signoff/bitonto_rrb.toml`` was still running when
-this record was written. Its results so far: lock, size, bench, design,
+The whole ``signoff run signoff/bitonto_rrb.toml`` was still running after
+two hours when this record was written, with the clocks, sdc,
+constrained, exceptions, routing, levels and record checks not yet
+reported. Its results so far: lock, size, bench, design,
 coverage, equiv, rtl, grid, mutants, placement and power pass. Structure
 lists four unread AXI byte-offset bits, now allowed with their reason.
 Crossings lists the sixteen scan inputs into the partitions in functional

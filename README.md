@@ -14,8 +14,11 @@ register interface.
 ![rrb_port routed](runs/rrb_port_final.png)
 
 The design is **not signed off**. Both levels have been taken from
-synthesis to GDS once at full size, and `signoff` has run on both in the
-`func` and `shift` modes at every corner. This first full pass shows every
+synthesis to GDS once at full size. The whole `signoff` run of the
+partition is complete in the `func` and `shift` modes at every corner.
+The top's whole run had reported 21 of its checks after two hours, and its
+clock, constraint, routing and record checks had not yet reported, when
+these figures were committed (run T4). This first full pass shows every
 class of violation. The partition routes clean and fails sign-off on
 timing, clock and pin slew, and the RTL comparison. The top's crossbar
 band overflows at global route, so its detailed route is far from clean
