@@ -72,5 +72,10 @@ now spread further. Which registers set the extremes has not been read
 yet. Scan shift passed on all four chains (351 and 2,944 flops), and the
 cut chain failed as it must.
 
+The route stage of P6 stopped after detailed routing had saved its
+database, because its script was edited while it ran. Antenna check,
+fill and the save of the routed database were finished from the saved
+detailed route with the same commands as the stage's last lines.
+
 Not run on P6: the idle power script on the final netlist with its
 parasitics, which needs the top's final netlist as well.
