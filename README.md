@@ -35,7 +35,7 @@ review finding or a failing test, given in its commit message.
 
 Each figure names the run that made it. Runs are recorded in `runs/`.
 Runs P6, T4 and I1 and the cross-level checks ran on the RTL of commit
-`c981001` with the flow of commit `f3b9fef`; the testbench, coverage and
+`c981001` with the flow of commit `676a542`; the testbench, coverage and
 mutant figures come from `signoff run --only lock,design,bench,coverage,mutants`
 on commit `c981001`. Sign-off timing is at SS (0.63 V, 100 C), TT and FF
 with extracted parasitics.
