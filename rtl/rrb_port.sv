@@ -493,20 +493,35 @@ module rrb_port
   assign busy = retry_busy | csr_busy | ingress_busy | ing_valid | egress_busy | desc_busy | rx_busy
               | replay_active | (|pw_done) | pr_rvalid | probe_request;
 
-  // Pool access rules
-  a_read_in_slot: assert property (@(posedge clk) disable iff (!core_rst_n)
+`ifndef SYNTHESIS
+  // Pool access rules. Registers power up at random in gate-level runs and the core reset
+  // reaches this block through the top's synchronizer, whose first edges can pass a random
+  // level, so the checks start only once a core reset has been held for RESET_HOLD_CYCLES
+  // edges of the free-running core clock.
+  localparam int RESET_HOLD_CYCLES = 8;
+  int unsigned reset_cycles = 0;
+  logic checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) reset_cycles <= 0;
+    else if (reset_cycles < RESET_HOLD_CYCLES) reset_cycles <= reset_cycles + 1;
+    if (!core_rst_n && reset_cycles >= RESET_HOLD_CYCLES - 1) checks_on <= 1'b1;
+  end
+
+  a_read_in_slot: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on)
     !pr_valid || (pr_line[1:0] == pr_slot));
 
-  a_read_committed: assert property (@(posedge clk) disable iff (!core_rst_n)
+  a_read_committed: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on)
     !read_error);
 
-  a_one_return: assert property (@(posedge clk) disable iff (!core_rst_n)
+  a_one_return: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on)
     !return_error);
 
-  a_credit: assert property (@(posedge clk) disable iff (!core_rst_n)
+  a_credit: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on)
     !credit_error);
 
-  a_no_overwrite: assert property (@(posedge clk) disable iff (!core_rst_n)
+  a_no_overwrite: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on)
     !window_error);
+`endif
 
 endmodule
