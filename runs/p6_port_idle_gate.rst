@@ -79,3 +79,9 @@ detailed route with the same commands as the stage's last lines.
 
 Not run on P6: the idle power script on the final netlist with its
 parasitics, which needs the top's final netlist as well.
+
+The partition's whole sign-off was repeated on the same database with
+``--record`` after the assertion change of commit ``1b2abed``, which leaves
+the netlist byte-identical. It took 17 minutes at 6 cores, wrote the
+partition's row of ``runs/signoff.csv``, and gave the same figures: 23 checks
+pass, and rtl, slack, clocks and electrical stay open.

@@ -127,21 +127,62 @@ multiple. The paths it listed were the receive crossings, which the script
 bounds by maximum delays, so the warning is now allowed in the boundary
 search with that reason.
 
-The whole ``signoff run signoff/bitonto_rrb.toml`` was still running after
-two hours when this record was written, with the clocks, sdc,
-constrained, exceptions, routing, levels and record checks not yet
-reported. Its results so far: lock, size, bench, design,
-coverage, equiv, rtl, grid, mutants, placement and power pass. Structure
-lists four unread AXI byte-offset bits, now allowed with their reason.
-Crossings lists the sixteen scan inputs into the partitions in functional
-mode, now entered as a crossing of scheme other. Gate-level simulation
-fails from random starts on the partition's own assertion ``a_one_return``
-at 1 ns, before the reset has passed the clock root. LVS finds 2,093
-shorts and DRC 23 failing rules (11,383 M4 bend markers, 9,350 M4
-spacing markers), all from the unfinished detailed route. The sign-off
-timing reads setup -413.2 ps at SS from the pool bus's write registers
-into the bank entries and hold -97.5 ps from the partitions' write data
-into the pool bus. Slew reaches 5.742 ns on the bank-pair gate enables.
-The macros check finds the partition's routed LEF different from the
-clock-tree LEF that the top was placed with, in 12 obstructions.
-Parasitics, corners and IR drop pass.
+The first whole ``signoff run signoff/bitonto_rrb.toml`` was stopped by the
+end of a working session after two hours, before its clock, constraint,
+routing and record checks had reported. Gate-level simulation had failed
+from random starts on the partition's own assertion ``a_one_return`` at
+1 ns, before the reset had passed the clock root, so the partition's
+assertions now start after a core reset held for eight edges (commit
+``1b2abed``, netlist unchanged). Structure had listed four unread AXI
+byte-offset bits and crossings the sixteen scan inputs into the
+partitions, both now entered with their reasons.
+
+The whole run was then repeated on the same databases with ``--record``.
+It took 2 hours 33 minutes at 8 cores, and it wrote the top's row of
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checks
+     - Result
+   * - lock, size, design, structure, bench, coverage, equiv, gatesim,
+       rtl, grid, placement, mutants, power, parasitics, corners,
+       exceptions, sdc, crossings, ir, goals
+     - pass
+   * - slack
+     - setup -413.2 ps at SS from ``u_pool_bus/write_data`` into the bank
+       entries (4,589 endpoints); hold -97.5 ps at SS from the partitions'
+       ``pw_data`` into the pool bus (831 endpoints); in ``shift``, output
+       hold -572.1 ps on the partitions' ``scan_out`` and removal
+       -177.0 ps on the core reset synchronizer
+   * - clocks
+     - core_clk mean arrival 824.1 ps and skew 435.7 ps at SS; port
+       register skew 138.2 ps against 44.4 ps at
+       ``u_pair0/u_bank0/macro_addr_q``; clock slew 157.0 ps at TT
+       against 60 ps at 47 pins of the bank address registers
+   * - electrical
+     - slew up to 5.742 ns at SS on 3,348 pins, worst on the bank-pair
+       gate enables; 6 pins over capacitance, up to 53.1 fF against 46.1
+   * - routing
+     - 172,935 rule markers, 86,390 of them shorts, at the crossbar
+   * - drc
+     - 23 rules with 44,338 markers on 292 of 1,456 windows, up to
+       11,383 M4 bend markers
+   * - lvs
+     - 2,093 shorts
+   * - macros
+     - the partition's routed LEF differs from its clock-tree LEF, which
+       the top was placed with, in 12 obstructions
+   * - constrained
+     - core_clk to rx_clkN crossings with no bound into each partition's
+       ``scan_in[0]``, which starts its receive chain
+   * - levels
+     - the partition has no passing whole run
+
+Most of the layout failures come from the unfinished detailed route over
+the overflowing crossbar. The unbounded crossing arises because the top
+times every ``scan_in`` port on core_clk while each partition's timing view
+captures ``scan_in[0]`` on its receive clock. The top's ``scan_in[4N+4]``
+is now timed on rx_clkN, as ``scan_out[4N+4]`` already was, and that
+constraint has not yet been run at the top.
