@@ -152,7 +152,7 @@ the layout figures from the runs recorded in ``runs/``.
      - Result
    * - R1
      - Return-bus assertion in ``workload`` and ``two_port_replay``;
-       sign-off gate-level runs (run P6)
+       sign-off gate-level runs (runs P6, T4)
      - Holds in every run at both levels. The gate-level runs of the
        partition pass from random, all-ones and seeded starts once the
        assertion waits for the first reset.
@@ -164,9 +164,10 @@ the layout figures from the runs recorded in ``runs/``.
      - Passes
    * - R4
      - Four-state reset simulation (``scripts/reset_xcheck.sh``, in CI);
-       sign-off gate-level runs from random starts (run P6)
+       sign-off gate-level runs from random starts (runs P6, T4)
      - No control output unknown after reset. The partition's 24
-       gate-level runs pass; the top's fail from random starts on the partition's own assertion ``a_one_return`` at 1 ns, before the reset has passed the clock root (a testbench fault, open)
+       gate-level runs pass, and the top's 24 pass since the partition's
+       assertions wait for a core reset held for eight edges (run T4).
    * - R5
      - ``short_frame``
      - Passes
