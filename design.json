@@ -21,7 +21,9 @@
     "rtl/rrb_port.sv",
     "rtl/rrb_clock_root.sv",
     "rtl/rrb_bank.sv",
+    "rtl/rrb_pair_return.sv",
     "rtl/rrb_bank_pair.sv",
+    "rtl/rrb_pool_column.sv",
     "rtl/rrb_pool_bus.sv",
     "rtl/rrb_axi_lite.sv",
     "rtl/rrb_csr.sv",

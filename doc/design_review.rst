@@ -24,7 +24,7 @@ fix now in the Specification and the test or run that covers it.
      - High
      - Fixed read slots (bank b serves port (t - b) mod 4 in cycle t), one
        read a cycle per port timed to its slot, no write in a read slot
-     - Return-bus assertion in ``rrb_pool_bus`` in ``workload`` and
+     - Return-bus assertion in ``rrb_bank_pair`` in ``workload`` and
        ``two_port_replay``, protocol models
    * - R2
      - An aged write could beat a rewind's first read, or a stale read of

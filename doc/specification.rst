@@ -73,12 +73,18 @@ because a hardened partition cannot take a parameter override.
      - ``rrb_bank_pair`` (4)
      - Two banks and the pair's regional clock gate
    * - bitonto_rrb
+     - ``rrb_pair_return`` (4)
+     - The pair's stage of the read return chains
+   * - bitonto_rrb
      - ``rrb_bank`` (8)
      - Write entries of each port, read slot check, write arbiter, write
        mux, ``fakeram7_256x256`` and output register
    * - bitonto_rrb
      - ``rrb_pool_bus``
-     - Write broadcast and read return registers at each port column
+     - Read slot counter, bank pair wake-up and the four columns
+   * - bitonto_rrb
+     - ``rrb_pool_column`` (4)
+     - Write broadcast and read return registers of one port, in its column
    * - bitonto_rrb
      - ``rrb_axi_lite``, ``rrb_csr``
      - AXI4-Lite slave on cfg_clk, region registers, global enable and the
@@ -596,8 +602,14 @@ Band
 
 The band carries the four 256-bit write broadcasts and the four 256-bit
 read returns as AND-OR chains along its length, with the port column
-registers. The buses alone are 4 x 268 + 4 x 257 = 2,100 wires (data, line
-and valid), and each crosses the die's centre line. Horizontal tracks come
+registers. Port p's return is gathered eastward through the pairs west of
+column p and westward through those east of it, and the two partial sums
+meet in pair p. A return therefore crosses each column boundary once.
+The port's column registers (``u_pool_bus/u_column0`` to ``u_column3``)
+take the total from the pair above them.
+
+The buses alone are 4 x 268 + 4 x 257 = 2,100 wires (data, line and
+valid), and each crosses the die's centre line. Horizontal tracks come
 from M2, M4 and M6 in the band and from M6 over the macro row, since the
 macros block M1 to M3 and their pins and grid use M4.
 

@@ -2,7 +2,7 @@
 
 # Synthesis
 set top bitonto_rrb
-set kept_modules {rrb_clock_root* rrb_bank* rrb_pool_bus* rrb_axi_lite* rrb_csr*}
+set kept_modules {rrb_clock_root* rrb_bank* rrb_pair_return* rrb_pool_bus* rrb_pool_column* rrb_axi_lite* rrb_csr*}
 # Map without SLVT to keep it under a quarter of the instances, repair may still use it
 set map_vt_tags {L R}
 set blackbox_modules {rrb_port}

@@ -142,9 +142,10 @@ module bitonto_rrb
   logic [NUM_PORTS-1:0][ROW_W-1:0] read_row;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] bank_write_request;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] bank_read_request;
-  logic [NUM_BANKS-1:0] bank_valid;
-  logic [NUM_BANKS-1:0][NUM_PORTS-1:0] bank_port;
-  logic [NUM_BANKS-1:0][LINE_W-1:0] bank_data;
+  logic [NUM_PAIRS-1:0][NUM_PORTS-1:0] pair_return_valid;
+  logic [NUM_PAIRS-1:0][NUM_PORTS-1:0][LINE_W-1:0] pair_return_data;
+  logic [NUM_PORTS-1:0] return_valid;
+  logic [NUM_PORTS-1:0][LINE_W-1:0] return_data;
   logic [NUM_BANKS-1:0][NUM_PORTS-1:0] bank_done;
 
   logic request;
@@ -394,9 +395,8 @@ module bitonto_rrb
     .write_data   (write_data),
     .read_request (read_request),
     .read_row     (read_row),
-    .bank_valid   (bank_valid),
-    .bank_port    (bank_port),
-    .bank_data    (bank_data),
+    .return_valid (return_valid),
+    .return_data  (return_data),
     .bank_done    (bank_done)
   );
 
@@ -410,86 +410,107 @@ module bitonto_rrb
     end
   end
 
-  // Bank pairs, pair k above port k
+  // Take each port's read return from the pair above it
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      return_valid[p] = pair_return_valid[p][p];
+      return_data[p] = pair_return_data[p][p];
+    end
+  end
 
+  // Bank pairs, pair k above port k
+  // Each pair passes the other ports' partial returns to its neighbours. The end pairs
+  // start those chains and leave their outer inputs open.
   rrb_bank_pair #(
     .PAIR(0)
   ) u_pair0 (
-    .clk          (clk),
-    .rst_n        (pair_rst_n[0]),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .pair_request (pair_request[0]),
-    .read_slot    (read_slot),
-    .write_request(bank_write_request[1:0]),
-    .write_row    (write_row),
-    .write_data   (write_data),
-    .read_request (bank_read_request[1:0]),
-    .read_row     (read_row),
-    .out_valid    (bank_valid[1:0]),
-    .out_port     (bank_port[1:0]),
-    .out_data     (bank_data[1:0]),
-    .done         (bank_done[1:0])
+    .clk           (clk),
+    .rst_n         (pair_rst_n[0]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .pair_request  (pair_request[0]),
+    .read_slot     (read_slot),
+    .write_request (bank_write_request[1:0]),
+    .write_row     (write_row),
+    .write_data    (write_data),
+    .read_request  (bank_read_request[1:0]),
+    .read_row      (read_row),
+    .eastward_valid(),
+    .eastward_data (),
+    .westward_valid(pair_return_valid[1]),
+    .westward_data (pair_return_data[1]),
+    .return_valid  (pair_return_valid[0]),
+    .return_data   (pair_return_data[0]),
+    .done          (bank_done[1:0])
   );
 
   rrb_bank_pair #(
     .PAIR(1)
   ) u_pair1 (
-    .clk          (clk),
-    .rst_n        (pair_rst_n[1]),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .pair_request (pair_request[1]),
-    .read_slot    (read_slot),
-    .write_request(bank_write_request[3:2]),
-    .write_row    (write_row),
-    .write_data   (write_data),
-    .read_request (bank_read_request[3:2]),
-    .read_row     (read_row),
-    .out_valid    (bank_valid[3:2]),
-    .out_port     (bank_port[3:2]),
-    .out_data     (bank_data[3:2]),
-    .done         (bank_done[3:2])
+    .clk           (clk),
+    .rst_n         (pair_rst_n[1]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .pair_request  (pair_request[1]),
+    .read_slot     (read_slot),
+    .write_request (bank_write_request[3:2]),
+    .write_row     (write_row),
+    .write_data    (write_data),
+    .read_request  (bank_read_request[3:2]),
+    .read_row      (read_row),
+    .eastward_valid(pair_return_valid[0]),
+    .eastward_data (pair_return_data[0]),
+    .westward_valid(pair_return_valid[2]),
+    .westward_data (pair_return_data[2]),
+    .return_valid  (pair_return_valid[1]),
+    .return_data   (pair_return_data[1]),
+    .done          (bank_done[3:2])
   );
 
   rrb_bank_pair #(
     .PAIR(2)
   ) u_pair2 (
-    .clk          (clk),
-    .rst_n        (pair_rst_n[2]),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .pair_request (pair_request[2]),
-    .read_slot    (read_slot),
-    .write_request(bank_write_request[5:4]),
-    .write_row    (write_row),
-    .write_data   (write_data),
-    .read_request (bank_read_request[5:4]),
-    .read_row     (read_row),
-    .out_valid    (bank_valid[5:4]),
-    .out_port     (bank_port[5:4]),
-    .out_data     (bank_data[5:4]),
-    .done         (bank_done[5:4])
+    .clk           (clk),
+    .rst_n         (pair_rst_n[2]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .pair_request  (pair_request[2]),
+    .read_slot     (read_slot),
+    .write_request (bank_write_request[5:4]),
+    .write_row     (write_row),
+    .write_data    (write_data),
+    .read_request  (bank_read_request[5:4]),
+    .read_row      (read_row),
+    .eastward_valid(pair_return_valid[1]),
+    .eastward_data (pair_return_data[1]),
+    .westward_valid(pair_return_valid[3]),
+    .westward_data (pair_return_data[3]),
+    .return_valid  (pair_return_valid[2]),
+    .return_data   (pair_return_data[2]),
+    .done          (bank_done[5:4])
   );
 
   rrb_bank_pair #(
     .PAIR(3)
   ) u_pair3 (
-    .clk          (clk),
-    .rst_n        (pair_rst_n[3]),
-    .scan_en      (scan_en),
-    .test_mode    (test_mode),
-    .pair_request (pair_request[3]),
-    .read_slot    (read_slot),
-    .write_request(bank_write_request[7:6]),
-    .write_row    (write_row),
-    .write_data   (write_data),
-    .read_request (bank_read_request[7:6]),
-    .read_row     (read_row),
-    .out_valid    (bank_valid[7:6]),
-    .out_port     (bank_port[7:6]),
-    .out_data     (bank_data[7:6]),
-    .done         (bank_done[7:6])
+    .clk           (clk),
+    .rst_n         (pair_rst_n[3]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .pair_request  (pair_request[3]),
+    .read_slot     (read_slot),
+    .write_request (bank_write_request[7:6]),
+    .write_row     (write_row),
+    .write_data    (write_data),
+    .read_request  (bank_read_request[7:6]),
+    .read_row      (read_row),
+    .eastward_valid(pair_return_valid[2]),
+    .eastward_data (pair_return_data[2]),
+    .westward_valid(),
+    .westward_data (),
+    .return_valid  (pair_return_valid[3]),
+    .return_data   (pair_return_data[3]),
+    .done          (bank_done[7:6])
   );
 
   // Configuration slave and register file

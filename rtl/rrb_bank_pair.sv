@@ -2,7 +2,8 @@
 module rrb_bank_pair
   import rrb_pkg::*;
 #(
-  parameter int PAIR = 0
+  parameter int PAIR = 0,
+  parameter int NUM_PAIRS = NUM_BANKS / 2
 ) (
   input  logic                                clk,
   input  logic                                rst_n,
@@ -15,15 +16,21 @@ module rrb_bank_pair
   input  logic [NUM_PORTS-1:0][LINE_W-1:0]    write_data,
   input  logic [1:0][NUM_PORTS-1:0]           read_request,
   input  logic [NUM_PORTS-1:0][ROW_W-1:0]     read_row,
-  output logic [1:0]                          out_valid,
-  output logic [1:0][NUM_PORTS-1:0]           out_port,
-  output logic [1:0][LINE_W-1:0]              out_data,
+  input  logic [NUM_PORTS-1:0]                eastward_valid,
+  input  logic [NUM_PORTS-1:0][LINE_W-1:0]    eastward_data,
+  input  logic [NUM_PORTS-1:0]                westward_valid,
+  input  logic [NUM_PORTS-1:0][LINE_W-1:0]    westward_data,
+  output logic [NUM_PORTS-1:0]                return_valid,
+  output logic [NUM_PORTS-1:0][LINE_W-1:0]    return_data,
   output logic [1:0][NUM_PORTS-1:0]           done
 );
 
   logic enable_q;
   logic bank_clk;
   logic [1:0] busy;
+  logic [1:0] out_valid;
+  logic [1:0][NUM_PORTS-1:0] out_port;
+  logic [1:0][LINE_W-1:0] out_data;
 
   // Compute the gate enable one cycle ahead
   // The flop drives the gate directly and is forced on in reset, so that
@@ -78,5 +85,48 @@ module rrb_bank_pair
     .done         (done[1]),
     .busy         (busy[1])
   );
+
+  // Pass each port's return along the band toward its column
+  // Port p's return gathers eastward through the pairs west of column p and
+  // westward through those east of it, and the two meet in pair p.
+  rrb_pair_return #(
+    .PAIR(PAIR)
+  ) u_return (
+    .bank_valid    (out_valid),
+    .bank_port     (out_port),
+    .bank_data     (out_data),
+    .eastward_valid(eastward_valid),
+    .eastward_data (eastward_data),
+    .westward_valid(westward_valid),
+    .westward_data (westward_data),
+    .return_valid  (return_valid),
+    .return_data   (return_data)
+  );
+
+`ifndef SYNTHESIS
+  // Hold off the checks until a reset has arrived. The registered reset from the clock root
+  // powers up at random, so it can read as released before any register here was reset.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  // Check that one source at most drives each return through this pair
+  for (genvar p = 0; p < NUM_PORTS; p++) begin : gen_return_check
+    localparam bit FROM_WEST = PAIR > 0 && p >= PAIR;
+    localparam bit FROM_EAST = PAIR < NUM_PAIRS - 1 && p <= PAIR;
+
+    logic [3:0] drivers;
+
+    assign drivers[0] = out_valid[0] & out_port[0][p];
+    assign drivers[1] = out_valid[1] & out_port[1][p];
+    assign drivers[2] = FROM_WEST ? eastward_valid[p] : 1'b0;
+    assign drivers[3] = FROM_EAST ? westward_valid[p] : 1'b0;
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(drivers))
+      else $error("port %0d return driven twice in pair %0d, drivers %b", p, PAIR, drivers);
+  end
+`endif
 
 endmodule
