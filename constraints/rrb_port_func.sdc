@@ -65,10 +65,15 @@ set top_out [get_ports {pw_valid pw_line* pw_data* pr_valid pr_line* csr_ack csr
 set_output_delay {*}$core_outside -max 444 $top_out
 set_output_delay {*}$core_outside -min 0 $top_out
 
-# Scan inputs reach only the scan muxes, which scan_en holds in this mode, so no path from
-# them is timed. They get half a core period like the other inner pins.
-set_input_delay {*}$core_outside -max 444 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+# Scan inputs reach only the scan muxes, which scan_en holds in this mode. Timing still
+# reads the mux input, so each scan input gets half a period of the clock of the chain
+# that it starts: the receive chain starts at scan_in[0] (flow/scan_stitch.tcl), so that
+# pin is timed on rx_clk, and the core chains' inputs on core_clk.
+set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay {*}$core_outside -max 444 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_input_delay {*}$rx_outside -max 444 [get_ports {scan_in[0]}]
+set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[0]}]
 
 # Scan outputs carry the last flop of each chain once the chains are stitched. The top
 # registers nothing from them in this mode, so they get the same inner budget, which also

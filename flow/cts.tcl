@@ -6,19 +6,7 @@ source flow/$::env(LEVEL).tcl
 set_thread_count 8
 set report_dir $::env(BUILD_DIR)/reports
 
-# Load both corners, so that repair sees setup at SS and hold at FF
-suppress_message STA 1212
-suppress_message ODB 227
-define_corners slow fast
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $sram_lefs $extra_lefs] {
-  read_lef $lef
-}
-foreach corner {slow fast} {
-  foreach lib [concat [cell_libs $corner] $sram_libs [string map [list CORNER $corner] $extra_libs]] {
-    read_liberty -corner $corner $lib
-  }
-}
+read_views_slow_fast
 read_db $::env(BUILD_DIR)/8_scan_stitch.odb
 set block [ord::get_db_block]
 source flow/timing_setup.tcl
@@ -44,6 +32,10 @@ if {[info exists clock_trunk]} {
 
 # Build the trees below the regional gates and from the rx clocks
 set clock_buffer BUFx12f_ASAP7_75t_L
+# A level may bound the leaf clusters, whose wire sets the slew at the registers
+if {[info exists cts_cluster_diameter]} {
+  lappend tree_options -sink_clustering_max_diameter $cts_cluster_diameter -sink_clustering_size $cts_cluster_size
+}
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable {*}$tree_options
 repair_clock_nets
 
@@ -119,15 +111,6 @@ set_propagated_clock [all_clocks]
 # The functional paths keep their checks, since both mux inputs are timed.
 unset_case_analysis [get_ports scan_en]
 
-# The rx_clk chain starts at scan_in[0], whose delay the SDC gives on core_clk for
-# functional mode. That path exists only in shift, on scan_clk, so drop it here to
-# keep repair off a core_clk to rx_clk window that never occurs. The same holds at
-# the other end, where the chain leaves by a scan_out port.
-if {$top eq "rrb_port"} {
-  set_false_path -from [get_ports scan_in*] -to [get_clocks rx_clk]
-  set_false_path -from [get_clocks rx_clk] -to [get_ports scan_out*]
-}
-
 # Delay the top's gates and local trees to the partitions' latencies
 if {[info exists clock_trunk]} {
   source flow/clock_balance.tcl
@@ -144,10 +127,12 @@ foreach corner {slow fast} {
   report_clock_skew -corner $corner
 }
 
-# Repair setup, then hold at both corners
-repair_design
+# Repair setup, then hold at both corners. Slew and capacitance keep a margin for the
+# routed wires, which are longer than the placement estimate, and hold keeps one for
+# the routed parasitics, which took up to 17 ps of hold slack in the partition (run P6).
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin 20 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -168,4 +153,5 @@ report_checks -path_delay max -corner slow -group_path_count 5 -format full_cloc
 tee -quiet -append -file $report report_design_area
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
-save_stage 9_cts
+# flow/shift_hold.tcl repairs hold in shift mode on this database and saves 9_cts
+save_stage 9_cts_func

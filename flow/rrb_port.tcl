@@ -37,6 +37,11 @@ set max_routing_layer M6
 set min_clock_layer M4
 set layer_adjustment 0.25
 
+# Clock tree leaves: clusters of at most 16 registers within 35 um, since leaves of 20
+# within 50 um gave 65 ps of clock slew at TT against 60 (run P6)
+set cts_cluster_diameter 35
+set cts_cluster_size 16
+
 # Power grid
 set supply_pin_layer M6
 

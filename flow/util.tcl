@@ -14,6 +14,23 @@ proc read_views {corner} {
   }
 }
 
+# Load the slow and the fast corner, so that repair sees setup at SS and hold at FF
+proc read_views_slow_fast {} {
+  global tech_lef cell_lefs sram_lefs sram_libs extra_lefs extra_libs
+  suppress_message STA 1212
+  suppress_message ODB 227
+  define_corners slow fast
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $sram_lefs $extra_lefs] {
+    read_lef $lef
+  }
+  foreach corner {slow fast} {
+    foreach lib [concat [cell_libs $corner] $sram_libs [string map [list CORNER $corner] $extra_libs]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
 proc open_stage {name} {
   global top
   read_views slow

@@ -117,10 +117,28 @@ module rrb_port_egress
 
   assign return_error = return_valid != stage_read[RETURN_DELAY-1];
 
-  // Replay FIFO with bypass
+  // Replay FIFO with bypass. An entry keeps only the fields that a returned line carries;
+  // the rest of a replayed beat is constant and is filled in as the entry leaves.
+  typedef struct packed {
+    logic [LINE_W-1:0] data;
+    tag_t              tag;
+  } entry_t;
+
+  function automatic beat_t replayed_beat(entry_t entry);
+    beat_t beat;
+    beat = '0;
+    beat.data = entry.data;
+    beat.sof = entry.tag.sof;
+    beat.eof = entry.tag.eof;
+    beat.bytes = entry.tag.bytes;
+    beat.seq = entry.tag.seq;
+    beat.replay = 1'b1;
+    return beat;
+  endfunction
+
   logic              incoming;
-  beat_t             incoming_beat;
-  beat_t             fifo [DEPTH];
+  entry_t            incoming_entry;
+  entry_t            fifo [DEPTH];
   logic [3:0]        fifo_write;
   logic [3:0]        fifo_read;
   logic [4:0]        fifo_count;
@@ -131,18 +149,11 @@ module rrb_port_egress
 
   assign incoming = return_valid & stage_keep[RETURN_DELAY-1];
 
-  always_comb begin
-    incoming_beat = '0;
-    incoming_beat.data = return_data;
-    incoming_beat.sof = stage_tag[RETURN_DELAY-1].sof;
-    incoming_beat.eof = stage_tag[RETURN_DELAY-1].eof;
-    incoming_beat.bytes = stage_tag[RETURN_DELAY-1].bytes;
-    incoming_beat.seq = stage_tag[RETURN_DELAY-1].seq;
-    incoming_beat.replay = 1'b1;
-  end
+  assign incoming_entry.data = return_data;
+  assign incoming_entry.tag = stage_tag[RETURN_DELAY-1];
 
   assign head_valid = (fifo_count != 5'd0) | incoming;
-  assign head_beat = (fifo_count != 5'd0) ? fifo[fifo_read] : incoming_beat;
+  assign head_beat = replayed_beat((fifo_count != 5'd0) ? fifo[fifo_read] : incoming_entry);
   assign bypass = (fifo_count == 5'd0) & head_push;
 
   always_ff @(posedge clk) begin
@@ -158,7 +169,7 @@ module rrb_port_egress
   end
 
   always_ff @(posedge clk) begin
-    if (incoming && !bypass) fifo[fifo_write] <= incoming_beat;
+    if (incoming && !bypass) fifo[fifo_write] <= incoming_entry;
   end
 
   // Space for reads: returns held plus reads in flight
