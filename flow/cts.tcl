@@ -128,11 +128,13 @@ foreach corner {slow fast} {
 }
 
 # Repair setup, then hold at both corners. Slew and capacitance keep a margin for the
-# routed wires, which are longer than the placement estimate, and hold keeps one for
-# the routed parasitics, which took up to 17 ps of hold slack in the partition (run P6).
+# routed wires, which are longer than the placement estimate. The hold that routing
+# takes back is repaired again on global-route parasitics (flow/route.tcl), since a
+# 20 ps margin here more than doubled the hold buffers and cost 45 ps of setup at the
+# ingress pins (run P7).
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 20 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -56,8 +56,38 @@ if {!$resume} {
     error "global route left $overflow congested areas, see $congestion"
   }
 
-  # Report timing on global-route parasitics
+  # Repair setup and hold on global-route parasitics, which are closer to the routed
+  # wires than the placement estimate that the tree's repair used
   estimate_parasitics -global_routing
+  set handle [open $report a]
+  puts $handle "Before repair on global-route parasitics"
+  close $handle
+  report_worst_slack -max >> $report
+  report_worst_slack -min >> $report
+  repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+
+  # Legalize the new cells and route the nets that they changed
+  set congestion_repair $report_dir/congestion_repair.rpt
+  file delete $congestion_repair
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $congestion_repair
+  if {[file exists $congestion_repair]} {
+    set handle [open $congestion_repair]
+    set repair_overflow [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    if {$repair_overflow > $overflow && ![info exists route_with_overflow]} {
+      save_stage 10_global_route
+      error "repair left $repair_overflow congested areas, see $congestion_repair"
+    }
+  }
+
+  # Report timing after repair
+  estimate_parasitics -global_routing
+  set handle [open $report a]
+  puts $handle "After repair on global-route parasitics"
+  close $handle
   report_worst_slack -max >> $report
   report_worst_slack -min >> $report
   report_tns >> $report

@@ -35,7 +35,9 @@ set pin_layer_vertical M5
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
-set layer_adjustment 0.25
+# Global route keeps 15% of each layer back. With 25% it overflowed by one track in 130
+# cells at the ingress pins while the layers were 36% used on average (run P8).
+set layer_adjustment 0.15
 
 # Clock tree leaves: clusters of at most 16 registers within 35 um, since leaves of 20
 # within 50 um gave 65 ps of clock slew at TT against 60 (run P6)
