@@ -59,7 +59,9 @@ set pair_area 0.0
 foreach pair {0 1 2 3} {
   set area 0.0
   foreach inst [$block getInsts] {
-    if {[string match "u_pair$pair/*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
+    set name [$inst getName]
+    if {[string match "u_pair$pair/*" $name] && ![string match "u_pair$pair/u_return/*" $name]
+        && ![[$inst getMaster] isBlock]} {
       set area [expr {$area + [master_area $inst]}]
     }
   }

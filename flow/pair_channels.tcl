@@ -1,51 +1,29 @@
-# Bank pair cells into their channels
+# Bank pair cells into their channels, column cells into the band
 
 # Global placement pulls the outer pairs' cells toward the die centre, where the four write
 # broadcasts meet, and fences around the channels made it diverge. Move each pair's cells
-# into the channel between its two banks instead, spread by their rank in x and y so that
-# the channel fills evenly and the cells keep their order from global placement. The
-# detailed placer then legalizes them.
+# into the channel between its two banks instead, and each column's read return stage and
+# pool registers into the band below its pair, so that the crossbar buses cross each
+# column boundary once. Cells are spread by their rank in x and y, so that an area fills
+# evenly and the cells keep their order from global placement. The detailed placer then
+# legalizes them.
 set block [ord::get_db_block]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core [$block getCoreArea]
 set halo [dbu $macro_halo]
 
-foreach pair {0 1 2 3} {
-
-  # Find the channel between the pair's banks
-  set banks {}
-  foreach inst [$block getInsts] {
-    if {[string match "u_pair$pair/*" [$inst getName]] && [[$inst getMaster] isBlock]} {
-      lappend banks [$inst getBBox]
-    }
-  }
-  if {[llength $banks] != 2} {
-    error "expected two banks in pair $pair, found [llength $banks]"
-  }
-  lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $banks] west east
-  set x0 [expr {[$west xMax] + $halo}]
-  set x1 [expr {[$east xMin] - $halo}]
-  set y0 [expr {min([$west yMin], [$east yMin])}]
-  set y1 [$core yMax]
-
-  # Collect the pair's standard cells
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {[string match "u_pair$pair/*" [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      lappend cells $inst
-    }
-  }
+proc spread_cells {label cells x0 y0 x1 y1} {
+  global site_width row_height core
   set count [llength $cells]
   set area 0.0
   foreach inst $cells {
     set area [expr {$area + [master_area $inst]}]
   }
-  puts [format "Pair %d: %d cells, %.0f um2 into a channel of %.1f x %.1f um (%.0f%%)" \
-    $pair $count $area [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]] \
+  puts [format "%s: %d cells, %.0f um2 into %.1f x %.1f um (%.0f%%)" \
+    $label $count $area [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]] \
     [expr {100.0 * $area / ([microns [expr {$x1 - $x0}]] * [microns [expr {$y1 - $y0}]])}]]
 
-  # Spread them by rank
   set by_x [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 0]}]]
   set by_y [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 1]}]]
   set rank 0
@@ -66,6 +44,50 @@ foreach pair {0 1 2 3} {
     set y [expr {$y - ($y - [$core yMin]) % $row_height}]
     $inst setLocation $x $y
   }
-  array unset x_rank
-  array unset y_rank
+}
+
+foreach pair {0 1 2 3} {
+
+  # Find the channel between the pair's banks
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_pair$pair/*" [$inst getName]] && [[$inst getMaster] isBlock]} {
+      lappend banks [$inst getBBox]
+    }
+  }
+  if {[llength $banks] != 2} {
+    error "expected two banks in pair $pair, found [llength $banks]"
+  }
+  lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $banks] west east
+  set bank_bottom [expr {min([$west yMin], [$east yMin])}]
+
+  # Find the partition of the same column
+  set partition [$block findInst u_port$pair]
+  if {$partition eq "NULL"} {
+    error "no partition u_port$pair below pair $pair"
+  }
+  set below [$partition getBBox]
+
+  # Sort the pair's and the column's standard cells
+  set channel_cells {}
+  set band_cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    if {[string match "u_pair$pair/u_return/*" $name] || [string match "u_pool_bus/u_column$pair/*" $name]} {
+      lappend band_cells $inst
+    } elseif {[string match "u_pair$pair/*" $name]} {
+      lappend channel_cells $inst
+    }
+  }
+  if {[llength $channel_cells] == 0 || [llength $band_cells] == 0} {
+    error "pair $pair has [llength $channel_cells] channel cells and [llength $band_cells] band cells"
+  }
+
+  spread_cells "Pair $pair channel" $channel_cells \
+    [expr {[$west xMax] + $halo}] $bank_bottom [expr {[$east xMin] - $halo}] [$core yMax]
+  spread_cells "Column $pair band" $band_cells \
+    [$below xMin] [expr {[$below yMax] + $halo}] [$below xMax] [expr {$bank_bottom - $halo}]
 }
