@@ -3,7 +3,7 @@
 port_dir := $(BUILD)/rrb_port
 port_sdc := $(call sdc_file,rrb_port)
 
-.PHONY: stitch-rrb_port cts-rrb_port route-rrb_port final-rrb_port cts-bitonto_rrb route-bitonto_rrb final-bitonto_rrb clock-report-rrb_port \
+.PHONY: global-route-rrb_port global-route-bitonto_rrb stitch-rrb_port cts-rrb_port route-rrb_port final-rrb_port cts-bitonto_rrb route-bitonto_rrb final-bitonto_rrb clock-report-rrb_port \
 	abstract-final-rrb_port scan-shift-rrb_port scan-shift-fails-rrb_port
 
 $(port_dir)/8_scan_stitch.inputs: $(port_dir)/7_place.odb FORCE
@@ -40,6 +40,14 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.inputs
 	$$(call run_openroad,$(1),final,final.tcl)
 
 cts-$(1): $(BUILD)/$(1)/9_cts.odb
+
+# Global route alone, to judge a floorplan or placement before detailed routing
+global-route-$(1): $(BUILD)/$(1)/9_cts.odb
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$$(call sdc_file,$(1)) ROUTE_STOP=global \
+	  timeout $(STAGE_TIMEOUT) $(OPENROAD) flow/route.tcl > $(BUILD)/$(1)/logs/10_global_route.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/10_global_route.log; exit 1; }
+	@cat $(BUILD)/$(1)/reports/10_route.rpt
 route-$(1): $(BUILD)/$(1)/10_route.odb
 final-$(1): $(BUILD)/$(1)/final.odb
 

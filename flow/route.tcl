@@ -64,6 +64,15 @@ if {!$resume} {
   close $handle
   report_worst_slack -max >> $report
   report_worst_slack -min >> $report
+  report_tns >> $report
+
+  # Stop here where only the global route is to be judged
+  if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "global"} {
+    save_stage 10_global_route
+    puts "Stopped after global route"
+    exit
+  }
+
   repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
   repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
