@@ -74,9 +74,24 @@ set_output_delay {*}$cfg_outside -max 880 $axi_out
 set_output_delay {*}$cfg_outside -min 0 $axi_out
 
 # Scan inputs reach only the scan muxes, which scan_en holds in this mode, so no path from
-# them is timed. They get half a core period like the other inner pins.
-set_input_delay {*}$core_outside -max 444 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+# them is timed. They get half a period of the clock of the chain that they start. The
+# first chain of each partition is its receive chain, so the top's scan_in[4N+4] is timed
+# on rx_clkN, and a crossing from core_clk into a receive chain does not arise.
+set receive_chain_ins {}
+foreach port {0 1 2 3} {
+  set receive_chain_in [get_ports "scan_in\[[expr {4 * $port + 4}]\]"]
+  lappend receive_chain_ins [get_full_name $receive_chain_in]
+  set_input_delay {*}[at_mean_arrival rx_clk$port] -max 444 $receive_chain_in
+  set_input_delay {*}[at_mean_arrival rx_clk$port] -min 0 $receive_chain_in
+}
+set core_chain_ins {}
+foreach scan_in [get_ports scan_in*] {
+  if {[get_full_name $scan_in] ni $receive_chain_ins} {
+    lappend core_chain_ins $scan_in
+  }
+}
+set_input_delay {*}$core_outside -max 444 $core_chain_ins
+set_input_delay {*}$core_outside -min 0 $core_chain_ins
 
 # The partitions' timing views keep an arc from scan_in to their chains' first flops, but
 # inside them scan_en holds every scan mux on its functional input in this mode, so no data
