@@ -9,8 +9,10 @@ BUILD := build
 OPENROAD := openroad -no_init -no_splash -threads 8 -exit
 YOSYS := yosys
 STAGE_TIMEOUT := 2h
-# The top's route runs its overflowing crossbar through detailed routing
+# The top's route runs its overflowing crossbar through detailed routing, and the
+# partition's detailed route took over 1 h 45 min beside other runs (run P9)
 stage_timeout_bitonto_rrb := 5h
+stage_timeout_rrb_port := 3h
 
 design_json_rrb_port := designs/rrb_port.json
 design_json_bitonto_rrb := design.json
