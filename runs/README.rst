@@ -8,8 +8,13 @@ from the reports that the runs wrote. The pictures are
 generated files: ``flow/image.tcl`` draws each level at the end of
 placement, and ``make runs-pictures`` reduces them with ImageMagick. The
 placement pictures of ``rrb_port`` and ``bitonto_rrb`` come from runs P3
-and T2, and ``make final-pictures`` draws the routed levels of runs P6 and
+and T5, and ``make final-pictures`` draws the routed levels of runs P6 and
 T4.
+
+``signoff.csv`` holds the main figures of each level's last recorded whole
+sign-off, which the record check compares against. It is written by
+``signoff run --record``, and its rows come from the whole runs on the
+databases of P6 and T4.
 
 Table of runs
 -------------
@@ -154,6 +159,46 @@ routing exist.
      - 66,495
      - not read
      - `t4_top_first_signoff <t4_top_first_signoff.rst>`_
+   * - P7
+     - rrb_port
+     - clock tree (stopped)
+     - -96 (tree)
+     -
+     -
+     -
+     -
+     -
+     - `p9_port_closure_round <p9_port_closure_round.rst>`_
+   * - P8
+     - rrb_port
+     - global route (stopped)
+     -
+     -
+     -
+     - 167
+     -
+     -
+     - `p9_port_closure_round <p9_port_closure_round.rst>`_
+   * - P9
+     - rrb_port
+     - detailed route
+     - -72.0 (global route)
+     - -337
+     - +12.1 (global route)
+     - 0
+     - 8 (iterating)
+     -
+     - `p9_port_closure_round <p9_port_closure_round.rst>`_
+   * - T5
+     - bitonto_rrb
+     - global route
+     - -1,151.6 (global route)
+     - -393,815
+     - -34.8 (global route)
+     - 17,180
+     - not run
+     -
+     - `t5_top_band_chains <t5_top_band_chains.rst>`_
    * - M1
      - protocol models
      - model check

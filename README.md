@@ -14,30 +14,40 @@ register interface.
 ![rrb_port routed](runs/rrb_port_final.png)
 
 The design is **not signed off**. Both levels have been taken from
-synthesis to GDS once at full size. The whole `signoff` run of the
-partition is complete in the `func` and `shift` modes at every corner.
-The top's whole run had reported 21 of its checks after two hours, and its
-clock, constraint, routing and record checks had not yet reported, when
-these figures were committed (run T4). This first full pass shows every
-class of violation. The partition routes clean and fails sign-off on
-timing, clock and pin slew, and the RTL comparison. The top's crossbar
-band overflows at global route, so its detailed route is far from clean
-and its layout checks fail. The open items are listed under Status and,
-with their figures, in `signoff/pending`.
+synthesis to GDS once at full size, and each has had a whole `signoff`
+run in the `func` and `shift` modes at every corner (runs P6 and T4). The
+partition routes clean and passes 23 checks, and fails on timing, clock
+and pin slew, and the RTL comparison. The top passes 20 checks. Its
+crossbar band overflowed at global route, so its detailed route is far
+from clean and its layout, deck and timing checks fail. A closure round on
+the partition (runs P7 to P9) and a restructured read return at the top
+(run T5, which halves the top's global-route overflow) have started on the
+RTL and flow of this commit, and neither has reached sign-off yet. The
+open items are listed under Status and, with their figures, in
+`signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit `c981001`. The layouts and figures below come
-from that RTL. A later change to `rtl/` needs a reason from a report, a
-review finding or a failing test, given in its commit message.
+The RTL was frozen at commit `c981001`, and runs P6, T4 and I1 come from
+that RTL. Each later change to `rtl/` gives its reason from a report, a
+review finding or a failing test in its commit message:
+
+| Commit | Change | Reason |
+|---|---|---|
+| `1b2abed` | The partition's pool-access assertions wait for a core reset held for eight edges | The top's gate-level runs failed from random starts at 1 ns (run T4); the netlist is unchanged |
+| `c8a61a3` | The egress FIFO keeps only the fields that vary | The rtl check found 5,595 registers whose next states differ (run P6) |
+| `039246b` | The read return runs as chains through the bank pairs, and each port's pool registers are a module of their own | The top's global route overflowed by 32,771 at the die centre (runs T3, T4) |
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in `runs/`.
 Runs P6, T4 and I1 and the cross-level checks ran on the RTL of commit
-`c981001` with the flow of commit `676a542`; the testbench, coverage and
-mutant figures come from `signoff run --only lock,design,bench,coverage,mutants`
-on commit `c981001`. Sign-off timing is at SS (0.63 V, 100 C), TT and FF
+`c981001` with the flow of commit `676a542`, and the whole sign-off runs
+of P6 and T4 were repeated with `--record` on commit `1b2abed`. Run P9
+ran on commit `5c74442` and run T5 on commit `3db8a2a`. The testbench,
+coverage and mutant figures come from
+`signoff run --only lock,design,bench,coverage,mutants` on commit
+`c981001` and were the same on commit `039246b`. Sign-off timing is at SS (0.63 V, 100 C), TT and FF
 with extracted parasitics.
 
 | Target | Limit | Measured | Run |
@@ -58,7 +68,7 @@ with extracted parasitics.
 | rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 112.6 to 115.3 ps, 2.7 ps at SS | P6 |
 | core_clk insertion, bitonto_rrb | 595 ps | 697.2 to 1,135.9 ps at SS, skew 438.8 ps (flat) | T4 |
 | Regional gate arrivals (eight within 40 ps) | 40 ps | outputs at 504.3 to 635.7 ps at SS, 131.4 ps apart (flat) | T4 |
-| Global route overflow | 0 | 0 (rrb_port); 32,771 (bitonto_rrb) | P6, T4 |
+| Global route overflow | 0 | 0 (rrb_port); 32,771 (bitonto_rrb), 17,180 with the read-return chains | P6, T4, T5 |
 | Detailed route violations | 0 | 0 (rrb_port); 66,495 (bitonto_rrb) | P6, T4 |
 | Static IR drop | 1.6% at the top | 1.244% on the top's floorplan grid with the plan's bumps; 0.90% in the top's sign-off; 0.19% in rrb_port | IR1, T4, P6 |
 | Idle to full-load standard-cell power | 18% | 7.6% on the synthesized netlists without parasitics; 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW) | I1, T4 |
@@ -78,28 +88,39 @@ its floorplan grid), each seen to fail on a bad input.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top's crossbar band overflows at global route (32,771 in total, most
-  on M4 and M6 at the die centre over x = 240 to 300 um), because each
-  port's read return is one AND-OR of all eight banks and placement puts
-  it where the bank data meet. Its detailed route is left with
-  66,495 violations, so the top's layout, deck and timing checks fail.
-  Building the read return as a chain of partial sums, one per column,
-  is the planned fix (run T3).
-- The top's core_clk insertion is over the 595 ps cap, and its regional
-  gates are not within 40 ps of each other.
-- Timing at both levels: `scan_in` and the pool read inputs pass through
-  long hold-buffer chains, because their hold budgets start at the
-  partition pin, and the receive synchronizers are timed as paths on the
-  one scan clock in `shift` mode.
-- The RTL comparison of the partition fails, because the egress FIFO
-  keeps fields that synthesis removes as constants.
-- The partition's core_clk skew (113.9 ps) and a few clock and pin slews
-  are over their limits.
+- The top's crossbar overflowed at global route by 32,771 in run T4, and
+  its one-pass detailed route left 172,935 rule markers (86,390 shorts),
+  so the top's routing, deck, LVS and timing checks fail. With the read
+  return built as chains and each column's stage placed in the band (run
+  T5), the overflow is 17,180 and has left the band for the upper halves
+  of the two inner pairs' channels, where each write broadcast still runs
+  as one tree to all four channels. A buffer for each broadcast bit at the
+  foot of each channel is the next step.
+- The top's core_clk insertion is over the 595 ps cap (mean 824.1 ps at
+  SS), its skew is 435.7 ps, and its regional gates are not within 40 ps
+  of each other. The bank address registers see 157 ps of clock slew.
+- Timing at both levels: the pool and receive inputs of the partitions
+  pass through long hold-buffer chains, because their hold budgets start
+  at the partition pin, and the shift-mode hold repair strings buffers
+  between each partition's `scan_out` and the die pins, which then miss
+  their functional output budget (run T5).
+- The top's sign-off found core_clk to rx_clkN crossings into each
+  partition's `scan_in[0]` with no bound. The top's constraints now time
+  those scan inputs on the receive clocks, which has not yet been run.
+- The partition's changes of run P9 (FIFO entries, scan input clock, shift
+  hold repair, clock leaves, slew margin, repair on global-route
+  parasitics) have not yet reached sign-off, and its RTL comparison,
+  timing, clock slew and pin slew stay open from run P6. Its core_clk skew
+  in the project's own clock report is 113.9 ps.
+- The flow has no metal-level ECO stage on the routed database. One was
+  tried and stopped, because its detailed route restarted the whole
+  partition (run P9).
 - The requirements estimate 24,000 instances per partition and 17,000 at
   the top. The partition synthesizes to 34,491 cells, because the replay
   FIFO of 16 lines and the registered inputs hold about 8,900 flops. The
-  top synthesizes to 48,778 cells, because the write entries hold their
-  line data (16,896 flops) and the estimate did not count them.
+  top synthesizes to 48,778 cells (49,676 with the read-return chains),
+  because the write entries hold their line data (16,896 flops) and the
+  estimate did not count them.
 - The protocol model of the replay pipeline passes only at a reduced size
   where the caught-frame lead is a whole frame, so it does not confirm the
   lead of 12 lines; the testbench's `catch_up` run measures it.
