@@ -186,7 +186,7 @@ routing exist.
      - -337
      - +12.1 (global route)
      - 0
-     - 8 (iterating)
+     - 7 (stopped)
      -
      - `p9_port_closure_round <p9_port_closure_round.rst>`_
    * - T5

@@ -62,7 +62,7 @@ all of these changes.
      - -72.0 ps and +12.1 ps
    * - Detailed route markers
      - 0
-     - 8 after 43 passes, still iterating
+     - 7 after 43 passes, stopped
 
 A hold repair on the routed database was also tried on the P6 database.
 Its detailed route, after an incremental global route of the 403 nets
@@ -71,7 +71,11 @@ that 27 hold buffers touched, started the whole partition again and had
 therefore repaired on global-route parasitics before the detailed route,
 and the flow has no metal-level ECO stage yet.
 
-The detailed route of P9 ran beside a top run and a sign-off run, and
-its stage reached the two-hour limit while it was clearing its last
-markers. The limit's watchdog was ended by hand so that the route could
-finish, and the partition's stages now have three hours.
+The detailed route of P9 ran beside a top run and a sign-off run. It was
+down to 48 markers after 19 passes, but then spent 10 to 35 minutes on
+each pass over a few stubborn tiles, and its stage reached the two-hour
+limit. The limit's watchdog was ended by hand to let the route go on, and
+the partition's stages now have three hours. The route was stopped at
+7 markers after 43 passes and 2 hours 50 minutes, so P9 has no routed
+database, GDS or sign-off. Which cells hold the last markers has not been
+read.
