@@ -91,3 +91,68 @@ foreach pair {0 1 2 3} {
   spread_cells "Column $pair band" $band_cells \
     [$below xMin] [expr {[$below yMax] + $halo}] [$below xMax] [expr {$bank_bottom - $halo}]
 }
+
+# Buffer each broadcast at the foot of every channel that it reaches, so that its tree runs
+# along the band and up the channels rather than from channel to channel over the banks,
+# where M6 is the only horizontal layer (run T5)
+set foot_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set foot_height [dbu 12.0]
+set feet {}
+foreach pair {0 1 2 3} {
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_pair$pair/*" [$inst getName]] && [[$inst getMaster] isBlock]} {
+      lappend banks [$inst getBBox]
+    }
+  }
+  lassign [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $banks] west east
+  set bottom [expr {min([$west yMin], [$east yMin]) - $halo}]
+  dict set feet $pair [list [expr {[$west xMax] + $halo}] [expr {$bottom - $foot_height}] \
+    [expr {[$east xMin] - $halo}] $bottom]
+  set foot_count($pair) 0
+}
+
+set broadcast_nets 0
+set foot_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [regexp {^u_pair([0-3])/} $name -> pair]
+        && ![string match "u_pair*/u_return/*" $name]} {
+      dict lappend sinks $pair $iterm
+    }
+  }
+  if {[dict size $sinks] < 2} {
+    continue
+  }
+  incr broadcast_nets
+  dict for {pair iterms} $sinks {
+    set index $foot_count($pair)
+    incr foot_count($pair)
+    set buffer [odb::dbInst_create $block $foot_master "foot${pair}_$index"]
+    set branch [odb::dbNet_create $block "foot${pair}_${index}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    lassign [dict get $feet $pair] x0 y0 x1 y1
+    set columns [expr {max(1, ($x1 - $x0) / (4 * $site_width))}]
+    set x [expr {$x0 + ($index % $columns) * 4 * $site_width}]
+    set y [expr {$y0 + (($index / $columns) % max(1, ($y1 - $y0) / $row_height)) * $row_height}]
+    set y [expr {$y - ($y - [$core yMin]) % $row_height}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr foot_buffers
+  }
+}
+puts "Broadcast nets buffered at the channel feet: $broadcast_nets, with $foot_buffers buffers"
+if {$broadcast_nets == 0} {
+  error "no broadcast net reaches two pair channels"
+}
