@@ -148,7 +148,6 @@ foreach net [$block getNets] {
     set y [expr {$y - ($y - [$core yMin]) % $row_height}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    $buffer setDoNotTouch 1
     incr foot_buffers
   }
 }
