@@ -119,14 +119,18 @@ foreach net [$block getNets] {
     continue
   }
   set sinks {}
+  set clock 0
   foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set clock 1
+    }
     set name [[$iterm getInst] getName]
     if {[$iterm isInputSignal] && [regexp {^u_pair([0-3])/} $name -> pair]
         && ![string match "u_pair*/u_return/*" $name]} {
       dict lappend sinks $pair $iterm
     }
   }
-  if {[dict size $sinks] < 2} {
+  if {$clock || [dict size $sinks] < 2} {
     continue
   }
   incr broadcast_nets
