@@ -175,13 +175,14 @@ the layout figures from the runs recorded in ``runs/``.
      - ``csr_access``, ``reset_cfg``, ``reset_core``
      - Passes
    * - R7
-     - Floorplan check (in CI); global route of the top (runs T3, T4, T5)
+     - Floorplan check (in CI); global route of the top (runs T3, T4, T5, T6)
      - The floorplan check passes. The top's global route overflowed by
        32,771 (M4 18,476 and M6 11,568) at the die centre, where the pool
        bus gathered the bank data and the write broadcasts. With the read
        return built as chains along the band it overflows by 17,180, in
        the upper halves of the two inner pair channels, where the write
-       broadcasts cross over the banks. Open.
+       broadcasts cross over the banks, and with each broadcast buffered
+       at the foot of every channel by 802 (run T6). Open.
    * - R8
      - Static IR on the top's floorplan grid with the plan's bumps
        (``make top-ir-floorplan``, run IR1); sign-off IR of the partition

@@ -199,6 +199,16 @@ routing exist.
      - not run
      -
      - `t5_top_band_chains <t5_top_band_chains.rst>`_
+   * - T6
+     - bitonto_rrb
+     - global route
+     - -1,152.6 (global route)
+     - -986,292
+     - -38.1 (global route)
+     - 802
+     - not run
+     -
+     - `t5_top_band_chains <t5_top_band_chains.rst>`_
    * - M1
      - protocol models
      - model check

@@ -1,5 +1,5 @@
-T5: the top's read returns as chains along the band
-===================================================
+T5 and T6: the top's read returns along the band, broadcasts at the channel feet
+===============================================================================
 
 Global route of run T4 overflowed by 32,771 at the die centre, because
 each port's read return was one AND-OR over all eight banks and placement
@@ -70,3 +70,27 @@ shift-mode hold repair strings about 30 buffers between each partition's
 ``scan_out[0]`` and the die pin. The worst register and partition
 endpoints are the ingress inputs of ``u_port1`` (-214 ps). No detailed
 route was run on T5.
+
+Run T6
+------
+
+Run T6 adds that step to ``flow/pair_channels.tcl`` (commit ``8128af3``).
+After the cells are moved, each net with sinks in two or more pair
+channels, clock nets aside, gets one buffer per channel in the band just
+below the channel's foot, which drives only that channel's sinks: 4,376
+buffers on 1,094 nets. Global route then overflows by 802:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2297730       1030557           44.85%             4 /  0 / 310
+   M4             2196974       1057372           48.13%             4 /  0 / 313
+   M6             1867374        799600           42.82%             3 /  0 / 143
+   Total         13118368       5281545           40.26%            12 /  6 / 802
+
+The rest lies at the feet and lower ends of the two inner channels
+(x = 180 to 360 um, y = 150 to 210 um). On global-route parasitics the
+worst setup is -1,152.6 ps, again on the receive chains' scan outputs, and
+the worst hold -38.1 ps. The total negative setup grew from -393,815 to
+-986,292 ps, and which paths make up the difference has not been read. No
+detailed route was run on T6.

@@ -21,7 +21,8 @@ and pin slew, and the RTL comparison. The top passes 20 checks. Its
 crossbar band overflowed at global route, so its detailed route is far
 from clean and its layout, deck and timing checks fail. A closure round on
 the partition (runs P7 to P9) and a restructured read return at the top
-(run T5, which halves the top's global-route overflow) have started on the
+(runs T5 and T6, which bring the top's global-route overflow from
+32,771 to 802) have started on the
 RTL and flow of this commit, and neither has reached sign-off yet. The
 open items are listed under Status and, with their figures, in
 `signoff/pending`.
@@ -44,7 +45,8 @@ Each figure names the run that made it. Runs are recorded in `runs/`.
 Runs P6, T4 and I1 and the cross-level checks ran on the RTL of commit
 `c981001` with the flow of commit `676a542`, and the whole sign-off runs
 of P6 and T4 were repeated with `--record` on commit `1b2abed`. Run P9
-ran on commit `5c74442` and run T5 on commit `3db8a2a`. The testbench,
+ran on commit `5c74442`, run T5 on commit `3db8a2a` and run T6 on
+commit `8128af3`. The testbench,
 coverage and mutant figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on commit
 `c981001` and were the same on commit `039246b`. Sign-off timing is at SS (0.63 V, 100 C), TT and FF
@@ -68,7 +70,7 @@ with extracted parasitics.
 | rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 112.6 to 115.3 ps, 2.7 ps at SS | P6 |
 | core_clk insertion, bitonto_rrb | 595 ps | 697.2 to 1,135.9 ps at SS, skew 438.8 ps (flat) | T4 |
 | Regional gate arrivals (eight within 40 ps) | 40 ps | outputs at 504.3 to 635.7 ps at SS, 131.4 ps apart (flat) | T4 |
-| Global route overflow | 0 | 0 (rrb_port); 32,771 (bitonto_rrb), 17,180 with the read-return chains | P6, T4, T5 |
+| Global route overflow | 0 | 0 (rrb_port); 32,771 (bitonto_rrb), 17,180 with the read-return chains, 802 with the broadcasts buffered at the channel feet | P6, T4, T5, T6 |
 | Detailed route violations | 0 | 0 (rrb_port); 66,495 (bitonto_rrb) | P6, T4 |
 | Static IR drop | 1.6% at the top | 1.244% on the top's floorplan grid with the plan's bumps; 0.90% in the top's sign-off; 0.19% in rrb_port | IR1, T4, P6 |
 | Idle to full-load standard-cell power | 18% | 7.6% on the synthesized netlists without parasitics; 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW) | I1, T4 |
@@ -92,10 +94,9 @@ Open, each listed in `signoff/pending` with its figure:
   its one-pass detailed route left 172,935 rule markers (86,390 shorts),
   so the top's routing, deck, LVS and timing checks fail. With the read
   return built as chains and each column's stage placed in the band (run
-  T5), the overflow is 17,180 and has left the band for the upper halves
-  of the two inner pairs' channels, where each write broadcast still runs
-  as one tree to all four channels. A buffer for each broadcast bit at the
-  foot of each channel is the next step.
+  T5) the overflow is 17,180, and with each write broadcast buffered at
+  the foot of every pair channel (run T6) it is 802, at the feet of the
+  two inner channels. Neither has been routed in detail yet.
 - The top's core_clk insertion is over the 595 ps cap (mean 824.1 ps at
   SS), its skew is 435.7 ps, and its regional gates are not within 40 ps
   of each other. The bank address registers see 157 ps of clock slew.
