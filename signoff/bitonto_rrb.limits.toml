@@ -1,7 +1,9 @@
 # Retry buffer top: pool, crossbars, clock root and AXI4-Lite decoder
 kind = "block"
 kit = "asap7"
-cells = 34000
+# Twice the top's own estimate of 50,000 cells, which counts the line data held in the
+# bank write entries (66 lines, 16,896 flops) that the first estimate of 17,000 left out
+cells = 100000
 
 [limits]
 ir_drop_pct = 1.6
@@ -96,3 +98,8 @@ min = 1000
 [[goal]]
 figure = "bench_nak_replay_cycles"
 max = 13
+
+# Outline at 52% starting utilization of the partitions
+[[goal]]
+figure = "die_area_um2"
+max = 141540

@@ -33,3 +33,8 @@ name = "core_clk"
 modes = ["func"]
 period_ns = 0.88889
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12700
