@@ -404,6 +404,17 @@ foreach item $keyed scan_in $scan_ins scan_out $scan_outs {
     }
     set last_xy $xy
   }
+
+  # Retime a chain that ends off core_clk with a lockup latch on the last flop's clock. The
+  # port budgets count from the mean arrival of the core tree, which the receive tree leads
+  # by several hundred picoseconds in shift mode, so the last flop's output would change
+  # inside the hold window at the pin. The latch holds the bit until its own clock falls.
+  if {[dict get $flop_domain $launch] ne "core_clk"} {
+    set previous [insert_lockup $launch $previous]
+    lappend names "${lockup_prefix}[expr {$lockup_count - 1}] lockup latch on [dict get $flop_domain $launch] ahead of $scan_out"
+    incr latches
+  }
+
   set buffer [dict get $port_buffer $scan_out]
   [$buffer findITerm A] connect $previous
   puts $handle [format "%-6d %-10s %-9d %-8.0f %-12s %s" [llength $orders] $domain [llength $chain] $length $scan_in $scan_out]

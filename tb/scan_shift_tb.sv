@@ -80,8 +80,11 @@ module scan_shift_tb #(
         sent[chain][cycle] = $urandom_range(0, 1);
         scan_in[chain] = sent[chain][cycle];
       end
-      #5 scan_clk = 1'b1;
+      #4 scan_clk = 1'b1;
       #5 scan_clk = 1'b0;
+      // Sample at the end of the low phase, where the tester strobes, so that a chain
+      // that ends on a lockup latch shows the bit that its latch opened on
+      #1;
       for (int chain = 0; chain < CHAINS; chain++) seen[chain][cycle] = scan_out[chain];
       if (cycle % 1000 == 0) $display("  cycle %0d", cycle);
     end
