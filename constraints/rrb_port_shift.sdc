@@ -33,6 +33,28 @@ set scan_outside [at_mean_arrival scan_clk]
 set data_in [get_ports -filter "direction == input" {ing_* egr_* rx_valid rx_data* rx_rst_n pw_* pr_* csr_* port_enable core_rst_n scan_in*}]
 set_input_delay {*}$scan_outside -max 5500 $data_in
 set_input_delay {*}$scan_outside -min 0 $data_in
-set data_out [get_ports -filter "direction == output" {ing_* egr_* pw_* pr_* csr_* scan_out*}]
+set data_out [get_ports -filter "direction == output" {ing_* egr_* pw_* pr_* csr_* scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$scan_outside -max 5500 $data_out
 set_output_delay {*}$scan_outside -min 0 $data_out
+
+# The receive chain ends on a lockup latch (flow/scan_stitch.tcl), so scan_out[0] changes
+# half a period after the edge. At the top the rx_clk pin takes scan_clk from the clock
+# root's mux ahead of the core tree, by more than the top's wire to the die pin, so this
+# pin gets the tester's 5 ns without the wire allowance.
+set_output_delay {*}$scan_outside -max 5000 [get_ports {scan_out[0]}]
+set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[0]}]
+
+# Receive crossings. Both clock pins carry scan_clk here, so the receive FIFO's crossings
+# into the core_clk synchronizers become paths of one clock, launched from the receive tree
+# ahead of the core tree. scan_en holds every scan flop on its scan input in this mode
+# (SDFH captures SI while SE is 1), so no first stage captures its D input and its hold
+# check guards nothing. Setup stays timed over the scan period.
+set rx_registers [get_cells -of_objects [get_fanout -from [get_ports rx_clk] -endpoints_only -flat]]
+set core_first_stages {}
+foreach pin [get_fanout -from [get_ports core_clk] -endpoints_only -flat] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match {*[./]stage1*} [get_full_name $cell]]} {
+    lappend core_first_stages $cell
+  }
+}
+set_false_path -hold -from $rx_registers -to $core_first_stages
