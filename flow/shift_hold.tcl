@@ -32,13 +32,16 @@ puts $handle "Shift mode, before hold repair"
 close $handle
 report_worst_slack -min >> $report
 
+set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 set handle [open $report a]
 puts $handle "Shift mode, after hold repair"
+puts $handle "hold buffers $hold_buffers"
 close $handle
 report_worst_slack -min >> $report
 report_worst_slack -max >> $report
