@@ -35,3 +35,9 @@ set_input_delay {*}$scan_outside -min 0 $data_in
 set data_out [get_ports -filter "direction == output" {ing*_* egr*_* axi_* scan_out*}]
 set_output_delay {*}$scan_outside -max 5000 $data_out
 set_output_delay {*}$scan_outside -min 0 $data_out
+
+# Reset synchronizers. test_mode hands core_rst_n and cfg_rst_n straight to the registered
+# resets in this mode, so neither synchronizer's stages are read, and their removal against
+# scan_clk is dropped. The pins keep their budget through the bypass.
+set reset_stages [get_cells {u_clock_root/u_core_reset_sync.stage*_reg u_clock_root/u_cfg_reset_sync.stage*_reg}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}] -to $reset_stages
