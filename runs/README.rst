@@ -209,6 +209,16 @@ routing exist.
      - not run
      -
      - `t5_top_band_chains <t5_top_band_chains.rst>`_
+   * - S1
+     - rrb_port
+     - clock tree
+     - -75.6 (clock tree)
+     - -435
+     - +13.6 (``shift``, before its repair)
+     - not run
+     - not run
+     -
+     - `s1_scan_chain_ends <s1_scan_chain_ends.rst>`_
    * - M1
      - protocol models
      - model check
