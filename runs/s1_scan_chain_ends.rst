@@ -84,9 +84,9 @@ Results
    * - Shift hold at ``scan_out[0]``, SS and FF
      - -24.8 ps before repair
      - +4,875.3 ps and +4,924.6 ps
-   * - Shift setup at ``scan_out[0]``
-     - +4,485.4 ps
-     - +90.6 ps
+   * - Shift setup at ``scan_out[0]``, SS and FF
+     - +4,485.4 ps at SS
+     - +90.6 ps and +38.0 ps
    * - Functional hold buffers after the tree
      - 4,316
      - 4,230
@@ -110,7 +110,9 @@ netlist exists for this run, so ``make scan-shift-rrb_port`` was not run.
 Open items
 ----------
 
-The latch costs the functional budget of ``scan_out[0]``. The functional
+The shift setup margin of ``scan_out[0]`` is thin at FF, where the core
+tree leads the receive tree by only about 140 ps, and routing may take some
+of it. The latch costs the functional budget of ``scan_out[0]``. The functional
 constraints give it 444 ps on rx_clk, and the falling-edge launch leaves
 -60.8 ps after the tree. Nothing samples a scan output in ``func``, so that
 budget can be lowered without loss, but it is not changed here. The top
