@@ -405,10 +405,11 @@ foreach item $keyed scan_in $scan_ins scan_out $scan_outs {
     set last_xy $xy
   }
 
-  # Retime a chain that ends off core_clk with a lockup latch on the last flop's clock. The
+  # End a chain that is not on core_clk with a lockup latch on its last flop's clock. The
   # port budgets count from the mean arrival of the core tree, which the receive tree leads
-  # by several hundred picoseconds in shift mode, so the last flop's output would change
-  # inside the hold window at the pin. The latch holds the bit until its own clock falls.
+  # in shift mode (at the top by most of the trunk's latency), so the last flop's output
+  # would change inside the hold window at the pin. The latch holds the bit until its own
+  # clock falls.
   if {[dict get $flop_domain $launch] ne "core_clk"} {
     set previous [insert_lockup $launch $previous]
     lappend names "${lockup_prefix}[expr {$lockup_count - 1}] lockup latch on [dict get $flop_domain $launch] ahead of $scan_out"
