@@ -104,7 +104,9 @@ left to the top's shift hold repair.
 
 Shifting through the four chains of a netlist written from ``9_cts.odb``
 (``scripts/scan_shift.sh``) passed, and the same netlist with the receive
-chain cut 200 flops after ``scan_in[0]`` failed on chain 0 alone. No final
+chain cut 200 flops after ``scan_in[0]`` failed on chain 0 alone. With
+the testbench's old strobe at the falling edge, chain 0 of the uncut
+netlist failed one bit late, as the latch had not yet opened. No final
 netlist exists for this run, so ``make scan-shift-rrb_port`` was not run.
 
 Open items
