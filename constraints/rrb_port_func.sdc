@@ -82,7 +82,11 @@ set_input_delay {*}$rx_outside -min 0 [get_ports {scan_in[0]}]
 set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core_outside -max 444 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_output_delay {*}$rx_outside -max 444 [get_ports {scan_out[0]}]
+
+# The receive chain ends on a lockup latch that opens on the falling edge of rx_clk, so
+# scan_out[0] changes half a receive period after the edge. Nothing samples a scan output
+# in this mode, so that pin gets the whole period.
+set_output_delay {*}$rx_outside -max 0 [get_ports {scan_out[0]}]
 set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[0]}]
 
 # Receive reset. The pin is asynchronous and reaches only the receive reset synchronizer, so

@@ -62,9 +62,16 @@ input_ns = [0.0, 0.444]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["scan_out*"]
+name = ["scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes = ["func"]
 output_ns = [0.0, 0.444]
+load_ff = 10
+
+# The receive chain ends on a lockup latch that opens half a receive period after the edge
+[[timing.port]]
+name = ["scan_out[0]"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
 load_ff = 10
 
 # In shift mode every data pin is timed on scan_clk
@@ -139,6 +146,11 @@ reason = "the partition's writable registers are 16 bits wide at most, and the u
 what = "unread_input"
 names = ["rx_data[17]", "rx_data[18]", "rx_data[19]", "rx_data[20]", "rx_data[21]", "rx_data[22]", "rx_data[23]", "rx_data[24]", "rx_data[25]", "rx_data[26]", "rx_data[27]", "rx_data[28]", "rx_data[29]", "rx_data[30]", "rx_data[31]", "rx_data[44]", "rx_data[45]", "rx_data[46]", "rx_data[47]", "rx_data[48]", "rx_data[49]", "rx_data[50]", "rx_data[51]", "rx_data[52]", "rx_data[53]", "rx_data[54]", "rx_data[55]", "rx_data[56]", "rx_data[57]", "rx_data[58]", "rx_data[59]"]
 reason = "bits of a receive word that no word type defines (the receive word table of the interface document)"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latch ending the receive chain ahead of scan_out[0], inserted at stitching"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
