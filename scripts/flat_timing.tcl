@@ -265,6 +265,28 @@ if {$mode eq "func"} {
   }
 }
 
+# In shift mode both clock pins of a partition carry scan_clk, so its receive crossings are
+# paths of one clock. Its own shift constraints drop hold into the core synchronizers' first
+# stages, which scan_en holds on their scan inputs, and each copy gets that cut again.
+if {$mode eq "shift"} {
+  foreach partition $partitions {
+    set rx_registers [get_cells -of_objects [get_fanout -from [get_pins $partition/rx_clk] -endpoints_only -flat]]
+    set core_first_stages {}
+    foreach pin [get_fanout -from [get_pins $partition/core_clk] -endpoints_only -flat] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match {*[./]stage1*} [get_full_name $cell]]} {
+        lappend core_first_stages $cell
+      }
+    }
+    if {[llength $rx_registers] == 0 || [llength $core_first_stages] == 0} {
+      stop "cannot find the receive registers or core first stages of $partition"
+    }
+    set_false_path -hold -from $rx_registers -to $core_first_stages
+    note [format "Shift crossings of %s: %d receive registers, %d core first stages" $partition \
+      [llength $rx_registers] [llength $core_first_stages]]
+  }
+}
+
 # Check for unclocked registers, loops and stray generated clocks
 sta::redirect_string_begin
 check_setup -no_clock -loops -generated_clocks -unconstrained_endpoints -multiple_clock
