@@ -109,16 +109,31 @@ the testbench's old strobe at the falling edge, chain 0 of the uncut
 netlist failed one bit late, as the latch had not yet opened. No final
 netlist exists for this run, so ``make scan-shift-rrb_port`` was not run.
 
+Exceptions inside scan_clk
+--------------------------
+
+Both new cuts lie inside one clock in shift mode, so each rests on a
+check. The receive crossings' first stages are scan flops on the core
+chains (``reports/scan_chains.rpt`` lists all 23), and the scan shift above
+moves patterns through every one of them, which shows that they take their
+scan input in this mode. For the reset synchronizers, the shift
+constraints were read on the T4 database with test_mode held at 1, and
+``report_checks -from`` the output of each stage found no path from either
+``u_core_reset_sync.stage2`` or the two ``u_cfg_reset_sync`` stages, so the
+stages that the removal cut covers drive nothing in this mode.
+
+Later commits give ``scan_out[0]`` of the partition and ``scan_out[4N+4]``
+of the top the whole period in ``func``, allow the latch in the partition's
+sign-off configuration, and restate the receive crossing cut in flat timing.
+On the T4 and P6 databases, flat shift hold at SS went from -852.3 ps to
+-486.7 ps with that restatement, the rest being the unlatched chain ends of
+those older netlists.
+
 Open items
 ----------
 
 The shift setup margin of ``scan_out[0]`` is thin at FF, where the core
 tree leads the receive tree by only about 140 ps, and routing may take some
-of it. The latch costs the functional budget of ``scan_out[0]``. The functional
-constraints give it 444 ps on rx_clk, and the falling-edge launch leaves
--60.8 ps after the tree. Nothing samples a scan output in ``func``, so that
-budget can be lowered without loss, but it is not changed here. The top
+of it. The top
 was not rebuilt on the new partition, so its ``scan_out`` hold with the
-latch is not measured. No sign-off check was run, the flat timing script does not yet restate the partition's shift
-exceptions, and the partition's sign-off configuration needs a latch entry
-for ``scan_lockup*``.
+latch is not measured. No sign-off check was run.
