@@ -120,7 +120,8 @@ scan input in this mode. For the reset synchronizers, the shift
 constraints were read on the T4 database with test_mode held at 1, and
 ``report_checks -from`` the output of each stage found no path from either
 ``u_core_reset_sync.stage2`` or the two ``u_cfg_reset_sync`` stages, so the
-stages that the removal cut covers drive nothing in this mode.
+stages that the removal cut covers reach no register beyond the synchronizer
+in this mode.
 
 Later commits give ``scan_out[0]`` of the partition and ``scan_out[4N+4]``
 of the top the whole period in ``func``, allow the latch in the partition's
