@@ -171,11 +171,12 @@ ci:
 signoff:
 	scripts/signoff.sh
 
-# Back-end stages, scan at the top, and the project's checks on the final databases
+# Back-end stages, scan at the top, the project's checks on the final databases and the hand-off views
 include flow/backend.mk
 include flow/scan_top.mk
 include flow/checks_flat.mk
 include flow/checks_power.mk
+include flow/handoff.mk
 
 # Reduced layout pictures for runs/, made from each level's placement picture
 .PHONY: runs-pictures

@@ -4,93 +4,231 @@ Integration
 Bitonto-RRB is delivered as a hard block, ``bitonto_rrb``, that contains
 four placed instances of the port partition ``rrb_port`` and the shared
 pool. You place it once for each group of four 200G ports. This page gives
-what you need to place, clock, reset, power and configure it. The pins and
-registers themselves are given in Interface.
+what you need to place, clock, reset, test, power and configure it, and how
+to build and read its views. The pins and registers themselves are given in
+Interface.
+
+The figures below come from the routed databases of run T4 (top) and run P6
+(partition), the first runs of both levels to GDS. Neither level is signed
+off, and closure runs after them have changed the partition, the crossbar
+band and the clock trunk. Where a figure will move with those runs, it is
+marked with its run so that you can replace it from the next hand-off.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 552.96 x 255.96 um, as the floorplan of the
-first routed top builds it. The final DEF and GDS give it exactly. Port N's partition lies in column N,
-counted from the west, with its bank pair at the north edge above it.
+The top's outline is 552.96 x 255.96 um and a partition's is
+124.416 x 102.06 um (runs T4 and P6). The LEF abstract and the GDS give
+both exactly. Port N's partition lies in column N, counted from the west,
+with its bank pair at the north edge above it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Edge of ``bitonto_rrb``
      - Pins
      - Count
+     - Layer
    * - North, above column N
      - ``ingN_*``
      - 4 x 265
-   * - North, centre
-     - ``core_clk``, ``cfg_sync``, ``core_rst_n``
+     - M5
+   * - North, centre (x = 275.1 to 277.8 um)
+     - ``cfg_sync``, ``core_clk``, ``core_rst_n``
      - 3
+     - M5
    * - South, below column N
      - ``egrN_*``, ``rxN_*``, ``rx_clkN``, ``rx_rst_nN``
      - 4 x 362
+     - M5
    * - West
      - ``axi_*``, ``cfg_rst_n``, ``scan_clk``, ``scan_en``, ``test_mode``,
-       ``scan_in``, ``scan_out``
+       ``scan_in[19:0]``, ``scan_out[19:0]``
      - 150
+     - M4
    * - East
      - None
      - 0
+     -
+   * - Over the core
+     - ``VDD``, ``VSS``
+     - Straps
+     - M9
 
 Place the switch core's stream sources for port N north of column N and
-the port's MAC and receive PCS south of it. The block routes on M1 to M7,
-and M8 and M9 carry only its power grid.
+the port's MAC and receive PCS south of it. The block routes signals on
+M1 to M7, and M8 and M9 carry only its power grid.
+
+Inside the block each partition has 900 pins on its north edge (pool,
+register bus, ingress, ``core_clk`` and test) and 362 on its south edge
+(egress, receive and ``rx_clk``), all on M5, with its supplies on M6. You
+only need these to read the partition's own views.
 
 Clocks
 ------
+
+Each clock enters at one pin. The block is timed with every clock pin
+driven by a ``BUFx8_ASAP7_75t_R``, so give it a driver at least as strong.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Source at the chip
+     - Pin and place
      - Frequency
-     - Insertion inside the block
+     - Insertion cap
    * - ``core_clk``
-     - Chip clock trunk, tap at the block's north edge centre
+     - ``core_clk``, north edge at x = 276.5 um, M5
      - 1.125 GHz
-     - At most 595 ps
+     - 595 ps
    * - ``cfg_clk``
-     - Internal, ``core_clk`` divided by two
+     - None, ``core_clk`` divided by two inside the block
      - 562.5 MHz
-     - At most 710 ps
+     - 710 ps
    * - ``rx_clk0`` to ``rx_clk3``
-     - Receive PCS of each port
+     - ``rx_clkN``, south edge below column N, M5
      - 937.5 MHz ±100 ppm
-     - At most 350 ps
+     - 350 ps
    * - ``scan_clk``
-     - Chip test controller, shift only
+     - ``scan_clk``, west edge, M4, shift mode only
      - 100 MHz
      -
 
-The ``core_clk`` cap matches that of the neighbouring packet buffer and
-MACs, so you can balance the block against them without padding. Inside the
-block ``core_clk`` reaches eight regional gates, whose outputs arrive within
-40 ps of each other. The receive clocks are asynchronous to each other and
-to ``core_clk``. The block is timed with each clock pin driven by a
-``BUFx8_ASAP7_75t_R``, so give it a driver at least as strong.
+The caps hold at SS (0.63 V, 100 C). The ``core_clk`` cap matches that of
+the neighbouring packet buffer and MACs, so your trunk tap at the block's
+pin must arrive at the same time as the taps of those blocks. Inside the
+block ``core_clk`` runs on a placed trunk to eight regional clock gates,
+one for each bank pair and one for each partition, whose outputs must
+arrive within 40 ps of each other. Every ``core_clk`` register of both
+levels must then lie within 100 ps of every other.
 
-``cfg_clk`` is not a pin. Its phase is set by ``cfg_sync``, which the
-chip's clock controller launches on ``core_clk`` (400 ps input budget). The
-divided clock rises on the core edge that samples ``cfg_sync`` high and on
-every second edge after it. Its phase is undefined until the first pulse,
-and no reset changes it. Pulse ``cfg_sync`` at least once before the
-first AXI4-Lite access. A later pulse in the same phase changes nothing,
-and a pulse in the other phase moves ``cfg_clk`` by one core cycle, so send
-it from the controller that also times the configuration bus.
+The arrivals at the boundary, measured from each clock pin on both routed
+netlists with their parasitics (``make clock-arrivals``, runs T4 and P6),
+are given below. They count the late arrival with the constraints' 5%
+derates, and they will change with the clock-tree closure runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS earliest to latest
+     - SS skew
+     - FF earliest to latest
+     - FF skew
+   * - ``core_clk``
+     - 57,042
+     - 697.2 to 1,135.9 ps
+     - 438.8 ps
+     - 426.7 to 705.8 ps
+     - 279.2 ps
+   * - ``cfg_clk``
+     - 155
+     - 670.4 to 686.2 ps
+     - 15.8 ps
+     - 422.0 to 427.7 ps
+     - 5.6 ps
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 353 each
+     - 248.7 to 291.8 ps
+     - 35.3 ps
+     - 136.8 to 159.5 ps
+     - 17.9 ps
+   * - Regional gate outputs
+     - 8
+     - 504.3 to 635.7 ps
+     - 131.4 ps
+     - 335.5 to 408.5 ps
+     - 73.0 ps
+
+In run T4 the ``core_clk`` insertion is 541 ps over its cap and the gates
+are 131.4 ps apart, so the block does not yet meet the figures that your
+trunk is planned against. Balance the trunk to the cap of 595 ps, not to
+these arrivals.
+
+The receive clocks are asynchronous to each other and to ``core_clk``, and
+each needs only its own PCS clock at its pin. ``cfg_clk`` is not a pin.
+Its phase is set by ``cfg_sync``, which the chip's clock controller
+launches on ``core_clk``. The divided clock rises on the core edge that
+samples ``cfg_sync`` high and on every second edge after it. Its phase is
+undefined until the first pulse, and no reset changes it. Pulse
+``cfg_sync`` at least once before the first AXI4-Lite access. A later
+pulse in the same phase changes nothing, and a pulse in the other phase
+moves ``cfg_clk`` by one core cycle, so send it from the controller that
+also times the configuration bus.
+
+Port budgets
+------------
+
+Each budget is the external delay that the block allows on a pin, both as
+input and as output delay, with inputs driven by ``BUFx2_ASAP7_75t_R`` and
+outputs loaded with 10 fF. A budget counts from the mean arrival of its
+clock at the block's registers, not from the clock pin. The hand-off SDC
+therefore names one register near that mean as the ``-reference_pin`` of
+each delay, and the SDC's clock latency must come from the block's own
+tree when you time it at the chip level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - ``bitonto_rrb`` pins
+     - Budget
+   * - Ingress
+     - ``ingN_*``
+     - 400 ps on ``core_clk``
+   * - Egress, with ``egrN_ready``
+     - ``egrN_*``
+     - 440 ps on ``core_clk``
+   * - Receive
+     - ``rxN_valid``, ``rxN_data``
+     - 430 ps on ``rx_clkN``
+   * - Configuration
+     - ``axi_*``
+     - 880 ps on ``cfg_clk``
+   * - Divider phase
+     - ``cfg_sync``
+     - 400 ps on ``core_clk``
+   * - Test, shift mode
+     - ``scan_in``, ``scan_out`` and every data pin
+     - 5 ns on ``scan_clk``
+
+A partition's budgets are the top's plus the top wiring between the die pin
+and the partition pin. You need them only to time the partition's views on
+their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - ``rrb_port`` pins
+     - Budget
+   * - Ingress
+     - ``ing_*``
+     - 550 ps on ``core_clk``
+   * - Egress
+     - ``egr_*``
+     - 460 ps on ``core_clk``
+   * - Receive
+     - ``rx_valid``, ``rx_data``
+     - 450 ps on ``rx_clk``
+   * - Pool, register bus, enable and core reset
+     - ``pw_*``, ``pr_*``, ``csr_*``, ``port_enable``, ``core_rst_n``
+     - 444 ps on ``core_clk``
+   * - Test, shift mode
+     - Every data pin
+     - 5.5 ns on ``scan_clk``
+
+The reset pins have no budget. Each is bounded by a ``set_max_delay`` of
+one ``core_clk`` period from its pin, without clock latency, and has no
+hold check.
 
 Configuration bus
 -----------------
 
 Drive the AXI4-Lite pins from the chip's configuration bus clock, which
-must have the phase that ``cfg_sync`` sets. Inputs and outputs each have
-880 ps on ``cfg_clk``, half its period. The slave takes one access at a
-time and answers within 16 ``cfg_clk`` cycles while the core is out of
+must have the phase that ``cfg_sync`` sets. The slave takes one access at
+a time and answers within 16 ``cfg_clk`` cycles while the core is out of
 reset. In the SDC, ``cfg_clk`` is a clock generated from ``core_clk``, and
 you time the bus at the chip level against it.
 
@@ -104,7 +242,7 @@ Resets
 ------
 
 Each clock domain has its own reset pin, asserted low and synchronized
-inside the block.
+inside the block. A reset of one domain alone leaves the others running.
 
 .. list-table::
    :header-rows: 1
@@ -114,22 +252,29 @@ inside the block.
      - Effect of this reset alone
    * - ``core_rst_n``
      - Chip core reset
-     - Clears the ports, pool logic and registers. Settings return to
-       their reset values.
+     - Clears the ports, the pool logic and the registers, and settings
+       return to their reset values. Ingress ready and egress valid are low,
+       accepted AXI4-Lite accesses end with SLVERR and receive words are
+       dropped and counted. The pool contents are kept, but no port reads a
+       line before writing it again.
    * - ``cfg_rst_n``
      - Configuration bus reset
-     - Clears the AXI4-Lite slave only. The ports keep running.
+     - Clears the AXI4-Lite slave only. An access already handed to the core
+       is cancelled and its late answer discarded. The ports keep running.
    * - ``rx_rst_nN``
      - Reset of port N's receive PCS
-     - Port N ignores receive words. Its transmit side runs on, and a
-       replay timeout follows if frames wait.
+     - Clears port N's receive side and its half of the receive crossing.
+       Receive words are ignored, the core side empties the crossing and
+       runs on, and a replay timeout follows if frames wait.
 
-At power-up use this sequence:
+Hold each reset low for at least 16 cycles of its clock (of ``cfg_clk``
+for ``cfg_rst_n``). At power-up use this sequence:
 
 #. Start ``core_clk`` and the receive clocks with every reset asserted.
    Keep the clocks running while a reset is asserted, because the resets
-   act synchronously inside the block.
-#. Pulse ``cfg_sync``.
+   act synchronously inside the block and every clock gate is held open
+   during reset.
+#. Pulse ``cfg_sync`` while ``core_rst_n`` is low.
 #. Release ``core_rst_n``, ``cfg_rst_n`` and ``rx_rst_n0`` to
    ``rx_rst_n3`` in any order.
 #. Configure and enable the ports as above.
@@ -141,9 +286,10 @@ with the far end before it admits frames.
 Test
 ----
 
-The block has two modes, ``func`` and ``shift``. Hold ``test_mode`` at 1
-for shift and at 0 in operation. With ``test_mode`` at 1, ``scan_clk``
-clocks every register and the reset synchronizers are bypassed.
+The block has two modes, ``func`` and ``shift``. Hold ``test_mode`` and
+``scan_en`` at 0 in operation. For shift, set both to 1 and clock
+``scan_clk``, which then reaches every register through the clock muxes
+at the root. ``test_mode`` also bypasses the reset synchronizers.
 
 .. list-table::
    :header-rows: 1
@@ -164,64 +310,176 @@ clocks every register and the reset synchronizers are bypassed.
      - 20, 20
      - Bits 3:0 for the top, bits 4N+7:4N+4 for port N
 
-Scan inputs and outputs each have 5 ns on ``scan_clk``.
+There are 20 chains. The chain lengths below are those of runs T4 and P6.
+The reset synchronizers' own flops (two in each partition, four at the top)
+have an asynchronous reset and no scan twin, so they are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Functional clock
+     - Flops each
+   * - ``scan_in[3:0]``
+     - Top
+     - ``core_clk`` and ``cfg_clk``, one lockup latch in chain 0
+     - 5,462
+   * - ``scan_in[4N+4]``
+     - Partition N
+     - ``rx_clkN``
+     - 351
+   * - ``scan_in[4N+7:4N+5]``
+     - Partition N
+     - ``core_clk``
+     - 2,944
 
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its grid runs on
-M5 to M9 at the top level and is fed from the chip's bumps. Place one 16 um
-source pad per rail every 50 um, and every 25 um over the macro row along
-the north edge, where the pool draws most of the current.
+The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V
+nominal. Power on the workload (four ports writing and replaying at line
+rate) and with the ports up and idle, at TT on both routed netlists with
+their parasitics (run T4 with P6, the idle-power check):
 
-The static IR drop limit of 2% per rail is shared as 1.6% in the top's grid
-and 0.4% in each partition's, measured from the bumps. Drop in the package
-and bumps is outside this budget. The top's check loads the grid with the
-pool macros at 8 mW each, the descriptor macros at 2 mW each and each
-partition's own full-load power. The README gives the full-load and idle
-power.
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Standard cells
+     - Macros
+     - Total
+   * - ``func``, full load
+     - 155.9 mW
+     - 50.6 mW
+     - 206.5 mW
+   * - ``func``, ports up and idle
+     - 19.6 mW
+     - 2.9 mW
+     - 22.5 mW
+   * - ``shift``
+     - Not measured
+     -
+     -
+
+The idle cells draw 12.6% of their full-load power against a limit of 18%.
+Sign-off's power check, which counts each pool macro at 8 mW and each
+partition at its own run's 25.4 mW, gives 216.7 mW for the top (run T4).
+Both figures will change with the closure runs.
+
+The static IR drop limit of 2% per rail is shared between the levels,
+because their drops add. Drop in the package and bumps is outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured
+     - Fed from
+   * - ``bitonto_rrb``
+     - 1.6%
+     - 0.90% (run T4), 1.24% on the floorplan grid (run IR1)
+     - The chip's bumps on M9
+   * - ``rrb_port``
+     - 0.4%
+     - 0.19% (run P6)
+     - Its M6 supply pins, from the top's grid
+
+The top's grid assumes 16 um bumps with the ``VDD`` and ``VSS`` columns
+alternating every 25 um, so that each rail has a column every 50 um, in
+rows every 50 um and every 25 um over the macro row along the north edge,
+where the pool draws about 2 W/mm². Each bump feeds every M9 strap of its
+net under it. If your bump pitch is coarser, the top's share no longer
+holds. The IR checks load the grid with 8 mW for each pool macro, 2 mW for
+each descriptor macro and 25.4 mW for each partition (run P6).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the routed databases.
+``make views`` builds the views of both levels from their final databases
+into ``build/handoff/rrb_port`` and ``build/handoff/bitonto_rrb``, and
+``make signoff`` builds them too. Each folder holds:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Use
-   * - GDS
-     - Layout for chip assembly
-   * - LEF
-     - Abstract for chip placement and routing
-   * - Liberty
-     - Timing model at SS and FF
-   * - Verilog netlist
-     - Gate-level simulation and equivalence
-   * - SPEF
-     - Parasitics for chip-level timing
-   * - SDC
-     - The block's constraints by mode, with ``cfg_clk`` and the port
-       budgets
-
-The hand-off also holds a report of the ``core_clk`` arrivals at the
-regional gates.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Column
+   * - File
      - Content
-   * - Gate
-     - Instance of each of the eight regional gates
-   * - Arrival SS, FF
-     - Arrival at the gate output, from the ``core_clk`` pin
-   * - Spread
-     - Latest less earliest over the eight gates, at most 40 ps
-   * - Domain insertion and skew
-     - For ``core_clk``, ``cfg_clk`` and each receive clock, against their
-       caps and a skew of at most 100 ps
+   * - ``LEVEL.gds``
+     - Layout. The top's holds the partition's layout. The fakeram macros'
+       cells are empty, because the kit ships no layout for them.
+   * - ``LEVEL.lef``
+     - Abstract for placement and routing, with pins, obstructions and
+       supply pins
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing model at SS, TT and FF
+   * - ``LEVEL.v``
+     - Netlist without fill and tap cells. The top's instantiates
+       ``rrb_port``.
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - Parasitics. ASAP7 has one extraction rule set, so the three are the
+       same extraction of the final database.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode, with every reference pin resolved on the
+       routed tree
+   * - ``MANIFEST``
+     - SHA-256 of each file
 
-Use the arrivals to check that the chip's trunk tap and the block's trunk
-together meet your own insertion budget.
+Each Liberty view is written in a session with one corner loaded. With
+several corners loaded, the fast view gets the slow clock-to-output and
+hides hold at the chip level. The views are written from the functional
+constraints without their driving cells, because a driving cell on the
+clock pin would be counted into every arc. Your own clock driver is then
+timed as part of your netlist. The top's views are timed with the
+partition's views from the same hand-off.
+
+To time the block at the chip level, read its Liberty view and LEF, or read
+its netlist with each level's SPEF (the partition's once for each of
+``u_port0`` to ``u_port3``, with ``read_spef -path``) together with the
+partition's Liberty view. ``make views-read`` reads both levels back in this
+way and prints what the tools report.
+
+The report of arrivals at the regional gates is written by
+``make clock-arrivals`` to ``build/flat/clock_arrivals_slow.rpt`` and
+``clock_arrivals_fast.rpt``. For each corner it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Content
+   * - Gates
+     - The eight regional gates, the ``core_clk`` arrival at each gate's
+       clock input and output, and the spread of the outputs against 40 ps
+   * - Enables
+     - The flop that drives each gate's enable, and the setup and hold
+       slack into the gate
+   * - Domains
+     - Insertion and skew of ``core_clk``, ``cfg_clk`` and each receive
+       clock, for the whole block and for each level, against their caps
+       and 100 ps
+
+The report fails, with a line that begins with ``FAIL``, when a figure
+misses its limit.
+
+Estimates
+---------
+
+The kit gives the fakeram macros one typical timing view and no layout.
+The flow times them with that view at every corner and a 10% derate.
+Sign-off's power and the IR checks count them at the plan's 8 mW and
+2 mW, and the idle-power check takes their power from the typical view.
+These figures are therefore estimates:
+
+* every path into or out of a pool or descriptor macro at SS and FF, and
+  each arc of the Liberty views that passes one,
+* the hold buffers on the macro inputs, sized against the typical view,
+* the macros' share of every power and IR figure above, and the
+  partition's 25.4 mW, which contains its own macros,
+* the top's clock arrivals at the macro clock pins, which count the
+  macro's typical pin capacitance.
+
+Clock insertion, skew, gate spread and power come from runs T4 and P6 and
+will change with the closure runs. Pin places, layers and the bump plan
+are set by the floorplan scripts and will not.

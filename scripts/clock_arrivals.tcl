@@ -92,7 +92,10 @@ proc late_arrivals {pin} {
 note "Clock arrivals of $top at the $corner corner, func mode. An arrival is the late rising\
 arrival at a pin from the clock's source port, with the derates of the constraints. Insertion is\
 the largest arrival over a domain's register and macro clock pins, and skew is the largest less\
-the smallest."
+the smallest. Enable slack is the worst setup and hold slack into each regional gate's ENA pin."
+if {[info exists ::env(CLOCK_RUNS)]} {
+  note "Databases of runs $::env(CLOCK_RUNS)"
+}
 note "Top netlist $::env(TOP_NETLIST)"
 note "Partition netlist $::env(PORT_NETLIST)"
 
@@ -263,6 +266,41 @@ if {$spread > $gate_spread_limit} {
   fail [format "regional gate spread %.1f ps over %d ps" $spread $gate_spread_limit]
 }
 progress "measured the regional gates"
+
+# Time the enable path into each gate, setup and hold at this corner. Each path search warns
+# that the receive clocks share no period with core_clk, which the crossings' bounds cover.
+suppress_msg 1010
+note ""
+note [format "%-12s %-52s %9s %9s" gate enable_from setup_ps hold_ps]
+foreach key [lsort -dictionary [dict keys $gates]] {
+  set cell [dict get $gates $key]
+  set name [get_full_name $cell]
+  set enable_pin [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+  if {[llength $enable_pin] != 1} {
+    stop "the regional gate $name has no enable pin"
+  }
+  set figures {}
+  set start ""
+  foreach side {max min} {
+    set ends [find_timing_paths -to $enable_pin -path_delay $side -group_path_count 1]
+    if {[llength $ends] == 0} {
+      fail "no timed enable path into $name ($side)"
+      lappend figures ""
+      continue
+    }
+    set slack [sta::time_sta_ui [[lindex $ends 0] slack]]
+    set start [file dirname [get_full_name [get_property [lindex $ends 0] startpoint]]]
+    lappend figures $slack
+    if {$slack < 0} {
+      set check [expr {$side eq "max" ? "setup" : "hold"}]
+      fail [format "%s enable %s slack %.1f ps at %s" $key $check $slack $name]
+    }
+  }
+  lassign $figures setup hold
+  note [format "%-12s %-52s %9s %9s" $key $start \
+    [expr {$setup eq "" ? "none" : [format %.1f $setup]}] [expr {$hold eq "" ? "none" : [format %.1f $hold]}]]
+}
+progress "timed the gate enables"
 
 # Collect every register and macro clock pin, leaving out the clock gates
 set sinks {}

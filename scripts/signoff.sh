@@ -40,11 +40,15 @@ step top-signoff signoff run signoff/bitonto_rrb.toml
 step top-scan-shift make scan-shift-bitonto_rrb
 step top-scan-shift-fails make scan-shift-fails-bitonto_rrb
 
+# Hand-off views of both levels
+step views make views
+
 # Checks across both levels
 step flat-timing make flat-timing
 step flat-timing-fails make flat-timing-fails
 step clock-arrivals make clock-arrivals
 step clock-arrivals-fails make clock-arrivals-fails
+step clock-arrivals-enable-fails make clock-arrivals-enable-fails
 step idle-power make idle-power
 step idle-power-fails make idle-power-fails
 step top-ir-floorplan make top-ir-floorplan
