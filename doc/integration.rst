@@ -438,7 +438,15 @@ To time the block at the chip level, read its Liberty view and LEF, or read
 its netlist with each level's SPEF (the partition's once for each of
 ``u_port0`` to ``u_port3``, with ``read_spef -path``) together with the
 partition's Liberty view. ``make views-read`` reads both levels back in this
-way and prints what the tools report.
+way, and the GDS in KLayout, and prints what the tools report.
+
+Time the Liberty views with propagated clocks. With an ideal clock the
+timer takes the block's own tree out of each arc, and the late
+clock-to-output then falls below the early one (run T4: -149.5 ps late
+against 312.7 ps early at ``egr0_valid``, SS). The top's Liberty view has
+no arcs on the AXI4-Lite pins, because ``cfg_clk`` is generated inside the
+block and the model does not carry it. Time the configuration bus from the
+top's netlist, SPEF and SDC instead.
 
 The report of arrivals at the regional gates is written by
 ``make clock-arrivals`` to ``build/flat/clock_arrivals_slow.rpt`` and

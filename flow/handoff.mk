@@ -60,7 +60,7 @@ $(HANDOFF_DIR)/bitonto_rrb/MANIFEST: $(HANDOFF_DIR)/rrb_port/MANIFEST $(BUILD)/b
 	$(call view_copies,bitonto_rrb)
 
 # Read each level's views back as chip integration would, the netlist first, since
-# the abstract's session takes its list of ports
+# the abstract's session takes its list of ports, then the GDS in KLayout
 views-read-%: $(HANDOFF_DIR)/%/MANIFEST
 	@for part in netlist model; do \
 	  echo "Reading the $$part views of $*"; \
@@ -69,6 +69,7 @@ views-read-%: $(HANDOFF_DIR)/%/MANIFEST
 	    || { tail -n 20 $(HANDOFF_DIR)/logs/read_$*_$$part.log; exit 1; }; \
 	  grep -E "^(read_views|\[WARNING|\[ERROR|Warning|Error)" $(HANDOFF_DIR)/logs/read_$*_$$part.log | sort | uniq -c | sort -rn | head -20; \
 	done
+	timeout 20m $(PYTHON_EXE) scripts/read_gds.py $(HANDOFF_DIR)/$*/$*.gds $* | tee $(HANDOFF_DIR)/logs/read_$*_gds.log
 
 views-read: views-read-rrb_port views-read-bitonto_rrb
 

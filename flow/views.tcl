@@ -41,3 +41,4 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
   puts "views: wrote $out_dir/$top.lef"
 }
+file delete $model_sdc

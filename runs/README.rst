@@ -219,3 +219,13 @@ routing exist.
      -
      -
      - `m1_caught_frame_lead <m1_caught_frame_lead.rst>`_
+   * - V1
+     - both, views of P6 and T4
+     - hand-off views read back
+     - -413.2 (top netlist, partition view)
+     - -389,402
+     - -97.5
+     -
+     -
+     -
+     - `v1_handoff_views <v1_handoff_views.rst>`_

@@ -129,7 +129,9 @@ if {$part eq "netlist"} {
   link_design chip
   progress "linked the block's abstract in a chip netlist"
 
-  # Time the abstract at SS with the clocks on their pins and no budget outside
+  # Time the abstract at SS with the clocks on their pins and no budget outside. The clocks
+  # are propagated as after the chip's tree, since with ideal clocks the timer takes the
+  # block's own tree out of its arcs and the late clock-to-output falls below the early one.
   create_clock -name core_clk -period 888.889 [get_ports core_clk]
   foreach port [get_ports -quiet rx_clk*] {
     create_clock -name [get_full_name $port] -period 1066.56 $port
@@ -150,6 +152,7 @@ if {$part eq "netlist"} {
       set_output_delay 0 -clock $clock $port
     }
   }
+  set_propagated_clock [all_clocks]
   report_checks -path_delay max -group_path_count 1 -digits 1
   report_checks -path_delay max -to [all_outputs] -group_path_count 1 -digits 1
   report_checks -path_delay min -group_path_count 1 -digits 1
