@@ -363,8 +363,8 @@ their parasitics (run T4 with P6, the idle-power check):
      -
 
 The idle cells draw 12.6% of their full-load power against a limit of 18%.
-Sign-off's power check, which counts each pool macro at 8 mW and each
-partition at its own run's 25.4 mW, gives 216.7 mW for the top (run T4).
+Sign-off's power check gives 216.7 mW for the top, of which 164.0 mW is
+in the pool macros and the partitions, which it counts as blocks (run T4).
 Both figures will change with the closure runs.
 
 The static IR drop limit of 2% per rail is shared between the levels,
@@ -391,8 +391,9 @@ alternating every 25 um, so that each rail has a column every 50 um, in
 rows every 50 um and every 25 um over the macro row along the north edge,
 where the pool draws about 2 W/mm². Each bump feeds every M9 strap of its
 net under it. If your bump pitch is coarser, the top's share no longer
-holds. The IR checks load the grid with 8 mW for each pool macro, 2 mW for
-each descriptor macro and 25.4 mW for each partition (run P6).
+holds. The IR check of the top's floorplan grid loads it with 8 mW for
+each pool macro and 25.4 mW for each partition, the partition's full-load
+power in run P6.
 
 Hand-off views
 --------------
@@ -484,7 +485,7 @@ These figures are therefore estimates:
   each arc of the Liberty views that passes one,
 * the hold buffers on the macro inputs, sized against the typical view,
 * the macros' share of every power and IR figure above, and the
-  partition's 25.4 mW, which contains its own macros,
+  partition's 25.4 mW, which contains its own two macros,
 * the top's clock arrivals at the macro clock pins, which count the
   macro's typical pin capacitance.
 
