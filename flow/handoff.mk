@@ -78,7 +78,7 @@ views-bitonto_rrb: $(HANDOFF_DIR)/bitonto_rrb/MANIFEST
 views: views-rrb_port views-bitonto_rrb
 
 # The gate-arrival report must reject a bank-pair enable that reaches its gate
-# through 24 buffers, which costs the path about 400 ps at SS
+# through 24 buffers, which cost the path about 780 ps at SS on run T4
 .PHONY: clock-arrivals-enable-fails
 
 clock-arrivals-enable-fails:
