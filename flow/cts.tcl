@@ -3,7 +3,6 @@
 source flow/platform.tcl
 source flow/util.tcl
 source flow/$::env(LEVEL).tcl
-set_thread_count 8
 set report_dir $::env(BUILD_DIR)/reports
 
 read_views_slow_fast
@@ -23,6 +22,46 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins held back: [llength $macro_clocks]"
 
+set clock_buffer BUFx12f_ASAP7_75t_SL
+
+# Place the regional gate at the clock pin, as a strong cell for the tree's long first
+# wire. Its enable flop stays beside the logic that feeds it from ing_valid, since the
+# path from the flop to the gate has the slack.
+if {[info exists regional_gate]} {
+  set gate [$block findInst $regional_gate]
+  $gate swapMaster [[ord::get_db] findMaster $regional_gate_cell]
+  set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - 4 * [[$gate getMaster] getWidth]))}]
+  set y [expr {[$core yMax] - $row_height}]
+  $gate setLocation [expr {$x - ($x - [$core xMin]) % $site_width}] $y
+  $gate setPlacementStatus PLACED
+  set x [expr {$x + [[$gate getMaster] getWidth]}]
+
+  # Move the free registers and gates behind a buffer beside the gate, so that the
+  # pin's own net holds only the two
+  set pin_net [[$block findBTerm core_clk] getNet]
+  set free_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] clock_free]
+  set free_net [odb::dbNet_create $block clock_free_clk]
+  $free_net setSigType CLOCK
+  foreach iterm [$pin_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $gate} {
+      $iterm disconnect
+      $iterm connect $free_net
+    }
+  }
+  [$free_buffer findITerm A] connect $pin_net
+  [$free_buffer findITerm Y] connect $free_net
+  $free_buffer setLocation [expr {$x - ($x - [$core xMin]) % $site_width}] $y
+  $free_buffer setPlacementStatus PLACED
+  detailed_placement
+
+  # Keep the gate at the pin, since the tree builder moves clock gates towards their sinks
+  $gate setPlacementStatus FIRM
+}
+
 # Place the planned trunk, where the level has one, and build trees only below it
 set tree_options {}
 if {[info exists clock_trunk]} {
@@ -31,7 +70,6 @@ if {[info exists clock_trunk]} {
 }
 
 # Build the trees below the regional gates and from the rx clocks
-set clock_buffer BUFx12f_ASAP7_75t_L
 # A level may bound the leaf clusters, whose wire sets the slew at the registers
 if {[info exists cts_cluster_diameter]} {
   lappend tree_options -sink_clustering_max_diameter $cts_cluster_diameter -sink_clustering_size $cts_cluster_size
@@ -65,6 +103,38 @@ proc leaf_nets {root} {
     }
   }
   return $leaves
+}
+
+# Give the late rising arrival at a pin, in ps
+proc pin_arrival {name} {
+  return [get_property [sta::find_pin $name] arrival_max_rise]
+}
+
+# Give the mean late arrival at the register clock pins below a net, through gates
+proc mean_register_arrival {root} {
+  set sum 0.0
+  set count 0
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* [$master getName]]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set sum [expr {$sum + [pin_arrival [$inst getName]/CLK]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$sum / $count}]
 }
 
 proc driver_distance {net x y} {
@@ -111,9 +181,95 @@ set_propagated_clock [all_clocks]
 # The functional paths keep their checks, since both mux inputs are timed.
 unset_case_analysis [get_ports scan_en]
 
-# Delay the top's gates and local trees to the partitions' latencies
-if {[info exists clock_trunk]} {
-  source flow/clock_balance.tcl
+# Feed the regional gate and the free branch straight from the clock pin. The tree
+# builder gives the pin's own net a tree of its own, which put the gate two buffers
+# down, so those buffers and their dummy loads are taken out again.
+if {[info exists regional_gate]} {
+  set pin_net [[$block findBTerm core_clk] getNet]
+  foreach iterm [list [$gate findITerm CLK] [$free_buffer findITerm A]] {
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $pin_net
+    while {$net ne $pin_net} {
+      set driver ""
+      set dummies {}
+      set loads 0
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          set driver [$load getInst]
+        } elseif {[string match clkload* [[$load getInst] getName]]} {
+          lappend dummies [$load getInst]
+        } elseif {[$load isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$driver eq "" || $loads > 0} {
+        break
+      }
+      foreach inst $dummies {
+        odb::dbInst_destroy $inst
+      }
+      set upper [[$driver findITerm A] getNet]
+      puts "Removed [$driver getName] from the clock pin's net"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $upper
+    }
+  }
+
+  # Give each clock gate on the free branch a strong drive and delay it until its
+  # registers reach the gated registers' mean. The tree builder clocks these gates
+  # next to the pin, so their enables, which come from ing_valid and the register
+  # bus, would lose the whole tree.
+  estimate_parasitics -placement
+  set gated [mean_register_arrival [[$gate findITerm GCLK] getNet]]
+  set free_gates {}
+  set pending [list $free_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend free_gates $inst
+      }
+    }
+  }
+  set master [[ord::get_db] findMaster $clock_buffer]
+  foreach free_gate $free_gates {
+    $free_gate swapMaster [[ord::get_db] findMaster $regional_gate_cell]
+    set iterm [$free_gate findITerm CLK]
+    set early [mean_register_arrival [[$free_gate findITerm GCLK] getNet]]
+    set late $early
+    set step 15.0
+    for {set count 0} {$count < 16 && $late + $step / 2 < $gated} {incr count} {
+      set name [format "clock_gate_delay_%s_%d" [string map {/ _} [$free_gate getName]] $count]
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$iterm getNet]
+      [$buffer findITerm Y] connect $net
+      $iterm disconnect
+      $iterm connect $net
+      lassign [$free_gate getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      estimate_parasitics -placement
+      set previous $late
+      set late [mean_register_arrival [[$free_gate findITerm GCLK] getNet]]
+      set step [expr {$late - $previous}]
+    }
+    puts [format "Clock gate %s: %d delay buffers, its registers from %.1f to %.1f ps against %.1f ps" \
+      [$free_gate getName] $count $early $late $gated]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "Free registers %.1f ps, gated registers %.1f ps (late arrivals)" \
+    [mean_register_arrival $free_net] [mean_register_arrival [[$gate findITerm GCLK] getNet]]]
 }
 
 # Keep the tree before repair, so a failed repair can restart from it

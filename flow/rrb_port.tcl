@@ -39,6 +39,10 @@ set min_clock_layer M4
 # cells at the ingress pins while the layers were 36% used on average (run P8).
 set layer_adjustment 0.15
 
+# Clock tree from the regional gate, which stands at the clock pin
+set regional_gate u_clock/u_gate.u_icg
+set regional_gate_cell ICGx5_ASAP7_75t_R
+
 # Clock tree leaves: clusters of at most 16 registers within 35 um, since leaves of 20
 # within 50 um gave 65 ps of clock slew at TT against 60 (run P6)
 set cts_cluster_diameter 35

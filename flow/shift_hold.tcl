@@ -9,7 +9,6 @@
 source flow/platform.tcl
 source flow/util.tcl
 source flow/$::env(LEVEL).tcl
-set_thread_count 8
 set report_dir $::env(BUILD_DIR)/reports
 
 read_views_slow_fast
