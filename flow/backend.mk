@@ -3,7 +3,7 @@
 port_dir := $(BUILD)/rrb_port
 port_sdc := $(call sdc_file,rrb_port)
 
-.PHONY: global-route-rrb_port global-route-bitonto_rrb stitch-rrb_port cts-rrb_port route-rrb_port final-rrb_port cts-bitonto_rrb route-bitonto_rrb final-bitonto_rrb clock-report-rrb_port \
+.PHONY: global-route-rrb_port global-route-bitonto_rrb stitch-rrb_port cts-rrb_port route-rrb_port eco-rrb_port final-rrb_port cts-bitonto_rrb route-bitonto_rrb final-bitonto_rrb clock-report-rrb_port \
 	abstract-final-rrb_port scan-shift-rrb_port scan-shift-fails-rrb_port
 
 $(port_dir)/8_scan_stitch.inputs: $(port_dir)/7_place.odb FORCE
@@ -33,8 +33,8 @@ $(BUILD)/$(1)/10_route.odb: $(BUILD)/$(1)/10_route.inputs
 	$$(call run_openroad,$(1),10_route,route.tcl)
 	@cat $(BUILD)/$(1)/reports/10_route.rpt
 
-$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/10_route.odb $(final_inputs_$(1)) FORCE
-	$$(call record_inputs,$(BUILD)/$(1)/10_route.inputs flow/final.tcl $(common_flow) $(final_inputs_$(1)))
+$(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/$(or $(final_source_$(1)),10_route).odb $(final_inputs_$(1)) FORCE
+	$$(call record_inputs,$(BUILD)/$(1)/$(or $(final_source_$(1)),10_route).inputs flow/final.tcl $(common_flow) $(final_inputs_$(1)))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.inputs
 	$$(call run_openroad,$(1),final,final.tcl)
@@ -52,6 +52,18 @@ route-$(1): $(BUILD)/$(1)/10_route.odb
 final-$(1): $(BUILD)/$(1)/final.odb
 
 endef
+
+# Timing repair on the routed partition, routed again only where it changed
+final_source_rrb_port := 10_eco
+
+$(port_dir)/10_eco.inputs: $(port_dir)/10_route.odb FORCE
+	$(call record_inputs,$(port_dir)/10_route.inputs flow/eco.tcl flow/timing_setup.tcl flow/rrb_port.tcl $(common_flow) $(port_sdc))
+
+$(port_dir)/10_eco.odb: $(port_dir)/10_eco.inputs
+	$(call run_openroad,rrb_port,10_eco,eco.tcl)
+	@cat $(port_dir)/reports/eco.rpt
+
+eco-rrb_port: $(port_dir)/10_eco.odb
 
 # The top's trunk is balanced to the partition's own clock latency, and its GDS holds the partition's
 cts_script_bitonto_rrb := cts_bitonto_rrb.tcl

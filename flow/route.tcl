@@ -3,7 +3,7 @@
 source flow/platform.tcl
 source flow/util.tcl
 source flow/$::env(LEVEL).tcl
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set ::clock_tree_built 1
 
 # Start from the global route that a stopped run saved, when ROUTE_RESUME=detail asks
@@ -76,6 +76,27 @@ if {!$resume} {
   repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
   repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
+  # Pad the cells under the pin rows. Port buffers, input registers and their hold
+  # buffers filled the rows under the north pins to their last site, and two thirds of the
+  # detailed route's markers after its first pass stayed there (run P10). The legalizer
+  # below spreads them, and the incremental global route follows the moved nets.
+  if {[info exists pin_band_depth]} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set band_cells 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box yMax] > [$core yMax] - [dbu $pin_band_depth]} {
+        dpl::set_padding_inst $inst $pin_band_padding $pin_band_padding
+        incr band_cells
+      }
+    }
+    puts "Padded $band_cells cells within $pin_band_depth um of the north core edge"
+  }
+
   # Legalize the new cells and route the nets that they changed
   set congestion_repair $report_dir/congestion_repair.rpt
   file delete $congestion_repair
@@ -108,7 +129,8 @@ set drc_report $report_dir/route_drc.rpt
 if {![info exists droute_end_iter]} {
   set droute_end_iter 64
 }
-detailed_route -output_drc $drc_report -droute_end_iter $droute_end_iter -verbose 1
+# Write the markers after every pass, so that the stubborn ones can be read while it runs
+detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter $droute_end_iter -verbose 1
 save_stage 10_detail_route
 set markers 0
 if {[file exists $drc_report]} {

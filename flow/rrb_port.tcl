@@ -39,6 +39,11 @@ set min_clock_layer M4
 # cells at the ingress pins while the layers were 36% used on average (run P8).
 set layer_adjustment 0.15
 
+# Pad every cell within 6.48 um (12 rows) of the north core edge by one site on each side
+# before detailed routing. The ports' hold buffers fill those rows to their last site.
+set pin_band_depth 6.48
+set pin_band_padding 1
+
 # Clock tree leaves: clusters of at most 16 registers within 35 um, since leaves of 20
 # within 50 um gave 65 ps of clock slew at TT against 60 (run P6)
 set cts_cluster_diameter 35

@@ -1,0 +1,156 @@
+# Timing repair on the routed database
+
+source flow/platform.tcl
+source flow/util.tcl
+source flow/$::env(LEVEL).tcl
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set report_dir $::env(BUILD_DIR)/reports
+set eco_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "10_route"}]
+
+read_views_slow_fast
+read_db $::env(BUILD_DIR)/$eco_stage.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source flow/timing_setup.tcl
+set_propagated_clock [all_clocks]
+
+# Take the fillers out, so that new and resized cells can be legalized
+remove_fillers
+
+# Load the saved guides as the global route. A full global_route here would give every
+# net new guides, and the detailed route would then start the whole partition again.
+global_route -start_incremental
+estimate_parasitics -global_routing
+
+set report $report_dir/eco.rpt
+set handle [open $report w]
+puts $handle "Before the repair, global-route parasitics"
+close $handle
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+
+# Note each cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
+}
+
+# Repair slew, capacitance, setup and hold
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+
+# Legalize only the new and resized cells. The others are locked around the
+# legalizer and set back to placed after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Collect the nets of every new, resized or moved cell
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq \
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $nets_before [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched [$net getName] $net
+  }
+}
+puts "ECO changed $changed cells on [dict size $touched] nets"
+
+# Route the touched nets globally, then take off their old wires
+global_route -end_incremental
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+
+# Route the touched nets in detail. Where the router finds a pin without an access
+# point (DRT-1231) on a net that was not touched, that net's wires are taken off too
+# and the route runs again.
+set drc_report $report_dir/eco_drc.rpt
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {
+    tee -variable route_messages -quiet [list detailed_route -output_drc $drc_report -verbose 1]
+  } message]
+  if {!$failed} {
+    break
+  }
+  set blocked [regexp -all -inline {DRT-1231\].*?net (\S+)} $route_messages]
+  if {$attempt > 2 || [llength $blocked] == 0} {
+    error "ECO detailed route failed: $message"
+  }
+  foreach {match name} $blocked {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "Pins without access on [expr {[llength $blocked] / 2}] nets, routing again"
+}
+set markers 0
+if {[file exists $drc_report]} {
+  set handle [open $drc_report]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts "ECO detailed route violations: $markers"
+
+# Fill the rows again
+set fillers {}
+foreach tag $vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# Report timing on the extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set handle [open $report a]
+puts $handle "After the repair, extracted parasitics"
+puts $handle "ECO changed $changed cells on [dict size $touched] nets"
+puts $handle "Detailed route violations: $markers"
+close $handle
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+
+save_stage 10_eco
