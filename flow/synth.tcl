@@ -27,7 +27,9 @@ foreach pattern $kept_modules {
 }
 
 # Coarse and fine generic synthesis
-synth -top $top -flatten -run :fine
+# Keep flops out of memory read ports. A read pointer merged into its port comes
+# back from memory_map as an unnamed copy, which the rtl check cannot pair.
+synth -top $top -flatten -nordff -run :fine
 synth -top $top -run fine:check -noabc
 opt -purge
 
