@@ -170,12 +170,18 @@ module rrb_port_ingress
     else desc_write <= accept_beat & beat_eof;
   end
 
+  // Register only the fields that vary. The flag and spare bits are constants, and a
+  // flop holding them would start from a free value in the equivalence proof.
+  logic [DESC_W-7:0] desc_fields;
+
   always_ff @(posedge clk) begin
     if (accept_beat && beat_eof) begin
       desc_index <= frame_index;
-      desc_data <= {5'd0, 1'b1, beat_bytes, frame_count, frame_start};
+      desc_fields <= {beat_bytes, frame_count, frame_start};
     end
   end
+
+  assign desc_data = {5'd0, 1'b1, desc_fields};
 
   // Four-entry beat buffer
   localparam int BUFFER = 4;
