@@ -38,6 +38,7 @@ review finding or a failing test in its commit message:
 | `1b2abed` | The partition's pool-access assertions wait for a core reset held for eight edges | The top's gate-level runs failed from random starts at 1 ns (run T4); the netlist is unchanged |
 | `c8a61a3` | The egress FIFO keeps only the fields that vary | The rtl check found 5,595 registers whose next states differ (run P6) |
 | `039246b` | The read return runs as chains through the bank pairs, and each port's pool registers are a module of their own | The top's global route overflowed by 32,771 at the die centre (runs T3, T4) |
+| `6b1fb7f` | The ingress keeps the descriptor's constant flag and spare bits out of its register | The rtl check on the netlist of run P9 found desc_data[26] without a partner, and behind it four u_desc.queue_data bits whose next states differ |
 
 ## Targets and results
 
