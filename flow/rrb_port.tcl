@@ -5,6 +5,8 @@ set top rrb_port
 set kept_modules {rrb_port_*}
 set map_vt_tags {L R SL}
 set blackbox_modules {}
+# Input register of the ingress pins, loaded whenever ing_valid is high
+set ungated_enables {ing_valid}
 
 # Views of hardened blocks
 set extra_lefs {}

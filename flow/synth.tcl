@@ -36,9 +36,17 @@ opt -purge
 # Name each register after the signal it drives, for constraints and equivalence
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 
-# Gate register groups before flop mapping
+# Gate register groups before flop mapping. Registers loaded straight from an input pin
+# stay ungated, because their gate would sit ahead of its own subtree, about 180 ps before
+# the registers' clock, which the pin's budget cannot give (ing_valid at -75 ps in run P9).
 set gate_min_flops 8
-clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $gate_min_flops
+set gate_selection [list *]
+if {[info exists ungated_enables]} {
+  foreach enable $ungated_enables {
+    lappend gate_selection w:$enable {%co1:+[E]} w:$enable %d %d
+  }
+}
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $gate_min_flops {*}$gate_selection
 
 # Map flops to the first flavour, scan twins only
 set dont_use_args {}
