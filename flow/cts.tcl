@@ -110,6 +110,14 @@ proc pin_arrival {name} {
   return [get_property [sta::find_pin $name] arrival_max_rise]
 }
 
+# Add a net to a list, skipping the open outputs of the tree's dummy loads
+proc lappend_net {list_name net} {
+  upvar 1 $list_name list
+  if {$net ne "NULL"} {
+    lappend list $net
+  }
+}
+
 # Give the mean late arrival at the register clock pins below a net, through gates
 proc mean_register_arrival {root} {
   set sum 0.0
@@ -125,9 +133,9 @@ proc mean_register_arrival {root} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[string match BUF* [$master getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
+        lappend_net pending [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* [$master getName]]} {
-        lappend pending [[$inst findITerm GCLK] getNet]
+        lappend_net pending [[$inst findITerm GCLK] getNet]
       } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
         set sum [expr {$sum + [pin_arrival [$inst getName]/CLK]}]
         incr count
@@ -233,7 +241,7 @@ if {[info exists regional_gate]} {
       if {![$iterm isInputSignal]} {
         continue
       } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
+        lappend_net pending [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* [[$inst getMaster] getName]]} {
         lappend free_gates $inst
       }
