@@ -101,5 +101,12 @@ passes on both levels with the descriptor change. The top's netlist is the
 same file with and without ``-nordff``, and its rtl check passes (21,650 of
 21,650 registers).
 
+Coverage and mutants pass on the new RTL. The gatesim check fails all 24
+items, on the netlist of run P9 as on the new one, because from the second
+random start the bank's read-slot assertion fires at 1 ns
+(``bank 1 read outside its slot, ports 1000`` on the P9 netlist). That
+assertion starts after a single low edge of the bank's registered reset,
+which powers up at random.
+
 The new partition netlist has not been placed, timed or routed, and the rtl
 check has not run on a clock-tree or routed database of it.
