@@ -76,11 +76,18 @@ load_ff = 10
 
 # In shift mode every data pin is timed on scan_clk
 [[timing.port]]
-name = ["ing_*", "egr_*", "rx_valid", "rx_data", "rx_rst_n", "pw_*", "pr_*", "csr_*", "port_enable", "core_rst_n", "scan_in", "scan_out"]
+name = ["ing_*", "egr_*", "rx_valid", "rx_data", "rx_rst_n", "pw_*", "pr_*", "csr_*", "port_enable", "core_rst_n", "scan_in", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes = ["shift"]
 input_ns = [0.0, 5.5]
 output_ns = [0.0, 5.5]
 driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The receive chain's lockup latch launches half a scan period after the edge
+[[timing.port]]
+name = ["scan_out[0]"]
+modes = ["shift"]
+output_ns = [0.0, 4.5]
 load_ff = 10
 
 [[timing.port]]
