@@ -225,12 +225,40 @@ if {[info exists regional_gate]} {
     }
   }
 
+  # Delay the free branch until its registers reach the gated registers' mean. They hold
+  # the ingress input register, ing_ready and the register bus input register, whose pin
+  # budgets count from that mean, and its short tree left them 111 ps early (run P10).
+  estimate_parasitics -placement
+  set gated [mean_register_arrival [[$gate findITerm GCLK] getNet]]
+  set master [[ord::get_db] findMaster $clock_buffer]
+  set iterm [$free_buffer findITerm A]
+  set early [mean_register_arrival $free_net]
+  set late $early
+  set step 15.0
+  for {set count 0} {$count < 16 && $late + $step / 2 < $gated} {incr count} {
+    set name "clock_free_delay_$count"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    lassign [$free_buffer getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set previous $late
+    set late [mean_register_arrival $free_net]
+    set step [expr {$late - $previous}]
+  }
+  puts [format "Free branch: %d delay buffers, its registers from %.1f to %.1f ps against %.1f ps" \
+    $count $early $late $gated]
+
   # Give each clock gate on the free branch a strong drive and delay it until its
   # registers reach the gated registers' mean. The tree builder clocks these gates
   # next to the pin, so their enables, which come from ing_valid and the register
   # bus, would lose the whole tree.
-  estimate_parasitics -placement
-  set gated [mean_register_arrival [[$gate findITerm GCLK] getNet]]
   set free_gates {}
   set pending [list $free_net]
   while {[llength $pending] > 0} {
