@@ -228,6 +228,9 @@ package rrb_ref_pkg;
     bit held_ack_valid;
     int nak_on_start;
     longint nak_start_delay_ps;
+    int ack_on_start;
+    bit early_ack_sent;
+    int stale_naks;
     bit hold_all;
     bit [11:0] held_naks[$];
     int frames_accepted;
@@ -255,6 +258,9 @@ package rrb_ref_pkg;
       held_ack_valid = 0;
       nak_on_start = 0;
       nak_start_delay_ps = 4000;
+      ack_on_start = 0;
+      early_ack_sent = 0;
+      stale_naks = 0;
       hold_all = 0;
       frames_accepted = 0;
       frames_discarded = 0;
@@ -323,9 +329,18 @@ package rrb_ref_pkg;
       send_now(word);
     endfunction
 
-    // NAK a frame as soon as its first beat is seen, while it still arrives
+    // ACK or NAK a frame as soon as its first beat is seen, while it still arrives
     function void frame_start(bit [11:0] seq);
       bit [63:0] word;
+      if (ack_on_start > 0 && !nak_sent && seq == expected && answer_frames) begin
+        ack_on_start--;
+        early_ack_sent = 1;
+        word = junk_bits();
+        word[63:60] = RX_ACK;
+        word[11:0] = seq;
+        send(word, nak_start_delay_ps, 0);
+        return;
+      end
       if (nak_on_start == 0 || nak_sent || seq != expected || !answer_frames) return;
       nak_on_start--;
       naks_sent++;
@@ -415,7 +430,15 @@ package rrb_ref_pkg;
         if (word[63:60] inside {RX_ACK, RX_NAK, RX_ECHO}) word[63:60] = 4'd0;
         return 1;
       end
-      if (word_queue.size() == 0 || release_queue[0] > now_ps) return 0;
+      if (word_queue.size() == 0 || release_queue[0] > now_ps) begin
+        // Fill an idle cycle with a NAK far outside the window of sent frames
+        if (stale_naks == 0) return 0;
+        stale_naks--;
+        word = junk_bits();
+        word[63:60] = RX_NAK;
+        word[11:0] = expected + 12'd2048 + 12'($urandom_range(0, 255));
+        return 1;
+      end
       word = word_queue.pop_front();
       void'(release_queue.pop_front());
       void'(is_ack_queue.pop_front());
@@ -684,6 +707,7 @@ package rrb_ref_pkg;
     longint caught_frames;
     longint last_sof_lag;
     longint admit_stall;
+    int acks_while_arriving;
 
     function new(int port, rrb_far_end far_end);
       this.port = port;
@@ -714,6 +738,7 @@ package rrb_ref_pkg;
       aborts = 0;
       empty_aborts = 0;
       caught_frames = 0;
+      acks_while_arriving = 0;
       last_sof_lag = 0;
       rx_in_reset = 0;
       core_reset();
@@ -1141,6 +1166,8 @@ package rrb_ref_pkg;
       while (ack_index < upto) begin
         if (frames.exists(ack_index) && frames[ack_index].complete)
           unacked_lines -= frames[ack_index].beats.size();
+        else if (frames.exists(ack_index) && !frames[ack_index].complete && far_end.early_ack_sent)
+          acks_while_arriving++;
         else if (frames.exists(ack_index) && !frames[ack_index].complete)
           fail(port, "bench far end acknowledged a frame still arriving");
         ack_index++;

@@ -1842,7 +1842,13 @@ module rrb_tb;
     end
     bring_up(4'h3, 1024, 9600, 2048, 2000);
     start_sources(4'h3, 1, 300, 0);
+
+    // Acknowledge long frames of port 1 while they still arrive
+    source[1].min_lines = 64;
+    far_end[1].ack_on_start = 6;
     core_wait(4000);
+    if (model[1].acks_while_arriving == 0) fail(1, "no frame was acknowledged while it still arrived");
+    $display("port 1: %0d frames acknowledged while they still arrived", model[1].acks_while_arriving);
     for (int p = 0; p < 2; p++) check_rtt_window(p);
 
     // Descriptors run out before the window with one-line frames and no ACKs
@@ -1851,8 +1857,11 @@ module rrb_tb;
       source[p].min_lines = 1;
       source[p].max_lines = 1;
     end
+    source[1].min_lines = 8;
+    source[1].max_lines = 8;
     core_wait(400);
     far_end[0].answer_frames = 0;
+    far_end[1].answer_frames = 0;
     core_wait(1200);
     reg_read(port_reg(0, SEQ), data);
     if (model[0].next_index - model[0].ack_index != DESCRIPTORS)
@@ -1861,10 +1870,26 @@ module rrb_tb;
     far_end[0].answer_frames = 1;
     far_end[0].send_nak(far_end[0].expected);
     model[0].ready_mode = 0;
+
+    // Check that port 1 stopped on a full window, which a line never freed would cut short
+    if (model[1].unacked_lines + model[1].mtu_lines() + 8 <= model[1].window_lo())
+      fail(1, $sformatf("admission stopped with %0d lines unacknowledged, window %0d, MTU %0d lines",
+                        model[1].unacked_lines, model[1].window_lo(), model[1].mtu_lines()));
+    far_end[1].answer_frames = 1;
+    far_end[1].send_nak(far_end[1].expected);
     core_wait(2000);
     stop_sources();
     drain(30000);
     read_counters(4'h3);
+  endtask
+
+  task automatic frame_lines(int mask, int min_lines, int max_lines);
+    for (int p = 0; p < 4; p++) begin
+      if (!mask[p]) continue;
+      source[p].min_lines = min_lines;
+      source[p].max_lines = max_lines;
+      source[p].gap_max = 0;
+    end
   endtask
 
   // Losses, corrupted words, dropped NAKs and timeouts
@@ -1901,6 +1926,20 @@ module rrb_tb;
       far_end[p].drop_ack_permille = 0;
       far_end[p].junk_permille = 0;
     end
+
+    // One-line frames at line rate
+    $display("cycle %0d: one-line frames", core_cycle);
+    frame_lines(4'hF, 1, 1);
+    core_wait(1200);
+
+    // Stale NAKs in every idle receive cycle
+    $display("cycle %0d: stale NAKs", core_cycle);
+    frame_lines(4'hF, 1, 16);
+    for (int p = 0; p < 4; p++) far_end[p].stale_naks = 400;
+    core_wait(1200);
+    for (int p = 0; p < 4; p++)
+      if (far_end[p].stale_naks != 0) fail(p, "stale NAKs not all sent");
+
     stop_sources();
     drain();
     read_counters(4'hF);
