@@ -1940,6 +1940,19 @@ module rrb_tb;
     for (int p = 0; p < 4; p++)
       if (far_end[p].stale_naks != 0) fail(p, "stale NAKs not all sent");
 
+    // Replay frames of one and two lines, then send stale NAKs under one-line frames.
+    // Both fail on this RTL and are listed in tb/pending.
+    $display("cycle %0d: short frames replayed", core_cycle);
+    frame_lines(4'hF, 1, 2);
+    for (int p = 0; p < 4; p++) far_end[p].lose_permille = 30;
+    core_wait(1200);
+    $display("cycle %0d: stale NAKs under one-line frames", core_cycle);
+    frame_lines(4'hF, 1, 1);
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].lose_permille = 0;
+      far_end[p].stale_naks = 400;
+    end
+    core_wait(1200);
     stop_sources();
     drain();
     read_counters(4'hF);
