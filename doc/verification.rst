@@ -14,7 +14,7 @@ Runs
 ----
 
 Each run is a line of ``plusargs`` in the design description. Together
-they take about 3.3 s of simulation.
+they simulate about 87 us and take under 3 s of wall time.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +45,13 @@ they take about 3.3 s of simulation.
      - A core reset alone while the far end keeps its sequence number, with
        stale ACKs in flight and a stale link-start echo
    * - ``long_link``
-     - A long round trip with a 9600-byte MTU
+     - A long round trip with a 9600-byte MTU; ACKs of frames that are
+       still arriving, then each window filled without ACKs (descriptor
+       limit on port 0, lines on port 1)
    * - ``lossy_link``
-     - Dropped and corrupted frames, lost ACKs and NAKs, replay timeouts
+     - Dropped and corrupted frames, lost ACKs and NAKs, replay timeouts,
+       then one-line frames at line rate, a NAK outside the window in
+       every idle receive cycle, and replays of one- and two-line frames
 
 Assertions in the RTL check that a port's read return bus is driven by at
 most one bank in a cycle, that reads are issued only in their slot and
@@ -78,65 +82,165 @@ at both levels on the RTL of the commit that the README names.
    * - Line and branch coverage, ``rrb_port``
      - 90% each
      - 99.0%, 98.0%
-   * - Mutants, ``bitonto_rrb``
-     - 26 of 30, 14 of 20 in control
-     - 26 of 30, 18 of 20
-   * - Mutants, ``rrb_port``
-     - 26 of 30, 14 of 20 in control
-     - 29 of 30, 16 of 20
 
-Survivors and known weaknesses
-------------------------------
+The mutant figures are in the next section.
 
-Each survivor below still needs a better test. None was removed by
-changing the design. The mutant run draws its mutants from the RTL, so the
-set changes with the RTL; these are the survivors of the commit that the
-README names.
+Mutants
+-------
+
+The mutant check draws 30 mutants over all modules and 20 in control logic
+at each level. The table gives the caught counts of
+``signoff run --only lock,design,bench,mutants -j 2`` at each level, on the
+RTL of commit ``4a99b9e``. The first column is the testbench of that
+commit. The second is this testbench without the two phases at the end of
+``lossy_link`` that fail on the RTL (see Faults found by the testbench),
+because the mutant check judges nothing while a run fails without a
+mutant. With those phases in, ``lossy_link`` fails at both levels and the
+mutant check stops with an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - Goal
+     - Before
+     - After
+   * - ``rrb_port``, all modules
+     - 26 of 30
+     - 29 of 30
+     - 29 of 30
+   * - ``rrb_port``, control
+     - 14 of 20
+     - 16 of 20
+     - 19 of 20
+   * - ``bitonto_rrb``, all modules
+     - 26 of 30
+     - 26 of 30
+     - 27 of 30
+   * - ``bitonto_rrb``, control
+     - 14 of 20
+     - 18 of 20
+     - 18 of 20
+
+Every survivor of the first column is listed below with the check that
+now catches it, or with the reason that no check at the pins can. The
+draw comes from the RTL, so a change to ``rtl/`` can bring other
+mutants. None was removed by changing the design or the draw.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Mutant
-     - What a test must show
+     - Outcome
    * - ``rrb_port``
-     - ``busy`` stuck at 1 (``rrb_port.sv``), ``quiet`` stuck at 0 in the
-       ingress gate term
-     - The gate never closes. Only power shows it: the idle power check
-       read 27.2% of full load on the synthesized netlists while the gate
-       stayed open, and it is not part of the mutant run.
+     - ``nak_hit[0]`` stuck at 0 in ``keep_op`` (``rrb_port_desc.sv``), so a
+       NAK read on the even macro can drop the operation waiting there
+     - Caught by ``lossy_link``. A NAK outside the window arrives in every
+       idle receive cycle under frames of 1 to 16 lines, and each one reads
+       a descriptor macro while writes and freeing reads wait.
    * - ``rrb_port``
-     - ``nak_hit[0]`` stuck at 0 in ``keep_op`` (``rrb_port_desc.sv``)
-     - A NAK that lands on a descriptor operation waiting in the first
-       slot of the queue
-   * - ``rrb_port``
-     - ``~latest_closed`` inverted in ``walker_want`` (``rrb_port_retry.sv``)
-     - A freeing walk that starts while the newest frame is still open
+     - ``~latest_closed`` inverted in ``walker_want``
+       (``rrb_port_retry.sv``), so the lines of the newest frame are freed
+       while it is open, by a descriptor not yet written
+     - Caught by ``long_link``. Port 1's far end acknowledges six frames of
+       64 lines or more as their first beat leaves, which Interface allows
+       for any admitted frame. Port 1 then fills its window without ACKs,
+       and the testbench checks that admission stops only when the window
+       is full.
    * - ``rrb_port``
      - a constant bit of ``op_write`` inverted in ``take_write``
-       (``rrb_port_desc.sv``)
-     - A descriptor write and a read that meet in one cycle
+       (``rrb_port_desc.sv``), which holds a descriptor write back behind a
+       read
+     - Caught by ``lossy_link``. One-line frames at line rate with every
+       frame acknowledged fill the descriptor queue, which the mutant lets
+       overflow.
+   * - ``rrb_port``
+     - ``busy`` stuck at 1 (``rrb_port.sv``), and ``quiet`` stuck at 0 in
+       the ingress term of ``busy``
+     - Equivalent at the pins. The partition gate stops edges only at
+       registers that hold their value while ``busy`` is low, so a gate
+       that stays open changes power alone. Only the idle power check can
+       show it, and it is not part of the mutant run.
    * - ``bitonto_rrb``
-     - bit 24 of ``queue_data`` stuck at 0 (``rrb_port_desc.sv``, port 3)
-     - A descriptor whose bit 24 is set, read back through the queue of
-       port 3
+     - bit 24 of ``queue_data`` stuck at 0 (``rrb_port_desc.sv``, port 3),
+       which clears bit 3 of the byte count of a queued descriptor
+     - Caught by ``lossy_link``. The one-line frames make descriptor
+       writes queue behind each other, and replays of those frames read
+       the byte count back from the macro.
    * - ``bitonto_rrb``
-     - ``state_q[1]`` inverted in the accept condition of ``rrb_csr``
-     - A register write accepted while the register file is in its second
-       state
+     - ``busy`` stuck at 1 (``rrb_port.sv``, port 0)
+     - Equivalent at the pins, as in ``rrb_port``.
+   * - ``bitonto_rrb``
+     - reset value of ``settle`` inverted (``rrb_port_csr.sv``, port 1)
+     - Equivalent at the pins. ``settle`` only keeps the partition gate
+       open, so the gate stays open for one more edge after a reset.
+   * - ``bitonto_rrb``
+     - ``state_q[1]`` inverted in the accept condition that loads
+       ``write_q`` (``rrb_csr.sv``), so ``write_q`` keeps its reset value
+     - Equivalent at the pins. ``write_q`` only selects how a port's answer
+       is taken. The register file forwards to a port only the offsets
+       0x00 to 0x3C, which are all mapped, so a port answers every write
+       with ``csr_rdata`` zero and the response is OKAY with zero data
+       either way. The proof cannot see this because it cuts out the port
+       instances.
+   * - ``bitonto_rrb``
+     - ``!free_valid`` inverted in the abort of ``free_beat``
+       (``rrb_port_egress.sv``, port 1)
+     - Equivalent unless the egress underruns, shown by reasoning and not
+       by proof. The abort beat that the mutant loses is needed only when
+       the egress register would go empty inside an open frame, which the
+       no-underrun rule excludes and every run checks. The case that it
+       adds needs a probe beat while a frame is open at the pins, and
+       probes leave only between frames.
    * - ``bitonto_rrb``
      - the first stage of port 1's receive reset synchronizer never reset
-     - The receive reset shortened by one cycle, inside the 16-cycle
-       tolerance at the pins
-   * - ``bitonto_rrb``
-     - ``!free_valid`` inverted in ``free_beat`` (``rrb_port_egress.sv``,
-       port 1)
-     - An egress beat freed while no free beat is buffered
-   * - ``bitonto_rrb``
-     - the reset value of ``settle`` in ``rrb_port_csr`` inverted
-     - The gate stays open one more cycle after reset. Only power shows it.
+     - Not caught. The receive reset ends one ``rx_clk1`` edge early, so a
+       word sampled on the second edge after the release is dropped and
+       counted in ``RX_DROPPED`` instead of ignored. Interface lets every
+       word of the first 16 cycles after the release be dropped and
+       counted, so no check drawn from it can tell the two apart.
 
-Other known weaknesses:
+Faults found by the testbench
+-----------------------------
+
+The last two phases of ``lossy_link`` fail on the RTL of commit
+``4a99b9e`` at both levels. They stay in the run, so ``lossy_link`` and
+the mutant check fail until the RTL is fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus
+     - What is seen
+     - Rule broken
+   * - Frames of one and two lines at line rate, 3% of frames lost, so
+       that replays carry short frames
+     - From cycle 10,641 port 0 replays frame 1506 with
+       the data and byte count of frame 1507 (``frame 1506 bytes 20,
+       expected 23``, then ``frame 1507 bytes 7, expected 20``), and the
+       frames after it follow shifted by one. A temporary variant with
+       one-line frames alone showed the same shift on port 1 right after a
+       probe beat between two replayed frames.
+     - A replayed beat equals the written beat, with the same ``bytes``
+       and ``seq`` (Interface, Egress)
+   * - A NAK outside the window in every idle receive cycle, under
+       one-line frames at line rate
+     - In the committed run this phase follows the fault
+       above. Ports 2 and 3 then miss replay timeouts (``no replay timeout
+       421 cycles after the last ACK``) until the RTL assertion
+       ``a_no_overwrite`` stops the run at 12,985 ns. In a temporary
+       variant with this phase straight after the lossy traffic, a scratch
+       probe of port 0's descriptor queue saw a write arrive at cycle 7540
+       with both entries of its macro full, and port 0 then replayed
+       frames with wrong lengths and byte counts (``frame 987 bytes 18,
+       expected 20``).
+     - A descriptor write that meets NAK reads waits, and the port holds
+       ingress between frames until it drains (Specification, NAK to first
+       replayed beat)
+
+Other known weaknesses
+----------------------
 
 * The assertions inside ``rrb_port`` (read slots, committed reads, one
   return, credits, entries) are enabled by the core reset input, which
@@ -148,6 +252,17 @@ Other known weaknesses:
   checked by the scan shift simulation of the netlist instead.
 * The caught-frame case forces a held bank only with high probability,
   not in every seed.
+* Interface, Resets, says that each reset lasts at least four cycles
+  of its clock after the pin is released. A word sampled on the third
+  ``rx_clk`` edge after the release is already counted in ``RX_DROPPED``
+  on this RTL. This was seen with a temporary variant of ``reset_rx``
+  that placed one word on each of the first six edges after port 1's
+  release.
+* The descriptor table of the Specification (Pool and descriptors) gives
+  the first line in bits 10:0, the line count in 19:11 and the byte count
+  in 24:20. The ingress writes a 12-bit start line with its lap bit in
+  11:0, the count in 20:12, the byte count in 25:21 and a one in bit 26.
+  The testbench cannot see the layout.
 
 Project checks
 --------------
