@@ -233,11 +233,18 @@ module rrb_bank
   assign busy = (|entry_valid_q) | macro_ce_q | read_issued_q | out_valid_q | (|done_q);
 
 `ifndef SYNTHESIS
-  // Hold off the checks until a reset has arrived, because the registered reset powers up at random
+  // Hold off the checks until a reset has been held for RESET_HOLD_CYCLES edges. The
+  // registered reset from the clock root powers up at random in gate-level runs, and its
+  // first edges can pass a random level, so one low edge does not mean a reset arrived.
+  // The pair's gate is forced on in reset, so this clock runs while the reset is held.
+  localparam int RESET_HOLD_CYCLES = 8;
+  int unsigned reset_cycles = 0;
   logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n) reset_cycles <= 0;
+    else if (reset_cycles < RESET_HOLD_CYCLES) reset_cycles <= reset_cycles + 1;
+    if (!rst_n && reset_cycles >= RESET_HOLD_CYCLES - 1) reset_seen <= 1'b1;
   end
 
   // Check the port's credits and read slots
