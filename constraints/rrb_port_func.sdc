@@ -35,10 +35,12 @@ set core_outside [at_mean_arrival core_clk]
 set rx_outside [at_mean_arrival rx_clk]
 
 # Ingress, north edge. The top's 400 ps at the die pin plus about 130 ps of wire across the
-# pool at SS gives 530 ps, rounded up to 550 ps for the top's port buffer.
+# pool at SS gives 530 ps, rounded up to 550 ps for the top's port buffer. The shortest
+# path from a die pin to this pin took 46.3 ps at FF with the early derate (run T4), so the
+# minimum is 30 ps, which leaves 16 ps for the offset between the two levels' mean arrivals.
 set ingress_in [get_ports {ing_valid ing_data* ing_sof ing_eof ing_bytes*}]
 set_input_delay {*}$core_outside -max 550 $ingress_in
-set_input_delay {*}$core_outside -min 0 $ingress_in
+set_input_delay {*}$core_outside -min 30 $ingress_in
 set_output_delay {*}$core_outside -max 550 [get_ports ing_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports ing_ready]
 
@@ -58,9 +60,12 @@ set_input_delay {*}$rx_outside -min 0 $rx_in
 # band above the partition or in the register file at the west end. The period less the setup
 # uncertainty is 862 ps, split evenly between the partition and the top (444 ps each way), which
 # covers the top's longest wire from the west end with about 100 ps to spare.
+# Each of these inputs is launched by a top register, whose clock-to-output is at least
+# 25.6 ps at FF with the early derate (SDFHx1, LVT, smallest load), so the minimum is 10 ps
+# after the same 16 ps for the offset between the two levels' mean arrivals.
 set top_in [get_ports {pw_done* pr_slot* pr_rvalid pr_rdata* csr_req csr_write csr_addr* csr_wdata* port_enable core_rst_n}]
 set_input_delay {*}$core_outside -max 444 $top_in
-set_input_delay {*}$core_outside -min 0 $top_in
+set_input_delay {*}$core_outside -min 10 $top_in
 set top_out [get_ports {pw_valid pw_line* pw_data* pr_valid pr_line* csr_ack csr_rdata*}]
 set_output_delay {*}$core_outside -max 444 $top_out
 set_output_delay {*}$core_outside -min 0 $top_out

@@ -26,7 +26,7 @@ name = "fakeram7_256x256"
 [[timing.port]]
 name = ["ing_*"]
 modes = ["func"]
-input_ns = [0.0, 0.550]
+input_ns = [0.030, 0.550]
 output_ns = [0.0, 0.550]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
@@ -49,7 +49,7 @@ load_ff = 10
 [[timing.port]]
 name = ["pw_*", "pr_*", "csr_*", "port_enable", "core_rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.444]
+input_ns = [0.010, 0.444]
 output_ns = [0.0, 0.444]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
