@@ -738,6 +738,41 @@ pins run from a partition register to a top register, and their budgets
 follow from the top's floorplan. Flat timing across both levels checks all
 of these budgets at SS and FF.
 
+Minimum delays
+~~~~~~~~~~~~~~
+
+Hold at a partition's inputs is checked against a minimum external delay,
+which is the earliest the top can change the pin after the mean clock
+arrival. Each minimum is the shortest delay that the top has on that path
+at FF with the early derate, less 16 ps for the offset that the clock
+budget allows between the two levels' mean arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Launched by
+     - Shortest top delay at FF
+     - Minimum input delay
+   * - ``ing_*``
+     - The die pin, with its own minimum of 0
+     - 46.3 ps of port buffer and wire across the pool (run T4)
+     - 30 ps
+   * - ``pw_done``, ``pr_*``, ``csr_*``, ``port_enable``, ``core_rst_n``
+     - A top register in the band or in the register file
+     - 25.6 ps of clock-to-output (SDFHx1, LVT, smallest load)
+     - 10 ps
+   * - ``egr_ready``, ``rx_valid``, ``rx_data``
+     - The die pin, a few microns away
+     - Not measured
+     - 0 ps
+
+Outputs keep a minimum of 0, so every partition output holds its value
+until the mean arrival. With a minimum of 0 at every input, hold repair put
+six buffers on each ingress input under the north pins (run P10), which
+took 140 ps of their setup at SS and filled the rows that the pins' routes
+need. Flat timing at FF is the check that the top meets these minimums.
+
 Size
 ----
 
