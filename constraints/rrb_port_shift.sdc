@@ -39,7 +39,7 @@ set_output_delay {*}$scan_outside -min 0 $data_out
 
 # The receive chain ends on a lockup latch (flow/scan_stitch.tcl), so scan_out[0] changes
 # half a period after the edge, and the tester's 5 ns would leave nothing for the latch and
-# the pin's buffer (-217 ps at SS after the tree in run P10). The pin keeps 4.5 ns for the
+# the pin's buffer (-217 ps at SS after the tree in run P11). The pin keeps 4.5 ns for the
 # top. There the rx_clk pin takes scan_clk from the clock root's mux ahead of the core tree,
 # whose mean arrival the die pin's budget counts from, and that lead covers the top's wire.
 set_output_delay {*}$scan_outside -max 4500 [get_ports {scan_out[0]}]

@@ -769,7 +769,7 @@ budget allows between the two levels' mean arrivals.
 
 Outputs keep a minimum of 0, so every partition output holds its value
 until the mean arrival. With a minimum of 0 at every input, hold repair put
-six buffers on each ingress input under the north pins (run P10), which
+six buffers on each ingress input under the north pins (run P11), which
 took 140 ps of their setup at SS and filled the rows that the pins' routes
 need. Flat timing at FF is the check that the top meets these minimums.
 

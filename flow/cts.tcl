@@ -227,7 +227,7 @@ if {[info exists regional_gate]} {
 
   # Delay the free branch until its registers reach the gated registers' mean. They hold
   # the ingress input register, ing_ready and the register bus input register, whose pin
-  # budgets count from that mean, and its short tree left them 111 ps early (run P10).
+  # budgets count from that mean, and its short tree left them 111 ps early (run P11).
   estimate_parasitics -placement
   set gated [mean_register_arrival [[$gate findITerm GCLK] getNet]]
   set master [[ord::get_db] findMaster $clock_buffer]
