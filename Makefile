@@ -110,10 +110,12 @@ $(foreach level,rrb_port bitonto_rrb,$(eval $(call level_rules,$(level))))
 
 $(BUILD)/bitonto_rrb/2_floorplan.inputs: $(BUILD)/rrb_port/rrb_port.lef
 
-# Abstract of the partition, one corner per session. Write it from the clock-tree database,
-# because a placed database has no tree and its model then carries the delay of the
-# unbuffered gated clock net (4.6 ns at SS) as the block's clock latency.
-ABSTRACT_SOURCE := 9_cts
+# Abstract of the partition, one corner per session, from its routed database, so that the
+# top is placed, balanced and signed off on the views of the block it holds. The clock-tree
+# LEF differed from the routed one in 12 obstructions (run T4). ABSTRACT_SOURCE=9_cts lets
+# the top start before the partition is routed; a placed database has no tree, and its
+# model carries the unbuffered gated clock net (4.6 ns at SS) as the block's latency.
+ABSTRACT_SOURCE := final
 
 $(BUILD)/rrb_port/abstract.inputs: $(BUILD)/rrb_port/$(ABSTRACT_SOURCE).odb FORCE
 	$(call record_inputs,$(BUILD)/rrb_port/$(ABSTRACT_SOURCE).inputs flow/abstract.tcl $(common_flow) $(call sdc_file,rrb_port))
