@@ -438,24 +438,103 @@ these gates, also for the pool's column registers, which load only while a
 request, read return or write done pulse passes.
 
 In the layout the trunk is built by ``flow/clock_trunk.tcl`` before the
-tree builder runs. The core clock mux sits at the pin, and a root buffer
-drives down the centre gap to a buffer on the band's centre line, which
-drives one buffer for each half and one tap for each column. A partition's
-clock pin lies at the west end of its north edge, so each tap stands where
-the pin and the pair gate at the foot of the channel are equally far
-(about 61 um). Each tap also drives a local tree for the top's own
-registers nearest to it, and the west tap feeds the cfg_clk gate. The tree
-builder then builds only the trees below these nets.
-``flow/clock_balance.tcl`` delays each pair gate to the partition gate's
-arrival and each local tree to the partition registers' mean arrival, both
-read from the partition's own clock report, with chains of delay buffers.
+tree builder runs. The core clock mux sits at the pin. A root buffer below
+it drives down the centre gap to a buffer on the band's centre line, which
+drives one buffer for each half, and each of those drives two taps. A
+partition's clock pin lies at the west end of its north edge, and each tap
+stands halfway between that pin and its pair gate at the foot of the
+channel, so both branches are 60.8 um long and the taps share one line in
+the band. The trunk buffers are BUFx24 (SLVT) and its nets are routed at
+double width and spacing. Each tap also drives a buffer beside it for the
+top's own registers nearest to it (the column registers, the clock root and
+``rrb_csr``), and the west tap feeds the cfg_clk gate. Every regional gate
+and the cfg_clk gate is an ICGx5.
 
-Each enable is computed a cycle ahead and registered in a flop beside its
-gate, clocked from an ungated leaf. The flop's clock arrives late, near the
-595 ps cap, while the gate sits near the root about 300 ps earlier, so the
-path loses that difference. It keeps 888.9 - 300 - 27 = 562 ps for the
-flop's clock-to-output, the wire and the gate's setup. To keep that slack
-for the trunk, the path has no logic after the enable flop.
+Inside a partition the regional gate stands at the clock pin and takes its
+clock straight from it. The registers on the ungated clock hang on a buffer
+beside it. The trees below the gates use BUFx12f (SLVT) buffers with leaves
+of at most 16 registers within 35 um. The tree builder builds only the
+trees below the trunk, and it does not balance a synthesis gate's registers
+against the other registers of its region. Each group of registers (those
+of one synthesis gate, or those that hang straight on a region's net) is
+therefore delayed at its root, in front of its gate or buffer, to the tree
+target given below.
+
+Clock latency budget
+~~~~~~~~~~~~~~~~~~~~
+
+The budget holds at SS with the 5% late derate, and the figures are late
+arrivals from the clock pin. They come from run C1 on the clock-tree
+databases of both levels with placement parasitics (clock wires at the M5
+resistance), measured flat by ``make clock-arrivals``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget
+     - Run C1
+   * - Pin and clock mux
+     - 25 ps
+     - 24.0 ps
+   * - Trunk from the mux to each of the eight gate inputs
+     - 220 ps
+     - 212.4 to 218.9 ps
+   * - Regional gate, input to output
+     - 70 ps
+     - 44.4 to 67.3 ps
+   * - Tree below a gate, latest register (one target for every region)
+     - 270 ps
+     - 222 to 276 ps (partitions), up to 308 ps (bank pairs)
+   * - core_clk insertion
+     - 585 ps
+     - 590.1 ps at the registers
+   * - Margin to the 595 ps cap
+     - 10 ps
+     - 4.9 ps
+
+The tree target is the partition's own tree, the largest region, at
+260 ps from the gate output to the mean register and 276 ps to the latest
+one. The bank pairs' latest registers are 32 ps over the tree budget,
+which leaves the registers 4.9 ps under the cap. The eight bank macros'
+clock pins hang on tree leaves up to 100 um away and arrive at 386 to
+651 ps, outside the budget. The bank pairs, the top's own registers and the cfg_clk tree are
+delayed to the same mean (``tree_target`` in the top's settings), so every
+region lands within the partition's spread. The gate outputs then arrive
+within 28 ps of each other.
+
+cfg_clk takes the same path to the west tap and through the cfg_clk gate,
+so its registers arrive with the core_clk registers (544.6 to 552.3 ps) and keep
+about 160 ps to its 710 ps cap. A receive clock runs from its pin on the
+south edge to the partition's rx_clk pin and on through the partition's
+own tree (pin to register 130 to 165 ps in the partition), and arrives at
+244 to 293 ps against its 350 ps cap.
+
+Each enable is computed a cycle ahead and registered in a flop clocked
+from an ungated leaf, while its gate sits near the root. The path loses
+the difference between the flop's clock and the gate's clock, so it has no
+logic after the enable flop. The table gives the setup slack of the enables
+at SS on the partition's clock-tree database. The enables of the bank pair
+gates have not yet been measured on the new trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Gate clock
+     - Enable flop clock
+     - Slack
+   * - Partition regional gate (``u_clock/u_gate``)
+     - 5.4 ps from the partition pin
+     - about 320 ps
+     - 268.5 ps
+
+Two synthesis gates on the partition's ungated clock take their enables
+from ports (``ing_valid`` into the ingress gate, the register bus into the
+CSR gate). They are delayed to the gated registers' mean, which gives the
+enable back the tree's latency, but the ingress gate still misses by
+80.4 ps, because ``ing_valid`` arrives 550 ps after the mean register
+clock and the gate needs 60 ps of setup.
 
 cfg_clk and receive clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

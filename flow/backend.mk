@@ -53,12 +53,11 @@ final-$(1): $(BUILD)/$(1)/final.odb
 
 endef
 
-# The top's trunk is balanced to the partition's own clock latency, and its GDS holds the partition's
+# The top builds its own clock trunk, and its GDS holds the partition's
 cts_script_bitonto_rrb := cts_bitonto_rrb.tcl
 shift_hold_script_bitonto_rrb := shift_hold_bitonto_rrb.tcl
 shift_hold_inputs_bitonto_rrb := flow/shift_hold_bitonto_rrb.tcl flow/legalize_wide.tcl
-cts_inputs_bitonto_rrb := flow/cts_bitonto_rrb.tcl flow/clock_trunk.tcl flow/clock_balance.tcl \
-  $(port_dir)/reports/clock_9_cts_slow.rpt
+cts_inputs_bitonto_rrb := flow/cts_bitonto_rrb.tcl flow/clock_trunk.tcl
 final_inputs_bitonto_rrb := $(port_dir)/final.gds
 
 $(foreach level,rrb_port bitonto_rrb,$(eval $(call backend_rules,$(level))))

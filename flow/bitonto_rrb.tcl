@@ -66,11 +66,12 @@ set pin_sides [list \
 set utilization_limit 0.70
 set unscanned_limit 16
 
-# Clock tree, with the trunk placed by script and balanced to the partition's own latency
+# Clock tree, with the trunk placed by script and the gates of the partition's cell
 set clock_trunk 1
-set trunk_buffer BUFx24_ASAP7_75t_L
-set delay_buffer BUFx4f_ASAP7_75t_L
-set partition_clock_report build/rrb_port/reports/clock_9_cts_slow.rpt
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set regional_gate_cell ICGx5_ASAP7_75t_R
+# Late mean arrival of the partition's gated registers behind its gate output at SS
+set tree_target 260.0
 
 # Layout of the hardened partition, merged into the top's GDS
 set extra_gds {build/rrb_port/final.gds}

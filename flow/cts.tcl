@@ -110,14 +110,18 @@ proc pin_arrival {name} {
   return [get_property [sta::find_pin $name] arrival_max_rise]
 }
 
-# Give the mean late arrival at the register clock pins below a net, through gates
-proc mean_register_arrival {root} {
+# Give the mean late arrival at the register clock pins below a net, through gates,
+# and at the macro clock pins where asked
+proc mean_register_arrival {root {macros 0}} {
   set sum 0.0
   set count 0
   set pending [list $root]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -131,8 +135,14 @@ proc mean_register_arrival {root} {
       } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
         set sum [expr {$sum + [pin_arrival [$inst getName]/CLK]}]
         incr count
+      } elseif {$macros && [$master isBlock] && [[$iterm getMTerm] getName] eq "clk"} {
+        set sum [expr {$sum + [pin_arrival [$inst getName]/clk]}]
+        incr count
       }
     }
+  }
+  if {$count == 0} {
+    return ""
   }
   return [expr {$sum / $count}]
 }
@@ -163,7 +173,21 @@ foreach item $macro_clocks {
       set best_distance $distance
     }
   }
-  $pin connect $best
+  # At the top a leaf can lie 100 um from the macro, and the macro's clock pin at the end
+  # of that wire came 50 to 80 ps late: drive the pin from a buffer beside it.
+  if {[info exists clock_trunk]} {
+    set name clock_macro_[string map {/ _ . _} [$inst getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $pin connect $net
+  } else {
+    $pin connect $best
+  }
   puts [format "Macro %s clocked from %s, driver %.1f um away" [$inst getName] [$best getName] [microns $best_distance]]
 }
 
@@ -270,6 +294,74 @@ if {[info exists regional_gate]} {
   estimate_parasitics -placement
   puts [format "Free registers %.1f ps, gated registers %.1f ps (late arrivals)" \
     [mean_register_arrival $free_net] [mean_register_arrival [[$gate findITerm GCLK] getNet]]]
+}
+
+# Level every group of the top's registers, a synthesis gate's or a region's direct ones,
+# to the one tree target behind the pair gates. The delay goes in front of the group's
+# gate or buffer, near the root, where it also gives a gate's enable path its time back.
+if {[info exists clock_trunk]} {
+  set groups $group_buffers
+  set pending $region_nets
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst in $group_buffers} {
+        continue
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend groups $inst
+      }
+    }
+  }
+  set master [[ord::get_db] findMaster $clock_buffer]
+  set step 15.0
+  set added 0
+  for {set round 1} {$round <= 3} {incr round} {
+    estimate_parasitics -placement
+    set outputs [lmap gate $pair_gates {pin_arrival [$gate getName]/GCLK}]
+    set target [expr {[tcl::mathop::+ {*}$outputs] / [llength $outputs] + $tree_target}]
+    set changes 0
+    set lowest inf
+    set highest 0
+    foreach group $groups {
+      set output [expr {[string match ICG* [[$group getMaster] getName]] ? "GCLK" : "Y"}]
+      set input [expr {$output eq "GCLK" ? "CLK" : "A"}]
+      set arrival [mean_register_arrival [[$group findITerm $output] getNet] 1]
+      if {$arrival eq ""} {
+        continue
+      }
+      set lowest [expr {min($lowest, $arrival)}]
+      set highest [expr {max($highest, $arrival)}]
+      set count [expr {int(floor(($target - $arrival) / $step + 0.5))}]
+      set iterm [$group findITerm $input]
+      lassign [$group getLocation] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set name [format "clock_level_%d" [incr added]]
+        set buffer [odb::dbInst_create $block $master $name]
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm Y] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr changes
+      }
+    }
+    puts [format "Level round %d: target %.1f ps, groups %d from %.1f to %.1f ps, %d delay buffers added" \
+      $round $target [llength $groups] $lowest $highest $changes]
+    if {$changes == 0} {
+      break
+    }
+  }
+  detailed_placement
 }
 
 # Keep the tree before repair, so a failed repair can restart from it

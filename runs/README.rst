@@ -219,3 +219,13 @@ routing exist.
      -
      -
      - `m1_caught_frame_lead <m1_caught_frame_lead.rst>`_
+   * - C1
+     - both, clock-tree databases of P9 and T6
+     - clock tree
+     - -62.0 (partition, clock tree)
+     -
+     - +16.3 (partition, clock report)
+     - not run
+     - not run
+     -
+     - `c1_clock_budget <c1_clock_budget.rst>`_
