@@ -239,3 +239,13 @@ routing exist.
      -
      -
      - `v1_handoff_views <v1_handoff_views.rst>`_
+   * - C1
+     - both, clock-tree databases of P9 and T6
+     - clock tree
+     - -62.0 (partition, clock tree)
+     -
+     - +16.3 (partition, clock report)
+     - not run
+     - not run
+     -
+     - `c1_clock_budget <c1_clock_budget.rst>`_
