@@ -25,7 +25,8 @@ if {!$resume} {
   if {[info exists clock_ndr_at_route] && !$clock_ndr_at_route} {
     set lifted 0
     foreach net [[ord::get_db_block] getNets] {
-      if {[$net getNonDefaultRule] ne "NULL"} {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
         $net setNonDefaultRule NULL
         incr lifted
       }
