@@ -17,14 +17,19 @@ set_propagated_clock [all_clocks]
 # Take the fillers out, so that new and resized cells can be legalized
 remove_fillers
 
-# Load the saved guides as the global route. A full global_route here would give every
-# net new guides, and the detailed route would then start the whole partition again.
-global_route -start_incremental
-estimate_parasitics -global_routing
+# Time on the extracted wires. Repair estimates the nets that it changes from placement.
+# Global-route parasitics stop on a routed database (RSZ-0074, a route that misses a pin).
+estimate_parasitics -placement
+set spef $::env(BUILD_DIR)/10_eco_before.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 
 set report $report_dir/eco.rpt
 set handle [open $report w]
-puts $handle "Before the repair, global-route parasitics"
+puts $handle "Before the repair, extracted parasitics"
 close $handle
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
@@ -92,14 +97,16 @@ foreach net [$block getNets] {
 }
 puts "ECO changed $changed cells on [dict size $touched] nets"
 
-# Route the touched nets globally, then take off their old wires
-global_route -end_incremental
+# Take the old wires off the touched nets, then route globally for their guides. An
+# incremental global route from the saved guides stops on this database (GRT-0703), and
+# the unchanged placement gives the other nets the guides that their wires follow.
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+global_route -allow_congestion
 
 # Route the touched nets in detail. Where the router finds a pin without an access
 # point (DRT-1231) on a net that was not touched, that net's wires are taken off too
@@ -142,7 +149,12 @@ global_connect
 check_placement -verbose
 
 # Report timing on the extracted wires
+set spef $::env(BUILD_DIR)/10_eco.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 set handle [open $report a]
 puts $handle "After the repair, extracted parasitics"
 puts $handle "ECO changed $changed cells on [dict size $touched] nets"

@@ -4,7 +4,13 @@ source flow/platform.tcl
 source flow/util.tcl
 source flow/$::env(LEVEL).tcl
 set_thread_count 8
-open_stage 10_route
+
+# Start from the repaired database where the level has a routed-database ECO
+if {[info exists route_eco] && $route_eco} {
+  open_stage 10_eco
+} else {
+  open_stage 10_route
+}
 set out_dir $::env(BUILD_DIR)
 
 # Write the database, the DEF and the netlist before extraction

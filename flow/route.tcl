@@ -20,6 +20,28 @@ set report $report_dir/10_route.rpt
 
 if {!$resume} {
 
+  # Pad the cells under the north pins and legalize them. Port buffers, input registers
+  # and their hold buffers filled those rows to the last site, and two thirds of the
+  # detailed route's markers after its first pass lay there (run P10). The padding also
+  # holds for the legalization after repair below.
+  if {[info exists pin_band_depth]} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set band_cells 0
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      if {[[$inst getBBox] yMax] > [$core yMax] - [dbu $pin_band_depth]} {
+        dpl::set_padding_inst $inst 0 $pin_band_padding
+        incr band_cells
+      }
+    }
+    detailed_placement
+    check_placement -verbose
+    puts "Padded $band_cells cells within $pin_band_depth um of the north core edge"
+  }
+
   # Take the tree's non-default rules off where the level asks. Global route lifts them one net
   # at a time while overflow remains, and reruns its congestion passes after each one.
   if {[info exists clock_ndr_at_route] && !$clock_ndr_at_route} {
@@ -75,27 +97,6 @@ if {!$resume} {
 
   repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
   repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-
-  # Pad the cells under the pin rows. Port buffers, input registers and their hold
-  # buffers filled the rows under the north pins to their last site, and two thirds of the
-  # detailed route's markers after its first pass stayed there (run P10). The legalizer
-  # below spreads them, and the incremental global route follows the moved nets.
-  if {[info exists pin_band_depth]} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set band_cells 0
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-      }
-      set box [$inst getBBox]
-      if {[$box yMax] > [$core yMax] - [dbu $pin_band_depth]} {
-        dpl::set_padding_inst $inst $pin_band_padding $pin_band_padding
-        incr band_cells
-      }
-    }
-    puts "Padded $band_cells cells within $pin_band_depth um of the north core edge"
-  }
 
   # Legalize the new cells and route the nets that they changed
   set congestion_repair $report_dir/congestion_repair.rpt
