@@ -17,19 +17,17 @@ set_propagated_clock [all_clocks]
 # Take the fillers out, so that new and resized cells can be legalized
 remove_fillers
 
-# Time on the extracted wires. Repair estimates the nets that it changes from placement.
-# Global-route parasitics stop on a routed database (RSZ-0074, a route that misses a pin).
+# Time on the wires that the route stage extracted. Extraction in this session would
+# spoil the detailed route below: with extract_parasitics ahead of it, the router had
+# 675,047 markers at 30% of its first pass on the P6 database, against 98 without.
 estimate_parasitics -placement
-set spef $::env(BUILD_DIR)/10_eco_before.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(BUILD_DIR)/10_route.spef
 }
 
 set report $report_dir/eco.rpt
 set handle [open $report w]
-puts $handle "Before the repair, extracted parasitics"
+puts $handle "Before the repair, parasitics of the route stage"
 close $handle
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
@@ -113,23 +111,33 @@ global_route -allow_congestion
 # and the route runs again.
 set drc_report $report_dir/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    tee -variable route_messages -quiet [list detailed_route -output_drc $drc_report -verbose 1]
-  } message]
+  set failed [tee -variable route_messages \
+    [list catch [list detailed_route -output_drc $drc_report -verbose 1]]]
   if {!$failed} {
     break
   }
-  set blocked [regexp -all -inline {DRT-1231\].*?net (\S+)} $route_messages]
-  if {$attempt > 2 || [llength $blocked] == 0} {
-    error "ECO detailed route failed: $message"
-  }
-  foreach {match name} $blocked {
-    set net [$block findNet $name]
+  set blocked {}
+  foreach line [split $route_messages "\n"] {
+    if {![string match *DRT-1231* $line]} {
+      continue
+    }
+    if {[regexp {net (\S+?)\.?$} $line -> name]} {
+      set net [$block findNet $name]
+    } elseif {[regexp {(\S+/\S+)} $line -> pin]} {
+      set iterm [$block findITerm $pin]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    } else {
+      continue
+    }
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      lappend blocked [$net getName]
     }
   }
-  puts "Pins without access on [expr {[llength $blocked] / 2}] nets, routing again"
+  if {$attempt > 2 || [llength $blocked] == 0} {
+    error "ECO detailed route failed, see the messages above"
+  }
+  puts "Pins without access on [llength $blocked] nets, routing them again"
 }
 set markers 0
 if {[file exists $drc_report]} {
@@ -147,6 +155,7 @@ foreach tag $vt_tags {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+save_stage 10_eco
 
 # Report timing on the extracted wires
 set spef $::env(BUILD_DIR)/10_eco.spef
@@ -164,5 +173,3 @@ report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_tns >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
-
-save_stage 10_eco

@@ -20,28 +20,6 @@ set report $report_dir/10_route.rpt
 
 if {!$resume} {
 
-  # Pad the cells under the north pins and legalize them. Port buffers, input registers
-  # and their hold buffers filled those rows to the last site, and two thirds of the
-  # detailed route's markers after its first pass lay there (run P10). The padding also
-  # holds for the legalization after repair below.
-  if {[info exists pin_band_depth]} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set band_cells 0
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-      }
-      if {[[$inst getBBox] yMax] > [$core yMax] - [dbu $pin_band_depth]} {
-        dpl::set_padding_inst $inst 0 $pin_band_padding
-        incr band_cells
-      }
-    }
-    detailed_placement
-    check_placement -verbose
-    puts "Padded $band_cells cells within $pin_band_depth um of the north core edge"
-  }
-
   # Take the tree's non-default rules off where the level asks. Global route lifts them one net
   # at a time while overflow remains, and reruns its congestion passes after each one.
   if {[info exists clock_ndr_at_route] && !$clock_ndr_at_route} {
@@ -130,7 +108,7 @@ set drc_report $report_dir/route_drc.rpt
 if {![info exists droute_end_iter]} {
   set droute_end_iter 64
 }
-# Write the markers after every pass, so that the stubborn ones can be read while it runs
+# Write the markers after each pass, so that the last ones can be read while the route runs
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter $droute_end_iter -verbose 1
 save_stage 10_detail_route
 set markers 0
@@ -157,3 +135,8 @@ global_connect
 check_placement -verbose
 
 save_stage 10_route
+
+# Extract the routed wires for the ECO stage, after the database is saved, since the
+# detailed router cannot start from a database that holds an extraction
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/10_route.spef

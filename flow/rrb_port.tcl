@@ -35,16 +35,9 @@ set pin_layer_vertical M5
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
-# Global route keeps 10% of each layer back. With 25% it overflowed by one track in 130
-# cells at the ingress pins while the layers were 36% used on average (run P8), and
-# with 15% it overflowed once the cells under the north pins were padded (run P10).
-set layer_adjustment 0.10
-
-# Pad every cell within 4.32 um (8 rows) of the north core edge by one site on its right
-# before detailed routing, since the input ports' hold buffers fill those rows to the
-# last site. Padding both sides, or 12 rows, overflowed the global route (run P10).
-set pin_band_depth 4.32
-set pin_band_padding 1
+# Global route keeps 15% of each layer back. With 25% it overflowed by one track in 130
+# cells at the ingress pins while the layers were 36% used on average (run P8).
+set layer_adjustment 0.15
 
 # Repair timing once more on the routed database (flow/eco.tcl)
 set route_eco 1
