@@ -5,10 +5,9 @@ source flow/util.tcl
 source flow/$::env(LEVEL).tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set report_dir $::env(BUILD_DIR)/reports
-set eco_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "10_route"}]
 
 read_views_slow_fast
-read_db $::env(BUILD_DIR)/$eco_stage.odb
+read_db $::env(BUILD_DIR)/10_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
@@ -34,14 +33,21 @@ report_worst_slack -min >> $report
 report_tns >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 
-# Note each cell's master and place
+# Note each cell's master and place, and each net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set nets_before [dict create]
 foreach net [$block getNets] {
-  dict set nets_before [$net getName] 1
+  dict set nets_before [$net getName] [net_pins $net]
 }
 
 # Repair slew, capacitance, setup and hold
@@ -71,7 +77,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Collect the nets of every new, resized or moved cell
+# Collect the nets of every new, resized or moved cell, and every net whose pins changed
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
@@ -89,8 +95,12 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {![dict exists $nets_before [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
-    dict set touched [$net getName] $net
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
   }
 }
 puts "ECO changed $changed cells on [dict size $touched] nets"

@@ -219,3 +219,13 @@ routing exist.
      -
      -
      - `m1_caught_frame_lead <m1_caught_frame_lead.rst>`_
+   * - P10
+     - rrb_port
+     - detailed route from P9's global route (stopped); ECO test on the P6 database
+     - -72.0 (global route)
+     - -337
+     - +12.1 (global route)
+     - 0
+     - 5,151 after 2 passes (stopped)
+     -
+     - `p10_port_detailed_route <p10_port_detailed_route.rst>`_
