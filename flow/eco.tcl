@@ -5,10 +5,9 @@ source flow/util.tcl
 source flow/$::env(LEVEL).tcl
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set report_dir $::env(BUILD_DIR)/reports
-set eco_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "10_route"}]
 
 read_views_slow_fast
-read_db $::env(BUILD_DIR)/$eco_stage.odb
+read_db $::env(BUILD_DIR)/10_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
@@ -17,28 +16,38 @@ set_propagated_clock [all_clocks]
 # Take the fillers out, so that new and resized cells can be legalized
 remove_fillers
 
-# Load the saved guides as the global route. A full global_route here would give every
-# net new guides, and the detailed route would then start the whole partition again.
-global_route -start_incremental
-estimate_parasitics -global_routing
+# Time on the wires that the route stage extracted. Extraction in this session would
+# spoil the detailed route below: with extract_parasitics ahead of it, the router had
+# 675,047 markers at 30% of its first pass on the P6 database, against 98 without.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD_DIR)/10_route.spef
+}
 
 set report $report_dir/eco.rpt
 set handle [open $report w]
-puts $handle "Before the repair, global-route parasitics"
+puts $handle "Before the repair, parasitics of the route stage"
 close $handle
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_tns >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 
-# Note each cell's master and place
+# Note each cell's master and place, and each net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 set nets_before [dict create]
 foreach net [$block getNets] {
-  dict set nets_before [$net getName] 1
+  dict set nets_before [$net getName] [net_pins $net]
 }
 
 # Repair slew, capacitance, setup and hold
@@ -68,7 +77,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Collect the nets of every new, resized or moved cell
+# Collect the nets of every new, resized or moved cell, and every net whose pins changed
 set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
@@ -86,43 +95,59 @@ foreach inst [$block getInsts] {
   }
 }
 foreach net [$block getNets] {
-  if {![dict exists $nets_before [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
-    dict set touched [$net getName] $net
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
   }
 }
 puts "ECO changed $changed cells on [dict size $touched] nets"
 
-# Route the touched nets globally, then take off their old wires
-global_route -end_incremental
+# Take the old wires off the touched nets, then route globally for their guides. An
+# incremental global route from the saved guides stops on this database (GRT-0703), and
+# the unchanged placement gives the other nets the guides that their wires follow.
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+global_route -allow_congestion
 
 # Route the touched nets in detail. Where the router finds a pin without an access
 # point (DRT-1231) on a net that was not touched, that net's wires are taken off too
 # and the route runs again.
 set drc_report $report_dir/eco_drc.rpt
 for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    tee -variable route_messages -quiet [list detailed_route -output_drc $drc_report -verbose 1]
-  } message]
+  set failed [tee -variable route_messages \
+    [list catch [list detailed_route -output_drc $drc_report -verbose 1]]]
   if {!$failed} {
     break
   }
-  set blocked [regexp -all -inline {DRT-1231\].*?net (\S+)} $route_messages]
-  if {$attempt > 2 || [llength $blocked] == 0} {
-    error "ECO detailed route failed: $message"
-  }
-  foreach {match name} $blocked {
-    set net [$block findNet $name]
+  set blocked {}
+  foreach line [split $route_messages "\n"] {
+    if {![string match *DRT-1231* $line]} {
+      continue
+    }
+    if {[regexp {net (\S+?)\.?$} $line -> name]} {
+      set net [$block findNet $name]
+    } elseif {[regexp {(\S+/\S+)} $line -> pin]} {
+      set iterm [$block findITerm $pin]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    } else {
+      continue
+    }
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      lappend blocked [$net getName]
     }
   }
-  puts "Pins without access on [expr {[llength $blocked] / 2}] nets, routing again"
+  if {$attempt > 2 || [llength $blocked] == 0} {
+    error "ECO detailed route failed, see the messages above"
+  }
+  puts "Pins without access on [llength $blocked] nets, routing them again"
 }
 set markers 0
 if {[file exists $drc_report]} {
@@ -140,9 +165,15 @@ foreach tag $vt_tags {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+save_stage 10_eco
 
 # Report timing on the extracted wires
+set spef $::env(BUILD_DIR)/10_eco.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
 set handle [open $report a]
 puts $handle "After the repair, extracted parasitics"
 puts $handle "ECO changed $changed cells on [dict size $touched] nets"
@@ -152,5 +183,3 @@ report_worst_slack -max >> $report
 report_worst_slack -min >> $report
 report_tns >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
-
-save_stage 10_eco

@@ -77,27 +77,6 @@ if {!$resume} {
   repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
   repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 
-  # Pad the cells under the pin rows. Port buffers, input registers and their hold
-  # buffers filled the rows under the north pins to their last site, and two thirds of the
-  # detailed route's markers after its first pass stayed there (run P10). The legalizer
-  # below spreads them, and the incremental global route follows the moved nets.
-  if {[info exists pin_band_depth]} {
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set band_cells 0
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
-        continue
-      }
-      set box [$inst getBBox]
-      if {[$box yMax] > [$core yMax] - [dbu $pin_band_depth]} {
-        dpl::set_padding_inst $inst $pin_band_padding $pin_band_padding
-        incr band_cells
-      }
-    }
-    puts "Padded $band_cells cells within $pin_band_depth um of the north core edge"
-  }
-
   # Legalize the new cells and route the nets that they changed
   set congestion_repair $report_dir/congestion_repair.rpt
   file delete $congestion_repair
@@ -130,7 +109,7 @@ set drc_report $report_dir/route_drc.rpt
 if {![info exists droute_end_iter]} {
   set droute_end_iter 64
 }
-# Write the markers after every pass, so that the stubborn ones can be read while it runs
+# Write the markers after each pass, so that the last ones can be read while the route runs
 detailed_route -output_drc $drc_report -drc_report_iter_step 1 -droute_end_iter $droute_end_iter -verbose 1
 save_stage 10_detail_route
 set markers 0
@@ -157,3 +136,8 @@ global_connect
 check_placement -verbose
 
 save_stage 10_route
+
+# Extract the routed wires for the ECO stage, after the database is saved, since the
+# detailed router cannot start from a database that holds an extraction
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/10_route.spef

@@ -45,10 +45,8 @@ set layer_adjustment 0.15
 set regional_gate u_clock/u_gate.u_icg
 set regional_gate_cell ICGx5_ASAP7_75t_R
 
-# Pad every cell within 6.48 um (12 rows) of the north core edge by one site on each side
-# before detailed routing. The ports' hold buffers fill those rows to their last site.
-set pin_band_depth 6.48
-set pin_band_padding 1
+# Repair timing once more on the routed database (flow/eco.tcl)
+set route_eco 1
 
 # Clock tree leaves: clusters of at most 16 registers within 35 um, since leaves of 20
 # within 50 um gave 65 ps of clock slew at TT against 60 (run P6)
