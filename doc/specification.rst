@@ -529,12 +529,15 @@ gates have not yet been measured on the new trunk.
      - about 320 ps
      - 268.5 ps
 
-Two synthesis gates on the partition's ungated clock take their enables
+Two synthesis gates on the partition's ungated clock took their enables
 from ports (``ing_valid`` into the ingress gate, the register bus into the
-CSR gate). They are delayed to the gated registers' mean, which gives the
-enable back the tree's latency, but the ingress gate still misses by
-80.4 ps, because ``ing_valid`` arrives 550 ps after the mean register
-clock and the gate needs 60 ps of setup.
+CSR gate). The ingress gate missed by 80.4 ps even when delayed to the
+gated registers' mean, because ``ing_valid`` arrives 550 ps after the mean
+register clock and the gate needs 60 ps of setup. Synthesis therefore
+leaves the registers that load straight from ``ing_valid`` ungated, with
+an enable mux in front of each (263 registers). The CSR gate is delayed to
+the gated registers' mean, and the ungated branch as a whole is delayed to
+the same mean, since its registers take the ingress and register bus pins.
 
 cfg_clk and receive clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -823,8 +826,9 @@ Minimum delays
 Hold at a partition's inputs is checked against a minimum external delay,
 which is the earliest the top can change the pin after the mean clock
 arrival. Each minimum is the shortest delay that the top has on that path
-at FF with the early derate, less 16 ps for the offset that the clock
-budget allows between the two levels' mean arrivals.
+at FF with the early derate, less 16 ps as an allowance for the offset
+between the two levels' mean arrivals. The clock budget delays every
+region to the same mean, and flat timing shows the offset that remains.
 
 .. list-table::
    :header-rows: 1
