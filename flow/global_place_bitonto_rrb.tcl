@@ -2,7 +2,7 @@
 
 source flow/global_place.tcl
 
-# Move the pair cells into their channels
+# Move the pair and column cells into the band
 source flow/pair_channels.tcl
 detailed_placement
 check_placement -verbose
