@@ -71,12 +71,43 @@ foreach pair {0 1 2 3} {
   set band_bottom [expr {[$below yMax] + $halo}]
   set band_top [expr {$bank_bottom - $halo}]
 
-  # Sort the standard cells by bank, the rest of the pair and the column
+  # Find each bank's read data registers and their clock gate, which stay beside the macro
+  # so that the read data keeps its path down the channel and the tree a leaf near the macro
+  # clock. In the band they broke hold into the column registers (run T7).
+  set read_cells(west) {}
+  set read_cells(east) {}
+  foreach side {west east} {
+    set macro [set $side]
+    foreach iterm [$macro getITerms] {
+      if {![string match "rd_out*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach sink [[$iterm getNet] getITerms] {
+        set register [$sink getInst]
+        if {![$sink isInputSignal] || [$register isBlock]} {
+          continue
+        }
+        lappend read_cells($side) $register
+        set clock [[$register findITerm CLK] getNet]
+        foreach driver [$clock getITerms] {
+          if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            lappend read_cells($side) [$driver getInst]
+          }
+        }
+      }
+    }
+    set read_cells($side) [lsort -unique $read_cells($side)]
+    foreach inst $read_cells($side) {
+      set kept($inst) 1
+    }
+  }
+
+  # Sort the other standard cells by bank, the rest of the pair and the column
   set bank_cells(west) {}
   set bank_cells(east) {}
   set band_cells {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [info exists kept($inst)]} {
       continue
     }
     set name [$inst getName]
@@ -91,6 +122,12 @@ foreach pair {0 1 2 3} {
     error "pair $pair has [llength $bank_cells(west)] and [llength $bank_cells(east)] bank cells\
       and [llength $band_cells] band cells"
   }
+
+  # Spread each bank's read registers over its half of the channel
+  spread_cells "Pair $pair west read registers" $read_cells(west) \
+    [expr {[[$west getBBox] xMax] + $halo}] $bank_bottom $channel_middle [$core yMax]
+  spread_cells "Pair $pair east read registers" $read_cells(east) \
+    $channel_middle $bank_bottom [expr {[[$east getBBox] xMin] - $halo}] [$core yMax]
 
   # Spread each bank's cells under its own half of the pair, the column's over the whole band
   spread_cells "Pair $pair west bank" $bank_cells(west) \
