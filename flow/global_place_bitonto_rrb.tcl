@@ -6,12 +6,18 @@ source flow/global_place.tcl
 source flow/pair_channels.tcl
 detailed_placement
 
-# Buffer the test_mode net with its case analysis lifted. Repair skips a net that the
-# constraints hold constant, and both modes hold test_mode, so its 22 pins across the die,
-# the pair gates' test enables among them, were never buffered.
+# Buffer the test_mode net alone, with its case analysis lifted. Repair skips a net that
+# the constraints hold constant, and both modes hold test_mode, so its 22 pins across the
+# die, the pair gates' test enables among them, were never buffered. The other nets are
+# held for this one repair, because after a whole repair here the placement stage's setup
+# repair ran for over 25 minutes without finishing (run T8).
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
+set other_nets [get_nets *]
+set_dont_touch $other_nets
+unset_dont_touch [get_nets test_mode]
 repair_design
+unset_dont_touch $other_nets
 detailed_placement
 check_placement -verbose
 save_stage 6_global_place
