@@ -71,9 +71,11 @@ foreach pair {0 1 2 3} {
   set band_bottom [expr {[$below yMax] + $halo}]
   set band_top [expr {$bank_bottom - $halo}]
 
-  # Find each bank's read data registers and their clock gate, which stay beside the macro
-  # so that the read data keeps its path down the channel and the tree a leaf near the macro
-  # clock. In the band they broke hold into the column registers (run T7).
+  # Find each bank's read data registers, their output inverters and their clock gate, which
+  # stay beside the macro, so that the read data keeps its path down the channel and the tree
+  # a leaf near the macro clock. In the band they broke hold into the column registers (run
+  # T7). Without the inverters the registers drove the channel's height themselves, and the
+  # placement stage's setup repair ran for over 15 minutes without finishing (run T9).
   set read_cells(west) {}
   set read_cells(east) {}
   foreach side {west east} {
@@ -88,6 +90,16 @@ foreach pair {0 1 2 3} {
           continue
         }
         lappend read_cells($side) $register
+        foreach output [$register getITerms] {
+          if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [string match INV* [[[$load getInst] getMaster] getName]]} {
+              lappend read_cells($side) [$load getInst]
+            }
+          }
+        }
         set clock [[$register findITerm CLK] getNet]
         foreach driver [$clock getITerms] {
           if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
