@@ -209,6 +209,46 @@ routing exist.
      - not run
      -
      - `t5_top_band_chains <t5_top_band_chains.rst>`_
+   * - T7
+     - bitonto_rrb
+     - clock tree (stopped in hold repair)
+     - -374.6 (tree)
+     -
+     -
+     -
+     -
+     -
+     - `t7_top_bank_entries <t7_top_bank_entries.rst>`_
+   * - T8
+     - bitonto_rrb
+     - placement (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `t7_top_bank_entries <t7_top_bank_entries.rst>`_
+   * - T9
+     - bitonto_rrb
+     - placement (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - `t7_top_bank_entries <t7_top_bank_entries.rst>`_
+   * - T10
+     - bitonto_rrb
+     - global route
+     - -1,163.6 (global route)
+     - -383,726
+     - -90.3 (global route)
+     - 9,768
+     - not run
+     -
+     - `t7_top_bank_entries <t7_top_bank_entries.rst>`_
    * - M1
      - protocol models
      - model check
