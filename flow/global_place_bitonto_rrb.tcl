@@ -9,8 +9,8 @@ detailed_placement
 # Buffer the test_mode net alone, with its case analysis lifted. Repair skips a net that
 # the constraints hold constant, and both modes hold test_mode, so its 22 pins across the
 # die, the pair gates' test enables among them, were never buffered. The other nets are
-# held for this one repair, because after a whole repair here the placement stage's setup
-# repair ran for over 25 minutes without finishing (run T8).
+# held for this one repair, so that the placement stage still repairs them after its port
+# buffers.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 set other_nets [get_nets *]
