@@ -186,9 +186,56 @@ empty.
      - 0
      - 19
 
-The worst setup endpoints at global route of run T10 are again the receive
-chains' ``scan_out`` ports. Its paths from ``write_data`` into the entries
-were not grouped in time for this record.
+On global-route parasitics the worst setup of run T10 is again on the
+receive chains' ``scan_out`` ports (-1,163.6 ps at ``scan_out[4]``). Of its
+4,420 failing endpoints, 2,902 (-254,447 ps) start at the column registers
+and end in the bank entries, down from 6,770 (-844,870 ps) in run T6. The
+worst of them still crosses the band from column 3 to pair 0, now without a
+foot buffer:
+
+.. code-block:: text
+
+   Fanout   Cap   Slew  Delay    Time   Description
+        2  10.0  133.4  116.8  1288.1 ^ u_pool_bus/u_column3/write_data[174]_reg/QN (SDFHx1_ASAP7_75t_L)
+        5  34.2   26.3  133.3  1527.7 v wire8949/Y (BUFx16f_ASAP7_75t_R)
+        5  31.4   29.1  173.6  1701.3 v wire8948/Y (BUFx16f_ASAP7_75t_R)
+        4  31.4   34.1  152.5  1853.8 v wire8947/Y (BUFx16f_ASAP7_75t_R)
+              135.0   43.1  1896.9 v u_pair0/u_bank0/entry_data_q[1966]_reg/D (SDFHx1_ASAP7_75t_L)
+                             -292.0   slack (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - End
+     - Endpoints
+     - TNS (ps)
+     - Worst (ps)
+   * - ``u_pool_bus/u_column3``
+     - ``u_pair0/u_bank0``
+     - 549
+     - -78,096
+     - -292.0
+   * - ``u_pool_bus/u_column3``
+     - ``u_pair0/u_bank1``
+     - 550
+     - -73,618
+     - -280.8
+   * - ``u_pool_bus/u_column2``
+     - ``u_pair0/u_bank0``
+     - 313
+     - -27,072
+     - -226.1
+   * - ``ing0_data``
+     - ``u_port0``
+     - 256
+     - -27,896
+     - -224.5
+   * - ``u_pair2/u_bank0``
+     - ``u_pool_bus/u_column0``
+     - 167
+     - -15,347
+     - -218.9
 
 What was not done
 -----------------
