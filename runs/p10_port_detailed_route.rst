@@ -150,4 +150,52 @@ route stage therefore writes ``10_route.spef`` after it has saved its
 database, and the ECO stage reads it, repairs, and takes its guides for the
 changed nets from a full global route.
 
-RESULT_ECO
+The stage was run on a copy of the P6 database, with ``final.spef`` of P6
+as the route stage's extraction and the constraints of that build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After repair
+   * - Worst setup, SS
+     - -646.6 ps (``scan_in[0]``, timed on core_clk in P6)
+     - not read
+   * - Worst hold
+     - -7.3 ps
+     - +5.0 ps (repair's own table)
+   * - Slew violations
+     - 4
+     - repaired by 5 buffers
+   * - Cells changed
+     -
+     - 313 (126 hold buffers, 19 setup buffers, 71 buffers removed, 190 resized)
+   * - Nets routed again
+     -
+     - 679
+   * - Cells moved by the legalizer
+     -
+     - 302 (every other cell locked)
+
+The detailed route took 4 minutes of pin access and 12 minutes to 90% of
+its first pass, with 2,046 markers, and then stopped as expected::
+
+  [ERROR DRT-1231] Pin u_egress/fifo\[13\]\[105\]_reg/SE does not have access point
+  Pins without access on 1 nets, routing them again
+
+The stage took that net's wires off and started the detailed route again.
+That second route was still in its first pass when the run was stopped,
+so the stage's markers, time and slack after repair are not known. The
+version that was run also missed nets whose pins change without a cell
+changing (a removed buffer joins two nets), which the stage now routes
+again too. The stage has not yet run on a database that this flow routed.
+
+Not run or not checked
+----------------------
+
+* No detailed route of this run reached zero markers, and no routed
+  database, GDS or sign-off of the partition came out of it.
+* The ECO stage's result after its detailed route, and ``make final`` from
+  its database.
+* The remedy for the rows under the input pins (fewer hold cells there).
