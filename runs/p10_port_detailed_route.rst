@@ -160,7 +160,7 @@ as the route stage's extraction and the constraints of that build:
      - Before
      - After repair
    * - Worst setup, SS
-     - -646.6 ps (``scan_in[0]``, timed on core_clk in P6)
+     - -646.6 ps (a scan path into ``u_rx``)
      - not read
    * - Worst hold
      - -7.3 ps
