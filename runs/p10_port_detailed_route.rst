@@ -185,8 +185,9 @@ its first pass, with 2,046 markers, and then stopped as expected::
   Pins without access on 1 nets, routing them again
 
 The stage took that net's wires off and started the detailed route again.
-That second route was still in its first pass when the run was stopped,
-so the stage's markers, time and slack after repair are not known. The
+That second route had 4,093 markers at 80% of its first pass, 34 minutes
+after the stage began, when the run was stopped. The stage's final
+markers, time and slack after repair are therefore not known. The
 version that was run also missed nets whose pins change without a cell
 changing (a removed buffer joins two nets), which the stage now routes
 again too. The stage has not yet run on a database that this flow routed.
