@@ -95,6 +95,7 @@ module rrb_port_desc
   logic       take_read  [2];
   logic       take_write [2];
   logic       keep_op    [2];
+  logic       keep_read  [2];
   logic       next_head  [2];
 
   always_comb begin
@@ -102,8 +103,14 @@ module rrb_port_desc
     for (int m = 0; m < 2; m++) begin
       queue_pop[m] = performed[m] & op_write[m];
       keep_op[m] = op_valid[m] & nak_hit[m];
+      keep_read[m] = keep_op[m] & ~op_write[m];
       next_head[m] = queue_pop[m] ? queue_valid[m][1] : queue_valid[m][0];
-      take_read[m] = ~keep_op[m] & request_any & (pick_parity == m[0]) & ~(queue_valid[m][0] & queue_valid[m][1] & ~queue_pop[m]);
+    end
+
+    // A read held by a NAK is performed next cycle, so the other macro takes no read now. Two
+    // reads performed together would share the one return register and the one done pulse.
+    for (int m = 0; m < 2; m++) begin
+      take_read[m] = ~keep_op[m] & ~keep_read[1 - m] & request_any & (pick_parity == m[0]) & ~(queue_valid[m][0] & queue_valid[m][1] & ~queue_pop[m]);
       take_write[m] = ~keep_op[m] & ~take_read[m] & next_head[m] & ~(op_valid[m] & op_write[m] & ~queue_pop[m]);
       if (take_read[m]) request_accept[request_pick] = 1'b1;
     end
