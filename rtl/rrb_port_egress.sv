@@ -211,9 +211,10 @@ module rrb_port_egress
     else if (head_push || !replay_active) rewinding <= 1'b0;
   end
 
-  // A probe goes at the next frame boundary, ahead of replayed and live beats alike
+  // A probe goes at the next frame boundary, ahead of replayed and live beats alike. The
+  // rewinding flag is set only after the rewind cycle, so the flush itself also holds the probe.
   assign push_ready = ~skid_valid;
-  assign probe_go = probe_request & ~push_open & ~rewinding & push_ready;
+  assign probe_go = probe_request & ~push_open & ~rewinding & ~flush & push_ready;
   assign live_ready = push_ready & pipe_empty & ~(probe_request & ~push_open);
   assign live_go = live_valid & live_ready;
   assign head_push = head_valid & push_ready & ~probe_go;
