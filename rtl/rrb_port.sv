@@ -302,6 +302,7 @@ module rrb_port
   logic [LINE_ADDR_W:0]  commit_last;
   logic                  desc_write;
   logic [1:0]            desc_room;
+  logic [1:0]            desc_empty;
   logic [DESC_IDX_W-1:0] desc_index;
   logic [DESC_W-1:0]     desc_data;
   logic                  credit_error;
@@ -325,6 +326,7 @@ module rrb_port
     .admit        (admit),
     .desc_free    (desc_free),
     .desc_room    (desc_room),
+    .desc_empty   (desc_empty),
     .link_start   (link_start),
     .seq_load     (seq_load),
     .seq_value    (link_up_seq),
@@ -386,6 +388,7 @@ module rrb_port
     .request_done   (request_done),
     .request_data   (request_data),
     .room           (desc_room),
+    .empty          (desc_empty),
     .busy           (desc_busy)
   );
 

@@ -20,6 +20,7 @@ module rrb_port_desc
   output logic [2:0]            request_done,
   output logic [DESC_W-1:0]     request_data,
   output logic [1:0]            room,
+  output logic [1:0]            empty,
 
   output logic                  busy
 );
@@ -246,12 +247,32 @@ module rrb_port_desc
   assign nak_data = nak_bypass ? nak_bypass_data : macro_rdata[nak_parity];
   assign request_data = request_bypass ? request_bypass_data : macro_rdata[request_parity];
 
-  // Hold off the next frame of a parity while its queue has no spare entry
-  always_ff @(posedge clk) begin
-    if (!rst_n) room <= 2'b11;
-    else room <= {~queue_valid[1][1], ~queue_valid[0][1]};
+  // Report the entries held with the write arriving now, for the admission of the next frame
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      logic incoming;
+      incoming = write_valid & (write_index[0] == m[0]);
+      room[m] = ~queue_valid[m][1] & ~(queue_valid[m][0] & incoming);
+      empty[m] = ~queue_valid[m][0] & ~incoming;
+    end
   end
 
   assign busy = op_valid[0] | op_valid[1] | queue_valid[0][0] | queue_valid[1][0] | (|request_tag);
+
+`ifndef SYNTHESIS
+  // Hold off the check until a reset has arrived, because the registers power up at random
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
+  // Check that no write meets a full queue
+  for (genvar m = 0; m < 2; m++) begin : g_check
+    a_queue_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !(write_valid && write_index[0] == m[0] && queue_valid[m][1] && !queue_pop[m]))
+      else $error("descriptor write %0d meets a full queue", write_index);
+  end
+`endif
 
 endmodule

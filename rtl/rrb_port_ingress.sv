@@ -19,6 +19,7 @@ module rrb_port_ingress
   input  logic [2:0]             admit,
   input  logic [2:0]             desc_free,
   input  logic [1:0]             desc_room,
+  input  logic [1:0]             desc_empty,
   input  logic                   link_start,
   input  logic                   seq_load,
   input  logic [SEQ_W-1:0]       seq_value,
@@ -295,15 +296,28 @@ module rrb_port_ingress
   assign frame_after = beat_valid ? ~beat_eof : in_frame;
   assign parity = next_seq[0] ^ accept_sof;
 
+  // Count every earlier descriptor write of the parity, queued or still in this unit, and
+  // no drain. NAK reads can hold a macro in every cycle, and the next first beat's write must
+  // still find a free entry when it arrives.
+  logic [1:0] desc_ok;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      logic beat_write;
+      beat_write = beat_valid & beat_eof & (frame_index[0] == m[0]);
+      desc_ok[m] = beat_write ? desc_empty[m] : desc_room[m];
+    end
+  end
+
   // A beat taken at the pin counts one line more and, on the safe side, one frame more
   assign first_idle = accept_first
                     & (beat_valid ? admit[1] : admit[0])
                     & (accept_sof ? desc_free[1] : desc_free[0])
-                    & desc_room[parity];
+                    & desc_ok[parity];
   assign first_taken = accept_first
                      & (beat_valid ? admit[2] : admit[1])
                      & (accept_sof ? desc_free[2] : desc_free[1])
-                     & (&desc_room);
+                     & (&desc_ok);
 
   assign ready_idle = space_idle & rate_idle & (frame_after | first_idle);
   assign ready_inside = space_taken & rate_taken;
