@@ -204,40 +204,94 @@ mutants. None was removed by changing the design or the draw.
 Faults found by the testbench
 -----------------------------
 
-The last two phases of ``lossy_link`` fail on the RTL of commit
-``4a99b9e`` at both levels. They stay in the run, so ``lossy_link`` and
-the mutant check fail until the RTL is fixed.
+The last two phases of ``lossy_link`` failed on the RTL of commit
+``4a99b9e`` at both levels, and a third fault showed in the same run once
+the first was fixed. All three are fixed, and ``lossy_link`` passes at both
+levels.
 
 .. list-table::
    :header-rows: 1
 
    * - Stimulus
-     - What is seen
+     - What was seen and its cause
      - Rule broken
+     - Fixed in
    * - Frames of one and two lines at line rate, 3% of frames lost, so
        that replays carry short frames
-     - From cycle 10,641 port 0 replays frame 1506 with
-       the data and byte count of frame 1507 (``frame 1506 bytes 20,
-       expected 23``, then ``frame 1507 bytes 7, expected 20``), and the
-       frames after it follow shifted by one. A temporary variant with
-       one-line frames alone showed the same shift on port 1 right after a
-       probe beat between two replayed frames.
+     - From cycle 10,641 port 0 replayed frame 1506 with the data and byte
+       count of frame 1507 (``frame 1506 bytes 20, expected 23``), and
+       the frames after it followed shifted by one. In cycle 10,623 a NAK
+       read held the replay's descriptor fetch on the odd macro, and the
+       next fetch, on the even macro, was taken in the same cycle. Both
+       were performed in cycle 10,624 and shared the one done pulse and the
+       one return register, so the replay counted one fetch still in flight
+       and dropped the next descriptor as a stale one. The same loss made
+       the stale-NAK phase after it miss replay timeouts on ports 2 and 3
+       and stop on ``a_no_overwrite`` at 12,985 ns.
      - A replayed beat equals the written beat, with the same ``bytes``
        and ``seq`` (Interface, Egress)
+     - ``603c480``: while a read waits behind a NAK read, the other macro
+       takes no read
+   * - The same phase, once the fault above is fixed
+     - At cycle 11,104 port 2 sent a probe beat ahead of the first
+       replayed beat (``probe ahead of the first replayed beat``). The probe
+       request rose in the NAK's own cycle, and the egress blocked probes
+       only from the cycle after the rewind.
+     - A probe is never sent ahead of the first replayed beat after a
+       rewind (Interface, Round trip, window and timeout)
+     - ``aab024e``: the rewind cycle itself also holds the probe
    * - A NAK outside the window in every idle receive cycle, under
        one-line frames at line rate
-     - In the committed run this phase follows the fault
-       above. Ports 2 and 3 then miss replay timeouts (``no replay timeout
-       421 cycles after the last ACK``) until the RTL assertion
-       ``a_no_overwrite`` stops the run at 12,985 ns. In a temporary
-       variant with this phase straight after the lossy traffic, a scratch
-       probe of port 0's descriptor queue saw a write arrive at cycle 7540
-       with both entries of its macro full, and port 0 then replayed
-       frames with wrong lengths and byte counts (``frame 987 bytes 18,
-       expected 20``).
+     - In a temporary variant with this phase straight after the lossy
+       traffic, on the RTL with the two fixes above, a descriptor write of
+       port 2 met both entries of its macro's queue full at cycle 7,539,
+       and the replays that followed had wrong lengths and byte counts. The
+       ingress admitted the next frame of a parity from a room flag
+       registered from the queue of the cycle before, which did not count
+       the two earlier writes of that parity still inside the ingress. With
+       a NAK read on that macro in each cycle, neither drained.
      - A descriptor write that meets NAK reads waits, and the port holds
        ingress between frames until it drains (Specification, NAK to first
        replayed beat)
+     - ``e5f7ca4``: the ingress counts the queued writes, the write
+       arriving and the one in its input register, and takes no drain for
+       granted
+
+The assertion ``a_queue_room`` in ``rrb_port_desc`` now fails when a
+descriptor write meets a full queue. It fires at cycle 7,539 in the
+variant above without the third fix. Note that the committed order of the
+phases no longer reaches a full queue once the first fault is fixed, so
+only that variant exercises the third fix. A phase in that order is still
+needed in ``lossy_link`` to keep it covered.
+
+With the fixes in, the mutant check runs with the whole testbench.
+``signoff run --only lock,design,bench,coverage,mutants -j 2`` on commit
+``e5f7ca4`` gives these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Coverage, lines and branches
+     - Mutants, all modules
+     - Mutants, control
+   * - ``rrb_port``
+     - 99.0%, 98.0%
+     - 29 of 30
+     - 18 of 20
+   * - ``bitonto_rrb``
+     - 98.5%, 97.4%
+     - 25 of 30, one short of the goal
+     - 18 of 20
+
+Three survivors are new against the Mutants table. The ``op_write``
+constant in ``take_write`` (``rrb_port``) now survives, because the
+admission keeps the queue from overflowing and the mutant only delays a
+descriptor write. In port 3 of ``bitonto_rrb``, bit 24 of ``queue_data``
+stuck at 0 is caught by ``lossy_link`` with seed 1, 2 or 6, and
+``buffer_sof`` stuck at 0 in ``head_lead`` by ``two_port_replay`` with
+seed 8. Those runs pass without a mutant, but their seeds are not in the
+run list.
 
 Other known weaknesses
 ----------------------

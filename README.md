@@ -39,6 +39,9 @@ review finding or a failing test in its commit message:
 | `c8a61a3` | The egress FIFO keeps only the fields that vary | The rtl check found 5,595 registers whose next states differ (run P6) |
 | `039246b` | The read return runs as chains through the bank pairs, and each port's pool registers are a module of their own | The top's global route overflowed by 32,771 at the die centre (runs T3, T4) |
 | `6b1fb7f` | The ingress keeps the descriptor's constant flag and spare bits out of its register | The rtl check on the netlist of run P9 found desc_data[26] without a partner, and behind it four u_desc.queue_data bits whose next states differ |
+| `603c480` | The descriptor unit takes no read on one macro while a read on the other waits behind a NAK read | `lossy_link` failed at both levels from cycle 10,641, where port 0 replayed frame 1506 with the length and byte count of frame 1507, because two descriptor reads finished in one cycle and one was lost. The same loss made its stale-NAK phase miss timeouts and stop on `a_no_overwrite` at 12,985 ns |
+| `aab024e` | The egress also holds a probe in the cycle of a rewind | With the fix above, `lossy_link` failed at cycle 11,104, where port 2 sent a probe taken in the NAK's own cycle ahead of the first replayed beat |
+| `e5f7ca4` | The ingress admits the next frame of a parity only when the descriptor queue holds room for every earlier write of that parity, queued or still in the ingress | In a variant of `lossy_link` with the stale-NAK phase right after the lossy traffic, a descriptor write of port 2 met a full queue at cycle 7,539, and the replays that followed had wrong lengths and byte counts |
 
 ## Targets and results
 
