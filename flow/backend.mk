@@ -54,7 +54,8 @@ final-$(1): $(BUILD)/$(1)/final.odb
 endef
 
 # Timing repair on the routed partition, routed again only where it changed
-final_source_rrb_port := 10_eco
+# The final stage starts from the route stage while the ECO stage is off (flow/rrb_port.tcl)
+final_source_rrb_port := 10_route
 
 $(port_dir)/10_eco.inputs: $(port_dir)/10_route.odb FORCE
 	$(call record_inputs,$(port_dir)/10_route.inputs flow/eco.tcl flow/timing_setup.tcl flow/rrb_port.tcl $(common_flow) $(port_sdc))
