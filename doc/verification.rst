@@ -312,6 +312,15 @@ Other known weaknesses
   on this RTL. This was seen with a temporary variant of ``reset_rx``
   that placed one word on each of the first six edges after port 1's
   release.
+* Seeds outside the run list fail on this RTL, and none of them has been
+  traced to its cause but the last. They are ``csr_access`` seed 1 (a
+  probe behind a stalled egress register), ``csr_access`` seed 12 (the
+  NAKS count is one off), ``two_port_replay`` seed 1 (an egress underrun),
+  ``long_link`` seed 3 (the descriptor limit is not reached) and
+  ``lossy_link`` seeds 5, 7 and 33 (TIMEOUTS reads one more than the
+  reference model). On seed 33 the timeout is counted 13 cycles before the
+  first replayed beat, and the reference model learns of a timeout only at
+  egress, so that one looks like a race in the testbench.
 * The descriptor table of the Specification (Pool and descriptors) gives
   the first line in bits 10:0, the line count in 19:11 and the byte count
   in 24:20. The ingress writes a 12-bit start line with its lap bit in

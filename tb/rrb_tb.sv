@@ -1940,8 +1940,7 @@ module rrb_tb;
     for (int p = 0; p < 4; p++)
       if (far_end[p].stale_naks != 0) fail(p, "stale NAKs not all sent");
 
-    // Replay frames of one and two lines, then send stale NAKs under one-line frames.
-    // Both fail on this RTL and stay in as listed faults.
+    // Replay frames of one and two lines, then send stale NAKs under one-line frames
     $display("cycle %0d: short frames replayed", core_cycle);
     frame_lines(4'hF, 1, 2);
     for (int p = 0; p < 4; p++) far_end[p].lose_permille = 30;
