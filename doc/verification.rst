@@ -90,21 +90,22 @@ Mutants
 
 The mutant check draws 30 mutants over all modules and 20 in control logic
 at each level. The table gives the caught counts of
-``signoff run --only lock,design,bench,mutants -j 2`` at each level, on the
-RTL of commit ``4a99b9e``. The first column is the testbench of that
-commit. The second is this testbench without the two phases at the end of
-``lossy_link`` that fail on the RTL (see Faults found by the testbench),
-because the mutant check judges nothing while a run fails without a
-mutant. With those phases in, ``lossy_link`` fails at both levels and the
-mutant check stops with an error.
+``signoff run --only lock,design,bench,coverage,mutants -j 2`` at each
+level. The first column is the testbench and RTL of commit ``4a99b9e``. The
+second is this testbench on the RTL with the three faults of the next
+section fixed. At the top it includes two more seeds of the same testbench
+(``lossy_link`` seed 1 and ``two_port_replay`` seed 8), which the top's
+sign-off configuration runs as an extra bench, because the design file
+holds twelve runs, the most that the check allows. The design's own twelve
+runs catch 25 of the 30 at the top, which is what a release counts.
 
 .. list-table::
    :header-rows: 1
 
    * - Level and draw
      - Goal
-     - Before
-     - After
+     - Commit ``4a99b9e``
+     - Fixed RTL
    * - ``rrb_port``, all modules
      - 26 of 30
      - 29 of 30
@@ -112,15 +113,23 @@ mutant check stops with an error.
    * - ``rrb_port``, control
      - 14 of 20
      - 16 of 20
-     - 19 of 20
+     - 18 of 20
    * - ``bitonto_rrb``, all modules
      - 26 of 30
      - 26 of 30
-     - 27 of 30
+     - 27 of 30 (25 by the design's own runs)
    * - ``bitonto_rrb``, control
      - 14 of 20
      - 18 of 20
      - 18 of 20
+
+With the fixed RTL, the partition's new survivors are a constant bit of
+``op_write`` inverted in ``take_write`` and ``buffer_sof`` stuck at 0 in
+``head_lead``. The first now only delays a descriptor write, because the
+admission rule no longer lets the queue overflow. The second is caught by
+``two_port_replay`` seed 8 at the top. At the top, bit 24 of port 3's
+``queue_data`` stuck at 0 is caught by ``lossy_link`` seed 1. The other
+top survivors are those of the table below.
 
 Every survivor of the first column is listed below with the check that
 now catches it, or with the reason that no check at the pins can. The
