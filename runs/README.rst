@@ -7,8 +7,8 @@ the build folder and are rebuilt by ``make``; the excerpts below are copied
 from the reports that the runs wrote. The pictures are
 generated files: ``flow/image.tcl`` draws each level at the end of
 placement, and ``make runs-pictures`` reduces them with ImageMagick. The
-placement pictures of ``rrb_port`` and ``bitonto_rrb`` come from runs P3
-and T5, and ``make final-pictures`` draws the routed levels of runs P6 and
+placement pictures of ``rrb_port`` and ``bitonto_rrb`` come from runs P13
+and T11, and ``make final-pictures`` draws the routed levels of runs P6 and
 T4.
 
 ``signoff.csv`` holds the main figures of each level's last recorded whole
@@ -35,6 +35,7 @@ routing exist.
      - WNS (ps)
      - TNS (ps)
      - Hold (ps)
+     - Hold buffers (func / shift)
      - Overflow
      - DRC
      - Area (um2)
@@ -45,6 +46,7 @@ routing exist.
      - -308.8
      - -122,254
      - not run
+     - no tree
      - not run
      - not run
      - 4,404 (synthesis)
@@ -55,6 +57,7 @@ routing exist.
      - -67.0
      - -522
      - not run
+     - no tree
      - not run
      - not run
      - 6,359
@@ -65,6 +68,7 @@ routing exist.
      - +1.4
      - 0
      - not run
+     - no tree
      - not run
      - not run
      - 6,352
@@ -75,6 +79,7 @@ routing exist.
      - -1,020 (unrepaired)
      - not read
      - not run
+     - no tree
      - not run
      - not run
      - 32,200 (synthesis)
@@ -85,6 +90,7 @@ routing exist.
      - -22.3 (after tree, SS)
      - not read
      - +10.0
+     - not read
      - 0
      - not run
      - 6,352 (placed)
@@ -95,6 +101,7 @@ routing exist.
      - +63.3 (inside the top)
      - not read
      - not run
+     - no tree
      - not run
      - not run
      - 84,125 (placed, macros included)
@@ -102,6 +109,7 @@ routing exist.
    * - T3
      - bitonto_rrb
      - global route study
+     - not read
      - not read
      - not read
      - not read
@@ -115,6 +123,7 @@ routing exist.
      - -637.5 (sign-off)
      - -4,414
      - -209.2 (shift)
+     - not read
      - 0
      - 0
      - 6,430 (cells)
@@ -128,6 +137,7 @@ routing exist.
      -
      -
      -
+     -
      - `p6_port_idle_gate <p6_port_idle_gate.rst>`_
    * - P6
      - rrb_port
@@ -135,6 +145,7 @@ routing exist.
      - -641.8 (sign-off)
      - -7,002
      - -227.4 (shift)
+     - not read
      - 0
      - 0
      - 6,509 (cells)
@@ -148,6 +159,7 @@ routing exist.
      -
      -
      -
+     -
      - `t4_top_first_signoff <t4_top_first_signoff.rst>`_
    * - T4
      - bitonto_rrb
@@ -155,6 +167,7 @@ routing exist.
      - -413.3 (flat)
      - -455,215
      - -852.3 (shift, flat)
+     - 20,151 / not read
      - 32,771
      - 66,495
      - not read
@@ -165,6 +178,7 @@ routing exist.
      - -96 (tree)
      -
      -
+     - 11,703 / not read
      -
      -
      -
@@ -175,6 +189,7 @@ routing exist.
      -
      -
      -
+     - not read
      - 167
      -
      -
@@ -185,6 +200,7 @@ routing exist.
      - -72.0 (global route)
      - -337
      - +12.1 (global route)
+     - 4,316 / 319
      - 0
      - 7 (stopped)
      -
@@ -195,6 +211,7 @@ routing exist.
      - -1,151.6 (global route)
      - -393,815
      - -34.8 (global route)
+     - 24,166 / not read
      - 17,180
      - not run
      -
@@ -205,6 +222,7 @@ routing exist.
      - -1,152.6 (global route)
      - -986,292
      - -38.1 (global route)
+     - 24,444 / 100
      - 802
      - not run
      -
@@ -215,6 +233,7 @@ routing exist.
      - -75.6 (clock tree)
      - -435
      - +13.6 (``shift``, before its repair)
+     - 4,230 / 0
      - not run
      - not run
      -
@@ -225,6 +244,7 @@ routing exist.
      - -374.6 (tree)
      -
      -
+     - 32,858 (stopped at the limit) / not run
      -
      -
      -
@@ -235,6 +255,7 @@ routing exist.
      -
      -
      -
+     - not read
      -
      -
      -
@@ -245,6 +266,7 @@ routing exist.
      -
      -
      -
+     - not read
      -
      -
      -
@@ -255,6 +277,7 @@ routing exist.
      - -1,163.6 (global route)
      - -383,726
      - -90.3 (global route)
+     - 22,292 / 83
      - 9,768
      - not run
      -
@@ -262,6 +285,7 @@ routing exist.
    * - M1
      - protocol models
      - model check
+     -
      -
      -
      -
@@ -278,6 +302,7 @@ routing exist.
      -
      -
      -
+     -
      - `v1_handoff_views <v1_handoff_views.rst>`_
    * - C1
      - both, clock-tree databases of P9 and T6
@@ -285,6 +310,7 @@ routing exist.
      - -62.0 (partition, clock tree)
      -
      - +16.3 (partition, clock report)
+     - 3,276 / 230 (partition), 23,487 / 244 (top)
      - not run
      - not run
      -
@@ -295,7 +321,52 @@ routing exist.
      - -72.0 (global route)
      - -337
      - +12.1 (global route)
+     - 4,316 / 319 (P9 database)
      - 0
      - 5,151 after 2 passes (stopped)
      -
      - `p10_port_detailed_route <p10_port_detailed_route.rst>`_
+   * - P11
+     - rrb_port
+     - global route, stopped before detailed route
+     - -142.5 (global route, after the pad band)
+     -
+     -
+     - not read
+     - 0
+     - not run
+     -
+     - `p11_port_integrated <p11_port_integrated.rst>`_
+   * - P12
+     - rrb_port
+     - detailed route pass 0, stopped
+     - -26.3 (global route)
+     - -125
+     - +11.3 (global route)
+     - 2,162 / 539
+     - 0
+     - 3,553 at 30% of pass 0
+     -
+     - `p11_port_integrated <p11_port_integrated.rst>`_
+   * - P13
+     - rrb_port
+     - detailed route
+     - -25.5 (global route)
+     - -53
+     - +12.4 (global route)
+     - 2,341 / 124
+     - 0
+     - 2,560 after 2 passes
+     -
+     - `p11_port_integrated <p11_port_integrated.rst>`_
+   * - T11
+     - bitonto_rrb
+     - global route
+     - -938.3 (global route)
+     - -121,955
+     - -43.3 (global route)
+     - 18,244 / 1,604
+     - 8,091
+     - not run
+     -
+     - `t11_top_integrated <t11_top_integrated.rst>`_

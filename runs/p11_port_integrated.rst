@@ -1,0 +1,101 @@
+P11 to P13: the partition with the closure changes together
+=============================================================
+
+Runs P11 to P13 build the partition from synthesis on one flow that holds
+the closure changes of runs S1, C1, P10 and the rtl check: the receive
+chain's lockup latch, the regional gate at the clock pin, per-pass route
+markers, synthesis without flops in memory read ports, and the ingress
+input register left ungated. Each run is a ``make final-rrb_port`` in the
+main build folder on eight threads.
+
+P11: the free branch and the pad band
+-------------------------------------
+
+The first clock-tree stage stopped on a dummy load of the tree, whose
+output has no net (``invalid command name "NULL"``). With that fixed, the
+tree put the registers on the ungated branch well ahead of the gated ones::
+
+   Free registers 196.2 ps, gated registers 307.4 ps (late arrivals)
+   u_clock/settle_count[1]_reg/D ... -144.29 (VIOLATED)
+
+Those registers take the ingress, register bus and enable pins, whose
+budgets count from the mean arrival. The clock-tree stage now delays the
+free branch at its root to the gated registers' mean, which took 8
+buffers and brought it to 303.7 ps against 307.3 ps.
+
+The route stage then repaired setup on global-route parasitics from
+-36.7 to -26.1 ps, and after it the padding of the cells under the north
+pins moved cells by up to 24.5 um (HPWL +5%), which left -142.5 ps before
+the detailed route. The worst path ran from ``ing_data[208]`` through six
+hold buffers. The padding has since been taken out again (run P10), and
+the run was stopped.
+
+P12: minimum input delays
+-------------------------
+
+Every partition input had a minimum input delay of 0 against the mean
+arrival, so hold repair at FF put up to six buffers on each ingress input
+under the north pins. The constraints now give ``ing_*`` 30 ps and the
+register-fed pool, register bus, enable and reset inputs 10 ps, derived in
+the specification (Port budgets, Minimum delays). P12 was stopped during
+the first detailed route pass to take up the RTL fixes of the lossy_link
+faults, so its figures end there.
+
+P13: the fixed RTL
+------------------
+
+P13 is P12 on the RTL with the three faults fixed (38,219 cells after
+synthesis).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P9
+     - P12
+     - P13
+   * - Hold buffers after the tree, func / shift
+     - 4,316 / 319
+     - 2,162 / 539
+     - 2,341 / 124
+   * - Cells within 7 um of the north edge, of them hold buffers
+     - 5,522, 2,188
+     - not read
+     - 5,088, 1,425
+   * - Utilization of that band
+     - 83.3%
+     - not read
+     - 73.5%
+   * - Global route overflow
+     - 0
+     - 0
+     - 0
+   * - Setup at SS before and after repair on global-route parasitics
+     - -72.3 / -72.0 ps
+     - -37.0 / -26.3 ps
+     - -38.6 / -25.5 ps
+   * - Hold at SS after that repair
+     - +12.1 ps
+     - +11.3 ps
+     - +12.4 ps
+   * - Setup TNS after that repair
+     - -337 ps
+     - -125 ps
+     - -53 ps
+   * - Detailed route markers after passes 0 and 1
+     - 19,819 and 5,151
+     - 3,553 at 30% of pass 0
+     - 16,470 and 2,560
+
+After pass 1 of P13 the markers are M3 spacing (491), M2 eolKeepOut (618)
+and M2 recheck (239), about half of P9's count at the same point.
+
+Open
+----
+
+The band under the north pins still holds 1,425 hold buffers. Outputs keep
+a minimum of 0, and the register-fed inputs' 10 ps covers only the
+clock-to-output of the top's register. The worst setup at P12's global route,
+before repair, was ``egr_ready`` into the gate of the egress output
+register (-33.2 ps), where the input also carries a hold buffer. The ECO stage is off in this flow, since
+its one test in run P10 was stopped in its detailed route.
