@@ -39,14 +39,15 @@ yosys rename -wire -suffix _reg {t:$_*DFF*}
 # Gate register groups before flop mapping. Registers loaded straight from an input pin
 # stay ungated, because their gate would sit ahead of its own subtree, about 180 ps before
 # the registers' clock, which the pin's budget cannot give (ing_valid at -75 ps in run P9).
+# Their enables become muxes first: a selection on clockgate itself skips every module
+# that it selects only in part, which left the whole ingress ungated in run P13.
 set gate_min_flops 8
-set gate_selection [list *]
 if {[info exists ungated_enables]} {
   foreach enable $ungated_enables {
-    lappend gate_selection w:$enable {%co1:+[E]} w:$enable %d %d
+    dffunmap -ce-only w:$enable {%co1:+[E]} w:$enable %d
   }
 }
-clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $gate_min_flops {*}$gate_selection
+clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $gate_min_flops
 
 # Map flops to the first flavour, scan twins only
 set dont_use_args {}
