@@ -90,6 +90,21 @@ synthesis).
 After pass 1 of P13 the markers are M3 spacing (491), M2 eolKeepOut (618)
 and M2 recheck (239), about half of P9's count at the same point.
 
+The clock gates of the ingress
+------------------------------
+
+All three runs were synthesized with a selection on ``clockgate`` that was
+meant to leave only the 263 registers loaded from ``ing_valid`` ungated.
+The pass skips every module that a selection covers only in part, so the
+ingress unit lost all eight of its gates (52 gates in P9, 44 in P13), its
+registers took enable muxes, and synthesis gave 38,219 cells against
+34,109 in P9. The outline grew with the cell area to 127.44 x 104.76 um
+(13,351 um2, over the goal of 12,700), and the top's to 565.056 x
+258.66 um in run T11. The flow now turns those 263 enables into muxes
+before ``clockgate`` runs on the whole design, which keeps 51 gates, 7 of
+them in the ingress. The figures of P11 to P13 above come from the larger
+netlist.
+
 Open
 ----
 

@@ -6,7 +6,9 @@ holds the planned trunk and one tree target of run C1, the bank write
 entries in the band of run T10 and the test_mode repair, with the
 partition's clock-tree views of run P12 (``make global-route-bitonto_rrb
 ABSTRACT_SOURCE=9_cts``, in a build folder of its own). It stops after
-global route, as overflow remains.
+global route, as overflow remains. The partition views of P12 came from a
+netlist whose ingress had lost its clock gates (see run P13), so the die
+was 565.056 x 258.66 um, wider than the 552.96 x 255.96 um of T4.
 
 Results
 -------

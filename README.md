@@ -42,10 +42,10 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | Core clock, bitonto_rrb | 888.889 ps | setup -938.3 ps, hold -43.3 ps at SS at global route; last flat timing setup -413.3 ps, hold -115.7 ps at SS | T11; T4 |
 | Line rate, four ports writing and replaying | 1000 permille or more | 1000 | bench `workload` |
 | NAK to first replayed beat | 13 cycles or less | 12 | bench `workload`, `nak_storm` |
-| Cells, rrb_port | 48,000 planned, 72,000 allowed | 38,219 after synthesis | P13 |
+| Cells, rrb_port | 48,000 planned, 72,000 allowed | 38,219 after synthesis, with the ingress unit's clock gates lost (since fixed); 34,109 in P9 | P13, P9 |
 | Cells, bitonto_rrb | 100,000 planned, 150,000 allowed | 49,676 after synthesis | T11 |
-| Die area, rrb_port | 12,700 um2 | 12,698 um2 (124.416 x 102.06 um) | P13 |
-| Die area, bitonto_rrb | 141,540 um2 | 141,536 um2 (552.96 x 255.96 um) | T11 |
+| Die area, rrb_port | 12,700 um2 | 13,351 um2 (127.44 x 104.76 um) from that larger netlist; 12,698 um2 (124.416 x 102.06 um) in P6 | P13, P6 |
+| Die area, bitonto_rrb | 141,540 um2 | 146,158 um2 (565.056 x 258.66 um) on those partition views; 141,536 um2 (552.96 x 255.96 um) in T4 | T11, T4 |
 | SLVT share | 25% of instances or less | 21.0% (rrb_port final), 1.5% (bitonto_rrb final); not measured since the SLVT clock buffers | P6, T4 |
 | Starting utilization, rrb_port | 52% | 52% | P13 |
 | Line and branch coverage, bitonto_rrb | 90% each | 98.5% lines, 97.5% branches | bench |
