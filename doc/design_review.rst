@@ -207,6 +207,67 @@ the layout figures from the runs recorded in ``runs/``.
      - ``reset_core``, ``csr_access``
      - Passes
 
+Closure review
+--------------
+
+The first full pass (runs P6 and T4) showed five more faults in the plan's
+clock, hold, scan and pool layout, each with the run that found it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - Delay chains balanced the pair gates and the top's registers to the
+       partition's 370 ps behind its pin, so the top's registers sat near
+       690 ps and the gated write registers at 1,135.9 ps against the
+       595 ps cap (run T4).
+     - High
+     - The partition's gate stands at its clock pin, the trunk is a
+       planned H-tree to eight equal gate inputs, and every region has one
+       tree target. The top still reaches that target with delay buffers
+       at its register groups' roots, and its bank macro clock pins miss
+       the budget. Open.
+     - ``make clock-arrivals`` (run C1)
+   * - R15
+     - Every partition input had a minimum input delay of 0, so hold
+       repair put up to six buffers on each ingress input, which filled the
+       rows under the north pins and slowed the detailed route (runs P10,
+       P11).
+     - Medium
+     - Minimum input delays from what the top launches: 30 ps on
+       ``ing_*`` and 10 ps on the register-fed inputs (Specification, Port
+       budgets)
+     - Flat timing at FF, not yet run on databases with these budgets
+   * - R16
+     - The receive chain's last flop sits on the early receive tree, so its
+       ``scan_out`` changed about 950 ps before the top's reference and
+       missed output hold by 572.1 ps in ``shift`` (run T4).
+     - High
+     - A lockup latch ends each receive chain, and shift hold then needs no
+       buffers in the partition (run S1)
+     - Scan shift simulation (run S1); shift-mode sign-off not yet run
+   * - R17
+     - The ingress input register was gated by ``ing_valid`` itself, whose
+       gate clock arrives ahead of the registers' and cost 75 ps of the
+       pin's budget (run P9).
+     - Medium
+     - The registers loaded from ``ing_valid`` stay ungated behind enable
+       muxes
+     - Bench, and timing of run P14
+   * - R18
+     - All 1,024 write broadcast bits climb every pair channel, whose feet
+       overflow at global route (run T6).
+     - High
+     - Write entries in the band under each pair (run T10). The band then
+       overflows by 8,091 at its column boundaries (run T11). Open.
+     - Global route of the top
+
 Cases that held
 ---------------
 
