@@ -203,21 +203,35 @@ their own.
    * - Interface
      - ``rrb_port`` pins
      - Budget
+     - Minimum input delay
    * - Ingress
      - ``ing_*``
      - 550 ps on ``core_clk``
+     - 30 ps
    * - Egress
      - ``egr_*``
      - 460 ps on ``core_clk``
+     - 0 ps
    * - Receive
      - ``rx_valid``, ``rx_data``
      - 450 ps on ``rx_clk``
+     - 0 ps
    * - Pool, register bus, enable and core reset
      - ``pw_*``, ``pr_*``, ``csr_*``, ``port_enable``, ``core_rst_n``
      - 444 ps on ``core_clk``
+     - 10 ps
+   * - Receive chain output ``scan_out[0]``
+     - ``scan_out[0]``
+     - 4.5 ns on ``scan_clk`` in shift mode, the whole period in ``func``
+     -
    * - Test, shift mode
-     - Every data pin
+     - Every other data pin
      - 5.5 ns on ``scan_clk``
+     - 0 ps
+
+The minimum input delays are the earliest that the top changes each pin
+after the mean arrival, derived in the Specification (Port budgets). Every
+output keeps a minimum of 0, so it holds its value until the mean arrival.
 
 The reset pins have no budget. Each is bounded by a ``set_max_delay`` of
 one ``core_clk`` period from its pin, without clock latency, and has no
