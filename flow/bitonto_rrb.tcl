@@ -7,9 +7,12 @@ set kept_modules {rrb_clock_root* rrb_bank* rrb_pair_return* rrb_pool_bus* rrb_p
 set map_vt_tags {L R}
 set blackbox_modules {rrb_port}
 
-# Views of hardened blocks, CORNER is replaced by slow, typical or fast. A test
-# can point PARTITION_VIEW_DIR at copies of them.
+# Views of hardened blocks, CORNER is replaced by slow, typical or fast. They lie beside
+# the top's own build folder, and a test can point PARTITION_VIEW_DIR at copies of them.
 set partition_view_dir build/rrb_port
+if {[info exists ::env(BUILD_DIR)]} {
+  set partition_view_dir [file dirname $::env(BUILD_DIR)]/rrb_port
+}
 if {[info exists ::env(PARTITION_VIEW_DIR)]} {
   set partition_view_dir $::env(PARTITION_VIEW_DIR)
 }
