@@ -143,7 +143,10 @@ and its fakeram macros are used where they lie under
 | `make ci` | The test command: lock, design, testbench, coverage and mutants at both levels, the partition's flow through placement with the floorplan check, `signoff --early` at both levels, and the project's own checks. `.ci/run` calls it. |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff` on each, and every project check on the final databases (several hours, outside CI) |
 | `make final-rrb_port abstract-final-rrb_port` | The partition to GDS, and its LEF and Liberty from the routed database, one corner per session |
-| `make final-bitonto_rrb` | The top to GDS, with the partition's views and layout |
+| `make final-bitonto_rrb` | The top to GDS, with the partition's routed views and layout; `ABSTRACT_SOURCE=9_cts` starts it from the partition's clock-tree views |
+| `make global-route-rrb_port global-route-bitonto_rrb` | A level up to global route, with its overflow and slack, to judge a floorplan or placement |
+| `make eco-rrb_port` | Timing repair on the routed partition with an incremental detailed route (`flow/eco.tcl`), off in the flow until it has finished a run |
+| `make views views-read` | The hand-off views of both levels from their final databases, and a read of them as chip integration would |
 | `make flat-timing clock-arrivals idle-power top-ir-floorplan` | The checks across both levels; each has a `-fails` target that feeds it a bad input |
 | `make scan-shift-rrb_port scan-shift-bitonto_rrb` | Shift every chain of a final netlist |
 | `make final-pictures` | The layout pictures of `runs/` from the final databases |
