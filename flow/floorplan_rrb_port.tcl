@@ -34,8 +34,10 @@ puts [format "Cells %d, flops %d, cell area with scan %.1f um2, macro area %.1f 
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 set core_height [expr {$core_area / $core_width}]
+# Round the width up to the site pitch and the height to the nearest row, since rounding
+# both up grew the outline by a row for 0.7 um2 of cells (run P14)
 set die_width [expr {ceil(($core_width + 2 * $core_margin) / 0.432) * 0.432}]
-set die_height [expr {ceil(($core_height + 2 * $core_margin) / 0.54) * 0.54}]
+set die_height [expr {round(($core_height + 2 * $core_margin) / 0.54) * 0.54}]
 puts [format "Die %.3f x %.3f um" $die_width $die_height]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
