@@ -101,12 +101,13 @@ set_false_path -from [get_ports scan_in*] -to [get_pins u_port*/scan_in*]
 # Scan outputs follow the last register of each chain, also at half a core period. The
 # first chain of each partition is its receive chain, so the top's scan_out[4N+4] is timed
 # on rx_clkN. That chain ends on a lockup latch that opens on the falling edge of rx_clkN,
-# and nothing samples a scan output in this mode, so those pins get the whole period.
+# and nothing samples a scan output in this mode, so those pins get 100 ps,
+# nearly the whole period.
 set receive_chain_outs {}
 foreach port {0 1 2 3} {
   set receive_chain_out [get_ports "scan_out\[[expr {4 * $port + 4}]\]"]
   lappend receive_chain_outs [get_full_name $receive_chain_out]
-  set_output_delay {*}[at_mean_arrival rx_clk$port] -max 0 $receive_chain_out
+  set_output_delay {*}[at_mean_arrival rx_clk$port] -max 100 $receive_chain_out
   set_output_delay {*}[at_mean_arrival rx_clk$port] -min 0 $receive_chain_out
 }
 set core_chain_outs {}

@@ -90,8 +90,8 @@ set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 # The receive chain ends on a lockup latch that opens on the falling edge of rx_clk, so
 # scan_out[0] changes half a receive period after the edge. Nothing samples a scan output
-# in this mode, so that pin gets the whole period.
-set_output_delay {*}$rx_outside -max 0 [get_ports {scan_out[0]}]
+# in this mode, so that pin gets 100 ps, nearly the whole period.
+set_output_delay {*}$rx_outside -max 100 [get_ports {scan_out[0]}]
 set_output_delay {*}$rx_outside -min 0 [get_ports {scan_out[0]}]
 
 # Receive reset. The pin is asynchronous and reaches only the receive reset synchronizer, so

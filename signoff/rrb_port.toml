@@ -71,7 +71,7 @@ load_ff = 10
 [[timing.port]]
 name = ["scan_out[0]"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 load_ff = 10
 
 # In shift mode every data pin is timed on scan_clk
