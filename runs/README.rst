@@ -370,3 +370,25 @@ routing exist.
      - not run
      -
      - `t11_top_integrated <t11_top_integrated.rst>`_
+   * - P14
+     - rrb_port
+     - clock tree, stopped
+     -
+     -
+     -
+     - not read
+     - not run
+     - not run
+     - 12,765 (outline, over the goal)
+     - `p11_port_integrated <p11_port_integrated.rst>`_
+   * - P15
+     - rrb_port
+     - detailed route
+     - -21.5 (global route)
+     - -129
+     - +10.6 (global route)
+     - 2,623 / 391
+     - 0
+     - 3,005 after 2 passes
+     - 12,698 (outline)
+     - `p11_port_integrated <p11_port_integrated.rst>`_

@@ -1,7 +1,7 @@
-P11 to P13: the partition with the closure changes together
+P11 to P15: the partition with the closure changes together
 =============================================================
 
-Runs P11 to P13 build the partition from synthesis on one flow that holds
+Runs P11 to P15 build the partition from synthesis on one flow that holds
 the closure changes of runs S1, C1, P10 and the rtl check: the receive
 chain's lockup latch, the regional gate at the clock pin, per-pass route
 markers, synthesis without flops in memory read ports, and the ingress
@@ -104,6 +104,59 @@ registers took enable muxes, and synthesis gave 38,219 cells against
 before ``clockgate`` runs on the whole design, which keeps 51 gates, 7 of
 them in the ingress. The figures of P11 to P13 above come from the larger
 netlist.
+
+P14 and P15: the gates restored
+-------------------------------
+
+P14 took up that fix and gave 35,209 cells, but its outline came to
+124.416 x 102.6 um (12,765 um2), one row over the goal for 0.7 um2 of
+cells, because the floorplan rounded both sides up. The height now goes to
+the nearest row, which gives 124.416 x 102.06 um at 52.006%, and P14 was
+stopped at its clock tree. In P15 the clock-tree stage once stopped with a
+segmentation fault inside ``repair_design`` (``odb::dbModITerm::getParent``
+from ``sta::dbNetwork::findFlatDbNet``), and the same stage run again from
+the same inputs passed it, so the fault does not repeat at a fixed thread
+count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P13
+     - P15
+   * - Cells after synthesis
+     - 38,219
+     - 35,209
+   * - Outline
+     - 127.44 x 104.76 um
+     - 124.416 x 102.06 um
+   * - Hold buffers after the tree, func / shift
+     - 2,341 / 124
+     - 2,623 / 391
+   * - Setup at SS after the tree's repair
+     - not read
+     - -16.6 ps (``ing_ready``)
+   * - Cells within 7 um of the north edge, of them hold buffers
+     - 5,088, 1,425
+     - 5,147, 1,678
+   * - Utilization of that band
+     - 73.5%
+     - 78.7%
+   * - Global route overflow
+     - 0
+     - 0
+   * - Setup at SS before and after repair on global-route parasitics
+     - -38.6 / -25.5 ps
+     - -32.7 / -21.5 ps
+   * - Hold at SS after that repair
+     - +12.4 ps
+     - +10.6 ps
+   * - Setup TNS after that repair
+     - -53 ps
+     - -129 ps
+   * - Detailed route markers after passes 0 and 1
+     - 16,470 and 2,560
+     - 17,507 and 3,005, still routing when this was written
 
 Open
 ----

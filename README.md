@@ -18,17 +18,20 @@ detail. The design is **not signed off**, and no release has been made:
 release 1.0 needs a commit on which `make signoff` from a clean checkout
 gives the figures below, and `make signoff` has not been run on the RTL
 and flow of this commit. The partition reaches global route with no
-overflow and 25.5 ps of setup to close (run P13), and its detailed route
-was still converging when these figures were taken. The top overflows at
-global route (run T11), so its layout, deck and timing checks stay open.
+overflow and 21.5 ps of setup to close, and its detailed route
+was still converging when these figures were taken (run P15). The top
+overflows at global route (run T11), so its layout, deck and timing checks
+stay open.
 The figures below come from the runs they name, and the commits of those
 runs are given under Targets and results.
 
 ## Targets and results
 
-Runs P13 and T11 ran on the RTL and flow of commit `cc4026f`, the last
-commit to change `rtl/`, `flow/` or `constraints/`; the commits after it
-change the testbench's run configuration, documents and records. Runs P6
+Run P15 ran on the RTL and flow of commit `038747f`, the last commit to
+change `rtl/`, `flow/`, `constraints/`, `tb/` or `signoff/`; the commits
+after it change documents and records only. Run T11 ran on commit
+`cc4026f`, with partition views of run P12, whose netlist had lost the
+ingress unit's clock gates (fixed in commit `c33ee29`). Runs P6
 and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
 with the flow of commit `676a542`, and were repeated with `--record` on
 commit `1b2abed`. The testbench, coverage and mutant figures come from
@@ -38,16 +41,16 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, rrb_port | 888.889 ps | setup -25.5 ps, hold +12.4 ps at SS at global route; last sign-off setup -641.8 ps | P13; P6 |
+| Core clock, rrb_port | 888.889 ps | setup -21.5 ps, hold +10.6 ps at SS at global route; last sign-off setup -641.8 ps | P15; P6 |
 | Core clock, bitonto_rrb | 888.889 ps | setup -938.3 ps, hold -43.3 ps at SS at global route; last flat timing setup -413.3 ps, hold -115.7 ps at SS | T11; T4 |
 | Line rate, four ports writing and replaying | 1000 permille or more | 1000 | bench `workload` |
 | NAK to first replayed beat | 13 cycles or less | 12 | bench `workload`, `nak_storm` |
-| Cells, rrb_port | 48,000 planned, 72,000 allowed | 38,219 after synthesis, with the ingress unit's clock gates lost (since fixed); 34,109 in P9 | P13, P9 |
+| Cells, rrb_port | 48,000 planned, 72,000 allowed | 35,209 after synthesis | P15 |
 | Cells, bitonto_rrb | 100,000 planned, 150,000 allowed | 49,676 after synthesis | T11 |
-| Die area, rrb_port | 12,700 um2 | 13,351 um2 (127.44 x 104.76 um) from that larger netlist; 12,698 um2 (124.416 x 102.06 um) in P6 | P13, P6 |
-| Die area, bitonto_rrb | 141,540 um2 | 146,158 um2 (565.056 x 258.66 um) on those partition views; 141,536 um2 (552.96 x 255.96 um) in T4 | T11, T4 |
+| Die area, rrb_port | 12,700 um2 | 12,698 um2 (124.416 x 102.06 um) | P15 |
+| Die area, bitonto_rrb | 141,540 um2 | 146,158 um2 (565.056 x 258.66 um) on the larger partition views of P12; 141,536 um2 (552.96 x 255.96 um) on an outline like P15's | T11, T4 |
 | SLVT share | 25% of instances or less | 21.0% (rrb_port final), 1.5% (bitonto_rrb final); not measured since the SLVT clock buffers | P6, T4 |
-| Starting utilization, rrb_port | 52% | 52% | P13 |
+| Starting utilization, rrb_port | 52% | 52.006% (outline height to the nearest row) | P15 |
 | Line and branch coverage, bitonto_rrb | 90% each | 98.5% lines, 97.5% branches | bench |
 | Line and branch coverage, rrb_port | 90% each | 99.0% lines, 98.0% branches | bench |
 | Mutants caught, bitonto_rrb | 26 of 30, 14 of 20 in control | 27 of 30 (25 by the design's own twelve runs), 18 of 20 | bench |
@@ -56,9 +59,9 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | core_clk insertion, both levels flat | 595 ps | registers 527.1 to 590.1 ps at SS; bank macro clock pins 386.4 to 650.9 ps (fails) | C1 |
 | Regional gate outputs within 40 ps | 40 ps | 282.1 to 310.2 ps at SS, 28.1 ps apart | C1 |
 | cfg_clk and receive clock insertion | 710 ps, 350 ps | 552.3 ps; 293.0 ps at most | C1 |
-| Hold buffers after the tree, func / shift | | 2,341 / 124 (rrb_port); 18,244 / 1,604 (bitonto_rrb) | P13, T11 |
-| Global route overflow | 0 | 0 (rrb_port); 8,091 (bitonto_rrb), 802 with the write entries in the pair channels | P13, T11, T6 |
-| Detailed route violations | 0 | 2,560 after two passes, still routing (rrb_port); last top route 66,495 | P13; T4 |
+| Hold buffers after the tree, func / shift | | 2,623 / 391 (rrb_port); 18,244 / 1,604 (bitonto_rrb) | P15, T11 |
+| Global route overflow | 0 | 0 (rrb_port); 8,091 (bitonto_rrb), 802 with the write entries in the pair channels | P15, T11, T6 |
+| Detailed route violations | 0 | 17,507 and 3,005 after passes 0 and 1, still routing (rrb_port); last top route 66,495 | P15; T4 |
 | Static IR drop | 1.6% at the top | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; 0.19% in rrb_port | IR1, T4, P6 |
 | Idle to full-load standard-cell power | 18% | 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW); not measured on the current RTL | T4 |
 | Flat timing across both levels | met at SS and FF | `func`: setup -413.3 ps and hold -115.7 ps at SS; `shift`: hold -486.7 ps at SS with the partitions' shift cut restated | T4 |
@@ -97,7 +100,7 @@ Open, each listed in `signoff/pending` with its figure:
   buffers at the group roots, rather than trees that are alike, and the
   eight bank macro clock pins arrive outside the budget (C1).
 - The partition's detailed route converges slowly under the north pins,
-  where 1,425 hold buffers still fill the band (P10, P13). Its ECO stage
+  where 1,678 hold buffers still fill the band (P10, P15). Its ECO stage
   on the routed database (`flow/eco.tcl`) is written and off, since its
   one test was stopped in its detailed route (P10).
 - No whole sign-off run has been made on the RTL and flow of this commit,
