@@ -259,7 +259,7 @@ clock, hold, scan and pool layout, each with the run that found it.
      - Medium
      - The registers loaded from ``ing_valid`` stay ungated behind enable
        muxes
-     - Bench, and timing of run P14
+     - Bench, and timing of run P15
    * - R18
      - All 1,024 write broadcast bits climb every pair channel, whose feet
        overflow at global route (run T6).
