@@ -36,7 +36,7 @@ and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
 with the flow of commit `676a542`, and were repeated with `--record` on
 commit `1b2abed`. The testbench, coverage and mutant figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL of
-commit `cc4026f`. Figures marked global route are the flow's own timing
+commit `cc4026f`, at the top with the extra bench of commit `984db76`. Figures marked global route are the flow's own timing
 on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
@@ -75,8 +75,9 @@ three faults that the `lossy_link` run found fixed, the testbench with its
 reference model, coverage and mutants in CI at both levels, the partition's
 RTL comparison (`rtl` passes on the synthesized netlist of this RTL with a
 floorplan database), constraints for the `func` and `shift` modes with the
-partition's minimum input delays, scan at both levels with a lockup latch
-at the end of each receive chain, the hand-off views target (`make
+partition's minimum input delays, scan insertion and stitching at both
+levels with a lockup latch at the end of each receive chain (its shift
+timing at the top is open below), the hand-off views target (`make
 views`, run V1 on the P6 and T4 databases), and the project's own checks
 (four-state reset, SLVT share, floorplan, scan shift, clock tree, gate
 arrivals with enable slack, flat timing, idle power and the top's IR drop
@@ -90,6 +91,8 @@ Open, each listed in `signoff/pending` with its figure:
   band's horizontal layers; with them in the pair channels (T6) it
   overflows by 802 at the channel feet. The pool's structure needs a
   change that takes wires off the band, which has not been made.
+- In `shift` the top's setup misses by 275.5 ps after its shift hold
+  repair (T11), which put 1,604 buffers on the chains.
 - The top's worst setup paths at global route (T11) are a lockup latch
   that drives the next chain flop across the die (-938.3 ps), the register
   bus into the eastern partitions (-533.3 ps), the core chains' scan
