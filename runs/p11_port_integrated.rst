@@ -133,6 +133,9 @@ count.
    * - Hold buffers after the tree, func / shift
      - 2,341 / 124
      - 2,623 / 391
+   * - core_clk from the pin at SS (project clock report), skew
+     - not read
+     - 242.6 to 319.8 ps, 77.2 ps
    * - Setup at SS after the tree's repair
      - not read
      - -16.6 ps (``ing_ready``)
