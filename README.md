@@ -55,7 +55,7 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | Line and branch coverage, rrb_port | 90% each | 99.0% lines, 98.0% branches | bench |
 | Mutants caught, bitonto_rrb | 26 of 30, 14 of 20 in control | 27 of 30 (25 by the design's own twelve runs), 18 of 20 | bench |
 | Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench |
-| core_clk insertion and skew, rrb_port | 595 ps, 100 ps | 242.6 to 319.8 ps from the pin, skew 77.2 ps at SS (75.4 ps at FF) on the clock-tree database; last final database 113.9 ps of skew | P15; P6 |
+| core_clk insertion and skew, rrb_port | 595 ps, 100 ps | 158.9 to 287.8 ps from the pin, skew 128.8 ps at SS on the final database (fails); 77.2 ps on the clock-tree database | P15 |
 | rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 129.4 to 158.9 ps, skew 29.4 ps at SS on the clock-tree database | P15 |
 | core_clk insertion, both levels flat | 595 ps | registers 527.1 to 590.1 ps at SS; bank macro clock pins 386.4 to 650.9 ps (fails) | C1 |
 | Regional gate outputs within 40 ps | 40 ps | 282.1 to 310.2 ps at SS, 28.1 ps apart | C1 |
