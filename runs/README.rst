@@ -383,12 +383,12 @@ routing exist.
      - `p11_port_integrated <p11_port_integrated.rst>`_
    * - P15
      - rrb_port
-     - detailed route
-     - -21.5 (global route)
-     - -129
-     - +10.6 (global route)
+     - GDS and whole sign-off
+     - -33.1 (sign-off)
+     - -166
+     - -73.0 (shift)
      - 2,623 / 391
      - 0
-     - 3,005 after 2 passes
+     - 0
      - 12,698 (outline)
      - `p11_port_integrated <p11_port_integrated.rst>`_

@@ -17,11 +17,12 @@ The routed top above is run T4, the only top that has been routed in
 detail. The design is **not signed off**, and no release has been made:
 release 1.0 needs a commit on which `make signoff` from a clean checkout
 gives the figures below, and `make signoff` has not been run on the RTL
-and flow of this commit. The partition reaches global route with no
-overflow and 21.5 ps of setup to close, and its detailed route
-was still converging when these figures were taken (run P15). The top
-overflows at global route (run T11), so its layout, deck and timing checks
-stay open.
+and flow of this commit. The partition routes to zero markers in eight
+passes, and its whole `signoff` run passes 24 checks, among them routing,
+DRC, LVS, the RTL comparison and gate-level simulation (run P15). It stays
+open on timing (setup -33.1 ps at SS), clock slew and port skew, pin slew,
+and an IR drop of 0.412% against 0.4%. The top overflows at global route
+(run T11), so its layout, deck and timing checks stay open.
 The figures below come from the runs they name, and the commits of those
 runs are given under Targets and results.
 
@@ -41,7 +42,7 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, rrb_port | 888.889 ps | setup -21.5 ps, hold +10.6 ps at SS at global route; last sign-off setup -641.8 ps | P15; P6 |
+| Core clock, rrb_port | 888.889 ps | sign-off setup -33.1 ps at SS (19 endpoints, `ing_data` into the ingress input register), hold -2.8 ps at FF in `func` and -73.0 ps at SS in `shift` | P15 |
 | Core clock, bitonto_rrb | 888.889 ps | setup -938.3 ps, hold -43.3 ps at SS at global route; last flat timing setup -413.3 ps, hold -115.7 ps at SS | T11; T4 |
 | Line rate, four ports writing and replaying | 1000 permille or more | 1000 | bench `workload` |
 | NAK to first replayed beat | 13 cycles or less | 12 | bench `workload`, `nak_storm` |
@@ -62,8 +63,8 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | cfg_clk and receive clock insertion | 710 ps, 350 ps | 552.3 ps; 293.0 ps at most | C1 |
 | Hold buffers after the tree, func / shift | | 2,623 / 391 (rrb_port); 18,244 / 1,604 (bitonto_rrb) | P15, T11 |
 | Global route overflow | 0 | 0 (rrb_port); 8,091 (bitonto_rrb), 802 with the write entries in the pair channels | P15, T11, T6 |
-| Detailed route violations | 0 | 17,507 and 3,005 after passes 0 and 1, still routing (rrb_port); last top route 66,495 | P15; T4 |
-| Static IR drop | 1.6% at the top | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; 0.19% in rrb_port | IR1, T4, P6 |
+| Detailed route violations | 0 | 0 after 8 passes in 37.5 minutes (rrb_port); last top route 66,495 | P15; T4 |
+| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; 0.412% in rrb_port at the free clock branch's stacked delay buffers (fails) | IR1, T4, P15 |
 | Idle to full-load standard-cell power | 18% | 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW); not measured on the current RTL | T4 |
 | Flat timing across both levels | met at SS and FF | `func`: setup -413.3 ps and hold -115.7 ps at SS; `shift`: hold -486.7 ps at SS with the partitions' shift cut restated | T4 |
 
@@ -103,13 +104,18 @@ Open, each listed in `signoff/pending` with its figure:
 - The top levels its register groups to one tree target with 753 delay
   buffers at the group roots, rather than trees that are alike, and the
   eight bank macro clock pins arrive outside the budget (C1).
-- The partition's detailed route converges slowly under the north pins,
-  where 1,678 hold buffers still fill the band (P10, P15). Its ECO stage
-  on the routed database (`flow/eco.tcl`) is written and off, since its
-  one test was stopped in its detailed route (P10).
-- No whole sign-off run has been made on the RTL and flow of this commit,
-  so `make signoff`, flat timing on current databases, idle power, the
-  gate-arrival report on final databases and release 1.0 are open.
+- The partition's sign-off (P15) is open on setup -33.1 ps at SS into the
+  ingress input register, hold -73.0 ps in `shift` from the receive FIFO
+  words, clock slew 125.5 ps at two pins, port register skew 51.1 ps at FF
+  against 44.4 ps, pin slew up to 0.327 ns, the missing port buffer on
+  `scan_in[0]`, and IR drop 0.412% at the free clock branch's delay
+  buffers, which stand stacked at the clock pin. Its ECO stage on the
+  routed database (`flow/eco.tcl`) is written and off, since its one test
+  was stopped in its detailed route (P10).
+- `make signoff` has not been run on this commit, and the top has no
+  final database, so the top's sign-off, flat timing on current
+  databases, idle power, the gate-arrival report on final databases and
+  release 1.0 are open.
 - Seeds outside the testbench's run list fail on this RTL and are listed
   with their symptoms in the verification document; the receive reset
   mutant and three equivalent mutants survive at the top.
