@@ -8,8 +8,8 @@ from the reports that the runs wrote. The pictures are
 generated files: ``flow/image.tcl`` draws each level at the end of
 placement, and ``make runs-pictures`` reduces them with ImageMagick. The
 placement pictures of ``rrb_port`` and ``bitonto_rrb`` come from runs P13
-and T11, and ``make final-pictures`` draws the routed levels of runs P6 and
-T4.
+and T11, and ``make final-pictures`` draws the routed levels, here of runs P15 and
+T4 (the partition's from ``flow/image.tcl`` alone, as P15 has no routed top).
 
 ``signoff.csv`` holds the main figures of each level's last recorded whole
 sign-off, which the record check compares against. It is written by

@@ -77,7 +77,8 @@ three faults that the `lossy_link` run found fixed, the testbench with its
 reference model, coverage and mutants in CI at both levels, the partition's
 RTL comparison (`rtl` passes on the synthesized netlist of this RTL with a
 floorplan database), constraints for the `func` and `shift` modes with the
-partition's minimum input delays, scan insertion and stitching at both
+partition's minimum input delays, the partition's routing, DRC, LVS and
+die-area goal in its whole sign-off (run P15), scan insertion and stitching at both
 levels with a lockup latch at the end of each receive chain (its shift
 timing at the top is open below), the hand-off views target (`make
 views`, run V1 on the P6 and T4 databases), and the project's own checks
