@@ -392,3 +392,14 @@ routing exist.
      - 0
      - 12,698 (outline)
      - `p11_port_integrated <p11_port_integrated.rst>`_
+   * - T12
+     - bitonto_rrb
+     - global route
+     - -1,414.7 (global route, before repair)
+     - -91,065
+     - -57.2 (global route)
+     - 17,047 / 1,682
+     - 6,951
+     - not run
+     - 141,536 (die)
+     - `t11_top_integrated <t11_top_integrated.rst>`_

@@ -22,7 +22,7 @@ passes, and its whole `signoff` run passes 24 checks, among them routing,
 DRC, LVS, the RTL comparison and gate-level simulation (run P15). It stays
 open on timing (setup -33.1 ps at SS), clock slew and port skew, pin slew,
 and an IR drop of 0.412% against 0.4%. The top overflows at global route
-(run T11), so its layout, deck and timing checks stay open.
+(runs T11 and T12), so its layout, deck and timing checks stay open.
 The figures below come from the runs they name, and the commits of those
 runs are given under Targets and results.
 
@@ -30,7 +30,8 @@ runs are given under Targets and results.
 
 Run P15 ran on the RTL and flow of commit `038747f`, the last commit to
 change `rtl/`, `flow/`, `constraints/`, `tb/` or `signoff/`; the commits
-after it change documents and records only. Run T11 ran on commit
+after it change documents and records only. Run T12 ran on that commit
+too, with the clock-tree views of P15. Run T11 ran on commit
 `cc4026f`, with partition views of run P12, whose netlist had lost the
 ingress unit's clock gates (fixed in commit `c33ee29`). Runs P6
 and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
@@ -49,7 +50,7 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | Cells, rrb_port | 48,000 planned, 72,000 allowed | 35,209 after synthesis | P15 |
 | Cells, bitonto_rrb | 100,000 planned, 150,000 allowed | 49,676 after synthesis | T11 |
 | Die area, rrb_port | 12,700 um2 | 12,698 um2 (124.416 x 102.06 um) | P15 |
-| Die area, bitonto_rrb | 141,540 um2 | 146,158 um2 (565.056 x 258.66 um) on the larger partition views of P12; 141,536 um2 (552.96 x 255.96 um) on an outline like P15's | T11, T4 |
+| Die area, bitonto_rrb | 141,540 um2 | 141,536 um2 (552.96 x 255.96 um) on P15's views | T12 |
 | SLVT share | 25% of instances or less | 21.0% (rrb_port final), 1.5% (bitonto_rrb final); not measured since the SLVT clock buffers | P6, T4 |
 | Starting utilization, rrb_port | 52% | 52.006% (outline height to the nearest row) | P15 |
 | Line and branch coverage, bitonto_rrb | 90% each | 98.5% lines, 97.5% branches | bench |
@@ -62,7 +63,7 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | Regional gate outputs within 40 ps | 40 ps | 282.1 to 310.2 ps at SS, 28.1 ps apart | C1 |
 | cfg_clk and receive clock insertion | 710 ps, 350 ps | 552.3 ps; 293.0 ps at most | C1 |
 | Hold buffers after the tree, func / shift | | 2,623 / 391 (rrb_port); 18,244 / 1,604 (bitonto_rrb) | P15, T11 |
-| Global route overflow | 0 | 0 (rrb_port); 8,091 (bitonto_rrb), 802 with the write entries in the pair channels | P15, T11, T6 |
+| Global route overflow | 0 | 0 (rrb_port); 6,951 (bitonto_rrb) on P15's views, 8,091 on P12's, 802 with the write entries in the pair channels | P15, T12, T11, T6 |
 | Detailed route violations | 0 | 0 after 8 passes in 37.5 minutes (rrb_port); last top route 66,495 | P15; T4 |
 | Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; 0.412% in rrb_port at the free clock branch's stacked delay buffers (fails) | IR1, T4, P15 |
 | Idle to full-load standard-cell power | 18% | 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW); not measured on the current RTL | T4 |
