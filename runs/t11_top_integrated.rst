@@ -69,7 +69,7 @@ T12: the same top on P15's views
 Run T12 repeats T11 on the clock-tree views of run P15, whose netlist keeps
 the ingress unit's gates. The die is then 552.96 x 255.96 um (141,536 um2),
 within the goal. At global route the overflow is 6,951 (M2 1,790, M4
-2,939), the setup before repair -1,414.7 ps and the total -91,065 ps, hold
+2,939, M6 1,935), the setup before repair -1,414.7 ps and the total -91,065 ps, hold
 -57.2 ps, with 17,047 and 1,682 hold buffers after the tree and 757 delay
 buffers in the levelling. The worst paths were not read, and the run was
 not repaired or routed in detail.
