@@ -23,13 +23,31 @@ foreach inst [$block getInsts] {
 puts "Macro clock pins held back: [llength $macro_clocks]"
 
 set clock_buffer BUFx12f_ASAP7_75t_SL
+set delay_buffer BUFx2_ASAP7_75t_SL
+
+# Give every clock gate the tree's threshold flavour. With RVT gates on the gated
+# branches only, the free branch scaled differently between corners, and its
+# port registers came 32 ps late at SS but 51 ps late at FF (run P15).
+proc clock_flavour {master_name} {
+  regsub {_ASAP7_75t_[A-Z]+$} $master_name _ASAP7_75t_SL twin
+  return [[ord::get_db] findMaster $twin]
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match ICG* $name] && ![string match *_SL $name]} {
+    $inst swapMaster [clock_flavour $name]
+    incr swapped
+  }
+}
+puts "Clock gates moved to SLVT: $swapped"
 
 # Place the regional gate at the clock pin, as a strong cell for the tree's long first
 # wire. Its enable flop stays beside the logic that feeds it from ing_valid, since the
 # path from the flop to the gate has the slack.
 if {[info exists regional_gate]} {
   set gate [$block findInst $regional_gate]
-  $gate swapMaster [[ord::get_db] findMaster $regional_gate_cell]
+  $gate swapMaster [clock_flavour $regional_gate_cell]
   set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
   set core [$block getCoreArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -76,6 +94,50 @@ if {[info exists cts_cluster_diameter]} {
 }
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable {*}$tree_options
 repair_clock_nets
+
+# Move registers that the tree left on a net of buffers to the nearest of those
+# buffers. One such register sat at the end of a 48 fF branch net with 125 ps of
+# clock slew at TT (run P15).
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend buffers $inst
+    } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $buffers] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance inf
+    foreach buffer $buffers {
+      lassign [$buffer getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    incr moved
+  }
+}
+puts "Registers moved from branch nets to leaves: $moved"
 
 # Find the leaf nets of the tree that starts at a net
 proc leaf_nets {root} {
@@ -252,9 +314,12 @@ if {[info exists regional_gate]} {
   # Delay the free branch until its registers reach the gated registers' mean. They hold
   # the ingress input register, ing_ready and the register bus input register, whose pin
   # budgets count from that mean, and its short tree left them 111 ps early (run P11).
+  # The delay cells are small and spaced along the row, because ten stacked BUFx12f
+  # cells at the clock pin gave the partition's worst static drop (run P15).
   estimate_parasitics -placement
   set gated [mean_register_arrival [[$gate findITerm GCLK] getNet]]
-  set master [[ord::get_db] findMaster $clock_buffer]
+  set master [[ord::get_db] findMaster $delay_buffer]
+  set spacing [expr {2 * [$block getDbUnitsPerMicron]}]
   set iterm [$free_buffer findITerm A]
   set early [mean_register_arrival $free_net]
   set late $early
@@ -269,7 +334,7 @@ if {[info exists regional_gate]} {
     $iterm disconnect
     $iterm connect $net
     lassign [$free_buffer getLocation] x y
-    $buffer setLocation $x $y
+    $buffer setLocation [expr {$x + ($count + 1) * $spacing}] $y
     $buffer setPlacementStatus PLACED
     estimate_parasitics -placement
     set previous $late
@@ -299,9 +364,8 @@ if {[info exists regional_gate]} {
       }
     }
   }
-  set master [[ord::get_db] findMaster $clock_buffer]
   foreach free_gate $free_gates {
-    $free_gate swapMaster [[ord::get_db] findMaster $regional_gate_cell]
+    $free_gate swapMaster [clock_flavour $regional_gate_cell]
     set iterm [$free_gate findITerm CLK]
     set early [mean_register_arrival [[$free_gate findITerm GCLK] getNet]]
     set late $early
@@ -316,7 +380,7 @@ if {[info exists regional_gate]} {
       $iterm disconnect
       $iterm connect $net
       lassign [$free_gate getLocation] x y
-      $buffer setLocation $x $y
+      $buffer setLocation [expr {$x + ($count + 1) * $spacing}] $y
       $buffer setPlacementStatus PLACED
       estimate_parasitics -placement
       set previous $late

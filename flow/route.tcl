@@ -74,6 +74,9 @@ if {!$resume} {
     exit
   }
 
+  # Repair slew with a margin first, because detailed routing lengthens the long
+  # nets, and twelve pins of a 37-load net ended 7 ps over the limit (run P15)
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
   repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 

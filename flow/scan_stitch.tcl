@@ -370,13 +370,39 @@ proc insert_lockup {launch data_net} {
   return $output_net
 }
 
+# Give each scan_in a port buffer, which the placement's port buffering skips on a
+# port that nothing loads yet
+set scan_in_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_[lindex $vt_tags 0]]
+proc scan_in_net {name} {
+  global scan_in_buffer
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  set buffer_name [string map {[ _ ] {}} ${name}]_buffer
+  set buffer [odb::dbInst_create $block $scan_in_buffer $buffer_name]
+  set output_net [odb::dbNet_create $block ${buffer_name}_y]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output_net
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {max([$core xMin], min($x, [$core xMax]))}] [expr {max([$core yMin], min($y, [$core yMax]))}]
+  $buffer setPlacementStatus PLACED
+  return $output_net
+}
+
 # Stitch each chain from scan_in to scan_out
 set handle [open $report_dir/scan_chains.rpt w]
 puts $handle [format "%-6s %-10s %-9s %-8s %-12s %s" chain clock flops length_um scan_in scan_out]
 set orders {}
 foreach item $keyed scan_in $scan_ins scan_out $scan_outs {
   lassign $item x domain chain
-  set previous [[$block findBTerm $scan_in] getNet]
+  set previous [scan_in_net $scan_in]
   set previous_xy [lindex [[$block findBTerm $scan_in] getFirstPinLocation] 1]
   set length 0.0
   set last_xy {}
@@ -453,7 +479,7 @@ puts "Lockup latches: $lockup_count"
 # Legalize the new latches. After the tree, the clock tree script legalizes
 # them with its own repairs.
 if {![info exists restitch]} {
-  if {$lockup_count > 0} {
+  if {$lockup_count > 0 || [llength $scan_ins] > 0} {
     detailed_placement
     check_placement -verbose
   }

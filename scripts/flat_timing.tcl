@@ -266,24 +266,24 @@ if {$mode eq "func"} {
 }
 
 # In shift mode both clock pins of a partition carry scan_clk, so its receive crossings are
-# paths of one clock. Its own shift constraints drop hold into the core synchronizers' first
-# stages, which scan_en holds on their scan inputs, and each copy gets that cut again.
+# paths of one clock. Its own shift constraints drop hold into the D pins of its core scan
+# flops, which scan_en holds on their scan inputs, and each copy gets that cut again.
 if {$mode eq "shift"} {
   foreach partition $partitions {
     set rx_registers [get_cells -of_objects [get_fanout -from [get_pins $partition/rx_clk] -endpoints_only -flat]]
-    set core_first_stages {}
+    set core_data_pins {}
     foreach pin [get_fanout -from [get_pins $partition/core_clk] -endpoints_only -flat] {
       set cell [get_cells -of_objects $pin]
-      if {[string match {*[./]stage1*} [get_full_name $cell]]} {
-        lappend core_first_stages $cell
+      if {[string match SDF* [get_property $cell ref_name]]} {
+        lappend core_data_pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
       }
     }
-    if {[llength $rx_registers] == 0 || [llength $core_first_stages] == 0} {
-      stop "cannot find the receive registers or core first stages of $partition"
+    if {[llength $rx_registers] == 0 || [llength $core_data_pins] == 0} {
+      stop "cannot find the receive registers or core scan flops of $partition"
     }
-    set_false_path -hold -from $rx_registers -to $core_first_stages
-    note [format "Shift crossings of %s: %d receive registers, %d core first stages" $partition \
-      [llength $rx_registers] [llength $core_first_stages]]
+    set_false_path -hold -from $rx_registers -to $core_data_pins
+    note [format "Shift crossings of %s: %d receive registers, %d core data pins" $partition \
+      [llength $rx_registers] [llength $core_data_pins]]
   }
 }
 
