@@ -60,4 +60,6 @@ foreach pin [get_fanout -from [get_ports core_clk] -endpoints_only -flat] {
     lappend core_data_pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
   }
 }
-set_false_path -hold -from $rx_registers -to $core_data_pins
+if {[llength $core_data_pins] > 0} {
+  set_false_path -hold -from $rx_registers -to $core_data_pins
+}
