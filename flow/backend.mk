@@ -16,12 +16,13 @@ $(port_dir)/8_scan_stitch.odb: $(port_dir)/8_scan_stitch.inputs
 define backend_rules
 
 $(BUILD)/$(1)/9_cts.inputs: $(BUILD)/$(1)/8_scan_stitch.odb $(cts_inputs_$(1)) FORCE
-	$$(call record_inputs,$(BUILD)/$(1)/8_scan_stitch.inputs flow/cts.tcl flow/shift_hold.tcl flow/timing_setup.tcl $(shift_hold_inputs_$(1)) $(common_flow) \
+	$$(call record_inputs,$(BUILD)/$(1)/8_scan_stitch.inputs flow/cts.tcl flow/cts_repair.tcl flow/shift_hold.tcl flow/timing_setup.tcl $(shift_hold_inputs_$(1)) $(common_flow) \
 	  $$(call sdc_file,$(1)) $$(subst _func.sdc,_shift.sdc,$$(call sdc_file,$(1))) $(cts_inputs_$(1)))
 
-# The tree with functional repair, then hold repair on the shift constraints
+# The tree, its functional repair, then hold repair on the shift constraints
 $(BUILD)/$(1)/9_cts.odb: $(BUILD)/$(1)/9_cts.inputs
 	$$(call run_openroad,$(1),9_cts,$(or $(cts_script_$(1)),cts.tcl))
+	$$(call run_openroad,$(1),9_cts_repair,$(or $(cts_repair_script_$(1)),cts_repair.tcl))
 	@grep -E "^(Corner|worst slack)" $(BUILD)/$(1)/reports/9_cts.rpt
 	$$(call run_openroad,$(1),9_cts_shift,$(or $(shift_hold_script_$(1)),shift_hold.tcl))
 	@grep -E "^(Shift|worst slack)" $(BUILD)/$(1)/reports/9_cts_shift.rpt
@@ -70,7 +71,8 @@ eco-rrb_port: $(port_dir)/10_eco.odb
 cts_script_bitonto_rrb := cts_bitonto_rrb.tcl
 shift_hold_script_bitonto_rrb := shift_hold_bitonto_rrb.tcl
 shift_hold_inputs_bitonto_rrb := flow/shift_hold_bitonto_rrb.tcl flow/legalize_wide.tcl
-cts_inputs_bitonto_rrb := flow/cts_bitonto_rrb.tcl flow/clock_trunk.tcl
+cts_repair_script_bitonto_rrb := cts_repair_bitonto_rrb.tcl
+cts_inputs_bitonto_rrb := flow/cts_bitonto_rrb.tcl flow/cts_repair_bitonto_rrb.tcl flow/clock_trunk.tcl
 final_inputs_bitonto_rrb := $(port_dir)/final.gds
 
 $(foreach level,rrb_port bitonto_rrb,$(eval $(call backend_rules,$(level))))
