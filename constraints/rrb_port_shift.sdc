@@ -33,6 +33,12 @@ set scan_outside [at_mean_arrival scan_clk]
 set data_in [get_ports -filter "direction == input" {ing_* egr_* rx_valid rx_data* rx_rst_n pw_* pr_* csr_* port_enable core_rst_n scan_in*}]
 set_input_delay {*}$scan_outside -max 5500 $data_in
 set_input_delay {*}$scan_outside -min 0 $data_in
+
+# The top reaches these inputs over the same wires and registers in both modes, so they keep
+# the functional minimum delays. At 0 ps the shift hold repair put 1,041 buffers on the
+# ingress inputs, which cost their functional setup (run P16).
+set_input_delay {*}$scan_outside -min 30 [get_ports -filter "direction == input" ing_*]
+set_input_delay {*}$scan_outside -min 10 [get_ports -filter "direction == input" {pw_* pr_* csr_* port_enable core_rst_n}]
 set data_out [get_ports -filter "direction == output" {ing_* egr_* pw_* pr_* csr_* scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$scan_outside -max 5500 $data_out
 set_output_delay {*}$scan_outside -min 0 $data_out

@@ -448,11 +448,15 @@ the band. The trunk buffers are BUFx24 (SLVT) and its nets are routed at
 double width and spacing. Each tap also drives a buffer beside it for the
 top's own registers nearest to it (the column registers, the clock root and
 ``rrb_csr``), and the west tap feeds the cfg_clk gate. Every regional gate
-and the cfg_clk gate is an ICGx5.
+and the cfg_clk gate is an ICGx5. Every clock gate, the synthesis gates
+included, is moved to its SLVT cell before the tree is built, so that gated
+and ungated branches, which otherwise differ only in their gates, scale
+alike between SS and FF.
 
 Inside a partition the regional gate stands at the clock pin and takes its
 clock straight from it. The registers on the ungated clock hang on a buffer
-beside it. The trees below the gates use BUFx12f (SLVT) buffers with leaves
+beside it, behind a chain of BUFx2 (SLVT) cells spaced 2 um apart along the
+top row, which brings their mean arrival to that of the gated registers. The trees below the gates use BUFx12f (SLVT) buffers with leaves
 of at most 16 registers within 35 um. The tree builder builds only the
 trees below the trunk, and it does not balance a synthesis gate's registers
 against the other registers of its region. Each group of registers (those

@@ -74,9 +74,25 @@ modes = ["func"]
 output_ns = [0.0, 0.1]
 load_ff = 10
 
-# In shift mode every data pin is timed on scan_clk
+# In shift mode every data pin is timed on scan_clk, with the functional minimum delays
 [[timing.port]]
-name = ["ing_*", "egr_*", "rx_valid", "rx_data", "rx_rst_n", "pw_*", "pr_*", "csr_*", "port_enable", "core_rst_n", "scan_in", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
+name = ["ing_*"]
+modes = ["shift"]
+input_ns = [0.030, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["pw_*", "pr_*", "csr_*", "port_enable", "core_rst_n"]
+modes = ["shift"]
+input_ns = [0.010, 5.5]
+output_ns = [0.0, 5.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["egr_*", "rx_valid", "rx_data", "rx_rst_n", "scan_in", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes = ["shift"]
 input_ns = [0.0, 5.5]
 output_ns = [0.0, 5.5]
