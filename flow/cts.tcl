@@ -311,6 +311,66 @@ if {[info exists regional_gate]} {
     }
   }
 
+  # Move each synthesis gate that the tree builder's delay buffers leave late up the
+  # chain in front of it, one buffer at a time. It put five buffers in front of four gates
+  # of the egress and ingress units, whose registers then came 50 ps after the rest (run
+  # P16), and other gates share the chain.
+  estimate_parasitics -placement
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set target [mean_register_arrival $gated_net]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ne $gate} {
+      lappend gates $inst
+    }
+  }
+  for {set round 1} {$round <= 8} {incr round} {
+    set moved_up 0
+    foreach group_gate $gates {
+      set clock_pin [$group_gate findITerm CLK]
+      set driver ""
+      foreach iterm [[$clock_pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match *delaybuf_* [$driver getName]]} {
+        continue
+      }
+      set late [mean_register_arrival [[$group_gate findITerm GCLK] getNet]]
+      if {$late eq "" || $late - $target < 12.0} {
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect [[$driver findITerm A] getNet]
+      incr moved_up
+    }
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![string match *delaybuf_* [$inst getName]]} {
+        continue
+      }
+      set output_net [[$inst findITerm Y] getNet]
+      set loads 0
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        incr removed
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "Gate round %d: %d gates moved up a delay buffer, %d buffers left unloaded and removed" \
+      $round $moved_up $removed]
+    if {$moved_up == 0} {
+      break
+    }
+  }
+
   # Delay the free branch until its registers reach the gated registers' mean. They hold
   # the ingress input register, ing_ready and the register bus input register, whose pin
   # budgets count from that mean, and its short tree left them 111 ps early (run P11).
