@@ -1,0 +1,122 @@
+P16 and P17: the partition's clock across corners
+=================================================
+
+Runs P16 and P17 take the partition of run P15 to the open items of its
+whole sign-off: port register skew at FF, one clock pin with 125.5 ps of
+slew, static drop at the clock pin, pin slew, the ``scan_in[0]`` port
+buffer and shift hold from the receive FIFO. P16 restarts from the scan
+stitch stage (``make final-rrb_port``, eight threads), and P17 from the
+clock tree in a build folder of its own.
+
+Causes in P15
+-------------
+
+Port skew grew from 32 ps at SS to 51 ps at FF because the two halves of
+the tree were built of different cells. The gated registers sit behind the
+regional gate and a synthesis gate, both RVT ICGs, while the free branch
+held only SLVT buffers and its delay chain. RVT slows more at SS than SLVT,
+so the free registers, delayed to the gated mean at SS, came late at FF::
+
+   port_skew/func/SS/core_clk  0.032389 ns, u_ingress/beat_data[218]_reg/CLK at 0.3093, mean 0.277
+   port_skew/func/FF/core_clk  0.051148 ns, u_ingress/beat_data[218]_reg/CLK at 0.2271, mean 0.1759
+
+The late ingress registers also drew hold buffers onto the ingress inputs
+at FF (five on ``ing_data[169]``), which cost the 33.1 ps of setup at SS.
+
+The clock slew of 125.5 ps was a register that the tree builder had left
+on a branch net of eleven leaf buffers and 48 fF. The static drop of
+0.412% sat on the free branch's ten BUFx12f delay cells, stacked in the
+core's corner beside the clock pin. The shift hold misses ran from the
+receive FIFO words into ``u_rx/word_echo_seq``, a path of one clock in
+shift mode that the shift constraints cut only into the synchronizers'
+first stages.
+
+Changes
+-------
+
+* Every clock gate is moved to its SLVT cell before the tree is built.
+* Registers left on a net of buffers are moved to the nearest of those
+  buffers (38 in P16).
+* The free branch is delayed by BUFx2 (SLVT) cells spaced 2 um apart
+  along the row (6 in P16).
+* Each ``scan_in`` gets a port buffer at the stitch.
+* The route stage repairs slew with a 20 ps margin on global-route
+  parasitics before it repairs timing.
+* The shift constraints cut hold from the receive registers into the D
+  pins of the core scan flops, which ``scan_en`` holds on SI, and flat
+  timing restates that cut. They also keep the functional minimum input
+  delays (30 ps on ``ing_*``, 10 ps on the register-fed inputs). At 0 ps
+  the shift hold repair of P16's first tree put 1,041 buffers on the
+  ingress inputs; with them it puts 363.
+* Repair after the tree runs in a session of its own on the saved tree.
+  In the tree's session ``repair_design`` stopped twice on a segmentation
+  fault in ``dbModITerm::getModNet``, and on the saved tree it ran through.
+
+P16 results
+-----------
+
+Global route had no overflow, with setup -35.5 ps before repair and
+-18.4 ps after it, and hold +11.2 ps. The detailed route reached 0
+markers. The whole sign-off (``signoff run --record``) passed 24 checks,
+``ir`` and ``electrical`` among them, which fail only on their pending
+rows:
+
+.. code-block:: text
+
+   ir drop/VDD 0.39457 % (at most 0.4), 2.76 mV at clock_free (1.836, 100.71)
+   electrical slew/func/SS 0 pins over; worst u_egress/_24135_/B 0.296 ns (at most 0.32)
+   electrical port_buffers 0 ports meet logic with no buffer or pad between
+   clocks slew/func/TT 56.236 ps (at most 60), u_egress/incoming_entry[217]_reg/CLK
+   clocks port_skew/func/FF/core_clk 0.040728 ns (at most 0.044444)
+   clocks port_skew/func/SS/core_clk 0.05567 ns (at most 0.044444),
+      u_egress/egr_data[247]_reg/CLK at 0.3088, mean 0.2531; 235 of 1847 port registers over
+   setup/func/SS -0.005096 ns, csr_req to u_clock/settle_count[1]_reg/D; 6 of 18466 endpoints miss
+   hold/func/FF -0.003272 ns, u_egress/fifo[15][227]_reg/QN to u_egress/fifo[10][228]_reg/SI
+
+The port skew now fails at SS instead of FF, on the egress output
+registers. On P16's tree their synthesis gate stood behind five delay
+buffers that the tree builder had put in front of four gates of the
+egress and ingress units, so that their registers came about 50 ps after
+the rest (345 ps against a gated mean of 290 ps). The clock-tree stage now
+moves each such gate up its chain, one buffer at a time, while its
+registers stay more than 12 ps after the gated mean. On P16's tree that
+took the core_clk spread from 91 to 51 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P15
+     - P16
+   * - Hold buffers after the tree, func / shift
+     - 2,623 / 391
+     - 2,354 / 363
+   * - Setup at SS after repair, global route
+     - -21.5 ps
+     - -18.4 ps
+   * - Setup at SS, sign-off
+     - -33.1 ps (19 endpoints)
+     - -5.1 ps (6 endpoints)
+   * - Hold, sign-off
+     - -73.0 ps (shift, SS)
+     - -3.3 ps (FF, one scan input)
+   * - Port skew, worst corner
+     - 51.1 ps (FF)
+     - 55.7 ps (SS)
+   * - Clock slew at TT
+     - 125.5 ps (2 pins over)
+     - 56.2 ps
+   * - Static drop, VDD
+     - 0.412%
+     - 0.395%
+   * - Pin slew at SS
+     - 0.327 ns (12 pins over)
+     - 0.296 ns
+
+The routed-database ECO stage (``flow/eco.tcl``) was tried on P15's
+routed database beside P16, on four threads. It repaired 30 cells on 76
+nets, but its detailed route covered the whole die and stopped twice on a
+pin without an access point on a net that it had not touched
+(``DRT-1231`` on ``u_ingress/beat_data[236]_reg/D``, then on
+``u_egress/incoming_entry[256]_reg/SI``), about 15 minutes an attempt. It
+was stopped in its third attempt, and the stage stays off.
