@@ -51,21 +51,19 @@ set_output_delay {*}$scan_outside -min 0 $data_out
 set_output_delay {*}$scan_outside -max 4500 [get_ports {scan_out[0]}]
 set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[0]}]
 
-# Receive crossings. Both clock pins carry scan_clk here, so every path from the receive
-# registers into the core_clk registers becomes a path of one clock, launched from the
-# receive tree ahead of the core tree: the FIFO words into the message decode and the write
-# pointer into its synchronizer. scan_en holds every scan flop on its scan input in this
-# mode (SDFH captures SI while SE is 1), so no core register captures its D input and the
-# hold check at D guards nothing. The scan inputs keep their hold checks, and setup stays
-# timed over the scan period.
-set rx_registers [get_cells -of_objects [get_fanout -from [get_ports rx_clk] -endpoints_only -flat]]
-set core_data_pins {}
-foreach pin [get_fanout -from [get_ports core_clk] -endpoints_only -flat] {
+# Scan data pins. scan_en holds every scan flop on its scan input in this mode (SDFH
+# captures SI while SE is 1), so no flop captures its D input and a hold check at D guards
+# nothing. Both clock pins carry scan_clk here, and without the cut the receive FIFO words
+# and the register bus inputs drew hold repair and misses on paths that shift never uses
+# (runs P15 and P17). The scan inputs keep their hold checks, setup stays timed over the
+# scan period, and the scan shift through every chain shows each flop taking SI.
+set scan_data_pins {}
+foreach pin [get_fanout -from [get_ports {core_clk rx_clk}] -endpoints_only -flat] {
   set cell [get_cells -of_objects $pin]
   if {[string match SDF* [get_property $cell ref_name]]} {
-    lappend core_data_pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    lappend scan_data_pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
   }
 }
-if {[llength $core_data_pins] > 0} {
-  set_false_path -hold -from $rx_registers -to $core_data_pins
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -hold -to $scan_data_pins
 }

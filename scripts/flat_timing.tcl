@@ -265,25 +265,23 @@ if {$mode eq "func"} {
   }
 }
 
-# In shift mode both clock pins of a partition carry scan_clk, so its receive crossings are
-# paths of one clock. Its own shift constraints drop hold into the D pins of its core scan
-# flops, which scan_en holds on their scan inputs, and each copy gets that cut again.
+# In shift mode scan_en holds every scan flop of a partition on its scan input, and the
+# partition's own shift constraints drop hold into the D pins of its scan flops. Each copy
+# gets that cut again.
 if {$mode eq "shift"} {
   foreach partition $partitions {
-    set rx_registers [get_cells -of_objects [get_fanout -from [get_pins $partition/rx_clk] -endpoints_only -flat]]
-    set core_data_pins {}
-    foreach pin [get_fanout -from [get_pins $partition/core_clk] -endpoints_only -flat] {
+    set scan_data_pins {}
+    foreach pin [get_fanout -from [get_pins [list $partition/core_clk $partition/rx_clk]] -endpoints_only -flat] {
       set cell [get_cells -of_objects $pin]
       if {[string match SDF* [get_property $cell ref_name]]} {
-        lappend core_data_pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+        lappend scan_data_pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
       }
     }
-    if {[llength $rx_registers] == 0 || [llength $core_data_pins] == 0} {
-      stop "cannot find the receive registers or core scan flops of $partition"
+    if {[llength $scan_data_pins] == 0} {
+      stop "cannot find the scan flops of $partition"
     }
-    set_false_path -hold -from $rx_registers -to $core_data_pins
-    note [format "Shift crossings of %s: %d receive registers, %d core data pins" $partition \
-      [llength $rx_registers] [llength $core_data_pins]]
+    set_false_path -hold -to $scan_data_pins
+    note [format "Shift data pins of %s: %d scan flops" $partition [llength $scan_data_pins]]
   }
 }
 
