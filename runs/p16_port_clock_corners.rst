@@ -120,3 +120,68 @@ pin without an access point on a net that it had not touched
 (``DRT-1231`` on ``u_ingress/beat_data[236]_reg/D``, then on
 ``u_egress/incoming_entry[256]_reg/SI``), about 15 minutes an attempt. It
 was stopped in its third attempt, and the stage stays off.
+
+P17 results
+-----------
+
+P17 is P16 with the late synthesis gates moved up their chains (three
+rounds, twelve moves), built from the clock tree on. Hold repair after the
+tree needed 1,639 buffers in ``func`` (P16: 2,354) and 362 in ``shift``.
+Global route had no overflow, and repair took setup from -62.6 to -0.6 ps
+(TNS -0.6 ps) with hold +12.5 ps. The detailed route reached 0 markers in
+seven passes.
+
+The whole sign-off (``signoff run --record``) passes 26 checks. ``clocks``
+fails only on its pending row, and ``slack`` stays open:
+
+.. code-block:: text
+
+   clocks port_skew/func/SS/core_clk 0.034838 ns (at most 0.044444), u_ingress/beat_data[219]_reg/CLK
+   clocks port_skew/func/FF/core_clk 0.033605 ns (at most 0.044444)
+   clocks slew/func/TT 55.285 ps (at most 60), u_egress/incoming_entry[262]_reg/CLK
+   ir drop/VDD 0.39771 % (at most 0.4), 2.78 mV at clock_free (1.836, 100.71)
+   setup/func/SS -0.013878 ns, u_rx/word_seq[6]_reg/QN to u_egress/egr_seq[1]_reg/D; 17 of 18466 endpoints miss
+   hold/func/FF -0.004787 ns, u_egress/fifo[15][227]_reg/QN to u_egress/fifo[10][228]_reg/SI; 4 endpoints
+   hold/func/SS -0.000191 ns, csr_addr[3] to u_csr/offset[1]_reg/D; 2 endpoints
+   hold/shift/SS -0.004575 ns, csr_addr[3] to u_csr/offset[1]_reg/D; 14 endpoints
+
+Port skew is now 34.8 ps at every corner, against 44.4 ps. The detailed
+route took 13 ps of setup and up to 15 ps of hold from the repaired
+global route. The shift misses end on D pins, which ``scan_en`` never
+selects in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P15
+     - P16
+     - P17
+   * - Hold buffers after the tree, func / shift
+     - 2,623 / 391
+     - 2,354 / 363
+     - 1,639 / 362
+   * - Setup at SS after repair, global route
+     - -21.5 ps
+     - -18.4 ps
+     - -0.6 ps
+   * - Setup at SS, sign-off
+     - -33.1 ps (19 endpoints)
+     - -5.1 ps (6)
+     - -13.9 ps (17)
+   * - Hold, sign-off
+     - -73.0 ps (shift, SS)
+     - -3.3 ps (FF)
+     - -4.8 ps (FF)
+   * - Port skew, worst corner
+     - 51.1 ps (FF)
+     - 55.7 ps (SS)
+     - 34.8 ps (SS)
+   * - Static drop, VDD
+     - 0.412%
+     - 0.395%
+     - 0.398%
+
+The static drop passes with 0.01 points to spare. It sits at the free
+branch's BUFx12f beside the clock pin in the core's corner, the part of
+the grid farthest from the supply pins, and has not been moved.
