@@ -403,3 +403,25 @@ routing exist.
      - not run
      - 141,536 (die)
      - `t11_top_integrated <t11_top_integrated.rst>`_
+   * - P16
+     - rrb_port
+     - GDS and whole sign-off
+     - -5.1 (sign-off)
+     - -17
+     - -3.3
+     - 2,354 / 363
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p16_port_clock_corners <p16_port_clock_corners.rst>`_
+   * - P17
+     - rrb_port
+     - GDS and whole sign-off
+     - -13.9 (sign-off)
+     - -123
+     - -4.8
+     - 1,639 / 362
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p16_port_clock_corners <p16_port_clock_corners.rst>`_
