@@ -40,7 +40,7 @@ fix now in the Specification and the test or run that covers it.
        reaches egress inside the frame, 8 cycles late.
      - High
      - A caught frame starts at egress only with a lead of
-       ``CATCH_LEAD`` = 12 committed lines or when all lines are committed, its length
+       ``CATCH_LEAD`` = 23 committed lines or when all lines are committed, its length
        taken from the live ingress state
      - ``catch_up`` with a no-underrun assertion, protocol models
    * - R4

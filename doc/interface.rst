@@ -241,7 +241,7 @@ it has sent every admitted frame and no ingress frame is open; the next
 admitted frame is then forwarded again.
 
 A replay can reach a frame that is still arriving. That frame starts at
-egress only when its committed lines lead the replay by ``CATCH_LEAD`` (12)
+egress only when its committed lines lead the replay by ``CATCH_LEAD`` (23)
 lines or all of its lines are committed, so that the frame never underruns
 at egress.
 

@@ -313,7 +313,9 @@ the form of the rule (a lead in committed lines, counted at the MAC's
 rate) and the need to cover the read slot wait as well as the write wait.
 An earlier figure of 8 lines covered the 8-cycle write wait alone. With
 the read slot added the span is 11 cycles, which the MAC can fill with a
-burst of one beat a cycle, so the design now uses ``CATCH_LEAD`` = 12
+burst of one beat a cycle. The design first used 12 lines, and now uses
+``CATCH_LEAD`` = 23, because the ingress rate limit can also hold the frame
+for 11 cycles, which the model's rates of 2 beats in 3 cycles do not show
 (see the specification). The directed testbench case below checks it.
 
 With two banks and a slot period of two, both ports reading at full rate

@@ -283,7 +283,7 @@ Frames still arriving
 A replay can reach a frame that is still arriving. Its descriptor is not
 yet written, so the replay takes its line count and last-beat byte count
 from the live ingress state. The frame is started at egress only when the
-committed lines lead the replay by ``CATCH_LEAD`` = 12 lines or all of its
+committed lines lead the replay by ``CATCH_LEAD`` = 23 lines or all of its
 lines are committed. Counting the last ingress beat instead is not enough,
 because that beat's line can still wait in a bank. A NAK that names the
 frame still arriving takes its start line from the ingress state in the
@@ -293,10 +293,16 @@ The lead covers the span between a line's expected and latest arrival at
 egress. A line of the caught frame can be committed up to 8 cycles later
 than the line before it would suggest (7 cycles in the entry and one more
 after a rewind), and its read can then wait up to 3 cycles for its slot,
-so the span is 11 cycles. The MAC can take a burst of up to 25 beats at
-one beat a cycle, so it can use 11 lines in that span, and one more line
-covers the phase of the ingress pattern: 12 lines. Beyond such a span
-egress and ingress both move at line rate, and the lead does not shrink.
+so the span is 11 cycles. During a replay the ingress rate limit lets 25
+beats in at one a cycle and then holds the frame for 11 cycles, so the
+next line can arrive another 11 cycles late, and one more cycle covers the
+beat that follows the last one taken. The MAC can take a burst of up to
+25 beats at one beat a cycle, so it can use a line in each of these
+8 + 3 + 11 + 1 = 23 cycles: ``CATCH_LEAD`` is 23 lines. A lead of 12, which
+left out the hold of the rate limit, underran in ``two_port_replay`` with
+seed 1, where a frame started with 13 committed lines just as ingress began
+its 11-cycle hold. Beyond such a span egress and ingress both move at line
+rate, and the lead does not shrink.
 The protocol model first showed that a lead sized for the write wait alone
 underruns once the read slot is counted (see Protocol models).
 

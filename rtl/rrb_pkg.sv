@@ -23,8 +23,9 @@ package rrb_pkg;
   // Write entries held in each bank for each port
   localparam int WRITE_ENTRIES = 2;
 
-  // Committed lines that must lead a replay into a frame still arriving
-  localparam int CATCH_LEAD = 12;
+  // Committed lines that must lead a replay into a frame still arriving. The rate limit can
+  // hold ingress for 11 cycles after a burst, so the lead covers that hold as well.
+  localparam int CATCH_LEAD = 23;
 
   // Receive words
   localparam int RX_W = 64;

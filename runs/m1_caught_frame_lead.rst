@@ -26,3 +26,6 @@ ingress beat instead fails the same invariant (6,098 states, under 1 s).
 The final model runs at a smaller size (region 4, frames of 2 lines), where
 the lead is the whole frame, and passes in 45 s. It does not confirm the
 figure of 12; the testbench's ``catch_up`` run measures it on the RTL.
+That figure was later raised to 23, after ``two_port_replay`` with seed 1
+underran behind the 11-cycle hold of the ingress rate limit (see the
+specification, Frames still arriving).

@@ -9,7 +9,7 @@ package rrb_ref_pkg;
   localparam int RATE_CYCLES = 36;
   localparam int NAK_REPLAY_LIMIT = 13;
   localparam int POOL_LINES = 2048;
-  localparam int CATCH_LEAD = 12;
+  localparam int CATCH_LEAD = 23;
 
   // Egress beats a live frame may trail its ingress beats by
   localparam int LIVE_SKID = 4;
