@@ -22,6 +22,13 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_256x256"
 
+# A seed beyond the twelve runs of the design file, which underran with a caught-frame
+# lead of 12 lines
+[[extra_bench]]
+top = "rrb_tb"
+files = ["rtl/rrb_sram_256x256.sv", "rtl/rrb_clock_mux.sv", "rtl/rrb_clock_root.sv", "rtl/rrb_bank.sv", "rtl/rrb_pair_return.sv", "rtl/rrb_bank_pair.sv", "rtl/rrb_pool_column.sv", "rtl/rrb_pool_bus.sv", "rtl/rrb_axi_lite.sv", "rtl/rrb_csr.sv", "rtl/bitonto_rrb.sv", "tb/rrb_ref_model.sv", "tb/rrb_tb.sv"]
+plusargs = ["+test=two_port_replay +seed=1"]
+
 # Partition budgets, derived from the top's in the two SDC files
 [[timing.port]]
 name = ["ing_*"]

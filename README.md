@@ -141,6 +141,7 @@ review finding or a failing test in its commit message:
 | `603c480` | The descriptor unit takes no read on one macro while a read on the other waits behind a NAK read | `lossy_link` failed at both levels from cycle 10,641, where port 0 replayed frame 1506 with the length and byte count of frame 1507, because two descriptor reads finished in one cycle and one was lost. The same loss made its stale-NAK phase miss timeouts and stop on `a_no_overwrite` at 12,985 ns |
 | `aab024e` | The egress also holds a probe in the cycle of a rewind | With the fix above, `lossy_link` failed at cycle 11,104, where port 2 sent a probe taken in the NAK's own cycle ahead of the first replayed beat |
 | `e5f7ca4` | The ingress admits the next frame of a parity only when the descriptor queue holds room for every earlier write of that parity, queued or still in the ingress | In a variant of `lossy_link` with the stale-NAK phase right after the lossy traffic, a descriptor write of port 2 met a full queue at cycle 7,539, and the replays that followed had wrong lengths and byte counts |
+| `ef213fe` | `CATCH_LEAD` is 23 lines instead of 12, so that a replay starts a frame still arriving only with a lead that also covers the 11-cycle hold of the ingress rate limit | `two_port_replay` with seed 1 underran on port 1 at cycle 2,870, beat 22 of frame 1253, which the replay had started with 13 committed lines as ingress began that hold |
 
 ## Tools
 
