@@ -46,6 +46,80 @@ proc spread_cells {label cells x0 y0 x1 y1} {
   }
 }
 
+# Bit of the line that a return stage cell carries, -1 for the shared select buffers
+proc return_bit {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [regexp {(pair_return_data|out_data)\\?\[(\d+)\\?\]$} [$net getName] -> bus index]} {
+      return [expr {$index % 256}]
+    }
+  }
+  return -1
+}
+
+# Put each return cell at the mean height of the placed cells that drive or load it, and
+# spread the cells across the channel by their order in x
+proc place_return_stage {label cells x0 y0 x1 y1} {
+  global site_width row_height core kept
+  set count [llength $cells]
+  if {$count == 0} {
+    error "$label has no cells"
+  }
+  foreach inst $cells {
+    set member($inst) 1
+  }
+  set middle [expr {($y0 + $y1) / 2}]
+  foreach pass {0 1 2} {
+    foreach inst $cells {
+      if {[info exists height($inst)]} {
+        continue
+      }
+      set sum 0.0
+      set found 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          if {[info exists kept($neighbour)]} {
+            set sum [expr {$sum + [lindex [$neighbour getLocation] 1]}]
+            incr found
+          } elseif {$pass > 0 && [info exists member($neighbour)] && [info exists height($neighbour)]} {
+            set sum [expr {$sum + $height($neighbour)}]
+            incr found
+          }
+        }
+      }
+      if {$found > 0} {
+        set height($inst) [expr {$sum / $found}]
+      } elseif {$pass == 2} {
+        set height($inst) $middle
+      }
+    }
+  }
+  set by_x [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 0]}]]
+  set rank 0
+  set area 0.0
+  foreach item $by_x {
+    set inst [lindex $item 0]
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$x0 + int(($x1 - $x0 - $width) * ($rank + 0.5) / $count)}]
+    set y [expr {min(max(int($height($inst)), $y0), $y1 - $row_height)}]
+    set x [expr {$x - $x % $site_width}]
+    set y [expr {$y - ($y - [$core yMin]) % $row_height}]
+    $inst setLocation $x $y
+    set area [expr {$area + [master_area $inst]}]
+    incr rank
+  }
+  puts [format "%s: %d cells, %.0f um2 into %.1f x %.1f um" \
+    $label $count $area [microns [expr {$x1 - $x0}]] [microns [expr {$y1 - $y0}]]]
+}
+
 foreach pair {0 1 2 3} {
 
   # Find the channel between the pair's banks
@@ -114,16 +188,28 @@ foreach pair {0 1 2 3} {
     }
   }
 
-  # Sort the other standard cells by bank, the rest of the pair and the column
+  # Sort the other standard cells by bank, return stage, the rest of the pair and the column
+  # The odd bits of the read return run from channel to channel over the banks on M6, which
+  # the macros leave free, and the even bits stay in the band. With every bit in the band,
+  # the returns and the broadcasts took 2,080 of its 3,354 free tracks at a column boundary
+  # (run T12), while M6 over the banks kept 1,077 free tracks mostly unused.
   set bank_cells(west) {}
   set bank_cells(east) {}
   set band_cells {}
+  set return_cells {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [info exists kept($inst)]} {
       continue
     }
     set name [$inst getName]
-    if {[regexp "^u_pair$pair/(u_bank\\d+)/" $name -> bank]} {
+    if {[string match "u_pair$pair/u_return/*" $name]} {
+      set bit [return_bit $inst]
+      if {$bit >= 0 && $bit % 2 == 0} {
+        lappend band_cells $inst
+      } else {
+        lappend return_cells $inst
+      }
+    } elseif {[regexp "^u_pair$pair/(u_bank\\d+)/" $name -> bank]} {
       set side [expr {[string match "u_pair$pair/$bank/*" [$west getName]] ? "west" : "east"}]
       lappend bank_cells($side) $inst
     } elseif {[string match "u_pair$pair/*" $name] || [string match "u_pool_bus/u_column$pair/*" $name]} {
@@ -140,6 +226,10 @@ foreach pair {0 1 2 3} {
     [expr {[[$west getBBox] xMax] + $halo}] $bank_bottom $channel_middle [$core yMax]
   spread_cells "Pair $pair east read registers" $read_cells(east) \
     $channel_middle $bank_bottom [expr {[[$east getBBox] xMin] - $halo}] [$core yMax]
+
+  # Place the channel's return cells level with the read registers that feed them
+  place_return_stage "Pair $pair channel return" $return_cells \
+    [expr {[[$west getBBox] xMax] + $halo}] $bank_bottom [expr {[[$east getBBox] xMin] - $halo}] [$core yMax]
 
   # Spread each bank's cells under its own half of the pair, the column's over the whole band
   spread_cells "Pair $pair west bank" $bank_cells(west) \
