@@ -189,10 +189,11 @@ foreach pair {0 1 2 3} {
   }
 
   # Sort the other standard cells by bank, return stage, the rest of the pair and the column
-  # The odd bits of the read return run from channel to channel over the banks on M6, which
-  # the macros leave free, and the even bits stay in the band. With every bit in the band,
-  # the returns and the broadcasts took 2,080 of its 3,354 free tracks at a column boundary
-  # (run T12), while M6 over the banks kept 1,077 free tracks mostly unused.
+  # Three bits in four of the read return run from channel to channel over the banks on M6,
+  # which the macros leave free, and every fourth bit stays in the band. With every bit in
+  # the band, the returns and the broadcasts took 2,080 of its 3,354 free tracks at a column
+  # boundary (run T12), while M6 over the banks kept 1,077 free tracks mostly unused. With
+  # half the bits over the banks the band still overflowed at the feet of pair 1 (run T13).
   set bank_cells(west) {}
   set bank_cells(east) {}
   set band_cells {}
@@ -204,7 +205,7 @@ foreach pair {0 1 2 3} {
     set name [$inst getName]
     if {[string match "u_pair$pair/u_return/*" $name]} {
       set bit [return_bit $inst]
-      if {$bit >= 0 && $bit % 2 == 0} {
+      if {$bit >= 0 && $bit % 4 == 0} {
         lappend band_cells $inst
       } else {
         lappend return_cells $inst
