@@ -265,7 +265,9 @@ clock, hold, scan and pool layout, each with the run that found it.
        overflow at global route (run T6).
      - High
      - Write entries in the band under each pair (run T10). The band then
-       overflows by 8,091 at its column boundaries (run T11). Open.
+       overflows by 8,091 at its column boundaries (run T11). Three bits in
+       four of the read return pass over the banks on M6 instead, which
+       leaves 175 (run T14). Open.
      - Global route of the top
 
 Cases that held

@@ -690,6 +690,13 @@ meet in pair p. A return therefore crosses each column boundary once.
 The port's column registers (``u_pool_bus/u_column0`` to ``u_column3``)
 take the total from the pair above them.
 
+The return stage of every fourth bit (bits 0, 4, 8 and so on) is placed in
+the band, and that of the other bits in the pair's channel beside the read
+data registers, level with the registers that feed it. Those bits pass
+from channel to channel over the banks on M6, so a column boundary carries
+256 return bits in the band and 768 over the macro row. The write
+broadcasts stay in the band, where the write entries are.
+
 The buses alone are 4 x 268 + 4 x 257 = 2,100 wires (data, line and
 valid), and each crosses the die's centre line. Horizontal tracks come
 from M2, M4 and M6 in the band and from M6 over the macro row, since the

@@ -10,6 +10,10 @@ placement, and ``make runs-pictures`` reduces them with ImageMagick. The
 placement pictures of ``rrb_port`` and ``bitonto_rrb`` come from runs P13
 and T11, and ``make final-pictures`` draws the routed levels, here of runs P15 and
 T4 (the partition's from ``flow/image.tcl`` alone, as P15 has no routed top).
+The overflow maps of runs T12 and T14 are drawn by
+``scripts/overflow_map.tcl`` from a global route database and its
+congestion report (``LEVEL=bitonto_rrb BUILD_DIR=build/bitonto_rrb openroad
+-exit scripts/overflow_map.tcl``, with ``MAP_PICTURE`` naming the output).
 
 ``signoff.csv`` holds the main figures of each level's last recorded whole
 sign-off, which the record check compares against. It is written by
@@ -403,3 +407,25 @@ routing exist.
      - not run
      - 141,536 (die)
      - `t11_top_integrated <t11_top_integrated.rst>`_
+   * - T13
+     - bitonto_rrb
+     - global route
+     - -789.5 (global route, before repair)
+     - -78,756
+     - +4.2 (global route)
+     - 16,602 / 1,104
+     - 329
+     - not run
+     - 141,536 (die)
+     - `t13_top_return_over_banks <t13_top_return_over_banks.rst>`_
+   * - T14
+     - bitonto_rrb
+     - global route
+     - -955.2 (global route, before repair)
+     - -72,503
+     - +9.4 (global route)
+     - 16,596 / 1,388
+     - 175
+     - not run
+     - 141,536 (die)
+     - `t13_top_return_over_banks <t13_top_return_over_banks.rst>`_

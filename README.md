@@ -21,17 +21,20 @@ and flow of this commit. The partition routes to zero markers in eight
 passes, and its whole `signoff` run passes 24 checks, among them routing,
 DRC, LVS, the RTL comparison and gate-level simulation (run P15). It stays
 open on timing (setup -33.1 ps at SS), clock slew and port skew, pin slew,
-and an IR drop of 0.412% against 0.4%. The top overflows at global route
-(runs T11 and T12), so its layout, deck and timing checks stay open.
+and an IR drop of 0.412% against 0.4%. The top still overflows at global route,
+by 175 with most of the read return over the banks (run T14), so its
+layout, deck and timing checks stay open.
 The figures below come from the runs they name, and the commits of those
 runs are given under Targets and results.
 
 ## Targets and results
 
-Run P15 ran on the RTL and flow of commit `038747f`, the last commit to
-change `rtl/`, `flow/`, `constraints/`, `tb/` or `signoff/`; the commits
-after it change documents and records only. Run T12 ran on that commit
-too, with the clock-tree views of P15. Run T11 ran on commit
+Run P15 ran on the RTL and flow of commit `038747f`. Later commits change
+documents and records, and for the top only the placement of the read
+return stage in `flow/pair_channels.tcl`. Run T12 ran on that commit
+too, with the clock-tree views of P15. Runs T13 and T14 reuse T12's
+synthesis, floorplan and power grid and rerun placement to global route
+with the return stage placement of commits `1da7e66` and `fe112c3`. Run T11 ran on commit
 `cc4026f`, with partition views of run P12, whose netlist had lost the
 ingress unit's clock gates (fixed in commit `c33ee29`). Runs P6
 and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
@@ -63,7 +66,7 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | Regional gate outputs within 40 ps | 40 ps | 282.1 to 310.2 ps at SS, 28.1 ps apart | C1 |
 | cfg_clk and receive clock insertion | 710 ps, 350 ps | 552.3 ps; 293.0 ps at most | C1 |
 | Hold buffers after the tree, func / shift | | 2,623 / 391 (rrb_port); 18,244 / 1,604 (bitonto_rrb) | P15, T11 |
-| Global route overflow | 0 | 0 (rrb_port); 6,951 (bitonto_rrb) on P15's views, 8,091 on P12's, 802 with the write entries in the pair channels | P15, T12, T11, T6 |
+| Global route overflow | 0 | 0 (rrb_port); 175 (bitonto_rrb) with three return bits in four over the banks, 329 with half, 6,951 with all in the band | P15, T14, T13, T12 |
 | Detailed route violations | 0 | 0 after 8 passes in 37.5 minutes (rrb_port); last top route 66,495 | P15; T4 |
 | Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; 0.412% in rrb_port at the free clock branch's stacked delay buffers (fails) | IR1, T4, P15 |
 | Idle to full-load standard-cell power | 18% | 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW); not measured on the current RTL | T4 |
@@ -89,12 +92,12 @@ on its floorplan grid).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top does not route. With the write entries in the band (T10, T11)
-  global route overflows by 8,091 to 9,768 at the column boundaries,
-  where the broadcasts, the read-return chains and the entries share the
-  band's horizontal layers; with them in the pair channels (T6) it
-  overflows by 802 at the channel feet. The pool's structure needs a
-  change that takes wires off the band, which has not been made.
+- The top does not route yet. With the whole read return in the band,
+  global route overflowed by 6,951 to 9,768 at the column boundaries
+  (T10 to T12). With three bits in four of the return passing over the
+  banks on M6 it overflows by 175 (T14), in small spots at the edges of
+  the pair channels. The write broadcasts are now the band's largest load,
+  about 1,100 nets at each column boundary.
 - In `shift` the top's setup misses by 275.5 ps after its shift hold
   repair (T11), which put 1,604 buffers on the chains.
 - The top's worst setup paths at global route (T11) are a lockup latch
