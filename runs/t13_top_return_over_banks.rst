@@ -84,11 +84,11 @@ those that a grid strap or a macro covers at that line.
      - 540
 
 Boundaries 2 and 3 read alike (T12: 2,025 and 2,034 nets in the band; T13:
-1,811 and 1,760). Over the banks, M6 carried 52 to 468 nets in T12, against
-its 1,077 free tracks. Two thirds of the overflow lay in the band and at
-the foot of the macro row beside pairs 1 and 3, and the nets named there
-were mostly return chain bits (``pair_return_data``) and their repair
-buffers:
+1,811 and 1,760). Over the banks, M6 carried 52 to 470 nets in T12, against
+its 1,077 free tracks. About 5,100 of the 6,951 lay in the band and the
+lower macro row next to boundaries 1 and 3 (beside the west bank of pair 1
+and the east bank of pair 2), and the nets named there were mostly return
+chain bits (``pair_return_data``) and their repair buffers:
 
 .. code-block:: text
 
@@ -228,10 +228,11 @@ into the partitions make up most of the rest:
      - -25.3 ns / -137.9 ps
    * - Register bus into ports 2 and 3, TNS
      - -1.8 ns
-     - -0.7 ns The worst
-return path runs from pair 0 to column 3 through the stages of pairs 1 to
-3, whose AO221x1 cells each drive about 130 um over the banks, where no
-buffer can stand:
+     - -0.7 ns
+
+The worst return path of T13 runs from pair 0 to column 3 through the
+stages of pairs 1 to 3, whose AO221x1 cells each drive about 130 um over
+the banks, where no buffer can stand:
 
 .. code-block:: text
 
