@@ -3,8 +3,8 @@
 # Global placement pulls the outer pairs' cells toward the die centre, where the four write
 # broadcasts meet, and fences around the channels made it diverge. Move each pair's cells,
 # with its banks' write entries and write muxes, into the band below the pair instead, beside
-# the column's read return stage and pool registers. The broadcasts then stay in the band,
-# and only each bank's own write data, address and read data climb the channel. Cells are
+# the column's pool registers. The broadcasts then stay in the band, and only each bank's
+# own write data, address and read data climb the channel. Cells are
 # spread by their rank in x and y, so that an area fills evenly and the cells keep their
 # order from global placement. The detailed placer then legalizes them.
 set block [ord::get_db_block]
