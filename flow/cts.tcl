@@ -56,7 +56,9 @@ if {[info exists regional_gate]} {
   set y [expr {[$core yMax] - $row_height}]
   $gate setLocation [expr {$x - ($x - [$core xMin]) % $site_width}] $y
   $gate setPlacementStatus PLACED
-  set x [expr {$x + [[$gate getMaster] getWidth]}]
+  # Stand the free branch's buffer 6 um from the gate, since the two together made the
+  # static drop in the core's corner (0.400% against 0.4% in run P18)
+  set x [expr {$x + [[$gate getMaster] getWidth] + 6 * [$block getDbUnitsPerMicron]}]
 
   # Move the free registers and gates behind a buffer beside the gate, so that the
   # pin's own net holds only the two
@@ -256,7 +258,24 @@ foreach item $macro_clocks {
     $buffer setPlacementStatus PLACED
     $pin connect $net
   } else {
-    $pin connect $best
+    # Give the macro a buffer of its own beside the leaf's buffer, so that its 25 fF pin
+    # does not load the leaf. Two macro pins on one leaf of seven registers left 79 ps of
+    # clock slew at SS there (run P18).
+    set leaf_driver ""
+    foreach iterm [$best getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_driver [$iterm getInst]
+      }
+    }
+    set name clock_macro_[string map {/ _ . _ \\ {} [ _ ] _} [$inst getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $pin connect $net
   }
   puts [format "Macro %s clocked from %s, driver %.1f um away" [$inst getName] [$best getName] [microns $best_distance]]
 }
