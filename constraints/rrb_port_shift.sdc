@@ -55,8 +55,9 @@ set_output_delay {*}$scan_outside -min 0 [get_ports {scan_out[0]}]
 # captures SI while SE is 1), so no flop captures its D input and a hold check at D guards
 # nothing. Both clock pins carry scan_clk here, and without the cut the receive FIFO words
 # and the register bus inputs drew hold repair and misses on paths that shift never uses
-# (runs P15 and P17). The scan inputs keep their hold checks, setup stays timed over the
-# scan period, and the scan shift through every chain shows each flop taking SI.
+# (runs P15 and P17). The cut starts at registers, since sign-off wants every timed input
+# pin held, and the scan inputs keep their hold checks. Setup stays timed over the scan
+# period, and the scan shift through every chain shows each flop taking SI.
 set scan_data_pins {}
 foreach pin [get_fanout -from [get_ports {core_clk rx_clk}] -endpoints_only -flat] {
   set cell [get_cells -of_objects $pin]
@@ -65,5 +66,5 @@ foreach pin [get_fanout -from [get_ports {core_clk rx_clk}] -endpoints_only -fla
   }
 }
 if {[llength $scan_data_pins] > 0} {
-  set_false_path -hold -to $scan_data_pins
+  set_false_path -hold -from [all_registers] -to $scan_data_pins
 }

@@ -280,7 +280,7 @@ if {$mode eq "shift"} {
     if {[llength $scan_data_pins] == 0} {
       stop "cannot find the scan flops of $partition"
     }
-    set_false_path -hold -to $scan_data_pins
+    set_false_path -hold -from [all_registers] -to $scan_data_pins
     note [format "Shift data pins of %s: %d scan flops" $partition [llength $scan_data_pins]]
   }
 }
