@@ -93,8 +93,11 @@ package rrb_ref_pkg;
     int port;
     longint event_lo[$];
     longint event_hi[$];
+    longint maybe_lo[$];
+    longint maybe_hi[$];
     longint retired;
     bit loose;
+    bit extra_taken;
 
     function new(string name, int port);
       this.name = name;
@@ -105,6 +108,8 @@ package rrb_ref_pkg;
     function void clear();
       event_lo.delete();
       event_hi.delete();
+      maybe_lo.delete();
+      maybe_hi.delete();
       retired = 0;
       loose = 0;
     endfunction
@@ -114,13 +119,21 @@ package rrb_ref_pkg;
       event_hi.push_back(hi);
     endfunction
 
-    // Check a value captured between the address and the response
+    // An event that the pins cannot confirm, such as a timeout overtaken by a NAK
+    function void add_maybe(longint lo, longint hi);
+      maybe_lo.push_back(lo);
+      maybe_hi.push_back(hi);
+    endfunction
+
+    // Check a value captured between the address and the response. Extra allows one more
+    // event that the model has not seen yet, and extra_taken tells whether the read took it.
     function void check_read(longint t_address, longint t_response, longint unsigned value,
-                             bit clears, int width);
+                             bit clears, int width, int extra = 0);
       longint unsigned must;
       longint unsigned may;
       longint unsigned mask;
       longint unsigned taken;
+      longint unsigned doubtful;
       mask = (width >= 64) ? '1 : ((64'd1 << width) - 1);
       must = retired;
       may = retired;
@@ -128,7 +141,38 @@ package rrb_ref_pkg;
         if (event_hi[i] < t_address) must++;
         if (event_lo[i] <= t_response) may++;
       end
-      if (clears && loose) begin
+      doubtful = extra;
+      foreach (maybe_lo[i]) if (maybe_lo[i] <= t_response) doubtful++;
+      extra_taken = 0;
+      if (clears && doubtful > 0) begin
+        if (value < must || value > may + doubtful)
+          fail(port, $sformatf("%s read %0d, expected %0d to %0d", name, value, must, may + doubtful));
+        taken = (value > may + doubtful) ? may + doubtful : value;
+        if (taken < must) taken = must;
+
+        // Take the events that the model has seen first, then the doubtful ones
+        for (longint unsigned i = 0; i < taken && i < may; i++) begin
+          void'(event_lo.pop_front());
+          void'(event_hi.pop_front());
+        end
+        for (longint unsigned i = may; i < taken; i++) begin
+          if (maybe_lo.size() > 0 && maybe_lo[0] <= t_response) begin
+            void'(maybe_lo.pop_front());
+            void'(maybe_hi.pop_front());
+          end else begin
+            extra_taken = 1;
+          end
+        end
+
+        // A value that either kind explains leaves the next read open below
+        if (taken > must && taken <= may) loose = 1;
+        for (int i = maybe_lo.size() - 1; i >= 0; i--) begin
+          if (maybe_hi[i] < t_address) begin
+            maybe_lo.delete(i);
+            maybe_hi.delete(i);
+          end
+        end
+      end else if (clears && loose) begin
         bit ambiguous;
         if (value > may)
           fail(port, $sformatf("%s read %0d, expected at most %0d", name, value, may));
@@ -621,6 +665,7 @@ package rrb_ref_pkg;
     int ref_rtt_hi;
     longint t_unacked_since;
     int timeouts_seen;
+    bit timeout_read_ahead;
 
     // Round trip and probe timer
     int rtt_lo;
@@ -647,6 +692,8 @@ package rrb_ref_pkg;
     longint start_hi;
     bit start_window_known;
     bit start_late_reported;
+    bit probe_behind_ok;
+    longint probe_behind_move;
 
     // Replay mode as far as the pins show it
     bit replay_active;
@@ -804,6 +851,7 @@ package rrb_ref_pkg;
       ref_rtt_lo = rtt_lo;
       ref_rtt_hi = rtt_hi;
       t_unacked_since = core_cycle;
+      timeout_read_ahead = 0;
       naks.clear();
       rx_errors.clear();
       timeouts.clear();
@@ -1139,13 +1187,14 @@ package rrb_ref_pkg;
       s = word[11:0];
       case (word[63:60])
         RX_ACK, RX_NAK: begin
-          if (link != LINK_UP || stop_pending) return;
+          if (link != LINK_UP) return;
           distance = longint'(12'(s - seq_of(ack_index)));
           span = next_index - ack_index;
           if (word[63:60] == RX_ACK ? (distance >= span) : (distance > span)) begin
             rx_errors.add(core_cycle, core_cycle + EVENT_LATENCY);
             return;
           end
+          note_hidden_timeout();
           if (word[63:60] == RX_ACK) acknowledge(ack_index + distance + 1);
           else begin
             acknowledge(ack_index + distance);
@@ -1238,6 +1287,8 @@ package rrb_ref_pkg;
       replay_active = 1;
       replay_maybe_over = 0;
       rewind_cycle = core_cycle;
+      probe_behind_ok = pres_valid && !pres_probe;
+      probe_behind_move = -1;
 
       // The 13-cycle bound holds only for a frame already in the pool
       meas_active = 0;
@@ -1263,6 +1314,22 @@ package rrb_ref_pkg;
       return core_cycle >= t_ref_lo + timeout_lo();
     endfunction
 
+    // The port counts a timeout when it fires, and the pins show it only at the abort or the
+    // first replayed beat that follows. A read of TIMEOUTS in between may already hold it.
+    function void check_timeouts(longint t_address, longint t_response, longint unsigned value);
+      int extra;
+      extra = (timeout_possible() && !timeout_read_ahead) ? 1 : 0;
+      timeouts.check_read(t_address, t_response, value, 1, 32, extra);
+      if (timeouts.extra_taken) timeout_read_ahead = 1;
+    endfunction
+
+    // An ACK or NAK that counts can overtake a timeout that has fired but not yet shown
+    function void note_hidden_timeout();
+      if (!timeout_possible()) return;
+      if (timeout_read_ahead) timeout_read_ahead = 0;
+      else timeouts.add_maybe(t_ref_lo + timeout_lo(), core_cycle + EVENT_LATENCY);
+    endfunction
+
     function longint timeout_due();
       longint start;
       start = (t_ref_hi > t_unacked_since) ? t_ref_hi : t_unacked_since;
@@ -1273,7 +1340,8 @@ package rrb_ref_pkg;
       longint fire_lo;
       fire_lo = t_ref_lo + timeout_lo();
       if (fire_lo < fire_hi - 2 * NAK_REPLAY_LIMIT) fire_lo = fire_hi - 2 * NAK_REPLAY_LIMIT;
-      timeouts.add(fire_lo, fire_hi + EVENT_LATENCY);
+      if (timeout_read_ahead) timeout_read_ahead = 0;
+      else timeouts.add(fire_lo, fire_hi + EVENT_LATENCY);
       timeouts_seen++;
       t_ref_lo = fire_lo;
       t_ref_hi = fire_hi;
@@ -1374,6 +1442,10 @@ package rrb_ref_pkg;
         return;
       end
       egress_beats++;
+      if (!probe && probe_behind_ok) begin
+        if (probe_behind_move < 0) probe_behind_move = core_cycle;
+        else probe_behind_ok = 0;
+      end
       if (probe) egress_probe(data, sof, eof, abort_flag, ts);
       else egress_frame_beat(data, sof, eof, bytes, seq, abort_flag);
       check_overdue_timeout();
@@ -1400,8 +1472,11 @@ package rrb_ref_pkg;
            shown_probe_first > start_hi + probe_interval + 12))
         fail(port, $sformatf("first link-start probe %0d cycles after the enable, interval %0d",
                              shown_probe_first - start_lo, probe_interval));
-      if (rw_pending && shown_probe_first > rewind_cycle + 1)
+      // A probe may still leave if it was taken in the NAK's cycle behind the beat then stalled
+      if (rw_pending && shown_probe_first > rewind_cycle + 1 &&
+          !(probe_behind_ok && shown_probe_first == probe_behind_move + 1))
         fail(port, "probe ahead of the first replayed beat");
+      probe_behind_ok = 0;
 
       // Timestamps follow the core cycles while the port stays enabled
       delta = longint'(16'(shown_probe_first - 1 - ts));

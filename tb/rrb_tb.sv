@@ -767,7 +767,7 @@ module rrb_tb;
       SEQ: m.check_seq(t_address, t_response, data);
       FRAMES: m.frames_counter.check_read(t_address, t_response, data, 0, 32);
       NAKS: m.naks.check_read(t_address, t_response, data, 1, 32);
-      TIMEOUTS: m.timeouts.check_read(t_address, t_response, data, 1, 32);
+      TIMEOUTS: m.check_timeouts(t_address, t_response, data);
       REPLAYS: m.check_replays(t_address, t_response, data);
       RX_ERRORS: m.rx_errors.check_read(t_address, t_response, data, 1, 32);
       RX_DROPPED: begin
@@ -1831,6 +1831,14 @@ module rrb_tb;
     read_counters(4'hF);
   endtask
 
+  // Every unacknowledged frame of the port is complete and at most this long
+  function automatic bit short_frames_only(int p, int lines);
+    if (model[p].ingress_open) return 0;
+    for (longint i = model[p].ack_index; i < model[p].next_index; i++)
+      if (model[p].frames.exists(i) && model[p].frames[i].beats.size() > lines) return 0;
+    return 1;
+  endfunction
+
   // Long round trip with a 9600-byte MTU
   task automatic test_long_link();
     bit [31:0] data;
@@ -1860,9 +1868,25 @@ module rrb_tb;
     source[1].min_lines = 8;
     source[1].max_lines = 8;
     core_wait(400);
+
+    // Wait for the ACKs of the long frames, which would otherwise fill port 0's window first
+    begin
+      longint start;
+      start = core_cycle;
+      while (!short_frames_only(0, 1) && core_cycle < start + 4000) core_wait(1);
+      if (!short_frames_only(0, 1)) fail(0, "long frames still unacknowledged before the descriptor limit test");
+    end
     far_end[0].answer_frames = 0;
     far_end[1].answer_frames = 0;
     core_wait(1200);
+
+    // ACKs still on the link can free descriptors for another round trip
+    begin
+      longint start;
+      start = core_cycle;
+      while (model[0].next_index - model[0].ack_index < DESCRIPTORS && core_cycle < start + 1500) core_wait(1);
+    end
+    core_wait(100);
     reg_read(port_reg(0, SEQ), data);
     if (model[0].next_index - model[0].ack_index != DESCRIPTORS)
       fail(0, $sformatf("%0d frames unacknowledged, expected the descriptor limit of %0d",
