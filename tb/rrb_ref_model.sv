@@ -1187,6 +1187,9 @@ package rrb_ref_pkg;
       s = word[11:0];
       case (word[63:60])
         RX_ACK, RX_NAK: begin
+          // The port may still be running to its frame boundary in the cycles after the model stops it
+          if (link == LINK_OFF && core_cycle <= stop_cycle + 4 && word[63:60] == RX_NAK)
+            naks.add_maybe(core_cycle, core_cycle + EVENT_LATENCY);
           if (link != LINK_UP) return;
           distance = longint'(12'(s - seq_of(ack_index)));
           span = next_index - ack_index;
@@ -1719,7 +1722,8 @@ package rrb_ref_pkg;
         fail(port, "frame at egress while the link is not up");
         return null;
       end
-      if (rw_pending && seq == seq_of(rw_index)) begin
+      // A first beat in the cycles right after the NAK still belongs to the replay before it
+      if (rw_pending && seq == seq_of(rw_index) && core_cycle > rewind_cycle + 4) begin
         index = rw_index;
         rw_pending = 0;
         rw_prev_valid = 0;
