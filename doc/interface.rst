@@ -292,7 +292,10 @@ stop, so only the difference between two timestamps sent while the port
 stays enabled is defined, and it equals the core cycles between them. A
 probe is sent every ``PROBE_INTERVAL`` core cycles, at the next frame
 boundary, during a replay too (but never ahead of the first replayed beat
-after a rewind). A disabled port sends no probes. An echo whose
+after a rewind). A probe that the port took by the cycle in which the NAK
+leaves the receive crossing (C3, below) is the one exception. It leaves at
+once, or, when a beat was waiting at the pins in that cycle, right after
+that beat moves. A disabled port sends no probes. An echo whose
 timestamp is T gives the sample ``(timer - T) mod 65536`` cycles, read on
 the cycle the echo leaves the receive crossing. The filtered round trip
 ``rtt`` takes the first sample after link start as it is; after that a
@@ -472,7 +475,9 @@ the block does not check this.
 Clearing ``CTRL.enable`` or ``GLOBAL_CTRL.enable`` stops the port at the
 next ingress frame boundary: ingress is held off, an open egress frame is
 aborted, every unacknowledged frame is dropped and the port returns to the
-disabled state. Counters and settings are kept.
+disabled state. Until that boundary the port runs as before, so ACKs, NAKs
+and replay timeouts still act and are counted. Counters and settings are
+kept.
 
 AXI4-Lite
 ~~~~~~~~~

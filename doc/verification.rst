@@ -302,6 +302,88 @@ stuck at 0 is caught by ``lossy_link`` with seed 1, 2 or 6, and
 seed 8. Those runs pass without a mutant, but their seeds are not in the
 run list.
 
+Seeds outside the run list
+--------------------------
+
+Seven seeds outside the run list failed on the RTL of commit ``038747f``.
+Each was traced from its log and waveform. One was a fault of the RTL,
+which is fixed, and the other six were races in the reference model or a
+stimulus that did not reach its goal. None of the fixes loosens a rule of
+Interface. Where Interface was silent, the rule is now written there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What was seen and its cause
+     - Fix
+   * - ``two_port_replay`` seed 1
+     - Port 1 underran at cycle 2,870, beat 22 of frame 1253. The replay
+       started the frame at cycle 2,837 with 13 committed lines, just as
+       the ingress rate limit began to hold ingress for 11 cycles after a
+       burst of 25 beats, and the MAC took a beat every cycle. The lead of
+       12 lines did not count that hold.
+     - RTL, commit ``ef213fe``: ``CATCH_LEAD`` is 23 lines (Specification,
+       Frames still arriving). The reference model checks the same figure,
+       and the seed runs as an extra bench at both levels.
+   * - ``lossy_link`` seeds 5, 7 and 33
+     - A ``TIMEOUTS`` read reached the port between the timeout (cycle
+       3,397 of seed 5, port 2) and its first replayed beat ten cycles
+       later, so it held the timeout, and the next read held one less. The
+       reference model learns of a timeout only at egress.
+     - Reference model: a read in that span may hold the timeout, and an
+       ACK or NAK that overtakes a fired timeout leaves it as a possible
+       event.
+   * - ``csr_access`` seed 12
+     - A NAK arrived at cycle 7,007, after ``GLOBAL_CTRL`` was cleared and
+       before port 3 reached its frame boundary. The port counted it in
+       ``NAKS``, and the reference model discarded it.
+     - Reference model and Interface (Registers): ACKs, NAKs and timeouts
+       act and count until the port stops at the frame boundary.
+   * - ``csr_access`` seed 1
+     - Port 1 took a probe at cycle 6,412, the cycle in which a NAK left the
+       receive crossing, into the egress skid register behind a last beat
+       that ``egr_ready`` held. The probe left right after that beat, one
+       cycle later than the reference model allowed.
+     - Reference model and Interface (Round trip, window and timeout): a
+       probe taken by that cycle leaves at once or right after the beat
+       that waited at the pins.
+   * - ``long_link`` seed 3
+     - Port 0 stopped admission at 334 unacknowledged frames because the
+       lines of the 300-line frames sent before the switch to one-line
+       frames still filled its window.
+     - Testbench: the descriptor limit test starts only when every
+       unacknowledged frame is short, and waits for ACKs still on the link.
+
+The wider sweep ran seeds 1 to 40 of every run, 480 runs, two at a time,
+with ``verilator`` on the testbench of commit ``2377fb7`` and the RTL of
+commit ``ef213fe``. It found two more races of the reference model, now
+fixed (``catch_up`` seed 14, where the first beat of the NAKed frame in the
+cycle after the NAK still belonged to the replay before it, and
+``csr_access`` seed 28, a NAK in the cycles after the reference model had
+stopped a disabled port). These runs still fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and seeds
+     - Result
+     - Status
+   * - ``workload`` seeds 13, 17, 24, 30, 31, 32, 34, 35 and 40
+     - ``line_rate_permille`` of 998 or 999, on the replay side of one
+       port (2,495 of 2,500 lines on port 1 of seed 13)
+     - Each passes with a lead of 12 lines. A replay that reaches a frame
+       still arriving now waits for 23 committed lines, and the egress is
+       idle for a few offered cycles. Not yet traced further. The run list's
+       ``workload`` seed 1 measures 1000.
+   * - ``two_port_replay`` seeds 3, 14 and 16
+     - ``the ACK covered no frame that the replay had still to send``
+     - The stimulus of the second phase misses its goal. Each passes with a
+       lead of 12 lines. Not traced.
+   * - ``reset_cfg`` seed 17
+     - ``frame 3392 at egress, expected 3400`` on port 2
+     - Passes with a lead of 12 lines. Not traced.
+
 Other known weaknesses
 ----------------------
 
@@ -321,15 +403,9 @@ Other known weaknesses
   on this RTL. This was seen with a temporary variant of ``reset_rx``
   that placed one word on each of the first six edges after port 1's
   release.
-* Seeds outside the run list fail on this RTL, and none of them has been
-  traced to its cause but the last. They are ``csr_access`` seed 1 (a
-  probe behind a stalled egress register), ``csr_access`` seed 12 (the
-  NAKS count is one off), ``two_port_replay`` seed 1 (an egress underrun),
-  ``long_link`` seed 3 (the descriptor limit is not reached) and
-  ``lossy_link`` seeds 5, 7 and 33 (TIMEOUTS reads one more than the
-  reference model). On seed 33 the timeout is counted 13 cycles before the
-  first replayed beat, and the reference model learns of a timeout only at
-  egress, so that one looks like a race in the testbench.
+* The seed sweep below still fails 13 of 480 runs on the RTL of commit
+  ``ef213fe``, and the changed lead is the cause of some of them. They are
+  listed there.
 * The descriptor table of the Specification (Pool and descriptors) gives
   the first line in bits 10:0, the line count in 19:11 and the byte count
   in 24:20. The ingress writes a 12-bit start line with its lap bit in
