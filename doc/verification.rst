@@ -394,8 +394,14 @@ at the pins as above, the ``op_write`` constant in ``take_write``, and one
 new one: ``~incoming`` stuck at 0 in ``empty`` (``rrb_port_desc.sv``),
 which reports a descriptor queue as empty while a write arrives. It still
 needs a test. ``buffer_sof`` stuck at 0 in ``head_lead`` is no longer a
-survivor at this level. The top's mutant check has not been run on this
-RTL.
+survivor at this level. At the top, ``signoff run
+signoff/bitonto_rrb.toml --only design,bench,coverage,mutants -j 4`` on the
+testbench of commit ``4f8e19b`` passes its 20 runs, covers 98.5% of lines
+and 97.6% of branches, and catches 26 of 30 mutants over all modules (26 by
+the design's own runs) and 18 of 20 in control logic. Its survivors are the
+``write_q`` accept condition, the receive reset synchronizer's first stage,
+``busy`` stuck at 1, ``buffer_sof`` stuck at 0 in ``head_lead`` of port 3,
+``!free_valid`` in ``free_beat`` and the reset value of ``settle``.
 
 Other known weaknesses
 ----------------------
