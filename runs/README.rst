@@ -451,3 +451,14 @@ routing exist.
      - not run
      - 141,536 (die)
      - `t13_top_return_over_banks <t13_top_return_over_banks.rst>`_
+   * - T15
+     - bitonto_rrb
+     - global route
+     - -438.1 (global route, before repair)
+     - -447,382
+     - -76.9 (global route)
+     - 19,031 / 5,475
+     - 398
+     - not run
+     - 141,536 (die)
+     - `t13_top_return_over_banks <t13_top_return_over_banks.rst>`_

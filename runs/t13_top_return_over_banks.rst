@@ -160,7 +160,7 @@ Results
    * - Hold buffers after the tree, func / shift
      - 17,047 / 1,682
      - 16,602 / 1,104
-     - +9.4 psBUF
+     - 16,596 / 1,388
 
 Run T13 leaves its overflow at the feet of pair 1's channel, in the band
 under the west bank (x = 160 to 180 um) and on both sides of the channel
@@ -247,10 +247,65 @@ the banks, where no buffer can stand:
 The flow's setup repair at global route, which would size these stages,
 was not run, since the runs stop after global route.
 
+Run T15: a strip beside the pin edges
+-------------------------------------
+
+In T14's placed database, 1,771 wire repair buffers of the return chains
+stand in the macro row. Repair puts them over the banks, and legalization
+moves 467 of them into a column just outside a bank's halo on its pin
+edge (167 at x = 318.3 um, 129 at x = 234.0 um). 123 of T14's 169
+reported overflow lay within 6 um of such a column. Run T15 blocked
+placement in a 4 um strip beside each bank's pin edge over the macro row
+(around the tap cells, since a blockage over a tap cell failed the first
+try at the placement check), so that the columns formed 4 um further in.
+They did (154 buffers at x = 322.2 um, 128 at x = 230.1 um), but the
+overflow did not fall.
+
+Run T15 also took the clock-tree stage as it now stands (repair in a
+session of its own, SLVT clock gates, scan input buffers), which T14 did
+not have. To separate the two, the unrepaired trees of T14 and T15 were
+also routed globally on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T14
+     - T15
+   * - Overflow, unrepaired tree (M2 / M4 / M6, total)
+     - 52 / 90 / 70, 218
+     - 61 / 81 / 72, 221
+   * - Overflow, whole stage (M2 / M4 / M6, total)
+     - 28 / 67 / 74, 175
+     - 96 / 160 / 129, 398
+   * - Overflow markers, whole stage
+     - 146
+     - 326
+   * - Placement stage, setup after repair, worst / total
+     - -201.9 / -47,069 ps
+     - -201.9 / -41,182 ps
+   * - Setup at global route before repair, worst / total
+     - -955.2 / -72,503 ps
+     - -438.1 / -447,382 ps
+   * - Hold at global route
+     - +9.4 ps
+     - -76.9 ps
+   * - Hold buffers after the tree, func / shift
+     - 16,596 / 1,388
+     - 19,031 / 5,475
+
+The strip gains nothing on the same tree (221 against 218), so it was not
+kept and ``flow/pair_channels.tcl`` is as in T14. The rise to 398 comes
+with the present clock-tree stage, which found 6,528 hold endpoints
+against T14's 3,887 and inserted 2,435 more functional and 4,087 more
+shift hold buffers. That stage, not the return placement, now has to be
+looked at before the next overflow experiment. The congestion report of
+T15 was not mapped or sorted by net group.
+
 What was not done
 -----------------
 
-No detailed route, sign-off or flat timing was run on T13 or T14, and the
+No detailed route, sign-off or flat timing was run on T13, T14 or T15, and the
 timing repair at global route was not run. The IR drop of the top's grid
 is unchanged, as the grid is. The counts of crossing nets come from a
 reading of the route guides that is not part of the flow. The overflow
