@@ -429,6 +429,28 @@ routing exist.
      - 0
      - 12,698 (outline)
      - `p16_port_clock_corners <p16_port_clock_corners.rst>`_
+   * - P18
+     - rrb_port
+     - GDS, partial sign-off
+     - -9.2 (sign-off)
+     -
+     - -6.2
+     - 1,639 / 0
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p16_port_clock_corners <p16_port_clock_corners.rst>`_
+   * - P20
+     - rrb_port
+     - GDS and whole sign-off
+     - +3.2 (sign-off)
+     - 0
+     - -9.4
+     - not read / 0
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p16_port_clock_corners <p16_port_clock_corners.rst>`_
    * - T13
      - bitonto_rrb
      - global route

@@ -185,3 +185,57 @@ selects in shift mode.
 The static drop passes with 0.01 points to spare. It sits at the free
 branch's BUFx12f beside the clock pin in the core's corner, the part of
 the grid farthest from the supply pins, and has not been moved.
+
+P18 to P20
+----------
+
+P18 is P17 with the shift hold cut at every scan flop's D pin and 15 ps
+margins in the route stage's repair. Its sign-off (``slack``, ``clocks``,
+``ir`` and ``electrical`` only) read setup -9.2 ps, hold -6.2 ps at FF on
+the ingress inputs, a static drop of 0.40029% at ``clock_free`` and clock
+slew of 62.7 ps at TT. The slew sat on a leaf that also drove both
+descriptor macros' 25 fF clock pins (79 ps at SS). Each macro pin now has
+a buffer of its own beside its leaf's, and the free branch's buffer stands
+6 um from the gate.
+
+P19 is the flow of P18 on the RTL with ``CATCH_LEAD`` at 23 lines, built
+from synthesis (35,239 cells). P20 is P19's placement with the macro
+buffers and the moved free buffer, from the clock tree on. The repair on
+global-route parasitics reached +1.4 ps of setup and +12.7 ps of hold.
+P20's whole sign-off (``signoff run --record``) passes 26 checks and
+meets setup at every corner (+3.2 ps):
+
+.. code-block:: text
+
+   hold/func/FF  -0.006532 ns, ing_data[253] to u_ingress/beat_data[253]_reg/D; 62 endpoints
+   hold/shift/FF -0.009412 ns, ing_data[253] to u_ingress/beat_data[253]_reg/D; 110 endpoints
+   port_skew/func/SS/core_clk 0.046904 ns (at most 0.044444), u_csr/offset[1]_reg/CLK; 23 of 1847 over
+
+The first form of the D-pin cut also cut hold at the inputs, which the
+early sign-off rejects (``constrained``: 590 ports timed for setup with
+hold cut). The cut now starts at registers. P20 was built with the first
+form, so its shift hold repair left the inputs alone, and its sign-off
+ran with the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P17
+     - P20
+   * - Hold buffers after the tree, func / shift
+     - 1,639 / 362
+     - not read / 0
+   * - Setup at SS, sign-off
+     - -13.9 ps (17 endpoints)
+     - +3.2 ps
+   * - Hold, sign-off
+     - -4.8 ps (FF)
+     - -9.4 ps (FF, shift)
+   * - Port skew, worst corner
+     - 34.8 ps (SS)
+     - 46.9 ps (SS)
+
+The scan shift through all four chains of P17's final netlist passes
+(``scripts/scan_shift.sh``), which shows every scan flop taking SI while
+``scan_en`` is high. It was not rerun on P20.

@@ -17,11 +17,12 @@ The routed top above is run T4, the only top that has been routed in
 detail. The design is **not signed off**, and no release has been made:
 release 1.0 needs a commit on which `make signoff` from a clean checkout
 gives the figures below, and `make signoff` has not been run on the RTL
-and flow of this commit. The partition routes to zero markers in eight
-passes, and its whole `signoff` run passes 24 checks, among them routing,
-DRC, LVS, the RTL comparison and gate-level simulation (run P15). It stays
-open on timing (setup -33.1 ps at SS), clock slew and port skew, pin slew,
-and an IR drop of 0.412% against 0.4%. The top still overflows at global route,
+and flow of this commit. The partition's whole `signoff` run passes 26 checks, among them routing,
+DRC, LVS, IR drop, electrical, the RTL comparison and gate-level
+simulation, and meets setup at every corner (run P20, on the RTL and flow
+of commit `628cdf9`). It stays open on hold at FF (-9.4 ps on the ingress
+inputs) and on port register skew at SS (46.9 ps against 44.4 ps); run
+P17 passed the clock checks and missed setup by 13.9 ps. The top still overflows at global route,
 by 175 with most of the read return over the banks (run T14), so its
 layout, deck and timing checks stay open.
 The figures below come from the runs they name, and the commits of those
@@ -46,7 +47,7 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, rrb_port | 888.889 ps | sign-off setup -33.1 ps at SS (19 endpoints, `ing_data` into the ingress input register), hold -2.8 ps at FF in `func` and -73.0 ps at SS in `shift` | P15 |
+| Core clock, rrb_port | 888.889 ps | sign-off setup +3.2 ps, hold -6.5 ps at FF in `func` and -9.4 ps at FF in `shift` (`ing_data` into the ingress input register) | P20 |
 | Core clock, bitonto_rrb | 888.889 ps | setup -938.3 ps, hold -43.3 ps at SS at global route; last flat timing setup -413.3 ps, hold -115.7 ps at SS | T11; T4 |
 | Line rate, four ports writing and replaying | 1000 permille or more | 1000 | bench `workload` |
 | NAK to first replayed beat | 13 cycles or less | 12 | bench `workload`, `nak_storm` |
@@ -68,7 +69,7 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | Hold buffers after the tree, func / shift | | 2,623 / 391 (rrb_port); 18,244 / 1,604 (bitonto_rrb) | P15, T11 |
 | Global route overflow | 0 | 0 (rrb_port); 175 (bitonto_rrb) with three return bits in four over the banks, 329 with half, 6,951 with all in the band | P15, T14, T13, T12 |
 | Detailed route violations | 0 | 0 after 8 passes in 37.5 minutes (rrb_port); last top route 66,495 | P15; T4 |
-| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; 0.412% in rrb_port at the free clock branch's stacked delay buffers (fails) | IR1, T4, P15 |
+| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; rrb_port passes in sign-off (0.398% in P17) | IR1, T4, P17, P20 |
 | Idle to full-load standard-cell power | 18% | 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW); not measured on the current RTL | T4 |
 | Flat timing across both levels | met at SS and FF | `func`: setup -413.3 ps and hold -115.7 ps at SS; `shift`: hold -486.7 ps at SS with the partitions' shift cut restated | T4 |
 
