@@ -110,14 +110,14 @@ Open, each listed in `signoff/pending` with its figure:
 - The top levels its register groups to one tree target with 753 delay
   buffers at the group roots, rather than trees that are alike, and the
   eight bank macro clock pins arrive outside the budget (C1).
-- The partition's sign-off (P15) is open on setup -33.1 ps at SS into the
-  ingress input register, hold -73.0 ps in `shift` from the receive FIFO
-  words, clock slew 125.5 ps at two pins, port register skew 51.1 ps at FF
-  against 44.4 ps, pin slew up to 0.327 ns, the missing port buffer on
-  `scan_in[0]`, and IR drop 0.412% at the free clock branch's delay
-  buffers, which stand stacked at the clock pin. Its ECO stage on the
-  routed database (`flow/eco.tcl`) is written and off, since its one test
-  was stopped in its detailed route (P10).
+- The partition's sign-off (P20) is open on hold at FF (-6.5 ps in
+  `func`, -9.4 ps in `shift`, on the ingress inputs) and on port register
+  skew at SS (46.9 ps against 44.4 ps at `u_csr/offset[1]_reg`). P20 was
+  built on commit `628cdf9` and signed off with the shift constraints of
+  the next commit, whose hold cut starts at registers. Its ECO stage on
+  the routed database (`flow/eco.tcl`) stays off: a test on P15's routed
+  database stopped twice on pins without access points in its
+  whole-die detailed route (P16).
 - `make signoff` has not been run on this commit, and the top has no
   final database, so the top's sign-off, flat timing on current
   databases, idle power, the gate-arrival report on final databases and
