@@ -395,8 +395,12 @@ if {[info exists regional_gate]} {
   # budgets count from that mean, and its short tree left them 111 ps early (run P11).
   # The delay cells are small and spaced along the row, because ten stacked BUFx12f
   # cells at the clock pin gave the partition's worst static drop (run P15).
+  # Aim the free branch 20 ps ahead of the gated mean. On run P20's routed database its
+  # registers came 29.7 ps later against the gated ones than this estimate had them, which
+  # failed port skew at SS and hold from ing_data at FF.
+  set free_offset 20.0
   estimate_parasitics -placement
-  set gated [mean_register_arrival [[$gate findITerm GCLK] getNet]]
+  set gated [expr {[mean_register_arrival [[$gate findITerm GCLK] getNet]] - $free_offset}]
   set master [[ord::get_db] findMaster $delay_buffer]
   set spacing [expr {2 * [$block getDbUnitsPerMicron]}]
   set iterm [$free_buffer findITerm A]
@@ -468,7 +472,120 @@ if {[info exists regional_gate]} {
     }
     puts [format "Clock gate %s: %d delay buffers, its registers from %.1f to %.1f ps against %.1f ps" \
       [$free_gate getName] $count $early $late $gated]
+
+    # Move a late gate up the chain of single buffers that the tree builder put in front
+    # of it. The register bus gate sat behind eight of them, 47 ps late at SS (run P20).
+    set raised 0
+    while {$late > $gated + 7.0} {
+      set clock_net [$iterm getNet]
+      set driver ""
+      set loads 0
+      foreach load [$clock_net getITerms] {
+        if {[$load isOutputSignal]} {
+          set driver [$load getInst]
+        } elseif {[$load isInputSignal] && ![string match clkload* [[$load getInst] getName]]} {
+          incr loads
+        }
+      }
+      if {$driver eq "" || $loads != 1 || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      $iterm disconnect
+      $iterm connect [[$driver findITerm A] getNet]
+      estimate_parasitics -placement
+      set previous $late
+      set late [mean_register_arrival [[$free_gate findITerm GCLK] getNet]]
+      if {$gated - $late > $previous - $gated} {
+        $iterm disconnect
+        $iterm connect $clock_net
+        set late $previous
+        break
+      }
+      foreach load [$clock_net getITerms] {
+        if {[string match clkload* [[$load getInst] getName]]} {
+          odb::dbInst_destroy [$load getInst]
+        }
+      }
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $clock_net
+      incr raised
+    }
+    if {$raised > 0} {
+      estimate_parasitics -placement
+      puts [format "Clock gate %s: moved up %d buffers, its registers at %.1f ps against %.1f ps" \
+        [$free_gate getName] $raised $late $gated]
+    }
   }
+
+  # Give the free registers at the end of ing_valid's deepest cone their lead back. Its
+  # input budget runs from the gated registers' mean, and with the whole free branch early
+  # the settle counter, gate_enable and ing_ready missed setup by up to 15.8 ps after
+  # repair at global route (run P21). The ingress input register stays early for hold.
+  set free_nets {}
+  set pending [list $free_net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend free_nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend_net pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set valid_groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match u_clock/* [$inst getName]] && [$inst getName] ne "u_ingress/ing_ready_reg"} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set net_name [[$clock_pin getNet] getName]
+    if {$net_name ni $free_nets} {
+      continue
+    }
+    if {![dict exists $valid_groups $net_name] || $clock_pin ni [dict get $valid_groups $net_name]} {
+      dict lappend valid_groups $net_name $clock_pin
+    }
+  }
+  dict for {net_name clock_pins} $valid_groups {
+    set names [lmap clock_pin $clock_pins {[$clock_pin getInst] getName}]
+    set early [expr {[tcl::mathop::+ {*}[lmap name $names {pin_arrival $name/CLK}]] / [llength $names]}]
+    set late $early
+    set x 0
+    set y 0
+    foreach clock_pin $clock_pins {
+      lassign [[$clock_pin getInst] getLocation] cell_x cell_y
+      incr x $cell_x
+      incr y $cell_y
+    }
+    set x [expr {$x / [llength $clock_pins]}]
+    set y [expr {$y / [llength $clock_pins]}]
+    set feed [$block findNet $net_name]
+    for {set count 0} {$count < 4 && $late < $gated + $free_offset - 7.0} {incr count} {
+      set name [string map {/ _} $net_name]_valid_delay_$count
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_clk]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      foreach clock_pin $clock_pins {
+        $clock_pin disconnect
+        $clock_pin connect $net
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set feed $net
+      estimate_parasitics -placement
+      set late [expr {[tcl::mathop::+ {*}[lmap name $names {pin_arrival $name/CLK}]] / [llength $names]}]
+    }
+    puts [format "ing_valid registers on %s: %d delay buffers, from %.1f to %.1f ps against %.1f ps" \
+      $net_name $count $early $late [expr {$gated + $free_offset}]]
+  }
+
   detailed_placement
   estimate_parasitics -placement
   puts [format "Free registers %.1f ps, gated registers %.1f ps (late arrivals)" \
