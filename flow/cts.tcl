@@ -258,12 +258,20 @@ foreach item $macro_clocks {
     $buffer setPlacementStatus PLACED
     $pin connect $net
   } else {
-    # Give the macro a buffer of its own beside the leaf's buffer, so that its 25 fF pin
-    # does not load the leaf. Two macro pins on one leaf of seven registers left 79 ps of
-    # clock slew at SS there (run P18).
+    # Give the macro a buffer of its own, so that its 25 fF pin does not load the leaf. Two
+    # macro pins on one leaf of seven registers left 79 ps of clock slew at SS there (run
+    # P18). Feed it a level above the leaf, because the read data then starts early. Fed
+    # beside the leaf buffer, the macro clocked 60 ps after its registers, and the read into
+    # u_replay/fetch_request missed setup by 2.8 ps at SS (run P22).
     set leaf_driver ""
     foreach iterm [$best getITerms] {
       if {[$iterm isOutputSignal]} {
+        set leaf_driver [$iterm getInst]
+      }
+    }
+    set branch_net [[$leaf_driver findITerm A] getNet]
+    foreach iterm [$branch_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         set leaf_driver [$iterm getInst]
       }
     }

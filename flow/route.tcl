@@ -77,10 +77,10 @@ if {!$resume} {
   # Repair slew with a margin first, because detailed routing lengthens the long
   # nets, and twelve pins of a 37-load net ended 7 ps over the limit (run P15)
   repair_design -slew_margin 20 -cap_margin 10
-  # Keep margins for the detailed route, which took 13 ps of setup and 15 ps of hold from
-  # the repaired global route (run P17)
+  # Keep margins for the detailed route, which took 13 ps of setup from the repaired global
+  # route (run P17) and 23 ps of hold at FF on the partition's input pins (run P21)
   repair_timing -setup -setup_margin 15 -sequence "unbuffer,sizeup,swap,buffer"
-  repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+  repair_timing -hold -hold_margin 30 -max_buffer_percent 10
 
   # Legalize the new cells and route the nets that they changed
   set congestion_repair $report_dir/congestion_repair.rpt
