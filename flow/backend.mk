@@ -54,15 +54,25 @@ final-$(1): $(BUILD)/$(1)/final.odb
 
 endef
 
-# Timing repair on the routed partition, routed again only where it changed
-# The final stage starts from the route stage while the ECO stage is off (flow/rrb_port.tcl)
-final_source_rrb_port := 10_route
+# Timing repair on the routed partition, routed again only where it changed. The final stage
+# reads the ECO database while route_eco is 1 in flow/rrb_port.tcl, which final.tcl reads too.
+route_eco_rrb_port := $(shell sed -n 's/^set route_eco \([01]\).*/\1/p' flow/rrb_port.tcl)
+final_source_rrb_port := $(if $(filter 1,$(route_eco_rrb_port)),10_eco,10_route)
+port_shift_sdc := $(subst _func.sdc,_shift.sdc,$(port_sdc))
 
 $(port_dir)/10_eco.inputs: $(port_dir)/10_route.odb FORCE
-	$(call record_inputs,$(port_dir)/10_route.inputs flow/eco.tcl flow/timing_setup.tcl flow/rrb_port.tcl $(common_flow) $(port_sdc))
+	$(call record_inputs,$(port_dir)/10_route.inputs flow/eco.tcl flow/eco_report.tcl flow/timing_setup.tcl flow/rrb_port.tcl \
+	  $(common_flow) $(port_sdc) $(port_shift_sdc))
 
+# Repair and route, then report both modes on the extracted wires
 $(port_dir)/10_eco.odb: $(port_dir)/10_eco.inputs
 	$(call run_openroad,rrb_port,10_eco,eco.tcl)
+	@rm -f $(port_dir)/logs/10_eco_report.log
+	@for sdc in $(port_sdc) $(port_shift_sdc); do \
+	  echo "Reporting the ECO database on $$sdc"; \
+	  LEVEL=rrb_port BUILD_DIR=$(port_dir) SDC_FILE=$$sdc timeout 30m $(OPENROAD) flow/eco_report.tcl \
+	    >> $(port_dir)/logs/10_eco_report.log 2>&1 || { tail -n 20 $(port_dir)/logs/10_eco_report.log; exit 1; }; \
+	done
 	@cat $(port_dir)/reports/eco.rpt
 
 eco-rrb_port: $(port_dir)/10_eco.odb

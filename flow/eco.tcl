@@ -3,9 +3,11 @@
 source flow/platform.tcl
 source flow/util.tcl
 source flow/$::env(LEVEL).tcl
-set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set report_dir $::env(BUILD_DIR)/reports
+file mkdir $report_dir
 
+# Read the routed database
 read_views_slow_fast
 read_db $::env(BUILD_DIR)/10_route.odb
 set block [ord::get_db_block]
@@ -13,25 +15,38 @@ set ::clock_tree_built 1
 source flow/timing_setup.tcl
 set_propagated_clock [all_clocks]
 
-# Take the fillers out, so that new and resized cells can be legalized
+# Take the fillers out and start from the guides that the route stage saved
 remove_fillers
+global_route -start_incremental
 
-# Time on the wires that the route stage extracted. Extraction in this session would
-# spoil the detailed route below: with extract_parasitics ahead of it, the router had
-# 675,047 markers at 30% of its first pass on the P6 database, against 98 without.
+# Time on the route stage's extraction at both corners. It uses the platform's rules and via
+# resistances, as sign-off does, and ASAP7 has one set of rules for every corner. The estimate
+# serves the nets that repair adds. It must follow the incremental start, or repair_timing stops
+# with EST-0104. Extraction in this session would spoil the detailed route below (run P10).
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(BUILD_DIR)/10_route.spef
 }
 
+# Report slack, slew and capacitance at both corners
+proc report_eco {report title} {
+  set handle [open $report a]
+  puts $handle $title
+  close $handle
+  foreach corner {slow fast} {
+    set handle [open $report a]
+    puts $handle "Corner $corner"
+    close $handle
+    report_checks -path_delay max -corner $corner -format end >> $report
+    report_checks -path_delay min -corner $corner -format end >> $report
+  }
+  report_tns >> $report
+  report_check_types -max_slew -max_capacitance -violators >> $report
+}
 set report $report_dir/eco.rpt
-set handle [open $report w]
-puts $handle "Before the repair, parasitics of the route stage"
-close $handle
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_tns >> $report
-report_check_types -max_slew -max_capacitance -violators >> $report
+close [open $report w]
+report_eco $report "Before the repair"
+puts "Timing before the repair is in $report"
 
 # Note each cell's master and place, and each net's pins
 proc net_pins {net} {
@@ -50,13 +65,18 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
-# Repair slew, capacitance, setup and hold
+# Repair slew, capacitance, setup and hold on the func constraints. The shift constraints cannot
+# join them as a second mode, because the budget helper of the SDC refuses a second input delay
+# with a reference pin on a port. Shift mode times the same paths up to 2.9 ps worse for hold,
+# since its mean clock arrival also counts the receive registers (157.4 against 160.5 ps at FF
+# in run P20), and every shift endpoint under 3 ps lies under 5 ps in func. The 5 ps hold margin
+# therefore repairs both modes.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 
-# Legalize only the new and resized cells. The others are locked around the
-# legalizer and set back to placed after it.
+# Legalize only the new and resized cells. The others are locked around the legalizer and set
+# back to placed after it.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -105,57 +125,73 @@ foreach net [$block getNets] {
 }
 puts "ECO changed $changed cells on [dict size $touched] nets"
 
-# Take the old wires off the touched nets, then route globally for their guides. An
-# incremental global route from the saved guides stops on this database (GRT-0703), and
-# the unchanged placement gives the other nets the guides that their wires follow.
+# Take the old wires off the touched nets and route them globally
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -allow_congestion
+global_route -end_incremental
 
-# Route the touched nets in detail. Where the router finds a pin without an access
-# point (DRT-1231) on a net that was not touched, that net's wires are taken off too
-# and the route runs again.
+# Note the wires of the other nets, to count afterwards how many the router changed
+proc wire_shapes {block} {
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set shapes [$net getName] [list [$wire length] [$wire count]]
+    }
+  }
+  return $shapes
+}
+set wires_before [wire_shapes $block]
+
+# Route in steps. A plain detailed_route rips up and routes every net of the die in its first
+# three passes, about 12 minutes each on this partition (run P16). The first step here visits the
+# whole die but routes only the nets without wires, and the later steps work only around markers.
+set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 6}]
 set drc_report $report_dir/eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  set failed [tee -variable route_messages \
-    [list catch [list detailed_route -output_drc $drc_report -verbose 1]]]
-  if {!$failed} {
+set route_start [clock seconds]
+detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+drt::detailed_route_step_drt 7 0 3 8 32 8 1.0 3 1
+set markers [drt::detailed_route_num_drvs]
+puts "ECO route, first step: $markers markers"
+
+# Repair the markers with growing effort, as the router's own later passes do
+set steps {
+  {0 8 8 32 8} {-1 8 8 32 8} {-2 8 8 32 8} {-3 8 8 32 8} {-4 8 8 32 8} {-5 8 8 32 8}
+  {0 16 16 32 16} {-2 16 16 32 16} {-4 16 16 32 16} {-6 16 16 32 16}
+  {0 32 32 64 32} {-3 32 32 64 32} {-5 32 32 64 32}
+}
+set step_count 1
+foreach step $steps {
+  if {$markers == 0} {
     break
   }
-  set blocked {}
-  foreach line [split $route_messages "\n"] {
-    if {![string match *DRT-1231* $line]} {
-      continue
-    }
-    if {[regexp {net (\S+?)\.?$} $line -> name]} {
-      set net [$block findNet $name]
-    } elseif {[regexp {(\S+/\S+)} $line -> pin]} {
-      set iterm [$block findITerm $pin]
-      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
-    } else {
-      continue
-    }
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend blocked [$net getName]
-    }
-  }
-  if {$attempt > 2 || [llength $blocked] == 0} {
-    error "ECO detailed route failed, see the messages above"
-  }
-  puts "Pins without access on [llength $blocked] nets, routing them again"
+  lassign $step offset maze_end drc_cost marker_cost fixed_cost
+  drt::detailed_route_step_drt 7 $offset $maze_end $drc_cost $marker_cost $fixed_cost 0.95 0 0
+  set markers [drt::detailed_route_num_drvs]
+  incr step_count
+  puts "ECO route, step $step_count: $markers markers"
 }
-set markers 0
-if {[file exists $drc_report]} {
-  set handle [open $drc_report]
-  set markers [regexp -all -line {^violation type} [read $handle]]
-  close $handle
+drt::step_end
+set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
+puts [format "ECO detailed route: %d markers after %d steps in %.1f minutes" $markers $step_count $route_minutes]
+
+# Count the untouched nets whose wires the router changed
+set moved 0
+dict for {name shape} $wires_before {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {![dict exists $touched $name] && ($wire eq "NULL" || [list [$wire length] [$wire count]] ne $shape)} {
+    incr moved
+  }
 }
-puts "ECO detailed route violations: $markers"
+puts "Untouched nets with changed wires: $moved of [dict size $wires_before]"
+
+# Check antennas by the technology rules
+check_antennas -report_file $report_dir/eco_antenna.rpt
 
 # Fill the rows again
 set fillers {}
@@ -168,6 +204,7 @@ check_placement -verbose
 save_stage 10_eco
 
 # Report timing on the extracted wires
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set spef $::env(BUILD_DIR)/10_eco.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
@@ -175,11 +212,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 set handle [open $report a]
-puts $handle "After the repair, extracted parasitics"
 puts $handle "ECO changed $changed cells on [dict size $touched] nets"
-puts $handle "Detailed route violations: $markers"
+puts $handle [format "Detailed route: %d markers after %d steps in %.1f minutes" $markers $step_count $route_minutes]
+puts $handle "Untouched nets with changed wires: $moved of [dict size $wires_before]"
 close $handle
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
-report_tns >> $report
-report_check_types -max_slew -max_capacitance -violators >> $report
+report_eco $report "After the repair, extracted parasitics"
+if {$markers > 0} {
+  error "the ECO detailed route left $markers markers, see $drc_report"
+}

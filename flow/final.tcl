@@ -3,7 +3,7 @@
 source flow/platform.tcl
 source flow/util.tcl
 source flow/$::env(LEVEL).tcl
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # Start from the repaired database where the level has a routed-database ECO
 if {[info exists route_eco] && $route_eco} {
