@@ -45,9 +45,9 @@ set layer_adjustment 0.15
 set regional_gate u_clock/u_gate.u_icg
 set regional_gate_cell ICGx5_ASAP7_75t_R
 
-# Repair timing once more on the routed database (flow/eco.tcl). Off until the stage has
-# finished a run, since its one test was stopped in its detailed route (run P10).
-set route_eco 0
+# Repair timing once more on the routed database (flow/eco.tcl), and build the final views from
+# its database (run E1)
+set route_eco 1
 
 # Clock tree leaves: clusters of at most 16 registers within 35 um, since leaves of 20
 # within 50 um gave 65 ps of clock slew at TT against 60 (run P6)
