@@ -451,6 +451,17 @@ routing exist.
      - 0
      - 12,698 (outline)
      - `p16_port_clock_corners <p16_port_clock_corners.rst>`_
+   * - E1
+     - rrb_port
+     - ECO on P20, GDS and whole sign-off
+     - +3.1 (sign-off)
+     - 0
+     - +3.0
+     - P20's tree, 227 in the ECO
+     - not read
+     - 0
+     - 12,698 (outline)
+     - `e1_port_eco <e1_port_eco.rst>`_
    * - T13
      - bitonto_rrb
      - global route

@@ -17,12 +17,13 @@ The routed top above is run T4, the only top that has been routed in
 detail. The design is **not signed off**, and no release has been made:
 release 1.0 needs a commit on which `make signoff` from a clean checkout
 gives the figures below, and `make signoff` has not been run on the RTL
-and flow of this commit. The partition's whole `signoff` run passes 26 checks, among them routing,
+and flow of this commit. The partition's whole `signoff` run passes 27 checks, among them routing,
 DRC, LVS, IR drop, electrical, the RTL comparison and gate-level
-simulation, and meets setup at every corner (run P20, on the RTL and flow
-of commit `628cdf9`). It stays open on hold at FF (-9.4 ps on the ingress
-inputs) and on port register skew at SS (46.9 ps against 44.4 ps); run
-P17 passed the clock checks and missed setup by 13.9 ps. The top still overflows at global route,
+simulation, and meets setup and hold in both modes at every corner (run
+E1, the ECO stage of commit `bab8e0c` on the routed database of run P20,
+whose RTL and flow are those of commit `628cdf9`). It stays open only on
+port register skew at SS (47.5 ps against 44.4 ps); run P17 passed the
+clock checks and missed setup by 13.9 ps. The top still overflows at global route,
 by 175 with most of the read return over the banks (run T14), so its
 layout, deck and timing checks stay open.
 The figures below come from the runs they name, and the commits of those
@@ -42,12 +43,12 @@ and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
 with the flow of commit `676a542`, and were repeated with `--record` on
 commit `1b2abed`. The testbench, coverage and mutant figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL of
-commit `cc4026f`, at the top with the extra bench of commit `984db76`. Figures marked global route are the flow's own timing
+commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Figures marked global route are the flow's own timing
 on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, rrb_port | 888.889 ps | sign-off setup +3.2 ps, hold -6.5 ps at FF in `func` and -9.4 ps at FF in `shift` (`ing_data` into the ingress input register) | P20 |
+| Core clock, rrb_port | 888.889 ps | sign-off setup +3.1 ps, hold +4.7 ps at FF in `func` and +3.0 ps at FF in `shift` | E1 |
 | Core clock, bitonto_rrb | 888.889 ps | setup -938.3 ps, hold -43.3 ps at SS at global route; last flat timing setup -413.3 ps, hold -115.7 ps at SS | T11; T4 |
 | Line rate, four ports writing and replaying | 1000 permille or more | 1000 | bench `workload` |
 | NAK to first replayed beat | 13 cycles or less | 12 | bench `workload`, `nak_storm` |
@@ -68,7 +69,7 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | cfg_clk and receive clock insertion | 710 ps, 350 ps | 552.3 ps; 293.0 ps at most | C1 |
 | Hold buffers after the tree, func / shift | | 2,623 / 391 (rrb_port); 18,244 / 1,604 (bitonto_rrb) | P15, T11 |
 | Global route overflow | 0 | 0 (rrb_port); 175 (bitonto_rrb) with three return bits in four over the banks, 329 with half, 6,951 with all in the band | P15, T14, T13, T12 |
-| Detailed route violations | 0 | 0 after 8 passes in 37.5 minutes (rrb_port); last top route 66,495 | P15; T4 |
+| Detailed route violations | 0 | 0 after 8 passes in 37.5 minutes (rrb_port); 0 after the ECO's four steps in 21.3 minutes; last top route 66,495 | P15; E1; T4 |
 | Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; rrb_port passes in sign-off (0.398% in P17) | IR1, T4, P17, P20 |
 | Idle to full-load standard-cell power | 18% | 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW); not measured on the current RTL | T4 |
 | Flat timing across both levels | met at SS and FF | `func`: setup -413.3 ps and hold -115.7 ps at SS; `shift`: hold -486.7 ps at SS with the partitions' shift cut restated | T4 |
@@ -110,14 +111,13 @@ Open, each listed in `signoff/pending` with its figure:
 - The top levels its register groups to one tree target with 753 delay
   buffers at the group roots, rather than trees that are alike, and the
   eight bank macro clock pins arrive outside the budget (C1).
-- The partition's sign-off (P20) is open on hold at FF (-6.5 ps in
-  `func`, -9.4 ps in `shift`, on the ingress inputs) and on port register
-  skew at SS (46.9 ps against 44.4 ps at `u_csr/offset[1]_reg`). P20 was
-  built on commit `628cdf9` and signed off with the shift constraints of
-  the next commit, whose hold cut starts at registers. Its ECO stage on
-  the routed database (`flow/eco.tcl`) stays off: a test on P15's routed
-  database stopped twice on pins without access points in its
-  whole-die detailed route (P16).
+- The partition's sign-off (E1) is open on port register skew at SS
+  (47.5 ps against 44.4 ps at `u_csr/offset[1]_reg`). E1 is the ECO stage
+  (`flow/eco.tcl`) on the routed database of run P20, which was built on
+  commit `628cdf9`, and both were signed off with the shift constraints of
+  the next commit, whose hold cut starts at registers. The ECO's first
+  detailed route step still visits the whole die, and its marker repair
+  routed 513 untouched nets again. The scan shift was not rerun on E1.
 - `make signoff` has not been run on this commit, and the top has no
   final database, so the top's sign-off, flat timing on current
   databases, idle power, the gate-arrival report on final databases and
@@ -165,7 +165,7 @@ and its fakeram macros are used where they lie under
 | `make final-rrb_port abstract-final-rrb_port` | The partition to GDS, and its LEF and Liberty from the routed database, one corner per session |
 | `make final-bitonto_rrb` | The top to GDS, with the partition's routed views and layout; `ABSTRACT_SOURCE=9_cts` starts it from the partition's clock-tree views |
 | `make global-route-rrb_port global-route-bitonto_rrb` | A level up to global route, with its overflow and slack, to judge a floorplan or placement |
-| `make eco-rrb_port` | Timing repair on the routed partition with an incremental detailed route (`flow/eco.tcl`), off in the flow until it has finished a run |
+| `make eco-rrb_port` | Timing repair on the routed partition with an incremental route (`flow/eco.tcl`), and its slack in both modes. `make final-rrb_port` runs it while `route_eco` is 1 in `flow/rrb_port.tcl` |
 | `make views views-read` | The hand-off views of both levels from their final databases, and a read of them as chip integration would |
 | `make flat-timing clock-arrivals idle-power top-ir-floorplan` | The checks across both levels; each has a `-fails` target that feeds it a bad input |
 | `make scan-shift-rrb_port scan-shift-bitonto_rrb` | Shift every chain of a final netlist |
