@@ -147,9 +147,11 @@ proc wire_shapes {block} {
 }
 set wires_before [wire_shapes $block]
 
-# Route in steps. A plain detailed_route rips up and routes every net of the die in its first
-# three passes, about 12 minutes each on this partition (run P16). The first step here visits the
-# whole die but routes only the nets without wires, and the later steps work only around markers.
+# Route in steps. A plain detailed_route works through the whole die in its first three passes,
+# 12 to 16 minutes each on this partition (run P16). The first step here still visits the whole
+# die, but in rip-up mode 3 it routes only the nets without wires. Mode 0 in the later steps works
+# only around markers. The step arguments are worker size in gcells, offset, last maze pass,
+# shape, marker and fixed-shape costs, marker decay, rip-up mode and whether to follow guides.
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 6}]
 set drc_report $report_dir/eco_drc.rpt
 set route_start [clock seconds]
