@@ -206,3 +206,8 @@ Weaknesses and what went unchecked
   is read afterwards and not repaired again.
 * The scan shift, flat timing across both levels and the partition's views
   for the top were not rerun on the E1 database.
+* ``make eco-rrb_port`` was not run end to end. The stage ran with the
+  recipe's command and environment, its two report sessions by hand, and
+  ``make final-rrb_port`` from there, because a second ECO run beside the
+  other routes on the machine would have left too little memory.
+* The stage's stop on remaining markers has not been seen to fail.
