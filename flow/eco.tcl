@@ -155,8 +155,32 @@ set wires_before [wire_shapes $block]
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 6}]
 set drc_report $report_dir/eco_drc.rpt
 set route_start [clock seconds]
-detailed_route -single_step_dr -output_drc $drc_report -verbose 1
-drt::detailed_route_step_drt 7 0 3 8 32 8 1.0 3 1
+# Where the router stops on a pin without an access point (DRT-1231), take the wires off that
+# pin's net too and start again. The P23 database stopped so on a scan enable pin beside a new
+# hold buffer.
+for {set attempt 1} {1} {incr attempt} {
+  detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+  set failed [tee -variable route_messages \
+    [list catch {drt::detailed_route_step_drt 7 0 3 8 32 8 1.0 3 1}]]
+  if {!$failed} {
+    break
+  }
+  drt::step_end
+  set blocked {}
+  foreach line [split $route_messages "\n"] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        lappend blocked [[$iterm getNet] getName]
+      }
+    }
+  }
+  if {$attempt >= 3 || [llength $blocked] == 0} {
+    error "ECO detailed route stopped, see the messages above"
+  }
+  puts "Pins without access points on nets [join $blocked {, }], routing again"
+}
 set markers [drt::detailed_route_num_drvs]
 puts "ECO route, first step: $markers markers"
 
