@@ -212,8 +212,8 @@ proc leaf_order {flops} {
 
 # Cut the core_clk order into chains of equal length. The partition gives rx_clk
 # a chain of its own, because its constraints time scan_out[0] on rx_clk. The top
-# joins the smaller domains ahead of core_clk through lockup latches and cuts the
-# whole order, since cfg_clk holds too few flops for a chain of its own.
+# joins the smaller domains into the core_clk order through lockup latches and cuts
+# the whole order, since cfg_clk holds too few flops for a chain of its own.
 set chains {}
 set domain_of {}
 if {$partition_level} {
@@ -234,11 +234,48 @@ if {$partition_level} {
       lappend sizes [list $source [llength $flops]]
     }
   }
-  set joined_order {}
+
+  # Splice each smaller domain into the core_clk order at the gap nearest its own ends, so that
+  # the lockup latch on either side drives a flop beside it. At the head of the order the
+  # cfg_clk flops at the west end met their first core_clk flop across the die, over a latch
+  # output that repair did not buffer (run T11).
+  set joined_order [leaf_order [dict get $domains core_clk]]
   foreach entry [lsort -integer -index 1 $sizes] {
-    set joined_order [concat $joined_order [leaf_order [dict get $domains [lindex $entry 0]]]]
+    set segment [leaf_order [dict get $domains [lindex $entry 0]]]
+    set head [location [lindex $segment 0]]
+    set tail [location [lindex $segment end]]
+    set places [lmap inst $joined_order {location $inst}]
+    set best_gap 0
+    set best_cost inf
+    set best_reversed 0
+    for {set gap 0} {$gap <= [llength $places]} {incr gap} {
+      set forward 0.0
+      set backward 0.0
+      if {$gap > 0} {
+        set before [lindex $places [expr {$gap - 1}]]
+        set forward [expr {$forward + [distance $before $head]}]
+        set backward [expr {$backward + [distance $before $tail]}]
+      }
+      if {$gap < [llength $places]} {
+        set after [lindex $places $gap]
+        set forward [expr {$forward + [distance $tail $after]}]
+        set backward [expr {$backward + [distance $head $after]}]
+      }
+      foreach cost [list $forward $backward] reversed {0 1} {
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best_gap $gap
+          set best_reversed $reversed
+        }
+      }
+    }
+    if {$best_reversed} {
+      set segment [lreverse $segment]
+    }
+    set joined_order [concat [lrange $joined_order 0 [expr {$best_gap - 1}]] $segment [lrange $joined_order $best_gap end]]
+    puts [format "Spliced %d flops on %s into the core_clk order at flop %d, %.1f um of joins" \
+      [llength $segment] [lindex $entry 0] $best_gap $best_cost]
   }
-  set joined_order [concat $joined_order [leaf_order [dict get $domains core_clk]]]
   set total [llength $joined_order]
   for {set index 0} {$index < $chain_count} {incr index} {
     set first [expr {$index * $total / $chain_count}]
