@@ -38,6 +38,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk rx_clk* scan_clk}]
 set_load 10 [all_outputs]
 
+# Slew limit of the kit's cells on every pin. The partitions' timing views carry no limit on
+# their pins, so without it repair left the register bus into the eastern ports unbuffered
+# over 450 um (2.3 ns of slew at u_port3/csr_wdata in run T12).
+set_max_transition 320 [current_design]
+
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
@@ -98,17 +103,17 @@ set_input_delay {*}$core_outside -min 0 $core_chain_ins
 # moves from a scan_in pin into a partition. Cut only those arcs.
 set_false_path -from [get_ports scan_in*] -to [get_pins u_port*/scan_in*]
 
-# Scan outputs follow the last register of each chain, also at half a core period. The
-# first chain of each partition is its receive chain, so the top's scan_out[4N+4] is timed
-# on rx_clkN. That chain ends on a lockup latch that opens on the falling edge of rx_clkN,
-# and nothing samples a scan output in this mode, so those pins get 100 ps,
-# nearly the whole period.
+# Scan outputs carry the last register of each chain, and nothing samples them in this mode,
+# so each gets 100 ps, the least that keeps the pin timed. The first chain of each partition is
+# its receive chain, so the top's scan_out[4N+4] is timed on rx_clkN. That chain ends on a
+# lockup latch that opens on the falling edge of rx_clkN, so the pin changes after that edge
+# and is timed from it.
 set receive_chain_outs {}
 foreach port {0 1 2 3} {
   set receive_chain_out [get_ports "scan_out\[[expr {4 * $port + 4}]\]"]
   lappend receive_chain_outs [get_full_name $receive_chain_out]
-  set_output_delay {*}[at_mean_arrival rx_clk$port] -max 100 $receive_chain_out
-  set_output_delay {*}[at_mean_arrival rx_clk$port] -min 0 $receive_chain_out
+  set_output_delay {*}[at_mean_arrival rx_clk$port] -clock_fall -max 100 $receive_chain_out
+  set_output_delay {*}[at_mean_arrival rx_clk$port] -clock_fall -min 0 $receive_chain_out
 }
 set core_chain_outs {}
 foreach scan_out [get_ports scan_out*] {
@@ -116,7 +121,7 @@ foreach scan_out [get_ports scan_out*] {
     lappend core_chain_outs $scan_out
   }
 }
-set_output_delay {*}$core_outside -max 444 $core_chain_outs
+set_output_delay {*}$core_outside -max 100 $core_chain_outs
 set_output_delay {*}$core_outside -min 0 $core_chain_outs
 
 # Core and configuration resets. The pins are asynchronous and reach only the reset

@@ -24,6 +24,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk rx_clk* scan_clk}]
 set_load 10 [all_outputs]
 
+# Slew limit of the kit's cells, also on the partition pins, whose views carry none
+set_max_transition 320 [current_design]
+
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
