@@ -337,7 +337,7 @@ have an asynchronous reset and no scan twin, so they are on no chain.
      - Flops each
    * - ``scan_in[3:0]``
      - Top
-     - ``core_clk`` and ``cfg_clk``, one lockup latch in chain 0
+     - ``core_clk`` and ``cfg_clk``, with a lockup latch at each change of clock, three in run T14
      - 5,462
    * - ``scan_in[4N+4]``
      - Partition N

@@ -403,3 +403,14 @@ routing exist.
      - not run
      - 141,536 (die)
      - `t11_top_integrated <t11_top_integrated.rst>`_
+   * - T14
+     - bitonto_rrb
+     - global route
+     - -316.6 (global route, before repair)
+     - -93,082
+     - -107.8 (global route)
+     - 16,032 / 2,058
+     - 8,542
+     - not run
+     - 141,536 (die)
+     - `t14_top_timing_classes <t14_top_timing_classes.rst>`_
