@@ -484,3 +484,14 @@ routing exist.
      - not run
      - 141,536 (die)
      - `t13_top_return_over_banks <t13_top_return_over_banks.rst>`_
+   * - T16
+     - bitonto_rrb
+     - global route
+     - -316.6 (global route, before repair)
+     - -93,082
+     - -107.8 (global route)
+     - 16,032 / 2,058
+     - 8,542
+     - not run
+     - 141,536 (die)
+     - `t16_top_timing_classes <t16_top_timing_classes.rst>`_
