@@ -115,6 +115,12 @@ foreach net [$block getNets] {
     set master [$inst getMaster]
     if {[string match BUF* [$master getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
       lappend buffers $inst
+    } elseif {[info exists clock_trunk] && [string match ICG* [$master getName]]} {
+      # Leave the top's clock gates where the trunk and the levelling put them. A clock
+      # gate counts as sequential, and this move took the pair gates off their taps and
+      # behind the local trees' buffers, so the banks' registers came about 100 ps after
+      # the partitions' and hold repair added 6,500 buffers (run T15).
+      continue
     } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
       lappend registers $iterm
     }

@@ -3,7 +3,7 @@
 source flow/platform.tcl
 source flow/util.tcl
 source flow/$::env(LEVEL).tcl
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 open_stage 5_scan
 source flow/timing_setup.tcl
 file mkdir $::env(BUILD_DIR)/reports
