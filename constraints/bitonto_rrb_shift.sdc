@@ -35,9 +35,22 @@ set scan_outside [at_mean_arrival scan_clk]
 set data_in [get_ports -filter "direction == input" {ing*_* egr*_* rx0_* rx1_* rx2_* rx3_* axi_* cfg_sync core_rst_n cfg_rst_n rx_rst_n* scan_in*}]
 set_input_delay {*}$scan_outside -max 5000 $data_in
 set_input_delay {*}$scan_outside -min 0 $data_in
-set data_out [get_ports -filter "direction == output" {ing*_* egr*_* axi_* scan_out*}]
+set receive_chain_outs [get_ports {scan_out[4] scan_out[8] scan_out[12] scan_out[16]}]
+set receive_chain_names [lmap port $receive_chain_outs {get_full_name $port}]
+set data_out {}
+foreach port [get_ports -filter "direction == output" {ing*_* egr*_* axi_* scan_out*}] {
+  if {[get_full_name $port] ni $receive_chain_names} {
+    lappend data_out $port
+  }
+}
 set_output_delay {*}$scan_outside -max 5000 $data_out
 set_output_delay {*}$scan_outside -min 0 $data_out
+
+# Each partition's receive chain ends on a lockup latch that opens on the falling edge, so
+# its scan output changes after that edge and is timed from it. From the rising edge, the
+# tester's 5 ns left none of the half period after the latch opens (-227.6 ps in run T16).
+set_output_delay {*}$scan_outside -clock_fall -max 5000 $receive_chain_outs
+set_output_delay {*}$scan_outside -clock_fall -min 0 $receive_chain_outs
 
 # Reset synchronizers. test_mode hands core_rst_n and cfg_rst_n straight to the registered
 # resets in this mode, so neither synchronizer's stages are read, and their removal against

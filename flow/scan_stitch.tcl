@@ -276,6 +276,18 @@ if {$partition_level} {
     puts [format "Spliced %d flops on %s into the core_clk order at flop %d, %.1f um of joins" \
       [llength $segment] [lindex $entry 0] $best_gap $best_cost]
   }
+
+  # Start the order at the end nearer the scan inputs. The serpentine begins on the band's
+  # lowest row, which runs from the east end, so scan_in[0] crossed 550 um of die to its
+  # first flop and missed its budget in func by 189.7 ps (run T16).
+  lassign [[$block findBTerm [lindex $scan_ins 0]] getFirstPinLocation] found pin_x pin_y
+  set pin_xy [list [microns $pin_x] [microns $pin_y]]
+  set head_distance [distance $pin_xy [location [lindex $joined_order 0]]]
+  set tail_distance [distance $pin_xy [location [lindex $joined_order end]]]
+  if {$tail_distance < $head_distance} {
+    set joined_order [lreverse $joined_order]
+  }
+  puts [format "Chain order starts %.1f um from %s" [expr {min($head_distance, $tail_distance)}] [lindex $scan_ins 0]]
   set total [llength $joined_order]
   for {set index 0} {$index < $chain_count} {incr index} {
     set first [expr {$index * $total / $chain_count}]
