@@ -79,10 +79,11 @@ set tree_target 260.0
 # Layout of the hardened partition, merged into the top's GDS
 set extra_gds {build/rrb_port/final.gds}
 
-# Routing passes. The crossbar band still overflows at global route, so the top is routed
-# with its overflow and one pass of detailed routing to show every class of violation. That
-# pass takes over an hour and 30 GB on the overflowing band, and each further one as long.
-set congestion_iterations 3
+# Routing passes. Global route needs 20 congestion passes: after 3 it left 281 of overflow in
+# small spots at the pair channels' edges, and after 20 none, in 29 minutes on 4 threads
+# (run T17). The route keeps running with overflow and stops after one pass of detailed
+# routing, because a pass took over an hour and 30 GB on the overflowing band of run T4.
+set congestion_iterations 20
 set clock_ndr_at_route 0
 set route_with_overflow 1
 set droute_end_iter 0
