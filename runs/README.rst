@@ -495,3 +495,25 @@ routing exist.
      - not run
      - 141,536 (die)
      - `t16_top_timing_classes <t16_top_timing_classes.rst>`_
+   * - T17
+     - bitonto_rrb
+     - global route
+     - -264.1 (global route, before repair, 3 passes); -504.4 (20 passes)
+     - -53,639; -118,128
+     - +6.1; -34.1
+     - 17,288 / 3
+     - 281 (3 passes); 0 (20 passes)
+     - not run
+     - 141,536 (die)
+     - `t17_top_tree_gates <t17_top_tree_gates.rst>`_
+   * - T18
+     - bitonto_rrb
+     - global route
+     - -640.0 (global route, before repair, 20 passes)
+     - -159,313
+     - +7.6 (global route)
+     - 17,289 / 63
+     - 1
+     - not run
+     - 141,536 (die)
+     - `t17_top_tree_gates <t17_top_tree_gates.rst>`_

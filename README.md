@@ -22,8 +22,9 @@ DRC, LVS, IR drop, electrical, the RTL comparison and gate-level
 simulation, and meets setup at every corner (run P20, on the RTL and flow
 of commit `628cdf9`). It stays open on hold at FF (-9.4 ps on the ingress
 inputs) and on port register skew at SS (46.9 ps against 44.4 ps); run
-P17 passed the clock checks and missed setup by 13.9 ps. The top still overflows at global route,
-by 175 with most of the read return over the banks (run T14), so its
+P17 passed the clock checks and missed setup by 13.9 ps. The top, built
+on P20's views, reaches global route without overflow with 20 congestion
+passes (run T17), but has not been routed in detail since run T4, so its
 layout, deck and timing checks stay open.
 The figures below come from the runs they name, and the commits of those
 runs are given under Targets and results.
@@ -37,7 +38,10 @@ too, with the clock-tree views of P15. Runs T13 and T14 reuse T12's
 synthesis, floorplan and power grid and rerun placement to global route
 with the return stage placement of commits `1da7e66` and `fe112c3`. Run T11 ran on commit
 `cc4026f`, with partition views of run P12, whose netlist had lost the
-ingress unit's clock gates (fixed in commit `c33ee29`). Runs P6
+ingress unit's clock gates (fixed in commit `c33ee29`). Runs T17 and T18
+reuse T14's synthesis, floorplan and power grid with the views of run P20,
+on commits `53b9df8` and `7be8f70` (the 20 congestion passes of
+`15e7089` applied to both global routes). Runs P6
 and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
 with the flow of commit `676a542`, and were repeated with `--record` on
 commit `1b2abed`. The testbench, coverage and mutant figures come from
@@ -66,8 +70,8 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | core_clk insertion, both levels flat | 595 ps | registers 527.1 to 590.1 ps at SS; bank macro clock pins 386.4 to 650.9 ps (fails) | C1 |
 | Regional gate outputs within 40 ps | 40 ps | 282.1 to 310.2 ps at SS, 28.1 ps apart | C1 |
 | cfg_clk and receive clock insertion | 710 ps, 350 ps | 552.3 ps; 293.0 ps at most | C1 |
-| Hold buffers after the tree, func / shift | | 2,623 / 391 (rrb_port); 18,244 / 1,604 (bitonto_rrb) | P15, T11 |
-| Global route overflow | 0 | 0 (rrb_port); 175 (bitonto_rrb) with three return bits in four over the banks, 329 with half, 6,951 with all in the band | P15, T14, T13, T12 |
+| Hold buffers after the tree, func / shift | | 2,623 / 391 (rrb_port); 17,288 / 3 (bitonto_rrb) | P15, T17 |
+| Global route overflow | 0 | 0 (rrb_port); 0 (bitonto_rrb) with 20 congestion passes, 281 with 3 | P15, T17 |
 | Detailed route violations | 0 | 0 after 8 passes in 37.5 minutes (rrb_port); last top route 66,495 | P15; T4 |
 | Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; rrb_port passes in sign-off (0.398% in P17) | IR1, T4, P17, P20 |
 | Idle to full-load standard-cell power | 18% | 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW); not measured on the current RTL | T4 |
@@ -93,20 +97,18 @@ on its floorplan grid).
 
 Open, each listed in `signoff/pending` with its figure:
 
-- The top does not route yet. With the whole read return in the band,
-  global route overflowed by 6,951 to 9,768 at the column boundaries
-  (T10 to T12). With three bits in four of the return passing over the
-  banks on M6 it overflows by 175 (T14), in small spots at the edges of
-  the pair channels. The write broadcasts are now the band's largest load,
-  about 1,100 nets at each column boundary.
-- In `shift` the top's setup misses by 275.5 ps after its shift hold
-  repair (T11), which put 1,604 buffers on the chains.
-- The top's worst setup paths at global route (T11) are a lockup latch
-  that drives the next chain flop across the die (-938.3 ps), the register
-  bus into the eastern partitions (-533.3 ps), the core chains' scan
-  outputs in `func` (-341.1 ps), `egr_ready` into the partitions
-  (-295.6 ps) and the AXI4-Lite read data from the core reset register
-  (-146.2 ps at cfg_clk).
+- The top has not been routed in detail since T4. Its global route has
+  no overflow with 20 congestion passes (T17), where 3 passes left 281 in
+  small spots at the edges of the pair channels.
+- The top's worst setup at global route (T17, 20 passes, before repair)
+  is the read return from the bank output registers to the far column
+  registers (-504.4 ps, 920 endpoints), an AND-OR chain across three
+  pairs in one cycle. The scan inputs of chains that start mid-order
+  (-308.5 ps), ingress (-165.9 ps), `egr_ready` (-79.5 ps) and the
+  AXI4-Lite read data from the merged core reset register (-22.9 ps at
+  cfg_clk) follow.
+- The tree stage still adds about 17,300 functional hold buffers at the
+  top, many on the bank macros' inputs (T17).
 - The top levels its register groups to one tree target with 753 delay
   buffers at the group roots, rather than trees that are alike, and the
   eight bank macro clock pins arrive outside the budget (C1).
