@@ -204,8 +204,17 @@ capture clock network delays.
      - 584.5 / 415.5 ps
      - synthesis merged the per-consumer reset registers into ``axi_core_rst_n_reg``
 
-The lockup latch, register bus and scan output classes of run T12 stay
-closed, as in T16. The clock root's per-consumer reset registers
+On T18's global route the same classes lead, with the read return at
+-640.0 ps (pair 3 into column 0). The new chain order did not close the
+scan input class: ``scan_in[0]`` meets its budget in both runs, while
+``scan_in[3]`` (-300.3 ps) and ``scan_in[1]`` (-265.1 ps) still start far
+from the west pins, since only the first chain starts at an end of the
+order. T18 also shows port 0's receive chain output ``scan_out[4]`` at
+-570.0 ps in ``func``, with 1,410.5 ps of cell delay on the way to the
+west pins, which T17 does not. Its cause was not traced.
+
+The lockup latch and register bus classes of run T12 stay closed, as in
+T16. The clock root's per-consumer reset registers
 (``port_rst_n_q``, ``pair_rst_n_q``, ``pool_rst_n_q``, ``csr_rst_n_q`` and
 ``axi_core_rst_n_q``) all load the same value, and synthesis kept one of
 them, which drives every reset of the top from the die centre. Keeping
