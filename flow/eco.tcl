@@ -73,7 +73,13 @@ foreach net [$block getNets] {
 # therefore repairs both modes.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+
+# Free scan_en for the hold repair, so that the scan inputs' paths into SI pins, which only the
+# shift mode times, are repaired too. One of them missed hold by 1.1 ps at FF in shift after
+# a func-only repair (run P24).
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize only the new and resized cells. The others are locked around the legalizer and set
 # back to placed after it.
