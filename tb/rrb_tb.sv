@@ -1399,6 +1399,37 @@ module rrb_tb;
         if (far_end[p].frames_accepted != round + 1) fail(p, "short frame not delivered after its replay");
       end
     end
+
+    // Send frames of eight and one lines back to back in live mode. Every one-line frame
+    // follows a frame whose descriptor has drained, so its successor must not wait. The ACKs
+    // come sooner, so that the window does not hold ingress back.
+    $display("cycle %0d: frames of eight and one lines at line rate", core_cycle);
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 50000;
+      for (int i = 0; i < 1200; i++) source[p].directed_lines.push_back((i % 2 == 0) ? 8 : 1);
+      source[p].enabled = 1;
+    end
+    core_wait(400);
+
+    // Measure the egress lines against the cycles in which the MAC was ready
+    for (int p = 0; p < 4; p++) begin
+      model[p].rate_out_moves = 0;
+      model[p].rate_out_offered = 0;
+      model[p].rate_window = 1;
+    end
+    core_wait(36 * 100);
+    for (int p = 0; p < 4; p++) begin
+      int permille;
+      model[p].rate_window = 0;
+      permille = int'((model[p].rate_out_moves * 1000 + model[p].rate_out_offered / 2) / model[p].rate_out_offered);
+      $display("port %0d: %0d lines of %0d offered with frames of eight and one lines (%0d permille)", p,
+               model[p].rate_out_moves, model[p].rate_out_offered, permille);
+      if (model[p].rewinds != 4) fail(p, "a replay ran in the line-rate window of short frames");
+      if (permille < 1000) fail(p, $sformatf("line rate %0d permille with frames of eight and one lines", permille));
+      source[p].directed_lines.delete();
+    end
+    stop_sources();
+    drain();
     read_counters(4'hF);
     for (int p = 0; p < 4; p++) check_replay_total(p);
   endtask
