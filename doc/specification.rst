@@ -928,7 +928,8 @@ compares every egress beat with the reference model. Each run ends with
        ports replay, with a no-underrun assertion
    * - ``short_frame``
      - One short frame ending in one bank pair, then idle, then a NAK of
-       that frame
+       that frame, then frames of eight and one lines at line rate in live
+       mode
    * - ``csr_access``
      - Back-to-back AXI4-Lite reads and writes in every port, clear-on-read
        counters, each response case

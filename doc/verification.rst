@@ -31,7 +31,9 @@ they simulate about 87 us and take under 3 s of wall time.
      - A replay catches a frame still arriving while three ports replay
        at full rate; no underrun inside any frame
    * - ``short_frame``
-     - One short frame to one bank pair, idle, then a NAK of that frame
+     - One short frame to one bank pair, idle, then a NAK of that frame.
+       Then frames of eight and one lines back to back in live mode, with
+       the egress at line rate in every port
    * - ``csr_access``
      - Back-to-back AXI4-Lite accesses of every port's clear-on-read
        counters, enable refusal, DECERR and SLVERR
@@ -130,6 +132,23 @@ admission rule no longer lets the queue overflow. The second is caught by
 ``two_port_replay`` seed 8 at the top. At the top, bit 24 of port 3's
 ``queue_data`` stuck at 0 is caught by ``lossy_link`` seed 1. The other
 top survivors are those of the table below.
+
+The survivor ``~incoming`` stuck at 0 in ``empty`` (``rrb_port_desc.sv``)
+reports a descriptor queue as busy whenever its parity's frame has just
+ended, so the first beat of the frame after a one-line frame waits one
+cycle even when the queue has drained. The last phase of ``short_frame``
+now catches it. Each port sends frames of eight and one lines back to back
+in live mode while the MAC is ready in 25 of 36 cycles, and the testbench
+requires every ready cycle of a 3,600-cycle window to carry a line. The
+unmutated RTL carries 2,500 lines of 2,500 on every port. With the mutant
+written into the RTL by hand, every port carries 2,316 lines or fewer (926
+permille). On commit ``3a90e7b``, ``signoff run --only
+lock,design,bench,coverage,mutants -j 4`` on ``rrb_port`` passes every
+bench run and catches 29 of 30 mutants over all modules and 18 of 20 in
+control logic with the design's own runs. ``short_frame`` catches the
+mutant, and the survivors left are ``busy`` stuck at 1, ``quiet`` stuck at
+0 in the ingress term of ``busy`` and the constant bit of ``op_write`` in
+``take_write``. The same run gives 99.0% of lines and 98.2% of branches.
 
 Every survivor of the first column is listed below with the check that
 now catches it, or with the reason that no check at the pins can. The
@@ -425,6 +444,18 @@ Other known weaknesses
 * The seed sweep below still fails 13 of 480 runs on the RTL of commit
   ``ef213fe``, and the changed lead is the cause of some of them. They are
   listed there.
+* Frames that mix one-line frames with frames of two to four lines do not
+  reach line rate, because the ingress holds the first beat after a
+  one-line frame until the descriptor writes of its parity have drained.
+  In a temporary variant of the testbench, with all four ports live and the
+  MAC ready in 25 of 36 evenly spaced cycles, port 0 took 1,350, 1,840 and
+  2,354 lines of 2,500 offered in 3,600 cycles with frames of two, three
+  and four lines each followed by a one-line frame (540, 736 and 942
+  permille). During a replay it took 1,800 and 2,000 lines with frames of
+  three and four lines. Frames of eight and one lines, and frames of one to
+  five lines drawn at random, reach 2,496 lines or more. The line rate
+  figure of ``workload`` uses frames of 1 to 32 lines and does not show
+  this.
 * The descriptor table of the Specification (Pool and descriptors) gives
   the first line in bits 10:0, the line count in 19:11 and the byte count
   in 24:20. The ingress writes a 12-bit start line with its lap bit in
