@@ -67,19 +67,14 @@ foreach net [$block getNets] {
 
 # Repair slew, capacitance, setup and hold on the func constraints. The shift constraints cannot
 # join them as a second mode, because the budget helper of the SDC refuses a second input delay
-# with a reference pin on a port. Shift mode times the same paths up to 2.9 ps worse for hold,
-# since its mean clock arrival also counts the receive registers (157.4 against 160.5 ps at FF
-# in run P20), and every shift endpoint under 3 ps lies under 5 ps in func. The 5 ps hold margin
-# therefore repairs both modes.
+# with a reference pin on a port. Shift mode times the same paths worse for hold, since its mean
+# clock arrival also counts the receive registers: up to 2.9 ps in run P20, and 6.5 ps on the
+# path from scan_in[1] into u_egress/fifo[4][82]_reg/SI in run E2, which a 5 ps margin left
+# 1.1 ps short at FF. The hold margin covers that difference.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
 
-# Free scan_en for the hold repair, so that the scan inputs' paths into SI pins, which only the
-# shift mode times, are repaired too. One of them missed hold by 1.1 ps at FF in shift after
-# a func-only repair (run P24).
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
-set_case_analysis 0 [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 
 # Legalize only the new and resized cells. The others are locked around the legalizer and set
 # back to placed after it.
