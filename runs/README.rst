@@ -462,6 +462,72 @@ routing exist.
      - 0
      - 12,698 (outline)
      - `e1_port_eco <e1_port_eco.rst>`_
+   * - P21
+     - rrb_port
+     - GDS, slack and clocks
+     - +1.6 (sign-off)
+     - 0
+     - -7.8
+     - 1,410 / not read
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p21_port_free_branch <p21_port_free_branch.rst>`_
+   * - P22
+     - rrb_port
+     - GDS and whole sign-off
+     - -2.8 (sign-off)
+     - -2.8
+     - -9.8
+     - 1,402 / 271
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p21_port_free_branch <p21_port_free_branch.rst>`_
+   * - P23
+     - rrb_port
+     - GDS and whole sign-off
+     - -1.9 (sign-off)
+     - -1.9
+     - -5.9
+     - 1,402 / 271
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p21_port_free_branch <p21_port_free_branch.rst>`_
+   * - P24
+     - rrb_port
+     - GDS, slack and clocks
+     - +11.6 (sign-off)
+     - 0
+     - -0.9
+     - 1,296 / 283
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p21_port_free_branch <p21_port_free_branch.rst>`_
+   * - E2
+     - rrb_port
+     - ECO on P24, GDS and whole sign-off
+     - +11.4 (sign-off)
+     - 0
+     - -1.1
+     - P24's tree, 8 cells in the ECO
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p21_port_free_branch <p21_port_free_branch.rst>`_
+   * - E3
+     - rrb_port
+     - ECO on P24, 10 ps hold margin, GDS and whole sign-off (PASS)
+     - +11.4 (sign-off)
+     - 0
+     - +4.4
+     - P24's tree, 67 in the ECO
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p21_port_free_branch <p21_port_free_branch.rst>`_
    * - T13
      - bitonto_rrb
      - global route

@@ -17,13 +17,7 @@ The routed top above is run T4, the only top that has been routed in
 detail. The design is **not signed off**, and no release has been made:
 release 1.0 needs a commit on which `make signoff` from a clean checkout
 gives the figures below, and `make signoff` has not been run on the RTL
-and flow of this commit. The partition's whole `signoff` run passes 27 checks, among them routing,
-DRC, LVS, IR drop, electrical, the RTL comparison and gate-level
-simulation, and meets setup and hold in both modes at every corner (run
-E1, the ECO stage of commit `bab8e0c` on the routed database of run P20,
-whose RTL and flow are those of commit `628cdf9`). It stays open only on
-port register skew at SS (47.5 ps against 44.4 ps); run P17 passed the
-clock checks and missed setup by 13.9 ps. The top, built
+and flow of this commit. The partition `rrb_port` passes its whole `signoff` run (SIGNOFF PASS, 28 checks, run E3): setup +11.4 ps at SS, hold +4.4 ps at FF, port register skew 23.7 ps at SS, IR drop 0.199%, with routing, DRC, LVS, electrical, equiv, rtl and gatesim clean. E3 is the ECO stage of commit `0080376` on the routed database of run P24, and the four scan chains of its final netlist shift clean. The top, built
 on P20's views, reaches global route without overflow with 20 congestion
 passes (run T17), but has not been routed in detail since run T4, so its
 layout, deck and timing checks stay open.
@@ -47,12 +41,12 @@ and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
 with the flow of commit `676a542`, and were repeated with `--record` on
 commit `1b2abed`. The testbench, coverage and mutant figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL of
-commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Figures marked global route are the flow's own timing
+commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Figures marked global route are the flow's own timing
 on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, rrb_port | 888.889 ps | sign-off setup +3.1 ps, hold +4.7 ps at FF in `func` and +3.0 ps at FF in `shift` | E1 |
+| Core clock, rrb_port | 888.889 ps | sign-off setup +11.4 ps at SS, hold +7.3 ps at FF in `func` and +4.4 ps at FF in `shift` | E3 |
 | Core clock, bitonto_rrb | 888.889 ps | setup -938.3 ps, hold -43.3 ps at SS at global route; last flat timing setup -413.3 ps, hold -115.7 ps at SS | T11; T4 |
 | Line rate, four ports writing and replaying | 1000 permille or more | 1000 | bench `workload` |
 | NAK to first replayed beat | 13 cycles or less | 12 | bench `workload`, `nak_storm` |
@@ -66,15 +60,15 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | Line and branch coverage, rrb_port | 90% each | 99.0% lines, 98.0% branches | bench |
 | Mutants caught, bitonto_rrb | 26 of 30, 14 of 20 in control | 27 of 30 (25 by the design's own twelve runs), 18 of 20 | bench |
 | Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench |
-| core_clk insertion and skew, rrb_port | 595 ps, 100 ps | 158.9 to 287.8 ps from the pin, skew 128.8 ps at SS on the final database (fails); 77.2 ps on the clock-tree database | P15 |
-| rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 129.4 to 158.9 ps, skew 29.4 ps at SS on the clock-tree database | P15 |
+| core_clk insertion and skew, rrb_port | 595 ps, 100 ps | 151.2 to 207.9 ps from the pin, skew 56.8 ps at SS; 94.6 to 131.9 ps, skew 37.3 ps at FF, on the final database | P22 |
+| rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 83.0 to 90.5 ps, skew 7.5 ps at SS on the final database | P22 |
 | core_clk insertion, both levels flat | 595 ps | registers 527.1 to 590.1 ps at SS; bank macro clock pins 386.4 to 650.9 ps (fails) | C1 |
 | Regional gate outputs within 40 ps | 40 ps | 282.1 to 310.2 ps at SS, 28.1 ps apart | C1 |
 | cfg_clk and receive clock insertion | 710 ps, 350 ps | 552.3 ps; 293.0 ps at most | C1 |
-| Hold buffers after the tree, func / shift | | 2,623 / 391 (rrb_port); 17,288 / 3 (bitonto_rrb) | P15, T17 |
+| Hold buffers after the tree, func / shift | | 1,296 / 283 (rrb_port), 29 more at global route; 17,288 / 3 (bitonto_rrb) | P24, T17 |
 | Global route overflow | 0 | 0 (rrb_port); 0 (bitonto_rrb) with 20 congestion passes, 281 with 3 | P15, T17 |
-| Detailed route violations | 0 | 0 after 8 passes in 37.5 minutes (rrb_port); 0 after the ECO's four steps in 21.3 minutes; last top route 66,495 | P15; E1; T4 |
-| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; rrb_port passes in sign-off (0.398% in P17) | IR1, T4, P17, P20 |
+| Detailed route violations | 0 | 0 after 8 passes in 37.5 minutes (rrb_port); 0 after the ECO's six steps in 29.5 minutes; last top route 66,495 | P15; E3; T4 |
+| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; rrb_port 0.202% (VDD) and 0.239% (VSS) in sign-off | IR1, T4, P22 |
 | Idle to full-load standard-cell power | 18% | 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW); not measured on the current RTL | T4 |
 | Flat timing across both levels | met at SS and FF | `func`: setup -413.3 ps and hold -115.7 ps at SS; `shift`: hold -486.7 ps at SS with the partitions' shift cut restated | T4 |
 
@@ -113,17 +107,21 @@ Open, each listed in `signoff/pending` with its figure:
 - The top levels its register groups to one tree target with 753 delay
   buffers at the group roots, rather than trees that are alike, and the
   eight bank macro clock pins arrive outside the budget (C1).
-- The partition's sign-off (E1) is open on port register skew at SS
-  (47.5 ps against 44.4 ps at `u_csr/offset[1]_reg`). E1 is the ECO stage
-  (`flow/eco.tcl`) on the routed database of run P20, which was built on
-  commit `628cdf9`, and both were signed off with the shift constraints of
-  the next commit, whose hold cut starts at registers. The ECO's first
-  detailed route step still visits the whole die, and its marker repair
-  routed 513 untouched nets again. The scan shift was not rerun on E1.
+- The partition's passing run E3 is put together by hand from runs P20
+  to P24 (stages up to the scan stitch from P20, the tree and route of
+  P24, the ECO of E3). `make signoff` from a clean checkout has not
+  rebuilt it, and its ECO's first route step still visits the whole die
+  (358 untouched nets routed again).
 - `make signoff` has not been run on this commit, and the top has no
   final database, so the top's sign-off, flat timing on current
   databases, idle power, the gate-arrival report on final databases and
   release 1.0 are open.
+- Frames of two to four lines alternating with one-line frames do not
+  reach line rate: 540, 736 and 942 permille on port 0 for 2+1, 3+1 and
+  4+1 lines, with four ports live and the MAC ready in 25 of 36 cycles
+  (a testbench variant, not committed). The verification document lists
+  it. Frames of eight and one lines, and random frames of 1 to 5 lines,
+  reach it.
 - Seeds outside the testbench's run list fail on this RTL and are listed
   with their symptoms in the verification document; the receive reset
   mutant and three equivalent mutants survive at the top.
