@@ -302,7 +302,7 @@ module rrb_port
   logic [LINE_ADDR_W:0]  commit_last;
   logic                  desc_write;
   logic [1:0]            desc_room;
-  logic [1:0]            desc_empty;
+  logic [1:0]            desc_spare;
   logic [DESC_IDX_W-1:0] desc_index;
   logic [DESC_W-1:0]     desc_data;
   logic                  credit_error;
@@ -326,7 +326,7 @@ module rrb_port
     .admit        (admit),
     .desc_free    (desc_free),
     .desc_room    (desc_room),
-    .desc_empty   (desc_empty),
+    .desc_spare   (desc_spare),
     .link_start   (link_start),
     .seq_load     (seq_load),
     .seq_value    (link_up_seq),
@@ -388,7 +388,7 @@ module rrb_port
     .request_done   (request_done),
     .request_data   (request_data),
     .room           (desc_room),
-    .empty          (desc_empty),
+    .spare          (desc_spare),
     .busy           (desc_busy)
   );
 

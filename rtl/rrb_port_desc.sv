@@ -20,17 +20,19 @@ module rrb_port_desc
   output logic [2:0]            request_done,
   output logic [DESC_W-1:0]     request_data,
   output logic [1:0]            room,
-  output logic [1:0]            empty,
+  output logic [1:0]            spare,
 
   output logic                  busy
 );
 
   localparam int ROW_BITS = DESC_IDX_W - 1;
 
-  // Per-macro write queues, two entries each
-  logic                  queue_valid [2][2];
-  logic [ROW_BITS-1:0]   queue_row   [2][2];
-  logic [DESC_W-1:0]     queue_data  [2][2];
+  // Per-macro write queues, filled from entry 0
+  localparam int QUEUE = 3;
+
+  logic                  queue_valid [2][QUEUE];
+  logic [ROW_BITS-1:0]   queue_row   [2][QUEUE];
+  logic [DESC_W-1:0]     queue_data  [2][QUEUE];
 
   // Operation prepared for each macro one cycle ahead
   logic                  op_valid [2];
@@ -98,6 +100,7 @@ module rrb_port_desc
   logic       keep_op    [2];
   logic       keep_read  [2];
   logic       next_head  [2];
+  logic       backlog    [2];
 
   always_comb begin
     request_accept = 3'b000;
@@ -106,12 +109,15 @@ module rrb_port_desc
       keep_op[m] = op_valid[m] & nak_hit[m];
       keep_read[m] = keep_op[m] & ~op_write[m];
       next_head[m] = queue_pop[m] ? queue_valid[m][1] : queue_valid[m][0];
+      backlog[m] = queue_valid[m][1] & ~queue_pop[m];
     end
 
     // A read held by a NAK is performed next cycle, so the other macro takes no read now. Two
     // reads performed together would share the one return register and the one done pulse.
+    // Reads also give way once two writes wait, because the ingress admits frames against the
+    // writes held here.
     for (int m = 0; m < 2; m++) begin
-      take_read[m] = ~keep_op[m] & ~keep_read[1 - m] & request_any & (pick_parity == m[0]) & ~(queue_valid[m][0] & queue_valid[m][1] & ~queue_pop[m]);
+      take_read[m] = ~keep_op[m] & ~keep_read[1 - m] & request_any & (pick_parity == m[0]) & ~backlog[m];
       take_write[m] = ~keep_op[m] & ~take_read[m] & next_head[m] & ~(op_valid[m] & op_write[m] & ~queue_pop[m]);
       if (take_read[m]) request_accept[request_pick] = 1'b1;
     end
@@ -150,21 +156,16 @@ module rrb_port_desc
     end
   end
 
-  // Queue new writes behind the macro
-  always_ff @(posedge clk) begin
+  // Queue new writes behind the macro, shifting down on each macro write
+  logic queue_stay [2][QUEUE];
+
+  always_comb begin
     for (int m = 0; m < 2; m++) begin
-      logic incoming;
-      logic stay0;
-      logic stay1;
-      incoming = write_valid & (write_index[0] == m[0]);
-      stay0 = queue_pop[m] ? queue_valid[m][1] : queue_valid[m][0];
-      stay1 = queue_pop[m] ? 1'b0 : queue_valid[m][1];
-      if (!rst_n) begin
-        queue_valid[m][0] <= 1'b0;
-        queue_valid[m][1] <= 1'b0;
-      end else begin
-        queue_valid[m][0] <= stay0 | incoming;
-        queue_valid[m][1] <= stay1 | (incoming & stay0);
+      logic above;
+      above = 1'b0;
+      for (int i = QUEUE - 1; i >= 0; i--) begin
+        queue_stay[m][i] = queue_pop[m] ? above : queue_valid[m][i];
+        above = queue_valid[m][i];
       end
     end
   end
@@ -172,20 +173,35 @@ module rrb_port_desc
   always_ff @(posedge clk) begin
     for (int m = 0; m < 2; m++) begin
       logic incoming;
-      logic stay0;
+      logic below;
       incoming = write_valid & (write_index[0] == m[0]);
-      stay0 = queue_pop[m] ? queue_valid[m][1] : queue_valid[m][0];
-      if (queue_pop[m]) begin
-        queue_row[m][0] <= queue_row[m][1];
-        queue_data[m][0] <= queue_data[m][1];
+      below = 1'b1;
+      for (int i = 0; i < QUEUE; i++) begin
+        if (!rst_n) queue_valid[m][i] <= 1'b0;
+        else queue_valid[m][i] <= queue_stay[m][i] | (incoming & below);
+        below = queue_stay[m][i];
       end
-      if (incoming && !stay0) begin
-        queue_row[m][0] <= write_index[DESC_IDX_W-1:1];
-        queue_data[m][0] <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      logic incoming;
+      logic below;
+      incoming = write_valid & (write_index[0] == m[0]);
+      for (int i = 0; i < QUEUE - 1; i++) begin
+        if (queue_pop[m]) begin
+          queue_row[m][i] <= queue_row[m][i + 1];
+          queue_data[m][i] <= queue_data[m][i + 1];
+        end
       end
-      if (incoming && stay0) begin
-        queue_row[m][1] <= write_index[DESC_IDX_W-1:1];
-        queue_data[m][1] <= write_data;
+      below = 1'b1;
+      for (int i = 0; i < QUEUE; i++) begin
+        if (incoming && below && !queue_stay[m][i]) begin
+          queue_row[m][i] <= write_index[DESC_IDX_W-1:1];
+          queue_data[m][i] <= write_data;
+        end
+        below = queue_stay[m][i];
       end
     end
   end
@@ -206,26 +222,38 @@ module rrb_port_desc
 
   always_ff @(posedge clk) begin
     logic p;
-    logic hit0;
-    logic hit1;
+    logic hit;
+    logic [DESC_W-1:0] data;
     p = nak_index[0];
-    hit0 = queue_match(queue_valid[p][0], queue_row[p][0], nak_index[DESC_IDX_W-1:1]);
-    hit1 = queue_match(queue_valid[p][1], queue_row[p][1], nak_index[DESC_IDX_W-1:1]);
+    hit = 1'b0;
+    data = queue_data[p][0];
+    for (int i = 0; i < QUEUE; i++) begin
+      if (queue_match(queue_valid[p][i], queue_row[p][i], nak_index[DESC_IDX_W-1:1])) begin
+        hit = 1'b1;
+        data = queue_data[p][i];
+      end
+    end
     nak_parity <= p;
-    nak_bypass <= hit0 | hit1;
-    nak_bypass_data <= hit1 ? queue_data[p][1] : queue_data[p][0];
+    nak_bypass <= hit;
+    nak_bypass_data <= data;
   end
 
   always_ff @(posedge clk) begin
     logic p;
-    logic hit0;
-    logic hit1;
+    logic hit;
+    logic [DESC_W-1:0] data;
     p = read_performed[1];
-    hit0 = queue_match(queue_valid[p][0], queue_row[p][0], op_row[p]);
-    hit1 = queue_match(queue_valid[p][1], queue_row[p][1], op_row[p]);
+    hit = 1'b0;
+    data = queue_data[p][0];
+    for (int i = 0; i < QUEUE; i++) begin
+      if (queue_match(queue_valid[p][i], queue_row[p][i], op_row[p])) begin
+        hit = 1'b1;
+        data = queue_data[p][i];
+      end
+    end
     request_parity <= p;
-    request_bypass <= hit0 | hit1;
-    request_bypass_data <= hit1 ? queue_data[p][1] : queue_data[p][0];
+    request_bypass <= hit;
+    request_bypass_data <= data;
   end
 
   // Report reads as they reach the macro and when their data is back
@@ -247,13 +275,14 @@ module rrb_port_desc
   assign nak_data = nak_bypass ? nak_bypass_data : macro_rdata[nak_parity];
   assign request_data = request_bypass ? request_bypass_data : macro_rdata[request_parity];
 
-  // Report the entries held with the write arriving now, for the admission of the next frame
+  // Report room for one or two more writes beside those held and the one arriving now, for
+  // the admission of the next frame
   always_comb begin
     for (int m = 0; m < 2; m++) begin
       logic incoming;
       incoming = write_valid & (write_index[0] == m[0]);
-      room[m] = ~queue_valid[m][1] & ~(queue_valid[m][0] & incoming);
-      empty[m] = ~queue_valid[m][0] & ~incoming;
+      room[m] = ~queue_valid[m][QUEUE-1] & ~(queue_valid[m][QUEUE-2] & incoming);
+      spare[m] = ~queue_valid[m][QUEUE-2] & ~(queue_valid[m][QUEUE-3] & incoming);
     end
   end
 
@@ -270,7 +299,7 @@ module rrb_port_desc
   // Check that no write meets a full queue
   for (genvar m = 0; m < 2; m++) begin : g_check
     a_queue_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !(write_valid && write_index[0] == m[0] && queue_valid[m][1] && !queue_pop[m]))
+      !(write_valid && write_index[0] == m[0] && queue_valid[m][QUEUE-1] && !queue_pop[m]))
       else $error("descriptor write %0d meets a full queue", write_index);
   end
 `endif

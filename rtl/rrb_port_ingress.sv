@@ -19,7 +19,7 @@ module rrb_port_ingress
   input  logic [2:0]             admit,
   input  logic [2:0]             desc_free,
   input  logic [1:0]             desc_room,
-  input  logic [1:0]             desc_empty,
+  input  logic [1:0]             desc_spare,
   input  logic                   link_start,
   input  logic                   seq_load,
   input  logic [SEQ_W-1:0]       seq_value,
@@ -305,7 +305,7 @@ module rrb_port_ingress
     for (int m = 0; m < 2; m++) begin
       logic beat_write;
       beat_write = beat_valid & beat_eof & (frame_index[0] == m[0]);
-      desc_ok[m] = beat_write ? desc_empty[m] : desc_room[m];
+      desc_ok[m] = beat_write ? desc_spare[m] : desc_room[m];
     end
   end
 

@@ -139,7 +139,9 @@ module rrb_port_replay
 
   logic [SEQ_W-1:0]     nx_seq;
   logic                 nx_fresh;
+  logic                 nx_stepped;
   logic                 nx_settled;
+  logic                 after_settled;
 
   // Descriptors fetched ahead of the replay, oldest first
   localparam int AHEAD = 4;
@@ -260,6 +262,7 @@ module rrb_port_replay
   logic [LINE_ADDR_W:0] last_line_n;
   logic [SEQ_W-1:0]     nx_seq_n;
   logic                 nx_fresh_n;
+  logic                 nx_stepped_n;
   logic                 nx_is_latest;
   logic                 ahead_pop;
   logic                 ahead_skip;
@@ -285,6 +288,7 @@ module rrb_port_replay
     last_line_n = last_line;
     nx_seq_n = f_nx_seq;
     nx_fresh_n = 1'b1;
+    nx_stepped_n = 1'b0;
     nx_is_latest = latest_valid & (latest_seq == f_nx_seq);
     ahead_pop = 1'b0;
     ahead_skip = 1'b0;
@@ -307,9 +311,13 @@ module rrb_port_replay
         cur_seq_n = f_nx_seq;
         nx_seq_n = f_nx_seq + 1'b1;
         nx_fresh_n = 1'b0;
+        nx_stepped_n = ~loading;
         cur_first_n = 1'b1;
         cur_done_n = '0;
-        cur_settled_n = nx_settled & nx_fresh;
+
+        // Take the flag of the frame after next when the last cycle also moved on, so that
+        // a frame after a one-line frame keeps its slot and does not wait four cycles
+        cur_settled_n = nx_fresh ? nx_settled : nx_stepped & after_settled;
         if (ahead_count != '0 && ahead_seq == f_nx_seq) begin
           ahead_pop = 1'b1;
           cur_have_n = 1'b1;
@@ -434,11 +442,13 @@ module rrb_port_replay
       loading <= 1'b0;
       cur_have <= 1'b0;
       nx_fresh <= 1'b0;
+      nx_stepped <= 1'b0;
     end else begin
       active <= active_n | (ending & pin_accept);
       loading <= rewind & ~stop;
       cur_have <= cur_have_n;
       nx_fresh <= nx_fresh_n;
+      nx_stepped <= nx_stepped_n;
     end
   end
 
@@ -455,6 +465,7 @@ module rrb_port_replay
     last_line <= last_line_n;
     nx_seq <= nx_seq_n;
     nx_settled <= startable(nx_seq, settled_seq, settled_lead);
+    after_settled <= startable(nx_seq + 1'b1, settled_seq, settled_lead);
   end
 
   assign fetch_index = fetch_seq[DESC_IDX_W-1:0];

@@ -169,45 +169,60 @@ module rrb_port_retry
 
   assign timeout_index = oldest[DESC_IDX_W-1:0];
 
-  // Free the lines of acknowledged frames once the replay has passed them
+  // Free the lines of acknowledged frames once the replay has passed them. The walker reads
+  // ahead of the frame it frees, up to three reads in flight, because one-line frames at line
+  // rate end faster than a read's round trip of four cycles.
+  localparam int WALK_AHEAD = 3;
+
   logic [SEQ_W-1:0] free_seq;
-  logic             walker_wait;
-  logic             walker_ignore;
+  logic [SEQ_W-1:0] walk_seq;
+  logic [SEQ_W-1:0] walk_seq_n;
+  logic [1:0]       walk_flight;
+  logic [1:0]       walk_flight_n;
+  logic [1:0]       walk_discard;
+  logic             walk_taken;
   logic             walker_want;
   logic             freed;
   logic [LEN_W:0]   freed_lines;
 
-  assign walker_want = (free_seq != oldest)
-                     & ~(replay_active & (free_seq == replay_seq))
-                     & ~(latest_valid & (free_seq == latest_seq) & ~latest_closed);
-  assign freed = walker_done & ~walker_ignore;
+  assign walk_taken = walker_request & walker_accept;
+  assign walk_flight_n = walk_flight + {1'b0, walk_taken} - {1'b0, walker_done};
+  assign walk_seq_n = walk_seq + {11'd0, walk_taken};
+  assign walker_want = (walk_seq_n != oldest)
+                     & ~(replay_active & (walk_seq_n == replay_seq))
+                     & ~(latest_valid & (walk_seq_n == latest_seq) & ~latest_closed)
+                     & (walk_flight_n < 2'(WALK_AHEAD));
+  assign freed = walker_done & (walk_discard == 2'd0);
   assign freed_lines = {1'b0, walker_count} + 1'b1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_seq <= '0;
+      walk_seq <= '0;
+      walk_flight <= '0;
+      walk_discard <= '0;
       walker_request <= 1'b0;
-      walker_wait <= 1'b0;
-      walker_ignore <= 1'b0;
     end else begin
-      if (walker_request && walker_accept) walker_wait <= 1'b1;
-      if (walker_done) begin
-        walker_wait <= 1'b0;
-        walker_ignore <= 1'b0;
-      end
-      if (walker_request && walker_accept) walker_request <= 1'b0;
-      else if (walker_want && !walker_request && !walker_wait && !stop) walker_request <= 1'b1;
+      walk_flight <= walk_flight_n;
+      walk_seq <= walk_seq_n;
+      walker_request <= walker_want & ~stop;
       if (freed) free_seq <= free_seq + 1'b1;
-      if (seq_load) free_seq <= link_up_seq;
+      if (walker_done && walk_discard != 2'd0) walk_discard <= walk_discard - 1'b1;
+
+      // Restart at link up, and drop the reads still in flight at a stop
+      if (seq_load) begin
+        free_seq <= link_up_seq;
+        walk_seq <= link_up_seq;
+      end
       if (stop) begin
         free_seq <= next_seq;
-        walker_request <= 1'b0;
-        walker_ignore <= walker_wait | (walker_request & walker_accept);
+        walk_seq <= next_seq;
+        walk_discard <= walk_flight_n;
       end
     end
   end
 
-  assign walker_index = free_seq[DESC_IDX_W-1:0];
+  assign walker_index = walk_seq[DESC_IDX_W-1:0];
 
   // Lines and frames held, and admission for the next cycle
   logic [11:0] used;
@@ -252,6 +267,6 @@ module rrb_port_retry
   assign window_error = (used > region_size) & (state != DISABLED);
   // Close the gate in a settled state, up with every frame acknowledged
   assign busy = (state == START) | (state == STOPPING) | (state_n != state) | (up & unacked)
-              | walker_request | walker_wait | (free_seq != oldest);
+              | walker_request | (walk_flight != 2'd0) | (free_seq != oldest);
 
 endmodule
