@@ -136,6 +136,83 @@ a full 1024-line region of 64-byte frames.
 
 A descriptor is written once, when its frame's last beat has been taken.
 
+Descriptor accesses
+~~~~~~~~~~~~~~~~~~~
+
+Each frame uses its macro two or three times. Its descriptor is written
+when the frame ends, read by the freeing walker once the frame is
+acknowledged and passed by any replay, and during a replay read once more
+when the replay fetches it ahead of its reads. A NAK or timeout adds a
+read of the frame that it names. The NAK's read takes its macro at once.
+The other reads come from the timeout, the replay fetch and the walker, in
+that order of priority, and share one return register, so at most one of
+them is performed a cycle.
+
+At line rate one-line frames end 1 / 1.44 = 0.69 times a cycle. The walker
+must free frames as fast as they end, or acknowledged lines stay held and
+the window stops ingress. A walker read takes four cycles from its request
+to the freed lines, so a walker with one read at a time frees 0.25 frames a
+cycle and holds back every mix that averages fewer than 0.69 / 0.25 = 2.8
+lines a frame. The walker therefore issues a read each cycle. A read's data
+returns two cycles after it is accepted, so one read a cycle keeps two in
+flight. The request is registered and is decided while those two still
+count, so the walker's limit (``WALK_AHEAD``) is three. Consecutive frames
+alternate between the macros, and a read held by a NAK read stops reads on
+the other macro, so the reads finish in order.
+
+During a replay the fetch and the walker need one read each per frame.
+With the one return register they keep up only while frames average at
+least 2 x 0.69 = 1.39 lines. A stream of one-line frames therefore replays
+at no more than one frame in two cycles, 72% of line rate. Frames of
+64 bytes or more take two lines and are not limited.
+
+Descriptor write queue
+~~~~~~~~~~~~~~~~~~~~~~
+
+A descriptor write waits in a queue of ``QUEUE`` = 3 entries behind its
+macro until the macro is free. A NAK read goes ahead of it, and so do fetch
+and walker reads while fewer than two writes wait. The ingress admits a
+frame at its first beat only if that frame's own write will find an entry
+even when no earlier write of its parity drains. It counts the writes of
+the parity in its input register, in the write register ``desc_write`` and
+in the queue, which ``rrb_port_desc`` reports as ``room`` (one more write
+fits) and ``spare`` (two more fit).
+
+Without a read in the way, the write of a frame whose last beat is taken at
+the pin in cycle P is counted for four cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Place of the write
+   * - P + 1
+     - Ingress input register, last beat
+   * - P + 2
+     - Write register ``desc_write``
+   * - P + 3
+     - Queue entry, macro operation prepared
+   * - P + 4
+     - Macro write, entry released at the end of the cycle
+
+``ing_ready`` for cycle S is decided in cycle S - 1. One-line frames can
+end in consecutive cycles, and each parity then ends a frame every second
+cycle. Of the earlier frames of the same parity, those that ended in
+S - 2 and S - 4 are still counted in S - 1, so the frame being admitted
+needs a third entry. Three entries keep one-line frames at line rate. Two
+would hold the first beat two cycles in six.
+
+A read that takes the macro ahead of a write keeps that write counted one
+cycle longer, and a single such cycle can hold ``ing_ready`` low for a
+cycle between frames. The worst case is a run of NAK reads on one macro in
+consecutive cycles, since a NAK word can leave the receive crossing in
+consecutive core cycles. No write of that parity drains while the run
+lasts, so no queue depth would keep up, and the ingress counts no drain for
+this reason. Three writes of the parity are then held, the first beat of
+the next frame of that parity waits until the run ends, and ingress stalls
+between frames only. The queue never overflows, which ``a_queue_room``
+checks in every run.
+
 Pool access
 -----------
 
@@ -158,6 +235,15 @@ cycle, so it gets one read a cycle. With six banks it would lose two cycles
 at each wrap and get 6 reads in 8 cycles. The first read after a rewind
 waits at most 3 cycles for its slot. Reads issued before a rewind still
 return in their slots and are discarded by the port.
+
+Frames lie in consecutive lines, so the replay keeps this pace across a
+frame boundary only if the first read of a frame goes out in the cycle
+after the last read of the frame before. That read also needs the frame to
+be fully committed or to lead by ``CATCH_LEAD`` (see Frames still
+arriving). The replay registers this flag one cycle ahead for the next
+frame and for the frame after it, so that a frame that follows a one-line
+frame also has its flag in time. A read that misses its slot waits four
+cycles for the next one.
 
 Write entries and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,15 +347,10 @@ If a frame is open at egress when the NAK arrives, its next beat carries
 takes the same path with the oldest unacknowledged frame.
 
 A descriptor write never delays the NAK. The NAK's read takes its macro in
-cycle 0, and a descriptor write that meets it on the same macro waits one
-cycle in that macro's write register. A read of the index held there takes
-its data from the register. Consecutive frames alternate between the two
-macros and at most one frame ends per cycle, so a macro receives at most
-one write every two cycles and the register drains in the next cycle
-without a NAK read. Only a NAK read on the same macro in each cycle could keep
-it full. The port then holds the first beat of the next frame of that
-parity until the register drains, which stalls ingress between frames only.
-The replay's reads of later descriptors come after both.
+cycle 0, and a descriptor write that meets it on the same macro waits in
+that macro's write queue (see Descriptor write queue). A read of an index
+held there takes its data from the queue. The replay's reads of later
+descriptors come after both.
 
 A probe never delays the NAK either. A probe is started only at a frame
 boundary and not while a rewind is pending, and it is a single beat. A

@@ -422,6 +422,144 @@ the design's own runs) and 18 of 20 in control logic. Its survivors are the
 ``busy`` stuck at 1, ``buffer_sof`` stuck at 0 in ``head_lead`` of port 3,
 ``!free_valid`` in ``free_beat`` and the reset value of ``settle``.
 
+Line rate with short frames
+---------------------------
+
+Frames of two to four lines that alternate with one-line frames did not
+reach line rate on the RTL of commit ``0389be4``. A temporary variant of
+the testbench, kept outside the repository, shows this. Its extra run
+sends frames of N lines on every port, each followed by a one-line frame,
+with all four ports live and the MAC ready in 25 of 36 evenly spaced
+cycles. After 400 cycles it counts, for 3,600 cycles, the lines taken at
+ingress against the 2,500 that line rate allows. For the replay case it
+starts as ``workload`` does, with one lost frame per port and a replay
+that lasts, and opens the window 144 cycles after every port replays. It
+also traces the admission terms of port 0 cycle by cycle.
+
+The trace showed three causes, each hiding the next:
+
+* In live mode ``desc_ok`` stayed high and ``admit`` held ready low. The
+  freeing walker read one descriptor at a time and freed one frame every
+  four cycles, so acknowledged lines piled up until the window was full.
+  Port 0 then took one frame pair every eight cycles, which is 3, 4 and 5
+  lines for the three mixes (1,351, 1,800 and 2,250 lines). With 35
+  acknowledged frames still held, ``used`` stayed at the window less the
+  MTU.
+* During a replay the replay itself fell behind. The frame after a
+  one-line frame waited a cycle for its start flag, missed its bank slot
+  and waited four cycles more. The replay sent 3 lines in 7 cycles, 4 in
+  8 and 5 in 9, and its held lines filled the window.
+* With both fixed, one-line frames alone met the admission count of
+  descriptor writes, and ``desc_ok`` held ready low two cycles in six
+  (952 permille).
+
+Commit ``0156806`` lets the walker keep three reads in flight, registers
+the replay's start flag for the frame after next, and gives each
+descriptor write queue three entries (Specification, Descriptor accesses
+and Descriptor write queue). The variant then gives these lines of 2,500
+on port 0. With the fix the other ports are within three lines of port 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frames
+     - Live, ``0389be4``
+     - Live, ``0156806``
+     - Replay, ``0389be4``
+     - Replay, ``0156806``
+   * - 2 and 1 lines
+     - 1,351 (540)
+     - 2,498 (999)
+     - 1,082 (433)
+     - 2,500 (1000)
+   * - 3 and 1 lines
+     - 1,800 (720)
+     - 2,498 (999)
+     - 1,800 (720)
+     - 2,500 (1000)
+   * - 4 and 1 lines
+     - 2,250 (900)
+     - 2,498 (999)
+     - 2,040 (816)
+     - 2,500 (1000)
+   * - 8 and 1 lines
+     - 2,498 (999)
+     - 2,498 (999)
+     - 2,500 (1000)
+     - 2,500 (1000)
+   * - 1 line
+     - 900 (360)
+     - 2,498 (999)
+     - 800 (320)
+     - 1,840 (736)
+   * - 1 to 5 lines at random
+     - 2,498 (999)
+     - 2,498 (999)
+     - 2,494 (998)
+     - 2,500 (1000)
+
+Permille of line rate is given in parentheses. Live, the egress carried
+2,500 lines of the 2,500 ready cycles in every mix with the fix. The
+figures that this section replaces (1,840 and 2,354 lines for frames of
+three and four lines) came from an earlier variant that was not kept. This
+variant gives 1,800 and 2,250 on the same RTL.
+
+One-line frames alone still replay at about 72% of line rate, because the
+fetch and the walker then need more than the one read a cycle that the
+descriptor unit returns (Specification, Descriptor accesses).
+
+On commit ``0156806``, ``signoff run signoff/rrb_port.toml --only
+design,bench,coverage,mutants -j 3`` passes the bench (16 items) but fails
+coverage and mutants, because the extra bench run ``two_port_replay`` with
+seed 1 fails with ``the ACK covered no frame that the replay had still to
+send`` at cycle 6,741. This is a miss of the stimulus, not of the RTL. The
+port 3 phase releases the held ACKs and expects them to reach the far end
+while the timeout replay is still in its first frame, which takes about
+seven cycles. With frames freed sooner, the random frames fall so that the
+replay starts with a frame of 6 lines and has already started the last
+frame, 2779, when the ACK arrives. The RTL of commit ``0389be4`` started
+with a frame of 25 lines and passed. The run stays in as a listed miss
+until its stimulus makes the first replayed frame long enough. The other
+extra runs of the top (``lossy_link`` seed 1 and ``two_port_replay``
+seed 8) pass in the variant, and ``signoff run
+signoff/bitonto_rrb.toml --only design,bench -j 3`` passes its 12 runs.
+
+The coverage and mutant figures below come from the same command with a
+temporary copy of the configuration, kept outside the repository, that
+leaves out the extra bench, so they count the design's own twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Coverage, lines
+     - 98.96% (952 of 962)
+   * - Coverage, branches
+     - 98.18% (431 of 439)
+   * - Mutants, all modules
+     - 28 of 30, one more proved equivalent
+   * - Mutants, control
+     - 16 of 20, one more proved equivalent
+
+The survivors are ``busy`` stuck at 1 and ``quiet`` stuck at 0 in
+``busy``, both equivalent at the pins as listed under Mutants, the
+``op_write`` constant in ``take_write``, and three new ones that each need a
+test:
+
+* ``nx_stepped`` stuck at 0 (``rrb_port_replay.sv``) brings back the
+  four-cycle wait after a one-line frame in a replay. Frames of two lines
+  and one line during a replay at line rate would catch it.
+* ``incoming`` stuck at 0 in the ``room`` term of the last two entries
+  (``rrb_port_desc.sv``) lets the ingress admit a write into a full queue.
+  Only NAK reads on one macro in consecutive cycles under one-line frames
+  fill the queue, and ``a_queue_room`` would then fire.
+* bit 1 of ``walk_flight_n`` stuck at 0 where a stop sets ``walk_discard``
+  (``rrb_port_retry.sv``) frees a frame from a read of the stopped link.
+  It needs a port disabled while the walker has two reads in flight. The
+  line that counts ``walk_discard`` down is also the one new line that no
+  run reaches.
+
 Other known weaknesses
 ----------------------
 
@@ -444,18 +582,13 @@ Other known weaknesses
 * The seed sweep below still fails 13 of 480 runs on the RTL of commit
   ``ef213fe``, and the changed lead is the cause of some of them. They are
   listed there.
-* Frames that mix one-line frames with frames of two to four lines do not
-  reach line rate, because the ingress holds the first beat after a
-  one-line frame until the descriptor writes of its parity have drained.
-  In a temporary variant of the testbench, with all four ports live and the
-  MAC ready in 25 of 36 evenly spaced cycles, port 0 took 1,350, 1,840 and
-  2,354 lines of 2,500 offered in 3,600 cycles with frames of two, three
-  and four lines each followed by a one-line frame (540, 736 and 942
-  permille). During a replay it took 1,800 and 2,000 lines with frames of
-  three and four lines. Frames of eight and one lines, and frames of one to
-  five lines drawn at random, reach 2,496 lines or more. The line rate
-  figure of ``workload`` uses frames of 1 to 32 lines and does not show
-  this.
+* The committed testbench does not run the short-frame mixes of Line
+  rate with short frames, so only the temporary variant measured them.
+  The line rate figure of ``workload`` uses frames of 1 to 32 lines and
+  does not show them, and ``short_frame`` checks only frames of eight and
+  one lines.
+* A stream of one-line frames replays below line rate (Line rate with
+  short frames).
 * The descriptor table of the Specification (Pool and descriptors) gives
   the first line in bits 10:0, the line count in 19:11 and the byte count
   in 24:20. The ingress writes a 12-bit start line with its lap bit in
