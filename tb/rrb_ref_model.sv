@@ -744,6 +744,7 @@ package rrb_ref_pkg;
     longint rate_out_moves;
     longint rate_out_offered;
     longint rate_cycles;
+    longint rate_replay_cycles;
 
     // Activity totals
     longint ingress_beats;

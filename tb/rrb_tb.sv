@@ -425,6 +425,7 @@ module rrb_tb;
                               egr_probe_ts[p], judging);
         if (model[p].rate_window) begin
           model[p].rate_cycles++;
+          if (model[p].replay_active) model[p].rate_replay_cycles++;
           if (egr_ready[p]) begin
             model[p].rate_out_offered++;
             if (egr_valid[p]) model[p].rate_out_moves++;
@@ -2016,6 +2017,110 @@ module rrb_tb;
     end
   endtask
 
+  // Offer every port frames of the given length, each followed by a one-line frame
+  task automatic offer_mix(int lines);
+    for (int p = 0; p < 4; p++) begin
+      source[p].directed_lines.delete();
+      for (int i = 0; i < 4000; i++) source[p].directed_lines.push_back((i % 2 == 0) ? lines : 1);
+      source[p].gap_max = 0;
+      source[p].enabled = 1;
+    end
+  endtask
+
+  // Count ingress and egress lines over one window and hold both to line rate. In live
+  // mode the ingress count may trail the egress count by the LIVE_SKID beats that the
+  // cut-through path can hold at either end of the window, so it is allowed those.
+  task automatic check_mix_rate(int lines, bit replaying);
+    int window_cycles;
+    int offered_in;
+    int permille_in;
+    int permille_out;
+    int slack;
+    string mode;
+    mode = replaying ? "replay" : "live";
+    slack = replaying ? 0 : LIVE_SKID;
+    window_cycles = 36 * 100;
+    for (int p = 0; p < 4; p++) begin
+      model[p].rate_in_moves = 0;
+      model[p].rate_out_moves = 0;
+      model[p].rate_out_offered = 0;
+      model[p].rate_cycles = 0;
+      model[p].rate_replay_cycles = 0;
+      model[p].rate_window = 1;
+    end
+    core_wait(window_cycles);
+    offered_in = window_cycles * RATE_BEATS / RATE_CYCLES;
+    for (int p = 0; p < 4; p++) begin
+      model[p].rate_window = 0;
+      permille_in = int'((model[p].rate_in_moves * 1000 + offered_in / 2) / offered_in);
+      permille_out = int'((model[p].rate_out_moves * 1000 + model[p].rate_out_offered / 2) /
+                          model[p].rate_out_offered);
+      $display("port %0d: %0d+1 lines, %s, ingress %0d of %0d lines (%0d permille), egress %0d of %0d (%0d permille)",
+               p, lines, mode, model[p].rate_in_moves, offered_in, permille_in, model[p].rate_out_moves,
+               model[p].rate_out_offered, permille_out);
+      if (replaying)
+        $display("port %0d: replay in %0d of %0d cycles, last frame %0d cycles behind ingress", p,
+                 model[p].rate_replay_cycles, window_cycles, model[p].last_sof_lag);
+      if (replaying && model[p].rate_replay_cycles < window_cycles)
+        fail(p, $sformatf("%0d+1 lines: the replay lasted %0d cycles of the %0d-cycle window", lines,
+                          model[p].rate_replay_cycles, window_cycles));
+      if (!replaying && model[p].rate_replay_cycles > 0)
+        fail(p, $sformatf("%0d+1 lines: a replay ran in the live window", lines));
+      if (model[p].rate_in_moves + slack < offered_in && permille_in < 1000)
+        fail(p, $sformatf("%0d+1 lines, %s: ingress line rate %0d permille", lines, mode, permille_in));
+      if (permille_out < 1000)
+        fail(p, $sformatf("%0d+1 lines, %s: egress line rate %0d permille", lines, mode, permille_out));
+    end
+  endtask
+
+  // Frames of one to eight lines, each followed by a one-line frame, at line rate
+  task automatic test_frame_mix();
+    int patterns[5] = '{1, 2, 3, 4, 8};
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 50000;
+      far_end[p].echo_delay_ps = 200000;
+      model[p].ready_mode = 1;
+      model[p].ready_phase = 7 * p;
+    end
+    bring_up(4'hF, 512, 1024, 1024, 512);
+
+    // Live traffic
+    foreach (patterns[i]) begin
+      $display("cycle %0d: frames of %0d and one lines, live", core_cycle, patterns[i]);
+      offer_mix(patterns[i]);
+      core_wait(400);
+      check_mix_rate(patterns[i], 0);
+    end
+
+    // A lost frame on every port starts a replay that lasts while both sides keep line rate
+    foreach (patterns[i]) begin
+      int rewinds[4];
+      bit all_replaying;
+      longint start;
+      $display("cycle %0d: frames of %0d and one lines, replay", core_cycle, patterns[i]);
+      offer_mix(patterns[i]);
+      core_wait(300);
+      for (int p = 0; p < 4; p++) begin
+        rewinds[p] = model[p].rewinds;
+        far_end[p].lose_seq.push_back(far_end[p].expected + 12'd4);
+      end
+      start = core_cycle;
+      do begin
+        core_wait(8);
+        all_replaying = 1;
+        for (int p = 0; p < 4; p++) if (model[p].rewinds == rewinds[p]) all_replaying = 0;
+      end while (!all_replaying && core_cycle < start + 2000);
+      if (!all_replaying) fail(-1, "replays did not start on every port");
+      core_wait(144);
+      check_mix_rate(patterns[i], 1);
+    end
+
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+    for (int p = 0; p < 4; p++) check_replay_total(p);
+  endtask
+
   //--------------------------------------------------------------------
   // Main sequence
 
@@ -2090,6 +2195,7 @@ module rrb_tb;
       "link_start": test_link_start();
       "long_link": test_long_link();
       "lossy_link": test_lossy_link();
+      "frame_mix": test_frame_mix();
       default: fail(-1, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
