@@ -54,6 +54,17 @@ they simulate about 87 us and take under 3 s of wall time.
      - Dropped and corrupted frames, lost ACKs and NAKs, replay timeouts,
        then one-line frames at line rate, a NAK outside the window in
        every idle receive cycle, and replays of one- and two-line frames
+   * - ``frame_mix``
+     - Frames of 1, 2, 3, 4 and 8 lines, each followed by a one-line
+       frame, at line rate on all four ports, first live and then during
+       a replay. Not in any run list yet (see Line rate under short-frame
+       mixes)
+
+The design file holds twelve runs, the most that the ``signoff`` command
+allows. Further runs and seeds go into the ``[[extra_bench]]`` lists of
+the two sign-off configurations, where they count for coverage and
+mutants but not for the bench check. A run there must pass without a
+mutant, because coverage and mutants both stop with an error otherwise.
 
 Assertions in the RTL check that a port's read return bus is driven by at
 most one bank in a cycle, that reads are issued only in their slot and
@@ -86,6 +97,28 @@ at both levels on the RTL of the commit that the README names.
      - 99.0%, 98.0%
 
 The mutant figures are in the next section.
+
+The testbench of commit ``5c882eb``, which adds ``frame_mix``, gives the
+figures below on the RTL of commit ``0389be4``. The runs are those of the
+design file and of the ``[[extra_bench]]`` lists, without ``frame_mix``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``signoff run signoff/rrb_port.toml --only
+       design,bench,coverage,mutants -j 3``
+     - Every check passes. 12 bench runs plus ``two_port_replay`` seed 1
+       for coverage and mutants, 99.0% of lines and 98.2% of branches,
+       29 of 30 mutants over all modules and 18 of 20 in control logic
+   * - ``signoff run signoff/bitonto_rrb.toml --only design,bench -j 3``
+     - Design and bench pass, 12 runs, ``line_rate_permille`` 1000 and
+       ``nak_replay_cycles`` 12
+
+The partition's survivors are ``busy`` stuck at 1 and ``quiet`` stuck at 0
+in ``busy``, both equivalent at the pins (see the table of survivors), and
+the ``op_write`` constant in ``take_write`` (see The op_write survivor).
 
 Mutants
 -------
@@ -182,7 +215,8 @@ mutants. None was removed by changing the design or the draw.
        read
      - Caught by ``lossy_link``. One-line frames at line rate with every
        frame acknowledged fill the descriptor queue, which the mutant lets
-       overflow.
+       overflow. It survives on the RTL with the fixed admission (see The
+       op_write survivor).
    * - ``rrb_port``
      - ``busy`` stuck at 1 (``rrb_port.sv``), and ``quiet`` stuck at 0 in
        the ingress term of ``busy``
@@ -228,6 +262,64 @@ mutants. None was removed by changing the design or the draw.
        counted in ``RX_DROPPED`` instead of ignored. Interface lets every
        word of the first 16 cycles after the release be dropped and
        counted, so no check drawn from it can tell the two apart.
+
+The op_write survivor
+~~~~~~~~~~~~~~~~~~~~~
+
+Mutant 108 of the partition's draw inverts the index of ``op_write[m]`` in
+the odd macro's ``take_write`` (``rrb_port_desc.sv``, line 115), which then
+reads ``op_write[0]``. The odd macro takes no queued descriptor write in a
+cycle in which it performs a read while the even macro holds a write, so
+that write leaves its queue one cycle or more later. Reads of a queued
+index take their data from the queue, and the admission counts the queued
+writes, so every descriptor stays correct and the queue never overflows.
+At the pins the mutant can only delay the admission of an odd frame after
+a one-line frame.
+
+Specification, NAK to first replayed beat, lets a descriptor write wait
+only behind NAK reads of its own macro, and lets ingress stall between
+frames only while such reads keep it waiting. The mutant breaks that rule
+without any NAK, and the pins would show it as ingress below line rate
+when one-line frames alternate with short frames. ``frame_mix`` measures
+exactly that, but it fails on this RTL without the mutant, so the mutant
+check cannot count it. Note that the unmutated ``take_write`` already lets
+a waiting read go ahead of a queued write unless the queue is full, while
+the Specification places the replay's reads after the write.
+
+The mutant is not equivalent at the pins. It was written into a copy of
+the RTL by hand, and ``frame_mix`` seed 13 was run on both copies. Port 0
+gives the figures below (lines of 2,500, ingress then egress). The other
+windows of port 0 are equal. The other ports differ by at most 8 lines in
+the same windows, and port 2 also by one egress line at 8+1 during the
+replay. Every window that differs is below line rate on both copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frames and mode
+     - RTL of ``0389be4``
+     - With mutant 108
+   * - 1+1, live
+     - 915, 922
+     - 923, 930
+   * - 1+1, replay
+     - 784, 838
+     - 783, 842
+   * - 2+1, replay
+     - 1,059, 1,060
+     - 1,059, 1,059
+   * - 3+1, replay
+     - 1,439, 1,444
+     - 1,439, 1,448
+
+A temporary variant of ``frame_mix`` placed the long frames on odd and
+then on even sequence numbers, with frames of 4 to 10 lines each followed
+by a one-line frame. It gave the same counts with and without the mutant
+in all 56 windows and ports, live and during a replay. None of the windows
+that meet line rate on this RTL tells the two apart. Once ``frame_mix``
+passes, add it to both ``[[extra_bench]]`` lists and run the mutant check
+again. Whether it then catches the mutant depends on the fixed RTL, which
+may also change the draw.
 
 Faults found by the testbench
 -----------------------------
@@ -422,6 +514,106 @@ the design's own runs) and 18 of 20 in control logic. Its survivors are the
 ``busy`` stuck at 1, ``buffer_sof`` stuck at 0 in ``head_lead`` of port 3,
 ``!free_valid`` in ``free_beat`` and the reset value of ``settle``.
 
+Line rate under short-frame mixes
+---------------------------------
+
+The line rate figure of ``workload`` uses frames of 1 to 32 lines drawn at
+random, which hides a loss that appears when one-line frames alternate
+with short frames. ``frame_mix`` offers every port frames of n lines, each
+followed by a one-line frame (n+1 below), for n of 1, 2, 3, 4 and 8. The
+source keeps ``valid`` high, the MAC is ready in 25 of every 36 evenly
+spaced cycles, and the far end acknowledges each frame after 50 ns. Each
+pattern runs for 400 cycles and is then measured over 3,600 cycles, in
+which 2,500 lines are offered at line rate.
+
+The patterns are then repeated during a replay. Before each window the far
+end drops the fourth frame after the one that it expects, and the window
+opens 144 cycles after the NAK has reached every port. The replay must
+last through the window.
+
+The pass rule is that of ``workload``. Lines moved over lines offered,
+rounded to permille, must be 1000. Egress lines are counted against the
+cycles in which ``egr_ready`` was high, and ingress lines against 2,500.
+In live mode ingress moves at the pace of the egress, and the cut-through
+path can hold up to four beats (``LIVE_SKID``) at either end of the
+window, so the ingress count may fall short of 2,500 by that much.
+
+``frame_mix`` is in no run list, because the coverage and mutant checks
+stop when a run fails without a mutant. With it in the partition's
+``[[extra_bench]]`` list, both checks ended in ERROR::
+
+   error run: with no mutant on, run test=frame_mix,seed=13 of rrb_tb does
+   not pass on the RTL as Yosys reads it: BENCH FAIL cycle 5622 port 0: 1+1
+   lines, live: ingress line rate 366 permille
+
+You run it by hand with the testbench that ``signoff`` builds. From the
+project's root:
+
+.. code-block:: sh
+
+   signoff run signoff/rrb_port.toml --only design,bench --out build/so_bench
+   build/so_bench/bench/obj/bench +test=frame_mix +seed=13 +period_ns=0.88889
+
+It simulates 38 us in under 2 s and prints the counts of every port after
+each window. Once it passes, add ``+test=frame_mix +seed=13`` to the
+``[[extra_bench]]`` lists of both sign-off configurations.
+
+On the RTL of commit ``0389be4`` with the testbench of commit ``5c882eb``
+the run ends in ``BENCH FAIL 68 errors``. Port 0 moves the lines below, of
+2,500 in each window (permille in parentheses). The other three ports are
+within 3 lines of port 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frames
+     - Live, ingress
+     - Live, egress
+     - Replay, ingress
+     - Replay, egress
+   * - 1+1
+     - 915 (366)
+     - 922 (369)
+     - 784 (314)
+     - 838 (335)
+   * - 2+1
+     - 1,304 (522)
+     - 1,306 (522)
+     - 1,059 (424)
+     - 1,060 (424)
+   * - 3+1
+     - 1,787 (715)
+     - 1,787 (715)
+     - 1,439 (576)
+     - 1,444 (578)
+   * - 4+1
+     - 2,250 (900)
+     - 2,253 (901)
+     - 2,000 (800)
+     - 2,003 (801)
+   * - 8+1
+     - 2,497 (999)
+     - 2,500 (1000)
+     - 2,500 (1000)
+     - 2,495 (998)
+
+Every pattern from 1+1 to 4+1 misses line rate on both sides, live and
+during the replay. The ingress holds the first beat after a one-line frame
+until the descriptor writes of its parity have drained. At the end of the
+replay windows of 1+1 to 3+1 the last replayed frame is only 23 to 27
+cycles behind ingress, so the replay has caught up and its egress follows
+the slow ingress.
+
+At 8+1 the live windows pass, with ingress inside its allowance. In the
+replay window of 8+1 the replay ends 122 to 127 cycles behind ingress and
+still misses 5 ready cycles, so the loss is on the replay side. In a
+temporary variant that ran only this phase, port 0 missed one ready cycle
+every 936 cycles (cycles 2,268, 3,204, 4,140 and 5,076). The same variant with
+frames of 5 to 10 lines, each followed by a one-line frame, reached 2,500
+egress lines in live mode for every length. During a replay ingress stayed
+below 2,500 lines for every length, with 2,160 to 2,242 lines at 5+1 and
+2,494 to 2,497 at 10+1 over four runs of the variant.
+
 Other known weaknesses
 ----------------------
 
@@ -444,18 +636,9 @@ Other known weaknesses
 * The seed sweep below still fails 13 of 480 runs on the RTL of commit
   ``ef213fe``, and the changed lead is the cause of some of them. They are
   listed there.
-* Frames that mix one-line frames with frames of two to four lines do not
-  reach line rate, because the ingress holds the first beat after a
-  one-line frame until the descriptor writes of its parity have drained.
-  In a temporary variant of the testbench, with all four ports live and the
-  MAC ready in 25 of 36 evenly spaced cycles, port 0 took 1,350, 1,840 and
-  2,354 lines of 2,500 offered in 3,600 cycles with frames of two, three
-  and four lines each followed by a one-line frame (540, 736 and 942
-  permille). During a replay it took 1,800 and 2,000 lines with frames of
-  three and four lines. Frames of eight and one lines, and frames of one to
-  five lines drawn at random, reach 2,496 lines or more. The line rate
-  figure of ``workload`` uses frames of 1 to 32 lines and does not show
-  this.
+* Frames that mix one-line frames with short frames do not reach line
+  rate. ``frame_mix`` measures this and fails (see Line rate under
+  short-frame mixes).
 * The descriptor table of the Specification (Pool and descriptors) gives
   the first line in bits 10:0, the line count in 19:11 and the byte count
   in 24:20. The ingress writes a 12-bit start line with its lap bit in
