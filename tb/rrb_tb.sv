@@ -1563,6 +1563,14 @@ module rrb_tb;
     read_counters(4'hF);
   endtask
 
+  // Every unacknowledged frame of the port, and the one waiting at ingress, is at least this long
+  function automatic bit long_frames_only(int p, int lines);
+    if (model[p].ingress_open || (source[p].in_frame && source[p].lines < lines)) return 0;
+    for (longint i = model[p].ack_index; i < model[p].next_index; i++)
+      if (model[p].frames.exists(i) && model[p].frames[i].beats.size() < lines) return 0;
+    return 1;
+  endfunction
+
   // Two ports replay long runs of lines at once
   task automatic test_two_port_replay();
     for (int p = 0; p < 4; p++) begin
@@ -1595,6 +1603,13 @@ module rrb_tb;
       longint start;
       core_wait(300);
 
+      // Leave only frames of MTU size unacknowledged. The released ACK acts some seven
+      // cycles later, and the replay must still be in its first frame then.
+      source[3].min_lines = 32;
+      start = core_cycle;
+      while (!long_frames_only(3, 32) && core_cycle < start + 2000) core_wait(1);
+      if (!long_frames_only(3, 32)) fail(3, "frames shorter than the MTU still unacknowledged");
+
       // Hold the ACKs until a timeout replay starts, then acknowledge every
       // frame that the replay has still to send
       seen = model[3].timeouts_seen;
@@ -1609,6 +1624,7 @@ module rrb_tb;
       while (model[3].ack_index == seen && core_cycle < start + 200) core_wait(1);
       if (model[3].eg_next >= model[3].ack_index)
         fail(3, "the ACK covered no frame that the replay had still to send");
+      source[3].min_lines = 4;
     end
     core_wait(400);
     stop_sources();
