@@ -2024,6 +2024,23 @@ module rrb_tb;
       far_end[p].stale_naks = 400;
     end
     core_wait(1200);
+
+    // Put every stale NAK on one descriptor macro, first the even and then the odd one, so
+    // that its queued writes drain only in the cycles that the crossing leaves free. Lost
+    // frames make replays fetch the descriptors written meanwhile.
+    for (int parity = 0; parity < 2; parity++) begin
+      $display("cycle %0d: stale NAKs of parity %0d under one-line frames", core_cycle, parity);
+      for (int p = 0; p < 4; p++) begin
+        far_end[p].stale_nak_parity = parity;
+        far_end[p].stale_naks = 400;
+        far_end[p].lose_permille = 30;
+      end
+      core_wait(600);
+    end
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].stale_nak_parity = -1;
+      far_end[p].lose_permille = 0;
+    end
     stop_sources();
     drain();
     read_counters(4'hF);
