@@ -22,12 +22,12 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_256x256"
 
-# A seed beyond the twelve runs of the design file, which underran with a caught-frame
-# lead of 12 lines
+# Runs beyond the twelve of the design file. two_port_replay seed 1 underran with a
+# caught-frame lead of 12 lines, and frame_mix holds short-frame mixes to line rate.
 [[extra_bench]]
 top = "rrb_tb"
 files = ["rtl/rrb_sram_256x256.sv", "rtl/rrb_clock_mux.sv", "rtl/rrb_clock_root.sv", "rtl/rrb_bank.sv", "rtl/rrb_pair_return.sv", "rtl/rrb_bank_pair.sv", "rtl/rrb_pool_column.sv", "rtl/rrb_pool_bus.sv", "rtl/rrb_axi_lite.sv", "rtl/rrb_csr.sv", "rtl/bitonto_rrb.sv", "tb/rrb_ref_model.sv", "tb/rrb_tb.sv"]
-plusargs = ["+test=two_port_replay +seed=1"]
+plusargs = ["+test=two_port_replay +seed=1", "+test=frame_mix +seed=13"]
 
 # Partition budgets, derived from the top's in the two SDC files
 [[timing.port]]

@@ -2056,6 +2056,7 @@ module rrb_tb;
       source[p].directed_lines.delete();
       for (int i = 0; i < 4000; i++) source[p].directed_lines.push_back((i % 2 == 0) ? lines : 1);
       source[p].gap_max = 0;
+      source[p].stop = 0;
       source[p].enabled = 1;
     end
   endtask
@@ -2106,9 +2107,30 @@ module rrb_tb;
     end
   endtask
 
-  // Frames of one to eight lines, each followed by a one-line frame, at line rate
-  task automatic test_frame_mix();
-    int patterns[5] = '{1, 2, 3, 4, 8};
+  // Lose a frame on every port once the mix has settled, and measure the replay that follows
+  task automatic mix_replay_window(int lines);
+    int rewinds[4];
+    bit all_replaying;
+    longint start;
+    $display("cycle %0d: frames of %0d and one lines, replay", core_cycle, lines);
+    offer_mix(lines);
+    core_wait(300);
+    for (int p = 0; p < 4; p++) begin
+      rewinds[p] = model[p].rewinds;
+      far_end[p].lose_seq.push_back(far_end[p].expected + 12'd4);
+    end
+    start = core_cycle;
+    do begin
+      core_wait(8);
+      all_replaying = 1;
+      for (int p = 0; p < 4; p++) if (model[p].rewinds == rewinds[p]) all_replaying = 0;
+    end while (!all_replaying && core_cycle < start + 2000);
+    if (!all_replaying) fail(-1, "replays did not start on every port");
+    core_wait(144);
+    check_mix_rate(lines, 1);
+  endtask
+
+  task automatic mix_bring_up();
     for (int p = 0; p < 4; p++) begin
       far_end[p].ack_delay_ps = 50000;
       far_end[p].echo_delay_ps = 200000;
@@ -2116,42 +2138,59 @@ module rrb_tb;
       model[p].ready_phase = 7 * p;
     end
     bring_up(4'hF, 512, 1024, 1024, 512);
+  endtask
 
-    // Live traffic
-    foreach (patterns[i]) begin
-      $display("cycle %0d: frames of %0d and one lines, live", core_cycle, patterns[i]);
-      offer_mix(patterns[i]);
-      core_wait(400);
-      check_mix_rate(patterns[i], 0);
-    end
-
-    // A lost frame on every port starts a replay that lasts while both sides keep line rate
-    foreach (patterns[i]) begin
-      int rewinds[4];
-      bit all_replaying;
-      longint start;
-      $display("cycle %0d: frames of %0d and one lines, replay", core_cycle, patterns[i]);
-      offer_mix(patterns[i]);
-      core_wait(300);
-      for (int p = 0; p < 4; p++) begin
-        rewinds[p] = model[p].rewinds;
-        far_end[p].lose_seq.push_back(far_end[p].expected + 12'd4);
-      end
-      start = core_cycle;
-      do begin
-        core_wait(8);
-        all_replaying = 1;
-        for (int p = 0; p < 4; p++) if (model[p].rewinds == rewinds[p]) all_replaying = 0;
-      end while (!all_replaying && core_cycle < start + 2000);
-      if (!all_replaying) fail(-1, "replays did not start on every port");
-      core_wait(144);
-      check_mix_rate(patterns[i], 1);
-    end
-
+  task automatic mix_finish();
     stop_sources();
     drain();
     read_counters(4'hF);
     for (int p = 0; p < 4; p++) check_replay_total(p);
+  endtask
+
+  // Frames of one to eight lines, each followed by a one-line frame, at line rate
+  task automatic test_frame_mix();
+    int live_patterns[5] = '{1, 2, 3, 4, 8};
+    int replay_patterns[4] = '{2, 3, 4, 8};
+    mix_bring_up();
+
+    // Live traffic
+    foreach (live_patterns[i]) begin
+      $display("cycle %0d: frames of %0d and one lines, live", core_cycle, live_patterns[i]);
+      offer_mix(live_patterns[i]);
+      core_wait(400);
+      check_mix_rate(live_patterns[i], 0);
+    end
+
+    // Drain the port before each replay. A rewind during a replay adds to its lag behind
+    // ingress, and by the third the unacknowledged lines reach the window, which then holds
+    // ingress back.
+    foreach (replay_patterns[i]) begin
+      $display("cycle %0d: draining before the replay", core_cycle);
+      stop_sources();
+      drain();
+      mix_replay_window(replay_patterns[i]);
+    end
+
+    // Stop each port while its walker frees one-line frames, and enable it again at once
+    stop_sources();
+    drain();
+    offer_mix(1);
+    core_wait(400);
+    for (int p = 0; p < 4; p++) begin
+      $display("cycle %0d: port %0d stopped under one-line frames", core_cycle, p);
+      reg_write(port_reg(p, CTRL), 0);
+      enable_port(p);
+      wait_link(1 << p);
+      core_wait(200);
+    end
+    mix_finish();
+  endtask
+
+  // One-line frames alone during a replay, which the descriptor reads hold below line rate
+  task automatic test_one_line_replay();
+    mix_bring_up();
+    mix_replay_window(1);
+    mix_finish();
   endtask
 
   //--------------------------------------------------------------------
@@ -2229,6 +2268,7 @@ module rrb_tb;
       "long_link": test_long_link();
       "lossy_link": test_lossy_link();
       "frame_mix": test_frame_mix();
+      "one_line_replay": test_one_line_replay();
       default: fail(-1, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
