@@ -13,8 +13,10 @@ the RTL and replays every run on the netlists.
 Runs
 ----
 
-Each run is a line of ``plusargs`` in the design description. Together
-they simulate about 87 us and take under 3 s of wall time.
+Each run is a line of ``plusargs`` in the design description or in an
+``[[extra_bench]]`` list of a sign-off configuration. The twelve runs of
+the design description simulate about 95 us together and take under 3 s
+of wall time.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +40,9 @@ they simulate about 87 us and take under 3 s of wall time.
      - Back-to-back AXI4-Lite accesses of every port's clear-on-read
        counters, enable refusal, DECERR and SLVERR
    * - ``two_port_replay``
-     - Two ports replay sequentially at once; an ACK that covers frames a
-       timeout replay has not yet read
+     - Two ports replay sequentially at once. Then an ACK that covers
+       frames a timeout replay has not yet read, with frames of MTU size
+       unacknowledged when the ACKs are held
    * - ``reset_core``, ``reset_cfg``, ``reset_rx``
      - Each domain's reset alone in mid-traffic, with an access or beat in
        the first cycle after it ends, and a core reset during an access
@@ -53,82 +56,192 @@ they simulate about 87 us and take under 3 s of wall time.
    * - ``lossy_link``
      - Dropped and corrupted frames, lost ACKs and NAKs, replay timeouts,
        then one-line frames at line rate, a NAK outside the window in
-       every idle receive cycle, and replays of one- and two-line frames
+       every idle receive cycle, and replays of one- and two-line frames.
+       Last, the NAKs outside the window name one descriptor macro, first
+       the even and then the odd one, while 3% of frames are lost
    * - ``frame_mix``
      - Frames of 1, 2, 3, 4 and 8 lines, each followed by a one-line
-       frame, at line rate on all four ports, first live and then during
-       a replay. Not in any run list yet (see Line rate under short-frame
-       mixes)
+       frame, at line rate on all four ports in live mode, then from 2+1
+       on during a replay. Last, each port is disabled under one-line
+       frames and enabled again at once
+   * - ``one_line_replay``
+     - One-line frames during a replay, held to line rate. A listed miss
+       in no run list (see Line rate with short frames)
 
 The design file holds twelve runs, the most that the ``signoff`` command
 allows. Further runs and seeds go into the ``[[extra_bench]]`` lists of
 the two sign-off configurations, where they count for coverage and
-mutants but not for the bench check. A run there must pass without a
-mutant, because coverage and mutants both stop with an error otherwise.
+mutants but not for the bench check or at a release. A run there must
+pass without a mutant, because coverage and mutants both stop with an
+error otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Extra runs
+   * - ``signoff/rrb_port.toml``
+     - ``two_port_replay`` seed 1, ``frame_mix`` seed 13
+   * - ``signoff/bitonto_rrb.toml``
+     - ``lossy_link`` seed 1, ``two_port_replay`` seeds 8 and 1,
+       ``frame_mix`` seed 13
+
+You run a single run with the testbench that ``signoff`` builds. From the
+project's root:
+
+.. code-block:: sh
+
+   signoff run signoff/rrb_port.toml --only design,bench --out build/so_bench
+   build/so_bench/bench/obj/bench +test=one_line_replay +seed=13 +period_ns=0.88889
 
 Assertions in the RTL check that a port's read return bus is driven by at
 most one bank in a cycle, that reads are issued only in their slot and
 only of committed lines, and that credits and write entries never
-overflow.
+overflow. The mutant check simulates the RTL without them, so a mutant
+counts as caught only when the pins show it.
 
 Results
 -------
 
-The figures below come from ``signoff run --only design,bench,coverage,mutants``
-at both levels on the RTL of the commit that the README names.
+The figures below come from these two commands on the RTL of commit
+``0156806`` and the testbench of commit ``54b8aca``:
+
+.. code-block:: sh
+
+   signoff run signoff/rrb_port.toml --only design,bench,coverage,mutants -j 4 --out build/so_port
+   signoff run signoff/bitonto_rrb.toml --only design,bench,coverage,mutants -j 4 --out build/so_top
+
+Every check passes at both levels. Figures in parentheses count the
+design's own twelve runs alone, which is what a release counts. By that
+count the top catches 25 of 30 mutants over all modules, one short of the
+bar, so it would not pass a release.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Goal
-     - Result
+     - ``rrb_port``
+     - ``bitonto_rrb``
+   * - Bench runs
+     - all pass
+     - 12 of 12
+     - 12 of 12
    * - ``line_rate_permille``
      - 1000 or more
+     - 1000
      - 1000
    * - ``nak_replay_cycles``
      - 13 or less
      - 12
-   * - Line and branch coverage, ``bitonto_rrb``
-     - 90% each
-     - 98.5%, 97.4%
-   * - Line and branch coverage, ``rrb_port``
-     - 90% each
-     - 99.0%, 98.0%
+     - 12
+   * - Line coverage
+     - 90%
+     - 99.1%, 953 of 962 (99.0%)
+     - 98.6%, 1,298 of 1,317 (98.5%)
+   * - Branch coverage
+     - 90%
+     - 98.4%, 432 of 439 (98.2%)
+     - 97.8%, 568 of 581 (97.6%)
+   * - Mutants, all modules
+     - 26 of 30
+     - 29 of 30 (28)
+     - 26 of 30 (25)
+   * - Mutants, control logic
+     - 14 of 20
+     - 18 of 20 (17)
+     - 18 of 20 (17)
 
-The mutant figures are in the next section.
-
-The testbench of commit ``5c882eb``, which adds ``frame_mix``, gives the
-figures below on the RTL of commit ``0389be4``. The runs are those of the
-design file and of the ``[[extra_bench]]`` lists, without ``frame_mix``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Command
-     - Result
-   * - ``signoff run signoff/rrb_port.toml --only
-       design,bench,coverage,mutants -j 3``
-     - Every check passes. 12 bench runs plus ``two_port_replay`` seed 1
-       for coverage and mutants, 99.0% of lines and 98.2% of branches,
-       29 of 30 mutants over all modules and 18 of 20 in control logic
-   * - ``signoff run signoff/bitonto_rrb.toml --only design,bench -j 3``
-     - Design and bench pass, 12 runs, ``line_rate_permille`` 1000 and
-       ``nak_replay_cycles`` 12
-
-The partition's survivors are ``busy`` stuck at 1 and ``quiet`` stuck at 0
-in ``busy``, both equivalent at the pins (see the table of survivors), and
-the ``op_write`` constant in ``take_write`` (see The op_write survivor).
+Besides the twelve runs, the bench check counts its checks of the
+instance, the clocks and the reset (16 items for ``rrb_port``, 20 for
+``bitonto_rrb``). The partition's survivors are ``busy`` stuck at 1
+(mutant 12) and ``quiet`` stuck at 0 in ``busy`` (104), both equivalent at
+the pins, and bit 1 of ``walk_flight_n`` stuck at 0 where a stop sets
+``walk_discard`` (97), which no run at the pins can catch. The top's
+survivors are the ``write_q`` accept condition (14), the first stage of
+port 1's receive reset synchronizer (18), ``busy`` stuck at 1 in port 0
+(19), ``buffer_sof`` stuck at 0 in ``head_lead`` of port 3 (27),
+``!free_valid`` in ``free_beat`` of port 1 (102) and the reset value of
+``settle`` in port 1 (110). The tables under Mutants give the reasons.
+``buffer_sof`` in ``head_lead`` is the one survivor without a reason, and
+it needs a test.
 
 Mutants
 -------
 
 The mutant check draws 30 mutants over all modules and 20 in control logic
-at each level. The table gives the caught counts of
+at each level. The draw comes from the RTL, so a change to ``rtl/`` can
+bring other mutants. None was removed by changing the design or the draw.
+
+Draw on the RTL of 0156806
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the testbench of ``856dd31``, the partition's draw on the RTL of
+``0156806`` left three new survivors besides the ``op_write`` constant and
+the two terms of ``busy``. Each now has a test or a reason, as the table
+shows. The mutant numbers and figures are those of the partition's run
+under Results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - 27, ``nx_stepped`` stuck at 0 (``rrb_port_replay.sv``), which brings
+       back the wait of four cycles after a one-line frame in a replay
+     - Caught by ``frame_mix``. The 2+1 replay window drops to 650
+       permille on ingress and 619 on egress.
+   * - 100, ``incoming`` stuck at 0 in the ``room`` term of the odd macro
+       (``rrb_port_desc.sv``), which lets the ingress admit a frame whose
+       write then finds the queue full and is lost
+     - Caught by ``lossy_link`` seed 12. The NAKs outside the window on the
+       odd macro keep its writes queued, and a replay fetches a descriptor
+       that was never written (port 2, ``frame 1647 bytes 25, expected
+       23`` at cycle 13,244). The same phase on the even macro catches the
+       mutant of the even macro, written into a copy of the RTL by hand.
+   * - 110, the constant index of ``op_write[m]`` inverted in
+       ``take_write`` (``rrb_port_desc.sv``)
+     - Caught by ``frame_mix`` in its 1+1 live window at 960 permille
+       (see The op_write survivor).
+   * - 97, bit 1 of ``walk_flight_n`` stuck at 0 where a stop sets
+       ``walk_discard`` (``rrb_port_retry.sv``), so a stop with two walker
+       reads in flight discards none of them
+     - Not caught, and equivalent at the pins by reasoning. The two reads
+       return within two cycles of the stop and free lines of the stopped
+       link. The port clears ``used`` and ``held`` again at link start,
+       which waits until the ingress has committed its lines, and clears
+       ``free_seq`` at link up. Only ``busy`` stays high meanwhile. A NAK read can hold a
+       walker read in flight, but only for a run of NAK words in
+       consecutive core cycles, and ``rx_clk`` is slower than ``core_clk``,
+       so such runs are a few cycles long. ``frame_mix`` stops three ports
+       with two reads in flight, which reaches the count-down of
+       ``walk_discard``, and passes with the mutant written into a copy of
+       the RTL by hand. A temporary probe in a copy of the RTL showed link
+       start 12 cycles after each of these stops.
+   * - 12, ``busy`` stuck at 1, and 104, ``quiet`` stuck at 0 in the
+       ingress term of ``busy``
+     - Equivalent at the pins, as in the earlier draws below.
+
+At the top, the extra run ``lossy_link`` seed 1 catches bit 37 of port 3's
+``queue_data`` stuck at 0 (mutant 0) and bit 5 of the reset value of port
+1's ``settled_lines`` inverted (115). Mutants 15, 17, 103 and 105 were set
+aside by rule and redrawn. ``buffer_sof`` stuck at 0 in ``head_lead`` of
+port 3 (27) lets the first beat of a live frame leave before the second is
+buffered. ``two_port_replay`` seed 8 caught it on earlier RTL, but on
+``0156806`` it passes with the mutant in the top's mutant model, with the
+testbench of ``856dd31`` and with that of ``54b8aca``, and so do seeds 1
+to 84 with the latter. A test still has to place the first beat of a live
+frame last before the hold of the ingress rate limit while the MAC is
+ready. The other top survivors are those of the earlier draws below.
+
+Earlier draws
+~~~~~~~~~~~~~
+
+The table gives the caught counts of
 ``signoff run --only lock,design,bench,coverage,mutants -j 2`` at each
 level. The first column is the testbench and RTL of commit ``4a99b9e``. The
-second is this testbench on the RTL with the three faults of the next
-section fixed. At the top it includes two more seeds of the same testbench
+second is the testbench of that time on the RTL with the three faults of
+Faults found by the testbench fixed. At the top it includes two more seeds of the same testbench
 (``lossy_link`` seed 1 and ``two_port_replay`` seed 8), which the top's
 sign-off configuration runs as an extra bench, because the design file
 holds twelve runs, the most that the check allows. The design's own twelve
@@ -184,9 +297,7 @@ mutant, and the survivors left are ``busy`` stuck at 1, ``quiet`` stuck at
 ``take_write``. The same run gives 99.0% of lines and 98.2% of branches.
 
 Every survivor of the first column is listed below with the check that
-now catches it, or with the reason that no check at the pins can. The
-draw comes from the RTL, so a change to ``rtl/`` can bring other
-mutants. None was removed by changing the design or the draw.
+now catches it, or with the reason that no check at the pins can.
 
 .. list-table::
    :header-rows: 1
@@ -215,8 +326,8 @@ mutants. None was removed by changing the design or the draw.
        read
      - Caught by ``lossy_link``. One-line frames at line rate with every
        frame acknowledged fill the descriptor queue, which the mutant lets
-       overflow. It survives on the RTL with the fixed admission (see The
-       op_write survivor).
+       overflow. With the fixed admission it only delays a write, and
+       ``frame_mix`` catches it (see The op_write survivor).
    * - ``rrb_port``
      - ``busy`` stuck at 1 (``rrb_port.sv``), and ``quiet`` stuck at 0 in
        the ingress term of ``busy``
@@ -266,60 +377,25 @@ mutants. None was removed by changing the design or the draw.
 The op_write survivor
 ~~~~~~~~~~~~~~~~~~~~~
 
-Mutant 108 of the partition's draw inverts the index of ``op_write[m]`` in
-the odd macro's ``take_write`` (``rrb_port_desc.sv``, line 115), which then
-reads ``op_write[0]``. The odd macro takes no queued descriptor write in a
-cycle in which it performs a read while the even macro holds a write, so
-that write leaves its queue one cycle or more later. Reads of a queued
-index take their data from the queue, and the admission counts the queued
+The mutant (108 in the draw on ``0389be4``, 110 on ``0156806``) inverts
+the constant index of ``op_write[m]`` in a term of ``take_write``
+(``rrb_port_desc.sv``). In the odd macro's term it then reads
+``op_write[0]``, so the odd macro takes no queued descriptor write
+in a cycle in which the even macro's prepared operation is a write. That
+write leaves its queue one cycle or more later. Reads of a queued index
+take their data from the queue, and the admission counts the queued
 writes, so every descriptor stays correct and the queue never overflows.
-At the pins the mutant can only delay the admission of an odd frame after
-a one-line frame.
+At the pins the mutant only delays the admission of a frame.
 
-Specification, NAK to first replayed beat, lets a descriptor write wait
-only behind NAK reads of its own macro, and lets ingress stall between
-frames only while such reads keep it waiting. The mutant breaks that rule
-without any NAK, and the pins would show it as ingress below line rate
-when one-line frames alternate with short frames. ``frame_mix`` measures
-exactly that, but it fails on this RTL without the mutant, so the mutant
-check cannot count it. Note that the unmutated ``take_write`` already lets
-a waiting read go ahead of a queued write unless the queue is full, while
-the Specification places the replay's reads after the write.
-
-The mutant is not equivalent at the pins. It was written into a copy of
-the RTL by hand, and ``frame_mix`` seed 13 was run on both copies. Port 0
-gives the figures below (lines of 2,500, ingress then egress). The other
-windows of port 0 are equal. The other ports differ by at most 8 lines in
-the same windows, and port 2 also by one egress line at 8+1 during the
-replay. Every window that differs is below line rate on both copies.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Frames and mode
-     - RTL of ``0389be4``
-     - With mutant 108
-   * - 1+1, live
-     - 915, 922
-     - 923, 930
-   * - 1+1, replay
-     - 784, 838
-     - 783, 842
-   * - 2+1, replay
-     - 1,059, 1,060
-     - 1,059, 1,059
-   * - 3+1, replay
-     - 1,439, 1,444
-     - 1,439, 1,448
-
-A temporary variant of ``frame_mix`` placed the long frames on odd and
-then on even sequence numbers, with frames of 4 to 10 lines each followed
-by a one-line frame. It gave the same counts with and without the mutant
-in all 56 windows and ports, live and during a replay. None of the windows
-that meet line rate on this RTL tells the two apart. Once ``frame_mix``
-passes, add it to both ``[[extra_bench]]`` lists and run the mutant check
-again. Whether it then catches the mutant depends on the fixed RTL, which
-may also change the draw.
+Each write is counted for four cycles, and one-line frames at line rate
+need all three entries of the queue (Specification, Descriptor write
+queue). One cycle more per write therefore holds ingress between frames.
+On the RTL of ``0156806`` the 1+1 live window of ``frame_mix`` shows this,
+at 2,400 of 2,500 ingress lines (960 permille) on port 0 in the mutant
+check (mutant 110). A copy of the RTL with the odd macro's term changed
+by hand gives the same figure. The mutant survived the draws on ``0389be4`` and on
+``0156806`` with the testbench of ``856dd31``, because ``frame_mix`` was in
+no run list.
 
 Faults found by the testbench
 -----------------------------
@@ -489,8 +565,12 @@ stopped a disabled port). These runs still fail:
        ``workload`` seed 1 measures 1000.
    * - ``two_port_replay`` seeds 3, 14 and 16
      - ``the ACK covered no frame that the replay had still to send``
-     - The stimulus of the second phase misses its goal. Each passes with a
-       lead of 12 lines. Not traced.
+     - The stimulus of the port 3 phase missed its goal, as seed 1 did on
+       the RTL of ``0156806``, where the timeout replay began with a
+       frame of 6 lines and was into the last frame when the ACK acted.
+       Since commit ``d050d89`` only frames of MTU size are
+       unacknowledged when the ACKs are held, and seeds 1 to 20 pass on
+       ``0156806``.
    * - ``reset_cfg`` seed 17
      - ``frame 3392 at egress, expected 3400`` on port 2
      - Passes with a lead of 12 lines. Not traced.
@@ -517,55 +597,23 @@ the design's own runs) and 18 of 20 in control logic. Its survivors are the
 Line rate with short frames
 ---------------------------
 
-Frames of two to four lines that alternate with one-line frames did not
-reach line rate on the RTL of commit ``0389be4``. A temporary variant of
-the testbench, kept outside the repository, shows this. Its extra run
-sends frames of N lines on every port, each followed by a one-line frame,
-with all four ports live and the MAC ready in 25 of 36 evenly spaced
-cycles. After 400 cycles it counts, for 3,600 cycles, the lines taken at
-ingress against the 2,500 that line rate allows. For the replay case it
-starts as ``workload`` does, with one lost frame per port and a replay
-that lasts, and opens the window 144 cycles after every port replays. It
-also traces the admission terms of port 0 cycle by cycle.
-
-The trace showed three causes, each hiding the next:
-
-* In live mode ``desc_ok`` stayed high and ``admit`` held ready low. The
-  freeing walker read one descriptor at a time and freed one frame every
-  four cycles, so acknowledged lines piled up until the window was full.
-  Port 0 then took one frame pair every eight cycles, which is 3, 4 and 5
-  lines for the three mixes (1,351, 1,800 and 2,250 lines). With 35
-  acknowledged frames still held, ``used`` stayed at the window less the
-  MTU.
-* During a replay the replay itself fell behind. The frame after a
-  one-line frame waited a cycle for its start flag, missed its bank slot
-  and waited four cycles more. The replay sent 3 lines in 7 cycles, 4 in
-  8 and 5 in 9, and its held lines filled the window.
-* With both fixed, one-line frames alone met the admission count of
-  descriptor writes, and ``desc_ok`` held ready low two cycles in six
-  (952 permille).
-
-Commit ``0156806`` lets the walker keep three reads in flight, registers
-the replay's start flag for the frame after next, and gives each
-descriptor write queue three entries (Specification, Descriptor accesses
-and Descriptor write queue). The variant then gives these lines of 2,500
-on port 0. With the fix the other ports are within three lines of port 0.
-Line rate under short-frame mixes
----------------------------------
-
 The line rate figure of ``workload`` uses frames of 1 to 32 lines drawn at
-random, which hides a loss that appears when one-line frames alternate
-with short frames. ``frame_mix`` offers every port frames of n lines, each
-followed by a one-line frame (n+1 below), for n of 1, 2, 3, 4 and 8. The
-source keeps ``valid`` high, the MAC is ready in 25 of every 36 evenly
-spaced cycles, and the far end acknowledges each frame after 50 ns. Each
-pattern runs for 400 cycles and is then measured over 3,600 cycles, in
-which 2,500 lines are offered at line rate.
+random, which hides the cost of short frames. Every frame uses its
+descriptor macro two or three times (Specification, Descriptor accesses),
+so frames that end often load the descriptor unit, the freeing walker and
+the replay's frame boundaries more than long ones. ``frame_mix`` offers
+every port frames of n lines, each followed by a one-line frame (n+1
+below), for n of 1, 2, 3, 4 and 8. The source keeps ``valid`` high, the
+MAC is ready in 25 of every 36 evenly spaced cycles, and the far end
+acknowledges each frame after 50 ns. Each pattern runs for 400 cycles and
+is then measured over 3,600 cycles, in which 2,500 lines are offered at
+line rate.
 
-The patterns are then repeated during a replay. Before each window the far
-end drops the fourth frame after the one that it expects, and the window
-opens 144 cycles after the NAK has reached every port. The replay must
-last through the window.
+The replay windows repeat the patterns from 2+1 on. Before each one the
+sources stop and the ports drain. The pattern then runs for 300 cycles,
+and the far end drops the fourth frame after the one that it expects. The
+window opens 144 cycles after the NAK has reached every port, and the
+replay must last through it.
 
 The pass rule is that of ``workload``. Lines moved over lines offered,
 rounded to permille, must be 1000. Egress lines are counted against the
@@ -574,177 +622,102 @@ In live mode ingress moves at the pace of the egress, and the cut-through
 path can hold up to four beats (``LIVE_SKID``) at either end of the
 window, so the ingress count may fall short of 2,500 by that much.
 
-``frame_mix`` is in no run list, because the coverage and mutant checks
-stop when a run fails without a mutant. With it in the partition's
-``[[extra_bench]]`` list, both checks ended in ERROR::
+Results
+~~~~~~~
 
-   error run: with no mutant on, run test=frame_mix,seed=13 of rrb_tb does
-   not pass on the RTL as Yosys reads it: BENCH FAIL cycle 5622 port 0: 1+1
-   lines, live: ingress line rate 366 permille
-
-You run it by hand with the testbench that ``signoff`` builds. From the
-project's root:
-
-.. code-block:: sh
-
-   signoff run signoff/rrb_port.toml --only design,bench --out build/so_bench
-   build/so_bench/bench/obj/bench +test=frame_mix +seed=13 +period_ns=0.88889
-
-It simulates 38 us in under 2 s and prints the counts of every port after
-each window. Once it passes, add ``+test=frame_mix +seed=13`` to the
-``[[extra_bench]]`` lists of both sign-off configurations.
-
-On the RTL of commit ``0389be4`` with the testbench of commit ``5c882eb``
-the run ends in ``BENCH FAIL 68 errors``. Port 0 moves the lines below, of
-2,500 in each window (permille in parentheses). The other three ports are
-within 3 lines of port 0.
+The table gives the lines that port 0 moved of 2,500 in each window,
+ingress first and egress second. The first column is ``frame_mix`` seed
+13 of commit ``5c882eb`` on the RTL of ``0389be4``, in which each replay
+window followed the one before without a drain and the 1+1 replay window
+was part of ``frame_mix``. The second is ``frame_mix`` and
+``one_line_replay`` seed 13 of commit ``54b8aca`` on the RTL of
+``0156806``, where the other three ports are within three lines of port 0.
 
 .. list-table::
    :header-rows: 1
 
-   * - Frames
-     - Live, ``0389be4``
-     - Live, ``0156806``
-     - Replay, ``0389be4``
-     - Replay, ``0156806``
-   * - 2 and 1 lines
-     - 1,351 (540)
-     - 2,498 (999)
-     - 1,082 (433)
-     - 2,500 (1000)
-   * - 3 and 1 lines
-     - 1,800 (720)
-     - 2,498 (999)
-     - 1,800 (720)
-     - 2,500 (1000)
-   * - 4 and 1 lines
-     - 2,250 (900)
-     - 2,498 (999)
-     - 2,040 (816)
-     - 2,500 (1000)
-   * - 8 and 1 lines
-     - 2,498 (999)
-     - 2,498 (999)
-     - 2,500 (1000)
-     - 2,500 (1000)
-   * - 1 line
-     - 900 (360)
-     - 2,498 (999)
-     - 800 (320)
-     - 1,840 (736)
-   * - 1 to 5 lines at random
-     - 2,498 (999)
-     - 2,498 (999)
-     - 2,494 (998)
-     - 2,500 (1000)
+   * - Frames and mode
+     - RTL of ``0389be4``
+     - RTL of ``0156806``
+   * - 1+1, live
+     - 915, 922
+     - 2,496, 2,500
+   * - 2+1, live
+     - 1,304, 1,306
+     - 2,496, 2,500
+   * - 3+1, live
+     - 1,787, 1,787
+     - 2,497, 2,500
+   * - 4+1, live
+     - 2,250, 2,253
+     - 2,497, 2,500
+   * - 8+1, live
+     - 2,497, 2,500
+     - 2,497, 2,500
+   * - 2+1, replay
+     - 1,059, 1,060
+     - 2,500, 2,500
+   * - 3+1, replay
+     - 1,439, 1,444
+     - 2,500, 2,500
+   * - 4+1, replay
+     - 2,000, 2,003
+     - 2,500, 2,500
+   * - 8+1, replay
+     - 2,500, 2,495
+     - 2,500, 2,500
+   * - 1+1, replay (``one_line_replay`` on ``0156806``)
+     - 784, 838
+     - 1,814, 1,866
 
-Permille of line rate is given in parentheses. Live, the egress carried
-2,500 lines of the 2,500 ready cycles in every mix with the fix. The
-figures that this section replaces (1,840 and 2,354 lines for frames of
-three and four lines) came from an earlier variant that was not kept. This
-variant gives 1,800 and 2,250 on the same RTL.
+``frame_mix`` passes on ``0156806`` and runs in the ``[[extra_bench]]``
+lists of both sign-off configurations. A temporary variant of the
+testbench that traced the admission terms of port 0 found three causes on
+``0389be4``, each hiding the next, and commit ``0156806`` removes them:
 
-One-line frames alone still replay at about 72% of line rate, because the
-fetch and the walker then need more than the one read a cycle that the
-descriptor unit returns (Specification, Descriptor accesses).
+* The freeing walker read one descriptor at a time and freed one frame
+  every four cycles. Acknowledged lines piled up until the window was
+  full, and ``admit`` held ready low. The walker now keeps three reads in
+  flight.
+* During a replay the frame after a one-line frame waited a cycle for its
+  start flag, missed its bank slot and waited four cycles more. The replay
+  now registers the flag for the frame after next as well.
+* With both fixed, one-line frames alone met the admission count of
+  descriptor writes, which held ready low two cycles in six. Each
+  descriptor write queue now has three entries.
 
-On commit ``0156806``, ``signoff run signoff/rrb_port.toml --only
-design,bench,coverage,mutants -j 3`` passes the bench (16 items) but fails
-coverage and mutants, because the extra bench run ``two_port_replay`` with
-seed 1 fails with ``the ACK covered no frame that the replay had still to
-send`` at cycle 6,741. This is a miss of the stimulus, not of the RTL. The
-port 3 phase releases the held ACKs and expects them to reach the far end
-while the timeout replay is still in its first frame, which takes about
-seven cycles. With frames freed sooner, the random frames fall so that the
-replay starts with a frame of 6 lines and has already started the last
-frame, 2779, when the ACK arrives. The RTL of commit ``0389be4`` started
-with a frame of 25 lines and passed. The run stays in as a listed miss
-until its stimulus makes the first replayed frame long enough. The other
-extra runs of the top (``lossy_link`` seed 1 and ``two_port_replay``
-seed 8) pass in the variant, and ``signoff run
-signoff/bitonto_rrb.toml --only design,bench -j 3`` passes its 12 runs.
+One-line frames during a replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The coverage and mutant figures below come from the same command with a
-temporary copy of the configuration, kept outside the repository, that
-leaves out the extra bench, so they count the design's own twelve runs.
+One-line frames alone still replay below line rate. During a replay the
+replay fetch and the walker each need a descriptor read per frame, and the
+descriptor unit returns one read a cycle, so the replay sends at most one
+frame in two cycles, 72% of line rate (Specification, Descriptor
+accesses). ``one_line_replay`` holds this window to line rate and fails as
+a listed miss. It is in no run list, because coverage and mutants stop
+when a run fails without a mutant. In seed 13 port 0 moves 1,814 ingress
+lines (726 permille) and 1,866 egress lines (746 permille), and the other
+ports are within three lines. The window opens while the walker can still
+fall behind, so the figure lies a little above the bound. A temporary
+variant that repeated the window five times moved 1,800 ingress and 1,804
+egress lines (720 and 722 permille) from the second window on.
 
-.. list-table::
-   :header-rows: 1
+Replays that start during a replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-   * - Check
-     - Result
-   * - Coverage, lines
-     - 98.96% (952 of 962)
-   * - Coverage, branches
-     - 98.18% (431 of 439)
-   * - Mutants, all modules
-     - 28 of 30, one more proved equivalent
-   * - Mutants, control
-     - 16 of 20, one more proved equivalent
-
-The survivors are ``busy`` stuck at 1 and ``quiet`` stuck at 0 in
-``busy``, both equivalent at the pins as listed under Mutants, the
-``op_write`` constant in ``take_write``, and three new ones that each need a
-test:
-
-* ``nx_stepped`` stuck at 0 (``rrb_port_replay.sv``) brings back the
-  four-cycle wait after a one-line frame in a replay. Frames of two lines
-  and one line during a replay at line rate would catch it.
-* ``incoming`` stuck at 0 in the ``room`` term of the last two entries
-  (``rrb_port_desc.sv``) lets the ingress admit a write into a full queue.
-  Only NAK reads on one macro in consecutive cycles under one-line frames
-  fill the queue, and ``a_queue_room`` would then fire.
-* bit 1 of ``walk_flight_n`` stuck at 0 where a stop sets ``walk_discard``
-  (``rrb_port_retry.sv``) frees a frame from a read of the stopped link.
-  It needs a port disabled while the walker has two reads in flight. The
-  line that counts ``walk_discard`` down is also the one new line that no
-  run reaches.
-     - Live, ingress
-     - Live, egress
-     - Replay, ingress
-     - Replay, egress
-   * - 1+1
-     - 915 (366)
-     - 922 (369)
-     - 784 (314)
-     - 838 (335)
-   * - 2+1
-     - 1,304 (522)
-     - 1,306 (522)
-     - 1,059 (424)
-     - 1,060 (424)
-   * - 3+1
-     - 1,787 (715)
-     - 1,787 (715)
-     - 1,439 (576)
-     - 1,444 (578)
-   * - 4+1
-     - 2,250 (900)
-     - 2,253 (901)
-     - 2,000 (800)
-     - 2,003 (801)
-   * - 8+1
-     - 2,497 (999)
-     - 2,500 (1000)
-     - 2,500 (1000)
-     - 2,495 (998)
-
-Every pattern from 1+1 to 4+1 misses line rate on both sides, live and
-during the replay. The ingress holds the first beat after a one-line frame
-until the descriptor writes of its parity have drained. At the end of the
-replay windows of 1+1 to 3+1 the last replayed frame is only 23 to 27
-cycles behind ingress, so the replay has caught up and its egress follows
-the slow ingress.
-
-At 8+1 the live windows pass, with ingress inside its allowance. In the
-replay window of 8+1 the replay ends 122 to 127 cycles behind ingress and
-still misses 5 ready cycles, so the loss is on the replay side. In a
-temporary variant that ran only this phase, port 0 missed one ready cycle
-every 936 cycles (cycles 2,268, 3,204, 4,140 and 5,076). The same variant with
-frames of 5 to 10 lines, each followed by a one-line frame, reached 2,500
-egress lines in live mode for every length. During a replay ingress stayed
-below 2,500 lines for every length, with 2,160 to 2,242 lines at 5+1 and
-2,494 to 2,497 at 10+1 over four runs of the variant.
+On ``0156806`` the order of commit ``5c882eb``, with no drain between the
+replay windows, also failed the 4+1 and 8+1 replay windows on ingress, by
+3 to 10 lines (995 to 999 permille on the four ports). Each rewind there
+started during the replay before and added to its lag behind ingress. A
+temporary variant that ran one pattern in five replay windows without
+drains gave 2,500 ingress lines in the first two windows and 2,490 to
+2,495 from the third on, for each pattern from 2+1 to 8+1. The replay was
+then 204 to 209 cycles behind ingress, and port 0 admitted frames with up
+to 190 lines unacknowledged against a window of 224 to 227 lines, which
+admits a frame of MTU size (32 lines) only up to 192 to 195. The window
+of Interface covers one round trip and two frames of MTU size but not the
+lag of a replay, so it was the window that held ingress back. ``frame_mix``
+therefore drains the ports before each replay window.
 
 Other known weaknesses
 ----------------------
@@ -765,19 +738,18 @@ Other known weaknesses
   on this RTL. This was seen with a temporary variant of ``reset_rx``
   that placed one word on each of the first six edges after port 1's
   release.
-* The seed sweep below still fails 13 of 480 runs on the RTL of commit
-  ``ef213fe``, and the changed lead is the cause of some of them. They are
-  listed there.
-* The committed testbench does not run the short-frame mixes of Line
-  rate with short frames, so only the temporary variant measured them.
-  The line rate figure of ``workload`` uses frames of 1 to 32 lines and
-  does not show them, and ``short_frame`` checks only frames of eight and
-  one lines.
-* A stream of one-line frames replays below line rate (Line rate with
-  short frames).
-* Frames that mix one-line frames with short frames do not reach line
-  rate. ``frame_mix`` measures this and fails (see Line rate under
-  short-frame mixes).
+* The seed sweep under Seeds outside the run list failed 13 of 480 runs
+  on the RTL of commit ``ef213fe``, and the changed lead is the cause of
+  some of them. Only the three of ``two_port_replay`` were run again, on
+  ``0156806``, and they pass.
+* One-line frames alone replay at about 72% of line rate, and
+  ``one_line_replay`` fails as a listed miss (Line rate with short
+  frames).
+* No run holds ingress to line rate across rewinds that start during a
+  replay. The window then limits ingress (Replays that start during a
+  replay).
+* Only ``frame_mix`` seed 13 was run for the short-frame mixes, in the
+  extra bench, so no release counts it.
 * The descriptor table of the Specification (Pool and descriptors) gives
   the first line in bits 10:0, the line count in 19:11 and the byte count
   in 24:20. The ingress writes a 12-bit start line with its lap bit in
