@@ -180,6 +180,24 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt >= 3 || [llength $blocked] == 0} {
     error "ECO detailed route stopped, see the messages above"
   }
+
+  # Take off every wire that the stopped step laid or changed as well. The step leaves them
+  # half connected, and a new step in this mode skips a net that has a wire (run P26: 38 nets
+  # left broken by the retry).
+  set redone 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $wires_before $name] || \
+        [dict get $wires_before $name] ne [list [$wire length] [$wire count]]} {
+      odb::dbWire_destroy $wire
+      incr redone
+    }
+  }
+  puts "Wires taken off $redone nets that the stopped step laid or changed"
   puts "Pins without access points on nets [join $blocked {, }], routing again"
 }
 set markers [drt::detailed_route_num_drvs]
