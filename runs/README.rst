@@ -594,3 +594,25 @@ routing exist.
      - not run
      - 141,536 (die)
      - `t17_top_tree_gates <t17_top_tree_gates.rst>`_
+   * - T19
+     - bitonto_rrb
+     - global route, repaired
+     - -557.0 before repair; -429.7 after (global route)
+     - -142,790; -101,986
+     - +7.4; +13.7 (global route, SS)
+     - 16,374 / 1,995
+     - 0
+     - not run
+     - 141,536 (die)
+     - `t19_top_repair_classes <t19_top_repair_classes.rst>`_
+   * - T20
+     - bitonto_rrb
+     - global route, repaired
+     - -632.0 (global route, before repair; repair not finished)
+     - -147,819
+     - -1.4 (global route, SS)
+     - 16,360 / 2,895
+     - 8
+     - not run
+     - 141,536 (die)
+     - `t19_top_repair_classes <t19_top_repair_classes.rst>`_
