@@ -549,10 +549,7 @@ trees below the trunk, and it does not balance a synthesis gate's registers
 against the other registers of its region. Each group of registers (those
 of one synthesis gate, or those that hang straight on a region's net) is
 therefore delayed at its root, in front of its gate or buffer, to the tree
-target given below. The gates of the column read registers are delayed
-further, until those registers arrive 40 ps after the bank output
-registers, because the read return crosses up to three other pairs in its
-cycle while the registers' path on into the partition has time to spare.
+target given below.
 
 Clock latency budget
 ~~~~~~~~~~~~~~~~~~~~

@@ -75,8 +75,6 @@ set trunk_buffer BUFx24_ASAP7_75t_SL
 set regional_gate_cell ICGx5_ASAP7_75t_R
 # Late mean arrival of the partition's gated registers behind its gate output at SS
 set tree_target 260.0
-# Lag of the column read registers behind the bank output registers' mean arrival at SS
-set column_read_lag 40.0
 
 # Layout of the hardened partition, merged into the top's GDS
 set extra_gds {build/rrb_port/final.gds}
