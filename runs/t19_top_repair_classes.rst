@@ -275,8 +275,10 @@ T20's repair on global-route parasitics was still in its slew repair
 after 55 minutes and was stopped, so the lag was not judged after repair.
 Before repair T20 reads 75 ps worse than T19, with 8 units of overflow
 (M2 1, M4 6, M6 1) where T19 had none. Its classes before repair were not
-read. The lag stays in the flow on the strength of the tree stage, and a
-run that reaches the repair is needed to keep or drop it.
+read. The lag was taken out of the flow again in the commit after it,
+because it is unjudged after repair and moved ingress and ``egr_ready``
+57 and 56 ps worse on the tree. A run that reaches the repair is needed
+before it comes back.
 
 What was not run
 ----------------
