@@ -504,6 +504,7 @@ package rrb_ref_pkg;
     int port;
     bit enabled;
     bit stop;
+    int gap_min;
     int gap_max;
     int min_lines;
     int max_lines;
@@ -528,6 +529,7 @@ package rrb_ref_pkg;
       this.port = port;
       enabled = 0;
       stop = 0;
+      gap_min = 0;
       gap_max = 0;
       min_lines = 1;
       max_lines = 8;
@@ -584,7 +586,7 @@ package rrb_ref_pkg;
         beat++;
         if (beat == lines) begin
           in_frame = 0;
-          gap = (gap_max > 0) ? $urandom_range(0, gap_max) : 0;
+          gap = (gap_max > 0) ? $urandom_range(gap_min, gap_max) : 0;
         end
       end
       if (!in_frame) begin
@@ -645,6 +647,7 @@ package rrb_ref_pkg;
     rrb_frame eg_frame;
     int eg_beat;
     bit rw_pending;
+    bit rw_empty;
     longint rw_index;
     longint rw_deadline;
     bit rw_prev_valid;
@@ -839,6 +842,7 @@ package rrb_ref_pkg;
       eg_open = 0;
       eg_frame = null;
       rw_pending = 0;
+      rw_empty = 0;
       rw_prev_valid = 0;
       abort_pending = 0;
       meas_active = 0;
@@ -961,7 +965,8 @@ package rrb_ref_pkg;
       if (stop_pending && !ingress_open && core_cycle >= stop_deadline) stop_now();
 
       // The replay may return to live once it has read every admitted line
-      if (replay_active && !replay_maybe_over && !ingress_open && !rw_pending && pending_lines(28) <= 28)
+      if (replay_active && !replay_maybe_over && !ingress_open && (!rw_pending || rw_empty) &&
+          pending_lines(28) <= 28)
         replay_maybe_over = 1;
 
       // Follow the replay mode for the rate limit and STATUS
@@ -1290,6 +1295,9 @@ package rrb_ref_pkg;
       rw_pending = 1;
       rw_index = index;
       rw_deadline = core_cycle + NAK_REPLAY_LIMIT;
+
+      // A NAK of the frame after the newest one leaves nothing to send again
+      rw_empty = (index >= next_index);
       rewinds++;
       replay_active = 1;
       replay_maybe_over = 0;
@@ -1480,7 +1488,7 @@ package rrb_ref_pkg;
         fail(port, $sformatf("first link-start probe %0d cycles after the enable, interval %0d",
                              shown_probe_first - start_lo, probe_interval));
       // A probe may still leave if it was taken in the NAK's cycle behind the beat then stalled
-      if (rw_pending && shown_probe_first > rewind_cycle + 1 &&
+      if (rw_pending && !rw_empty && shown_probe_first > rewind_cycle + 1 &&
           !(probe_behind_ok && shown_probe_first == probe_behind_move + 1))
         fail(port, "probe ahead of the first replayed beat");
       probe_behind_ok = 0;

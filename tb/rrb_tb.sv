@@ -1571,6 +1571,104 @@ module rrb_tb;
     return 1;
   endfunction
 
+  // Live frames against a rate history that never reached egress. A NAK of the frame after
+  // the newest one acknowledges a frame still arriving and ends the replay at once, and the
+  // rest of that frame goes only to the pool. The short frames after it then meet holds of
+  // the rate limit right after their first beat while the MAC is ready.
+  task automatic head_lead_phase(int mask, int rounds);
+    bit [63:0] word;
+    bit [11:0] next_seq;
+    bit all_replaying;
+    bit done[4];
+    longint start;
+    for (int p = 0; p < 4; p++) if (mask[p]) model[p].ready_mode = 0;
+    for (int round = 0; round < rounds; round++) begin
+
+      // Start a replay under frames of two lines, each followed by an idle cycle, which leaves
+      // a gap in the rate history every third cycle
+      for (int p = 0; p < 4; p++) begin
+        if (mask[p]) begin
+          source[p].min_lines = 2;
+          source[p].max_lines = 2;
+          source[p].gap_min = 1;
+          source[p].gap_max = 1;
+          source[p].stop = 0;
+        end
+      end
+      core_wait(100);
+      for (int p = 0; p < 4; p++) if (mask[p]) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd1);
+      start = core_cycle;
+      do begin
+        core_wait(1);
+        all_replaying = 1;
+        for (int p = 0; p < 4; p++) if (mask[p] && !model[p].replay_certain()) all_replaying = 0;
+      end while (!all_replaying && core_cycle < start + 2000);
+      if (!all_replaying) fail(-1, "replays did not start under frames of two lines");
+      core_wait(60);
+
+      // One frame of MTU size, then short frames back to back
+      for (int p = 0; p < 4; p++) begin
+        if (mask[p]) begin
+          source[p].directed_lines.push_back(32);
+          source[p].min_lines = 2 + (round % 2);
+          source[p].max_lines = 2 + (round % 2);
+          source[p].gap_min = 0;
+          source[p].gap_max = 0;
+        end
+      end
+
+      // Send the NAK a few beats into that frame
+      for (int p = 0; p < 4; p++) done[p] = !mask[p];
+      start = core_cycle;
+      while (!(done[0] && done[1] && done[2] && done[3]) && core_cycle < start + 400) begin
+        core_wait(1);
+        for (int p = 0; p < 4; p++) begin
+          if (!done[p] && model[p].ingress_open && model[p].ingress_frame.beats.size() == 1 + round % 4 &&
+              source[p].lines == 32) begin
+            next_seq = model[p].seq_of(model[p].next_index);
+            far_end[p].early_ack_sent = 1;
+            far_end[p].expected = next_seq;
+            far_end[p].nak_sent = 0;
+            word = far_end[p].junk_bits();
+            word[63:60] = RX_NAK;
+            word[11:0] = next_seq;
+            far_end[p].send_now(word);
+            model[p].ready_mode = 3;
+            $display("cycle %0d: port %0d NAK of frame %0d after the newest", core_cycle, p, next_seq);
+            done[p] = 1;
+          end
+        end
+      end
+      if (!(done[0] && done[1] && done[2] && done[3])) fail(-1, "no frame of MTU size to acknowledge while arriving");
+
+      // Hold the MAC until that frame has arrived, so that it is ready through the first short frames
+      for (int p = 0; p < 4; p++) done[p] = !mask[p];
+      start = core_cycle;
+      while (!(done[0] && done[1] && done[2] && done[3]) && core_cycle < start + 400) begin
+        core_wait(1);
+        for (int p = 0; p < 4; p++) begin
+          if (!done[p] && source[p].lines != 32) begin
+            model[p].ready_mode = 0;
+            done[p] = 1;
+          end
+        end
+      end
+      core_wait(200);
+
+      // Restart each link before the next replay. The port takes a frame acknowledged before it
+      // ever started at egress as started, and would count the next replay's new frames in REPLAYS.
+      stop_sources();
+      drain();
+      for (int p = 0; p < 4; p++) begin
+        if (mask[p]) begin
+          reg_write(port_reg(p, CTRL), 0);
+          enable_port(p);
+        end
+      end
+      wait_link(mask);
+    end
+  endtask
+
   // Two ports replay long runs of lines at once
   task automatic test_two_port_replay();
     for (int p = 0; p < 4; p++) begin
@@ -1590,6 +1688,10 @@ module rrb_tb;
     drain();
     read_counters(4'hF);
     for (int p = 0; p < 4; p++) check_replay_total(p);
+
+    // Forwarded first beats at the ingress rate limit
+    head_lead_phase(4'hF, 2);
+    read_counters(4'hF);
 
     // Port 3 again with a region of two frames, so a freed line is reused at once
     reg_write(port_reg(3, CTRL), 0);
