@@ -15,7 +15,7 @@ Runs
 
 Each run is a line of ``plusargs`` in the design description or in an
 ``[[extra_bench]]`` list of a sign-off configuration. The twelve runs of
-the design description simulate about 95 us together and take under 3 s
+the design description simulate about 100 us together and take under 3 s
 of wall time.
 
 .. list-table::
@@ -40,9 +40,12 @@ of wall time.
      - Back-to-back AXI4-Lite accesses of every port's clear-on-read
        counters, enable refusal, DECERR and SLVERR
    * - ``two_port_replay``
-     - Two ports replay sequentially at once. Then an ACK that covers
-       frames a timeout replay has not yet read, with frames of MTU size
-       unacknowledged when the ACKs are held
+     - Two ports replay sequentially at once. Then, on all four ports, a
+       NAK of the frame after the newest one ends a replay while a frame
+       still arrives, and the short frames forwarded live after it meet the
+       ingress rate limit (see The head_lead survivor). Last, an ACK that
+       covers frames a timeout replay has not yet read, with frames of MTU
+       size unacknowledged when the ACKs are held
    * - ``reset_core``, ``reset_cfg``, ``reset_rx``
      - Each domain's reset alone in mid-traffic, with an access or beat in
        the first cycle after it ends, and a core reset during an access
@@ -104,17 +107,19 @@ Results
 -------
 
 The figures below come from these two commands on the RTL of commit
-``0156806`` and the testbench of commit ``54b8aca``:
+``0156806`` and the testbench of commit ``7dfcce2``:
 
 .. code-block:: sh
 
-   signoff run signoff/rrb_port.toml --only design,bench,coverage,mutants -j 4 --out build/so_port
-   signoff run signoff/bitonto_rrb.toml --only design,bench,coverage,mutants -j 4 --out build/so_top
+   signoff run signoff/rrb_port.toml --only design,bench,coverage,mutants -j 3 --out build/so_port
+   signoff run signoff/bitonto_rrb.toml --only design,bench,coverage,mutants -j 3 --out build/so_top
 
 Every check passes at both levels. Figures in parentheses count the
 design's own twelve runs alone, which is what a release counts. By that
-count the top catches 25 of 30 mutants over all modules, one short of the
-bar, so it would not pass a release.
+count the top catches 26 of 30 mutants over all modules, which meets the
+bar. With the testbench of ``54b8aca`` it caught 25, and the new phase of
+``two_port_replay`` catches ``buffer_sof`` stuck at 0 in ``head_lead`` of
+port 3 (mutant 27).
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +151,7 @@ bar, so it would not pass a release.
    * - Mutants, all modules
      - 26 of 30
      - 29 of 30 (28)
-     - 26 of 30 (25)
+     - 27 of 30 (26)
    * - Mutants, control logic
      - 14 of 20
      - 18 of 20 (17)
@@ -154,17 +159,20 @@ bar, so it would not pass a release.
 
 Besides the twelve runs, the bench check counts its checks of the
 instance, the clocks and the reset (16 items for ``rrb_port``, 20 for
-``bitonto_rrb``). The partition's survivors are ``busy`` stuck at 1
+``bitonto_rrb``). The partition's figures equal those of the testbench
+of ``54b8aca``, because its draw holds no mutant of ``head_lead``. Its
+survivors are ``busy`` stuck at 1
 (mutant 12) and ``quiet`` stuck at 0 in ``busy`` (104), both equivalent at
 the pins, and bit 1 of ``walk_flight_n`` stuck at 0 where a stop sets
 ``walk_discard`` (97), which no run at the pins can catch. The top's
 survivors are the ``write_q`` accept condition (14), the first stage of
 port 1's receive reset synchronizer (18), ``busy`` stuck at 1 in port 0
-(19), ``buffer_sof`` stuck at 0 in ``head_lead`` of port 3 (27),
-``!free_valid`` in ``free_beat`` of port 1 (102) and the reset value of
-``settle`` in port 1 (110). The tables under Mutants give the reasons.
-``buffer_sof`` in ``head_lead`` is the one survivor without a reason, and
-it needs a test.
+(19), ``!free_valid`` in ``free_beat`` of port 1 (102) and the reset value
+of ``settle`` in port 1 (110). The tables under Mutants give the reasons.
+``two_port_replay`` seed 6 catches mutant 27 with ``egress underrun inside
+frame 88 at beat 2 of 3`` on port 3 at cycle 7,565. The extra run
+``lossy_link`` seed 1 still catches mutants 0 and 115, which the design's
+own runs miss.
 
 Mutants
 -------
@@ -228,11 +236,11 @@ At the top, the extra run ``lossy_link`` seed 1 catches bit 37 of port 3's
 aside by rule and redrawn. ``buffer_sof`` stuck at 0 in ``head_lead`` of
 port 3 (27) lets the first beat of a live frame leave before the second is
 buffered. ``two_port_replay`` seed 8 caught it on earlier RTL, but on
-``0156806`` it passes with the mutant in the top's mutant model, with the
-testbench of ``856dd31`` and with that of ``54b8aca``, and so do seeds 1
-to 84 with the latter. A test still has to place the first beat of a live
-frame last before the hold of the ingress rate limit while the MAC is
-ready. The other top survivors are those of the earlier draws below.
+``0156806`` it passed with the testbench of ``856dd31`` and with that of
+``54b8aca``, and so did seeds 1 to 84 with the latter. The phase that
+``two_port_replay`` now has catches it in the design's own run (see The
+head_lead survivor). The other top survivors are those of the earlier
+draws below.
 
 Earlier draws
 ~~~~~~~~~~~~~
@@ -396,6 +404,52 @@ check (mutant 110). A copy of the RTL with the odd macro's term changed
 by hand gives the same figure. The mutant survived the draws on ``0389be4`` and on
 ``0156806`` with the testbench of ``856dd31``, because ``frame_mix`` was in
 no run list.
+
+The head_lead survivor
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ingress holds the first beat of a forwarded frame until the second
+beat is in its buffer (``head_lead`` in ``rrb_port_ingress.sv``). The
+second beat then covers one cycle in which ingress ready is low. Inside a
+frame ready falls only for space in the buffer, which write credits also
+take, and for the rate limit (Interface, Ingress). A hold for space leaves
+earlier beats in the buffer ahead of the first beat, so only a hold of the
+rate limit right after the first beat is accepted can leave that beat
+alone in the buffer while the MAC is ready. With ``buffer_sof`` stuck at 0 the lone first
+beat leaves at once, and egress underruns inside the frame when the
+second beat comes a cycle late.
+
+In live mode the limit holds ingress once 28 beats have been accepted in
+34 cycles. Every beat of a live frame, and every beat of a frame admitted
+during a replay, leaves at egress before a later live frame can start.
+The 28 beats and the first beat would then all leave in the 35 cycles
+that end three cycles after the first beat was accepted, but the MAC takes
+at most 25 beats in 36 cycles. A hold right after a live first beat with the MAC
+ready therefore needs at least four beats in the rate history that never
+reach egress. A NAK of the frame after the newest
+one gives them, because Interface lets it acknowledge a frame that is
+still arriving. The replay then has nothing to send and ends, and the
+rest of that frame goes only to the pool. Frames dropped at a stop could
+also leave such beats, but that case was not examined. A sink at line rate
+with every admitted frame sent cannot show the mutant, which is why no
+random seed caught it on ``0156806``.
+
+The phase of ``two_port_replay`` does this twice on all four ports. Frames
+of two lines with one idle cycle between them start a replay, and then a
+frame of 32 lines follows. One or two beats into it the far end sends the
+NAK of the frame after it, and the MAC is held until that frame has
+arrived. Frames of two lines in the first round and of three in the
+second then follow back to back, with the MAC ready in 25 cycles in a
+row. The rate history is full and has a gap every third cycle, so ingress
+is held for a cycle after every second or third beat. Each round ends with
+a link restart (see Other known weaknesses).
+
+With the mutant written into every port of a copy of the RTL by hand,
+``two_port_replay`` fails with seeds 1 to 24 (``egress underrun inside
+frame ... at beat 2 of 3`` at cycle 7,556 of seed 6, on port 3 among
+others). Without it the same 24 seeds pass. In the top's mutant check the
+mutant is now caught by the design's own ``two_port_replay`` seed 6 (see
+Results).
 
 Faults found by the testbench
 -----------------------------
@@ -750,6 +804,15 @@ Other known weaknesses
   replay).
 * Only ``frame_mix`` seed 13 was run for the short-frame mixes, in the
   extra bench, so no release counts it.
+* A NAK that acknowledges frames which never started at egress (a NAK of
+  the frame after the newest one while a replay has not yet sent them)
+  leaves the port's count of started frames behind. The port then counts
+  every new frame of a later replay in ``REPLAYS``, which Interface
+  (Registers) excludes. A temporary variant of the ``two_port_replay``
+  phase without the link restart read ``REPLAYS`` one to three above the
+  reference model (136 for 134 on port 0). A link restart
+  clears it, and the phase restarts each link after its NAK. No run in a
+  run list shows the fault.
 * The descriptor table of the Specification (Pool and descriptors) gives
   the first line in bits 10:0, the line count in 19:11 and the byte count
   in 24:20. The ingress writes a 12-bit start line with its lap bit in
