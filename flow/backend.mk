@@ -65,8 +65,24 @@ $(port_dir)/10_eco.inputs: $(port_dir)/10_route.odb FORCE
 	  $(common_flow) $(port_sdc) $(port_shift_sdc))
 
 # Repair and route, then report both modes on the extracted wires
+# The stage runs again, up to three times, while each session notes new nets with blocked pins
+# (flow/eco.tcl). A list older than the stage's inputs belongs to another database.
+eco_blocked := $(port_dir)/10_eco_blocked.txt
+
 $(port_dir)/10_eco.odb: $(port_dir)/10_eco.inputs
-	$(call run_openroad,rrb_port,10_eco,eco.tcl)
+	@mkdir -p $(port_dir)/logs
+	@if [ -f $(eco_blocked) ] && [ $(eco_blocked) -ot $< ]; then rm -f $(eco_blocked); fi
+	@for attempt in 1 2 3; do \
+	  noted=$$(cat $(eco_blocked) 2>/dev/null | wc -l); \
+	  echo "Running 10_eco for rrb_port, session $$attempt"; \
+	  if LEVEL=rrb_port BUILD_DIR=$(port_dir) SDC_FILE=$(port_sdc) timeout $(stage_timeout_rrb_port) $(OPENROAD) flow/eco.tcl \
+	      > $(port_dir)/logs/10_eco.log 2>&1; then \
+	    break; \
+	  fi; \
+	  tail -n 20 $(port_dir)/logs/10_eco.log; \
+	  cp $(port_dir)/logs/10_eco.log $(port_dir)/logs/10_eco_session$$attempt.log; \
+	  if [ $$attempt -eq 3 ] || [ $$(cat $(eco_blocked) 2>/dev/null | wc -l) -le $$noted ]; then exit 1; fi; \
+	done
 	@rm -f $(port_dir)/logs/10_eco_report.log
 	@for sdc in $(port_sdc) $(port_shift_sdc); do \
 	  echo "Reporting the ECO database on $$sdc"; \

@@ -156,49 +156,45 @@ set wires_before [wire_shapes $block]
 set_thread_count [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : 6}]
 set drc_report $report_dir/eco_drc.rpt
 set route_start [clock seconds]
-# Where the router stops on a pin without an access point (DRT-1231), take the wires off that
-# pin's net too and start again. The P23 database stopped so on a scan enable pin beside a new
-# hold buffer.
-for {set attempt 1} {1} {incr attempt} {
-  detailed_route -single_step_dr -output_drc $drc_report -verbose 1
-  set failed [tee -variable route_messages \
-    [list catch {drt::detailed_route_step_drt 7 0 3 8 32 8 1.0 3 1}]]
-  if {!$failed} {
-    break
+# Take the wires off the nets whose pins the router could not reach in an earlier session of
+# this stage (DRT-1231), so that it routes them again from their guides
+set blocked_file $::env(BUILD_DIR)/10_eco_blocked.txt
+if {[file exists $blocked_file]} {
+  set handle [open $blocked_file]
+  set blocked_nets [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach name $blocked_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-  drt::step_end
+  puts "Wires taken off the nets with blocked pins: [join $blocked_nets {, }]"
+}
+
+# Where the router stops on a pin without an access point, note that pin's net and stop. The
+# flow then runs the stage again in a new session. A retry in the same session left 38 nets
+# broken on P26, because the stopped step had already laid part of their wires.
+detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+set failed [tee -variable route_messages \
+  [list catch {drt::detailed_route_step_drt 7 0 3 8 32 8 1.0 3 1}]]
+if {$failed} {
   set blocked {}
   foreach line [split $route_messages "\n"] {
     if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
       set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        odb::dbWire_destroy [[$iterm getNet] getWire]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         lappend blocked [[$iterm getNet] getName]
       }
     }
   }
-  if {$attempt >= 3 || [llength $blocked] == 0} {
-    error "ECO detailed route stopped, see the messages above"
+  if {[llength $blocked] > 0} {
+    set handle [open $blocked_file a]
+    puts $handle [join $blocked "\n"]
+    close $handle
+    puts "Pins without access points on nets [join $blocked {, }], noted in $blocked_file"
   }
-
-  # Take off every wire that the stopped step laid or changed as well. The step leaves them
-  # half connected, and a new step in this mode skips a net that has a wire (run P26: 38 nets
-  # left broken by the retry).
-  set redone 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set name [$net getName]
-    if {![dict exists $wires_before $name] || \
-        [dict get $wires_before $name] ne [list [$wire length] [$wire count]]} {
-      odb::dbWire_destroy $wire
-      incr redone
-    }
-  }
-  puts "Wires taken off $redone nets that the stopped step laid or changed"
-  puts "Pins without access points on nets [join $blocked {, }], routing again"
+  error "ECO detailed route stopped, see the messages above"
 }
 set markers [drt::detailed_route_num_drvs]
 puts "ECO route, first step: $markers markers"
