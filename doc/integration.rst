@@ -397,7 +397,7 @@ because their drops add. Drop in the package and bumps is outside it.
      - The chip's bumps on M9
    * - ``rrb_port``
      - 0.4%
-     - 0.19% (run P6)
+     - 0.364% (run P26), 0.237% on the RTL before the line-rate change (run P25)
      - Its M6 supply pins, from the top's grid
 
 The top's grid assumes 16 um bumps with the ``VDD`` and ``VSS`` columns
@@ -407,7 +407,8 @@ where the pool draws about 2 W/mm². Each bump feeds every M9 strap of its
 net under it. If your bump pitch is coarser, the top's share no longer
 holds. The IR check of the top's floorplan grid loads it with 8 mW for
 each pool macro and 25.4 mW for each partition, the partition's full-load
-power in run P6.
+power in run P6. The partition's own sign-off measured 24.8 mW in run P26,
+and the top's power check counts each copy at that figure.
 
 Hand-off views
 --------------

@@ -528,6 +528,28 @@ routing exist.
      - 0
      - 12,698 (outline)
      - `p21_port_free_branch <p21_port_free_branch.rst>`_
+   * - P25
+     - rrb_port
+     - make from an empty folder on commit 0389be4, GDS, views and whole sign-off (PASS)
+     - +11.4 (sign-off)
+     - 0
+     - +4.4
+     - 1,296 / 283, 29 at global route, 67 in the ECO
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p25_port_clean_build <p25_port_clean_build.rst>`_
+   * - P26
+     - rrb_port
+     - make from an empty folder on the RTL of 0156806, GDS, views and whole sign-off (FAIL: slack, goals)
+     - -6.2 (sign-off)
+     - -6.2
+     - +2.5
+     - 1,417 / 230, 145 at global route, 66 in the ECO
+     - 0
+     - 0
+     - 12,966 (outline, over the goal)
+     - `p25_port_clean_build <p25_port_clean_build.rst>`_
    * - T13
      - bitonto_rrb
      - global route

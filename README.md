@@ -16,11 +16,21 @@ register interface.
 The routed top above is run T4, the only top that has been routed in
 detail. The design is **not signed off**, and no release has been made:
 release 1.0 needs a commit on which `make signoff` from a clean checkout
-gives the figures below, and `make signoff` has not been run on the RTL
-and flow of this commit. The partition `rrb_port` passes its whole `signoff` run (SIGNOFF PASS, 28 checks, run E3): setup +11.4 ps at SS, hold +4.4 ps at FF, port register skew 23.7 ps at SS, IR drop 0.199%, with routing, DRC, LVS, electrical, equiv, rtl and gatesim clean. E3 is the ECO stage of commit `0080376` on the routed database of run P24, and the four scan chains of its final netlist shift clean. The top, built
-on P20's views, reaches global route without overflow with 20 congestion
-passes (run T17), but has not been routed in detail since run T4, so its
-layout, deck and timing checks stay open.
+gives the figures below. `make signoff`'s partition steps were run from
+an empty build folder twice. On commit `0389be4` (run P25) the partition
+`rrb_port` passes its whole `signoff` run (SIGNOFF PASS, 28 checks):
+setup +11.4 ps at SS, hold +4.4 ps at FF, IR drop 0.237%, with routing,
+DRC, LVS, electrical, equiv, rtl and gatesim clean, the same figures as
+the hand-assembled run E3. Commit `0156806` then changed the partition's
+RTL so that frames shorter than five lines reach line rate, which the
+new `frame_mix` run showed they did not (366 to 901 permille). On that
+RTL (run P26, the RTL and flow of this commit) the partition fails
+sign-off by 6.2 ps of setup on `ing_valid` into `ing_ready` and by its
+die, 12,966 um2 against the goal of 12,700, and its clock report shows
+170.8 ps of core_clk skew. The top reaches global route without
+overflow and has been repaired there once (run T19, setup -429.7 ps),
+but has not been routed in detail since run T4, so its layout, deck and
+timing checks stay open.
 The figures below come from the runs they name, and the commits of those
 runs are given under Targets and results.
 
@@ -41,34 +51,34 @@ and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
 with the flow of commit `676a542`, and were repeated with `--record` on
 commit `1b2abed`. The testbench, coverage and mutant figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL of
-commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Figures marked global route are the flow's own timing
+commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. The testbench figures for the current RTL come from `signoff run --only design,bench,coverage,mutants` at both levels with the testbench of commit `7dfcce2`. Figures marked global route are the flow's own timing
 on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, rrb_port | 888.889 ps | sign-off setup +11.4 ps at SS, hold +7.3 ps at FF in `func` and +4.4 ps at FF in `shift` | E3 |
-| Core clock, bitonto_rrb | 888.889 ps | setup -938.3 ps, hold -43.3 ps at SS at global route; last flat timing setup -413.3 ps, hold -115.7 ps at SS | T11; T4 |
-| Line rate, four ports writing and replaying | 1000 permille or more | 1000 | bench `workload` |
+| Core clock, rrb_port | 888.889 ps | sign-off setup -6.2 ps at SS (`ing_valid` into `ing_ready`, 1 endpoint), hold +2.5 ps; +11.4 ps and +4.4 ps on the RTL before the line-rate change | P26; P25 |
+| Core clock, bitonto_rrb | 888.889 ps | setup -429.7 ps at SS after repair at global route; last flat timing setup -413.3 ps, hold -115.7 ps at SS | T19; T4 |
+| Line rate, four ports writing and replaying | 1000 permille or more | 1000 in `workload` and in every window of `frame_mix`; 726 with one-line frames alone during a replay (`one_line_replay`, a listed miss) | bench |
 | NAK to first replayed beat | 13 cycles or less | 12 | bench `workload`, `nak_storm` |
-| Cells, rrb_port | 48,000 planned, 72,000 allowed | 35,209 after synthesis | P15 |
-| Cells, bitonto_rrb | 100,000 planned, 150,000 allowed | 49,676 after synthesis | T11 |
-| Die area, rrb_port | 12,700 um2 | 12,698 um2 (124.416 x 102.06 um) | P15 |
+| Cells, rrb_port | 48,000 planned, 72,000 allowed | 35,716 after synthesis | P26 |
+| Cells, bitonto_rrb | 100,000 planned, 150,000 allowed | 49,676 after synthesis | T19 |
+| Die area, rrb_port | 12,700 um2 | 12,966 um2 (fails); 12,698 um2 on the RTL before the line-rate change | P26; P25 |
 | Die area, bitonto_rrb | 141,540 um2 | 141,536 um2 (552.96 x 255.96 um) on P15's views | T12 |
 | SLVT share | 25% of instances or less | 21.0% (rrb_port final), 1.5% (bitonto_rrb final); not measured since the SLVT clock buffers | P6, T4 |
 | Starting utilization, rrb_port | 52% | 52.006% (outline height to the nearest row) | P15 |
-| Line and branch coverage, bitonto_rrb | 90% each | 98.5% lines, 97.5% branches | bench |
-| Line and branch coverage, rrb_port | 90% each | 99.0% lines, 98.0% branches | bench |
-| Mutants caught, bitonto_rrb | 26 of 30, 14 of 20 in control | 27 of 30 (25 by the design's own twelve runs), 18 of 20 | bench |
-| Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | bench |
-| core_clk insertion and skew, rrb_port | 595 ps, 100 ps | 151.2 to 207.9 ps from the pin, skew 56.8 ps at SS; 94.6 to 131.9 ps, skew 37.3 ps at FF, on the final database | P22 |
-| rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 83.0 to 90.5 ps, skew 7.5 ps at SS on the final database | P22 |
+| Line and branch coverage, bitonto_rrb | 90% each | 98.6% lines, 97.8% branches | bench |
+| Line and branch coverage, rrb_port | 90% each | 99.1% lines, 98.4% branches | bench |
+| Mutants caught, bitonto_rrb | 26 of 30, 14 of 20 in control | 27 of 30 (26 by the design's own runs), 18 of 20 | bench |
+| Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | 29 of 30 (28 by the design's own runs), 18 of 20 | bench |
+| core_clk insertion and skew, rrb_port | 595 ps, 100 ps | 64.7 to 235.4 ps from the pin, skew 170.8 ps at SS (fails); 147.3 to 207.9 ps, skew 60.7 ps at SS and 38.2 ps at FF on the RTL before the line-rate change, on the final databases | P26; P25 |
+| rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 83.1 to 90.6 ps, skew 7.5 ps at SS on the final database | P26 |
 | core_clk insertion, both levels flat | 595 ps | registers 527.1 to 590.1 ps at SS; bank macro clock pins 386.4 to 650.9 ps (fails) | C1 |
 | Regional gate outputs within 40 ps | 40 ps | 282.1 to 310.2 ps at SS, 28.1 ps apart | C1 |
 | cfg_clk and receive clock insertion | 710 ps, 350 ps | 552.3 ps; 293.0 ps at most | C1 |
-| Hold buffers after the tree, func / shift | | 1,296 / 283 (rrb_port), 29 more at global route; 17,288 / 3 (bitonto_rrb) | P24, T17 |
-| Global route overflow | 0 | 0 (rrb_port); 0 (bitonto_rrb) with 20 congestion passes, 281 with 3 | P15, T17 |
-| Detailed route violations | 0 | 0 after 8 passes in 37.5 minutes (rrb_port); 0 after the ECO's six steps in 29.5 minutes; last top route 66,495 | P15; E3; T4 |
-| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; rrb_port 0.202% (VDD) and 0.239% (VSS) in sign-off | IR1, T4, P22 |
+| Hold buffers after the tree, func / shift | | 1,417 / 230 (rrb_port), 145 more at global route and 66 in the ECO; 16,374 / 1,995 (bitonto_rrb) | P26, T19 |
+| Global route overflow | 0 | 0 (rrb_port); 0 (bitonto_rrb) with 20 congestion passes | P26, T19 |
+| Detailed route violations | 0 | 0 (rrb_port) after the route stage and after the ECO's four steps in 25.1 minutes; last top route 66,495 | P26; T4 |
+| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; rrb_port 0.364% in sign-off, 0.237% on the RTL before the line-rate change | IR1, T4, P26; P25 |
 | Idle to full-load standard-cell power | 18% | 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW); not measured on the current RTL | T4 |
 | Flat timing across both levels | met at SS and FF | `func`: setup -413.3 ps and hold -115.7 ps at SS; `shift`: hold -486.7 ps at SS with the partitions' shift cut restated | T4 |
 
@@ -90,44 +100,52 @@ views`, run V1 on the P6 and T4 databases), and the project's own checks
 arrivals with enable slack, flat timing, idle power and the top's IR drop
 on its floorplan grid).
 
-Open, each listed in `signoff/pending` with its figure:
+Open, with the sign-off items also listed in `signoff/pending` with their figures:
 
 - The top has not been routed in detail since T4. Its global route has
-  no overflow with 20 congestion passes (T17), where 3 passes left 281 in
-  small spots at the edges of the pair channels.
-- The top's worst setup at global route (T17, 20 passes, before repair)
-  is the read return from the bank output registers to the far column
-  registers (-504.4 ps, 920 endpoints), an AND-OR chain across three
-  pairs in one cycle. The scan inputs of chains that start mid-order
-  (-308.5 ps), ingress (-165.9 ps), `egr_ready` (-79.5 ps) and the
-  AXI4-Lite read data from the merged core reset register (-22.9 ps at
-  cfg_clk) follow.
-- The tree stage still adds about 17,300 functional hold buffers at the
-  top, many on the bank macros' inputs (T17).
-- The top levels its register groups to one tree target with 753 delay
+  no overflow with 20 congestion passes (T17, T19).
+- The top's setup after its first repair on global-route parasitics (T19,
+  at SS) is -429.7 ps, worst on the read return from the bank output
+  registers to the far column registers (905 endpoints), an AND-OR chain
+  across three pairs in one cycle behind a select tree of small buffers.
+  Ingress (-221.0 ps), the scan inputs of chains that start at the east
+  end (-196.5 ps), the write broadcast (-173.0 ps), `scan_out[4]` in
+  `func` (-171.1 ps), `egr_ready` (-151.3 ps) and the bank entries into
+  the macros (-112.8 ps) follow. The NAK budget of 13 cycles leaves no
+  spare cycle for a return stage. The route stage repairs hold at SS
+  only, so hold at FF is not repaired at either level before the ECO.
+- The tree stage adds 16,374 functional and 1,995 shift hold buffers at
+  the top (T19). The top's registers arrive about 180 ps after the
+  partitions' registers, since the top levels them to the pair gates'
+  output plus its tree target.
+- The top levels its register groups to one tree target with delay
   buffers at the group roots, rather than trees that are alike, and the
   eight bank macro clock pins arrive outside the budget (C1).
-- The partition's passing run E3 is put together by hand from runs P20
-  to P24 (stages up to the scan stitch from P20, the tree and route of
-  P24, the ECO of E3). `make signoff` from a clean checkout has not
-  rebuilt it, and its ECO's first route step still visits the whole die
-  (358 untouched nets routed again).
-- `make signoff` has not been run on this commit, and the top has no
-  final database, so the top's sign-off, flat timing on current
-  databases, idle power, the gate-arrival report on final databases and
-  release 1.0 are open.
-- Frames of two to four lines alternating with one-line frames do not
-  reach line rate: 540, 736 and 942 permille on port 0 for 2+1, 3+1 and
-  4+1 lines, with four ports live and the MAC ready in 25 of 36 cycles
-  (a testbench variant, not committed). The verification document lists
-  it. Frames of eight and one lines, and random frames of 1 to 5 lines,
-  reach it.
-- Seeds outside the testbench's run list fail on this RTL and are listed
-  with their symptoms in the verification document; the receive reset
-  mutant and three equivalent mutants survive at the top.
-- The top has no LEF or Liberty view from a current database; `make
-  views` writes them from each level's final database (run V1 read them
-  from T4).
+- The partition's shift constraints need a minimum input delay of about
+  -60 ps on `egr_ready`, since the top's earliest arrival there in shift
+  mode is 48.7 ps before the partition's mean register arrival at FF
+  (T19).
+- `make signoff` has not been run through the top, which has no final
+  database, so the top's sign-off, flat timing on current databases,
+  idle power, the gate-arrival report on final databases, the top's
+  views and release 1.0 are open.
+- A stream of one-line frames alone replays at no more than 72% of line
+  rate, because the replay's fetch and the freeing walker then need more
+  descriptor reads than the one a cycle that the descriptor unit returns
+  (Specification, Descriptor accesses). The run `one_line_replay` is a
+  listed miss at 726 permille. Frames of two lines or more, every frame
+  of 64 bytes or more, reach line rate in `frame_mix`.
+- After a NAK that acknowledges frames that never started at egress, a
+  later replay appears to count every new frame in `REPLAYS`, which the
+  register's definition excludes (1 to 3 above the reference model in a
+  testbench variant). No run in a run list shows it, and the RTL has not
+  been changed. The verification document lists it with the seed-sweep
+  failures and the surviving mutants.
+- Line rate across rewinds that start during a replay is not checked by
+  any run.
+- The partition's ECO stage takes a second session when the router
+  finds a pin without an access point (P26), and its first route step
+  still visits the whole die.
 
 ## RTL freeze
 
