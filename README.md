@@ -92,7 +92,7 @@ reference model, coverage and mutants in CI at both levels, the partition's
 RTL comparison (`rtl` passes on the synthesized netlist of this RTL with a
 floorplan database), constraints for the `func` and `shift` modes with the
 partition's minimum input delays, the partition's routing, DRC, LVS and
-die-area goal in its whole sign-off (run P15), scan insertion and stitching at both
+die-area goal in its whole sign-off (runs P15 and P25; the die-area goal fails again on the current RTL), scan insertion and stitching at both
 levels with a lockup latch at the end of each receive chain (its shift
 timing at the top is open below), the hand-off views target (`make
 views`, run V1 on the P6 and T4 databases), and the project's own checks
@@ -102,6 +102,14 @@ on its floorplan grid).
 
 Open, with the sign-off items also listed in `signoff/pending` with their figures:
 
+- The partition is not signed off on the current RTL (run P26). Setup at
+  SS misses by 6.2 ps on one endpoint, from `ing_valid` through the
+  ingress admission terms into `ing_ready`, which the line-rate change
+  lengthened. The floorplan sizes the outline from the synthesized area,
+  so the 1.7% of added cells took the die to 12,966 um2 against the goal
+  of 12,700; the outline must be fixed at the goal. The partition's clock
+  report shows core_clk skew of 170.8 ps at SS with its earliest register
+  at 64.7 ps, not yet traced.
 - The top has not been routed in detail since T4. Its global route has
   no overflow with 20 congestion passes (T17, T19).
 - The top's setup after its first repair on global-route parasitics (T19,
