@@ -85,8 +85,9 @@ With that, P26's ECO added 66 hold buffers and routed to 0 markers after
 
 The floorplan sizes the die from the synthesized area at 52% starting
 utilization, so the 1.7% of added area took the outline from 12,698 to
-12,966 um2, over the goal of 12,700. The outline must be fixed at the
-goal instead. The missed path runs from ``ing_valid`` through an AND2x6
+12,966 um2, over the goal of 12,700. The requirements set the starting
+utilization at 52%, so the goal holds again only once the partition's
+cell area is back to P25's, 94 um2 less. The missed path runs from ``ing_valid`` through an AND2x6
 that drives 21.9 fF and three OA211x2 gates, one of them 117.7 ps, into
 ``ing_ready``. That is the partition's tightest path, and the new
 admission term lengthened its cone. The ECO's setup repair did not

@@ -105,9 +105,11 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
 - The partition is not signed off on the current RTL (run P26). Setup at
   SS misses by 6.2 ps on one endpoint, from `ing_valid` through the
   ingress admission terms into `ing_ready`, which the line-rate change
-  lengthened. The floorplan sizes the outline from the synthesized area,
-  so the 1.7% of added cells took the die to 12,966 um2 against the goal
-  of 12,700; the outline must be fixed at the goal. The partition's clock
+  lengthened. The requirements set the partition's starting utilization
+  at 52%, so the outline follows the synthesized area, and the 94 um2
+  that the change added (1.7%) took the die to 12,966 um2 against the
+  goal of 12,700. The goal holds again only once the partition's cell
+  area is back to that of P25. The partition's clock
   report shows core_clk skew of 170.8 ps at SS with its earliest register
   at 64.7 ps, not yet traced.
 - The top has not been routed in detail since T4. Its global route has
