@@ -48,6 +48,8 @@ set min_clock_layer M4
 # The crossbar band overflowed half as much at 0.05 as at 0.25 in the global route study,
 # and placement is not routability driven here, so only routing reads it
 set layer_adjustment 0.05
+# Repair hold at FF as well as SS after global route (flow/route.tcl)
+set route_both_corners 1
 
 # Power grid
 set supply_pin_layer M9

@@ -148,6 +148,10 @@ foreach net [$block getNets] {
 puts "Registers moved from branch nets to leaves: $moved"
 
 # Find the leaf nets of the tree that starts at a net
+# A leaf drives register clock pins itself. Nets that end only on clock gates (the delay chains
+# ahead of gated branches) or on a macro's own clock buffer are no leaves: in run P26 the first
+# macro hung on a delay chain ahead of a gate and the second on the first macro's buffer, and
+# the two macros were clocked at 85.6 and 64.7 ps against a register mean of 171.2 ps.
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -155,20 +159,25 @@ proc leaf_nets {root} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     set buffers 0
+    set registers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
           incr buffers
         }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]
+                && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
       }
     }
-    if {$buffers == 0} {
+    if {$buffers == 0 && $registers > 0} {
       lappend leaves $net
     }
   }
@@ -250,6 +259,9 @@ foreach item $macro_clocks {
       set best $leaf
       set best_distance $distance
     }
+  }
+  if {$best_distance == inf} {
+    error "no register leaf found for macro [$inst getName]"
   }
   # At the top a leaf can lie 100 um from the macro, and the macro's clock pin at the end
   # of that wire came 50 to 80 ps late: drive the pin from a buffer beside it.

@@ -11,6 +11,14 @@ read_verilog $::env(BUILD_DIR)/synth.v
 link_design $top
 set block [ord::get_db_block]
 
+# Take out the buffers that logic mapping put in without placement, as the stock flow does
+# ahead of timing-driven placement. Placement's repair buffers the nets again on their placed
+# lengths. The outline then counts the netlist that placement starts from: in run P26 the
+# mapping's 2,500-odd buffers held 230 um2, and the outline grew past its goal with them.
+set buffers_before [llength [$block getInsts]]
+remove_buffers
+puts [format "Mapping buffers removed: %d" [expr {$buffers_before - [llength [$block getInsts]]}]]
+
 # Sum cell and macro area, each flop at its scan twin's size
 set cell_area 0.0
 set macro_area 0.0
@@ -121,5 +129,27 @@ foreach bterm [$block getBTerms] {
     error "port [$bterm getName] belongs to no pin group"
   }
 }
+
+# Keep the ingress ready register beside its pins. ing_valid reaches it through the pin's
+# handshake in the cycle that it arrives, and its output is the ing_ready pin; the rest of its
+# cone comes from registers. Left to the placer, it sat 125 to 150 um from the pins, pulled by
+# that cone, and the ing_valid path to it missed setup by 6.2 ps at SS (run P26).
+set ready_inst [$block findInst u_ingress/ing_ready_reg]
+if {$ready_inst eq "NULL"} {
+  error "no ingress ready register u_ingress/ing_ready_reg"
+}
+set ready_pin_box [[lindex [[$block findBTerm ing_ready] getBPins] 0] getBBox]
+set ready_pin_x [expr {([$ready_pin_box xMin] + [$ready_pin_box xMax]) / 2}]
+set ready_box_x0 [expr {max([$core xMin], $ready_pin_x - [dbu 4.32])}]
+set ready_box_x1 [expr {min([$core xMax], $ready_box_x0 + [dbu 6.48])}]
+set ready_box_x0 [expr {$ready_box_x1 - [dbu 6.48]}]
+set ready_region [odb::dbRegion_create $block ingress_ready]
+odb::dbBox_create $ready_region $ready_box_x0 [expr {[$core yMax] - [dbu 2.16]}] \
+  $ready_box_x1 [$core yMax]
+$ready_region setRegionType INCLUSIVE
+set ready_group [odb::dbGroup_create $ready_region ingress_ready]
+$ready_group addInst $ready_inst
+puts [format "Ingress ready register kept within %.2f to %.2f um of x, below the north edge" \
+  [microns $ready_box_x0] [microns $ready_box_x1]]
 
 save_stage 2_floorplan

@@ -8,10 +8,15 @@ set ::clock_tree_built 1
 
 # Start from the global route that a stopped run saved, when ROUTE_RESUME=detail asks
 set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME) eq "detail"}]
-if {$resume} {
-  open_stage 10_global_route
+set stage [expr {$resume ? "10_global_route" : "9_cts"}]
+# A level that sets route_both_corners repairs hold here at the fast corner too. The partition
+# repairs the fast corner in its ECO stage; the top has none yet, and left -15.4 ps of func hold
+# at FF after this stage's repair at the slow corner alone (run T19).
+if {[info exists route_both_corners] && $route_both_corners} {
+  read_views_slow_fast
+  read_db $::env(BUILD_DIR)/$stage.odb
 } else {
-  open_stage 9_cts
+  open_stage $stage
 }
 source flow/timing_setup.tcl
 set_propagated_clock [all_clocks]
