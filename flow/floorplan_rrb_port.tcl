@@ -16,18 +16,22 @@ set block [ord::get_db_block]
 # lengths. The outline then counts the netlist that placement starts from: in run P26 the
 # mapping's 2,995 buffers held 233 um2, and the outline grew past its goal with them.
 # Keep those that drive a pin, since the scan outputs' ties reach their pins only through them.
-set mapping_buffers {}
+set pin_buffers {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
     continue
   }
   set output_net [[$inst findITerm Y] getNet]
-  if {$output_net ne "NULL" && [llength [$output_net getBTerms]] == 0} {
-    lappend mapping_buffers [$inst getName]
+  if {$output_net ne "NULL" && [llength [$output_net getBTerms]] > 0} {
+    lappend pin_buffers [$inst getName]
   }
 }
-remove_buffers [get_cells $mapping_buffers]
-puts [format "Mapping buffers removed: %d" [llength $mapping_buffers]]
+set_dont_touch [get_cells $pin_buffers]
+set cells_before [llength [$block getInsts]]
+remove_buffers
+unset_dont_touch [get_cells $pin_buffers]
+puts [format "Mapping buffers removed: %d, kept at pins: %d" \
+  [expr {$cells_before - [llength [$block getInsts]]}] [llength $pin_buffers]]
 
 # Sum cell and macro area, each flop at its scan twin's size
 set cell_area 0.0
