@@ -66,6 +66,7 @@ module rrb_port
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
     .busy         (busy),
+    .wake         (ing_valid),
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .gated_clk    (clk),
@@ -492,8 +493,8 @@ module rrb_port
     .busy         (egress_busy)
   );
 
-  // Gate enable for the next cycle
-  assign busy = retry_busy | csr_busy | ingress_busy | ing_valid | egress_busy | desc_busy | rx_busy
+  // Gate enable for the next cycle, with ing_valid as the clock unit's wake input
+  assign busy = retry_busy | csr_busy | ingress_busy | egress_busy | desc_busy | rx_busy
               | replay_active | (|pw_done) | pr_rvalid | probe_request;
 
 `ifndef SYNTHESIS

@@ -3,6 +3,7 @@ module rrb_port_clock (
   input  logic core_clk,
   input  logic core_rst_n,
   input  logic busy,
+  input  logic wake,
   input  logic scan_en,
   input  logic test_mode,
   output logic gated_clk,
@@ -13,11 +14,13 @@ module rrb_port_clock (
   output logic rx_rst_sync_n
 );
 
-  // Count idle edges after the last busy cycle
+  // Count idle edges after the last busy cycle. The wake input comes straight from a pin late
+  // in the cycle, so it joins here rather than in the busy term, whose OR of eleven terms put it
+  // three gates deeper (-42.8 ps at SS after the tree in run P27).
   logic [3:0] settle_count;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n || busy) settle_count <= '1;
+    if (!core_rst_n || busy || wake) settle_count <= '1;
     else if (settle_count != '0) settle_count <= settle_count - 1'b1;
   end
 
@@ -28,7 +31,7 @@ module rrb_port_clock (
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) gate_enable <= 1'b1;
-    else gate_enable <= busy | (settle_count != '0);
+    else gate_enable <= busy | wake | (settle_count != '0);
   end
 
   // Flag the edges that reach the gated registers

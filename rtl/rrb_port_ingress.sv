@@ -323,10 +323,24 @@ module rrb_port_ingress
   assign ready_inside = space_taken & rate_taken;
   assign ready_after = space_taken & rate_taken & first_taken;
 
+  // Keep the ready register's last gates in a module of their own, so that logic mapping
+  // cannot sink ing_valid into the admission cone. Mapped together, ing_valid passed a shared
+  // AND2x6 and three OA211 gates and missed setup by 6.2 ps at SS (run P26).
+  logic ready_next;
+
+  rrb_port_ready u_ready (
+    .ing_valid   (ing_valid),
+    .ing_ready   (ing_ready),
+    .ing_eof     (ing_eof),
+    .clear       (!rst_n || link_start),
+    .ready_idle  (ready_idle),
+    .ready_inside(ready_inside),
+    .ready_after (ready_after),
+    .ready_next  (ready_next)
+  );
+
   always_ff @(posedge pin_clk) begin
-    if (!rst_n || link_start) ing_ready <= 1'b0;
-    else if (pin_accept) ing_ready <= ing_eof ? ready_after : ready_inside;
-    else ing_ready <= ready_idle;
+    ing_ready <= ready_next;
   end
 
   // Pool write register
@@ -464,5 +478,25 @@ module rrb_port_ingress
 
   // Keep the gate open inside a frame and until the rate history is empty
   assign busy = ~quiet | beat_valid | in_frame | (rate_count != '0);
+
+endmodule
+
+// Ingress ready, next state
+module rrb_port_ready (
+  input  logic ing_valid,
+  input  logic ing_ready,
+  input  logic ing_eof,
+  input  logic clear,
+  input  logic ready_idle,
+  input  logic ready_inside,
+  input  logic ready_after,
+  output logic ready_next
+);
+
+  always_comb begin
+    if (clear) ready_next = 1'b0;
+    else if (ing_valid && ing_ready) ready_next = ing_eof ? ready_after : ready_inside;
+    else ready_next = ready_idle;
+  end
 
 endmodule
