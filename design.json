@@ -14,6 +14,7 @@
     "rtl/rrb_port_rx.sv",
     "rtl/rrb_port_probe.sv",
     "rtl/rrb_port_desc.sv",
+    "rtl/rrb_port_ready.sv",
     "rtl/rrb_port_ingress.sv",
     "rtl/rrb_port_retry.sv",
     "rtl/rrb_port_replay.sv",
