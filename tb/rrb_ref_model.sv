@@ -22,6 +22,11 @@ package rrb_ref_pkg;
   // Cycles allowed between a counted event and its register update
   localparam int EVENT_LATENCY = 6;
 
+  // Quiet cycles at the pins after which a port with every frame acknowledged has closed its
+  // partition gate. The gate stays open for 15 edges after the last busy cycle, and the rest
+  // covers the egress register and the pool write of the last line.
+  localparam int GATE_IDLE_CYCLES = 32;
+
   typedef enum int {
     LINK_OFF,
     LINK_START,
@@ -681,6 +686,8 @@ package rrb_ref_pkg;
     longint delta_min;
     longint delta_max;
     bit delta_valid;
+    longint last_activity;
+    int idle_echoes;
     bit [15:0] last_start_ts;
     bit last_start_valid;
     bit [15:0] first_start_ts;
@@ -883,6 +890,8 @@ package rrb_ref_pkg;
       rtt_history.clear(0);
       status_history.clear(status_value());
       last_echo_c3 = -1000;
+      last_activity = core_cycle;
+      idle_echoes = 0;
       admit_stall = 0;
     endfunction
 
@@ -1079,6 +1088,7 @@ package rrb_ref_pkg;
                                 bit [4:0] bytes, bit judging);
       bit moved;
       moved = valid && ready;
+      if (valid) last_activity = core_cycle;
 
       // Rate limit over the last 36 cycles
       ingress_rate.push_back(moved);
@@ -1189,6 +1199,9 @@ package rrb_ref_pkg;
       bit [11:0] s;
       longint distance;
       longint span;
+      bit idle;
+      idle = (core_cycle - last_activity >= GATE_IDLE_CYCLES) && ack_index == next_index && !replay_active;
+      last_activity = core_cycle;
       if (verbose)
         $display("cycle %0d port %0d: receive word type %0d field 0x%0h, link %0d, last start probe %0d",
                  core_cycle, port, word[63:60], word[43:0], link, last_start_ts);
@@ -1218,7 +1231,7 @@ package rrb_ref_pkg;
           ref_rtt_lo = rtt_lo;
           ref_rtt_hi = rtt_hi;
         end
-        RX_ECHO: echo(word);
+        RX_ECHO: echo(word, idle);
         default: rx_errors.add(core_cycle, core_cycle + EVENT_LATENCY);
       endcase
     endfunction
@@ -1238,7 +1251,7 @@ package rrb_ref_pkg;
       trim();
     endfunction
 
-    function void echo(bit [63:0] word);
+    function void echo(bit [63:0] word, bit idle);
       bit [15:0] ts;
       int sample_lo;
       int sample_hi;
@@ -1276,6 +1289,7 @@ package rrb_ref_pkg;
                    core_cycle, port, start_seq, rtt_lo, rtt_hi);
         end
       end else if (link == LINK_UP) begin
+        if (idle) idle_echoes++;
         rtt_lo = rtt_filter(rtt_lo, sample_lo);
         rtt_hi = rtt_filter(rtt_hi, sample_hi);
         last_echo_c3 = core_cycle;
@@ -1385,6 +1399,7 @@ package rrb_ref_pkg;
                                bit [15:0] ts, bit judging);
       bit moved;
       moved = valid && ready;
+      if (valid) last_activity = core_cycle;
       if (!judging) return;
 
       // Nothing while in reset or stopped

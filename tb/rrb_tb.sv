@@ -1174,6 +1174,53 @@ module rrb_tb;
                         model[p].resent_frames));
   endtask
 
+  // A port that is up and idle closes its partition gate, so the first receive word after a
+  // quiet spell opens it and is decoded one edge after C3. An echo sample there is one cycle
+  // longer than with the gate open, which is the upper end of the model's range.
+  task automatic idle_gate_phase(int mask);
+    int seen[4];
+    longint start;
+    bit done;
+    bit [31:0] data;
+
+    // Lengthen the round trip, so that the next sample replaces RTT at once
+    $display("cycle %0d: echoes at idle ports", core_cycle);
+    core_wait(GATE_IDLE_CYCLES);
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p]) begin
+        seen[p] = model[p].idle_echoes;
+        far_end[p].echo_delay_ps += 20000;
+      end
+    end
+
+    // Wait for two echoes at each quiet port, at least one of them late
+    start = core_cycle;
+    do begin
+      core_wait(8);
+      done = 1;
+      for (int p = 0; p < 4; p++) if (mask[p] && model[p].idle_echoes < seen[p] + 2) done = 0;
+    end while (!done && core_cycle < start + 4000);
+    for (int p = 0; p < 4; p++)
+      if (mask[p] && model[p].idle_echoes < seen[p] + 2)
+        fail(p, $sformatf("%0d echoes at the idle port in 4000 cycles, expected 2", model[p].idle_echoes - seen[p]));
+
+    // Expect the closed-gate sample exactly
+    for (int p = 0; p < 4; p++) begin
+      if (!mask[p]) continue;
+      if (model[p].rtt_hi != model[p].rtt_lo + 1) begin
+        fail(p, $sformatf("round trip known only as %0d to %0d cycles, too loose to judge the gate",
+                          model[p].rtt_lo, model[p].rtt_hi));
+        continue;
+      end
+      reg_read(port_reg(p, RTT), data);
+      $display("port %0d: RTT %0d after echoes at the idle port, %0d with the gate closed", p, data,
+               model[p].rtt_hi);
+      if (data != model[p].rtt_hi)
+        fail(p, $sformatf("RTT %0d after echoes at the idle port, expected %0d with the partition gate closed",
+                          data, model[p].rtt_hi));
+    end
+  endtask
+
   task automatic report_nak_figure();
     int worst;
     int samples;
@@ -1979,6 +2026,7 @@ module rrb_tb;
     stop_sources();
     drain();
     read_counters(4'hF);
+    idle_gate_phase(4'hF);
   endtask
 
   // Every unacknowledged frame of the port is complete and at most this long
