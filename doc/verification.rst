@@ -51,7 +51,9 @@ of wall time.
        the first cycle after it ends, and a core reset during an access
    * - ``link_start``
      - A core reset alone while the far end keeps its sequence number, with
-       stale ACKs in flight and a stale link-start echo
+       stale ACKs in flight and a stale link-start echo. Last, echoes at
+       ports that are up and idle, whose gates must be closed (see The idle
+       gate at the pins)
    * - ``long_link``
      - A long round trip with a 9600-byte MTU; ACKs of frames that are
        still arriving, then each window filled without ACKs (descriptor
@@ -107,19 +109,15 @@ Results
 -------
 
 The figures below come from these two commands on the RTL of commit
-``0156806`` and the testbench of commit ``7dfcce2``:
+``0156806`` and the testbench of commit ``3e38017``:
 
 .. code-block:: sh
 
-   signoff run signoff/rrb_port.toml --only design,bench,coverage,mutants -j 3 --out build/so_port
-   signoff run signoff/bitonto_rrb.toml --only design,bench,coverage,mutants -j 3 --out build/so_top
+   signoff run signoff/rrb_port.toml --only design,bench,coverage,mutants -j 1 --out build/so_port1
+   signoff run signoff/bitonto_rrb.toml --only design,bench,coverage,mutants -j 3 --out build/so_top1
 
 Every check passes at both levels. Figures in parentheses count the
-design's own twelve runs alone, which is what a release counts. By that
-count the top catches 26 of 30 mutants over all modules, which meets the
-bar. With the testbench of ``54b8aca`` it caught 25, and the new phase of
-``two_port_replay`` catches ``buffer_sof`` stuck at 0 in ``head_lead`` of
-port 3 (mutant 27).
+design's own twelve runs alone, which is what a release counts.
 
 .. list-table::
    :header-rows: 1
@@ -150,29 +148,53 @@ port 3 (mutant 27).
      - 97.8%, 568 of 581 (97.6%)
    * - Mutants, all modules
      - 26 of 30
-     - 29 of 30 (28)
-     - 27 of 30 (26)
+     - 30 of 30 (29)
+     - 28 of 30 (27)
    * - Mutants, control logic
      - 14 of 20
-     - 18 of 20 (17)
+     - 19 of 20 (18)
      - 18 of 20 (17)
 
 Besides the twelve runs, the bench check counts its checks of the
 instance, the clocks and the reset (16 items for ``rrb_port``, 20 for
-``bitonto_rrb``). The partition's figures equal those of the testbench
-of ``54b8aca``, because its draw holds no mutant of ``head_lead``. Its
-survivors are ``busy`` stuck at 1
-(mutant 12) and ``quiet`` stuck at 0 in ``busy`` (104), both equivalent at
-the pins, and bit 1 of ``walk_flight_n`` stuck at 0 where a stop sets
-``walk_discard`` (97), which no run at the pins can catch. The top's
-survivors are the ``write_q`` accept condition (14), the first stage of
-port 1's receive reset synchronizer (18), ``busy`` stuck at 1 in port 0
-(19), ``!free_valid`` in ``free_beat`` of port 1 (102) and the reset value
-of ``settle`` in port 1 (110). The tables under Mutants give the reasons.
-``two_port_replay`` seed 6 catches mutant 27 with ``egress underrun inside
-frame 88 at beat 2 of 3`` on port 3 at cycle 7,565. The extra run
-``lossy_link`` seed 1 still catches mutants 0 and 115, which the design's
-own runs miss.
+``bitonto_rrb``). The same checks on the testbench of ``7dfcce2``
+(``build/so_port0``, and ``build/so_top0`` in a copy of that commit) drew
+the same mutants and gave the same coverage. The last phase of
+``link_start`` (see The idle gate at the pins) catches three more mutants
+in the design's own runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Testbench of ``7dfcce2``
+     - Testbench of ``3e38017``
+   * - ``rrb_port``, all modules
+     - 29 of 30 (28)
+     - 30 of 30 (29)
+   * - ``rrb_port``, control logic
+     - 18 of 20 (17)
+     - 19 of 20 (18)
+   * - ``bitonto_rrb``, all modules
+     - 27 of 30 (26)
+     - 28 of 30 (27)
+   * - ``bitonto_rrb``, control logic
+     - 18 of 20 (17)
+     - 18 of 20 (17)
+
+``link_start`` seed 10 catches ``busy`` stuck at 1 (mutant 12) and
+``quiet`` stuck at 0 in the ingress term of ``busy`` (104) in the
+partition's draw, and ``busy`` stuck at 1 in port 0 (19) in the top's.
+The partition's one survivor is bit 1 of ``walk_flight_n`` stuck at 0
+where a stop sets ``walk_discard`` (97). The top's survivors are the
+``write_q`` accept condition (14), the first stage of port 1's receive
+reset synchronizer (18), ``!free_valid`` in ``free_beat`` of port 1 (102)
+and bit 0 of the reset value of ``settle`` in port 1 (110). Each is
+equivalent at the pins by the reasons in the tables under Mutants. With
+``write_q`` held at its reset value in a copy of the RTL, all 16 runs of
+the top's mutant check pass. The extra run ``lossy_link`` seed 1 still
+catches mutants 0 and 115 at the top, and ``frame_mix`` catches mutants 27
+and 110 of the partition, which the design's own runs miss.
 
 Mutants
 -------
@@ -214,21 +236,33 @@ under Results.
    * - 97, bit 1 of ``walk_flight_n`` stuck at 0 where a stop sets
        ``walk_discard`` (``rrb_port_retry.sv``), so a stop with two walker
        reads in flight discards none of them
-     - Not caught, and equivalent at the pins by reasoning. The two reads
-       return within two cycles of the stop and free lines of the stopped
-       link. The port clears ``used`` and ``held`` again at link start,
-       which waits until the ingress has committed its lines, and clears
-       ``free_seq`` at link up. Only ``busy`` stays high meanwhile. A NAK read can hold a
+     - Not caught, and equivalent at the pins by reasoning and measurement.
+       The reads that the mutant fails to discard free lines of the stopped
+       link. The port clears ``used`` and ``held`` again at link start and
+       ``free_seq`` at link up, so the mutant shows only if a read returns
+       after the cycle of link start. Only ``busy`` stays high meanwhile,
+       which keeps the gate of the disabled port open. A NAK read can hold a
        walker read in flight, but only for a run of NAK words in
        consecutive core cycles, and ``rx_clk`` is slower than ``core_clk``,
        so such runs are a few cycles long. ``frame_mix`` stops three ports
        with two reads in flight, which reaches the count-down of
        ``walk_discard``, and passes with the mutant written into a copy of
-       the RTL by hand. A temporary probe in a copy of the RTL showed link
-       start 12 cycles after each of these stops.
+       the RTL by hand. Link start there came 12 cycles after each stop.
+       A temporary variant pushed both sides to their limits. Its ports
+       stopped under one-line frames with the ingress already quiet, NAKs
+       outside the window on one macro filled every idle receive cycle,
+       and the testbench offered the writes of ``GLOBAL_CTRL`` 0 and 1 back
+       to back, so that the slave held the second while it served the
+       first. Over 384 stops link start came exactly 6 cycles after the
+       stop, and every walker read in flight returned 1 to 6 cycles after it. A
+       read that returns in the cycle of link start is cleared with it. The
+       variant also failed its ``RX_ERRORS`` reads without the mutant (1,141
+       read for 1,179 expected on port 0), which was not traced, so it was
+       not kept.
    * - 12, ``busy`` stuck at 1, and 104, ``quiet`` stuck at 0 in the
        ingress term of ``busy``
-     - Equivalent at the pins, as in the earlier draws below.
+     - Caught by ``link_start`` since the testbench of ``3e38017`` (see The
+       idle gate at the pins).
 
 At the top, the extra run ``lossy_link`` seed 1 catches bit 37 of port 3's
 ``queue_data`` stuck at 0 (mutant 0) and bit 5 of the reset value of port
@@ -339,10 +373,9 @@ now catches it, or with the reason that no check at the pins can.
    * - ``rrb_port``
      - ``busy`` stuck at 1 (``rrb_port.sv``), and ``quiet`` stuck at 0 in
        the ingress term of ``busy``
-     - Equivalent at the pins. The partition gate stops edges only at
-       registers that hold their value while ``busy`` is low, so a gate
-       that stays open changes power alone. Only the idle power check can
-       show it, and it is not part of the mutant run.
+     - Caught by ``link_start`` since the testbench of ``3e38017``. A gate
+       that stays open decodes the first receive word after a quiet spell
+       one cycle early (see The idle gate at the pins).
    * - ``bitonto_rrb``
      - bit 24 of ``queue_data`` stuck at 0 (``rrb_port_desc.sv``, port 3),
        which clears bit 3 of the byte count of a queued descriptor
@@ -351,11 +384,18 @@ now catches it, or with the reason that no check at the pins can.
        the byte count back from the macro.
    * - ``bitonto_rrb``
      - ``busy`` stuck at 1 (``rrb_port.sv``, port 0)
-     - Equivalent at the pins, as in ``rrb_port``.
+     - Caught by ``link_start`` since the testbench of ``3e38017``, as in
+       ``rrb_port``.
    * - ``bitonto_rrb``
      - reset value of ``settle`` inverted (``rrb_port_csr.sv``, port 1)
-     - Equivalent at the pins. ``settle`` only keeps the partition gate
-       open, so the gate stays open for one more edge after a reset.
+     - Equivalent at the pins and at the gate enable. ``settle`` only
+       keeps the partition gate open, for at most three edges after the
+       core reset ends. The reset handshake of the receive crossing keeps
+       ``busy`` high for longer after every core reset (6 to 8 edges in
+       ``reset_core``, ``link_start``, ``reset_rx`` and ``workload``), so
+       the gate enable does not change. With ``settle`` reset to 1, 2 and 3
+       in copies of the RTL, the gate enable of every port changed in the
+       same cycles as on the RTL in all 16 runs of the top's mutant check.
    * - ``bitonto_rrb``
      - ``state_q[1]`` inverted in the accept condition that loads
        ``write_q`` (``rrb_csr.sv``), so ``write_q`` keeps its reset value
@@ -450,6 +490,35 @@ frame ... at beat 2 of 3`` at cycle 7,556 of seed 6, on port 3 among
 others). Without it the same 24 seeds pass. In the top's mutant check the
 mutant is now caught by the design's own ``two_port_replay`` seed 6 (see
 Results).
+
+The idle gate at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port that is up and idle closes its partition gate (Specification,
+core_clk trunk). The synchronizers of the receive crossing run on the
+ungated clock, so the first word after a quiet spell raises ``busy`` as it
+leaves them. The registered enable opens the gate one edge later, and the
+word is decoded one core edge after C3. An echo that arrives
+this way gives a sample one cycle longer than at an open gate. The
+reference model places every sample between these two values, and a mutant
+that keeps the gate open moves every such sample to the lower one.
+
+The last phase of ``link_start`` tests this at the pins. Once every frame
+is acknowledged, the testbench lengthens the far end's echo delay by 20 ns,
+so that the next sample replaces ``RTT`` at once. It waits for two echoes
+at each port that come at least 32 cycles after the last beat at the port's
+pins and the last receive word, with nothing unacknowledged and no replay.
+``RTT`` must then equal the upper value exactly. The phase fails when a port
+sees fewer than two such echoes in 4,000 cycles, and when its probe
+timestamps leave the round trip known to more than one cycle.
+
+``link_start`` passes with seeds 1 to 40, in a build of the testbench with
+the command line of the ``signoff`` bench check. With ``busy`` stuck at 1 written into a copy of the RTL
+by hand, seed 10 fails on every port (``RTT 198 after echoes at the idle
+port, expected 199 with the partition gate closed``), and so does a copy
+with ``quiet`` stuck at 0 in the ingress term of ``busy``. Note that Interface
+(Timing at the pins) puts every word at C3 and does not mention the gate
+(see Other known weaknesses).
 
 Faults found by the testbench
 -----------------------------
@@ -775,6 +844,13 @@ therefore drains the ports before each replay window.
 
 Other known weaknesses
 ----------------------
+
+* Interface (Timing at the pins) says that a receive word leaves the
+  crossing at C3. At a port whose gate is closed it leaves one edge later,
+  which the last phase of ``link_start`` requires (The idle gate at the
+  pins). The phase shows only that the gate is closed when the echo
+  arrives, about 190 cycles after the probe beat, and not that it closes
+  15 edges after the last busy cycle as the Specification says.
 
 * The assertions inside ``rrb_port`` (read slots, committed reads, one
   return, credits, entries) are enabled by the core reset input, which
