@@ -555,7 +555,11 @@ Timing at the pins
 
 * A receive word is sampled on an ``rx_clkN`` edge (R0), written into the
   receive crossing on the next one (R1), and leaves the crossing on the
-  third ``core_clk`` rising edge after R1 (C3). For a NAK, the egress
+  third ``core_clk`` rising edge after R1 (C3). On a port that is up and
+  idle, with its partition's clock gate closed, the word opens the gate and
+  leaves one edge later, so an echo's round-trip sample is then one cycle
+  longer. An unacknowledged frame keeps the gate open, so a NAK that names
+  one always leaves at C3. For a NAK, the egress
   register holds the first replayed beat, with ``egrN_valid`` high, no
   later than the 13th core edge after C3, when ``egrN_ready`` has been high
   since the NAK and the lines of the named frame were written into the pool

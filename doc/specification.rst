@@ -630,6 +630,19 @@ an enable mux in front of each (263 registers). The CSR gate is delayed to
 the gated registers' mean, and the ungated branch as a whole is delayed to
 the same mean, since its registers take the ingress and register bus pins.
 
+Two paths take ``ing_valid`` into a register in the cycle that it arrives:
+the ready register ``ing_ready`` and the clock unit's settle counter and
+enable flop. Logic mapping times every module input as arriving at once,
+so it placed ``ing_valid`` at the front of deep cones, behind the shared
+``pin_accept`` gate and three OA211 gates on the way to ``ing_ready``
+(-6.2 ps at SS, run P26) and behind three levels of the eleven-term busy OR
+on the way to the settle counter (-42.8 ps after the tree, run P27). The
+RTL therefore keeps ``ing_valid`` at the last gates of both. The next state
+of ``ing_ready`` is the kept module ``rrb_port_ready``, and ``ing_valid``
+enters ``rrb_port_clock`` as a wake input of its own rather than as a term
+of ``busy``. The floorplan also keeps ``ing_ready`` in a small region below
+its pins.
+
 cfg_clk and receive clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
