@@ -71,20 +71,60 @@ foreach net [$block getNets] {
 # clock arrival also counts the receive registers: up to 2.9 ps in run P20, and 6.5 ps on the
 # path from scan_in[1] into u_egress/fifo[4][82]_reg/SI in run E2, which a 5 ps margin left
 # 1.1 ps short at FF. The hold margin covers that difference.
+# Move clock buffers away from the ends of rows beside the descriptor macros, where the rails
+# are fed from one side only. A BUFx12f of the ungated branch at such an end had the partition's
+# worst static drop in runs P25 to P28, 0.435% in P28 against 0.4%.
+set core [$block getCoreArea]
+set row_end_keepout [dbu 4.32]
+set moved_clock_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output_net [[$inst findITerm Y] getNet]
+  if {$output_net eq "NULL" || [$output_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] != [$box yMin] || [$box xMin] < [$row_box xMin] || [$box xMax] > [$row_box xMax]} {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set x [$box xMin]
+    if {[$row_box xMax] < [$core xMax] && [$box xMax] > [$row_box xMax] - $row_end_keepout} {
+      set x [expr {[$row_box xMax] - $row_end_keepout - [$box dx]}]
+    } elseif {[$row_box xMin] > [$core xMin] && [$box xMin] < [$row_box xMin] + $row_end_keepout} {
+      set x [expr {[$row_box xMin] + $row_end_keepout}]
+    }
+    if {$x != [$box xMin]} {
+      set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
+      $inst setLocation $x [$box yMin]
+      incr moved_clock_buffers
+      puts "Moved [$inst getName] [format %.2f [microns [expr {$x - [$box xMin]}]]] um from a row end"
+    }
+    break
+  }
+}
+puts "Clock buffers moved from row ends: $moved_clock_buffers"
+
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer"
+# Swap flavours too, which keeps every footprint: in run P28 a path of 27 gates into
+# u_replay/fetch_request_reg stayed 1.4 ps short with sizing and buffering alone.
+repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 
-# Legalize only the new and resized cells. The others are locked around the legalizer and set
-# back to placed after it.
+# Legalize only the new, resized and moved cells. The others are locked around the legalizer
+# and set back to placed after it.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     continue
   }
-  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
