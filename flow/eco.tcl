@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
     set site_width [[$row getSite] getWidth]
     set x [$box xMin]
     if {[$row_box xMax] < [$core xMax] && [$box xMax] > [$row_box xMax] - $row_end_keepout} {
-      set x [expr {[$row_box xMax] - $row_end_keepout - [$box dx]}]
+      set x [expr {[$row_box xMax] - $row_end_keepout - [$box getDX]}]
     } elseif {[$row_box xMin] > [$core xMin] && [$box xMin] < [$row_box xMin] + $row_end_keepout} {
       set x [expr {[$row_box xMin] + $row_end_keepout}]
     }
