@@ -753,6 +753,14 @@ wide, within a partition column. With channels of 10.4 um between
 partitions the die is 553.0 x 256.0 um, a ratio of 2.16. These are the
 outlines that the flow builds.
 
+The partition's floorplan counts the netlist that placement starts from.
+Logic mapping inserts buffers without placement (2,995 of them, 233 um²,
+on the line-rate RTL), and placement's repair buffers those nets again on
+their placed lengths, so the floorplan removes them first and keeps only
+the 304 that drive a pin. On the current RTL the cells
+then come to 5,541 um² with scan twins, and the outline at 52% is 123.6 x
+101.5 um, 12,543 um² (run P28).
+
 Partitions
 ~~~~~~~~~~
 
