@@ -71,11 +71,11 @@ foreach net [$block getNets] {
 # clock arrival also counts the receive registers: up to 2.9 ps in run P20, and 6.5 ps on the
 # path from scan_in[1] into u_egress/fifo[4][82]_reg/SI in run E2, which a 5 ps margin left
 # 1.1 ps short at FF. The hold margin covers that difference.
-# Move clock buffers away from the ends of rows beside the descriptor macros, where the rails
-# are fed from one side only. A BUFx12f of the ungated branch at such an end had the partition's
-# worst static drop in runs P25 to P28, 0.435% in P28 against 0.4%.
+# Move clock buffers at least one strap pitch away from the ends of rows beside the descriptor
+# macros, where the rails are fed from one side only. A BUFx12f of the ungated branch at such an
+# end had the partition's worst static drop in runs P25 to P28, 0.435% in P28 against 0.4%.
 set core [$block getCoreArea]
-set row_end_keepout [dbu 4.32]
+set row_end_keepout [dbu 2.16]
 set moved_clock_buffers 0
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -91,6 +91,10 @@ foreach inst [$block getInsts] {
     if {[$row_box yMin] != [$box yMin] || [$box xMin] < [$row_box xMin] || [$box xMax] > [$row_box xMax]} {
       continue
     }
+    # Leave the short rows of the channel between the macros, which the straps feed from both sides
+    if {[$row_box dx] < 4 * $row_end_keepout} {
+      break
+    }
     set site_width [[$row getSite] getWidth]
     set x [$box xMin]
     if {[$row_box xMax] < [$core xMax] && [$box xMax] > [$row_box xMax] - $row_end_keepout} {
@@ -100,9 +104,9 @@ foreach inst [$block getInsts] {
     }
     if {$x != [$box xMin]} {
       set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}]
+      puts "Moving [$inst getName] [format %.2f [microns [expr {$x - [$box xMin]}]]] um from a row end"
       $inst setLocation $x [$box yMin]
       incr moved_clock_buffers
-      puts "Moved [$inst getName] [format %.2f [microns [expr {$x - [$box xMin]}]]] um from a row end"
     }
     break
   }
