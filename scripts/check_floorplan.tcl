@@ -222,7 +222,9 @@ if {$level eq "rrb_port"} {
   if {$region ne "NULL"} {
     set box [box_um [lindex [$region getBoundaries] 0]]
     lassign $box x0 y0 x1 y1
-    foreach group [$block getGroups] {
+    # Count the receive group only, since the ingress ready register has a region of its own
+    set group [$block findGroup rx_domain]
+    if {$group ne "NULL"} {
       foreach inst [$group getInsts] {
         incr members
         lassign [box_um [$inst getBBox]] cx0 cy0 cx1 cy1
