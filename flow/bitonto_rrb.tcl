@@ -77,6 +77,8 @@ set trunk_buffer BUFx24_ASAP7_75t_SL
 set regional_gate_cell ICGx5_ASAP7_75t_R
 # Late mean arrival of the partition's gated registers behind its gate output at SS
 set tree_target 260.0
+# Driver of each read return hop between pairs, placed beside its stage after the tree
+set return_hop_buffer BUFx12f_ASAP7_75t_L
 
 # Layout of the hardened partition, merged into the top's GDS
 set extra_gds {build/rrb_port/final.gds}
