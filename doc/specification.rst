@@ -586,23 +586,13 @@ resistance), measured flat by ``make clock-arrivals``.
 
 The tree target is the partition's own tree, the largest region, at
 260 ps from the gate output to the mean register and 276 ps to the latest
-one in run C1. The bank pairs' latest registers are 32 ps over the tree budget,
+one. The bank pairs' latest registers are 32 ps over the tree budget,
 which leaves the registers 4.9 ps under the cap. The eight bank macros'
 clock pins hang on tree leaves up to 100 um away and arrive at 386 to
 651 ps, outside the budget. The bank pairs, the top's own registers and the cfg_clk tree are
 delayed to the same mean (``tree_target`` in the top's settings), so every
 region lands within the partition's spread. The gate outputs then arrive
 within 28 ps of each other.
-
-The partition's current tree is shorter. Its registers arrive 267 ps
-behind its clock pin at SS (late mean, run T19's partition tree), and the
-trunk reaches a partition pin 50 ps ahead of the pair gates' outputs. The
-top's groups also come out about 37 ps later at global route than the
-levelling estimates on the tree. ``tree_target`` is therefore 180 ps behind
-the pair gates' mean output, which puts the registers of both levels on
-one mean (run T21). Paths from a partition into the top lose the 80 ps
-that the top's registers trailed by before, and paths into a partition
-gain it.
 
 cfg_clk takes the same path to the west tap and through the cfg_clk gate,
 so its registers arrive with the core_clk registers (544.6 to 552.3 ps) and keep

@@ -75,11 +75,8 @@ set unscanned_limit 16
 set clock_trunk 1
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set regional_gate_cell ICGx5_ASAP7_75t_R
-# Late mean arrival of the top's register groups behind the pair gates' output at SS. The
-# partition's registers arrive 267 ps behind its clock pin, which lies 50 ps ahead of the pair
-# gates' output, and the top's groups come out 37 ps later at global route than at the tree,
-# so 180 ps puts both levels' registers on one mean (run T21).
-set tree_target 180.0
+# Late mean arrival of the partition's gated registers behind its gate output at SS
+set tree_target 260.0
 # Driver of each read return hop between pairs, placed beside its stage after the tree
 set return_hop_buffer BUFx12f_ASAP7_75t_L
 
