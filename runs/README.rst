@@ -638,3 +638,14 @@ routing exist.
      - not run
      - 141,536 (die)
      - `t19_top_repair_classes <t19_top_repair_classes.rst>`_
+   * - T21
+     - bitonto_rrb
+     - tree and global route (repair stopped); read return fixes tried on T19's global route
+     - -363.2 (global route, before repair)
+     - -69,149
+     - -21.5 (global route, SS and FF)
+     - 24,448 / 4,190
+     - 4
+     - not run
+     - 141,536 (die)
+     - `t21_top_read_return <t21_top_read_return.rst>`_
