@@ -550,6 +550,39 @@ routing exist.
      - 0
      - 12,966 (outline, over the goal)
      - `p25_port_clean_build <p25_port_clean_build.rst>`_
+   * - P27
+     - rrb_port
+     - mapping buffers removed at the floorplan, ready register by its pins; stopped at the route stage
+     - -42.8 (after the tree, flow's own)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 12,543 (outline)
+     - `p27_port_outline <p27_port_outline.rst>`_
+   * - P27b
+     - rrb_port
+     - as P27 with the mapping buffers kept; stopped at the route stage
+     - -22.1 (after the tree, flow's own)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 12,966 (outline, over the goal)
+     - `p27_port_outline <p27_port_outline.rst>`_
+   * - P28
+     - rrb_port
+     - make from synthesis on commit 4618da2, GDS, views and whole sign-off (FAIL: slack, ir)
+     - -1.4 (sign-off)
+     - -1.4
+     - +7.3
+     - 1,698 / 321, 34 at global route, 72 in the ECO
+     - 0
+     - 0
+     - 12,543 (outline)
+     - `p27_port_outline <p27_port_outline.rst>`_
    * - T13
      - bitonto_rrb
      - global route

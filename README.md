@@ -175,6 +175,7 @@ review finding or a failing test in its commit message:
 | `e5f7ca4` | The ingress admits the next frame of a parity only when the descriptor queue holds room for every earlier write of that parity, queued or still in the ingress | In a variant of `lossy_link` with the stale-NAK phase right after the lossy traffic, a descriptor write of port 2 met a full queue at cycle 7,539, and the replays that followed had wrong lengths and byte counts |
 | `ef213fe` | `CATCH_LEAD` is 23 lines instead of 12, so that a replay starts a frame still arriving only with a lead that also covers the 11-cycle hold of the ingress rate limit | `two_port_replay` with seed 1 underran on port 1 at cycle 2,870, beat 22 of frame 1253, which the replay had started with 13 committed lines as ingress began that hold |
 | `0156806` | The freeing walker keeps up to three descriptor reads in flight, the replay registers the start flag of the frame after next, and each descriptor write queue has three entries | The `frame_mix` run failed on the RTL of `0389be4`: frames of one to four lines, each followed by a one-line frame, reached 366 to 901 permille of line rate live on port 0, because the walker freed one frame in four cycles and the window then held ingress |
+| `6f7b1a1` | The next state of `ing_ready` is the kept module `rrb_port_ready` (its own file since `4618da2`), and `ing_valid` enters the clock unit as a wake input of its own instead of a term of `busy`; the function is unchanged | Logic mapping put the late `ing_valid` at the front of deep cones: -6.2 ps at SS into `ing_ready` in run P26's sign-off and -42.8 ps into the clock unit's settle counter after the tree in run P27 |
 
 ## Tools
 
