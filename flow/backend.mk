@@ -64,24 +64,29 @@ $(port_dir)/10_eco.inputs: $(port_dir)/10_route.odb FORCE
 	$(call record_inputs,$(port_dir)/10_route.inputs flow/eco.tcl flow/eco_report.tcl flow/timing_setup.tcl flow/rrb_port.tcl \
 	  $(common_flow) $(port_sdc) $(port_shift_sdc))
 
-# Repair and route, then report both modes on the extracted wires
-# The stage runs again, up to three times, while each session notes new nets with blocked pins
-# (flow/eco.tcl). A list older than the stage's inputs belongs to another database.
-eco_blocked := $(port_dir)/10_eco_blocked.txt
-
+# Repair and route in two passes, then report both modes on the extracted wires. The second pass
+# starts from the first one's database and extraction (flow/eco.tcl). Each pass runs again, up to
+# three times, while each session notes new nets with blocked pins. A list older than the stage's
+# inputs belongs to another database.
 $(port_dir)/10_eco.odb: $(port_dir)/10_eco.inputs
 	@mkdir -p $(port_dir)/logs
-	@if [ -f $(eco_blocked) ] && [ $(eco_blocked) -ot $< ]; then rm -f $(eco_blocked); fi
-	@for attempt in 1 2 3; do \
-	  noted=$$(cat $(eco_blocked) 2>/dev/null | wc -l); \
-	  echo "Running 10_eco for rrb_port, session $$attempt"; \
-	  if LEVEL=rrb_port BUILD_DIR=$(port_dir) SDC_FILE=$(port_sdc) timeout $(stage_timeout_rrb_port) $(OPENROAD) flow/eco.tcl \
-	      > $(port_dir)/logs/10_eco.log 2>&1; then \
-	    break; \
-	  fi; \
-	  tail -n 20 $(port_dir)/logs/10_eco.log; \
-	  cp $(port_dir)/logs/10_eco.log $(port_dir)/logs/10_eco_session$$attempt.log; \
-	  if [ $$attempt -eq 3 ] || [ $$(cat $(eco_blocked) 2>/dev/null | wc -l) -le $$noted ]; then exit 1; fi; \
+	@for blocked in $(port_dir)/10_eco_blocked.txt $(port_dir)/10_eco_pass2_blocked.txt; do \
+	  if [ -f $$blocked ] && [ $$blocked -ot $< ]; then rm -f $$blocked; fi; \
+	done
+	@for pass in 1 2; do \
+	  if [ $$pass -eq 1 ]; then blocked=$(port_dir)/10_eco_blocked.txt; log=10_eco; \
+	  else blocked=$(port_dir)/10_eco_pass2_blocked.txt; log=10_eco_pass2; fi; \
+	  for attempt in 1 2 3; do \
+	    noted=$$(cat $$blocked 2>/dev/null | wc -l); \
+	    echo "Running 10_eco for rrb_port, pass $$pass, session $$attempt"; \
+	    if ECO_PASS=$$pass LEVEL=rrb_port BUILD_DIR=$(port_dir) SDC_FILE=$(port_sdc) timeout $(stage_timeout_rrb_port) \
+	        $(OPENROAD) flow/eco.tcl > $(port_dir)/logs/$$log.log 2>&1; then \
+	      break; \
+	    fi; \
+	    tail -n 20 $(port_dir)/logs/$$log.log; \
+	    cp $(port_dir)/logs/$$log.log $(port_dir)/logs/$${log}_session$$attempt.log; \
+	    if [ $$attempt -eq 3 ] || [ $$(cat $$blocked 2>/dev/null | wc -l) -le $$noted ]; then exit 1; fi; \
+	  done; \
 	done
 	@rm -f $(port_dir)/logs/10_eco_report.log
 	@for sdc in $(port_sdc) $(port_shift_sdc); do \

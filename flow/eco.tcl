@@ -7,9 +7,12 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set report_dir $::env(BUILD_DIR)/reports
 file mkdir $report_dir
 
-# Read the routed database
+# Read the routed database. A second pass starts from the first one's database, so that its hold
+# repair times the moved clock buffers on their new wires.
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set source [expr {$pass == 1 ? "10_route" : "10_eco"}]
 read_views_slow_fast
-read_db $::env(BUILD_DIR)/10_route.odb
+read_db $::env(BUILD_DIR)/$source.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source flow/timing_setup.tcl
@@ -25,7 +28,7 @@ global_route -start_incremental
 # with EST-0104. Extraction in this session would spoil the detailed route below (run P10).
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(BUILD_DIR)/10_route.spef
+  read_spef -corner $corner $::env(BUILD_DIR)/$source.spef
 }
 
 # Report slack, slew and capacitance at both corners
@@ -43,7 +46,7 @@ proc report_eco {report title} {
   report_tns >> $report
   report_check_types -max_slew -max_capacitance -violators >> $report
 }
-set report $report_dir/eco.rpt
+set report $report_dir/[expr {$pass == 1 ? "eco.rpt" : "eco_pass2.rpt"}]
 close [open $report w]
 report_eco $report "Before the repair"
 puts "Timing before the repair is in $report"
@@ -117,6 +120,48 @@ repair_design -slew_margin 10 -cap_margin 10
 # Swap flavours too, which keeps every footprint: in run P28 a path of 27 gates into
 # u_replay/fetch_request_reg stayed 1.4 ps short with sizing and buffering alone.
 repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+
+# Delay the clock of a register that the second pass still finds short of setup, by one buffer
+# beside it, where the register's own paths leave room at both corners. In run P29 the path of 27
+# gates into u_replay/fetch_request_reg stayed 1.1 ps short after sizing, buffering and flavour
+# swaps, while the paths out of that register had 75 ps of setup and those into it 58 ps of hold.
+set skew_buffers 0
+if {$pass == 2} {
+  set skew_cell BUFx2_ASAP7_75t_SL
+  set skew_room 30e-12
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 20 \
+                  -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    if {![string match SDF* [get_property $cell ref_name]]} {
+      continue
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set out_paths [find_timing_paths -from $cell -path_delay max -corner slow]
+    set hold_paths [find_timing_paths -to [get_pins -of_objects $cell \
+      -filter "direction == input && lib_pin_name != CLK"] -path_delay min -corner fast]
+    if {[llength $out_paths] == 0 || [llength $hold_paths] == 0} {
+      continue
+    }
+    set out_slack [get_property [lindex $out_paths 0] slack]
+    set hold_slack [get_property [lindex $hold_paths 0] slack]
+    puts [format "Setup %.1f ps at %s, setup out %.1f ps, hold in %.1f ps" \
+      [expr {[get_property $path slack] * 1e12}] [get_full_name $cell] \
+      [expr {$out_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+    if {$out_slack < $skew_room || $hold_slack < $skew_room} {
+      continue
+    }
+    set inst [$block findInst [get_full_name $cell]]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $skew_cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+      -location [list [microns $x] [microns $y]] -buffer_name skew_$skew_buffers -net_name skew_clock
+    incr skew_buffers
+  }
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(BUILD_DIR)/$source.spef
+  }
+  puts "Clock delay buffers: $skew_buffers"
+}
 
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 
@@ -202,7 +247,7 @@ set drc_report $report_dir/eco_drc.rpt
 set route_start [clock seconds]
 # Take the wires off the nets whose pins the router could not reach in an earlier session of
 # this stage (DRT-1231), so that it routes them again from their guides
-set blocked_file $::env(BUILD_DIR)/10_eco_blocked.txt
+set blocked_file $::env(BUILD_DIR)/[expr {$pass == 1 ? "10_eco_blocked.txt" : "10_eco_pass2_blocked.txt"}]
 if {[file exists $blocked_file]} {
   set handle [open $blocked_file]
   set blocked_nets [split [string trim [read $handle]] "\n"]
