@@ -583,6 +583,28 @@ routing exist.
      - 0
      - 12,543 (outline)
      - `p27_port_outline <p27_port_outline.rst>`_
+   * - P29
+     - rrb_port
+     - ECO of 59f26b1 on P28 (clock buffers off the row ends), GDS and whole sign-off (FAIL: slack)
+     - -1.1 (sign-off)
+     - -1.1
+     - -6.2
+     - P28's, 72 in the ECO
+     - 0
+     - 0
+     - 12,543 (outline)
+     - `p27_port_outline <p27_port_outline.rst>`_
+   * - P30
+     - rrb_port
+     - second ECO pass of 8ab2973 on P29, GDS, views and whole sign-off (PASS)
+     - +0.2 (sign-off)
+     - 0
+     - +5.2
+     - 1,698 / 321, 34 at global route, 72 and 148 in the ECO
+     - 0
+     - 0
+     - 12,543 (outline)
+     - `p27_port_outline <p27_port_outline.rst>`_
    * - T13
      - bitonto_rrb
      - global route

@@ -146,3 +146,100 @@ The ECO stage therefore moves every clock buffer at least one strap pitch
 (2.16 um) from such a row end, except in the short rows of the channel
 between the macros, and its setup repair may now swap flavours (commits
 ``e959e86`` to ``59f26b1``).
+
+P29: clock buffers off the row ends
+-----------------------------------
+
+P29 ran the ECO stage of commit ``59f26b1`` on P28's routed database. It
+moved 22 clock buffers by up to 2.05 um, routed to 0 markers after 6 steps
+in 36.1 minutes, and its whole sign-off passes every check but one:
+
+.. code-block:: text
+
+   FAIL  slack        43 of 45 items passed
+         fail setup/func/SS: -0.00112 ns (at least 0), u_rx/word_seq[5]_reg/QN to u_replay/fetch_request_reg/D; 1 of 18664 endpoints miss
+         fail hold/func/FF: -0.006206 ns (at least 0), u_ingress/beat_data[39]_reg/QN to u_ingress/buffer_data[2][39]_reg/D; 16 of 18634 endpoints miss
+   PASS  ir           2 of 2 items passed
+   SIGNOFF FAIL rrb_port (not signed off): 27 passed; failed: slack
+
+Static drop fell from 0.435% to 0.22%. The hold misses are new: the
+moved buffers shifted the clocks of the ingress input and buffer
+registers, while the stage's hold repair still timed the old wires of
+the moved buffers from the route stage's extraction. The ECO stage now
+runs a second pass on the first pass's database and extraction, and in
+that pass delays the clock of a register still short of setup by one
+buffer where its own paths leave 30 ps (commit ``8ab2973``). For
+``u_replay/fetch_request_reg`` the paths out of it had 75 ps of setup at
+SS and those into it 58 ps of hold at FF, on P29's final database.
+
+P30: the ECO's second pass, SIGNOFF PASS
+----------------------------------------
+
+P30 ran the ECO's second pass of commit ``8ab2973`` by hand on P29's ECO
+database, with the command that ``make`` runs, and then ``make
+final-rrb_port abstract-final-rrb_port``. The first pass is the same in
+both commits, so ``make`` rebuilds P30 from an empty folder. The second
+pass moved 7 clock buffers by up to 0.86 um that legalization had left
+just inside a strap pitch of a row end, found no register that still
+missed setup after its repair, added 148 hold buffers on the new wires,
+and routed to 0 markers after 5 steps in 31.2 minutes. Its own timing on
+the extracted wires and the sign-off agree:
+
+.. code-block:: text
+
+   u_replay/fetch_request_reg/D (SDFHx1_ASAP7_75t_L) 1076.61 1076.46    0.15 (MET)
+   figures: synth_cells=35723 die_area_um2=12543 core_area_um2=12062 cell_area_um2=6382.1 power_mw=24.717
+            setup_slack_ns=0.000152 hold_slack_ns=0.005151
+   SIGNOFF PASS rrb_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Static drop is 0.22% on both supplies. The clock report on the final
+database passes with core_clk at 147.3 to 208.1 ps, skew 60.9 ps at SS and
+38.4 ps at FF, rx_clk skew 7.3 ps. The scan shift passes all four chains
+and rejects the cut chain, the SLVT share is 20.9% of 40,607 cells, and
+``make views-rrb_port`` writes the hand-off folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - IR drop
+     - Die (um2)
+     - Clock report skew SS (ps)
+     - Hold buffers (tree, shift, route, ECO)
+   * - P26
+     - -6.2
+     - +2.5
+     - 0.364%
+     - 12,966
+     - 170.8
+     - 1,417 / 230 / 145 / 66
+   * - P28
+     - -1.4
+     - +7.3
+     - 0.435%
+     - 12,543
+     - 60.9
+     - 1,698 / 321 / 34 / 72
+   * - P29
+     - -1.1
+     - -6.2
+     - 0.22%
+     - 12,543
+     - not run
+     - 1,698 / 321 / 34 / 72
+   * - P30
+     - +0.2
+     - +5.2
+     - 0.22%
+     - 12,543
+     - 60.9
+     - 1,698 / 321 / 34 / 72 + 148
+
+What was not run
+----------------
+
+P30's setup margin is 0.15 ps, so the partition passes with nothing to
+spare on that path. No build of this commit from an empty folder was run,
+and the top was not built on P30's views or GDS.

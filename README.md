@@ -16,21 +16,19 @@ register interface.
 The routed top above is run T4, the only top that has been routed in
 detail. The design is **not signed off**, and no release has been made:
 release 1.0 needs a commit on which `make signoff` from a clean checkout
-gives the figures below. `make signoff`'s partition steps were run from
-an empty build folder twice. On commit `0389be4` (run P25) the partition
-`rrb_port` passes its whole `signoff` run (SIGNOFF PASS, 28 checks):
-setup +11.4 ps at SS, hold +4.4 ps at FF, IR drop 0.237%, with routing,
-DRC, LVS, electrical, equiv, rtl and gatesim clean, the same figures as
-the hand-assembled run E3. Commit `0156806` then changed the partition's
-RTL so that frames shorter than five lines reach line rate, which the
-new `frame_mix` run showed they did not (366 to 901 permille). On that
-RTL (run P26, the RTL and flow of this commit) the partition fails
-sign-off by 6.2 ps of setup on `ing_valid` into `ing_ready` and by its
-die, 12,966 um2 against the goal of 12,700, and its clock report shows
-170.8 ps of core_clk skew. The top reaches global route without
-overflow and has been repaired there once (run T19, setup -429.7 ps),
-but has not been routed in detail since run T4, so its layout, deck and
-timing checks stay open.
+gives the figures below. The partition `rrb_port` on the current RTL is
+run P30, which passes its whole `signoff` run (SIGNOFF PASS, 28 checks) with setup +0.2 ps at SS, hold +5.2 ps at FF, die 12,543 um2 and IR drop 0.22%. Runs P27 to P29 found the causes of P26's
+failures: the outline now counts the netlist without the buffers of logic
+mapping (12,543 um2 against the goal of 12,700), the late `ing_valid`
+meets its two one-cycle paths at their last gates (commit `6f7b1a1`, RTL
+function unchanged), the descriptor macros hang on register leaves (core_clk
+skew 60.9 ps in the clock report), and the ECO stage keeps clock buffers off
+the row ends beside the macros (static drop 0.22%, was 0.435%). The top
+reaches global route without overflow and has been repaired there once
+(run T19, setup -429.7 ps); run T21 rebuilds its read return hops, which
+takes the return class from -557.0 to -331.3 ps before repair, with 4
+overflow markers. The top has not been routed in detail since run T4, so
+its layout, deck and timing checks stay open.
 The figures below come from the runs they name, and the commits of those
 runs are given under Targets and results.
 
@@ -51,34 +49,34 @@ and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
 with the flow of commit `676a542`, and were repeated with `--record` on
 commit `1b2abed`. The testbench, coverage and mutant figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL of
-commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. The testbench figures for the current RTL come from `signoff run --only design,bench,coverage,mutants` at both levels with the testbench of commit `7dfcce2`. Figures marked global route are the flow's own timing
+commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. The partition's testbench figures come from P30's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of commit `4618da2` with the testbench of commit `3e38017`. Figures marked global route are the flow's own timing
 on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, rrb_port | 888.889 ps | sign-off setup -6.2 ps at SS (`ing_valid` into `ing_ready`, 1 endpoint), hold +2.5 ps; +11.4 ps and +4.4 ps on the RTL before the line-rate change | P26; P25 |
+| Core clock, rrb_port | 888.889 ps | sign-off setup +0.2 ps at SS (`u_replay/fetch_request_reg`), hold +5.2 ps at FF | P30 |
 | Core clock, bitonto_rrb | 888.889 ps | setup -429.7 ps at SS after repair at global route; last flat timing setup -413.3 ps, hold -115.7 ps at SS | T19; T4 |
 | Line rate, four ports writing and replaying | 1000 permille or more | 1000 in `workload` and in every window of `frame_mix`; 726 with one-line frames alone during a replay (`one_line_replay`, a listed miss) | bench |
 | NAK to first replayed beat | 13 cycles or less | 12 | bench `workload`, `nak_storm` |
-| Cells, rrb_port | 48,000 planned, 72,000 allowed | 35,716 after synthesis | P26 |
+| Cells, rrb_port | 48,000 planned, 72,000 allowed | 35,723 after synthesis | P30 |
 | Cells, bitonto_rrb | 100,000 planned, 150,000 allowed | 49,676 after synthesis | T19 |
-| Die area, rrb_port | 12,700 um2 | 12,966 um2 (fails); 12,698 um2 on the RTL before the line-rate change | P26; P25 |
+| Die area, rrb_port | 12,700 um2 | 12,543 um2 (123.552 x 101.520 um) | P30 |
 | Die area, bitonto_rrb | 141,540 um2 | 141,536 um2 (552.96 x 255.96 um) on P15's views | T12 |
-| SLVT share | 25% of instances or less | 21.0% (rrb_port final), 1.5% (bitonto_rrb final); not measured since the SLVT clock buffers | P6, T4 |
-| Starting utilization, rrb_port | 52% | 52.006% (outline height to the nearest row) | P15 |
+| SLVT share | 25% of instances or less | 20.9% of 40,607 cells (rrb_port final netlist); 1.5% (bitonto_rrb final, before the SLVT clock buffers) | P30, T4 |
+| Starting utilization, rrb_port | 52% | 51.8% of the netlist that placement starts from, without the mapping's buffers (outline height to the nearest row) | P30 |
 | Line and branch coverage, bitonto_rrb | 90% each | 98.6% lines, 97.8% branches | bench |
-| Line and branch coverage, rrb_port | 90% each | 99.1% lines, 98.4% branches | bench |
-| Mutants caught, bitonto_rrb | 26 of 30, 14 of 20 in control | 27 of 30 (26 by the design's own runs), 18 of 20 | bench |
-| Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | 29 of 30 (28 by the design's own runs), 18 of 20 | bench |
-| core_clk insertion and skew, rrb_port | 595 ps, 100 ps | 64.7 to 235.4 ps from the pin, skew 170.8 ps at SS (fails); 147.3 to 207.9 ps, skew 60.7 ps at SS and 38.2 ps at FF on the RTL before the line-rate change, on the final databases | P26; P25 |
-| rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 83.1 to 90.6 ps, skew 7.5 ps at SS on the final database | P26 |
+| Line and branch coverage, rrb_port | 90% each | 99.1% lines, 98.4% branches | P30 |
+| Mutants caught, bitonto_rrb | 26 of 30, 14 of 20 in control | 28 of 30 (27 by the design's own runs), 18 of 20 (17) | bench |
+| Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | 30 of 30 (29 by the design's own runs), 19 of 20 (18) | P30 |
+| core_clk insertion and skew, rrb_port | 595 ps, 100 ps | 147.3 to 208.1 ps from the pin, skew 60.9 ps at SS and 38.4 ps at FF, on the final database | P30 |
+| rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 83.2 to 90.5 ps, skew 7.3 ps at SS on the final database | P30 |
 | core_clk insertion, both levels flat | 595 ps | registers 527.1 to 590.1 ps at SS; bank macro clock pins 386.4 to 650.9 ps (fails) | C1 |
 | Regional gate outputs within 40 ps | 40 ps | 282.1 to 310.2 ps at SS, 28.1 ps apart | C1 |
 | cfg_clk and receive clock insertion | 710 ps, 350 ps | 552.3 ps; 293.0 ps at most | C1 |
-| Hold buffers after the tree, func / shift | | 1,417 / 230 (rrb_port), 145 more at global route and 66 in the ECO; 16,374 / 1,995 (bitonto_rrb) | P26, T19 |
-| Global route overflow | 0 | 0 (rrb_port); 0 (bitonto_rrb) with 20 congestion passes | P26, T19 |
-| Detailed route violations | 0 | 0 (rrb_port) after the route stage and after the ECO's four steps in 25.1 minutes; last top route 66,495 | P26; T4 |
-| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; rrb_port 0.364% in sign-off, 0.237% on the RTL before the line-rate change | IR1, T4, P26; P25 |
+| Hold buffers after the tree, func / shift | | 1,698 / 321 (rrb_port), 34 more at global route and 72 and 148 in the ECO's two passes; 16,374 / 1,995 (bitonto_rrb) | P30, T19 |
+| Global route overflow | 0 | 0 (rrb_port); 0 (bitonto_rrb) with 20 congestion passes, 4 with the read return's hops routed as clock nets | P30, T19, T21 |
+| Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 31.2 minutes, in the second); last top route 66,495 | P30; T4 |
+| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; rrb_port 0.22% in sign-off | IR1, T4, P30 |
 | Idle to full-load standard-cell power | 18% | 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW); not measured on the current RTL | T4 |
 | Flat timing across both levels | met at SS and FF | `func`: setup -413.3 ps and hold -115.7 ps at SS; `shift`: hold -486.7 ps at SS with the partitions' shift cut restated | T4 |
 
@@ -92,7 +90,7 @@ reference model, coverage and mutants in CI at both levels, the partition's
 RTL comparison (`rtl` passes on the synthesized netlist of this RTL with a
 floorplan database), constraints for the `func` and `shift` modes with the
 partition's minimum input delays, the partition's routing, DRC, LVS and
-die-area goal in its whole sign-off (runs P15 and P25; the die-area goal fails again on the current RTL), scan insertion and stitching at both
+die-area goal in its whole sign-off (runs P15, P25 and, on the current RTL, P30), scan insertion and stitching at both
 levels with a lockup latch at the end of each receive chain (its shift
 timing at the top is open below), the hand-off views target (`make
 views`, run V1 on the P6 and T4 databases), and the project's own checks
@@ -102,16 +100,12 @@ on its floorplan grid).
 
 Open, with the sign-off items also listed in `signoff/pending` with their figures:
 
-- The partition is not signed off on the current RTL (run P26). Setup at
-  SS misses by 6.2 ps on one endpoint, from `ing_valid` through the
-  ingress admission terms into `ing_ready`, which the line-rate change
-  lengthened. The requirements set the partition's starting utilization
-  at 52%, so the outline follows the synthesized area, and the 94 um2
-  that the change added (1.7%) took the die to 12,966 um2 against the
-  goal of 12,700. The goal holds again only once the partition's cell
-  area is back to that of P25. The partition's clock
-  report shows core_clk skew of 170.8 ps at SS with its earliest register
-  at 64.7 ps, not yet traced.
+- The partition passes its sign-off on the current RTL (run P30) with
+  0.2 ps of setup at SS on the 27-gate path into
+  `u_replay/fetch_request_reg`, which the ECO stage closes only with
+  flavour swaps and a clock delay buffer in its second pass. Any change
+  ahead of the ECO can reopen it. Its hold buffers after the tree rose
+  from 1,417 (P26) to 1,698 with the smaller outline.
 - The top has not been routed in detail since T4. Its global route has
   no overflow with 20 congestion passes (T17, T19).
 - The top's setup after its first repair on global-route parasitics (T19,
@@ -125,9 +119,10 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   spare cycle for a return stage. The route stage repairs hold at SS
   only, so hold at FF is not repaired at either level before the ECO.
 - The tree stage adds 16,374 functional and 1,995 shift hold buffers at
-  the top (T19). The top's registers arrive about 180 ps after the
-  partitions' registers, since the top levels them to the pair gates'
-  output plus its tree target.
+  the top (T19). On the mean that the port budgets use, the top's
+  registers arrive about 74 ps after the partitions' registers (T21, from
+  T19's clock arrivals). Levelling them 80 ps earlier in T21 tightened
+  hold on every ingress and `egr_ready` pin by as much and was reverted.
 - The top levels its register groups to one tree target with delay
   buffers at the group roots, rather than trees that are alike, and the
   eight bank macro clock pins arrive outside the budget (C1).
@@ -154,8 +149,11 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
 - Line rate across rewinds that start during a replay is not checked by
   any run.
 - The partition's ECO stage takes a second session when the router
-  finds a pin without an access point (P26), and its first route step
-  still visits the whole die.
+  finds a pin without an access point (P26), and the first route step of
+  each of its two passes still visits the whole die (about 14 minutes).
+- The top's read return hops are routed as clock nets so that global
+  route keeps them on M4 to M7 (T21), a workaround whose effect on
+  sign-off's clock checks has not been seen, and T21 was not repaired.
 
 ## RTL freeze
 
