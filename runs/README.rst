@@ -8,8 +8,9 @@ from the reports that the runs wrote. The pictures are
 generated files: ``flow/image.tcl`` draws each level at the end of
 placement, and ``make runs-pictures`` reduces them with ImageMagick. The
 placement pictures of ``rrb_port`` and ``bitonto_rrb`` come from runs P13
-and T11, and ``make final-pictures`` draws the routed levels, here of runs P15 and
-T4 (the partition's from ``flow/image.tcl`` alone, as P15 has no routed top).
+and T11, and ``make final-pictures`` draws the routed levels, here of runs P30 and
+T4 (the partition's with that target's two commands for ``rrb_port`` alone, as the
+top has no final database since T4).
 The overflow maps of runs T12 and T14 are drawn by
 ``scripts/overflow_map.tcl`` from a global route database and its
 congestion report (``LEVEL=bitonto_rrb BUILD_DIR=build/bitonto_rrb openroad
