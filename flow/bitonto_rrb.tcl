@@ -85,9 +85,16 @@ set extra_gds {build/rrb_port/final.gds}
 
 # Routing passes. Global route needs 20 congestion passes: after 3 it left 281 of overflow in
 # small spots at the pair channels' edges, and after 20 none, in 29 minutes on 4 threads
-# (run T17). The route keeps running with overflow and stops after one pass of detailed
-# routing, because a pass took over an hour and 30 GB on the overflowing band of run T4.
+# (run T17). The read return's hops, routed as clock nets on M4 to M7, left 4 overflow
+# markers there (run T21), which the detailed route resolves, so the route goes on with
+# overflow; its report counts the markers before and after repair. The detailed route runs
+# its full passes: one pass of T4 took over an hour and 30 GB only on a band that overflowed
+# by 32,771, which the bank entries' move and the hop rebuild have since removed.
 set congestion_iterations 20
 set clock_ndr_at_route 0
 set route_with_overflow 1
-set droute_end_iter 0
+# Hold margin of the route stage's repair. The partition's 30 ps left 24,564 endpoints under
+# it at SS and FF on run T21's global route, and their repair had not ended when it was
+# stopped. At 15 ps the repair still lifts every endpoint that T21 missed at FF before repair
+# (worst -21.5 ps) to 15 ps, half the partition's margin for what the detailed route costs.
+set route_hold_margin 15

@@ -85,17 +85,29 @@ if {!$resume} {
   # Keep margins for the detailed route, which took 13 ps of setup from the repaired global
   # route (run P17) and 23 ps of hold at FF on the partition's input pins (run P21)
   repair_timing -setup -setup_margin 15 -sequence "unbuffer,sizeup,swap,buffer"
-  repair_timing -hold -hold_margin 30 -max_buffer_percent 10
+  if {![info exists route_hold_margin]} {
+    set route_hold_margin 30
+  }
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 10
 
   # Legalize the new cells and route the nets that they changed
   set congestion_repair $report_dir/congestion_repair.rpt
   file delete $congestion_repair
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $congestion_repair
+  # A level that routes with overflow lets the incremental route end congested too, and the
+  # route report gives the count of markers that it left
+  if {[info exists route_with_overflow]} {
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_repair
+  } else {
+    global_route -end_incremental -congestion_report_file $congestion_repair
+  }
   if {[file exists $congestion_repair]} {
     set handle [open $congestion_repair]
     set repair_overflow [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    set handle [open $report a]
+    puts $handle "Overflow markers after repair: $repair_overflow"
     close $handle
     if {$repair_overflow > $overflow && ![info exists route_with_overflow]} {
       save_stage 10_global_route
