@@ -7,9 +7,9 @@ long-reach switch ports, built in ASAP7 with a core clock of 1.125 GHz
 forwards each beat to its MAC and keeps a copy of each line in a shared
 pool until the far end acknowledges the frame. On a NAK or a replay timeout
 the port rewinds to that frame and sends it and all later frames again from
-the pool, while new frames keep arriving. The pins, registers, receive
-words and the timing at the pins are given in Interface and are not
-repeated here.
+the pool, while new frames keep arriving. You find the pins, registers,
+receive words and the timing at the pins in Interface, and this page does
+not repeat them.
 
 Figures marked (estimate) rest on the abstract views of the fakeram macros
 (their LEF outline and a typical-only Liberty model) or on cell counts
@@ -94,18 +94,18 @@ Each SRAM, clock gate, clock mux, synchronizer and reset synchronizer is
 instantiated through its wrapper (``rrb_sram_256x256``, ``rrb_sram_256x32``,
 ``rrb_clock_gate``, ``rrb_clock_mux``, ``rrb_sync``, ``rrb_reset_sync``,
 ``rrb_cdc_fifo``). Functional registers have a synchronous reset or none,
-because the kit has no scan flop with an asynchronous reset. Only the reset
-synchronizers assert asynchronously.
+because the ASAP7 library has no scan flop with an asynchronous reset. Only
+the reset synchronizers assert asynchronously.
 
 Pool and descriptors
 --------------------
 
-The pool has ``NUM_BANKS`` = 8 banks of one ``fakeram7_256x256`` each, so it
+The pool has ``NUM_BANKS`` = 8 banks of one ``fakeram7_256x256`` each and
 holds 8 x 256 = 2,048 lines of 256 bits. Line L lies in bank L mod 8 at row
 L div 8, which are bits 2:0 and 10:3 of the 11-bit line number. Each port
-owns a region of consecutive lines from ``REGION_BASE``. Base and size are
-multiples of 8, so a port writes the banks in turn and loads them evenly.
-You set the regions while the ports are disabled.
+is given a region of consecutive lines from ``REGION_BASE``. Because base
+and size are multiples of 8, a port writes the banks in turn and loads them
+evenly. You set the regions while the ports are disabled.
 
 A line holds 32 bytes. At 200 Gb/s a port moves one line every
 256 bit / 200 Gb/s = 1.28 ns, which is 1.44 core cycles (781.25 M lines/s).
@@ -114,7 +114,7 @@ traffic.
 
 Each port has 512 descriptors of 32 bits in two ``fakeram7_256x32`` macros,
 one for even and one for odd sequence numbers. The descriptor index is the
-low nine bits of the 12-bit sequence number. The sequence space is thus
+low nine bits of the 12-bit sequence number. The sequence space is therefore
 eight times the descriptor count, which lets the port tell an ACK or NAK
 outside the window of sent frames from one inside it. 512 descriptors cover
 a full 1024-line region of 64-byte frames.
@@ -145,20 +145,20 @@ acknowledged and passed by any replay, and during a replay read once more
 when the replay fetches it ahead of its reads. A NAK or timeout adds a
 read of the frame that it names. The NAK's read takes its macro at once.
 The other reads come from the timeout, the replay fetch and the walker, in
-that order of priority, and share one return register, so at most one of
-them is performed a cycle.
+that order of priority. They share one return register, and at most one
+of them is performed a cycle.
 
 At line rate one-line frames end 1 / 1.44 = 0.69 times a cycle. The walker
 must free frames as fast as they end, or acknowledged lines stay held and
 the window stops ingress. A walker read takes four cycles from its request
 to the freed lines, so a walker with one read at a time frees 0.25 frames a
 cycle and holds back every mix that averages fewer than 0.69 / 0.25 = 2.8
-lines a frame. The walker therefore issues a read each cycle. A read's data
-returns two cycles after it is accepted, so one read a cycle keeps two in
-flight. The request is registered and is decided while those two still
-count, so the walker's limit (``WALK_AHEAD``) is three. Consecutive frames
-alternate between the macros, and a read held by a NAK read stops reads on
-the other macro, so the reads finish in order.
+lines a frame. The walker therefore issues a read each cycle. The data of
+a read returns two cycles after the read is accepted, and one read a cycle
+keeps two in flight. Because the request is registered and decided while
+those two still count, the walker's limit (``WALK_AHEAD``) is three.
+Consecutive frames alternate between the macros, and a read held by a NAK
+read stops reads on the other macro, which keeps the reads in order.
 
 During a replay the fetch and the walker need one read each per frame.
 With the one return register they keep up only while frames average at
@@ -172,13 +172,13 @@ Descriptor write queue
 A descriptor write waits in a queue of ``QUEUE`` = 3 entries behind its
 macro until the macro is free. A NAK read goes ahead of it, and so do fetch
 and walker reads while fewer than two writes wait. The ingress admits a
-frame at its first beat only if that frame's own write will find an entry
-even when no earlier write of its parity drains. It counts the writes of
+frame at its first beat only if the write of that frame will find an entry
+even when no earlier write of the same parity drains. It counts the writes of
 the parity in its input register, in the write register ``desc_write`` and
 in the queue, which ``rrb_port_desc`` reports as ``room`` (one more write
 fits) and ``spare`` (two more fit).
 
-Without a read in the way, the write of a frame whose last beat is taken at
+When no read is in the way, the write of a frame whose last beat is taken at
 the pin in cycle P is counted for four cycles:
 
 .. list-table::
@@ -203,15 +203,15 @@ needs a third entry. Three entries keep one-line frames at line rate. Two
 would hold the first beat two cycles in six.
 
 A read that takes the macro ahead of a write keeps that write counted one
-cycle longer, and a single such cycle can hold ``ing_ready`` low for a
-cycle between frames. The worst case is a run of NAK reads on one macro in
+cycle longer, and a single such cycle can hold ``ing_ready`` low for a cycle
+between frames. The worst case is a run of NAK reads on one macro in
 consecutive cycles, since a NAK word can leave the receive crossing in
-consecutive core cycles. No write of that parity drains while the run
-lasts, so no queue depth would keep up, and the ingress counts no drain for
-this reason. Three writes of the parity are then held, the first beat of
-the next frame of that parity waits until the run ends, and ingress stalls
-between frames only. The queue never overflows, which ``a_queue_room``
-checks in every run.
+consecutive core cycles. No write of that parity drains while the run lasts.
+No queue depth would keep up with such a run, and the ingress counts no
+drain for this reason. Three writes of the parity are then held, and the
+first beat of the next frame of that parity waits until the run ends.
+Ingress stalls between frames only. The queue never overflows, and
+``a_queue_room`` checks this in every run.
 
 Pool access
 -----------
@@ -231,13 +231,13 @@ the bank in its slot. All reads therefore have the same latency of five
 cycles, and two returns of one port cannot meet on its AND-OR return bus.
 
 A sequential replay moves to the next bank as its slot moves to the next
-cycle, so it gets one read a cycle. With six banks it would lose two cycles
+cycle and gets one read a cycle. With six banks it would lose two cycles
 at each wrap and get 6 reads in 8 cycles. The first read after a rewind
 waits at most 3 cycles for its slot. Reads issued before a rewind still
 return in their slots and are discarded by the port.
 
-Frames lie in consecutive lines, so the replay keeps this pace across a
-frame boundary only if the first read of a frame goes out in the cycle
+Because frames lie in consecutive lines, the replay keeps this pace across
+a frame boundary only if the first read of a frame goes out in the cycle
 after the last read of the frame before. That read also needs the frame to
 be fully committed or to lead by ``CATCH_LEAD`` (see Frames still
 arriving). The replay registers this flag one cycle ahead for the next
@@ -294,8 +294,8 @@ allow two writes per 13 cycles, and keep up with line rate for any loop up
 to 2 x 11.52 = 23 cycles. They also cover a burst of one line a cycle,
 which writes each bank every 8 cycles and needs a loop of at most 16
 cycles. The second write of a port to a bank arrives at least 8 cycles
-after the first, which has then been selected, so the round-robin bound
-above holds for it as well.
+after the first, which has then been selected. The round-robin bound above
+therefore holds for it as well.
 
 A bank writes each port's lines in the order they came and pulses
 ``pw_done`` once for each. The port advances its committed pointer only
@@ -343,16 +343,16 @@ output register.
      - Egress register, first replayed beat valid at ``egr_data``
 
 If a frame is open at egress when the NAK arrives, its next beat carries
-``egr_abort`` with ``egr_eof``, so the replay waits for no frame. A timeout
-takes the same path with the oldest unacknowledged frame.
+``egr_abort`` with ``egr_eof``, and the replay does not wait for the frame
+to end. A timeout takes the same path with the oldest unacknowledged frame.
 
-A descriptor write never delays the NAK. The NAK's read takes its macro in
+A descriptor write does not delay the NAK. The NAK's read takes its macro in
 cycle 0, and a descriptor write that meets it on the same macro waits in
 that macro's write queue (see Descriptor write queue). A read of an index
 held there takes its data from the queue. The replay's reads of later
 descriptors come after both.
 
-A probe never delays the NAK either. A probe is started only at a frame
+Nor does a probe delay the NAK. A probe is started only at a frame
 boundary and not while a rewind is pending, and it is a single beat. A
 probe beat that is in the egress register when the NAK arrives leaves it on
 the next edge, since ``egr_ready`` is high, long before cycle 9. Probes use
@@ -361,9 +361,9 @@ neither the descriptor macros nor the pool.
 Frames still arriving
 ~~~~~~~~~~~~~~~~~~~~~
 
-A replay can reach a frame that is still arriving. Its descriptor is not
-yet written, so the replay takes its line count and last-beat byte count
-from the live ingress state. The frame is started at egress only when the
+A replay can reach a frame that is still arriving. Because its descriptor
+is not yet written, the replay takes its line count and last-beat byte
+count from the live ingress state. The frame is started at egress only when the
 committed lines lead the replay by ``CATCH_LEAD`` = 23 lines or all of its
 lines are committed. Counting the last ingress beat instead is not enough,
 because that beat's line can still wait in a bank. A NAK that names the
@@ -373,24 +373,24 @@ same way.
 The lead covers the span between a line's expected and latest arrival at
 egress. A line of the caught frame can be committed up to 8 cycles later
 than the line before it would suggest (7 cycles in the entry and one more
-after a rewind), and its read can then wait up to 3 cycles for its slot,
-so the span is 11 cycles. During a replay the ingress rate limit lets 25
-beats in at one a cycle and then holds the frame for 11 cycles, so the
-next line can arrive another 11 cycles late, and one more cycle covers the
-beat that follows the last one taken. The MAC can take a burst of up to
-25 beats at one beat a cycle, so it can use a line in each of these
-8 + 3 + 11 + 1 = 23 cycles: ``CATCH_LEAD`` is 23 lines. A lead of 12, which
-left out the hold of the rate limit, underran in ``two_port_replay`` with
-seed 1, where a frame started with 13 committed lines just as ingress began
-its 11-cycle hold. Beyond such a span egress and ingress both move at line
-rate, and the lead does not shrink.
-The protocol model first showed that a lead sized for the write wait alone
+after a rewind). Its read can then wait up to 3 cycles for its slot, which
+makes a span of 11 cycles. During a replay the ingress rate limit lets 25
+beats in at one a cycle and then holds the frame for 11 cycles. The next
+line can therefore arrive another 11 cycles late, and one more cycle covers
+the beat that follows the last one taken. The MAC can take a burst of up
+to 25 beats at one beat a cycle and can use a line in each of these
+8 + 3 + 11 + 1 = 23 cycles, which sets ``CATCH_LEAD`` to 23 lines. A lead
+of 12, which left out the hold of the rate limit, underran in
+``two_port_replay`` with seed 1, where a frame started with 13 committed
+lines just as ingress began its 11-cycle hold. Beyond such a span egress
+and ingress both move at line rate, and the lead does not shrink. The
+protocol model first showed that a lead sized for the write wait alone
 underruns once the read slot is counted (see Protocol models).
 
-Note that the MAC must take egress beats no faster than its line rate (at
-most 25 beats in any 36 cycles, the same limit as ingress). A cut-through
-frame cannot leave faster than it arrives, so the promise of no underrun
-inside a frame holds for such a sink only.
+Note that the no-underrun rule holds only for a MAC that takes egress beats
+no faster than its line rate (at most 25 beats in any 36 cycles, the same
+limit as ingress), because a cut-through frame cannot leave faster than it
+arrives.
 
 Window and timeout
 ------------------
@@ -425,43 +425,42 @@ acknowledges only when it has all of it.
 
 For the 300 ns link, rtt is 300 ns x 1.125 GHz = 337.5, measured as 338
 cycles. The lines in flight are (338 x 711) >> 10 = 234, and ``mtu_lines``
-is 9600 / 32 = 300, so the window is 234 + 2 x 300 = 834 lines. A frame of
-MTU size is admitted whenever the unacknowledged lines are at most
+is 9600 / 32 = 300, which gives a window of 234 + 2 x 300 = 834 lines. A
+frame of MTU size is admitted whenever the unacknowledged lines are at most
 834 - 300 = 534, which is one round trip and one frame.
 
 For the 1.3 us link, rtt is 1300 x 1.125 = 1462.5, measured as 1463 cycles,
-and the lines in flight are (1463 x 711) >> 10 = 1015. The window needs
-1015 + 600 = 1615 lines, so the region must hold at least 1616 lines, more
-than the 1024 lines of half the pool. The other three ports then share the
-remaining 432 lines, which suits short links with a smaller MTU. A 1024-line
-region caps the window at 1024 lines, which leaves 1024 - 600 = 424 lines
-for a round trip that needs 1015, and the port runs at roughly 42% of line
-rate.
+and the lines in flight are (1463 x 711) >> 10 = 1015. The window needs 1015
++ 600 = 1615 lines, and the region must therefore hold at least 1616 lines,
+more than the 1024 lines of half the pool. The other three ports then share
+the remaining 432 lines, which suits short links with a smaller MTU. A
+1024-line region caps the window at 1024 lines, which leaves 1024 - 600 =
+424 lines for a round trip that needs 1015, and the port runs at roughly 42%
+of line rate.
 
 Setting ``CTRL.enable`` is refused when the region is empty, when its base
 or size is not a multiple of 8 lines, when it runs past line 2047, or when
 it holds fewer than ``2 * mtu_lines`` lines. The last rule keeps the window
-at two MTUs or more, so a frame of MTU size is always admitted on an idle
-link and ingress cannot hang. A region smaller than the round trip needs
+at two MTUs or more. A frame of MTU size is then always admitted on an idle
+link, and ingress cannot hang. A region smaller than the round trip needs
 costs rate, not function.
 
-The timeout is twice the round trip plus ``TIMEOUT_EXTRA``. For the 300 ns
-link with the reset value of 512 it is 2 x 338 + 512 = 1,188 cycles
-(1.06 us).
+For the 300 ns link with the reset value of ``TIMEOUT_EXTRA`` (512), the
+timeout is 2 x 338 + 512 = 1,188 cycles (1.06 us).
 
 Link start
 ----------
 
 The sequence numbers of the two ends must agree before any frame is sent.
-A port runs link start each time it is enabled. A core reset clears
-``CTRL.enable``, so link start also follows a core reset once you
+A port runs link start each time it is enabled. Because a core reset
+clears ``CTRL.enable``, link start also follows a core reset once you
 enable the port again. During link start ingress is held off, ACKs and
 NAKs are discarded, and a link-start probe goes out every
 ``PROBE_INTERVAL`` cycles. The echo of the last link-start probe sets the
 next sequence number, the oldest unacknowledged one and the first
-round-trip sample, and the link is up. The receive link keeps order, so an
-ACK that the far end sent before it saw the probe arrives ahead of the echo
-and is discarded.
+round-trip sample, and the link is up. Because the receive link keeps
+order, an ACK that the far end sent before it saw the probe arrives ahead
+of the echo and is discarded.
 
 Clocks
 ------
@@ -511,18 +510,18 @@ and the core_clk registers of both levels within 100 ps.
 
 A bank pair's gate is on while a request is arriving, while any write entry
 is held, or while any later stage (macro access, output register, done
-pulse) is valid. A partition's gate is on while ``ing_valid``, an rx word,
-a register request, a probe request, a pool write or read in flight, a
-frame inside ingress, an unacknowledged frame, a replay or a change of port
-state needs it, and for 15 edges after the last of these, which covers the
+pulse) is valid. A partition's gate is on while ``ing_valid``, an rx word, a
+register request, a probe request, a pool write or read in flight, a frame
+inside ingress, an unacknowledged frame, a replay or a change of port state
+needs it, and for 15 edges after the last of these, which covers the
 round-trip filter, window and admission registers. It is off on a port that
-is up and idle. The enable is registered, so the gate passes the edge after
-the one on which a request arrives. The registers that must take a request
-on that first edge run on the ungated clock: the ingress input register and
-``ing_ready``, the register bus input register, the probe timer and probe
-interval, and the rx status. Synthesis adds ICGs for register groups beside
-these gates, also for the pool's column registers, which load only while a
-request, read return or write done pulse passes.
+is up and idle. Because the enable is registered, the gate passes the edge
+after the one on which a request arrives. The registers that must take a
+request on that first edge run on the ungated clock: the ingress input
+register and ``ing_ready``, the register bus input register, the probe timer
+and probe interval, and the rx status. Synthesis adds ICGs for register
+groups beside these gates, also for the pool's column registers, which load
+only while a request, read return or write done pulse passes.
 
 In the layout the trunk is built by ``flow/clock_trunk.tcl`` before the
 tree builder runs. The core clock mux sits at the pin. A root buffer below
@@ -530,21 +529,22 @@ it drives down the centre gap to a buffer on the band's centre line, which
 drives one buffer for each half, and each of those drives two taps. A
 partition's clock pin lies at the west end of its north edge, and each tap
 stands halfway between that pin and its pair gate at the foot of the
-channel, so both branches are 60.8 um long and the taps share one line in
-the band. The trunk buffers are BUFx24 (SLVT) and its nets are routed at
+channel. Both branches are then 60.8 um long, and the taps share one line
+in the band. The trunk buffers are BUFx24 (SLVT) and its nets are routed at
 double width and spacing. Each tap also drives a buffer beside it for the
-top's own registers nearest to it (the column registers, the clock root and
-``rrb_csr``), and the west tap feeds the cfg_clk gate. Every regional gate
-and the cfg_clk gate is an ICGx5. Every clock gate, the synthesis gates
-included, is moved to its SLVT cell before the tree is built, so that gated
-and ungated branches, which otherwise differ only in their gates, scale
-alike between SS and FF.
+top-level registers nearest to it (the column registers, the clock root and
+``rrb_csr``), and the west tap feeds the cfg_clk gate. The regional gates
+and the cfg_clk gate are ICGx5 cells. All clock gates, the synthesis gates
+included, are moved to their SLVT cells before the tree is built, so that
+gated and ungated branches, which otherwise differ only in their gates,
+scale alike between SS and FF.
 
 Inside a partition the regional gate stands at the clock pin and takes its
 clock straight from it. The registers on the ungated clock hang on a buffer
 beside it, behind a chain of BUFx2 (SLVT) cells spaced 2 um apart along the
-top row, which brings their mean arrival to that of the gated registers. The trees below the gates use BUFx12f (SLVT) buffers with leaves
-of at most 16 registers within 35 um. The tree builder builds only the
+top row, which brings their mean arrival to that of the gated registers.
+The trees below the gates use BUFx12f (SLVT) buffers with leaves of at most
+16 registers within 35 um. The tree builder builds only the
 trees below the trunk, and it does not balance a synthesis gate's registers
 against the other registers of its region. Each group of registers (those
 of one synthesis gate, or those that hang straight on a region's net) is
@@ -584,29 +584,29 @@ resistance), measured flat by ``make clock-arrivals``.
      - 10 ps
      - 4.9 ps
 
-The tree target is the partition's own tree, the largest region, at
+The tree target is set by the partition's tree, the largest region, at
 260 ps from the gate output to the mean register and 276 ps to the latest
 one. The bank pairs' latest registers are 32 ps over the tree budget,
-which leaves the registers 4.9 ps under the cap. The eight bank macros'
-clock pins hang on tree leaves up to 100 um away and arrive at 386 to
-651 ps, outside the budget. The bank pairs, the top's own registers and the cfg_clk tree are
-delayed to the same mean (``tree_target`` in the top's settings), so every
-region lands within the partition's spread. The gate outputs then arrive
-within 28 ps of each other.
+which leaves the registers 4.9 ps under the cap. The clock pins of the
+eight bank macros hang on tree leaves up to 100 um away and arrive at 386
+to 651 ps, outside the budget. The bank pairs, the top-level registers and
+the cfg_clk tree are delayed to the same mean (``tree_target`` in the top's
+settings), which places each region within the partition's spread. The
+gate outputs then arrive within 28 ps of each other.
 
-cfg_clk takes the same path to the west tap and through the cfg_clk gate,
-so its registers arrive with the core_clk registers (544.6 to 552.3 ps) and keep
-about 160 ps to its 710 ps cap. A receive clock runs from its pin on the
-south edge to the partition's rx_clk pin and on through the partition's
-own tree (pin to register 130 to 165 ps in the partition), and arrives at
-244 to 293 ps against its 350 ps cap.
+cfg_clk takes the same path to the west tap and through the cfg_clk gate.
+Its registers arrive with the core_clk registers (544.6 to 552.3 ps), about
+160 ps under its 710 ps cap. A receive clock runs from its pin on the south
+edge to the partition's rx_clk pin and on through the tree of the partition
+(pin to register 130 to 165 ps in the partition), and arrives at 244 to
+293 ps against its 350 ps cap.
 
-Each enable is computed a cycle ahead and registered in a flop clocked
-from an ungated leaf, while its gate sits near the root. The path loses
-the difference between the flop's clock and the gate's clock, so it has no
-logic after the enable flop. The table gives the setup slack of the enables
-at SS on the partition's clock-tree database. The enables of the bank pair
-gates have not yet been measured on the new trunk.
+Each enable is computed a cycle ahead and registered in a flop clocked from
+an ungated leaf, while its gate sits near the root. The path loses the
+difference between the flop's clock and the gate's clock, and it therefore
+has no logic after the enable flop. The table gives the setup slack of the
+enables at SS on the partition's clock-tree database. The enables of the
+bank pair gates have not yet been measured on the new trunk.
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +639,7 @@ so it placed ``ing_valid`` at the front of deep cones, behind the shared
 on the way to the settle counter (-42.8 ps after the tree, run P27). The
 RTL therefore keeps ``ing_valid`` at the last gates of both. The next state
 of ``ing_ready`` is the kept module ``rrb_port_ready``, and ``ing_valid``
-enters ``rrb_port_clock`` as a wake input of its own rather than as a term
+enters ``rrb_port_clock`` as a separate wake input rather than as a term
 of ``busy``. The floorplan also keeps ``ing_ready`` in a small region below
 its pins.
 
@@ -652,19 +652,19 @@ clock controller, sets the divider's phase, so the AXI4-Lite ports of all
 groups share the phase of the chip's configuration bus. ``rrb_csr`` runs on
 core_clk. The AXI4-Lite slave hands each access to it on the core edge that
 is aligned with cfg_clk, using the divider's phase, and takes the answer on
-the next aligned edge. The ``csr_`` bus is thus an ordinary core_clk
+the next aligned edge. The ``csr_`` bus is therefore an ordinary core_clk
 interface, and no partition sees a divided clock.
 
 The receive clocks are asynchronous to all others. A receive word crosses
 to core_clk only through ``rrb_cdc_fifo``, with Gray-coded pointers and a
 ``set_max_delay`` of at most one core_clk period on the pointer paths. At
 937.6 MHz the receive side fills the FIFO more slowly than core_clk drains
-it, so the crossing empties whenever the core side is running.
+it, and the crossing empties whenever the core side is running.
 
 Resets
 ------
 
-Each clock domain has its own reset. The pin view of each is given in
+Each clock domain has a separate reset. The pin view of each is given in
 Interface.
 
 .. list-table::
@@ -695,18 +695,18 @@ accepts nothing.
 
 Each regional and synthesis clock gate is forced on while its domain's
 reset is asserted (the enable flops reset to 1). The reset lasts the depth
-of the reset pipeline plus two edges, so the synchronous reset reaches
-all registers, also those behind a gate that was closed at power-up.
+of the reset pipeline plus two edges. The synchronous reset then reaches
+all registers, including those behind a gate that was closed at power-up.
 
 Modes
 -----
 
-There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode``
-and ``scan_en`` are 1, and ``scan_clk`` reaches all registers through the
-muxes in ``rrb_clock_root``. The partition then sees ``scan_clk`` on its
-``core_clk`` and ``rx_clk`` pins, and its own constraints name that clock
-``scan_clk``. ``test_mode`` also bypasses the reset synchronizers. The top
-has 4 scan chains and each partition 4, 20 in all.
+There are two modes, ``func`` and ``shift``. In ``shift``, ``test_mode`` and
+``scan_en`` are 1, and ``scan_clk`` reaches all registers through the muxes
+in ``rrb_clock_root``. The partition then sees ``scan_clk`` on its
+``core_clk`` and ``rx_clk`` pins, and the partition's constraints name that
+clock ``scan_clk``. ``test_mode`` also bypasses the reset synchronizers. The
+top has 4 scan chains and each partition 4, 20 in all.
 
 Floorplan
 ---------
@@ -714,8 +714,8 @@ Floorplan
 The die is about 490 x 245 um, twice as wide as tall. It is divided into
 four columns, one per port. Each column has its partition at the south
 edge, the port's bank pair at the north edge and the band of crossbar
-buses between them. A port's ingress pins, its bank pair and its egress
-pins thus line up.
+buses between them. The ingress pins, the bank pair and the egress pins
+of a port therefore line up.
 
 .. list-table::
    :header-rows: 1
@@ -744,22 +744,21 @@ The sizes rest on the macro outlines and on cell counts before synthesis
 
 The first synthesis moved them. A partition synthesizes to 34,491 cells.
 With each flop counted at its scan twin's area, cells and macros come to
-about 6,350 um2, so its core at 52% is 122.3 x 99.9 um and its outline
-124.4 x 102.1 um. A bank pair's channel logic is about
-2,136 um2, which at half density beside the 84 um macros needs
-2,136 / 0.5 / 84 = 50.9 um, plus 2 um of halo on each side: 55.3 um on
-the 0.864 um placement grid. A pair is then 2 x 33.25 + 55.3 = 121.8 um
-wide, within a partition column. With channels of 10.4 um between
-partitions the die is 553.0 x 256.0 um, a ratio of 2.16. These are the
-outlines that the flow builds.
+about 6,350 um2. Its core at 52% is then 122.3 x 99.9 um and its outline
+124.4 x 102.1 um. A bank pair's channel logic is about 2,136 um2, which at
+half density beside the 84 um macros needs 2,136 / 0.5 / 84 = 50.9 um. With
+2 um of halo on each side this gives 55.3 um on the 0.864 um placement grid.
+A pair is then 2 x 33.25 + 55.3 = 121.8 um wide, within a partition column.
+With channels of 10.4 um between partitions the die is 553.0 x 256.0 um, a
+ratio of 2.16. These are the outlines that the flow builds.
 
 The partition's floorplan counts the netlist that placement starts from.
 Logic mapping inserts buffers without placement (2,995 of them, 233 um²,
 on the line-rate RTL), and placement's repair buffers those nets again on
-their placed lengths, so the floorplan removes them first and keeps only
-the 304 that drive a pin. On the current RTL the cells
-then come to 5,541 um² with scan twins, and the outline at 52% is 123.6 x
-101.5 um, 12,543 um² (run P28).
+their placed lengths. The floorplan therefore removes them first and keeps
+only the 304 that drive a pin. On the current RTL the cells then come to
+5,541 um² with scan twins, and the outline at 52% is 123.6 x 101.5 um,
+12,543 um² (run P28).
 
 Partitions
 ~~~~~~~~~~
@@ -788,8 +787,8 @@ Each pair sits in its column along the north edge, its two macros mirrored
 channel holds the write entries with their data, the two write muxes, the
 arbiters, the output registers, the hold buffers on the macro inputs and
 the pair's clock gate, about 1,380 um² of cells. A 32 um channel gives
-32 x 84 = 2,688 um², about half density, so a pair is
-2 x 33.25 + 32 = 98.5 um wide and the four take 394 um.
+32 x 84 = 2,688 um², about half density. A pair is then
+2 x 33.25 + 32 = 98.5 um wide, and the four take 394 um.
 
 Band
 ~~~~
@@ -805,8 +804,8 @@ take the total from the pair above them.
 The return stage of every fourth bit (bits 0, 4, 8 and so on) is placed in
 the band, and that of the other bits in the pair's channel beside the read
 data registers, level with the registers that feed it. Those bits pass
-from channel to channel over the banks on M6, so a column boundary carries
-256 return bits in the band and 768 over the macro row. The write
+from channel to channel over the banks on M6. A column boundary therefore
+carries 256 return bits in the band and 768 over the macro row. The write
 broadcasts stay in the band, where the write entries are.
 
 The buses alone are 4 x 268 + 4 x 257 = 2,100 wires (data, line and
@@ -875,17 +874,16 @@ per rail is split between the levels, because their drops add.
        the macro row
 
 The macros count 8 mW per ``fakeram7_256x256`` and 2 mW per
-``fakeram7_256x32``. A bank pair draws 16 mW from its macros on
-98.5 x 84 um, about 1.9 W/mm² before its channel's cells (estimate), so
-the sources
-over the macro row are twice as dense. The top's IR check loads its grid
-with each partition's full-load power, taken from the partition's power
-run on the workload, as well as the pool macros. The floorplan grid
-check uses the same loads.
+``fakeram7_256x32``. A bank pair draws 16 mW from its macros on 98.5 x 84
+um, about 1.9 W/mm² before its channel's cells (estimate), which is why the
+sources over the macro row are twice as dense. The top's IR check loads its
+grid with each partition's full-load power, taken from the partition's power
+run on the workload, as well as the pool macros. The floorplan grid check
+uses the same loads.
 
 With the ports up and idle, only the trunk, the receive path, the probe
-timer and the register logic toggle, so standard-cell power stays under 18%
-of full load. SLVT cells are at most 25% of instances.
+timer and the register logic toggle. Standard-cell power then stays under
+18% of full load. SLVT cells are at most 25% of instances.
 
 Port budgets
 ------------
@@ -926,18 +924,18 @@ The top's budgets come from the requirements. Inputs are driven by
      - West
      - 5 ns on scan_clk
 
-A partition's constraints take the top's external delay of each pin and
-add the top wiring between the die pin and the partition pin, so the time
-left inside the partition is the top's less that wiring. Ingress crosses
-the pool, about 155 um of wire of which 92 um lie over a macro where no
-repeater can sit, and costs about 130 ps at SS (estimate). With 20 ps for
-the partition pin's load and slew, ``ing_*`` gets an external delay of
-400 + 130 + 20 = 550 ps each way. Egress and receive pins lie a few microns
-from the die edge, so ``egr_*`` gets about 440 + 20 = 460 ps and
-``rx_valid`` and ``rx_data`` about 430 + 20 = 450 ps. The pool and register
-pins run from a partition register to a top register, and their budgets
-follow from the top's floorplan. Flat timing across both levels checks all
-of these budgets at SS and FF.
+A partition's constraints take the top's external delay of each pin and add
+the top wiring between the die pin and the partition pin. The time left
+inside the partition is then the top's budget less that wiring. Ingress
+crosses the pool, about 155 um of wire of which 92 um lie over a macro where
+no repeater can sit, and costs about 130 ps at SS (estimate). With 20 ps for
+the partition pin's load and slew, ``ing_*`` gets an external delay of 400 +
+130 + 20 = 550 ps each way. Egress and receive pins lie a few microns from
+the die edge, so ``egr_*`` gets about 440 + 20 = 460 ps and ``rx_valid`` and
+``rx_data`` about 430 + 20 = 450 ps. The pool and register pins run from a
+partition register to a top register, and their budgets follow from the
+top's floorplan. Flat timing across both levels checks all of these budgets
+at SS and FF.
 
 Minimum delays
 ~~~~~~~~~~~~~~
@@ -969,11 +967,12 @@ region to the same mean, and flat timing shows the offset that remains.
      - Not measured
      - 0 ps
 
-Outputs keep a minimum of 0, so every partition output holds its value
-until the mean arrival. With a minimum of 0 at every input, hold repair put
-six buffers on each ingress input under the north pins (run P11), which
-took 140 ps of their setup at SS and filled the rows that the pins' routes
-need. Flat timing at FF is the check that the top meets these minimums.
+Outputs keep a minimum of 0, which means that each partition output holds
+its value until the mean arrival. With a minimum of 0 at all inputs, hold
+repair put six buffers on each ingress input under the north pins (run P11),
+which took 140 ps of their setup at SS and filled the rows that the pins'
+routes need. Flat timing at FF is the check that the top meets these
+minimums.
 
 Size
 ----
@@ -1057,10 +1056,14 @@ lines moved to lines offered at line rate while all four ports write and
 replay, and must be at least 1000. ``nak_replay_cycles`` is the worst NAK to
 first replayed beat count and must be at most 13.
 
-The project's scripts cover what sign-off does not measure: the
-arrivals at the regional gates with skew and insertion per domain, flat
-timing across both levels, the idle to full-load power ratio, the SLVT
-share, utilization and the floorplan rules, the static IR drop on the
-top's floorplan grid, a scan shift through every chain, and a four-state
-reset simulation in Icarus in which no control output is unknown after
-reset.
+The project's scripts cover what sign-off does not measure:
+
+* the arrivals at the regional gates, with skew and insertion per domain,
+* flat timing across both levels,
+* the idle to full-load power ratio,
+* the SLVT share,
+* utilization and the floorplan rules,
+* the static IR drop on the top's floorplan grid,
+* a scan shift through every chain,
+* a four-state reset simulation in Icarus in which no control output is
+  unknown after reset.
