@@ -5,10 +5,10 @@ Bitonto-RRB has four ports. Each port takes frames from the switch core on
 its ingress stream, numbers them, sends every beat to its MAC on the egress
 stream and keeps a copy of each line in the pool until the far end
 acknowledges the frame. The far end answers over the receive stream. You
-configure the block over AXI4-Lite. This page gives everything that can be
-seen at the pins of ``bitonto_rrb`` and of the port partition ``rrb_port``.
+configure the block over AXI4-Lite. This page describes what can be seen
+at the pins of ``bitonto_rrb`` and of the port partition ``rrb_port``.
 
-Signals are active high unless the name ends in ``_n``. Every port of the
+Signals are active high unless the name ends in ``_n``. Each pin of the
 top is sampled or driven on the rising edge of the clock named in its table.
 ``N`` stands for the port number 0 to 3.
 
@@ -82,7 +82,8 @@ Top-level pins
      - out
      - 1
      - core_clk
-     - With ``egrN_eof``: the frame is cut short and must be discarded
+     - Set with ``egrN_eof`` when the frame is cut short and must be
+       discarded
    * - ``egrN_probe``, ``egrN_probe_ts``
      - out
      - 1, 16
@@ -150,11 +151,12 @@ Top-level pins
      - scan_clk
      - Scan chains: bits 3:0 belong to the top, bits 4N+7:4N+4 to port N
 
-``cfg_clk`` is not a pin. It is ``core_clk`` divided by two inside the block;
-its rising edge follows the core edge that samples ``cfg_sync`` high, then
-every second core edge. The divider has no reset, so that a core reset
-alone does not move the phase, and its phase is undefined until
-``cfg_sync`` has been high once after power-up. Drive the AXI4-Lite pins from a clock in that phase.
+``cfg_clk`` is not a pin. It is ``core_clk`` divided by two inside the
+block. Its rising edge follows the core edge that samples ``cfg_sync``
+high, then every second core edge. The divider has no reset, so that a core
+reset alone does not move the phase, and its phase is undefined until
+``cfg_sync`` has been high once after power-up. Drive the AXI4-Lite pins
+from a clock in that phase.
 
 Frame streams
 -------------
@@ -163,7 +165,7 @@ A beat moves when ``valid`` and ``ready`` are both high on a rising edge.
 Every beat carries one line of 32 bytes. A frame is one or more beats, from
 a beat with ``sof`` to a beat with ``eof`` (both on a one-beat frame). All
 beats but the last carry 32 bytes. On the last beat ``bytes`` gives the
-valid bytes, with 0 meaning 32; the unused bytes are don't care on ingress
+valid bytes, with 0 meaning 32. The unused bytes are don't care on ingress
 and are delivered as they were received. A frame is at most ``MTU`` bytes.
 
 The ingress source must keep ``valid`` high once it has presented a beat
@@ -209,13 +211,13 @@ The egress stream carries three kinds of beat:
   bit 0, which is set in a link-start probe,
 * nothing, with ``egrN_valid`` low.
 
-The MAC must take beats at no more than the line rate: ``egrN_ready`` is
+The MAC must take beats at no more than the line rate, with ``egrN_ready``
 high in at most 25 of any 36 consecutive cycles. Because cut-through beats
 arrive at that rate, a faster sink would see gaps inside frames.
 
 Probe beats are sent only between frames. Once a frame's first beat has
 moved, ``egrN_valid`` stays high in every cycle up to and including the
-cycle in which its last beat moves; the block never underruns inside a
+cycle in which its last beat moves. The block does not underrun inside a
 frame. A replayed beat equals the beat that was written, byte for byte,
 with the same ``bytes`` and ``seq``.
 
@@ -223,8 +225,8 @@ A beat presented with ``egrN_valid`` high stays unchanged until it moves,
 with one exception below.
 
 When a NAK or a replay timeout arrives while a frame is open at egress,
-that frame is closed at once: the next beat to move has ``eof`` and
-``abort`` high (its data and ``bytes`` are don't care). If the frame's
+that frame is closed at once. The next beat to move has ``eof`` and
+``abort`` high, and its data and ``bytes`` are don't care. If the frame's
 first beat is presented but has not moved yet, that beat is turned into an
 aborted one-beat frame, with ``sof``, ``eof`` and ``abort`` high. The
 aborted frame is sent again, whole, by the replay.
@@ -237,13 +239,13 @@ written into the pool. In replay mode egress carries frames read back from
 the pool, in sequence order, starting with the frame named by the NAK or
 the oldest unacknowledged frame on a timeout. Ingress keeps admitting new
 frames into the pool during a replay. The replay returns to live mode when
-it has sent every admitted frame and no ingress frame is open; the next
+it has sent all admitted frames and no ingress frame is open. The next
 admitted frame is then forwarded again.
 
 A replay can reach a frame that is still arriving. That frame starts at
 egress only when its committed lines lead the replay by ``CATCH_LEAD`` (23)
-lines or all of its lines are committed, so that the frame never underruns
-at egress.
+lines or all of its lines are committed, so that the frame does not
+underrun at egress.
 
 Receive words
 -------------
@@ -265,12 +267,12 @@ A receive word moves on each rising edge of ``rx_clkN`` with
    * - 2
      - NAK
      - 11:0 sequence number S
-     - Frames before S are acknowledged; S and every later frame are sent
-       again
+     - Frames before S are acknowledged, and S and all later frames are
+       sent again
    * - 3
      - ECHO
      - 15:0 timestamp, 16 start flag, 43:32 expected sequence number
-     - Round-trip sample; with the start flag, ends link start
+     - Round-trip sample. With the start flag it also ends link start
    * - other
      -
      -
@@ -279,7 +281,7 @@ A receive word moves on each rising edge of ``rx_clkN`` with
 An ACK or NAK counts only if S lies in the window of sent frames: S from
 the oldest unacknowledged frame to the newest admitted frame for an ACK,
 and to one past it for a NAK. Any other ACK or NAK is discarded and counted
-in ``RX_ERRORS``; this includes a repeated ACK of the last acknowledged
+in ``RX_ERRORS``. This includes a repeated ACK of the last acknowledged
 frame. ACKs and NAKs are discarded during link start and while
 the port is disabled, without counting.
 
@@ -287,9 +289,10 @@ Round trip, window and timeout
 ------------------------------
 
 The probe timer counts core cycles modulo 65536. It is cleared by the core
-reset and runs while the port is enabled; while the port is disabled it may
-stop, so only the difference between two timestamps sent while the port
-stays enabled is defined, and it equals the core cycles between them. A
+reset and runs while the port is enabled. Because it may stop while the
+port is disabled, only the difference between two timestamps sent while
+the port stays enabled is defined. That difference equals the core cycles
+between them. A
 probe is sent every ``PROBE_INTERVAL`` core cycles, at the next frame
 boundary, during a replay too (but never ahead of the first replayed beat
 after a rewind). A probe that the port took by the cycle in which the NAK
@@ -298,7 +301,7 @@ once, or, when a beat was waiting at the pins in that cycle, right after
 that beat moves. A disabled port sends no probes. An echo whose
 timestamp is T gives the sample ``(timer - T) mod 65536`` cycles, read on
 the cycle the echo leaves the receive crossing. The filtered round trip
-``rtt`` takes the first sample after link start as it is; after that a
+``rtt`` takes the first sample after link start as it is. After that, a
 larger sample replaces it at once and a smaller one moves it down by an
 eighth of the difference, rounded toward the old value.
 
@@ -307,38 +310,38 @@ eighth of the difference, rounded toward the old value.
 * ``timeout = 2 * rtt + TIMEOUT_EXTRA`` core cycles
 
 The window covers the round trip at line rate (711/1024 is 1/1.44 to four
-digits) plus two frames, so a single frame of MTU size is always admitted
-on an idle link. A replay timeout fires when frames are unacknowledged and
-no ACK or NAK has counted for ``timeout`` cycles; it acts as a NAK of the
-oldest unacknowledged frame.
+digits) plus two frames. A single frame of MTU size is therefore always
+admitted on an idle link. A replay timeout fires when frames are
+unacknowledged and no ACK or NAK has counted for ``timeout`` cycles. It acts
+as a NAK of the oldest unacknowledged frame.
 
 Link start
 ----------
 
 The sequence numbers of the two ends must agree before any frame is sent.
-After the port is enabled, and so after every reset of the core, the port
-runs link start: ingress is held off, ACKs and NAKs are discarded, and a
-link-start probe is sent every ``PROBE_INTERVAL`` cycles, the first one
+After the port is enabled, and so after each reset of the core, the port
+runs link start. Ingress is then held off, ACKs and NAKs are discarded, and
+a link-start probe is sent every ``PROBE_INTERVAL`` cycles, the first one
 ``PROBE_INTERVAL`` cycles after link start begins. The first echo with the
 start flag whose timestamp equals that of the last link-start probe ends
-link start; echoes that arrive before the first probe is sent are
+link start. Echoes that arrive before the first probe is sent are
 discarded.
 
-The probe timer restarts at every reset, so the first link-start probe
+Because the probe timer restarts at each reset, the first link-start probe
 after a reset can carry the same timestamp as one sent before it. Set
 ``PROBE_INTERVAL`` longer than the longest round trip of the link, so that
-every echo of an earlier probe has arrived, and been discarded, before the
-new probe leaves. Its field 43:32 becomes the next sequence number to
-send and the oldest unacknowledged one, its round-trip sample sets ``rtt``,
-and the link is up. The first admitted frame is written from
-``REGION_BASE``. Because the receive link keeps order, an ACK sent by
-the far end before it saw the new probe arrives before the echo and is
-discarded.
+all echoes of earlier probes have arrived, and been discarded, before the
+new probe leaves. Field 43:32 of the echo that ends link start becomes the
+next sequence number to send and the oldest unacknowledged one, its
+round-trip sample sets ``rtt``, and the link is up. The first admitted frame
+is written from ``REGION_BASE``. Because the receive link keeps order, an
+ACK sent by the far end before it saw the new probe arrives before the echo
+and is discarded.
 
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers; the low two bits are
+Addresses are byte addresses of 32-bit registers, and the low two bits are
 ignored. 0x000 to 0x0FF hold the global registers and 0x100 to 0x4FF hold
 one block of 256 bytes for each port, port N at ``0x100 * (N + 1)``.
 
@@ -367,7 +370,8 @@ Global registers
      - ``GLOBAL_CTRL``
      - RW
      - 0
-     - 0 enable: a port runs only while this bit and its own enable are set
+     - 0 enable. A port runs only while this bit and its ``CTRL.enable``
+       are set
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -462,28 +466,29 @@ Port registers
      - RO
      - 0
      - 15:0 receive words dropped while the crossing was full or held in
-       reset, wraps; reset by the receive reset
+       reset, wraps, cleared by the receive reset
 
 ``REGION_BASE``, ``REGION_SIZE`` and ``MTU`` can be written only while
-``CTRL.enable`` is 0; other writes to them are ignored. Setting
+``CTRL.enable`` is 0. Other writes to them are ignored. Setting
 ``CTRL.enable`` is refused, leaving it 0 and setting ``STATUS`` bit 3, when
 the region is empty, is not a multiple of 8 lines in size and base, runs
 past line 2047, or holds fewer than ``2 * mtu_lines`` lines. Bit 3 clears
-on the next write to ``CTRL``. Regions of different ports must not overlap;
-the block does not check this.
+on the next write to ``CTRL``. Regions of different ports must not
+overlap, and the block does not check this.
 
 Clearing ``CTRL.enable`` or ``GLOBAL_CTRL.enable`` stops the port at the
-next ingress frame boundary: ingress is held off, an open egress frame is
-aborted, every unacknowledged frame is dropped and the port returns to the
-disabled state. Until that boundary the port runs as before, so ACKs, NAKs
-and replay timeouts still act and are counted. Counters and settings are
-kept.
+next ingress frame boundary. At that boundary ingress is held off, an open
+egress frame is aborted, all unacknowledged frames are dropped, and the port
+returns to the disabled state. Until then the port runs as before, and ACKs,
+NAKs and replay timeouts still act and are counted. Counters and settings
+are kept.
 
 AXI4-Lite
 ~~~~~~~~~
 
 The slave takes one access at a time. When a write address with its data
-and a read address are both waiting, the write goes first. Responses:
+and a read address are both waiting, the write goes first. The responses
+are:
 
 .. list-table::
    :header-rows: 1
@@ -510,8 +515,8 @@ response while the core is out of reset.
 Resets
 ------
 
-Each clock domain has its own reset, and a reset of one domain alone leaves
-the others running.
+Each clock domain has a separate reset, and a reset of one domain alone
+leaves the others running.
 
 .. list-table::
    :header-rows: 1
@@ -520,35 +525,35 @@ the others running.
      - What it clears
      - What the ports see
    * - ``core_rst_n``
-     - Every core_clk register of the ports, the pool logic and the
-       register file; all settings return to their reset values
-     - ``ingN_ready`` and ``egrN_valid`` low; AXI ``awready`` and
-       ``arready`` low; accepted accesses answered SLVERR; receive words
-       dropped and counted in ``RX_DROPPED``
+     - All core_clk registers of the ports, the pool logic and the
+       register file. All settings return to their reset values.
+     - ``ingN_ready``, ``egrN_valid`` and AXI ``awready`` and ``arready``
+       are low. Accepted accesses are answered with SLVERR. Receive words
+       are dropped and counted in ``RX_DROPPED``.
    * - ``cfg_rst_n``
-     - The AXI4-Lite slave; an access handed to the core is cancelled and
-       its late answer discarded
-     - AXI outputs low; ports keep running
+     - The AXI4-Lite slave. An access handed to the core is cancelled and
+       its late answer discarded.
+     - AXI outputs are low, and the ports keep running.
    * - ``rx_rst_nN``
      - Port N's receive input register, its side of the receive crossing
        and ``RX_DROPPED``
-     - Receive words ignored, and words in the first 16 ``rx_clkN`` cycles
-       after the release may be dropped and counted in ``RX_DROPPED``; the
-       core side empties the crossing and keeps running, so ACKs stop and a
-       replay timeout follows if frames wait
+     - Receive words are ignored. Words in the first 16 ``rx_clkN`` cycles
+       after the release may be dropped and counted in ``RX_DROPPED``. The
+       core side empties the crossing and keeps running. ACKs then stop,
+       and a replay timeout follows if frames wait.
 
 Hold each reset pin low for at least 16 cycles of its clock (for
 ``cfg_rst_n``, of ``cfg_clk``). At power-up, pulse ``cfg_sync`` while
 ``core_rst_n`` is low, so that ``cfg_clk`` runs before ``cfg_rst_n`` is
 released. The control outputs (``ready``, ``valid``, ``sof``, ``eof``,
 ``abort``, ``probe``, the AXI handshakes and ``scan_out``) are 0 or 1 in
-every cycle after the reset ends; data outputs are don't care while their
+each cycle after the reset ends. Data outputs are don't care while their
 ``valid`` is low.
 
 Each reset is synchronized inside the block and lasts at least four cycles
 of its clock after the pin is released. The first access or beat in the
 cycle after that is accepted normally. The pool contents are not cleared by
-a reset; the ports read no line that they have not written since.
+a reset, and the ports read no line that they have not written since.
 
 Timing at the pins
 ------------------
@@ -557,18 +562,20 @@ Timing at the pins
   receive crossing on the next one (R1), and leaves the crossing on the
   third ``core_clk`` rising edge after R1 (C3). On a port that is up and
   idle, with its partition's clock gate closed, the word opens the gate and
-  leaves one edge later, so an echo's round-trip sample is then one cycle
+  leaves one edge later, and an echo's round-trip sample is then one cycle
   longer. An unacknowledged frame keeps the gate open, so a NAK that names
-  one always leaves at C3. For a NAK, the egress
-  register holds the first replayed beat, with ``egrN_valid`` high, no
-  later than the 13th core edge after C3, when ``egrN_ready`` has been high
-  since the NAK and the lines of the named frame were written into the pool
-  (every NAK that the far end sends after receiving the frame qualifies,
-  since the pool write takes about 20 cycles and the link far longer). A
-  NAK of a frame whose lines are still being written waits for them. The pipeline takes 10 edges and the read slot up to 3. The
-  testbench reports the worst count as ``nak_replay_cycles``.
+  one always leaves at C3.
+* For a NAK, the egress register holds the first replayed beat, with
+  ``egrN_valid`` high, no later than the 13th core edge after C3, when
+  ``egrN_ready`` has been high since the NAK and the lines of the named
+  frame were written into the pool. Any NAK that the far end sends after
+  receiving the frame qualifies, because the pool write takes about 20
+  cycles and the link far longer. A NAK of a frame whose lines are
+  still being written waits for them. The pipeline takes 10 edges and the
+  read slot up to 3. The testbench reports the worst count as
+  ``nak_replay_cycles``.
 * The block moves a line per port and direction every 1.44 core cycles
-  when all four ports write and replay at once; the testbench reports the
+  when all four ports write and replay at once. The testbench reports the
   lowest ratio of lines moved to lines offered at that rate as
   ``line_rate_permille``.
 
@@ -614,7 +621,8 @@ names ``ing_*``, ``egr_*``, ``rx_valid``, ``rx_data``, ``rx_clk`` and
    * - ``pw_done``
      - in
      - 8
-     - Bit B: a write of this port to bank B has reached the macro
+     - Bit B marks a write of this port to bank B that has reached the
+       macro
    * - ``pr_valid``, ``pr_line``
      - out
      - 1, 11
@@ -626,7 +634,7 @@ names ``ing_*``, ``egr_*``, ``rx_valid``, ``rx_data``, ``rx_clk`` and
    * - ``pr_rvalid``, ``pr_rdata``
      - in
      - 1, 256
-     - Read data, five cycles after the request; zero when not valid
+     - Read data, five cycles after the request, zero when not valid
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -648,8 +656,8 @@ Register bus
 
 The top's register file sends one request at a time to a port and waits
 for ``csr_ack`` before the next. ``csr_addr`` is the byte offset in the
-port's block. A read answers with the register in ``csr_rdata``; a write
-answers with ``csr_rdata`` zero. Bit 0 of ``csr_rdata`` on a write answer
+port's block. A read answers with the register in ``csr_rdata``, and a
+write answers with ``csr_rdata`` zero. Bit 0 of ``csr_rdata`` on a write answer
 is set when the offset is unused, which the top turns into DECERR.
 
 Pool writes
@@ -667,9 +675,9 @@ Pool reads
 
 The port may present one read a cycle, to bank B only in a cycle where
 ``B mod 4`` equals ``pr_slot``. The bank then serves it in a fixed slot, so
-``pr_rvalid`` and the line's data arrive exactly five cycles after the
-request and no two reads of one port return in the same cycle. A write
-never takes a read slot. The port reads only lines whose ``pw_done`` it has
+``pr_rvalid`` and the line's data always arrive five cycles after the
+request, and no two reads of one port return in the same cycle. A write
+does not take a read slot. The port reads only lines whose ``pw_done`` it has
 seen and that still belong to an unacknowledged frame or to one that the
 replay has not yet passed.
 
@@ -688,17 +696,17 @@ Where requests meet
    * - Requests
      - Outcome
    * - ACK or NAK and a timeout in the same cycle
-     - The ACK or NAK is taken; the timeout restarts
+     - The ACK or NAK is taken, and the timeout restarts
    * - NAK during a replay
-     - The replay restarts at the new frame; reads already issued are
+     - The replay restarts at the new frame, and reads already issued are
        discarded on return
    * - ACK of frames being replayed
-     - The frames are acknowledged; the replay goes on and their lines
+     - The frames are acknowledged. The replay goes on, and their lines
        are freed once it has passed them
    * - Ingress first beat and the replay reaching the same frame
      - The frame joins the replay and is caught as above
    * - Pool read and write of one bank in one cycle
-     - The read in its slot; the write waits
+     - The read goes in its slot, and the write waits
    * - Writes of several ports held in one bank
      - Round robin over ports, one write a cycle
    * - AXI write and read waiting together
