@@ -2,21 +2,21 @@ Verification
 ============
 
 The block is verified at its pins by one self-checking testbench,
-``rrb_tb``, written from Interface. A reference model predicts every
-egress beat and register value from the traffic that the testbench
-drives, and a far-end model for each port plays the other side of the
-link. The partitions are tested where they stand, so the same testbench
-serves both levels (``dut.u_port0`` for ``rrb_port``). The testbench runs
-under Verilator in the ``signoff`` command, which also draws mutants from
-the RTL and replays every run on the netlists.
+``rrb_tb``, written from Interface. A reference model predicts every egress
+beat and register value from the traffic that the testbench drives, and a
+far-end model for each port plays the other side of the link. The partitions
+are tested in place, and the same testbench therefore serves both levels
+(``dut.u_port0`` for ``rrb_port``). The testbench runs under Verilator in
+the ``signoff`` command, which also draws mutants from the RTL and replays
+every run on the netlists.
 
 Runs
 ----
 
 Each run is a line of ``plusargs`` in the design description or in an
 ``[[extra_bench]]`` list of a sign-off configuration. The twelve runs of
-the design description simulate about 100 us together and take under 3 s
-of wall time.
+the design description (the design runs) simulate about 100 us together
+and take under 3 s of wall time.
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +24,14 @@ of wall time.
    * - Run
      - What it drives and checks
    * - ``workload``
-     - All four ports write and replay at once; reports
+     - All four ports write and replay at once. Reports
        ``line_rate_permille`` and ``nak_replay_cycles``
    * - ``nak_storm``
      - All four ports rewind at once to frames that start in one bank
        while writes are held there, then a second NAK during the replay
    * - ``catch_up``
      - A replay catches a frame still arriving while three ports replay
-       at full rate; no underrun inside any frame
+       at full rate, with no underrun inside any frame
    * - ``short_frame``
      - One short frame to one bank pair, idle, then a NAK of that frame.
        Then frames of eight and one lines back to back in live mode, with
@@ -55,7 +55,7 @@ of wall time.
        ports that are up and idle, whose gates must be closed (see The idle
        gate at the pins)
    * - ``long_link``
-     - A long round trip with a 9600-byte MTU; ACKs of frames that are
+     - A long round trip with a 9600-byte MTU. ACKs of frames that are
        still arriving, then each window filled without ACKs (descriptor
        limit on port 0, lines on port 1)
    * - ``lossy_link``
@@ -91,8 +91,8 @@ error otherwise.
      - ``lossy_link`` seed 1, ``two_port_replay`` seeds 8 and 1,
        ``frame_mix`` seed 13
 
-You run a single run with the testbench that ``signoff`` builds. From the
-project's root:
+To repeat a single run, use the testbench that ``signoff`` builds, from
+the project's root:
 
 .. code-block:: sh
 
@@ -102,8 +102,8 @@ project's root:
 Assertions in the RTL check that a port's read return bus is driven by at
 most one bank in a cycle, that reads are issued only in their slot and
 only of committed lines, and that credits and write entries never
-overflow. The mutant check simulates the RTL without them, so a mutant
-counts as caught only when the pins show it.
+overflow. The mutant check simulates the RTL without them, and a mutant
+therefore counts as caught only when the pins show it.
 
 Results
 -------
@@ -116,19 +116,19 @@ The figures below come from these two commands on the RTL of commit
    signoff run signoff/rrb_port.toml --only design,bench,coverage,mutants -j 1 --out build/so_port1
    signoff run signoff/bitonto_rrb.toml --only design,bench,coverage,mutants -j 3 --out build/so_top1
 
-Every check passes at both levels. Figures in parentheses count the
-design's own twelve runs alone, which is what a release counts.
+All checks pass at both levels. Figures in parentheses count the design
+runs alone, which is what a release counts.
 
-Commit ``6f7b1a1`` then moved the last gates of two ``ing_valid`` paths
-into a module of their own and a wake input of the clock unit, with the
-function unchanged. On that RTL (commit ``4618da2``) with the same
-testbench, the partition's whole sign-off (run P30) catches 30 of 30
-mutants (29 by the design's own runs) and 19 of 20 in control logic (18),
-with 99.1% of lines and 98.4% of branches. At the top,
-``signoff run signoff/bitonto_rrb.toml --only lock,design,bench,coverage,mutants -j 3``
-catches 28 of 30 (27) and 18 of 20 (17), with 98.6% of lines and 97.8% of
-branches. The survivors are those of the table below: ``walk_flight_n``
-(97) in the partition, and 14, 18, 102 and 110 at the top.
+Commit ``6f7b1a1`` then moved the last gates of two ``ing_valid`` paths into
+a separate module and a wake input of the clock unit, with the function
+unchanged. On that RTL (commit ``4618da2``) with the same testbench, the
+partition's whole sign-off (run P30) catches 30 of 30 mutants (29 by the
+design runs) and 19 of 20 in control logic (18), with 99.1% of lines and
+98.4% of branches. At the top, ``signoff run signoff/bitonto_rrb.toml --only
+lock,design,bench,coverage,mutants -j 3`` catches 28 of 30 (27) and 18 of 20
+(17), with 98.6% of lines and 97.8% of branches. The survivors are those of
+the table below: ``walk_flight_n`` (97) in the partition, and 14, 18, 102
+and 110 at the top.
 
 .. list-table::
    :header-rows: 1
@@ -172,7 +172,7 @@ instance, the clocks and the reset (16 items for ``rrb_port``, 20 for
 (``build/so_port0``, and ``build/so_top0`` in a copy of that commit) drew
 the same mutants and gave the same coverage. The last phase of
 ``link_start`` (see The idle gate at the pins) catches three more mutants
-in the design's own runs.
+in the design runs.
 
 .. list-table::
    :header-rows: 1
@@ -205,14 +205,14 @@ equivalent at the pins by the reasons in the tables under Mutants. With
 ``write_q`` held at its reset value in a copy of the RTL, all 16 runs of
 the top's mutant check pass. The extra run ``lossy_link`` seed 1 still
 catches mutants 0 and 115 at the top, and ``frame_mix`` catches mutants 27
-and 110 of the partition, which the design's own runs miss.
+and 110 of the partition, which the design runs miss.
 
 Mutants
 -------
 
 The mutant check draws 30 mutants over all modules and 20 in control logic
-at each level. The draw comes from the RTL, so a change to ``rtl/`` can
-bring other mutants. None was removed by changing the design or the draw.
+at each level. Because the draw comes from the RTL, a change to ``rtl/``
+can bring other mutants. None was removed by changing the design or the draw.
 
 Draw on the RTL of 0156806
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,12 +264,12 @@ under Results.
        outside the window on one macro filled every idle receive cycle,
        and the testbench offered the writes of ``GLOBAL_CTRL`` 0 and 1 back
        to back, so that the slave held the second while it served the
-       first. Over 384 stops link start came exactly 6 cycles after the
-       stop, and every walker read in flight returned 1 to 6 cycles after it. A
-       read that returns in the cycle of link start is cleared with it. The
-       variant also failed its ``RX_ERRORS`` reads without the mutant (1,141
-       read for 1,179 expected on port 0), which was not traced, so it was
-       not kept.
+       first. In each of 384 stops, link start came 6 cycles after the
+       stop, and each walker read in flight returned 1 to 6 cycles after
+       it. A read that returns in the cycle of link start is cleared with
+       it. The variant also failed its ``RX_ERRORS`` reads without the
+       mutant (1,141 read for 1,179 expected on port 0). Because that
+       failure was not traced, the variant was not kept.
    * - 12, ``busy`` stuck at 1, and 104, ``quiet`` stuck at 0 in the
        ingress term of ``busy``
      - Caught by ``link_start`` since the testbench of ``3e38017`` (see The
@@ -283,7 +283,7 @@ port 3 (27) lets the first beat of a live frame leave before the second is
 buffered. ``two_port_replay`` seed 8 caught it on earlier RTL, but on
 ``0156806`` it passed with the testbench of ``856dd31`` and with that of
 ``54b8aca``, and so did seeds 1 to 84 with the latter. The phase that
-``two_port_replay`` now has catches it in the design's own run (see The
+``two_port_replay`` now has catches it in a design run (see The
 head_lead survivor). The other top survivors are those of the earlier
 draws below.
 
@@ -294,11 +294,10 @@ The table gives the caught counts of
 ``signoff run --only lock,design,bench,coverage,mutants -j 2`` at each
 level. The first column is the testbench and RTL of commit ``4a99b9e``. The
 second is the testbench of that time on the RTL with the three faults of
-Faults found by the testbench fixed. At the top it includes two more seeds of the same testbench
-(``lossy_link`` seed 1 and ``two_port_replay`` seed 8), which the top's
-sign-off configuration runs as an extra bench, because the design file
-holds twelve runs, the most that the check allows. The design's own twelve
-runs catch 25 of the 30 at the top, which is what a release counts.
+Faults found by the testbench fixed. At the top it includes two more
+seeds of the same testbench (``lossy_link`` seed 1 and ``two_port_replay``
+seed 8), which the top's sign-off configuration runs as an extra bench.
+The design runs alone catch 25 of the 30 at the top.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +317,7 @@ runs catch 25 of the 30 at the top, which is what a release counts.
    * - ``bitonto_rrb``, all modules
      - 26 of 30
      - 26 of 30
-     - 27 of 30 (25 by the design's own runs)
+     - 27 of 30 (25 by the design runs)
    * - ``bitonto_rrb``, control
      - 14 of 20
      - 18 of 20
@@ -344,7 +343,7 @@ written into the RTL by hand, every port carries 2,316 lines or fewer (926
 permille). On commit ``3a90e7b``, ``signoff run --only
 lock,design,bench,coverage,mutants -j 4`` on ``rrb_port`` passes every
 bench run and catches 29 of 30 mutants over all modules and 18 of 20 in
-control logic with the design's own runs. ``short_frame`` catches the
+control logic with the design runs. ``short_frame`` catches the
 mutant, and the survivors left are ``busy`` stuck at 1, ``quiet`` stuck at
 0 in the ingress term of ``busy`` and the constant bit of ``op_write`` in
 ``take_write``. The same run gives 99.0% of lines and 98.2% of branches.
@@ -443,47 +442,47 @@ the constant index of ``op_write[m]`` in a term of ``take_write``
 in a cycle in which the even macro's prepared operation is a write. That
 write leaves its queue one cycle or more later. Reads of a queued index
 take their data from the queue, and the admission counts the queued
-writes, so every descriptor stays correct and the queue never overflows.
+writes. Each descriptor therefore stays correct, and the queue does not
+overflow.
 At the pins the mutant only delays the admission of a frame.
 
-Each write is counted for four cycles, and one-line frames at line rate
-need all three entries of the queue (Specification, Descriptor write
-queue). One cycle more per write therefore holds ingress between frames.
-On the RTL of ``0156806`` the 1+1 live window of ``frame_mix`` shows this,
-at 2,400 of 2,500 ingress lines (960 permille) on port 0 in the mutant
-check (mutant 110). A copy of the RTL with the odd macro's term changed
-by hand gives the same figure. The mutant survived the draws on ``0389be4`` and on
-``0156806`` with the testbench of ``856dd31``, because ``frame_mix`` was in
-no run list.
+Each write is counted for four cycles, and one-line frames at line rate need
+all three entries of the queue (Specification, Descriptor write queue). One
+cycle more per write therefore holds ingress between frames. On the RTL of
+``0156806`` the 1+1 live window of ``frame_mix`` shows this, at 2,400 of
+2,500 ingress lines (960 permille) on port 0 in the mutant check (mutant
+110). A copy of the RTL with the odd macro's term changed by hand gives the
+same figure. The mutant survived the draws on ``0389be4`` and on ``0156806``
+with the testbench of ``856dd31``, because ``frame_mix`` was in no run list.
 
 The head_lead survivor
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The ingress holds the first beat of a forwarded frame until the second
-beat is in its buffer (``head_lead`` in ``rrb_port_ingress.sv``). The
-second beat then covers one cycle in which ingress ready is low. Inside a
-frame ready falls only for space in the buffer, which write credits also
-take, and for the rate limit (Interface, Ingress). A hold for space leaves
-earlier beats in the buffer ahead of the first beat, so only a hold of the
-rate limit right after the first beat is accepted can leave that beat
-alone in the buffer while the MAC is ready. With ``buffer_sof`` stuck at 0 the lone first
-beat leaves at once, and egress underruns inside the frame when the
-second beat comes a cycle late.
+The ingress holds the first beat of a forwarded frame until the second beat
+is in its buffer (``head_lead`` in ``rrb_port_ingress.sv``). The second beat
+then covers one cycle in which ingress ready is low. Inside a frame ready
+falls only for space in the buffer, which write credits also take, and for
+the rate limit (Interface, Ingress). A hold for space leaves earlier beats
+in the buffer ahead of the first beat, so only a hold of the rate limit
+right after the first beat is accepted can leave that beat alone in the
+buffer while the MAC is ready. With ``buffer_sof`` stuck at 0 the lone first
+beat leaves at once, and egress underruns inside the frame when the second
+beat comes a cycle late.
 
-In live mode the limit holds ingress once 28 beats have been accepted in
-34 cycles. Every beat of a live frame, and every beat of a frame admitted
-during a replay, leaves at egress before a later live frame can start.
-The 28 beats and the first beat would then all leave in the 35 cycles
-that end three cycles after the first beat was accepted, but the MAC takes
-at most 25 beats in 36 cycles. A hold right after a live first beat with the MAC
-ready therefore needs at least four beats in the rate history that never
-reach egress. A NAK of the frame after the newest
-one gives them, because Interface lets it acknowledge a frame that is
-still arriving. The replay then has nothing to send and ends, and the
-rest of that frame goes only to the pool. Frames dropped at a stop could
-also leave such beats, but that case was not examined. A sink at line rate
-with every admitted frame sent cannot show the mutant, which is why no
-random seed caught it on ``0156806``.
+In live mode the limit holds ingress once 28 beats have been accepted in 34
+cycles. Every beat of a live frame, and every beat of a frame admitted
+during a replay, leaves at egress before a later live frame can start. The
+28 beats and the first beat would then all leave in the 35 cycles that end
+three cycles after the first beat was accepted, but the MAC takes at most 25
+beats in 36 cycles. A hold right after a live first beat with the MAC ready
+therefore needs at least four beats in the rate history that never reach
+egress. A NAK of the frame after the newest one gives them, because
+Interface lets it acknowledge a frame that is still arriving. The replay
+then has nothing to send and ends, and the rest of that frame goes only to
+the pool. Frames dropped at a stop could also leave such beats, but that
+case was not examined. A sink at line rate with every admitted frame sent
+cannot show the mutant, which is why no random seed caught it on
+``0156806``.
 
 The phase of ``two_port_replay`` does this twice on all four ports. Frames
 of two lines with one idle cycle between them start a replay, and then a
@@ -499,7 +498,7 @@ With the mutant written into every port of a copy of the RTL by hand,
 ``two_port_replay`` fails with seeds 1 to 24 (``egress underrun inside
 frame ... at beat 2 of 3`` at cycle 7,556 of seed 6, on port 3 among
 others). Without it the same 24 seeds pass. In the top's mutant check the
-mutant is now caught by the design's own ``two_port_replay`` seed 6 (see
+mutant is now caught by the design run ``two_port_replay`` seed 6 (see
 Results).
 
 The idle gate at the pins
@@ -524,12 +523,12 @@ sees fewer than two such echoes in 4,000 cycles, and when its probe
 timestamps leave the round trip known to more than one cycle.
 
 ``link_start`` passes with seeds 1 to 40, in a build of the testbench with
-the command line of the ``signoff`` bench check. With ``busy`` stuck at 1 written into a copy of the RTL
-by hand, seed 10 fails on every port (``RTT 198 after echoes at the idle
-port, expected 199 with the partition gate closed``), and so does a copy
-with ``quiet`` stuck at 0 in the ingress term of ``busy``. Note that Interface
-(Timing at the pins) puts every word at C3 and does not mention the gate
-(see Other known weaknesses).
+the command line of the ``signoff`` bench check. With ``busy`` stuck at 1
+written into a copy of the RTL by hand, seed 10 fails on every port (``RTT
+198 after echoes at the idle port, expected 199 with the partition gate
+closed``), and so does a copy with ``quiet`` stuck at 0 in the ingress term
+of ``busy``. Note that Interface (Timing at the pins) puts every word at C3
+and does not mention the gate (see Other known weaknesses).
 
 Faults found by the testbench
 -----------------------------
@@ -560,16 +559,16 @@ levels.
        and stop on ``a_no_overwrite`` at 12,985 ns.
      - A replayed beat equals the written beat, with the same ``bytes``
        and ``seq`` (Interface, Egress)
-     - ``603c480``: while a read waits behind a NAK read, the other macro
-       takes no read
+     - Commit ``603c480``. While a read waits behind a NAK read, the other
+       macro takes no read.
    * - The same phase, once the fault above is fixed
      - At cycle 11,104 port 2 sent a probe beat ahead of the first
        replayed beat (``probe ahead of the first replayed beat``). The probe
-       request rose in the NAK's own cycle, and the egress blocked probes
-       only from the cycle after the rewind.
+       request rose in the cycle of the NAK itself, and the egress blocked
+       probes only from the cycle after the rewind.
      - A probe is never sent ahead of the first replayed beat after a
        rewind (Interface, Round trip, window and timeout)
-     - ``aab024e``: the rewind cycle itself also holds the probe
+     - Commit ``aab024e``. The rewind cycle itself also holds the probe.
    * - A NAK outside the window in every idle receive cycle, under
        one-line frames at line rate
      - In a temporary variant with this phase straight after the lossy
@@ -583,9 +582,9 @@ levels.
      - A descriptor write that meets NAK reads waits, and the port holds
        ingress between frames until it drains (Specification, NAK to first
        replayed beat)
-     - ``e5f7ca4``: the ingress counts the queued writes, the write
+     - Commit ``e5f7ca4``. The ingress counts the queued writes, the write
        arriving and the one in its input register, and takes no drain for
-       granted
+       granted.
 
 The assertion ``a_queue_room`` in ``rrb_port_desc`` now fails when a
 descriptor write meets a full queue. It fires at cycle 7,539 in the
@@ -644,37 +643,38 @@ Interface. Where Interface was silent, the rule is now written there.
        the ingress rate limit began to hold ingress for 11 cycles after a
        burst of 25 beats, and the MAC took a beat every cycle. The lead of
        12 lines did not count that hold.
-     - RTL, commit ``ef213fe``: ``CATCH_LEAD`` is 23 lines (Specification,
-       Frames still arriving). The reference model checks the same figure,
-       and the seed runs as an extra bench at both levels.
+     - In the RTL of commit ``ef213fe``, ``CATCH_LEAD`` is 23 lines
+       (Specification, Frames still arriving). The reference model checks
+       the same figure, and the seed runs as an extra bench at both levels.
    * - ``lossy_link`` seeds 5, 7 and 33
      - A ``TIMEOUTS`` read reached the port between the timeout (cycle
        3,397 of seed 5, port 2) and its first replayed beat ten cycles
        later, so it held the timeout, and the next read held one less. The
        reference model learns of a timeout only at egress.
-     - Reference model: a read in that span may hold the timeout, and an
-       ACK or NAK that overtakes a fired timeout leaves it as a possible
-       event.
+     - In the reference model, a read in that span may hold the timeout,
+       and an ACK or NAK that overtakes a fired timeout leaves it as a
+       possible event.
    * - ``csr_access`` seed 12
      - A NAK arrived at cycle 7,007, after ``GLOBAL_CTRL`` was cleared and
        before port 3 reached its frame boundary. The port counted it in
        ``NAKS``, and the reference model discarded it.
-     - Reference model and Interface (Registers): ACKs, NAKs and timeouts
-       act and count until the port stops at the frame boundary.
+     - In the reference model and Interface (Registers), ACKs, NAKs and
+       timeouts act and count until the port stops at the frame boundary.
    * - ``csr_access`` seed 1
      - Port 1 took a probe at cycle 6,412, the cycle in which a NAK left the
        receive crossing, into the egress skid register behind a last beat
        that ``egr_ready`` held. The probe left right after that beat, one
        cycle later than the reference model allowed.
-     - Reference model and Interface (Round trip, window and timeout): a
-       probe taken by that cycle leaves at once or right after the beat
-       that waited at the pins.
+     - In the reference model and Interface (Round trip, window and
+       timeout), a probe taken by that cycle leaves at once or right after
+       the beat that waited at the pins.
    * - ``long_link`` seed 3
      - Port 0 stopped admission at 334 unacknowledged frames because the
        lines of the 300-line frames sent before the switch to one-line
        frames still filled its window.
-     - Testbench: the descriptor limit test starts only when every
-       unacknowledged frame is short, and waits for ACKs still on the link.
+     - In the testbench, the descriptor limit test starts only when all
+       unacknowledged frames are short, and waits for ACKs still on the
+       link.
 
 The wider sweep ran seeds 1 to 40 of every run, 480 runs, two at a time,
 with ``verilator`` on the testbench of commit ``2377fb7`` and the RTL of
@@ -723,7 +723,7 @@ survivor at this level. At the top, ``signoff run
 signoff/bitonto_rrb.toml --only design,bench,coverage,mutants -j 4`` on the
 testbench of commit ``4f8e19b`` passes its 20 runs, covers 98.5% of lines
 and 97.6% of branches, and catches 26 of 30 mutants over all modules (26 by
-the design's own runs) and 18 of 20 in control logic. Its survivors are the
+the design runs) and 18 of 20 in control logic. Its survivors are the
 ``write_q`` accept condition, the receive reset synchronizer's first stage,
 ``busy`` stuck at 1, ``buffer_sof`` stuck at 0 in ``head_lead`` of port 3,
 ``!free_valid`` in ``free_beat`` and the reset value of ``settle``.
@@ -732,9 +732,9 @@ Line rate with short frames
 ---------------------------
 
 The line rate figure of ``workload`` uses frames of 1 to 32 lines drawn at
-random, which hides the cost of short frames. Every frame uses its
+random, which hides the cost of short frames. Because each frame uses its
 descriptor macro two or three times (Specification, Descriptor accesses),
-so frames that end often load the descriptor unit, the freeing walker and
+frames that end often load the descriptor unit, the freeing walker and
 the replay's frame boundaries more than long ones. ``frame_mix`` offers
 every port frames of n lines, each followed by a one-line frame (n+1
 below), for n of 1, 2, 3, 4 and 8. The source keeps ``valid`` high, the
@@ -825,8 +825,8 @@ One-line frames during a replay
 
 One-line frames alone still replay below line rate. During a replay the
 replay fetch and the walker each need a descriptor read per frame, and the
-descriptor unit returns one read a cycle, so the replay sends at most one
-frame in two cycles, 72% of line rate (Specification, Descriptor
+descriptor unit returns one read a cycle. The replay therefore sends at
+most one frame in two cycles, 72% of line rate (Specification, Descriptor
 accesses). ``one_line_replay`` holds this window to line rate and fails as
 a listed miss. It is in no run list, because coverage and mutants stop
 when a run fails without a mutant. In seed 13 port 0 moves 1,814 ingress
@@ -850,8 +850,8 @@ then 204 to 209 cycles behind ingress, and port 0 admitted frames with up
 to 190 lines unacknowledged against a window of 224 to 227 lines, which
 admits a frame of MTU size (32 lines) only up to 192 to 195. The window
 of Interface covers one round trip and two frames of MTU size but not the
-lag of a replay, so it was the window that held ingress back. ``frame_mix``
-therefore drains the ports before each replay window.
+lag of a replay, and it was the window that held ingress back. For this
+reason ``frame_mix`` drains the ports before each replay window.
 
 Other known weaknesses
 ----------------------
@@ -862,14 +862,13 @@ Other known weaknesses
   pins). The phase shows only that the gate is closed when the echo
   arrives, about 190 cycles after the probe beat, and not that it closes
   15 edges after the last busy cycle as the Specification says.
-
 * The assertions inside ``rrb_port`` (read slots, committed reads, one
   return, credits, entries) are enabled by the core reset input, which
   the testbench holds from time zero. In a run that starts from random
   state without that reset they could fire on the first edges, as the
   pool's assertions did before they were made to wait for the first
   reset.
-* The testbench never toggles ``scan_clk`` or ``scan_en``. Shift mode is
+* The testbench does not toggle ``scan_clk`` or ``scan_en``. Shift mode is
   checked by the scan shift simulation of the netlist instead.
 * The caught-frame case forces a held bank only with high probability,
   not in every seed.
