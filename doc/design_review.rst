@@ -19,7 +19,7 @@ fix now in the Specification and the test or run that covers it.
      - Covered by
    * - R1
      - Port 0 replays line S in bank 3 and S+1 in bank 4. S waits a cycle
-       behind port 1 while S+1 finds bank 4 idle, so both are granted in
+       behind port 1 while S+1 finds bank 4 idle. Both are then granted in
        one cycle and OR their data on port 0's return bus.
      - High
      - Fixed read slots (bank b serves port (t - b) mod 4 in cycle t), one
@@ -40,8 +40,8 @@ fix now in the Specification and the test or run that covers it.
        reaches egress inside the frame, 8 cycles late.
      - High
      - A caught frame starts at egress only with a lead of
-       ``CATCH_LEAD`` = 23 committed lines or when all lines are committed, its length
-       taken from the live ingress state
+       ``CATCH_LEAD`` = 23 committed lines or when all lines are committed,
+       its length taken from the live ingress state
      - ``catch_up`` with a no-underrun assertion, protocol models
    * - R4
      - A bank pair's enable flop starts at 0, its gate passes no edge
@@ -52,9 +52,9 @@ fix now in the Specification and the test or run that covers it.
        reset, which lasts the reset pipeline plus two edges
      - Four-state reset simulation, gate-level simulation of sign-off
    * - R5
-     - One 14-line frame ends in pair 2, then the port is idle. The pair's
-       gate follows only arriving requests, so the last write never reaches
-       the macro and a later replay of that frame stalls.
+     - One 14-line frame ends in pair 2, then the port is idle. Because the
+       pair's gate follows only arriving requests, the last write does not
+       reach the macro, and a later replay of that frame stalls.
      - High
      - The pair's gate is on while a request arrives, an entry is held or
        any later stage is valid
@@ -72,7 +72,8 @@ fix now in the Specification and the test or run that covers it.
        cells. Moving the entries into the band puts about 2,990 nets on
        about 2,900 tracks at the pair's edge.
      - High
-     - Channel of 32 um, so a pair is 98.5 um wide at about half density
+     - Channel of 32 um, which makes a pair 98.5 um wide at about half
+       density
      - Floorplan check, global route at the top
    * - R8
      - A pair draws 16 mW over 82.5 x 84 um, about 2.3 W/mm². With
@@ -109,17 +110,17 @@ found.
      - Covered by
    * - R10
      - The window was the round trip alone. On a 300 ns link it is 234
-       lines, less than one 9600-byte frame, so ingress hangs, and a long
-       link loses line rate while the last frame waits for its ACK.
+       lines, less than one 9600-byte frame, and ingress hangs. A long link
+       loses line rate while the last frame waits for its ACK.
      - High
      - Window of the round trip plus two MTUs, and enable refused when the
        region holds fewer than two MTUs
      - ``long_link``
    * - R11
      - After a core reset alone the port restarts its sequence numbers
-       while the far end keeps its own, and nothing realigns them.
+       while the far end keeps its numbers, and nothing realigns them.
      - High
-     - Link start after every enable, so after every core reset
+     - Link start after each enable, and therefore after each core reset
      - ``link_start``
    * - R12
      - The top's IR check counted no current for the four partitions and
@@ -151,19 +152,19 @@ the layout figures from the runs recorded in ``runs/``.
      - Test or run
      - Result
    * - R1
-     - Return-bus assertion in ``workload`` and ``two_port_replay``;
+     - Return-bus assertion in ``workload`` and ``two_port_replay``, and
        sign-off gate-level runs (runs P6, T4)
      - Holds in every run at both levels. The gate-level runs of the
        partition pass from random, all-ones and seeded starts once the
        assertion waits for the first reset.
    * - R2
      - ``nak_storm``, ``nak_replay_cycles``
-     - Passes; 12 cycles against 13
+     - Passes with 12 cycles against 13
    * - R3
      - ``catch_up`` with its no-underrun assertion
      - Passes
    * - R4
-     - Four-state reset simulation (``scripts/reset_xcheck.sh``, in CI);
+     - Four-state reset simulation (``scripts/reset_xcheck.sh``, in CI), and
        sign-off gate-level runs from random starts (runs P6, T4)
      - No control output unknown after reset. The partition's 24
        gate-level runs pass, and the top's 24 pass since the partition's
@@ -175,7 +176,8 @@ the layout figures from the runs recorded in ``runs/``.
      - ``csr_access``, ``reset_cfg``, ``reset_core``
      - Passes
    * - R7
-     - Floorplan check (in CI); global route of the top (runs T3, T4, T5, T6)
+     - Floorplan check (in CI), and global route of the top (runs T3, T4,
+       T5, T6)
      - The floorplan check passes. The top's global route overflowed by
        32,771 (M4 18,476 and M6 11,568) at the die centre, where the pool
        bus gathered the bank data and the write broadcasts. With the read
@@ -185,14 +187,17 @@ the layout figures from the runs recorded in ``runs/``.
        at the foot of every channel by 802 (run T6). Open.
    * - R8
      - Static IR on the top's floorplan grid with the plan's bumps
-       (``make top-ir-floorplan``, run IR1); sign-off IR of the partition
+       (``make top-ir-floorplan``, run IR1), and sign-off IR of the partition
        (run P6)
      - 1.244% of 0.63 V at the top against its 1.6% share, and 0.19% in
-       the partition against 0.4%. The top's sign-off IR reads 0.90% (6.3 mV) in run T4 and passes.
+       the partition against 0.4%. The top's sign-off IR reads 0.90%
+       (6.3 mV) in run T4 and passes.
    * - R9
      - Flat timing of both final netlists with their parasitics
-       (``make flat-timing``, run T4); sign-off port budgets
-     - Setup -413.3 ps and hold -115.7 ps at SS in ``func`` (worst boundary setup -371.2 ps into the partitions, -177.6 ps out of them), and hold -852.3 ps at SS in ``shift``. Open.
+       (``make flat-timing``, run T4), and sign-off port budgets
+     - Setup -413.3 ps and hold -115.7 ps at SS in ``func``, and hold
+       -852.3 ps at SS in ``shift``. The worst boundary setup is -371.2 ps
+       into the partitions and -177.6 ps out of them. Open.
    * - R10
      - ``long_link``
      - Passes
@@ -251,7 +256,7 @@ clock, hold, scan and pool layout, each with the run that found it.
      - High
      - A lockup latch ends each receive chain, and shift hold then needs no
        buffers in the partition (run S1)
-     - Scan shift simulation (run S1); shift-mode sign-off not yet run
+     - Scan shift simulation (run S1). Shift-mode sign-off not yet run
    * - R17
      - The ingress input register was gated by ``ing_valid`` itself, whose
        gate clock arrives ahead of the registers' and cost 75 ps of the
