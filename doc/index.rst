@@ -15,4 +15,4 @@ ports in ASAP7. These pages describe the block.
 * `Integration <integration.rst>`_ tells you how to place, clock, reset,
   power and configure the block.
 * `Verification <verification.rst>`_ gives the testbench runs, their
-  figures, the mutant survivors and the project's own checks.
+  figures, the mutant survivors and the project's checks.

@@ -9,26 +9,6 @@ minutes. The target fails on an error, a failed invariant or liveness
 property, a deadlock, a missing ``No error found`` line, or the time limit.
 Outputs and logs are written to ``build/model``.
 
-Three variants of the replay model each break one rule and must fail on
-their own assertion within the limit, at the same sizes as the replay model,
-which shows that the checks can fail:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Variant
-     - Rule broken
-     - Expected assertion
-   * - ``rrb_replay_lead1``
-     - ``CATCH_LEAD`` of 1 line
-     - egress underrun in a replayed frame
-   * - ``rrb_replay_unacked``
-     - admission counts only unacknowledged lines
-     - write pointer entered a held line
-   * - ``rrb_replay_ingress_end``
-     - a caught frame counts as complete when its last beat is accepted
-     - egress underrun in a replayed frame
-
 Link model
 ----------
 
@@ -36,18 +16,19 @@ Link model
 them. The forward link carries frames and probes, and may drop or corrupt
 any of them. A corrupted message is detected by the far end and treated as
 lost, which makes the far end send a NAK. The reverse link carries ACK, NAK
-and ECHO, may drop them, and never reorders them. The sender can be reset at
-any time, alone, and then runs link start as described in the interface
-(section "Link start"). The model holds the first link-start probe until
+and ECHO, may drop them, and does not reorder them. The sender can be reset
+at any time, alone, and then runs link start as described in Interface
+(Link start). The model holds the first link-start probe until
 both links are empty, which is what a first probe ``PROBE_INTERVAL`` cycles
 after link start gives when ``PROBE_INTERVAL`` exceeds the longest round
 trip. Echoes that arrive before that probe are discarded. Later link-start
-probes may leave at any time, which covers the design's fixed interval. The replay timeout can fire in any cycle in which
-frames are unacknowledged, so it also races every ACK and NAK.
+probes may leave at any time, which covers the design's fixed interval.
+The replay timeout can fire in any cycle in which frames are
+unacknowledged, and it therefore also races every ACK and NAK.
 
-Every message that reaches a state has its own case. A message that no case
-takes is an error, as is an ACK or NAK outside the window while the link is
-up, except the repeat of the last ACK.
+Each message that can reach a state is handled by a rule of that state. A
+message that no rule takes is an error, as is an ACK or NAK outside the
+window while the link is up, except the repeat of the last ACK.
 
 .. list-table::
    :header-rows: 1
@@ -108,14 +89,18 @@ model holds:
 * admission of a frame only while the held lines plus ``MTU_LINES`` fit the
   window.
 
-The model checks that a replay never reads a line that is unwritten or has
-been overwritten (a ghost parity of the writes to each line is compared at
-the macro read), that every read is served in its slot, that at most one
-read returns to the port in a cycle, that the write pointer never enters a
-line that is unacknowledged or still to be replayed, that egress never
-underruns inside a frame once it has started, in live or replay mode, and,
-as a liveness property, that from every state the port can reach a state
-with nothing unacknowledged and no replay.
+The model checks the following:
+
+* a replay never reads a line that is unwritten or has been overwritten (a
+  ghost parity of the writes to each line is compared at the macro read),
+* each read is served in its slot,
+* at most one read returns to the port in a cycle,
+* the write pointer never enters a line that is unacknowledged or still to
+  be replayed,
+* egress never underruns inside a frame once it has started, in live or
+  replay mode,
+* from every state the port can reach a state with nothing unacknowledged
+  and no replay (liveness).
 
 Sizes
 ~~~~~
@@ -166,7 +151,7 @@ the limit. Every check above is kept.
 The model is run at two sizes. ``rrb_replay`` has a region of 4 lines,
 equal to the window as on a long link, so a replay, an ACK and a new frame
 meet in one line. ``rrb_replay_wrap`` (built from it by ``sed``) has a
-region of 8 lines and the same window, as on a short link, so two lines
+region of 8 lines and the same window, as on a short link. Two lines then
 share each bank and its write entries, and done pulses must be matched to
 the older of them. The region must stay a multiple of the bank count,
 because the model renumbers lines and banks together (see below).
@@ -179,10 +164,10 @@ than 3 lines, and the state counts are the same as with a depth of 3.
 The other port's write rate is no weaker than the design for any single
 write of this port, because what delays such a write is the writes of other
 ports to the same bank. In the design a port writes line ``i`` to bank
-``i mod 8``, so at line rate it writes a given bank once every 11.5 cycles,
-and the three other ports together write it at most three times in that
-span. The model's other port may aim every write at one bank, so a bank can
-receive one of its writes every 2 cycles. The bound is weaker for a long
+``i mod 8`` and at line rate writes a given bank once every 11.5 cycles.
+The three other ports together write it at most three times in that span.
+The model's other port may aim all its writes at one bank, and a bank can
+then receive one of its writes every 2 cycles. The bound is weaker for a long
 run of this port's writes. A design port that writes just ahead of this
 port in the same bank order can delay every one of its writes, while the
 model's other port falls behind this port's 2 writes in 3 cycles after a
@@ -197,6 +182,26 @@ entries, freed lines and middle lines of a frame are left undefined.
 
 Results
 ~~~~~~~
+
+Three variants of the replay model each break one rule. Each must stop
+on the assertion given below within the limit, at the same sizes as the
+replay model, which shows that the checks can fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Rule broken
+     - Expected assertion
+   * - ``rrb_replay_lead1``
+     - ``CATCH_LEAD`` of 1 line
+     - egress underrun in a replayed frame
+   * - ``rrb_replay_unacked``
+     - admission counts only unacknowledged lines
+     - write pointer entered a held line
+   * - ``rrb_replay_ingress_end``
+     - a caught frame counts as complete when its last beat is accepted
+     - egress underrun in a replayed frame
 
 The figures below are from ``make -C model`` in a fresh copy of the
 repository, with four threads on a shared machine. The whole target takes
@@ -297,26 +302,26 @@ ingress and commit plus the wait for its read slot after the commit (up to
 3 cycles). The read latency does not count, because the first line of the
 frame pays it too. In the model these two waits together are longer than
 the MAC takes to drain the committed lines of any frame that the model can
-hold, so every lead short of the whole frame underruns. The first row of
+hold. Any lead short of the whole frame therefore underruns. The first row of
 the table above shows it for a lead of 2 lines in frames of 3 lines. The
 third line's write waits in its bank, commits after its read slot has
 passed, and egress runs dry before the next slot.
 
 At the final sizes the lead of 2 lines is therefore the whole frame, and the
-model checks the rule in that form: a caught frame starts once it is
-committed in full, and the rule fails with a lead of one line or when the
+model checks the rule in that form. A caught frame starts once it is
+committed in full, and the check fails with a lead of one line or when the
 frame counts as complete at its last ingress beat.
 
-The model does not confirm the design's figure. Its banks, ports and
-latency are smaller and its write wait is different. What carries over is
-the form of the rule (a lead in committed lines, counted at the MAC's
-rate) and the need to cover the read slot wait as well as the write wait.
-An earlier figure of 8 lines covered the 8-cycle write wait alone. With
-the read slot added the span is 11 cycles, which the MAC can fill with a
-burst of one beat a cycle. The design first used 12 lines, and now uses
-``CATCH_LEAD`` = 23, because the ingress rate limit can also hold the frame
-for 11 cycles, which the model's rates of 2 beats in 3 cycles do not show
-(see the specification). The directed testbench case below checks it.
+The model does not confirm the design's figure. Its banks, ports and latency
+are smaller and its write wait is different. What carries over is the form
+of the rule (a lead in committed lines, counted at the MAC's rate) and the
+need to cover the read slot wait as well as the write wait. An earlier
+figure of 8 lines covered the 8-cycle write wait alone. With the read slot
+added the span is 11 cycles, which the MAC can fill with a burst of one beat
+a cycle. The design first used 12 lines, and now uses ``CATCH_LEAD`` = 23,
+because the ingress rate limit can also hold the frame for 11 cycles, which
+the model's rates of 2 beats in 3 cycles do not show (see Specification,
+Frames still arriving). The directed testbench case below checks it.
 
 With two banks and a slot period of two, both ports reading at full rate
 take every bank slot, no write lands, and every lead short of the whole
@@ -356,9 +361,9 @@ What the models leave out
   free slots 2 and 3. Round robin therefore lets at most one other write
   pass each write of the port, where the design lets up to three pass.
 * The replay model has 4 banks, a region of 4 or 8 lines, a window of 4
-  lines and frames of at most 2 lines, against 8 banks, up to 1024 lines
-  and ``mtu_lines`` in the design. Its read latency is 3 cycles, and its ingress and MAC rates are
-  2 beats in 3 cycles against 25 in 36.
+  lines and frames of at most 2 lines, against 8 banks, up to 1024 lines and
+  ``mtu_lines`` in the design. Its read latency is 3 cycles, and its ingress
+  and MAC rates are 2 beats in 3 cycles against 25 in 36.
 * The replay model's lead of 2 lines is the whole frame. A lead shorter
   than a frame that still prevents underrun is not shown by any model.
 * The passing replay runs have a window of 4 lines, so a replay reads at
