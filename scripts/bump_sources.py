@@ -5,8 +5,9 @@ import math
 import re
 import sys
 
-# Bump plan: 16 um pads, VDD and VSS columns alternating every 25 um so that each rail has a
-# column every 50 um, rows every 50 um, and rows every 25 um over the macro row
+# Set the bump plan
+# Columns of 16 um pads alternate between VDD and VSS every 25 um, which gives each rail a
+# column every 50 um. Rows are 50 um apart, and 25 um apart over the macro row.
 PAD_UM = 16.0
 COLUMN_PITCH_UM = 25.0
 ROW_PITCH_UM = 50.0

@@ -46,8 +46,8 @@ step top-early signoff run signoff/bitonto_rrb.toml --early build/bitonto_rrb/sy
 # Project checks and their bad inputs
 step reset-xcheck scripts/reset_xcheck.sh -o build/ci/xcheck
 step reset-xcheck-fails scripts/reset_xcheck.sh -p tests/cases/xcheck_bad/axi_awready_no_reset.patch -o build/ci/xcheck_bad -x axi_awready
-# Count threshold flavours after placement repair, which is where SLVT enters beside the
-# synthesis mapping; the final netlist is counted by make signoff
+# Count threshold flavours after placement repair, where SLVT enters besides the synthesis
+# mapping. make signoff counts the final netlist.
 step port-place make build/rrb_port/7_place.odb
 step port-place-netlist env NETLIST_DB=build/rrb_port/7_place.odb NETLIST_OUT=build/ci/rrb_port_placed.v \
   openroad -no_init -no_splash -threads 4 -exit scripts/placed_netlist.tcl

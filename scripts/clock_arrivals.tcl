@@ -267,8 +267,9 @@ if {$spread > $gate_spread_limit} {
 }
 progress "measured the regional gates"
 
-# Time the enable path into each gate, setup and hold at this corner. Each path search warns
-# that the receive clocks share no period with core_clk, which the crossings' bounds cover.
+# Time each gate enable path
+# Each path search warns that the receive clocks share no period with core_clk. The crossing
+# bounds cover those paths, so warning 1010 is suppressed.
 suppress_msg 1010
 note ""
 note [format "%-12s %-52s %9s %9s" gate enable_from setup_ps hold_ps]

@@ -229,14 +229,13 @@ foreach clock_name $expected_clocks($mode) {
 }
 
 # Restate the partition exceptions for each copy
-# The top's cut from scan_in to the partitions' scan_in pins names hierarchical pins here, which
-# are no endpoints (warning 1551), so it is given again as a -through. scan_en holds every scan
-# mux on its functional input in this mode.
-# The top's constraints hold none of the partition's own exceptions, so each copy gets those of
-# its functional constraints again on its own receive clock. Pointers, reset handshakes and the
-# drop count cross in two-flop synchronizers, and FIFO words are read only after their pointer
-# has been synchronized. One core period bounds the skew between bits, and hold has no meaning
-# between unrelated clocks.
+# The top's scan_in cut names hierarchical pins, which are no endpoints here (warning 1551),
+# so it is given again as a -through. scan_en holds the scan muxes on their functional input.
+# The top's constraints hold none of the partition exceptions, so each copy gets its receive
+# crossing bounds again on its receive clock. Pointers, reset handshakes and the drop count
+# cross in two-flop synchronizers, and FIFO words are read only after their pointer is
+# synchronized. One core period bounds the skew between bits, and hold does not apply between
+# unrelated clocks.
 if {$mode eq "func"} {
   set_false_path -from [get_ports scan_in*] -through [get_pins [lmap partition $partitions {string cat $partition/scan_in*}]]
   foreach partition $partitions {
@@ -265,9 +264,9 @@ if {$mode eq "func"} {
   }
 }
 
-# In shift mode scan_en holds every scan flop of a partition on its scan input, and the
-# partition's own shift constraints drop hold into the D pins of its scan flops. Each copy
-# gets that cut again.
+# Cut shift hold into the scan flops' D pins
+# In shift mode scan_en holds the scan flops of a partition on their scan input, and the
+# partition's shift constraints drop hold into their D pins. Each copy gets that cut again.
 if {$mode eq "shift"} {
   foreach partition $partitions {
     set scan_data_pins {}

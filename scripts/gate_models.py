@@ -29,7 +29,7 @@ needed = sorted(cell for cell in used if cell not in defined and cell != "module
 print(f"{len(used)} cell types in {len(args.netlists)} netlists, {len(needed)} to model")
 
 
-# Read pins, functions and state groups of the needed cells from the typical Liberty files
+# Read the needed cells from the typical Liberty files
 def groups(body, keyword):
     found = []
     for match in re.finditer(keyword + r"\s*\(([^)]*)\)\s*\{", body):
@@ -95,7 +95,7 @@ for name in needed:
         continue
     if name not in cells:
         if not used[name]:
-            # Physical cells without signal pins, such as taps and fillers
+            # Model cells without signal pins, such as taps and fillers, as empty modules
             lines += [f"module {name} ();", "endmodule", ""]
             continue
         sys.exit(f"FAIL no Liberty cell for {name}")

@@ -140,14 +140,14 @@ def read(path):
     text = open(path).read()
     window = re.search(r"^window (\w+)", text, re.M).group(1)
 
-    # Pins whose activity came from the simulation, against all pins
+    # Count pins annotated from the simulation
     counts = {origin: int(count) for origin, count in
               re.findall(r"^\s*([a-z_]+)\s+(\d+)\s*$", section(text, "annotation"), re.M)}
     if not counts:
         sys.exit(f"IDLE POWER FAIL: unparsed activity annotation of the {window} window")
     pins, annotated = sum(counts.values()), counts.get("vcd", 0)
 
-    # Total power, and the macros' total
+    # Read total and macro power
     total_line = re.search(r"^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", section(text, "power"), re.M)
     if not total_line:
         sys.exit(f"IDLE POWER FAIL: unparsed power report of the {window} window")

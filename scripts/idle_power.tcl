@@ -47,7 +47,8 @@ report_activity_annotation
 set annotation [sta::redirect_string_end]
 puts $annotation
 
-# Every register clock pin and clock gate pin must take its activity from the simulation
+# Check clock pins are annotated
+# Each register clock pin and clock gate pin must take its activity from the simulation.
 sta::redirect_string_begin
 report_activity_annotation -report_unannotated
 set unannotated_text [sta::redirect_string_end]

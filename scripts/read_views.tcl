@@ -12,8 +12,9 @@ proc progress {text} {
   puts "read_views: $text"
 }
 
-# Read the kit and, at the top, the partition's views. The kit's own Liberty warnings
-# (timing groups on output pins) and LEF notes are left out, as in the flow.
+# Read the PDK and the partition views
+# The PDK's Liberty warnings (timing groups on output pins) and LEF notes are left out, as in
+# the flow. The partition views are read at the top only.
 suppress_message STA 1212
 suppress_message ODB 227
 read_lef $tech_lef
@@ -129,9 +130,10 @@ if {$part eq "netlist"} {
   link_design chip
   progress "linked the block's abstract in a chip netlist"
 
-  # Time the abstract at SS with the clocks on their pins and no budget outside. The clocks
-  # are propagated as after the chip's tree, since with ideal clocks the timer takes the
-  # block's own tree out of its arcs and the late clock-to-output falls below the early one.
+  # Time the abstract at SS
+  # The clocks are on their pins with no budget outside, and are propagated as after the
+  # chip's tree. With ideal clocks the timer takes the block's tree out of its arcs, and the
+  # late clock-to-output falls below the early one.
   create_clock -name core_clk -period 888.889 [get_ports core_clk]
   foreach port [get_ports -quiet rx_clk*] {
     create_clock -name [get_full_name $port] -period 1066.56 $port

@@ -71,8 +71,9 @@ for file in "${rtl_files[@]}"; do
   [ -r "$source_dir/$file" ] || fail "cannot read $source_dir/$file"
 done
 
-# Gate-level runs need Liberty-based models of every cell flavour and of the
-# hardened partitions, which the kit does not provide yet, so they fail here.
+# Refuse netlist runs
+# Gate-level runs need Liberty-based models of each cell flavour and of the hardened
+# partitions. The PDK does not provide them, so these runs fail here.
 if [ "${#netlists[@]}" -gt 0 ]; then
   for netlist in "${netlists[@]}"; do
     [ -r "$netlist" ] || fail "cannot read $netlist"
@@ -84,7 +85,7 @@ fi
 # Icarus 13 cannot read the RTL directly (variable indices into packed arrays
 # of arrays, struct members of array elements), so the hierarchy elaborated
 # by read_slang is simulated instead. Registers keep no initial value, and the
-# kit cells and macros stay black boxes for the models in sim_cells.sv.
+# library cells and macros stay black boxes for the models in sim_cells.sv.
 echo "xcheck: elaborating $top from ${#rtl_files[@]} files in $source_dir"
 blackboxes=()
 for cell in $(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$cell_models"); do
@@ -135,7 +136,7 @@ echo "xcheck: simulating"
 timeout $time_limit vvp -n "$image" 2>&1 | tee "$out_dir/simulation.log"
 status=$?
 
-# Judge from the exit status and the bench's own verdict
+# Judge from exit status and bench verdict
 verdict=pass
 if [ $status -ne 0 ]; then
   verdict=fail

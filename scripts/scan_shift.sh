@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
-# Scan shift through every chain of the partition, or of the top with its partitions
+# Scan shift through every chain
 set -euo pipefail
 
-# Check the arguments, where the partition's netlist and chains follow the top's
+# Check the arguments
 if [ $# -ne 3 ] && [ $# -ne 5 ]; then
   echo "FAIL usage: $0 NETLIST CHAINS OUT_DIR [PARTITION_NETLIST PARTITION_CHAINS]"
   exit 1
@@ -22,7 +22,7 @@ for file in "$netlist" "$chains" $partition_netlist $partition_chains; do
   fi
 done
 
-# Read chain lengths from a stitching report, with the bit of the first chain
+# Read chain lengths from a stitching report
 plusargs=()
 count=0
 read_chains() {
@@ -69,7 +69,7 @@ if [ -z "$width" ] || [ $((width + 1)) -ne "$count" ]; then
   exit 1
 fi
 
-# Generate cell models from the kit's Liberty functions, for the cells that the netlist uses
+# Write cell models from the Liberty functions
 echo "Writing cell models into $out_dir/cells.v"
 "${PYTHON_EXE:-python3}" - "$out_dir/cells.v" "$lib_dir" "${netlists[@]}" <<'PYTHON'
 import glob, gzip, re, sys

@@ -19,7 +19,8 @@ file mkdir $out_dir
 set supply_volts 0.63
 set limit_pct 1.6
 
-# Plan's power: banks, partitions until their own figure exists, and the top's cells
+# Set the planned power of banks, partitions and top cells
+# A partition uses the planned figure until its measured power is set.
 set bank_mw 8.0
 set partition_mw [setting IR_PARTITION_MW 20.0]
 set cell_uw [setting IR_CELL_UW 0.667]
