@@ -66,7 +66,7 @@ Replay pipeline model
 ---------------------
 
 ``rrb_replay.m`` holds one port's replay pipeline cycle by cycle, with its
-tables, and the banks it writes and reads. A second port reads in every one
+tables, and the banks it writes and reads. A second port reads in all
 of its slots and offers writes, which is the load that delays writes most.
 Bank ``b`` serves reads of port ``(t - b) mod 4`` in cycle ``t``. Slots 2
 and 3 belong to ports that are not modelled and are free for writes. The

@@ -2,13 +2,13 @@ Verification
 ============
 
 The block is verified at its pins by one self-checking testbench,
-``rrb_tb``, written from Interface. A reference model predicts every egress
+``rrb_tb``, written from Interface. A reference model predicts each egress
 beat and register value from the traffic that the testbench drives, and a
 far-end model for each port plays the other side of the link. The partitions
 are tested in place, and the same testbench therefore serves both levels
 (``dut.u_port0`` for ``rrb_port``). The testbench runs under Verilator in
 the ``signoff`` command, which also draws mutants from the RTL and replays
-every run on the netlists.
+the runs on the netlists.
 
 Runs
 ----
@@ -35,10 +35,10 @@ and take under 3 s of wall time.
    * - ``short_frame``
      - One short frame to one bank pair, idle, then a NAK of that frame.
        Then frames of eight and one lines back to back in live mode, with
-       the egress at line rate in every port
+       the egress at line rate in all ports
    * - ``csr_access``
-     - Back-to-back AXI4-Lite accesses of every port's clear-on-read
-       counters, enable refusal, DECERR and SLVERR
+     - Back-to-back AXI4-Lite accesses of the clear-on-read
+       counters of all ports, enable refusal, DECERR and SLVERR
    * - ``two_port_replay``
      - Two ports replay sequentially at once. Then, on all four ports, a
        NAK of the frame after the newest one ends a replay while a frame
@@ -333,16 +333,16 @@ top survivors are those of the table below.
 
 The survivor ``~incoming`` stuck at 0 in ``empty`` (``rrb_port_desc.sv``)
 reports a descriptor queue as busy whenever its parity's frame has just
-ended, so the first beat of the frame after a one-line frame waits one
+ended. The first beat of the frame after a one-line frame then waits one
 cycle even when the queue has drained. The last phase of ``short_frame``
 now catches it. Each port sends frames of eight and one lines back to back
 in live mode while the MAC is ready in 25 of 36 cycles, and the testbench
 requires every ready cycle of a 3,600-cycle window to carry a line. The
-unmutated RTL carries 2,500 lines of 2,500 on every port. With the mutant
-written into the RTL by hand, every port carries 2,316 lines or fewer (926
+unmutated RTL carries 2,500 lines of 2,500 on each port. With the mutant
+written into the RTL by hand, each port carries 2,316 lines or fewer (926
 permille). On commit ``3a90e7b``, ``signoff run --only
-lock,design,bench,coverage,mutants -j 4`` on ``rrb_port`` passes every
-bench run and catches 29 of 30 mutants over all modules and 18 of 20 in
+lock,design,bench,coverage,mutants -j 4`` on ``rrb_port`` passes all
+bench runs and catches 29 of 30 mutants over all modules and 18 of 20 in
 control logic with the design runs. ``short_frame`` catches the
 mutant, and the survivors left are ``busy`` stuck at 1, ``quiet`` stuck at
 0 in the ingress term of ``busy`` and the constant bit of ``op_write`` in
@@ -463,7 +463,7 @@ is in its buffer (``head_lead`` in ``rrb_port_ingress.sv``). The second beat
 then covers one cycle in which ingress ready is low. Inside a frame ready
 falls only for space in the buffer, which write credits also take, and for
 the rate limit (Interface, Ingress). A hold for space leaves earlier beats
-in the buffer ahead of the first beat, so only a hold of the rate limit
+in the buffer ahead of the first beat. Only a hold of the rate limit
 right after the first beat is accepted can leave that beat alone in the
 buffer while the MAC is ready. With ``buffer_sof`` stuck at 0 the lone first
 beat leaves at once, and egress underruns inside the frame when the second
@@ -487,12 +487,12 @@ cannot show the mutant, which is why no random seed caught it on
 The phase of ``two_port_replay`` does this twice on all four ports. Frames
 of two lines with one idle cycle between them start a replay, and then a
 frame of 32 lines follows. One or two beats into it the far end sends the
-NAK of the frame after it, and the MAC is held until that frame has
-arrived. Frames of two lines in the first round and of three in the
-second then follow back to back, with the MAC ready in 25 cycles in a
-row. The rate history is full and has a gap every third cycle, so ingress
-is held for a cycle after every second or third beat. Each round ends with
-a link restart (see Other known weaknesses).
+NAK of the frame after it, and the MAC is held until that frame has arrived.
+Frames of two lines in the first round and of three in the second then
+follow back to back, with the MAC ready in 25 cycles in a row. The rate
+history is full and has a gap every third cycle, and ingress is therefore
+held for a cycle after every second or third beat. Each round ends with a
+link restart (see Other known weaknesses).
 
 With the mutant written into every port of a copy of the RTL by hand,
 ``two_port_replay`` fails with seeds 1 to 24 (``egress underrun inside
@@ -506,15 +506,15 @@ The idle gate at the pins
 
 A port that is up and idle closes its partition gate (Specification,
 core_clk trunk). The synchronizers of the receive crossing run on the
-ungated clock, so the first word after a quiet spell raises ``busy`` as it
-leaves them. The registered enable opens the gate one edge later, and the
+ungated clock, and the first word after a quiet spell raises ``busy`` as
+it leaves them. The registered enable opens the gate one edge later, and the
 word is decoded one core edge after C3. An echo that arrives
 this way gives a sample one cycle longer than at an open gate. The
 reference model places every sample between these two values, and a mutant
 that keeps the gate open moves every such sample to the lower one.
 
-The last phase of ``link_start`` tests this at the pins. Once every frame
-is acknowledged, the testbench lengthens the far end's echo delay by 20 ns,
+The last phase of ``link_start`` tests this at the pins. Once all frames
+are acknowledged, the testbench lengthens the far end's echo delay by 20 ns,
 so that the next sample replaces ``RTT`` at once. It waits for two echoes
 at each port that come at least 32 cycles after the last beat at the port's
 pins and the last receive word, with nothing unacknowledged and no replay.
@@ -524,7 +524,7 @@ timestamps leave the round trip known to more than one cycle.
 
 ``link_start`` passes with seeds 1 to 40, in a build of the testbench with
 the command line of the ``signoff`` bench check. With ``busy`` stuck at 1
-written into a copy of the RTL by hand, seed 10 fails on every port (``RTT
+written into a copy of the RTL by hand, seed 10 fails on each port (``RTT
 198 after echoes at the idle port, expected 199 with the partition gate
 closed``), and so does a copy with ``quiet`` stuck at 0 in the ingress term
 of ``busy``. Note that Interface (Timing at the pins) puts every word at C3
@@ -736,7 +736,7 @@ random, which hides the cost of short frames. Because each frame uses its
 descriptor macro two or three times (Specification, Descriptor accesses),
 frames that end often load the descriptor unit, the freeing walker and
 the replay's frame boundaries more than long ones. ``frame_mix`` offers
-every port frames of n lines, each followed by a one-line frame (n+1
+each port frames of n lines, each followed by a one-line frame (n+1
 below), for n of 1, 2, 3, 4 and 8. The source keeps ``valid`` high, the
 MAC is ready in 25 of every 36 evenly spaced cycles, and the far end
 acknowledges each frame after 50 ns. Each pattern runs for 400 cycles and
@@ -746,7 +746,7 @@ line rate.
 The replay windows repeat the patterns from 2+1 on. Before each one the
 sources stop and the ports drain. The pattern then runs for 300 cycles,
 and the far end drops the fourth frame after the one that it expects. The
-window opens 144 cycles after the NAK has reached every port, and the
+window opens 144 cycles after the NAK has reached all ports, and the
 replay must last through it.
 
 The pass rule is that of ``workload``. Lines moved over lines offered,
@@ -832,7 +832,7 @@ a listed miss. It is in no run list, because coverage and mutants stop
 when a run fails without a mutant. In seed 13 port 0 moves 1,814 ingress
 lines (726 permille) and 1,866 egress lines (746 permille), and the other
 ports are within three lines. The window opens while the walker can still
-fall behind, so the figure lies a little above the bound. A temporary
+fall behind, which puts the figure a little above the bound. A temporary
 variant that repeated the window five times moved 1,800 ingress and 1,804
 egress lines (720 and 722 permille) from the second window on.
 
