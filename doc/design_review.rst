@@ -140,7 +140,8 @@ found.
 Results
 -------
 
-Each finding is now covered by a test or a run. The testbench figures come
+Each finding has a test or a run, and the table says where that run is still
+open or has not been made. The testbench figures come
 from ``signoff run --only design,bench,coverage,mutants`` at both levels,
 the layout figures from the runs recorded in ``runs/``.
 
@@ -190,7 +191,7 @@ the layout figures from the runs recorded in ``runs/``.
        (``make top-ir-floorplan``, run IR1), and sign-off IR of the partition
        (run P6)
      - 1.244% of 0.63 V at the top against its 1.6% share, and 0.19% in
-       the partition against 0.4%. The top's sign-off IR reads 0.90%
+       the partition against 0.4% (0.22% in run P30 on the current RTL). The top's sign-off IR reads 0.90%
        (6.3 mV) in run T4 and passes.
    * - R9
      - Flat timing of both final netlists with their parasitics

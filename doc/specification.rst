@@ -586,7 +586,8 @@ resistance), measured flat by ``make clock-arrivals``.
 
 The tree target is set by the partition's tree, the largest region, at
 260 ps from the gate output to the mean register and 276 ps to the latest
-one. The bank pairs' latest registers are 32 ps over the tree budget,
+one. The bank pairs' latest registers are 38 ps over the tree budget and
+32 ps past the partition's latest register,
 which leaves the registers 4.9 ps under the cap. The clock pins of the
 eight bank macros hang on tree leaves up to 100 um away and arrive at 386
 to 651 ps, outside the budget. The bank pairs, the top-level registers and

@@ -527,8 +527,8 @@ the command line of the ``signoff`` bench check. With ``busy`` stuck at 1
 written into a copy of the RTL by hand, seed 10 fails on each port (``RTT
 198 after echoes at the idle port, expected 199 with the partition gate
 closed``), and so does a copy with ``quiet`` stuck at 0 in the ingress term
-of ``busy``. Note that Interface (Timing at the pins) puts every word at C3
-and does not mention the gate (see Other known weaknesses).
+of ``busy``. Interface (Timing at the pins) gives the later edge at an idle
+port, which this phase requires.
 
 Faults found by the testbench
 -----------------------------
@@ -856,10 +856,10 @@ reason ``frame_mix`` drains the ports before each replay window.
 Other known weaknesses
 ----------------------
 
-* Interface (Timing at the pins) says that a receive word leaves the
-  crossing at C3. At a port whose gate is closed it leaves one edge later,
-  which the last phase of ``link_start`` requires (The idle gate at the
-  pins). The phase shows only that the gate is closed when the echo
+* At a port whose gate is closed a receive word leaves the crossing one
+  edge later than C3, as Interface (Timing at the pins) states and the last
+  phase of ``link_start`` requires (The idle gate at the pins). The phase
+  shows only that the gate is closed when the echo
   arrives, about 190 cycles after the probe beat, and not that it closes
   15 edges after the last busy cycle as the Specification says.
 * The assertions inside ``rrb_port`` (read slots, committed reads, one
