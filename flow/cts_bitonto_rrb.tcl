@@ -3,6 +3,57 @@
 source flow/legalize_wide.tcl
 source flow/cts.tcl
 
+# Bank macro clock taps
+# A bank macro hangs on the nearest leaf of its pair's register group, behind that group's
+# delay chain, and its own buffer beside the clock pin adds a long wire. On run T22's tree the
+# macros were clocked up to 115 ps after their entry registers at FF, and 1,854 write data pins
+# missed hold by up to 67.8 ps, while setup into them kept 298 ps at SS. Each macro's buffer
+# therefore takes its clock from further up the branch, one buffer at a time, until the clock
+# pin is within 10 ps of the tree target.
+proc macro_clock_pin {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isBlock]} {
+      return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  error "clock buffer [$buffer getName] drives no macro"
+}
+
+set macro_taps {}
+foreach buffer [$block getInsts] {
+  if {![string match clock_macro_* [$buffer getName]]} {
+    continue
+  }
+  lappend macro_taps $buffer
+}
+estimate_parasitics -placement
+foreach buffer $macro_taps {
+  set pin [macro_clock_pin $buffer]
+  set input [$buffer findITerm A]
+  set first [pin_arrival $pin]
+  set steps 0
+
+  # Move the tap up one buffer at a time while the pin stays more than 10 ps late
+  while {[pin_arrival $pin] > $target + 10.0 && $steps < 16} {
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set upstream [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    estimate_parasitics -placement
+    incr steps
+  }
+  puts [format "Macro clock %s: %.1f ps, now %.1f ps, %d buffers up, tree target %.1f ps" \
+    $pin $first [pin_arrival $pin] $steps $target]
+}
+
 # Read return hops
 # Each return stage whose sum goes on to the next pair or to the column register drives that
 # hop through one strong buffer beside it, in place of the buffers that synthesis and the
@@ -97,11 +148,9 @@ foreach hop $hops {
 }
 puts "Read return hops rebuilt: [llength $hops], their [llength $removed] old buffers taken off"
 
-# Mark the hops as clock nets, which global route keeps on M4 to M7 (min_clock_layer). As signal
-# nets they ran partly on M2 and M3, on routes that changed layer every few microns (run T21).
-foreach net $hop_nets {
-  $net setSigType CLOCK
-}
+# Route the hops as signal nets. As clock nets, kept on M4 to M7, they gained 94 ps on the read
+# return, but global route then overflowed on M4 and M6 above the band (43,925 in run T22, with
+# 87 markers), where the hops as signal nets left none (run T19).
 
 detailed_placement
 estimate_parasitics -placement
