@@ -8,17 +8,20 @@ what you need to place, clock, reset, test, power and configure it, and how
 to build and read its views. The pins and registers themselves are given in
 Interface.
 
-The figures below come from the routed databases of run T4 (top) and run P6
-(partition), the first runs of both levels to GDS. Neither level is signed
-off, and closure runs after them have changed the partition, the crossbar
-band and the clock trunk. Where a figure will move with those runs, it is
-marked with its run so that you can replace it from the next hand-off.
+Each figure below is marked with the run that measured it, so that you can
+replace it from the next hand-off. The partition's figures come from run
+P30, its final database on the current RTL, which passes the partition's
+whole sign-off. The top's come from run T4, the only top routed in detail,
+and from later runs on its floorplan grid and scan stitching (IR1, T16).
+The top is not signed off and has not been rebuilt on P30's views, so the
+figures that span both levels (the flat clock arrivals and the block's
+power) are those of T4 with the partition of run P6.
 
 Outline and pins
 ----------------
 
-The top's outline is 552.96 x 255.96 um and a partition's is
-124.416 x 102.06 um (runs T4 and P6). The LEF abstract and the GDS give
+The top's outline is 552.96 x 255.96 um (run T4) and a partition's is
+123.552 x 101.520 um (run P30). The LEF abstract and the GDS give
 both exactly. Port N's partition lies in column N, counted from the west,
 with its bank pair at the north edge above it.
 
@@ -61,8 +64,11 @@ M1 to M7, and M8 and M9 carry only its power grid.
 
 Inside the block each partition has 900 pins on its north edge (pool,
 register bus, ingress, ``core_clk`` and test) and 362 on its south edge
-(egress, receive and ``rx_clk``), all on M5, with its supplies on M6. You
-only need these to read the partition's own views.
+(egress, receive and ``rx_clk``), all on M5, with its supplies on M6
+(run P30). The pins of each edge run from about 1.2 um to 122.4 um from
+the partition's west side, with ``core_clk`` first on the north edge and
+``rx_clk`` first on the south edge. You only need these to read the
+partition's own views.
 
 Clocks
 ------
@@ -103,9 +109,9 @@ arrive within 40 ps of each other. Every ``core_clk`` register of both
 levels must then lie within 100 ps of every other.
 
 The arrivals at the boundary, measured from each clock pin on both routed
-netlists with their parasitics (``make clock-arrivals``, runs T4 and P6),
-are given below. They count the late arrival with the constraints' 5%
-derates, and they will change with the clock-tree closure runs.
+netlists with their parasitics (``make clock-arrivals``, run T4 with the
+partition of run P6), are given below. They count the late arrival with
+the constraints' 5% derates, and they will change when the top is rebuilt.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +151,32 @@ In run T4 the ``core_clk`` insertion is 541 ps over its cap and the gates
 are 131.4 ps apart, so the block does not yet meet the figures that your
 trunk is planned against. Balance the trunk to the cap of 595 ps, not to
 these arrivals.
+
+The partition's own trees, measured from its pins on its final database
+(run P30, ``make clock-report-rrb_port CLOCK_STAGE=final``), are within
+their caps and 100 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - SS earliest to latest
+     - SS skew
+     - FF earliest to latest
+     - FF skew
+   * - ``core_clk``
+     - 8,919
+     - 147.3 to 208.1 ps
+     - 60.9 ps
+     - 93.6 to 132.0 ps
+     - 38.4 ps
+   * - ``rx_clk``
+     - 354
+     - 83.2 to 90.5 ps
+     - 7.3 ps
+     - 53.2 to 56.1 ps
+     - 2.9 ps
 
 The receive clocks are asynchronous to each other and to ``core_clk``, and
 each needs only its own PCS clock at its pin. ``cfg_clk`` is not a pin.
@@ -324,7 +356,8 @@ at the root. ``test_mode`` also bypasses the reset synchronizers.
      - 20, 20
      - Bits 3:0 for the top, bits 4N+7:4N+4 for port N
 
-There are 20 chains. The chain lengths below are those of runs T4 and P6.
+There are 20 chains. The top's chain lengths below are those of run T4
+and the partition's those of run P30, whose scan shift passes every chain.
 The reset synchronizers' own flops (two in each partition, four at the top)
 have an asynchronous reset and no scan twin, so they are on no chain.
 
@@ -346,7 +379,7 @@ have an asynchronous reset and no scan twin, so they are on no chain.
    * - ``scan_in[4N+7:4N+5]``
      - Partition N
      - ``core_clk``
-     - 2,944
+     - 2,972, 2,973 and 2,972
 
 Power
 -----
@@ -397,7 +430,7 @@ because their drops add. Drop in the package and bumps is outside it.
      - The chip's bumps on M9
    * - ``rrb_port``
      - 0.4%
-     - 0.364% (run P26), 0.237% on the RTL before the line-rate change (run P25)
+     - 0.22% on each rail (run P30)
      - Its M6 supply pins, from the top's grid
 
 The top's grid assumes 16 um bumps with the ``VDD`` and ``VSS`` columns
@@ -407,15 +440,19 @@ where the pool draws about 2 W/mm². Each bump feeds every M9 strap of its
 net under it. If your bump pitch is coarser, the top's share no longer
 holds. The IR check of the top's floorplan grid loads it with 8 mW for
 each pool macro and 25.4 mW for each partition, the partition's full-load
-power in run P6. The partition's own sign-off measured 24.8 mW in run P26,
-and the top's power check counts each copy at that figure.
+power in run P6. The partition's own sign-off measured 24.7 mW in run P30.
+The top's power check still counts each copy at 24.8 mW, the figure of
+run P26.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views of both levels from their final databases
 into ``build/handoff/rrb_port`` and ``build/handoff/bitonto_rrb``, and
-``make signoff`` builds them too. Each folder holds:
+``make signoff`` builds them too. The partition's folder has been written
+from the final database of run P30 (``make views-rrb_port``), and the
+top's only from run T4 with the partition of run P6 (run V1). Each folder
+holds:
 
 .. list-table::
    :header-rows: 1
@@ -500,10 +537,13 @@ These figures are therefore estimates:
   each arc of the Liberty views that passes one,
 * the hold buffers on the macro inputs, sized against the typical view,
 * the macros' share of every power and IR figure above, and the
-  partition's 25.4 mW, which contains its own two macros,
+  partition's 25.4 mW (run P6) and 24.7 mW (run P30), which contain its
+  own two macros,
 * the top's clock arrivals at the macro clock pins, which count the
   macro's typical pin capacitance.
 
-Clock insertion, skew, gate spread and power come from runs T4 and P6 and
-will change with the closure runs. Pin places, layers and the bump plan
-are set by the floorplan scripts and will not.
+The top's clock insertion, skew, gate spread and power come from run T4
+with the partition of run P6 and will change when the top is rebuilt. Pin
+edges, layers and the bump plan are set by the floorplan scripts and will
+not. The partition's pin coordinates move with its outline, which the
+floorplan sizes from the synthesized area.
