@@ -440,9 +440,8 @@ where the pool draws about 2 W/mm². Each bump feeds every M9 strap of its
 net under it. If your bump pitch is coarser, the top's share no longer
 holds. The IR check of the top's floorplan grid loads it with 8 mW for
 each pool macro and 25.4 mW for each partition, the partition's full-load
-power in run P6. The partition's own sign-off measured 24.7 mW in run P30.
-The top's power check still counts each copy at 24.8 mW, the figure of
-run P26.
+power in run P6. The partition's own sign-off measured 24.7 mW in run P30,
+and the top's power check counts each copy at that figure.
 
 Hand-off views
 --------------
