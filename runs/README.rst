@@ -705,3 +705,36 @@ routing exist.
      - not run
      - 141,536 (die)
      - `t21_top_read_return <t21_top_read_return.rst>`_
+   * - P31
+     - rrb_port
+     - GDS and views from an empty build folder on d466aae, the same checksums as P30 from synthesis to the final database
+     - as P30
+     - as P30
+     - as P30
+     - as P30
+     - 0
+     - 0
+     - 12,543 (outline)
+     - `t22_top_macro_clock <t22_top_macro_clock.rst>`_
+   * - T22
+     - bitonto_rrb
+     - global route (repair stopped)
+     - -551.0 (global route, before repair)
+     - -49,724
+     - -20.5 (global route)
+     - 24,092 / 67
+     - 43,925, 87 markers
+     - not run
+     - 141,536 (die)
+     - `t22_top_macro_clock <t22_top_macro_clock.rst>`_
+   * - T23
+     - bitonto_rrb
+     - tree, global route and the route stage's setup repair; hold repair and detailed route not finished
+     - -551.0 (global route, before repair); -262.5 after the setup repair, by its own estimate
+     - -99,615; -34,988
+     - -28.6 (global route, before the hold repair)
+     - 5,904 / 67
+     - 11, 9 markers
+     - not run
+     - 141,536 (die)
+     - `t22_top_macro_clock <t22_top_macro_clock.rst>`_

@@ -17,17 +17,25 @@ The routed top above is run T4, the only top that has been routed in
 detail. The design is **not signed off**, and no release has been made:
 release 1.0 needs a commit on which `make signoff` from a clean checkout
 gives the figures below. The partition `rrb_port` on the current RTL is
-run P30, which passes its whole `signoff` run (SIGNOFF PASS, 28 checks) with setup +0.2 ps at SS, hold +5.2 ps at FF, die 12,543 um2 and IR drop 0.22%. Runs P27 to P29 found the causes of P26's
+run P30, which passes its whole `signoff` run (SIGNOFF PASS, 28 checks) with setup +0.2 ps at SS, hold +5.2 ps at FF, die 12,543 um2 and IR drop 0.22%.
+Run P31 rebuilt it from an empty build folder with the same checksums,
+and its whole `signoff` run on commit `f6e8278` passes too (SIGNOFF PASS,
+29 checks, with `--record` giving the same figures as P30's row). Runs P27 to P29 found the causes of P26's
 failures: the outline now counts the netlist without the buffers of logic
 mapping (12,543 um2 against the goal of 12,700), the late `ing_valid`
 meets its two one-cycle paths at their last gates (commit `6f7b1a1`, RTL
 function unchanged), the descriptor macros hang on register leaves (core_clk
 skew 60.9 ps in the clock report), and the ECO stage keeps clock buffers off
 the row ends beside the macros (static drop 0.22%, was 0.435%). The top
-reaches global route without overflow and has been repaired there once
-(run T19, setup -429.7 ps); run T21 rebuilds its read return hops, which
-takes the return class from -557.0 to -331.3 ps before repair, with 4
-overflow markers. The top has not been routed in detail since run T4, so
+reached global route without overflow and was repaired there once
+(run T19, setup -429.7 ps); run T21 rebuilt its read return hops, which
+took the return class from -557.0 to -331.3 ps before repair. Run T22
+built the top on P30's views, and run T23 moves each bank macro's clock
+tap up its branch to the tree target, which takes the top's hold buffers
+after the tree from 24,092 to 5,904, and routes the hops as signal nets
+again (11 of global route overflow, was 43,925). Its route stage's setup repair on global-route parasitics reaches -262.5
+ps by its own estimate (from -551.0 ps), and its hold repair and detailed
+route have not finished. The top has not been routed in detail since run T4, so
 its layout, deck and timing checks stay open.
 The figures below come from the runs they name, and the commits of those
 runs are given under Targets and results.
@@ -49,7 +57,7 @@ and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
 with the flow of commit `676a542`, and were repeated with `--record` on
 commit `1b2abed`. The testbench, coverage and mutant figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL of
-commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. The partition's testbench figures come from P30's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of commit `4618da2` with the testbench of commit `3e38017`. Figures marked global route are the flow's own timing
+commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. Run T22 built the top from synthesis on commit `d466aae` with P30's routed views, and run T23 on commit `2bba3f5` with the same synthesis netlist and views. Run P31 built the partition from an empty build folder on commit `d466aae`, and its netlist and databases have the same checksums as P30's. The partition's testbench figures come from P30's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of commit `4618da2` with the testbench of commit `3e38017`. Figures marked global route are the flow's own timing
 on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
@@ -70,11 +78,11 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | 30 of 30 (29 by the design's own runs), 19 of 20 (18) | P30 |
 | core_clk insertion and skew, rrb_port | 595 ps, 100 ps | 147.3 to 208.1 ps from the pin, skew 60.9 ps at SS and 38.4 ps at FF, on the final database | P30 |
 | rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 83.2 to 90.5 ps, skew 7.3 ps at SS on the final database | P30 |
-| core_clk insertion, both levels flat | 595 ps | registers 527.1 to 590.1 ps at SS; bank macro clock pins 386.4 to 650.9 ps (fails) | C1 |
-| Regional gate outputs within 40 ps | 40 ps | 282.1 to 310.2 ps at SS, 28.1 ps apart | C1 |
-| cfg_clk and receive clock insertion | 710 ps, 350 ps | 552.3 ps; 293.0 ps at most | C1 |
-| Hold buffers after the tree, func / shift | | 1,698 / 321 (rrb_port), 34 more at global route and 72 and 148 in the ECO's two passes; 16,374 / 1,995 (bitonto_rrb) | P30, T19 |
-| Global route overflow | 0 | 0 (rrb_port); 0 (bitonto_rrb) with 20 congestion passes, 4 with the read return's hops routed as clock nets | P30, T19, T21 |
+| core_clk insertion and skew, both levels flat | 595 ps, 100 ps | 441.0 to 587.7 ps at SS, skew 146.6 ps (fails), and 104.5 ps at FF (fails), with every bank macro clock pin inside; the top's registers sit 58 ps later than the partitions' on average. Tree database with placement parasitics and P30's final views, `make clock-arrivals` | T23 |
+| Regional gate outputs within 40 ps | 40 ps | 247.3 to 264.9 ps at SS, 17.5 ps apart; 5.7 ps apart at FF; enable slack at least +148.6 ps | T23 |
+| cfg_clk and receive clock insertion | 710 ps, 350 ps | 536.9 ps; 228.0 ps at most, at SS | T23 |
+| Hold buffers after the tree, func / shift | | 1,698 / 321 (rrb_port), 34 more at global route and 72 and 148 in the ECO's two passes; 5,904 / 67 (bitonto_rrb), 24,092 / 67 before the bank macro clock fix | P30, T23, T22 |
+| Global route overflow | 0 | 0 (rrb_port); 11 (bitonto_rrb, 9 markers on M4 at one spot), 0 in T19 before the read return hops were rebuilt | P30, T23, T19 |
 | Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 31.2 minutes, in the second); last top route 66,495 | P30; T4 |
 | Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; rrb_port 0.22% in sign-off | IR1, T4, P30 |
 | Idle to full-load standard-cell power | 18% | 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW); not measured on the current RTL | T4 |
@@ -106,8 +114,12 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   flavour swaps and a clock delay buffer in its second pass. Any change
   ahead of the ECO can reopen it. Its hold buffers after the tree rose
   from 1,417 (P26) to 1,698 with the smaller outline.
-- The top has not been routed in detail since T4. Its global route has
-  no overflow with 20 congestion passes (T17, T19).
+- The top has not been routed in detail since T4. Its global route had
+  no overflow with 20 congestion passes (T17, T19) and leaves 11 in 9
+  markers on M4 at one spot in T23. The write broadcasts in the band
+  between the partitions and the banks take global route guides 3.5 to 4
+  times their span, which makes the broadcast's long wires 244 to 464 ps
+  each at SS (T23).
 - The top's setup after its first repair on global-route parasitics (T19,
   at SS) is -429.7 ps, worst on the read return from the bank output
   registers to the far column registers (905 endpoints), an AND-OR chain
@@ -118,14 +130,22 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   the macros (-112.8 ps) follow. The NAK budget of 13 cycles leaves no
   spare cycle for a return stage. The route stage repairs hold at SS
   only, so hold at FF is not repaired at either level before the ECO.
-- The tree stage adds 16,374 functional and 1,995 shift hold buffers at
-  the top (T19). On the mean that the port budgets use, the top's
+- The tree stage adds 5,904 functional and 67 shift hold buffers at the
+  top (T23, 24,092 in T22 before the macro clock fix). Of the endpoints
+  short of hold before that repair, 816 are scan hops between bank entry
+  registers (-33.1 ps at FF) and 264 are the receive inputs (-115.6 ps at
+  SS). The receive inputs count their minimum delay from the clock pin,
+  because their capture registers lie inside the partitions where the
+  constraints' mean arrival finds none, so each carries about nine hold
+  buffers. On the mean that the port budgets use, the top's
   registers arrive about 74 ps after the partitions' registers (T21, from
   T19's clock arrivals). Levelling them 80 ps earlier in T21 tightened
   hold on every ingress and `egr_ready` pin by as much and was reverted.
 - The top levels its register groups to one tree target with delay
-  buffers at the group roots, rather than trees that are alike, and the
-  eight bank macro clock pins arrive outside the budget (C1).
+  buffers at the group roots, rather than trees that are alike. The eight
+  bank macro clock pins arrived outside the budget (C1) and now reach
+  508.6 to 535.2 ps at SS against the target of 526.7 ps on T23's tree,
+  which has not yet been read on a final database.
 - The partition's shift constraints need a minimum input delay of about
   -60 ps on `egr_ready`, since the top's earliest arrival there in shift
   mode is 48.7 ps before the partition's mean register arrival at FF
@@ -151,9 +171,11 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
 - The partition's ECO stage takes a second session when the router
   finds a pin without an access point (P26), and the first route step of
   each of its two passes still visits the whole die (about 14 minutes).
-- The top's read return hops are routed as clock nets so that global
-  route keeps them on M4 to M7 (T21), a workaround whose effect on
-  sign-off's clock checks has not been seen, and T21 was not repaired.
+- The top's route stage repairs on global-route parasitics, and each
+  buffer that the repair inserts makes the global router rerun its
+  congestion pass over the whole grid. In T23 `repair_design` took about an hour
+  for 1,237 buffers, which leaves little of a working session for
+  the detailed route.
 
 ## RTL freeze
 
