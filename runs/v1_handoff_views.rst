@@ -149,6 +149,20 @@ gate, and the report then stops with a nonzero exit:
    CLOCK ARRIVALS FAIL: slow, 4 findings
    PASS: the clock report rejected a delayed gate enable
 
+Partition views of run P31
+--------------------------
+
+``make views-rrb_port views-read-rrb_port`` on commit ``f6e8278`` wrote
+the partition's hand-off folder from run P31's final database and read it
+back without rebuilding any stage. The netlist linked with no open input
+pin (195 open outputs, 272 unannotated drivers, all of them unused
+outputs), and the only input port without an input delay is ``rx_rst_n``,
+which the constraints bound with ``set_max_delay``. The chip netlist
+linked the block's LEF and slow Liberty, and the GDS reads back with one
+top cell of 123.552 x 101.520 um holding the two ``fakeram7_256x32``
+macros. The top's views were not written, since the top has no final
+database after T4.
+
 Not checked
 -----------
 
