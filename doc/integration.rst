@@ -152,6 +152,13 @@ are 131.4 ps apart, so the block does not yet meet the figures that your
 trunk is planned against. Balance the trunk to the cap of 595 ps, not to
 these arrivals.
 
+The rebuilt trunk and trees of run T23 have been measured on its
+clock-tree database with placement parasitics, together with P30's final
+netlist. At SS the gate outputs arrive at 247.3 to 264.9 ps (17.5 ps
+apart), ``core_clk`` reaches 441.0 to 587.7 ps (skew 146.6 ps, over the
+limit of 100 ps), ``cfg_clk`` 536.9 ps and the receive clocks 228.0 ps at
+most. They are not figures of a routed database.
+
 The partition's own trees, measured from its pins on its final database
 (run P30, ``make clock-report-rrb_port CLOCK_STAGE=final``), are within
 their caps and 100 ps:

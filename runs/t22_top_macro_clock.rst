@@ -247,7 +247,12 @@ of the running process show each repeater calling the global router's
 (``check2DEdgesUsage``, ``updateCongestionHistory``) over the whole grid.
 
 The hold repair that follows places its buffers one at a time in the same
-way. The detailed route has not been run on T23.
+way. It starts from 3,210 endpoints short of the 15 ps margin at SS and
+FF, where T19's, at SS alone, started from 243. T19's whole repair (2,037
+slew buffers, 1,991 resized cells, 75 setup and 244 hold buffers) took
+about 68 minutes with no overflow, so the time goes with the count of
+changes more than with T23's 9 overflow markers. The detailed route has
+not been run on T23.
 
 Open
 ----
