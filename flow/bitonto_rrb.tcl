@@ -75,8 +75,10 @@ set unscanned_limit 16
 set clock_trunk 1
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set regional_gate_cell ICGx5_ASAP7_75t_R
-# Late mean arrival of the partition's gated registers behind its gate output at SS
-set tree_target 260.0
+# Late mean arrival of the partition's gated registers behind its gate output at SS. The
+# flat clock report of P30's final netlist under run T23's tree measures 238.6 ps in each
+# partition, and 260 ps put the top's registers 58 ps after the partitions' on average.
+set tree_target 240.0
 # Driver of each read return hop between pairs, placed beside its stage after the tree
 set return_hop_buffer BUFx12f_ASAP7_75t_L
 
