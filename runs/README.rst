@@ -738,3 +738,14 @@ routing exist.
      - not run
      - 141,536 (die)
      - `t22_top_macro_clock <t22_top_macro_clock.rst>`_
+   * - T24
+     - bitonto_rrb
+     - tree and its repair of 1f1aa7e on T23's placement
+     - -41.5 (placement parasitics, after the tree repair)
+     - -6,120
+     - not read
+     - 5,340 / not run
+     - not run
+     - not run
+     - 141,536 (die)
+     - `t22_top_macro_clock <t22_top_macro_clock.rst>`_

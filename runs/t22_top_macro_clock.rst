@@ -1,5 +1,5 @@
-T22 and T23: the bank macros' clock and the read return hops
-==============================================================
+T22 to T24: the bank macros' clock, the read return hops and the tree target
+============================================================================
 
 Run T22 built the top on commit ``d466aae`` with the partition views of
 run P30, from synthesis to global route, and was stopped in the route
@@ -253,6 +253,58 @@ slew buffers, 1,991 resized cells, 75 setup and 244 hold buffers) took
 about 68 minutes with no overflow, so the time goes with the count of
 changes more than with T23's 9 overflow markers. The detailed route has
 not been run on T23.
+
+T24: the tree target
+--------------------
+
+The flat clock report of T23 shows why the skew fails. Each partition's
+gated registers arrive 238.6 ps after its gate output at SS, while the top
+levels its register groups to 260 ps after its own gates, a figure from an
+older partition. Run T24 ran the tree stage and its repair of commit
+``1f1aa7e`` (tree target 240 ps) on T23's scan-stitched database, by hand
+with the commands that ``make`` runs, at 4 threads. The shift-mode hold
+repair, global route and later stages were not run.
+
+.. list-table:: T23 against T24, tree stage, placement parasitics
+   :header-rows: 1
+
+   * - Figure
+     - T23
+     - T24
+   * - Top tree target at SS
+     - 526.7 ps
+     - 506.7 ps
+   * - Delay buffers of the levelling
+     - 855
+     - 702
+   * - Setup after the tree repair, SS
+     - -78.1 ps
+     - -41.5 ps (``u_pool_bus/u_column3/_1249_/ENA``)
+   * - Hold buffers of the tree repair, func
+     - 5,904
+     - 5,340
+   * - core_clk, top registers and macros, SS
+     - 505.8 to 587.7 ps, mean 547.3 ps
+     - 491.1 to 558.4 ps, mean 527.7 ps
+   * - core_clk insertion and skew across both levels, SS
+     - 587.7 ps, 146.6 ps
+     - 558.4 ps, 117.2 ps (fails)
+   * - core_clk insertion and skew across both levels, FF
+     - 405.7 ps, 104.5 ps
+     - 385.4 ps, 84.1 ps
+   * - Regional gate outputs, SS
+     - 17.5 ps apart
+     - 18.3 ps apart
+   * - Worst enable setup slack at the gates, SS
+     - +148.6 ps
+     - +163.3 ps
+
+The skew at SS still fails by 17.2 ps. The top's registers keep a mean 38
+ps after the partitions', because the levelling adds delay only to groups
+below the target and leaves the groups above it (up to 546.2 ps on
+placement parasitics) where they are, and both levels spread by about 70
+ps. The earliest sink is a partition's descriptor macro clock (441.1 ps)
+and the latest a bank entry register of pair 2 (558.4 ps).
 
 Open
 ----
