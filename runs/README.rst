@@ -740,12 +740,12 @@ routing exist.
      - `t22_top_macro_clock <t22_top_macro_clock.rst>`_
    * - T24
      - bitonto_rrb
-     - tree and its repair of 1f1aa7e on T23's placement
-     - -41.5 (placement parasitics, after the tree repair)
-     - -6,120
-     - not read
-     - 5,340 / not run
-     - not run
+     - tree, its repair and global route of 1f1aa7e on T23's placement (route stage's repair not run)
+     - -41.5 (placement parasitics, after the tree repair); -551.0 (global route, before repair)
+     - -6,120; -76,249
+     - -25.3 (global route, before repair)
+     - 5,340 / 67
+     - 2, 1 marker
      - not run
      - 141,536 (die)
      - `t22_top_macro_clock <t22_top_macro_clock.rst>`_

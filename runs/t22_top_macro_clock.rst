@@ -263,7 +263,8 @@ levels its register groups to 260 ps after its own gates, a figure from an
 older partition. Run T24 ran the tree stage and its repair of commit
 ``1f1aa7e`` (tree target 240 ps) on T23's scan-stitched database, by hand
 with the commands that ``make`` runs, at 4 threads. The shift-mode hold
-repair, global route and later stages were not run.
+repair (67 buffers, as in T23) and a global route with ``ROUTE_STOP=global``
+followed, and the route stage's repair and the detailed route were not run.
 
 .. list-table:: T23 against T24, tree stage, placement parasitics
    :header-rows: 1
@@ -298,6 +299,12 @@ repair, global route and later stages were not run.
    * - Worst enable setup slack at the gates, SS
      - +148.6 ps
      - +163.3 ps
+   * - Global route overflow (total, markers)
+     - 11, 9 markers
+     - 2, 1 marker, at the same spot on M4 and M6
+   * - Before the route stage's repair, global-route parasitics, SS: WNS, TNS, hold
+     - -551.0 ps, -99,615 ps, -28.6 ps
+     - -551.0 ps, -76,249 ps, -25.3 ps
 
 The skew at SS still fails by 17.2 ps. The top's registers keep a mean 38
 ps after the partitions', because the levelling adds delay only to groups

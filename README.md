@@ -37,8 +37,8 @@ again (11 of global route overflow, was 43,925). Its route stage's setup repair 
 ps by its own estimate (from -551.0 ps), and its hold repair and detailed
 route have not finished. Commit `1f1aa7e` sets the top's tree target to
 the partitions' measured 240 ps behind the gates, which on T23's placement
-takes core_clk skew across both levels from 146.6 to 117.2 ps at SS (run
-T24, tree stage only). The top has not been routed in detail since run T4, so
+takes core_clk skew across both levels from 146.6 to 117.2 ps at SS and
+global route overflow from 11 to 2 (run T24, up to global route). The top has not been routed in detail since run T4, so
 its layout, deck and timing checks stay open.
 The figures below come from the runs they name, and the commits of those
 runs are given under Targets and results.
@@ -60,7 +60,7 @@ and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
 with the flow of commit `676a542`, and were repeated with `--record` on
 commit `1b2abed`. The testbench, coverage and mutant figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL of
-commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. Run T22 built the top from synthesis on commit `d466aae` with P30's routed views, and run T23 on commit `2bba3f5` with the same synthesis netlist and views. Run P31 built the partition from an empty build folder on commit `d466aae`, and its netlist and databases have the same checksums as P30's. Run T24 ran the tree stage of commit `1f1aa7e` on T23's scan-stitched database. The partition's testbench figures come from P30's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of commit `4618da2` with the testbench of commit `3e38017`. Figures marked global route are the flow's own timing
+commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. Run T22 built the top from synthesis on commit `d466aae` with P30's routed views, and run T23 on commit `2bba3f5` with the same synthesis netlist and views. Run P31 built the partition from an empty build folder on commit `d466aae`, and its netlist and databases have the same checksums as P30's. Run T24 ran the tree stage and global route of commit `1f1aa7e` on T23's scan-stitched database. The partition's testbench figures come from P30's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of commit `4618da2` with the testbench of commit `3e38017`. Figures marked global route are the flow's own timing
 on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
@@ -84,8 +84,8 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | core_clk insertion and skew, both levels flat | 595 ps, 100 ps | 441.1 to 558.4 ps at SS, skew 117.2 ps (fails), and 84.1 ps at FF, every bank macro clock pin inside; 146.6 ps at SS with the earlier tree target of T23. Tree database with placement parasitics and P30's final views, `make clock-arrivals` | T24, T23 |
 | Regional gate outputs within 40 ps | 40 ps | 247.4 to 265.7 ps at SS, 18.3 ps apart; 5.8 ps apart at FF; enable slack at least +163.3 ps | T24 |
 | cfg_clk and receive clock insertion | 710 ps, 350 ps | 514.3 ps; 228.0 ps at most, at SS | T24 |
-| Hold buffers after the tree, func / shift | | 1,698 / 321 (rrb_port), 34 more at global route and 72 and 148 in the ECO's two passes; 5,904 / 67 (bitonto_rrb), 24,092 / 67 before the bank macro clock fix | P30, T23, T22 |
-| Global route overflow | 0 | 0 (rrb_port); 11 (bitonto_rrb, 9 markers on M4 at one spot), 0 in T19 before the read return hops were rebuilt | P30, T23, T19 |
+| Hold buffers after the tree, func / shift | | 1,698 / 321 (rrb_port), 34 more at global route and 72 and 148 in the ECO's two passes; 5,340 / 67 (bitonto_rrb), 5,904 / 67 with the earlier tree target, 24,092 / 67 before the bank macro clock fix | P30, T24, T23, T22 |
+| Global route overflow | 0 | 0 (rrb_port); 2 (bitonto_rrb, 1 marker on M4 and M6 at one spot), 11 in T23 with the earlier tree target, 0 in T19 before the read return hops were rebuilt | P30, T24, T23, T19 |
 | Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 31.2 minutes, in the second); last top route 66,495 | P30; T4 |
 | Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; rrb_port 0.22% in sign-off | IR1, T4, P30 |
 | Idle to full-load standard-cell power | 18% | 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW); not measured on the current RTL | T4 |
