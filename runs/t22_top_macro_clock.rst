@@ -251,8 +251,10 @@ way. It starts from 3,210 endpoints short of the 15 ps margin at SS and
 FF, where T19's, at SS alone, started from 243. T19's whole repair (2,037
 slew buffers, 1,991 resized cells, 75 setup and 244 hold buffers) took
 about 68 minutes with no overflow, so the time goes with the count of
-changes more than with T23's 9 overflow markers. The detailed route has
-not been run on T23.
+changes more than with T23's 9 overflow markers. T23 was stopped in that
+hold repair after 2 hours 40 minutes, before it had printed its first
+progress line, so neither its repaired global route nor a detailed route
+exists.
 
 T24: the tree target
 --------------------
@@ -305,6 +307,14 @@ followed, and the route stage's repair and the detailed route were not run.
    * - Before the route stage's repair, global-route parasitics, SS: WNS, TNS, hold
      - -551.0 ps, -99,615 ps, -28.6 ps
      - -551.0 ps, -76,249 ps, -25.3 ps
+
+On T24's global route, before repair, 848 endpoints fail setup at SS
+(T23: 1,380). The read return from the bank output registers is worst
+(-463.1 ps on 355 endpoints from ``out_port``, -322.3 ps on 161 from
+``out_valid``), then the write broadcast (-351.3 ps, 209; T23 -489.1 ps),
+ingress (-113.4 ps, 59; T23 -138.4 ps on 499, since the inputs count from
+the top's earlier mean) and the three partition ``scan_out`` pins in
+``func`` (-551.0 ps, which the repair buffers).
 
 The skew at SS still fails by 17.2 ps. The top's registers keep a mean 38
 ps after the partitions', because the levelling adds delay only to groups
