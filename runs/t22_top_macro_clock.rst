@@ -7,9 +7,8 @@ stage's ``repair_design``. Its tree stage carried 24,092 hold buffers and
 its global route 87 overflow markers, so it was taken apart on its saved
 tree database before any more routing. Run T23 built the fix of commit
 ``2bba3f5`` with the same synthesis, partition views and floorplan. Its
-route stage was stopped by the end of a working session in
-``repair_design`` and was run again from its saved tree database with the
-same command.
+route stage was stopped in ``repair_design`` and was run again from its
+saved tree database with the same command.
 
 Run P31 built the partition from an empty build folder on commit
 ``d466aae``. Its synthesis netlist and its placed, tree, routed, ECO and

@@ -179,9 +179,9 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   each of its two passes still visits the whole die (about 14 minutes).
 - The top's route stage repairs on global-route parasitics, and each
   buffer that the repair inserts makes the global router rerun its
-  congestion pass over the whole grid. In T23 `repair_design` took about an hour
-  for 1,237 buffers, which leaves little of a working session for
-  the detailed route.
+  congestion pass over the whole grid. In T23 `repair_design` took about an
+  hour for 1,237 buffers, and the hold repair that followed (3,210
+  endpoints at SS and FF) had not finished after 2 hours 40 minutes.
 
 ## RTL freeze
 
