@@ -729,7 +729,7 @@ routing exist.
      - `t22_top_macro_clock <t22_top_macro_clock.rst>`_
    * - T23
      - bitonto_rrb
-     - tree, global route and the route stage's setup repair; stopped in the hold repair after 2 h 40 min
+     - tree, global route and the route stage's setup repair; the stage's 5-hour time-out ended it in the hold repair
      - -551.0 (global route, before repair); -262.5 after the setup repair, by its own estimate
      - -99,615; -34,988
      - -28.6 (global route, before the hold repair)

@@ -250,10 +250,10 @@ way. It starts from 3,210 endpoints short of the 15 ps margin at SS and
 FF, where T19's, at SS alone, started from 243. T19's whole repair (2,037
 slew buffers, 1,991 resized cells, 75 setup and 244 hold buffers) took
 about 68 minutes with no overflow, so the time goes with the count of
-changes more than with T23's 9 overflow markers. T23 was stopped in that
-hold repair after 2 hours 40 minutes, before it had printed its first
-progress line, so neither its repaired global route nor a detailed route
-exists.
+changes more than with T23's 9 overflow markers. T23's route stage
+reached its time-out of 5 hours in that hold repair, 2 hours 26 minutes
+after it began and before it had printed its first progress line, so
+neither a repaired global route nor a detailed route of T23 exists.
 
 T24: the tree target
 --------------------

@@ -34,8 +34,8 @@ built the top on P30's views, and run T23 moves each bank macro's clock
 tap up its branch to the tree target, which takes the top's hold buffers
 after the tree from 24,092 to 5,904, and routes the hops as signal nets
 again (11 of global route overflow, was 43,925). Its route stage's setup repair on global-route parasitics reaches -262.5
-ps by its own estimate (from -551.0 ps), and it was stopped in its hold
-repair after 2 hours 40 minutes. Commit `1f1aa7e` sets the top's tree target to
+ps by its own estimate (from -551.0 ps), and the stage reached its time-out
+of 5 hours, 2 hours 26 minutes into the hold repair that follows. Commit `1f1aa7e` sets the top's tree target to
 the partitions' measured 240 ps behind the gates, which on T23's placement
 takes core_clk skew across both levels from 146.6 to 117.2 ps at SS and
 global route overflow from 11 to 2 (run T24, up to global route). The top has not been routed in detail since run T4, so
@@ -181,7 +181,8 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   buffer that the repair inserts makes the global router rerun its
   congestion pass over the whole grid. In T23 `repair_design` took about an
   hour for 1,237 buffers, and the hold repair that followed (3,210
-  endpoints at SS and FF) had not finished after 2 hours 40 minutes.
+  endpoints at SS and FF) had not finished when the stage reached its
+  time-out of 5 hours, 2 hours 26 minutes later.
 
 ## RTL freeze
 
