@@ -36,11 +36,11 @@ define record_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-# Run an OpenROAD stage script with its log
+# Run an OpenROAD stage script with its log, and any settings of its environment
 define run_openroad
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "Running $(2) for $(1)"
-	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
+	$(4) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_file,$(1)) \
 	  timeout $(or $(stage_timeout_$(1)),$(STAGE_TIMEOUT)) $(OPENROAD) flow/$(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef

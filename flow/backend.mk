@@ -31,7 +31,8 @@ $(BUILD)/$(1)/10_route.inputs: $(BUILD)/$(1)/9_cts.odb FORCE
 	$$(call record_inputs,$(BUILD)/$(1)/9_cts.inputs flow/route.tcl $(common_flow))
 
 $(BUILD)/$(1)/10_route.odb: $(BUILD)/$(1)/10_route.inputs
-	$$(call run_openroad,$(1),10_route,route.tcl)
+	$$(if $$(filter 0,$$(route_repair_$(1))),$$(call run_openroad,$(1),10_global_route,route.tcl,ROUTE_STOP=global))
+	$$(call run_openroad,$(1),10_route,route.tcl,$$(if $$(filter 0,$$(route_repair_$(1))),ROUTE_RESUME=detail))
 	@cat $(BUILD)/$(1)/reports/10_route.rpt
 
 $(BUILD)/$(1)/final.inputs: $(BUILD)/$(1)/$(or $(final_source_$(1)),10_route).odb $(final_inputs_$(1)) FORCE
@@ -105,6 +106,9 @@ shift_hold_inputs_bitonto_rrb := flow/shift_hold_bitonto_rrb.tcl flow/legalize_w
 cts_repair_script_bitonto_rrb := cts_repair_bitonto_rrb.tcl
 cts_inputs_bitonto_rrb := flow/cts_bitonto_rrb.tcl flow/cts_repair_bitonto_rrb.tcl flow/clock_trunk.tcl
 final_inputs_bitonto_rrb := $(port_dir)/final.gds
+# The top routes globally and then in detail in a second session, without the route stage's
+# repair between them, while route_repair is 0 in flow/bitonto_rrb.tcl
+route_repair_bitonto_rrb := $(shell sed -n 's/^set route_repair \([01]\).*/\1/p' flow/bitonto_rrb.tcl)
 
 $(foreach level,rrb_port bitonto_rrb,$(eval $(call backend_rules,$(level))))
 

@@ -48,8 +48,6 @@ set min_clock_layer M4
 # The crossbar band overflowed half as much at 0.05 as at 0.25 in the global route study,
 # and placement is not routability driven here, so only routing reads it
 set layer_adjustment 0.05
-# Repair hold at FF as well as SS after global route (flow/route.tcl)
-set route_both_corners 1
 
 # Power grid
 set supply_pin_layer M9
@@ -95,8 +93,8 @@ set extra_gds {build/rrb_port/final.gds}
 set congestion_iterations 20
 set clock_ndr_at_route 0
 set route_with_overflow 1
-# Hold margin of the route stage's repair. The partition's 30 ps left 24,564 endpoints under
-# it at SS and FF on run T21's global route, and their repair had not ended when it was
-# stopped. At 15 ps the repair still lifts every endpoint that T21 missed at FF before repair
-# (worst -21.5 ps) to 15 ps, half the partition's margin for what the detailed route costs.
-set route_hold_margin 15
+# Route in detail straight from the global route, with no repair between them. On global-route
+# parasitics every buffer that repair adds reruns the router's congestion pass over the whole
+# die, about 2.7 s each, and T23's repair at SS and FF had not ended when the stage's 5 h
+# time-out stopped it. The top's repair belongs to an ECO stage on the routed database.
+set route_repair 0
