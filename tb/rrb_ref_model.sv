@@ -745,6 +745,7 @@ package rrb_ref_pkg;
     rrb_event_counter replays_maybe;
     longint replay_reads;
     bit replays_loose;
+    bit replay_total_open;
     longint resent_frames;
     int rewinds;
     rrb_history seq_history;
@@ -758,6 +759,18 @@ package rrb_ref_pkg;
     longint rate_out_offered;
     longint rate_cycles;
     longint rate_replay_cycles;
+
+    // Egress across rewinds during a replay
+    bit guard_window;
+    longint guard_offered;
+    longint guard_moves;
+    longint guard_steady;
+    longint guard_spared;
+    longint guard_lost;
+    longint guard_rewinds;
+    longint guard_idle[$];
+    longint span_lo[$];
+    longint span_hi[$];
 
     // Activity totals
     longint ingress_beats;
@@ -874,10 +887,15 @@ package rrb_ref_pkg;
       replays_sure.clear();
       replays_maybe.clear();
       replays_loose = 0;
+      replay_total_open = 0;
       replay_active = 0;
       replay_run = 0;
       replay_end_cycle = core_cycle;
       rewind_cycle = -1000;
+      guard_window = 0;
+      guard_idle.delete();
+      span_lo.delete();
+      span_hi.delete();
       replay_history.clear(0);
       pres_valid = 0;
       skip_spacing = 0;
@@ -1301,6 +1319,7 @@ package rrb_ref_pkg;
     // Rewinds and timeouts
 
     function void rewind(longint index, bit from_nak);
+      note_rewind_span(core_cycle, core_cycle);
       if (rw_pending) begin
         rw_prev_valid = 1;
         rw_prev_index = rw_index;
@@ -1376,10 +1395,78 @@ package rrb_ref_pkg;
       t_ref_hi = fire_hi;
       ref_rtt_lo = rtt_lo;
       ref_rtt_hi = rtt_hi;
+      note_rewind_span(fire_lo, fire_hi);
       rewinds++;
       replay_active = 1;
       replay_maybe_over = 0;
       rewind_cycle = fire_lo;
+    endfunction
+
+    //------------------------------------------------------------------
+    // Egress rate across rewinds
+
+    // A rewind may leave the egress idle until its first replayed beat, which is due by the
+    // 13th edge after the port acts. A timeout is known only at its abort or first beat, so
+    // its span starts at the earliest cycle it can have fired.
+    function void note_rewind_span(longint lo, longint hi);
+      if (guard_window && replay_steady()) guard_rewinds++;
+      span_lo.push_back(lo);
+      span_hi.push_back(hi + NAK_REPLAY_LIMIT);
+      while (span_lo.size() > 16) begin
+        void'(span_lo.pop_front());
+        void'(span_hi.pop_front());
+      end
+    endfunction
+
+    // The lines still to send cover a frame still arriving, the egress buffer and the reads
+    // in flight, so the replay never waits for a caught frame
+    function bit replay_steady();
+      int lines;
+      lines = mtu_lines() + 32;
+      return replay_active && link == LINK_UP && !stop_pending && pending_lines(lines) >= lines;
+    endfunction
+
+    function void open_guard();
+      guard_window = 1;
+      guard_offered = 0;
+      guard_moves = 0;
+      guard_steady = 0;
+      guard_spared = 0;
+      guard_lost = 0;
+      guard_rewinds = 0;
+      guard_idle.delete();
+    endfunction
+
+    // Count each ready cycle. An idle one is judged later, once a timeout that explains it
+    // has shown at the pins.
+    function void guard_cycle(bit valid, bit ready);
+      if (guard_window && ready) begin
+        guard_offered++;
+        if (valid) guard_moves++;
+        if (replay_steady()) begin
+          guard_steady++;
+          if (!valid) guard_idle.push_back(core_cycle);
+        end
+      end
+      while (guard_idle.size() > 0 && guard_idle[0] < core_cycle - 3 * NAK_REPLAY_LIMIT)
+        judge_idle(guard_idle.pop_front());
+    endfunction
+
+    function void judge_idle(longint cycle);
+      foreach (span_lo[i]) begin
+        if (cycle >= span_lo[i] && cycle <= span_hi[i]) begin
+          guard_spared++;
+          return;
+        end
+      end
+      guard_lost++;
+      fail(port, $sformatf("egress idle in ready cycle %0d of a replay, %0d cycles after its last rewind",
+                           cycle, (span_lo.size() > 0) ? cycle - span_lo[$] : cycle - rewind_cycle));
+    endfunction
+
+    function void close_guard();
+      while (guard_idle.size() > 0) judge_idle(guard_idle.pop_front());
+      guard_window = 0;
     endfunction
 
     //------------------------------------------------------------------

@@ -431,6 +431,7 @@ module rrb_tb;
             if (egr_valid[p]) model[p].rate_out_moves++;
           end
         end
+        model[p].guard_cycle(egr_valid[p], egr_ready[p]);
         crossing_edge(p);
         model[p].tick();
 
@@ -788,7 +789,10 @@ module rrb_tb;
       NAKS: model[p].naks.loose = 1;
       TIMEOUTS: model[p].timeouts.loose = 1;
       RX_ERRORS: model[p].rx_errors.loose = 1;
-      REPLAYS: model[p].replays_loose = 1;
+      REPLAYS: begin
+        model[p].replays_loose = 1;
+        model[p].replay_total_open = 1;
+      end
       default: ;
     endcase
   endfunction
@@ -1166,12 +1170,25 @@ module rrb_tb;
       model[p].check_window(window, rtt_first, 1);
   endtask
 
+  // Once the port is quiet, its REPLAYS reads add up to the first beats that went out again.
+  // A read cut short by cfg_rst_n may have cleared some of them.
   task automatic check_replay_total(int p);
     bit [31:0] data;
     reg_read(port_reg(p, REPLAYS), data);
-    if (model[p].replay_reads < model[p].resent_frames)
-      fail(p, $sformatf("REPLAYS total %0d, fewer than the %0d replayed frames", model[p].replay_reads,
+    $display("port %0d: REPLAYS total %0d, %0d frames started again at egress", p, model[p].replay_reads,
+             model[p].resent_frames);
+    if (model[p].replay_total_open) begin
+      if (model[p].replay_reads > model[p].resent_frames)
+        fail(p, $sformatf("REPLAYS total %0d, more than the %0d frames started again at egress",
+                          model[p].replay_reads, model[p].resent_frames));
+    end else if (model[p].replay_reads != model[p].resent_frames) begin
+      fail(p, $sformatf("REPLAYS total %0d, expected %0d frames started again at egress", model[p].replay_reads,
                         model[p].resent_frames));
+    end
+  endtask
+
+  task automatic check_replay_totals(int mask);
+    for (int p = 0; p < 4; p++) if (mask[p]) check_replay_total(p);
   endtask
 
   // A port that is up and idle closes its partition gate, so the first receive word after a
@@ -1332,7 +1349,7 @@ module rrb_tb;
     stop_sources();
     drain();
     read_counters(4'hF);
-    for (int p = 0; p < 4; p++) check_replay_total(p);
+    check_replay_totals(4'hF);
     report_nak_figure();
   endtask
 
@@ -1371,11 +1388,85 @@ module rrb_tb;
       for (int p = 0; p < 4; p++) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd2);
     end
     core_wait(600);
+
+    // Use frames of six lines or more, because a rewind to a shorter frame leaves a gap at
+    // its end (see rewind_rate)
+    rewind_rate_phase(4'hF, 3, 6);
     stop_sources();
     drain();
     read_counters(4'hF);
-    for (int p = 0; p < 4; p++) check_replay_total(p);
+    check_replay_totals(4'hF);
     report_nak_figure();
+  endtask
+
+  // Rewind every port again and again while it replays far behind ingress. Each rewind may
+  // leave the egress idle only up to its first replayed beat, and every other ready cycle
+  // must carry a beat.
+  task automatic rewind_rate_phase(int mask, int rounds, int min_lines);
+    int seen[4];
+    bit all_done;
+    longint start;
+    $display("cycle %0d: rewinds during a replay at line rate", core_cycle);
+    stop_sources();
+    drain();
+    for (int p = 0; p < 4; p++) begin
+      if (!mask[p]) continue;
+      far_end[p].ack_delay_ps = 150000;
+      model[p].ready_mode = 1;
+      model[p].ready_phase = 7 * p;
+      model[p].hold_ready_on_nak = 0;
+      source[p].min_lines = min_lines;
+      source[p].max_lines = model[p].mtu_lines();
+      source[p].gap_max = 0;
+      source[p].stop = 0;
+      source[p].enabled = 1;
+    end
+    core_wait(300);
+
+    // Start a replay on every port and wait until it trails ingress by more than a frame
+    for (int p = 0; p < 4; p++) if (mask[p]) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd4);
+    start = core_cycle;
+    do begin
+      core_wait(4);
+      all_done = 1;
+      for (int p = 0; p < 4; p++) if (mask[p] && !model[p].replay_steady()) all_done = 0;
+    end while (!all_done && core_cycle < start + 2000);
+    if (!all_done) fail(-1, "replays did not fall behind ingress");
+    for (int p = 0; p < 4; p++) if (mask[p]) model[p].open_guard();
+
+    // Lose a frame that the replay sends, so that its NAK rewinds the replay once more
+    for (int round = 0; round < rounds; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (!mask[p]) continue;
+        seen[p] = model[p].rewinds;
+        far_end[p].lose_seq.push_back(far_end[p].expected + 12'd2);
+      end
+      start = core_cycle;
+      do begin
+        core_wait(4);
+        all_done = 1;
+        for (int p = 0; p < 4; p++) if (mask[p] && model[p].rewinds == seen[p]) all_done = 0;
+      end while (!all_done && core_cycle < start + 2000);
+      if (!all_done) fail(-1, $sformatf("no rewind during the replay on every port in round %0d", round));
+      $display("cycle %0d: rewind %0d during the replay on every port", core_cycle, round + 1);
+      core_wait(200);
+    end
+    core_wait(3 * NAK_REPLAY_LIMIT);
+
+    // Judge the window
+    for (int p = 0; p < 4; p++) begin
+      if (!mask[p]) continue;
+      model[p].close_guard();
+      $display("port %0d: %0d beats in %0d ready cycles across %0d rewinds of the replay, %0d idle before a first replayed beat, %0d idle otherwise",
+               p, model[p].guard_moves, model[p].guard_offered, model[p].guard_rewinds, model[p].guard_spared,
+               model[p].guard_lost);
+      if (model[p].guard_rewinds < rounds)
+        fail(p, $sformatf("%0d rewinds while the replay trailed ingress, expected %0d", model[p].guard_rewinds,
+                          rounds));
+      if (model[p].guard_steady * 10 < model[p].guard_offered * 9)
+        fail(p, $sformatf("the replay trailed ingress in only %0d of %0d ready cycles", model[p].guard_steady,
+                          model[p].guard_offered));
+    end
   endtask
 
   // Port 0's replay catches frames still arriving at line rate
@@ -1416,7 +1507,7 @@ module rrb_tb;
     stop_sources();
     drain();
     read_counters(4'hF);
-    for (int p = 0; p < 4; p++) check_replay_total(p);
+    check_replay_totals(4'hF);
   endtask
 
   // A short frame ends in one bank pair, the pool goes idle, then a NAK
@@ -1479,7 +1570,7 @@ module rrb_tb;
     stop_sources();
     drain();
     read_counters(4'hF);
-    for (int p = 0; p < 4; p++) check_replay_total(p);
+    check_replay_totals(4'hF);
   endtask
 
   // Register access, refusal and error responses
@@ -1608,6 +1699,7 @@ module rrb_tb;
     stop_sources();
     drain();
     read_counters(4'hF);
+    check_replay_totals(4'hF);
   endtask
 
   // Every unacknowledged frame of the port, and the one waiting at ingress, is at least this long
@@ -1716,6 +1808,128 @@ module rrb_tb;
     end
   endtask
 
+  // NAK a frame partway through at egress, first a live one and then, in the replay that
+  // follows, the next frame, which that replay sends for the first time. Both are aborted and
+  // sent again whole, and REPLAYS counts each of them once.
+  task automatic partway_nak_phase(int mask, int rounds);
+    longint cut[4];
+    bit all_done;
+    longint start;
+    $display("cycle %0d: NAKs partway through a frame", core_cycle);
+    for (int p = 0; p < 4; p++) begin
+      if (!mask[p]) continue;
+      far_end[p].ack_delay_ps = 30000;
+      model[p].ready_mode = 1;
+      model[p].ready_phase = 5 * p;
+      source[p].min_lines = model[p].mtu_lines() - 8;
+      source[p].max_lines = model[p].mtu_lines();
+      source[p].gap_min = 0;
+      source[p].gap_max = 0;
+      source[p].stop = 0;
+      source[p].enabled = 1;
+      cut[p] = model[p].aborts - model[p].empty_aborts;
+    end
+    for (int round = 0; round < rounds; round++) begin
+      core_wait(300);
+      for (int p = 0; p < 4; p++) begin
+        if (!mask[p]) continue;
+        far_end[p].nak_start_delay_ps = 4000 + 4000 * ((round + p) % 4);
+        far_end[p].nak_on_start = 2;
+      end
+      start = core_cycle;
+      do begin
+        core_wait(4);
+        all_done = 1;
+        for (int p = 0; p < 4; p++) if (mask[p] && far_end[p].nak_on_start != 0) all_done = 0;
+      end while (!all_done && core_cycle < start + 3000);
+      if (!all_done) fail(-1, $sformatf("round %0d: NAKs on first beats not all sent", round));
+    end
+    core_wait(300);
+    for (int p = 0; p < 4; p++) begin
+      if (!mask[p]) continue;
+      cut[p] = model[p].aborts - model[p].empty_aborts - cut[p];
+      $display("port %0d: %0d frames cut partway through, %0d frames started again at egress so far", p, cut[p],
+               model[p].resent_frames);
+      if (cut[p] < 2 * rounds) fail(p, $sformatf("%0d frames cut partway through, expected %0d", cut[p], 2 * rounds));
+    end
+  endtask
+
+  // First frame at or after the replay's position that has never started at egress, with the
+  // replay far enough behind it that it cannot start that frame before a NAK sent now acts
+  function automatic longint unsent_frame(int p, int skip);
+    rrb_port_model m;
+    longint position;
+    longint first;
+    int lines;
+    m = model[p];
+    if (!m.replay_active) return -1;
+    position = m.rw_pending ? m.rw_index : m.eg_next;
+    first = -1;
+    lines = 0;
+    for (longint i = position; i < m.next_index && first < 0; i++) begin
+      if (!m.frames.exists(i)) return -1;
+      if (!m.frames[i].first_moved && !m.frames[i].abort_moved) first = i;
+      else lines += m.frames[i].beats.size();
+    end
+    if (first < 0 || lines < 32 || first + skip >= m.next_index) return -1;
+    if (!m.frames[first + skip].complete) return -1;
+    return first;
+  endfunction
+
+  // During a replay, NAK a frame that has never started at egress. With skip 0 it is the
+  // first such frame. With skip N the NAK also acknowledges the N frames before it, which
+  // never start at egress at all. Only frames sent before may count in REPLAYS.
+  task automatic unsent_nak_phase(int mask, int skip);
+    bit [63:0] word;
+    longint first;
+    bit done[4];
+    bit all_done;
+    longint start;
+    $display("cycle %0d: NAKs of frames never sent, %0d skipped", core_cycle, skip);
+    for (int p = 0; p < 4; p++) begin
+      if (!mask[p]) continue;
+      far_end[p].ack_delay_ps = 100000;
+      model[p].ready_mode = 1;
+      source[p].min_lines = 2;
+      source[p].max_lines = 16;
+      source[p].gap_max = 0;
+      source[p].stop = 0;
+      source[p].enabled = 1;
+    end
+    core_wait(300);
+
+    // Start a replay and let frames that it has not yet sent pile up behind it
+    for (int p = 0; p < 4; p++) begin
+      done[p] = !mask[p];
+      if (mask[p]) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd1);
+    end
+    start = core_cycle;
+    do begin
+      core_wait(1);
+      for (int p = 0; p < 4; p++) begin
+        if (done[p]) continue;
+        first = unsent_frame(p, skip);
+        if (first < 0) continue;
+        word = far_end[p].junk_bits();
+        word[63:60] = RX_NAK;
+        word[11:0] = model[p].seq_of(first + skip);
+        far_end[p].send_now(word);
+        far_end[p].expected = word[11:0];
+        far_end[p].nak_sent = 0;
+        $display("cycle %0d: port %0d NAK of frame %0d, %0d frames from %0d never sent", core_cycle, p,
+                 word[11:0], skip, model[p].seq_of(first));
+        done[p] = 1;
+      end
+      all_done = done[0] && done[1] && done[2] && done[3];
+    end while (!all_done && core_cycle < start + 3000);
+    if (!all_done) fail(-1, "no replay left frames never sent far enough behind it");
+    core_wait(400);
+
+    // Then a replay of frames that were sent before
+    for (int p = 0; p < 4; p++) if (mask[p]) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd2);
+    core_wait(600);
+  endtask
+
   // Two ports replay long runs of lines at once
   task automatic test_two_port_replay();
     for (int p = 0; p < 4; p++) begin
@@ -1734,11 +1948,24 @@ module rrb_tb;
     stop_sources();
     drain();
     read_counters(4'hF);
-    for (int p = 0; p < 4; p++) check_replay_total(p);
+    check_replay_totals(4'hF);
 
     // Forwarded first beats at the ingress rate limit
     head_lead_phase(4'hF, 2);
     read_counters(4'hF);
+    check_replay_totals(4'hF);
+
+    // NAKs of frames partway through at egress, and of the first frame never sent
+    partway_nak_phase(4'hF, 2);
+    unsent_nak_phase(4'hF, 0);
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+    check_replay_totals(4'hF);
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 150000;
+      model[p].ready_mode = 0;
+    end
 
     // Port 3 again with a region of two frames, so a freed line is reused at once
     reg_write(port_reg(3, CTRL), 0);
@@ -1779,6 +2006,7 @@ module rrb_tb;
     stop_sources();
     drain();
     read_counters(4'h8);
+    check_replay_totals(4'hF);
   endtask
 
   // Core reset alone in mid-traffic, with an access across it
@@ -1847,6 +2075,7 @@ module rrb_tb;
     stop_sources();
     drain();
     read_counters(4'hF);
+    check_replay_totals(4'hF);
   endtask
 
   // Cfg reset alone in mid-traffic
@@ -1885,7 +2114,7 @@ module rrb_tb;
     stop_sources();
     drain();
     read_counters(4'hF);
-    for (int p = 0; p < 4; p++) check_replay_total(p);
+    check_replay_totals(4'hF);
   endtask
 
   // Each receive reset alone in mid-traffic
@@ -1940,7 +2169,7 @@ module rrb_tb;
     stop_sources();
     drain();
     read_counters(4'hF);
-    for (int p = 0; p < 4; p++) check_replay_total(p);
+    check_replay_totals(4'hF);
   endtask
 
   bit stale_echo_sent[4];
@@ -2026,6 +2255,7 @@ module rrb_tb;
     stop_sources();
     drain();
     read_counters(4'hF);
+    check_replay_totals(4'hF);
     idle_gate_phase(4'hF);
   endtask
 
@@ -2103,6 +2333,7 @@ module rrb_tb;
     stop_sources();
     drain(30000);
     read_counters(4'h3);
+    check_replay_totals(4'h3);
   endtask
 
   task automatic frame_lines(int mask, int min_lines, int max_lines);
@@ -2294,7 +2525,7 @@ module rrb_tb;
     stop_sources();
     drain();
     read_counters(4'hF);
-    for (int p = 0; p < 4; p++) check_replay_total(p);
+    check_replay_totals(4'hF);
   endtask
 
   // Frames of one to eight lines, each followed by a one-line frame, at line rate
@@ -2334,6 +2565,43 @@ module rrb_tb;
       core_wait(200);
     end
     mix_finish();
+  endtask
+
+  // Rewinds during a replay with frames of any length
+  task automatic test_rewind_rate();
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].echo_delay_ps = 400000;
+      model[p].ready_mode = 1;
+    end
+    bring_up(4'hF, 512, 512, 1024, 512);
+    rewind_rate_phase(4'hF, 3, 1);
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+    check_replay_totals(4'hF);
+  endtask
+
+  // NAKs that acknowledge frames never sent at egress, then replays of frames sent before
+  task automatic test_unsent_nak();
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 100000;
+      far_end[p].echo_delay_ps = 150000;
+      model[p].ready_mode = 1;
+      model[p].ready_phase = 7 * p;
+    end
+    bring_up(4'hF, 512, 1024, 1024, 512);
+    start_sources(4'hF, 2, 16, 0);
+    for (int round = 0; round < 2; round++) begin
+      unsent_nak_phase(4'hF, 2);
+      for (int p = 0; p < 4; p++) begin
+        bit [31:0] data;
+        reg_read(port_reg(p, REPLAYS), data);
+      end
+    end
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+    check_replay_totals(4'hF);
   endtask
 
   // One-line frames alone during a replay, which the descriptor reads hold below line rate
@@ -2419,6 +2687,8 @@ module rrb_tb;
       "lossy_link": test_lossy_link();
       "frame_mix": test_frame_mix();
       "one_line_replay": test_one_line_replay();
+      "unsent_nak": test_unsent_nak();
+      "rewind_rate": test_rewind_rate();
       default: fail(-1, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
