@@ -15,8 +15,9 @@ Runs
 
 Each run is a line of ``plusargs`` in the design description or in an
 ``[[extra_bench]]`` list of a sign-off configuration. The twelve runs of
-the design description (the design runs) simulate about 100 us together
-and take under 3 s of wall time.
+the design description (the design runs) simulate about 106 us together
+and take about 3 s of wall time (3.16 s in the run of ``b43bdba`` under
+Results).
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,10 @@ and take under 3 s of wall time.
        ``line_rate_permille`` and ``nak_replay_cycles``
    * - ``nak_storm``
      - All four ports rewind at once to frames that start in one bank
-       while writes are held there, then a second NAK during the replay
+       while writes are held there, then a second NAK during the replay.
+       Last, three rewinds of every port while its replay trails ingress,
+       with frames of 6 to 16 lines and the egress held to line rate (see
+       Rewinds during a replay)
    * - ``catch_up``
      - A replay catches a frame still arriving while three ports replay
        at full rate, with no underrun inside any frame
@@ -43,9 +47,11 @@ and take under 3 s of wall time.
      - Two ports replay sequentially at once. Then, on all four ports, a
        NAK of the frame after the newest one ends a replay while a frame
        still arrives, and the short frames forwarded live after it meet the
-       ingress rate limit (see The head_lead survivor). Last, an ACK that
-       covers frames a timeout replay has not yet read, with frames of MTU
-       size unacknowledged when the ACKs are held
+       ingress rate limit (see The head_lead survivor). Then NAKs partway
+       through a frame and a NAK of the first frame that a replay has not
+       yet sent, each checked in ``REPLAYS`` (see Replay counts). Last, an
+       ACK that covers frames a timeout replay has not yet read, with
+       frames of MTU size unacknowledged when the ACKs are held
    * - ``reset_core``, ``reset_cfg``, ``reset_rx``
      - Each domain's reset alone in mid-traffic, with an access or beat in
        the first cycle after it ends, and a core reset during an access
@@ -72,6 +78,13 @@ and take under 3 s of wall time.
    * - ``one_line_replay``
      - One-line frames during a replay, held to line rate. A listed miss
        in no run list (see Line rate with short frames)
+   * - ``unsent_nak``
+     - NAKs during a replay that acknowledge frames never sent at egress,
+       then replays of frames sent before. A listed miss in no run list
+       (see NAKs of frames never sent)
+   * - ``rewind_rate``
+     - The rewinds of the last phase of ``nak_storm`` with frames of 1 to
+       16 lines. A listed miss in no run list (see Rewinds to short frames)
 
 The design file holds twelve runs, the most that the ``signoff`` command
 allows. Further runs and seeds go into the ``[[extra_bench]]`` lists of
@@ -130,6 +143,18 @@ lock,design,bench,coverage,mutants -j 3`` catches 28 of 30 (27) and 18 of 20
 the table below: ``walk_flight_n`` (97) in the partition, and 14, 18, 102
 and 110 at the top.
 
+The checks of Replays and rewinds came with the testbench of commit
+``b43bdba``, on the same RTL. On that commit ``signoff run
+signoff/rrb_port.toml --only design,bench,coverage,mutants -j 2 --out
+build/so_port_tb`` passes all four checks. It catches 30 of 30 mutants (29
+by the design runs) and 19 of 20 in control logic (18), with 99.1% of lines
+(955 of 964, 99.0% by the design runs) and 98.4% of branches (432 of 439,
+98.2%). The draw and the survivor ``walk_flight_n`` (97) are those of P30.
+The twelve design runs simulate 106 us together, against 101 us before.
+The ``rrb_port`` column of the table below comes from this run. The
+``bitonto_rrb`` column comes from the testbench of ``3e38017``, because the
+top's check was not run again.
+
 .. list-table::
    :header-rows: 1
 
@@ -151,7 +176,7 @@ and 110 at the top.
      - 12
    * - Line coverage
      - 90%
-     - 99.1%, 953 of 962 (99.0%)
+     - 99.1%, 955 of 964 (99.0%)
      - 98.6%, 1,298 of 1,317 (98.5%)
    * - Branch coverage
      - 90%
@@ -853,6 +878,131 @@ of Interface covers one round trip and two frames of MTU size but not the
 lag of a replay, and it was the window that held ingress back. For this
 reason ``frame_mix`` drains the ports before each replay window.
 
+Replays and rewinds
+-------------------
+
+Replay counts
+~~~~~~~~~~~~~
+
+The reference model counts a frame each time a replay starts it again at
+egress after its first beat has moved before, as a whole first beat or as
+an aborted one. Each read of ``REPLAYS`` is checked against these events as
+they fall around the read. At the end of every run, once the ports are
+quiet, the testbench reads ``REPLAYS`` of each port once more, and the sum
+of all reads since the last core reset must equal the model's count
+exactly. A read cancelled by ``cfg_rst_n`` may have cleared the counter,
+and after one the sum may only fall short.
+
+``two_port_replay`` adds two directed kinds of NAK on all four ports, with
+frames of 24 to 32 lines. First the far end NAKs a live frame 4 to 16 ns
+after its first beat has left, so the NAK arrives partway through the
+frame, and then the next frame in the same way while the replay that
+follows sends it for the first time. Each port must cut at least four
+frames partway through. Then, during a replay that trails the frames
+never sent by 32 lines or more, the far end NAKs the first of them. That
+frame and the later ones are new at the pins, so they must not count.
+The run passes with seeds 1 to 40.
+
+Rewinds during a replay
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A rewind during a replay aborts the open frame and restarts the replay. The
+egress may then be idle until the first replayed beat, which Interface
+(Timing at the pins) allows until the 13th edge after the NAK leaves the
+receive crossing (C3). Outside that span the port must carry a beat in
+each cycle in which ``egr_ready`` is high, because the MAC takes at most
+the line rate.
+The testbench judges this rule only while the replay has at least
+``mtu_lines`` + 32 lines left to send. The margin covers the egress buffer
+of 16 lines and the reads in flight, so the replay never waits for a
+frame still arriving. For a timeout the allowed span starts at the
+earliest cycle in which it can have fired.
+
+The last phase of ``nak_storm`` drains the ports and then offers frames of
+6 to 16 lines at line rate, with the MAC ready in 25 of every 36 evenly
+spaced cycles and each frame acknowledged 150 ns after it ends. A lost
+frame starts a replay on every port. Counting starts once every replay
+trails ingress by the margin above. Three times the far end then loses a
+frame that the replay sends, so that its NAK rewinds the replay again. In
+seed 2 every port saw three such rewinds. Port 0 moved 892 beats in 913
+ready cycles, with 21 idle cycles before first replayed beats and none
+otherwise, and the other ports moved 890 to 897 beats with no idle cycle
+otherwise. The run passes with seeds 1 to 40.
+
+NAKs of frames never sent
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``unsent_nak`` fails as a listed miss and is in no run list. During a
+replay it NAKs, on all four ports, the frame two after the first one that
+has never started at egress, so that the NAK acknowledges two frames that
+are never sent. A replay of frames sent before follows, and the whole is
+done twice. In seed 1 the far end of port 0 sent the NAK of frame 1144 at
+cycle 2,050, with frames 1142 and 1143 never sent, and the next read of
+``REPLAYS`` returned 76 where the model expected 13 (``REPLAYS read 76,
+expected 13 to 13`` at cycle 3,075). At the end the reads of port 0 add up to 194 against
+23 frames started again at egress, and the other ports fail in the same
+way. Seeds 1 to 10 all fail, and with no other kind of error.
+
+The cause is ``fresh_seq`` in ``rrb_port_egress.sv``, the sequence number
+of the next frame not yet started at the pins. It advances only when a
+first beat with that number moves. Frames 1142 and 1143 never move, so
+``fresh_seq`` stays at 1142 (seen in a trace of a temporary copy of the
+testbench), and every replayed first beat from frame 1144 on is counted.
+Only a link start loads ``fresh_seq`` again, which is why the phase of
+``two_port_replay`` that NAKs the frame after the newest one restarts each
+link after its NAK. A NAK of the first frame never sent, as in
+``two_port_replay``, leaves ``fresh_seq`` right and passes.
+
+Rewinds to short frames
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rewind_rate`` fails as a listed miss and is in no run list. It runs the
+last phase of ``nak_storm`` with frames of 1 to 16 lines. In seed 1 the NAK
+of port 2 named frame 1777, of two lines, and left the crossing at cycle
+2,639. The first replayed beat came in time, but frame 1778 started only at
+cycle 2,658, and the ready cycles 2,655 and 2,656 carried no beat
+(``egress idle in ready cycle 2655 of a replay, 16 cycles after its last
+rewind``). Over the window port 2 moved 893 beats in 914 ready cycles, with
+17 idle cycles before first replayed beats and 4 idle otherwise. Nine of
+seeds 1 to 10 fail. With the shortest frame of the phase set to 1, 2, 3, 4
+and 5 lines in a temporary build of ``nak_storm``, 19, 18, 17, 8 and 5 of
+seeds 1 to 20 failed, and none from 6 lines on.
+
+The replay empties its queue of descriptors fetched ahead at every rewind.
+The NAK's own descriptor read gives the named frame, whose reads start at
+once. The fetch of the next frame's descriptor is requested only after the
+cycle that loads the rewind, and its data returns two cycles after the
+fetch is accepted. A trace of ``rrb_port_replay`` in a temporary copy of
+the testbench (``nak_storm`` seed 1 with frames from one line, port 2)
+shows the rewind at cycle 6,319, the five reads of the named frame in
+cycles 6,320 to 6,324, the next descriptor fetched at cycle 6,322 and
+returned at 6,324, and the next frame's first read at 6,329. That read
+missed its bank slot and waited four cycles. After a rewind the egress
+buffer is empty and the gap reaches the pins, here in ready cycle 6,335.
+In the sweeps a named frame of six lines or more covered the fetch, which
+is why the phase of ``nak_storm`` uses frames of at least six lines. By
+the RTL the same fetch follows a rewind from live mode and a timeout,
+which the rule does not judge.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was seen to fail on a bad input in a copy outside the
+repository. With ``& ~fresh`` removed from ``replay_sent`` in a copy of the
+RTL, ``two_port_replay`` seed 6 fails with ``REPLAYS read 57, expected 21 to
+21`` and ``REPLAYS total 57, expected 21 frames started again at egress``
+on port 0. With the allowed span after a rewind cut from 13 to 9 cycles in
+a copy of the reference model, ``nak_storm`` seed 2 fails with ``egress
+idle in ready cycle 5847 of a replay, 10 cycles after its last rewind`` on
+port 0. The two listed misses above fail on the RTL as it stands.
+
+Seeds 1 to 20 of the thirteen runs of the run lists, with the testbench of
+``b43bdba``, fail only ``workload`` seeds 12, 13 and 17 (998 and 999
+permille, like the ``workload`` seeds under Seeds outside the run list) and ``csr_access`` seeds 6,
+16 and 18 (``frame 2538 at egress, expected 2542`` on port 2 of seed 6,
+``NAKS read 6, expected 7 to 7`` on port 1 of seed 16). All six fail with
+the same lines on the testbench before the new checks. They were not traced.
+
 Other known weaknesses
 ----------------------
 
@@ -887,18 +1037,26 @@ Other known weaknesses
   frames).
 * No run holds ingress to line rate across rewinds that start during a
   replay. The window then limits ingress (Replays that start during a
-  replay).
+  replay). Only the egress is held to line rate across them (Rewinds
+  during a replay).
+* The egress rule of Rewinds during a replay is judged only for rewinds
+  while a replay trails ingress, not for the first rewind from live mode.
+  No phase fires a timeout during such a replay. With the settings of the
+  phase a timeout of two round trips outlasts the backlog that the window
+  allows.
 * Only ``frame_mix`` seed 13 was run for the short-frame mixes, in the
   extra bench, so no release counts it.
-* A NAK that acknowledges frames which never started at egress (a NAK of
-  the frame after the newest one while a replay has not yet sent them)
-  leaves the port's count of started frames behind. The port then counts
-  every new frame of a later replay in ``REPLAYS``, which Interface
-  (Registers) excludes. A temporary variant of the ``two_port_replay``
-  phase without the link restart read ``REPLAYS`` one to three above the
-  reference model (136 for 134 on port 0). A link restart
-  clears it, and the phase restarts each link after its NAK. No run in a
-  run list shows the fault.
+* A NAK that acknowledges frames which never started at egress leaves the
+  port's count of started frames behind, and the port then counts every
+  new frame of a later replay in ``REPLAYS``, which Interface (Registers)
+  excludes. ``unsent_nak`` fails as a listed miss (NAKs of frames never
+  sent). A link restart clears the fault, and the phase of
+  ``two_port_replay`` that NAKs the frame after the newest one restarts
+  each link after its NAK for this reason.
+* After a rewind to a frame of five lines or fewer, the next frame's first
+  read can miss its bank slot, and the egress idles in up to a few ready
+  cycles. ``rewind_rate`` fails as a listed miss (Rewinds to short
+  frames).
 * The descriptor table of the Specification (Pool and descriptors) gives
   the first line in bits 10:0, the line count in 19:11 and the byte count
   in 24:20. The ingress writes a 12-bit start line with its lap bit in

@@ -166,14 +166,16 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   (Specification, Descriptor accesses). The run `one_line_replay` is a
   listed miss at 726 permille. Frames of two lines or more, every frame
   of 64 bytes or more, reach line rate in `frame_mix`.
-- After a NAK that acknowledges frames that never started at egress, a
-  later replay appears to count every new frame in `REPLAYS`, which the
-  register's definition excludes (1 to 3 above the reference model in a
-  testbench variant). No run in a run list shows it, and the RTL has not
-  been changed. The verification document lists it with the seed-sweep
-  failures and the surviving mutants.
-- Line rate across rewinds that start during a replay is not checked by
-  any run.
+- After a NAK that acknowledges frames that never started at egress, the
+  port counts every frame that a replay sends for the first time in
+  `REPLAYS`, which the register's definition excludes, until the next link
+  start. The run `unsent_nak` is a listed miss (76 read where 13 were
+  expected on port 0 of seed 1), and the RTL has not been changed.
+- After a rewind to a frame of five lines or fewer, the replay can miss the
+  bank slot of the next frame's first read, and the egress then idles in a
+  few ready cycles. The run `rewind_rate` is a listed miss. `nak_storm`
+  holds the egress to line rate across rewinds during a replay with frames
+  of six lines or more, and no run holds ingress to line rate across them.
 - The partition's ECO stage takes a second session when the router
   finds a pin without an access point (P26), and the first route step of
   each of its two passes still visits the whole die (about 14 minutes).
