@@ -151,9 +151,12 @@ by the design runs) and 19 of 20 in control logic (18), with 99.1% of lines
 (955 of 964, 99.0% by the design runs) and 98.4% of branches (432 of 439,
 98.2%). The draw and the survivor ``walk_flight_n`` (97) are those of P30.
 The twelve design runs simulate 106 us together, against 101 us before.
-The ``rrb_port`` column of the table below comes from this run. The
-``bitonto_rrb`` column comes from the testbench of ``3e38017``, because the
-top's check was not run again.
+The ``rrb_port`` column of the table below comes from this run. At the
+top, ``signoff run signoff/bitonto_rrb.toml --only
+lock,design,bench,coverage,mutants -j 2`` on commit ``882902b``, which holds
+this testbench, passes all five checks with the figures of the
+``bitonto_rrb`` column. They equal those of the testbench of ``3e38017``,
+with the same draw and the same survivors.
 
 .. list-table::
    :header-rows: 1
