@@ -9,8 +9,8 @@ generated files: ``flow/image.tcl`` draws each level at the end of
 placement, and ``make runs-pictures`` reduces them with ImageMagick. The
 placement pictures of ``rrb_port`` and ``bitonto_rrb`` come from runs P13
 and T11, and ``make final-pictures`` draws the routed levels, here of runs P30 and
-T4 (the partition's with that target's two commands for ``rrb_port`` alone, as the
-top has no final database since T4).
+T27, each with that target's two commands for its level alone (T27's on its
+own build folder, since the main build has no final top).
 The overflow maps of runs T12 and T14 are drawn by
 ``scripts/overflow_map.tcl`` from a global route database and its
 congestion report (``LEVEL=bitonto_rrb BUILD_DIR=build/bitonto_rrb openroad
@@ -749,3 +749,58 @@ routing exist.
      - not run
      - 141,536 (die)
      - `t22_top_macro_clock <t22_top_macro_clock.rst>`_
+   * - T25
+     - bitonto_rrb
+     - detailed route of T24's global route, stopped in its second pass
+     - as T24
+     - as T24
+     - as T24
+     - 5,340 / 67
+     - 2, 1 marker
+     - 215,094 after the first pass
+     - 141,536 (die)
+     - `t25_top_detailed_route <t25_top_detailed_route.rst>`_
+   * - T26
+     - bitonto_rrb
+     - ``make final-bitonto_rrb`` on ba44bb8 to global route; detailed route stopped before its first pass
+     - -55.6 (placement parasitics, after the tree repair); -523.0 (global route)
+     - -79,947 (global route)
+     - -3.3 (global route)
+     - 5,329 / 66
+     - 8 markers
+     - not run
+     - 141,536 (die)
+     - `t25_top_detailed_route <t25_top_detailed_route.rst>`_
+   * - T27
+     - bitonto_rrb
+     - one detailed route pass on T26's global route, final database, flat timing, clock arrivals, idle power, part of the sign-off
+     - -623.7 (flat, func, SS)
+     - -216,527 (flat)
+     - -90.1 (flat, shift, FF); -54.8 (flat, func, FF)
+     - 5,329 / 66
+     - 8 markers
+     - 219,379 (63,354 markers)
+     - 141,536 (die)
+     - `t25_top_detailed_route <t25_top_detailed_route.rst>`_
+   * - X1
+     - bitonto_rrb
+     - T26's global route at a layer adjustment of 0.15, ended by its 2-hour limit
+     -
+     -
+     -
+     -
+     - remained after 20 passes
+     - not run
+     - 141,536 (die)
+     - `t25_top_detailed_route <t25_top_detailed_route.rst>`_
+   * - X2
+     - bitonto_rrb
+     - T26's global route at a layer adjustment of 0.15 with 3 congestion passes
+     -
+     -
+     -
+     -
+     - 2,911, 2,635 markers
+     - not run
+     - 141,536 (die)
+     - `t25_top_detailed_route <t25_top_detailed_route.rst>`_

@@ -11,35 +11,35 @@ placed four times, and the top `bitonto_rrb` with the pool of eight
 256x256 SRAM banks, the crossbars, the clock root and the AXI4-Lite
 register interface.
 
-![bitonto_rrb routed, run T4](runs/bitonto_rrb_final.png)
+![bitonto_rrb routed, run T27](runs/bitonto_rrb_final.png)
 
-The routed top above is run T4, the only top that has been routed in
-detail. The design is **not signed off**, and no release has been made:
-release 1.0 needs a commit on which `make signoff` from a clean checkout
-gives the figures below. The partition `rrb_port` on the current RTL is
-run P30, which passes its whole `signoff` run (SIGNOFF PASS, 28 checks) with setup +0.2 ps at SS, hold +5.2 ps at FF, die 12,543 um2 and IR drop 0.22%.
-Run P31 rebuilt it from an empty build folder with the same checksums,
-and its whole `signoff` run on commit `f6e8278` passes too (SIGNOFF PASS,
-29 checks, with `--record` giving the same figures as P30's row). Runs P27 to P29 found the causes of P26's
-failures: the outline now counts the netlist without the buffers of logic
-mapping (12,543 um2 against the goal of 12,700), the late `ing_valid`
-meets its two one-cycle paths at their last gates (commit `6f7b1a1`, RTL
-function unchanged), the descriptor macros hang on register leaves (core_clk
-skew 60.9 ps in the clock report), and the ECO stage keeps clock buffers off
-the row ends beside the macros (static drop 0.22%, was 0.435%). The top
-reached global route without overflow and was repaired there once
-(run T19, setup -429.7 ps); run T21 rebuilt its read return hops, which
-took the return class from -557.0 to -331.3 ps before repair. Run T22
-built the top on P30's views, and run T23 moves each bank macro's clock
-tap up its branch to the tree target, which takes the top's hold buffers
-after the tree from 24,092 to 5,904, and routes the hops as signal nets
-again (11 of global route overflow, was 43,925). Its route stage's setup repair on global-route parasitics reaches -262.5
-ps by its own estimate (from -551.0 ps), and the stage reached its time-out
-of 5 hours, 2 hours 26 minutes into the hold repair that follows. Commit `1f1aa7e` sets the top's tree target to
-the partitions' measured 240 ps behind the gates, which on T23's placement
-takes core_clk skew across both levels from 146.6 to 117.2 ps at SS and
-global route overflow from 11 to 2 (run T24, up to global route). The top has not been routed in detail since run T4, so
-its layout, deck and timing checks stay open.
+The routed top above is run T27, one detailed route pass over the top of
+commit `ba44bb8`, which is not a finished route. The design is **not
+signed off**, and no release has been made: release 1.0 needs a commit on
+which `make signoff` from a clean checkout gives the figures below. The
+partition `rrb_port` on the current RTL is run P30, which passes its whole
+`signoff` run (SIGNOFF PASS, 28 checks) with setup +0.2 ps at SS, hold +5.2
+ps at FF, die 12,543 um2 and IR drop 0.22%. Run P31 rebuilt it from an
+empty build folder with the same checksums, and its whole `signoff` run on
+commit `f6e8278` passes too (SIGNOFF PASS, 29 checks, with `--record`
+giving the same figures as P30's row).
+
+The top is open. Run T23 moved each bank macro's clock tap up its branch
+to the tree target, which took the top's hold buffers after the tree from
+24,092 to 5,904, and commit `1f1aa7e` set the tree target to the
+partitions' measured 240 ps (run T24). Commit `ba44bb8` then took the
+repair out of the top's route stage, whose repair on global-route
+parasitics had run into the stage's 5-hour time-out (T23), so the top now
+routes in detail straight from its global route. `make final-bitonto_rrb`
+on that commit (run T26) reached global route with 8 overflow markers and
+setup -523.0 ps at SS before repair. The detailed router does not converge
+on it: one pass (run T27) left 219,379 violations, 86% of its markers in the
+crossbar band between the partitions and the bank pairs, where the global
+route at a layer adjustment of 0.05 counts tracks that the detailed router
+cannot reach. The band needs fewer wires or more room before the top can
+be routed, and the top has no ECO stage yet. The figures of T27 below come
+from its one-pass route and are estimates.
+
 The figures below come from the runs they name, and the commits of those
 runs are given under Targets and results.
 
@@ -60,13 +60,13 @@ and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
 with the flow of commit `676a542`, and were repeated with `--record` on
 commit `1b2abed`. The testbench, coverage and mutant figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL of
-commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. Run T22 built the top from synthesis on commit `d466aae` with P30's routed views, and run T23 on commit `2bba3f5` with the same synthesis netlist and views. Run P31 built the partition from an empty build folder on commit `d466aae`, and its netlist and databases have the same checksums as P30's. Run T24 ran the tree stage and global route of commit `1f1aa7e` on T23's scan-stitched database. The partition's testbench figures come from P30's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on the RTL of commit `4618da2` with the testbench of commit `3e38017`. Figures marked global route are the flow's own timing
+commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. Run T22 built the top from synthesis on commit `d466aae` with P30's routed views, and run T23 on commit `2bba3f5` with the same synthesis netlist and views. Run P31 built the partition from an empty build folder on commit `d466aae`, and its netlist and databases have the same checksums as P30's. Run T24 ran the tree stage and global route of commit `1f1aa7e` on T23's scan-stitched database. Run T25 ran the detailed route of `flow/route.tcl` on T24's global route. Run T26 is `make final-bitonto_rrb` on commit `ba44bb8`, up to its global route, and run T27 one detailed route pass of that commit's route stage on T26's global route (the only change, `droute_end_iter` 0, is not committed), followed by the final stage and the checks named in its record, on commit `882902b`. Runs X1 and X2 ran that route stage's global route on T26's tree database in working copies of commit `882902b` with the layer adjustment at 0.15, and X2 with 3 congestion passes. The partition's testbench figures come from P30's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on commit `882902b`, whose RTL is that of commit `4618da2`. Figures marked global route are the flow's own timing
 on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, rrb_port | 888.889 ps | sign-off setup +0.2 ps at SS (`u_replay/fetch_request_reg`), hold +5.2 ps at FF | P30 |
-| Core clock, bitonto_rrb | 888.889 ps | setup -429.7 ps at SS after repair at global route; last flat timing setup -413.3 ps, hold -115.7 ps at SS | T19; T4 |
+| Core clock, bitonto_rrb | 888.889 ps | flat timing on a one-pass detailed route, no repair after the tree: setup -623.7 ps and hold -22.5 ps at SS in `func`, hold -54.8 ps at FF; -523.0 ps at SS before repair at global route; -429.7 ps after the one repair at global route (T19) | T27; T26; T19 |
 | Line rate, four ports writing and replaying | 1000 permille or more | 1000 in `workload` and in every window of `frame_mix`; 726 with one-line frames alone during a replay (`one_line_replay`, a listed miss) | bench |
 | NAK to first replayed beat | 13 cycles or less | 12 | bench `workload`, `nak_storm` |
 | Cells, rrb_port | 48,000 planned, 72,000 allowed | 35,723 after synthesis | P30 |
@@ -81,15 +81,15 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | 30 of 30 (29 by the design's own runs), 19 of 20 (18) | P30 |
 | core_clk insertion and skew, rrb_port | 595 ps, 100 ps | 147.3 to 208.1 ps from the pin, skew 60.9 ps at SS and 38.4 ps at FF, on the final database | P30 |
 | rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 83.2 to 90.5 ps, skew 7.3 ps at SS on the final database | P30 |
-| core_clk insertion and skew, both levels flat | 595 ps, 100 ps | 441.1 to 558.4 ps at SS, skew 117.2 ps (fails), and 84.1 ps at FF, every bank macro clock pin inside; 146.6 ps at SS with the earlier tree target of T23. Tree database with placement parasitics and P30's final views, `make clock-arrivals` | T24, T23 |
-| Regional gate outputs within 40 ps | 40 ps | 247.4 to 265.7 ps at SS, 18.3 ps apart; 5.8 ps apart at FF; enable slack at least +163.3 ps | T24 |
-| cfg_clk and receive clock insertion | 710 ps, 350 ps | 514.3 ps; 228.0 ps at most, at SS | T24 |
-| Hold buffers after the tree, func / shift | | 1,698 / 321 (rrb_port), 34 more at global route and 72 and 148 in the ECO's two passes; 5,340 / 67 (bitonto_rrb), 5,904 / 67 with the earlier tree target, 24,092 / 67 before the bank macro clock fix | P30, T24, T23, T22 |
-| Global route overflow | 0 | 0 (rrb_port); 2 (bitonto_rrb, 1 marker on M4 and M6 at one spot), 11 in T23 with the earlier tree target, 0 in T19 before the read return hops were rebuilt | P30, T24, T23, T19 |
-| Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 31.2 minutes, in the second); last top route 66,495 | P30; T4 |
+| core_clk insertion and skew, both levels flat | 595 ps, 100 ps | 497.4 to 703.3 ps at SS, skew 205.9 ps, on T27's one-pass route and final netlists (both fail); 441.1 to 558.4 ps at SS, skew 117.2 ps (fails), and 84.1 ps at FF, every bank macro clock pin inside; 146.6 ps at SS with the earlier tree target of T23. Tree database with placement parasitics and P30's final views, `make clock-arrivals` | T24, T23 |
+| Regional gate outputs within 40 ps | 40 ps | 303.6 to 327.0 ps at SS, 23.4 ps apart, enable setup slack at least +36.0 ps, on T27's final netlist; 18.3 ps apart on T24's tree database | T27, T24 |
+| cfg_clk and receive clock insertion | 710 ps, 350 ps | 565.8 ps; 222.2 ps at most, at SS | T27 |
+| Hold buffers after the tree, func / shift | | 1,698 / 321 (rrb_port), 34 more at global route and 72 and 148 in the ECO's two passes; 5,329 / 66 (bitonto_rrb), 5,904 / 67 with the earlier tree target, 24,092 / 67 before the bank macro clock fix | P30, T26, T23, T22 |
+| Global route overflow | 0 | 0 (rrb_port); 8 markers (bitonto_rrb) at a layer adjustment of 0.05, 2 in T24 at 4 threads; 2,911 at the partition's 0.15 after 3 passes | P30, T26, T24, X2 |
+| Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 31.2 minutes, in the second); 219,379 at the top after one pass, 86% of the markers in the crossbar band | P30; T27 |
 | Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; rrb_port 0.22% in sign-off | IR1, T4, P30 |
-| Idle to full-load standard-cell power | 18% | 12.6% on the final netlists with their parasitics (idle 19.6 mW, full load 155.9 mW); not measured on the current RTL | T4 |
-| Flat timing across both levels | met at SS and FF | `func`: setup -413.3 ps and hold -115.7 ps at SS; `shift`: hold -486.7 ps at SS with the partitions' shift cut restated | T4 |
+| Idle to full-load standard-cell power | 18% | 16.1% on the final netlists with their parasitics (idle 26.3 mW, full load 163.1 mW of cells), on T27's one-pass route | T27 |
+| Flat timing across both levels | met at SS and FF | `func`: setup -623.7 ps and hold -22.5 ps at SS, setup -324.9 ps and hold -54.8 ps at FF; `shift`: hold -67.8 ps at SS and -90.1 ps at FF, on T27's one-pass route | T27 |
 
 ## Status
 
@@ -117,12 +117,16 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   flavour swaps and a clock delay buffer in its second pass. Any change
   ahead of the ECO can reopen it. Its hold buffers after the tree rose
   from 1,417 (P26) to 1,698 with the smaller outline.
-- The top has not been routed in detail since T4. Its global route had
-  no overflow with 20 congestion passes (T17, T19) and leaves 11 in 9
-  markers on M4 at one spot in T23. The write broadcasts in the band
-  between the partitions and the banks take global route guides 3.5 to 4
-  times their span, which makes the broadcast's long wires 244 to 464 ps
-  each at SS (T23).
+- The top cannot yet be routed in detail. Its global route at a layer
+  adjustment of 0.05 leaves 8 overflow markers (T26), but one detailed
+  route pass leaves 219,379 violations, 86% of the markers in the crossbar
+  band between the partitions and the bank pairs at y = 120 to 180 um, and
+  the router's later passes reduce them by about a fifth an hour at 33 GB
+  (T25, T27). At the partition's adjustment of 0.15 the global route overflows by
+  2,911 (X2), mostly horizontal on M6 and M4 between y = 150 and 240 um,
+  where the read return hops dominate the congested nets. The band needs fewer wires or more room.
+  The write broadcasts in the band take global route guides 3.5 to 4 times
+  their span, which makes their long wires 244 to 464 ps each at SS (T23).
 - The top's setup after its first repair on global-route parasitics (T19,
   at SS) is -429.7 ps, worst on the read return from the bank output
   registers to the far column registers (905 endpoints), an AND-OR chain
@@ -131,8 +135,8 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   end (-196.5 ps), the write broadcast (-173.0 ps), `scan_out[4]` in
   `func` (-171.1 ps), `egr_ready` (-151.3 ps) and the bank entries into
   the macros (-112.8 ps) follow. The NAK budget of 13 cycles leaves no
-  spare cycle for a return stage. The route stage repairs hold at SS
-  only, so hold at FF is not repaired at either level before the ECO.
+  spare cycle for a return stage. The top is not repaired after its
+  tree at all now, and the partition repairs hold at FF only in its ECO.
 - The tree stage adds 5,904 functional and 67 shift hold buffers at the
   top (T23, 24,092 in T22 before the macro clock fix). Of the endpoints
   short of hold before that repair, 816 are scan hops between bank entry
@@ -156,10 +160,10 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   -60 ps on `egr_ready`, since the top's earliest arrival there in shift
   mode is 48.7 ps before the partition's mean register arrival at FF
   (T19).
-- `make signoff` has not been run through the top, which has no final
-  database, so the top's sign-off, flat timing on current databases,
-  idle power, the gate-arrival report on final databases, the top's
-  views and release 1.0 are open.
+- `make signoff` has not been run through the top, because `make
+  final-bitonto_rrb` does not finish its detailed route. The top's
+  sign-off, its views and release 1.0 are open. The flat timing, the
+  gate-arrival report and idle power of T27 come from a one-pass route.
 - A stream of one-line frames alone replays at no more than 72% of line
   rate, because the replay's fetch and the freeing walker then need more
   descriptor reads than the one a cycle that the descriptor unit returns
@@ -179,12 +183,14 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
 - The partition's ECO stage takes a second session when the router
   finds a pin without an access point (P26), and the first route step of
   each of its two passes still visits the whole die (about 14 minutes).
-- The top's route stage repairs on global-route parasitics, and each
-  buffer that the repair inserts makes the global router rerun its
-  congestion pass over the whole grid. In T23 `repair_design` took about an
-  hour for 1,237 buffers, and the hold repair that followed (3,210
-  endpoints at SS and FF) had not finished when the stage reached its
-  time-out of 5 hours, 2 hours 26 minutes later.
+- The top's route stage no longer repairs (commit `ba44bb8`). On
+  global-route parasitics each buffer that repair inserted made the global
+  router rerun its congestion pass over the whole grid, and T23's repair
+  ran into the stage's 5-hour time-out. The top's setup and hold repair
+  therefore waits for an ECO stage on its routed database, which does not
+  exist yet. `flow/route.tcl` still holds the two-corner hold repair that
+  only the top used, because a change to it would rerun the partition's
+  route stage.
 
 ## RTL freeze
 
