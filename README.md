@@ -160,6 +160,10 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   -60 ps on `egr_ready`, since the top's earliest arrival there in shift
   mode is 48.7 ps before the partition's mean register arrival at FF
   (T19).
+- The bank pair 3 clock gate, which `flow/clock_trunk.tcl` places at the
+  foot of its pair's channel, sits on a rail piece that reaches no strap,
+  so the sign-off's `grid` check fails and its `ir` check cannot run on
+  T27. The other three pair gates are connected.
 - `make signoff` has not been run through the top, because `make
   final-bitonto_rrb` does not finish its detailed route. The top's
   sign-off, its views and release 1.0 are open. The flat timing, the
