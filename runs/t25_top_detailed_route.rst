@@ -150,13 +150,41 @@ full-load window 163.1 mW, 16.1% against 18%.
 size, logic structure, layout (without the decks), timing, ``levels`` and
 ``goals``:
 
-SIGNOFF_T27_TABLE
+The run was stopped after 1 hour 55 minutes, in its ``routing`` check
+(17 tiles read), before it printed ``slack``, ``clocks``,
+``electrical``, ``routing``, ``levels`` or ``goals``. The checks that it
+had printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``size``, ``structure``, ``placement``, ``parasitics``, ``corners``, ``crossings``, ``exceptions``, ``sdc``
+     - pass
+   * - ``power``
+     - passes (7 of 7), with the macros' power as stated in the configuration
+   * - ``grid``
+     - fails: the rail piece under ``u_pair3/u_gate.u_icg`` at (475.6 to
+       476.8, 170.6 to 170.9) um reaches no strap, so VDD and VSS are each
+       cut in two
+   * - ``ir``
+     - cannot run, because the grid is not in one piece
+   * - ``constrained``, ``macros``
+     - fail only on their rows in ``signoff/pending``, under which nothing
+       fails any more, and those rows are removed
+   * - ``antenna``
+     - N/A, the kit has no antenna rules
+
+The bank pair 3 clock gate is placed by ``flow/clock_trunk.tcl`` at the
+foot of its pair's channel, just above the macro row's lower edge. The
+other three pair gates are connected.
 
 Not run
 -------
 
 The function checks were run apart, on commit ``882902b`` (see the
-verification document). The decks, ``lvs``, ``gatesim``, ``equiv``,
-``rtl`` and ``crossings`` proofs, the scan shift through the top's chains
-and the top's hand-off views were not run on T27, because its route is
-not finished. The top has no ECO stage yet.
+verification document). The decks, ``lvs``, ``gatesim``, ``equiv`` and
+``rtl``, the sign-off's timing checks, the scan shift through the top's
+chains and the top's hand-off views were not run on T27, because its route
+is not finished. The top has no ECO stage yet.
