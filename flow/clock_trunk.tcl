@@ -13,6 +13,15 @@ proc place_near {inst x y} {
   set y [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}]
   set x [expr {$x - ($x - [$core xMin]) % $site_width}]
   set y [expr {$y - ($y - [$core yMin]) % $row_height}]
+  # Take the orientation of the row, since a fixed cell keeps the one it was given and a
+  # flipped pair gate left its supply pins on no rail of their net (run T27, grid check)
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] > $x} {
+      $inst setOrient [$row getOrient]
+      break
+    }
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
