@@ -24,7 +24,7 @@ set partition_master rrb_port
 set partition_channel 10.368
 set partition_gap_south 8.64
 set side_margin 12.096
-set band_height 60.0
+set band_height 61.7
 set core_margin 1.08
 set macro_halo 2.0
 
@@ -45,9 +45,11 @@ set pin_layer_vertical M5
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-# The crossbar band overflowed half as much at 0.05 as at 0.25 in the global route study,
-# and placement is not routability driven here, so only routing reads it
-set layer_adjustment 0.05
+# Route globally at the partition's adjustment. At 0.05 the global route left 8 markers, but the
+# detailed router could not reach the tracks it counted in the crossbar band and left 219,379
+# violations after one pass (run T27). Placement is not routability driven here, so only
+# routing reads it.
+set layer_adjustment 0.15
 
 # Power grid
 set supply_pin_layer M9
