@@ -747,7 +747,7 @@ routing exist.
      - 5,340 / 67
      - 2, 1 marker
      - not run
-     - 141,536 (die)
+     - 140,354 (die)
      - `t22_top_macro_clock <t22_top_macro_clock.rst>`_
    * - T25
      - bitonto_rrb
@@ -758,7 +758,7 @@ routing exist.
      - 5,340 / 67
      - 2, 1 marker
      - 215,094 after the first pass
-     - 141,536 (die)
+     - 140,354 (die)
      - `t25_top_detailed_route <t25_top_detailed_route.rst>`_
    * - T26
      - bitonto_rrb
@@ -769,7 +769,7 @@ routing exist.
      - 5,329 / 66
      - 8 markers
      - not run
-     - 141,536 (die)
+     - 140,354 (die)
      - `t25_top_detailed_route <t25_top_detailed_route.rst>`_
    * - T27
      - bitonto_rrb
@@ -780,7 +780,7 @@ routing exist.
      - 5,329 / 66
      - 8 markers
      - 219,379 (63,354 markers)
-     - 141,536 (die)
+     - 140,354 (die)
      - `t25_top_detailed_route <t25_top_detailed_route.rst>`_
    * - X1
      - bitonto_rrb
@@ -791,7 +791,7 @@ routing exist.
      -
      - remained after 20 passes
      - not run
-     - 141,536 (die)
+     - 140,354 (die)
      - `t25_top_detailed_route <t25_top_detailed_route.rst>`_
    * - X2
      - bitonto_rrb
@@ -802,5 +802,5 @@ routing exist.
      -
      - 2,911, 2,635 markers
      - not run
-     - 141,536 (die)
+     - 140,354 (die)
      - `t25_top_detailed_route <t25_top_detailed_route.rst>`_
