@@ -45,11 +45,12 @@ set pin_layer_vertical M5
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-# Route globally at the partition's adjustment. At 0.05 the global route left 8 markers, but the
-# detailed router could not reach the tracks it counted in the crossbar band and left 219,379
-# violations after one pass (run T27). Placement is not routability driven here, so only
-# routing reads it.
-set layer_adjustment 0.15
+# Leave a tenth of each layer's tracks to the detailed router. At 0.05 the global route left 8
+# markers, but the detailed router could not reach the tracks it counted in the crossbar band
+# (219,379 violations after one pass, run T27). At the partition's 0.15 the global route kept
+# its overflow through 20 passes and began to lift the trunk's rule (run T28), and at 0.10 it
+# left 44 markers (run X3). Placement is not routability driven here, so only routing reads it.
+set layer_adjustment 0.10
 
 # Power grid
 set supply_pin_layer M9
