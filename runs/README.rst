@@ -781,7 +781,7 @@ routing exist.
      - 8 markers
      - 219,379 (63,354 markers)
      - 140,354 (die)
-     - `t25_top_detailed_route <t25_top_detailed_route.rst>`_
+     - `t25_top_detailed_route <t25_top_detailed_route.rst>`_, `t27_top_paths <t27_top_paths.rst>`_
    * - X1
      - bitonto_rrb
      - T26's global route at a layer adjustment of 0.15, ended by its 2-hour limit
@@ -804,3 +804,69 @@ routing exist.
      - not run
      - 140,354 (die)
      - `t25_top_detailed_route <t25_top_detailed_route.rst>`_
+   * - IR2
+     - bitonto_rrb
+     - static IR on the floorplan grid, M6 straps every 8.64 um
+     -
+     -
+     -
+     -
+     -
+     -
+     - 141,244 (die)
+     - `t28_top_band_capacity <t28_top_band_capacity.rst>`_
+   * - T28
+     - bitonto_rrb
+     - global route at 0.15, stopped after 20 congestion passes
+     - -79.7 (tree, placement parasitics)
+     -
+     -
+     - 5,816 / 67
+     - remained after 20 passes
+     - not run
+     - 141,244 (die)
+     - `t28_top_band_capacity <t28_top_band_capacity.rst>`_
+   * - X3
+     - bitonto_rrb
+     - T28's global route at 0.10
+     - -655.1 (global route, before repair)
+     - -80,190
+     -
+     - 5,816 / 67
+     - 45, 44 markers
+     - not run
+     - 141,244 (die)
+     - `t28_top_band_capacity <t28_top_band_capacity.rst>`_
+   * - X4
+     - bitonto_rrb
+     - T28's global route at 0.20, stopped in its 14th pass
+     -
+     -
+     -
+     - 5,816 / 67
+     - not read
+     - not run
+     - 141,244 (die)
+     - `t28_top_band_capacity <t28_top_band_capacity.rst>`_
+   * - X5
+     - bitonto_rrb
+     - X3 with nets over 60 um on M4 to M7
+     - -521.1 (global route, before repair)
+     - -16,748
+     -
+     - 5,816 / 67
+     - 172,522
+     - not run
+     - 141,244 (die)
+     - `t28_top_band_capacity <t28_top_band_capacity.rst>`_
+   * - T29
+     - bitonto_rrb
+     - two detailed route passes on X3's global route, then stopped
+     -
+     -
+     -
+     - 5,816 / 67
+     - 45, 44 markers
+     - 68,884 (43,638 markers)
+     - 141,244 (die)
+     - `t28_top_band_capacity <t28_top_band_capacity.rst>`_

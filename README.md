@@ -14,7 +14,8 @@ register interface.
 ![bitonto_rrb routed, run T27](runs/bitonto_rrb_final.png)
 
 The routed top above is run T27, one detailed route pass over the top of
-commit `ba44bb8`, which is not a finished route. The design is **not
+commit `ba44bb8`, which is not a finished route. No later route has a final
+database. The design is **not
 signed off**, and no release has been made: release 1.0 needs a commit on
 which `make signoff` from a clean checkout gives the figures below. The
 partition `rrb_port` on the current RTL is run P30, which passes its whole
@@ -26,19 +27,21 @@ giving the same figures as P30's row).
 
 The top is open. Run T23 moved each bank macro's clock tap up its branch
 to the tree target, which took the top's hold buffers after the tree from
-24,092 to 5,904, and commit `1f1aa7e` set the tree target to the
-partitions' measured 240 ps (run T24). Commit `ba44bb8` then took the
-repair out of the top's route stage, whose repair on global-route
-parasitics had run into the stage's 5-hour time-out (T23), so the top now
-routes in detail straight from its global route. `make final-bitonto_rrb`
-on that commit (run T26) reached global route with 8 overflow markers and
-setup -523.0 ps at SS before repair. The detailed router does not converge
-on it: one pass (run T27) left 219,379 violations, 86% of its markers in the
-crossbar band between the partitions and the bank pairs, where the global
-route at a layer adjustment of 0.05 counts tracks that the detailed router
-cannot reach. The band needs fewer wires or more room before the top can
-be routed, and the top has no ECO stage yet. The figures of T27 below come
-from its one-pass route and are estimates.
+24,092 to 5,904, and commit `ba44bb8` took the repair out of the top's
+route stage, so the top routes in detail straight from its global route.
+The detailed router does not converge in the crossbar band between the
+partitions and the bank pairs. At a layer adjustment of 0.05 one pass left
+219,379 violations (run T27). Commit `19c2fab` halved the M6 straps, which
+give the read return its only horizontal layer over the bank row, and grew
+the band within the die goal. At the partition's adjustment of 0.15 the
+global route then kept its overflow through 20 passes (T28), and at 0.10 it
+leaves 44 markers (X3). The detailed route on that global route (run T29)
+left 145,865 violations after its first pass and 68,884 after its
+second. Routing every long net on M4 to M7 would remove the detours that
+cost most of the top's setup, but those layers then overflow by 172,522
+(X5). The band needs fewer wires or more room, and the top has no ECO
+stage yet. The figures of T27 below come from its one-pass route and are
+estimates.
 
 The figures below come from the runs they name, and the commits of those
 runs are given under Targets and results.
@@ -60,19 +63,19 @@ and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
 with the flow of commit `676a542`, and were repeated with `--record` on
 commit `1b2abed`. The testbench, coverage and mutant figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL of
-commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. Run T22 built the top from synthesis on commit `d466aae` with P30's routed views, and run T23 on commit `2bba3f5` with the same synthesis netlist and views. Run P31 built the partition from an empty build folder on commit `d466aae`, and its netlist and databases have the same checksums as P30's. Run T24 ran the tree stage and global route of commit `1f1aa7e` on T23's scan-stitched database. Run T25 ran the detailed route of `flow/route.tcl` on T24's global route. Run T26 is `make final-bitonto_rrb` on commit `ba44bb8`, up to its global route, and run T27 one detailed route pass of that commit's route stage on T26's global route (the only change, `droute_end_iter` 0, is not committed), followed by the final stage and the checks named in its record, on commit `882902b`. Runs X1 and X2 ran that route stage's global route on T26's tree database in working copies of commit `882902b` with the layer adjustment at 0.15, and X2 with 3 congestion passes. The partition's testbench figures come from P30's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on commit `882902b`, whose RTL is that of commit `4618da2`. Figures marked global route are the flow's own timing
+commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. Run T22 built the top from synthesis on commit `d466aae` with P30's routed views, and run T23 on commit `2bba3f5` with the same synthesis netlist and views. Run P31 built the partition from an empty build folder on commit `d466aae`, and its netlist and databases have the same checksums as P30's. Run T24 ran the tree stage and global route of commit `1f1aa7e` on T23's scan-stitched database. Run T25 ran the detailed route of `flow/route.tcl` on T24's global route. Run T26 is `make final-bitonto_rrb` on commit `ba44bb8`, up to its global route, and run T27 one detailed route pass of that commit's route stage on T26's global route (the only change, `droute_end_iter` 0, is not committed), followed by the final stage and the checks named in its record, on commit `882902b`. Runs X1 and X2 ran that route stage's global route on T26's tree database in working copies of commit `882902b` with the layer adjustment at 0.15, and X2 with 3 congestion passes. Run T28 is `make final-bitonto_rrb` on commit `19c2fab` in the main build folder up to its global route, which was stopped. Runs X3 to X5 ran that global route on T28's tree database in a scratch session at adjustments of 0.10, 0.20 and 0.10 with the long nets on M4 to M7, and run T29 ran the route stage's detailed route on X3's global route; commit `5fe700e` sets the adjustment of X3. The partition's testbench figures come from P30's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on commit `882902b`, whose RTL is that of commit `4618da2`. Figures marked global route are the flow's own timing
 on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, rrb_port | 888.889 ps | sign-off setup +0.2 ps at SS (`u_replay/fetch_request_reg`), hold +5.2 ps at FF | P30 |
-| Core clock, bitonto_rrb | 888.889 ps | flat timing on a one-pass detailed route, no repair after the tree: setup -623.7 ps and hold -22.5 ps at SS in `func`, hold -54.8 ps at FF; -523.0 ps at SS before repair at global route; -429.7 ps after the one repair at global route (T19) | T27; T26; T19 |
+| Core clock, bitonto_rrb | 888.889 ps | flat timing on a one-pass detailed route, no repair after the tree: setup -623.7 ps and hold -22.5 ps at SS in `func`, hold -54.8 ps at FF; -655.1 ps at SS on global-route parasitics before repair, -521.1 ps with the long nets kept on M4 to M7; -429.7 ps after the one repair at global route (T19) | T27; X3, X5; T19 |
 | Line rate, four ports writing and replaying | 1000 permille or more | 1000 in `workload` and in every window of `frame_mix`; 726 with one-line frames alone during a replay (`one_line_replay`, a listed miss) | bench |
 | NAK to first replayed beat | 13 cycles or less | 12 | bench `workload`, `nak_storm` |
 | Cells, rrb_port | 48,000 planned, 72,000 allowed | 35,723 after synthesis | P30 |
 | Cells, bitonto_rrb | 100,000 planned, 150,000 allowed | 49,676 after synthesis | T19 |
 | Die area, rrb_port | 12,700 um2 | 12,543 um2 (123.552 x 101.520 um) | P30 |
-| Die area, bitonto_rrb | 141,540 um2 | 141,536 um2 (552.96 x 255.96 um) on P15's views | T12 |
+| Die area, bitonto_rrb | 141,540 um2 | 141,244 um2 (549.504 x 257.04 um) | T28 |
 | SLVT share | 25% of instances or less | 20.9% of 40,607 cells (rrb_port final netlist); 1.5% (bitonto_rrb final, before the SLVT clock buffers) | P30, T4 |
 | Starting utilization, rrb_port | 52% | 51.8% of the netlist that placement starts from, without the mapping's buffers (outline height to the nearest row) | P30 |
 | Line and branch coverage, bitonto_rrb | 90% each | 98.6% lines, 97.8% branches | bench |
@@ -85,9 +88,9 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | Regional gate outputs within 40 ps | 40 ps | 303.6 to 327.0 ps at SS, 23.4 ps apart, enable setup slack at least +36.0 ps, on T27's final netlist; 18.3 ps apart on T24's tree database | T27, T24 |
 | cfg_clk and receive clock insertion | 710 ps, 350 ps | 565.8 ps; 222.2 ps at most, at SS | T27 |
 | Hold buffers after the tree, func / shift | | 1,698 / 321 (rrb_port), 34 more at global route and 72 and 148 in the ECO's two passes; 5,329 / 66 (bitonto_rrb), 5,904 / 67 with the earlier tree target, 24,092 / 67 before the bank macro clock fix | P30, T26, T23, T22 |
-| Global route overflow | 0 | 0 (rrb_port); 8 markers (bitonto_rrb) at a layer adjustment of 0.05, 2 in T24 at 4 threads; 2,911 at the partition's 0.15 after 3 passes | P30, T26, T24, X2 |
-| Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 31.2 minutes, in the second); 219,379 at the top after one pass, 86% of the markers in the crossbar band | P30; T27 |
-| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.244% on the top's floorplan grid; 0.90% in the top's sign-off; rrb_port 0.22% in sign-off | IR1, T4, P30 |
+| Global route overflow | 0 | 0 (rrb_port); 45 in 44 markers (bitonto_rrb) at a layer adjustment of 0.10 with the M6 straps halved; left after 20 passes at 0.15; 8 markers at 0.05 before the change | P30, X3, T28, T26 |
+| Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 31.2 minutes, in the second); at the top 145,865 after one pass and 68,884 after two at a layer adjustment of 0.10, 219,379 after one pass at 0.05 | P30; T29, T27 |
+| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.587% (VSS) on the top's floorplan grid with the partitions at 25.4 mW; 0.90% in the top's sign-off; rrb_port 0.22% in sign-off | IR2, T4, P30 |
 | Idle to full-load standard-cell power | 18% | 16.1% on the final netlists with their parasitics (idle 26.3 mW, full load 163.1 mW of cells), on T27's one-pass route | T27 |
 | Flat timing across both levels | met at SS and FF | `func`: setup -623.7 ps and hold -22.5 ps at SS, setup -324.9 ps and hold -54.8 ps at FF; `shift`: hold -67.8 ps at SS and -90.1 ps at FF, on T27's one-pass route | T27 |
 
@@ -117,26 +120,26 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   flavour swaps and a clock delay buffer in its second pass. Any change
   ahead of the ECO can reopen it. Its hold buffers after the tree rose
   from 1,417 (P26) to 1,698 with the smaller outline.
-- The top cannot yet be routed in detail. Its global route at a layer
-  adjustment of 0.05 leaves 8 overflow markers (T26), but one detailed
-  route pass leaves 219,379 violations, 86% of the markers in the crossbar
-  band between the partitions and the bank pairs at y = 120 to 180 um, and
-  the router's later passes reduce them by about a fifth an hour at 33 GB
-  (T25, T27). At the partition's adjustment of 0.15 the global route overflows by
-  2,911 (X2), mostly horizontal on M6 and M4 between y = 150 and 240 um,
-  where the read return hops dominate the congested nets. The band needs fewer wires or more room.
-  The write broadcasts in the band take global route guides 3.5 to 4 times
-  their span, which makes their long wires 244 to 464 ps each at SS (T23).
-- The top's setup after its first repair on global-route parasitics (T19,
-  at SS) is -429.7 ps, worst on the read return from the bank output
-  registers to the far column registers (905 endpoints), an AND-OR chain
-  across three pairs in one cycle behind a select tree of small buffers.
-  Ingress (-221.0 ps), the scan inputs of chains that start at the east
-  end (-196.5 ps), the write broadcast (-173.0 ps), `scan_out[4]` in
-  `func` (-171.1 ps), `egr_ready` (-151.3 ps) and the bank entries into
-  the macros (-112.8 ps) follow. The NAK budget of 13 cycles leaves no
-  spare cycle for a return stage. The top is not repaired after its
-  tree at all now, and the partition repairs hold at FF only in its ECO.
+- The top cannot yet be routed in detail. The crossbar band carries about
+  2,100 horizontal signals across every column boundary, with its cells at
+  about 43% density. At a layer adjustment of 0.10 with the M6 straps
+  halved, the global route leaves 44 markers (X3), but the detailed route
+  leaves 145,865 violations after its first pass and 68,884 after its
+  second, on M2 to M4 (T29). Keeping the nets longer than 60 um on M4 to M7
+  overflows those layers by 172,522 (X5). The band needs fewer wires or more
+  room, which the die goal does not leave at the current partition outline.
+- The top's flat setup on T27's one-pass route is -623.7 ps at SS, in 2,622
+  endpoints (see the record of the T27 paths). The read return (-623.7 ps,
+  739 endpoints) fits in one cycle only with its hops kept off M2 and M3,
+  the launch clock's 64 ps lag removed and a faster select tree together,
+  and the NAK budget of 13 cycles leaves no spare cycle for a return stage.
+  The write broadcast (-565.9 ps) is a buffering and routing fault, whose
+  long-wire buffers route 2 to 2.6 times their span on M2 and M3. Ingress,
+  `egr_ready` and the core reset fail mainly because the top's registers
+  launch 120 to 150 ps after the partitions' capture registers on routed
+  clock wires. Six `scan_out` pins fail in `func`, where the constraints
+  keep them timed at a nominal 100 ps, and `scan_out[4]` carries 35 hold
+  buffers for shift. The top is not repaired after its tree at all now.
 - The tree stage adds 5,904 functional and 67 shift hold buffers at the
   top (T23, 24,092 in T22 before the macro clock fix). Of the endpoints
   short of hold before that repair, 816 are scan hops between bank entry
@@ -160,10 +163,11 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   -60 ps on `egr_ready`, since the top's earliest arrival there in shift
   mode is 48.7 ps before the partition's mean register arrival at FF
   (T19).
-- The bank pair 3 clock gate, which `flow/clock_trunk.tcl` places at the
-  foot of its pair's channel, sits on a rail piece that reaches no strap,
-  so the sign-off's `grid` check fails and its `ir` check cannot run on
-  T27. The other three pair gates are connected.
+- The bank pair 3 clock gate stood flipped on its row in T26 and T27, so
+  the sign-off's `grid` check failed and its `ir` check could not run.
+  Commit `86dc1e4` places it in its row's orientation, and the tree stage
+  now stops on any cell whose supply pins miss the rails. The sign-off's
+  own `grid` and `ir` checks have not run on a top since.
 - `make signoff` has not been run through the top, because `make
   final-bitonto_rrb` does not finish its detailed route. The top's
   sign-off, its views and release 1.0 are open. The flat timing, the
