@@ -22,7 +22,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 # Keep M6 pairs 8.64 um apart, because M6 is the only horizontal layer over the bank row, where
-# the read return crosses. Half as many pairs left the floorplan's drop at 1.440% (run IR2).
+# the read return crosses. With half as many pairs the floorplan's worst drop went from 1.586% to
+# 1.587% (run IR2).
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.504
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 8.0 -offset 3.0
