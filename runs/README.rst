@@ -861,12 +861,12 @@ routing exist.
      - `t28_top_band_capacity <t28_top_band_capacity.rst>`_
    * - T29
      - bitonto_rrb
-     - two detailed route passes on X3's global route, then stopped
+     - three detailed route passes on X3's global route, then stopped
      -
      -
      -
      - 5,816 / 67
      - 45, 44 markers
-     - 68,884 (43,638 markers)
+     - 60,907 after pass 3, 68,884 (43,638 markers) after pass 2
      - 141,244 (die)
      - `t28_top_band_capacity <t28_top_band_capacity.rst>`_

@@ -139,6 +139,9 @@ threads) on X3's global route, in a build folder of its own:
    * - Violations after pass 2
      - not run
      - 68,884 (52 min, peak 33.6 GB)
+   * - Violations after pass 3
+     - not run
+     - 60,907 (38 min)
 
 .. code-block:: text
 
@@ -156,8 +159,15 @@ of them (88%) between y = 120 and 180 um, on M2 to M4:
    Short                0   3656    367   5269    150   6053     84    691     29    316     10     15
    eolKeepOut           0   7667      0   5774      0  11706      0   2134      0    473      0     21
 
-The route was stopped after its second pass, because at about 50 minutes a
-pass it could not finish within the session that ran it.
+The third pass took only 12% off. At that rate the later passes would not
+clear the band within the stage's time-out, so T29 was stopped at the start
+of its fourth pass, 2 hours 20 minutes into the route.
+
+The band therefore needs fewer horizontal wires or more height. The die
+goal leaves no height at the current partition outline. A narrower and
+taller partition outline would give a taller band in the same die area but
+reruns the partition, and fewer crossbar wires would be an RTL change after
+the freeze.
 
 Not run
 -------

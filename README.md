@@ -36,8 +36,8 @@ give the read return its only horizontal layer over the bank row, and grew
 the band within the die goal. At the partition's adjustment of 0.15 the
 global route then kept its overflow through 20 passes (T28), and at 0.10 it
 leaves 44 markers (X3). The detailed route on that global route (run T29)
-left 145,865 violations after its first pass and 68,884 after its
-second. Routing every long net on M4 to M7 would remove the detours that
+left 145,865 violations after its first pass, 68,884 after its second
+and 60,907 after its third. Routing every long net on M4 to M7 would remove the detours that
 cost most of the top's setup, but those layers then overflow by 172,522
 (X5). The band needs fewer wires or more room, and the top has no ECO
 stage yet. The figures of T27 below come from its one-pass route and are
@@ -89,7 +89,7 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | cfg_clk and receive clock insertion | 710 ps, 350 ps | 565.8 ps; 222.2 ps at most, at SS | T27 |
 | Hold buffers after the tree, func / shift | | 1,698 / 321 (rrb_port), 34 more at global route and 72 and 148 in the ECO's two passes; 5,329 / 66 (bitonto_rrb), 5,904 / 67 with the earlier tree target, 24,092 / 67 before the bank macro clock fix | P30, T26, T23, T22 |
 | Global route overflow | 0 | 0 (rrb_port); 45 in 44 markers (bitonto_rrb) at a layer adjustment of 0.10 with the M6 straps halved; left after 20 passes at 0.15; 8 markers at 0.05 before the change | P30, X3, T28, T26 |
-| Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 31.2 minutes, in the second); at the top 145,865 after one pass and 68,884 after two at a layer adjustment of 0.10, 219,379 after one pass at 0.05 | P30; T29, T27 |
+| Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 31.2 minutes, in the second); at the top 145,865 after one pass, 68,884 after two and 60,907 after three at a layer adjustment of 0.10, 219,379 after one pass at 0.05 | P30; T29, T27 |
 | Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.587% (VSS) on the top's floorplan grid with the partitions at 25.4 mW; 0.90% in the top's sign-off; rrb_port 0.22% in sign-off | IR2, T4, P30 |
 | Idle to full-load standard-cell power | 18% | 16.1% on the final netlists with their parasitics (idle 26.3 mW, full load 163.1 mW of cells), on T27's one-pass route | T27 |
 | Flat timing across both levels | met at SS and FF | `func`: setup -623.7 ps and hold -22.5 ps at SS, setup -324.9 ps and hold -54.8 ps at FF; `shift`: hold -67.8 ps at SS and -90.1 ps at FF, on T27's one-pass route | T27 |
@@ -124,8 +124,8 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   2,100 horizontal signals across every column boundary, with its cells at
   about 43% density. At a layer adjustment of 0.10 with the M6 straps
   halved, the global route leaves 44 markers (X3), but the detailed route
-  leaves 145,865 violations after its first pass and 68,884 after its
-  second, on M2 to M4 (T29). Keeping the nets longer than 60 um on M4 to M7
+  leaves 145,865 violations after its first pass, 68,884 after its
+  second and 60,907 after its third, on M2 to M4 (T29). Keeping the nets longer than 60 um on M4 to M7
   overflows those layers by 172,522 (X5). The band needs fewer wires or more
   room, which the die goal does not leave at the current partition outline.
 - The top's flat setup on T27's one-pass route is -623.7 ps at SS, in 2,622
