@@ -21,10 +21,13 @@ set extra_libs [list $partition_view_dir/rrb_port_CORNER.lib]
 
 # Floorplan, partition origins on a 1.728 um grid to keep their pins on the top's tracks
 set partition_master rrb_port
-set partition_channel 10.368
+# The channels between partitions and the margins beside them hold only taps and a few port
+# buffers (about 600 um2 in all, run T28), so they are kept narrow and the die's height goes to
+# the crossbar band: 73.6 um where it was 61.7, for a die of 525.312 x 268.92 um.
+set partition_channel 6.912
 set partition_gap_south 8.64
-set side_margin 12.096
-set band_height 61.7
+set side_margin 5.184
+set band_height 73.6
 set core_margin 1.08
 set macro_halo 2.0
 

@@ -20,7 +20,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+# M5 pairs stand 4.32 um apart. Each pair drops a via stack through M3 and M4 onto every rail,
+# and at 2.16 um 27% of the markers of the top's detailed route were signal wires against those
+# stacks in the band (run T29). The floorplan's worst drop stays at 1.587% (run IR3).
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
 # Keep M6 pairs 8.64 um apart, because M6 is the only horizontal layer over the bank row, where
 # the read return crosses. With half as many pairs the floorplan's worst drop went from 1.586% to
 # 1.587% (run IR2).
