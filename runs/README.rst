@@ -8,9 +8,8 @@ from the reports that the runs wrote. The pictures are
 generated files: ``flow/image.tcl`` draws each level at the end of
 placement, and ``make runs-pictures`` reduces them with ImageMagick. The
 placement pictures of ``rrb_port`` and ``bitonto_rrb`` come from runs P13
-and T11, and ``make final-pictures`` draws the routed levels, here of runs P30 and
-T27, each with that target's two commands for its level alone (T27's on its
-own build folder, since the main build has no final top).
+and T30, and ``make final-pictures`` draws the routed levels, here of runs P30 and
+T30, each with that target's two commands for its level alone.
 The overflow maps of runs T12 and T14 are drawn by
 ``scripts/overflow_map.tcl`` from a global route database and its
 congestion report (``LEVEL=bitonto_rrb BUILD_DIR=build/bitonto_rrb openroad
@@ -870,3 +869,47 @@ routing exist.
      - 60,907 after pass 3, 68,884 (43,638 markers) after pass 2
      - 141,244 (die)
      - `t28_top_band_capacity <t28_top_band_capacity.rst>`_
+   * - IR3
+     - bitonto_rrb
+     - static IR on T28's floorplan grid, M5 straps every 4.32 and 6.48 um
+     -
+     -
+     -
+     -
+     -
+     -
+     - 141,244 (die)
+     - `t30_top_strap_pitch <t30_top_strap_pitch.rst>`_
+   * - X6
+     - bitonto_rrb
+     - T28's tree with M5 straps every 4.32 um, global route at 0.10; detailed route stopped at 90% of its first pass
+     - -522.1 (global route, before repair)
+     - -46,047
+     -
+     - 5,816 / 67
+     - 0
+     - 79,187 at 90% of pass 1 (T29: 118,218)
+     - 141,244 (die)
+     - `t30_top_strap_pitch <t30_top_strap_pitch.rst>`_
+   * - IR4
+     - bitonto_rrb
+     - static IR on T30's floorplan grid
+     -
+     -
+     -
+     -
+     -
+     -
+     - 141,267 (die)
+     - `t30_top_strap_pitch <t30_top_strap_pitch.rst>`_
+   * - T30
+     - bitonto_rrb
+     - GDS (``make final-bitonto_rrb`` on ac52607); sign-off groups run apart
+     - -278.6
+     - about -29,200
+     - -70.1
+     - 4,738 / 28
+     - 0
+     - 0 after 15 passes
+     - 141,267 (die)
+     - `t30_top_strap_pitch <t30_top_strap_pitch.rst>`_

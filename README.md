@@ -11,37 +11,32 @@ placed four times, and the top `bitonto_rrb` with the pool of eight
 256x256 SRAM banks, the crossbars, the clock root and the AXI4-Lite
 register interface.
 
-![bitonto_rrb routed, run T27](runs/bitonto_rrb_final.png)
+![bitonto_rrb routed, run T30](runs/bitonto_rrb_final.png)
 
-The routed top above is run T27, one detailed route pass over the top of
-commit `ba44bb8`, which is not a finished route. No later route has a final
-database. The design is **not
-signed off**, and no release has been made: release 1.0 needs a commit on
-which `make signoff` from a clean checkout gives the figures below. The
-partition `rrb_port` on the current RTL is run P30, which passes its whole
-`signoff` run (SIGNOFF PASS, 28 checks) with setup +0.2 ps at SS, hold +5.2
-ps at FF, die 12,543 um2 and IR drop 0.22%. Run P31 rebuilt it from an
-empty build folder with the same checksums, and its whole `signoff` run on
-commit `f6e8278` passes too (SIGNOFF PASS, 29 checks, with `--record`
-giving the same figures as P30's row).
+The routed top above is run T30, `make final-bitonto_rrb` on commit
+`ac52607`, whose detailed route finished with no violation. The design is
+**not signed off**, and no release has been made: release 1.0 needs a
+commit on which `make signoff` from a clean checkout gives the figures
+below. The partition `rrb_port` on the current RTL is run P30, which passes
+its whole `signoff` run (SIGNOFF PASS, 28 checks) with setup +0.2 ps at SS,
+hold +5.2 ps at FF, die 12,543 um2 and IR drop 0.22%. Run P31 rebuilt it
+from an empty build folder with the same checksums, and its whole
+`signoff` run on commit `f6e8278` passes too (SIGNOFF PASS, 29 checks, with
+`--record` giving the same figures as P30's row).
 
-The top is open. Run T23 moved each bank macro's clock tap up its branch
-to the tree target, which took the top's hold buffers after the tree from
-24,092 to 5,904, and commit `ba44bb8` took the repair out of the top's
-route stage, so the top routes in detail straight from its global route.
-The detailed router does not converge in the crossbar band between the
-partitions and the bank pairs. At a layer adjustment of 0.05 one pass left
-219,379 violations (run T27). Commit `19c2fab` halved the M6 straps, which
-give the read return its only horizontal layer over the bank row, and grew
-the band within the die goal. At the partition's adjustment of 0.15 the
-global route then kept its overflow through 20 passes (T28), and at 0.10 it
-leaves 44 markers (X3). The detailed route on that global route (run T29)
-left 145,865 violations after its first pass, 68,884 after its second
-and 60,907 after its third. Routing every long net on M4 to M7 would remove the detours that
-cost most of the top's setup, but those layers then overflow by 172,522
-(X5). The band needs fewer wires or more room, and the top has no ECO
-stage yet. The figures of T27 below come from its one-pass route and are
-estimates.
+The top routes, but its timing is open. Runs T25 to T29 could not route the
+crossbar band between the partitions and the bank pairs in detail: 60,907
+violations remained after three passes of T29. A quarter of T29's markers
+were signal wires against the via stacks that the M5 supply straps drop
+through M3 and M4 onto the rails. Commit `ac52607` sets the M5 straps 4.32
+um apart instead of 2.16, and gives the band the height that the margins
+beside the partitions held (73.4 um where it was 61.7, within the die
+goal). T30's global route then ends with no overflow, and its detailed
+route with no violation after 15 passes in 2 hours 8 minutes. Flat timing
+on T30's final netlists misses setup by 278.8 ps and hold by 62.3 ps at SS in
+`func`. The top is repaired last in its tree stage, and has no ECO stage
+on its routed database yet (see Status). The sign-off
+checks that were run on T30 are listed in its record.
 
 The figures below come from the runs they name, and the commits of those
 runs are given under Targets and results.
@@ -63,19 +58,19 @@ and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
 with the flow of commit `676a542`, and were repeated with `--record` on
 commit `1b2abed`. The testbench, coverage and mutant figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL of
-commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. Run T22 built the top from synthesis on commit `d466aae` with P30's routed views, and run T23 on commit `2bba3f5` with the same synthesis netlist and views. Run P31 built the partition from an empty build folder on commit `d466aae`, and its netlist and databases have the same checksums as P30's. Run T24 ran the tree stage and global route of commit `1f1aa7e` on T23's scan-stitched database. Run T25 ran the detailed route of `flow/route.tcl` on T24's global route. Run T26 is `make final-bitonto_rrb` on commit `ba44bb8`, up to its global route, and run T27 one detailed route pass of that commit's route stage on T26's global route (the only change, `droute_end_iter` 0, is not committed), followed by the final stage and the checks named in its record, on commit `882902b`. Runs X1 and X2 ran that route stage's global route on T26's tree database in working copies of commit `882902b` with the layer adjustment at 0.15, and X2 with 3 congestion passes. Run T28 is `make final-bitonto_rrb` on commit `19c2fab` in the main build folder up to its global route, which was stopped. Runs X3 to X5 ran that global route on T28's tree database in a scratch session at adjustments of 0.10, 0.20 and 0.10 with the long nets on M4 to M7, and run T29 ran the route stage's detailed route on X3's global route; commit `5fe700e` sets the adjustment of X3. The later commits `cf64bc7` and `d4c23a5` add the tree stage's supply check, which changes no database, and correct a comment. The partition's testbench figures come from P30's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on commit `882902b`, whose RTL is that of commit `4618da2`. Figures marked global route are the flow's own timing
+commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. Run T22 built the top from synthesis on commit `d466aae` with P30's routed views, and run T23 on commit `2bba3f5` with the same synthesis netlist and views. Run P31 built the partition from an empty build folder on commit `d466aae`, and its netlist and databases have the same checksums as P30's. Run T24 ran the tree stage and global route of commit `1f1aa7e` on T23's scan-stitched database. Run T25 ran the detailed route of `flow/route.tcl` on T24's global route. Run T26 is `make final-bitonto_rrb` on commit `ba44bb8`, up to its global route, and run T27 one detailed route pass of that commit's route stage on T26's global route (the only change, `droute_end_iter` 0, is not committed), followed by the final stage and the checks named in its record, on commit `882902b`. Runs X1 and X2 ran that route stage's global route on T26's tree database in working copies of commit `882902b` with the layer adjustment at 0.15, and X2 with 3 congestion passes. Run T28 is `make final-bitonto_rrb` on commit `19c2fab` in the main build folder up to its global route, which was stopped. Runs X3 to X5 ran that global route on T28's tree database in a scratch session at adjustments of 0.10, 0.20 and 0.10 with the long nets on M4 to M7, and run T29 ran the route stage's detailed route on X3's global route; commit `5fe700e` sets the adjustment of X3. The later commits `cf64bc7` and `d4c23a5` add the tree stage's supply check, which changes no database, and correct a comment. Runs IR3 and X6 rebuilt T28's power grid with other M5 pitches in scratch sessions (X6's global route and the start of its detailed route as X3's), run T30 is `make final-bitonto_rrb` on commit `ac52607` in the main build folder from synthesis to GDS with P30's views, run IR4 is `make top-ir-floorplan` on T30's grid, and run X7 is `flow/eco.tcl` on a copy of T30's routed database. T30's sign-off figures come from `signoff run signoff/bitonto_rrb.toml --only` with the timing, layout, decks, logic, levels and goals groups apart, and its flat timing, clock arrivals and idle power from `make flat-timing clock-arrivals idle-power` on T30's and P30's final databases. The partition's testbench figures come from P30's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on commit `882902b`, whose RTL is that of commit `4618da2`. Figures marked global route are the flow's own timing
 on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, rrb_port | 888.889 ps | sign-off setup +0.2 ps at SS (`u_replay/fetch_request_reg`), hold +5.2 ps at FF | P30 |
-| Core clock, bitonto_rrb | 888.889 ps | flat timing on a one-pass detailed route, no repair after the tree: setup -623.7 ps and hold -22.5 ps at SS in `func`, hold -54.8 ps at FF; -655.1 ps at SS on global-route parasitics before repair, -521.1 ps with the long nets kept on M4 to M7; -429.7 ps after the one repair at global route (T19) | T27; X3, X5; T19 |
+| Core clock, bitonto_rrb | 888.889 ps | sign-off on T30's routed top with no repair after the tree: setup -278.6 ps at SS in `func` (860 endpoints, the read return), hold -32.7 ps at FF in `func` and -66.9 ps at SS in `shift`; -240.8 ps on its global-route parasitics | T30 |
 | Line rate, four ports writing and replaying | 1000 permille or more | 1000 in `workload` and in every window of `frame_mix`; 726 with one-line frames alone during a replay (`one_line_replay`, a listed miss) | bench |
 | NAK to first replayed beat | 13 cycles or less | 12 | bench `workload`, `nak_storm` |
 | Cells, rrb_port | 48,000 planned, 72,000 allowed | 35,723 after synthesis | P30 |
 | Cells, bitonto_rrb | 100,000 planned, 150,000 allowed | 49,676 after synthesis | T19 |
 | Die area, rrb_port | 12,700 um2 | 12,543 um2 (123.552 x 101.520 um) | P30 |
-| Die area, bitonto_rrb | 141,540 um2 | 141,244 um2 (549.504 x 257.04 um) | T28 |
+| Die area, bitonto_rrb | 141,540 um2 | 141,267 um2 (525.312 x 268.92 um) | T30 |
 | SLVT share | 25% of instances or less | 20.9% of 40,607 cells (rrb_port final netlist); 1.5% (bitonto_rrb final, before the SLVT clock buffers) | P30, T4 |
 | Starting utilization, rrb_port | 52% | 51.8% of the netlist that placement starts from, without the mapping's buffers (outline height to the nearest row) | P30 |
 | Line and branch coverage, bitonto_rrb | 90% each | 98.6% lines, 97.8% branches | bench |
@@ -84,15 +79,15 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | 30 of 30 (29 by the design's own runs), 19 of 20 (18) | P30 |
 | core_clk insertion and skew, rrb_port | 595 ps, 100 ps | 147.3 to 208.1 ps from the pin, skew 60.9 ps at SS and 38.4 ps at FF, on the final database | P30 |
 | rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 83.2 to 90.5 ps, skew 7.3 ps at SS on the final database | P30 |
-| core_clk insertion and skew, both levels flat | 595 ps, 100 ps | 497.4 to 703.3 ps at SS, skew 205.9 ps, on T27's one-pass route and final netlists (both fail); 441.1 to 558.4 ps at SS, skew 117.2 ps (fails), and 84.1 ps at FF, every bank macro clock pin inside; 146.6 ps at SS with the earlier tree target of T23. Tree database with placement parasitics and P30's final views, `make clock-arrivals` | T24, T23 |
-| Regional gate outputs within 40 ps | 40 ps | 303.6 to 327.0 ps at SS, 23.4 ps apart, enable setup slack at least +36.0 ps, on T27's final netlist; 18.3 ps apart on T24's tree database | T27, T24 |
-| cfg_clk and receive clock insertion | 710 ps, 350 ps | 565.8 ps; 222.2 ps at most, at SS | T27 |
-| Hold buffers after the tree, func / shift | | 1,698 / 321 (rrb_port), 34 more at global route and 72 and 148 in the ECO's two passes; 5,329 / 66 (bitonto_rrb), 5,904 / 67 with the earlier tree target, 24,092 / 67 before the bank macro clock fix | P30, T26, T23, T22 |
-| Global route overflow | 0 | 0 (rrb_port); 45 in 44 markers (bitonto_rrb) at a layer adjustment of 0.10 with the M6 straps halved; left after 20 passes at 0.15; 8 markers at 0.05 before the change | P30, X3, T28, T26 |
-| Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 31.2 minutes, in the second); at the top 145,865 after one pass, 68,884 after two and 60,907 after three at a layer adjustment of 0.10, 219,379 after one pass at 0.05 | P30; T29, T27 |
-| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.587% (VSS) on the top's floorplan grid with the partitions at 25.4 mW; 0.90% in the top's sign-off; rrb_port 0.22% in sign-off | IR2, T4, P30 |
+| core_clk insertion and skew, both levels flat | 595 ps, 100 ps | 502.9 to 656.0 ps at SS, skew 153.1 ps (both fail), the top's registers a mean 610.9 ps against the partitions' 547.7 to 565.1 ps, on T30's final netlists (`make clock-arrivals`); 497.4 to 703.3 ps, skew 205.9 ps on T27's one-pass route | T30, T27 |
+| Regional gate outputs within 40 ps | 40 ps | 309.1 to 344.6 ps at SS, 35.5 ps apart, enable setup slack at least +130.9 ps, on T30's final netlists | T30 |
+| cfg_clk and receive clock insertion | 710 ps, 350 ps | 580.8 ps, skew 15.3 ps; 224.6 ps at most, skew 30.6 ps, at SS | T30 |
+| Hold buffers after the tree, func / shift | | 1,698 / 321 (rrb_port), 34 more at global route and 72 and 148 in the ECO's two passes; 4,738 / 28 (bitonto_rrb), 5,816 / 67 on the previous floorplan, 24,092 / 67 before the bank macro clock fix | P30, T30, T28, T22 |
+| Global route overflow | 0 | 0 (rrb_port); 0 (bitonto_rrb) at a layer adjustment of 0.10 with the M5 straps every 4.32 um and the taller band; 45 in 44 markers with the M5 straps every 2.16 um | P30, T30, X3 |
+| Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 31.2 minutes, in the second); 0 (bitonto_rrb) after 15 passes in 2 hours 8 minutes, where the previous floorplan left 60,907 after three | P30; T30, T29 |
+| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.53% (VDD) and 1.50% (VSS) in the top's sign-off on T30 at TT; 1.389% (VSS) on T30's floorplan grid with the partitions at 25.4 mW; rrb_port 0.22% in sign-off | T30, IR4, P30 |
 | Idle to full-load standard-cell power | 18% | 16.1% on the final netlists with their parasitics (idle 26.3 mW, full load 163.1 mW of cells), on T27's one-pass route | T27 |
-| Flat timing across both levels | met at SS and FF | `func`: setup -623.7 ps and hold -22.5 ps at SS, setup -324.9 ps and hold -54.8 ps at FF; `shift`: hold -67.8 ps at SS and -90.1 ps at FF, on T27's one-pass route | T27 |
+| Flat timing across both levels | met at SS and FF | `func`: setup -278.8 ps and hold -62.3 ps at SS, setup +37.5 ps and hold -45.8 ps at FF; `shift`: hold -26.6 ps at SS and -55.2 ps at FF, on T30's final netlists | T30 |
 
 ## Status
 
@@ -120,28 +115,32 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   flavour swaps and a clock delay buffer in its second pass. Any change
   ahead of the ECO can reopen it. Its hold buffers after the tree rose
   from 1,417 (P26) to 1,698 with the smaller outline.
-- The top cannot yet be routed in detail. The crossbar band carries about
-  2,100 horizontal signals across every column boundary, with its cells at
-  about 43% density. At a layer adjustment of 0.10 with the M6 straps
-  halved, the global route leaves 44 markers (X3), but the detailed route
-  leaves 145,865 violations after its first pass, 68,884 after its
-  second and 60,907 after its third, on M2 to M4 (T29). Keeping the nets longer than 60 um on M4 to M7
-  overflows those layers by 172,522 (X5). The band needs fewer wires or more
-  room, which the die goal does not leave at the current partition outline.
-- The top's flat setup on T27's one-pass route is -623.7 ps at SS, in 2,622
-  endpoints (see the record of the T27 paths). The read return (-623.7 ps,
-  739 endpoints) fits in one cycle only with its hops kept off M2 and M3,
-  the launch clock's 64 ps lag removed and a faster select tree together,
-  and the NAK budget of 13 cycles leaves no spare cycle for a return stage.
-  The write broadcast (-565.9 ps) is a buffering and routing fault, whose
-  long-wire buffers route 2 to 2.6 times their span on M2 and M3. Ingress,
-  `egr_ready` and the core reset fail mainly because the top's registers
-  launch 120 to 150 ps after the partitions' capture registers on routed
-  clock wires. Six `scan_out` pins fail in `func`, where the constraints
-  keep them timed at a nominal 100 ps, and `scan_out[4]` carries 35 hold
-  buffers for shift. The top is not repaired after its tree at all now.
-- The tree stage adds 5,904 functional and 67 shift hold buffers at the
-  top (T23, 24,092 in T22 before the macro clock fix). Of the endpoints
+- The top's detailed route finishes with no violation since commit
+  `ac52607` (run T30, 15 passes). Before it, a quarter of the markers were
+  signal wires against the via stacks of the M5 supply straps, and the
+  band was 61.7 um tall; 60,907 violations remained after three passes
+  (T29). The sign-off's `routing` and `drc` checks on T30 are given in its
+  record. The band still carries about 2,100 horizontal signals across
+  every column boundary, so any change that adds cells or wires to it
+  should be judged at global route again.
+- The top's flat setup on T30's final netlists is -278.8 ps at SS in
+  `func`, with 39.6 ns in all, and the sign-off's worst path is the read
+  return from a bank's output register into a column register (860
+  endpoints). The last reading of the path classes is that of T27's
+  one-pass route (see the record of the T27 paths), where the read return
+  (-623.7 ps, 739 endpoints) fitted in one cycle only with its hops kept off
+  M2 and M3, the launch clock's 64 ps lag removed and a faster select tree
+  together, and the NAK budget of 13 cycles leaves no spare cycle for a
+  return stage. The classes have not been read again on T30. The top's
+  registers arrive a mean 610.9 ps at SS against the partitions' 547.7 to
+  565.1 ps, so core_clk insertion (656.0 ps) and skew (153.1 ps) fail, and
+  `scan_out[4]` misses its output setup by 85.4 ps in `func`, where the
+  constraints keep it timed at a nominal 100 ps. Hold misses by 32.7 ps at
+  FF in `func` and by 66.9 ps at SS in `shift`, worst from `scan_in[0]`
+  into a bank output register's scan input, and `scan_out[8]` misses
+  output hold in `shift` by 70.1 ps at FF.
+- The tree stage adds 4,738 functional and 28 shift hold buffers at the
+  top (T30; 5,904 and 67 in T23, 24,092 in T22 before the macro clock fix). Of the endpoints
   short of hold before that repair, 816 are scan hops between bank entry
   registers (-33.1 ps at FF) and 264 are the receive inputs (-115.6 ps at
   SS). The receive inputs count their minimum delay from the clock pin,
@@ -163,15 +162,14 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   -60 ps on `egr_ready`, since the top's earliest arrival there in shift
   mode is 48.7 ps before the partition's mean register arrival at FF
   (T19).
-- The bank pair 3 clock gate stood flipped on its row in T26 and T27, so
-  the sign-off's `grid` check failed and its `ir` check could not run.
-  Commit `86dc1e4` places it in its row's orientation, and the tree stage
-  now stops on any cell whose supply pins miss the rails. The sign-off's
-  own `grid` and `ir` checks have not run on a top since.
-- `make signoff` has not been run through the top, because `make
-  final-bitonto_rrb` does not finish its detailed route. The top's
-  sign-off, its views and release 1.0 are open. The flat timing, the
-  gate-arrival report and idle power of T27 come from a one-pass route.
+- The bank pair 3 clock gate stood flipped on its row in T26 and T27.
+  Commit `86dc1e4` places it in its row's orientation, the tree stage now
+  stops on any cell whose supply pins miss the rails, and the sign-off's
+  `grid` and `lvs` checks pass on T30.
+- `make final-bitonto_rrb` finishes since T30, but `make signoff` has not
+  been run through the top. On T30 the sign-off's groups were run apart
+  (`--only`), and the function group and the whole run were not; the
+  top's views and release 1.0 are open.
 - A stream of one-line frames alone replays at no more than 72% of line
   rate, because the replay's fetch and the freeing walker then need more
   descriptor reads than the one a cycle that the descriptor unit returns
@@ -196,9 +194,12 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   router rerun its congestion pass over the whole grid, and T23's repair
   ran into the stage's 5-hour time-out. The top's setup and hold repair
   therefore waits for an ECO stage on its routed database, which does not
-  exist yet. `flow/route.tcl` still holds the two-corner hold repair that
-  only the top used, because a change to it would rerun the partition's
-  route stage.
+  exist yet. The partition's `flow/eco.tcl`, run on T30's routed database
+  in a scratch folder (run X7), inserted 323 buffers for 264 slew misses
+  and then stopped in its setup repair with GRT-0703 (no routing segment
+  reaches a pin's position). `flow/route.tcl` still holds the two-corner
+  hold repair that only the top used, because a change to it would rerun
+  the partition's route stage.
 
 ## RTL freeze
 
