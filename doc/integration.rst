@@ -11,16 +11,15 @@ Interface.
 Each figure below is marked with the run that measured it, so that you can
 replace it from the next hand-off. The partition's figures come from run
 P30, its final database on the current RTL, which passes the partition's
-whole sign-off. The top's come from run T4, the only top routed in detail,
-and from later runs on its floorplan grid and scan stitching (IR1, T16).
-The top is not signed off and has not been rebuilt on P30's views, so the
-figures that span both levels (the flat clock arrivals and the block's
-power) are those of T4 with the partition of run P6.
+whole sign-off. The top's come from run T30, the first top whose detailed
+route finished with no violation, built on P30's views, and its power from
+run T4 until a whole sign-off of the top reads it again. The top is not
+signed off.
 
 Outline and pins
 ----------------
 
-The top's outline is 552.96 x 255.96 um (run T4) and a partition's is
+The top's outline is 525.312 x 268.92 um (run T30) and a partition's is
 123.552 x 101.520 um (run P30). The LEF abstract and the GDS give
 both exactly. Port N's partition lies in column N, counted from the west,
 with its bank pair at the north edge above it.
@@ -84,7 +83,7 @@ driven by a ``BUFx8_ASAP7_75t_R``, so give it a driver at least as strong.
      - Frequency
      - Insertion cap
    * - ``core_clk``
-     - ``core_clk``, north edge at x = 276.5 um, M5
+     - ``core_clk``, north edge at x = 262.7 um, M5
      - 1.125 GHz
      - 595 ps
    * - ``cfg_clk``
@@ -109,9 +108,9 @@ arrive within 40 ps of each other. Every ``core_clk`` register of both
 levels must then lie within 100 ps of every other.
 
 The arrivals at the boundary, measured from each clock pin on both routed
-netlists with their parasitics (``make clock-arrivals``, run T4 with the
-partition of run P6), are given below. They count the late arrival with
-the constraints' 5% derates, and they will change when the top is rebuilt.
+netlists with their parasitics (``make clock-arrivals``, run T30 with the
+partition of run P30), are given below. They count the late arrival with
+the constraints' 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -123,41 +122,36 @@ the constraints' 5% derates, and they will change when the top is rebuilt.
      - FF earliest to latest
      - FF skew
    * - ``core_clk``
-     - 57,042
-     - 697.2 to 1,135.9 ps
-     - 438.8 ps
-     - 426.7 to 705.8 ps
-     - 279.2 ps
+     - 57,383
+     - 502.9 to 656.0 ps
+     - 153.1 ps
+     - 346.1 to 457.3 ps
+     - 111.2 ps
    * - ``cfg_clk``
      - 155
-     - 670.4 to 686.2 ps
-     - 15.8 ps
-     - 422.0 to 427.7 ps
-     - 5.6 ps
+     - 565.5 to 580.8 ps
+     - 15.3 ps
+     - 382.3 to 393.2 ps
+     - 10.9 ps
    * - ``rx_clk0`` to ``rx_clk3``
-     - 353 each
-     - 248.7 to 291.8 ps
-     - 35.3 ps
-     - 136.8 to 159.5 ps
-     - 17.9 ps
+     - 354 each
+     - 185.9 to 224.6 ps
+     - 30.6 ps
+     - 110.4 to 134.5 ps
+     - 20.8 ps
    * - Regional gate outputs
      - 8
-     - 504.3 to 635.7 ps
-     - 131.4 ps
-     - 335.5 to 408.5 ps
-     - 73.0 ps
+     - 309.1 to 344.6 ps
+     - 35.5 ps
+     - 217.2 to 234.8 ps
+     - 17.6 ps
 
-In run T4 the ``core_clk`` insertion is 541 ps over its cap and the gates
-are 131.4 ps apart, so the block does not yet meet the figures that your
-trunk is planned against. Balance the trunk to the cap of 595 ps, not to
-these arrivals.
-
-The rebuilt trunk and trees of run T23 have been measured on its
-clock-tree database with placement parasitics, together with P30's final
-netlist. At SS the gate outputs arrive at 247.3 to 264.9 ps (17.5 ps
-apart), ``core_clk`` reaches 441.0 to 587.7 ps (skew 146.6 ps, over the
-limit of 100 ps), ``cfg_clk`` 536.9 ps and the receive clocks 228.0 ps at
-most. They are not figures of a routed database.
+In run T30 the gate outputs lie within 40 ps, but ``core_clk`` reaches
+656.0 ps against its cap of 595 ps and its skew is 153.1 ps, because the
+top's registers arrive a mean 610.9 ps against the partitions' 547.7 to
+565.1 ps. The block does not yet meet the figures that your trunk is
+planned against. Balance the trunk to the cap of 595 ps, not to these
+arrivals.
 
 The partition's own trees, measured from its pins on its final database
 (run P30, ``make clock-report-rrb_port CLOCK_STAGE=final``), are within
@@ -433,7 +427,7 @@ because their drops add. Drop in the package and bumps is outside it.
      - Fed from
    * - ``bitonto_rrb``
      - 1.6%
-     - 0.90% (run T4), 1.24% on the floorplan grid (run IR1)
+     - 1.53% (run T30), 1.389% on the floorplan grid (run IR4)
      - The chip's bumps on M9
    * - ``rrb_port``
      - 0.4%
@@ -548,8 +542,9 @@ These figures are therefore estimates:
 * the top's clock arrivals at the macro clock pins, which count the
   macro's typical pin capacitance.
 
-The top's clock insertion, skew, gate spread and power come from run T4
-with the partition of run P6 and will change when the top is rebuilt. Pin
+The top's clock insertion, skew and gate spread come from run T30 with the
+partition of run P30, and its power from run T4 with the partition of run
+P6; both will change with the top's timing closure. Pin
 edges, layers and the bump plan are set by the floorplan scripts and will
 not. The partition's pin coordinates move with its outline, which the
 floorplan sizes from the synthesized area.

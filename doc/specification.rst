@@ -761,6 +761,13 @@ only the 304 that drive a pin. On the current RTL the cells then come to
 5,541 um² with scan twins, and the outline at 52% is 123.6 x 101.5 um,
 12,543 um² (run P28).
 
+The margins beside the partitions and the channels between them hold only
+taps and a few port buffers, so the top keeps them at 5.184 um and 6.912
+um and gives the height to the band. The die is then 525.312 x 268.92 um
+(141,267 um², a ratio of 1.95) with a band 73.4 um tall (run T30). With
+the band 61.7 um tall and the M5 straps every 2.16 um, the detailed router
+did not clear the band (run T29).
+
 Partitions
 ~~~~~~~~~~
 
@@ -857,7 +864,11 @@ Power
 -----
 
 The grid uses M1 and M2 rails, M5 and M6 straps in the partitions and M5 to
-M9 at the top, with a grid over each SRAM. The static IR drop limit of 2%
+M9 at the top, with a grid over each SRAM. At the top the M5 strap pairs
+stand 4.32 um apart and the M6 pairs 8.64 um, half as dense as in a
+partition, because each M5 pair drops a via stack through M3 and M4 onto
+every rail it crosses and M6 is the only horizontal layer over the macro
+row. The static IR drop limit of 2%
 per rail is split between the levels, because their drops add.
 
 .. list-table::

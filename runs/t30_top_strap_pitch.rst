@@ -240,7 +240,11 @@ group and a whole run were not made.
        in shift on ``scan_out[8]``
    * - ``electrical``
      - open: slew up to 1.48 ns against 0.32 ns on 124 pins at SS, worst
-       at the partitions' ``csr_addr[0]`` inputs
+       at the partitions' ``csr_addr[0]`` and ``csr_addr[1]`` inputs. Both
+       bits are constant: in the final netlist one ``TIELOx1`` in ``u_csr``
+       drives each through a ``BUFx2`` to all four partitions, so a single
+       small buffer drives a net across the die. The flow does not give each
+       load a tie cell of its own.
    * - ``levels``
      - open: no whole run at the top
    * - ``antenna``
