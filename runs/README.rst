@@ -913,3 +913,25 @@ routing exist.
      - 0 after 15 passes
      - 141,267 (die)
      - `t30_top_strap_pitch <t30_top_strap_pitch.rst>`_
+   * - X7
+     - bitonto_rrb
+     - ``flow/eco.tcl`` pass 1 on a copy of T30's routed database; stopped in setup repair (GRT-0703)
+     - -218.6 (ECO's own timing at its start)
+     -
+     -
+     - 4,738 / 28
+     -
+     -
+     - 141,267 (die)
+     - `t30_top_strap_pitch <t30_top_strap_pitch.rst>`_
+   * - X8
+     - bitonto_rrb
+     - X7 without the ECO's clock buffer moves; stopped at the same place
+     - -218.6
+     -
+     -
+     - 4,738 / 28
+     -
+     -
+     - 141,267 (die)
+     - `t30_top_strap_pitch <t30_top_strap_pitch.rst>`_

@@ -219,8 +219,13 @@ group and a whole run were not made.
      - Result on T30
    * - ``size``, ``structure``, ``equiv``, ``rtl``, ``crossings``
      - pass
-   * - ``placement``, ``macros``, ``power``, ``parasitics``, ``corners``
+   * - ``placement``, ``macros``, ``parasitics``, ``corners``
      - pass
+   * - ``power``
+     - passes: 240.97 mW at TT on the workload, with the macros and the
+       partitions counted as the configuration states
+   * - ``routing``
+     - passes (in 52 minutes); its pending row is removed
    * - ``grid``
      - passes; its pending row, under which nothing failed, is removed
    * - ``lvs``
@@ -314,4 +319,7 @@ misses, and its setup repair then stopped at its start:
    0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -218.583 |   -47642.6 |   -57622.7 |   1427 | u_pool_bus/u_column3/pr_rdata\[15\]_reg/D
    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
 
-The cause has not been read. The top therefore still has no ECO stage.
+Run X8 repeated X7 with the ECO's move of clock buffers away from row ends
+taken out (13 buffers had moved in X7), and stopped at the same place with
+the same error, so those moves are not the cause. The cause has not been
+read further. The top therefore still has no ECO stage.
