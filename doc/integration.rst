@@ -12,8 +12,7 @@ Each figure below is marked with the run that measured it, so that you can
 replace it from the next hand-off. The partition's figures come from run
 P30, its final database on the current RTL, which passes the partition's
 whole sign-off. The top's come from run T30, the first top whose detailed
-route finished with no violation, built on P30's views, and its power from
-run T4 until a whole sign-off of the top reads it again. The top is not
+route finished with no violation, built on P30's views. The top is not
 signed off.
 
 Outline and pins
@@ -388,7 +387,7 @@ Power
 The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V
 nominal. Power on the workload (four ports writing and replaying at line
 rate) and with the ports up and idle, at TT on both routed netlists with
-their parasitics (run T4 with P6, the idle-power check):
+their parasitics (run T30 with P30, the idle-power check):
 
 .. list-table::
    :header-rows: 1
@@ -398,22 +397,23 @@ their parasitics (run T4 with P6, the idle-power check):
      - Macros
      - Total
    * - ``func``, full load
-     - 155.9 mW
+     - 158.0 mW
      - 50.6 mW
-     - 206.5 mW
+     - 208.6 mW
    * - ``func``, ports up and idle
-     - 19.6 mW
+     - 26.3 mW
      - 2.9 mW
-     - 22.5 mW
+     - 29.2 mW
    * - ``shift``
      - Not measured
      -
      -
 
-The idle cells draw 12.6% of their full-load power against a limit of 18%.
-Sign-off's power check gives 216.7 mW for the top, of which 164.0 mW is
-in the pool macros and the partitions, which it counts as blocks (run T4).
-Both figures will change with the closure runs.
+The idle cells draw 16.7% of their full-load power against a limit of 18%.
+Sign-off's power check gives 241.0 mW for the top on the same workload, of
+which the pool macros and the partitions, which it counts as blocks, take
+the share that its configuration states (run T30). Both figures will change
+with the closure runs.
 
 The static IR drop limit of 2% per rail is shared between the levels,
 because their drops add. Drop in the package and bumps is outside it.
@@ -542,9 +542,9 @@ These figures are therefore estimates:
 * the top's clock arrivals at the macro clock pins, which count the
   macro's typical pin capacitance.
 
-The top's clock insertion, skew and gate spread come from run T30 with the
-partition of run P30, and its power from run T4 with the partition of run
-P6; both will change with the top's timing closure. Pin
+The top's clock insertion, skew, gate spread and power come from run T30
+with the partition of run P30, and will change with the top's timing
+closure. Pin
 edges, layers and the bump plan are set by the floorplan scripts and will
 not. The partition's pin coordinates move with its outline, which the
 floorplan sizes from the synthesized area.

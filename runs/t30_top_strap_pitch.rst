@@ -208,9 +208,9 @@ Sign-off groups on T30
 
 The final stage wrote T30's database, netlist, SPEF and GDS in 9 minutes.
 ``signoff run signoff/bitonto_rrb.toml --only`` then ran four groups side
-by side, each with its own ``--out``: timing at 4 cores, layout at 3,
-decks at 3, and logic with ``levels`` and ``goals`` at 2. The function
-group and a whole run were not made.
+by side, each with its own ``--out``: timing at 4 cores (1 hour 25
+minutes), layout at 3 (52 minutes), decks at 3, and logic with ``levels``
+and ``goals`` at 2. The function group and a whole run were not made.
 
 .. list-table::
    :header-rows: 1
@@ -219,8 +219,13 @@ group and a whole run were not made.
      - Result on T30
    * - ``size``, ``structure``, ``equiv``, ``rtl``, ``crossings``
      - pass
-   * - ``placement``, ``macros``, ``parasitics``, ``corners``
+   * - ``placement``, ``macros``, ``parasitics``, ``corners``, ``sdc``,
+       ``constrained``, ``exceptions``
      - pass
+   * - ``clocks``
+     - passes; its pending row is removed. The project's own flat check
+       of the clock arrivals, which holds every core_clk register of both
+       levels to 595 ps and 100 ps, fails (below)
    * - ``power``
      - passes: 240.97 mW at TT on the workload, with the macros and the
        partitions counted as the configuration states
@@ -256,6 +261,24 @@ group and a whole run were not made.
      - N/A, the kit has no antenna rules
    * - ``frozen``
      - N/A, nothing is frozen
+
+The decks group's ``drc`` check reads the GDS in windows, and at 3 cores it
+had read 171 windows in about an hour when it was stopped, so it has no
+result. Every one of those windows holds markers, 304,059 in 30 rules:
+
+.. code-block:: text
+
+   V7.M8.AUX.2   134,091      V2.M3.AUX.2    17,832
+   V5.M6.AUX.2    49,376      LIG.S.4-5      13,578
+   V4.M5.AUX.2    35,576      M4.S.5          9,288
+   V6.M7.AUX.2    25,152
+
+The AUX.2 rules ask each via to be exactly as wide as the metal above it
+across that metal's length. V7 joins only the grid's M7 and M8 straps, so
+at least the largest class comes from the power grid's via arrays, whose
+M7 and M8 connection has no cut pitch of its own. T4's deck run on a grid
+with the same M7 to M9 straps had 23 rules with 44,338 markers on 292 of
+1,456 windows, and why the count differs so much has not been read.
 
 ``goals`` failed only because a run with ``--only`` measures none of the
 goals' figures. The IR drop at sign-off is 0.63 points above T4's 0.90%. T4
@@ -305,6 +328,15 @@ FF.
 The gate enables have at least 130.9 ps of setup slack. The top's
 registers arrive a mean 46 to 63 ps after each partition's, and the latest,
 the write entries of ``u_pair0/u_bank0``, 656.0 ps after the pin.
+
+``make idle-power`` on T30's and P30's final netlists and parasitics:
+
+.. code-block:: text
+
+   window        pins  annotated  clock pins   total mW  macros mW   cells mW
+   idle        857275     100.0% 60549/60549     29.240      2.911     26.328
+   full        857275     100.0% 60549/60549    208.606     50.638    157.967
+   IDLE POWER PASS: 16.7% of full load, limit 18%
 
 ECO on the routed top (run X7)
 ------------------------------

@@ -86,7 +86,7 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | Global route overflow | 0 | 0 (rrb_port); 0 (bitonto_rrb) at a layer adjustment of 0.10 with the M5 straps every 4.32 um and the taller band; 45 in 44 markers with the M5 straps every 2.16 um | P30, T30, X3 |
 | Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 31.2 minutes, in the second); 0 (bitonto_rrb) after 15 passes in 2 hours 8 minutes, where the previous floorplan left 60,907 after three | P30; T30, T29 |
 | Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.53% (VDD) and 1.50% (VSS) in the top's sign-off on T30 at TT; 1.389% (VSS) on T30's floorplan grid with the partitions at 25.4 mW; rrb_port 0.22% in sign-off | T30, IR4, P30 |
-| Idle to full-load standard-cell power | 18% | 16.1% on the final netlists with their parasitics (idle 26.3 mW, full load 163.1 mW of cells), on T27's one-pass route | T27 |
+| Idle to full-load standard-cell power | 18% | 16.7% on the final netlists with their parasitics (idle 26.3 mW, full load 158.0 mW of cells) | T30 |
 | Flat timing across both levels | met at SS and FF | `func`: setup -278.8 ps and hold -62.3 ps at SS, setup +37.5 ps and hold -45.8 ps at FF; `shift`: hold -26.6 ps at SS and -55.2 ps at FF, on T30's final netlists | T30 |
 
 ## Status
@@ -156,8 +156,10 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   508.6 to 535.2 ps at SS against the target of 526.7 ps on T23's tree,
   which has not yet been read on a final database. The levelling adds
   delay only to groups below the target, so the top's registers keep a
-  mean 38 ps after the partitions' with the target of 240 ps, and core_clk
-  skew across both levels is 117.2 ps at SS (T24).
+  mean 46 to 63 ps after each partition's with the target of 240 ps, and
+  core_clk skew across both levels is 153.1 ps at SS on T30's final
+  netlists (117.2 ps on T24's tree database). The sign-off's own `clocks`
+  check passes on T30.
 - The partition's shift constraints need a minimum input delay of about
   -60 ps on `egr_ready`, since the top's earliest arrival there in shift
   mode is 48.7 ps before the partition's mean register arrival at FF
