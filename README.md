@@ -35,8 +35,10 @@ goal). T30's global route then ends with no overflow, and its detailed
 route with no violation after 15 passes in 2 hours 8 minutes. Flat timing
 on T30's final netlists misses setup by 278.8 ps and hold by 62.3 ps at SS in
 `func`. The top is repaired last in its tree stage, and has no ECO stage
-on its routed database yet (see Status). The sign-off
-checks that were run on T30 are listed in its record.
+on its routed database yet (see Status). The sign-off's DRC deck was
+stopped after 171 windows of T30's GDS, every one of which holds markers,
+most of them via-width rules at the power grid's vias. The sign-off checks
+that were run on T30 are listed in its record.
 
 The figures below come from the runs they name, and the commits of those
 runs are given under Targets and results.
@@ -99,7 +101,10 @@ reference model, coverage and mutants in CI at both levels, the partition's
 RTL comparison (`rtl` passes on the synthesized netlist of this RTL with a
 floorplan database), constraints for the `func` and `shift` modes with the
 partition's minimum input delays, the partition's routing, DRC, LVS and
-die-area goal in its whole sign-off (runs P15, P25 and, on the current RTL, P30), scan insertion and stitching at both
+die-area goal in its whole sign-off (runs P15, P25 and, on the current RTL, P30), the top's detailed route with no
+violation (run T30, whose `routing`, `grid`, `lvs`, `ir`, `clocks`, `sdc`,
+`constrained`, `exceptions` and logic checks pass when run apart, not yet
+in a whole run), scan insertion and stitching at both
 levels with a lockup latch at the end of each receive chain (its shift
 timing at the top is open below), the hand-off views target (`make
 views`, run V1 on the P6 and T4 databases), and the project's own checks
