@@ -37,7 +37,8 @@ on T30's final netlists misses setup by 278.8 ps and hold by 62.3 ps at SS in
 `func`. The top is repaired last in its tree stage, and has no ECO stage
 on its routed database yet (see Status). The sign-off's DRC deck was
 stopped after 171 windows of T30's GDS, every one of which holds markers,
-most of them via-width rules at the power grid's vias. The sign-off checks
+the largest share (134,091 of 304,059) a via-width rule on the vias
+between the power grid's M7 and M8 straps. The sign-off checks
 that were run on T30 are listed in its record.
 
 The figures below come from the runs they name, and the commits of those
