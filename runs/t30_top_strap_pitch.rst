@@ -263,15 +263,15 @@ and ``goals`` at 2. The function group and a whole run were not made.
      - N/A, nothing is frozen
 
 The decks group's ``drc`` check reads the GDS in windows, and at 3 cores it
-had read 171 windows in about an hour when it was stopped, so it has no
-result. Every one of those windows holds markers, 304,059 in 30 rules:
+had read 229 windows in about 75 minutes when it was stopped, so it has no
+result. Every one of those windows holds markers, 388,785 in 33 rules:
 
 .. code-block:: text
 
-   V7.M8.AUX.2   134,091      V2.M3.AUX.2    17,832
-   V5.M6.AUX.2    49,376      LIG.S.4-5      13,578
-   V4.M5.AUX.2    35,576      M4.S.5          9,288
-   V6.M7.AUX.2    25,152
+   V7.M8.AUX.2   181,094      V2.M3.AUX.2    23,117
+   V5.M6.AUX.2    56,444      LIG.S.4-5      15,455
+   V4.M5.AUX.2    46,457      M4.S.5         10,098
+   V6.M7.AUX.2    33,486
 
 The AUX.2 rules ask each via to be exactly as wide as the metal above it
 across that metal's length. V7 joins only the grid's M7 and M8 straps, so

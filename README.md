@@ -36,8 +36,8 @@ route with no violation after 15 passes in 2 hours 8 minutes. Flat timing
 on T30's final netlists misses setup by 278.8 ps and hold by 62.3 ps at SS in
 `func`. The top is repaired last in its tree stage, and has no ECO stage
 on its routed database yet (see Status). The sign-off's DRC deck was
-stopped after 171 windows of T30's GDS, every one of which holds markers,
-the largest share (134,091 of 304,059) a via-width rule on the vias
+stopped after 229 windows of T30's GDS, every one of which holds markers,
+the largest share (181,094 of 388,785) a via-width rule on the vias
 between the power grid's M7 and M8 straps. The sign-off checks
 that were run on T30 are listed in its record.
 
