@@ -414,7 +414,8 @@ Port registers
      - ``PROBE_INTERVAL``
      - RW
      - 4096
-     - 15:0 core cycles between probes, at least 64
+     - 15:0 core cycles between probes, at least 64. A new value applies
+       from the next probe due, and the interval running keeps its length
    * - 0x18
      - ``TIMEOUT_EXTRA``
      - RW
@@ -429,7 +430,8 @@ Port registers
      - ``WINDOW``
      - RO
      - 0
-     - 11:0 window in lines
+     - 11:0 window in lines. Follows the window formula with the current ``rtt``
+       and settings, also while the link is down
    * - 0x24
      - ``SEQ``
      - RO
@@ -468,13 +470,16 @@ Port registers
      - 15:0 receive words dropped while the crossing was full or held in
        reset, wraps, cleared by the receive reset
 
+A write to an RO or RC register has no effect, and with every strobe set it
+answers OKAY.
+
 ``REGION_BASE``, ``REGION_SIZE`` and ``MTU`` can be written only while
-``CTRL.enable`` is 0. Other writes to them are ignored. Setting
-``CTRL.enable`` is refused, leaving it 0 and setting ``STATUS`` bit 3, when
-the region is empty, is not a multiple of 8 lines in size and base, runs
-past line 2047, or holds fewer than ``2 * mtu_lines`` lines. Bit 3 clears
-on the next write to ``CTRL``. Regions of different ports must not
-overlap, and the block does not check this.
+``CTRL.enable`` and ``STATUS`` bit 0 are both 0. Other writes to them are
+ignored. Setting ``CTRL.enable`` is refused, leaving it 0 and setting
+``STATUS`` bit 3, when the region is empty, is not a multiple of 8 lines in
+size and base, runs past line 2047, or holds fewer than ``2 * mtu_lines``
+lines. Bit 3 clears on the next write to ``CTRL``. Regions of different
+ports must not overlap, and the block does not check this.
 
 Clearing ``CTRL.enable`` or ``GLOBAL_CTRL.enable`` stops the port at the
 next ingress frame boundary. At that boundary ingress is held off, an open
