@@ -482,11 +482,16 @@ lines. Bit 3 clears on the next write to ``CTRL``. Regions of different
 ports must not overlap, and the block does not check this.
 
 Clearing ``CTRL.enable`` or ``GLOBAL_CTRL.enable`` stops the port at the
-next ingress frame boundary. At that boundary ingress is held off, an open
-egress frame is aborted, all unacknowledged frames are dropped, and the port
-returns to the disabled state. Until then the port runs as before, and ACKs,
-NAKs and replay timeouts still act and are counted. Counters and settings
-are kept.
+next ingress frame boundary. Until then the port runs as before, ``STATUS``
+bit 0 stays 1, and ACKs, NAKs and replay timeouts still act and are
+counted. Setting the enable again before the boundary does not cancel the
+stop, and the port then runs link start. At the boundary ingress is held
+off, an open egress frame is aborted, all unacknowledged frames are
+dropped, and the port returns to the disabled state, with ``STATUS`` bit 0
+clear. A first beat that is presented at the egress pins or enters the
+egress register at the boundary leaves as an aborted one-beat frame, with
+``sof``, ``eof`` and ``abort`` high. A probe at the pins then stays until
+it moves. Counters and settings are kept.
 
 AXI4-Lite
 ~~~~~~~~~
