@@ -229,7 +229,9 @@ that frame is closed at once. The next beat to move has ``eof`` and
 ``abort`` high, and its data and ``bytes`` are don't care. If the frame's
 first beat is presented but has not moved yet, that beat is turned into an
 aborted one-beat frame, with ``sof``, ``eof`` and ``abort`` high. The
-aborted frame is sent again, whole, by the replay.
+aborted frame is sent again, whole, by the replay, unless the NAK or an
+earlier ACK acknowledges it. A NAK that names a frame after the open one
+acknowledges the open frame, and the block does not send it again.
 
 Modes of the egress
 ~~~~~~~~~~~~~~~~~~~
@@ -277,6 +279,8 @@ A receive word moves on each rising edge of ``rx_clkN`` with
      -
      -
      - Discarded and counted in ``RX_ERRORS``
+
+Bits outside these fields are ignored.
 
 An ACK or NAK counts only if S lies in the window of sent frames: S from
 the oldest unacknowledged frame to the newest admitted frame for an ACK,
