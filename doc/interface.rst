@@ -725,5 +725,5 @@ Where requests meet
      - Round robin over ports, one write a cycle
    * - AXI write and read waiting together
      - Write first
-   * - Register write from AXI and a counter event in the same cycle
+   * - Register read from AXI and a counter event in the same cycle
      - A read-clear and an increment in one cycle leave the counter at 1
