@@ -541,9 +541,14 @@ leaves the others running.
    * - ``core_rst_n``
      - All core_clk registers of the ports, the pool logic and the
        register file. All settings return to their reset values.
-     - ``ingN_ready``, ``egrN_valid`` and AXI ``awready`` and ``arready``
-       are low. Accepted accesses are answered with SLVERR. Receive words
-       are dropped and counted in ``RX_DROPPED``.
+     - The reset reaches the partitions on the second ``core_clk`` edge
+       after the pin falls, so ``ingN_ready`` and ``egrN_valid`` are low
+       from the third edge. AXI ``awready``, ``wready`` and ``arready`` are
+       low from the next ``cfg_clk`` edge after the second core edge, which
+       is the third or fourth core edge. An ingress beat taken up to the
+       third edge is lost with the reset. Accepted accesses are answered
+       with SLVERR. Receive words are dropped and counted in
+       ``RX_DROPPED``.
    * - ``cfg_rst_n``
      - The AXI4-Lite slave. An access handed to the core is cancelled and
        its late answer discarded.
