@@ -181,13 +181,13 @@ their caps and 100 ps:
 The receive clocks are asynchronous to each other and to ``core_clk``, and
 each needs only its own PCS clock at its pin. ``cfg_clk`` is not a pin.
 Its phase is set by ``cfg_sync``, which the chip's clock controller
-launches on ``core_clk``. The divided clock rises on the core edge that
-samples ``cfg_sync`` high and on every second edge after it. Its phase is
-undefined until the first pulse, and no reset changes it. Pulse
-``cfg_sync`` at least once before the first AXI4-Lite access. A later
-pulse in the same phase changes nothing, and a pulse in the other phase
-moves ``cfg_clk`` by one core cycle, so send it from the controller that
-also times the configuration bus.
+launches on ``core_clk``. The divided clock rises on the core edge after
+the one that samples ``cfg_sync`` high, and on every second edge after
+that. Its phase is undefined until the first pulse, and no reset changes
+it. Pulse ``cfg_sync`` at least once before the first AXI4-Lite access. A
+later pulse in the same phase changes nothing, and a pulse in the other
+phase moves ``cfg_clk`` by one core cycle, so send it from the controller
+that also times the configuration bus.
 
 Port budgets
 ------------
