@@ -34,7 +34,7 @@ with its bank pair at the north edge above it.
      - ``ingN_*``
      - 4 x 265
      - M5
-   * - North, centre (x = 275.1 to 277.8 um)
+   * - North, centre (x = 261.3 to 264.0 um, run T30)
      - ``cfg_sync``, ``core_clk``, ``core_rst_n``
      - 3
      - M5
