@@ -222,7 +222,8 @@ frame. A replayed beat equals the beat that was written, byte for byte,
 with the same ``bytes`` and ``seq``.
 
 A beat presented with ``egrN_valid`` high stays unchanged until it moves,
-with one exception below.
+unless a NAK, a replay timeout or a stop after a disable aborts its frame
+(below, and Registers).
 
 When a NAK or a replay timeout arrives while a frame is open at egress,
 that frame is closed at once. The next beat to move has ``eof`` and

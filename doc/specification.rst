@@ -692,7 +692,9 @@ Interface.
 An ``rrb_cdc_fifo`` is reset from either side. Each side's reset is
 synchronized into the other, and both pointers return to zero before either
 side runs again. While the logic behind a port is in reset, that port
-accepts nothing.
+accepts nothing, apart from the core edge on which its ready register
+falls. An ingress beat taken on that edge is lost with the reset, and an
+AXI4-Lite access is answered with SLVERR (Interface, Resets).
 
 Each regional and synthesis clock gate is forced on while its domain's
 reset is asserted (the enable flops reset to 1). The reset lasts the depth
