@@ -190,7 +190,7 @@ module rrb_port
   logic [2:0]            request_perform;
   logic [2:0]            request_done;
   logic [DESC_W-1:0]     request_data;
-  logic [16:0]           timeout_cycles;
+  logic [17:0]           timeout_cycles;
   logic                  link_start;
   logic                  seq_load;
   logic                  accept_first;

@@ -29,7 +29,7 @@ module rrb_port_probe
   output logic [SEQ_W-1:0]  link_up_seq,
   output logic [TS_W-1:0]   rtt,
   output logic [11:0]       window,
-  output logic [16:0]       timeout_cycles
+  output logic [17:0]       timeout_cycles
 );
 
   localparam logic [1:0] START = 2'd1;
@@ -143,7 +143,7 @@ module rrb_port_probe
     product <= 16'((product_high + product_low) >> 10);
     window_raw <= {1'b0, product} + {6'd0, mtu_lines, 1'b0};
     window <= (window_raw > {5'd0, region_size}) ? region_size : window_raw[11:0];
-    timeout_cycles <= {rtt, 1'b0} + {1'b0, timeout_extra};
+    timeout_cycles <= {1'b0, rtt, 1'b0} + {2'd0, timeout_extra};
   end
 
 endmodule

@@ -38,7 +38,7 @@ module rrb_port_retry
   input  logic                  walker_done,
   input  logic [LEN_W-1:0]      walker_count,
 
-  input  logic [16:0]           timeout_cycles,
+  input  logic [17:0]           timeout_cycles,
   input  logic [11:0]           window,
   input  logic [LEN_W:0]        mtu_lines,
   input  logic [11:0]           region_size,
@@ -139,7 +139,7 @@ module rrb_port_retry
   end
 
   // Replay timeout
-  logic [16:0] timeout_count;
+  logic [17:0] timeout_count;
   logic        unacked;
   logic        restart;
 
