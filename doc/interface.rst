@@ -303,7 +303,13 @@ timestamp is T gives the sample ``(timer - T) mod 65536`` cycles, read on
 the cycle the echo leaves the receive crossing. The filtered round trip
 ``rtt`` takes the first sample after link start as it is. After that, a
 larger sample replaces it at once and a smaller one moves it down by an
-eighth of the difference, rounded toward the old value.
+eighth of the difference, rounded toward the old value. Each sample is
+filtered from the ``rtt`` that the echo before it left, also when two echoes
+leave the crossing in consecutive cycles. Counted in core edges after the
+echo's C3, the new ``rtt`` is in ``RTT`` after 2 edges (after 1 for the echo
+that ends link start), ``timeout`` follows after 3, ``WINDOW`` after 6, and
+admission acts on the new window after 9, when ``ingN_ready`` can first
+rise.
 
 * ``mtu_lines = ceil(MTU / 32)``
 * ``window = min(REGION_SIZE, ((rtt * 711) >> 10) + 2 * mtu_lines)`` lines

@@ -100,10 +100,9 @@ module rrb_port_probe
   // Round-trip filter
   logic            sample_valid;
   logic [TS_W-1:0] sample_hold;
-  logic            filter_valid;
+  logic [TS_W:0]   difference;
   logic            filter_larger;
-  logic [TS_W-1:0] filter_step;
-  logic [TS_W-1:0] filter_sample;
+  logic [TS_W+2:0] filter_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) sample_valid <= 1'b0;
@@ -114,21 +113,18 @@ module rrb_port_probe
     sample_hold <= sample;
   end
 
-  always_ff @(posedge clk) begin
-    logic [TS_W:0] difference;
-    difference = {1'b0, rtt} - {1'b0, sample_hold};
-    if (!rst_n) filter_valid <= 1'b0;
-    else filter_valid <= sample_valid;
-    filter_larger <= difference[TS_W];
-    filter_step <= difference[TS_W-1:0] >> 3;
-    filter_sample <= sample_hold;
-  end
+  // Form a smaller sample's result, rtt - floor((rtt - sample) / 8), as the single sum
+  // ceil((7 * rtt + sample) / 8), so that the filter closes in one cycle and an echo in the
+  // next cycle starts from its result
+  assign difference = {1'b0, rtt} - {1'b0, sample_hold};
+  assign filter_larger = difference[TS_W];
+  assign filter_sum = {rtt, 3'd0} - {3'd0, rtt} + {3'd0, sample_hold} + {{TS_W{1'b0}}, 3'd7};
 
   always_ff @(posedge clk) begin
     if (!rst_n) rtt <= '0;
     else if (start_match) rtt <= sample;
-    else if (filter_valid && filter_larger) rtt <= filter_sample;
-    else if (filter_valid) rtt <= rtt - filter_step;
+    else if (sample_valid && filter_larger) rtt <= sample_hold;
+    else if (sample_valid) rtt <= filter_sum[TS_W+2:3];
   end
 
   // Window from rtt * 711 / 1024 plus two frames
