@@ -73,7 +73,8 @@ module rrb_port_retry
 
   assign up = (state == UP) | (state == STOPPING);
   assign link_start = (state == DISABLED) & run_request & ingress_quiet & pipe_empty & ~replay_active;
-  assign seq_load = (state == START) & link_up;
+  // A stop in the cycle of the link-start echo wins, so that no pointer takes the echo's number
+  assign seq_load = (state == START) & link_up & run_request;
   assign stop = ((state == STOPPING) & ~in_frame & ~accept_beat & ~ingress_ready)
               | ((state == START) & ~run_request);
 
