@@ -317,8 +317,18 @@ rise.
 
 The window covers the round trip at line rate (711/1024 is 1/1.44 to four
 digits) plus two frames. A single frame of MTU size is therefore always
-admitted on an idle link. A replay timeout fires when frames are
-unacknowledged and no ACK or NAK has counted for ``timeout`` cycles. It acts
+admitted on an idle link.
+
+The replay timeout guards the oldest unacknowledged frame. Because the far
+end cannot acknowledge a frame before it has all of it, the count starts on
+the core edge on which that frame's last beat moves at egress without
+``egrN_abort``. When the frame had already left whole as an ACK made it the
+oldest, the count starts on that ACK's C3 edge instead. A NAK or a timeout
+sends the oldest frame again, so the count then waits until its last beat
+has left again. The count takes the value of ``timeout`` in the cycle after
+its start edge, and a later change of ``rtt`` does not alter it. If no ACK
+or NAK counts in the meantime, the timeout fires ``timeout + 2`` edges after
+the start edge, later only while the descriptor read port is busy, and acts
 as a NAK of the oldest unacknowledged frame.
 
 Link start

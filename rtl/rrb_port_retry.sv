@@ -27,6 +27,10 @@ module rrb_port_retry
   input  logic                  replay_active,
   input  logic [SEQ_W-1:0]      replay_seq,
   input  logic                  pipe_empty,
+  input  logic                  egr_valid,
+  input  logic                  egr_ready,
+  input  logic                  egr_eof,
+  input  logic                  egr_abort,
 
   output logic                  timeout_request,
   output logic [DESC_IDX_W-1:0] timeout_index,
@@ -144,8 +148,37 @@ module rrb_port_retry
   logic        unacked;
   logic        restart;
 
+  // Hold the count until the oldest frame has left egress whole, because the far end cannot
+  // acknowledge it sooner. Frames leave whole in order, so sent_seq steps once per last beat
+  // that moves without abort. A rewind sends every frame from oldest again, so sent_seq returns
+  // to oldest one cycle later, through a register that is the only new load on the rewind net.
+  logic             sent_move;
+  logic             rewound;
+  logic [SEQ_W-1:0] sent_seq;
+  logic [SEQ_W-1:0] sent_ahead;
+  logic             waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_move <= 1'b0;
+      rewound <= 1'b0;
+    end else begin
+      sent_move <= egr_valid & egr_ready & egr_eof & ~egr_abort;
+      rewound <= rewind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) sent_seq <= '0;
+    else if (rewound || !up || !unacked) sent_seq <= oldest;
+    else if (sent_move) sent_seq <= sent_seq + 1'b1;
+  end
+
+  assign sent_ahead = sent_seq - oldest;
+  assign waiting = rewound | (sent_ahead == '0) | sent_ahead[SEQ_W-1];
+
   assign unacked = (oldest != next_seq);
-  assign restart = ~up | ~unacked | ack_take | nak_take | timeout_take;
+  assign restart = ~up | ~unacked | ack_take | nak_take | timeout_take | waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) timeout_count <= '1;
