@@ -190,7 +190,7 @@ module rrb_port
   logic [2:0]            request_perform;
   logic [2:0]            request_done;
   logic [DESC_W-1:0]     request_data;
-  logic [16:0]           timeout_cycles;
+  logic [17:0]           timeout_cycles;
   logic                  link_start;
   logic                  seq_load;
   logic                  accept_first;
@@ -225,6 +225,10 @@ module rrb_port
     .replay_active      (replay_active),
     .replay_seq         (replay_seq),
     .pipe_empty         (pipe_empty),
+    .egr_valid          (egr_valid),
+    .egr_ready          (egr_ready),
+    .egr_eof            (egr_eof),
+    .egr_abort          (egr_abort),
     .timeout_request    (request[0]),
     .timeout_index      (request_index[0]),
     .timeout_accept     (request_accept[0]),
