@@ -529,7 +529,9 @@ leaves the others running.
        register file. All settings return to their reset values.
      - ``ingN_ready``, ``egrN_valid`` and AXI ``awready`` and ``arready``
        are low. Accepted accesses are answered with SLVERR. Receive words
-       are dropped and counted in ``RX_DROPPED``.
+       are dropped and counted in ``RX_DROPPED``, except those taken in the
+       first four ``rx_clkN`` cycles of the reset, which are lost with the
+       words already in the crossing.
    * - ``cfg_rst_n``
      - The AXI4-Lite slave. An access handed to the core is cancelled and
        its late answer discarded.

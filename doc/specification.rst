@@ -689,10 +689,22 @@ Interface.
      - Clears the receive side of port N and its half of the crossing. The
        core side empties the crossing and keeps running.
 
-An ``rrb_cdc_fifo`` is reset from either side. Each side's reset is
-synchronized into the other, and both pointers return to zero before either
-side runs again. While the logic behind a port is in reset, that port
-accepts nothing.
+An ``rrb_cdc_fifo`` is reset from either side through a request and
+acknowledge handshake, and both pointers return to zero before either side
+runs again. The side in reset raises its request and freezes its pointer.
+The other side stops, clears its own pointer and acknowledges, and only then
+is the first pointer cleared. The acknowledge falls once the request has
+fallen and the cleared pointer is seen at zero. A pointer is therefore never
+cleared while the other side compares it, and no order in which the
+synchronizers resolve within their one-period bound can make a reset look
+like a word or a free slot.
+While the logic behind a port is in reset, that port accepts nothing.
+
+``RX_DROPPED`` crosses as a Gray count. The receive side clears it from the
+fourth cycle of its reset and holds its reset flag for three cycles after
+the last clear, and the core side shows 0 while it sees the flag. Three
+receive cycles exceed one core period plus a metastable edge, so the clear
+is never shown.
 
 Each regional and synthesis clock gate is forced on while its domain's
 reset is asserted (the enable flops reset to 1). The reset lasts the depth

@@ -66,32 +66,6 @@ module rrb_cdc_fifo #(
     .q  (read_ack_sync)
   );
 
-  // Hold a side at zero until the other side has seen its reset and let go
-  assign write_hold = write_request | write_ack_sync | read_request_sync;
-  assign read_hold = read_request | read_ack_sync | write_request_sync;
-
-  // Write side handshake
-  always_ff @(posedge write_clk) begin
-    if (!write_rst_n) begin
-      write_request <= 1'b1;
-      read_ack <= 1'b0;
-    end else begin
-      write_request <= write_request & ~write_ack_sync;
-      read_ack <= read_request_sync;
-    end
-  end
-
-  // Read side handshake
-  always_ff @(posedge read_clk) begin
-    if (!read_rst_n) begin
-      read_request <= 1'b1;
-      write_ack <= 1'b0;
-    end else begin
-      read_request <= read_request & ~read_ack_sync;
-      write_ack <= write_request_sync;
-    end
-  end
-
   // Pointers across the crossing
   rrb_sync #(.WIDTH(PTR_W)) u_write_pointer_sync (
     .clk(read_sync_clk),
@@ -105,6 +79,37 @@ module rrb_cdc_fifo #(
     .q  (read_gray_sync)
   );
 
+  // Clear a pointer only while the other side holds, because a clear changes several Gray
+  // bits at once. An acknowledge falls once the request has fallen and the pointer reads zero.
+  always_ff @(posedge write_clk) begin
+    if (!write_rst_n) write_request <= 1'b1;
+    else if (write_ack_sync) write_request <= 1'b0;
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (read_request_sync) read_ack <= 1'b1;
+    else if (read_gray_sync == '0) read_ack <= 1'b0;
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n) read_request <= 1'b1;
+    else if (read_ack_sync) read_request <= 1'b0;
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (write_request_sync) write_ack <= 1'b1;
+    else if (write_gray_sync == '0) write_ack <= 1'b0;
+  end
+
+  // Hold each side from its own reset or the other side's request until both have let go
+  assign write_hold = ~write_rst_n | write_request | read_ack | write_ack_sync | read_request_sync;
+
+  // Register the read side's hold to keep read_valid short. The write pointer stays frozen
+  // until this side acknowledges, so stopping one edge later is safe.
+  always_ff @(posedge read_clk) begin
+    read_hold <= ~read_rst_n | read_request | write_ack | read_ack_sync | write_request_sync;
+  end
+
   // Write side
   logic             full;
   logic             write_accept;
@@ -112,11 +117,11 @@ module rrb_cdc_fifo #(
 
   assign full = (write_gray == {~read_gray_sync[PTR_W-1:PTR_W-2], read_gray_sync[PTR_W-3:0]});
   assign write_accept = write_valid & ~write_hold & ~full;
-  assign write_dropped = write_valid & (write_hold | full);
+  assign write_dropped = write_valid & ~write_accept;
   assign write_bin_next = write_bin + 1'b1;
 
   always_ff @(posedge write_clk) begin
-    if (!write_rst_n || write_hold) begin
+    if (write_ack_sync || read_request_sync) begin
       write_bin <= '0;
       write_gray <= '0;
     end else if (write_accept) begin
@@ -135,10 +140,12 @@ module rrb_cdc_fifo #(
   assign read_valid = ~read_hold & (read_gray != write_gray_sync);
   assign read_data = storage[read_bin[ADDR_W-1:0]];
   assign read_bin_next = read_bin + 1'b1;
-  assign read_pending = read_valid | read_hold;
+
+  // Open the core clock gate as soon as the write side asks for a reset
+  assign read_pending = read_valid | read_hold | write_request_sync;
 
   always_ff @(posedge read_clk) begin
-    if (!read_rst_n || read_hold) begin
+    if (read_ack_sync || write_request_sync) begin
       read_bin <= '0;
       read_gray <= '0;
     end else if (read_pop && read_valid) begin

@@ -68,13 +68,25 @@ module rrb_port_rx
   logic [15:0] drop_count_next;
   logic [15:0] drop_gray;
   logic [15:0] drop_gray_sync;
+  logic [2:0]  reset_history;
+  logic        drop_clear;
   logic        reset_flag;
   logic        reset_flag_sync;
 
   assign drop_count_next = drop_count + 16'd1;
 
+  // Clear the count from the fourth cycle of the reset and keep the flag up for three cycles
+  // after the last clear. The clear changes many Gray bits at once, and the core side ignores
+  // the count while it sees the flag. Three receive cycles exceed one core period plus a
+  // metastable edge, so the flag always arrives ahead of the clear and falls behind it.
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_sync_n) begin
+    reset_history <= {reset_history[1:0], ~rx_rst_sync_n};
+  end
+
+  assign drop_clear = ~rx_rst_sync_n & reset_history[2];
+
+  always_ff @(posedge rx_clk) begin
+    if (drop_clear) begin
       drop_count <= '0;
       drop_gray <= '0;
     end else if (dropped) begin
@@ -84,8 +96,7 @@ module rrb_port_rx
   end
 
   always_ff @(posedge rx_clk) begin
-    if (!rx_rst_sync_n) reset_flag <= 1'b1;
-    else reset_flag <= 1'b0;
+    reset_flag <= ~rx_rst_sync_n | reset_history[0] | reset_history[1];
   end
 
   rrb_sync #(.WIDTH(16)) u_drop_sync (
@@ -115,7 +126,7 @@ module rrb_port_rx
       rx_dropped <= '0;
       rx_in_reset <= 1'b0;
     end else begin
-      rx_dropped <= drop_binary;
+      rx_dropped <= reset_flag_sync ? 16'd0 : drop_binary;
       rx_in_reset <= reset_flag_sync;
     end
   end
