@@ -1078,6 +1078,10 @@ Project checks
    * - Four-state reset
      - ``scripts/reset_xcheck.sh``
      - any control output unknown after reset
+   * - Receive crossing resets
+     - ``scripts/cdc_reset.sh``
+     - a word that leaves the crossing because of a reset, a dropped word
+       that ``RX_DROPPED`` misses, or a wrong ``RX_DROPPED``
    * - SLVT share
      - ``scripts/vt_share.tcl``
      - more than 25% SLVT instances
@@ -1105,3 +1109,112 @@ Project checks
 
 Each is seen to fail on an input under ``tests/cases``, in a ``-fails``
 target of the Makefile or a step of CI.
+
+Receive crossing resets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/cdc_reset.sh`` simulates ``rrb_port_rx`` alone in Icarus, with
+its crossing, its synchronizers and the Gray count behind ``RX_DROPPED``.
+It checks the rules of Specification, Resets, and Interface, Resets, for a
+reset of either side of the crossing. The receive side runs at 1066.56 ps
+and the core side at 888.889 ps, with ``clk`` and ``sync_clk`` on the same
+clock. The testbench (``tb/rrb_cdc_tb.sv``) numbers every receive word and
+offers one in 85% of the receive cycles. Each trial sends words for 40 to
+120 receive cycles, resets one side for 16 to 24 cycles of its own clock
+(``rx_rst_sync_n`` or ``rst_n``), keeps sending for 60 to 150 receive
+cycles, so that words arrive in the first cycles after the release, and
+then waits 80 quiet core cycles before it counts.
+
+The testbench's own ``rrb_sync`` (``tb/rrb_sync_model.sv``) is compiled in
+place of ``rtl/rrb_sync.sv``, with the same name, parameter and ports. Each
+bit reaches the first stage after its own path delay, drawn again before
+every trial while the crossing is quiet. The delay never exceeds the
+888.889 ps to which the partition's functional constraints bound every
+path into a synchronizer. Every instance gets a delay, so bits that the RTL
+adds through ``rrb_sync`` are covered without a change to the testbench.
+The trials run at five settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Delays
+     - Resets per side
+   * - Request 0, 150, 300 or 600 ps late
+     - Every bit of a multi-bit synchronizer (pointers, drop count) gets
+       one delay, drawn up to the bound less the lag. Every one-bit
+       synchronizer (requests, acknowledges) gets that delay plus the lag.
+     - 40 at each lag
+   * - Every bit apart
+     - Each bit gets its own delay up to the bound. A bit that arrives
+       less than 40 ps before an edge keeps the old value in the first
+       stage for one more edge in half the cases, as a metastable flop can.
+     - 100
+
+The testbench fails a trial on any of these:
+
+* A word leaves the crossing out of order, twice, or after being written
+  while its side was in reset (a spurious word).
+* ``RX_DROPPED`` grows by fewer than the words that reached the crossing on
+  or after the first edge of a core reset and never left it. Words that
+  reached it earlier and never left may be counted or not.
+* ``RX_DROPPED`` grows by more than the words that never left.
+* ``RX_DROPPED`` steps back without a receive reset, or shows more words
+  than can have been dropped since the last receive reset. It is checked in
+  every core cycle whose value a register read can return, which excludes
+  the first cycle after a core reset.
+
+The script builds from ``rtl/rrb_pkg.sv``, ``rtl/rrb_cdc_fifo.sv`` and
+``rtl/rrb_port_rx.sv``, and finds any other module that they instantiate
+in ``rtl/`` by its name. It needs the ports of ``rrb_port_rx`` and those of
+``rrb_sync`` (``WIDTH``, ``clk``, ``d``, ``q``) as they are, and fails when
+no synchronizer of the model resolved late, because the model was then not
+in use. With ``-p PATCH`` it applies the patch to a copy of ``rtl/`` and
+``tb/`` first, and ``-r SEED`` changes the seed (1 by default). A run takes
+about 11 s and ends with ``CDC RESET PASS`` or ``CDC RESET FAIL``, and the
+script exits with 1 on a failure, a compile error or a time-out of 120 s.
+
+The check is a listed miss. On the RTL of commit ``222235d`` seed 1 fails
+334 of 520 trials. A receive reset clears the Gray write pointer in one
+edge while its request is still crossing, so when the pointer arrives
+first, the core side pops the entry at its read pointer. That entry holds
+either the word written on the reset edge (``word 41745, written during a
+receive reset, left the crossing``) or a word already delivered (``stale
+word 29027 left the crossing after word 29034``). After a core reset the
+receive side keeps writing until the core side's request has crossed, and
+those words are cleared uncounted (``RX_DROPPED grew from 4 to 20, but 17
+words that reached the crossing from the core reset on never left it``).
+The one-edge clear of the drop count shows ``RX_DROPPED`` values that never
+occurred (``RX_DROPPED read 451 after it read 588``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Receive resets failed
+     - Core resets failed
+     - Wrong ``RX_DROPPED``
+   * - Request 0 ps late
+     - 0 of 40
+     - 39 of 40
+     - 0
+   * - Request 150 ps late
+     - 8 of 40
+     - 40 of 40
+     - 0
+   * - Request 300 ps late
+     - 12 of 40
+     - 39 of 40
+     - 0
+   * - Request 600 ps late
+     - 28 of 40
+     - 39 of 40
+     - 0
+   * - Every bit apart
+     - 31 of 100
+     - 98 of 100
+     - 24 receive resets
+
+Every receive reset that failed in the lag settings failed on a spurious
+word. Every core reset that failed, failed on an uncounted word. Seeds 2 and 3
+fail 335 and 338 trials in the same way.

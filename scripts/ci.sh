@@ -46,6 +46,7 @@ step top-early signoff run signoff/bitonto_rrb.toml --early build/bitonto_rrb/sy
 # Project checks and their bad inputs
 step reset-xcheck scripts/reset_xcheck.sh -o build/ci/xcheck
 step reset-xcheck-fails scripts/reset_xcheck.sh -p tests/cases/xcheck_bad/axi_awready_no_reset.patch -o build/ci/xcheck_bad -x axi_awready
+step cdc-reset scripts/cdc_reset.sh -o build/ci/cdc_reset
 # Count threshold flavours after placement repair, where SLVT enters besides the synthesis
 # mapping. make signoff counts the final netlist.
 step port-place make build/rrb_port/7_place.odb
