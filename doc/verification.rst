@@ -1218,3 +1218,11 @@ occurred (``RX_DROPPED read 451 after it read 588``).
 Every receive reset that failed in the lag settings failed on a spurious
 word. Every core reset that failed, failed on an uncounted word. Seeds 2 and 3
 fail 335 and 338 trials in the same way.
+
+The word checks were also run on a copy of the crossing whose pointers are
+cleared only at power-up and never move on a reset edge, so that it loses
+no word (it breaks the rule that both pointers return to zero). Seed 1
+then passes all 260 core resets and all 160 receive resets of the lag
+settings, and fails only 25 receive resets with the bits apart, each on
+``RX_DROPPED``, whose clear was left as it is. The test has not yet run on
+a crossing that meets every rule.
