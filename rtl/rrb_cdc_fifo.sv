@@ -40,6 +40,8 @@ module rrb_cdc_fifo #(
   logic read_ack_sync;
   logic write_hold;
   logic read_hold;
+  logic read_request_seen;
+  logic read_flush;
 
   // Exchange reset requests and acknowledges between the two sides
   rrb_sync #(.WIDTH(1)) u_write_request_sync (
@@ -86,8 +88,17 @@ module rrb_cdc_fifo #(
     else if (write_ack_sync) write_request <= 1'b0;
   end
 
+  // Clear the write pointer, count the words it held and acknowledge one cycle after a read
+  // side request is seen. The read pointer leaves with the request and can arrive one edge
+  // behind it, so an earlier count could include a word already read.
   always_ff @(posedge write_clk) begin
-    if (read_request_sync) read_ack <= 1'b1;
+    read_request_seen <= read_request_sync;
+  end
+
+  assign read_flush = read_request_sync & read_request_seen;
+
+  always_ff @(posedge write_clk) begin
+    if (read_flush) read_ack <= 1'b1;
     else if (read_gray_sync == '0) read_ack <= 1'b0;
   end
 
@@ -113,15 +124,40 @@ module rrb_cdc_fifo #(
   // Write side
   logic             full;
   logic             write_accept;
+  logic             write_refused;
   logic [PTR_W-1:0] write_bin_next;
+  logic [PTR_W-1:0] read_bin_sync;
+  logic [PTR_W-1:0] flushed_words;
+  logic [PTR_W-1:0] flush_backlog;
+  logic             backlog_step;
 
   assign full = (write_gray == {~read_gray_sync[PTR_W-1:PTR_W-2], read_gray_sync[PTR_W-3:0]});
   assign write_accept = write_valid & ~write_hold & ~full;
-  assign write_dropped = write_valid & ~write_accept;
+  assign write_refused = write_valid & ~write_accept;
   assign write_bin_next = write_bin + 1'b1;
 
+  // Count the words that a core reset clears from the crossing
+  always_comb begin
+    for (int i = 0; i < PTR_W; i++) begin
+      read_bin_sync[i] = ^(read_gray_sync >> i);
+    end
+  end
+
+  assign flushed_words = (read_flush && !read_ack) ? write_bin - read_bin_sync : '0;
+
+  // Report dropped words one per cycle, refused words first, so that the Gray drop count
+  // never steps by more than one. The backlog stays within the depth, because every word
+  // taken after a flush takes one off it. A word offered during this side's own reset is ignored.
+  assign backlog_step = (flush_backlog != '0) & ~write_refused;
+  assign write_dropped = write_rst_n & (write_refused | (flush_backlog != '0));
+
   always_ff @(posedge write_clk) begin
-    if (write_ack_sync || read_request_sync) begin
+    if (!write_rst_n) flush_backlog <= '0;
+    else flush_backlog <= flush_backlog - backlog_step + flushed_words;
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_ack_sync || read_flush) begin
       write_bin <= '0;
       write_gray <= '0;
     end else if (write_accept) begin
