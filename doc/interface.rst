@@ -238,9 +238,20 @@ In live mode each ingress beat is forwarded to egress as it moves, and
 written into the pool. In replay mode egress carries frames read back from
 the pool, in sequence order, starting with the frame named by the NAK or
 the oldest unacknowledged frame on a timeout. Ingress keeps admitting new
-frames into the pool during a replay. The replay returns to live mode when
-it has sent all admitted frames and no ingress frame is open. The next
-admitted frame is then forwarded again.
+frames into the pool during a replay. The replay ends once it has issued
+the read of the last line of the newest admitted frame and no ingress frame
+is open. Up to 18 of its lines may not have left
+egress yet (16 in the replay buffer or in flight from the pool, one in the
+skid register and one in the egress register). ``STATUS`` bit 2 clears when
+the replay ends. The next admitted frame is forwarded live and reaches the
+pins behind those lines.
+
+While an ingress frame is open, the replay waits for its last beat, and a
+frame whose first beat moves at the ingress pins within two cycles of that
+last beat joins the replay. A NAK naming the next sequence number starts a
+replay with nothing to send. A frame whose first beat moves at the ingress
+pins by the third core edge after the C3 of that NAK joins this replay and
+is read back from the pool.
 
 A replay can reach a frame that is still arriving. That frame starts at
 egress only when its committed lines lead the replay by ``CATCH_LEAD`` (23)

@@ -428,6 +428,7 @@ module rrb_port
     .settled_lead       (settled_lead),
     .next_seq           (next_seq),
     .accept_sof         (accept_sof),
+    .in_frame           (in_frame),
     .pin_accept         (pin_accept),
     .commit_last        (commit_last),
     .region_base        (region_base),

@@ -255,27 +255,41 @@ module rrb_port_ingress
 
   // Rate limit of 25 beats in any 36 cycles during a replay. In live mode the egress sets the
   // pace, and the limit is raised by the four beats that can wait between the pins, so that it
-  // only holds back a sink faster than line rate and never starves one at line rate. The history
-  // holds the input register's beats, which lag the pin by one cycle.
+  // only holds back a sink faster than line rate and never starves one at line rate. The
+  // histories hold the input register's beats, which lag the pin by one cycle. The live limit
+  // counts only forwarded beats, because beats taken into the pool alone during a replay would
+  // otherwise hold back the first live frame after it.
   logic [32:0] rate_history;
   logic [5:0]  rate_count;
   logic [5:0]  rate_recent;
+  logic [32:0] forward_history;
+  logic [5:0]  forward_count;
+  logic [5:0]  forward_recent;
+  logic        beat_forward;
   logic        rate_idle;
   logic        rate_taken;
+
+  assign beat_forward = beat_valid & (beat_sof ? (live & ~rewind) : frame_forward);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rate_history <= '0;
       rate_count <= '0;
+      forward_history <= '0;
+      forward_count <= '0;
     end else begin
       rate_history <= {rate_history[31:0], beat_valid};
       rate_count <= rate_count + {5'd0, beat_valid} - {5'd0, rate_history[32]};
+      forward_history <= {forward_history[31:0], beat_forward};
+      forward_count <= forward_count + {5'd0, beat_forward} - {5'd0, forward_history[32]};
     end
   end
 
+  // Count the beat in the input register as forwarded in live mode, to keep the term registered
   assign rate_recent = rate_count + {5'd0, beat_valid};
-  assign rate_idle = (rate_recent <= (live ? 6'd28 : 6'd24));
-  assign rate_taken = (rate_recent <= (live ? 6'd27 : 6'd23));
+  assign forward_recent = forward_count + {5'd0, beat_valid};
+  assign rate_idle = live ? (forward_recent <= 6'd28) : (rate_recent <= 6'd24);
+  assign rate_taken = live ? (forward_recent <= 6'd27) : (rate_recent <= 6'd23);
 
   // Ready for the next cycle. Every term but the pin's own handshake and eof comes from
   // registers, so that ing_valid and ing_eof pass two or three gates before ing_ready.

@@ -30,6 +30,7 @@ module rrb_port_replay
   input  logic                   settled_lead,
   input  logic [SEQ_W-1:0]       next_seq,
   input  logic                   accept_sof,
+  input  logic                   in_frame,
   input  logic                   pin_accept,
   input  logic [LINE_ADDR_W:0]   commit_last,
   input  logic [LINE_ADDR_W-1:0] region_base,
@@ -269,9 +270,10 @@ module rrb_port_replay
   logic [SEQ_W-1:0]     ahead_skip_seq;
   logic                 ending;
 
-  // The replay ends once every admitted frame is sent, unless a first beat is taken at the
-  // pin in the same cycle. That beat joins the replay, as the pin saw the replay still running.
-  assign ending = active & ~loading & ~cur_have & (cur_seq == next_seq) & ~accept_sof & ~rewind & ~stop;
+  // The replay ends once every admitted frame is read and no ingress frame is open, unless a
+  // first beat is taken at the pin in the same cycle. That beat joins the replay, as the pin
+  // saw the replay still running.
+  assign ending = active & ~loading & ~cur_have & (cur_seq == next_seq) & ~accept_sof & ~in_frame & ~rewind & ~stop;
 
   always_comb begin
     active_n = active;
@@ -339,7 +341,7 @@ module rrb_port_replay
     // Wait for a frame that has no view yet
     if (active && !loading && !cur_have) begin
       if (cur_seq == next_seq) begin
-        if (!accept_sof) active_n = 1'b0;
+        if (!accept_sof && !in_frame) active_n = 1'b0;
       end else if (latest_valid && latest_seq == cur_seq) begin
         ahead_skip = 1'b1;
         ahead_skip_seq = cur_seq + 1'b1;
@@ -429,9 +431,13 @@ module rrb_port_replay
     if (fetch_keep) ahead_entry[ahead_write] <= request_data;
   end
 
+  // A rewind to the next sequence number points the fetch one past it, so pull both pointers
+  // back while loading. The fetch waits in that cycle, and the term stays out of fetch_want.
   always_ff @(posedge clk) begin
     fetch_seq <= fetch_seq_n;
+    if (loading && rewind_empty && !rewind) fetch_seq <= rewind_hold_seq;
     if (rewind) ahead_seq <= rewind_next;
+    else if (loading && rewind_empty) ahead_seq <= rewind_hold_seq;
     else if (ahead_skip && ahead_count == '0 && ahead_flight == '0) ahead_seq <= ahead_skip_seq;
     else if (ahead_pop) ahead_seq <= ahead_seq + 1'b1;
   end
