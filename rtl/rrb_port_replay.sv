@@ -318,8 +318,10 @@ module rrb_port_replay
         cur_done_n = '0;
 
         // Take the flag of the frame after next when the last cycle also moved on, so that
-        // a frame after a one-line frame keeps its slot and does not wait four cycles
-        cur_settled_n = nx_fresh ? nx_settled : nx_stepped & after_settled;
+        // a frame after a one-line frame keeps its slot and does not wait four cycles. While
+        // loading, nx_settled still describes the frame before the rewind.
+        if (loading) cur_settled_n = startable(rewind_hold_next, settled_seq, settled_lead);
+        else cur_settled_n = nx_fresh ? nx_settled : nx_stepped & after_settled;
         if (ahead_count != '0 && ahead_seq == f_nx_seq) begin
           ahead_pop = 1'b1;
           cur_have_n = 1'b1;
