@@ -309,7 +309,10 @@ boundary, during a replay too (but never ahead of the first replayed beat
 after a rewind). A probe that the port took by the cycle in which the NAK
 leaves the receive crossing (C3, below) is the one exception. It leaves at
 once, or, when a beat was waiting at the pins in that cycle, right after
-that beat moves. A disabled port sends no probes. An echo whose
+that beat moves. The frame boundary is that of the beats entering the
+egress register, so a frame whose first beat is already in the egress or
+skid register when the probe falls due is sent whole ahead of it. A
+disabled port sends no probes. An echo whose
 timestamp is T gives the sample ``(timer - T) mod 65536`` cycles, read on
 the cycle the echo leaves the receive crossing. The filtered round trip
 ``rtt`` takes the first sample after link start as it is. After that, a

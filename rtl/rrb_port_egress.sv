@@ -202,13 +202,14 @@ module rrb_port_egress
   logic  push;
   beat_t push_beat;
 
-  // Keep probes out from a rewind until its first beat has been pushed
+  // Keep probes out from a rewind until its first beat has been pushed, or until the replay
+  // has ended with no read left. The replay of a short frame ends before its first line returns.
   logic rewinding;
 
   always_ff @(posedge clk) begin
     if (!rst_n) rewinding <= 1'b0;
     else if (flush) rewinding <= 1'b1;
-    else if (head_push || !replay_active) rewinding <= 1'b0;
+    else if (head_push || (!replay_active && pipe_empty)) rewinding <= 1'b0;
   end
 
   // A probe goes at the next frame boundary, ahead of replayed and live beats alike. The
@@ -277,9 +278,10 @@ module rrb_port_egress
     hold_cut = out_beat.cut;
     hold_skid_valid = skid_valid | push;
 
-    // Close an open frame at once on a rewind or a stop
+    // Close an open frame at once on a rewind or a stop. A probe in the skid register stays,
+    // because its request has already been cleared.
     if (flush) begin
-      hold_skid_valid = 1'b0;
+      hold_skid_valid = skid_valid & skid_beat.probe;
       if (!out_beat.probe) begin
         hold_eof = 1'b1;
         hold_cut = 1'b1;
