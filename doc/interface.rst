@@ -311,7 +311,10 @@ leaves the receive crossing (C3, below) is the one exception. It leaves at
 once, or, when a beat was waiting at the pins in that cycle, right after
 that beat moves. The frame boundary is that of the beats entering the
 egress register, so a frame whose first beat is already in the egress or
-skid register when the probe falls due is sent whole ahead of it. A
+skid register when the probe falls due is sent whole ahead of it. Probes
+fall due on a fixed cadence from link start. A probe that waits at the
+pins does not move the later due times, and a due time that passes before
+the previous probe has entered the egress register adds no probe. A
 disabled port sends no probes. An echo whose
 timestamp is T gives the sample ``(timer - T) mod 65536`` cycles, read on
 the cycle the echo leaves the receive crossing. The filtered round trip
@@ -335,11 +338,13 @@ Link start
 The sequence numbers of the two ends must agree before any frame is sent.
 After the port is enabled, and so after each reset of the core, the port
 runs link start. Ingress is then held off, ACKs and NAKs are discarded, and
-a link-start probe is sent every ``PROBE_INTERVAL`` cycles, the first one
-``PROBE_INTERVAL`` cycles after link start begins. The first echo with the
-start flag whose timestamp equals that of the last link-start probe ends
-link start. Echoes that arrive before the first probe is sent are
-discarded.
+a link-start probe falls due every ``PROBE_INTERVAL`` cycles, the first one
+``PROBE_INTERVAL`` cycles after link start begins, on the cadence of Round
+trip, window and timeout also while a probe waits at the pins. A link-start
+probe counts as sent when it moves at the pins. The first echo with the
+start flag whose timestamp equals the one that the last sent link-start
+probe carried at the pins ends link start. Echoes that arrive before the
+first probe is sent are discarded.
 
 Because the probe timer restarts at each reset, the first link-start probe
 after a reset can carry the same timestamp as one sent before it. Set
@@ -577,7 +582,10 @@ Timing at the pins
   third ``core_clk`` rising edge after R1 (C3). On a port that is up and
   idle, with its partition's clock gate closed, the word opens the gate and
   leaves one edge later, and an echo's round-trip sample is then one cycle
-  longer. An unacknowledged frame keeps the gate open, so a NAK that names
+  longer. A probe that falls due on such a port also enters the egress
+  register one edge late, stamped with the timer of that edge, so two
+  probes can be ``PROBE_INTERVAL`` - 1 or ``PROBE_INTERVAL`` + 1 cycles
+  apart. An unacknowledged frame keeps the gate open, so a NAK that names
   one always leaves at C3.
 * For a NAK, the egress register holds the first replayed beat, with
   ``egrN_valid`` high, no later than the 13th core edge after C3, when

@@ -261,6 +261,8 @@ module rrb_port
   logic            probe_start;
   logic [TS_W-1:0] probe_ts;
   logic            probe_taken;
+  logic            start_moved;
+  logic [TS_W-1:0] start_moved_ts;
 
   rrb_port_probe u_probe (
     .clk           (clk),
@@ -274,6 +276,8 @@ module rrb_port
     .word_start    (word_start),
     .word_echo_seq (word_echo_seq),
     .probe_taken   (probe_taken),
+    .start_moved   (start_moved),
+    .start_moved_ts(start_moved_ts),
     .probe_request (probe_request),
     .probe_start   (probe_start),
     .probe_ts      (probe_ts),
@@ -489,6 +493,8 @@ module rrb_port
     .probe_start  (probe_start),
     .probe_ts     (probe_ts),
     .probe_taken  (probe_taken),
+    .start_moved  (start_moved),
+    .start_moved_ts(start_moved_ts),
     .replay_sent  (replay_sent),
     .return_error (return_error),
     .busy         (egress_busy)

@@ -45,6 +45,8 @@ module rrb_port_egress
   input  logic                 probe_start,
   input  logic [TS_W-1:0]      probe_ts,
   output logic                 probe_taken,
+  output logic                 start_moved,
+  output logic [TS_W-1:0]      start_moved_ts,
 
   output logic                 replay_sent,
   output logic                 return_error,
@@ -364,6 +366,16 @@ module rrb_port_egress
   assign egr_abort = out_beat.cut;
   assign egr_probe = out_beat.probe;
   assign egr_probe_ts = out_beat.ts;
+
+  // Report a link-start probe one cycle after it moves, with the timestamp that it carried
+  always_ff @(posedge clk) begin
+    if (!rst_n) start_moved <= 1'b0;
+    else start_moved <= move & out_beat.probe & out_beat.data[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_beat.probe) start_moved_ts <= out_beat.ts;
+  end
 
   // Count a replayed first beat only when the frame has started at the pins before
   logic [SEQ_W-1:0] fresh_seq;

@@ -16,6 +16,8 @@ module rrb_port_probe
   input  logic [SEQ_W-1:0]  word_echo_seq,
 
   input  logic              probe_taken,
+  input  logic              start_moved,
+  input  logic [TS_W-1:0]   start_moved_ts,
   output logic              probe_request,
   output logic              probe_start,
   output logic [TS_W-1:0]   probe_ts,
@@ -77,15 +79,17 @@ module rrb_port_probe
     end
   end
 
+  // Keep the timestamp of the last link-start probe that moved at the pins. A probe can wait
+  // there past the next due time, and is stamped again if it waits in the skid register.
   always_ff @(posedge clk) begin
     if (!rst_n || link_start) start_sent <= 1'b0;
-    else if (running && probe_taken && probe_start) start_sent <= 1'b1;
+    else if (running && start_moved) start_sent <= 1'b1;
   end
 
   assign probe_start = (port_state == START);
 
   always_ff @(posedge clk) begin
-    if (probe_taken && probe_start) start_ts <= probe_ts;
+    if (start_moved) start_ts <= start_moved_ts;
   end
 
   // Echo sample (cycle 0)
