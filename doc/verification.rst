@@ -80,8 +80,8 @@ Results).
        in no run list (see Line rate with short frames)
    * - ``unsent_nak``
      - NAKs during a replay that acknowledge frames never sent at egress,
-       then replays of frames sent before. A listed miss in no run list
-       (see NAKs of frames never sent)
+       then replays of frames sent before. In no run list (see NAKs of
+       frames never sent)
    * - ``rewind_rate``
      - The rewinds of the last phase of ``nak_storm`` with frames of 1 to
        16 lines. A listed miss in no run list (see Rewinds to short frames)
@@ -935,26 +935,14 @@ otherwise. The run passes with seeds 1 to 40.
 NAKs of frames never sent
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``unsent_nak`` fails as a listed miss and is in no run list. During a
-replay it NAKs, on all four ports, the frame two after the first one that
-has never started at egress, so that the NAK acknowledges two frames that
-are never sent. A replay of frames sent before follows, and the whole is
-done twice. In seed 1 the far end of port 0 sent the NAK of frame 1144 at
-cycle 2,050, with frames 1142 and 1143 never sent, and the next read of
-``REPLAYS`` returned 76 where the model expected 13 (``REPLAYS read 76,
-expected 13 to 13`` at cycle 3,075). At the end the reads of port 0 add up to 194 against
-23 frames started again at egress, and the other ports fail in the same
-way. Seeds 1 to 10 all fail, and with no other kind of error.
-
-The cause is ``fresh_seq`` in ``rrb_port_egress.sv``, the sequence number
-of the next frame not yet started at the pins. It advances only when a
-first beat with that number moves. Frames 1142 and 1143 never move, so
-``fresh_seq`` stays at 1142 (seen in a trace of a temporary copy of the
-testbench), and every replayed first beat from frame 1144 on is counted.
-Only a link start loads ``fresh_seq`` again, which is why the phase of
-``two_port_replay`` that NAKs the frame after the newest one restarts each
-link after its NAK. A NAK of the first frame never sent, as in
-``two_port_replay``, leaves ``fresh_seq`` right and passes.
+During a replay, ``unsent_nak`` NAKs, on all four ports, the frame two
+after the first one that has never started at egress, so that the NAK
+acknowledges two frames that are never sent. A replay of frames sent
+before follows, and the whole is done twice. Every read of ``REPLAYS`` must
+count only the frames of the later replays. The run passes with seeds 1 to
+10. It is in no run list, because the design file already holds the twelve
+runs that the ``signoff`` command allows, and you can run it by hand as
+shown above.
 
 Rewinds to short frames
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -997,7 +985,7 @@ RTL, ``two_port_replay`` seed 6 fails with ``REPLAYS read 57, expected 21 to
 on port 0. With the allowed span after a rewind cut from 13 to 9 cycles in
 a copy of the reference model, ``nak_storm`` seed 2 fails with ``egress
 idle in ready cycle 5847 of a replay, 10 cycles after its last rewind`` on
-port 0. The two listed misses above fail on the RTL as it stands.
+port 0. The listed miss ``rewind_rate`` fails on the RTL as it stands.
 
 Seeds 1 to 20 of the thirteen runs of the run lists, with the testbench of
 ``b43bdba``, fail only ``workload`` seeds 12, 13 and 17 (998 and 999
@@ -1049,13 +1037,6 @@ Other known weaknesses
   allows.
 * Only ``frame_mix`` seed 13 was run for the short-frame mixes, in the
   extra bench, so no release counts it.
-* A NAK that acknowledges frames which never started at egress leaves the
-  port's count of started frames behind, and the port then counts every
-  new frame of a later replay in ``REPLAYS``, which Interface (Registers)
-  excludes. ``unsent_nak`` fails as a listed miss (NAKs of frames never
-  sent). A link restart clears the fault, and the phase of
-  ``two_port_replay`` that NAKs the frame after the newest one restarts
-  each link after its NAK for this reason.
 * After a rewind to a frame of five lines or fewer, the next frame's first
   read can miss its bank slot, and the egress idles in up to a few ready
   cycles. ``rewind_rate`` fails as a listed miss (Rewinds to short

@@ -377,16 +377,20 @@ module rrb_port_egress
     if (out_beat.probe) start_moved_ts <= out_beat.ts;
   end
 
-  // Count a replayed first beat only when the frame has started at the pins before
+  // Count a replayed first beat only when the frame has started at the pins before. Frames
+  // start in sequence order, but a NAK can acknowledge frames that never started, so a first
+  // beat at or past fresh_seq is new and moves fresh_seq past itself.
   logic [SEQ_W-1:0] fresh_seq;
+  logic [SEQ_W-1:0] fresh_ahead;
   logic             fresh;
 
-  assign fresh = (out_beat.seq == fresh_seq);
+  assign fresh_ahead = out_beat.seq - fresh_seq;
+  assign fresh = ~fresh_ahead[SEQ_W-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) fresh_seq <= '0;
     else if (seq_load) fresh_seq <= seq_value;
-    else if (move && out_beat.sof && fresh) fresh_seq <= fresh_seq + 1'b1;
+    else if (move && out_beat.sof && fresh) fresh_seq <= out_beat.seq + 1'b1;
   end
 
   assign replay_sent = move & out_beat.sof & out_beat.replay & ~out_beat.cut & ~fresh;

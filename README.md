@@ -184,11 +184,6 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   (Specification, Descriptor accesses). The run `one_line_replay` is a
   listed miss at 726 permille. Frames of two lines or more, every frame
   of 64 bytes or more, reach line rate in `frame_mix`.
-- After a NAK that acknowledges frames that never started at egress, the
-  port counts every frame that a replay sends for the first time in
-  `REPLAYS`, which the register's definition excludes, until the next link
-  start. The run `unsent_nak` is a listed miss (76 read where 13 were
-  expected on port 0 of seed 1), and the RTL has not been changed.
 - After a rewind to a frame of five lines or fewer, the replay can miss the
   bank slot of the next frame's first read, and the egress then idles in a
   few ready cycles. The run `rewind_rate` is a listed miss. `nak_storm`
