@@ -241,9 +241,20 @@ In live mode each ingress beat is forwarded to egress as it moves, and
 written into the pool. In replay mode egress carries frames read back from
 the pool, in sequence order, starting with the frame named by the NAK or
 the oldest unacknowledged frame on a timeout. Ingress keeps admitting new
-frames into the pool during a replay. The replay returns to live mode when
-it has sent all admitted frames and no ingress frame is open. The next
-admitted frame is then forwarded again.
+frames into the pool during a replay. The replay ends once it has issued
+the read of the last line of the newest admitted frame and no ingress frame
+is open. Up to 18 of its lines may not have left
+egress yet (16 in the replay buffer or in flight from the pool, one in the
+skid register and one in the egress register). ``STATUS`` bit 2 clears when
+the replay ends. The next admitted frame is forwarded live and reaches the
+pins behind those lines.
+
+While an ingress frame is open, the replay waits for its last beat, and a
+frame whose first beat moves at the ingress pins within two cycles of that
+last beat joins the replay. A NAK naming the next sequence number starts a
+replay with nothing to send. A frame whose first beat moves at the ingress
+pins by the third core edge after the C3 of that NAK joins this replay and
+is read back from the pool.
 
 A replay can reach a frame that is still arriving. That frame starts at
 egress only when its committed lines lead the replay by ``CATCH_LEAD`` (23)
@@ -303,7 +314,13 @@ boundary, during a replay too (but never ahead of the first replayed beat
 after a rewind). A probe that the port took by the cycle in which the NAK
 leaves the receive crossing (C3, below) is the one exception. It leaves at
 once, or, when a beat was waiting at the pins in that cycle, right after
-that beat moves. A disabled port sends no probes. An echo whose
+that beat moves. The frame boundary is that of the beats entering the
+egress register, so a frame whose first beat is already in the egress or
+skid register when the probe falls due is sent whole ahead of it. Probes
+fall due on a fixed cadence from link start. A probe that waits at the
+pins does not move the later due times, and a due time that passes before
+the previous probe has entered the egress register adds no probe. A
+disabled port sends no probes. An echo whose
 timestamp is T gives the sample ``(timer - T) mod 65536`` cycles, read on
 the cycle the echo leaves the receive crossing. The filtered round trip
 ``rtt`` takes the first sample after link start as it is. After that, a
@@ -342,11 +359,13 @@ Link start
 The sequence numbers of the two ends must agree before any frame is sent.
 After the port is enabled, and so after each reset of the core, the port
 runs link start. Ingress is then held off, ACKs and NAKs are discarded, and
-a link-start probe is sent every ``PROBE_INTERVAL`` cycles, the first one
-``PROBE_INTERVAL`` cycles after link start begins. The first echo with the
-start flag whose timestamp equals that of the last link-start probe ends
-link start. Echoes that arrive before the first probe is sent are
-discarded.
+a link-start probe falls due every ``PROBE_INTERVAL`` cycles, the first one
+``PROBE_INTERVAL`` cycles after link start begins, on the cadence of Round
+trip, window and timeout also while a probe waits at the pins. A link-start
+probe counts as sent when it moves at the pins. The first echo with the
+start flag whose timestamp equals the one that the last sent link-start
+probe carried at the pins ends link start. Echoes that arrive before the
+first probe is sent are discarded.
 
 Because the probe timer restarts at each reset, the first link-start probe
 after a reset can carry the same timestamp as one sent before it. Set
@@ -599,7 +618,10 @@ Timing at the pins
   third ``core_clk`` rising edge after R1 (C3). On a port that is up and
   idle, with its partition's clock gate closed, the word opens the gate and
   leaves one edge later, and an echo's round-trip sample is then one cycle
-  longer. An unacknowledged frame keeps the gate open, so a NAK that names
+  longer. A probe that falls due on such a port also enters the egress
+  register one edge late, stamped with the timer of that edge, so two
+  probes can be ``PROBE_INTERVAL`` - 1 or ``PROBE_INTERVAL`` + 1 cycles
+  apart. An unacknowledged frame keeps the gate open, so a NAK that names
   one always leaves at C3.
 * For a NAK, the egress register holds the first replayed beat, with
   ``egrN_valid`` high, no later than the 13th core edge after C3, when

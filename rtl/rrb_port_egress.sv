@@ -45,6 +45,8 @@ module rrb_port_egress
   input  logic                 probe_start,
   input  logic [TS_W-1:0]      probe_ts,
   output logic                 probe_taken,
+  output logic                 start_moved,
+  output logic [TS_W-1:0]      start_moved_ts,
 
   output logic                 replay_sent,
   output logic                 return_error,
@@ -202,13 +204,14 @@ module rrb_port_egress
   logic  push;
   beat_t push_beat;
 
-  // Keep probes out from a rewind until its first beat has been pushed
+  // Keep probes out from a rewind until its first beat has been pushed, or until the replay
+  // has ended with no read left. The replay of a short frame ends before its first line returns.
   logic rewinding;
 
   always_ff @(posedge clk) begin
     if (!rst_n) rewinding <= 1'b0;
     else if (flush) rewinding <= 1'b1;
-    else if (head_push || !replay_active) rewinding <= 1'b0;
+    else if (head_push || (!replay_active && pipe_empty)) rewinding <= 1'b0;
   end
 
   // A probe goes at the next frame boundary, ahead of replayed and live beats alike. The
@@ -277,9 +280,10 @@ module rrb_port_egress
     hold_cut = out_beat.cut;
     hold_skid_valid = skid_valid | push;
 
-    // Close an open frame at once on a rewind or a stop
+    // Close an open frame at once on a rewind or a stop. A probe in the skid register stays,
+    // because its request has already been cleared.
     if (flush) begin
-      hold_skid_valid = 1'b0;
+      hold_skid_valid = skid_valid & skid_beat.probe;
       if (!out_beat.probe) begin
         hold_eof = 1'b1;
         hold_cut = 1'b1;
@@ -363,16 +367,30 @@ module rrb_port_egress
   assign egr_probe = out_beat.probe;
   assign egr_probe_ts = out_beat.ts;
 
-  // Count a replayed first beat only when the frame has started at the pins before
+  // Report a link-start probe one cycle after it moves, with the timestamp that it carried
+  always_ff @(posedge clk) begin
+    if (!rst_n) start_moved <= 1'b0;
+    else start_moved <= move & out_beat.probe & out_beat.data[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_beat.probe) start_moved_ts <= out_beat.ts;
+  end
+
+  // Count a replayed first beat only when the frame has started at the pins before. Frames
+  // start in sequence order, but a NAK can acknowledge frames that never started, so a first
+  // beat at or past fresh_seq is new and moves fresh_seq past itself.
   logic [SEQ_W-1:0] fresh_seq;
+  logic [SEQ_W-1:0] fresh_ahead;
   logic             fresh;
 
-  assign fresh = (out_beat.seq == fresh_seq);
+  assign fresh_ahead = out_beat.seq - fresh_seq;
+  assign fresh = ~fresh_ahead[SEQ_W-1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) fresh_seq <= '0;
     else if (seq_load) fresh_seq <= seq_value;
-    else if (move && out_beat.sof && fresh) fresh_seq <= fresh_seq + 1'b1;
+    else if (move && out_beat.sof && fresh) fresh_seq <= out_beat.seq + 1'b1;
   end
 
   assign replay_sent = move & out_beat.sof & out_beat.replay & ~out_beat.cut & ~fresh;
