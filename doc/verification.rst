@@ -1155,7 +1155,9 @@ in use. With ``-p PATCH`` it applies the patch to a copy of ``rtl/`` and
 about 11 s and ends with ``CDC RESET PASS`` or ``CDC RESET FAIL``, and the
 script exits with 1 on a failure, a compile error or a time-out of 120 s.
 
-The check is a listed miss. On the RTL of commit ``222235d`` seed 1 fails
+The check passes on the current RTL with seeds 1 to 4. CI also runs it with
+``tests/cases/cdc_reset_bad/one_step_clear.patch``, which restores the
+crossing of commit ``222235d``, and expects it to fail. On that crossing seed 1 fails
 334 of 520 trials. A receive reset clears the Gray write pointer in one
 edge while its request is still crossing, so when the pointer arrives
 first, the core side pops the entry at its read pointer. That entry holds
@@ -1200,10 +1202,9 @@ Every receive reset that failed in the lag settings failed on a spurious
 word. Every core reset that failed, failed on an uncounted word. Seeds 2 and 3
 fail 335 and 338 trials in the same way.
 
-The word checks were also run on a copy of the crossing whose pointers are
+The word checks were also run on a copy of that crossing whose pointers are
 cleared only at power-up and never move on a reset edge, so that it loses
 no word (it breaks the rule that both pointers return to zero). Seed 1
 then passes all 260 core resets and all 160 receive resets of the lag
 settings, and fails only 25 receive resets with the bits apart, each on
-``RX_DROPPED``, whose clear was left as it is. The test has not yet run on
-a crossing that meets every rule.
+``RX_DROPPED``, whose clear was left as it is.
