@@ -85,9 +85,28 @@ Results).
    * - ``rewind_rate``
      - The rewinds of the last phase of ``nak_storm`` with frames of 1 to
        16 lines. A listed miss in no run list (see Rewinds to short frames)
+   * - ``long_frame_timeout``
+     - Port 0 with a 16383-byte MTU, a round trip of about 50 cycles and the
+       MAC ready in 25 of 36 cycles. One frame of 512 lines, which takes
+       longer to leave than the replay timeout of 2 x RTT + 512, then eight
+       frames of four lines. All nine must reach the far end within 8,000
+       cycles
+   * - ``nak_next_sequence``
+     - Port 0 after 520 frames of three lines, so that every descriptor has
+       been written. On the idle port a NAK of the next sequence number,
+       then an eight-line frame whose first beat is taken 0 to 7 cycles
+       later and single frames of one to five lines. Every frame must end
+       with ``eof`` on its last beat and without a gap
+   * - ``nak_arriving_frame``
+     - Frames of 32 lines at line rate on port 0. While one frame is open
+       at egress and the next has one to three beats in, the MAC stops and
+       the far end NAKs the frame after the arriving one. The MAC then
+       takes beats again at line rate, and no frame may underrun or end
+       without ``eof``
 
 The design file holds twelve runs, the most that the ``signoff`` command
-allows. Further runs and seeds go into the ``[[extra_bench]]`` lists of
+allows. The runs from ``long_frame_timeout`` on are therefore in no run
+list. Further runs and seeds go into the ``[[extra_bench]]`` lists of
 the two sign-off configurations, where they count for coverage and
 mutants but not for the bench check or at a release. A run there must
 pass without a mutant, because coverage and mutants both stop with an
@@ -1008,6 +1027,12 @@ the same lines on the testbench before the new checks. They were not traced.
 
 Other known weaknesses
 ----------------------
+
+* The reference model expects a replay timeout no later than the timeout
+  after both the last ACK or NAK that counted and the last frame that the
+  egress closed, and never while a frame is open at egress, because a frame
+  must not time out before it has left whole. A timeout that comes late
+  within that span is not caught.
 
 * At a port whose gate is closed a receive word leaves the crossing one
   edge later than C3, as Interface (Timing at the pins) states and the last

@@ -660,6 +660,7 @@ package rrb_ref_pkg;
     longint rw_prev_deadline;
     bit abort_pending;
     longint abort_target;
+    longint eg_close_cycle;
 
     // NAK to first replayed beat
     bit meas_active;
@@ -860,6 +861,7 @@ package rrb_ref_pkg;
       ingress_rate_count = 0;
       eg_next = 0;
       eg_open = 0;
+      eg_close_cycle = core_cycle;
       eg_frame = null;
       rw_pending = 0;
       rw_empty = 0;
@@ -1378,9 +1380,12 @@ package rrb_ref_pkg;
       else timeouts.add_maybe(t_ref_lo + timeout_lo(), core_cycle + EVENT_LATENCY);
     endfunction
 
+    // A frame cannot time out before it has left the egress whole, so the latest start of
+    // the count is also after the last frame that the egress closed
     function longint timeout_due();
       longint start;
       start = (t_ref_hi > t_unacked_since) ? t_ref_hi : t_unacked_since;
+      if (eg_close_cycle > start) start = eg_close_cycle;
       return start + timeout_hi() + 4;
     endfunction
 
@@ -1732,6 +1737,7 @@ package rrb_ref_pkg;
         end
         aborts++;
         eg_open = 0;
+        eg_close_cycle = core_cycle;
         abort_pending = 0;
         far_end.frame_done(frame.seq, 1, frame.start_line);
         trim();
@@ -1756,6 +1762,7 @@ package rrb_ref_pkg;
       eg_beat++;
       if (eof) begin
         eg_open = 0;
+        eg_close_cycle = core_cycle;
         far_end.frame_done(frame.seq, 0, frame.start_line);
         trim();
         check_replay_end();
@@ -1860,7 +1867,7 @@ package rrb_ref_pkg;
     endfunction
 
     function void check_overdue_timeout();
-      if (link != LINK_UP || stop_pending || ack_index >= next_index || rw_pending) return;
+      if (link != LINK_UP || stop_pending || ack_index >= next_index || rw_pending || eg_open) return;
       if (core_cycle <= timeout_due() + 2 * NAK_REPLAY_LIMIT + 24) return;
       if (!eg_open && eg_next == ack_index) begin
         // The replay would start where the egress already stands

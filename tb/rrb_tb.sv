@@ -210,6 +210,8 @@ module rrb_tb;
   longint flight_r1[4][$];
   bit flight_ignored[4][$];
   bit flight_maybe[4][$];
+  longint rx_leave_cycle[4];
+  bit [63:0] rx_leave_word[4];
 
   // Core reset times in picoseconds and cycles
   longint core_reset_assert_ps = -1;
@@ -240,6 +242,7 @@ module rrb_tb;
   bit [31:0] axi_r_data_held;
   bit global_enable = 0;
   bit axi_cancel = 0;
+  longint aw_handshake_cycle = -1;
 
   // Figures
   bit rate_window_done = 0;
@@ -395,6 +398,8 @@ module rrb_tb;
         dropped_may[p]++;
         model[p].rx_errors.add(core_cycle, longint'(64'h7FFF_FFFF_FFFF_FFFF));
       end else if (!flight_ignored[p][0]) begin
+        rx_leave_cycle[p] = core_cycle;
+        rx_leave_word[p] = flight_word[p][0];
         model[p].rx_word(flight_word[p][0]);
       end
       void'(flight_word[p].pop_front());
@@ -494,7 +499,10 @@ module rrb_tb;
       axi_r_data_held = axi_rdata;
 
       // Count accesses open at the slave
-      if (axi_awvalid && axi_awready) axi_aw_count++;
+      if (axi_awvalid && axi_awready) begin
+        axi_aw_count++;
+        aw_handshake_cycle = core_cycle;
+      end
       if (axi_wvalid && axi_wready) axi_w_count++;
       if (axi_bvalid && axi_bready) begin
         axi_aw_count--;
@@ -2612,6 +2620,252 @@ module rrb_tb;
   endtask
 
   //--------------------------------------------------------------------
+  // Directed retry cases on port 0
+
+  // Egress moves of port 0
+  bit log_moves = 0;
+  longint move_cycle[$];
+  bit move_probe[$];
+  bit move_sof[$];
+  bit move_abort[$];
+  bit [11:0] move_seq[$];
+
+  always @(posedge core_clk) begin
+    if (log_moves && egr_valid[0] && egr_ready[0]) begin
+      move_cycle.push_back(core_cycle);
+      move_probe.push_back(egr_probe[0]);
+      move_sof.push_back(egr_sof[0]);
+      move_abort.push_back(egr_abort[0]);
+      move_seq.push_back(egr_seq[0]);
+    end
+  end
+
+  function automatic void clear_moves();
+    move_cycle.delete();
+    move_probe.delete();
+    move_sof.delete();
+    move_abort.delete();
+    move_seq.delete();
+  endfunction
+
+  // Wait between edges, where the pins hold the values of the next edge
+  task automatic step_wait(int count = 1);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic void send_nak_now(int p, bit [11:0] seq);
+    bit [63:0] word;
+    word = far_end[p].junk_bits();
+    word[63:60] = RX_NAK;
+    word[11:0] = seq;
+    far_end[p].send_now(word);
+  endfunction
+
+  function automatic void send_ack_now(int p, bit [11:0] seq);
+    bit [63:0] word;
+    word = far_end[p].junk_bits();
+    word[63:60] = RX_ACK;
+    word[11:0] = seq;
+    far_end[p].send_now(word);
+  endfunction
+
+  // Echo whose sample is about the given cycles when it leaves the crossing, which is
+  // about six cycles from now plus the receive cycles that it waits behind others
+  function automatic bit [63:0] echo_word(int p, int sample, int behind);
+    bit [63:0] word;
+    longint leave;
+    leave = core_cycle + 6 + (behind * 6) / 5;
+    word = far_end[p].junk_bits();
+    word[63:60] = RX_ECHO;
+    word[43:32] = far_end[p].expected;
+    word[16] = 0;
+    word[15:0] = 16'(leave - model[p].delta_min - sample);
+    return word;
+  endfunction
+
+  // Offer frames of the given lengths, with a gap after each, and wait until the last is taken
+  task automatic offer_frames(int p, int lines[$], int gap, int limit = 4000);
+    longint start;
+    source[p].gap_min = gap;
+    source[p].gap_max = (gap > 0) ? gap : -1;
+    foreach (lines[i]) source[p].directed_lines.push_back(lines[i]);
+    source[p].stop = 0;
+    source[p].enabled = 1;
+    start = core_cycle;
+    while ((source[p].directed_lines.size() > 0 || source[p].in_frame) && core_cycle < start + limit) step_wait(1);
+    source[p].stop = 1;
+    if (source[p].directed_lines.size() > 0 || source[p].in_frame)
+      fail(p, $sformatf("directed frames not taken at ingress in %0d cycles", limit));
+  endtask
+
+  // Wait until the far end has accepted the given number of frames
+  task automatic wait_accepted(int p, int count, int limit);
+    longint start;
+    start = core_cycle;
+    while (far_end[p].frames_accepted < count && core_cycle < start + limit) step_wait(4);
+    if (far_end[p].frames_accepted < count)
+      fail(p, $sformatf("far end at %0d frames after %0d cycles, expected %0d", far_end[p].frames_accepted, limit,
+                        count));
+  endtask
+
+  // Wait for the NAK or timeout in flight to act, and return its cycle
+  task automatic wait_rewind(int p, int rewinds, output longint cycle);
+    longint start;
+    start = core_cycle;
+    while (model[p].rewinds == rewinds && core_cycle < start + 200) step_wait(1);
+    if (model[p].rewinds == rewinds) fail(p, "NAK did not act within 200 cycles");
+    cycle = model[p].rewind_cycle;
+  endtask
+
+  // One frame of 512 lines that takes longer to leave than the replay timeout, then
+  // short frames behind it
+  task automatic test_long_frame_timeout();
+    bit [31:0] data;
+    longint start;
+    int accepted;
+    far_end[0].ack_delay_ps = 20000;
+    far_end[0].echo_delay_ps = 50000;
+    model[0].ready_mode = 1;
+    bring_up(1, 1024, 16383, 2048, 512);
+    reg_read(port_reg(0, RTT), data);
+    $display("cycle %0d: RTT %0d, replay timeout %0d cycles", core_cycle, data, 2 * data + 512);
+
+    // Offer the long frame and eight short ones
+    accepted = far_end[0].frames_accepted;
+    source[0].gap_max = -1;
+    source[0].directed_lines.push_back(512);
+    repeat (8) source[0].directed_lines.push_back(4);
+    source[0].stop = 0;
+    source[0].enabled = 1;
+    start = core_cycle;
+    while (far_end[0].frames_accepted < accepted + 9 && core_cycle < start + 8000) step_wait(16);
+    $display("cycle %0d: %0d of 9 frames delivered, %0d replay timeouts, %0d aborts", core_cycle,
+             far_end[0].frames_accepted - accepted, model[0].timeouts_seen, model[0].aborts);
+    if (far_end[0].frames_accepted == accepted) begin
+      fail(0, $sformatf("frame of 512 lines not delivered in %0d cycles, %0d replay timeouts", core_cycle - start,
+                        model[0].timeouts_seen));
+      return;
+    end
+    if (far_end[0].frames_accepted < accepted + 9) begin
+      fail(0, $sformatf("%0d frames behind the long frame not delivered", accepted + 9 - far_end[0].frames_accepted));
+      return;
+    end
+    drain();
+    read_counters(1);
+    check_replay_totals(1);
+  endtask
+
+  // NAKs of the next sequence number on an idle port, just before a frame starts
+  task automatic next_sequence_phase();
+    int lengths[$] = '{8, 1, 2, 3, 4, 5};
+    for (int offset = 0; offset < 8; offset++) begin
+      int errors;
+      int accepted;
+      int rewinds;
+      longint nak_cycle;
+      longint first;
+      longint taken;
+      errors = error_count;
+      accepted = far_end[0].frames_accepted;
+      rewinds = model[0].rewinds;
+      first = model[0].next_index;
+      send_nak_now(0, model[0].seq_of(first));
+      step_wait(offset);
+      fork
+        offer_frames(0, lengths, 40);
+        wait_rewind(0, rewinds, nak_cycle);
+        begin
+          while (model[0].next_index == first) step_wait(1);
+          taken = model[0].frames[first].sof_cycle;
+        end
+      join
+      wait_accepted(0, accepted + 6, 2000);
+      $display("cycle %0d: NAK of %0d left the crossing at %0d, first beat of the eight-line frame taken at %0d, %0d errors",
+               core_cycle, model[0].seq_of(first), nak_cycle, taken, error_count - errors);
+      drain(2000);
+    end
+  endtask
+
+  // NAKs of the frame after one still arriving, with the frame before it open at egress
+  task automatic arriving_phase();
+    for (int round = 0; round < 6; round++) begin
+      int errors;
+      int rewinds;
+      longint nak_cycle;
+      longint start;
+      bit [11:0] next_seq;
+      errors = error_count;
+      model[0].ready_mode = 1;
+      source[0].min_lines = 32;
+      source[0].max_lines = 32;
+      source[0].gap_min = 0;
+      source[0].gap_max = 0;
+      source[0].stop = 0;
+      source[0].enabled = 1;
+      step_wait(150);
+
+      // Hold the MAC once the next frame has its first beats in
+      start = core_cycle;
+      while (!(model[0].ingress_open && model[0].ingress_frame.beats.size() == 1 + round % 3 && model[0].eg_open &&
+               model[0].eg_frame.index + 1 == model[0].ingress_frame.index) && core_cycle < start + 400)
+        step_wait(1);
+      if (!model[0].ingress_open || !model[0].eg_open) begin
+        fail(0, "no frame open at egress ahead of a frame still arriving");
+        continue;
+      end
+      model[0].ready_mode = 3;
+      next_seq = model[0].seq_of(model[0].next_index);
+      far_end[0].early_ack_sent = 1;
+      far_end[0].expected = next_seq;
+      far_end[0].nak_sent = 0;
+      rewinds = model[0].rewinds;
+      send_nak_now(0, next_seq);
+      wait_rewind(0, rewinds, nak_cycle);
+      step_wait(1 + round / 3);
+      model[0].ready_mode = 0;
+      step_wait(300);
+      $display("cycle %0d: NAK of %0d left the crossing at %0d with %0d beats of %0d in, %0d errors", core_cycle,
+               next_seq, nak_cycle, 1 + round % 3, next_seq - 12'd1, error_count - errors);
+      stop_sources();
+      drain(2000);
+    end
+  endtask
+
+  task automatic test_nak_next_sequence();
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    model[0].ready_mode = 0;
+    bring_up(1, 512, 1024, 2048, 512);
+
+    // Fill every descriptor with frames of three lines
+    $display("cycle %0d: 520 frames of three lines", core_cycle);
+    source[0].min_lines = 3;
+    source[0].max_lines = 3;
+    source[0].gap_min = 0;
+    source[0].gap_max = 0;
+    source[0].stop = 0;
+    source[0].enabled = 1;
+    while (model[0].next_index < 520 && core_cycle < 20000) step_wait(16);
+    stop_sources();
+    drain(2000);
+
+    $display("cycle %0d: NAKs of the next sequence number on an idle port", core_cycle);
+    next_sequence_phase();
+    read_counters(1);
+    check_replay_totals(1);
+  endtask
+
+  task automatic test_nak_arriving_frame();
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    bring_up(1, 512, 1024, 2048, 512);
+    $display("cycle %0d: NAKs of the frame after one still arriving", core_cycle);
+    arriving_phase();
+    read_counters(1);
+    check_replay_totals(1);
+  endtask
+
+  //--------------------------------------------------------------------
   // Main sequence
 
   initial begin
@@ -2689,6 +2943,9 @@ module rrb_tb;
       "one_line_replay": test_one_line_replay();
       "unsent_nak": test_unsent_nak();
       "rewind_rate": test_rewind_rate();
+      "long_frame_timeout": test_long_frame_timeout();
+      "nak_next_sequence": test_nak_next_sequence();
+      "nak_arriving_frame": test_nak_arriving_frame();
       default: fail(-1, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
