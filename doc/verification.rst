@@ -103,6 +103,24 @@ Results).
        the far end NAKs the frame after the arriving one. The MAC then
        takes beats again at line rate, and no frame may underrun or end
        without ``eof``
+   * - ``one_line_rewind``
+     - A NAK of a one-line frame on port 0 while the frame behind it
+       arrives. First the one-line frame waits at the pins with the MAC
+       stopped and an eight-line frame follows. Then a 17-line frame is open
+       at egress behind it, and last a 64-line frame with the MAC ready in
+       bursts of 25 cycles of every 36. The NAK is swept across the beats
+       of the frame behind and the read slots, and frames sent live between
+       the cases leave the replay's last frame far behind. The frame behind
+       must start with its lead or all its lines committed, and must not
+       underrun
+   * - ``stop_at_echo``
+     - After 520 frames of three lines, so that every descriptor has been
+       written, ``CTRL.enable`` of port 0 is cleared in link start while
+       the echo that ends it is on the link. The echo names a sequence
+       number 100 behind the far end's own and leaves the receive crossing
+       3 to 20 cycles after the write handshake. The port is enabled again 20 to
+       1000 cycles later. Each time the link must come up and frames must
+       be admitted, and no assertion may fire
 
 The design file holds twelve runs, the most that the ``signoff`` command
 allows. The runs from ``long_frame_timeout`` on are therefore in no run

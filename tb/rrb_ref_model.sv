@@ -1481,6 +1481,7 @@ package rrb_ref_pkg;
       case (ready_mode)
         0: return 1;
         1: return ((cycle + ready_phase) * ready_num) % ready_den < ready_num;
+        4: return (cycle + ready_phase) % ready_den < ready_num;
         2: return $urandom_range(0, 999) < ready_permille;
         default: return 0;
       endcase

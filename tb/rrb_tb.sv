@@ -2865,6 +2865,191 @@ module rrb_tb;
     check_replay_totals(1);
   endtask
 
+  // A one-line frame waits at the pins, the MAC takes nothing, and a NAK of it comes while
+  // the next frame arrives
+  task automatic held_rewind_case();
+    for (int round = 0; round < 40; round++) begin
+      int beats;
+      int errors;
+      int accepted;
+      int rewinds;
+      longint nak_cycle;
+      longint start;
+      bit [11:0] held;
+      beats = 2 + round / 8;
+      errors = error_count;
+      accepted = far_end[0].frames_accepted;
+      far_end[0].answer_frames = 0;
+      model[0].ready_mode = 3;
+      step_wait(4);
+      held = model[0].seq_of(model[0].next_index);
+      offer_frames(0, '{1}, 0);
+      start = core_cycle;
+      while (!(egr_valid[0] && egr_sof[0] && egr_seq[0] == held) && core_cycle < start + 100) step_wait(1);
+      step_wait(50);
+
+      // Send the NAK once the eight-line frame has the given beats in
+      source[0].gap_max = -1;
+      source[0].directed_lines.push_back(8);
+      source[0].stop = 0;
+      start = core_cycle;
+      while (!(model[0].next_index > model[0].ack_index + 1 &&
+               model[0].frames[model[0].next_index - 1].beats.size() >= beats) && core_cycle < start + 200)
+        step_wait(1);
+      step_wait(round % 8);
+      rewinds = model[0].rewinds;
+      send_nak_now(0, held);
+      wait_rewind(0, rewinds, nak_cycle);
+      step_wait(12);
+      far_end[0].answer_frames = 1;
+      model[0].ready_mode = 0;
+      wait_accepted(0, accepted + 2, 1500);
+      $display("cycle %0d: NAK of %0d held at the pins left the crossing at %0d with %0d beats of the next frame in, %0d errors",
+               core_cycle, held, nak_cycle, beats, error_count - errors);
+      source[0].stop = 1;
+      drain(2000);
+
+      // Send frames live, so that the next rewind comes long after the replay's last frame
+      offer_frames(0, '{2, 2, 2}, 0);
+      drain(2000);
+    end
+  endtask
+
+  // A frame open at egress right behind a one-line frame, and a NAK of that one-line frame
+  task automatic behind_rewind_case(int lines, int first_beats, int last_beats);
+    for (int round = 0; round < 4 * (last_beats - first_beats + 1); round++) begin
+      int beats;
+      int errors;
+      int accepted;
+      int rewinds;
+      longint nak_cycle;
+      longint start;
+      bit [11:0] single;
+      beats = first_beats + round / 4;
+      model[0].ready_phase = 5 * round;
+      errors = error_count;
+      accepted = far_end[0].frames_accepted;
+      far_end[0].answer_frames = 0;
+      single = model[0].seq_of(model[0].next_index);
+      source[0].gap_max = -1;
+      source[0].directed_lines.push_back(1);
+      source[0].directed_lines.push_back(lines);
+      source[0].stop = 0;
+      source[0].enabled = 1;
+      start = core_cycle;
+      while (!(model[0].next_index > model[0].ack_index + 1 &&
+               model[0].frames[model[0].next_index - 1].beats.size() >= beats) && core_cycle < start + 400)
+        step_wait(1);
+      step_wait(round % 4);
+      rewinds = model[0].rewinds;
+      send_nak_now(0, single);
+      wait_rewind(0, rewinds, nak_cycle);
+      far_end[0].answer_frames = 1;
+      wait_accepted(0, accepted + 2, 2000);
+      $display("cycle %0d: NAK of %0d left the crossing at %0d with %0d beats of %0d-line frame %0d in, %0d errors",
+               core_cycle, single, nak_cycle, beats, lines, single + 12'd1, error_count - errors);
+      source[0].stop = 1;
+      drain(2000);
+
+      // Send frames live, so that the next rewind comes long after the replay's last frame
+      offer_frames(0, '{2, 2, 2}, 0);
+      drain(2000);
+    end
+  endtask
+
+  task automatic test_one_line_rewind();
+    bit [31:0] data;
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    model[0].ready_mode = 0;
+    bring_up(1, 512, 2048, 2048, 2000);
+
+    $display("cycle %0d: one-line frame held at the pins, eight-line frame behind it", core_cycle);
+    held_rewind_case();
+    $display("cycle %0d: 17-line frame open behind a one-line frame", core_cycle);
+    behind_rewind_case(17, 4, 12);
+    $display("cycle %0d: 64-line frame behind a one-line frame, MAC in bursts of 25 beats", core_cycle);
+    model[0].ready_mode = 4;
+    model[0].ready_num = 25;
+    model[0].ready_den = 36;
+    behind_rewind_case(64, 16, 26);
+    model[0].ready_mode = 0;
+    read_counters(1);
+    check_replay_totals(1);
+  endtask
+
+  // Clear CTRL.enable around the echo that ends link start, then start the link again
+  task automatic test_stop_at_echo();
+    bit [31:0] data;
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    model[0].ready_mode = 0;
+    bring_up(1, 512, 512, 700, 512);
+
+    // Write every descriptor once with frames of three lines
+    start_sources(1, 3, 3, 0);
+    while (model[0].next_index < 520 && core_cycle < 20000) step_wait(16);
+    stop_sources();
+    drain(2000);
+    reg_write(port_reg(0, CTRL), 0);
+    step_wait(40);
+    for (int round = 0; round < 32; round++) begin
+      bit [63:0] word;
+      int offset;
+      longint start;
+      longint admitted;
+      int errors;
+      offset = round / 2;
+      errors = error_count;
+
+      // Answer the first link-start probe by hand
+      far_end[0].answer_start_probes = 0;
+      enable_port(0);
+      start = core_cycle;
+      while (!model[0].last_start_valid && core_cycle < start + 1000) step_wait(1);
+      if (!model[0].last_start_valid) fail(0, "no link-start probe in 1000 cycles");
+      step_wait(30);
+      word = far_end[0].junk_bits();
+      word[63:60] = RX_ECHO;
+      word[43:32] = far_end[0].expected - 12'd100;
+      word[16] = 1;
+      word[15:0] = model[0].last_start_ts;
+      rx_leave_cycle[0] = -1;
+      step_wait(round % 2);
+      fork
+        reg_write(port_reg(0, CTRL), 0);
+        begin
+          step_wait(offset);
+          far_end[0].send_now(word);
+        end
+      join
+      step_wait(20);
+      reg_read(port_reg(0, STATUS), data);
+      $display("cycle %0d: stop handshaken at %0d, echo left the crossing at %0d, STATUS 0x%0h", core_cycle,
+               aw_handshake_cycle, rx_leave_cycle[0], data);
+
+      // Enable again and offer frames
+      step_wait(20 + 31 * round);
+      far_end[0].answer_start_probes = 1;
+      enable_port(0);
+      wait_link(1, 3000);
+      admitted = model[0].next_index;
+      start_sources(1, 1, 8, 2);
+      step_wait(300);
+      if (model[0].next_index == admitted) begin
+        fail(0, "no frame admitted in 300 cycles after the link came up again");
+        return;
+      end
+      stop_sources();
+      drain(3000);
+      $display("cycle %0d: %0d frames after the new link start, %0d errors", core_cycle,
+               model[0].next_index - admitted, error_count - errors);
+      reg_write(port_reg(0, CTRL), 0);
+      step_wait(40);
+    end
+    read_counters(1);
+  endtask
+
   //--------------------------------------------------------------------
   // Main sequence
 
@@ -2946,6 +3131,8 @@ module rrb_tb;
       "long_frame_timeout": test_long_frame_timeout();
       "nak_next_sequence": test_nak_next_sequence();
       "nak_arriving_frame": test_nak_arriving_frame();
+      "one_line_rewind": test_one_line_rewind();
+      "stop_at_echo": test_stop_at_echo();
       default: fail(-1, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
