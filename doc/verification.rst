@@ -121,6 +121,16 @@ Results).
        3 to 20 cycles after the write handshake. The port is enabled again 20 to
        1000 cycles later. Each time the link must come up and frames must
        be admitted, and no assertion may fire
+   * - ``long_timeout``
+     - Port 0 with ``TIMEOUT_EXTRA`` 65535, an echo that raises ``RTT`` to
+       about 40000 and one frame left unacknowledged. The frame must be
+       sent again between 2 x RTT + 65535 and 80 cycles more after its
+       admission (about 146,000 cycles)
+   * - ``echo_pair``
+     - ``RTT`` of port 0 raised to 30000 with one frame unacknowledged,
+       then echoes with samples of about 20000 and 50 cycles in consecutive
+       receive cycles. ``RTT`` must read the two filter steps in turn
+       (about 25163)
 
 The design file holds twelve runs, the most that the ``signoff`` command
 allows. The runs from ``long_frame_timeout`` on are therefore in no run

@@ -3050,6 +3050,105 @@ module rrb_tb;
     read_counters(1);
   endtask
 
+  // A replay timeout of 2 x 40000 + 65535 cycles
+  task automatic test_long_timeout();
+    bit [31:0] data;
+    bit [11:0] seq;
+    longint admitted;
+    longint resent;
+    longint start;
+    int starts;
+    int timeout;
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    model[0].ready_mode = 0;
+    bring_up(1, 512, 512, 256, 65535);
+    far_end[0].answer_probes = 0;
+    step_wait(200);
+
+    // Raise the round trip with one long sample
+    far_end[0].send_now(echo_word(0, 40000, 0));
+    step_wait(40);
+    reg_read(port_reg(0, RTT), data);
+    timeout = 2 * data + 65535;
+    $display("cycle %0d: RTT %0d, replay timeout %0d cycles", core_cycle, data, timeout);
+
+    // Leave one frame unacknowledged and wait for it to be sent again
+    far_end[0].answer_frames = 0;
+    seq = model[0].seq_of(model[0].next_index);
+    admitted = -1;
+    resent = -1;
+    starts = 0;
+    source[0].gap_max = -1;
+    source[0].directed_lines.push_back(1);
+    source[0].stop = 0;
+    source[0].enabled = 1;
+    start = core_cycle;
+    while (starts < 2 && core_cycle < start + timeout + 2000) begin
+      step_wait(1);
+      if (admitted < 0 && ing_valid[0] && ing_ready[0]) admitted = core_cycle;
+      if (egr_valid[0] && egr_ready[0] && egr_sof[0] && !egr_probe[0] && !egr_abort[0] && egr_seq[0] == seq) begin
+        starts++;
+        if (starts == 2) resent = core_cycle;
+      end
+    end
+    if (resent < 0)
+      fail(0, $sformatf("frame %0d not sent again %0d cycles after admission, replay timeout %0d", seq,
+                        core_cycle - admitted, timeout));
+    else if (resent - admitted < timeout || resent - admitted > timeout + 80)
+      fail(0, $sformatf("frame %0d sent again %0d cycles after admission, expected a replay timeout of %0d cycles",
+                        seq, resent - admitted, timeout));
+    else
+      $display("cycle %0d: frame %0d sent again %0d cycles after admission", core_cycle, seq, resent - admitted);
+    far_end[0].answer_frames = 1;
+    drain(4000);
+    read_counters(1);
+  endtask
+
+  // Two echoes in consecutive receive cycles after the round trip was raised
+  task automatic test_echo_pair();
+    bit [31:0] data;
+    bit [63:0] first;
+    bit [63:0] second;
+    bit [11:0] seq;
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    model[0].ready_mode = 0;
+    bring_up(1, 512, 512, 256, 512);
+    far_end[0].answer_probes = 0;
+    step_wait(200);
+    far_end[0].send_now(echo_word(0, 30000, 0));
+    step_wait(40);
+    reg_read(port_reg(0, RTT), data);
+    $display("cycle %0d: RTT %0d", core_cycle, data);
+
+    // Keep one frame unacknowledged
+    far_end[0].answer_frames = 0;
+    seq = model[0].seq_of(model[0].next_index);
+    offer_frames(0, '{2}, 0);
+    step_wait(60);
+
+    // The second word goes in first, since each is put ahead of the queue
+    second = echo_word(0, 50, 1);
+    first = echo_word(0, 20000, 0);
+    far_end[0].send_now(second);
+    far_end[0].send_now(first);
+    step_wait(40);
+    reg_read(port_reg(0, RTT), data);
+    $display("cycle %0d: RTT %0d after samples of about 20000 and 50 cycles, expected %0d to %0d", core_cycle, data,
+             model[0].rtt_lo, model[0].rtt_hi);
+    if (int'(data) < model[0].rtt_lo - 1 || int'(data) > model[0].rtt_hi + 1)
+      fail(0, $sformatf("RTT %0d after two echoes in consecutive receive cycles, expected %0d to %0d", data,
+                        model[0].rtt_lo, model[0].rtt_hi));
+
+    // Acknowledge the frame by hand
+    far_end[0].expected = seq + 12'd1;
+    far_end[0].answer_frames = 1;
+    send_ack_now(0, seq);
+    drain(2000);
+    read_counters(1);
+  endtask
+
   //--------------------------------------------------------------------
   // Main sequence
 
@@ -3133,6 +3232,8 @@ module rrb_tb;
       "nak_arriving_frame": test_nak_arriving_frame();
       "one_line_rewind": test_one_line_rewind();
       "stop_at_echo": test_stop_at_echo();
+      "long_timeout": test_long_timeout();
+      "echo_pair": test_echo_pair();
       default: fail(-1, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
