@@ -131,6 +131,20 @@ Results).
        then echoes with samples of about 20000 and 50 cycles in consecutive
        receive cycles. ``RTT`` must read the two filter steps in turn
        (about 25163)
+   * - ``probe_rewind``
+     - With ``PROBE_INTERVAL`` 400, a NAK of a three-line frame on an idle
+       egress leaves the crossing 0 to 15 cycles before a probe falls due.
+       No probe may move before the first replayed beat. Then, with the
+       interval at 500, a one-line frame waits at the pins from before a
+       probe falls due, a NAK of an earlier frame leaves 15 to 25 cycles
+       after it, and the MAC takes beats 40 cycles later. The beat after
+       the held one must be the probe
+   * - ``start_probe_wait``
+     - The MAC holds the first link-start probe of port 0 for 600 to 617
+       cycles with ``PROBE_INTERVAL`` 600 and echoes after about 25 cycles.
+       ``STATUS`` must show the link up 80 cycles after the second probe
+       moved. Then, with the interval at 300 and the MAC ready in one cycle
+       of every 450, the link must come up within 3,000 cycles
 
 The design file holds twelve runs, the most that the ``signoff`` command
 allows. The runs from ``long_frame_timeout`` on are therefore in no run

@@ -1005,8 +1005,9 @@ package rrb_ref_pkg;
       replay_history.set(state);
       replay_run = (state == 1) ? replay_run + 1 : 0;
 
-      // Check the first link-start probe is not overdue
-      if (link == LINK_START && start_window_known && !last_probe_valid && !start_late_reported &&
+      // Check the first link-start probe is not overdue. A probe that the MAC holds at the pins
+      // has been sent on time.
+      if (link == LINK_START && start_window_known && !last_probe_valid && !shown_probe && !start_late_reported &&
           core_cycle > start_hi + probe_interval + 32) begin
         fail(port, $sformatf("no link-start probe %0d cycles after link start", core_cycle - start_lo));
         start_late_reported = 1;

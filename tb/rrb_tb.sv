@@ -3149,6 +3149,178 @@ module rrb_tb;
     read_counters(1);
   endtask
 
+  // NAK of a frame sent whole while egress is idle, just before a probe falls due
+  task automatic probe_due_case();
+    for (int lead = 0; lead < 16; lead++) begin
+      int errors;
+      int accepted;
+      int rewinds;
+      longint last;
+      longint due;
+      longint start;
+      longint nak_cycle;
+      bit [11:0] seq;
+      errors = error_count;
+      accepted = far_end[0].frames_accepted;
+      far_end[0].answer_frames = 0;
+      last = model[0].last_probe_cycle;
+      start = core_cycle;
+      while (model[0].last_probe_cycle == last && core_cycle < start + 1000) step_wait(1);
+      due = model[0].last_probe_cycle + 400;
+      step_wait(40);
+      seq = model[0].seq_of(model[0].next_index);
+      offer_frames(0, '{3}, 0);
+      while (core_cycle < due - 6 - lead) step_wait(1);
+      rewinds = model[0].rewinds;
+      send_nak_now(0, seq);
+      wait_rewind(0, rewinds, nak_cycle);
+      far_end[0].answer_frames = 1;
+      wait_accepted(0, accepted + 1, 1000);
+      $display("cycle %0d: NAK of %0d left the crossing %0d cycles before the probe was due, %0d errors", core_cycle,
+               seq, due - nak_cycle, error_count - errors);
+    end
+  endtask
+
+  // A probe falls due behind a first beat that the MAC holds, then a NAK of an earlier frame
+  task automatic held_probe_case();
+    for (int late = 0; late < 10; late++) begin
+      int errors;
+      int accepted;
+      int rewinds;
+      longint last;
+      longint due;
+      longint start;
+      longint nak_cycle;
+      bit [11:0] earlier;
+      bit [11:0] held;
+      errors = error_count;
+      accepted = far_end[0].frames_accepted;
+      far_end[0].answer_frames = 0;
+      last = model[0].last_probe_cycle;
+      start = core_cycle;
+      while (model[0].last_probe_cycle == last && core_cycle < start + 1000) step_wait(1);
+      due = model[0].last_probe_cycle + 500;
+      step_wait(40);
+      earlier = model[0].seq_of(model[0].next_index);
+      offer_frames(0, '{2}, 0);
+
+      // Present the one-line frame to a MAC that takes nothing
+      while (core_cycle < due - 60) step_wait(1);
+      model[0].ready_mode = 3;
+      step_wait(2);
+      held = model[0].seq_of(model[0].next_index);
+      offer_frames(0, '{1}, 0);
+      while (core_cycle < due + 10 + late) step_wait(1);
+      if (!(egr_valid[0] && egr_sof[0] && !egr_probe[0] && egr_seq[0] == held))
+        fail(0, $sformatf("first beat of frame %0d not waiting at the pins", held));
+      rewinds = model[0].rewinds;
+      send_nak_now(0, earlier);
+      wait_rewind(0, rewinds, nak_cycle);
+
+      // Let the MAC take beats 40 cycles later and look at the two beats that move first
+      clear_moves();
+      log_moves = 1;
+      step_wait(40);
+      model[0].ready_mode = 0;
+      start = core_cycle;
+      while (move_cycle.size() < 2 && core_cycle < start + 200) step_wait(1);
+      log_moves = 0;
+      if (move_cycle.size() < 2)
+        fail(0, "fewer than two beats moved after the MAC took beats again");
+      else if (!(move_sof[0] && move_abort[0] && move_seq[0] == held))
+        fail(0, $sformatf("first beat to move was not the held first beat of frame %0d turned into an abort", held));
+      else if (!move_probe[1])
+        fail(0, $sformatf("beat after the held one at cycle %0d is not the probe due %0d cycles before the NAK",
+                          move_cycle[1], nak_cycle - due));
+      far_end[0].answer_frames = 1;
+      wait_accepted(0, accepted + 2, 1500);
+      $display("cycle %0d: NAK of %0d left the crossing %0d cycles after the probe was due, %0d errors", core_cycle,
+               earlier, nak_cycle - due, error_count - errors);
+    end
+  endtask
+
+  task automatic test_probe_rewind();
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    model[0].ready_mode = 0;
+    bring_up(1, 512, 512, 400, 2000);
+    $display("cycle %0d: NAKs before a probe falls due, interval 400", core_cycle);
+    probe_due_case();
+    reg_write(port_reg(0, PROBE_INTERVAL), 500);
+    $display("cycle %0d: probes behind a held first beat, interval 500", core_cycle);
+    held_probe_case();
+    drain(2000);
+    read_counters(1);
+    check_replay_totals(1);
+  endtask
+
+  // Link-start probes that wait at the pins
+  task automatic test_start_probe_wait();
+    bit [31:0] data;
+    longint start;
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 22000;
+    reg_write(GLOBAL_CTRL, 1);
+    configure_port(0, 0, 512, 512, 600, 512);
+
+    // The MAC holds the first link-start probe until the second falls due
+    $display("cycle %0d: first link-start probe held for the interval and more", core_cycle);
+    for (int extra = 0; extra < 18; extra++) begin
+      longint shown;
+      longint second;
+      int errors;
+      errors = error_count;
+      model[0].ready_mode = 3;
+      enable_port(0);
+      start = core_cycle;
+      while (!(egr_valid[0] && egr_probe[0]) && core_cycle < start + 1000) step_wait(1);
+      shown = core_cycle;
+      while (core_cycle < shown + 600 + extra - 1) step_wait(1);
+      model[0].ready_mode = 0;
+      start = core_cycle;
+      while (model[0].probes_seen < 2 && core_cycle < start + 100) step_wait(1);
+      second = model[0].last_probe_cycle;
+      while (core_cycle < second + 80) step_wait(1);
+      reg_read(port_reg(0, STATUS), data);
+      if (!data[1])
+        fail(0, $sformatf("STATUS 0x%0h %0d cycles after the second link-start probe moved, expected the link up",
+                          data, core_cycle - second));
+      else
+        reg_read(port_reg(0, RTT), data);
+      $display("cycle %0d: first probe held %0d cycles, %0d errors", core_cycle, 600 + extra, error_count - errors);
+      reg_write(port_reg(0, CTRL), 0);
+      step_wait(100);
+    end
+
+    // A MAC that is ready in one cycle of every 450
+    $display("cycle %0d: MAC ready in one cycle of 450, interval 300", core_cycle);
+    reg_write(port_reg(0, PROBE_INTERVAL), 300);
+    far_end[0].echo_delay_ps = 25000;
+    model[0].ready_mode = 1;
+    model[0].ready_num = 1;
+    model[0].ready_den = 450;
+    model[0].probe_slack = 1000;
+    enable_port(0);
+    start = core_cycle;
+    data = 0;
+    while (!data[1] && core_cycle < start + 3000) begin
+      step_wait(200);
+      reg_read(port_reg(0, STATUS), data);
+    end
+    if (!data[1]) begin
+      fail(0, $sformatf("link not up %0d cycles after the enable with the MAC ready in one cycle of 450, STATUS 0x%0h",
+                        core_cycle - start, data));
+      return;
+    end
+    $display("cycle %0d: link up %0d cycles after the enable", core_cycle, core_cycle - start);
+    model[0].ready_mode = 0;
+    start_sources(1, 1, 8, 2);
+    step_wait(300);
+    stop_sources();
+    drain(2000);
+    read_counters(1);
+  endtask
+
   //--------------------------------------------------------------------
   // Main sequence
 
@@ -3234,6 +3406,8 @@ module rrb_tb;
       "stop_at_echo": test_stop_at_echo();
       "long_timeout": test_long_timeout();
       "echo_pair": test_echo_pair();
+      "probe_rewind": test_probe_rewind();
+      "start_probe_wait": test_start_probe_wait();
       default: fail(-1, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
