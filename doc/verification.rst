@@ -80,8 +80,11 @@ Results).
        in no run list (see Line rate with short frames)
    * - ``unsent_nak``
      - NAKs during a replay that acknowledge frames never sent at egress,
-       then replays of frames sent before. A listed miss in no run list
-       (see NAKs of frames never sent)
+       first of the frame two after the first one never sent and then of
+       the frame after the newest with ingress stopped at a frame
+       boundary, each followed by a replay of frames sent before and
+       checked in ``REPLAYS``. A listed miss in no run list (see
+       NAKs of frames never sent)
    * - ``rewind_rate``
      - The rewinds of the last phase of ``nak_storm`` with frames of 1 to
        16 lines. A listed miss in no run list (see Rewinds to short frames)

@@ -1938,6 +1938,72 @@ module rrb_tb;
     core_wait(600);
   endtask
 
+  // During a replay, once frames that it has not yet started have piled up behind it, stop
+  // ingress at a frame boundary and NAK the frame after the newest. The NAK acknowledges
+  // those frames, which never start at egress.
+  task automatic past_newest_nak_phase(int mask);
+    bit done[4];
+    bit all_done;
+    longint first[4];
+    longint start;
+    bit [11:0] seq;
+    $display("cycle %0d: NAKs of the frame after the newest during a replay", core_cycle);
+    for (int p = 0; p < 4; p++) begin
+      if (!mask[p]) continue;
+      source[p].stop = 0;
+      source[p].enabled = 1;
+    end
+    core_wait(300);
+    for (int p = 0; p < 4; p++) begin
+      done[p] = !mask[p];
+      first[p] = -1;
+      if (mask[p]) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd1);
+    end
+    start = core_cycle;
+    do begin
+      step_wait(1);
+      for (int p = 0; p < 4; p++) begin
+        if (done[p]) continue;
+
+        // Lose another frame now and then, in case the replay has caught up with ingress
+        if (first[p] < 0 && (core_cycle - start) % 800 == 799)
+          far_end[p].lose_seq.push_back(far_end[p].expected + 12'd1);
+
+        // Stop ingress once enough frames wait unsent behind the replay
+        if (first[p] < 0) begin
+          first[p] = unsent_frame(p, 0);
+          if (first[p] >= 0) source[p].stop = 1;
+          continue;
+        end
+        if (source[p].in_frame || model[p].ingress_open) continue;
+
+        // Try again if the replay reached those frames meanwhile
+        if (!model[p].frames.exists(first[p]) || model[p].frames[first[p]].first_moved ||
+            model[p].frames[first[p]].abort_moved) begin
+          first[p] = -1;
+          source[p].stop = 0;
+          continue;
+        end
+        seq = model[p].seq_of(model[p].next_index);
+        send_nak_now(p, seq);
+        far_end[p].expected = seq;
+        far_end[p].nak_sent = 0;
+        $display("cycle %0d: port %0d NAK of frame %0d, frames from %0d never sent", core_cycle, p, seq,
+                 model[p].seq_of(first[p]));
+        done[p] = 1;
+      end
+      all_done = done[0] && done[1] && done[2] && done[3];
+    end while (!all_done && core_cycle < start + 4000);
+    if (!all_done) fail(-1, "no replay left frames never sent far enough behind it");
+    core_wait(40);
+    for (int p = 0; p < 4; p++) if (mask[p]) source[p].stop = 0;
+    core_wait(400);
+
+    // Then a replay of frames that were sent before
+    for (int p = 0; p < 4; p++) if (mask[p]) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd2);
+    core_wait(600);
+  endtask
+
   // Two ports replay long runs of lines at once
   task automatic test_two_port_replay();
     for (int p = 0; p < 4; p++) begin
@@ -2599,8 +2665,9 @@ module rrb_tb;
     end
     bring_up(4'hF, 512, 1024, 1024, 512);
     start_sources(4'hF, 2, 16, 0);
-    for (int round = 0; round < 2; round++) begin
-      unsent_nak_phase(4'hF, 2);
+    for (int round = 0; round < 3; round++) begin
+      if (round < 2) unsent_nak_phase(4'hF, 2);
+      else past_newest_nak_phase(4'hF);
       for (int p = 0; p < 4; p++) begin
         bit [31:0] data;
         reg_read(port_reg(p, REPLAYS), data);
