@@ -1003,11 +1003,14 @@ NAKs of frames never sent
 replay it NAKs, on all four ports, the frame two after the first one that
 has never started at egress, so that the NAK acknowledges two frames that
 are never sent. A replay of frames sent before follows, and the whole is
-done twice. In seed 1 the far end of port 0 sent the NAK of frame 1144 at
-cycle 2,050, with frames 1142 and 1143 never sent, and the next read of
-``REPLAYS`` returned 76 where the model expected 13 (``REPLAYS read 76,
-expected 13 to 13`` at cycle 3,075). At the end the reads of port 0 add up to 194 against
-23 frames started again at egress, and the other ports fail in the same
+done twice. A third round stops ingress at a frame boundary behind such a
+replay and NAKs the frame after the newest, which acknowledges every frame
+that the replay has not yet started. In seed 1 the far end of port 0
+sent the NAK of frame 1144 at cycle 2,050, with frames 1142 and 1143 never
+sent, and the next read of ``REPLAYS`` returned 76 where the model
+expected 13 (``REPLAYS read 76, expected 13 to 13`` at cycle 3,075). At
+the end the reads of port 0 add up to 262 against 34 frames started again
+at egress, and the other ports fail in the same
 way. Seeds 1 to 10 all fail, and with no other kind of error.
 
 The cause is ``fresh_seq`` in ``rrb_port_egress.sv``, the sequence number
