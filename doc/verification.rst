@@ -80,14 +80,77 @@ Results).
        in no run list (see Line rate with short frames)
    * - ``unsent_nak``
      - NAKs during a replay that acknowledge frames never sent at egress,
-       then replays of frames sent before. In no run list (see NAKs of
-       frames never sent)
+       first of the frame two after the first one never sent and then of
+       the frame after the newest with ingress stopped at a frame
+       boundary, each followed by a replay of frames sent before and
+       checked in ``REPLAYS``. An extra run (see NAKs of frames never sent)
    * - ``rewind_rate``
      - The rewinds of the last phase of ``nak_storm`` with frames of 1 to
        16 lines. A listed miss in no run list (see Rewinds to short frames)
+   * - ``long_frame_timeout``
+     - Port 0 with a 16383-byte MTU, a round trip of about 50 cycles and the
+       MAC ready in 25 of 36 cycles. One frame of 512 lines, which takes
+       longer to leave than the replay timeout of 2 x RTT + 512, then eight
+       frames of four lines. All nine must reach the far end within 8,000
+       cycles
+   * - ``nak_next_sequence``
+     - Port 0 after 520 frames of three lines, so that every descriptor has
+       been written. On the idle port a NAK of the next sequence number,
+       then an eight-line frame whose first beat is taken 0 to 7 cycles
+       later and single frames of one to five lines. Every frame must end
+       with ``eof`` on its last beat and without a gap
+   * - ``nak_arriving_frame``
+     - Frames of 32 lines at line rate on port 0. While one frame is open
+       at egress and the next has one to three beats in, the MAC stops and
+       the far end NAKs the frame after the arriving one. The MAC then
+       takes beats again at line rate, and no frame may underrun or end
+       without ``eof``
+   * - ``one_line_rewind``
+     - A NAK of a one-line frame on port 0 while the frame behind it
+       arrives. First the one-line frame waits at the pins with the MAC
+       stopped and an eight-line frame follows. Then a 17-line frame is open
+       at egress behind it, and last a 64-line frame with the MAC ready in
+       bursts of 25 cycles of every 36. The NAK is swept across the beats
+       of the frame behind and the read slots, and frames sent live between
+       the cases leave the replay's last frame far behind. The frame behind
+       must start with its lead or all its lines committed, and must not
+       underrun
+   * - ``stop_at_echo``
+     - After 520 frames of three lines, so that every descriptor has been
+       written, ``CTRL.enable`` of port 0 is cleared in link start while
+       the echo that ends it is on the link. The echo names a sequence
+       number 100 behind the far end's own and leaves the receive crossing
+       3 to 20 cycles after the write handshake. The port is enabled again 20 to
+       1000 cycles later. Each time the link must come up and frames must
+       be admitted, and no assertion may fire
+   * - ``long_timeout``
+     - Port 0 with ``TIMEOUT_EXTRA`` 65535, an echo that raises ``RTT`` to
+       about 40000 and one frame left unacknowledged. The frame must be
+       sent again between 2 x RTT + 65535 and 80 cycles more after its
+       admission (about 146,000 cycles)
+   * - ``echo_pair``
+     - ``RTT`` of port 0 raised to 30000 with one frame unacknowledged,
+       then echoes with samples of about 20000 and 50 cycles in consecutive
+       receive cycles. ``RTT`` must read the two filter steps in turn
+       (about 25163)
+   * - ``probe_rewind``
+     - With ``PROBE_INTERVAL`` 400, a NAK of a three-line frame on an idle
+       egress leaves the crossing 0 to 15 cycles before a probe falls due.
+       No probe may move before the first replayed beat. Then, with the
+       interval at 500, a one-line frame waits at the pins from before a
+       probe falls due, a NAK of an earlier frame leaves 15 to 25 cycles
+       after it, and the MAC takes beats 40 cycles later. The beat after
+       the held one must be the probe
+   * - ``start_probe_wait``
+     - The MAC holds the first link-start probe of port 0 for 600 to 617
+       cycles with ``PROBE_INTERVAL`` 600 and echoes after about 25 cycles.
+       ``STATUS`` must show the link up 80 cycles after the second probe
+       moved. Then, with the interval at 300 and the MAC ready in one cycle
+       of every 450, the link must come up within 3,000 cycles
 
 The design file holds twelve runs, the most that the ``signoff`` command
-allows. Further runs and seeds go into the ``[[extra_bench]]`` lists of
+allows. The runs from ``long_frame_timeout`` on are therefore in no run
+list. Further runs and seeds go into the ``[[extra_bench]]`` lists of
 the two sign-off configurations, where they count for coverage and
 mutants but not for the bench check or at a release. A run there must
 pass without a mutant, because coverage and mutants both stop with an
@@ -938,11 +1001,19 @@ NAKs of frames never sent
 During a replay, ``unsent_nak`` NAKs, on all four ports, the frame two
 after the first one that has never started at egress, so that the NAK
 acknowledges two frames that are never sent. A replay of frames sent
-before follows, and the whole is done twice. Every read of ``REPLAYS`` must
-count only the frames of the later replays. The run passes with seeds 1 to
-10. It is in no run list, because the design file already holds the twelve
-runs that the ``signoff`` command allows, and you can run it by hand as
-shown above.
+before follows, and the whole is done twice. A third round stops ingress at
+a frame boundary behind such a replay and NAKs the frame after the newest,
+which acknowledges every frame that the replay has not yet started. Every
+read of ``REPLAYS`` must count only the frames that a replay started again
+after they had started at egress before.
+
+The run passes with seeds 1 to 10. On the RTL of commit ``222235d``, where
+the egress advanced ``fresh_seq`` (the next frame not yet started at the
+pins) only when a first beat with that number moved, seeds 1 to 10 all
+failed: in seed 1 the far end of port 0 sent the NAK of frame 1144 at cycle
+2,050, with frames 1142 and 1143 never sent, and the next read of
+``REPLAYS`` returned 76 where the model expected 13 (``REPLAYS read 76,
+expected 13 to 13`` at cycle 3,075).
 
 Rewinds to short frames
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -996,6 +1067,12 @@ the same lines on the testbench before the new checks. They were not traced.
 
 Other known weaknesses
 ----------------------
+
+* The reference model expects a replay timeout no later than the timeout
+  after both the last ACK or NAK that counted and the last frame that the
+  egress closed, and never while a frame is open at egress, because a frame
+  must not time out before it has left whole. A timeout that comes late
+  within that span is not caught.
 
 * At a port whose gate is closed a receive word leaves the crossing one
   edge later than C3, as Interface (Timing at the pins) states and the last

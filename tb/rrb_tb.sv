@@ -210,6 +210,8 @@ module rrb_tb;
   longint flight_r1[4][$];
   bit flight_ignored[4][$];
   bit flight_maybe[4][$];
+  longint rx_leave_cycle[4];
+  bit [63:0] rx_leave_word[4];
 
   // Core reset times in picoseconds and cycles
   longint core_reset_assert_ps = -1;
@@ -240,6 +242,7 @@ module rrb_tb;
   bit [31:0] axi_r_data_held;
   bit global_enable = 0;
   bit axi_cancel = 0;
+  longint aw_handshake_cycle = -1;
 
   // Figures
   bit rate_window_done = 0;
@@ -395,6 +398,8 @@ module rrb_tb;
         dropped_may[p]++;
         model[p].rx_errors.add(core_cycle, longint'(64'h7FFF_FFFF_FFFF_FFFF));
       end else if (!flight_ignored[p][0]) begin
+        rx_leave_cycle[p] = core_cycle;
+        rx_leave_word[p] = flight_word[p][0];
         model[p].rx_word(flight_word[p][0]);
       end
       void'(flight_word[p].pop_front());
@@ -494,7 +499,10 @@ module rrb_tb;
       axi_r_data_held = axi_rdata;
 
       // Count accesses open at the slave
-      if (axi_awvalid && axi_awready) axi_aw_count++;
+      if (axi_awvalid && axi_awready) begin
+        axi_aw_count++;
+        aw_handshake_cycle = core_cycle;
+      end
       if (axi_wvalid && axi_wready) axi_w_count++;
       if (axi_bvalid && axi_bready) begin
         axi_aw_count--;
@@ -1930,6 +1938,72 @@ module rrb_tb;
     core_wait(600);
   endtask
 
+  // During a replay, once frames that it has not yet started have piled up behind it, stop
+  // ingress at a frame boundary and NAK the frame after the newest. The NAK acknowledges
+  // those frames, which never start at egress.
+  task automatic past_newest_nak_phase(int mask);
+    bit done[4];
+    bit all_done;
+    longint first[4];
+    longint start;
+    bit [11:0] seq;
+    $display("cycle %0d: NAKs of the frame after the newest during a replay", core_cycle);
+    for (int p = 0; p < 4; p++) begin
+      if (!mask[p]) continue;
+      source[p].stop = 0;
+      source[p].enabled = 1;
+    end
+    core_wait(300);
+    for (int p = 0; p < 4; p++) begin
+      done[p] = !mask[p];
+      first[p] = -1;
+      if (mask[p]) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd1);
+    end
+    start = core_cycle;
+    do begin
+      step_wait(1);
+      for (int p = 0; p < 4; p++) begin
+        if (done[p]) continue;
+
+        // Lose another frame now and then, in case the replay has caught up with ingress
+        if (first[p] < 0 && (core_cycle - start) % 800 == 799)
+          far_end[p].lose_seq.push_back(far_end[p].expected + 12'd1);
+
+        // Stop ingress once enough frames wait unsent behind the replay
+        if (first[p] < 0) begin
+          first[p] = unsent_frame(p, 0);
+          if (first[p] >= 0) source[p].stop = 1;
+          continue;
+        end
+        if (source[p].in_frame || model[p].ingress_open) continue;
+
+        // Try again if the replay reached those frames meanwhile
+        if (!model[p].frames.exists(first[p]) || model[p].frames[first[p]].first_moved ||
+            model[p].frames[first[p]].abort_moved) begin
+          first[p] = -1;
+          source[p].stop = 0;
+          continue;
+        end
+        seq = model[p].seq_of(model[p].next_index);
+        send_nak_now(p, seq);
+        far_end[p].expected = seq;
+        far_end[p].nak_sent = 0;
+        $display("cycle %0d: port %0d NAK of frame %0d, frames from %0d never sent", core_cycle, p, seq,
+                 model[p].seq_of(first[p]));
+        done[p] = 1;
+      end
+      all_done = done[0] && done[1] && done[2] && done[3];
+    end while (!all_done && core_cycle < start + 4000);
+    if (!all_done) fail(-1, "no replay left frames never sent far enough behind it");
+    core_wait(40);
+    for (int p = 0; p < 4; p++) if (mask[p]) source[p].stop = 0;
+    core_wait(400);
+
+    // Then a replay of frames that were sent before
+    for (int p = 0; p < 4; p++) if (mask[p]) far_end[p].lose_seq.push_back(far_end[p].expected + 12'd2);
+    core_wait(600);
+  endtask
+
   // Two ports replay long runs of lines at once
   task automatic test_two_port_replay();
     for (int p = 0; p < 4; p++) begin
@@ -2591,8 +2665,9 @@ module rrb_tb;
     end
     bring_up(4'hF, 512, 1024, 1024, 512);
     start_sources(4'hF, 2, 16, 0);
-    for (int round = 0; round < 2; round++) begin
-      unsent_nak_phase(4'hF, 2);
+    for (int round = 0; round < 3; round++) begin
+      if (round < 2) unsent_nak_phase(4'hF, 2);
+      else past_newest_nak_phase(4'hF);
       for (int p = 0; p < 4; p++) begin
         bit [31:0] data;
         reg_read(port_reg(p, REPLAYS), data);
@@ -2609,6 +2684,708 @@ module rrb_tb;
     mix_bring_up();
     mix_replay_window(1);
     mix_finish();
+  endtask
+
+  //--------------------------------------------------------------------
+  // Directed retry cases on port 0
+
+  // Egress moves of port 0
+  bit log_moves = 0;
+  longint move_cycle[$];
+  bit move_probe[$];
+  bit move_sof[$];
+  bit move_abort[$];
+  bit [11:0] move_seq[$];
+
+  always @(posedge core_clk) begin
+    if (log_moves && egr_valid[0] && egr_ready[0]) begin
+      move_cycle.push_back(core_cycle);
+      move_probe.push_back(egr_probe[0]);
+      move_sof.push_back(egr_sof[0]);
+      move_abort.push_back(egr_abort[0]);
+      move_seq.push_back(egr_seq[0]);
+    end
+  end
+
+  function automatic void clear_moves();
+    move_cycle.delete();
+    move_probe.delete();
+    move_sof.delete();
+    move_abort.delete();
+    move_seq.delete();
+  endfunction
+
+  // Wait between edges, where the pins hold the values of the next edge
+  task automatic step_wait(int count = 1);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic void send_nak_now(int p, bit [11:0] seq);
+    bit [63:0] word;
+    word = far_end[p].junk_bits();
+    word[63:60] = RX_NAK;
+    word[11:0] = seq;
+    far_end[p].send_now(word);
+  endfunction
+
+  function automatic void send_ack_now(int p, bit [11:0] seq);
+    bit [63:0] word;
+    word = far_end[p].junk_bits();
+    word[63:60] = RX_ACK;
+    word[11:0] = seq;
+    far_end[p].send_now(word);
+  endfunction
+
+  // Echo whose sample is about the given cycles when it leaves the crossing, which is
+  // about six cycles from now plus the receive cycles that it waits behind others
+  function automatic bit [63:0] echo_word(int p, int sample, int behind);
+    bit [63:0] word;
+    longint leave;
+    leave = core_cycle + 6 + (behind * 6) / 5;
+    word = far_end[p].junk_bits();
+    word[63:60] = RX_ECHO;
+    word[43:32] = far_end[p].expected;
+    word[16] = 0;
+    word[15:0] = 16'(leave - model[p].delta_min - sample);
+    return word;
+  endfunction
+
+  // Offer frames of the given lengths, with a gap after each, and wait until the last is taken
+  task automatic offer_frames(int p, int lines[$], int gap, int limit = 4000);
+    longint start;
+    source[p].gap_min = gap;
+    source[p].gap_max = (gap > 0) ? gap : -1;
+    foreach (lines[i]) source[p].directed_lines.push_back(lines[i]);
+    source[p].stop = 0;
+    source[p].enabled = 1;
+    start = core_cycle;
+    while ((source[p].directed_lines.size() > 0 || source[p].in_frame) && core_cycle < start + limit) step_wait(1);
+    source[p].stop = 1;
+    if (source[p].directed_lines.size() > 0 || source[p].in_frame)
+      fail(p, $sformatf("directed frames not taken at ingress in %0d cycles", limit));
+  endtask
+
+  // Wait until the far end has accepted the given number of frames
+  task automatic wait_accepted(int p, int count, int limit);
+    longint start;
+    start = core_cycle;
+    while (far_end[p].frames_accepted < count && core_cycle < start + limit) step_wait(4);
+    if (far_end[p].frames_accepted < count)
+      fail(p, $sformatf("far end at %0d frames after %0d cycles, expected %0d", far_end[p].frames_accepted, limit,
+                        count));
+  endtask
+
+  // Wait for the NAK or timeout in flight to act, and return its cycle
+  task automatic wait_rewind(int p, int rewinds, output longint cycle);
+    longint start;
+    start = core_cycle;
+    while (model[p].rewinds == rewinds && core_cycle < start + 200) step_wait(1);
+    if (model[p].rewinds == rewinds) fail(p, "NAK did not act within 200 cycles");
+    cycle = model[p].rewind_cycle;
+  endtask
+
+  // One frame of 512 lines that takes longer to leave than the replay timeout, then
+  // short frames behind it
+  task automatic test_long_frame_timeout();
+    bit [31:0] data;
+    longint start;
+    int accepted;
+    far_end[0].ack_delay_ps = 20000;
+    far_end[0].echo_delay_ps = 50000;
+    model[0].ready_mode = 1;
+    bring_up(1, 1024, 16383, 2048, 512);
+    reg_read(port_reg(0, RTT), data);
+    $display("cycle %0d: RTT %0d, replay timeout %0d cycles", core_cycle, data, 2 * data + 512);
+
+    // Offer the long frame and eight short ones
+    accepted = far_end[0].frames_accepted;
+    source[0].gap_max = -1;
+    source[0].directed_lines.push_back(512);
+    repeat (8) source[0].directed_lines.push_back(4);
+    source[0].stop = 0;
+    source[0].enabled = 1;
+    start = core_cycle;
+    while (far_end[0].frames_accepted < accepted + 9 && core_cycle < start + 8000) step_wait(16);
+    $display("cycle %0d: %0d of 9 frames delivered, %0d replay timeouts, %0d aborts", core_cycle,
+             far_end[0].frames_accepted - accepted, model[0].timeouts_seen, model[0].aborts);
+    if (far_end[0].frames_accepted == accepted) begin
+      fail(0, $sformatf("frame of 512 lines not delivered in %0d cycles, %0d replay timeouts", core_cycle - start,
+                        model[0].timeouts_seen));
+      return;
+    end
+    if (far_end[0].frames_accepted < accepted + 9) begin
+      fail(0, $sformatf("%0d frames behind the long frame not delivered", accepted + 9 - far_end[0].frames_accepted));
+      return;
+    end
+    drain();
+    read_counters(1);
+    check_replay_totals(1);
+  endtask
+
+  // NAKs of the next sequence number on an idle port, just before a frame starts
+  task automatic next_sequence_phase();
+    int lengths[$] = '{8, 1, 2, 3, 4, 5};
+    for (int offset = 0; offset < 8; offset++) begin
+      int errors;
+      int accepted;
+      int rewinds;
+      longint nak_cycle;
+      longint first;
+      longint taken;
+      errors = error_count;
+      accepted = far_end[0].frames_accepted;
+      rewinds = model[0].rewinds;
+      first = model[0].next_index;
+      send_nak_now(0, model[0].seq_of(first));
+      step_wait(offset);
+      fork
+        offer_frames(0, lengths, 40);
+        wait_rewind(0, rewinds, nak_cycle);
+        begin
+          while (model[0].next_index == first) step_wait(1);
+          taken = model[0].frames[first].sof_cycle;
+        end
+      join
+      wait_accepted(0, accepted + 6, 2000);
+      $display("cycle %0d: NAK of %0d left the crossing at %0d, first beat of the eight-line frame taken at %0d, %0d errors",
+               core_cycle, model[0].seq_of(first), nak_cycle, taken, error_count - errors);
+      drain(2000);
+    end
+  endtask
+
+  // NAKs of the frame after one still arriving, with the frame before it open at egress
+  task automatic arriving_phase();
+    for (int round = 0; round < 6; round++) begin
+      int errors;
+      int rewinds;
+      longint nak_cycle;
+      longint start;
+      bit [11:0] next_seq;
+      errors = error_count;
+      model[0].ready_mode = 1;
+      source[0].min_lines = 32;
+      source[0].max_lines = 32;
+      source[0].gap_min = 0;
+      source[0].gap_max = 0;
+      source[0].stop = 0;
+      source[0].enabled = 1;
+      step_wait(150);
+
+      // Hold the MAC once the next frame has its first beats in
+      start = core_cycle;
+      while (!(model[0].ingress_open && model[0].ingress_frame.beats.size() == 1 + round % 3 && model[0].eg_open &&
+               model[0].eg_frame.index + 1 == model[0].ingress_frame.index) && core_cycle < start + 400)
+        step_wait(1);
+      if (!model[0].ingress_open || !model[0].eg_open) begin
+        fail(0, "no frame open at egress ahead of a frame still arriving");
+        continue;
+      end
+      model[0].ready_mode = 3;
+      next_seq = model[0].seq_of(model[0].next_index);
+      far_end[0].early_ack_sent = 1;
+      far_end[0].expected = next_seq;
+      far_end[0].nak_sent = 0;
+      rewinds = model[0].rewinds;
+      send_nak_now(0, next_seq);
+      wait_rewind(0, rewinds, nak_cycle);
+      step_wait(1 + round / 3);
+      model[0].ready_mode = 0;
+      step_wait(300);
+      $display("cycle %0d: NAK of %0d left the crossing at %0d with %0d beats of %0d in, %0d errors", core_cycle,
+               next_seq, nak_cycle, 1 + round % 3, next_seq - 12'd1, error_count - errors);
+      stop_sources();
+      drain(2000);
+    end
+  endtask
+
+  task automatic test_nak_next_sequence();
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    model[0].ready_mode = 0;
+    bring_up(1, 512, 1024, 2048, 512);
+
+    // Fill every descriptor with frames of three lines
+    $display("cycle %0d: 520 frames of three lines", core_cycle);
+    source[0].min_lines = 3;
+    source[0].max_lines = 3;
+    source[0].gap_min = 0;
+    source[0].gap_max = 0;
+    source[0].stop = 0;
+    source[0].enabled = 1;
+    while (model[0].next_index < 520 && core_cycle < 20000) step_wait(16);
+    stop_sources();
+    drain(2000);
+
+    $display("cycle %0d: NAKs of the next sequence number on an idle port", core_cycle);
+    next_sequence_phase();
+    read_counters(1);
+    check_replay_totals(1);
+  endtask
+
+  task automatic test_nak_arriving_frame();
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    bring_up(1, 512, 1024, 2048, 512);
+    $display("cycle %0d: NAKs of the frame after one still arriving", core_cycle);
+    arriving_phase();
+    read_counters(1);
+    check_replay_totals(1);
+  endtask
+
+  // A one-line frame waits at the pins, the MAC takes nothing, and a NAK of it comes while
+  // the next frame arrives
+  task automatic held_rewind_case();
+    for (int round = 0; round < 40; round++) begin
+      int beats;
+      int errors;
+      int accepted;
+      int rewinds;
+      longint nak_cycle;
+      longint start;
+      bit [11:0] held;
+      beats = 2 + round / 8;
+      errors = error_count;
+      accepted = far_end[0].frames_accepted;
+      far_end[0].answer_frames = 0;
+      model[0].ready_mode = 3;
+      step_wait(4);
+      held = model[0].seq_of(model[0].next_index);
+      offer_frames(0, '{1}, 0);
+      start = core_cycle;
+      while (!(egr_valid[0] && egr_sof[0] && egr_seq[0] == held) && core_cycle < start + 100) step_wait(1);
+      step_wait(50);
+
+      // Send the NAK once the eight-line frame has the given beats in
+      source[0].gap_max = -1;
+      source[0].directed_lines.push_back(8);
+      source[0].stop = 0;
+      start = core_cycle;
+      while (!(model[0].next_index > model[0].ack_index + 1 &&
+               model[0].frames[model[0].next_index - 1].beats.size() >= beats) && core_cycle < start + 200)
+        step_wait(1);
+      step_wait(round % 8);
+      rewinds = model[0].rewinds;
+      send_nak_now(0, held);
+      wait_rewind(0, rewinds, nak_cycle);
+      step_wait(12);
+      far_end[0].answer_frames = 1;
+      model[0].ready_mode = 0;
+      wait_accepted(0, accepted + 2, 1500);
+      $display("cycle %0d: NAK of %0d held at the pins left the crossing at %0d with %0d beats of the next frame in, %0d errors",
+               core_cycle, held, nak_cycle, beats, error_count - errors);
+      source[0].stop = 1;
+      drain(2000);
+
+      // Send frames live, so that the next rewind comes long after the replay's last frame
+      offer_frames(0, '{2, 2, 2}, 0);
+      drain(2000);
+    end
+  endtask
+
+  // A frame open at egress right behind a one-line frame, and a NAK of that one-line frame
+  task automatic behind_rewind_case(int lines, int first_beats, int last_beats);
+    for (int round = 0; round < 4 * (last_beats - first_beats + 1); round++) begin
+      int beats;
+      int errors;
+      int accepted;
+      int rewinds;
+      longint nak_cycle;
+      longint start;
+      bit [11:0] single;
+      beats = first_beats + round / 4;
+      model[0].ready_phase = 5 * round;
+      errors = error_count;
+      accepted = far_end[0].frames_accepted;
+      far_end[0].answer_frames = 0;
+      single = model[0].seq_of(model[0].next_index);
+      source[0].gap_max = -1;
+      source[0].directed_lines.push_back(1);
+      source[0].directed_lines.push_back(lines);
+      source[0].stop = 0;
+      source[0].enabled = 1;
+      start = core_cycle;
+      while (!(model[0].next_index > model[0].ack_index + 1 &&
+               model[0].frames[model[0].next_index - 1].beats.size() >= beats) && core_cycle < start + 400)
+        step_wait(1);
+      step_wait(round % 4);
+      rewinds = model[0].rewinds;
+      send_nak_now(0, single);
+      wait_rewind(0, rewinds, nak_cycle);
+      far_end[0].answer_frames = 1;
+      wait_accepted(0, accepted + 2, 2000);
+      $display("cycle %0d: NAK of %0d left the crossing at %0d with %0d beats of %0d-line frame %0d in, %0d errors",
+               core_cycle, single, nak_cycle, beats, lines, single + 12'd1, error_count - errors);
+      source[0].stop = 1;
+      drain(2000);
+
+      // Send frames live, so that the next rewind comes long after the replay's last frame
+      offer_frames(0, '{2, 2, 2}, 0);
+      drain(2000);
+    end
+  endtask
+
+  task automatic test_one_line_rewind();
+    bit [31:0] data;
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    model[0].ready_mode = 0;
+    bring_up(1, 512, 2048, 2048, 2000);
+
+    $display("cycle %0d: one-line frame held at the pins, eight-line frame behind it", core_cycle);
+    held_rewind_case();
+    $display("cycle %0d: 17-line frame open behind a one-line frame", core_cycle);
+    behind_rewind_case(17, 4, 12);
+    $display("cycle %0d: 64-line frame behind a one-line frame, MAC in bursts of 25 beats", core_cycle);
+    model[0].ready_mode = 4;
+    model[0].ready_num = 25;
+    model[0].ready_den = 36;
+    behind_rewind_case(64, 16, 26);
+    model[0].ready_mode = 0;
+    read_counters(1);
+    check_replay_totals(1);
+  endtask
+
+  // Clear CTRL.enable around the echo that ends link start, then start the link again
+  task automatic test_stop_at_echo();
+    bit [31:0] data;
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    model[0].ready_mode = 0;
+    bring_up(1, 512, 512, 700, 512);
+
+    // Write every descriptor once with frames of three lines
+    start_sources(1, 3, 3, 0);
+    while (model[0].next_index < 520 && core_cycle < 20000) step_wait(16);
+    stop_sources();
+    drain(2000);
+    reg_write(port_reg(0, CTRL), 0);
+    step_wait(40);
+    for (int round = 0; round < 32; round++) begin
+      bit [63:0] word;
+      int offset;
+      longint start;
+      longint admitted;
+      int errors;
+      offset = round / 2;
+      errors = error_count;
+
+      // Answer the first link-start probe by hand
+      far_end[0].answer_start_probes = 0;
+      enable_port(0);
+      start = core_cycle;
+      while (!model[0].last_start_valid && core_cycle < start + 1000) step_wait(1);
+      if (!model[0].last_start_valid) fail(0, "no link-start probe in 1000 cycles");
+      step_wait(30);
+      word = far_end[0].junk_bits();
+      word[63:60] = RX_ECHO;
+      word[43:32] = far_end[0].expected - 12'd100;
+      word[16] = 1;
+      word[15:0] = model[0].last_start_ts;
+      rx_leave_cycle[0] = -1;
+      step_wait(round % 2);
+      fork
+        reg_write(port_reg(0, CTRL), 0);
+        begin
+          step_wait(offset);
+          far_end[0].send_now(word);
+        end
+      join
+      step_wait(20);
+      reg_read(port_reg(0, STATUS), data);
+      $display("cycle %0d: stop handshaken at %0d, echo left the crossing at %0d, STATUS 0x%0h", core_cycle,
+               aw_handshake_cycle, rx_leave_cycle[0], data);
+
+      // Enable again and offer frames
+      step_wait(20 + 31 * round);
+      far_end[0].answer_start_probes = 1;
+      enable_port(0);
+      wait_link(1, 3000);
+      admitted = model[0].next_index;
+      start_sources(1, 1, 8, 2);
+      step_wait(300);
+      if (model[0].next_index == admitted) begin
+        fail(0, "no frame admitted in 300 cycles after the link came up again");
+        return;
+      end
+      stop_sources();
+      drain(3000);
+      $display("cycle %0d: %0d frames after the new link start, %0d errors", core_cycle,
+               model[0].next_index - admitted, error_count - errors);
+      reg_write(port_reg(0, CTRL), 0);
+      step_wait(40);
+    end
+    read_counters(1);
+  endtask
+
+  // A replay timeout of 2 x 40000 + 65535 cycles
+  task automatic test_long_timeout();
+    bit [31:0] data;
+    bit [11:0] seq;
+    longint admitted;
+    longint resent;
+    longint start;
+    int starts;
+    int timeout;
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    model[0].ready_mode = 0;
+    bring_up(1, 512, 512, 256, 65535);
+    far_end[0].answer_probes = 0;
+    step_wait(200);
+
+    // Raise the round trip with one long sample
+    far_end[0].send_now(echo_word(0, 40000, 0));
+    step_wait(40);
+    reg_read(port_reg(0, RTT), data);
+    timeout = 2 * data + 65535;
+    $display("cycle %0d: RTT %0d, replay timeout %0d cycles", core_cycle, data, timeout);
+
+    // Leave one frame unacknowledged and wait for it to be sent again
+    far_end[0].answer_frames = 0;
+    seq = model[0].seq_of(model[0].next_index);
+    admitted = -1;
+    resent = -1;
+    starts = 0;
+    source[0].gap_max = -1;
+    source[0].directed_lines.push_back(1);
+    source[0].stop = 0;
+    source[0].enabled = 1;
+    start = core_cycle;
+    while (starts < 2 && core_cycle < start + timeout + 2000) begin
+      step_wait(1);
+      if (admitted < 0 && ing_valid[0] && ing_ready[0]) admitted = core_cycle;
+      if (egr_valid[0] && egr_ready[0] && egr_sof[0] && !egr_probe[0] && !egr_abort[0] && egr_seq[0] == seq) begin
+        starts++;
+        if (starts == 2) resent = core_cycle;
+      end
+    end
+    if (resent < 0)
+      fail(0, $sformatf("frame %0d not sent again %0d cycles after admission, replay timeout %0d", seq,
+                        core_cycle - admitted, timeout));
+    else if (resent - admitted < timeout || resent - admitted > timeout + 80)
+      fail(0, $sformatf("frame %0d sent again %0d cycles after admission, expected a replay timeout of %0d cycles",
+                        seq, resent - admitted, timeout));
+    else
+      $display("cycle %0d: frame %0d sent again %0d cycles after admission", core_cycle, seq, resent - admitted);
+    far_end[0].answer_frames = 1;
+    drain(4000);
+    read_counters(1);
+  endtask
+
+  // Two echoes in consecutive receive cycles after the round trip was raised
+  task automatic test_echo_pair();
+    bit [31:0] data;
+    bit [63:0] first;
+    bit [63:0] second;
+    bit [11:0] seq;
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    model[0].ready_mode = 0;
+    bring_up(1, 512, 512, 256, 512);
+    far_end[0].answer_probes = 0;
+    step_wait(200);
+    far_end[0].send_now(echo_word(0, 30000, 0));
+    step_wait(40);
+    reg_read(port_reg(0, RTT), data);
+    $display("cycle %0d: RTT %0d", core_cycle, data);
+
+    // Keep one frame unacknowledged
+    far_end[0].answer_frames = 0;
+    seq = model[0].seq_of(model[0].next_index);
+    offer_frames(0, '{2}, 0);
+    step_wait(60);
+
+    // The second word goes in first, since each is put ahead of the queue
+    second = echo_word(0, 50, 1);
+    first = echo_word(0, 20000, 0);
+    far_end[0].send_now(second);
+    far_end[0].send_now(first);
+    step_wait(40);
+    reg_read(port_reg(0, RTT), data);
+    $display("cycle %0d: RTT %0d after samples of about 20000 and 50 cycles, expected %0d to %0d", core_cycle, data,
+             model[0].rtt_lo, model[0].rtt_hi);
+    if (int'(data) < model[0].rtt_lo - 1 || int'(data) > model[0].rtt_hi + 1)
+      fail(0, $sformatf("RTT %0d after two echoes in consecutive receive cycles, expected %0d to %0d", data,
+                        model[0].rtt_lo, model[0].rtt_hi));
+
+    // Acknowledge the frame by hand
+    far_end[0].expected = seq + 12'd1;
+    far_end[0].answer_frames = 1;
+    send_ack_now(0, seq);
+    drain(2000);
+    read_counters(1);
+  endtask
+
+  // NAK of a frame sent whole while egress is idle, just before a probe falls due
+  task automatic probe_due_case();
+    for (int lead = 0; lead < 16; lead++) begin
+      int errors;
+      int accepted;
+      int rewinds;
+      longint last;
+      longint due;
+      longint start;
+      longint nak_cycle;
+      bit [11:0] seq;
+      errors = error_count;
+      accepted = far_end[0].frames_accepted;
+      far_end[0].answer_frames = 0;
+      last = model[0].last_probe_cycle;
+      start = core_cycle;
+      while (model[0].last_probe_cycle == last && core_cycle < start + 1000) step_wait(1);
+      due = model[0].last_probe_cycle + 400;
+      step_wait(40);
+      seq = model[0].seq_of(model[0].next_index);
+      offer_frames(0, '{3}, 0);
+      while (core_cycle < due - 6 - lead) step_wait(1);
+      rewinds = model[0].rewinds;
+      send_nak_now(0, seq);
+      wait_rewind(0, rewinds, nak_cycle);
+      far_end[0].answer_frames = 1;
+      wait_accepted(0, accepted + 1, 1000);
+      $display("cycle %0d: NAK of %0d left the crossing %0d cycles before the probe was due, %0d errors", core_cycle,
+               seq, due - nak_cycle, error_count - errors);
+    end
+  endtask
+
+  // A probe falls due behind a first beat that the MAC holds, then a NAK of an earlier frame
+  task automatic held_probe_case();
+    for (int late = 0; late < 10; late++) begin
+      int errors;
+      int accepted;
+      int rewinds;
+      longint last;
+      longint due;
+      longint start;
+      longint nak_cycle;
+      bit [11:0] earlier;
+      bit [11:0] held;
+      errors = error_count;
+      accepted = far_end[0].frames_accepted;
+      far_end[0].answer_frames = 0;
+      last = model[0].last_probe_cycle;
+      start = core_cycle;
+      while (model[0].last_probe_cycle == last && core_cycle < start + 1000) step_wait(1);
+      due = model[0].last_probe_cycle + 500;
+      step_wait(40);
+      earlier = model[0].seq_of(model[0].next_index);
+      offer_frames(0, '{2}, 0);
+
+      // Present the one-line frame to a MAC that takes nothing
+      while (core_cycle < due - 60) step_wait(1);
+      model[0].ready_mode = 3;
+      step_wait(2);
+      held = model[0].seq_of(model[0].next_index);
+      offer_frames(0, '{1}, 0);
+      while (core_cycle < due + 10 + late) step_wait(1);
+      if (!(egr_valid[0] && egr_sof[0] && !egr_probe[0] && egr_seq[0] == held))
+        fail(0, $sformatf("first beat of frame %0d not waiting at the pins", held));
+      rewinds = model[0].rewinds;
+      send_nak_now(0, earlier);
+      wait_rewind(0, rewinds, nak_cycle);
+
+      // Let the MAC take beats 40 cycles later and look at the two beats that move first
+      clear_moves();
+      log_moves = 1;
+      step_wait(40);
+      model[0].ready_mode = 0;
+      start = core_cycle;
+      while (move_cycle.size() < 2 && core_cycle < start + 200) step_wait(1);
+      log_moves = 0;
+      if (move_cycle.size() < 2)
+        fail(0, "fewer than two beats moved after the MAC took beats again");
+      else if (!(move_sof[0] && move_abort[0] && move_seq[0] == held))
+        fail(0, $sformatf("first beat to move was not the held first beat of frame %0d turned into an abort", held));
+      else if (!move_probe[1])
+        fail(0, $sformatf("beat after the held one at cycle %0d is not the probe due %0d cycles before the NAK",
+                          move_cycle[1], nak_cycle - due));
+      far_end[0].answer_frames = 1;
+      wait_accepted(0, accepted + 2, 1500);
+      $display("cycle %0d: NAK of %0d left the crossing %0d cycles after the probe was due, %0d errors", core_cycle,
+               earlier, nak_cycle - due, error_count - errors);
+    end
+  endtask
+
+  task automatic test_probe_rewind();
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    model[0].ready_mode = 0;
+    bring_up(1, 512, 512, 400, 2000);
+    $display("cycle %0d: NAKs before a probe falls due, interval 400", core_cycle);
+    probe_due_case();
+    reg_write(port_reg(0, PROBE_INTERVAL), 500);
+    $display("cycle %0d: probes behind a held first beat, interval 500", core_cycle);
+    held_probe_case();
+    drain(2000);
+    read_counters(1);
+    check_replay_totals(1);
+  endtask
+
+  // Link-start probes that wait at the pins
+  task automatic test_start_probe_wait();
+    bit [31:0] data;
+    longint start;
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 22000;
+    reg_write(GLOBAL_CTRL, 1);
+    configure_port(0, 0, 512, 512, 600, 512);
+
+    // The MAC holds the first link-start probe until the second falls due
+    $display("cycle %0d: first link-start probe held for the interval and more", core_cycle);
+    for (int extra = 0; extra < 18; extra++) begin
+      longint shown;
+      longint second;
+      int errors;
+      errors = error_count;
+      model[0].ready_mode = 3;
+      enable_port(0);
+      start = core_cycle;
+      while (!(egr_valid[0] && egr_probe[0]) && core_cycle < start + 1000) step_wait(1);
+      shown = core_cycle;
+      while (core_cycle < shown + 600 + extra - 1) step_wait(1);
+      model[0].ready_mode = 0;
+      start = core_cycle;
+      while (model[0].probes_seen < 2 && core_cycle < start + 100) step_wait(1);
+      second = model[0].last_probe_cycle;
+      while (core_cycle < second + 80) step_wait(1);
+      reg_read(port_reg(0, STATUS), data);
+      if (!data[1])
+        fail(0, $sformatf("STATUS 0x%0h %0d cycles after the second link-start probe moved, expected the link up",
+                          data, core_cycle - second));
+      else
+        reg_read(port_reg(0, RTT), data);
+      $display("cycle %0d: first probe held %0d cycles, %0d errors", core_cycle, 600 + extra, error_count - errors);
+      reg_write(port_reg(0, CTRL), 0);
+      step_wait(100);
+    end
+
+    // A MAC that is ready in one cycle of every 450
+    $display("cycle %0d: MAC ready in one cycle of 450, interval 300", core_cycle);
+    reg_write(port_reg(0, PROBE_INTERVAL), 300);
+    far_end[0].echo_delay_ps = 25000;
+    model[0].ready_mode = 1;
+    model[0].ready_num = 1;
+    model[0].ready_den = 450;
+    model[0].probe_slack = 1000;
+    enable_port(0);
+    start = core_cycle;
+    data = 0;
+    while (!data[1] && core_cycle < start + 3000) begin
+      step_wait(200);
+      reg_read(port_reg(0, STATUS), data);
+    end
+    if (!data[1]) begin
+      fail(0, $sformatf("link not up %0d cycles after the enable with the MAC ready in one cycle of 450, STATUS 0x%0h",
+                        core_cycle - start, data));
+      return;
+    end
+    $display("cycle %0d: link up %0d cycles after the enable", core_cycle, core_cycle - start);
+    model[0].ready_mode = 0;
+    start_sources(1, 1, 8, 2);
+    step_wait(300);
+    stop_sources();
+    drain(2000);
+    read_counters(1);
   endtask
 
   //--------------------------------------------------------------------
@@ -2689,6 +3466,15 @@ module rrb_tb;
       "one_line_replay": test_one_line_replay();
       "unsent_nak": test_unsent_nak();
       "rewind_rate": test_rewind_rate();
+      "long_frame_timeout": test_long_frame_timeout();
+      "nak_next_sequence": test_nak_next_sequence();
+      "nak_arriving_frame": test_nak_arriving_frame();
+      "one_line_rewind": test_one_line_rewind();
+      "stop_at_echo": test_stop_at_echo();
+      "long_timeout": test_long_timeout();
+      "echo_pair": test_echo_pair();
+      "probe_rewind": test_probe_rewind();
+      "start_probe_wait": test_start_probe_wait();
       default: fail(-1, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
