@@ -243,9 +243,9 @@ the pool, in sequence order, starting with the frame named by the NAK or
 the oldest unacknowledged frame on a timeout. Ingress keeps admitting new
 frames into the pool during a replay. The replay ends once it has issued
 the read of the last line of the newest admitted frame and no ingress frame
-is open. Up to 18 of its lines may not have left
-egress yet (16 in the replay buffer or in flight from the pool, one in the
-skid register and one in the egress register). ``STATUS`` bit 2 clears when
+is open. Up to 18 of its lines may not have left egress yet (16 in the
+replay buffer or in flight from the pool, one in the skid register and one
+in the egress register). ``STATUS`` bit 2 clears when
 the replay ends. The next admitted frame is forwarded live and reaches the
 pins behind those lines.
 
@@ -348,7 +348,8 @@ the core edge on which that frame's last beat moves at egress without
 oldest, the count starts on that ACK's C3 edge instead. A NAK or a timeout
 sends the oldest frame again, so the count then waits until its last beat
 has left again. The count takes the value of ``timeout`` in the cycle after
-its start edge, and a later change of ``rtt`` does not alter it. If no ACK
+its start edge, and a later change of ``rtt`` or ``TIMEOUT_EXTRA`` applies
+from the next start. If no ACK
 or NAK counts in the meantime, the timeout fires ``timeout + 2`` edges after
 the start edge, later only while the descriptor read port is busy, and acts
 as a NAK of the oldest unacknowledged frame.
