@@ -223,6 +223,16 @@ review finding or a failing test in its commit message:
 | `ef213fe` | `CATCH_LEAD` is 23 lines instead of 12, so that a replay starts a frame still arriving only with a lead that also covers the 11-cycle hold of the ingress rate limit | `two_port_replay` with seed 1 underran on port 1 at cycle 2,870, beat 22 of frame 1253, which the replay had started with 13 committed lines as ingress began that hold |
 | `0156806` | The freeing walker keeps up to three descriptor reads in flight, the replay registers the start flag of the frame after next, and each descriptor write queue has three entries | The `frame_mix` run failed on the RTL of `0389be4`: frames of one to four lines, each followed by a one-line frame, reached 366 to 901 permille of line rate live on port 0, because the walker freed one frame in four cycles and the window then held ingress |
 | `6f7b1a1` | The next state of `ing_ready` is the kept module `rrb_port_ready` (its own file since `4618da2`), and `ing_valid` enters the clock unit as a wake input of its own instead of a term of `busy`; the function is unchanged | Logic mapping put the late `ing_valid` at the front of deep cones: -6.2 ps at SS into `ing_ready` in run P26's sign-off and -42.8 ps into the clock unit's settle counter after the tree in run P27 |
+| `b91f900` | The replay timeout counts only once the oldest unacknowledged frame's last beat has left egress without abort (Interface, Round trip, window and timeout) | A frame that took longer to leave than the timeout was aborted by every timeout and never delivered. The run `long_frame_timeout` fails on the RTL of `222235d` with 12 timeouts and no frame delivered |
+| `dc076bb` | A rewind to the next sequence number keeps the descriptor fetch at that number, the replay ends only with no ingress frame open, and the live rate limit counts forwarded beats only | A NAK naming the next sequence number let the fetch read descriptors of frames not yet admitted, and a replay ended under an open ingress frame. `nak_next_sequence` and `nak_arriving_frame` fail on `222235d` with a frame without `eof` and an underrun inside a frame |
+| `b666aa4` | The start flag of the frame behind a one-line rewind target is formed from the state after the rewind | The frame behind started without its lead and ran dry. `one_line_rewind` fails on `222235d` with an underrun inside a frame |
+| `5d39701` | A stop in the cycle of the echo that ends link start wins for every sequence pointer | The pointers split, the freeing walker walked stale descriptors and admission never passed again. `stop_at_echo` fails on `222235d` on `a_no_overwrite` |
+| `9746eaf` | `timeout_cycles` and the timeout count have 18 bits | The timeout wrapped at 2^17 cycles. `long_timeout` fails on `222235d` with a timeout after 14,479 cycles where 145,535 were due |
+| `69a50b7` | The round-trip filter closes in one cycle, so an echo in the next cycle is filtered from the new `rtt` | Two echoes in consecutive cycles were both filtered from the old `rtt`. `echo_pair` fails on `222235d` with `RTT` 25007 where 25163 was due |
+| `c7a37c0` | After a rewind no probe leaves before the first replayed beat, also when a short frame's reads have all issued, and a flush keeps a probe held in the skid register | A probe overtook the replay, or was lost. `probe_rewind` fails on `222235d` on both |
+| `6631867` | A link-start probe counts as sent when it moves at the pins, with the timestamp that it carried there | The echo of a probe that waited at the pins was ignored, and with a slow MAC the link never came up. `start_probe_wait` fails on `222235d` on both |
+| `0b18443` | `REPLAYS` counts a first beat as new once it reaches the next frame not yet started, also after a NAK acknowledged frames never sent | `unsent_nak`, a listed miss until then, fails on `222235d` with `REPLAYS` 76 where 13 were due |
+| `78bea0e`, `5100845` | A reset of either side of the receive crossing clears its pointers only behind a request and acknowledge, the words that a core reset clears are counted in `RX_DROPPED`, and the drop count's clear is never shown | `scripts/cdc_reset.sh`, with each synchronizer's delay drawn within the constraints' bound, fails 334 of 520 resets on the crossing of `222235d`: stale words after receive resets, uncounted words after core resets and wrong `RX_DROPPED` values |
 
 ## Tools
 
