@@ -583,8 +583,9 @@ leaves the others running.
        from the third edge. AXI ``awready``, ``wready`` and ``arready`` are
        low from the next ``cfg_clk`` edge after the second core edge, which
        is the third or fourth core edge. An ingress beat taken up to the
-       third edge is lost with the reset. Accepted accesses are answered
-       with SLVERR. Receive words are dropped and counted in
+       third edge is lost with the reset, and a frame open at egress ends
+       there without an ``eof`` or ``abort`` beat. Accepted accesses are
+       answered with SLVERR. Receive words are dropped and counted in
        ``RX_DROPPED``.
    * - ``cfg_rst_n``
      - The AXI4-Lite slave. An access handed to the core is cancelled and
