@@ -90,6 +90,41 @@ foreach {west east} $banks centre $column_centres {
 set band [expr {$bank_y - $partition_gap_south - $partition_height}]
 puts [format "Band between banks and partitions %.2f um" $band]
 
+# Give every load of a constant its own tie cell. Logic mapping leaves one tie cell with a
+# buffer for each constant output of a module, and at the top such a buffer drove the constant
+# CSR address bits of all four partitions across the die (1.48 ns of slew in run T30).
+set tie_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set tie_net [[lindex [$inst getITerms] 0] getNet]
+  foreach iterm [$tie_net getITerms] {
+    set buffer [$iterm getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [[$iterm getMTerm] getName] ne "A"} {
+      continue
+    }
+    set buffer_net [[$buffer findITerm Y] getNet]
+    if {[llength [$buffer_net getBTerms]] > 0} {
+      continue
+    }
+    foreach load [$buffer_net getITerms] {
+      if {[$load getInst] ne $buffer} {
+        $load disconnect
+        $load connect $tie_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $buffer_net
+    incr tie_buffers
+  }
+}
+puts "Tie buffers removed: $tie_buffers"
+foreach {cell port} [list $tie_lo_cell L $tie_hi_cell H] {
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 1.0 $library/$cell/$port
+}
+
 # Cut rows under the partitions, the banks and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
@@ -118,13 +153,18 @@ foreach index {0 1 2 3} centre $column_centres {
       incr total [llength $names]
     }
     set start $column_start
+    set width $column_pitch
+
+    # Leave 4 um on each side of the die's middle to the clock pins
+    if {$edge eq "north" && $index == 1} {
+      set width [expr {$width - 4.0}]
+    }
+    if {$edge eq "north" && $index == 2} {
+      set start [expr {$start + 4.0}]
+      set width [expr {$width - 4.0}]
+    }
     foreach names $lists {
-      set span [expr {$column_pitch * [llength $names] / $total}]
-      if {$edge eq "north" && $index == 2} {
-        # Leave the die's centre to the clock pins
-        set start [expr {$start + 4.0}]
-        set span [expr {$span - 4.0}]
-      }
+      set span [expr {$width * [llength $names] / $total}]
       place_pin_row $names $edge $start [expr {$start + $span}] $pin_layer_vertical
       set start [expr {$start + $span}]
     }
