@@ -125,6 +125,14 @@ foreach {cell port} [list $tie_lo_cell L $tie_hi_cell H] {
   repair_tie_fanout -separation 1.0 $library/$cell/$port
 }
 
+# Leave the new tie cells to global placement, since those beside a partition pin lie over the
+# partition, where no rail reaches them
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # Cut rows under the partitions, the banks and their halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
