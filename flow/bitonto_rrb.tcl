@@ -23,11 +23,12 @@ set extra_libs [list $partition_view_dir/rrb_port_CORNER.lib]
 set partition_master rrb_port
 # The channels between partitions and the margins beside them hold only taps and a few port
 # buffers (about 600 um2 in all, run T28), so they are kept narrow and the die's height goes to
-# the crossbar band: 73.6 um where it was 61.7, for a die of 525.312 x 268.92 um.
+# the crossbar band. With the partition of run P32 (124.416 x 102.06 um) a band of 71.5 um
+# gives a die of 528.768 x 267.3 um, within the die goal.
 set partition_channel 6.912
 set partition_gap_south 8.64
 set side_margin 5.184
-set band_height 73.6
+set band_height 71.5
 set core_margin 1.08
 set macro_halo 2.0
 
