@@ -261,13 +261,15 @@ if {[file exists $blocked_file]} {
   puts "Wires taken off the nets with blocked pins: [join $blocked_nets {, }]"
 }
 
-# Where the router stops on a pin without an access point, note that pin's net and stop. The
-# flow then runs the stage again in a new session. A retry in the same session left 38 nets
-# broken on P26, because the stopped step had already laid part of their wires.
-detailed_route -single_step_dr -output_drc $drc_report -verbose 1
-set failed [tee -variable route_messages \
-  [list catch {drt::detailed_route_step_drt 7 0 3 8 32 8 1.0 3 1}]]
-if {$failed} {
+# Where the router stops on a pin without an access point, in any step, note that pin's net and
+# stop. The flow then runs the stage again in a new session. A retry in the same session left 38
+# nets broken on P26, because the stopped step had already laid part of their wires, and in run
+# P32 a pin lost its access point in the second step.
+proc route_step {args} {
+  global block blocked_file route_messages
+  if {![tee -variable route_messages [list catch [list drt::detailed_route_step_drt {*}$args]]]} {
+    return
+  }
   set blocked {}
   foreach line [split $route_messages "\n"] {
     if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
@@ -285,6 +287,8 @@ if {$failed} {
   }
   error "ECO detailed route stopped, see the messages above"
 }
+detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+route_step 7 0 3 8 32 8 1.0 3 1
 set markers [drt::detailed_route_num_drvs]
 puts "ECO route, first step: $markers markers"
 
@@ -300,7 +304,7 @@ foreach step $steps {
     break
   }
   lassign $step offset maze_end drc_cost marker_cost fixed_cost
-  drt::detailed_route_step_drt 7 $offset $maze_end $drc_cost $marker_cost $fixed_cost 0.95 0 0
+  route_step 7 $offset $maze_end $drc_cost $marker_cost $fixed_cost 0.95 0 0
   set markers [drt::detailed_route_num_drvs]
   incr step_count
   puts "ECO route, step $step_count: $markers markers"
