@@ -8,7 +8,7 @@ from the reports that the runs wrote. The pictures are
 generated files: ``flow/image.tcl`` draws each level at the end of
 placement, and ``make runs-pictures`` reduces them with ImageMagick. The
 placement pictures of ``rrb_port`` and ``bitonto_rrb`` come from runs P13
-and T30, and ``make final-pictures`` draws the routed levels, here of runs P30 and
+and T32, and ``make final-pictures`` draws the routed levels, here of runs P30 and
 T30, each with that target's two commands for its level alone.
 The overflow maps of runs T12 and T14 are drawn by
 ``scripts/overflow_map.tcl`` from a global route database and its
@@ -935,3 +935,36 @@ routing exist.
      -
      - 141,267 (die)
      - `t30_top_strap_pitch <t30_top_strap_pitch.rst>`_
+   * - T31
+     - bitonto_rrb
+     - global route on the tree views of the partition before the retry mends, with a tie cell for each constant load; detailed route stopped at 80% of its first pass
+     - -161.0 (global route)
+     - -3,288
+     - +12.1 (global route)
+     - 4,823 / 684
+     - 0
+     - not run
+     - 141,267 (die)
+     - `p32_retry_mends <p32_retry_mends.rst>`_
+   * - T32
+     - bitonto_rrb
+     - global route on P32's tree views with the band at 71.5 um; detailed route stopped at half of its first pass
+     - -233.2 (global route)
+     - -12,916
+     - +18.2 (global route)
+     - 5,909 / 314
+     - 0
+     - not run
+     - 141,340 (die)
+     - `p32_retry_mends <p32_retry_mends.rst>`_
+   * - IR5
+     - bitonto_rrb
+     - ``make top-ir-floorplan`` on T32's grid
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 141,340 (die); drop 1.432% (VDD), 1.425% (VSS)
+     - `p32_retry_mends <p32_retry_mends.rst>`_
