@@ -774,15 +774,16 @@ Logic mapping inserts buffers without placement (2,995 of them, 233 um²,
 on the line-rate RTL), and placement's repair buffers those nets again on
 their placed lengths. The floorplan therefore removes them first and keeps
 only the 304 that drive a pin. On the current RTL the cells then come to
-5,541 um² with scan twins, and the outline at 52% is 123.6 x 101.5 um,
-12,543 um² (run P28).
+5,621 um² with scan twins, and the outline at 52% is 124.4 x 102.1 um,
+12,698 um² (run P32).
 
 The margins beside the partitions and the channels between them hold only
 taps and a few port buffers, so the top keeps them at 5.184 um and 6.912
-um and gives the height to the band. The die is then 525.312 x 268.92 um
-(141,267 um², a ratio of 1.95) with a band 73.4 um tall (run T30). With
-the band 61.7 um tall and the M5 straps every 2.16 um, the detailed router
-did not clear the band (run T29).
+um and gives the rest of the die goal to the band. Around P32's partitions
+the die is 528.768 x 267.3 um (141,340 um², a ratio of 1.98) with a band
+71.2 um tall (run T32). The detailed router cleared a band of 73.4 um with
+the M5 straps every 4.32 um (run T30), and did not clear one of 61.7 um
+with the straps every 2.16 um (run T29).
 
 Partitions
 ~~~~~~~~~~
