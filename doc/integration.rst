@@ -9,18 +9,22 @@ to build and read its views. The pins and registers themselves are given in
 Interface.
 
 Each figure below is marked with the run that measured it, so that you can
-replace it from the next hand-off. The partition's figures come from run
-P30, its final database on the current RTL, which passes the partition's
-whole sign-off. The top's come from run T30, the first top whose detailed
-route finished with no violation, built on P30's views. The top is not
-signed off.
+replace it from the next hand-off. The partition on the current RTL is run
+P32. Figures marked P30 were measured on the partition before the retry
+mends of the RTL freeze table, which has the same pins, budgets and
+constraints and an outline 0.864 um narrower and 0.54 um lower. The top's
+figures come from run T30, the last top routed in detail, built on P30's
+views. The top has not yet been routed around P32, and it is not signed
+off.
 
 Outline and pins
 ----------------
 
-The top's outline is 525.312 x 268.92 um (run T30) and a partition's is
-123.552 x 101.520 um (run P30). The LEF abstract and the GDS give
-both exactly. Port N's partition lies in column N, counted from the west,
+The top's outline is 528.768 x 267.3 um around the current partition (run
+T32, placed and routed globally) and was 525.312 x 268.92 um in run T30. A
+partition's is 124.416 x 102.060 um (run P32). The LEF abstract and the GDS
+give both exactly. The pin positions below are those of T30, and on the
+wider die they move east by up to 3.5 um. Port N's partition lies in column N, counted from the west,
 with its bank pair at the north edge above it.
 
 .. list-table::
