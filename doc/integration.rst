@@ -23,8 +23,9 @@ Outline and pins
 The top's outline is 528.768 x 267.3 um around the current partition (run
 T32, placed and routed globally) and was 525.312 x 268.92 um in run T30. A
 partition's is 124.416 x 102.060 um (run P32). The LEF abstract and the GDS
-give both exactly. The pin positions below are those of T30, and on the
-wider die they move east by up to 3.5 um. Port N's partition lies in column N, counted from the west,
+give both exactly. The pin positions below are those of T30. On the new
+die the floorplan places them by the same rules, so they move by a few
+micrometres. Port N's partition lies in column N, counted from the west,
 with its bank pair at the north edge above it.
 
 .. list-table::
