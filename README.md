@@ -184,6 +184,21 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   (Specification, Descriptor accesses). The run `one_line_replay` is a
   listed miss at 726 permille. Frames of two lines or more, every frame
   of 64 bytes or more, reach line rate in `frame_mix`.
+- The runs of the retry mends each fail on the RTL of `222235d` and pass
+  now, but three of them show less than their item. `nak_arriving_frame`
+  fails on the old RTL with an underrun that the fetch fault of
+  `nak_next_sequence` may cause, and the live rate limit's change in commit
+  `dc076bb` has no run that fails without it. `stop_at_echo` fails on the
+  old RTL through the assertion `a_no_overwrite`, and its own check that
+  frames are admitted after the new link start has not been seen to fire.
+  The check of `scripts/cdc_reset.sh` also passes without the one-cycle
+  wait that the crossing keeps before it counts the words that a core
+  reset clears, so no trial reaches the case that the wait covers.
+- An ingress beat or an AXI4-Lite address taken on the core edge on which
+  the ready register falls, after a core reset has reached the partitions
+  or the register file, is lost with the reset (Interface, Resets). The
+  requirement that no port accepts a transfer while the logic behind it is
+  in reset is met only from the next edge.
 - After a rewind to a frame of five lines or fewer, the replay can miss the
   bank slot of the next frame's first read, and the egress then idles in a
   few ready cycles. The run `rewind_rate` is a listed miss. `nak_storm`
