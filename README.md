@@ -14,32 +14,46 @@ register interface.
 ![bitonto_rrb routed, run T30](runs/bitonto_rrb_final.png)
 
 The routed top above is run T30, `make final-bitonto_rrb` on commit
-`ac52607`, whose detailed route finished with no violation. The design is
-**not signed off**, and no release has been made: release 1.0 needs a
-commit on which `make signoff` from a clean checkout gives the figures
-below. The partition `rrb_port` on the current RTL is run P30, which passes
-its whole `signoff` run (SIGNOFF PASS, 28 checks) with setup +0.2 ps at SS,
-hold +5.2 ps at FF, die 12,543 um2 and IR drop 0.22%. Run P31 rebuilt it
-from an empty build folder with the same checksums, and its whole
-`signoff` run on commit `f6e8278` passes too (SIGNOFF PASS, 29 checks, with
-`--record` giving the same figures as P30's row).
+`ac52607`, the last top routed in detail, built on the partition before
+the retry mends (commits `b91f900` to `0b18443`, `78bea0e` and `5100845`
+in the RTL freeze table). The design is **not signed off**, and no release
+has been made: release 1.0 needs a commit on which `make signoff` from a
+clean checkout gives the figures below.
 
-The top routes, but its timing is open. Runs T25 to T29 could not route the
-crossbar band between the partitions and the bank pairs in detail: 60,907
-violations remained after three passes of T29. A quarter of T29's markers
-were signal wires against the via stacks that the M5 supply straps drop
-through M3 and M4 onto the rails. Commit `ac52607` sets the M5 straps 4.32
-um apart instead of 2.16, and gives the band the height that the margins
-beside the partitions held (73.4 um where it was 61.7, within the die
-goal). T30's global route then ends with no overflow, and its detailed
-route with no violation after 15 passes in 2 hours 8 minutes. Flat timing
-on T30's final netlists misses setup by 278.8 ps and hold by 62.3 ps at SS in
+The partition `rrb_port` on the current RTL is run P32, `make
+final-rrb_port abstract-final-rrb_port` from an empty build folder. The
+mends add 821 cells, and its outline at 52% starting utilization grows to
+124.416 x 102.060 um (12,698 um2 against the goal of 12,700). Its whole
+`signoff` run fails on one check, setup at SS, by 3.4 ps on one endpoint,
+the 22-gate path from `u_rx/word_seq` into `u_replay/fetch_request_reg`
+that P30 closed with 0.2 ps to spare. It also misses the core_clk port
+skew at SS by 0.5 ps on one ingress register, and the record check, since
+the figures in `runs/signoff.csv` are P30's. Its other 26 checks pass,
+among them DRC, LVS, routing, IR drop, gatesim, coverage and mutants.
+
+The top's band between the partitions and the bank pairs is now 71.5 um,
+so that the die around P32's partitions, 528.768 x 267.3 um (141,340 um2),
+stays within its goal. Run T32 took that top to global route on P32's
+clock-tree views with no overflow and -233.2 ps of setup at SS on its
+global-route parasitics. Its detailed route was stopped, because the top's
+detailed route (about 33 GB) and the partition's route and ECO stages (17
+to 19 GB) do not fit together in the machine's 48 GB, and P32's ECO stage
+had to run a second time. The top floorplan now also gives every load of
+a constant its own tie cell, the cause of T30's slew misses on the
+partitions' `csr_addr` inputs, which no sign-off has yet checked on a
+routed top.
+
+Runs T25 to T29 could not route the crossbar band in detail. A quarter of
+T29's markers were signal wires against the via stacks that the M5 supply
+straps drop through M3 and M4 onto the rails. Commit `ac52607` set the M5
+straps 4.32 um apart instead of 2.16, and T30's detailed route then ended
+with no violation after 15 passes in 2 hours 8 minutes. Flat timing on
+T30's final netlists misses setup by 278.8 ps and hold by 62.3 ps at SS in
 `func`. The top is repaired last in its tree stage, and has no ECO stage
 on its routed database yet (see Status). The sign-off's DRC deck was
-stopped after 229 windows of T30's GDS, every one of which holds markers,
-the largest share (181,094 of 388,785) a via-width rule on the vias
-between the power grid's M7 and M8 straps. The sign-off checks
-that were run on T30 are listed in its record.
+stopped after 229 windows of T30's GDS, so it has no verdict. The rules
+with the most markers there are ones that stock blocks break too, which
+the check counts but does not judge.
 
 The figures below come from the runs they name, and the commits of those
 runs are given under Targets and results.
@@ -61,31 +75,31 @@ and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
 with the flow of commit `676a542`, and were repeated with `--record` on
 commit `1b2abed`. The testbench, coverage and mutant figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL of
-commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. Run T22 built the top from synthesis on commit `d466aae` with P30's routed views, and run T23 on commit `2bba3f5` with the same synthesis netlist and views. Run P31 built the partition from an empty build folder on commit `d466aae`, and its netlist and databases have the same checksums as P30's. Run T24 ran the tree stage and global route of commit `1f1aa7e` on T23's scan-stitched database. Run T25 ran the detailed route of `flow/route.tcl` on T24's global route. Run T26 is `make final-bitonto_rrb` on commit `ba44bb8`, up to its global route, and run T27 one detailed route pass of that commit's route stage on T26's global route (the only change, `droute_end_iter` 0, is not committed), followed by the final stage and the checks named in its record, on commit `882902b`. Runs X1 and X2 ran that route stage's global route on T26's tree database in working copies of commit `882902b` with the layer adjustment at 0.15, and X2 with 3 congestion passes. Run T28 is `make final-bitonto_rrb` on commit `19c2fab` in the main build folder up to its global route, which was stopped. Runs X3 to X5 ran that global route on T28's tree database in a scratch session at adjustments of 0.10, 0.20 and 0.10 with the long nets on M4 to M7, and run T29 ran the route stage's detailed route on X3's global route; commit `5fe700e` sets the adjustment of X3. The later commits `cf64bc7` and `d4c23a5` add the tree stage's supply check, which changes no database, and correct a comment. Runs IR3 and X6 rebuilt T28's power grid with other M5 pitches in scratch sessions (X6's global route and the start of its detailed route as X3's), run T30 is `make final-bitonto_rrb` on commit `ac52607` in the main build folder from synthesis to GDS with P30's views, run IR4 is `make top-ir-floorplan` on T30's grid, and runs X7 and X8 are `flow/eco.tcl` on a copy of T30's routed database, X8 without its clock buffer moves. T30's sign-off figures come from `signoff run signoff/bitonto_rrb.toml --only` with the timing, layout, decks, logic, levels and goals groups apart, and its flat timing, clock arrivals and idle power from `make flat-timing clock-arrivals idle-power` on T30's and P30's final databases. The partition's testbench figures come from P30's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on commit `882902b`, whose RTL is that of commit `4618da2`. Figures marked global route are the flow's own timing
+commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. Run T22 built the top from synthesis on commit `d466aae` with P30's routed views, and run T23 on commit `2bba3f5` with the same synthesis netlist and views. Run P31 built the partition from an empty build folder on commit `d466aae`, and its netlist and databases have the same checksums as P30's. Run T24 ran the tree stage and global route of commit `1f1aa7e` on T23's scan-stitched database. Run T25 ran the detailed route of `flow/route.tcl` on T24's global route. Run T26 is `make final-bitonto_rrb` on commit `ba44bb8`, up to its global route, and run T27 one detailed route pass of that commit's route stage on T26's global route (the only change, `droute_end_iter` 0, is not committed), followed by the final stage and the checks named in its record, on commit `882902b`. Runs X1 and X2 ran that route stage's global route on T26's tree database in working copies of commit `882902b` with the layer adjustment at 0.15, and X2 with 3 congestion passes. Run T28 is `make final-bitonto_rrb` on commit `19c2fab` in the main build folder up to its global route, which was stopped. Runs X3 to X5 ran that global route on T28's tree database in a scratch session at adjustments of 0.10, 0.20 and 0.10 with the long nets on M4 to M7, and run T29 ran the route stage's detailed route on X3's global route; commit `5fe700e` sets the adjustment of X3. The later commits `cf64bc7` and `d4c23a5` add the tree stage's supply check, which changes no database, and correct a comment. Runs IR3 and X6 rebuilt T28's power grid with other M5 pitches in scratch sessions (X6's global route and the start of its detailed route as X3's), run T30 is `make final-bitonto_rrb` on commit `ac52607` in the main build folder from synthesis to GDS with P30's views, run IR4 is `make top-ir-floorplan` on T30's grid, and runs X7 and X8 are `flow/eco.tcl` on a copy of T30's routed database, X8 without its clock buffer moves. T30's sign-off figures come from `signoff run signoff/bitonto_rrb.toml --only` with the timing, layout, decks, logic, levels and goals groups apart, and its flat timing, clock arrivals and idle power from `make flat-timing clock-arrivals idle-power` on T30's and P30's final databases. Run P32 is `make final-rrb_port abstract-final-rrb_port` from an empty build folder with the RTL of commit `b925d58`, and its ECO stage ran again on commit `4613502`, with the nets of the first try's blocked pins noted by hand ahead of its second pass, as the stage's later sessions would have; it was signed off on commit `4613502`. Run T31 is `make route-bitonto_rrb ABSTRACT_SOURCE=9_cts` on commit `232f720` with the tree views of a partition built from the RTL of `222235d`, and run T32 `make global-route-bitonto_rrb ABSTRACT_SOURCE=9_cts` on commit `5421391` with P32's tree views; IR5 is `make top-ir-floorplan` on T32's grid with the bump sources of commit `f6935d7`. The partition's testbench figures come from P30's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on commit `882902b`, whose RTL is that of commit `4618da2`. Figures marked global route are the flow's own timing
 on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, rrb_port | 888.889 ps | sign-off setup +0.2 ps at SS (`u_replay/fetch_request_reg`), hold +5.2 ps at FF | P30 |
+| Core clock, rrb_port | 888.889 ps | sign-off setup -3.4 ps at SS (`u_replay/fetch_request_reg`, 1 endpoint), hold +3.6 ps; +0.2 ps and +5.2 ps on the RTL before the retry mends | P32, P30 |
 | Core clock, bitonto_rrb | 888.889 ps | sign-off on T30's routed top with no repair after the tree: setup -278.6 ps at SS in `func` (860 endpoints, the read return), hold -32.7 ps at FF in `func` and -66.9 ps at SS in `shift`; -240.8 ps on its global-route parasitics | T30 |
 | Line rate, four ports writing and replaying | 1000 permille or more | 1000 in `workload` and in every window of `frame_mix`; 726 with one-line frames alone during a replay (`one_line_replay`, a listed miss) | bench |
 | NAK to first replayed beat | 13 cycles or less | 12 | bench `workload`, `nak_storm` |
-| Cells, rrb_port | 48,000 planned, 72,000 allowed | 35,723 after synthesis | P30 |
+| Cells, rrb_port | 48,000 planned, 72,000 allowed | 36,544 after synthesis (35,723 before the retry mends) | P32, P30 |
 | Cells, bitonto_rrb | 100,000 planned, 150,000 allowed | 49,676 after synthesis | T19 |
-| Die area, rrb_port | 12,700 um2 | 12,543 um2 (123.552 x 101.520 um) | P30 |
-| Die area, bitonto_rrb | 141,540 um2 | 141,267 um2 (525.312 x 268.92 um) | T30 |
+| Die area, rrb_port | 12,700 um2 | 12,698 um2 (124.416 x 102.060 um) | P32 |
+| Die area, bitonto_rrb | 141,540 um2 | 141,340 um2 (528.768 x 267.3 um) around P32; 141,267 um2 (525.312 x 268.92 um) in the last detailed route | T32, T30 |
 | SLVT share | 25% of instances or less | 20.9% of 40,607 cells (rrb_port final netlist); 1.5% (bitonto_rrb final, before the SLVT clock buffers) | P30, T4 |
 | Starting utilization, rrb_port | 52% | 51.8% of the netlist that placement starts from, without the mapping's buffers (outline height to the nearest row) | P30 |
 | Line and branch coverage, bitonto_rrb | 90% each | 98.6% lines, 97.8% branches | bench |
-| Line and branch coverage, rrb_port | 90% each | 99.1% lines, 98.4% branches | P30 |
+| Line and branch coverage, rrb_port | 90% each | 99.0% lines, 98.3% branches | P32 |
 | Mutants caught, bitonto_rrb | 26 of 30, 14 of 20 in control | 28 of 30 (27 by the design's own runs), 18 of 20 (17) | bench |
-| Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | 30 of 30 (29 by the design's own runs), 19 of 20 (18) | P30 |
+| Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | 30 of 30 (29 by the design's own runs), 19 of 20 (18) | P32 |
 | core_clk insertion and skew, rrb_port | 595 ps, 100 ps | 147.3 to 208.1 ps from the pin, skew 60.9 ps at SS and 38.4 ps at FF, on the final database | P30 |
 | rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 83.2 to 90.5 ps, skew 7.3 ps at SS on the final database | P30 |
 | core_clk insertion and skew, both levels flat | 595 ps, 100 ps | 502.9 to 656.0 ps at SS, skew 153.1 ps (both fail), the top's registers a mean 610.9 ps against the partitions' 547.7 to 565.1 ps, on T30's final netlists (`make clock-arrivals`); 497.4 to 703.3 ps, skew 205.9 ps on T27's one-pass route | T30, T27 |
 | Regional gate outputs within 40 ps | 40 ps | 309.1 to 344.6 ps at SS, 35.5 ps apart, enable setup slack at least +130.9 ps, on T30's final netlists | T30 |
 | cfg_clk and receive clock insertion | 710 ps, 350 ps | 580.8 ps, skew 15.3 ps; 224.6 ps at most, skew 30.6 ps, at SS | T30 |
-| Hold buffers after the tree, func / shift | | 1,698 / 321 (rrb_port), 34 more at global route and 72 and 148 in the ECO's two passes; 4,738 / 28 (bitonto_rrb), 5,816 / 67 on the previous floorplan, 24,092 / 67 before the bank macro clock fix | P30, T30, T28, T22 |
+| Hold buffers after the tree, func / shift | | 2,129 / 322 (rrb_port, P32), 32 more at global route and 61 and 74 in the ECO's two passes; 1,698 / 321 (P30), 34 more at global route and 72 and 148 in the ECO's two passes; 4,738 / 28 (bitonto_rrb), 5,816 / 67 on the previous floorplan, 24,092 / 67 before the bank macro clock fix | P32, P30, T30, T28, T22 |
 | Global route overflow | 0 | 0 (rrb_port); 0 (bitonto_rrb) at a layer adjustment of 0.10 with the M5 straps every 4.32 um and the taller band; 45 in 44 markers with the M5 straps every 2.16 um | P30, T30, X3 |
 | Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 31.2 minutes, in the second); 0 (bitonto_rrb) after 15 passes in 2 hours 8 minutes, where the previous floorplan left 60,907 after three | P30; T30, T29 |
 | Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.53% (VDD) and 1.50% (VSS) in the top's sign-off on T30 at TT; 1.389% (VSS) on T30's floorplan grid with the partitions at 25.4 mW; rrb_port 0.22% in sign-off | T30, IR4, P30 |
@@ -102,7 +116,7 @@ reference model, coverage and mutants in CI at both levels, the partition's
 RTL comparison (`rtl` passes on the synthesized netlist of this RTL with a
 floorplan database), constraints for the `func` and `shift` modes with the
 partition's minimum input delays, the partition's routing, DRC, LVS and
-die-area goal in its whole sign-off (runs P15, P25 and, on the current RTL, P30), the top's detailed route with no
+die-area goal in its whole sign-off (runs P15, P25, P30 and, on the current RTL, P32), the top's detailed route with no
 violation (run T30, whose `routing`, `grid`, `lvs`, `ir`, `clocks`, `sdc`,
 `constrained`, `exceptions` and logic checks pass when run apart, not yet
 in a whole run), scan insertion and stitching at both
@@ -115,12 +129,18 @@ on its floorplan grid).
 
 Open, with the sign-off items also listed in `signoff/pending` with their figures:
 
-- The partition passes its sign-off on the current RTL (run P30) with
-  0.2 ps of setup at SS on the 27-gate path into
-  `u_replay/fetch_request_reg`, which the ECO stage closes only with
-  flavour swaps and a clock delay buffer in its second pass. Any change
-  ahead of the ECO can reopen it. Its hold buffers after the tree rose
-  from 1,417 (P26) to 1,698 with the smaller outline.
+- The partition on the current RTL (run P32) misses setup at SS by 3.4
+  ps on the path from `u_rx/word_seq` into `u_replay/fetch_request_reg`,
+  and core_clk port skew by 0.5 ps on `u_ingress/beat_data[156]_reg`. On
+  the RTL before the retry mends (P30) the ECO stage closed the same path
+  at +0.2 ps with flavour swaps and a clock delay buffer in its second
+  pass, and any change ahead of the ECO can reopen it. Of the mends, only
+  the replay's end in commit `dc076bb` adds to that path's cone, one
+  register input to the term that clears the replay. `runs/signoff.csv` still holds P30's figures, renewed once the
+  partition passes.
+- The top has not been routed in detail around P32. The top's detailed
+  route (about 33 GB) and the partition's route and ECO stages (17 to 19
+  GB) must run one after the other on a 48 GB machine.
 - The top's detailed route finishes with no violation since commit
   `ac52607` (run T30, 15 passes). Before it, a quarter of the markers were
   signal wires against the via stacks of the M5 supply straps, and the
