@@ -935,6 +935,17 @@ routing exist.
      -
      - 141,267 (die)
      - `t30_top_strap_pitch <t30_top_strap_pitch.rst>`_
+   * - P32
+     - rrb_port
+     - make from synthesis on the mended RTL, ECO stage again on 4613502, GDS, views and whole sign-off (FAIL: slack, clocks, record)
+     - -3.4 (sign-off)
+     - -3.4
+     - +3.6
+     - 2,129 / 322, 32 at global route, 61 and 74 in the ECO
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p32_retry_mends <p32_retry_mends.rst>`_
    * - T31
      - bitonto_rrb
      - global route on the tree views of the partition before the retry mends, with a tie cell for each constant load; detailed route stopped at 80% of its first pass

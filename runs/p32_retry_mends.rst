@@ -57,8 +57,38 @@ The flow's own figures up to the route, against P30:
      - 0 violations in 43 minutes, peak 19.5 GB
 
 
-P32's ECO stage, final stage, views and whole sign-off are given below
-once they have run.
+The second run of the ECO stage took two sessions in its first pass, as
+before. Ahead of its second pass the nets of the two blocked pins that the
+first run had met (``net6513`` and ``net6007``) were noted by hand, which
+is what the stage's later sessions would have done from the same database.
+The second pass then routed to 0 markers after 6 steps in 27.3 minutes.
+The stage's own timing on the extracted wires still missed the one path:
+
+.. code-block:: text
+
+   u_replay/fetch_request_reg/D (SDFHx1_ASAP7_75t_L) 1076.94 1082.35   -5.42 (VIOLATED)
+
+The whole ``signoff`` run on commit ``4613502`` passes 26 checks and fails
+three:
+
+.. code-block:: text
+
+   FAIL  slack        44 of 45 items passed, 98 s
+         fail setup/func/SS: -0.003445 ns (at least 0), u_rx/word_seq[6]_reg/QN to u_replay/fetch_request_reg/D; 1 of 18765 endpoints miss, by 0.003445 ns in all
+   FAIL  clocks       12 of 13 items passed, 750 s
+         fail port_skew/func/SS/core_clk: 0.044915 ns (at most 0.044444), u_ingress/beat_data[156]_reg/CLK at 0.2042, mean 0.2491; 1 of 1911 port registers over
+   FAIL  record       15 of 17 items passed, 0 s
+   figures: synth_cells=36542 die_area_um2=12698 core_area_um2=12213 cell_area_um2=6495.2 power_mw=24.995
+            setup_slack_ns=-0.003445 hold_slack_ns=0.003625
+   SIGNOFF FAIL rrb_port (not signed off): 26 passed; failed: slack, clocks, record
+
+DRC, LVS, routing, IR drop, crossings, equivalence, gatesim (24 of 24),
+coverage (99.0% of lines, 98.3% of branches) and mutants (30 of 30 and 19
+of 20, the known survivor 97) pass. The record check compares with P30's
+figures in ``signoff.csv``, which are not renewed from a failing run. The
+missed path runs through 22 gates, as in P28 and P29. Of the mends, only
+the replay's end (commit ``dc076bb``) adds to its cone, one register input
+to the term that clears the replay.
 
 T31: tie cells at the top, on the old partition's tree views
 -----------------------------------------------------------
@@ -171,5 +201,6 @@ Not run
 -------
 
 The top has not been routed in detail around P32, and none of its
-sign-off checks has run on T31 or T32. The tie cells' effect on the
+sign-off checks has run on T31 or T32. P32's clock report, scan shift,
+SLVT share and hand-off views have not been run. The tie cells' effect on the
 ``electrical`` check is therefore not measured yet.
