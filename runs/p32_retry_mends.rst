@@ -1,5 +1,5 @@
 P32, T31 and T32: the partition with the retry mends, and the top around it
-==========================================================================
+===========================================================================
 
 Ten faults in the port's retry, replay, probe, egress and crossing logic
 were mended on the RTL of commit ``222235d`` (see the RTL freeze table in
@@ -86,12 +86,12 @@ DRC, LVS, routing, IR drop, crossings, equivalence, gatesim (24 of 24),
 coverage (99.0% of lines, 98.3% of branches) and mutants (30 of 30 and 19
 of 20, the known survivor 97) pass. The record check compares with P30's
 figures in ``signoff.csv``, which are not renewed from a failing run. The
-missed path runs through 22 gates, as in P28 and P29. Of the mends, only
+missed path runs through 22 gates (27 in P28). Of the mends, only
 the replay's end (commit ``dc076bb``) adds to its cone, one register input
 to the term that clears the replay.
 
 T31: tie cells at the top, on the old partition's tree views
------------------------------------------------------------
+------------------------------------------------------------
 
 Logic mapping leaves one tie cell with a buffer for each constant output
 of a module (``hilomap -singleton`` and ``insbuf``). At the top, the buffer
