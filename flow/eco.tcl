@@ -125,32 +125,117 @@ repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_s
 # beside it, where the register's own paths leave room at both corners. In run P29 the path of 27
 # gates into u_replay/fetch_request_reg stayed 1.1 ps short after sizing, buffering and flavour
 # swaps, while the paths out of that register had 75 ps of setup and those into it 58 ps of hold.
+# The estimate for the repaired nets runs ahead of their extraction after routing: in run P32 the
+# same path read +0.1 ps after repair and -5.4 ps extracted, so registers within the margin count.
 set skew_buffers 0
 if {$pass == 2} {
   set skew_cell BUFx2_ASAP7_75t_SL
+  # Room on the register's own paths for the buffer's delay, about 15 ps at SS and 8 ps at FF
   set skew_room 30e-12
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 20 \
-                  -endpoint_path_count 1] {
+  set skew_hold_room 15e-12
+  set skew_margin 8e-12
+  # Take the endpoints and their slacks first: a later query frees the paths of an earlier one
+  set short_registers {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max [sta::time_sta_ui $skew_margin] \
+                  -group_path_count 20 -endpoint_path_count 1] {
     set cell [get_cells -of_objects [get_property $path endpoint]]
-    if {![string match SDF* [get_property $cell ref_name]]} {
+    if {[string match SDF* [get_property $cell ref_name]]} {
+      lappend short_registers [list [get_full_name $cell] [sta::time_ui_sta [get_property $path slack]]]
+    }
+  }
+  foreach entry $short_registers {
+    lassign $entry name slack
+    set cell [get_cells $name]
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    # Path slacks come in the libraries' unit, picoseconds here. Read each before the next query.
+    set out_paths [find_timing_paths -from $cell -path_delay max -corner slow]
+    if {[llength $out_paths] == 0} {
+      continue
+    }
+    set out_slack [sta::time_ui_sta [get_property [lindex $out_paths 0] slack]]
+    set hold_paths [find_timing_paths -to [get_pins -of_objects $cell \
+      -filter "direction == input && lib_pin_name != CLK"] -path_delay min -corner fast]
+    if {[llength $hold_paths] == 0} {
+      continue
+    }
+    set hold_slack [sta::time_ui_sta [get_property [lindex $hold_paths 0] slack]]
+    puts [format "Setup %.1f ps at %s, setup out %.1f ps, hold in %.1f ps" [expr {$slack * 1e12}] $name \
+      [expr {$out_slack * 1e12}] [expr {$hold_slack * 1e12}]]
+    if {$out_slack < $skew_room || $hold_slack < $skew_hold_room} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $skew_cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+      -location [list [microns $x] [microns $y]] -buffer_name skew_$skew_buffers -net_name skew_clock
+    incr skew_buffers
+  }
+
+  # Delay the clock of a port register that comes early against the port registers' mean at SS,
+  # which sign-off holds to 5% of the period. Port registers are the flops that a path from an
+  # input port ends on or a path to an output port starts from. In run P32 u_ingress/beat_data[156]
+  # came 44.9 ps ahead of the mean at sign-off, against 44.4 ps, and 42 ps ahead here.
+  set port_margin 8e-12
+  set limit [expr {0.05 * [sta::time_ui_sta [get_property [get_clocks core_clk] period]]}]
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[llength [get_clocks -quiet [get_full_name $port]]] == 0} {
+      lappend inputs $port
+    }
+  }
+  set port_registers [dict create]
+  foreach path [find_timing_paths -from $inputs -path_delay max -corner slow -group_path_count 100000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -corner slow -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set arrivals {}
+  foreach name [dict keys $port_registers] {
+    set cell [get_cells $name]
+    if {![string match *DF* [get_property $cell ref_name]]} {
       continue
     }
     set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    if {[lsearch [get_full_name [get_property $clock_pin clocks]] core_clk] < 0} {
+      continue
+    }
+    lappend arrivals [list $name [sta::time_ui_sta [get_property $clock_pin arrival_max_rise]]]
+  }
+  set sum 0.0
+  foreach entry $arrivals {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  set mean [expr {$sum / max(1, [llength $arrivals])}]
+  puts [format "Port registers on core_clk: %d, mean clock arrival %.1f ps, limit %.1f ps" \
+    [llength $arrivals] [expr {$mean * 1e12}] [expr {$limit * 1e12}]]
+  foreach entry $arrivals {
+    lassign $entry name arrival
+    if {$mean - $arrival <= $limit - $port_margin} {
+      continue
+    }
+    set cell [get_cells $name]
     set out_paths [find_timing_paths -from $cell -path_delay max -corner slow]
+    set out_slack [expr {[llength $out_paths] ? [sta::time_ui_sta [get_property [lindex $out_paths 0] slack]] : 1.0}]
     set hold_paths [find_timing_paths -to [get_pins -of_objects $cell \
       -filter "direction == input && lib_pin_name != CLK"] -path_delay min -corner fast]
-    if {[llength $out_paths] == 0 || [llength $hold_paths] == 0} {
+    set hold_slack [expr {[llength $hold_paths] ? [sta::time_ui_sta [get_property [lindex $hold_paths 0] slack]] : 1.0}]
+    puts [format "Port register %s at %.1f ps, %.1f ps early, setup out %.1f ps, hold in %.1f ps" $name \
+      [expr {$arrival * 1e12}] [expr {($mean - $arrival) * 1e12}] [expr {$out_slack * 1e12}] \
+      [expr {$hold_slack * 1e12}]]
+    if {$out_slack < $skew_room || $hold_slack < $skew_hold_room} {
       continue
     }
-    set out_slack [get_property [lindex $out_paths 0] slack]
-    set hold_slack [get_property [lindex $hold_paths 0] slack]
-    puts [format "Setup %.1f ps at %s, setup out %.1f ps, hold in %.1f ps" \
-      [expr {[get_property $path slack] * 1e12}] [get_full_name $cell] \
-      [expr {$out_slack * 1e12}] [expr {$hold_slack * 1e12}]]
-    if {$out_slack < $skew_room || $hold_slack < $skew_room} {
-      continue
-    }
-    set inst [$block findInst [get_full_name $cell]]
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    set inst [sta::sta_to_db_inst $cell]
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $skew_cell -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
       -location [list [microns $x] [microns $y]] -buffer_name skew_$skew_buffers -net_name skew_clock
