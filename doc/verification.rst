@@ -1190,7 +1190,7 @@ every trial while the crossing is quiet. The delay never exceeds the
 888.889 ps to which the partition's functional constraints bound every
 path into a synchronizer. Every instance gets a delay, so bits that the RTL
 adds through ``rrb_sync`` are covered without a change to the testbench.
-The trials run at five settings.
+The trials run at six settings.
 
 .. list-table::
    :header-rows: 1
@@ -1208,6 +1208,22 @@ The trials run at five settings.
        less than 40 ps before an edge keeps the old value in the first
        stage for one more edge in half the cases, as a metastable flop can.
      - 100
+   * - Request behind a word (core side only)
+     - Multi-bit synchronizers get the whole bound and one-bit
+       synchronizers no delay, with late resolution as above. Single
+       words are sent, and the core reset starts on the edge after one
+       leaves the crossing, when the next receive edge follows within
+       2 to 38 ps.
+     - 40
+
+The last setting reaches the case that the write side's one-cycle wait
+covers. The read pointer step of the word that left and the core reset's
+request are launched one core edge apart. At the bound both reach the
+receive side in the same instant, less than 40 ps before its next edge, so
+in about a quarter of the trials the pointer resolves one edge after the
+request. No other word is in the crossing, and the count must then be that
+of the words refused in the reset. A trial also fails when no word leaves in
+a suitable cycle within 2,000 tries.
 
 The testbench fails a trial on any of these:
 
@@ -1222,6 +1238,9 @@ The testbench fails a trial on any of these:
   every core cycle whose value a register read can return, which excludes
   the first cycle after a core reset.
 
+The last line gives the count of failed trials of each kind (a spurious
+word, an uncounted word, an overcount, a wrong ``RX_DROPPED``).
+
 The script builds from ``rtl/rrb_pkg.sv``, ``rtl/rrb_cdc_fifo.sv`` and
 ``rtl/rrb_port_rx.sv``, and finds any other module that they instantiate
 in ``rtl/`` by its name. It needs the ports of ``rrb_port_rx`` and those of
@@ -1229,13 +1248,27 @@ in ``rtl/`` by its name. It needs the ports of ``rrb_port_rx`` and those of
 no synchronizer of the model resolved late, because the model was then not
 in use. With ``-p PATCH`` it applies the patch to a copy of ``rtl/`` and
 ``tb/`` first, and ``-r SEED`` changes the seed (1 by default). A run takes
-about 11 s and ends with ``CDC RESET PASS`` or ``CDC RESET FAIL``, and the
+about 13 s and ends with ``CDC RESET PASS`` or ``CDC RESET FAIL``, and the
 script exits with 1 on a failure, a compile error or a time-out of 120 s.
 
-The check passes on the current RTL with seeds 1 to 4. CI also runs it with
-``tests/cases/cdc_reset_bad/one_step_clear.patch``, which restores the
-crossing of commit ``222235d``, and expects it to fail. On that crossing seed 1 fails
-334 of 520 trials. A receive reset clears the Gray write pointer in one
+The check passes on the current RTL with seeds 1 to 4 (560 trials each).
+CI also runs it with two patches under ``tests/cases/cdc_reset_bad`` and
+expects each to fail. ``flush_without_wait.patch`` removes the write side's
+one-cycle wait, so that it counts the words to clear on the edge on which
+it first sees the read side's request. Seed 1 then fails 16 of the 40
+trials of the last setting on an overcount and passes all others (seed 3
+fails 7). The pointer step of the word that had left was still one edge
+behind, and that word was counted as well:
+
+.. code-block:: text
+
+   cdc: at 155276.194 ns, core reset 5, request behind a word: RX_DROPPED grew by 2, but only 1 words were lost
+   CDC RESET FAIL: 16 of 560 resets failed, 0 with a spurious word, 0 with an uncounted word, 16 with an overcount, 0 with a wrong RX_DROPPED
+
+Before the last setting was added, the check passed without the wait.
+``one_step_clear.patch`` restores the crossing of commit ``222235d``. On
+that crossing seed 1 fails 334 of 560 trials, none of them in the last
+setting. A receive reset clears the Gray write pointer in one
 edge while its request is still crossing, so when the pointer arrives
 first, the core side pops the entry at its read pointer. That entry holds
 either the word written on the reset edge (``word 41745, written during a

@@ -48,6 +48,7 @@ step reset-xcheck scripts/reset_xcheck.sh -o build/ci/xcheck
 step reset-xcheck-fails scripts/reset_xcheck.sh -p tests/cases/xcheck_bad/axi_awready_no_reset.patch -o build/ci/xcheck_bad -x axi_awready
 step cdc-reset scripts/cdc_reset.sh -o build/ci/cdc_reset
 step cdc-reset-fails bash -c '! scripts/cdc_reset.sh -p tests/cases/cdc_reset_bad/one_step_clear.patch -o build/ci/cdc_reset_bad > build/ci/cdc_reset_bad.out 2>&1 && grep -q "^CDC RESET FAIL: .* [1-9][0-9]* with a spurious word" build/ci/cdc_reset_bad.out'
+step cdc-reset-wait-fails bash -c '! scripts/cdc_reset.sh -p tests/cases/cdc_reset_bad/flush_without_wait.patch -o build/ci/cdc_reset_wait > build/ci/cdc_reset_wait.out 2>&1 && grep -q "^CDC RESET FAIL: .* [1-9][0-9]* with an overcount" build/ci/cdc_reset_wait.out'
 # Count threshold flavours after placement repair, where SLVT enters besides the synthesis
 # mapping. make signoff counts the final netlist.
 step port-place make build/rrb_port/7_place.odb

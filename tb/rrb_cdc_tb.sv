@@ -12,6 +12,7 @@ module rrb_cdc_tb;
   localparam int QUIET_CYCLES = 80;
   localparam int DENSITY = 85;
   localparam int REPORT_LIMIT = 4;
+  localparam int MAX_ATTEMPTS = 2000;
 
   // Controls read by the synchronizer model
   int      trial;
@@ -106,6 +107,8 @@ module rrb_cdc_tb;
 
   int  next_word;
   int  sampled_word = -1;
+  bit  single_word;
+  realtime rx_edge_time;
   int  rx_epoch;
   bit  rx_reset_before = 1'b1;
   bit  traffic;
@@ -115,6 +118,7 @@ module rrb_cdc_tb;
   always @(posedge rx_clk) begin
     int number;
 
+    rx_edge_time = $realtime;
     if (sampled_word >= 0) begin
       write_time[sampled_word] = $realtime;
       if (!rx_rst_sync_n) word_ignored[sampled_word] = 1'b1;
@@ -133,7 +137,8 @@ module rrb_cdc_tb;
       sampled_word = number;
     end
 
-    if (traffic && draw(100) < DENSITY) begin
+    if (single_word || (traffic && draw(100) < DENSITY)) begin
+      single_word = 1'b0;
       if (next_word >= MAX_WORDS) begin
         $display("CDC RESET FAIL: more than %0d words, the record is full", MAX_WORDS);
         $finish;
@@ -291,8 +296,11 @@ module rrb_cdc_tb;
     trial_name = name;
     spread = spread_bits;
     request_lag = lag;
-    aperture = spread_bits ? APERTURE : 0.0;
-    base_delay = draw(int'((PATH_BOUND - lag) * 1000.0) + 1) / 1000.0;
+    // Keep the aperture when the request is early, because only a late resolution can put a
+    // pointer step behind a request launched one core edge after it
+    aperture = (spread_bits || lag < 0.0) ? APERTURE : 0.0;
+    if (lag < 0.0) base_delay = draw(int'((PATH_BOUND + lag) * 1000.0) + 1) / 1000.0 - lag;
+    else base_delay = draw(int'((PATH_BOUND - lag) * 1000.0) + 1) / 1000.0;
     trial_spurious = 0;
     trial_uncounted = 0;
     trial_overcounted = 0;
@@ -320,14 +328,52 @@ module rrb_cdc_tb;
     rst_n <= 1'b1;
   endtask
 
+  // Start a core reset on the edge after a lone word leaves the crossing, when the next
+  // receive edge follows that edge by less than the aperture. The word's read pointer step
+  // then reaches the receive side together with the reset request, and can resolve one edge
+  // after it.
+  task automatic core_reset_behind_word();
+    realtime leave_edge;
+    realtime reset_edge;
+    realtime next_edge;
+    realtime lead;
+
+    for (int attempt = 0; attempt < MAX_ATTEMPTS; attempt++) begin
+      // Send one word on a random receive edge and wait for the core edge on which it leaves
+      repeat (draw(6)) @(posedge rx_clk);
+      single_word = 1'b1;
+      do begin
+        @(posedge core_clk);
+        leave_edge = $realtime;
+        #1;
+      end while (word_valid !== 1'b1);
+
+      // Reset from the next edge if the receive edge after it is close enough
+      reset_edge = leave_edge + CORE_PERIOD;
+      next_edge = rx_edge_time;
+      while (next_edge <= reset_edge) next_edge += RX_PERIOD;
+      lead = next_edge - reset_edge;
+      if (lead > 2.0 && lead < aperture - 2.0) begin
+        rst_n = 1'b0;
+        repeat (16 + draw(9)) @(posedge core_clk);
+        rst_n <= 1'b1;
+        return;
+      end
+    end
+    trial_other++;
+    report($sformatf("no word left the crossing in a core cycle that suits the reset in %0d tries", MAX_ATTEMPTS));
+  endtask
+
   // Run one side's resets at one setting of the synchronizers
   int resets_total;
   int resets_failed;
   int spurious_resets;
   int uncounted_resets;
+  int overcounted_resets;
   int display_resets;
 
-  task automatic run_resets(string side, string setting, bit spread_bits, realtime lag, int count);
+  task automatic run_resets(string side, string setting, bit spread_bits, realtime lag, int count,
+                            bit behind_word = 1'b0);
     int failed;
     int spurious;
     int uncounted;
@@ -351,8 +397,9 @@ module rrb_cdc_tb;
 
     for (int index = 0; index < count; index++) begin
       start_trial($sformatf("%s reset %0d, %s", side, index + 1, setting), spread_bits, lag);
-      send_words(40, 120);
+      if (!behind_word) send_words(40, 120);
       if (side == "receive") receive_reset();
+      else if (behind_word) core_reset_behind_word();
       else core_reset();
       send_words(60, 150);
       settle_and_check();
@@ -372,6 +419,7 @@ module rrb_cdc_tb;
     resets_failed += failed;
     spurious_resets += spurious;
     uncounted_resets += uncounted;
+    overcounted_resets += overcounted;
     display_resets += display;
     run_failed += failed;
     $fflush();
@@ -380,6 +428,7 @@ module rrb_cdc_tb;
   // Sequence
   int skew_resets;
   int spread_resets;
+  int behind_resets;
   int seed;
   realtime lags [4];
 
@@ -387,6 +436,7 @@ module rrb_cdc_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("skew_resets=%d", skew_resets)) skew_resets = 40;
     if (!$value$plusargs("spread_resets=%d", spread_resets)) spread_resets = 100;
+    if (!$value$plusargs("behind_resets=%d", behind_resets)) behind_resets = 40;
     random_state = seed;
     lags[0] = 0.0;
     lags[1] = 150.0;
@@ -420,13 +470,16 @@ module rrb_cdc_tb;
     run_resets("receive", "every bit apart", 1'b1, 0.0, spread_resets);
     run_resets("core", "every bit apart", 1'b1, 0.0, spread_resets);
 
+    // Core resets right behind a word, with the request early by the whole bound
+    run_resets("core", "request behind a word", 1'b0, -PATH_BOUND, behind_resets, 1'b1);
+
     $display("cdc: %0d words, %0d late resolutions in the synchronizers, %0.1f us simulated",
              next_word, late_resolutions, $realtime / 1.0e6);
     if (late_resolutions == 0) begin
       $display("CDC RESET FAIL: no synchronizer resolved late, so the model of rrb_sync was not used");
     end else if (run_failed > 0) begin
-      $display("CDC RESET FAIL: %0d of %0d resets failed, %0d with a spurious word, %0d with an uncounted word, %0d with a wrong RX_DROPPED",
-               resets_failed, resets_total, spurious_resets, uncounted_resets, display_resets);
+      $display("CDC RESET FAIL: %0d of %0d resets failed, %0d with a spurious word, %0d with an uncounted word, %0d with an overcount, %0d with a wrong RX_DROPPED",
+               resets_failed, resets_total, spurious_resets, uncounted_resets, overcounted_resets, display_resets);
     end else begin
       $display("CDC RESET PASS: %0d resets", resets_total);
     end
