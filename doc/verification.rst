@@ -105,6 +105,13 @@ Results).
        the far end NAKs the frame after the arriving one. The MAC then
        takes beats again at line rate, and no frame may underrun or end
        without ``eof``
+   * - ``live_after_nak``
+     - Port 0 with a 2048-byte MTU and the MAC ready in bursts of 25
+       cycles of every 36. While a frame of 56 lines is open at both ends
+       with 2 to 8 beats in, the far end NAKs the frame after it, and a
+       frame of 40 lines follows 2 to 5 idle cycles after the last beat.
+       That frame must leave live without an underrun. A listed miss in no
+       run list (see Live frames after a NAK of the next frame)
    * - ``one_line_rewind``
      - A NAK of a one-line frame on port 0 while the frame behind it
        arrives. First the one-line frame waits at the pins with the MAC
@@ -592,6 +599,18 @@ others). Without it the same 24 seeds pass. In the top's mutant check the
 mutant is now caught by the design run ``two_port_replay`` seed 6 (see
 Results).
 
+Since commit ``dc076bb`` the live limit counts only forwarded beats, so the
+beats that go into the pool alone no longer hold the next live frame, and
+the phase above cannot leave a first beat alone in the buffer. With
+``head_lead`` tied to 1 in a copy of the current RTL, the twelve design
+runs and the fourteen extra runs of both configurations all pass. No run
+catches the mutant now. A hold right after a live first beat still needs
+four forwarded beats that never leave, such as beats in the buffer of a
+frame that a NAK aborts, but the live limit of 28 beats in 34 cycles leaves
+room for about three more after a burst of 25, and no input was found that
+gives four. The mutant check has not been run at either level on the
+current RTL with this testbench.
+
 The idle gate at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1046,6 +1065,50 @@ is why the phase of ``nak_storm`` uses frames of at least six lines. By
 the RTL the same fetch follows a rewind from live mode and a timeout,
 which the rule does not judge.
 
+Live frames after a NAK of the next frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``live_after_nak`` fails as a listed miss and is in no run list. A NAK of
+the frame after the newest acknowledges the frame still arriving and starts
+a replay with nothing to send, which waits for that frame's last beat. The
+rest of the frame, about 40 beats, therefore goes into the pool alone at
+the replay's rate. The next frame starts too late to join the replay and
+is sent live while the MAC is in a burst. Twelve rounds cover NAKs after
+2, 5 and 8 beats and gaps of 2 to 5 idle cycles.
+
+With only the ingress part of commit ``dc076bb`` undone in a copy of the
+RTL, the live limit of 28 beats in 34 cycles also counts the beats into
+the pool alone. It then holds the live frame a few beats in, and seed 22
+fails in the two rounds with the NAK after two beats and gaps of 2 and 3
+cycles:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 2345 port 0: egress underrun inside frame 1227 at beat 4 of 7 (ingress cycles 2336 to -1, sent 1 times, egress started 5 cycles after ingress)
+
+On the current RTL no frame underruns, but seed 22 fails with 127 errors
+of another rule. Ingress takes up to 31 beats in 36 cycles as the replay
+ends, and the testbench allows 25 plus the four beats of ``LIVE_SKID`` in
+any window:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 2340 port 0: ingress took 30 beats in 36 cycles
+
+In that round the pool alone took 25 beats in cycles 2,307 to 2,332, and
+the live frame took a beat in every cycle from 2,336. Seeds 23 to 27 fail
+in the same way on both copies. Interface (Ingress) limits ingress to 25
+beats in 36 cycles during a replay and lets it move at the pace of the
+egress in live mode, but gives no limit for a window across the end of a
+replay. A live frame that starts at once must take more than 29 beats in
+such a window to keep up with the MAC, and a port that keeps to 29 must
+hold that frame's first beat until the beats into the pool alone have
+left its count. Either Interface states the larger count, or the ingress
+holds the first beat of a live frame by the count of all beats. Until one
+of them changes, no run fails without the live limit's change and passes
+on the current RTL. The run takes about 0.1 s (4.2 us simulated). The
+twenty-six runs of the run lists all pass on the copy without the change.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1114,6 +1177,10 @@ Other known weaknesses
   allows.
 * Only ``frame_mix`` seed 13 was run for the short-frame mixes, in the
   extra bench, so no release counts it.
+* No run catches ``buffer_sof`` stuck at 0 in ``head_lead`` on the current
+  RTL (The head_lead survivor).
+* ``live_after_nak`` fails as a listed miss, on the ingress rate across
+  the end of a replay (Live frames after a NAK of the next frame).
 * After a rewind to a frame of five lines or fewer, the next frame's first
   read can miss its bank slot, and the egress idles in up to a few ready
   cycles. ``rewind_rate`` fails as a listed miss (Rewinds to short

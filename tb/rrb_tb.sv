@@ -2932,6 +2932,76 @@ module rrb_tb;
     check_replay_totals(1);
   endtask
 
+  // A NAK of the next sequence number acknowledges a long frame still arriving, so its later
+  // beats go into the pool alone. The next frame follows too late to join the replay and must
+  // leave live without a gap, since the MAC is ready at line rate.
+  task automatic test_live_after_nak();
+    int lengths[$] = '{56, 40};
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    model[0].ready_mode = 0;
+    bring_up(1, 512, 2048, 2048, 512);
+    $display("cycle %0d: NAKs of the next sequence number inside a long live frame", core_cycle);
+    for (int round = 0; round < 12; round++) begin
+      int errors;
+      int accepted;
+      int rewinds;
+      int gap;
+      int beats_in;
+      longint nak_cycle;
+      longint start;
+      longint spacing;
+      bit [11:0] next_seq;
+      bit open_both;
+      rrb_frame long_frame;
+      errors = error_count;
+      accepted = far_end[0].frames_accepted;
+      gap = 2 + round % 4;
+      beats_in = 2 + 3 * (round / 4);
+      nak_cycle = -1;
+      spacing = -1;
+
+      fork
+        offer_frames(0, lengths, gap);
+        begin
+          // Wait for the long frame to be open at ingress and at egress
+          start = core_cycle;
+          open_both = 0;
+          while (!open_both && core_cycle < start + 400) begin
+            step_wait(1);
+            open_both = model[0].ingress_open && model[0].ingress_frame.beats.size() >= beats_in &&
+                        model[0].eg_open && model[0].eg_frame.index == model[0].ingress_frame.index;
+          end
+          if (!open_both) begin
+            fail(0, "long frame not open at both ends");
+          end else begin
+            // NAK one past it, which acknowledges it
+            long_frame = model[0].ingress_frame;
+            next_seq = model[0].seq_of(model[0].next_index);
+            far_end[0].early_ack_sent = 1;
+            far_end[0].expected = next_seq;
+            far_end[0].nak_sent = 0;
+            rewinds = model[0].rewinds;
+            send_nak_now(0, next_seq);
+            wait_rewind(0, rewinds, nak_cycle);
+
+            // Measure the ingress gap between the two frames
+            start = core_cycle;
+            while (model[0].next_index <= long_frame.index + 1 && core_cycle < start + 1000) step_wait(1);
+            if (model[0].frames.exists(long_frame.index + 1))
+              spacing = model[0].frames[long_frame.index + 1].sof_cycle - long_frame.eof_cycle;
+          end
+        end
+      join
+      wait_accepted(0, accepted + 1, 3000);
+      $display("cycle %0d: NAK of %0d left the crossing at %0d with %0d beats in, next first beat %0d cycles after the last, %0d errors",
+               core_cycle, next_seq, nak_cycle, beats_in, spacing, error_count - errors);
+      drain(3000);
+    end
+    read_counters(1);
+    check_replay_totals(1);
+  endtask
+
   // A one-line frame waits at the pins, the MAC takes nothing, and a NAK of it comes while
   // the next frame arrives
   task automatic held_rewind_case();
@@ -3469,6 +3539,7 @@ module rrb_tb;
       "long_frame_timeout": test_long_frame_timeout();
       "nak_next_sequence": test_nak_next_sequence();
       "nak_arriving_frame": test_nak_arriving_frame();
+      "live_after_nak": test_live_after_nak();
       "one_line_rewind": test_one_line_rewind();
       "stop_at_echo": test_stop_at_echo();
       "long_timeout": test_long_timeout();
