@@ -1121,6 +1121,17 @@ a copy of the reference model, ``nak_storm`` seed 2 fails with ``egress
 idle in ready cycle 5847 of a replay, 10 cycles after its last rewind`` on
 port 0. The listed miss ``rewind_rate`` fails on the RTL as it stands.
 
+``stop_at_echo`` fails on the RTL of commit ``222235d`` through the
+assertion ``a_no_overwrite``. With that assertion disabled in a copy of
+that RTL, seed 17 fails in its sixth round on the run's own check that
+frames are admitted after the new link start:
+
+.. code-block:: text
+
+   cycle 14442: stop handshaken at 14399, echo left the crossing at 14405, STATUS 0x0
+   cycle 15387 port 0: link up, sequence 2763, round trip 60 to 61 cycles
+   BENCH FAIL cycle 15689 port 0: no frame admitted in 300 cycles after the link came up again
+
 Seeds 1 to 20 of the thirteen runs of the run lists, with the testbench of
 ``b43bdba``, fail only ``workload`` seeds 12, 13 and 17 (998 and 999
 permille, like the ``workload`` seeds under Seeds outside the run list) and ``csr_access`` seeds 6,

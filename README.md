@@ -205,15 +205,30 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   listed miss at 726 permille. Frames of two lines or more, every frame
   of 64 bytes or more, reach line rate in `frame_mix`.
 - The runs of the retry mends each fail on the RTL of `222235d` and pass
-  now, but three of them show less than their item. `nak_arriving_frame`
-  fails on the old RTL with an underrun that the fetch fault of
-  `nak_next_sequence` may cause, and the live rate limit's change in commit
-  `dc076bb` has no run that fails without it. `stop_at_echo` fails on the
-  old RTL through the assertion `a_no_overwrite`, and its own check that
-  frames are admitted after the new link start has not been seen to fire.
-  The check of `scripts/cdc_reset.sh` also passes without the one-cycle
-  wait that the crossing keeps before it counts the words that a core
-  reset clears, so no trial reaches the case that the wait covers.
+  now. `nak_arriving_frame` fails on the old RTL with an underrun that the
+  fetch fault of `nak_next_sequence` may cause. The live rate limit's
+  change in commit `dc076bb` still has no run that passes now and fails
+  without it. The run `live_after_nak` (seed 22) fails with an underrun
+  inside the live frame when only that change is undone, but it also fails
+  on the current RTL (next item), so it is a listed miss in no run list.
+  `stop_at_echo`'s own check fires on the RTL of `222235d` with
+  `a_no_overwrite` disabled (`no frame admitted in 300 cycles after the
+  link came up again`). `scripts/cdc_reset.sh` now also starts core resets
+  right behind a word, and fails without the crossing's one-cycle wait on
+  16 of those 40 trials, each with an overcount, which CI checks with
+  `tests/cases/cdc_reset_bad/flush_without_wait.patch`.
+- After a NAK of the frame after the newest, the rest of the frame still
+  arriving goes into the pool alone at the replay's rate, and the next
+  frame starts live at once. Ingress then takes up to 31 beats in 36
+  cycles, where the testbench allows 29 (`ingress took 30 beats in 36
+  cycles` in `live_after_nak`). Interface (Ingress) gives no limit for a
+  window across the end of a replay, so either it states the larger count
+  or the ingress must hold the first beat of such a frame.
+- Since the live limit counts only forwarded beats (commit `dc076bb`), no
+  run catches `buffer_sof` stuck at 0 in the ingress's `head_lead`, which
+  `two_port_replay` caught before. With `head_lead` tied to 1 in a copy of
+  the RTL, all 26 runs of the run lists pass (Verification, The head_lead
+  survivor).
 - An ingress beat or an AXI4-Lite address taken on the core edge on which
   the ready register falls, after a core reset has reached the partitions
   or the register file, is lost with the reset (Interface, Resets). The
