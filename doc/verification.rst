@@ -607,9 +607,9 @@ runs and the fourteen extra runs of both configurations all pass. No run
 catches the mutant now. A hold right after a live first beat still needs
 four forwarded beats that never leave, such as beats in the buffer of a
 frame that a NAK aborts, but the live limit of 28 beats in 34 cycles leaves
-room for about three more after a burst of 25, and no input was found that
-gives four. The mutant check has not been run at either level on the
-current RTL with this testbench.
+room for about three more after a burst of 25, and no input that gives four
+is known. Whether the mutant is in the present draw of either level was
+not checked.
 
 The idle gate at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
