@@ -608,8 +608,12 @@ catches the mutant now. A hold right after a live first beat still needs
 four forwarded beats that never leave, such as beats in the buffer of a
 frame that a NAK aborts, but the live limit of 28 beats in 34 cycles leaves
 room for about three more after a burst of 25, and no input that gives four
-is known. Whether the mutant is in the present draw of either level was
-not checked.
+is known. A temporary run NAKed the frame after a complete live frame of 32
+lines while its last beats waited for the MAC, followed by a frame of eight
+lines, over 36 phases of the MAC's bursts, four NAK points and three gaps.
+It aborted the frame in all 432 rounds and passed with and without the
+mutant. Whether the mutant is in the present draw of either level was not
+checked.
 
 The idle gate at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
