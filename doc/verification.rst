@@ -105,6 +105,13 @@ Results).
        the far end NAKs the frame after the arriving one. The MAC then
        takes beats again at line rate, and no frame may underrun or end
        without ``eof``
+   * - ``live_after_nak``
+     - Port 0 with a 2048-byte MTU and the MAC ready in bursts of 25
+       cycles of every 36. While a frame of 56 lines is open at both ends
+       with 2 to 8 beats in, the far end NAKs the frame after it, and a
+       frame of 40 lines follows 2 to 5 idle cycles after the last beat.
+       That frame must leave live without an underrun. A listed miss in no
+       run list (see Live frames after a NAK of the next frame)
    * - ``one_line_rewind``
      - A NAK of a one-line frame on port 0 while the frame behind it
        arrives. First the one-line frame waits at the pins with the MAC
@@ -592,6 +599,22 @@ others). Without it the same 24 seeds pass. In the top's mutant check the
 mutant is now caught by the design run ``two_port_replay`` seed 6 (see
 Results).
 
+Since commit ``dc076bb`` the live limit counts only forwarded beats, so the
+beats that go into the pool alone no longer hold the next live frame, and
+the phase above cannot leave a first beat alone in the buffer. With
+``head_lead`` tied to 1 in a copy of the current RTL, the twelve design
+runs and the fourteen extra runs of both configurations all pass. No run
+catches the mutant now. A hold right after a live first beat still needs
+four forwarded beats that never leave, such as beats in the buffer of a
+frame that a NAK aborts, but the live limit of 28 beats in 34 cycles leaves
+room for about three more after a burst of 25, and no input that gives four
+is known. A temporary run NAKed the frame after a complete live frame of 32
+lines while its last beats waited for the MAC, followed by a frame of eight
+lines, over 36 phases of the MAC's bursts, four NAK points and three gaps.
+It aborted the frame in all 432 rounds and passed with and without the
+mutant. Whether the mutant is in the present draw of either level was not
+checked.
+
 The idle gate at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1046,6 +1069,50 @@ is why the phase of ``nak_storm`` uses frames of at least six lines. By
 the RTL the same fetch follows a rewind from live mode and a timeout,
 which the rule does not judge.
 
+Live frames after a NAK of the next frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``live_after_nak`` fails as a listed miss and is in no run list. A NAK of
+the frame after the newest acknowledges the frame still arriving and starts
+a replay with nothing to send, which waits for that frame's last beat. The
+rest of the frame, about 40 beats, therefore goes into the pool alone at
+the replay's rate. The next frame starts too late to join the replay and
+is sent live while the MAC is in a burst. Twelve rounds cover NAKs after
+2, 5 and 8 beats and gaps of 2 to 5 idle cycles.
+
+With only the ingress part of commit ``dc076bb`` undone in a copy of the
+RTL, the live limit of 28 beats in 34 cycles also counts the beats into
+the pool alone. It then holds the live frame a few beats in, and seed 22
+fails in the two rounds with the NAK after two beats and gaps of 2 and 3
+cycles:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 2345 port 0: egress underrun inside frame 1227 at beat 4 of 7 (ingress cycles 2336 to -1, sent 1 times, egress started 5 cycles after ingress)
+
+On the current RTL no frame underruns, but seed 22 fails with 127 errors
+of another rule. Ingress takes up to 31 beats in 36 cycles as the replay
+ends, and the testbench allows 25 plus the four beats of ``LIVE_SKID`` in
+any window:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 2340 port 0: ingress took 30 beats in 36 cycles
+
+In that round the pool alone took 25 beats in cycles 2,307 to 2,332, and
+the live frame took a beat in every cycle from 2,336. Seeds 23 to 27 fail
+in the same way on both copies. Interface (Ingress) limits ingress to 25
+beats in 36 cycles during a replay and lets it move at the pace of the
+egress in live mode, but gives no limit for a window across the end of a
+replay. A live frame that starts at once must take more than 29 beats in
+such a window to keep up with the MAC, and a port that keeps to 29 must
+hold that frame's first beat until the beats into the pool alone have
+left its count. Either Interface states the larger count, or the ingress
+holds the first beat of a live frame by the count of all beats. Until one
+of them changes, no run fails without the live limit's change and passes
+on the current RTL. The run takes about 0.1 s (4.2 us simulated). The
+twenty-six runs of the run lists all pass on the copy without the change.
+
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1057,6 +1124,17 @@ on port 0. With the allowed span after a rewind cut from 13 to 9 cycles in
 a copy of the reference model, ``nak_storm`` seed 2 fails with ``egress
 idle in ready cycle 5847 of a replay, 10 cycles after its last rewind`` on
 port 0. The listed miss ``rewind_rate`` fails on the RTL as it stands.
+
+``stop_at_echo`` fails on the RTL of commit ``222235d`` through the
+assertion ``a_no_overwrite``. With that assertion disabled in a copy of
+that RTL, seed 17 fails in its sixth round on the run's own check that
+frames are admitted after the new link start:
+
+.. code-block:: text
+
+   cycle 14442: stop handshaken at 14399, echo left the crossing at 14405, STATUS 0x0
+   cycle 15387 port 0: link up, sequence 2763, round trip 60 to 61 cycles
+   BENCH FAIL cycle 15689 port 0: no frame admitted in 300 cycles after the link came up again
 
 Seeds 1 to 20 of the thirteen runs of the run lists, with the testbench of
 ``b43bdba``, fail only ``workload`` seeds 12, 13 and 17 (998 and 999
@@ -1114,6 +1192,10 @@ Other known weaknesses
   allows.
 * Only ``frame_mix`` seed 13 was run for the short-frame mixes, in the
   extra bench, so no release counts it.
+* No run catches ``buffer_sof`` stuck at 0 in ``head_lead`` on the current
+  RTL (The head_lead survivor).
+* ``live_after_nak`` fails as a listed miss, on the ingress rate across
+  the end of a replay (Live frames after a NAK of the next frame).
 * After a rewind to a frame of five lines or fewer, the next frame's first
   read can miss its bank slot, and the egress idles in up to a few ready
   cycles. ``rewind_rate`` fails as a listed miss (Rewinds to short
@@ -1190,7 +1272,7 @@ every trial while the crossing is quiet. The delay never exceeds the
 888.889 ps to which the partition's functional constraints bound every
 path into a synchronizer. Every instance gets a delay, so bits that the RTL
 adds through ``rrb_sync`` are covered without a change to the testbench.
-The trials run at five settings.
+The trials run at six settings.
 
 .. list-table::
    :header-rows: 1
@@ -1208,6 +1290,22 @@ The trials run at five settings.
        less than 40 ps before an edge keeps the old value in the first
        stage for one more edge in half the cases, as a metastable flop can.
      - 100
+   * - Request behind a word (core side only)
+     - Multi-bit synchronizers get the whole bound and one-bit
+       synchronizers no delay, with late resolution as above. Single
+       words are sent, and the core reset starts on the edge after one
+       leaves the crossing, when the next receive edge follows within
+       2 to 38 ps.
+     - 40
+
+The last setting reaches the case that the write side's one-cycle wait
+covers. The read pointer step of the word that left and the core reset's
+request are launched one core edge apart. At the bound both reach the
+receive side in the same instant, less than 40 ps before its next edge, so
+in about a quarter of the trials the pointer resolves one edge after the
+request. No other word is in the crossing, and the count must then be that
+of the words refused in the reset. A trial also fails when no word leaves in
+a suitable cycle within 2,000 tries.
 
 The testbench fails a trial on any of these:
 
@@ -1222,6 +1320,9 @@ The testbench fails a trial on any of these:
   every core cycle whose value a register read can return, which excludes
   the first cycle after a core reset.
 
+The last line gives the count of failed trials of each kind (a spurious
+word, an uncounted word, an overcount, a wrong ``RX_DROPPED``).
+
 The script builds from ``rtl/rrb_pkg.sv``, ``rtl/rrb_cdc_fifo.sv`` and
 ``rtl/rrb_port_rx.sv``, and finds any other module that they instantiate
 in ``rtl/`` by its name. It needs the ports of ``rrb_port_rx`` and those of
@@ -1229,13 +1330,27 @@ in ``rtl/`` by its name. It needs the ports of ``rrb_port_rx`` and those of
 no synchronizer of the model resolved late, because the model was then not
 in use. With ``-p PATCH`` it applies the patch to a copy of ``rtl/`` and
 ``tb/`` first, and ``-r SEED`` changes the seed (1 by default). A run takes
-about 11 s and ends with ``CDC RESET PASS`` or ``CDC RESET FAIL``, and the
+about 13 s and ends with ``CDC RESET PASS`` or ``CDC RESET FAIL``, and the
 script exits with 1 on a failure, a compile error or a time-out of 120 s.
 
-The check passes on the current RTL with seeds 1 to 4. CI also runs it with
-``tests/cases/cdc_reset_bad/one_step_clear.patch``, which restores the
-crossing of commit ``222235d``, and expects it to fail. On that crossing seed 1 fails
-334 of 520 trials. A receive reset clears the Gray write pointer in one
+The check passes on the current RTL with seeds 1 to 4 (560 trials each).
+CI also runs it with two patches under ``tests/cases/cdc_reset_bad`` and
+expects each to fail. ``flush_without_wait.patch`` removes the write side's
+one-cycle wait, so that it counts the words to clear on the edge on which
+it first sees the read side's request. Seed 1 then fails 16 of the 40
+trials of the last setting on an overcount and passes all others (seed 3
+fails 7). The pointer step of the word that had left was still one edge
+behind, and that word was counted as well:
+
+.. code-block:: text
+
+   cdc: at 155276.194 ns, core reset 5, request behind a word: RX_DROPPED grew by 2, but only 1 words were lost
+   CDC RESET FAIL: 16 of 560 resets failed, 0 with a spurious word, 0 with an uncounted word, 16 with an overcount, 0 with a wrong RX_DROPPED
+
+Before the last setting was added, the check passed without the wait.
+``one_step_clear.patch`` restores the crossing of commit ``222235d``. On
+that crossing seed 1 fails 334 of 560 trials, none of them in the last
+setting. A receive reset clears the Gray write pointer in one
 edge while its request is still crossing, so when the pointer arrives
 first, the core side pops the entry at its read pointer. That entry holds
 either the word written on the reset edge (``word 41745, written during a
