@@ -946,6 +946,17 @@ routing exist.
      - 0
      - 12,698 (outline)
      - `p32_retry_mends <p32_retry_mends.rst>`_
+   * - P33
+     - rrb_port
+     - P32's routed database through the ECO stage of c40649e (clock delay buffers), GDS, views and whole sign-off with --record (SIGNOFF PASS)
+     - +6.1 (sign-off)
+     - 0
+     - +3.6
+     - 2,129 / 322, 32 at global route, 61 and 74 in the ECO
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p33_t33_signoff <p33_t33_signoff.rst>`_
    * - T31
      - bitonto_rrb
      - global route on the tree views of the partition before the retry mends, with a tie cell for each constant load; detailed route stopped at 80% of its first pass

@@ -20,16 +20,14 @@ in the RTL freeze table). The design is **not signed off**, and no release
 has been made: release 1.0 needs a commit on which `make signoff` from a
 clean checkout gives the figures below.
 
-The partition `rrb_port` on the current RTL is run P32, `make
-final-rrb_port abstract-final-rrb_port` from an empty build folder. The
-mends add 821 cells, and its outline at 52% starting utilization grows to
-124.416 x 102.060 um (12,698 um2 against the goal of 12,700). Its whole
-`signoff` run fails on one check, setup at SS, by 3.4 ps on one endpoint,
-the 22-gate path from `u_rx/word_seq` into `u_replay/fetch_request_reg`
-that P30 closed with 0.2 ps to spare. It also misses the core_clk port
-skew at SS by 0.5 ps on one ingress register, and the record check, since
-the figures in `runs/signoff.csv` are P30's. Its other 26 checks pass,
-among them DRC, LVS, routing, IR drop, gatesim, coverage and mutants.
+The partition `rrb_port` on the current RTL is signed off: its whole
+`signoff` run on run P33 ends with SIGNOFF PASS, setup +6.1 ps and hold
++3.6 ps at SS. P33 is P32's layout (`make final-rrb_port
+abstract-final-rrb_port` from an empty build folder) with the ECO stage
+of commit `c40649e`, which put clock delay buffers on the register that
+P32 missed by 3.4 ps and on two early ingress port registers. The mends
+add 821 cells, and the outline at 52% starting utilization grows to
+124.416 x 102.060 um (12,698 um2 against the goal of 12,700).
 
 The top's band between the partitions and the bank pairs is now 71.5 um,
 so that the die around P32's partitions, 528.768 x 267.3 um (141,340 um2),
@@ -80,29 +78,29 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, rrb_port | 888.889 ps | sign-off setup -3.4 ps at SS (`u_replay/fetch_request_reg`, 1 endpoint), hold +3.6 ps; +0.2 ps and +5.2 ps on the RTL before the retry mends | P32, P30 |
+| Core clock, rrb_port | 888.889 ps | sign-off setup +6.1 ps and hold +3.6 ps at SS; -3.4 ps of setup on one endpoint before the ECO stage's delay buffers | P33, P32 |
 | Core clock, bitonto_rrb | 888.889 ps | sign-off on T30's routed top with no repair after the tree: setup -278.6 ps at SS in `func` (860 endpoints, the read return), hold -32.7 ps at FF in `func` and -66.9 ps at SS in `shift`; -240.8 ps on its global-route parasitics | T30 |
 | Line rate, four ports writing and replaying | 1000 permille or more | 1000 in `workload` and in every window of `frame_mix`; 726 with one-line frames alone during a replay (`one_line_replay`, a listed miss) | bench |
 | NAK to first replayed beat | 13 cycles or less | 12 | bench `workload`, `nak_storm` |
-| Cells, rrb_port | 48,000 planned, 72,000 allowed | 36,544 after synthesis (35,723 before the retry mends) | P32, P30 |
+| Cells, rrb_port | 48,000 planned, 72,000 allowed | 36,544 after synthesis (35,723 before the retry mends) | P33, P30 |
 | Cells, bitonto_rrb | 100,000 planned, 150,000 allowed | 49,676 after synthesis | T19 |
-| Die area, rrb_port | 12,700 um2 | 12,698 um2 (124.416 x 102.060 um) | P32 |
+| Die area, rrb_port | 12,700 um2 | 12,698 um2 (124.416 x 102.060 um) | P33 |
 | Die area, bitonto_rrb | 141,540 um2 | 141,340 um2 (528.768 x 267.3 um) around P32; 141,267 um2 (525.312 x 268.92 um) in the last detailed route | T32, T30 |
 | SLVT share | 25% of instances or less | 20.9% of 40,607 cells (rrb_port final netlist); 1.5% (bitonto_rrb final, before the SLVT clock buffers) | P30, T4 |
 | Starting utilization, rrb_port | 52% | 51.8% of the netlist that placement starts from, without the mapping's buffers (outline height to the nearest row) | P30 |
 | Line and branch coverage, bitonto_rrb | 90% each | 98.6% lines, 97.8% branches | bench |
-| Line and branch coverage, rrb_port | 90% each | 99.0% lines, 98.3% branches | P32 |
+| Line and branch coverage, rrb_port | 90% each | 99.0% lines, 98.3% branches by the design's own runs; 99.2% and 98.9% with the extra runs | P33 |
 | Mutants caught, bitonto_rrb | 26 of 30, 14 of 20 in control | 28 of 30 (27 by the design's own runs), 18 of 20 (17) | bench |
-| Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | 30 of 30 (29 by the design's own runs), 19 of 20 (18) | P32 |
+| Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | 30 of 30 (29 by the design's own runs), 19 of 20 (18) | P33 |
 | core_clk insertion and skew, rrb_port | 595 ps, 100 ps | 147.3 to 208.1 ps from the pin, skew 60.9 ps at SS and 38.4 ps at FF, on the final database | P30 |
 | rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 83.2 to 90.5 ps, skew 7.3 ps at SS on the final database | P30 |
 | core_clk insertion and skew, both levels flat | 595 ps, 100 ps | 502.9 to 656.0 ps at SS, skew 153.1 ps (both fail), the top's registers a mean 610.9 ps against the partitions' 547.7 to 565.1 ps, on T30's final netlists (`make clock-arrivals`); 497.4 to 703.3 ps, skew 205.9 ps on T27's one-pass route | T30, T27 |
 | Regional gate outputs within 40 ps | 40 ps | 309.1 to 344.6 ps at SS, 35.5 ps apart, enable setup slack at least +130.9 ps, on T30's final netlists | T30 |
 | cfg_clk and receive clock insertion | 710 ps, 350 ps | 580.8 ps, skew 15.3 ps; 224.6 ps at most, skew 30.6 ps, at SS | T30 |
-| Hold buffers after the tree, func / shift | | 2,129 / 322 (rrb_port, P32), 32 more at global route and 61 and 74 in the ECO's two passes; 1,698 / 321 (P30), 34 more at global route and 72 and 148 in the ECO's two passes; 4,738 / 28 (bitonto_rrb), 5,816 / 67 on the previous floorplan, 24,092 / 67 before the bank macro clock fix | P32, P30, T30, T28, T22 |
+| Hold buffers after the tree, func / shift | | 2,129 / 322 (rrb_port, P32 and P33), 32 more at global route and 61 and 74 in the ECO's two passes; 1,698 / 321 (P30), 34 more at global route and 72 and 148 in the ECO's two passes; 4,738 / 28 (bitonto_rrb), 5,816 / 67 on the previous floorplan, 24,092 / 67 before the bank macro clock fix | P33, P30, T30, T28, T22 |
 | Global route overflow | 0 | 0 (rrb_port); 0 (bitonto_rrb) at a layer adjustment of 0.10 with the M5 straps every 4.32 um and the taller band; 45 in 44 markers with the M5 straps every 2.16 um | P30, T30, X3 |
-| Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 31.2 minutes, in the second); 0 (bitonto_rrb) after 15 passes in 2 hours 8 minutes, where the previous floorplan left 60,907 after three | P30; T30, T29 |
-| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.53% (VDD) and 1.50% (VSS) in the top's sign-off on T30 at TT; 1.389% (VSS) on T30's floorplan grid with the partitions at 25.4 mW; rrb_port 0.22% in sign-off | T30, IR4, P30 |
+| Detailed route violations | 0 | 0 (rrb_port) after the route stage and after each ECO pass (5 steps, 25.3 minutes, in the second); 0 (bitonto_rrb) after 15 passes in 2 hours 8 minutes, where the previous floorplan left 60,907 after three | P33; T30, T29 |
+| Static IR drop | 1.6% at the top, 0.4% in rrb_port | 1.53% (VDD) and 1.50% (VSS) in the top's sign-off on T30 at TT; 1.389% (VSS) on T30's floorplan grid with the partitions at 25.4 mW; rrb_port 0.23% (VSS) in sign-off | T30, IR4, P33 |
 | Idle to full-load standard-cell power | 18% | 16.7% on the final netlists with their parasitics (idle 26.3 mW, full load 158.0 mW of cells) | T30 |
 | Flat timing across both levels | met at SS and FF | `func`: setup -278.8 ps and hold -62.3 ps at SS, setup +37.5 ps and hold -45.8 ps at FF; `shift`: hold -26.6 ps at SS and -55.2 ps at FF, on T30's final netlists | T30 |
 
@@ -116,7 +114,7 @@ reference model, coverage and mutants in CI at both levels, the partition's
 RTL comparison (`rtl` passes on the synthesized netlist of this RTL with a
 floorplan database), constraints for the `func` and `shift` modes with the
 partition's minimum input delays, the partition's routing, DRC, LVS and
-die-area goal in its whole sign-off (runs P15, P25, P30 and, on the current RTL, P32), the top's detailed route with no
+die-area goal in its whole sign-off (runs P15, P25, P30 and, on the current RTL, P33, which passes every check), the top's detailed route with no
 violation (run T30, whose `routing`, `grid`, `lvs`, `ir`, `clocks`, `sdc`,
 `constrained`, `exceptions` and logic checks pass when run apart, not yet
 in a whole run), scan insertion and stitching at both
@@ -129,15 +127,6 @@ on its floorplan grid).
 
 Open, with the sign-off items also listed in `signoff/pending` with their figures:
 
-- The partition on the current RTL (run P32) misses setup at SS by 3.4
-  ps on the path from `u_rx/word_seq` into `u_replay/fetch_request_reg`,
-  and core_clk port skew by 0.5 ps on `u_ingress/beat_data[156]_reg`. On
-  the RTL before the retry mends (P30) the ECO stage closed the same path
-  at +0.2 ps with flavour swaps and a clock delay buffer in its second
-  pass, and any change ahead of the ECO can reopen it. Of the mends, only
-  the replay's end in commit `dc076bb` adds to that path's cone, one
-  register input to the term that clears the replay. `runs/signoff.csv` still holds P30's figures, renewed once the
-  partition passes.
 - The top has not been routed in detail around P32. The top's detailed
   route (about 33 GB) and the partition's route and ECO stages (17 to 19
   GB) must run one after the other on a 48 GB machine.
