@@ -8,8 +8,8 @@ from the reports that the runs wrote. The pictures are
 generated files: ``flow/image.tcl`` draws each level at the end of
 placement, and ``make runs-pictures`` reduces them with ImageMagick. The
 placement pictures of ``rrb_port`` and ``bitonto_rrb`` come from runs P13
-and T32, and ``make final-pictures`` draws the routed levels, here of runs P30 and
-T30, each with that target's two commands for its level alone.
+and T32, and ``make final-pictures`` draws the routed levels, here of runs P33 and
+T33.
 The overflow maps of runs T12 and T14 are drawn by
 ``scripts/overflow_map.tcl`` from a global route database and its
 congestion report (``LEVEL=bitonto_rrb BUILD_DIR=build/bitonto_rrb openroad
@@ -990,3 +990,14 @@ routing exist.
      - 
      - 141,340 (die); drop 1.432% (VDD), 1.425% (VSS)
      - `p32_retry_mends <p32_retry_mends.rst>`_
+   * - T33
+     - bitonto_rrb
+     - make from synthesis on P32's routed views to detailed route; final stage with P33's partition; sign-off groups apart
+     - -200.7 (global route)
+     - -9,752
+     - +10.0 (global route)
+     - 5,594 / 21
+     - 0
+     - 0
+     - 141,340 (die)
+     - `p33_t33_signoff <p33_t33_signoff.rst>`_

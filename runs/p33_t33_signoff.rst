@@ -99,5 +99,80 @@ The whole sign-off passes:
 The sign-off ran on commit ``24f5d4d`` with the partition's pending rows
 for slack, clocks and record removed. Its figures are now the partition's
 rows in ``signoff.csv``, and the top counts each partition at 25.0 mW.
-The partition's abstract is the same as P32's, and its timing views differ
-at the pins of the two delayed ingress registers.
+
+T33: the top routed around the mended partition
+-----------------------------------------------
+
+T33 is ``make final-bitonto_rrb`` on commit ``342e70d`` at 8 threads, in a
+build folder that held a copy of P32's partition. Its synthesis netlist is
+T32's, whose inputs have the same checksums. The partition's abstract and
+timing views were written from P32's final database, so placement, the
+tree, repair and both routes ran on P32's views.
+
+P33 replaced the partition in that folder ahead of the top's final stage.
+Its LEF abstract is the same as P32's byte for byte, so the top's layout
+stands unchanged around it. Its timing views differ from P32's by up to
+15.8 ps at SS on the arcs of ``ing_data[156]`` and ``ing_bytes[4]``, whose
+registers were delayed, 11.6 ps on ``core_clk``'s own entries, 2.0 ps on
+``pr_rdata[221]`` and at most 1.4 ps elsewhere (0.06 ps for the median
+pin). The final stage stopped at first,
+because the copy lacked the top's own copy of the abstract
+(``build/rrb_port/rrb_port.lef`` and its Liberty views, which
+``flow/abstract.tcl`` writes from the same database as the routed views).
+These were copied from P33's routed views, and the final stage was run by
+hand with the command that ``make`` runs, on commit ``9d7490e``, whose
+final stage is that of ``342e70d``. The final GDS therefore holds
+P33's partition, and the top's sign-off reads P33's views. ``make
+final-bitonto_rrb`` on a later commit rebuilds the top on P33's views from
+its floorplan on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (flow's own timing at SS)
+     - T30
+     - T32
+     - T33
+   * - Partition views
+     - P30, routed
+     - P32, tree
+     - P32, routed
+   * - Setup after placement
+     - -127.2 ps
+     - -127.0 ps
+     - -116.4 ps
+   * - Setup after the tree
+     - -114.2 ps
+     - -140.0 ps
+     - -103.4 ps
+   * - Hold buffers after the tree, func / shift
+     - 4,738 / 28
+     - 5,909 / 314
+     - 5,594 / 21
+   * - Global route overflow
+     - 0
+     - 0
+     - 0
+   * - Setup, TNS and hold at global route
+     - -240.8 ps, -23.4 ns, +9.0 ps
+     - -233.2 ps, -12.9 ns, +18.2 ps
+     - -200.7 ps, -9.8 ns, +10.0 ps
+   * - Detailed route
+     - 0 violations, 15 passes, 2 h 8 min, 33.3 GB
+     - stopped
+     - 0 violations, 16 passes, 2 h 8 min, 33.9 GB
+
+The worst path after the tree is again the read return, into
+``u_pool_bus/u_column0/pr_rdata[230]_reg``. With the routed views the
+shift hold buffers fall back from 314 to 21.
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 100% with 55595 violations.
+   [INFO DRT-0195] Start 3rd optimization iteration.
+       Completing 100% with 1346 violations.
+   [INFO DRT-0195] Start 15th guides tiles iteration.
+       Completing 100% with 0 violations.
+   [INFO DRT-0267] cpu time = 14:53:08, elapsed time = 02:07:44, memory = 25552.42 (MB), peak = 33917.22 (MB)
+   Detailed route violations: 0
