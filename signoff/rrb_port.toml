@@ -25,7 +25,9 @@ name = "fakeram7_256x256"
 # Runs beyond the twelve of the design file. two_port_replay seed 1 underran with a
 # caught-frame lead of 12 lines, and frame_mix holds short-frame mixes to line rate.
 # The runs from long_frame_timeout on each hold one rule of the retry, replay, probe and
-# egress logic that a run of the design file does not reach.
+# egress logic that a run of the design file does not reach. queued_descriptors names
+# frames whose descriptors waited two deep in a write queue, so that the replay takes their
+# start lines from the macro.
 [[extra_bench]]
 top = "rrb_tb"
 files = ["rtl/rrb_sram_256x256.sv", "rtl/rrb_clock_mux.sv", "rtl/rrb_clock_root.sv", "rtl/rrb_bank.sv", "rtl/rrb_pair_return.sv", "rtl/rrb_bank_pair.sv", "rtl/rrb_pool_column.sv", "rtl/rrb_pool_bus.sv", "rtl/rrb_axi_lite.sv", "rtl/rrb_csr.sv", "rtl/bitonto_rrb.sv", "tb/rrb_ref_model.sv", "tb/rrb_tb.sv"]
@@ -39,7 +41,8 @@ plusargs = ["+test=two_port_replay +seed=1", "+test=frame_mix +seed=13",
             "+test=echo_pair +seed=19",
             "+test=probe_rewind +seed=20",
             "+test=start_probe_wait +seed=21",
-            "+test=unsent_nak +seed=1"]
+            "+test=unsent_nak +seed=1",
+            "+test=queued_descriptors +seed=25"]
 
 # Partition budgets, derived from the top's in the two SDC files
 [[timing.port]]

@@ -2686,6 +2686,73 @@ module rrb_tb;
     mix_finish();
   endtask
 
+  // Hold the ACKs while NAKs outside the window take one descriptor macro in every idle
+  // receive cycle, so that its writes wait two deep and each one leaves the queue in the
+  // cycle in which the write ahead of it reaches the macro. A replay takes a start line
+  // from the descriptor only for the frame that a NAK or timeout names, so every frame of
+  // that parity is then named by a NAK of its own.
+  task automatic queued_write_phase(int parity);
+    int timeouts[4];
+    bit [11:0] named[4][$];
+    longint start;
+    bit waiting;
+    $display("cycle %0d: ACKs held, NAKs outside the window on descriptor parity %0d", core_cycle, parity);
+    for (int p = 0; p < 4; p++) begin
+      timeouts[p] = model[p].timeouts_seen;
+      far_end[p].hold_acks = 1;
+      far_end[p].stale_nak_parity = parity;
+      far_end[p].stale_naks = 1000000;
+    end
+    start_sources(4'hF, 1, 1, 0);
+
+    // Wait for a timeout at every port, which comes once the window is full
+    start = core_cycle;
+    do begin
+      core_wait(16);
+      waiting = 0;
+      for (int p = 0; p < 4; p++) if (model[p].timeouts_seen == timeouts[p]) waiting = 1;
+    end while (waiting && core_cycle < start + 6000);
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].stale_naks = 0;
+      far_end[p].stale_nak_parity = -1;
+      if (model[p].timeouts_seen == timeouts[p]) fail(p, "no replay timeout with the ACKs held");
+    end
+    core_wait(100);
+
+    // Name each unacknowledged frame of the parity in turn, oldest first
+    for (int p = 0; p < 4; p++) begin
+      for (longint i = model[p].ack_index; i < model[p].next_index; i++)
+        if (model[p].seq_of(i) % 2 == parity) named[p].push_back(model[p].seq_of(i));
+      $display("cycle %0d port %0d: %0d frames unacknowledged, NAKs of the %0d of parity %0d", core_cycle, p,
+               model[p].next_index - model[p].ack_index, named[p].size(), parity);
+      if (named[p].size() < 32) fail(p, "fewer than 32 frames of the parity to name");
+    end
+    for (int k = 0; named[0].size() + named[1].size() + named[2].size() + named[3].size() > 0; k++) begin
+      for (int p = 0; p < 4; p++) if (named[p].size() > 0) send_nak_now(p, named[p].pop_front());
+      core_wait(40);
+    end
+
+    // Release the ACKs and drain
+    for (int p = 0; p < 4; p++) far_end[p].release_acks();
+    stop_sources();
+    drain();
+  endtask
+
+  task automatic test_queued_descriptors();
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 30000;
+      far_end[p].echo_delay_ps = 100000;
+    end
+    bring_up(4'hF, 512, 512, 1024, 100);
+    start_sources(4'hF, 1, 4, 0);
+    core_wait(600);
+    stop_sources();
+    drain();
+    for (int parity = 0; parity < 2; parity++) queued_write_phase(parity);
+    read_counters(4'hF);
+    check_replay_totals(4'hF);
+  endtask
+
   //--------------------------------------------------------------------
   // Directed retry cases on port 0
 
@@ -3546,6 +3613,7 @@ module rrb_tb;
       "echo_pair": test_echo_pair();
       "probe_rewind": test_probe_rewind();
       "start_probe_wait": test_start_probe_wait();
+      "queued_descriptors": test_queued_descriptors();
       default: fail(-1, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
