@@ -2705,7 +2705,7 @@ module rrb_tb;
     end
     start_sources(4'hF, 1, 1, 0);
 
-    // Wait for a timeout at every port, which comes once the window is full
+    // Wait for a replay timeout at every port
     start = core_cycle;
     do begin
       core_wait(16);
@@ -2727,7 +2727,7 @@ module rrb_tb;
                model[p].next_index - model[p].ack_index, named[p].size(), parity);
       if (named[p].size() < 32) fail(p, "fewer than 32 frames of the parity to name");
     end
-    for (int k = 0; named[0].size() + named[1].size() + named[2].size() + named[3].size() > 0; k++) begin
+    while (named[0].size() + named[1].size() + named[2].size() + named[3].size() > 0) begin
       for (int p = 0; p < 4; p++) if (named[p].size() > 0) send_nak_now(p, named[p].pop_front());
       core_wait(40);
     end
