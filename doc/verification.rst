@@ -154,10 +154,17 @@ Results).
        ``STATUS`` must show the link up 80 cycles after the second probe
        moved. Then, with the interval at 300 and the MAC ready in one cycle
        of every 450, the link must come up within 3,000 cycles
+   * - ``queued_descriptors``
+     - One-line frames on all four ports with the ACKs held, while NAKs
+       outside the window name one descriptor macro in every idle
+       receive cycle, first the even and then the odd one. After the first
+       replay timeout, each unacknowledged frame of that parity is named by
+       a NAK of its own, 40 cycles apart (see Descriptors read back from
+       the macro)
 
 The design file holds twelve runs, the most that the ``signoff`` command
-allows. The runs from ``long_frame_timeout`` on are therefore in no run
-list. Further runs and seeds go into the ``[[extra_bench]]`` lists of
+allows. The runs from ``long_frame_timeout`` on are therefore not design
+runs. Further runs and seeds go into the ``[[extra_bench]]`` lists of
 the two sign-off configurations, where they count for coverage and
 mutants but not for the bench check or at a release. A run there must
 pass without a mutant, because coverage and mutants both stop with an
@@ -169,10 +176,17 @@ error otherwise.
    * - Configuration
      - Extra runs
    * - ``signoff/rrb_port.toml``
-     - ``two_port_replay`` seed 1, ``frame_mix`` seed 13
+     - ``two_port_replay`` seed 1, ``frame_mix`` seed 13, the runs from
+       ``long_frame_timeout`` to ``start_probe_wait`` of the table above
+       (seeds 13 to 21), ``unsent_nak`` seed 1 and ``queued_descriptors``
+       seed 25
    * - ``signoff/bitonto_rrb.toml``
      - ``lossy_link`` seed 1, ``two_port_replay`` seeds 8 and 1,
-       ``frame_mix`` seed 13
+       ``frame_mix`` seed 13, and the same runs from
+       ``long_frame_timeout`` on
+
+The listed misses ``one_line_replay``, ``rewind_rate`` and
+``live_after_nak`` are in no run list.
 
 To repeat a single run, use the testbench that ``signoff`` builds, from
 the project's root:
@@ -311,6 +325,44 @@ Mutants
 The mutant check draws 30 mutants over all modules and 20 in control logic
 at each level. Because the draw comes from the RTL, a change to ``rtl/``
 can bring other mutants. None was removed by changing the design or the draw.
+
+Draw on the current RTL
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On commit ``78857bf``, whose RTL is unchanged since ``e215767``, ``signoff run
+signoff/bitonto_rrb.toml --only design,bench,coverage,mutants -j 3 --out
+build/signoff/top_function`` passes all four checks. The top's mutant check
+catches 27 of 30 mutants over all modules (26 by the design runs) and 18 of
+20 in control logic (18), with 98.7% of lines (1,328 of 1,346, 98.5% by the
+design runs) and 98.2% of branches (599 of 610, 97.7%). Before
+``queued_descriptors`` the same draw caught 26 of 30, exactly the goal.
+Mutants 15 and 17 over all modules and 104 and 106 in control logic were
+set aside by rule and redrawn, and control mutants 94 and 98 were proved
+equivalent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - 0, bit 37 of ``queue_data[m]`` stuck at 0 in the read that loads
+       ``op_data`` (port 3)
+     - Caught by ``queued_descriptors`` seed 25 (see Descriptors read
+       back from the macro)
+   * - 28, ``buffer_sof`` stuck at 0 in ``head_lead`` (port 3)
+     - Not caught, and no input at the pins that reaches it is known (see
+       The head_lead survivor)
+   * - 14, the ``write_q`` accept condition (``rrb_csr.sv``)
+     - Equivalent at the pins (see Earlier draws)
+   * - 18, the first stage of port 1's receive reset synchronizer never
+       reset
+     - Not caught. Interface lets every word of the first 16 cycles after
+       the release be dropped and counted (see Earlier draws)
+   * - 103, ``!free_valid`` inverted in ``free_beat`` (port 1)
+     - Equivalent unless the egress underruns, by reasoning (see Earlier
+       draws)
+   * - 111, bit 0 of the reset value of ``settle`` (port 1)
+     - Equivalent at the pins and at the gate enable (see Earlier draws)
 
 Draw on the RTL of 0156806
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -553,6 +605,45 @@ cycle more per write therefore holds ingress between frames. On the RTL of
 same figure. The mutant survived the draws on ``0389be4`` and on ``0156806``
 with the testbench of ``856dd31``, because ``frame_mix`` was in no run list.
 
+Descriptors read back from the macro
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's mutant 0 holds bit 37 of ``queue_data[m]`` at 0 in the read that
+loads ``op_data`` (``rrb_port_desc.sv``, port 3). The read returns the
+three entries of one macro's write queue as 96 bits, so bit 37 is bit 5 of
+entry 1, which is bit 5 of the frame's first pool line. Entry 1 reaches the
+macro directly only in the cycle in which the write ahead of it is
+performed and no read of that macro is taken, so only a write that waited
+two deep is changed. The start line matters at the pins only for the frame
+that a NAK or timeout names and for a frame that the replay starts without
+a view of it. Every other replayed frame starts on the line after the one
+before, and the freeing walker reads only the line count.
+
+``lossy_link`` seeds 1 and 12 catch the mutant on the odd macro but not on
+the even one, which points to the even macro in the draw. With the mutant
+on port 3's even macro in a copy of the RTL, seed 1 wrote 11 descriptors
+with bit 5 cleared and seed 12 wrote 30, and both runs passed, because no
+NAK or timeout named one of those frames. On the odd macro both fail
+(``frame 3119 beat 0 data differs`` on port 3 at cycle 8,022 of seed 1).
+
+``queued_descriptors`` makes such writes on purpose. With the ACKs held,
+the NAKs outside the window hold one macro in most cycles, so its writes
+queue behind them, and the walker has no read to make. Each write that
+follows another leaves entry 1 for the macro. About 100
+frames are unacknowledged per port when the first timeout comes, and its
+replay names the oldest of them. The NAKs that follow name each frame of
+that parity in turn. The run then does the same on the other macro.
+
+With the mutant written into port 3 alone of a copy of the RTL, on either
+macro, seeds 25 to 28 fail. On the even macro, seed 25 wrote 26 descriptors
+with bit 5 cleared, the first timeout replay failed (``BENCH FAIL cycle
+2581 port 3: frame 3274 beat 0 data differs``) and the NAKs added 34 more
+errors. On the odd macro the same seed wrote 23 and failed at cycle 5,295
+on frame 3473. Seeds 25 to 28 pass on the current RTL. In the top's mutant
+check seed 25 fails on mutant 0 with the same first line and the same 98
+errors as the copy with the even macro changed, which places the drawn
+mutant on that macro.
+
 The head_lead survivor
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -612,8 +703,33 @@ is known. A temporary run NAKed the frame after a complete live frame of 32
 lines while its last beats waited for the MAC, followed by a frame of eight
 lines, over 36 phases of the MAC's bursts, four NAK points and three gaps.
 It aborted the frame in all 432 rounds and passed with and without the
-mutant. Whether the mutant is in the present draw of either level was not
-checked.
+mutant.
+
+The mutant is number 28 of the top's draw on the current RTL, in port 3.
+The partition's draw was not checked. The mutant sends a forwarded first
+beat to the egress one cycle early whenever it is alone in the buffer, has
+its write credit and the egress can take it, which happens 4 times in
+``workload`` seed 1 and 24 times in ``live_after_nak`` seed 22. The egress
+can run dry only when, in addition, no second beat is in the input
+register. A copy of the RTL that reports this case and is otherwise
+unchanged never reported it in the
+27 runs of both run lists or in the listed misses ``live_after_nak``,
+``rewind_rate`` and ``one_line_replay``. Two temporary sweeps on port 0
+reached it neither, and showed no underrun with the mutant in every port:
+
+* NAKs of the next sequence number with the frame open at both ends after
+  2 or 5 beats, first frames of 40 to 75 lines and gaps of 0 to 3 cycles
+  before the next frame (288 rounds in two runs, the stimulus of
+  ``live_after_nak``). The next first beat moved 1 or 2 cycles after the
+  last beat with gaps of 0 and 1 (4 cycles in 5 rounds), and 3 or 4 cycles
+  after it with gaps of 2 and 3. The only failures, with and without the
+  mutant, were those of the ingress rule that ``live_after_nak`` fails.
+* The same NAK when a frame of 40 lines had 1 to 6 beats left at ingress,
+  with the MAC ready in bursts of 25 cycles of every 36 at 12 phases and
+  gaps of 2 and 3 cycles (120 rounds). It passed with and without the
+  mutant.
+
+No input at the pins that reaches the case is known.
 
 The idle gate at the pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~

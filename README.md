@@ -90,7 +90,7 @@ on global-route parasitics at SS with 5% derates, not sign-off's.
 | Starting utilization, rrb_port | 52% | 51.8% of the netlist that placement starts from, without the mapping's buffers (outline height to the nearest row) | P30 |
 | Line and branch coverage, bitonto_rrb | 90% each | 98.6% lines, 97.8% branches | bench |
 | Line and branch coverage, rrb_port | 90% each | 99.0% lines, 98.3% branches by the design's own runs; 99.2% and 98.9% with the extra runs | P33 |
-| Mutants caught, bitonto_rrb | 26 of 30, 14 of 20 in control | 28 of 30 (27 by the design's own runs), 18 of 20 (17) | bench |
+| Mutants caught, bitonto_rrb | 26 of 30, 14 of 20 in control | 27 of 30 (26 by the design's own runs), 18 of 20 (18) on commit `78857bf`; the survivors are `head_lead` in port 3 and four that no rule of Interface can tell apart (Verification, Draw on the current RTL) | bench |
 | Mutants caught, rrb_port | 26 of 30, 14 of 20 in control | 30 of 30 (29 by the design's own runs), 19 of 20 (18) | P33 |
 | core_clk insertion and skew, rrb_port | 595 ps, 100 ps | 147.3 to 208.1 ps from the pin, skew 60.9 ps at SS and 38.4 ps at FF, on the final database | P30 |
 | rx_clk insertion and skew, rrb_port | 350 ps, 100 ps | 83.2 to 90.5 ps, skew 7.3 ps at SS on the final database | P30 |
