@@ -992,12 +992,12 @@ routing exist.
      - `p32_retry_mends <p32_retry_mends.rst>`_
    * - T33
      - bitonto_rrb
-     - make from synthesis on P32's routed views to detailed route; final stage with P33's partition; sign-off groups apart
-     - -200.7 (global route)
-     - -9,752
-     - +10.0 (global route)
+     - make from synthesis on P32's routed views to detailed route; final stage with P33's partition; sign-off groups apart (FAIL: slack, electrical, drc)
+     - -237.4 (sign-off)
+     - -28,740
+     - -39.8
      - 5,594 / 21
      - 0
-     - 0
+     - 0 routed; 14 in the deck on the clock trunk (M4.W.3, M5.W.3)
      - 141,340 (die)
      - `p33_t33_signoff <p33_t33_signoff.rst>`_

@@ -176,3 +176,132 @@ shift hold buffers fall back from 314 to 21.
        Completing 100% with 0 violations.
    [INFO DRT-0267] cpu time = 14:53:08, elapsed time = 02:07:44, memory = 25552.42 (MB), peak = 33917.22 (MB)
    Detailed route violations: 0
+
+Sign-off groups on T33
+----------------------
+
+``signoff run signoff/bitonto_rrb.toml --only`` ran four groups side by
+side on commit ``9d7490e``, each with its own ``--out``: timing at 4
+cores, layout at 3, decks at 4, and logic with ``levels``, ``goals`` and
+``gatesim`` at 2. P33's sign-off folder was copied into the build
+folder, where ``levels`` reads it. The function group ran apart (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on T33
+   * - ``size``, ``structure``, ``equiv``, ``rtl``, ``crossings``,
+       ``gatesim`` (24 of 24)
+     - pass
+   * - ``placement``, ``macros``, ``grid``, ``routing``, ``lvs``,
+       ``parasitics``, ``corners``, ``clocks``, ``sdc``, ``constrained``,
+       ``exceptions``
+     - pass
+   * - ``drc``
+     - open: 14 markers of M4.W.3 and M5.W.3 on the clock trunk (below)
+   * - ``power``
+     - passes: 242.5 mW at TT on the workload, each partition counted at
+       P33's 25.0 mW
+   * - ``ir``
+     - passes at TT: 1.23% on VDD and 1.24% on VSS against 1.6%
+   * - ``levels``
+     - passes on P33's whole run; its pending row is removed
+   * - ``slack``
+     - open: setup -237.4 ps at SS in func (795 of 48,309 endpoints, 28.7
+       ns in all), worst from ``u_pair0/u_bank1/out_valid_reg`` into
+       ``u_pool_bus/u_column3/pr_rdata[35]_reg``, and -56.7 ps at TT;
+       output setup -47.6 ps on ``scan_out[4]``; hold in func -17.4 ps at
+       FF (257 endpoints) from ``u_port1/pw_data`` into
+       ``u_pool_bus/u_column1/write_data``; hold in shift -39.8 ps at FF
+       (327) from ``cfg_rst_n``; output hold -82.5 ps at FF in shift on
+       ``scan_out[8]``
+   * - ``electrical``
+     - open: slew up to 0.531 ns against 0.32 ns on 131 pins at SS, worst
+       at ``u_pair3/u_return/_1323_/C``. T30's worst, 1.48 ns on the
+       partitions' ``csr_addr`` inputs, is gone with the tie cells
+   * - ``goals``
+     - fails only because a run with ``--only`` measures none of the
+       goals' figures
+   * - ``antenna``, ``frozen``
+     - N/A
+
+The function group is RTL and testbench only. On commit ``24f5d4d``,
+``signoff run signoff/bitonto_rrb.toml --only design,bench,coverage,mutants
+-j 6`` passed with 26 of 30 mutants caught, exactly the bar, and 18 of 20
+in control logic. Two survivors were new: a descriptor bit lost on its way
+from a write queue two deep into the macro (mutant 0), and ``buffer_sof``
+stuck at 0 in ``head_lead`` (mutant 28). The run ``queued_descriptors``
+(seed 25, commit ``78857bf``) catches mutant 0, and the same check on that
+commit catches 27 of 30 (26 by the design's own runs) and 18 of 20, with
+98.7% of lines and 98.2% of branches (Verification, Draw on the current
+RTL). Mutant 28 still survives.
+
+Project checks on T33
+---------------------
+
+``make flat-timing clock-arrivals idle-power`` on T33's and P33's final
+databases:
+
+.. code-block:: text
+
+   mode   corner parasitics setup_wns   setup_tns  hold_wns    hold_tns  out_setup   out_hold   in_setup    in_hold result
+   func   slow   spef         -237.9    -39460.8     -11.0      -125.4     -114.6      -11.0     -140.6       63.5 FAIL
+   func   fast   spef           44.0         0.0     -22.5     -1987.9      235.3      -22.5       81.4       26.6 FAIL
+   shift  slow   spef         3840.1         0.0     -27.0       -27.0     4250.4      108.3     3840.1       58.0 FAIL
+   shift  fast   spef         4253.0         0.0     -58.6      -103.7     4517.5      -30.5     4253.0        1.0 FAIL
+
+   Spread of the gate outputs 36.3 ps, limit 40 ps
+   core_clk  all        57551    485.9    554.8    630.2    144.3      595
+   core_clk  top        21707    543.0    589.8    630.2     87.2
+   FAIL core_clk insertion 630.2 ps over 595 ps
+   FAIL core_clk skew 144.3 ps over 100 ps
+   IDLE POWER PASS: 16.5% of full load, limit 18%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T30
+     - T33
+   * - Flat setup and hold at SS, func
+     - -278.8 ps, -62.3 ps
+     - -237.9 ps, -11.0 ps
+   * - Flat hold at FF, func and shift
+     - -45.8 ps, -55.2 ps
+     - -22.5 ps, -58.6 ps
+   * - core_clk insertion and skew at SS
+     - 656.0 ps, 153.1 ps
+     - 630.2 ps, 144.3 ps
+   * - Regional gate outputs at SS
+     - 309.1 to 344.6 ps
+     - 291.2 to 327.6 ps
+   * - Idle power
+     - 16.7%
+     - 16.5%
+
+The top is repaired last in its tree stage. Its timing, hold and slew
+misses wait for an ECO stage on the routed top, which the project does
+not have yet.
+
+DRC on T33
+----------
+
+The decks group read 287 of the die's 1,431 windows in about an hour at
+4 cores and gave a verdict. LVS passes. The deck fails on two rules that stock blocks do not
+break:
+
+.. code-block:: text
+
+   fail rule/M4.W.3: 4 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (400.31, 110.80) ...
+   fail rule/M5.W.3: 10 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (279.52, 146.20) ...
+   note: 364610 markers lie in 19 rules that stock blocks break too, and are not judged
+
+Every marker lies on a segment of the clock trunk in ``final.def``
+(``clock_trunk_band_clk``, ``clock_trunk_west_clk``, ``clock_tap0_clk``,
+``clock_tap1_clk`` and ``clock_tap3_clk``). These nets carry the
+non-default rule ``clock_trunk`` of ``flow/clock_trunk.tcl``, which sets
+twice the minimum width and spacing on every routing layer. The mend is a
+rule with the default width and double spacing, or an odd multiple of the
+width, judged at global route for the trunk's delay and then in the deck.
+No run has tried it, so the flow is unchanged and the check stays open.
