@@ -781,9 +781,9 @@ The margins beside the partitions and the channels between them hold only
 taps and a few port buffers, so the top keeps them at 5.184 um and 6.912
 um and gives the rest of the die goal to the band. Around P32's partitions
 the die is 528.768 x 267.3 um (141,340 um², a ratio of 1.98) with a band
-71.2 um tall (run T32). The detailed router cleared a band of 73.4 um with
-the M5 straps every 4.32 um (run T30), and did not clear one of 61.7 um
-with the straps every 2.16 um (run T29).
+71.2 um tall (run T32). The detailed router cleared that band (run T33)
+and one of 73.4 um (run T30) with the M5 straps every 4.32 um, and did
+not clear one of 61.7 um with the straps every 2.16 um (run T29).
 
 Partitions
 ~~~~~~~~~~
