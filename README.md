@@ -185,7 +185,7 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   mean 46 to 63 ps after each partition's with the target of 240 ps, and
   core_clk skew across both levels is 144.3 ps at SS on T33's final
   netlists (153.1 ps on T30's). The sign-off's own `clocks`
-  check passes on T30.
+  check passes on T30 and T33.
 - The partition's shift constraints need a minimum input delay of about
   -60 ps on `egr_ready`, since the top's earliest arrival there in shift
   mode is 48.7 ps before the partition's mean register arrival at FF
@@ -193,7 +193,7 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
 - The bank pair 3 clock gate stood flipped on its row in T26 and T27.
   Commit `86dc1e4` places it in its row's orientation, the tree stage now
   stops on any cell whose supply pins miss the rails, and the sign-off's
-  `grid` and `lvs` checks pass on T30.
+  `grid` and `lvs` checks pass on T30 and T33.
 - `make final-bitonto_rrb` finishes since T30, but `make signoff` has not
   been run through the top. On T33 the sign-off's layout, timing, decks
   and logic groups were run apart (`--only`), the function group ran apart
