@@ -115,8 +115,8 @@ stands unchanged around it. Its timing views differ from P32's by up to
 15.8 ps at SS on the arcs of ``ing_data[156]`` and ``ing_bytes[4]``, whose
 registers were delayed, 11.6 ps on ``core_clk``'s own entries, 2.0 ps on
 ``pr_rdata[221]`` and at most 1.4 ps elsewhere (0.06 ps for the median
-pin). The final stage stopped at first,
-because the copy lacked the top's own copy of the abstract
+pin). The final stage stopped at first, because P33's folder, copied over
+P32's, lacks the top's own copy of the abstract
 (``build/rrb_port/rrb_port.lef`` and its Liberty views, which
 ``flow/abstract.tcl`` writes from the same database as the routed views).
 These were copied from P33's routed views, and the final stage was run by
