@@ -578,19 +578,23 @@ leaves the others running.
    * - ``core_rst_n``
      - All core_clk registers of the ports, the pool logic and the
        register file. All settings return to their reset values.
-     - The reset reaches the partitions on the second ``core_clk`` edge
-       after the pin falls, so ``ingN_ready`` and ``egrN_valid`` are low
-       from the third edge. AXI ``awready``, ``wready`` and ``arready`` are
-       low from the next ``cfg_clk`` edge after the second core edge, which
-       is the third or fourth core edge. An ingress beat taken up to the
-       third edge is lost with the reset, and a frame open at egress ends
-       there without an ``eof`` or ``abort`` beat. Accepted accesses are
+     - The ports and the pool logic take the reset on the third
+       ``core_clk`` edge after the pin falls, and the register file on the
+       fourth. ``ingN_ready`` falls on the second edge, so an ingress beat
+       taken up to that edge is lost with the reset and none is taken on
+       the third or later. ``egrN_valid`` falls on the third edge, and a
+       frame open at egress ends there without an ``eof`` or ``abort``
+       beat. AXI ``awready``, ``wready`` and ``arready`` are low on every
+       ``cfg_clk`` edge after the third core edge. Accepted accesses are
        answered with SLVERR. Receive words are dropped and counted in
        ``RX_DROPPED``.
    * - ``cfg_rst_n``
      - The AXI4-Lite slave. An access handed to the core is cancelled and
        its late answer discarded.
-     - AXI outputs are low, and the ports keep running.
+     - The slave takes the reset on the third ``cfg_clk`` edge after the
+       pin falls. ``awready``, ``wready`` and ``arready`` fall on the
+       second edge, so no transfer is taken on the third, and the other AXI
+       outputs are low from the third. The ports keep running.
    * - ``rx_rst_nN``
      - Port N's receive input register, its side of the receive crossing
        and ``RX_DROPPED``

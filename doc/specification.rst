@@ -699,10 +699,15 @@ cleared while the other side compares it, and no order in which the
 synchronizers resolve within their one-period bound can make a reset look
 like a word or a free slot.
 
-While the logic behind a port is in reset, that port accepts nothing, apart
-from the core edge on which its ready register falls. An ingress beat taken
-on that edge is lost with the reset, and an AXI4-Lite access is answered
-with SLVERR (Interface, Resets).
+While the logic behind a port is in reset, that port accepts nothing. Each
+ready register therefore takes the reset one edge before the logic behind
+it. A partition registers its core reset once more for its logic, and its
+``ing_ready`` register is cleared from the pin. The register file takes the
+core reset one edge after the pool, because the last ``cfg_clk`` edge
+before it can lie one or two core edges earlier. The AXI4-Lite handshakes
+take the core reset two core edges ahead of the register file and the cfg
+reset one ``cfg_clk`` edge ahead of the slave. Each ready register is
+released only once every reset that clears it has been released.
 
 ``RX_DROPPED`` crosses as a Gray count. The receive side clears it from the
 fourth cycle of its reset and holds its reset flag for three cycles after

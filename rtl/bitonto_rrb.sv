@@ -121,7 +121,9 @@ module bitonto_rrb
   logic pool_rst_n;
   logic csr_rst_n;
   logic axi_core_rst_n;
+  logic axi_core_early_rst_n;
   logic axi_rst_n;
+  logic axi_early_rst_n;
 
   logic [NUM_PORTS-1:0] pw_valid;
   logic [NUM_PORTS-1:0][LINE_ADDR_W-1:0] pw_line;
@@ -182,7 +184,9 @@ module bitonto_rrb
     .pool_rst_n    (pool_rst_n),
     .csr_rst_n     (csr_rst_n),
     .axi_core_rst_n(axi_core_rst_n),
-    .axi_rst_n     (axi_rst_n)
+    .axi_core_early_rst_n(axi_core_early_rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .axi_early_rst_n(axi_early_rst_n)
   );
 
   // Port partitions
@@ -517,7 +521,9 @@ module bitonto_rrb
   rrb_axi_lite u_axi_lite (
     .clk           (cfg_clk),
     .rst_n         (axi_rst_n),
+    .rst_early_n   (axi_early_rst_n),
     .core_rst_n    (axi_core_rst_n),
+    .core_early_n  (axi_core_early_rst_n),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr[11:2]),

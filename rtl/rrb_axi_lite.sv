@@ -4,7 +4,9 @@ module rrb_axi_lite
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  rst_early_n,
   input  logic                  core_rst_n,
+  input  logic                  core_early_n,
 
   input  logic                  axi_awvalid,
   output logic                  axi_awready,
@@ -108,20 +110,30 @@ module rrb_axi_lite
   assign read_refused = read_failed_q | core_in_reset;
   assign read_unmapped = ar_addr_q >= MAPPED_WORDS;
 
+  // Drop the handshakes on the edge before either reset reaches the logic behind them, so that
+  // no transfer is taken on the edge at which that logic takes the reset. A core reset arrives
+  // two core edges early here, because the cfg_clk edge before the register file's reset can
+  // lie one or two core edges ahead of it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !rst_early_n) begin
       awready_q <= 1'b0;
       wready_q <= 1'b0;
       arready_q <= 1'b0;
+    end else begin
+      awready_q <= ~aw_held_d & ~core_in_reset & core_early_n;
+      wready_q <= ~w_held_d & ~core_in_reset & core_early_n;
+      arready_q <= ~ar_held_d & ~core_in_reset & core_early_n;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       aw_held_q <= 1'b0;
       w_held_q <= 1'b0;
       ar_held_q <= 1'b0;
       write_failed_q <= 1'b0;
       read_failed_q <= 1'b0;
     end else begin
-      awready_q <= ~aw_held_d & ~core_in_reset;
-      wready_q <= ~w_held_d & ~core_in_reset;
-      arready_q <= ~ar_held_d & ~core_in_reset;
       aw_held_q <= aw_held_d;
       w_held_q <= w_held_d;
       ar_held_q <= ar_held_d;

@@ -20,7 +20,9 @@ module rrb_clock_root
   output logic                 pool_rst_n,
   output logic                 csr_rst_n,
   output logic                 axi_core_rst_n,
-  output logic                 axi_rst_n
+  output logic                 axi_core_early_rst_n,
+  output logic                 axi_rst_n,
+  output logic                 axi_early_rst_n
 );
 
   logic divider_q;
@@ -32,6 +34,8 @@ module rrb_clock_root
   logic pool_rst_n_q;
   logic csr_rst_n_q;
   logic axi_core_rst_n_q;
+  logic axi_core_early_rst_n_q;
+  logic core_late_n_q;
   logic cfg_sync_n;
   logic cfg_reset_n_q;
   logic axi_rst_n_q;
@@ -101,14 +105,18 @@ module rrb_clock_root
     .rst_out_n(core_sync_n)
   );
 
-  // Register the core reset once per consumer
+  // Register the core reset once per consumer. Each partition registers it once more for its
+  // logic and drops ing_ready from its pin, and the register file takes it one edge after the
+  // pool, once the AXI handshakes are low in either phase of cfg_clk.
   always_ff @(posedge clk) begin
     core_reset_n_q <= core_sync_n;
-    port_rst_n_q <= {NUM_PORTS{core_reset_n_q}};
+    port_rst_n_q <= {NUM_PORTS{core_sync_n}};
+    axi_core_early_rst_n_q <= core_sync_n;
     pair_rst_n_q <= {NUM_PAIRS{core_reset_n_q}};
     pool_rst_n_q <= core_reset_n_q;
-    csr_rst_n_q <= core_reset_n_q;
-    axi_core_rst_n_q <= core_reset_n_q;
+    core_late_n_q <= core_reset_n_q;
+    csr_rst_n_q <= core_late_n_q;
+    axi_core_rst_n_q <= core_late_n_q;
   end
 
   assign port_rst_n = port_rst_n_q;
@@ -116,6 +124,7 @@ module rrb_clock_root
   assign pool_rst_n = pool_rst_n_q;
   assign csr_rst_n = csr_rst_n_q;
   assign axi_core_rst_n = axi_core_rst_n_q;
+  assign axi_core_early_rst_n = axi_core_early_rst_n_q;
 
   // Synchronize the configuration reset
   rrb_reset_sync u_cfg_reset_sync (
@@ -131,5 +140,6 @@ module rrb_clock_root
   end
 
   assign axi_rst_n = axi_rst_n_q;
+  assign axi_early_rst_n = cfg_reset_n_q;
 
 endmodule

@@ -56,6 +56,14 @@ module rrb_port
   // Chains are stitched by the flow
   assign scan_out = '0;
 
+  // Core reset of the logic, one edge after the pin. ing_ready takes the pin's reset
+  // directly, so it is already low on the edge at which the logic behind it takes the reset.
+  logic logic_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    logic_rst_n <= core_rst_n;
+  end
+
   // Clocks and receive reset
   logic clk;
   logic gate_open;
@@ -97,7 +105,7 @@ module rrb_port
     .rx_data      (rx_data),
     .clk          (clk),
     .sync_clk     (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (logic_rst_n),
     .word_valid   (word_valid),
     .word_ack     (word_ack),
     .word_nak     (word_nak),
@@ -136,7 +144,7 @@ module rrb_port
   rrb_port_csr u_csr (
     .clk           (clk),
     .raw_clk       (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (logic_rst_n),
     .csr_req       (csr_req),
     .csr_write     (csr_write),
     .csr_addr      (csr_addr),
@@ -204,7 +212,7 @@ module rrb_port
 
   rrb_port_retry u_retry (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (logic_rst_n),
     .word_valid         (word_valid),
     .word_ack           (word_ack),
     .word_nak           (word_nak),
@@ -229,6 +237,7 @@ module rrb_port
     .egr_ready          (egr_ready),
     .egr_eof            (egr_eof),
     .egr_abort          (egr_abort),
+    .egr_seq            (egr_seq),
     .timeout_request    (request[0]),
     .timeout_index      (request_index[0]),
     .timeout_accept     (request_accept[0]),
@@ -272,7 +281,7 @@ module rrb_port
     .clk           (clk),
     .timer_clk     (core_clk),
     .gate_open     (gate_open),
-    .rst_n         (core_rst_n),
+    .rst_n         (logic_rst_n),
     .port_state    (port_state),
     .link_start    (link_start),
     .word_echo     (word_echo),
@@ -322,7 +331,8 @@ module rrb_port
   rrb_port_ingress u_ingress (
     .clk          (clk),
     .pin_clk      (core_clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (logic_rst_n),
+    .pin_rst_n    (core_rst_n),
     .ing_valid    (ing_valid),
     .ing_ready    (ing_ready),
     .ing_data     (ing_data),
@@ -383,7 +393,7 @@ module rrb_port
 
   rrb_port_desc u_desc (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (logic_rst_n),
     .write_valid    (desc_write),
     .write_index    (desc_index),
     .write_data     (desc_data),
@@ -412,7 +422,7 @@ module rrb_port
 
   rrb_port_replay u_replay (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (logic_rst_n),
     .rewind             (rewind),
     .nak_seq            (word_seq),
     .oldest_seq         (oldest),
@@ -461,7 +471,7 @@ module rrb_port
 
   rrb_port_egress u_egress (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (logic_rst_n),
     .egr_valid    (egr_valid),
     .egr_ready    (egr_ready),
     .egr_data     (egr_data),
@@ -488,6 +498,7 @@ module rrb_port
     .pr_rvalid    (pr_rvalid),
     .pr_rdata     (pr_rdata),
     .flush        (rewind | stop),
+    .stop         (stop),
     .seq_load     (seq_load),
     .seq_value    (link_up_seq),
     .replay_active(replay_active),
@@ -518,24 +529,24 @@ module rrb_port
   logic checks_on = 1'b0;
 
   always @(posedge core_clk) begin
-    if (core_rst_n) reset_cycles <= 0;
+    if (logic_rst_n) reset_cycles <= 0;
     else if (reset_cycles < RESET_HOLD_CYCLES) reset_cycles <= reset_cycles + 1;
-    if (!core_rst_n && reset_cycles >= RESET_HOLD_CYCLES - 1) checks_on <= 1'b1;
+    if (!logic_rst_n && reset_cycles >= RESET_HOLD_CYCLES - 1) checks_on <= 1'b1;
   end
 
-  a_read_in_slot: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on)
+  a_read_in_slot: assert property (@(posedge clk) disable iff (!logic_rst_n || !checks_on)
     !pr_valid || (pr_line[1:0] == pr_slot));
 
-  a_read_committed: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on)
+  a_read_committed: assert property (@(posedge clk) disable iff (!logic_rst_n || !checks_on)
     !read_error);
 
-  a_one_return: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on)
+  a_one_return: assert property (@(posedge clk) disable iff (!logic_rst_n || !checks_on)
     !return_error);
 
-  a_credit: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on)
+  a_credit: assert property (@(posedge clk) disable iff (!logic_rst_n || !checks_on)
     !credit_error);
 
-  a_no_overwrite: assert property (@(posedge clk) disable iff (!core_rst_n || !checks_on)
+  a_no_overwrite: assert property (@(posedge clk) disable iff (!logic_rst_n || !checks_on)
     !window_error);
 `endif
 

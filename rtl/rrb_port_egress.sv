@@ -35,6 +35,7 @@ module rrb_port_egress
   input  logic [LINE_W-1:0]    pr_rdata,
 
   input  logic                 flush,
+  input  logic                 stop,
   input  logic                 seq_load,
   input  logic [SEQ_W-1:0]     seq_value,
   input  logic                 replay_active,
@@ -280,10 +281,12 @@ module rrb_port_egress
     hold_cut = out_beat.cut;
     hold_skid_valid = skid_valid | push;
 
-    // Close an open frame at once on a rewind or a stop. A probe in the skid register stays,
-    // because its request has already been cleared.
+    // Close an open frame at once on a rewind or a stop. A rewind keeps a probe in the skid
+    // register, because its request has already been cleared. A stop drops it, because a
+    // disabled port owes no probe.
     if (flush) begin
-      hold_skid_valid = skid_valid & skid_beat.probe;
+      hold_skid_valid = skid_valid & skid_beat.probe & ~stop;
+      if (stop && skid_valid && skid_beat.probe) free_valid = 1'b0;
       if (!out_beat.probe) begin
         hold_eof = 1'b1;
         hold_cut = 1'b1;

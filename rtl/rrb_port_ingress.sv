@@ -5,6 +5,7 @@ module rrb_port_ingress
   input  logic                   clk,
   input  logic                   pin_clk,
   input  logic                   rst_n,
+  input  logic                   pin_rst_n,
 
   input  logic                   ing_valid,
   output logic                   ing_ready,
@@ -346,7 +347,7 @@ module rrb_port_ingress
     .ing_valid   (ing_valid),
     .ing_ready   (ing_ready),
     .ing_eof     (ing_eof),
-    .clear       (!rst_n || link_start),
+    .clear       (!pin_rst_n || !rst_n || link_start),
     .ready_idle  (ready_idle),
     .ready_inside(ready_inside),
     .ready_after (ready_after),

@@ -31,6 +31,7 @@ module rrb_port_retry
   input  logic                  egr_ready,
   input  logic                  egr_eof,
   input  logic                  egr_abort,
+  input  logic [SEQ_W-1:0]      egr_seq,
 
   output logic                  timeout_request,
   output logic [DESC_IDX_W-1:0] timeout_index,
@@ -149,10 +150,13 @@ module rrb_port_retry
   logic        restart;
 
   // Hold the count until the oldest frame has left egress whole, because the far end cannot
-  // acknowledge it sooner. Frames leave whole in order, so sent_seq steps once per last beat
-  // that moves without abort. A rewind sends every frame from oldest again, so sent_seq returns
-  // to oldest one cycle later, through a register that is the only new load on the rewind net.
+  // acknowledge it sooner. sent_seq names the next frame to leave, and steps only on the last
+  // beat of that frame, so that a replay still sending acknowledged frames cannot move it past
+  // frames that have not left. A rewind sends every frame from oldest again, so sent_seq
+  // returns to oldest one cycle later, through a register that is the only new load on the
+  // rewind net.
   logic             sent_move;
+  logic [SEQ_W-1:0] sent_move_seq;
   logic             rewound;
   logic [SEQ_W-1:0] sent_seq;
   logic [SEQ_W-1:0] sent_ahead;
@@ -169,9 +173,13 @@ module rrb_port_retry
   end
 
   always_ff @(posedge clk) begin
+    sent_move_seq <= egr_seq;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) sent_seq <= '0;
     else if (rewound || !up || !unacked) sent_seq <= oldest;
-    else if (sent_move) sent_seq <= sent_seq + 1'b1;
+    else if (sent_move && sent_move_seq == sent_seq) sent_seq <= sent_seq + 1'b1;
   end
 
   assign sent_ahead = sent_seq - oldest;
