@@ -626,6 +626,7 @@ package rrb_ref_pkg;
     longint link_up_cycle;
     longint stop_cycle;
     bit stop_pending;
+    bit stop_probe_held;
     longint stop_request_cycle;
     longint stop_deadline;
     bit write_pending;
@@ -847,6 +848,7 @@ package rrb_ref_pkg;
       link_change_cycle = core_cycle;
       link_up_cycle = -1;
       stop_pending = 0;
+      stop_probe_held = 0;
       stop_cycle = core_cycle;
       frames.delete();
       first_index = 0;
@@ -973,6 +975,7 @@ package rrb_ref_pkg;
         replay_active = 0;
         probes_seen = 0;
         stop_pending = 0;
+        stop_probe_held = 0;
         frames.delete();
         first_index = 0;
         next_index = 0;
@@ -1051,6 +1054,7 @@ package rrb_ref_pkg;
       link = LINK_OFF;
       link_change_cycle = core_cycle;
       stop_cycle = core_cycle;
+      stop_probe_held = pres_valid && pres_probe;
       end_replay();
       ack_index = next_index;
       unacked_lines = 0;
@@ -1500,7 +1504,7 @@ package rrb_ref_pkg;
       if (valid && in_reset && core_cycle > reset_assert_cycle + 3) fail(port, "egress valid in core reset");
       if (in_reset) return;
       if (valid && !in_reset && link == LINK_OFF && !stop_pending && !abort_pending && !write_pending &&
-          core_cycle > stop_cycle + 24)
+          !(stop_probe_held && probe) && core_cycle > stop_cycle + 24)
         fail(port, "egress valid while the port is disabled");
 
       // Presented beat held until it moves, unless it turns into an abort
@@ -1570,8 +1574,10 @@ package rrb_ref_pkg;
         if (probe_behind_move < 0) probe_behind_move = core_cycle;
         else probe_behind_ok = 0;
       end
-      if (probe) egress_probe(data, sof, eof, abort_flag, ts);
-      else egress_frame_beat(data, sof, eof, bytes, seq, abort_flag);
+      if (probe) begin
+        egress_probe(data, sof, eof, abort_flag, ts);
+        stop_probe_held = 0;
+      end else egress_frame_beat(data, sof, eof, bytes, seq, abort_flag);
       check_overdue_timeout();
     endfunction
 
@@ -1586,7 +1592,7 @@ package rrb_ref_pkg;
         begin_link_start(core_cycle, core_cycle);
         start_window_known = 0;
       end
-      if (link == LINK_OFF && !stop_pending && !write_pending && core_cycle > stop_cycle + 16)
+      if (link == LINK_OFF && !stop_pending && !write_pending && !stop_probe_held && core_cycle > stop_cycle + 16)
         fail(port, "probe from a disabled port");
       if (start && link == LINK_UP && core_cycle > link_up_cycle + 16)
         fail(port, "link-start probe while the link is up");

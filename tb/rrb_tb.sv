@@ -262,6 +262,13 @@ module rrb_tb;
     return cfg_synced && cycle > cfg_sync_cycle && ((cycle - cfg_sync_cycle) % 2) == 1;
   endfunction
 
+  // Count cfg_clk edges from C0, the last one before cfg_rst_n fell
+  function automatic longint cfg_reset_edge();
+    longint c0;
+    c0 = is_cfg_edge(cfg_reset_assert_cycle) ? cfg_reset_assert_cycle : cfg_reset_assert_cycle - 1;
+    return (core_cycle - c0) / 2;
+  endfunction
+
   //--------------------------------------------------------------------
   // Clocks
 
@@ -511,13 +518,167 @@ module rrb_tb;
       axi_writes_open = (axi_aw_count < axi_w_count) ? axi_aw_count : axi_w_count;
       if (axi_arvalid && axi_arready) axi_reads_open++;
       if (axi_rvalid && axi_rready) axi_reads_open--;
-      if (!cfg_rst_n) begin
+      // Clear from C3 on, because a channel held valid across the fall can still be taken before
+      if (!cfg_rst_n && cfg_reset_edge() >= 3) begin
         axi_aw_count = 0;
         axi_w_count = 0;
         axi_writes_open = 0;
         axi_reads_open = 0;
         axi_b_was_valid = 0;
         axi_r_was_valid = 0;
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------
+  // Ready at the reset edges, watched in the runs that hold channels valid across a reset
+
+  bit watch_reset_edges = 0;
+  int ingress_moves_at_e2 = 0;
+
+  // Core reset falls after edge E0 and cfg reset after cfg edge C0
+  always @(posedge core_clk) begin
+    if (judging && watch_reset_edges) begin
+      longint edge_index;
+      string phase;
+      if (!core_rst_n && core_reset_assert_cycle >= 0) begin
+        edge_index = core_cycle - core_reset_assert_cycle;
+        phase = "off";
+        if (is_cfg_edge(core_reset_assert_cycle)) phase = "on";
+        for (int p = 0; p < 4; p++) begin
+          if (edge_index == 2 && ing_valid[p] && ing_ready[p]) ingress_moves_at_e2++;
+          if (edge_index >= 3 && ing_ready[p] && ing_valid[p])
+            fail(p, $sformatf("ingress ready high at edge E%0d of the core reset, beat taken", edge_index));
+          else if (edge_index >= 3 && ing_ready[p])
+            fail(p, $sformatf("ingress ready high at edge E%0d of the core reset", edge_index));
+          if (edge_index >= 4 && egr_valid[p])
+            fail(p, $sformatf("egress valid at edge E%0d of the core reset", edge_index));
+        end
+        if (edge_index >= 4 && is_cfg_edge(core_cycle)) begin
+          if (axi_awready && axi_awvalid)
+            fail(-1, $sformatf("AXI awready high at edge E%0d of the core reset, E0 %s a cfg_clk edge, address taken",
+                               edge_index, phase));
+          else if (axi_awready)
+            fail(-1, $sformatf("AXI awready high at edge E%0d of the core reset, E0 %s a cfg_clk edge", edge_index,
+                               phase));
+          if (axi_wready && axi_wvalid)
+            fail(-1, $sformatf("AXI wready high at edge E%0d of the core reset, E0 %s a cfg_clk edge, data taken",
+                               edge_index, phase));
+          else if (axi_wready)
+            fail(-1, $sformatf("AXI wready high at edge E%0d of the core reset, E0 %s a cfg_clk edge", edge_index,
+                               phase));
+          if (axi_arready && axi_arvalid)
+            fail(-1, $sformatf("AXI arready high at edge E%0d of the core reset, E0 %s a cfg_clk edge, address taken",
+                               edge_index, phase));
+          else if (axi_arready)
+            fail(-1, $sformatf("AXI arready high at edge E%0d of the core reset, E0 %s a cfg_clk edge", edge_index,
+                               phase));
+        end
+      end
+      if (!cfg_rst_n && cfg_reset_assert_cycle >= 0 && is_cfg_edge(core_cycle)) begin
+        edge_index = cfg_reset_edge();
+        if (edge_index >= 3 && (axi_awready || axi_wready || axi_arready))
+          fail(-1, $sformatf("AXI ready high at cfg edge C%0d of the cfg reset (awready %0d, wready %0d, arready %0d)",
+                             edge_index, axi_awready, axi_wready, axi_arready));
+      end
+    end
+  end
+
+  //--------------------------------------------------------------------
+  // Replay timeout count of port 0 as the rule states it: the count of the oldest frame
+  // starts when its last beat moves without abort, or at the ACK that makes it the oldest
+  // when it had already left whole, and waits again after each rewind
+
+  bit watch_count = 0;
+  longint count_start = -1;
+  longint whole_cycle[longint];
+  bit started_frame[longint];
+  longint count_oldest = -1;
+  longint last_nak_cycle = -1000;
+  int count_timeouts = 0;
+  bit count_seen_valid;
+  bit count_seen_sof;
+  bit count_seen_eof;
+  bit count_seen_abort;
+  bit count_seen_probe;
+  bit [11:0] count_seen_seq;
+  longint count_seen_cycle;
+
+  function automatic void count_restart();
+    whole_cycle.delete();
+    started_frame.delete();
+    count_start = -1;
+  endfunction
+
+  // Index of a frame at or after the oldest, else -1
+  function automatic longint frame_index(bit [11:0] seq);
+    longint distance;
+    distance = longint'(12'(seq - model[0].seq_of(model[0].ack_index)));
+    if (distance >= model[0].next_index - model[0].ack_index) return -1;
+    return model[0].ack_index + distance;
+  endfunction
+
+  function automatic void count_timeout(longint edge_cycle, bit [11:0] seq, string shown);
+    count_timeouts++;
+    if (count_start < 0)
+      fail(0, $sformatf("replay timeout shown at cycle %0d as %s of frame %0d, before the oldest frame %0d had left whole since the last rewind",
+                        edge_cycle, shown, seq, model[0].seq_of(model[0].ack_index)));
+    else if (edge_cycle < count_start + model[0].timeout_lo() + 2)
+      fail(0, $sformatf("replay timeout shown at cycle %0d as %s of frame %0d, %0d cycles after its count started at %0d, expected at least %0d",
+                        edge_cycle, shown, seq, edge_cycle - count_start, count_start, model[0].timeout_lo() + 2));
+    else
+      $display("cycle %0d: replay timeout shown as %s of frame %0d, %0d cycles after its count started", edge_cycle,
+               shown, seq, edge_cycle - count_start);
+    count_restart();
+  endfunction
+
+  always @(posedge core_clk) begin
+    count_seen_valid = egr_valid[0] && egr_ready[0];
+    count_seen_sof = egr_sof[0];
+    count_seen_eof = egr_eof[0];
+    count_seen_abort = egr_abort[0];
+    count_seen_probe = egr_probe[0];
+    count_seen_seq = egr_seq[0];
+    count_seen_cycle = core_cycle;
+  end
+
+  // Judge each edge once the model has taken it
+  always @(negedge core_clk) begin
+    longint index;
+    longint edge_cycle;
+    edge_cycle = count_seen_cycle;
+    if (watch_count && model[0].link != LINK_UP) begin
+      count_restart();
+      count_oldest = -1;
+    end else if (watch_count) begin
+      // A NAK rewinds, so the count waits for the oldest frame to leave again
+      if (rx_leave_cycle[0] == edge_cycle && rx_leave_word[0][63:60] == RX_NAK) begin
+        last_nak_cycle = edge_cycle;
+        count_restart();
+      end
+
+      // An ACK makes a new frame the oldest
+      if (model[0].ack_index != count_oldest) begin
+        count_oldest = model[0].ack_index;
+        count_start = whole_cycle.exists(count_oldest) ? edge_cycle : -1;
+      end
+
+      // A timeout shows as an abort or as a frame started again without a NAK
+      if (count_seen_valid && !count_seen_probe) begin
+        index = frame_index(count_seen_seq);
+        if (count_seen_abort && count_seen_eof) begin
+          if (edge_cycle > last_nak_cycle + 2 * NAK_REPLAY_LIMIT) count_timeout(edge_cycle, count_seen_seq, "an abort");
+        end else begin
+          if (count_seen_sof && index >= 0) begin
+            if (started_frame.exists(index) && edge_cycle > last_nak_cycle + 2 * NAK_REPLAY_LIMIT)
+              count_timeout(edge_cycle, count_seen_seq, "a restart");
+            started_frame[index] = 1;
+          end
+          if (count_seen_eof && index >= 0) begin
+            whole_cycle[index] = edge_cycle;
+            if (index == count_oldest && count_start < 0) count_start = edge_cycle;
+          end
+        end
       end
     end
   end
@@ -3525,6 +3686,261 @@ module rrb_tb;
     read_counters(1);
   endtask
 
+  // Ingress held valid on every port across core resets that fall in both cfg_clk phases
+  task automatic test_ready_at_core_reset();
+    bit [31:0] data;
+    for (int p = 0; p < 4; p++) begin
+      far_end[p].ack_delay_ps = 30000;
+      far_end[p].echo_delay_ps = 40000;
+      model[p].ready_mode = 0;
+    end
+    watch_reset_edges = 1;
+    for (int phase = 0; phase < 2; phase++) begin
+      bring_up(4'hF, 512, 512, 400, 512);
+      start_sources(4'hF, 1, 16, 0);
+      core_wait(300 + 17 * phase);
+
+      // Let the reset fall after a cfg_clk edge in the second round
+      cfg_wait();
+      if (phase == 1) core_wait(1);
+      ingress_moves_at_e2 = 0;
+      core_reset_pulse(16);
+      $display("cycle %0d: core reset fell after edge %0d, cfg_clk edge %0d, %0d ingress beats moved at E2",
+               core_cycle, core_reset_assert_cycle, is_cfg_edge(core_reset_assert_cycle), ingress_moves_at_e2);
+      if (ingress_moves_at_e2 == 0) fail(-1, "no ingress beat moved at edge E2, so E3 shows nothing");
+
+      // Access in the first cycle after the reset
+      core_wait(4);
+      reg_read(port_reg(1, MTU), data);
+    end
+    bring_up(4'hF, 512, 512, 400, 512);
+    core_wait(300);
+    stop_sources();
+    drain();
+    read_counters(4'hF);
+  endtask
+
+  // Present the write or the read channel to the slave and keep it valid
+  task automatic axi_hold_channel(bit read);
+    #(0.1);
+    axi_bready = 1;
+    axi_rready = 1;
+    if (read) begin
+      axi_arvalid = 1;
+      axi_araddr = ID;
+    end else begin
+      axi_awvalid = 1;
+      axi_awaddr = ID;
+      axi_wvalid = 1;
+      axi_wdata = $urandom;
+      axi_wstrb = 4'hF;
+    end
+  endtask
+
+  // Drop each valid after its next handshake, then let the responses drain
+  task automatic axi_release_channels();
+    int count;
+    count = 0;
+    while ((axi_awvalid || axi_wvalid || axi_arvalid) && count < 64) begin
+      bit aw_taken;
+      bit w_taken;
+      bit ar_taken;
+      cfg_wait();
+      aw_taken = axi_awvalid && axi_awready;
+      w_taken = axi_wvalid && axi_wready;
+      ar_taken = axi_arvalid && axi_arready;
+      #(0.1);
+      if (aw_taken) axi_awvalid = 0;
+      if (w_taken) axi_wvalid = 0;
+      if (ar_taken) axi_arvalid = 0;
+      count++;
+    end
+    if (axi_awvalid || axi_wvalid || axi_arvalid) fail(-1, "held AXI channel not taken in 64 cfg_clk cycles after the reset");
+    cfg_wait(20);
+    #(0.1);
+    axi_idle_pins();
+    axi_bready = 0;
+    axi_rready = 0;
+  endtask
+
+  // AXI channels held valid across core resets in both cfg_clk phases and across cfg resets
+  task automatic test_axi_at_resets();
+    bit [31:0] data;
+    watch_reset_edges = 1;
+    for (int round = 0; round < 4; round++) begin
+      bit read;
+      read = round[0];
+      axi_hold_channel(read);
+      cfg_wait(6);
+      if (round >= 2) core_wait(1);
+      core_reset_pulse(16);
+      $display("cycle %0d: read channel %0d held across a core reset that fell after edge %0d, cfg_clk edge %0d",
+               core_cycle, read, core_reset_assert_cycle, is_cfg_edge(core_reset_assert_cycle));
+      axi_release_channels();
+    end
+    for (int round = 0; round < 2; round++) begin
+      bit read;
+      read = round[0];
+      axi_hold_channel(read);
+      cfg_wait(6);
+
+      // Fall after a cfg_clk edge and hold for 16 cfg_clk cycles
+      #(0.1);
+      cfg_rst_n = 0;
+      cfg_reset_assert_cycle = core_cycle;
+      cfg_wait(16);
+      #(0.13);
+      cfg_rst_n = 1;
+      cfg_reset_release_cycle = core_cycle + 1;
+      $display("cycle %0d: read channel %0d held across a cfg reset that fell after edge %0d", core_cycle, read,
+               cfg_reset_assert_cycle);
+      axi_release_channels();
+    end
+
+    // Ordinary accesses afterwards
+    reg_write(port_reg(0, MTU), 1500);
+    reg_read(port_reg(0, MTU), data);
+    reg_read(ID, data);
+  endtask
+
+  // A second probe falls due while the first waits at the pins, then the port stops
+  task automatic test_probe_after_stop();
+    bit [31:0] data;
+    longint last;
+    longint start;
+    longint shown;
+    longint moved;
+    far_end[0].ack_delay_ps = 30000;
+    far_end[0].echo_delay_ps = 40000;
+    model[0].ready_mode = 0;
+    bring_up(1, 512, 512, 300, 512);
+
+    // Hold the MAC from the probe after the next one
+    last = model[0].last_probe_cycle;
+    start = core_cycle;
+    while (model[0].last_probe_cycle == last && core_cycle < start + 1000) step_wait(1);
+    step_wait(100);
+    model[0].ready_mode = 3;
+    start = core_cycle;
+    while (!(egr_valid[0] && egr_probe[0]) && core_cycle < start + 600) step_wait(1);
+    if (!(egr_valid[0] && egr_probe[0])) begin
+      fail(0, "no probe presented in 600 cycles");
+      return;
+    end
+    shown = core_cycle;
+    $display("cycle %0d: probe presented to a MAC that takes nothing", shown);
+
+    // Let the next due time pass, then stop the port
+    step_wait(400);
+    reg_write(port_reg(0, CTRL), 0);
+    step_wait(20);
+    reg_read(port_reg(0, STATUS), data);
+    $display("cycle %0d: port stopped, STATUS 0x%0h", core_cycle, data);
+    if (data[0]) fail(0, $sformatf("STATUS 0x%0h after the stop of an idle port", data));
+    if (!(egr_valid[0] && egr_probe[0]))
+      fail(0, "probe at the pins withdrawn when the port stopped");
+
+    // Let the MAC take beats and watch what follows the held probe
+    step_wait(60);
+    model[0].ready_mode = 0;
+    moved = -1;
+    start = core_cycle;
+    while (core_cycle < start + 300) begin
+      step_wait(1);
+      if (egr_valid[0] && egr_probe[0] && moved >= 0)
+        fail(0, $sformatf("probe presented at cycle %0d on the disabled port, %0d cycles after the held probe moved",
+                          core_cycle, core_cycle - moved));
+      if (egr_valid[0] && egr_ready[0] && egr_probe[0] && moved < 0) begin
+        moved = core_cycle;
+        $display("cycle %0d: held probe moves", moved);
+      end
+    end
+    if (moved < 0) fail(0, "held probe did not move");
+
+    // Start the port again and pass a few frames
+    enable_port(0);
+    wait_link(1, 3000);
+    start_sources(1, 1, 8, 2);
+    step_wait(300);
+    stop_sources();
+    drain(3000);
+    read_counters(1);
+  endtask
+
+  // Frames sent whole are NAKed from the first, and the last is ACKed while the replay sends
+  // it again, so that nothing is unacknowledged. Then a frame that takes longer to leave than
+  // the replay timeout.
+  task automatic acked_replay_case(int lines[$], bit ack_in_replay);
+    bit [11:0] first;
+    bit [11:0] last;
+    bit [11:0] long_seq;
+    longint start;
+    int accepted;
+    int shown;
+
+    // Send the frames and leave them unanswered
+    far_end[0].answer_frames = 0;
+    first = model[0].seq_of(model[0].next_index);
+    last = first + 12'(lines.size() - 1);
+    offer_frames(0, lines, 0);
+    step_wait(80);
+
+    // NAK the first, and ACK the last with it or once its replayed first beat moves
+    if (ack_in_replay) begin
+      send_nak_now(0, first);
+      start = core_cycle;
+      while (!(egr_valid[0] && egr_ready[0] && egr_sof[0] && !egr_probe[0] && egr_seq[0] == last &&
+               core_cycle > last_nak_cycle) && core_cycle < start + 400)
+        step_wait(1);
+      if (core_cycle >= start + 400) fail(0, $sformatf("frame %0d not sent again in 400 cycles after the NAK", last));
+      send_ack_now(0, last);
+    end else begin
+      send_ack_now(0, last);
+      send_nak_now(0, first);
+    end
+    far_end[0].expected = last + 12'd1;
+    start = core_cycle;
+    while (model[0].ack_index < model[0].next_index && core_cycle < start + 200) step_wait(1);
+    $display("cycle %0d: NAK of %0d left the crossing at %0d, ACK of %0d acted, nothing unacknowledged", core_cycle,
+             first, last_nak_cycle, last);
+
+    // Offer the long frame while the replay still sends the acknowledged ones
+    far_end[0].answer_frames = 1;
+    accepted = far_end[0].frames_accepted;
+    shown = count_timeouts;
+    long_seq = model[0].seq_of(model[0].next_index);
+    source[0].gap_max = -1;
+    source[0].directed_lines.push_back(512);
+    source[0].stop = 0;
+    source[0].enabled = 1;
+    start = core_cycle;
+    while (far_end[0].frames_accepted < accepted + 1 && core_cycle < start + 3000) step_wait(4);
+    source[0].stop = 1;
+    $display("cycle %0d: frame %0d of 512 lines delivered, %0d replay timeouts shown", core_cycle, long_seq,
+             count_timeouts - shown);
+    if (far_end[0].frames_accepted == accepted) fail(0, $sformatf("frame %0d not delivered in 3000 cycles", long_seq));
+    drain(2000);
+  endtask
+
+  task automatic test_ack_during_replay_timeout();
+    bit [31:0] data;
+    far_end[0].ack_delay_ps = 20000;
+    far_end[0].echo_delay_ps = 50000;
+    model[0].ready_mode = 1;
+    bring_up(1, 1024, 16383, 2048, 512);
+    reg_read(port_reg(0, RTT), data);
+    $display("cycle %0d: RTT %0d, replay timeout %0d cycles", core_cycle, data, 2 * data + 512);
+    reg_read(port_reg(0, TIMEOUTS), data);
+    watch_count = 1;
+    $display("cycle %0d: frame of 2 lines NAKed and ACKed together", core_cycle);
+    acked_replay_case('{2}, 0);
+    $display("cycle %0d: three frames of 16 lines NAKed, the last ACKed during its replay", core_cycle);
+    acked_replay_case('{16, 16, 16}, 1);
+    reg_read(port_reg(0, TIMEOUTS), data);
+    if (data != 0) fail(0, $sformatf("TIMEOUTS %0d, expected none after every frame was acknowledged in time", data));
+    read_counters(1);
+  endtask
+
   //--------------------------------------------------------------------
   // Main sequence
 
@@ -3614,6 +4030,10 @@ module rrb_tb;
       "probe_rewind": test_probe_rewind();
       "start_probe_wait": test_start_probe_wait();
       "queued_descriptors": test_queued_descriptors();
+      "ready_at_core_reset": test_ready_at_core_reset();
+      "axi_at_resets": test_axi_at_resets();
+      "probe_after_stop": test_probe_after_stop();
+      "ack_during_replay_timeout": test_ack_during_replay_timeout();
       default: fail(-1, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
