@@ -161,6 +161,39 @@ Results).
        replay timeout, each unacknowledged frame of that parity is named by
        a NAK of its own, 40 cycles apart (see Descriptors read back from
        the macro)
+   * - ``ready_at_core_reset``
+     - All four ports up with ``ingN_valid`` held high, then two core
+       resets, the first falling off a ``cfg_clk`` edge and the second on
+       one. If the reset falls after core edge E0, ``ingN_ready`` must be
+       low from E3 and ``egrN_valid`` from E4, and AXI ``awready``,
+       ``wready`` and ``arready`` must be low at every ``cfg_clk`` edge
+       after E3. At least one beat must move at E2, so that E3 can show a
+       fault. Each reset is followed by an access and a new link start
+   * - ``axi_at_resets``
+     - With the ports disabled, the write channel and then the read
+       channel to ``ID`` are held valid across four core resets, two in
+       each ``cfg_clk`` phase, and across two cfg resets. The AXI ready
+       signals must be low at every ``cfg_clk`` edge after E3 of a core
+       reset, and from C3 of a cfg reset that falls after ``cfg_clk`` edge
+       C0. Each held channel must be taken after the release
+   * - ``probe_after_stop``
+     - Port 0 up and idle with ``PROBE_INTERVAL`` 300. A probe waits at
+       the pins while the MAC takes nothing, the next due time passes, and
+       ``CTRL.enable`` is cleared. ``STATUS`` bit 0 must read 0 and the
+       probe must stay at the pins. Once the MAC takes beats again, no
+       probe may follow the held one while the port is disabled
+   * - ``ack_during_replay_timeout``
+     - Port 0 with a 16383-byte MTU, ``REGION_SIZE`` 1024, a round trip of
+       about 62 cycles and the MAC ready in 25 of 36 cycles. Frames already
+       sent are NAKed, and an ACK of the last leaves nothing
+       unacknowledged while the replay still sends them, first for one
+       two-line frame NAKed and ACKed together, then for three frames of 16
+       lines with the ACK once the third starts again. A frame of 512 lines
+       follows each time, which takes longer to leave than the timeout. The
+       testbench follows the start of the timeout count as Round trip,
+       window and timeout states it. No timeout may show (as an abort or a
+       frame started again without a NAK) before ``timeout + 2`` edges after
+       that start, and ``TIMEOUTS`` must read 0 at the end
 
 The design file holds twelve runs, the most that the ``signoff`` command
 allows. The runs from ``long_frame_timeout`` on are therefore not design
@@ -178,8 +211,9 @@ error otherwise.
    * - ``signoff/rrb_port.toml``
      - ``two_port_replay`` seed 1, ``frame_mix`` seed 13, the runs from
        ``long_frame_timeout`` to ``start_probe_wait`` of the table above
-       (seeds 13 to 21), ``unsent_nak`` seed 1 and ``queued_descriptors``
-       seed 25
+       (seeds 13 to 21), ``unsent_nak`` seed 1, ``queued_descriptors``
+       seed 25 and the four runs from ``ready_at_core_reset`` on (seeds 26
+       to 29)
    * - ``signoff/bitonto_rrb.toml``
      - ``lossy_link`` seed 1, ``two_port_replay`` seeds 8 and 1,
        ``frame_mix`` seed 13, and the same runs from

@@ -27,7 +27,9 @@ name = "fakeram7_256x256"
 # The runs from long_frame_timeout on each hold one rule of the retry, replay, probe and
 # egress logic that a run of the design file does not reach. queued_descriptors names
 # frames whose descriptors waited two deep in a write queue, so that the replay takes their
-# start lines from the macro.
+# start lines from the macro. ready_at_core_reset and axi_at_resets hold channels valid
+# across the resets, probe_after_stop stops a port with a probe held at the pins, and
+# ack_during_replay_timeout leaves nothing unacknowledged while a replay runs.
 [[extra_bench]]
 top = "rrb_tb"
 files = ["rtl/rrb_sram_256x256.sv", "rtl/rrb_clock_mux.sv", "rtl/rrb_clock_root.sv", "rtl/rrb_bank.sv", "rtl/rrb_pair_return.sv", "rtl/rrb_bank_pair.sv", "rtl/rrb_pool_column.sv", "rtl/rrb_pool_bus.sv", "rtl/rrb_axi_lite.sv", "rtl/rrb_csr.sv", "rtl/bitonto_rrb.sv", "tb/rrb_ref_model.sv", "tb/rrb_tb.sv"]
@@ -42,7 +44,11 @@ plusargs = ["+test=two_port_replay +seed=1", "+test=frame_mix +seed=13",
             "+test=probe_rewind +seed=20",
             "+test=start_probe_wait +seed=21",
             "+test=unsent_nak +seed=1",
-            "+test=queued_descriptors +seed=25"]
+            "+test=queued_descriptors +seed=25",
+            "+test=ready_at_core_reset +seed=26",
+            "+test=axi_at_resets +seed=27",
+            "+test=probe_after_stop +seed=28",
+            "+test=ack_during_replay_timeout +seed=29"]
 
 # Partition budgets, derived from the top's in the two SDC files
 [[timing.port]]
