@@ -1309,7 +1309,7 @@ Other known weaknesses
   arrives, about 190 cycles after the probe beat, and not that it closes
   15 edges after the last busy cycle as the Specification says.
 * The assertions inside ``rrb_port`` (read slots, committed reads, one
-  return, credits, entries) are enabled by the core reset input, which
+  return, credits, entries) are enabled by the partition's core reset, which
   the testbench holds from time zero. In a run that starts from random
   state without that reset they could fire on the first edges, as the
   pool's assertions did before they were made to wait for the first

@@ -230,11 +230,6 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   `two_port_replay` caught before. With `head_lead` tied to 1 in a copy of
   the RTL, all 26 runs of the run lists pass (Verification, The head_lead
   survivor).
-- An ingress beat or an AXI4-Lite address taken on the core edge on which
-  the ready register falls, after a core reset has reached the partitions
-  or the register file, is lost with the reset (Interface, Resets). The
-  requirement that no port accepts a transfer while the logic behind it is
-  in reset is met only from the next edge.
 - After a rewind to a frame of five lines or fewer, the replay can miss the
   bank slot of the next frame's first read, and the egress then idles in a
   few ready cycles. The run `rewind_rate` is a listed miss. `nak_storm`
@@ -284,6 +279,7 @@ review finding or a failing test in its commit message:
 | `6631867` | A link-start probe counts as sent when it moves at the pins, with the timestamp that it carried there | The echo of a probe that waited at the pins was ignored, and with a slow MAC the link never came up. `start_probe_wait` fails on `222235d` on both |
 | `0b18443` | `REPLAYS` counts a first beat as new once it reaches the next frame not yet started, also after a NAK acknowledged frames never sent | `unsent_nak`, a listed miss until then, fails on `222235d` with `REPLAYS` 76 where 13 were due |
 | `78bea0e`, `5100845` | A reset of either side of the receive crossing clears its pointers only behind a request and acknowledge, the words that a core reset clears are counted in `RX_DROPPED`, and the drop count's clear is never shown | `scripts/cdc_reset.sh`, with each synchronizer's delay drawn within the constraints' bound, fails 334 of 520 resets on the crossing of `222235d`: stale words after receive resets, uncounted words after core resets and wrong `RX_DROPPED` values |
+| `4ce4151` | The replay timeout's pointer to the next frame to leave steps only on the last beat of the frame that it names. A stop drops a probe held in the egress skid register, where a rewind keeps it. Each partition registers its core reset once more for its logic and clears `ing_ready` from the pin, and the AXI4-Lite handshakes take the cfg and core resets one edge ahead of the logic behind them | On the RTL of `d1ef0e4`, `ack_during_replay_timeout` fails with a timeout that aborts frame 2489 before it has left, `probe_after_stop` with a second probe on the disabled port, `ready_at_core_reset` with a beat taken on the third core edge of a core reset, and `axi_at_resets` with AXI handshakes high after that edge and on the third cfg_clk edge of a cfg reset |
 
 ## Tools
 
