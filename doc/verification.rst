@@ -363,13 +363,14 @@ can bring other mutants. None was removed by changing the design or the draw.
 Draw on the current RTL
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-On commit ``78857bf``, whose RTL is unchanged since ``e215767``, ``signoff run
-signoff/bitonto_rrb.toml --only design,bench,coverage,mutants -j 3 --out
-build/signoff/top_function`` passes all four checks. The top's mutant check
+On commit ``1a4009e``, with the RTL of ``4ce4151``, ``signoff run
+signoff/bitonto_rrb.toml --only lock,design,bench,coverage,mutants -j 2 --out
+build/signoff/t34_function`` passes all five checks. The top's mutant check
 catches 27 of 30 mutants over all modules (26 by the design runs) and 18 of
-20 in control logic (18), with 98.7% of lines (1,328 of 1,346, 98.5% by the
-design runs) and 98.2% of branches (599 of 610, 97.7%). Before
-``queued_descriptors`` the same draw caught 26 of 30, exactly the goal.
+20 in control logic (18), with 99.0% of lines (1,342 of 1,356, 98.5% by the
+design runs) and 98.4% of branches (604 of 614, 97.6%). The survivors are
+the same mutants as in the draw on the RTL of ``e215767``, where the check
+caught 26 of 30, exactly the goal, before ``queued_descriptors``.
 Mutants 15 and 17 over all modules and 104 and 106 in control logic were
 set aside by rule and redrawn, and control mutants 94 and 98 were proved
 equivalent.
