@@ -13,6 +13,22 @@ if {[info exists route_eco] && $route_eco} {
 }
 set out_dir $::env(BUILD_DIR)
 
+# Rename an internal net that carries an output port's name, because write_verilog would join
+# it to the port. Buffering an output whose net also has internal loads leaves the port's name
+# on the internal side (egr_seq, whose register also feeds the replay timeout in rrb_port).
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL" || [$port_net getName] eq [$bterm getName]} {
+    continue
+  }
+  set clash [$block findNet [$bterm getName]]
+  if {$clash ne "NULL"} {
+    $clash rename "[$bterm getName]_internal"
+    puts "Renamed net [$bterm getName] to [$bterm getName]_internal"
+  }
+}
+
 # Write the database, the DEF and the netlist before extraction
 save_stage final
 write_def $out_dir/final.def
