@@ -187,11 +187,16 @@ module rrb_csr
   assign csr_wdata = csr_wdata_q;
 
 `ifndef SYNTHESIS
-  // Hold off the checks until a reset has arrived, because the registered reset powers up at random
+  // Hold off the checks until a reset has been held for four edges, because the registered
+  // reset passes three stages that power up at random and can show a random level first
+  localparam int RESET_HOLD_CYCLES = 4;
+  int unsigned reset_cycles = 0;
   logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n) reset_cycles <= 0;
+    else if (reset_cycles < RESET_HOLD_CYCLES) reset_cycles <= reset_cycles + 1;
+    if (!rst_n && reset_cycles >= RESET_HOLD_CYCLES - 1) reset_seen <= 1'b1;
   end
 
   // Check that only the addressed port answers, within eight cycles
