@@ -10,19 +10,20 @@ Interface.
 
 Each figure below is marked with the run that measured it, so that you can
 replace it from the next hand-off. The partition on the current RTL is run
-P33, which passes its whole sign-off. Figures marked P30 were measured on
-the partition before the retry mends of the RTL freeze table, which has
-the same pins, budgets and constraints and an outline 0.864 um narrower
-and 0.54 um lower. The top's figures come from run T30, built on P30's
-views, unless marked T33, the top routed around the current partition.
-The top is not signed off.
+P34, which passes its whole sign-off. Figures marked P33 were measured on
+the RTL before the last mends of the RTL freeze table, with the same pins,
+budgets, constraints and outline. Figures marked P30 were measured on the
+partition before the retry mends, which has the same pins, budgets and
+constraints and an outline 0.864 um narrower and 0.54 um lower. The top's
+figures come from run T30, built on P30's views, unless marked T33 or
+T34, the top routed around P33 and P34. The top is not signed off.
 
 Outline and pins
 ----------------
 
 The top's outline is 528.768 x 267.3 um around the current partition (run
-T33) and was 525.312 x 268.92 um in run T30. A partition's is 124.416 x
-102.060 um (run P33). The LEF abstract and the GDS
+T34) and was 525.312 x 268.92 um in run T30. A partition's is 124.416 x
+102.060 um (run P34). The LEF abstract and the GDS
 give both exactly. The pin positions below are those of T30. On the new
 die the floorplan places them by the same rules, so they move by a few
 micrometres. Port N's partition lies in column N, counted from the west,

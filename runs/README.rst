@@ -8,8 +8,8 @@ from the reports that the runs wrote. The pictures are
 generated files: ``flow/image.tcl`` draws each level at the end of
 placement, and ``make runs-pictures`` reduces them with ImageMagick. The
 placement pictures of ``rrb_port`` and ``bitonto_rrb`` come from runs P13
-and T32, and ``make final-pictures`` draws the routed levels, here of runs P33 and
-T33.
+and T32, and ``make final-pictures`` draws the routed levels, here of runs P34 and
+T34.
 The overflow maps of runs T12 and T14 are drawn by
 ``scripts/overflow_map.tcl`` from a global route database and its
 congestion report (``LEVEL=bitonto_rrb BUILD_DIR=build/bitonto_rrb openroad
@@ -1001,3 +1001,25 @@ routing exist.
      - 0 routed; 14 in the deck on the clock trunk (M4.W.3, M5.W.3)
      - 141,340 (die)
      - `p33_t33_signoff <p33_t33_signoff.rst>`_
+   * - P34
+     - rrb_port
+     - make from an empty build folder at 4 threads, with the mends of 4ce4151; final stage and views again on 3ca1857 (netlist names); whole sign-off with --record (SIGNOFF PASS)
+     - +8.5 (sign-off)
+     - 0
+     - +6.7
+     - 1,332 / 325, 38 at global route, 153 and 142 in the ECO
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p34_t34_resets <p34_t34_resets.rst>`_
+   * - T34
+     - bitonto_rrb
+     - make from synthesis on P33's routed views to detailed route (64 passes); final stage with P34's partition; sign-off groups apart (FAIL: slack, electrical, clocks, routing, macros, lvs, drc)
+     - -217.8 (sign-off)
+     - -34,990
+     - -47.9
+     - 5,906 / 20
+     - 0
+     - 2 routed; 24 in the deck (M4.W.3, M5.W.3, M7.W.3); 5 shorts in lvs
+     - 141,340 (die)
+     - `p34_t34_resets <p34_t34_resets.rst>`_
