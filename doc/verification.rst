@@ -374,6 +374,10 @@ caught 26 of 30, exactly the goal, before ``queued_descriptors``.
 Mutants 15 and 17 over all modules and 104 and 106 in control logic were
 set aside by rule and redrawn, and control mutants 94 and 98 were proved
 equivalent.
+On commit ``2f05cf9``, whose RTL differs only in the register file's
+simulation checks (commit ``0868037``), the same check in ``make ci`` on a
+clean clone caught 27 of 30 and 18 of 20 with the same survivors, with
+99.0% of lines (1,345 of 1,359) and 98.4% of branches (607 of 617).
 
 .. list-table::
    :header-rows: 1
