@@ -9,7 +9,7 @@ generated files: ``flow/image.tcl`` draws each level at the end of
 placement, and ``make runs-pictures`` reduces them with ImageMagick. The
 placement pictures of ``rrb_port`` and ``bitonto_rrb`` come from runs P13
 and T32, and ``make final-pictures`` draws the routed levels, here of runs P34 and
-T34.
+T34 (P35 is P34 built again).
 The overflow maps of runs T12 and T14 are drawn by
 ``scripts/overflow_map.tcl`` from a global route database and its
 congestion report (``LEVEL=bitonto_rrb BUILD_DIR=build/bitonto_rrb openroad
@@ -1023,3 +1023,36 @@ routing exist.
      - 2 routed; 24 in the deck (M4.W.3, M5.W.3, M7.W.3); 5 shorts in lvs
      - 141,340 (die)
      - `p34_t34_resets <p34_t34_resets.rst>`_
+   * - P35
+     - rrb_port
+     - make from an empty build folder at 4 threads on 1eedd1a (P34 built again, every stage's figures P34's); whole sign-off without --record (SIGNOFF PASS, 29 checks with record)
+     - +8.5 (sign-off)
+     - 0
+     - +6.7
+     - 1,332 / 325, 38 at global route, 153 and 142 in the ECO
+     - 0
+     - 0
+     - 12,698 (outline)
+     - `p35_t35_rebuild <p35_t35_rebuild.rst>`_
+   * - X9
+     - bitonto_rrb
+     - make to global route in a scratch folder on P35's views written before its ECO stage
+     - -219.5 (global route)
+     - -10,906
+     - +9.0
+     - 6,861 / 1,101
+     - 0
+     - not run
+     - 141,340 (die)
+     - `p35_t35_rebuild <p35_t35_rebuild.rst>`_
+   * - T35
+     - bitonto_rrb
+     - make final-bitonto_rrb on P35's routed views to global route; its detailed route has not run
+     - -177.2 (global route)
+     - -9,501
+     - -0.4
+     - 5,950 / 25
+     - 0
+     - not run
+     - 141,340 (die)
+     - `p35_t35_rebuild <p35_t35_rebuild.rst>`_

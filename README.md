@@ -22,7 +22,10 @@ below.
 The partition `rrb_port` on the current RTL is signed off: its whole
 `signoff` run on run P34 ends with SIGNOFF PASS, setup +8.5 ps at SS and
 hold +6.7 ps at FF. P34 is `make final-rrb_port abstract-final-rrb_port`
-from an empty build folder. The mends of `4ce4151` add 224 cells, and the
+from an empty build folder. Run P35 built it again from an empty build
+folder at the same thread counts: each stage figure that P34's record gives came out the same, and
+its whole run passes again, with its `record` check within 2% of P34's
+figures. The mends of `4ce4151` add 224 cells, and the
 outline at 52% starting utilization stays at 124.416 x 102.060 um (12,698
 um2 against the goal of 12,700).
 
@@ -81,7 +84,7 @@ and T4, the last whole sign-off runs, ran on the RTL of commit `c981001`
 with the flow of commit `676a542`, and were repeated with `--record` on
 commit `1b2abed`. The testbench, coverage and mutant figures come from
 `signoff run --only lock,design,bench,coverage,mutants` on the RTL of
-commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. Run T22 built the top from synthesis on commit `d466aae` with P30's routed views, and run T23 on commit `2bba3f5` with the same synthesis netlist and views. Run P31 built the partition from an empty build folder on commit `d466aae`, and its netlist and databases have the same checksums as P30's. Run T24 ran the tree stage and global route of commit `1f1aa7e` on T23's scan-stitched database. Run T25 ran the detailed route of `flow/route.tcl` on T24's global route. Run T26 is `make final-bitonto_rrb` on commit `ba44bb8`, up to its global route, and run T27 one detailed route pass of that commit's route stage on T26's global route (the only change, `droute_end_iter` 0, is not committed), followed by the final stage and the checks named in its record, on commit `882902b`. Runs X1 and X2 ran that route stage's global route on T26's tree database in working copies of commit `882902b` with the layer adjustment at 0.15, and X2 with 3 congestion passes. Run T28 is `make final-bitonto_rrb` on commit `19c2fab` in the main build folder up to its global route, which was stopped. Runs X3 to X5 ran that global route on T28's tree database in a scratch session at adjustments of 0.10, 0.20 and 0.10 with the long nets on M4 to M7, and run T29 ran the route stage's detailed route on X3's global route; commit `5fe700e` sets the adjustment of X3. The later commits `cf64bc7` and `d4c23a5` add the tree stage's supply check, which changes no database, and correct a comment. Runs IR3 and X6 rebuilt T28's power grid with other M5 pitches in scratch sessions (X6's global route and the start of its detailed route as X3's), run T30 is `make final-bitonto_rrb` on commit `ac52607` in the main build folder from synthesis to GDS with P30's views, run IR4 is `make top-ir-floorplan` on T30's grid, and runs X7 and X8 are `flow/eco.tcl` on a copy of T30's routed database, X8 without its clock buffer moves. T30's sign-off figures come from `signoff run signoff/bitonto_rrb.toml --only` with the timing, layout, decks, logic, levels and goals groups apart, and its flat timing, clock arrivals and idle power from `make flat-timing clock-arrivals idle-power` on T30's and P30's final databases. Run P32 is `make final-rrb_port abstract-final-rrb_port` from an empty build folder with the RTL of commit `b925d58`, and its ECO stage ran again on commit `4613502`, with the nets of the first try's blocked pins noted by hand ahead of its second pass, as the stage's later sessions would have; it was signed off on commit `4613502`. Run T31 is `make route-bitonto_rrb ABSTRACT_SOURCE=9_cts` on commit `232f720` with the tree views of a partition built from the RTL of `222235d`, and run T32 `make global-route-bitonto_rrb ABSTRACT_SOURCE=9_cts` on commit `5421391` with P32's tree views; IR5 is `make top-ir-floorplan` on T32's grid with the bump sources of commit `f6935d7`. Run P33 is P32's routed database through the ECO stage of commit `c40649e`, the final stage and the routed views in P32's build folder, signed off with `--record` on commit `24f5d4d` with the partition's pending rows removed. Run T33 is `make final-bitonto_rrb` on commit `342e70d` at 8 threads, in a build folder with a copy of P32's partition and T32's synthesis netlist, up to its detailed route; P33's partition then replaced P32's there, and the final stage ran by hand on commit `9d7490e` (see the record of P33 and T33). T33's sign-off figures come from `signoff run signoff/bitonto_rrb.toml --only` with the timing, layout, decks and logic groups apart on commit `9d7490e`, and its flat timing, clock arrivals and idle power from `make flat-timing clock-arrivals idle-power` on T33's and P33's final databases. Run P34 is `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `4ce4151` with `THREADS=4 ROUTE_THREADS=4`, whose final stage and views ran again on commit `3ca1857`, signed off with `--record` on commit `0868037`. Run T34 is `make route-bitonto_rrb` on commit `4ce4151` at 8 threads in a build folder with a copy of P33's partition (`make -o` on its abstract), and its final stage ran on commit `3ca1857` after P34 replaced P33 there (see the record of P34 and T34). T34's sign-off figures come from `signoff run signoff/bitonto_rrb.toml --only` with the timing, layout, decks and logic groups apart on commit `3ca1857`, and `levels` and `goals` on commit `0868037`, and its flat timing, clock arrivals and idle power from `make flat-timing clock-arrivals idle-power` on T34's and P34's final databases. The partition's testbench figures come from P34's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on commit `1a4009e`; `make ci` on a clean clone of commit `2f05cf9`, whose RTL adds only the register file's simulation waits of `0868037`, gave the same mutant figures and survivors. Figures marked global route are the flow's own timing
+commit `cc4026f`, at the top with the extra bench of commit `984db76`. Run E1 ran the ECO stage of commit `bab8e0c` on the routed database of run P20. Runs P21 to P24 reuse P20's stages up to the scan stitch, which ran on commit `628cdf9`; later commits change those stage scripts only at the top and in how they take their thread count. P21 and P22 ran the tree stage of commit `0b21667`, P23 the route stage of commit `1e86ff9` on P22's tree, and P24 the tree and route stages of that commit. Runs E2 and E3 ran the ECO stage of commits `44d7e69` (its func-only hold repair at a 5 ps margin) and `0080376` on P24's routed database; E3 was signed off with `--record` on the sources of commit `0080376`. Run P25 built the partition with `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `0389be4` and was signed off with `--record`; run P26 did the same on the RTL of commit `0156806` with the ECO stage of commit `a94e097`. Run T19 built the top on P25's clock-tree views on commit `0389be4` and repaired it at global route; T20 ran the column read lag of commit `c22b7c8`, which is withdrawn. Runs P27 to P30 built the partition on commits `1b211d1` to `4618da2` (see their record). P30 is P28's build of commit `4618da2` up to the routed database, the ECO stage of commit `59f26b1` as its first pass (run P29) and the second pass of commit `8ab2973`, which was run by hand on P29's database with the command that `make` runs; the ECO's first pass is the same in both commits, so `make final-rrb_port` from an empty folder on this commit rebuilds it. P30 was signed off with `--record` on the sources of commit `8ab2973`. Run T21 rebuilt the top's clock tree and global route on T19's scan-stitched database with the read return hops of commit `6da629e`. Run T22 built the top from synthesis on commit `d466aae` with P30's routed views, and run T23 on commit `2bba3f5` with the same synthesis netlist and views. Run P31 built the partition from an empty build folder on commit `d466aae`, and its netlist and databases have the same checksums as P30's. Run T24 ran the tree stage and global route of commit `1f1aa7e` on T23's scan-stitched database. Run T25 ran the detailed route of `flow/route.tcl` on T24's global route. Run T26 is `make final-bitonto_rrb` on commit `ba44bb8`, up to its global route, and run T27 one detailed route pass of that commit's route stage on T26's global route (the only change, `droute_end_iter` 0, is not committed), followed by the final stage and the checks named in its record, on commit `882902b`. Runs X1 and X2 ran that route stage's global route on T26's tree database in working copies of commit `882902b` with the layer adjustment at 0.15, and X2 with 3 congestion passes. Run T28 is `make final-bitonto_rrb` on commit `19c2fab` in the main build folder up to its global route, which was stopped. Runs X3 to X5 ran that global route on T28's tree database in a scratch session at adjustments of 0.10, 0.20 and 0.10 with the long nets on M4 to M7, and run T29 ran the route stage's detailed route on X3's global route; commit `5fe700e` sets the adjustment of X3. The later commits `cf64bc7` and `d4c23a5` add the tree stage's supply check, which changes no database, and correct a comment. Runs IR3 and X6 rebuilt T28's power grid with other M5 pitches in scratch sessions (X6's global route and the start of its detailed route as X3's), run T30 is `make final-bitonto_rrb` on commit `ac52607` in the main build folder from synthesis to GDS with P30's views, run IR4 is `make top-ir-floorplan` on T30's grid, and runs X7 and X8 are `flow/eco.tcl` on a copy of T30's routed database, X8 without its clock buffer moves. T30's sign-off figures come from `signoff run signoff/bitonto_rrb.toml --only` with the timing, layout, decks, logic, levels and goals groups apart, and its flat timing, clock arrivals and idle power from `make flat-timing clock-arrivals idle-power` on T30's and P30's final databases. Run P32 is `make final-rrb_port abstract-final-rrb_port` from an empty build folder with the RTL of commit `b925d58`, and its ECO stage ran again on commit `4613502`, with the nets of the first try's blocked pins noted by hand ahead of its second pass, as the stage's later sessions would have; it was signed off on commit `4613502`. Run T31 is `make route-bitonto_rrb ABSTRACT_SOURCE=9_cts` on commit `232f720` with the tree views of a partition built from the RTL of `222235d`, and run T32 `make global-route-bitonto_rrb ABSTRACT_SOURCE=9_cts` on commit `5421391` with P32's tree views; IR5 is `make top-ir-floorplan` on T32's grid with the bump sources of commit `f6935d7`. Run P33 is P32's routed database through the ECO stage of commit `c40649e`, the final stage and the routed views in P32's build folder, signed off with `--record` on commit `24f5d4d` with the partition's pending rows removed. Run T33 is `make final-bitonto_rrb` on commit `342e70d` at 8 threads, in a build folder with a copy of P32's partition and T32's synthesis netlist, up to its detailed route; P33's partition then replaced P32's there, and the final stage ran by hand on commit `9d7490e` (see the record of P33 and T33). T33's sign-off figures come from `signoff run signoff/bitonto_rrb.toml --only` with the timing, layout, decks and logic groups apart on commit `9d7490e`, and its flat timing, clock arrivals and idle power from `make flat-timing clock-arrivals idle-power` on T33's and P33's final databases. Run P34 is `make final-rrb_port abstract-final-rrb_port` from an empty build folder on commit `4ce4151` with `THREADS=4 ROUTE_THREADS=4`, whose final stage and views ran again on commit `3ca1857`, signed off with `--record` on commit `0868037`. Run T34 is `make route-bitonto_rrb` on commit `4ce4151` at 8 threads in a build folder with a copy of P33's partition (`make -o` on its abstract), and its final stage ran on commit `3ca1857` after P34 replaced P33 there (see the record of P34 and T34). T34's sign-off figures come from `signoff run signoff/bitonto_rrb.toml --only` with the timing, layout, decks and logic groups apart on commit `3ca1857`, and `levels` and `goals` on commit `0868037`, and its flat timing, clock arrivals and idle power from `make flat-timing clock-arrivals idle-power` on T34's and P34's final databases. Run P35 is `make abstract-final-rrb_port abstract-rrb_port` from an empty build folder on commit `1eedd1a` with `THREADS=4 ROUTE_THREADS=4`, and its whole `signoff run signoff/rrb_port.toml` ran on that commit. Run X9 is `make global-route-bitonto_rrb` in a scratch build folder, with `make -o` on views written from P35's routed database before its ECO stage, and run T35 is `make final-bitonto_rrb` on commit `1eedd1a` in P35's build folder, up to its global route. The partition's testbench figures come from P34's sign-off, and the top's from `signoff run --only lock,design,bench,coverage,mutants` on commit `1a4009e`; `make ci` on a clean clone of commit `2f05cf9`, whose RTL adds only the register file's simulation waits of `0868037`, gave the same mutant figures and survivors. Figures marked global route are the flow's own timing
 on global-route parasitics at SS with 5% derates, not sign-off's.
 
 | Target | Limit | Measured | Run |
@@ -139,7 +142,11 @@ Open, with the sign-off items also listed in `signoff/pending` with their figure
   short to P34's shapes, so the top's `lvs` check fails (see the record of
   P34 and T34). The top must be routed again on P34's abstract, which
   `make final-bitonto_rrb` does on the views of the partition that it
-  builds, and which no run has done on the current RTL yet.
+  builds. Run T35 does this on the views of P35, which is P34 built
+  again. T35 has been placed, given its tree and routed globally (no
+  overflow, setup -177.2 ps on global-route parasitics), and its detailed
+  route, final stage and sign-off groups have not run yet (see the record
+  of P35 and T35).
 - T34's detailed route ran beside the partition's route and ECO stage
   and ended at its pass limit, after 64 passes, with two metal spacing
   markers, one between the west clock trunk and VDD on M4 and one at a bank
